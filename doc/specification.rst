@@ -1,0 +1,505 @@
+Level-1 tau finder specification
+================================
+
+The tau finder receives one event per microsecond on 32 LVDS lanes, widens and calibrates 1,536 supercell energies into a double-buffered grid, finds up to 16 seeds on the middle electromagnetic layer, forms core and isolation sums around each seed, subtracts pileup, applies per-region cuts and sends the passing candidates on 8 LVDS lanes. Everything after the lane receivers is scheduled from one event strobe, so there is no back-pressure in the datapath. The fixed latency is made at the outputs, where each result waits in a buffer until a fixed time after its input frame.
+
+The device is the LFE5U-85F, speed grade 8, in the CABGA381 package (83,640 LUT4, 208 EBR of 18 Kbit, 156 MULT18X18D, 4 PLLs, 205 user I/O).
+
+The bit-exact model in ``model/`` implements every rule in this document. Where the two disagree, this document is corrected first and then both are changed.
+
+Geometry
+--------
+
+The grid has five layers on a common 32-column φ axis. EM2 is the reference layer with 16 η rows. Coarse layers merge 2 or 4 EM2 rows into one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Code
+     - Rows × columns
+     - Coarsening c
+     - Cell indices in a lane frame
+     - Bank offset
+   * - EM2
+     - 0
+     - 16 × 32
+     - 1
+     - 0–15
+     - 0
+   * - EM1
+     - 1
+     - 16 × 32
+     - 1
+     - 16–31
+     - 0
+   * - HAD
+     - 2
+     - 8 × 32
+     - 2
+     - 32–39
+     - 0
+   * - PS
+     - 3
+     - 4 × 32
+     - 4
+     - 40–43
+     - 0
+   * - EM3
+     - 4
+     - 4 × 32
+     - 4
+     - 44–47
+     - 16
+
+Lane k carries column φ = k of every layer. Cell index c within a frame is the layer's first index plus the row, so cell (layer, row, φ) arrives on lane φ at index c = first(layer) + row. The same index c is also the cell's word address in its grid bank. The φ axis does not wrap: the board covers one φ sector, and cells outside the 32 columns or outside a layer's rows count as zero.
+
+The electromagnetic group EM contains PS, EM1, EM2 and EM3. The hadronic group HAD contains the hadronic layer alone.
+
+Regions
+~~~~~~~
+
+The grid is split into 8 regions for pileup and cuts: 4 η bands of 4 EM2 rows and 2 φ halves of 16 columns. Region r = 2·band + half, with band = η/4 and half = φ/16 for an EM2 cell. For a coarse cell at row ηl the band is ηl·c/4, so a PS or EM3 row is one band and a HAD row is half a band. A seed's region is the region of its EM2 cell.
+
+Lane frame
+----------
+
+A lane runs at 600 Mb/s, so one event period of 1 µs carries 600 bits. The IDDRX2F gearbox delivers 4 bits per 150 MHz lane clock, so a frame is 150 words of 4 bits. Bits are sent MSB first, field by field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame bits
+     - Words
+     - Field
+   * - 0–7
+     - 0–1
+     - sync pattern 0xB4
+   * - 8–11
+     - 2
+     - event tag (event number mod 16)
+   * - 12–587
+     - 3–146
+     - 48 cells of 12 bits, cell c in words 3+3c to 5+3c
+   * - 588–599
+     - 147–149
+     - CRC-12
+
+A cell is ``{flag, code[10:0]}``. The flag is the front end's saturation mark.
+
+The CRC is CRC-12 with polynomial x^12 + x^11 + x^3 + x^2 + x + 1 (0x80F), initial value 0xFFF, no reflection and no final inversion, computed MSB first over the 580 bits of tag and cells, which is exactly 145 gearbox words. The register is shifted one bit at a time as ``fb = crc[11] ^ bit; crc = (crc << 1) & 0xFFF; if fb: crc ^= 0x80F``.
+
+Within one gearbox word the first bit on the wire is the word's MSB. The IDDRX2F output Q0 is the earliest bit, so the fabric word is ``{Q0, Q1, Q2, Q3}`` before the bit slip.
+
+Energy code
+-----------
+
+The reference document (NeuralRinger on FPGA, section III.A) gives the cell energy as an 11-bit code that is widened for accumulation, without defining the code. We use a 3-bit exponent and an 8-bit mantissa, which keeps 8 significant bits up to 817 GeV.
+
+.. code-block:: text
+
+   e = code[10:8], m = code[7:0]
+   E15 = m                      when e = 0
+   E15 = (256 + m) << (e - 1)   when e > 0
+
+E15 is 15 bits (maximum 32,704) with an LSB of 25 MeV. The code is monotonic, so a threshold on energy is a threshold on the code.
+
+Decode and grid energy
+----------------------
+
+Each decode unit has one MULT18X18D. The gain and the layer weight are combined in fabric first, because the weight is a per-layer register and the gain a per-cell table word, and the DSP then multiplies the widened energy by the product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Source
+   * - gain g
+     - 12
+     - unsigned, value/1024 (0 to 3.999)
+     - gain table, one word per cell
+   * - weight w
+     - 8
+     - unsigned, value/128 (0 to 1.992)
+     - weight register per layer
+   * - gw
+     - 18
+     - (g · w) >> 2, value/32768
+     - fabric multiplier
+   * - product
+     - 33
+     - E15 · gw
+     - MULT18X18D
+   * - grid energy G
+     - 12
+     - min(4095, product >> 18), LSB 200 MeV
+     - saturating
+
+With g = 1024 and w = 128 the grid energy is E15 >> 3. A cell with its flag set is written as G = 4095. A cell from a disabled lane, or a deskew word with an uncorrectable error, is written as G = 0. The gain table and weights are loaded by the host. The gain table index of cell c on lane k is 48·k + c.
+
+Grid store
+----------
+
+The grid has 32 banks. Each bank is two DP16KD blocks in 1K × 18 mode, one per buffer. A grid word is the 12-bit energy and 6 SECDED check bits.
+
+Cell (layer, ηl, φ) is in bank (5·ηl + φ + offset(layer)) mod 32 at address c = first(layer) + ηl. Each decode cycle delivers one index c from all 32 lanes, and the 32 columns of one row land in 32 different banks. Any 5 × 5 window of one layer covers 25 different banks, because 5i + j takes 25 distinct values for i, j in −2 to 2. PS and EM3 windows are 2 rows × 5 columns each and sit 16 banks apart, so both fit in one read.
+
+Event N writes buffer N mod 2 while buffer (N − 1) mod 2 is read on both ports. Every read is checked and corrected. A corrected word and an uncorrectable word are each counted, and an uncorrectable word reads as zero and sets the event's ECC error flag.
+
+Seeds
+-----
+
+An EM2 cell at (η, φ) is a local maximum when G > seed_threshold, G is greater than its four preceding neighbours and G is not less than its four following neighbours. The scan index is s = 32·η + φ. The preceding neighbours are (η−1, φ−1), (η−1, φ), (η−1, φ+1) and (η, φ−1). The following neighbours are (η, φ+1), (η+1, φ−1), (η+1, φ) and (η+1, φ+1). A neighbour outside the grid has G = 0.
+
+Two horizontally adjacent cells cannot both be maxima, so at most 16 maxima exist per row and at most 128 in the layer. The seeds are the 16 maxima with the highest G, ordered by G descending and, for equal G, by s ascending. Seed i (0 to 15) goes to engine i mod 8. The number of maxima past 16, n_lost = max(0, n_max − 16), is 7 bits wide and goes into the event's status word.
+
+Windows and sums
+----------------
+
+Each seed at EM2 position (η0, φ0) has a window of 5 columns (φ0 − 2 to φ0 + 2) in every layer. The window rows of a layer with coarsening c are ηl = floor((η0 − 2)/c) + i for i = 0 to n_rows − 1, with n_rows = 5, 3 and 2 for c = 1, 2 and 4. These are exactly the rows that overlap EM2 rows η0 − 2 to η0 + 2.
+
+The distance of a window cell is d² = Δη² + Δφ² in EM2 units, with Δφ = φ − φ0. For a row covering EM2 rows ηl·c to ηl·c + c − 1, Δη is zero if η0 is in that range and otherwise the distance from η0 to the nearest covered row. d² is never above 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Rule
+   * - core_d2
+     - 4
+     - 2
+     - a cell is in the core when d² ≤ core_d2
+   * - iso_d2
+     - 4
+     - 8
+     - a cell is in the isolation ring when core_d2 < d² ≤ iso_d2
+
+For each group g (EM or HAD) the engine forms the core sum C_g and the ring sum I_g over in-grid cells, and the counts n_core_g and n_iso_g of in-grid window cells of the group's layers in the core and in the ring. The widest sum is 70 cells of 4095, so sums are 19 bits.
+
+Pileup subtraction
+------------------
+
+The pileup density ρ of the seed's region and of each group is a 16-bit value in grid LSB/16 per cell (see the pileup section). The subtracted sums are
+
+.. code-block:: text
+
+   C'_g = max(0, C_g − ((ρ_g · n_core_g) >> 4))
+   I'_g = max(0, I_g − ((ρ_g · n_iso_g) >> 4))
+
+Ratios, calibration and cuts
+----------------------------
+
+.. code-block:: text
+
+   core  = C'_EM + C'_HAD
+   ring  = I'_EM + I'_HAD
+   E_T   = min(4095, (core · calib[r]) >> 10)
+   iso   = 255                                  when core = 0
+           min(255, floor(ring · 256 / core))   otherwise
+   emf   = 0                                    when core = 0
+           min(255, floor(C'_EM · 256 / core))  otherwise
+   pass  = E_T ≥ et_min[r] and iso ≤ iso_max[r] and emf_min[r] ≤ emf ≤ emf_max[r]
+
+calib is 12 bits, value/1024. E_T has the grid LSB (200 MeV). The ratios are exact floor divisions, done in the engines by pipelined restoring dividers. The candidate's saturation bit is set when any in-grid core cell of any layer has G = 4095.
+
+Pileup estimate
+---------------
+
+The pileup history outlives the event, so everything that feeds it is protected. The quiet sums are formed from the SECDED-corrected deskew words through a triplicated path, never from the decode outputs.
+
+A cell is quiet when its lane is enabled, its flag is clear, its deskew word had no uncorrectable error and its code is below the ceiling of its group (ceiling_em and ceiling_had, 10 bits, so a quiet code is below 1024 and a quiet E15 is below 2048). In each deskew read cycle all 32 lanes deliver one index c of one layer and one row, so the quiet cells of that cycle belong to one band and two halves. For each half h:
+
+.. code-block:: text
+
+   S_h  = sum of E15 over the quiet cells of lanes 16h to 16h + 15
+   Q[band][h][group] += (S_h · w[layer]) >> 7
+
+Q is 20 bits and saturates. After the event's status words are read, the two Q values (EM and HAD) of every region whose half had no bad enabled lane in the event are pushed into that region's history. A region whose half had a bad lane keeps its history unchanged for that event.
+
+Each region and group keeps the last W = 15 pushed values. The history starts at zero. The density used by event N is computed from the history after the pushes of events up to N − 1:
+
+.. code-block:: text
+
+   median = the 8th smallest of the 15 values
+   ρ      = min(65535, (median · f[r][g]) >> 16)
+
+f is a protected 16-bit factor per region and group, loaded by the host. It carries the region's mean cell gain and its quiet-cell count, so that ρ is in the same units as the grid: for a mean gain of a (as a real number) and n cells in the region and group, f = round(a · 2^17 / n). With f set this way, a flat pileup of x E15 units per cell subtracts within one LSB of the core sum. The factor replaces the fixed reciprocal of the plan, because the quiet path has no gain, while the grid does.
+
+Candidate words and output frame
+--------------------------------
+
+An output frame has the input framing: sync 0xB4, tag, 48 words of 12 bits and the CRC-12 over tag and words. Engine e feeds output lane e with its two seeds, e and e + 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0–3
+     - candidate of seed e, or four no-data words
+   * - 4–7
+     - candidate of seed e + 8, or four no-data words
+   * - 8
+     - event status word
+   * - 9–47
+     - no-data words
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 11:10
+     - Bits 9:0
+   * - no-data
+     - 00
+     - 0x05A
+   * - candidate 0
+     - 01
+     - η[3:0], φ[4:0], sat
+   * - candidate 1
+     - 10
+     - E_T[11:2]
+   * - candidate 2
+     - 10
+     - E_T[1:0], iso[7:0]
+   * - candidate 3
+     - 10
+     - emf[7:0], 2'b00
+   * - status
+     - 11
+     - late, bad_lane, ecc_err, n_lost[6:0]
+
+A candidate is sent only when it exists and passes. When any enabled lane is bad in an event, all candidate words of that event on every output lane are no-data words and the status word carries bad_lane. A lane is bad in an event when it is not aligned, its status word is missing, its tag differs from the expected tag or its CRC failed. A frame whose result has not reached the output buffer when it is due is sent with no-data words and a status word with only late set, and the late result is counted. While the outputs are not aligned, every word of every frame, the status word included, is the no-data word.
+
+Latency
+-------
+
+The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,200 bit periods (2.000 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
+
+The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Use
+   * - clk_bc
+     - 40 MHz
+     - LVCMOS25 pin on a PLL input
+     - reference of the lane PLLs and the processing PLL
+   * - eclk_l, eclk_r
+     - 300 MHz
+     - lane PLL of each side (VCO 600 MHz) through ECLKSYNCB
+     - IDDRX2F, ODDRX2F
+   * - clk_lane_l, clk_lane_r
+     - 150 MHz
+     - CLKDIVF /2 of the side's edge clock
+     - lane receivers, transmitters
+   * - clk_proc
+     - 90 MHz
+     - processing PLL (VCO 720 MHz)
+     - deskew reads, decode, grid, seeds, engines, pileup, output buffers
+   * - clk_ctrl
+     - 40 MHz
+     - processing PLL through a DCCA gate
+     - configuration, counters, scrub pacing, host bus
+   * - clk_eth_rx
+     - 125 MHz
+     - PHY RXC on a PCLK pin
+     - RGMII receive
+   * - clk_eth
+     - 125 MHz
+     - Ethernet PLL from the PHY's 125 MHz reference
+     - RGMII transmit, host protocol
+   * - clk_mon
+     - 62 MHz
+     - OSCG (310 MHz / 5)
+     - clock monitor, reset controller
+
+One event is exactly 40 bunch clocks, 150 lane clocks and 90 processing clocks. The lane and processing clocks share a reference but not a VCO, so every crossing between them is asynchronous.
+
+Event timing and deskew
+-----------------------
+
+The processing domain runs one event strobe with a period of 90 cycles. After the release point, all 32 deskew readers read cell k of the same event at phase floor(15k/8) (cell 47 at phase 88) and the status word at phase 89. Cells are read while the frame is still arriving.
+
+Cell k is complete at the receiver at word 6 + 3k of its frame, so cells arrive every 20 ns while reads average 20.8 ns. The floor makes cell 1 the tightest, with 8.9 ns less slack than cell 0, and the status word the loosest. The release rule and the routed-delay bound therefore use cell 1 and the status word.
+
+The largest lane skew is 100 ns: every lane's frame start lies within 100 ns of every other lane's. The alignment controller measures the frame start of the reference lane (the lowest-numbered locked lane) against the event strobe and sets the release point D_rel = 24 processing cycles after it. That covers the skew, the write of cell 1 and the synchronizer, so a lane that locks later needs no new alignment to join as long as it is within the skew.
+
+Each lane writes its cells into its own deskew EBR at address {frame_counter[3:0], c[5:0]} and its status word at c = 48. The frame counter is the lane's own protected counter, loaded from the received tag when the lane locks and reloaded after four consecutive frames with a good CRC whose tags all disagree with it. The reader compares the tag in the status word with the expected tag and writes the status word back as invalid after reading it, so a slot that was not rewritten reads as missing.
+
+Lane receiver
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Exit
+   * - SEARCH
+     - sweep the DELAYF in steps of 4 taps over 128 taps, two frames per step, marking a step good when sync is found at the same bit and word position in both frames and both CRCs are good
+     - centre of the longest good run, to LOCKING
+   * - LOCKING
+     - hunt the sync at every bit slip and word position
+     - sync at one position in 3 consecutive frames, to LOCKED; 8 frames without, to SEARCH
+   * - LOCKED
+     - write cells and the status word every frame
+     - 4 consecutive frames with sync missing or CRC bad, to LOCKING after reloading the DELAYF
+
+A single bad frame is flagged and counted but leaves the tap alone, because reloading the DELAYF steps it from its default through every tap between and would spoil the next event too. Four consecutive bad frames mean a wrong tap (an upset in the I/O cell or a drift), so the DELAYF is reloaded from the voted tap and the reload is counted. An upset of the tap held in the I/O cell can therefore spoil at most 4 frames before the reload, plus the reload time and 3 frames of relock, 9 events in all. This limit stays listed, because the tap in the I/O cell can be neither triplicated nor read back.
+
+Lane status per frame
+~~~~~~~~~~~~~~~~~~~~~
+
+The model follows the receiver at frame level with the rules below, which the RTL must produce exactly when the tap is right and frames start at frame boundaries.
+
+- A LOCKING lane counts consecutive frames with sync. At the third it becomes LOCKED, loads its frame counter from that frame's tag and writes that frame. A frame without sync clears the count.
+- A LOCKED lane writes every frame period into slot frame_counter mod 16 and then increments the counter. A missing frame writes nothing. A frame with sync writes its cells and a status word with its tag and CRC result.
+- A LOCKED lane counts consecutive bad frames (missing sync or failed CRC). At the fourth it reloads the DELAYF and returns to LOCKING.
+- A LOCKED lane counts consecutive frames with a good CRC whose tag differs from its counter. At the fourth it writes that frame at the old counter and continues from the received tag plus one.
+- The reader of event n reads slot n mod 16 of every lane, cells first, then the status word, which it invalidates. The lane is good when the status word is valid, its tag equals n mod 16 and its CRC was good. Cells are used as read, so a bad lane's stale cells still reach the grid, the seed finder and n_lost, while its candidates are replaced by no-data words.
+- Slots start with zero cells and invalid status words.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released synchronously by the reset controller in clk_mon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Effect
+   * - lane (one side)
+     - receivers return to LOCKING from their stored taps, transmitters send no-data frames until realigned, deskew slots are stale and read as missing
+   * - proc
+     - event strobe and alignment restart, pileup history is kept (it is a table), densities restart from the history, outputs send no-data until the next alignment
+   * - ctrl
+     - configuration returns to its defaults, counters clear, tables are kept
+   * - eth
+     - the MAC and protocol engine restart, an in-flight request is dropped without a reply
+
+No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
+
+Upset protection
+----------------
+
+Protected state is every control machine, configuration register, counter, lane-alignment register and event-timing counter, and the quiet-sum path. Each protected bit is three flip-flops, each reloading every clock from its own majority voter of all three, so an upset is gone one cycle later. Each voter is its own kept module (``tmr_voter``), so synthesis cannot merge the three. Every table EBR (gains, pileup history) carries SECDED with a scrubber that writes corrected words back. Deskew, grid and output EBRs carry SECDED on data in flight. Pipeline registers are not protected, and an upset there spoils only the event in flight.
+
+SECDED is a Hamming code with an overall parity bit. For 12 data bits there are 5 Hamming bits and one parity bit (18 bits). The code of all-zero data is all zero, so an EBR initialised to zero holds valid words.
+
+The Hamming positions run from 1. Check bit i sits at position 2^i, and data bit j takes the j-th position (from 0) that is not a power of two, so 12 data bits take positions 3, 5, 6, 7, 9 to 15 and 17. A stored word is ``{parity, check[4:0], data}``. Check bit i is the XOR of the data bits whose position has bit i set, and parity is the XOR of all data and check bits. The same code with 5 check bits serves every data width up to 26 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Overall parity
+     - Result
+   * - 0
+     - even
+     - clean
+   * - 0
+     - odd
+     - parity bit flipped, data good, counted as corrected
+   * - power of two
+     - odd
+     - check bit flipped, data good, counted as corrected
+   * - data position
+     - odd
+     - that data bit is corrected and counted
+   * - other non-zero
+     - any
+     - uncorrectable, counted
+
+Unit boundaries
+---------------
+
+The processing domain is scheduled from the event phase p (0 to 89) after the release point. The units talk through the streams below, and each consumer relies only on the valid strobes and indices, never on a fixed distance from p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - From, to
+     - Signals
+     - Contract
+   * - read issue
+     - deskew reader to deskew EBRs and gain arbiters
+     - ``rd_issue``, ``rd_idx[5:0]``
+     - high at p = floor(15k/8) with rd_idx = k; every gain arbiter reads cell k of both its lanes in that cycle
+   * - cell stream
+     - deskew reader to decode, pileup, spy
+     - ``cs_valid``, ``cs_first``, ``cs_idx[5:0]``, ``cs_cell[32][11:0]``, ``cs_uncorr[32]``
+     - exactly 2 cycles after rd_issue, aligned with the corrected gain words
+   * - event status
+     - deskew reader to pileup, grid, formatter
+     - ``st_valid``, ``st_lane_bad[32]``, ``st_tag[3:0]``, ``st_ecc_err``, ``st_aligned``
+     - one pulse per event after the status words at p = 89
+   * - gain words
+     - gain arbiters to decode
+     - ``gain[32][11:0]``, ``gain_uncorr[32]``
+     - aligned with the cell stream
+   * - decoded cells
+     - decode to grid and seed finder
+     - ``dv_valid``, ``dv_first``, ``dv_idx[5:0]``, ``dv_energy[32][11:0]`` (index is φ)
+     - fixed latency after the cell stream
+   * - seeds
+     - seed finder to grid sequencer
+     - ``sd_valid``, ``sd_seed[16]`` (seed_t), ``sd_lost[6:0]``
+     - one pulse per event, before p = 89 of the same period
+   * - windows
+     - grid sequencer to engines
+     - ``win_start``, ``win_valid``, ``win_seed[3:0]``, ``win_part``, ``win_a[32][11:0]``, ``win_b[32][11:0]``, ``win_ecc_err``
+     - seed s in cycles 2s (part 0) and 2s + 1 (part 1) after win_start, in the period after the event's writes; rotated order p = (bank − base) mod 32, out-of-grid cells zero
+   * - densities
+     - pileup to engines
+     - ``density[8][2][15:0]``
+     - changes only at st_valid, and then holds the density of the event whose status just arrived
+   * - results
+     - engines to formatter
+     - ``res_valid``, ``res_seed[3:0]``, ``res`` (cand_t)
+     - every seed index 0 to 15 once per event, valid or not
+   * - output slots
+     - formatter to output EBRs to transmitters
+     - slot {tag, word}, 10 words per lane: words 0 to 8 of the frame and a header {valid, tag}
+     - the transmitter invalidates the header after reading it
+
+In part 0, port A carries the EM2 window and port B the EM1 window. In part 1, port A carries the HAD window (positions 0 to 14) and port B the PS window (positions 0 to 9) and the EM3 window (positions 16 to 25). The base bank of a layer's window is (5·floor((η0 − 2)/c) + φ0 − 2 + offset) mod 32, with PS's offset used for port B in part 1.
+
+Vector files
+------------
+
+The model and the testbench share one directory of text vectors per case. Numbers are hexadecimal without prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line format
+     - Meaning
+   * - ``config.txt``
+     - ``W <addr 8> <data 8>``
+     - host writes in order, registers and tables alike, using the addresses of the interface document
+   * - ``lanes.txt``
+     - ``<event> <frame of lane 0> ... <frame of lane 31>``
+     - event index in decimal, then each lane's 600-bit frame as 150 digits (frame bit 0 first) or ``-`` for a missing frame (line held at 0)
+   * - ``expected.txt``
+     - ``<event> <lane> <tag 1> <words 144>``
+     - the output frame of each event and output lane, 48 words of 3 digits each, word 0 first
+   * - ``events.txt``
+     - ``<event> tag=<t> bad=<mask 8> lost=<n> seeds=<η,φ,G;...>``
+     - per-event model state for debugging, not compared
+
+The tags of the vector events are n mod 16. The testbench drives all-zero frames with consecutive tags until the outputs are aligned, and ends the warm-up on tag 15, so vector event 0 carries tag 0. Zero frames push zero quiet sums, so the pileup history of the model (which starts at zero) stays exact.
