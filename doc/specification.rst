@@ -282,6 +282,31 @@ The latency is the time from the last bit of event N's frame on a side's referen
 
 The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
 
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget below runs from the last bit of event N on the processing reference lane. The release point is 24 cycles after that lane's frame start, so the status words are read 113 cycles (1.256 µs) after the frame start, 0.26 µs after its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ends after the last input bit
+   * - status words read at p = 89
+     - 0.26 µs
+   * - last decode and grid write (cell 47 at p = 88, decode pipeline)
+     - 0.33 µs
+   * - window reads of 16 seeds (32 cycles)
+     - 0.70 µs
+   * - engine pipeline (at most 40 cycles after the last window)
+     - 1.15 µs
+   * - formatter and output buffer write (at most 10 cycles)
+     - 1.26 µs
+   * - output frame start, L
+     - 2.00 µs
+
+The other side's reference lane can lead the processing reference lane by the full skew of 0.1 µs, so the output buffer is written at least 0.6 µs before the transmitter reads it. L is 1 µs inside the 3 µs requirement.
+
 Clocks
 ------
 
@@ -391,6 +416,90 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - the MAC and protocol engine restart, an in-flight request is dropped without a reply
 
 No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Method
+     - Bound
+   * - lane, proc
+     - deskew EBR words
+     - timing, tag check, invalidated status word
+     - cell 1 and the status word written at least 10 ns before they are read, for a lane up to 100 ns after the reference
+   * - lane, proc
+     - frame-start toggle and locked level per lane
+     - sync_bit
+     - 2 to 3 cycles, covered by D_REL
+   * - proc, lane
+     - output EBR words
+     - timing, tag check, invalidated header
+     - written at least 0.6 µs before they are read
+   * - proc, lane
+     - aligned level
+     - sync_bit
+     - quasi-static
+   * - ctrl, proc
+     - configuration copy
+     - request and acknowledge, host writes held while a copy is in flight
+     - bus stable while sampled
+   * - ctrl, proc
+     - table requests and replies
+     - toggle handshake, data held until acknowledged
+     - one request in flight
+   * - lane, ctrl
+     - counter event toggles, locked level, voted tap
+     - sync_bit and edge detect; tap sampled while locked
+     - at most one event per microsecond per source
+   * - ctrl, lane
+     - stored tap
+     - quasi-static, read after the lane reset is released
+     - stable during the lane reset
+   * - eth_rx, eth
+     - received bytes
+     - asynchronous FIFO with Gray pointers
+     - FIFO depth
+   * - eth, ctrl
+     - host bus words
+     - toggle handshake
+     - one word in flight
+   * - proc, mon
+     - activity toggle
+     - sync_bit
+     - loss seen within 2 µs
+   * - mon, every domain
+     - resets
+     - asynchronous assert, synchronous release in the destination
+     - 2 destination cycles
+
+Recovery after a clock or lane loss
+-----------------------------------
+
+When the clock monitor sees a PLL unlock or clk_proc stop, it gates clk_ctrl off and holds the lane and processing domains in reset. Configuration, counters and stored taps live in clk_ctrl and survive. When the locks have been stable for the settling time, clk_ctrl is re-enabled, the processing domain is released and then the lane domains. The receivers relock from their stored taps, the alignment controller aligns on the locked lanes and the transmitters phase-set, sending no-data frames until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - PLL lock (assumed figure, the device data sheet's PLL lock time, not checked here)
+     - 15 ms
+   * - settling time after the locks
+     - 50 µs
+   * - DELAYF reload from the stored tap (up to 127 moves at 2 lane clocks)
+     - 1.7 µs
+   * - relock, 3 frames
+     - 3 µs
+   * - alignment and transmitter phase set, up to 4 events
+     - 4 µs
+   * - logic total after lock
+     - 59 µs
+
+The logic recovers in about 60 µs after the PLLs lock. The assumed lock time alone exceeds the 1 ms requirement by a factor of 15, so the requirement cannot be shown met with that figure. This gap is listed in the known issues. A lost lane alone needs no PLL lock: it is good again from its third frame after it returns, and the outputs carry no-data candidates until then.
 
 Upset protection
 ----------------

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again later by reading the plan alone. Each finding below has a failing case worked through the plan, the fix now in the specification, and the test or run that must show it. A test that has not been run yet is marked open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - Deskew slots addressed by the received tag always carry that tag, so the tag check never fails. A lane lost after event 100 replays event 100's cells at event 116 with a good CRC.
+     - high
+     - Slots are addressed by the lane's own protected frame counter. The reader compares the stored tag and invalidates the status word after reading it.
+     - Lane unit test (dead lane, wrong tag) and top-level smoke case (lane dead for 18 events, one wrong tag). Open until run.
+   * - R2
+     - An upset in an unprotected quiet cell, or a CRC-bad lane, moves the pileup median for the next W events.
+     - high
+     - Quiet sums come from the corrected deskew words through a triplicated path and are pushed only for halves without a bad lane.
+     - Pileup unit test of a bad lane not pushed, and the datapath upset campaign on the path into the history. The campaign is open.
+   * - R3
+     - The median of a region total was multiplied by a window cell count, so a flat pileup of one count per cell subtracted 2,880 from an 18-cell core.
+     - medium
+     - The median is scaled to a per-cell density before the count multiplies it (see S1 for the factor).
+     - Model test with flat pileup, subtracted core within one LSB of zero, and the RTL matching the model.
+   * - R4
+     - A bunch-clock loss reset the configuration and counters, so output resumed on default cuts.
+     - high
+     - clk_ctrl is gated through a DCCA, not reset. The host bridge answers 'unavailable' during the loss.
+     - Top-level clock-loss test with configuration and counters read back afterwards. Open until run.
+   * - R5
+     - Alignment waited for every lane, so one dead cable held the outputs in no-data forever.
+     - high
+     - Alignment runs when all enabled lanes lock or a bounded wait of 200 events ends. The reference lane is chosen among the locked lanes.
+     - Lane unit test with a lane dead at power-up and a dead reference lane. Open until run.
+   * - R6
+     - The 1 ms recovery budget left out the PLL lock time.
+     - high
+     - The budget carries the data-sheet lock time as an assumed figure and the logic's own part is measured in simulation.
+     - Top-level clock-loss test measuring lock to aligned output. Open until run.
+   * - R7
+     - A 40 MHz scrub read could be followed by a pileup update and then the scrub write-back, restoring an old value with no upset.
+     - high
+     - One arbiter per table EBR in clk_proc. A scrub read-correct-write-back is one locked sequence.
+     - Table arbiter directed tests with a host write, a scrub write-back, a pileup update and a datapath read on one word in each order.
+   * - R8
+     - Yosys or ABC merges three identical voters, so one LUT drives all three copies.
+     - medium
+     - Each copy has its own voter as a kept module with its own parameter and rotated inputs.
+     - Netlist check of three flip-flops and three voters per protected bit, seen to fail on a build whose voters can merge.
+   * - R9
+     - An upset of the DELAYF tap in the I/O cell moves the sampling point and nothing masks it.
+     - medium
+     - Four consecutive bad frames reload the tap from the voted copy in fabric. At most 9 events are spoiled, and this stays a listed limit.
+     - Lane unit test forcing the DELAYF model's tap, counting the reload and the spoiled events.
+   * - R10
+     - The release rule checked only the status word, which has about 29 ns more slack than cell 0.
+     - low
+     - Superseded by S3: the release rule and the routed-delay bound use cell 1 and the status word.
+     - Lane unit test at the largest skew, and the routed-delay check of both paths. The routed check is open.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - The quiet path has no cell gain, so with gains of 1.5 a nine-cell core keeps 45 units of pileup after subtraction, and with gains below 1 too much is taken. The model had the same rule, so no test failed.
+     - high
+     - The fixed reciprocal is replaced by a protected, host-loaded factor per region and group that carries the mean gain and the cell count.
+     - Model test with flat pileup and non-unit gains, subtracted core within one LSB of zero.
+   * - S2
+     - A lane dead at alignment returns with frames later than the latest lane seen at alignment, outside the margin, and is never admitted while the bunch clock runs.
+     - high
+     - The largest lane skew is specified (100 ns). The release point is the reference lane's arrival plus a fixed delay that covers that skew, so any lane within the skew joins without a new alignment.
+     - Lane unit test with a lane dead at alignment that returns at the largest skew. Open until run.
+   * - S3
+     - Reads at floor(15k/8) leave cell 1 with 8.9 ns less slack than cell 0, so a lane admitted on cell 0's margin can have cell 1 read from an older event with valid SECDED.
+     - high
+     - The release rule, the late-join test and the routed-delay bound use cell 1 and the status word.
+     - Lane unit test with a lane just beyond the skew limit, which must be flagged, not read stale. Open until run.
+   * - S4
+     - A lost lane's slots keep old cells with valid SECDED, so an old tau reappears every 16 events, with only an error flag.
+     - high
+     - When any enabled lane is bad in an event, every candidate of that event is replaced by no-data words and the status word carries bad_lane.
+     - Top-level smoke case with a lane dead for 18 events, compared word by word with the model.
+   * - S5
+     - Reloading the DELAYF at the first CRC failure steps it from its default through every tap, spoiling the next event after a single data upset.
+     - medium
+     - The DELAYF is reloaded only after four consecutive bad frames. The spoiled-event limit includes those frames.
+     - Lane unit test with a single CRC error (no reload) and the top-level smoke case.
+   * - S6
+     - After a clock loss the CLKDIVF can restart one edge-clock period away, so an output phase set in whole lane clocks moves the latency by 3.3 ns.
+     - medium
+     - The transmitter delays its bit stream in fabric by an amount taken from the reference lane's bit slip, so the latency is constant in bits.
+     - Output unit test over every bit slip and both CLKDIVF phases, and the top-level clock-loss test run with both CLKDIVF phases.
