@@ -134,10 +134,10 @@ Each decode unit has one MULT18X18D. The gain and the layer weight are combined 
      - MULT18X18D
    * - grid energy G
      - 12
-     - min(4095, product >> 18), LSB 200 MeV
-     - saturating
+     - min(4095, (product + 2^17) >> 18), LSB 200 MeV
+     - rounded to nearest, saturating
 
-With g = 1024 and w = 128 the grid energy is E15 >> 3. A cell with its flag set is written as G = 4095. A cell from a disabled lane, or a deskew word with an uncorrectable error, is written as G = 0. The gain table and weights are loaded by the host. The gain table index of cell c on lane k is 48·k + c.
+With g = 1024 and w = 128 the grid energy is (E15 + 4) >> 3. The grid energy is rounded rather than floored, because a floor would lose half an LSB per cell on average that the pileup estimate, which keeps the 25 MeV LSB, does not lose, and the subtraction would then take about 2 GeV too much from a core at a mean of 60 interactions. A cell with its flag set is written as G = 4095. A cell from a disabled lane, or a deskew word with an uncorrectable error, is written as G = 0, whatever its flag. The gain table and weights are loaded by the host. The gain table index of cell c on lane k is 48·k + c.
 
 Grid store
 ----------
@@ -225,9 +225,9 @@ Each region and group keeps the last W = 15 pushed values. The history starts at
 .. code-block:: text
 
    median = the 8th smallest of the 15 values
-   ρ      = min(65535, (median · f[r][g]) >> 16)
+   ρ      = min(65535, (median · f[r][g] + 2^15) >> 16)
 
-f is a protected 16-bit factor per region and group, loaded by the host. It carries the region's mean cell gain and its quiet-cell count, so that ρ is in the same units as the grid: for a mean gain of a (as a real number) and n cells in the region and group, f = round(a · 2^17 / n). With f set this way, a flat pileup of x E15 units per cell subtracts within one LSB of the core sum. The factor replaces the fixed reciprocal of the plan, because the quiet path has no gain, while the grid does.
+f is a protected 16-bit factor per region and group, loaded by the host. It carries the region's mean cell gain and its quiet-cell count, so that ρ is in the same units as the grid: for a mean gain of a (as a real number) and n cells in the region and group, f = round(a · 2^17 / n). With f set this way, a flat pileup of x E15 units per cell subtracts within one LSB of the core sum. The factor replaces the fixed reciprocal of the plan, because the quiet path has no gain, while the grid does. The density is rounded, because a floor with f rounded down loses up to 1/16 LSB per cell, which is 2 LSB over a 30-cell core. The density is the group's mean per cell, so EM layers with different weights or pileup levels are subtracted at their mean. The history is written at entry p of the region's pointer, which then advances modulo 15 from 0.
 
 Candidate words and output frame
 --------------------------------
@@ -394,6 +394,9 @@ The model follows the receiver at frame level with the rules below, which the RT
 - A LOCKED lane counts consecutive bad frames (missing sync or failed CRC). At the fourth it reloads the DELAYF and returns to LOCKING.
 - A LOCKED lane counts consecutive frames with a good CRC whose tag differs from its counter. At the fourth it writes that frame at the old counter and continues from the received tag plus one.
 - The reader of event n reads slot n mod 16 of every lane, cells first, then the status word, which it invalidates. The lane is good when the status word is valid, its tag equals n mod 16 and its CRC was good. Cells are used as read, so a bad lane's stale cells still reach the grid, the seed finder and n_lost, while its candidates are replaced by no-data words.
+- The fourth bad frame is still written (when it has a sync), and the counter still advances.
+- Any frame that is not a good-CRC tag mismatch clears the tag-mismatch count.
+- The frame that completes a lock is handled as a LOCKED frame, so a CRC failure in it is the first bad frame.
 - Slots start with zero cells and invalid status words.
 
 Resets
@@ -611,4 +614,4 @@ The model and the testbench share one directory of text vectors per case. Number
      - ``<event> tag=<t> bad=<mask 8> lost=<n> seeds=<η,φ,G;...>``
      - per-event model state for debugging, not compared
 
-The tags of the vector events are n mod 16. The testbench drives all-zero frames with consecutive tags until the outputs are aligned, and ends the warm-up on tag 15, so vector event 0 carries tag 0. Zero frames push zero quiet sums, so the pileup history of the model (which starts at zero) stays exact.
+Lines that start with ``#`` are comments. Every generated vector file starts with a comment naming the command that generated it. The tags of the vector events are n mod 16. The testbench drives all-zero frames with consecutive tags until the outputs are aligned, and ends the warm-up on tag 15, so vector event 0 carries tag 0. Zero frames push zero quiet sums, so the pileup history of the model (which starts at zero) stays exact.
