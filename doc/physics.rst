@@ -8,7 +8,7 @@ Samples
 
 We ran 10,000 events of each kind (1-prong taus, 3-prong taus, electrons and QCD jets), one object per event, at mu = 60. The true visible E_T is uniform from 15 to 100 GeV, and the object is placed uniformly in 2 ≤ η < 14 and 2 ≤ φ < 30 (EM2 cell units). The events go through the full model path: lane frames with CRC, the deskew read, decode with the per-cell gains, seeds, windows, pileup densities from the running medians and the cuts.
 
-The tables were made by this command, which took 2 min 15 s:
+The tables were made by this command, which took about 2 min 30 s:
 
 .. code-block:: text
 
@@ -24,14 +24,14 @@ The fraction of all generated objects with a passing candidate, for each E_T thr
 ===================  ===========  ===========  ========  =======  =============  ==================
 E_T threshold (GeV)  1-prong tau  3-prong tau  electron  QCD jet  jet rejection  electron rejection
 ===================  ===========  ===========  ========  =======  =============  ==================
-10                   0.516        0.264        0.015     0.072    14             68
-15                   0.516        0.264        0.015     0.071    14             68
-20                   0.514        0.263        0.013     0.068    15             75
-25                   0.507        0.261        0.011     0.061    17             95
-30                   0.491        0.257        0.008     0.051    20             128
-40                   0.443        0.241        0.004     0.027    37             286
-50                   0.382        0.210        0.001     0.010    100            909
-60                   0.312        0.170        0.000     0.004    270            2500
+10                   0.451        0.182        0.035     0.041    24             28
+15                   0.451        0.182        0.035     0.041    24             28
+20                   0.450        0.182        0.035     0.040    25             29
+25                   0.448        0.181        0.029     0.037    27             35
+30                   0.439        0.179        0.023     0.032    32             43
+40                   0.406        0.172        0.012     0.020    49             81
+50                   0.361        0.155        0.007     0.010    104            149
+60                   0.305        0.132        0.003     0.004    286            385
 ===================  ===========  ===========  ========  =======  =============  ==================
 
 At the default threshold of 20 GeV (et_min = 100) the efficiency rises with the true E_T as below.
@@ -39,13 +39,13 @@ At the default threshold of 20 GeV (et_min = 100) the efficiency rises with the 
 ==============  ===========  ===========  ========  =======
 true E_T (GeV)  1-prong tau  3-prong tau  electron  QCD jet
 ==============  ===========  ===========  ========  =======
-15 to 20        0.000        0.000        0.021     0.000
-20 to 25        0.030        0.002        0.070     0.000
-25 to 30        0.187        0.023        0.058     0.002
-30 to 40        0.356        0.076        0.030     0.017
-40 to 60        0.592        0.251        0.005     0.058
-60 to 80        0.665        0.383        0.000     0.102
-80 to 100       0.685        0.447        0.000     0.118
+15 to 20        0.005        0.000        0.131     0.000
+20 to 25        0.064        0.005        0.142     0.003
+25 to 30        0.190        0.020        0.094     0.002
+30 to 40        0.310        0.062        0.073     0.017
+40 to 60        0.506        0.162        0.017     0.044
+60 to 80        0.563        0.263        0.005     0.057
+80 to 100       0.617        0.316        0.000     0.058
 ==============  ===========  ===========  ========  =======
 
 Where the losses are
@@ -54,22 +54,22 @@ Where the losses are
 ===========  ======  ==================  ==========================
 object       seeded  passes iso and emf  E_T / true E_T (mean, rms)
 ===========  ======  ==================  ==========================
-1-prong tau  0.673   0.516               0.96, 0.12
-3-prong tau  0.413   0.264               0.88, 0.08
-electron     0.969   0.015               1.15, 0.10
-QCD jet      0.179   0.072               0.49, 0.14
+1-prong tau  0.683   0.451               1.03, 0.12
+3-prong tau  0.428   0.182               0.94, 0.08
+electron     0.975   0.035               1.23, 0.10
+QCD jet      0.193   0.041               0.54, 0.15
 ===========  ======  ==================  ==========================
 
 - Seeding on EM2 alone loses a third of the 1-prong taus and more than half of the 3-prong taus. These are decays whose charged pions shower late and leave no EM2 cell above 3 GeV. A hadronic seed path would recover them, and it is outside the specification.
 - The isolation cut is the main loss at low E_T. The ring holds up to 46 EM cells, and below about 40 GeV the pileup left after subtraction is a large share of the ratio.
-- Electrons are rejected by emf_max, since their hadronic core is pileup alone. The 1.5 % that pass are low-E_T electrons whose hadronic core has an upward pileup fluctuation.
+- Electrons are rejected by emf_max, since their hadronic core is pileup alone. The 3.5 % that pass are low-E_T electrons whose hadronic core has an upward pileup fluctuation. The default cuts were chosen before the grid energy was rounded, and they have not been tuned since.
 - Jets fail mostly at seeding (their energy is spread and mostly hadronic) and at isolation.
-- The E_T scale is set for 1-prong taus. Electrons read 15 % high and jets about half, because calib corrects for the tau's leakage out of the core.
+- The E_T scale is set for 1-prong taus. Electrons read 23 % high and jets about half, because calib corrects for the tau's leakage out of the core.
 
 Pileup subtraction bias
 -----------------------
 
-The grid floors every cell to 200 MeV, while the quiet sums keep 25 MeV, so the density sits above the mean of the floored grid cells by up to half an LSB per cell. We measured the core left after subtraction, before the clamp at zero, on pileup-only events at mu = 60. The run takes events 20 to 59 of a 60-event sample and every seed position with 2 ≤ η < 14 and 2 ≤ φ < 30:
+The grid rounds every cell to 200 MeV, while the quiet sums keep 25 MeV. We measured the core left after subtraction, before the clamp at zero, on pileup-only events at mu = 60. The run takes events 20 to 59 of a 60-event sample and every seed position with 2 ≤ η < 14 and 2 ≤ φ < 30:
 
 .. code-block:: text
 
@@ -78,8 +78,8 @@ The grid floors every cell to 200 MeV, while the quiet sums keep 25 MeV, so the 
 =====  ===================  =========  =======
 group  mean residual (LSB)  rms (LSB)  windows
 =====  ===================  =========  =======
-EM     −9.9                 4.8        13440
-HAD    −2.1                 3.6        13440
+EM     -0.8                 5.5        13440
+HAD    0.4                  3.8        13440
 =====  ===================  =========  =======
 
-The EM core is therefore over-subtracted by about 2 GeV and the hadronic core by 0.4 GeV, which lowers the tau E_T and raises the isolation ratio at low E_T. The residual also holds the difference in pileup between the EM layers, which one EM density per region cannot follow. Rounding the grid energy to nearest instead of down would remove most of the floor's share, and it is an open point for the specification.
+With the grid energy floored instead of rounded, the same run gave a mean residual of -9.9 LSB for EM and -2.1 LSB for HAD, which took 2 GeV from every EM core. Rounding removed it. What remains is the spread of the pileup itself and the difference between the EM layers, which one EM density per region cannot follow.
