@@ -280,6 +280,8 @@ Latency
 
 The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,200 bit periods (2.000 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
 
+The time is measured from the start of the last input bit to the start of the first output bit. The input data reach the sampling clock at a phase that the board and cable fix, so the measured time is 1,200 bit periods plus a fraction of one bit period that is the same for every event. A testbench therefore checks that floor(Δ / bit period) is exactly 1,200 on every frame and that Δ stays within a quarter of a bit period of its first value on each side.
+
 The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
 
 Latency budget
@@ -377,7 +379,7 @@ Lane receiver
      - centre of the longest good run, to LOCKING
    * - LOCKING
      - hunt the sync at every bit slip and word position
-     - sync at one position in 3 consecutive frames, to LOCKED; 8 frames without, to SEARCH
+     - sync at one position in 3 consecutive frames, to LOCKED; 8 frames of line activity without a sync, to SEARCH
    * - LOCKED
      - write cells and the status word every frame
      - 4 consecutive frames with sync missing or CRC bad, to LOCKING after reloading the DELAYF
@@ -389,6 +391,7 @@ Lane status per frame
 
 The model follows the receiver at frame level with the rules below, which the RTL must produce exactly when the tap is right and frames start at frame boundaries.
 
+- A dead line shows no transitions, so a LOCKING lane on it stays in LOCKING and never starts an eye search. The rules below assume that.
 - A LOCKING lane counts consecutive frames with sync. At the third it becomes LOCKED, loads its frame counter from that frame's tag and writes that frame. A frame without sync clears the count.
 - A LOCKED lane writes every frame period into slot frame_counter mod 16 and then increments the counter. A missing frame writes nothing. A frame with sync writes its cells and a status word with its tag and CRC result.
 - A LOCKED lane counts consecutive bad frames (missing sync or failed CRC). At the fourth it reloads the DELAYF and returns to LOCKING.

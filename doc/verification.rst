@@ -1,0 +1,304 @@
+Verification plan
+=================
+
+The tau finder is checked at three levels. Unit testbenches exercise each unit at its stream boundaries. The top-level testbench drives the chip only at its pins, through the behavioural models of the ECP5 primitives, and compares every output word against the bit-exact model. Campaigns, coverage and netlist runs at release close the gaps that neither level sees. The status column of each table says whether a check has been run, and every check not yet run is marked open.
+
+Reference model and cases
+-------------------------
+
+The model (``python3 -m taumodel``) writes the case directories under ``tests/cases/``. A case holds the host writes, the lane frames of every event, the expected output frame of every event and output lane, and the model's per-event state for debugging. The file formats are those of the specification's Vector files section. The testbench never computes a candidate itself, so any disagreement is between the RTL and the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Use
+     - Contents
+   * - ``smoke``
+     - continuous integration
+     - 48 events with a CRC error, a wrong tag, a lane dead for 18 events and then back, more than 16 local maxima and a saturated cell
+   * - ``long``
+     - release (``make -C tb/top long``)
+     - 400 events with pileup, repeated CRC errors that unlock a lane, a dead reference lane, a short dead lane, a spike and a seed tie, written by the Makefile with the model when the directory is not checked in
+
+Unit testbenches
+----------------
+
+Each unit testbench is owned with its unit and runs in its own directory under ``tb/unit/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Scope
+     - Status
+   * - ``tb/unit/lane``
+     - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check
+     - open
+   * - ``tb/unit/grid``
+     - grid store bank mapping and SECDED, seed finder order and ties
+     - open
+   * - ``tb/unit/engine``
+     - window sums, pileup subtraction, dividers, calibration and cuts
+     - open
+   * - ``tb/unit/output``
+     - formatter slots, late results, transmitter bit delay
+     - open
+   * - ``tb/unit/pileup``
+     - quiet sums, history pushes, medians and densities
+     - open
+   * - ``tb/unit/tables``
+     - table arbiters: host write, scrub write-back and datapath read on one word in every order
+     - open, directory not yet present
+   * - ``tb/unit/host``
+     - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
+     - open
+
+Top-level testbench
+-------------------
+
+The testbench (``tb/top/tb_top.sv``) instantiates ``tau_top`` and works only through its pins. It runs under Verilator with ``--timing`` and a 1 ps time precision.
+
+Stimulus
+~~~~~~~~
+
+- The bunch clock runs at 40 MHz and the PHY reference at 125 MHz. The RGMII receive clock comes from the host model.
+- All 32 lanes are driven as 600 Mb/s serial lines. Bit n of a lane starts at (n · 5000) div 3 ps after the lane's own offset, so 600 bits take exactly 1 µs and no lane drifts against the bunch clock unless told to.
+- Lane offsets are drawn from a seed within 1 to 90 ns. The side's reference lanes sit 0.75 bit after the bunch-clock bit grid. Lane 23 is placed exactly 100 ns after the left reference lane, which is the specification's largest skew.
+- Lane 9 drifts by up to 0.3 bit and back, over 200 µs each way.
+- The lanes send all-zero frames with consecutive tags from power-up. When every output has sent a frame with a status word, the warm-up continues to the next tag 15 and the case's events follow back to back. A missing frame holds the line at 0.
+- The host model loads ``config.txt`` over RGMII, with runs of consecutive addresses sent as block writes of up to 128 words, and reads back a sample of registers and gain words.
+
+Output checks
+~~~~~~~~~~~~~
+
+Every output line is deserialized from its edge times. A frame is found by its sync and a good CRC, and from then on every 600 bits are checked.
+
+- A frame with a bad sync or CRC is an error outside a disruption window.
+- A frame without a status word must hold 48 no-data words. Outside a disruption window such a frame is an error, because the outputs must stay aligned.
+- A frame with a status word is matched to its input frame by time. For a case event its tag and all 48 words must equal ``expected.txt``. For a zero frame the tag must be the frame's own, all candidate words must be no-data and the status word must be clear.
+- Every event of a play must appear exactly once on each of the 8 outputs.
+
+Inside a disruption window (a reset or a clock loss and the events in flight around it), a case event may instead carry no candidate and a status word with bad_lane or late set. For a control reset, whose defaults change the cuts, any well-formed frame is accepted in the window.
+
+Latency
+~~~~~~~
+
+The latency of an output frame is measured from the start of the last bit of its event's frame on the side's reference lane at the input pin to the start of its first bit at the output pin. The reference lane is the lowest-numbered enabled lane of the side (lanes 0 to 15 feed outputs 0 to 3, lanes 16 to 31 feed outputs 4 to 7), and its nominal frame timing is used even where the case holds that lane's frame missing.
+
+- The latency in whole bit periods, floor(Δ / 1666.667 ps), must be 1,200 for every frame with a status word.
+- Every measurement of a side must lie within a quarter bit of the side's first one, across resets and clock losses.
+
+The quarter-bit placement of the reference lanes keeps output edges on the bunch-clock grid clear of a rounding boundary.
+
+Tests
+~~~~~
+
+``make -C tb/top`` builds the testbench with the design into ``build/tb_top`` and runs two simulations in parallel: the full sequence with ``+clkdivf_phase=0`` and the clock-loss sequence with ``+clkdivf_phase=1``. ``make -C tb/top long`` runs the same pair on the long case with every replay at full length. Each ends with one line ``N passed, N failed`` and exits non-zero on any failure. A simulation that ends without its summary line counts as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Checks and pass criterion
+     - Status
+   * - case_files
+     - reads the case directory
+     - every line of the three files parses, events run 0, 1, 2 in order, and every event and output lane has an expected frame
+     - run (stand-in)
+   * - config_load
+     - identity reads until the host port answers, then ``config.txt``
+     - an answer within 500 µs, every write answered OK, and every sampled register and gain word reads back as written under its field mask
+     - run (stand-in), fails on the design
+   * - alignment
+     - zero frames from power-up
+     - every output sends a frame with a status word and no bad lane within 1 ms
+     - run (stand-in), fails on the design
+   * - case_outputs
+     - every event of the case
+     - every frame, tag and word equal to the model, on all 8 outputs
+     - run (stand-in), fails on the design
+   * - latency
+     - every aligned frame of the run
+     - 1,200 bit periods and within a quarter bit of the side's first measurement
+     - run (stand-in), fails on the design
+   * - lane_counters
+     - reads the 8 counter words of every lane after the case
+     - CRC errors, lock losses and DELAYF reloads per lane equal those of the frame-level lane rules of the specification applied to ``lanes.txt``
+     - run (stand-in), fails on the design
+   * - reset_eth
+     - Ethernet reset through the command register at event 6 of a 12-event play, with reads of the identity register streamed through the reset
+     - no wrong answer, a good answer within 200 µs, and all 12 events exact, because the datapath must not notice
+     - run (stand-in), fails on the design
+   * - reset_lane_left, reset_lane_right
+     - one side's lane reset at event 6, with reads of a lane status word streamed through it
+     - every answer OK or unavailable, output aligned again within 1 ms, then after 18 zero frames a replay of 8 events (all in ``long``) exact
+     - run (stand-in), fails on the design
+   * - reset_proc
+     - processing reset at event 6, with reads of a gain word streamed through it
+     - answers unavailable or the loaded gain, aligned within 1 ms, replay exact
+     - run (stand-in), fails on the design
+   * - reset_ctrl
+     - control reset during zero frames, with reads of calib of region 0 streamed through it
+     - answers unavailable, the old value before the reset or the default after it, then every sampled register at its default, gains kept, lane counters zero, and after a reload the replay exact
+     - run (stand-in), fails on the design
+   * - clock_loss
+     - the bunch clock stopped for 20 µs during zero frames, run with each CLKDIVF phase
+     - during the loss a control register answers unavailable and the monitor status and clock-loss counter answer OK, aligned output within 1 ms of the return, sampled configuration and counters unchanged, the loss counted once, and a replay exact at the same latency as before the loss
+     - run (stand-in), fails on the design
+
+A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
+
+The pileup history outlives every disruption. Each replay is therefore preceded by at least 18 zero frames, which push 15 zero quiet sums into every region and return the history to the model's starting state.
+
+Registers used by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document does not yet define the identity, command, lane counter and clock monitor words. The testbench uses the words below, gathered in one block at the top of ``tb_top.sv``, and must follow the interface document once it defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Use in the testbench
+   * - 0x000
+     - identity, read until the host port answers
+   * - 0x002
+     - command, bit 0 left lane reset, 1 right lane reset, 2 processing reset, 3 control reset, 4 Ethernet reset
+   * - 0x200 + 8·lane + 1
+     - CRC errors (sync found, CRC failed, while locked)
+   * - 0x200 + 8·lane + 4
+     - lock losses (four bad frames in a row while locked)
+   * - 0x200 + 8·lane + 5
+     - DELAYF reloads
+   * - 0x400
+     - clock monitor status
+   * - 0x401
+     - bunch-clock losses
+
+Host status codes are those of the package: 0 OK, 1 unavailable, 2 bad address, 3 ECC. The host model returns −1 when no reply comes within its timeout, which the testbench sets to 20 µs.
+
+Checking the testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/top selftest`` builds the testbench around a pin-compatible stand-in for ``tau_top`` (``tb/top/tb_standin.sv``). The stand-in deserializes the lanes, recognises each case frame by its content and sends the model's expected frame at exactly 1,200 bit periods on the bunch-clock grid, with lane counters from the frame-level lane rules, a register file, resets, a clock monitor and an 'unavailable' answer during a clock loss. The clean run must pass, and each planted fault below must make the run fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted in the stand-in
+     - Caught by
+   * - latency
+     - right outputs one bit late
+     - latency
+   * - word, tag, late
+     - one candidate word, one tag, one late bit wrong
+     - case_outputs
+   * - crc, drop
+     - one output CRC flipped, one output frame not sent
+     - case_outputs
+   * - counter
+     - one lane's CRC error count off by one
+     - lane_counters
+   * - config
+     - a gain word reads back with bit 0 flipped
+     - config_load
+   * - unavailable
+     - control registers answered during a clock loss
+     - clock_loss
+   * - clockloss_config
+     - calib of region 0 returns to its default over a clock loss
+     - clock_loss
+   * - norealign
+     - no alignment after a clock loss
+     - clock_loss
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+     - Status
+   * - R1 deskew tag check could never fail
+     - case_outputs on the smoke case (wrong tag, lane dead for 18 events) and the long case (lane dead for 31 events, CRC errors), lane unit test for a lane dropped mid-frame
+     - open on the design
+   * - R2 pileup history fed by unprotected registers
+     - datapath upset campaign on the path into the history, case_outputs on CRC errors inside a region
+     - open
+   * - R3 pileup subtraction scaled by the region's cell count
+     - model unit test with flat pileup, case_outputs on the long case with pileup
+     - open
+   * - R4 bunch-clock loss reset configuration and counters
+     - clock_loss
+     - open on the design
+   * - R5 alignment waited for every lane
+     - a lane dead at power-up, a dead reference lane and a late lane, each aligned within 1 ms
+     - open, needs a case whose lanes are dead during the warm-up
+   * - R6 recovery budget left out the PLL lock
+     - clock_loss prints the time from the clock return to aligned output
+     - open on the design
+   * - R7 table EBRs without a scrub or host port
+     - tables unit test in every order, table upset campaign
+     - open
+   * - R8 synthesis could merge the voters
+     - netlist check of three flip-flops and three voters per protected bit
+     - open
+   * - R9 DELAYF tap not protected
+     - an upset of the DELAYF model's tap, checking the reload, its count and at most 9 spoiled events
+     - open, needs an upset hook in the DELAYF model
+   * - R10 release rule checked only the loosest word
+     - lane 23 at the largest skew in every top-level run, routed delays of both deskew paths against the release margin
+     - open on the design
+
+Upset campaigns
+---------------
+
+Two campaigns run the smoke case repeatedly with one upset each, forced through the simulator on a flip-flop or a memory word at a drawn time.
+
+- Protected state: every flip-flop of every ``tmr_reg`` and ``tmr_reg_nr`` copy and every table word (gains and pileup history) is flipped at least once, and all outputs and counters other than the mismatch and correction counters must be identical to the clean run.
+- Datapath: unprotected pipeline flip-flops, including every one on the path into the pileup history, are flipped. Only the event in flight may differ, and each detected upset must be counted.
+
+Neither campaign is built yet. Both are open.
+
+Coverage, netlist and four-state runs
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pass criterion
+     - Status
+   * - line coverage (Verilator ``--coverage-line`` on the top-level runs)
+     - at least 90% of the RTL's lines
+     - open
+   * - netlist smoke test (the synthesized netlist in place of the RTL)
+     - the smoke case passes at the pins
+     - open
+   * - four-state run (Icarus, short)
+     - no unknown value on any control output after reset
+     - open
+
+Results so far
+--------------
+
+The stand-in runs have been run. The design runs have been built and started, and fail because the core is not yet connected behind ``tau_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - lint of the testbench files (Verilator ``-Wall``)
+     - clean
+   * - stand-in, smoke case, full sequence
+     - 12 passed, 0 failed, 1,710 µs simulated, about 50 µs per second
+   * - stand-in, 11 planted faults
+     - every fault caught
+   * - design, smoke case
+     - builds, fails at config_load (no host answer in 500 µs) and alignment (no status word in 1 ms), about 19 µs simulated per second
