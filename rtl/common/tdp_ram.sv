@@ -14,7 +14,10 @@ module tdp_ram #(
   input  logic [DW-1:0] wdata_b,
   output logic [DW-1:0] rdata_b
 );
+  // Written from two clocks, as a true dual-port block is.
+  /* verilator lint_off MULTIDRIVEN */
   (* ram_style = "block" *) logic [DW-1:0] mem [0:(1<<AW)-1];
+  /* verilator lint_on MULTIDRIVEN */
 
   initial for (int i = 0; i < (1 << AW); i++) mem[i] = '0;
 

@@ -9,7 +9,10 @@ module tmr_reg_nr #(
   output logic [W-1:0] q,
   output logic         mismatch
 );
+  // The initial value is the flip-flops' power-up state.
+  /* verilator lint_off PROCASSINIT */
   (* keep *) logic [W-1:0] copy0 = INIT, copy1 = INIT, copy2 = INIT;
+  /* verilator lint_on PROCASSINIT */
   logic [W-1:0] vote0, vote1, vote2;
 
   tmr_voter #(.W(W), .COPY(0)) voter0 (.a(copy0), .b(copy1), .c(copy2), .y(vote0));
