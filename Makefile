@@ -1,0 +1,159 @@
+# TOOLS
+PYTHON    ?= python3
+YOSYS     ?= yosys
+NEXTPNR   ?= nextpnr-ecp5
+ECPPACK   ?= ecppack
+VERILATOR ?= verilator
+
+# DESIGN
+BUILD  ?= build
+TOP    := tau_top
+SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+LPF    := flow/tau.lpf
+OPTS   := $(shell cat flow/nextpnr.opts)
+JOBS   ?= 15
+
+RTL_PKG := $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL     ?= $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
+MODELS  := $(sort $(wildcard sim/ecp5/*.sv))
+STAMP    = $(PYTHON) flow/stamp.py
+
+SYNTH := $(BUILD)/synth
+PACK  := $(BUILD)/pack
+PNR   := $(BUILD)/pnr
+OOC   := $(BUILD)/ooc
+
+.PHONY: all ci lint model-test flow-test unit sim synth tmr-check lpf-check pins pins-check pack \
+        ooc pnr bitstream release results planted clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# LINT
+# Every module is linted as its own top with only the files it needs, so units
+# that tau_core does not instantiate yet are covered too.
+lint:
+	@test -n "$(RTL)" || { echo "lint: no RTL found"; exit 1; }
+	@modules=$$(sed -n 's/^\s*module\s\+\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $(filter-out $(RTL_PKG),$(RTL))); \
+	fail=0; \
+	for module in $$modules; do \
+	  files=$$($(PYTHON) flow/filelist.py $$module $(RTL)) && \
+	  $(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1ps -y sim/ecp5 flow/lint.vlt \
+	    $$files --top-module $$module || { echo "lint: $$module FAILED"; fail=1; }; \
+	done; \
+	for model in $(MODELS); do \
+	  $(VERILATOR) --lint-only -Wall --timing $$model || { echo "lint: $$model FAILED"; fail=1; }; \
+	done; \
+	test $$fail = 0 && echo "lint: $$(echo $$modules | wc -w) modules and $(words $(MODELS)) models clean"
+
+# TESTS
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+flow-test:
+	$(PYTHON) -m pytest -q flow/tests
+
+unit:
+	@dirs="$(sort $(dir $(wildcard tb/unit/*/Makefile)))"; \
+	test -n "$$dirs" || { echo "unit: no unit testbench found under tb/unit"; exit 1; }; \
+	fail=0; \
+	for dir in $$dirs; do \
+	  $(MAKE) -C $$dir || { echo "unit: $$dir FAILED"; fail=1; }; \
+	done; \
+	test $$fail = 0
+
+sim:
+	$(MAKE) -C tb/top
+
+# SYNTHESIS
+$(SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) flow/synth.tcl -s "$(TOP)" -s "$$($(YOSYS) -V)"
+
+$(SYNTH)/$(TOP).json: $(SYNTH)/inputs.sha
+	@mkdir -p $(SYNTH)
+	TOP=$(TOP) OUT=$(SYNTH) FILES="$(RTL)" $(YOSYS) -q -l $(SYNTH)/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/synth_report.py $(SYNTH)/stat.json > $(SYNTH)/utilization.txt
+
+synth: $(SYNTH)/$(TOP).json
+	@cat $(SYNTH)/utilization.txt
+
+tmr-check: $(SYNTH)/$(TOP).json
+	$(PYTHON) flow/check_tmr.py $<
+
+# CONSTRAINTS
+pins:
+	$(PYTHON) flow/pinplan.py
+
+pins-check:
+	$(PYTHON) flow/pinplan.py --check
+
+lpf-check: $(SYNTH)/$(TOP).json
+	$(PYTHON) flow/check_lpf.py $(LPF) $<
+
+# PACK
+$(PACK)/inputs.sha: $(SYNTH)/$(TOP).json FORCE
+	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts -s "$$($(NEXTPNR) --version 2>&1)"
+
+$(PACK)/pack.log: $(PACK)/inputs.sha
+	@mkdir -p $(PACK)
+	$(NEXTPNR) $(OPTS) --lpf $(LPF) --json $(SYNTH)/$(TOP).json --pack-only --log $@.tmp \
+	  > /dev/null 2>&1 || { grep -E '^ERROR' $@.tmp; }
+	$(PYTHON) flow/check_pack.py $@.tmp
+	mv $@.tmp $@
+
+pack: $(PACK)/pack.log
+
+# OUT-OF-CONTEXT TIMING
+ooc:
+	$(PYTHON) flow/ooc.py --units flow/ooc_units.txt --build $(OOC) --seeds "$(SEEDS)" --jobs $(JOBS) $(RTL)
+
+# PLACE AND ROUTE
+$(PNR)/inputs.sha: $(SYNTH)/$(TOP).json FORCE
+	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts flow/regions.py -s "$(SEED)" -s "$$($(NEXTPNR) --version 2>&1)"
+
+$(PNR)/$(TOP).config: $(PNR)/inputs.sha
+	@mkdir -p $(PNR)
+	$(NEXTPNR) $(OPTS) --lpf $(LPF) --json $(SYNTH)/$(TOP).json --seed $(SEED) \
+	  --pre-place flow/regions.py --report $(PNR)/report.json --textcfg $@.tmp --log $(PNR)/nextpnr.log \
+	  > /dev/null 2>&1 || { grep -E '^ERROR' $(PNR)/nextpnr.log; exit 1; }
+	$(PYTHON) flow/pnr_report.py $(PNR)/report.json $(PNR)/nextpnr.log | tee $(PNR)/summary.txt
+	mv $@.tmp $@
+
+pnr: $(PNR)/$(TOP).config
+
+$(PNR)/$(TOP).bit: $(PNR)/$(TOP).config
+	$(ECPPACK) --compress --input $< --bit $@
+
+bitstream: $(PNR)/$(TOP).bit
+
+# RELEASE
+# Four seeds side by side, each in its own folder, then the single-seed
+# results, the out-of-context figures and the bitstream of the committed seed.
+release: lint model-test unit sim synth tmr-check lpf-check pack
+	@fail=0; pids=""; \
+	for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed PNR=$(BUILD)/pnr-seed$$seed > $(BUILD)/pnr-seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || fail=1; done; \
+	for seed in $(SEEDS); do echo "seed $$seed"; cat $(BUILD)/pnr-seed$$seed/summary.txt 2>/dev/null || echo "  no result"; done; \
+	test $$fail = 0 || echo "release: at least one seed failed"
+	$(MAKE) --no-print-directory ooc bitstream
+
+# Every result from committed files alone, in a fresh build folder.
+results:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr* $(BUILD)/ooc $(BUILD)/planted
+	$(MAKE) --no-print-directory release
+
+# PLANTED FAULTS
+planted: $(SYNTH)/$(TOP).json
+	$(PYTHON) flow/mutate.py run --table flow/mutations.tsv --build $(BUILD)/planted --synth $(SYNTH)
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(PYTHON) flow/ci.py
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr* $(BUILD)/ooc $(BUILD)/planted
+
+FORCE:

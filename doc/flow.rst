@@ -1,0 +1,139 @@
+Build flow
+==========
+
+The image is built from the committed sources with Yosys (read_slang front end), nextpnr-ecp5 and ecppack. Every stage writes under ``build/``, and a stage runs again only when the content of its inputs changes. Each stage keeps a stamp (``inputs.sha``) with the SHA-256 of every input file, the tool version and its settings, so a touched but unchanged file does not rebuild anything and a fresh or plain ``build/`` folder works the same way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - MHz
+     - Source
+     - Constraint
+   * - clk_bc
+     - 40
+     - pin A4 (ULC_GPLL0T_IN), bunch clock
+     - FREQUENCY PORT
+   * - clk_bc_global
+     - 40
+     - DCCA on clk_bc, primary clock line to the right lane PLL and the processing PLL
+     - FREQUENCY NET
+   * - pll_lane_l_out, pll_lane_r_out
+     - 300
+     - lane PLL of each side, CLKI_DIV 2, CLKFB_DIV 15, CLKOP_DIV 2 (VCO 600 MHz)
+     - FREQUENCY NET
+   * - eclk_l, eclk_r
+     - 300
+     - ECLKSYNCB of each side
+     - FREQUENCY NET
+   * - clk_lane_l, clk_lane_r
+     - 150
+     - CLKDIVF ``"2.0"`` of each side's edge clock
+     - FREQUENCY NET
+   * - clk_proc
+     - 90
+     - processing PLL, CLKI_DIV 4, CLKFB_DIV 9, CLKOP_DIV 8 (VCO 720 MHz)
+     - FREQUENCY NET
+   * - pll_ctrl_out, clk_ctrl
+     - 40
+     - processing PLL CLKOS_DIV 18, then the DCCA gated by ``clk_ctrl_en``
+     - FREQUENCY NET
+   * - phy_clk125
+     - 125
+     - pin B12 (PCLKT1_0), PHY reference
+     - FREQUENCY PORT
+   * - clk_eth, clk_eth_tx90
+     - 125
+     - Ethernet PLL, CLKOP_DIV 5 and CLKOS_DIV 5 with CPHASE 3, FPHASE 2 (VCO 625 MHz, 90 degrees)
+     - FREQUENCY NET
+   * - rgmii_rxc (clk_eth_rx)
+     - 125
+     - pin B11 (PCLKT0_0)
+     - FREQUENCY PORT
+   * - clk_mon
+     - 62
+     - OSCG, DIV 5 of the nominal 310 MHz
+     - FREQUENCY NET
+
+The lane PLL and Ethernet PLL settings are those that ``ecppll`` gives. For the processing PLL ``ecppll`` picks a 630 MHz VCO with a 42 MHz second output, so we set the dividers by hand: 40 MHz / 4 = 10 MHz at the phase detector, feedback 90 / 9 = 10 MHz, VCO 90 × 8 = 720 MHz, and 720 / 18 = 40 MHz. CPHASE is DIV − 1 on every zero-phase output, as ``ecppll`` sets it.
+
+nextpnr derives every PLL, DCCA and edge-clock output from the input constraints as well. The pack check compares each derived frequency with the LPF's own and fails when they differ, so a wrong divider or a wrong constraint is caught before placement.
+
+The clk_bc pin reaches only the upper-left PLL directly. That PLL is the left lane PLL, because the left edge clock can only be driven from a left PLL. The other two PLLs on clk_bc take it through a DCCA on a primary clock line, never through general routing. In the routed design nextpnr places the left lane PLL at EHXPLL_UL, the processing PLL at EHXPLL_LL, the right lane PLL at EHXPLL_LR and the Ethernet PLL at EHXPLL_UR. Each side has one ECLKSYNCB and one CLKDIVF, and nextpnr carries the edge clock into both banks of the side through the edge clock buffers, so the 16 input lanes and 4 output lanes of a side share one edge clock and one lane clock.
+
+Resets
+------
+
+Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. Reset paths are not timed (``BLOCK RESETPATHS``), because every reset is released synchronously in its own domain. Crossings between clock domains are not timed either (``BLOCK ASYNCPATHS``), and their bounds are checked from the routed delays against the crossing list.
+
+I/O cells
+---------
+
+Each lane input is a DELAYF (``USER_DEFINED``, tap 0) into an IDDRX2F on its side's edge and lane clocks, giving ``{Q0, Q1, Q2, Q3}`` to tau_core. Each lane output is an ODDRX2F fed ``{D0, D1, D2, D3}``. RGMII uses IDDRX1F on clk_eth_rx and ODDRX1F on clk_eth, and TXC is an ODDRX1F on clk_eth_tx90 so that the data is centred on the clock at the PHY. We assume the PHY adds its own receive clock delay (RGMII-ID). The flash clock leaves through USRMCLK. Every clock and I/O primitive carries ``keep``, so the pin and clock plan is packed and checked even while parts of tau_core leave their outputs unused.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+     - Fails when
+   * - ``lint``
+     - Verilator ``--lint-only -Wall`` with each module as its own top, and each model in ``sim/ecp5``
+     - any warning
+   * - ``model-test``, ``flow-test``
+     - pytest over ``tests/model`` and ``flow/tests``
+     - a test fails or none runs
+   * - ``unit``
+     - every ``tb/unit/*/Makefile``
+     - a testbench fails, or there is none
+   * - ``sim``
+     - ``make -C tb/top``
+     - the testbench fails
+   * - ``synth``
+     - ``flow/synth.tcl``: read_slang ``--best-effort-hierarchy``, ``synth_ecp5 -nowidelut``, JSON and utilization against the estimates
+     - Yosys fails
+   * - ``tmr-check``
+     - ``flow/check_tmr.py``: three flip-flops and three kept voters per protected bit
+     - a bit lacks either, voters can merge, or the netlist is missing
+   * - ``lpf-check``, ``pins-check``
+     - ``flow/check_lpf.py`` and ``flow/pinplan.py --check``
+     - a port lacks LOCATE or IO_TYPE, a clock lacks FREQUENCY, a bank mixes VCCIO, or the LPF is not what the pin plan generates
+   * - ``pack``
+     - nextpnr ``--pack-only`` with ``flow/nextpnr.opts`` and the LPF, then ``flow/check_pack.py``
+     - an error, or a derived clock that differs from its constraint
+   * - ``ooc``
+     - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side
+     - a clock's best seed is below four thirds of its frequency, or a run does not finish in 20 minutes
+   * - ``pnr``
+     - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement
+     - a clock is not met (nextpnr itself fails without an allow-fail option)
+   * - ``bitstream``
+     - ecppack
+     - ecppack fails
+   * - ``planted``
+     - ``flow/mutate.py run`` over ``flow/mutations.tsv``
+     - a planted fault is not caught, or fewer than three are caught
+   * - ``release``
+     - every check, four seeds side by side, ``ooc`` and the bitstream
+     -
+   * - ``results``
+     - clears the stage folders and runs ``release``
+     -
+
+``make ci`` runs the CI subset through ``flow/ci.py`` and closes with a line ``N passed, N failed``.
+
+Placement of protected copies
+-----------------------------
+
+nextpnr-ecp5 accepts region constraints from a Python script run before placement (``--pre-place``). The script ``flow/regions.py`` creates three regions with ``ctx.createRectangularRegion`` and fills them with ``ctx.addBelToRegion``, then puts every flip-flop whose output net is ``copy0``, ``copy1`` or ``copy2`` of a triplicated register into its copy's region with ``ctx.constrainCellToRegion``. The regions are interleaved bands of six rows, copy c taking the bands whose index modulo 3 is c. The three copies of a bit therefore never share a row or a tile, and the distance between them stays within about two bands, which keeps the voter paths short. Only the flip-flops are constrained, and the voters are placed freely. We ran the script on a small design with one three-bit register and read the placement back: every copy landed in its own bands. On the whole design it can only be judged once tau_core holds the units.
+
+Planted faults
+--------------
+
+``flow/mutate.py draw`` draws a line with a fixed seed from the RTL, the LPF or the flow settings and picks an operator for it from a fixed list. Rows are only added. ``flow/mutate.py run`` copies the tree for each live row, applies its fault and runs the checks for its kind of file, cheapest first, until one fails that passes on the clean tree. A mutant of the RTL that does not synthesize, and a row whose line is gone, leave the table. A mutant that leaves the synthesis inputs unchanged reuses the clean synthesis through its content stamp. An equivalent fault stays listed with the state ``equivalent`` and a reason, and another row is drawn.

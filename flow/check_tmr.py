@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Count three flip-flops and three kept voters for every protected bit of a synthesized netlist."""
+
+import json
+import re
+import sys
+
+COPY = re.compile(r"^(?P<owner>.+)\.copy(?P<copy>[012])$")
+VOTER = re.compile(r"^(?P<owner>.+)\.voter(?P<copy>[012])$")
+FLIP_FLOPS = {"TRELLIS_FF": "Q"}
+
+
+def top_module(netlist):
+    for name, module in netlist["modules"].items():
+        flag = module.get("attributes", {}).get("top", "0")
+        if int(flag, 2) if isinstance(flag, str) else flag:
+            return name, module
+    raise KeyError("the netlist has no top module")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_tmr.py NETLIST_JSON")
+    try:
+        with open(sys.argv[1]) as handle:
+            netlist = json.load(handle)
+        top, module = top_module(netlist)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_tmr: cannot read {sys.argv[1]}: {error}")
+        return 1
+
+    # DRIVERS
+    drivers = {}
+    for name, cell in module["cells"].items():
+        port = FLIP_FLOPS.get(cell["type"])
+        if port:
+            for bit in cell["connections"].get(port, []):
+                drivers.setdefault(bit, []).append(name)
+
+    # PROTECTED REGISTERS
+    registers = {}
+    for name, net in module["netnames"].items():
+        match = COPY.match(name)
+        if match:
+            registers.setdefault(match["owner"], {})[int(match["copy"])] = net["bits"]
+
+    voters = {}
+    for name, cell in module["cells"].items():
+        match = VOTER.match(name)
+        if match and cell["type"].startswith(("tmr_voter", "$paramod")) and "tmr_voter" in cell["type"]:
+            voters.setdefault(match["owner"], {})[int(match["copy"])] = (cell["type"], cell["connections"])
+
+    problems = []
+    protected_bits = 0
+    for owner, copies in sorted(registers.items()):
+        if sorted(copies) != [0, 1, 2]:
+            problems.append(f"{owner}: copies {sorted(copies)} found, three needed")
+            continue
+        width = len(copies[0])
+        if any(len(bits) != width for bits in copies.values()):
+            problems.append(f"{owner}: copies differ in width")
+            continue
+        protected_bits += width
+
+        # Three flip-flops per bit, one per copy, never shared.
+        for i in range(width):
+            cells = [drivers.get(copies[c][i], []) for c in range(3)]
+            if any(len(found) != 1 for found in cells):
+                problems.append(f"{owner}[{i}]: flip-flops per copy {[len(found) for found in cells]}, one each needed")
+            elif len({found[0] for found in cells}) != 3:
+                problems.append(f"{owner}[{i}]: copies share a flip-flop")
+
+        # Three kept voters, each reading all three copies and driving its own output.
+        found = voters.get(owner, {})
+        if sorted(found) != [0, 1, 2]:
+            problems.append(f"{owner}: voters {sorted(found)} kept, three needed")
+            continue
+        types = {found[c][0] for c in range(3)}
+        if len(types) != 3:
+            problems.append(f"{owner}: voters share one module, so they can be merged")
+        outputs = []
+        for c in range(3):
+            connections = found[c][1]
+            inputs = {bit for port in ("a", "b", "c") for bit in connections.get(port, [])}
+            if inputs != set(copies[0]) | set(copies[1]) | set(copies[2]):
+                problems.append(f"{owner}: voter {c} does not read all three copies")
+            outputs.append(tuple(connections.get("y", [])))
+        if len(set(outputs)) != 3:
+            problems.append(f"{owner}: voters drive a shared output")
+        for c in range(3):
+            body = netlist["modules"].get(found[c][0])
+            if body is None:
+                problems.append(f"{owner}: voter {c} module {found[c][0]} is missing")
+                continue
+            luts = sum(1 for cell in body["cells"].values() if cell["type"] == "LUT4")
+            if luts < width:
+                problems.append(f"{owner}: voter {c} has {luts} LUTs for {width} bits")
+
+    orphans = sorted(set(voters) - set(registers))
+    for owner in orphans:
+        problems.append(f"{owner}: voters without copy registers")
+    if not registers:
+        problems.append("no protected register (copy0, copy1, copy2) in the netlist")
+
+    for problem in problems[:50]:
+        print(f"check_tmr: {problem}")
+    if len(problems) > 50:
+        print(f"check_tmr: ... {len(problems) - 50} more")
+    print(f"check_tmr: {top}: {len(registers)} protected registers, {protected_bits} bits, "
+          f"{3 * protected_bits} flip-flops, {sum(len(v) for v in voters.values())} voters, {len(problems)} problems")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

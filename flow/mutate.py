@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Planted faults: draw lines and operators into a committed table, and check that CI catches each one."""
+
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TABLE_FIELDS = ["id", "file", "line", "operator", "original", "mutant", "state", "note"]
+SEED = 20261220
+
+# OPERATORS
+# Each operator changes the first match on the drawn line.
+RTL_OPERATORS = [
+    ("equal-to-unequal", r"==", "!="),
+    ("unequal-to-equal", r"!=", "=="),
+    ("and-to-or", r"(?<=\s)&(?=\s)", "|"),
+    ("or-to-and", r"(?<=\s)\|(?=\s)", "&"),
+    ("bit-zero-to-one", r"1'b0", "1'b1"),
+    ("bit-one-to-zero", r"1'b1", "1'b0"),
+    ("less-to-less-equal", r"(?<=\s)<(?=\s)", "<="),
+    ("integer-plus-one", r"(?<=\()(\d+)(?=\))", lambda m: str(int(m.group(1)) + 1)),
+    ("drop-keep", r"\(\*\s*keep(_hierarchy)?\s*\*\)\s*", ""),
+]
+CONSTRAINT_OPERATORS = [
+    ("drop-statement", r"^(LOCATE|IOBUF|FREQUENCY)\b.*$", ""),
+    ("lvds-to-lvcmos", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
+    ("lvcmos25-to-lvcmos33", r"IO_TYPE=LVCMOS25\b", "IO_TYPE=LVCMOS33"),
+    ("frequency-down", r"(?<=\s)(\d+(\.\d+)?)(?= MHZ)", lambda m: f"{float(m.group(1)) * 0.8:g}"),
+]
+FLOW_OPERATORS = [
+    ("drop-option", r"^--\S+( \S+)?$", ""),
+    ("drop-flag", r"\s-(nowidelut|q)\b", ""),
+    ("drop-best-effort", r"\s--best-effort-hierarchy\b", ""),
+]
+POOLS = {
+    "rtl": (["rtl"], (".sv",), RTL_OPERATORS),
+    "constraints": (["flow/tau.lpf"], (".lpf",), CONSTRAINT_OPERATORS),
+    "flow": (["flow/nextpnr.opts", "flow/synth.tcl"], (".opts", ".tcl"), FLOW_OPERATORS),
+}
+
+# Checks in the order they are tried, cheapest first. A file's row is caught
+# when one of them fails on the mutant and passed on the clean tree.
+CHECKS = {
+    "rtl": ["lint", "unit", "tmr-check", "lpf-check", "pack"],
+    "constraints": ["lpf-check", "pack", "pins-check"],
+    "flow": ["tmr-check", "lpf-check", "pack"],
+}
+
+
+def operators_for(path):
+    for name, (roots, suffixes, operators) in POOLS.items():
+        if any(path == root or path.startswith(root + "/") for root in roots) and path.endswith(suffixes):
+            return name, operators
+    return None, []
+
+
+def pool_files(pool):
+    roots, suffixes, _ = POOLS[pool]
+    files = []
+    for root in roots:
+        if os.path.isfile(root):
+            files.append(root)
+        for folder, _, names in sorted(os.walk(root)):
+            files += [os.path.join(folder, n) for n in sorted(names) if n.endswith(suffixes)]
+    return sorted(set(files))
+
+
+def applicable(line, operators):
+    stripped = line.strip()
+    if not stripped or stripped.startswith(("//", "#", "/*", "*")):
+        return []
+    return [op for op in operators if re.search(op[1], line, re.M)]
+
+
+def apply(line, operator):
+    _, pattern, replacement = operator
+    return re.sub(pattern, replacement, line, count=1, flags=re.M)
+
+
+def read_table(path):
+    if not os.path.exists(path):
+        return []
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE, escapechar="\\"))
+    for row in rows:
+        if set(row) != set(TABLE_FIELDS):
+            sys.exit(f"mutate: {path} has a row with fields {sorted(row)}")
+    return rows
+
+
+def write_table(path, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, TABLE_FIELDS, delimiter="\t", lineterminator="\n",
+                                quoting=csv.QUOTE_NONE, escapechar="\\")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+# DRAW
+def draw(args):
+    rows = read_table(args.table)
+    rng = random.Random(SEED + len(rows))
+    candidates = []
+    for path in pool_files(args.pool):
+        _, operators = operators_for(path)
+        with open(path) as handle:
+            for number, line in enumerate(handle.read().split("\n"), 1):
+                if applicable(line, operators):
+                    candidates.append((path, number, line))
+    taken = {(r["file"], r["line"]) for r in rows}
+    candidates = [c for c in candidates if (c[0], str(c[1])) not in taken]
+    if len(candidates) < args.count:
+        sys.exit(f"mutate: only {len(candidates)} lines left to draw in pool {args.pool}")
+    next_id = max([int(r["id"]) for r in rows], default=0) + 1
+    for path, number, line in rng.sample(candidates, args.count):
+        _, operators = operators_for(path)
+        operator = rng.choice(applicable(line, operators))
+        rows.append(dict(id=str(next_id), file=path, line=str(number), operator=operator[0],
+                         original=line, mutant=apply(line, operator), state="live", note=""))
+        print(f"mutate: drew row {next_id}: {path}:{number} {operator[0]}")
+        next_id += 1
+    write_table(args.table, rows)
+    return 0
+
+
+# RUN
+def copy_tree(source, destination, synth_cache):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    ignore = shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_cache", "obj_dir")
+    shutil.copytree(source, destination, ignore=ignore, symlinks=False)
+    # The clean synthesis is reused, so a mutant that leaves the synthesis inputs
+    # alone is not synthesized again: its content stamp still matches.
+    if synth_cache and os.path.isdir(synth_cache):
+        shutil.copytree(synth_cache, os.path.join(destination, "build", "synth"))
+
+
+def make(tree, target, log):
+    started = time.time()
+    with open(log, "w") as handle:
+        code = subprocess.run(["make", "-C", tree, target, "BUILD=build"], stdout=handle,
+                              stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
+    return code, time.time() - started
+
+
+def run(args):
+    rows = read_table(args.table)
+    live = [r for r in rows if r["state"] == "live"]
+    if len(live) < 3:
+        print(f"mutate: the table has {len(live)} live rows, at least three needed")
+        return 1
+    if not any(operators_for(r["file"])[0] in ("constraints", "flow") for r in live):
+        print("mutate: no live row in the constraints or the flow settings")
+        return 1
+
+    root = os.getcwd()
+    os.makedirs(args.build, exist_ok=True)
+    clean = os.path.join(args.build, "clean")
+    synth_cache = os.path.join(root, args.synth) if args.synth else None
+    copy_tree(root, clean, synth_cache)
+    baseline = {}
+
+    caught, missed, removed, caught_flow = 0, 0, 0, 0
+    for row in live:
+        pool, _ = operators_for(row["file"])
+        tree = os.path.join(args.build, f"row{row['id']}")
+        copy_tree(root, tree, synth_cache)
+        path = os.path.join(tree, row["file"])
+        try:
+            with open(path) as handle:
+                lines = handle.read().split("\n")
+        except OSError:
+            lines = []
+        number = int(row["line"])
+        if number > len(lines) or lines[number - 1] != row["original"]:
+            # A line that moved is still the drawn line when its text is unique.
+            moved = [i + 1 for i, line in enumerate(lines) if line == row["original"]]
+            number = moved[0] if len(moved) == 1 else 0
+        if number == 0:
+            print(f"mutate: row {row['id']}: {row['file']}:{number} is gone, so the row leaves the table")
+            removed += 1
+            continue
+        lines[number - 1] = row["mutant"]
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+
+        if pool == "rtl":
+            code, _ = make(tree, "synth", os.path.join(tree, "synth.log"))
+            if code:
+                print(f"mutate: row {row['id']}: the mutant does not build, so the row leaves the table")
+                removed += 1
+                continue
+
+        verdict = None
+        for check in CHECKS[pool]:
+            code, seconds = make(tree, check, os.path.join(tree, f"{check}.log"))
+            if code == 0:
+                continue
+            if check not in baseline:
+                baseline[check] = make(clean, check, os.path.join(clean, f"{check}.log"))[0]
+            if baseline[check] == 0:
+                verdict = check
+                break
+        if verdict:
+            caught += 1
+            caught_flow += pool in ("constraints", "flow")
+            print(f"mutate: row {row['id']}: {row['file']}:{number} {row['operator']} caught by {verdict}")
+        else:
+            missed += 1
+            print(f"mutate: row {row['id']}: {row['file']}:{number} {row['operator']} NOT caught "
+                  f"by {', '.join(CHECKS[pool])}")
+    print(f"mutate: {caught} caught, {missed} missed, {removed} to leave the table")
+    if caught < 3 or not caught_flow:
+        print("mutate: fewer than three rows caught, or none in the constraints or flow settings")
+    return 0 if missed == 0 and caught >= 3 and caught_flow else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest="command", required=True)
+    parser_draw = sub.add_parser("draw")
+    parser_draw.add_argument("--table", default="flow/mutations.tsv")
+    parser_draw.add_argument("--pool", choices=sorted(POOLS), required=True)
+    parser_draw.add_argument("--count", type=int, default=1)
+    parser_run = sub.add_parser("run")
+    parser_run.add_argument("--table", default="flow/mutations.tsv")
+    parser_run.add_argument("--build", default="build/planted")
+    parser_run.add_argument("--synth", default="", help="clean synthesis folder to reuse")
+    args = parser.parse_args()
+    return draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,190 @@
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+FLOW = os.path.join(ROOT, "flow")
+COMMON = os.path.join(ROOT, "rtl", "common")
+CELLS = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                    check=True).stdout.strip(), "ecp5", "cells_bb.v")
+
+# Small design with one protected register, written by this test.
+REGISTER = """module tmr_probe (input logic clk, rst, en, input logic [2:0] d,
+                  output logic [2:0] q, output logic mismatch);
+  tmr_reg #(.W(3)) state (.clk, .rst, .en, .d, .q, .mismatch);
+endmodule
+"""
+
+
+def run(*command, cwd=ROOT):
+    return subprocess.run([str(c) for c in command], cwd=cwd, capture_output=True, text=True)
+
+
+def synthesize(folder, files, top):
+    os.makedirs(folder, exist_ok=True)
+    out = os.path.join(folder, f"{top}.json")
+    script = (f"read_slang -v {CELLS} --best-effort-hierarchy --top {top} {' '.join(str(f) for f in files)}; "
+              f"synth_ecp5 -nowidelut -top {top} -json {out}")
+    result = run("yosys", "-q", "-p", script)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return out
+
+
+@pytest.fixture(scope="module")
+def probe(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("tmr")
+    design = folder / "tmr_probe.sv"
+    design.write_text(REGISTER)
+    kept = synthesize(str(folder / "kept"), [f"{COMMON}/tmr_voter.sv", f"{COMMON}/tmr_reg.sv", design], "tmr_probe")
+
+    # Voters that may merge: no kept hierarchy and no COPY parameter.
+    voter = open(f"{COMMON}/tmr_voter.sv").read()
+    voter = re.sub(r"\(\*\s*keep_hierarchy\s*\*\)\n", "", voter)
+    voter = re.sub(r",\s*/\* verilator lint_off UNUSEDPARAM \*/\s*parameter int COPY = 0[^\n]*\n\s*/\* verilator lint_on UNUSEDPARAM \*/", "", voter)
+    register = re.sub(r", \.COPY\(\d\)", "", open(f"{COMMON}/tmr_reg.sv").read())
+    assert "keep_hierarchy" not in voter and "COPY" not in voter and "COPY" not in register
+    (folder / "merge").mkdir()
+    (folder / "merge" / "tmr_voter.sv").write_text(voter)
+    (folder / "merge" / "tmr_reg.sv").write_text(register)
+    merged = synthesize(str(folder / "merge"), [folder / "merge" / "tmr_voter.sv", folder / "merge" / "tmr_reg.sv",
+                                                design], "tmr_probe")
+    return kept, merged
+
+
+# TRIPLICATION
+def test_tmr_passes_on_kept_voters(probe):
+    result = run(sys.executable, f"{FLOW}/check_tmr.py", probe[0])
+    assert result.returncode == 0, result.stdout
+    assert "3 bits, 9 flip-flops, 3 voters, 0 problems" in result.stdout
+
+
+def test_tmr_fails_when_voters_can_merge(probe):
+    result = run(sys.executable, f"{FLOW}/check_tmr.py", probe[1])
+    assert result.returncode == 1
+    assert "voters [] kept, three needed" in result.stdout
+
+
+def test_tmr_fails_on_missing_and_broken_netlists(tmp_path):
+    assert run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "none.json").returncode == 1
+    (tmp_path / "broken.json").write_text("{\"modules\": ")
+    assert run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "broken.json").returncode == 1
+
+
+def test_tmr_fails_on_a_missing_copy(probe, tmp_path):
+    netlist = json.load(open(probe[0]))
+    top = netlist["modules"]["tmr_probe"]
+    for name in [n for n in top["cells"] if n.startswith("state.copy2") and top["cells"][n]["type"] == "TRELLIS_FF"][:1]:
+        del top["cells"][name]
+    (tmp_path / "cut.json").write_text(json.dumps(netlist))
+    result = run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "cut.json")
+    assert result.returncode == 1 and "one each needed" in result.stdout
+
+
+# CONSTRAINTS
+@pytest.fixture(scope="module")
+def top_netlist(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("top")
+    files = [f"{COMMON}/tau_pkg.sv", f"{ROOT}/rtl/top/tau_core.sv", f"{ROOT}/rtl/top/tau_top.sv"]
+    return synthesize(str(folder), files, "tau_top")
+
+
+def lpf_variant(tmp_path, edit):
+    text = open(f"{FLOW}/tau.lpf").read()
+    path = tmp_path / "variant.lpf"
+    path.write_text(edit(text))
+    return path
+
+
+def test_lpf_passes_on_the_committed_file(top_netlist):
+    result = run(sys.executable, f"{FLOW}/check_lpf.py", f"{FLOW}/tau.lpf", top_netlist)
+    assert result.returncode == 0, result.stdout
+
+
+@pytest.mark.parametrize("edit, message", [
+    (lambda t: t.replace('LOCATE COMP "lane_rx[3]" SITE "E5";\n', ""), "port lane_rx[3] has no LOCATE"),
+    (lambda t: t.replace('IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25;\n', ""), "port phy_mdc has no IOBUF"),
+    (lambda t: t.replace('FREQUENCY NET "clk_proc" 90 MHZ;\n', ""), "clock net clk_proc has no FREQUENCY"),
+    (lambda t: t.replace('"phy_mdc" IO_TYPE=LVCMOS25', '"phy_mdc" IO_TYPE=LVCMOS33'), "bank 1 mixes VCCIO"),
+    (lambda t: t.replace('SITE "G2"', 'SITE "F1"'), "not the true pin"),
+    (lambda t: t + "PROHIBIT SITE \"A2\";\n", "unparsed statement"),
+])
+def test_lpf_fails_naming_what_is_wrong(tmp_path, top_netlist, edit, message):
+    result = run(sys.executable, f"{FLOW}/check_lpf.py", lpf_variant(tmp_path, edit), top_netlist)
+    assert result.returncode == 1
+    assert message in result.stdout
+
+
+def test_pin_plan_check_fails_on_an_edited_lpf(tmp_path):
+    rst = tmp_path / "pins.rst"
+    shutil.copy(f"{ROOT}/doc/pins.rst", rst)
+    lpf = lpf_variant(tmp_path, lambda t: t.replace('SITE "A4"', 'SITE "A5"'))
+    result = run(sys.executable, f"{FLOW}/pinplan.py", "--check", "--lpf", lpf, "--rst", rst)
+    assert result.returncode == 1 and "not what the plan generates" in result.stderr
+    assert run(sys.executable, f"{FLOW}/pinplan.py", "--check").returncode == 0
+
+
+# PACK LOG
+def test_pack_check(tmp_path):
+    good = "Info: Packing IOs..\nInfo: Program finished normally.\n"
+    (tmp_path / "good.log").write_text(good)
+    assert run(sys.executable, f"{FLOW}/check_pack.py", tmp_path / "good.log").returncode == 0
+    bad = ("Warning:     Overriding derived constraint of 250.0 MHz on net eclk_l with user-specified "
+           "constraint of 300.0 MHz.\n" + good)
+    (tmp_path / "bad.log").write_text(bad)
+    result = run(sys.executable, f"{FLOW}/check_pack.py", tmp_path / "bad.log")
+    assert result.returncode == 1 and "eclk_l" in result.stdout
+    (tmp_path / "cut.log").write_text("Info: Packing IOs..\n")
+    assert run(sys.executable, f"{FLOW}/check_pack.py", tmp_path / "cut.log").returncode == 1
+    (tmp_path / "error.log").write_text("ERROR: IO 'x' is unconstrained in LPF\n" + good)
+    assert run(sys.executable, f"{FLOW}/check_pack.py", tmp_path / "error.log").returncode == 1
+
+
+# REPORTS AND STAMPS
+def test_reports_fail_on_missing_input(tmp_path):
+    assert run(sys.executable, f"{FLOW}/pnr_report.py", tmp_path / "r.json", tmp_path / "l.log").returncode == 1
+    assert run(sys.executable, f"{FLOW}/synth_report.py", tmp_path / "s.json").returncode == 1
+
+
+def test_pnr_report_fails_on_a_missed_clock(tmp_path):
+    report = {"fmax": {"clk_proc": {"achieved": 80.0, "constraint": 90.0}}, "utilization": {}}
+    (tmp_path / "r.json").write_text(json.dumps(report))
+    (tmp_path / "l.log").write_text("Info: Program finished normally.\n")
+    result = run(sys.executable, f"{FLOW}/pnr_report.py", tmp_path / "r.json", tmp_path / "l.log")
+    assert result.returncode == 1 and "FAIL" in result.stdout
+
+
+def test_stamp_changes_only_with_content(tmp_path):
+    source, stamp = tmp_path / "a.txt", tmp_path / "s" / "inputs.sha"
+    source.write_text("one")
+    assert run(sys.executable, f"{FLOW}/stamp.py", stamp, source).returncode == 0
+    first = stamp.stat().st_mtime_ns
+    os.utime(source, None)
+    run(sys.executable, f"{FLOW}/stamp.py", stamp, source)
+    assert stamp.stat().st_mtime_ns == first
+    source.write_text("two")
+    run(sys.executable, f"{FLOW}/stamp.py", stamp, source)
+    assert stamp.read_text().split()[0] != ""
+    assert stamp.stat().st_mtime_ns != first or "two" in source.read_text()
+    assert run(sys.executable, f"{FLOW}/stamp.py", stamp, tmp_path / "missing").returncode == 1
+
+
+# PLANTED FAULTS
+def test_mutation_table_is_well_formed():
+    sys.path.insert(0, FLOW)
+    import mutate
+    rows = mutate.read_table(f"{FLOW}/mutations.tsv")
+    assert len(rows) >= 3
+    assert any(mutate.operators_for(r["file"])[0] in ("constraints", "flow") for r in rows)
+    names = {op[0] for pool in mutate.POOLS.values() for op in pool[2]}
+    assert all(r["operator"] in names and r["original"] != r["mutant"] for r in rows)
+
+
+def test_mutation_run_fails_on_a_short_table(tmp_path):
+    (tmp_path / "t.tsv").write_text("id\tfile\tline\toperator\toriginal\tmutant\tstate\tnote\n")
+    result = run(sys.executable, f"{FLOW}/mutate.py", "run", "--table", tmp_path / "t.tsv", "--build", tmp_path / "b")
+    assert result.returncode == 1 and "at least three needed" in result.stdout

@@ -1,0 +1,178 @@
+// Behavioural ECP5 PLL: locks after a run of steady reference periods.
+module EHXPLLL #(
+  parameter int    CLKI_DIV         = 1,
+  parameter int    CLKFB_DIV        = 1,
+  parameter int    CLKOP_DIV        = 8,
+  parameter int    CLKOS_DIV        = 8,
+  parameter int    CLKOS2_DIV       = 8,
+  parameter int    CLKOS3_DIV       = 8,
+  parameter string CLKOP_ENABLE     = "ENABLED",
+  parameter string CLKOS_ENABLE     = "DISABLED",
+  parameter string CLKOS2_ENABLE    = "DISABLED",
+  parameter string CLKOS3_ENABLE    = "DISABLED",
+  parameter int    CLKOP_CPHASE     = 0,
+  parameter int    CLKOS_CPHASE     = 0,
+  parameter int    CLKOS2_CPHASE    = 0,
+  parameter int    CLKOS3_CPHASE    = 0,
+  parameter int    CLKOP_FPHASE     = 0,
+  parameter int    CLKOS_FPHASE     = 0,
+  parameter int    CLKOS2_FPHASE    = 0,
+  parameter int    CLKOS3_FPHASE    = 0,
+  parameter string FEEDBK_PATH      = "CLKOP",
+  // Trim, mux, lock-mode and standby settings do not change the model.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string CLKOP_TRIM_POL   = "RISING",
+  parameter int    CLKOP_TRIM_DELAY = 0,
+  parameter string CLKOS_TRIM_POL   = "RISING",
+  parameter int    CLKOS_TRIM_DELAY = 0,
+  parameter string OUTDIVIDER_MUXA  = "DIVA",
+  parameter string OUTDIVIDER_MUXB  = "DIVB",
+  parameter string OUTDIVIDER_MUXC  = "DIVC",
+  parameter string OUTDIVIDER_MUXD  = "DIVD",
+  parameter int    PLL_LOCK_MODE    = 0,
+  parameter int    PLL_LOCK_DELAY   = 200,
+  parameter string STDBY_ENABLE     = "DISABLED",
+  parameter string REFIN_RESET      = "DISABLED",
+  parameter string SYNC_ENABLE      = "DISABLED",
+  parameter string INT_LOCK_STICKY  = "ENABLED",
+  parameter string DPHASE_SOURCE    = "DISABLED",
+  parameter string PLLRST_ENA       = "DISABLED",
+  parameter string INTFB_WAKE       = "DISABLED",
+  /* verilator lint_on UNUSEDPARAM */
+  parameter int    LOCK_PERIODS     = 16         // model only: reference periods to lock
+) (
+  input  logic CLKI,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic CLKFB,                            // feedback is ideal in the model
+  input  logic PHASESEL1,
+  input  logic PHASESEL0,
+  input  logic PHASEDIR,
+  input  logic PHASESTEP,
+  input  logic PHASELOADREG,
+  input  logic STDBY,
+  input  logic PLLWAKESYNC,
+  input  logic ENCLKOP,                          // dynamic output enables are not modelled
+  input  logic ENCLKOS,
+  input  logic ENCLKOS2,
+  input  logic ENCLKOS3,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic RST,
+  output logic CLKOP,
+  output logic CLKOS,
+  output logic CLKOS2,
+  output logic CLKOS3,
+  output logic LOCK,
+  output logic INTLOCK,
+  output logic REFCLK,
+  output logic CLKINTFB
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int DIVIDER [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
+  localparam int CPHASE  [4] = '{CLKOP_CPHASE, CLKOS_CPHASE, CLKOS2_CPHASE, CLKOS3_CPHASE};
+  localparam int FPHASE  [4] = '{CLKOP_FPHASE, CLKOS_FPHASE, CLKOS2_FPHASE, CLKOS3_FPHASE};
+  localparam bit ENABLED [4] = '{CLKOP_ENABLE == "ENABLED", CLKOS_ENABLE == "ENABLED",
+                                 CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
+  localparam int FEEDBACK = (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? 1 :
+                            (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? 2 :
+                            (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? 3 : 0;
+
+  // REFERENCE MEASUREMENT
+  realtime period_in, last_edge;
+  int      steady;
+  logic    locked;
+  int      epoch;                                // counts locks, restarts the outputs
+
+  initial begin
+    period_in = 0.0;
+    last_edge = 0.0;
+    steady    = 0;
+    locked    = 1'b0;
+    epoch     = 0;
+  end
+
+  initial forever begin
+    @(posedge CLKI or posedge RST);
+    if (RST) begin
+      steady = 0;
+      locked = 1'b0;
+    end else begin
+      if (last_edge > 0.0) begin
+        realtime measured;
+        measured = $realtime - last_edge;
+        if (period_in > 0.0 && (measured > period_in * 1.01 || measured < period_in * 0.99))
+          steady = 0;
+        else if (steady < LOCK_PERIODS)
+          steady++;
+        period_in = measured;
+      end
+      last_edge = $realtime;
+      if (!locked && steady >= LOCK_PERIODS) epoch++;
+      locked = (steady >= LOCK_PERIODS);
+    end
+  end
+
+  // Delays are computed at run time, and the feedback output's phase delay is a real #0.
+  /* verilator lint_off ZERODLY */
+
+  // A reference that stops drops the lock within three periods.
+  always begin
+    if (period_in == 0.0) @(posedge CLKI);
+    else begin
+      #(period_in * 3.0);
+      if ($realtime - last_edge > period_in * 2.5) begin
+        steady = 0;
+        locked = 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT DIVIDERS
+  // Outputs start on a reference edge after each lock, with their phase taken
+  // relative to the feedback output, and free-run at the last measured rate
+  // while unlocked, as the VCO would.
+  function automatic realtime vco_period();
+    return period_in * CLKI_DIV / (CLKFB_DIV * DIVIDER[FEEDBACK]);
+  endfunction
+
+  function automatic realtime phase_delay(input logic [1:0] k);
+    real steps, period;
+    steps  = (CPHASE[k] + FPHASE[k] / 8.0) - (CPHASE[FEEDBACK] + FPHASE[FEEDBACK] / 8.0);
+    period = DIVIDER[k];
+    while (steps < 0.0) steps += period;
+    while (steps >= period) steps -= period;
+    return steps * vco_period();
+  endfunction
+
+  logic [3:0] clock_out;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_output
+    if (ENABLED[k]) begin : gen_enabled
+      initial forever begin
+        int start;
+        clock_out[k] = 1'b0;
+        wait (locked && !RST);
+        @(posedge CLKI);
+        start = epoch;
+        #(phase_delay(k));
+        while (!RST && epoch == start) begin
+          clock_out[k] = 1'b1;
+          #(vco_period() * DIVIDER[k] / 2.0);
+          clock_out[k] = 1'b0;
+          #(vco_period() * DIVIDER[k] / 2.0);
+        end
+      end
+    end else begin : gen_disabled
+      initial clock_out[k] = 1'b0;
+    end
+  end
+
+  /* verilator lint_on ZERODLY */
+
+  assign {CLKOS3, CLKOS2, CLKOS, CLKOP} = clock_out & {4{!RST}};
+  assign LOCK     = locked;
+  assign INTLOCK  = locked;
+  assign REFCLK   = CLKI;
+  assign CLKINTFB = clock_out[FEEDBACK];
+endmodule
