@@ -7,7 +7,8 @@ import sys
 
 COPY = re.compile(r"^(?P<owner>.+)\.copy(?P<copy>[012])$")
 VOTER = re.compile(r"^(?P<owner>.+)\.voter(?P<copy>[012])$")
-FLIP_FLOPS = {"TRELLIS_FF": "Q"}
+FLOP = re.compile(r"^(?P<owner>.+)\.flop(?P<copy>[012])$")
+FLIP_FLOP = "TRELLIS_FF"
 
 
 def top_module(netlist):
@@ -29,20 +30,18 @@ def main():
         print(f"check_tmr: cannot read {sys.argv[1]}: {error}")
         return 1
 
-    # DRIVERS
-    drivers = {}
-    for name, cell in module["cells"].items():
-        port = FLIP_FLOPS.get(cell["type"])
-        if port:
-            for bit in cell["connections"].get(port, []):
-                drivers.setdefault(bit, []).append(name)
-
     # PROTECTED REGISTERS
     registers = {}
     for name, net in module["netnames"].items():
         match = COPY.match(name)
         if match:
             registers.setdefault(match["owner"], {})[int(match["copy"])] = net["bits"]
+
+    flops = {}
+    for name, cell in module["cells"].items():
+        match = FLOP.match(name)
+        if match and "tmr_copy" in cell["type"]:
+            flops.setdefault(match["owner"], {})[int(match["copy"])] = (cell["type"], cell["connections"])
 
     voters = {}
     for name, cell in module["cells"].items():
@@ -62,13 +61,20 @@ def main():
             continue
         protected_bits += width
 
-        # Three flip-flops per bit, one per copy, never shared.
-        for i in range(width):
-            cells = [drivers.get(copies[c][i], []) for c in range(3)]
-            if any(len(found) != 1 for found in cells):
-                problems.append(f"{owner}[{i}]: flip-flops per copy {[len(found) for found in cells]}, one each needed")
-            elif len({found[0] for found in cells}) != 3:
-                problems.append(f"{owner}[{i}]: copies share a flip-flop")
+        # Three kept copies, each a module of its own holding one flip-flop per bit.
+        held = flops.get(owner, {})
+        if sorted(held) != [0, 1, 2]:
+            problems.append(f"{owner}: kept copies {sorted(held)} found, three needed")
+            continue
+        if len({held[c][0] for c in range(3)}) != 3:
+            problems.append(f"{owner}: copies share one module, so they can be merged")
+        for c in range(3):
+            if held[c][1].get("q", []) != copies[c]:
+                problems.append(f"{owner}: copy {c} is not driven by its own kept flip-flops")
+            body = netlist["modules"].get(held[c][0])
+            count = 0 if body is None else sum(1 for cell in body["cells"].values() if cell["type"] == FLIP_FLOP)
+            if count != width:
+                problems.append(f"{owner}: copy {c} holds {count} flip-flops for {width} bits")
 
         # Three kept voters, each reading all three copies and driving its own output.
         found = voters.get(owner, {})

@@ -9,7 +9,12 @@ set cells  [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 # ELABORATION
 # The ECP5 cell library is read by slang as a library file, because blackboxes
 # loaded by read_verilog -lib lose their parameters for slang.
-read_slang -v $cells --best-effort-hierarchy --top $top {*}$files
+# Voters and copies stay black boxes through slang and are read again
+# afterwards, so every instance with one width and copy shares a kept module
+# and ABC maps each once.
+set kept [list [lsearch -inline $files *tmr_voter.sv] [lsearch -inline $files *tmr_copy.sv]]
+read_slang -v $cells --blackboxed-module tmr_voter --blackboxed-module tmr_copy --top $top {*}$files
+read_verilog -sv -overwrite {*}$kept
 hierarchy -check -top $top
 
 # MAPPING

@@ -25,11 +25,16 @@ def run(*command, cwd=ROOT):
     return subprocess.run([str(c) for c in command], cwd=cwd, capture_output=True, text=True)
 
 
-def synthesize(folder, files, top):
+def synthesize(folder, files, top, blackboxes=()):
+    # Same elaboration as flow/synth.tcl: kept modules are read again after slang.
     os.makedirs(folder, exist_ok=True)
     out = os.path.join(folder, f"{top}.json")
-    script = (f"read_slang -v {CELLS} --best-effort-hierarchy --top {top} {' '.join(str(f) for f in files)}; "
-              f"synth_ecp5 -nowidelut -top {top} -json {out}")
+    kept = [str(f) for f in files if os.path.basename(str(f)) in ("tmr_voter.sv", "tmr_copy.sv")]
+    boxes = " ".join(f"--blackboxed-module {m}" for m in ["tmr_voter", "tmr_copy", *blackboxes])
+
+    script = (f"read_slang -v {CELLS} {boxes} --top {top} {' '.join(str(f) for f in files)}; "
+              + (f"read_verilog -sv -overwrite {' '.join(kept)}; " if kept else "")
+              + f"hierarchy -top {top}; synth_ecp5 -nowidelut -top {top} -json {out}")
     result = run("yosys", "-q", "-p", script)
     assert result.returncode == 0, result.stdout + result.stderr
     return out
@@ -40,19 +45,23 @@ def probe(tmp_path_factory):
     folder = tmp_path_factory.mktemp("tmr")
     design = folder / "tmr_probe.sv"
     design.write_text(REGISTER)
-    kept = synthesize(str(folder / "kept"), [f"{COMMON}/tmr_voter.sv", f"{COMMON}/tmr_reg.sv", design], "tmr_probe")
+    kept = synthesize(str(folder / "kept"), [f"{COMMON}/tmr_voter.sv", f"{COMMON}/tmr_copy.sv",
+                                             f"{COMMON}/tmr_reg.sv", design], "tmr_probe")
 
-    # Voters that may merge: no kept hierarchy and no COPY parameter.
-    voter = open(f"{COMMON}/tmr_voter.sv").read()
-    voter = re.sub(r"\(\*\s*keep_hierarchy\s*\*\)\n", "", voter)
-    voter = re.sub(r",\s*/\* verilator lint_off UNUSEDPARAM \*/\s*parameter int COPY = 0[^\n]*\n\s*/\* verilator lint_on UNUSEDPARAM \*/", "", voter)
+    # Voters and copies that may merge: no kept hierarchy and no COPY parameter.
+    strip = lambda text: re.sub(r",?\s*/\* verilator lint_off UNUSEDPARAM \*/\s*parameter int COPY = 0[^\n]*\n\s*/\* verilator lint_on UNUSEDPARAM \*/",
+                                "", re.sub(r"\(\*\s*keep_hierarchy\s*\*\)\n", "", text))
+    voter = strip(open(f"{COMMON}/tmr_voter.sv").read())
+    copy = strip(open(f"{COMMON}/tmr_copy.sv").read())
     register = re.sub(r", \.COPY\(\d\)", "", open(f"{COMMON}/tmr_reg.sv").read())
-    assert "keep_hierarchy" not in voter and "COPY" not in voter and "COPY" not in register
+    for text in (voter, copy, register):
+        assert "keep_hierarchy" not in text and "COPY" not in text
     (folder / "merge").mkdir()
     (folder / "merge" / "tmr_voter.sv").write_text(voter)
+    (folder / "merge" / "tmr_copy.sv").write_text(copy)
     (folder / "merge" / "tmr_reg.sv").write_text(register)
-    merged = synthesize(str(folder / "merge"), [folder / "merge" / "tmr_voter.sv", folder / "merge" / "tmr_reg.sv",
-                                                design], "tmr_probe")
+    merged = synthesize(str(folder / "merge"), [folder / "merge" / "tmr_voter.sv", folder / "merge" / "tmr_copy.sv",
+                                                folder / "merge" / "tmr_reg.sv", design], "tmr_probe")
     return kept, merged
 
 
@@ -66,7 +75,7 @@ def test_tmr_passes_on_kept_voters(probe):
 def test_tmr_fails_when_voters_can_merge(probe):
     result = run(sys.executable, f"{FLOW}/check_tmr.py", probe[1])
     assert result.returncode == 1
-    assert "voters [] kept, three needed" in result.stdout
+    assert "kept copies [] found, three needed" in result.stdout
 
 
 def test_tmr_fails_on_missing_and_broken_netlists(tmp_path):
@@ -77,19 +86,21 @@ def test_tmr_fails_on_missing_and_broken_netlists(tmp_path):
 
 def test_tmr_fails_on_a_missing_copy(probe, tmp_path):
     netlist = json.load(open(probe[0]))
-    top = netlist["modules"]["tmr_probe"]
-    for name in [n for n in top["cells"] if n.startswith("state.copy2") and top["cells"][n]["type"] == "TRELLIS_FF"][:1]:
-        del top["cells"][name]
+    del netlist["modules"]["tmr_probe"]["cells"]["state.flop2"]
     (tmp_path / "cut.json").write_text(json.dumps(netlist))
     result = run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "cut.json")
-    assert result.returncode == 1 and "one each needed" in result.stdout
+    assert result.returncode == 1 and "kept copies [0, 1] found, three needed" in result.stdout
 
 
 # CONSTRAINTS
 @pytest.fixture(scope="module")
 def top_netlist(tmp_path_factory):
     folder = tmp_path_factory.mktemp("top")
-    files = [f"{COMMON}/tau_pkg.sv", f"{ROOT}/rtl/top/tau_core.sv", f"{ROOT}/rtl/top/tau_top.sv"]
+    # The core's port list alone, so the pin checks do not wait for the whole design.
+    core = open(f"{ROOT}/rtl/top/tau_core.sv").read()
+    stub = folder / "tau_core.sv"
+    stub.write_text(core[:core.index("\n);\n") + 4] + "endmodule\n")
+    files = [f"{COMMON}/tau_pkg.sv", f"{ROOT}/rtl/host/host_pkg.sv", stub, f"{ROOT}/rtl/top/tau_top.sv"]
     return synthesize(str(folder), files, "tau_top")
 
 

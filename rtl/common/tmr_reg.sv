@@ -13,23 +13,19 @@ module tmr_reg #(
   (* keep *) logic [W-1:0] copy0, copy1, copy2;
   logic [W-1:0] vote0, vote1, vote2;
 
-  // Rotated inputs and distinct parameters keep the voters apart in synthesis.
+  // Each copy and each voter is its own kept module with its own parameter,
+  // and the voters see rotated inputs, so synthesis cannot merge them even
+  // when every copy loads the same d.
   tmr_voter #(.W(W), .COPY(0)) voter0 (.a(copy0), .b(copy1), .c(copy2), .y(vote0));
   tmr_voter #(.W(W), .COPY(1)) voter1 (.a(copy1), .b(copy2), .c(copy0), .y(vote1));
   tmr_voter #(.W(W), .COPY(2)) voter2 (.a(copy2), .b(copy0), .c(copy1), .y(vote2));
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) copy0 <= RESET;
-    else     copy0 <= en ? d : vote0;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) copy1 <= RESET;
-    else     copy1 <= en ? d : vote1;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) copy2 <= RESET;
-    else     copy2 <= en ? d : vote2;
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(0)) flop0 (.clk, .rst, .d(en ? d : vote0), .q(copy0));
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(1)) flop1 (.clk, .rst, .d(en ? d : vote1), .q(copy1));
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(2)) flop2 (.clk, .rst, .d(en ? d : vote2), .q(copy2));
 
   assign q = vote0;
-  assign mismatch = (copy0 != copy1) || (copy1 != copy2);
+  // Each copy is compared with its own voter, so every voter is in use even
+  // when en is tied high and the copies load d directly.
+  assign mismatch = (copy0 != vote0) || (copy1 != vote1) || (copy2 != vote2);
 endmodule

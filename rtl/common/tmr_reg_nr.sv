@@ -9,20 +9,19 @@ module tmr_reg_nr #(
   output logic [W-1:0] q,
   output logic         mismatch
 );
-  // The initial value is the flip-flops' power-up state.
-  /* verilator lint_off PROCASSINIT */
-  (* keep *) logic [W-1:0] copy0 = INIT, copy1 = INIT, copy2 = INIT;
-  /* verilator lint_on PROCASSINIT */
+  (* keep *) logic [W-1:0] copy0, copy1, copy2;
   logic [W-1:0] vote0, vote1, vote2;
 
   tmr_voter #(.W(W), .COPY(0)) voter0 (.a(copy0), .b(copy1), .c(copy2), .y(vote0));
   tmr_voter #(.W(W), .COPY(1)) voter1 (.a(copy1), .b(copy2), .c(copy0), .y(vote1));
   tmr_voter #(.W(W), .COPY(2)) voter2 (.a(copy2), .b(copy0), .c(copy1), .y(vote2));
 
-  always_ff @(posedge clk) copy0 <= en ? d : vote0;
-  always_ff @(posedge clk) copy1 <= en ? d : vote1;
-  always_ff @(posedge clk) copy2 <= en ? d : vote2;
+  tmr_copy #(.W(W), .RESET(INIT), .HAS_RESET(1'b0), .COPY(0)) flop0 (.clk, .rst(1'b0), .d(en ? d : vote0), .q(copy0));
+  tmr_copy #(.W(W), .RESET(INIT), .HAS_RESET(1'b0), .COPY(1)) flop1 (.clk, .rst(1'b0), .d(en ? d : vote1), .q(copy1));
+  tmr_copy #(.W(W), .RESET(INIT), .HAS_RESET(1'b0), .COPY(2)) flop2 (.clk, .rst(1'b0), .d(en ? d : vote2), .q(copy2));
 
   assign q = vote0;
-  assign mismatch = (copy0 != copy1) || (copy1 != copy2);
+  // Each copy is compared with its own voter, so every voter is in use even
+  // when en is tied high and the copies load d directly.
+  assign mismatch = (copy0 != vote0) || (copy1 != vote1) || (copy2 != vote2);
 endmodule
