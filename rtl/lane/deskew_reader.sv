@@ -1,0 +1,328 @@
+// Deskew reader: event phase, lane alignment, and the cell and status streams.
+module deskew_reader
+  import tau_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic [N_LANES-1:0]       lane_enable,
+
+  // LANE TIMING, LANE CLOCK DOMAINS
+  input  logic [N_LANES-1:0]       lane_locked,
+  input  logic [N_LANES-1:0]       lane_start_toggle,
+  input  logic [N_LANES-1:0][3:0]  lane_frame,
+
+  // DESKEW EBR PORT B
+  output logic                     ram_we,         // writes an invalid status word
+  output logic [9:0]               ram_addr,
+  input  logic [N_LANES-1:0][17:0] ram_rdata,
+
+  // READ ISSUE
+  output logic                     rd_issue,
+  output logic [5:0]               rd_idx,
+
+  // CELL STREAM
+  output logic                     cs_valid,
+  output logic                     cs_first,
+  output logic [5:0]               cs_idx,
+  output logic [N_LANES-1:0][11:0] cs_cell,
+  output logic [N_LANES-1:0]       cs_uncorr,
+
+  // EVENT STATUS
+  output logic                     st_valid,
+  output logic [N_LANES-1:0]       st_lane_bad,
+  output logic [3:0]               st_tag,
+  output logic                     st_ecc_err,
+  output logic                     st_aligned,
+
+  // ECC COUNTS, WORDS OF ENABLED LANES PER CYCLE
+  output logic [5:0]               ecc_corrected,
+  output logic [5:0]               ecc_uncorrectable,
+
+  // TRANSMITTER REFERENCES, INDEX 0 LEFT AND 1 RIGHT
+  output logic [1:0]               ref_valid,
+  output logic [1:0][3:0]          ref_lane,
+
+  output logic                     mismatch
+);
+  localparam int PHASE_LAST    = EVENT_PROC - 1;
+  localparam int LEAD          = 2;                       // internal phase runs ahead of rd_issue
+  localparam int PHASE_AT_EDGE = EVENT_PROC - D_REL + LEAD;  // phase of the reference arrival
+  localparam int SKEW_CYCLES   = 12;                      // 100 ns and the synchronizer steps
+  localparam int WINDOW_FIRST  = PHASE_AT_EDGE - SKEW_CYCLES;
+  localparam int WINDOW_LAST   = PHASE_AT_EDGE + SKEW_CYCLES;
+  localparam int INVALIDATE    = 2;                       // a phase with no cell read
+  localparam int ARRIVAL_COPY  = 3;                       // after the last status check
+  localparam int WAIT_EVENTS   = 200;
+  localparam int MEASURE_LIMIT = 2 * EVENT_PROC;
+  localparam int SAMPLE_DELAY  = 3;
+
+  typedef enum logic [1:0] {WAIT, MEASURE, PRIME, ALIGNED} align_t;
+
+  typedef struct packed {
+    align_t                align;
+    logic [6:0]            phase;
+    logic [5:0]            next_cell;
+    logic [7:0]            wait_events;
+    logic [7:0]            measure_timer;
+    logic [1:0]            sample_delay;
+    logic                  primed;
+    logic [4:0]            reference_lane;
+    logic [1:0]            side_valid;
+    logic [1:0][3:0]       side_lane;
+    logic [3:0]            expected;        // tag of the event being read
+    logic [3:0]            sweep;
+    logic [N_LANES-1:0]    toggle_last;
+    logic [N_LANES-1:0]    arriving;        // frame starts inside the skew window
+    logic [N_LANES-1:0]    arrived;         // the same, for the event being read
+  } state_t;
+
+  localparam state_t STATE_RESET = '{align: WAIT, default: '0};
+
+  function automatic logic [6:0] read_phase(input logic [5:0] k);
+    logic [9:0] scaled = {k, 4'b0000} - {4'b0000, k};
+    return 7'(scaled >> 3);
+  endfunction
+
+  state_t cur, nxt;
+
+  // SYNCHRONIZERS
+  logic [N_LANES-1:0] locked_sync;
+  logic [N_LANES-1:0] toggle_sync;
+  logic [3:0]         frame_sync;
+  logic [3:0]         reference_frame;
+
+  for (genvar l = 0; l < N_LANES; l++) begin : g_lane_sync
+    sync_bit locked_sync_bit (.clk, .rst, .d(lane_locked[l]), .q(locked_sync[l]));
+    sync_bit toggle_sync_bit (.clk, .rst, .d(lane_start_toggle[l]), .q(toggle_sync[l]));
+  end
+
+  // The reference frame counter changes once per frame and is sampled only several
+  // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
+  assign reference_frame = lane_frame[cur.reference_lane];
+
+  for (genvar i = 0; i < 4; i++) begin : g_frame_sync
+    sync_bit frame_sync_bit (.clk, .rst, .d(reference_frame[i]), .q(frame_sync[i]));
+  end
+
+  // ALIGNMENT AND SCHEDULE
+  logic [N_LANES-1:0] edges;
+  logic [N_LANES-1:0] ready;
+  logic               all_ready;
+  logic [4:0]         lowest;
+  logic [1:0]         side_any;
+  logic [1:0][3:0]    side_lowest;
+  logic               issue;
+  logic               status_read;
+  logic               invalidate;
+
+  assign edges     = toggle_sync ^ cur.toggle_last;
+  assign ready     = locked_sync & lane_enable;
+  assign all_ready = &(locked_sync | ~lane_enable) && |ready;
+
+  always_comb begin
+    lowest = '0;
+    for (int l = N_LANES - 1; l >= 0; l--)
+      if (ready[l]) lowest = 5'(l);
+    for (int side = 0; side < 2; side++) begin
+      side_any[side] = |ready[16*side +: 16];
+      side_lowest[side] = '0;
+      for (int l = 15; l >= 0; l--)
+        if (ready[16*side + l]) side_lowest[side] = 4'(l);
+    end
+  end
+
+  assign issue       = cur.align == ALIGNED && cur.next_cell < 6'(N_CELLS) && cur.phase == read_phase(cur.next_cell);
+  assign status_read = cur.align == ALIGNED && cur.phase == 7'(PHASE_LAST);
+  assign invalidate  = cur.align == ALIGNED && cur.phase == 7'(INVALIDATE);
+
+  always_comb begin
+    nxt = cur;
+    nxt.toggle_last = toggle_sync;
+    nxt.phase = cur.phase == 7'(PHASE_LAST) ? 7'd0 : cur.phase + 7'd1;
+
+    // ARRIVAL WINDOW
+    // Frame n arrives while event n - 1 is read, and its status is checked early in
+    // the period after its own read. The copy sits between the two.
+    if (cur.phase >= 7'(WINDOW_FIRST) && cur.phase <= 7'(WINDOW_LAST))
+      nxt.arriving = cur.arriving | edges;
+    if (cur.phase == 7'(ARRIVAL_COPY)) begin
+      nxt.arrived  = cur.arriving;
+      nxt.arriving = '0;
+    end
+
+    case (cur.align)
+      WAIT: begin
+        if (cur.phase == 7'(PHASE_LAST) && cur.wait_events != 8'(WAIT_EVENTS))
+          nxt.wait_events = cur.wait_events + 8'd1;
+        if (|ready && (all_ready || cur.wait_events == 8'(WAIT_EVENTS))) begin
+          nxt.align         = MEASURE;
+          nxt.measure_timer = '0;
+          nxt.reference_lane     = lowest;
+          nxt.side_valid    = side_any;
+          nxt.side_lane     = side_lowest;
+        end
+      end
+
+      MEASURE: begin
+        nxt.measure_timer = cur.measure_timer + 8'd1;
+        if (edges[cur.reference_lane]) begin
+          // Release: the first rd_issue comes D_REL cycles after this one.
+          nxt.align        = PRIME;
+          nxt.phase        = 7'(PHASE_AT_EDGE + 1);
+          nxt.primed       = 1'b0;
+          nxt.sample_delay = 2'(SAMPLE_DELAY);
+          nxt.arriving     = '0;
+        end else if (cur.measure_timer == 8'(MEASURE_LIMIT)) begin
+          nxt.align      = WAIT;
+          nxt.side_valid = '0;
+        end
+      end
+
+      // The event right after the release is not read, because its arrival window
+      // began before the phase was set. Reading starts with the next one.
+      PRIME: begin
+        if (cur.sample_delay != 0) nxt.sample_delay = cur.sample_delay - 2'd1;
+        if (cur.sample_delay == 2'd1) nxt.expected = frame_sync + 4'd1;
+        if (cur.phase == 7'(PHASE_LAST)) begin
+          nxt.primed = 1'b1;
+          if (cur.primed) begin
+            nxt.align = ALIGNED;
+            nxt.next_cell  = '0;
+          end
+        end
+      end
+
+      default: begin
+        if (issue) nxt.next_cell = cur.next_cell + 6'd1;
+        if (cur.phase == 7'(PHASE_LAST)) begin
+          nxt.next_cell     = '0;
+          nxt.expected = cur.expected + 4'd1;
+        end
+      end
+    endcase
+
+    // Until reading starts, port B keeps writing every status word invalid, so that no
+    // slot left over from before the alignment can pass the tag check.
+    if (cur.align != ALIGNED) nxt.sweep = cur.sweep + 4'd1;
+  end
+
+  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
+    .clk, .rst, .en(1'b1), .d(nxt), .q(cur), .mismatch
+  );
+
+  // READ PIPELINE
+  logic                     issue_1, issue_2, issue_3;
+  logic                     status_1, status_2, status_3;
+  logic [5:0]               idx_1, idx_2, idx_3;
+  logic [3:0]               tag_1, tag_2, tag_3;
+  logic [N_LANES-1:0][17:0] rdata;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ram_we   <= 1'b0;
+      issue_1  <= 1'b0;
+      issue_2  <= 1'b0;
+      issue_3  <= 1'b0;
+      status_1 <= 1'b0;
+      status_2 <= 1'b0;
+      status_3 <= 1'b0;
+    end else begin
+      ram_we   <= cur.align != ALIGNED || invalidate;
+      issue_1  <= issue;
+      issue_2  <= issue_1;
+      issue_3  <= issue_2;
+      status_1 <= status_read;
+      status_2 <= status_1;
+      status_3 <= status_2;
+    end
+
+  always_ff @(posedge clk) begin
+    if (cur.align != ALIGNED)  ram_addr <= {cur.sweep, 6'(STATUS_IDX)};
+    else if (invalidate)       ram_addr <= {cur.expected - 4'd1, 6'(STATUS_IDX)};
+    else if (status_read)      ram_addr <= {cur.expected, 6'(STATUS_IDX)};
+    else                       ram_addr <= {cur.expected, cur.next_cell};
+    idx_1 <= cur.next_cell;
+    idx_2 <= idx_1;
+    idx_3 <= idx_2;
+    tag_1 <= cur.expected;
+    tag_2 <= tag_1;
+    tag_3 <= tag_2;
+    rdata <= ram_rdata;
+  end
+
+  assign rd_issue = issue_2;
+  assign rd_idx   = idx_2;
+
+  // CORRECTION
+  logic [N_LANES-1:0][11:0] word;
+  logic [N_LANES-1:0]       corrected;
+  logic [N_LANES-1:0]       uncorrectable;
+
+  for (genvar l = 0; l < N_LANES; l++) begin : g_decode
+    secded_dec #(.DW(12)) decoder (
+      .code(rdata[l]), .data(word[l]), .corrected(corrected[l]), .uncorrectable(uncorrectable[l])
+    );
+  end
+
+  // STREAMS
+  // The event status leaves one cycle after the status words are corrected, so that
+  // the ECC flag of all 32 lanes is gathered from registered flags.
+  logic               status_4;
+  logic [N_LANES-1:0] status_bad;
+  logic [N_LANES-1:0] status_bad_4;
+  logic [N_LANES-1:0] status_uncorr_4;
+  logic [3:0]         tag_4;
+  logic               event_uncorr;
+  logic [N_LANES-1:0] count_corrected;
+  logic [N_LANES-1:0] count_uncorrectable;
+
+  always_comb
+    for (int l = 0; l < N_LANES; l++)
+      status_bad[l] = !cur.arrived[l] || uncorrectable[l] || !word[l][11] || !word[l][10] ||
+                      !word[l][9] || word[l][3:0] != tag_3;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cs_valid            <= 1'b0;
+      status_4            <= 1'b0;
+      st_valid            <= 1'b0;
+      event_uncorr        <= 1'b0;
+      count_corrected     <= '0;
+      count_uncorrectable <= '0;
+      ecc_corrected       <= '0;
+      ecc_uncorrectable   <= '0;
+    end else begin
+      cs_valid <= issue_3;
+      status_4 <= status_3;
+      st_valid <= status_4;
+      if (cs_valid)
+        event_uncorr <= (event_uncorr && !cs_first) || |(cs_uncorr & lane_enable);
+      count_corrected     <= (issue_3 || status_3) ? corrected & lane_enable : '0;
+      count_uncorrectable <= (issue_3 || status_3) ? uncorrectable & lane_enable : '0;
+      ecc_corrected       <= 6'($countones(count_corrected));
+      ecc_uncorrectable   <= 6'($countones(count_uncorrectable));
+    end
+
+  always_ff @(posedge clk) begin
+    if (issue_3) begin
+      cs_first  <= idx_3 == 0;
+      cs_idx    <= idx_3;
+      cs_cell   <= word;
+      cs_uncorr <= uncorrectable;
+    end
+    if (status_3) begin
+      status_bad_4    <= status_bad;
+      status_uncorr_4 <= uncorrectable;
+      tag_4           <= tag_3;
+    end
+    if (status_4) begin
+      st_lane_bad <= status_bad_4;
+      st_tag      <= tag_4;
+      st_ecc_err  <= event_uncorr || |(status_uncorr_4 & lane_enable);
+    end
+  end
+
+  assign st_aligned = cur.align == ALIGNED;
+  assign ref_valid  = cur.align == ALIGNED ? cur.side_valid : 2'b00;
+  assign ref_lane   = cur.side_lane;
+endmodule

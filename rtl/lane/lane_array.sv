@@ -1,0 +1,215 @@
+// The 32 lane receivers, their deskew EBRs and the deskew reader.
+module lane_array
+  import tau_pkg::*;
+(
+  // CLOCKS AND RESETS
+  input  logic                     clk_lane_l,         // lanes 0-15
+  input  logic                     rst_lane_l,
+  input  logic                     clk_lane_r,         // lanes 16-31
+  input  logic                     rst_lane_r,
+  input  logic                     clk_proc,
+  input  logic                     rst_proc,
+
+  // I/O CELLS, LANE CLOCK OF EACH SIDE
+  input  logic [N_LANES-1:0][3:0]  rx_word,            // IDDRX2F {Q0, Q1, Q2, Q3}
+  output logic [N_LANES-1:0]       dly_loadn,
+  output logic [N_LANES-1:0]       dly_move,
+  output logic [N_LANES-1:0]       dly_direction,
+
+  // LANE STATUS, LANE CLOCK OF EACH SIDE
+  input  logic [N_LANES-1:0][6:0]  tap_stored,         // from the control domain, static
+  input  logic [N_LANES-1:0]       tap_stored_valid,
+  output logic [N_LANES-1:0][6:0]  tap_voted,
+  output logic [N_LANES-1:0]       lane_locked,
+  output logic [N_LANES-1:0]       toggle_crc_error,
+  output logic [N_LANES-1:0]       toggle_lock_loss,
+  output logic [N_LANES-1:0]       toggle_reload,
+  output logic [N_LANES-1:0]       toggle_tag_reload,
+  output logic [N_LANES-1:0]       toggle_search_start,
+
+  // TRANSMITTER ALIGNMENT, INDEX 0 ON clk_lane_l AND 1 ON clk_lane_r
+  output logic [1:0]               tx_ref_valid,
+  output logic [1:0][3:0]          tx_ref_lane,        // lane within the side
+  output logic [1:0]               tx_ref_frame_end,
+  output logic [1:0][1:0]          tx_ref_bit_slip,
+  output logic [1:0][3:0]          tx_ref_frame,
+
+  // PROCESSING DOMAIN
+  input  logic [N_LANES-1:0]       lane_enable,
+  output logic                     rd_issue,
+  output logic [5:0]               rd_idx,
+  output logic                     cs_valid,
+  output logic                     cs_first,
+  output logic [5:0]               cs_idx,
+  output logic [N_LANES-1:0][11:0] cs_cell,
+  output logic [N_LANES-1:0]       cs_uncorr,
+  output logic                     st_valid,
+  output logic [N_LANES-1:0]       st_lane_bad,
+  output logic [3:0]               st_tag,
+  output logic                     st_ecc_err,
+  output logic                     st_aligned,
+  output logic [5:0]               ecc_corrected,
+  output logic [5:0]               ecc_uncorrectable,
+
+  // MASKED UPSETS PER DOMAIN
+  output logic                     mismatch_lane_l,
+  output logic                     mismatch_lane_r,
+  output logic                     mismatch_proc
+);
+  logic [1:0]               side_clk;
+  logic [1:0]               side_rst;
+  logic [N_LANES-1:0]       lane_mismatch;
+  logic [N_LANES-1:0]       toggle_mismatch;
+  logic [N_LANES-1:0]       frame_start;
+  logic [N_LANES-1:0]       frame_end;
+  logic [N_LANES-1:0]       start_toggle;
+  logic [N_LANES-1:0][1:0]  bit_slip;
+  logic [N_LANES-1:0][3:0]  frame_counter;
+  logic [N_LANES-1:0]       wr_en;
+  logic [N_LANES-1:0][9:0]  wr_addr;
+  logic [N_LANES-1:0][17:0] wr_data;
+  logic [N_LANES-1:0][17:0] rd_data;
+  logic                     ram_we;
+  logic [9:0]               ram_addr;
+  logic [1:0]               ref_valid;
+  logic [1:0][3:0]          ref_lane;
+  logic                     reader_mismatch;
+
+  assign side_clk = {clk_lane_r, clk_lane_l};
+  assign side_rst = {rst_lane_r, rst_lane_l};
+
+  // LANES
+  for (genvar l = 0; l < N_LANES; l++) begin : g_lane
+    localparam int SIDE = l / 16;
+
+    // Only the sync map bits of port A are read back.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] map_rdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    lane_rx receiver (
+      .clk                 (side_clk[SIDE]),
+      .rst                 (side_rst[SIDE]),
+      .rx_word             (rx_word[l]),
+      .dly_loadn           (dly_loadn[l]),
+      .dly_move            (dly_move[l]),
+      .dly_direction       (dly_direction[l]),
+      .tap_stored          (tap_stored[l]),
+      .tap_stored_valid    (tap_stored_valid[l]),
+      .tap_voted           (tap_voted[l]),
+      .wr_en               (wr_en[l]),
+      .wr_addr             (wr_addr[l]),
+      .wr_data             (wr_data[l]),
+      .map_rdata           (map_rdata[3:0]),
+      .frame_start         (frame_start[l]),
+      .frame_end           (frame_end[l]),
+      .bit_slip            (bit_slip[l]),
+      .frame_counter       (frame_counter[l]),
+      .locked              (lane_locked[l]),
+      .toggle_crc_error    (toggle_crc_error[l]),
+      .toggle_lock_loss    (toggle_lock_loss[l]),
+      .toggle_reload       (toggle_reload[l]),
+      .toggle_tag_reload   (toggle_tag_reload[l]),
+      .toggle_search_start (toggle_search_start[l]),
+      .mismatch            (lane_mismatch[l])
+    );
+
+    // The frame start crosses to the reader as a toggle, kept through a lane reset so
+    // that the reset itself is not seen as an arrival.
+    tmr_reg_nr #(.W(1)) start_toggle_reg (
+      .clk(side_clk[SIDE]), .en(frame_start[l]), .d(~start_toggle[l]),
+      .q(start_toggle[l]), .mismatch(toggle_mismatch[l])
+    );
+
+    // Port A is the lane's, port B the reader's. Only the sync map reads port A.
+    tdp_ram #(.AW(10), .DW(18)) deskew_ram (
+      .clk_a   (side_clk[SIDE]),
+      .we_a    (wr_en[l]),
+      .addr_a  (wr_addr[l]),
+      .wdata_a (wr_data[l]),
+      .rdata_a (map_rdata),
+      .clk_b   (clk_proc),
+      .we_b    (ram_we),
+      .addr_b  (ram_addr),
+      .wdata_b (18'd0),
+      .rdata_b (rd_data[l])
+    );
+  end
+
+  // READER
+  deskew_reader reader (
+    .clk               (clk_proc),
+    .rst               (rst_proc),
+    .lane_enable,
+    .lane_locked,
+    .lane_start_toggle (start_toggle),
+    .lane_frame        (frame_counter),
+    .ram_we,
+    .ram_addr,
+    .ram_rdata         (rd_data),
+    .rd_issue,
+    .rd_idx,
+    .cs_valid,
+    .cs_first,
+    .cs_idx,
+    .cs_cell,
+    .cs_uncorr,
+    .st_valid,
+    .st_lane_bad,
+    .st_tag,
+    .st_ecc_err,
+    .st_aligned,
+    .ecc_corrected,
+    .ecc_uncorrectable,
+    .ref_valid,
+    .ref_lane,
+    .mismatch          (reader_mismatch)
+  );
+
+  // TRANSMITTER REFERENCES
+  // The reader sets the lane index long before it raises the valid, so the bits can
+  // cross one by one.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic       valid_sync;
+    logic [3:0] lane_sync;
+    logic [4:0] lane_index;
+
+    sync_bit valid_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_valid[side]), .q(valid_sync));
+    for (genvar i = 0; i < 4; i++) begin : g_bit
+      sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_lane[side][i]), .q(lane_sync[i]));
+    end
+
+    assign lane_index = {1'(side), lane_sync};
+
+    logic       valid_q;
+    logic [3:0] lane_q;
+    logic       frame_end_q;
+    logic [1:0] bit_slip_q;
+    logic [3:0] frame_q;
+
+    always_ff @(posedge side_clk[side] or posedge side_rst[side])
+      if (side_rst[side]) begin
+        valid_q     <= 1'b0;
+        lane_q      <= '0;
+        frame_end_q <= 1'b0;
+        bit_slip_q  <= '0;
+        frame_q     <= '0;
+      end else begin
+        valid_q     <= valid_sync;
+        lane_q      <= lane_sync;
+        frame_end_q <= valid_sync && frame_end[lane_index];
+        bit_slip_q  <= bit_slip[lane_index];
+        frame_q     <= frame_counter[lane_index];
+      end
+
+    assign tx_ref_valid[side]     = valid_q;
+    assign tx_ref_lane[side]      = lane_q;
+    assign tx_ref_frame_end[side] = frame_end_q;
+    assign tx_ref_bit_slip[side]  = bit_slip_q;
+    assign tx_ref_frame[side]     = frame_q;
+  end
+
+  assign mismatch_lane_l = |lane_mismatch[15:0] || |toggle_mismatch[15:0];
+  assign mismatch_lane_r = |lane_mismatch[31:16] || |toggle_mismatch[31:16];
+  assign mismatch_proc   = reader_mismatch;
+endmodule
