@@ -51,6 +51,7 @@ def main():
 
     problems = []
     protected_bits = 0
+    single_voter = 0
     for owner, copies in sorted(registers.items()):
         if sorted(copies) != [0, 1, 2]:
             problems.append(f"{owner}: copies {sorted(copies)} found, three needed")
@@ -76,24 +77,33 @@ def main():
             if count != width:
                 problems.append(f"{owner}: copy {c} holds {count} flip-flops for {width} bits")
 
-        # Three kept voters, each reading all three copies and driving its own output.
+        # Three kept voters, each reading all three copies and driving its own
+        # output. Voter 0 alone is accepted where every copy loads one shared d
+        # on every clock, because then nothing reads voters 1 and 2.
         found = voters.get(owner, {})
-        if sorted(found) != [0, 1, 2]:
-            problems.append(f"{owner}: voters {sorted(found)} kept, three needed")
+        present = sorted(found)
+        if present == [0]:
+            loads = [tuple(held[c][1].get("d", [])) for c in range(3)]
+            if len(set(loads)) != 1:
+                problems.append(f"{owner}: voters [0] kept while the copies load different d, three needed")
+            single_voter += width
+            present = [0]
+        elif present != [0, 1, 2]:
+            problems.append(f"{owner}: voters {present} kept, three needed")
             continue
-        types = {found[c][0] for c in range(3)}
-        if len(types) != 3:
+        types = {found[c][0] for c in present}
+        if len(types) != len(present):
             problems.append(f"{owner}: voters share one module, so they can be merged")
         outputs = []
-        for c in range(3):
+        for c in present:
             connections = found[c][1]
             inputs = {bit for port in ("a", "b", "c") for bit in connections.get(port, [])}
             if inputs != set(copies[0]) | set(copies[1]) | set(copies[2]):
                 problems.append(f"{owner}: voter {c} does not read all three copies")
             outputs.append(tuple(connections.get("y", [])))
-        if len(set(outputs)) != 3:
+        if len(set(outputs)) != len(present):
             problems.append(f"{owner}: voters drive a shared output")
-        for c in range(3):
+        for c in present:
             body = netlist["modules"].get(found[c][0])
             if body is None:
                 problems.append(f"{owner}: voter {c} module {found[c][0]} is missing")
@@ -113,7 +123,8 @@ def main():
     if len(problems) > 50:
         print(f"check_tmr: ... {len(problems) - 50} more")
     print(f"check_tmr: {top}: {len(registers)} protected registers, {protected_bits} bits, "
-          f"{3 * protected_bits} flip-flops, {sum(len(v) for v in voters.values())} voters, {len(problems)} problems")
+          f"{3 * protected_bits} flip-flops, {sum(len(v) for v in voters.values())} voters, "
+          f"{single_voter} bits loading d every clock with one voter, {len(problems)} problems")
     return 1 if problems else 0
 
 

@@ -5,6 +5,7 @@ set top    $::env(TOP)
 set out    $::env(OUT)
 set files  $::env(FILES)
 set cells  [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+set block  [file join [file dirname [info script]] dp16kd_bb.sv]
 
 # ELABORATION
 # The ECP5 cell library is read by slang as a library file, because blackboxes
@@ -13,7 +14,7 @@ set cells  [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 # afterwards, so every instance with one width and copy shares a kept module
 # and ABC maps each once.
 set kept [list [lsearch -inline $files *tmr_voter.sv] [lsearch -inline $files *tmr_copy.sv]]
-read_slang -v $cells --blackboxed-module tmr_voter --blackboxed-module tmr_copy --top $top {*}$files
+read_slang -v $cells --blackboxed-module tmr_voter --blackboxed-module tmr_copy --top $top $block {*}$files
 read_verilog -sv -overwrite {*}$kept
 hierarchy -check -top $top
 

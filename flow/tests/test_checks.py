@@ -13,10 +13,15 @@ COMMON = os.path.join(ROOT, "rtl", "common")
 CELLS = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                     check=True).stdout.strip(), "ecp5", "cells_bb.v")
 
-# Small design with one protected register, written by this test.
+# Small designs with one protected register, written by this test.
 REGISTER = """module tmr_probe (input logic clk, rst, en, input logic [2:0] d,
                   output logic [2:0] q, output logic mismatch);
   tmr_reg #(.W(3)) state (.clk, .rst, .en, .d, .q, .mismatch);
+endmodule
+"""
+
+TIED = """module tmr_tied (input logic clk, rst, output logic [2:0] q, output logic mismatch);
+  tmr_reg #(.W(3)) count (.clk, .rst, .en(1'b1), .d(q + 3'd1), .q, .mismatch);
 endmodule
 """
 
@@ -69,7 +74,7 @@ def probe(tmp_path_factory):
 def test_tmr_passes_on_kept_voters(probe):
     result = run(sys.executable, f"{FLOW}/check_tmr.py", probe[0])
     assert result.returncode == 0, result.stdout
-    assert "3 bits, 9 flip-flops, 3 voters, 0 problems" in result.stdout
+    assert "3 bits, 9 flip-flops, 3 voters, 0 bits loading d every clock with one voter, 0 problems" in result.stdout
 
 
 def test_tmr_fails_when_voters_can_merge(probe):
@@ -90,6 +95,30 @@ def test_tmr_fails_on_a_missing_copy(probe, tmp_path):
     (tmp_path / "cut.json").write_text(json.dumps(netlist))
     result = run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "cut.json")
     assert result.returncode == 1 and "kept copies [0, 1] found, three needed" in result.stdout
+
+
+@pytest.fixture(scope="module")
+def tied(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("tied")
+    design = folder / "tmr_tied.sv"
+    design.write_text(TIED)
+    return synthesize(str(folder), [f"{COMMON}/tmr_voter.sv", f"{COMMON}/tmr_copy.sv",
+                                    f"{COMMON}/tmr_reg.sv", design], "tmr_tied")
+
+
+def test_tmr_accepts_one_voter_when_copies_share_d(tied):
+    result = run(sys.executable, f"{FLOW}/check_tmr.py", tied)
+    assert result.returncode == 0, result.stdout
+    assert "3 bits loading d every clock with one voter, 0 problems" in result.stdout
+
+
+def test_tmr_fails_one_voter_with_different_d(tied, tmp_path):
+    netlist = json.load(open(tied))
+    cells = netlist["modules"]["tmr_tied"]["cells"]
+    cells["count.flop1"]["connections"]["d"] = cells["count.flop1"]["connections"]["q"]
+    (tmp_path / "split.json").write_text(json.dumps(netlist))
+    result = run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "split.json")
+    assert result.returncode == 1 and "copies load different d" in result.stdout
 
 
 # CONSTRAINTS

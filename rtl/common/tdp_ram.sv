@@ -14,6 +14,32 @@ module tdp_ram #(
   input  logic [DW-1:0] wdata_b,
   output logic [DW-1:0] rdata_b
 );
+`ifdef SYNTHESIS
+  // The 1K x 18 shape is placed as one DP16KD directly, because yosys maps a
+  // same-clock block with constant upper address bits to two blocks and logic.
+  if (AW == 10 && DW == 18) begin : block
+    DP16KD #(
+      .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+      .REGMODE_A("NOREG"), .REGMODE_B("NOREG"),
+      .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .GSR("DISABLED")
+    ) ram (
+    .CLKA(clk_a), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0), .WEA(we_a),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(addr_a[9]), .ADA12(addr_a[8]), .ADA11(addr_a[7]), .ADA10(addr_a[6]), .ADA9(addr_a[5]), .ADA8(addr_a[4]), .ADA7(addr_a[3]), .ADA6(addr_a[2]), .ADA5(addr_a[1]), .ADA4(addr_a[0]),
+    .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+    .DIA17(wdata_a[17]), .DIA16(wdata_a[16]), .DIA15(wdata_a[15]), .DIA14(wdata_a[14]), .DIA13(wdata_a[13]), .DIA12(wdata_a[12]), .DIA11(wdata_a[11]), .DIA10(wdata_a[10]), .DIA9(wdata_a[9]), .DIA8(wdata_a[8]), .DIA7(wdata_a[7]), .DIA6(wdata_a[6]), .DIA5(wdata_a[5]), .DIA4(wdata_a[4]), .DIA3(wdata_a[3]), .DIA2(wdata_a[2]), .DIA1(wdata_a[1]), .DIA0(wdata_a[0]),
+    .DOA17(rdata_a[17]), .DOA16(rdata_a[16]), .DOA15(rdata_a[15]), .DOA14(rdata_a[14]), .DOA13(rdata_a[13]), .DOA12(rdata_a[12]), .DOA11(rdata_a[11]), .DOA10(rdata_a[10]), .DOA9(rdata_a[9]), .DOA8(rdata_a[8]), .DOA7(rdata_a[7]), .DOA6(rdata_a[6]), .DOA5(rdata_a[5]), .DOA4(rdata_a[4]), .DOA3(rdata_a[3]), .DOA2(rdata_a[2]), .DOA1(rdata_a[1]), .DOA0(rdata_a[0]),
+    .CLKB(clk_b), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0), .WEB(we_b),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(addr_b[9]), .ADB12(addr_b[8]), .ADB11(addr_b[7]), .ADB10(addr_b[6]), .ADB9(addr_b[5]), .ADB8(addr_b[4]), .ADB7(addr_b[3]), .ADB6(addr_b[2]), .ADB5(addr_b[1]), .ADB4(addr_b[0]),
+    .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b1), .ADB0(1'b1),
+    .DIB17(wdata_b[17]), .DIB16(wdata_b[16]), .DIB15(wdata_b[15]), .DIB14(wdata_b[14]), .DIB13(wdata_b[13]), .DIB12(wdata_b[12]), .DIB11(wdata_b[11]), .DIB10(wdata_b[10]), .DIB9(wdata_b[9]), .DIB8(wdata_b[8]), .DIB7(wdata_b[7]), .DIB6(wdata_b[6]), .DIB5(wdata_b[5]), .DIB4(wdata_b[4]), .DIB3(wdata_b[3]), .DIB2(wdata_b[2]), .DIB1(wdata_b[1]), .DIB0(wdata_b[0]),
+    .DOB17(rdata_b[17]), .DOB16(rdata_b[16]), .DOB15(rdata_b[15]), .DOB14(rdata_b[14]), .DOB13(rdata_b[13]), .DOB12(rdata_b[12]), .DOB11(rdata_b[11]), .DOB10(rdata_b[10]), .DOB9(rdata_b[9]), .DOB8(rdata_b[8]), .DOB7(rdata_b[7]), .DOB6(rdata_b[6]), .DOB5(rdata_b[5]), .DOB4(rdata_b[4]), .DOB3(rdata_b[3]), .DOB2(rdata_b[2]), .DOB1(rdata_b[1]), .DOB0(rdata_b[0])
+    );
+  end else begin : inferred
+`endif
   // Written from two clocks, as a true dual-port block is.
   /* verilator lint_off MULTIDRIVEN */
   (* ram_style = "block" *) logic [DW-1:0] mem [0:(1<<AW)-1];
@@ -30,4 +56,7 @@ module tdp_ram #(
     rdata_b <= mem[addr_b];
     if (we_b) mem[addr_b] <= wdata_b;
   end
+`ifdef SYNTHESIS
+  end
+`endif
 endmodule

@@ -25,7 +25,8 @@ module tmr_reg #(
   tmr_copy #(.W(W), .RESET(RESET), .COPY(2)) flop2 (.clk, .rst, .d(en ? d : vote2), .q(copy2));
 
   assign q = vote0;
-  // Each copy is compared with its own voter, so every voter is in use even
-  // when en is tied high and the copies load d directly.
-  assign mismatch = (copy0 != vote0) || (copy1 != vote1) || (copy2 != vote2);
+  // A single upset flips the parity of one copy. Where en is tied high the
+  // copies load d directly, nothing reads voters 1 and 2 and synthesis drops
+  // them, which the netlist check accepts only when all copies share one d.
+  assign mismatch = (^copy0 != ^copy1) || (^copy1 != ^copy2);
 endmodule

@@ -21,7 +21,8 @@ module tmr_reg_nr #(
   tmr_copy #(.W(W), .RESET(INIT), .HAS_RESET(1'b0), .COPY(2)) flop2 (.clk, .rst(1'b0), .d(en ? d : vote2), .q(copy2));
 
   assign q = vote0;
-  // Each copy is compared with its own voter, so every voter is in use even
-  // when en is tied high and the copies load d directly.
-  assign mismatch = (copy0 != vote0) || (copy1 != vote1) || (copy2 != vote2);
+  // A single upset flips the parity of one copy. Where en is tied high the
+  // copies load d directly, nothing reads voters 1 and 2 and synthesis drops
+  // them, which the netlist check accepts only when all copies share one d.
+  assign mismatch = (^copy0 != ^copy1) || (^copy1 != ^copy2);
 endmodule
