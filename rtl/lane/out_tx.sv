@@ -1,0 +1,386 @@
+// Output transmitter of one side: frame timing, buffer reads, framing and the bit delay.
+module out_tx
+  import tau_pkg::*;
+#(
+  parameter int RX_LAG_BITS = 13,   // ref_frame_end edge back to the sample of the last input bit, slip 0
+  parameter int TX_LAG_BITS = 4     // tx_word edge to the launch of its D0
+) (
+  input  logic                clk,                 // clk_lane of the side
+  input  logic                rst,
+
+  // ALIGNMENT
+  input  logic                aligned,             // side alignment from the lane array
+  input  logic                proc_aligned,        // out_aligned of the formatter, asynchronous
+  input  logic                ref_frame_end,
+  input  logic [1:0]          ref_slip,
+  input  logic [3:0]          ref_frame_count,     // tag of the frame that just ended
+  input  logic                ref_valid,
+
+  // OUTPUT BUFFERS, one EBR per pair of lanes
+  output logic [1:0]          buf_we,
+  output logic [1:0][9:0]     buf_addr,
+  output logic [1:0][17:0]    buf_wdata,
+  input  logic [1:0][17:0]    buf_rdata,
+
+  // SERIALIZERS
+  output logic [3:0][3:0]     tx_word,             // ODDRX2F {D0, D1, D2, D3}
+  output logic                tx_aligned,
+
+  // COUNTS OF THE LAST FRAME, valid on each change of count_toggle
+  output logic                count_toggle,
+  output logic [2:0]          count_late,
+  output logic [5:0]          count_corrected,
+  output logic [5:0]          count_uncorrectable,
+  output logic                mismatch
+);
+  localparam int LANES = 4;
+  localparam int STAGES = 2;                       // pos register to tx_word
+
+  // PHASE TABLE
+  // The word holding the first output bit must leave X = 1200 - RX_LAG - TX_LAG
+  // + slip bits after the ref_frame_end edge. X div 4 sets the frame counter,
+  // X mod 4 the bit delay in front of the serializer.
+  typedef struct packed {
+    logic [7:0] pos;
+    logic [3:0] tag_back;
+    logic [1:0] delay;
+  } phase_t;
+
+  function automatic phase_t phase_of(input int slip);
+    int bits, ahead;
+    phase_t phase;
+    bits  = LATENCY_BITS - RX_LAG_BITS - TX_LAG_BITS + slip;
+    ahead = bits / 4 - STAGES - 1;                 // cycles from the load to pos 0
+    phase.pos      = 8'((EVENT_LANE - ahead % EVENT_LANE) % EVENT_LANE);
+    phase.tag_back = 4'((ahead + EVENT_LANE - 1) / EVENT_LANE);
+    phase.delay    = 2'(bits % 4);
+    return phase;
+  endfunction
+
+  localparam phase_t [3:0] PHASE = {phase_of(3), phase_of(2), phase_of(1), phase_of(0)};
+
+  // WORD SLOTS
+  // The slot register is loaded from pos with the meaning of pos + 1, so that
+  // it belongs to the current pos without a path through the counter increment.
+  localparam int READ_POS = 120;
+
+  typedef enum logic [2:0] {SYNC_HIGH, SYNC_LOW, TAG, PAYLOAD, FILL, CHECK} kind_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [1:0] nibble;
+    logic       issue;                           // buffer access at this pos
+    logic [4:0] item;
+    logic       late_check;
+  } slot_t;
+
+  // FRAME STATE
+  typedef struct packed {
+    logic [7:0] pos;
+    logic [3:0] tag;
+    logic [1:0] delay;
+    logic       aligned;
+  } state_t;
+
+  state_t state, state_next;
+  phase_t phase;
+  logic   state_mismatch, count_mismatch;
+  logic   load;
+
+  assign load  = aligned && !state.aligned && ref_frame_end && ref_valid;
+  assign phase = PHASE[ref_slip];
+
+  always_comb begin
+    state_next = state;
+    state_next.pos = (state.pos == 8'(EVENT_LANE - 1)) ? '0 : state.pos + 8'd1;
+    if (state.pos == 8'(EVENT_LANE - 1)) state_next.tag = state.tag + 4'd1;
+    if (!aligned) state_next.aligned = 1'b0;
+    if (load) begin
+      state_next.pos     = phase.pos;
+      state_next.tag     = ref_frame_count - phase.tag_back;
+      state_next.delay   = phase.delay;
+      state_next.aligned = 1'b1;
+    end
+  end
+
+  tmr_reg #(.W($bits(state_t))) frame_state (
+    .clk, .rst, .en(1'b1), .d(state_next), .q(state), .mismatch(state_mismatch)
+  );
+
+  assign tx_aligned = state.aligned;
+
+  logic proc_ready;
+
+  sync_bit proc_sync (.clk, .rst, .d(proc_aligned), .q(proc_ready));
+
+  // The slot is one cycle off after a phase load, while the frames are idle.
+  slot_t slot, slot_ahead;
+
+  // Only equality tests on pos, no range compares, to keep carry chains off this path.
+  always_comb begin
+    logic [7:0] pos;
+    pos = state.pos;
+    slot_ahead = slot;
+    if (pos == 8'(EVENT_LANE - 1)) slot_ahead.kind = SYNC_HIGH;
+    else if (pos == 8'd0)          slot_ahead.kind = SYNC_LOW;
+    else if (pos == 8'd1)          slot_ahead.kind = TAG;
+    else if (pos == 8'd2)          slot_ahead.kind = PAYLOAD;
+    else if (pos == 8'd29)         slot_ahead.kind = FILL;
+    else if (pos == 8'd146)        slot_ahead.kind = CHECK;
+    if (pos == 8'd29 || pos == 8'd146 || slot.nibble == 2'd2) slot_ahead.nibble = 2'd0;
+    else                                                       slot_ahead.nibble = slot.nibble + 2'd1;
+    if (pos == 8'(READ_POS - 1))       slot_ahead.issue = 1'b1;
+    else if (pos == 8'(READ_POS + 21)) slot_ahead.issue = 1'b0;
+    slot_ahead.item       = 5'(pos[4:0] - 5'(READ_POS - 1));
+    slot_ahead.late_check = pos == 8'(READ_POS + 24);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slot <= '0;
+    else     slot <= slot_ahead;
+
+  // BUFFER READS
+  // Header and words 0 to 8 of both lanes of each EBR for the next frame from
+  // pos 120, then both headers are written back as invalid (all-zero word).
+  logic [3:0] tag_next;
+
+  assign tag_next = state.tag + 4'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) buf_we <= '0;
+    else     buf_we <= {2{slot.issue && slot.item >= 5'd20}};
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 2; j++) begin
+      logic [3:0] word;
+      word = (slot.item >= 5'd20 || slot.item[4:1] == 4'd0) ? 4'd9 : slot.item[4:1] - 4'd1;
+      buf_addr[j]  <= {1'b0, slot.item[0], tag_next, word};
+      buf_wdata[j] <= '0;
+    end
+
+  // Data comes back four cycles after its pos: address, EBR, input and decoder registers.
+  logic [1:0][17:0] read_code;
+  logic [1:0][11:0] read_data;
+  logic [1:0]       read_corrected, read_uncorrectable;
+  logic             capturing;
+
+  always_ff @(posedge clk) read_code <= buf_rdata;
+
+  for (genvar j = 0; j < 2; j++) begin : decode
+    logic [11:0] data;
+    logic        corrected, uncorrectable;
+
+    secded_dec #(.DW(12)) decoder (.code(read_code[j]), .data, .corrected, .uncorrectable);
+
+    always_ff @(posedge clk) begin
+      read_data[j]          <= data;
+      read_corrected[j]     <= corrected;
+      read_uncorrectable[j] <= uncorrectable;
+    end
+  end
+
+
+  // FRAME WORDS
+  // Words 0 to 8 of a lane sit in a shift register that is filled by the reads,
+  // corrected at pos 2 for late, ECC and alignment, and shifted out from pos 3.
+  logic [LANES-1:0][107:0] words;
+  logic [LANES-1:0]        header_good, header_bad;
+  logic [LANES-1:0][8:0]   word_bad;
+  logic [2:0]              late_frame;
+  logic [5:0]              corrected_frame, uncorrectable_frame;
+  logic                    sending;
+
+  assign sending = state.aligned && proc_ready;
+
+  // Capture strobes per lane and per word, decoded from the issue three cycles on.
+  logic [2:0]            issued;
+  logic [2:0][4:0]       issued_item;
+  logic [LANES-1:0]      take_header;
+  logic [LANES-1:0][8:0] take_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      issued      <= '0;
+      issued_item <= '0;
+      take_header <= '0;
+      take_word   <= '0;
+      capturing   <= 1'b0;
+    end else begin
+      issued      <= {issued[1:0], slot.issue && slot.item < 5'd20};
+      issued_item <= {issued_item[1:0], slot.item};
+      capturing   <= issued[2];
+      for (int l = 0; l < LANES; l++) begin
+        take_header[l] <= issued[2] && issued_item[2][0] == l[0] && issued_item[2][4:1] == 4'd0;
+        for (int w = 0; w < 9; w++)
+          take_word[l][w] <= issued[2] && issued_item[2][0] == l[0] && issued_item[2][4:1] == 4'(w + 1);
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      header_good <= '0;
+      header_bad  <= '0;
+      word_bad    <= '0;
+    end else
+      for (int l = 0; l < LANES; l++) begin
+        if (take_header[l]) begin
+          header_good[l] <= read_data[l / 2][4] && read_data[l / 2][3:0] == tag_next && !read_uncorrectable[l / 2];
+          header_bad[l]  <= read_uncorrectable[l / 2];
+          word_bad[l]    <= '0;
+        end
+        for (int w = 0; w < 9; w++)
+          if (take_word[l][w]) word_bad[l][w] <= read_uncorrectable[l / 2];
+      end
+
+  always_ff @(posedge clk) begin
+    if (capturing) begin
+      for (int l = 0; l < LANES; l++)
+        for (int w = 0; w < 9; w++)
+          if (take_word[l][w]) words[l][107 - 12 * w -: 12] <= read_data[l / 2];
+    end else if (slot.kind == TAG) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [11:0] status;
+        status = words[l][11:0];
+        if (!sending)
+          words[l] <= {9{NO_DATA}};
+        else if (header_bad[l] || (header_good[l] && word_bad[l] != '0))
+          words[l] <= {{8{NO_DATA}}, (header_bad[l] || word_bad[l][8]) ? 12'hC80 : status | 12'h080};
+        else if (!header_good[l])
+          words[l] <= {{8{NO_DATA}}, 12'hE00};
+    end
+    end else if (slot.kind == PAYLOAD) begin
+      for (int l = 0; l < LANES; l++) words[l] <= {words[l][103:0], 4'd0};
+    end
+  end
+
+  // COUNTS
+  // Words of a stale slot are not counted again, only those of this frame.
+  logic [1:0] corrected_now, uncorrectable_now;
+  logic       counting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      corrected_now     <= '0;
+      uncorrectable_now <= '0;
+      counting          <= 1'b0;
+    end else begin
+      logic [1:0] corrected, uncorrectable;
+      corrected     = '0;
+      uncorrectable = '0;
+      for (int l = 0; l < LANES; l++)
+        if (take_header[l] || (take_word[l] != '0 && header_good[l])) begin
+          corrected     = corrected + 2'(read_corrected[l / 2]);
+          uncorrectable = uncorrectable + 2'(read_uncorrectable[l / 2]);
+        end
+      corrected_now     <= corrected;
+      uncorrectable_now <= uncorrectable;
+      counting          <= capturing;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      late_frame          <= '0;
+      corrected_frame     <= '0;
+      uncorrectable_frame <= '0;
+    end else if (slot.kind == TAG) begin
+      late_frame          <= '0;
+      corrected_frame     <= '0;
+      uncorrectable_frame <= '0;
+    end else if (counting) begin
+      corrected_frame     <= corrected_frame + 6'(corrected_now);
+      uncorrectable_frame <= uncorrectable_frame + 6'(uncorrectable_now);
+    end else if (slot.late_check && sending) begin
+      logic [2:0] late;
+      late = '0;
+      for (int l = 0; l < LANES; l++)
+        if (!header_bad[l] && !header_good[l]) late = late + 3'd1;
+      late_frame <= late;
+    end
+
+  typedef struct packed {
+    logic       toggle;
+    logic [2:0] late;
+    logic [5:0] corrected;
+    logic [5:0] uncorrectable;
+  } counts_t;
+
+  counts_t counts, counts_next;
+  logic    publish;
+
+  assign publish = slot.kind == TAG && (late_frame != '0 || corrected_frame != '0 || uncorrectable_frame != '0);
+  assign counts_next = {!counts.toggle, late_frame, corrected_frame, uncorrectable_frame};
+
+  tmr_reg #(.W($bits(counts_t))) count_state (
+    .clk, .rst, .en(publish), .d(counts_next), .q(counts), .mismatch(count_mismatch)
+  );
+
+  assign count_toggle        = counts.toggle;
+  assign count_late          = counts.late;
+  assign count_corrected     = counts.corrected;
+  assign count_uncorrectable = counts.uncorrectable;
+  assign mismatch            = state_mismatch || count_mismatch;
+
+  // NIBBLES AND CRC
+  function automatic logic [11:0] crc_step(input logic [11:0] crc, input logic [3:0] nibble);
+    logic [11:0] next;
+    next = crc;
+    for (int i = 3; i >= 0; i--) begin
+      logic feedback;
+      feedback = next[11] ^ nibble[i];
+      next = {next[10:0], 1'b0};
+      if (feedback) next = next ^ CRC_POLY;
+    end
+    return next;
+  endfunction
+
+  logic [LANES-1:0][3:0]  nibble, final_nibble, previous;
+  logic [LANES-1:0][11:0] crc;
+  kind_t                  nibble_kind;
+  logic [1:0]             nibble_index;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      nibble      <= '0;
+      nibble_kind  <= SYNC_HIGH;
+      nibble_index <= '0;
+    end else begin
+      nibble_kind  <= slot.kind;
+      nibble_index <= slot.nibble;
+      for (int l = 0; l < LANES; l++)
+        case (slot.kind)
+          SYNC_HIGH: nibble[l] <= SYNC[7:4];
+          SYNC_LOW:  nibble[l] <= SYNC[3:0];
+          TAG:       nibble[l] <= state.tag;
+          PAYLOAD:   nibble[l] <= words[l][107:104];
+          FILL:      nibble[l] <= NO_DATA[11 - 4 * slot.nibble -: 4];
+          default:   nibble[l] <= '0;
+        endcase
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc <= {LANES{CRC_INIT}};
+    else
+      for (int l = 0; l < LANES; l++)
+        case (nibble_kind)
+          TAG:          crc[l] <= crc_step(CRC_INIT, nibble[l]);
+          PAYLOAD, FILL: crc[l] <= crc_step(crc[l], nibble[l]);
+          default:      ;
+        endcase
+
+  // BIT DELAY
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      final_nibble[l] = (nibble_kind == CHECK) ? crc[l][11 - 4 * nibble_index -: 4] : nibble[l];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      previous <= '0;
+      tx_word  <= '0;
+    end else
+      for (int l = 0; l < LANES; l++) begin
+        logic [7:0] stream;
+        stream      = {previous[l], final_nibble[l]};
+        previous[l] <= final_nibble[l];
+        tx_word[l]  <= stream[{1'b0, state.delay} +: 4];
+      end
+endmodule

@@ -1,0 +1,66 @@
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/unit/engine
+PKGS   := $(ROOT)/rtl/common/tau_pkg.sv $(ROOT)/rtl/common/secded_pkg.sv
+COMMON := $(PKGS) $(filter-out $(PKGS),$(wildcard $(ROOT)/rtl/common/*.sv))
+RTL    ?= $(ROOT)/rtl
+UNIT   = $(RTL)/proc/divider.sv $(RTL)/proc/cand_engine.sv $(RTL)/proc/engine_array.sv
+VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common
+
+TESTS  := lint lint_tb_engine lint_tb_divider engine divider_5_3_1 divider_6_4_2 divider_4_4_3 trace_smoke trace_rules
+
+.PHONY: all lint_tb_engine lint_tb_divider lint engine mutants timing FORCE
+
+all:
+	@mkdir -p $(BUILD)
+	@pass=0; fail=0; \
+	for t in $(TESTS); do \
+	  if $(MAKE) --no-print-directory $$t > $(BUILD)/$$t.log 2>&1 && grep -q '^RESULT PASS' $(BUILD)/$$t.log \
+	     && ! grep -q 'RESULT FAIL' $(BUILD)/$$t.log; then \
+	    pass=$$((pass + 1)); echo "PASS $$t"; \
+	  else \
+	    fail=$$((fail + 1)); echo "FAIL $$t (see $(BUILD)/$$t.log)"; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+lint:
+	verilator --lint-only -Wall lint.vlt $(COMMON) $(UNIT) --top-module engine_array
+	@echo "RESULT PASS"
+
+$(BUILD)/engine/tb: $(COMMON) $(UNIT) tb_engine.sv
+	verilator $(VFLAGS) --top-module tb_engine -Mdir $(BUILD)/engine $(COMMON) $(UNIT) tb_engine.sv -o tb
+
+lint_tb_engine:
+	verilator --lint-only -Wall --timing tb_lint.vlt $(COMMON) $(UNIT) tb_engine.sv --top-module tb_engine
+	@echo "RESULT PASS"
+
+lint_tb_divider:
+	verilator --lint-only -Wall --timing tb_lint.vlt $(RTL)/proc/divider.sv tb_divider.sv --top-module tb_divider
+	@echo "RESULT PASS"
+
+engine: $(BUILD)/engine/tb
+	$(BUILD)/engine/tb
+
+divider_%: FORCE
+	verilator $(VFLAGS) --top-module tb_divider -Mdir $(BUILD)/$@ \
+	  -GW=$(word 2,$(subst _, ,$@)) -GQW=$(word 3,$(subst _, ,$@)) -GSTEPS=$(word 4,$(subst _, ,$@)) \
+	  $(RTL)/proc/divider.sv tb_divider.sv -o tb
+	$(BUILD)/$@/tb
+
+# The model's trace of a committed case, run on a copy outside the tree.
+trace_%: FORCE $(BUILD)/engine/tb
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	cp $(ROOT)/tests/cases/$(subst trace_,,$@)/*.txt $(BUILD)/$@/
+	rm -f $(BUILD)/$@/trace.txt
+	cd $(ROOT)/model && python3 -m taumodel trace $(BUILD)/$@
+	python3 trace_vectors.py $(BUILD)/$@ $(BUILD)/$@/vectors.txt
+	$(BUILD)/engine/tb +vectors=$(BUILD)/$@/vectors.txt
+
+# Each mutant plants one bug in a copy of the RTL and must make a test fail.
+mutants:
+	sh ../engine/mutants.sh mutants.txt $(BUILD)/mutants
+
+timing:
+	sh timing.sh cand_engine 90 $(BUILD)/timing/cand_engine $(COMMON) $(RTL)/proc/divider.sv $(RTL)/proc/cand_engine.sv
+	sh timing.sh engine_array 90 $(BUILD)/timing/engine_array $(COMMON) $(UNIT)

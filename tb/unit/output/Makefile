@@ -1,0 +1,58 @@
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/unit/output
+PKGS   := $(ROOT)/rtl/common/tau_pkg.sv $(ROOT)/rtl/common/secded_pkg.sv
+COMMON := $(PKGS) $(filter-out $(PKGS),$(wildcard $(ROOT)/rtl/common/*.sv))
+RTL    ?= $(ROOT)/rtl
+UNIT   = $(RTL)/proc/out_formatter.sv $(RTL)/lane/out_tx.sv
+VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common
+
+# Both CLKDIVF phases and input offsets of 0 to 3 UI, which together give
+# every bit slip on both sides.
+PHASES := 0_0 0_1 0_2 0_3 1_0 1_1 1_2 1_3
+TESTS  := lint_formatter lint_tx lint_tb_output $(addprefix output_,$(PHASES))
+
+.PHONY: all lint_tb_output lint_formatter lint_tx build mutants timing FORCE
+
+all:
+	@mkdir -p $(BUILD)
+	@pass=0; fail=0; \
+	for t in $(TESTS); do \
+	  if $(MAKE) --no-print-directory $$t > $(BUILD)/$$t.log 2>&1 && grep -q '^RESULT PASS' $(BUILD)/$$t.log \
+	     && ! grep -q 'RESULT FAIL' $(BUILD)/$$t.log; then \
+	    pass=$$((pass + 1)); echo "PASS $$t"; \
+	  else \
+	    fail=$$((fail + 1)); echo "FAIL $$t (see $(BUILD)/$$t.log)"; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+lint_formatter:
+	verilator --lint-only -Wall lint.vlt $(COMMON) $(UNIT) --top-module out_formatter
+	@echo "RESULT PASS"
+
+lint_tx:
+	verilator --lint-only -Wall lint.vlt $(COMMON) $(UNIT) --top-module out_tx
+	@echo "RESULT PASS"
+
+ECP5   := $(addprefix $(ROOT)/sim/ecp5/,CLKDIVF.sv IDDRX2F.sv ODDRX2F.sv)
+
+lint_tb_output:
+	verilator --lint-only -Wall --timing tb_lint.vlt $(COMMON) $(UNIT) $(ECP5) tb_output.sv --top-module tb_output
+	@echo "RESULT PASS"
+
+
+$(BUILD)/sim/tb: $(COMMON) $(UNIT) $(ECP5) tb_output.sv
+	verilator $(VFLAGS) --top-module tb_output -Mdir $(BUILD)/sim $(COMMON) $(UNIT) $(ECP5) tb_output.sv -o tb
+
+build: $(BUILD)/sim/tb
+
+output_%: FORCE build
+	$(BUILD)/sim/tb +clkdivf_phase=$(word 2,$(subst _, ,$@)) +offset=$(word 3,$(subst _, ,$@))
+
+# Each mutant plants one bug in a copy of the RTL and must make a test fail.
+mutants:
+	sh ../engine/mutants.sh mutants.txt $(BUILD)/mutants
+
+timing:
+	sh ../engine/timing.sh out_formatter 90 $(BUILD)/timing/out_formatter $(COMMON) $(RTL)/proc/out_formatter.sv
+	sh ../engine/timing.sh out_tx 150 $(BUILD)/timing/out_tx $(COMMON) $(RTL)/lane/out_tx.sv
