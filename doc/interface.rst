@@ -3,6 +3,228 @@ Tau finder interface
 
 The host reaches the tau finder over RGMII with UDP requests that read and write 32-bit words on a word-addressed register and table bus. This document lists the top-level ports, the host protocol and every host-visible register, table and spy buffer.
 
+Top-level ports
+---------------
+
+Every host-side pin is LVCMOS25 except the SPI flash pins, which are LVCMOS33 in bank 8. The pin numbers are in the pin plan.
+
+RGMII
+~~~~~
+
+The PHY runs at 1 Gb/s. Receive data is captured by IDDRX1F cells on rgmii_rxc, and transmit data leaves through ODDRX1F cells on clk_eth. The transmit clock comes from an ODDRX1F on the 90-degree copy of clk_eth, so the data is centred on its edges at the PHY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Use
+   * - rgmii_rxc
+     - in
+     - receive clock from the PHY, 125 MHz, clock of the receive MAC (clk_eth_rx)
+   * - rgmii_rxd[3:0]
+     - in
+     - receive data, bits 3:0 of a byte on the rising edge, bits 7:4 on the falling edge
+   * - rgmii_rx_ctl
+     - in
+     - RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+   * - rgmii_txc
+     - out
+     - transmit clock, 125 MHz, 90 degrees after the data
+   * - rgmii_txd[3:0]
+     - out
+     - transmit data, same byte order as the receive side
+   * - rgmii_tx_ctl
+     - out
+     - TX_EN on both edges (TX_ER is never asserted)
+   * - phy_clk125
+     - in
+     - 125 MHz reference from the PHY, input of the Ethernet PLL that makes clk_eth
+
+In the fabric a byte is ``{falling nibble, rising nibble}`` and a control pair is ``{falling, rising}``, as carried by the ports rgmii_rxd[7:0], rgmii_rx_ctl[1:0], rgmii_txd[7:0] and rgmii_tx_ctl[1:0] of tau_core.
+
+MDIO and PHY reset
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Use
+   * - phy_mdc
+     - out
+     - management clock
+   * - phy_mdio
+     - in/out
+     - management data, driven only while mdio_oe is high
+   * - phy_rst_n
+     - out
+     - PHY reset, low for 10 ms (620,000 clk_mon cycles) after configuration and high from then on
+
+The PHY needs no management access to come up in its strapped mode. The MDIO master and its host registers are not yet designed, so phy_mdc and phy_mdio stay idle in this version.
+
+SPI flash
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Use
+   * - MCLK (through USRMCLK)
+     - out
+     - flash clock from the fabric
+   * - spi_cs_n
+     - out
+     - flash select, low active
+   * - spi_mosi
+     - out
+     - data to the flash
+   * - spi_miso
+     - in
+     - data from the flash
+
+The flash holds the golden and the operating image. The SPI master and its host registers are not yet designed.
+
+Host protocol
+-------------
+
+The host sends UDP requests to the board and receives one reply for each request that it accepts. The board's addresses are parameters of the top level (``MAC``, ``IP`` and ``PORT`` of host_block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - MAC address
+     - 02:4C:31:54:41:01 (locally administered)
+   * - IPv4 address
+     - 192.168.1.100
+   * - UDP port
+     - 50001
+   * - magic
+     - 0x4C31
+
+Frames
+~~~~~~
+
+The receive MAC checks the FCS and keeps a frame only when the FCS is good, RX_ER was never asserted, and the frame is 64 to 1,540 bytes long with its FCS. Kept frames pass through a 2,048-byte ring from rgmii_rxc into clk_eth. A frame that finds the ring full is dropped. Dropped frames are counted (0x404 and 0x405).
+
+- ARP requests for the board's IPv4 address are answered, whether broadcast or unicast. No other ARP message is sent.
+- An IPv4 frame is accepted when it is sent to the board's MAC and IPv4 addresses, has a 20-byte header with a good checksum, is not fragmented, carries UDP to the board's port, and its IPv4 and UDP lengths agree with each other and with the frame. Any other frame is dropped silently. ICMP is not answered.
+- The UDP checksum of a request is not checked, because the FCS already covers the frame. Replies carry a UDP checksum of zero.
+- A reply goes to the MAC, IPv4 address and UDP port that the request came from. Its IPv4 header has identification 0, the don't-fragment flag and a TTL of 64.
+
+Requests and replies
+~~~~~~~~~~~~~~~~~~~~
+
+Fields are big-endian. Addresses count 32-bit words.
+
+.. list-table:: Request
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Rule
+   * - 0–1
+     - magic
+     - 0x4C31; any other value drops the request without a reply
+   * - 2–3
+     - sequence
+     - chosen by the host
+   * - 4
+     - op
+     - 0x01 read, 0x02 write
+   * - 5
+     - count
+     - words, 1 to 64
+   * - 6–7
+     - reserved
+     - ignored
+   * - 8–11
+     - address
+     - first word address
+   * - 12 to 12 + 4·count − 1
+     - data
+     - write data, present only in a write
+
+.. list-table:: Reply
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Content
+   * - 0–1
+     - magic
+     - 0x4C31
+   * - 2–3
+     - sequence
+     - the request's sequence number
+   * - 4
+     - op
+     - the request's op with bit 7 set (0x81, 0x82)
+   * - 5
+     - count
+     - words done
+   * - 6
+     - status
+     - see below
+   * - 7
+     - reserved
+     - 0
+   * - 8–11
+     - address
+     - the request's address
+   * - 12 to 12 + 4·count − 1
+     - data
+     - read data of the words done, present only in a read
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ok
+     - every word done
+   * - 1
+     - unavailable
+     - the domain behind the address is gated off or in reset
+   * - 2
+     - bad address
+     - no register or table word at that address, or a write to a read-only word
+   * - 3
+     - ECC
+     - a table word read back uncorrectable
+   * - 4
+     - malformed
+     - op not 1 or 2, count outside 1 to 64, or a payload that is not exactly 12 bytes for a read or 12 + 4·count bytes for a write
+
+The words are accessed one at a time at address, address + 1 and so on. The first word that fails stops the request, so the reply's count is the number of words done, and the failing word is at address + count. A malformed request does nothing and its reply has count 0. A UDP payload shorter than 12 bytes is dropped without a reply.
+
+Requests are executed one at a time in arrival order. Requests that arrive while one is executing wait in the receive ring, so a host may send several back to back as long as they fit in 2,048 bytes.
+
+Repeated requests and lost replies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board keeps the last reply that it sent. A request whose sequence number equals that reply's sequence number is not executed again, and the stored reply is sent again to the request's source. Only the sequence number is compared. Malformed requests have stored replies like any other.
+
+- When a reply is lost, the host repeats the request with the same sequence number and gets the stored reply, so the request has run exactly once.
+- When the request itself was lost, the repeat is executed as a new request.
+- The host must repeat before it sends any other request, because the next request replaces the stored reply.
+- A request that was answered 'unavailable' is retried with a new sequence number. A repeat with the same number only returns the stored 'unavailable'.
+- An eth reset clears the stored reply, and a request in flight at that moment is dropped without a reply.
+
+Unavailable
+~~~~~~~~~~~
+
+The bridge into clk_ctrl answers 'unavailable' without waiting when clk_ctrl is gated off by the clock monitor or held in reset. The register file answers 'unavailable' for table addresses while clk_proc is in reset. Addresses 0x400 to 0x4FF are served in clk_eth and stay readable in every case.
+
+A word that has already crossed into clk_ctrl when the clock is gated off is answered 'unavailable' at once but completes when clk_ctrl returns, before any later word. The bridge accepts no other word for clk_ctrl until then. A word in flight when clk_ctrl or clk_proc enters reset may or may not have been done. An access that arrives as a domain leaves reset is taken once that domain's synchronizers pass it: the register file takes it within 3 clk_ctrl cycles of its release, a table port within 8 clk_proc cycles, and the receive MAC within 3 rgmii_rxc cycles. An access that gets no answer from clk_ctrl within 65,535 clk_eth cycles (524 µs) is answered 'unavailable' as well.
+
 Address map
 -----------
 
@@ -38,6 +260,55 @@ Addresses are word addresses. Unused bits of a register read as zero and are ign
    * - 0x0003_0000 – 0x0003_0FFF
      - spy buffers
      - proc
+
+Identity, status and commands
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - identity
+     - read
+     - 0x4C31_5441
+     -
+   * - 0x001
+     - version
+     - read
+     - 0x0001_0000
+     -
+   * - 0x002
+     - status: bit 0 clk_proc out of reset, bit 1 configuration copy in flight, bit 2 scrub enabled
+     - read
+     - 2:0
+     -
+   * - 0x003
+     - command, reads 0: bit 0 clear lane counters, bit 1 clear global counters, bit 4 reset proc, bit 5 reset lane_l, bit 6 reset lane_r
+     - write
+     - 6:0
+     -
+   * - 0x004
+     - scrub_enable
+     - read, write
+     - 0
+     - 1
+   * - 0x005
+     - lanes locked, bit k for lane k
+     - read
+     - 31:0
+     -
+   * - 0x006
+     - scratch
+     - read, write
+     - 31:0
+     - 0
+
+A command reset bit asserts that domain's reset for about 0.5 µs. A counter clear and an event in the same clk_ctrl cycle leave the counter at zero.
 
 Processing configuration
 ------------------------
@@ -104,7 +375,151 @@ A write to a configuration register takes effect in the processing domain from t
      - 7:0
      - 255
 
+Lane status and counters
+------------------------
+
+Lane k has eight words at 0x200 + 8·k. Counters saturate at their largest value and are cleared by a ctrl reset or a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits
+   * - 0
+     - status: bits 6:0 current tap, bit 8 locked, bits 22:16 stored tap, bit 24 stored tap valid
+     - 24:0
+   * - 1
+     - CRC errors
+     - 15:0
+   * - 2
+     - lock losses
+     - 7:0
+   * - 3
+     - DELAYF reloads
+     - 7:0
+   * - 4
+     - tag reloads
+     - 7:0
+   * - 5
+     - eye searches
+     - 7:0
+   * - 6, 7
+     - reserved, answered 'bad address'
+     -
+
+The current tap is exact only while the lane is locked. The stored tap is captured from the lane's voted tap while the lane is locked, survives a ctrl reset and a clock loss, and is offered back to the lane as tap_stored with tap_stored_valid.
+
+Each counter counts changes of a toggle from the lane domain, at most one per microsecond. Toggle bit e of lane_event[k] feeds offset e + 1.
+
+Global counters
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Bits
+   * - 0x300
+     - scrubbed words found correctable and written back
+     - 15:0
+   * - 0x301
+     - scrubbed words found uncorrectable
+     - 15:0
+   * - 0x302
+     - complete scrub passes
+     - 15:0
+   * - 0x303
+     - host table reads that were corrected
+     - 15:0
+   * - 0x304
+     - masked upsets in clk_ctrl
+     - 15:0
+   * - 0x308 + i
+     - changes of toggle global_event[i], i = 0 to 7, from the processing and lane domains
+     - 15:0
+
+The processing domain assigns its events to global_event bits. These counters saturate and are cleared by a ctrl reset or the command.
+
+Clock monitor
+-------------
+
+These words live in clk_eth and clk_mon and are served by the bridge in every case, including a clock loss and a ctrl reset. They are read-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+   * - 0x400
+     - status: bit 0 clock lost (clk_ctrl gated), bit 1 lock_proc, bit 2 lock_lane_l, bit 3 lock_lane_r, bit 4 clk_proc active, bit 5 lock_eth, bit 6 clk_ctrl_en, bits 12:8 resets held (proc, lane_l, lane_r, ctrl, eth)
+     - 12:0
+   * - 0x401
+     - clock losses since configuration
+     - 15:0
+   * - 0x402
+     - masked upsets in clk_mon
+     - 15:0
+   * - 0x404
+     - received frames dropped for FCS, length or receive error
+     - 15:0
+   * - 0x405
+     - received frames dropped for a full ring
+     - 15:0
+   * - 0x406
+     - masked upsets in clk_eth_rx
+     - 15:0
+   * - 0x407
+     - masked upsets in clk_eth
+     - 15:0
+
+A loss is a PLL unlock (lock_proc, lock_lane_l or lock_lane_r) or clk_proc without a heartbeat edge for 63 clk_mon cycles (about 1 µs). On a loss the monitor gates clk_ctrl off, holds the proc and both lane domains in reset and counts the loss. The counters in 0x402 to 0x407 clear only with an eth reset, and 0x401 only with a new configuration.
+
+Every reset starts with a notice to the domains that talk to the one being reset, and the reset itself follows 8 clk_mon cycles (130 ns) later. During the notice the bridge and the register file stop their handshakes with that domain and answer 'unavailable', so a reset can never be taken for an acknowledge. A reset requested by a command or by the top level lasts 31 clk_mon cycles from its notice.
+
+When all three locks and the heartbeat have been good for 3,100 clk_mon cycles (50 µs), clk_ctrl is enabled. The proc domain is released 64 clk_mon cycles (1 µs) later and both lane domains after another 64 cycles. At power-up every domain is held in reset in the same way until its clocks run, and the ctrl domain is released 32 cycles after clk_ctrl is first enabled. The eth domains are held in reset until lock_eth has been good for 50 µs.
+
 Tables
 ------
 
 A gain table word holds the 12-bit gain in bits 11:0 (value/1024). The table starts at zero, so the host loads it before use. A pileup history word holds a 20-bit quiet sum in bits 19:0. Reads return the corrected word. A read that meets an uncorrectable word returns status 3 (ECC).
+
+Table requests
+~~~~~~~~~~~~~~
+
+Table words cross from clk_ctrl into clk_proc one at a time by a toggle handshake. Host accesses and scrub requests share it, and a waiting host access goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - treq_toggle
+     - ctrl to proc
+     - changes once per request
+   * - treq_write, treq_scrub, treq_addr[19:0], treq_wdata[31:0]
+     - ctrl to proc
+     - the request, held until the acknowledge; treq_addr is bits 19:0 of the host word address (0x1xxxx gain, 0x2xxxx history, 0x3xxxx spy)
+   * - tack_toggle
+     - proc to ctrl
+     - set equal to treq_toggle when the request is done
+   * - tack_rdata[31:0], tack_status[1:0], tack_corrected
+     - proc to ctrl
+     - the result, held until the next request; status as codes 0 to 3 above
+
+The proc side synchronizes treq_toggle and acts whenever it differs from tack_toggle. tack_toggle resets to 0 with clk_proc. From the notice of a proc reset the ctrl side answers 'unavailable', and once clk_proc is in reset it parks treq_toggle at 0, so no request left over from before the reset runs after it. A request that was in flight at the notice may still be done before the reset. After a ctrl reset the proc side can see one request with treq_write = 0, treq_scrub = 0 and treq_addr = 0. No real request uses that address, and the proc side answers it with 'bad address'.
+
+A scrub request reads the word, corrects it and writes it back in one locked sequence. It returns tack_corrected when a single error was corrected and status 3 when the word is uncorrectable.
+
+Scrub
+~~~~~
+
+The scrubber visits the 1,536 gain words and all 256 history words (entry 15 of each region and group included) in address order, one word every 400 clk_ctrl cycles (10 µs). A full pass takes 1,792 × 10 µs = 17.9 ms. A word answered 'unavailable' is tried again at the next interval. Scrubbing stops while scrub_enable is 0.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The voted configuration is copied into triplicated registers in clk_proc by a request and acknowledge handshake. The proc side takes the copy at an event boundary, or at once while it holds no copy since its reset. A host write to a configuration register waits while a copy is in flight, so the copied bus is stable while it is sampled. The processing domain must not start its first event after a reset before cfg_valid is high.

@@ -1,0 +1,169 @@
+// RGMII receive MAC that checks the FCS and commits good frames into the receive ring.
+module eth_mac_rx
+  import eth_pkg::*;
+(
+  input  logic        clk,                 // clk_eth_rx
+  input  logic        rst,
+  input  logic [7:0]  rgmii_rxd,           // {falling, rising} nibbles
+  input  logic [1:0]  rgmii_rx_ctl,        // {falling, rising}
+
+  // RING WRITE PORT
+  output logic                    ring_we,
+  output logic [RX_BUFFER_AW-1:0] ring_addr,
+  output logic [7:0]              ring_wdata,
+  output logic [11:0]             commit_gray,   // to clk_eth
+  input  logic [11:0]             read_gray,     // from clk_eth, asynchronous
+
+  output logic        bad_frame_toggle,    // FCS, length or receive error
+  output logic        overflow_toggle,     // ring full
+  output logic        mismatch
+);
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, LENGTH_HIGH, LENGTH_LOW, SKIP} mode_t;
+
+  typedef struct packed {
+    mode_t       mode;
+    logic [11:0] write_ptr;
+    logic [11:0] frame_start;
+    logic [11:0] commit_target;
+    logic [11:0] commit_ptr;
+    logic [10:0] count;                    // bytes after the SFD, FCS included
+    logic        bad;
+    logic        overflow;
+  } state_t;
+
+  state_t state, next;
+
+  // INPUT REGISTERS
+  logic [7:0] data;
+  logic       valid, error;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      data  <= '0;
+      valid <= 1'b0;
+      error <= 1'b0;
+    end else begin
+      data  <= rgmii_rxd;
+      valid <= rgmii_rx_ctl[0];
+      error <= rgmii_rx_ctl[1] ^ rgmii_rx_ctl[0];
+    end
+
+  // READ POINTER FROM clk_eth
+  logic [11:0] read_sync_gray, read_ptr;
+
+  for (genvar i = 0; i < 12; i++) begin : gen_read_sync
+    sync_bit read_sync (.clk, .rst, .d(read_gray[i]), .q(read_sync_gray[i]));
+  end
+
+  // The read pointer and the room test run a clock late, which only makes the room test stricter
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_ptr <= '0;
+    else     read_ptr <= ungray(read_sync_gray);
+
+  // DATAPATH
+  logic [31:0] crc;
+  logic [3:0][7:0] delay;                  // holds back the FCS
+
+  always_ff @(posedge clk) begin
+    if (state.mode != DATA) crc <= '1;
+    else if (valid)         crc <= crc32_byte(crc, data);
+    if (valid) delay <= {delay[2:0], data};
+  end
+
+  // CONTROL
+  logic [11:0] used;
+  logic        room, frame_good;
+  logic [10:0] frame_length;
+
+  assign used = state.write_ptr - read_ptr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) room <= 1'b0;
+    else     room <= used < 12'd2044;
+
+  assign frame_length = state.count - 11'd4;
+  assign frame_good   = !state.bad && !state.overflow && crc == CRC32_RESIDUE && state.count >= 11'd64;
+
+  always_comb begin
+    next = state;
+    ring_we = 1'b0;
+    ring_addr = state.write_ptr[RX_BUFFER_AW-1:0];
+    ring_wdata = delay[3];
+
+    // Publish the commit one step a clock so the Gray pointer never skips a code
+    if (state.commit_ptr != state.commit_target) next.commit_ptr = state.commit_ptr + 12'd1;
+
+    case (state.mode)
+      IDLE, PREAMBLE:
+        if (!valid)
+          next.mode = IDLE;
+        else if (data == 8'hD5 && !error) begin
+          next.mode = DATA;
+          next.frame_start = state.write_ptr;
+          next.write_ptr = state.write_ptr + 12'd2;
+          next.count = '0;
+          next.bad = 1'b0;
+          next.overflow = 1'b0;
+        end else if (data == 8'h55 && !error)
+          next.mode = PREAMBLE;
+        else
+          next.mode = SKIP;
+
+      DATA:
+        if (valid) begin
+          if (state.count != 11'h7FF) next.count = state.count + 11'd1;
+          if (error || state.count > 11'(MAX_FRAME + 3)) next.bad = 1'b1;
+          if (state.count >= 11'd4 && !state.bad) begin
+            if (room) begin
+              ring_we = 1'b1;
+              next.write_ptr = state.write_ptr + 12'd1;
+            end else
+              next.overflow = 1'b1;
+          end
+        end else if (frame_good)
+          next.mode = LENGTH_HIGH;
+        else begin
+          next.mode = IDLE;
+          next.write_ptr = state.frame_start;
+        end
+
+      LENGTH_HIGH: begin
+        ring_we = 1'b1;
+        ring_addr = state.frame_start[RX_BUFFER_AW-1:0];
+        ring_wdata = {5'b0, frame_length[10:8]};
+        next.mode = LENGTH_LOW;
+      end
+
+      LENGTH_LOW: begin
+        ring_we = 1'b1;
+        ring_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
+        ring_wdata = frame_length[7:0];
+        next.commit_target = state.write_ptr;
+        next.mode = valid ? SKIP : IDLE;
+      end
+
+      default:
+        if (!valid) next.mode = IDLE;
+    endcase
+  end
+
+  // The state holds while idle with nothing to publish, so the enable needs no compare
+  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+    .clk, .rst, .en(valid || state.mode != IDLE || state.commit_ptr != state.commit_target),
+    .d(next), .q(state), .mismatch
+  );
+
+  // OUTPUTS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      commit_gray <= '0;
+      bad_frame_toggle <= 1'b0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      commit_gray <= gray(state.commit_ptr);
+      if (state.mode == DATA && !valid) begin
+        if (state.overflow)   overflow_toggle <= !overflow_toggle;
+        else if (!frame_good) bad_frame_toggle <= !bad_frame_toggle;
+      end
+    end
+endmodule

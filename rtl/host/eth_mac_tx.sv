@@ -1,0 +1,102 @@
+// RGMII transmit MAC: preamble, padding to the minimum frame, FCS and inter-frame gap.
+module eth_mac_tx
+  import eth_pkg::*;
+(
+  input  logic       clk,                  // clk_eth
+  input  logic       rst,
+  input  logic       tx_valid,
+  input  logic [7:0] tx_data,
+  input  logic       tx_last,
+  output logic       tx_ready,             // byte taken; the next one is due on the next clock
+  output logic [7:0] rgmii_txd,            // {falling, rising} nibbles
+  output logic [1:0] rgmii_tx_ctl,
+  output logic       mismatch
+);
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} mode_t;
+
+  typedef struct packed {
+    mode_t       mode;
+    logic [10:0] count;
+  } state_t;
+
+  state_t state, next;
+  logic [31:0] crc;
+  logic [7:0]  byte_out;
+  logic        enable_out;
+
+  assign tx_ready = state.mode == DATA;
+
+  always_comb begin
+    next = state;
+    byte_out = 8'h00;
+    enable_out = 1'b1;
+
+    case (state.mode)
+      IDLE: begin
+        enable_out = 1'b0;
+        if (tx_valid) begin
+          next.mode = PREAMBLE;
+          next.count = '0;
+        end
+      end
+
+      PREAMBLE: begin
+        byte_out = state.count == 11'd7 ? 8'hD5 : 8'h55;
+        next.count = state.count + 11'd1;
+        if (state.count == 11'd7) begin
+          next.mode = DATA;
+          next.count = '0;
+        end
+      end
+
+      DATA: begin
+        byte_out = tx_data;
+        next.count = state.count + 11'd1;
+        if (tx_last) next.mode = state.count < 11'd59 ? PAD : FCS;
+        if (tx_last && state.count >= 11'd59) next.count = '0;
+      end
+
+      PAD: begin
+        next.count = state.count + 11'd1;
+        if (state.count == 11'd59) begin
+          next.mode = FCS;
+          next.count = '0;
+        end
+      end
+
+      FCS: begin
+        byte_out = ~crc[8*state.count[1:0] +: 8];
+        next.count = state.count + 11'd1;
+        if (state.count == 11'd3) begin
+          next.mode = GAP;
+          next.count = '0;
+        end
+      end
+
+      default: begin
+        enable_out = 1'b0;
+        next.count = state.count + 11'd1;
+        if (state.count == 11'd11) next.mode = IDLE;
+      end
+    endcase
+  end
+
+  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+    .clk, .rst, .en(tx_valid || state.mode != IDLE), .d(next), .q(state), .mismatch
+  );
+
+  // FCS AND OUTPUT
+  always_ff @(posedge clk) begin
+    if (state.mode == PREAMBLE)                       crc <= '1;
+    else if (state.mode == DATA || state.mode == PAD) crc <= crc32_byte(crc, byte_out);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rgmii_txd <= '0;
+      rgmii_tx_ctl <= '0;
+    end else begin
+      rgmii_txd <= byte_out;
+      rgmii_tx_ctl <= {enable_out, enable_out};
+    end
+endmodule

@@ -1,0 +1,107 @@
+// Receive ring between clk_eth_rx and clk_eth, read back as one frame at a time.
+module eth_rx_buffer
+  import eth_pkg::*;
+(
+  // WRITE SIDE, clk_eth_rx
+  input  logic                    clk_rx,
+  input  logic                    ring_we,
+  input  logic [RX_BUFFER_AW-1:0] ring_addr,
+  input  logic [7:0]              ring_wdata,
+  input  logic [11:0]             commit_gray,   // asynchronous to clk
+  output logic [11:0]             read_gray,
+
+  // READ SIDE, clk_eth
+  input  logic        clk,
+  input  logic        rst,
+  output logic        frame_valid,
+  output logic [7:0]  frame_data,
+  output logic        frame_first,
+  output logic        frame_last,
+  output logic [10:0] frame_length,
+  input  logic        frame_ready,
+  output logic        mismatch
+);
+  typedef enum logic [1:0] {LENGTH_HIGH, LENGTH_LOW, BODY} mode_t;
+
+  typedef struct packed {
+    mode_t       mode;
+    logic [11:0] read_ptr;
+    logic [10:0] length;
+    logic [10:0] remaining;
+  } state_t;
+
+  state_t state, next;
+
+  // COMMIT POINTER FROM clk_eth_rx
+  logic [11:0] commit_sync_gray, commit_ptr;
+
+  for (genvar i = 0; i < 12; i++) begin : gen_commit_sync
+    sync_bit commit_sync (.clk, .rst, .d(commit_gray[i]), .q(commit_sync_gray[i]));
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) commit_ptr <= '0;
+    else     commit_ptr <= ungray(commit_sync_gray);
+
+  // RING
+  // The read address is the pointer after this clock's step, so the RAM output always holds the byte at read_ptr.
+  logic [7:0]  ram_data, write_side_data;
+  logic [11:0] read_next;
+  logic        available, take;
+
+  tdp_ram #(.AW(RX_BUFFER_AW), .DW(8)) ring (
+    .clk_a(clk_rx), .we_a(ring_we), .addr_a(ring_addr), .wdata_a(ring_wdata), .rdata_a(write_side_data),
+    .clk_b(clk), .we_b(1'b0), .addr_b(read_next[RX_BUFFER_AW-1:0]), .wdata_b('0), .rdata_b(ram_data)
+  );
+
+  assign available = state.read_ptr != commit_ptr;
+
+  always_comb begin
+    next = state;
+    take = 1'b0;
+
+    case (state.mode)
+      LENGTH_HIGH:
+        if (available) begin
+          take = 1'b1;
+          next.length[10:8] = ram_data[2:0];
+          next.mode = LENGTH_LOW;
+        end
+
+      LENGTH_LOW:
+        if (available) begin
+          take = 1'b1;
+          next.length[7:0] = ram_data;
+          next.remaining = {state.length[10:8], ram_data};
+          next.mode = BODY;
+        end
+
+      default:
+        if (available && frame_ready) begin
+          take = 1'b1;
+          next.remaining = state.remaining - 11'd1;
+          if (state.remaining == 11'd1) next.mode = LENGTH_HIGH;
+        end
+    endcase
+
+    read_next = state.read_ptr + {11'd0, take};
+    next.read_ptr = read_next;
+  end
+
+  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+    .clk, .rst, .en(available), .d(next), .q(state), .mismatch
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_gray <= '0;
+    else     read_gray <= gray(state.read_ptr);
+
+  assign frame_valid  = state.mode == BODY && available;
+  assign frame_data   = ram_data;
+  assign frame_first  = state.remaining == state.length;
+  assign frame_last   = state.remaining == 11'd1;
+  assign frame_length = state.length;
+
+  logic unused;
+  assign unused = ^write_side_data;
+endmodule

@@ -1,0 +1,225 @@
+// Host request engine: parses a UDP request, runs its word accesses and keeps the last reply.
+module host_protocol #(
+  parameter logic [15:0] MAGIC = 16'h4C31
+) (
+  input  logic        clk,                 // clk_eth
+  input  logic        rst,
+
+  // REQUEST PAYLOAD
+  input  logic        payload_start,
+  input  logic [10:0] payload_length,
+  input  logic        payload_valid,
+  input  logic [7:0]  payload_data,
+  output logic        payload_ready,
+  output logic        busy,
+
+  // WORD BUS
+  output logic        bus_request,         // one clock
+  output logic        bus_write,
+  output logic [31:0] bus_address,
+  output logic [31:0] bus_wdata,
+  input  logic        bus_done,            // one clock
+  input  logic [31:0] bus_rdata,
+  input  logic [1:0]  bus_status,
+
+  // REPLY
+  output logic        reply_request,
+  output logic [8:0]  reply_length,
+  input  logic        reply_done,
+  input  logic [6:0]  reply_address,
+  output logic [31:0] reply_data,
+
+  output logic        mismatch
+);
+  localparam logic [7:0] OP_READ = 8'h01, OP_WRITE = 8'h02;
+  localparam logic [7:0] STATUS_OK = 8'd0, STATUS_MALFORMED = 8'd4;
+
+  typedef enum logic [2:0] {IDLE, HEADER, DECIDE, DATA, ACCESS, DRAIN, REPLY_HEADER, SEND} mode_t;
+  typedef enum logic [1:0] {AFTER_NONE, AFTER_REPLY, AFTER_RESEND} after_t;
+
+  typedef struct packed {
+    mode_t       mode;
+    after_t      after;
+    logic [10:0] left;                     // payload bytes not yet taken
+    logic [3:0]  step;                     // header byte, data byte or reply word
+    logic        issued;
+    logic [15:0] sequence_number;
+    logic [7:0]  op;
+    logic [6:0]  count;
+    logic [6:0]  done;
+    logic [7:0]  status;
+    logic [31:0] address;
+    logic        reply_valid;
+    logic [15:0] last_sequence;
+    logic [8:0]  last_length;
+  } state_t;
+
+  state_t state, next;
+
+  // PAYLOAD REGISTERS
+  logic [95:0] header;
+  logic [31:0] word;
+  logic        take;
+
+  assign take = payload_valid && payload_ready;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      if (state.mode == HEADER) header <= {header[87:0], payload_data};
+      if (state.mode == DATA)   word <= {word[23:0], payload_data};
+    end
+
+  // REPLY STORE
+  logic [31:0] reply_store [0:127];
+  logic        store_write;
+  logic [6:0]  store_address;
+  logic [31:0] store_data;
+
+  always_ff @(posedge clk) begin
+    if (store_write) reply_store[store_address] <= store_data;
+    reply_data <= reply_store[reply_address];
+  end
+
+  // DECODE
+  logic [15:0] header_magic, header_sequence;
+  logic [7:0]  header_op, header_count;
+  logic        header_bad, repeated;
+
+  assign header_magic    = header[95:80];
+  assign header_sequence = header[79:64];
+  assign header_op       = header[63:56];
+  assign header_count    = header[55:48];
+  assign repeated        = state.reply_valid && header_sequence == state.last_sequence;
+  assign header_bad      = !(header_op == OP_READ || header_op == OP_WRITE)
+                        || header_count == 8'd0 || header_count > 8'd64
+                        || state.left != (header_op == OP_WRITE ? {1'b0, header_count, 2'b00} : 11'd0);
+
+  // CONTROL
+  always_comb begin
+    next = state;
+    payload_ready = 1'b0;
+    bus_request = 1'b0;
+    store_write = 1'b0;
+    store_address = 7'd3 + state.done;
+    store_data = bus_rdata;
+
+    case (state.mode)
+      IDLE:
+        if (payload_start) begin
+          next.left = payload_length;
+          next.step = '0;
+          next.mode = payload_length < 11'd12 ? DRAIN : HEADER;
+          next.after = AFTER_NONE;
+        end
+
+      HEADER: begin
+        payload_ready = 1'b1;
+        if (take) begin
+          next.left = state.left - 11'd1;
+          next.step = state.step + 4'd1;
+          if (state.step == 4'd11) next.mode = DECIDE;
+        end
+      end
+
+      DECIDE: begin
+        next.sequence_number = header_sequence;
+        next.op = header_op;
+        next.count = header_count[6:0];
+        next.address = header[31:0];
+        next.done = '0;
+        next.step = '0;
+        next.issued = 1'b0;
+        next.status = STATUS_OK;
+        if (header_magic != MAGIC)
+          next.mode = DRAIN;
+        else if (repeated) begin
+          next.mode = DRAIN;
+          next.after = AFTER_RESEND;
+        end else if (header_bad) begin
+          next.mode = DRAIN;
+          next.after = AFTER_REPLY;
+          next.status = STATUS_MALFORMED;
+        end else begin
+          next.mode = header_op == OP_WRITE ? DATA : ACCESS;
+          next.after = AFTER_REPLY;
+        end
+      end
+
+      DATA: begin
+        payload_ready = 1'b1;
+        if (take) begin
+          next.left = state.left - 11'd1;
+          next.step = state.step + 4'd1;
+          if (state.step == 4'd3) begin
+            next.mode = ACCESS;
+            next.step = '0;
+          end
+        end
+      end
+
+      ACCESS: begin
+        bus_request = !state.issued;
+        next.issued = 1'b1;
+        if (bus_done) begin
+          next.issued = 1'b0;
+          if (bus_status != 2'd0) begin
+            next.status = {6'd0, bus_status};
+            next.mode = DRAIN;
+          end else begin
+            store_write = state.op == OP_READ;
+            next.done = state.done + 7'd1;
+            if (state.done + 7'd1 == state.count) next.mode = DRAIN;
+            else next.mode = state.op == OP_WRITE ? DATA : ACCESS;
+          end
+        end
+      end
+
+      DRAIN: begin
+        payload_ready = 1'b1;
+        if (take) next.left = state.left - 11'd1;
+        if (state.left == 11'd0 || (take && state.left == 11'd1)) begin
+          next.step = '0;
+          case (state.after)
+            AFTER_REPLY:  next.mode = REPLY_HEADER;
+            AFTER_RESEND: next.mode = SEND;
+            default:      next.mode = IDLE;
+          endcase
+        end
+      end
+
+      REPLY_HEADER: begin
+        store_write = 1'b1;
+        store_address = {3'd0, state.step};
+        case (state.step)
+          4'd0:    store_data = {MAGIC, state.sequence_number};
+          4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, state.status, 8'h00};
+          default: store_data = state.address;
+        endcase
+        next.step = state.step + 4'd1;
+        if (state.step == 4'd2) begin
+          next.mode = SEND;
+          next.reply_valid = 1'b1;
+          next.last_sequence = state.sequence_number;
+          next.last_length = state.op == OP_READ ? 9'd12 + {state.done, 2'b00} : 9'd12;
+        end
+      end
+
+      SEND:
+        if (reply_done) next.mode = IDLE;
+
+      default:
+        next.mode = IDLE;
+    endcase
+  end
+
+  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+    .clk, .rst, .en(state.mode != IDLE || payload_start), .d(next), .q(state), .mismatch
+  );
+
+  assign busy          = state.mode != IDLE;
+  assign bus_write     = state.op == OP_WRITE;
+  assign bus_address   = state.address + {25'd0, state.done};
+  assign bus_wdata     = word;
+  assign reply_request = state.mode == SEND;
+  assign reply_length  = state.last_length;
+endmodule

@@ -1,0 +1,64 @@
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/host
+RTL   := $(ROOT)/rtl
+HOST  ?= $(RTL)/host
+
+SOURCES := $(RTL)/common/tau_pkg.sv $(RTL)/common/secded_pkg.sv \
+           $(HOST)/eth_pkg.sv $(HOST)/host_pkg.sv \
+           $(filter-out %_pkg.sv,$(wildcard $(RTL)/common/*.sv)) \
+           $(filter-out %_pkg.sv,$(wildcard $(HOST)/*.sv))
+MODELS  := $(ROOT)/sim/ecp5/IDDRX1F.sv $(ROOT)/sim/ecp5/ODDRX1F.sv $(ROOT)/sim/ecp5/DCCA.sv $(ROOT)/sim/ecp5/OSCG.sv
+BENCH   := $(ROOT)/tb/common/rgmii_host.sv table_stub.sv tb_host.sv
+
+.PHONY: all lint test mutants timing clean
+
+all: lint test
+
+lint:
+	verilator --lint-only -Wall lint.vlt -I$(RTL)/common $(SOURCES) --top-module host_block
+
+$(BUILD)/obj/Vtb_host: $(SOURCES) $(MODELS) $(BENCH) tests.svh lint.vlt
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps lint.vlt \
+	  -I. -I$(RTL)/common --top-module tb_host -Mdir $(BUILD)/obj -o Vtb_host \
+	  $(SOURCES) $(MODELS) $(BENCH) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; exit 1)
+
+# The second run forces the copy interlock off and passes only if the bench catches the change.
+test: $(BUILD)/obj/Vtb_host
+	@cd $(BUILD) && ./obj/Vtb_host > main.log 2>&1; echo "exit $$?" >> main.log
+	@cd $(BUILD) && ./obj/Vtb_host +no_interlock > interlock.log 2>&1; echo "exit $$?" >> interlock.log
+	@python3 summary.py $(BUILD)/main.log $(BUILD)/interlock.log
+
+# PLANTED BUGS
+# Each mutant copies the RTL with one planted bug and passes only when the bench fails on it.
+MUTANTS := repeat fcs unavailable
+
+mutants: $(MUTANTS:%=$(BUILD)/mutant_%/caught)
+	@echo "$(words $(MUTANTS)) planted bugs caught"
+
+$(BUILD)/mutant_%/caught: $(SOURCES) $(MODELS) $(BENCH) tests.svh mutants.py
+	rm -rf $(BUILD)/mutant_$*
+	mkdir -p $(BUILD)/mutant_$*
+	cp -r $(RTL)/host $(BUILD)/mutant_$*/host
+	python3 mutants.py $* $(BUILD)/mutant_$*/host
+	$(MAKE) --no-print-directory HOST=$(BUILD)/mutant_$*/host BUILD=$(BUILD)/mutant_$* \
+	  $(BUILD)/mutant_$*/obj/Vtb_host
+	cd $(BUILD)/mutant_$* && ./obj/Vtb_host > main.log 2>&1; true
+	@grep -q "^SUMMARY [0-9]* passed, [1-9][0-9]* failed" $(BUILD)/mutant_$*/main.log \
+	  && { echo "mutant $* caught:"; grep "^FAIL" $(BUILD)/mutant_$*/main.log | head -3; touch $@; } \
+	  || { echo "mutant $* not caught"; exit 1; }
+
+clean:
+	rm -rf $(BUILD)
+
+# OUT-OF-CONTEXT TIMING
+timing: $(BUILD)/timing/report.json
+
+$(BUILD)/timing/host_block.json: $(SOURCES)
+	mkdir -p $(BUILD)/timing
+	yosys -q -l $(BUILD)/timing/synth.log -p "read_slang --best-effort-hierarchy -I$(RTL)/common $(SOURCES) --top host_block; \
+	  synth_ecp5 -nowidelut -top host_block -json $@; tee -o $(BUILD)/timing/stat.txt stat"
+
+$(BUILD)/timing/report.json: $(BUILD)/timing/host_block.json clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 \
+	  --json $< --pre-pack clocks.py --report $@ --log $(BUILD)/timing/pnr.log

@@ -1,0 +1,7 @@
+ctx.addClock("clk_eth", 125)
+ctx.addClock("clk_eth_rx", 125)
+ctx.addClock("clk_ctrl", 40)
+ctx.addClock("clk_proc", 90)
+ctx.addClock("clk_mon", 62)
+ctx.addClock("clk_lane_l", 150)
+ctx.addClock("clk_lane_r", 150)

@@ -1,0 +1,22 @@
+import pathlib
+import sys
+
+PLANTS = {
+    "repeat": ("host_protocol.sv",
+               "assign repeated        = state.reply_valid && header_sequence == state.last_sequence;",
+               "assign repeated        = 1'b0;"),
+    "fcs": ("eth_mac_rx.sv",
+            "crc == CRC32_RESIDUE",
+            "1'b1"),
+    "unavailable": ("bus_bridge.sv",
+                    "assign available = enabled && !held_in_reset;",
+                    "assign available = 1'b1;"),
+}
+
+name, folder = sys.argv[1], pathlib.Path(sys.argv[2])
+file_name, original, planted = PLANTS[name]
+path = folder / file_name
+text = path.read_text()
+if text.count(original) != 1:
+    sys.exit(f"mutant {name}: line not found in {file_name}")
+path.write_text(text.replace(original, planted))

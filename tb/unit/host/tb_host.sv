@@ -1,0 +1,167 @@
+// Unit testbench of the host block through its RGMII pins.
+module tb_host;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tau_pkg::*;
+  import host_pkg::*;
+
+  localparam logic [31:0] SCRATCH = 32'h006, COMMAND = 32'h003, MON_STATUS = 32'h400, MON_LOSSES = 32'h401;
+  localparam logic [31:0] RX_BAD = 32'h404;
+  localparam int OK = 0, UNAVAILABLE = 1, BAD_ADDRESS = 2, ECC = 3, MALFORMED = 4, NONE = -1;
+
+  // CLOCKS
+  logic clk_eth = 0, clk_eth_tx90 = 0, clk_ctrl_source = 0, clk_proc = 0, clk_lane = 0;
+  logic clk_mon, clk_ctrl;
+  logic bunch_clock = 1;                   // clocks derived from the bunch clock run
+  logic lock_proc = 0, lock_lane_l = 0, lock_lane_r = 0, lock_eth = 0;
+
+  always #4.0ns     clk_eth = !clk_eth;
+  always @(clk_eth) clk_eth_tx90 <= #2ns clk_eth;
+  always #12.5ns    if (bunch_clock) clk_ctrl_source = !clk_ctrl_source;
+  always #5.5555ns  if (bunch_clock) clk_proc = !clk_proc;
+  always #3.3333ns  if (bunch_clock) clk_lane = !clk_lane;
+
+  OSCG #(.DIV(5)) oscillator (.OSC(clk_mon));
+
+  logic clk_ctrl_en;
+  DCCA gate (.CLKI(clk_ctrl_source), .CE(clk_ctrl_en), .CLKO(clk_ctrl));
+
+  // RGMII PINS AND DDR CELLS
+  logic       rxc, rx_ctl, txc, tx_ctl;
+  logic [3:0] rxd, txd;
+  logic [7:0] rxd_word, txd_word;
+  logic [1:0] rx_ctl_word, tx_ctl_word;
+
+  rgmii_host host (.rxc, .rxd, .rx_ctl, .txc, .txd, .tx_ctl);
+
+  for (genvar b = 0; b < 4; b++) begin : gen_ddr
+    IDDRX1F rx_cell (.D(rxd[b]), .SCLK(rxc), .RST(1'b0), .Q0(rxd_word[b]), .Q1(rxd_word[4 + b]));
+    ODDRX1F tx_cell (.SCLK(clk_eth), .RST(1'b0), .D0(txd_word[b]), .D1(txd_word[4 + b]), .Q(txd[b]));
+  end
+  IDDRX1F rx_ctl_cell (.D(rx_ctl), .SCLK(rxc), .RST(1'b0), .Q0(rx_ctl_word[0]), .Q1(rx_ctl_word[1]));
+  ODDRX1F tx_ctl_cell (.SCLK(clk_eth), .RST(1'b0), .D0(tx_ctl_word[0]), .D1(tx_ctl_word[1]), .Q(tx_ctl));
+  ODDRX1F txc_cell (.SCLK(clk_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc));
+
+  // DUT
+  logic [4:0]  reset_request = '0;           // eth, ctrl, lane_r, lane_l, proc
+  logic        phy_rst_n, rst_lane_l, rst_lane_r, rst_proc, rst_ctrl, rst_eth;
+  logic        event_boundary, cfg_valid, upset_proc;
+  cfg_proc_t   cfg_proc;
+  logic        treq_toggle, treq_write, treq_scrub, tack_toggle, tack_corrected;
+  logic [19:0] treq_addr;
+  logic [31:0] treq_wdata, tack_rdata;
+  logic [1:0]  tack_status;
+  logic [N_LANES-1:0]                  lane_locked = '0;
+  logic [N_LANES-1:0][TAP_W-1:0]       lane_tap = '0;
+  logic [N_LANES-1:0][LANE_EVENTS-1:0] lane_event = '0;
+  logic [N_LANES-1:0][TAP_W-1:0]       tap_stored;
+  logic [N_LANES-1:0]                  tap_stored_valid;
+  logic [GLOBAL_EVENTS-1:0]            global_event = '0;
+
+  host_block #(.SETTLE(200), .GAP(64), .PHY_RESET(1000), .SCRUB_INTERVAL(8)) dut (
+    .clk_eth_rx(rxc), .clk_eth, .clk_ctrl, .clk_proc, .clk_mon, .clk_lane_l(clk_lane), .clk_lane_r(clk_lane),
+    .lock_proc, .lock_lane_l, .lock_lane_r, .lock_eth, .clk_ctrl_en, .phy_rst_n, .reset_request,
+    .rst_lane_l, .rst_lane_r, .rst_proc, .rst_ctrl, .rst_eth,
+    .rgmii_rxd(rxd_word), .rgmii_rx_ctl(rx_ctl_word), .rgmii_txd(txd_word), .rgmii_tx_ctl(tx_ctl_word),
+    .event_boundary, .cfg_proc, .cfg_valid,
+    .treq_toggle, .treq_write, .treq_scrub, .treq_addr, .treq_wdata,
+    .tack_toggle, .tack_rdata, .tack_status, .tack_corrected,
+    .lane_locked, .lane_tap, .lane_event, .tap_stored, .tap_stored_valid, .global_event, .upset_proc
+  );
+
+  table_stub tables (
+    .clk(clk_proc), .rst(rst_proc), .treq_toggle, .treq_write, .treq_scrub, .treq_addr, .treq_wdata,
+    .tack_toggle, .tack_rdata, .tack_status, .tack_corrected
+  );
+
+  // EVENT STROBE
+  int phase;
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) phase <= 0;
+    else          phase <= phase == 89 ? 0 : phase + 1;
+  assign event_boundary = phase == 89;
+
+  // CHECKS
+  int passed, failed;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL at %0t: %s", $realtime, what);
+    end
+  endtask
+
+  // CONFIGURATION COPY INTERLOCK
+  // The configuration bus must not change while a copy is in flight.
+  int        interlock_violations;
+  cfg_proc_t cfg_last;
+  logic      copy_in_flight_last;
+  logic      copy_in_flight;
+
+  assign copy_in_flight = dut.copy.ctrl.request != dut.copy.acknowledge_seen;
+
+  always @(posedge clk_ctrl) begin
+    if (copy_in_flight && copy_in_flight_last && dut.cfg_ctrl != cfg_last && !rst_ctrl) begin
+      interlock_violations++;
+      $display("INTERLOCK at %0t: configuration changed during a copy", $realtime);
+    end
+    cfg_last <= dut.cfg_ctrl;
+    copy_in_flight_last <= copy_in_flight;
+  end
+
+  // The proc side may take a copy only while the ctrl side holds a request
+  always @(posedge clk_proc)
+    if (dut.copy.load && !rst_proc && dut.copy.ctrl.request == dut.copy.acknowledge)
+      $display("INTERLOCK at %0t: copy taken without a request", $realtime);
+
+  // ACCESSES NEAR A RESET EDGE
+  // Time of the last reset release and of the last access seen by each domain (proc, ctrl, eth)
+  realtime released_at[3], access_at[3];
+  logic    seen_last;
+
+  always @(negedge rst_proc)        released_at[0] = $realtime;
+  always @(negedge rst_ctrl)        released_at[1] = $realtime;
+  always @(negedge dut.rst_eth_rx)  released_at[2] = $realtime;
+
+  always @(posedge clk_proc) begin
+    if (!rst_proc && tables.seen != seen_last) access_at[0] = $realtime;
+    seen_last <= tables.seen;
+  end
+  always @(posedge clk_ctrl) if (dut.ctrl_request) access_at[1] = $realtime;
+  always @(posedge rxc) if (dut.mac_rx.state.mode != 3'd2 && dut.mac_rx.next.mode == 3'd2) access_at[2] = $realtime;
+
+  // HELPERS
+  task automatic wait_ready();
+    wait (phy_rst_n && !rst_eth && !rst_ctrl && !rst_proc && !rst_lane_l && clk_ctrl_en);
+    #2us;
+  endtask
+
+  task automatic clocks_present(input bit present);
+    bunch_clock = present;
+    lock_proc = present;
+    lock_lane_l = present;
+    lock_lane_r = present;
+  endtask
+
+  `include "tests.svh"
+
+  initial begin
+    if ($test$plusargs("trace")) begin
+      $dumpfile("/work/main/build/unit/host/tb_host.fst");
+      $dumpvars(0, tb_host);
+    end
+    #300ns;
+    clocks_present(1);
+    lock_eth = 1;
+    run_tests();
+    $display("SUMMARY %0d passed, %0d failed, %0d interlock violations", passed, failed, interlock_violations);
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("SUMMARY %0d passed, %0d failed, time-out", passed, failed + 1);
+    $finish;
+  end
+endmodule

@@ -1,0 +1,476 @@
+// Directed tests of tb_host, included inside the module.
+
+task automatic expect_word(input logic [31:0] address, input logic [31:0] expected, input string what);
+  logic [31:0] value;
+  int status;
+  host.read_word(address, value, status);
+  check(status == OK && value === expected,
+        $sformatf("%s: read 0x%0h gave status %0d value 0x%0h, expected 0x%0h", what, address, status, value, expected));
+endtask
+
+task automatic expect_status(input bit write, input logic [31:0] address, input int expected, input string what);
+  logic [31:0] value;
+  int status;
+  if (write) host.write_word(address, 32'h1234_5678, status);
+  else       host.read_word(address, value, status);
+  check(status == expected, $sformatf("%s: 0x%0h gave status %0d, expected %0d", what, address, status, expected));
+endtask
+
+// INTERLOCK
+// Rapid configuration writes, which must never change the bus while a copy is in flight.
+task automatic configuration_burst();
+  logic [31:0] words[$];
+  int status;
+  for (int round = 0; round < 6; round++) begin
+    words = {};
+    for (int k = 0; k < 16; k++) words.push_back(32'(round * 256 + k));
+    host.write_block(32'h110, words, status);
+    check(status == OK, $sformatf("configuration block write %0d", round));
+  end
+endtask
+
+// BASIC ACCESS
+task automatic test_basic();
+  logic [31:0] value, words[$], back[$];
+  int status;
+  bit ok;
+
+  check(cfg_valid && cfg_proc == CFG_DEFAULT, "proc copy holds the defaults after power-up");
+
+  host.arp_request(ok);
+  check(ok, "ARP reply for the board address");
+
+  expect_word(32'h000, IDENT, "identity");
+  host.write_word(SCRATCH, 32'hA5A5_0001, status);
+  check(status == OK, "scratch write");
+  expect_word(SCRATCH, 32'hA5A5_0001, "scratch read back");
+
+  expect_word(32'h100, 32'hFFFF_FFFF, "lane_enable default");
+  expect_word(32'h101, 32'd15, "seed_threshold default");
+  expect_word(32'h103, 32'd8, "iso_d2 default");
+  expect_word(32'h120, 32'd1024, "calib default");
+  expect_word(32'h147, 32'd255, "emf_max[7] default");
+
+  host.write_word(32'h101, 32'd77, status);
+  check(status == OK, "seed_threshold write");
+  #3us;
+  check(cfg_proc.seed_threshold == 12'd77, "seed_threshold copied into clk_proc");
+
+  for (int k = 0; k < 16; k++) words.push_back(32'h1000 + 32'(k));
+  host.write_block(32'h110, words, status);
+  check(status == OK, "pileup factor block write");
+  host.read_block(32'h110, 16, back, status);
+  check(status == OK && back == words, "pileup factor block read");
+  #3us;
+  check(cfg_proc.pileup_factor[7][1] == 16'h100F && cfg_proc.pileup_factor[0][0] == 16'h1000,
+        "pileup factors copied into clk_proc");
+
+  configuration_burst();
+  #3us;
+  check(cfg_proc == dut.cfg_ctrl, "proc copy equals the control registers after a burst");
+endtask
+
+// ADDRESSES AND STATUS CODES
+task automatic test_addresses();
+  expect_status(0, 32'h10B, BAD_ADDRESS, "gap in the configuration block");
+  expect_status(0, 32'h206, BAD_ADDRESS, "reserved lane word");
+  expect_status(0, 32'h007, BAD_ADDRESS, "unused identity word");
+  expect_status(1, 32'h000, BAD_ADDRESS, "write to the identity");
+  expect_status(1, 32'h201, BAD_ADDRESS, "write to a counter");
+  expect_status(0, 32'h403, BAD_ADDRESS, "unused monitor word");
+  expect_status(1, MON_STATUS, BAD_ADDRESS, "write to the monitor");
+  expect_status(0, 32'h500, BAD_ADDRESS, "hole above the monitor");
+  expect_status(0, 32'h1_0600, BAD_ADDRESS, "past the gain table");
+  expect_status(0, 32'h2_0100, BAD_ADDRESS, "past the history");
+  expect_status(0, 32'h4_0000, BAD_ADDRESS, "past the spy buffers");
+  expect_status(0, 32'h8000_0000, BAD_ADDRESS, "high address");
+  expect_word(32'h002, 32'h5, "status word: proc ready, scrub enabled");
+endtask
+
+// TABLES
+task automatic test_tables();
+  logic [31:0] words[$], back[$];
+  int status;
+  bit same;
+
+  for (int k = 0; k < 64; k++) words.push_back(32'hC000_0000 + 32'(k * 7));
+  host.write_block(32'h1_0064, words, status);
+  check(status == OK, "gain block write of 64 words");
+  same = 1;
+  for (int k = 0; k < 64; k++) same &= tables.gain[100 + k] == words[k];
+  check(same, "gain block arrived in the table");
+  host.read_block(32'h1_0064, 64, back, status);
+  check(status == OK && back == words, "gain block read of 64 words");
+
+  host.read_block(32'h2_00FE, 2, back, status);
+  check(status == OK && back.size() == 2 && back[0] == 32'h1FE && back[1] == 32'h1FF, "history read");
+  expect_word(32'h3_0010, 32'h5000_0010, "spy read");
+  expect_status(1, 32'h3_0010, BAD_ADDRESS, "spy write refused by the processing side");
+
+  tables.fault[200] = 2'd2;
+  tables.fault[201] = 2'd1;
+  expect_status(0, 32'h1_00C8, ECC, "uncorrectable gain word");
+  expect_word(32'h1_00C9, 32'(201 * 3), "corrected gain word");
+  expect_word(32'h303, 32'd1, "host corrected-read counter");
+  host.read_block(32'h1_00C6, 4, back, status);
+  check(status == ECC && back.size() == 2, "block read stops at the uncorrectable word");
+  tables.fault[200] = 2'd0;
+  tables.fault[201] = 2'd0;
+endtask
+
+// PROTOCOL RULES
+task automatic test_protocol();
+  logic [31:0] back[$], value;
+  byte unsigned frame[$];
+  int status, bad_before;
+
+  host.transact(8'h07, SCRATCH, 1, '{}, status, back);
+  check(status == MALFORMED, "unknown op");
+  host.transact(8'h01, SCRATCH, 0, '{}, status, back);
+  check(status == MALFORMED, "count 0");
+  host.transact(8'h01, SCRATCH, 65, '{}, status, back);
+  check(status == MALFORMED, "count 65");
+  host.transact(8'h02, SCRATCH, 2, '{32'h1}, status, back);
+  check(status == MALFORMED, "write with one word missing");
+  host.transact(8'h01, SCRATCH, 1, '{32'h1}, status, back);
+  check(status == MALFORMED, "read carrying data");
+  expect_word(SCRATCH, 32'hA5A5_0001, "scratch untouched by malformed requests");
+
+  host.send_frame(host.udp_frame(host.request_payload(16'h0F00, 8'h01, 8'd1, SCRATCH, '{}, 16'hBEEF)));
+  host.next_frame(frame, 20us);
+  check(frame.size() == 0, "bad magic gets no reply");
+
+  // Repeated sequence number: the stored reply comes back and the write is not done again
+  host.transact(8'h02, SCRATCH, 1, '{32'h0000_7001}, status, back, 16'h7000);
+  check(status == OK, "write with sequence 0x7000");
+  host.transact(8'h02, SCRATCH, 1, '{32'h0000_7002}, status, back, 16'h7000);
+  check(status == OK, "repeat of sequence 0x7000 answered");
+  expect_word(SCRATCH, 32'h0000_7001, "repeat of sequence 0x7000 not executed");
+
+  // A lost reply: the host sends the same request again and gets the stored reply
+  host.transact(8'h01, 32'h1_0064, 3, '{}, status, back, 16'h7100);
+  host.transact(8'h01, 32'h1_0064, 3, '{}, status, back, 16'h7100);
+  check(status == OK && back.size() == 3 && back[0] == 32'hC000_0000, "resent read reply");
+
+  // Bad FCS
+  host.read_word(RX_BAD, value, status);
+  bad_before = int'(value);
+  host.transact(8'h02, SCRATCH, 1, '{32'hDEAD_0000}, status, back, -1, 1, 20us);
+  check(status == NONE, "frame with a bad FCS gets no reply");
+  expect_word(SCRATCH, 32'h0000_7001, "frame with a bad FCS not executed");
+  expect_word(RX_BAD, 32'(bad_before + 1), "bad frame counted");
+endtask
+
+// BACK TO BACK
+task automatic test_back_to_back();
+  logic [15:0] first;
+  int replies, good;
+  byte unsigned frame[$], payload[$];
+
+  first = host.sequence_next;
+  for (int k = 0; k < 12; k++)
+    host.send_frame(host.udp_frame(host.request_payload(first + 16'(k), 8'h01, 8'd1,
+                                   k % 2 == 0 ? SCRATCH : 32'h000, '{})));
+  host.sequence_next = first + 16'd12;
+  replies = 0;
+  good = 0;
+  for (int k = 0; k < 12; k++) begin
+    host.next_frame(frame, 100us);
+    if (frame.size() == 0) break;
+    replies++;
+    if (host.reply_payload(frame, payload) && {payload[2], payload[3]} == first + 16'(k) && payload[6] == 0
+        && {payload[12], payload[13], payload[14], payload[15]} == (k % 2 == 0 ? 32'h0000_7001 : IDENT))
+      good++;
+  end
+  check(replies == 12 && good == 12, $sformatf("back-to-back requests: %0d replies, %0d good", replies, good));
+endtask
+
+// LANES AND COUNTERS
+task automatic lane_toggle(input int lane, input int kind);
+  lane_event[lane][kind] = !lane_event[lane][kind];
+  #1.2us;
+endtask
+
+task automatic global_toggle(input int source);
+  global_event[source] = !global_event[source];
+  #1.2us;
+endtask
+
+task automatic test_counters();
+  int status;
+  lane_tap[3] = 7'd42;
+  #200ns;
+  lane_locked[3] = 1'b1;
+  #1us;
+  expect_word(32'h218, {7'd0, 1'b1, 1'b0, 7'd42, 7'd0, 1'b1, 1'b0, 7'd42}, "lane 3 status and stored tap");
+  check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap offered to lane 3");
+  lane_locked[3] = 1'b0;
+  lane_tap[3] = 7'd0;
+  #1us;
+  check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap kept while lane 3 searches");
+
+  repeat (3) lane_toggle(5, 0);
+  lane_toggle(5, 4);
+  lane_toggle(31, 2);
+  repeat (2) global_toggle(2);
+  expect_word(32'h229, 32'd3, "lane 5 CRC errors");
+  expect_word(32'h22D, 32'd1, "lane 5 searches");
+  expect_word(32'h2FB, 32'd1, "lane 31 reloads");
+  expect_word(32'h30A, 32'd2, "global event 2");
+
+  host.write_word(COMMAND, 32'h1, status);
+  check(status == OK, "clear lane counters");
+  expect_word(32'h229, 32'd0, "lane counters cleared");
+  expect_word(32'h30A, 32'd2, "global counters kept by a lane clear");
+endtask
+
+// SCRUB
+task automatic test_scrub();
+  logic [31:0] value, passes;
+  int status, waited;
+  host.read_word(32'h302, passes, status);
+  tables.fault[5] = 2'd1;
+  tables.fault[1536 + 9] = 2'd2;
+  waited = 0;
+  do begin
+    #50us;
+    waited += 50;
+    host.read_word(32'h302, value, status);
+  end while (value < passes + 2 && waited < 2000);
+  check(value >= passes + 2, $sformatf("two scrub passes completed after %0d us", waited));
+  check(tables.fault[5] == 2'd0, "scrub wrote the corrected gain word back");
+  expect_word(32'h300, 32'd1, "scrub corrected count");
+  host.read_word(32'h301, value, status);
+  check(status == OK && (value == 32'd1 || value == 32'd2), "scrub uncorrectable count, once per pass over the word");
+  tables.fault[1536 + 9] = 2'd0;
+endtask
+
+// CLOCK LOSS
+task automatic test_clock_loss();
+  logic [31:0] value;
+  int status;
+  realtime start;
+
+  clocks_present(0);
+  #3us;
+  check(!clk_ctrl_en && rst_proc && rst_lane_l && rst_lane_r && !rst_ctrl, "loss gates clk_ctrl and holds proc and lanes");
+  start = $realtime;
+  expect_status(0, SCRATCH, UNAVAILABLE, "register read during the loss");
+  check($realtime - start < 10us, $sformatf("unavailable answered in %0t", $realtime - start));
+  expect_status(1, 32'h101, UNAVAILABLE, "configuration write during the loss");
+  expect_status(0, 32'h1_0000, UNAVAILABLE, "table read during the loss");
+  host.read_word(MON_STATUS, value, status);
+  check(status == OK && value[0] && !value[1] && value[5] && value[8] && value[9] && !value[11],
+        $sformatf("monitor status during the loss 0x%0h", value));
+  expect_word(MON_LOSSES, 32'd1, "loss counted");
+
+  clocks_present(1);
+  wait (clk_ctrl_en);
+  check(rst_proc && rst_lane_l, "clk_ctrl enabled before proc and lanes are released");
+  wait (!rst_proc);
+  check(rst_lane_l && rst_lane_r, "proc released before the lanes");
+  wait (!rst_lane_l && !rst_lane_r);
+  #2us;
+  expect_word(SCRATCH, 32'h0000_7001, "scratch kept through the loss");
+  expect_word(32'h101, 32'd77, "configuration kept through the loss");
+  expect_word(32'h30A, 32'd2, "counter kept through the loss");
+  check(cfg_valid && cfg_proc == dut.cfg_ctrl, "configuration copied again after the proc reset");
+  check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap kept through the loss");
+endtask
+
+// DOMAIN RESETS
+task automatic test_resets();
+  logic [31:0] back[$], value;
+  int status, ok_count, unavailable_count, wrong;
+  realtime released;
+
+  // Proc reset by command, with scrub traffic running and host table reads around it
+  host.write_word(COMMAND, 32'h10, status);
+  check(status == OK, "proc reset command");
+  ok_count = 0;
+  unavailable_count = 0;
+  wrong = 0;
+  for (int k = 0; k < 12; k++) begin
+    host.read_word(32'h1_0064, value, status);
+    if (status == OK && value == 32'hC000_0000) ok_count++;
+    else if (status == UNAVAILABLE) unavailable_count++;
+    else wrong++;
+  end
+  check(wrong == 0 && ok_count > 0, $sformatf("table reads across a proc reset: %0d ok, %0d unavailable, %0d wrong",
+                                             ok_count, unavailable_count, wrong));
+  check(tables.stale == 0, "no table request executed that the control side had given up");
+  check(cfg_valid && cfg_proc == dut.cfg_ctrl, "configuration copied after the proc reset");
+
+  // Lane reset by command touches one side only
+  fork
+    host.write_word(COMMAND, 32'h20, status);
+    begin
+      wait (rst_lane_l);
+      check(!rst_lane_r && !rst_proc, "left lane reset alone");
+    end
+  join
+
+  // Ctrl reset in the middle of a block write
+  fork
+    host.write_block(32'h1_0100, '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7, 32'h8,
+                                    32'h9, 32'hA, 32'hB, 32'hC, 32'hD, 32'hE, 32'hF, 32'h10}, status);
+    begin
+      #3us;
+      reset_request[3] = 1'b1;
+      #500ns;
+      reset_request[3] = 1'b0;
+    end
+  join
+  check(status == UNAVAILABLE || status == OK, $sformatf("block write across a ctrl reset, status %0d", status));
+  wait (!rst_ctrl);
+  host.read_word(SCRATCH, value, status);
+  check(status == OK && value == 32'h0, "scratch back to zero after a ctrl reset");
+  expect_word(32'h101, 32'd15, "configuration back to defaults after a ctrl reset");
+  #3us;
+  check(cfg_proc.seed_threshold == 12'd15 && cfg_proc == dut.cfg_ctrl, "default configuration copied after a ctrl reset");
+  check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap kept through a ctrl reset");
+  expect_word(32'h30A, 32'd0, "counters cleared by a ctrl reset");
+
+  // Ctrl reset, then an access sent as it ends
+  reset_request[3] = 1'b1;
+  #500ns;
+  reset_request[3] = 1'b0;
+  wait (!rst_ctrl);
+  released = $realtime;
+  host.write_word(SCRATCH, 32'h0000_1234, status);
+  check(status == OK, "write sent as the ctrl reset ends");
+  expect_word(SCRATCH, 32'h0000_1234, "write after the ctrl reset done once");
+
+  // Eth reset in the middle of a block read: the reply is lost, and state behind it is kept
+  fork
+    host.read_block(32'h1_0064, 64, back, status);
+    begin
+      #2us;
+      reset_request[4] = 1'b1;
+      #500ns;
+      reset_request[4] = 1'b0;
+    end
+  join
+  check(status == NONE, "request in flight at an eth reset gets no reply");
+  wait (!rst_eth);
+  host.write_word(SCRATCH, 32'h0000_5678, status);
+  check(status == OK, "write sent as the eth reset ends");
+  expect_word(SCRATCH, 32'h0000_5678, "state behind the bridge after an eth reset");
+  expect_word(32'h101, 32'd15, "configuration kept through an eth reset");
+  check($realtime > released, "order of the reset tests");
+endtask
+
+// RESET EDGES
+// Requests are launched at 8 ns steps around the end of one domain's reset. Every reply must be right,
+// and the earliest access that the domain takes after its release is reported in its own clock cycles.
+task automatic sweep_reset_edge(input int domain);
+  localparam int REQUEST_BIT[3] = '{0, 3, 4};
+  localparam realtime PERIOD[3] = '{11.111ns, 25ns, 8ns};
+  localparam string NAME[3] = '{"proc", "ctrl", "eth"};
+  localparam int BOUND[3] = '{8, 3, 3};     // synchronizer latency seen from the destination
+  realtime pulse_start, release_delay, latency, sent, offset;
+  int status, good, refused, lost, wrong, earliest;
+  logic [31:0] value, back[$];
+
+  host.timeout = 30us;
+
+  // Calibrate the release after a request pulse, and the latency of an access
+  pulse_start = $realtime;
+  reset_request[REQUEST_BIT[domain]] = 1'b1;
+  #100ns;
+  reset_request[REQUEST_BIT[domain]] = 1'b0;
+  #3us;
+  release_delay = released_at[domain] - pulse_start;
+  sent = $realtime;
+  if (domain == 0) host.read_word(32'h1_0064, value, status);
+  else             host.write_word(SCRATCH, 32'hFFFF, status);
+  latency = access_at[domain] - sent;
+  #2us;
+
+  good = 0;
+  refused = 0;
+  lost = 0;
+  wrong = 0;
+  earliest = 1000;
+  for (int step = -40; step <= 40; step++) begin
+    // The request leaves offset after the reset pulse starts, or the pulse -offset after the request
+    offset = release_delay - latency + step * 8ns;
+    fork
+      begin
+        if (offset < 0) #(-offset);
+        reset_request[REQUEST_BIT[domain]] = 1'b1;
+        #100ns;
+        reset_request[REQUEST_BIT[domain]] = 1'b0;
+      end
+      begin
+        if (offset > 0) #(offset);
+        sent = $realtime;
+        if (domain == 0) host.read_word(32'h1_0064, value, status);
+        else             host.write_word(SCRATCH, 32'(step + 100), status);
+      end
+    join
+    if (access_at[domain] > released_at[domain] && access_at[domain] > sent) begin
+      automatic int cycles = int'((access_at[domain] - released_at[domain]) / PERIOD[domain]);
+      if (cycles < earliest) earliest = cycles;
+    end
+    if (domain == 0) begin
+      if (status == OK && value == 32'hC000_0000) good++;
+      else if (status == UNAVAILABLE) refused++;
+      else begin
+        wrong++;
+        $display("%s step %0d: status %0d value 0x%0h", NAME[domain], step, status, value);
+      end
+    end else begin
+      #2us;
+      host.read_word(SCRATCH, value, status);
+      if (status != OK) wrong++;
+      else if (value == 32'(step + 100)) good++;
+      else if (value == (domain == 1 ? 32'h0 : 32'hFFFF)) begin
+        if (domain == 2) lost++;
+        else refused++;
+      end else begin
+        wrong++;
+        $display("%s step %0d: status %0d scratch 0x%0h", NAME[domain], step, status, value);
+      end
+      if (domain == 2) host.write_word(SCRATCH, 32'hFFFF, status);
+    end
+    #2us;
+  end
+  $display("%s reset edge: %0d done, %0d refused, %0d lost, %0d wrong, earliest access %0d cycles after release",
+           NAME[domain], good, refused, lost, wrong, earliest);
+  check(wrong == 0 && good > 0 && refused + lost > 0, $sformatf("%s reset edge sweep", NAME[domain]));
+  check(earliest <= BOUND[domain], $sformatf("%s takes an access within %0d cycles of its release (%0d)",
+                                            NAME[domain], BOUND[domain], earliest));
+  check(tables.stale == 0, $sformatf("no stale table request after the %s sweep", NAME[domain]));
+  host.timeout = 200us;
+endtask
+
+task automatic run_tests();
+  int only, status;
+  wait_ready();
+  if ($value$plusargs("only_sweep=%d", only)) begin
+    host.write_word(32'h1_0064, 32'hC000_0000, status);
+    sweep_reset_edge(only);
+    return;
+  end
+  if ($test$plusargs("no_interlock")) begin
+    force dut.regs.cfg_busy = 1'b0;
+    configuration_burst();
+    #3us;
+    return;
+  end
+  test_basic();
+  test_addresses();
+  test_tables();
+  test_protocol();
+  test_back_to_back();
+  test_counters();
+  test_scrub();
+  test_clock_loss();
+  test_resets();
+  sweep_reset_edge(0);
+  sweep_reset_edge(1);
+  sweep_reset_edge(2);
+  check(interlock_violations == 0, "configuration bus stable during every copy");
+  check(host.fcs_errors == 0, "every frame from the DUT had a good FCS");
+endtask
