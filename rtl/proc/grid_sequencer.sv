@@ -1,0 +1,212 @@
+// Window read schedule and bank addresses for the sixteen seeds of an event.
+module grid_sequencer
+  import tau_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     write_done,      // cell 47 of an event written
+  input  logic                     write_buffer,
+  input  logic                     sd_valid,
+  input  seed_t [N_SEEDS-1:0]      sd_seed,
+  input  logic [6:0]               sd_lost,
+
+  output seed_t [N_SEEDS-1:0]      seeds,           // held from the start of the reads
+  output logic [6:0]               lost,
+
+  output logic                     read_valid,
+  output logic                     read_start,
+  output logic [3:0]               read_seed,
+  output logic                     read_part,
+  output logic                     read_buffer,
+  output logic [4:0]               base_a,
+  output logic [4:0]               base_b,
+  output logic [N_BANKS-1:0][5:0]  address_a,
+  output logic [N_BANKS-1:0][5:0]  address_b,
+  output logic [N_BANKS-1:0]       used_a,
+  output logic [N_BANKS-1:0]       used_b,
+  output logic                     tmr_mismatch
+);
+  // CONTROL STATE
+  typedef struct packed {
+    logic       seeds_ready;
+    logic       writes_done;
+    logic       done_buffer;
+    logic       running;
+    logic [4:0] step;
+    logic       buffer;
+  } state_t;
+
+  state_t state, state_next;
+  logic   start;
+
+  assign start = state.writes_done && state.seeds_ready && !state.running;
+
+  always_comb begin
+    state_next = state;
+    if (start) begin
+      state_next.seeds_ready = 1'b0;
+      state_next.writes_done = 1'b0;
+      state_next.running     = 1'b1;
+      state_next.step        = '0;
+      state_next.buffer      = state.done_buffer;
+    end else if (state.running) begin
+      state_next.step = state.step + 5'd1;
+      if (state.step == 5'd31) state_next.running = 1'b0;
+    end
+    if (sd_valid) state_next.seeds_ready = 1'b1;
+    if (write_done) begin
+      state_next.writes_done = 1'b1;
+      state_next.done_buffer = write_buffer;
+    end
+  end
+
+  tmr_reg #(.W($bits(state_t))) state_reg (
+    .clk, .rst, .en(1'b1), .d(state_next), .q(state), .mismatch(tmr_mismatch)
+  );
+
+  // SEED LISTS
+  // A new list can arrive while the previous event is still being read, so it waits here.
+  seed_t [N_SEEDS-1:0] pending;
+  logic [6:0]          pending_lost;
+
+  always_ff @(posedge clk) begin
+    if (sd_valid) begin
+      pending      <= sd_seed;
+      pending_lost <= sd_lost;
+    end
+    if (start) begin
+      seeds <= pending;
+      lost  <= pending_lost;
+    end
+  end
+
+  // ISSUE
+  logic       issue_valid, issue_start, issue_part, issue_buffer;
+  logic [3:0] issue_seed;
+  logic       issue_used;
+  logic [3:0] issue_eta;
+  logic [4:0] issue_phi;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) issue_valid <= 1'b0;
+    else     issue_valid <= state.running;
+
+  always_ff @(posedge clk) begin
+    issue_start  <= state.step == 5'd0;
+    issue_seed   <= state.step[4:1];
+    issue_part   <= state.step[0];
+    issue_buffer <= state.buffer;
+    issue_used   <= seeds[state.step[4:1]].valid;
+    issue_eta    <= seeds[state.step[4:1]].eta;
+    issue_phi    <= seeds[state.step[4:1]].phi;
+  end
+
+  // WINDOW GEOMETRY
+  // Part 0 reads EM2 on port A and EM1 on port B, part 1 reads HAD on A and PS with EM3 on B.
+  logic                 geo_valid, geo_start, geo_part, geo_buffer;
+  logic [3:0]           geo_seed;
+  logic [4:0]           geo_base_a, geo_base_b;
+  logic [4:0]           row_ok_a, row_ok_b, column_ok;
+  logic [4:0][5:0]      row_address_a, row_address_b;
+  logic [1:0][5:0]      row_address_em3;
+
+  function automatic logic signed [5:0] top_row(input logic [3:0] eta, input int shift);
+    logic signed [5:0] rel;
+    rel = $signed({2'b00, eta}) - 6'sd2;
+    return rel >>> shift;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) geo_valid <= 1'b0;
+    else     geo_valid <= issue_valid;
+
+  always_ff @(posedge clk) begin
+    logic signed [5:0] top_a, top_b, row_a, row_b, column;
+    logic [5:0]        first_a, first_b, rows_a, rows_b;
+    logic [2:0]        span_a, span_b;
+
+    top_a   = top_row(issue_eta, issue_part ? 1 : 0);
+    top_b   = top_row(issue_eta, issue_part ? 2 : 0);
+    first_a = issue_part ? 6'd32 : 6'd0;
+    first_b = issue_part ? 6'd40 : 6'd16;
+    rows_a  = issue_part ? 6'd8 : 6'd16;
+    rows_b  = issue_part ? 6'd4 : 6'd16;
+    span_a  = issue_part ? 3'd3 : 3'd5;
+    span_b  = issue_part ? 3'd2 : 3'd5;
+
+    for (int i = 0; i < 5; i++) begin
+      row_a = top_a + 6'(i);
+      row_b = top_b + 6'(i);
+      row_ok_a[i]      <= issue_valid && issue_used && 3'(i) < span_a && row_a >= 0 && row_a < $signed(rows_a);
+      row_ok_b[i]      <= issue_valid && issue_used && 3'(i) < span_b && row_b >= 0 && row_b < $signed(rows_b);
+      row_address_a[i] <= first_a + row_a;
+      row_address_b[i] <= first_b + row_b;
+      column = $signed({1'b0, issue_phi}) - 6'sd2 + 6'(i);
+      column_ok[i]     <= column >= 0 && column <= 6'sd31;
+    end
+    for (int i = 0; i < 2; i++) row_address_em3[i] <= 6'd44 + top_b + 6'(i);
+
+    geo_base_a <= (5'(top_a) << 2) + 5'(top_a) + issue_phi - 5'd2;    // shifts keep the times five out of a DSP
+    geo_base_b <= (5'(top_b) << 2) + 5'(top_b) + issue_phi - 5'd2;
+    geo_start  <= issue_start;
+    geo_seed   <= issue_seed;
+    geo_part   <= issue_part;
+    geo_buffer <= issue_buffer;
+  end
+
+  // WINDOW POSITIONS
+  // Position p = 5i + j holds window row i and column j, and EM3 sits 16 positions after PS.
+  logic [31:0][6:0] position_a, position_b;
+
+  always_comb
+    for (int p = 0; p < 32; p++) begin
+      position_a[p] = '0;
+      position_b[p] = '0;
+      if (p < 25) begin
+        position_a[p] = {row_ok_a[p/5] & column_ok[p%5], row_address_a[p/5]};
+        if (!geo_part || p < 10)
+          position_b[p] = {row_ok_b[p/5] & column_ok[p%5], row_address_b[p/5]};
+      end
+      if (geo_part && p >= 16 && p < 26)
+        position_b[p] = {row_ok_b[(p-16)/5] & column_ok[(p-16)%5], row_address_em3[(p-16)/5]};
+    end
+
+  // BANK ORDER
+  logic [31:0][6:0] bank_a, bank_b;
+
+  grid_rotate #(.W(7), .LEFT(1'b1)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(bank_a));
+  grid_rotate #(.W(7), .LEFT(1'b1)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(bank_b));
+
+  logic [1:0] delay_valid;
+  logic [1:0] delay_start, delay_part, delay_buffer;
+  logic [1:0][3:0] delay_seed;
+  logic [1:0][4:0] delay_base_a, delay_base_b;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) delay_valid <= '0;
+    else     delay_valid <= {delay_valid[0], geo_valid};
+
+  always_ff @(posedge clk) begin
+    delay_start  <= {delay_start[0], geo_start};
+    delay_part   <= {delay_part[0], geo_part};
+    delay_buffer <= {delay_buffer[0], geo_buffer};
+    delay_seed   <= {delay_seed[0], geo_seed};
+    delay_base_a <= {delay_base_a[0], geo_base_a};
+    delay_base_b <= {delay_base_b[0], geo_base_b};
+  end
+
+  assign read_valid  = delay_valid[1];
+  assign read_start  = delay_start[1];
+  assign read_part   = delay_part[1];
+  assign read_buffer = delay_buffer[1];
+  assign read_seed   = delay_seed[1];
+  assign base_a      = delay_base_a[1];
+  assign base_b      = delay_base_b[1];
+
+  always_comb
+    for (int b = 0; b < N_BANKS; b++) begin
+      {used_a[b], address_a[b]} = bank_a[b];
+      {used_b[b], address_b[b]} = bank_b[b];
+    end
+endmodule

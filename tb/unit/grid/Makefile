@@ -1,0 +1,51 @@
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/unit/grid
+RTL    := $(ROOT)/rtl
+COMMON := $(RTL)/common/tau_pkg.sv $(RTL)/common/secded_pkg.sv \
+          $(filter-out %_pkg.sv,$(wildcard $(RTL)/common/*.sv))
+GRID   := $(RTL)/proc/grid_rotate.sv $(RTL)/proc/grid_sequencer.sv $(RTL)/proc/grid_store.sv
+DECODE := $(RTL)/proc/decode.sv $(RTL)/proc/decode_array.sv
+SEEDS  := $(RTL)/proc/seed_finder.sv
+OWN    := $(DECODE) $(SEEDS) $(GRID)
+CASE   ?= $(ROOT)/tests/cases/unit
+TESTS  := decode seed_finder grid_store trace
+
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH
+
+.PHONY: all lint timing mutants clean
+.SECONDARY:
+all: lint $(addprefix $(BUILD)/run/,$(TESTS))
+	@pass=0; fail=0; \
+	for t in lint $(TESTS); do \
+	  if grep -q "^RESULT $$t 0$$" $(BUILD)/$$t.log 2>/dev/null; then pass=$$((pass+1)); \
+	  else fail=$$((fail+1)); echo "FAILED: $$t"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+lint:
+	@mkdir -p $(BUILD)
+	@if verilator --lint-only -Wall lint.vlt $(COMMON) $(OWN) --top-module grid_store --top-module decode_array \
+	    --top-module seed_finder > $(BUILD)/lint.out 2>&1; then echo "RESULT lint 0"; \
+	  else cat $(BUILD)/lint.out; echo "RESULT lint 1"; fi > $(BUILD)/lint.log
+
+$(BUILD)/obj_%/tb: tb_%.sv $(COMMON) $(OWN)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) -Mdir $(dir $@) --top-module tb_$* $(COMMON) $(OWN) $< -o tb > $(dir $@)/build.log 2>&1 \
+	  || { cat $(dir $@)/build.log; exit 0; }
+
+$(BUILD)/run/%: $(BUILD)/obj_%/tb
+	@mkdir -p $(BUILD)/run
+	-@cd $(ROOT) && timeout 600 $< +case=$(CASE) > $(BUILD)/$*.log 2>&1; grep -E "^(FAIL|RESULT|[a-z_]+:)" $(BUILD)/$*.log | head -20
+
+# Out-of-context place and route of each unit at the 90 MHz processing clock.
+timing:
+	@mkdir -p $(BUILD)/timing
+	cd $(BUILD)/timing && sh $(CURDIR)/timing.sh "$(COMMON)" "$(RTL)"
+
+# Each planted fault must make its bench fail.
+mutants:
+	@mkdir -p $(BUILD)/mutants
+	cd $(BUILD)/mutants && sh $(CURDIR)/mutants.sh "$(COMMON)" "$(RTL)" "$(CURDIR)" "$(CASE)"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,42 @@
+common=$1
+rtl=$2
+bench=$3
+case_dir=$4
+caught=0
+missed=0
+
+plant() {
+  name=$1 file=$2 from=$3 to=$4 test=$5
+  mkdir -p $name
+  for f in $rtl/proc/decode.sv $rtl/proc/decode_array.sv $rtl/proc/seed_finder.sv \
+           $rtl/proc/grid_rotate.sv $rtl/proc/grid_sequencer.sv $rtl/proc/grid_store.sv; do
+    cp $f $name/
+  done
+  grep -qF "$from" $name/$file || { echo "$name: line not found, counted as missed"; missed=$((missed+1)); return; }
+  FROM="$from" TO="$to" perl -pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' $name/$file
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Mdir $name/obj --top-module tb_$test $common \
+    $name/decode.sv $name/decode_array.sv $name/seed_finder.sv $name/grid_rotate.sv $name/grid_sequencer.sv \
+    $name/grid_store.sv $bench/tb_$test.sv -o tb > $name/build.log 2>&1
+  timeout 600 $name/obj/tb +case=$case_dir > $name/run.log 2>&1
+  if grep -q "^RESULT $test 0$" $name/run.log; then echo "$name: not caught by $test"; missed=$((missed+1));
+  else echo "$name: caught by $test ($(grep -c '^FAIL' $name/run.log) failures)"; caught=$((caught+1)); fi
+}
+
+plant rounding  decode.sv      "+ 17'd1) >> 1" "+ 17'd0) >> 1" decode
+plant weight    decode.sv      "LAYER_HAD: weight = cfg.weight[LAYER_HAD]" "LAYER_HAD: weight = cfg.weight[LAYER_EM2]" trace
+plant threshold seed_finder.sv "row[k] > cfg.seed_threshold" "row[k] >= cfg.seed_threshold" seed_finder
+plant tie       seed_finder.sv "pair_y.energy > pair_x.energy" "pair_y.energy >= pair_x.energy" seed_finder
+plant zeroing   grid_store.sv  "stage_used_a[2][b] && !bad_a[b] ?" "stage_used_a[2][b] ?" grid_store
+plant em3       grid_sequencer.sv "6'd44 + top_b" "6'd40 + top_b" grid_store
+
+# a missing case directory must fail the trace bench
+mkdir -p missing
+verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Mdir missing/obj --top-module tb_trace $common \
+  $rtl/proc/decode.sv $rtl/proc/decode_array.sv $rtl/proc/seed_finder.sv $rtl/proc/grid_rotate.sv \
+  $rtl/proc/grid_sequencer.sv $rtl/proc/grid_store.sv $bench/tb_trace.sv -o tb > missing/build.log 2>&1
+timeout 600 missing/obj/tb +case=/nonexistent > missing/run.log 2>&1
+if grep -q "^RESULT trace 0$" missing/run.log; then echo "missing case: not caught"; missed=$((missed+1));
+else echo "missing case: caught ($(grep -m1 '^FAIL' missing/run.log))"; caught=$((caught+1)); fi
+
+echo "$caught caught, $missed missed"
+[ $missed -eq 0 ]
