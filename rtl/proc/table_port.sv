@@ -1,0 +1,157 @@
+// Processing end of the host table path, with a toggle handshake from clk_ctrl.
+module table_port
+  import tau_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // REQUEST FROM CLK_CTRL, held until the acknowledge
+  input  logic        treq_toggle,
+  input  logic        treq_write,
+  input  logic        treq_scrub,
+  input  logic [19:0] treq_addr,
+  input  logic [31:0] treq_wdata,
+
+  // ACKNOWLEDGE, held until the next request
+  output logic        tack_toggle,
+  output logic [31:0] tack_rdata,
+  output logic [1:0]  tack_status,
+  output logic        tack_corrected,
+
+  // TARGETS
+  output logic        mt_write,
+  output logic        mt_scrub,
+  output logic [15:0] mt_addr,
+  output logic [31:0] mt_wdata,
+  output logic        gain_req,
+  input  logic        gain_ack,
+  input  logic [11:0] gain_rdata,
+  input  logic        gain_corrected,
+  input  logic        gain_uncorr,
+  output logic        history_req,
+  input  logic        history_ack,
+  input  logic [19:0] history_rdata,
+  input  logic        history_corrected,
+  input  logic        history_uncorr,
+  output logic        spy_req,
+  input  logic        spy_ack,
+  input  logic [31:0] spy_rdata,
+  input  logic        spy_bad,
+  output logic        counter_req,
+  input  logic        counter_ack,
+  input  logic [31:0] counter_rdata,
+  input  logic        counter_bad,
+
+  // SCRUB RESULTS
+  output logic        scrub_corrected,
+  output logic        scrub_uncorr,
+
+  output logic        mismatch
+);
+  // SYNCHRONIZER
+  logic request_seen;
+
+  sync_bit request_sync (.clk(clk), .rst(rst), .d(treq_toggle), .q(request_seen));
+
+  // DECODE
+  logic [3:0]  block;
+  logic [15:0] word;
+  logic        to_gain, to_history, to_spy, to_counters, bad_address;
+
+  assign block = treq_addr[19:16];
+  assign word  = treq_addr[15:0];
+
+  always_comb begin
+    to_gain     = block == 4'h1 && word < 16'd1536;
+    // Entry 15 of each region and group is a spare word that only the scrubber visits.
+    to_history  = block == 4'h2 && word < 16'd256 && (word[3:0] != 4'hF || treq_scrub);
+    to_spy      = block == 4'h3 && word < 16'h1000 && !treq_scrub;
+    to_counters = block == 4'h3 && word[15:8] == 8'h80 && !treq_scrub;
+    bad_address = !(to_gain || to_history || to_spy || to_counters);
+  end
+
+  assign mt_write = treq_write;
+  assign mt_scrub = treq_scrub;
+  assign mt_addr  = word;
+  assign mt_wdata = treq_wdata;
+
+  // CONTROL
+  typedef struct packed {
+    logic busy;
+  } ctrl_t;
+
+  typedef struct packed {
+    logic [31:0] rdata;
+    logic [1:0]  status;
+    logic        corrected;
+  } reply_t;
+
+  ctrl_t  ctrl, ctrl_next;
+  reply_t reply, reply_next;
+  logic   toggle, toggle_next, done, pending;
+  logic   ctrl_mismatch, reply_mismatch, toggle_mismatch;
+
+  assign pending = request_seen != toggle;
+
+  always_comb begin
+    ctrl_next  = ctrl;
+    reply_next = reply;
+    done       = 1'b0;
+    scrub_corrected = 1'b0;
+    scrub_uncorr    = 1'b0;
+
+    if (!ctrl.busy) begin
+      if (pending && bad_address) begin
+        reply_next = '{rdata: '0, status: BUS_BAD_ADDR, corrected: 1'b0};
+        done       = 1'b1;
+      end else if (pending) begin
+        ctrl_next.busy = 1'b1;
+      end
+    end else if (to_gain && gain_ack) begin
+      reply_next = '{rdata: 32'(gain_rdata), status: gain_uncorr ? BUS_ECC : BUS_OK, corrected: gain_corrected};
+      done       = 1'b1;
+    end else if (to_history && history_ack) begin
+      reply_next = '{rdata: 32'(history_rdata), status: history_uncorr ? BUS_ECC : BUS_OK,
+                     corrected: history_corrected};
+      done       = 1'b1;
+    end else if (to_spy && spy_ack) begin
+      reply_next = '{rdata: spy_rdata, status: spy_bad ? BUS_BAD_ADDR : BUS_OK, corrected: 1'b0};
+      done       = 1'b1;
+    end else if (to_counters && counter_ack) begin
+      reply_next = '{rdata: counter_rdata, status: counter_bad ? BUS_BAD_ADDR : BUS_OK, corrected: 1'b0};
+      done       = 1'b1;
+    end
+
+    if (done) begin
+      ctrl_next.busy  = 1'b0;
+      scrub_corrected = treq_scrub && !bad_address && reply_next.corrected;
+      scrub_uncorr    = treq_scrub && !bad_address && reply_next.status == BUS_ECC;
+    end
+    toggle_next = done ? !toggle : toggle;
+  end
+
+  tmr_reg #(.W($bits(ctrl_t))) ctrl_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(ctrl_next), .q(ctrl), .mismatch(ctrl_mismatch)
+  );
+
+  tmr_reg #(.W($bits(reply_t))) reply_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(reply_next), .q(reply), .mismatch(reply_mismatch)
+  );
+
+  // The control side parks treq_toggle at 0 while this domain is in reset,
+  // so both toggles restart equal and nothing from before the reset runs.
+  tmr_reg #(.W(1)) toggle_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(toggle_next), .q(toggle), .mismatch(toggle_mismatch)
+  );
+
+  assign gain_req    = ctrl.busy && to_gain;
+  assign history_req = ctrl.busy && to_history;
+  assign spy_req     = ctrl.busy && to_spy;
+  assign counter_req = ctrl.busy && to_counters;
+
+  assign tack_toggle    = toggle;
+  assign tack_rdata     = reply.rdata;
+  assign tack_status    = reply.status;
+  assign tack_corrected = reply.corrected;
+  assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch;
+endmodule

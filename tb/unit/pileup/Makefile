@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+ROOT  := $(abspath ../../..)
+# Planted-bug runs point RTL_ROOT at a modified copy of rtl/.
+RTL_ROOT ?= $(ROOT)
+BUILD ?= $(ROOT)/build/unit/pileup
+JOBS  ?= 8
+
+PACKAGES := $(RTL_ROOT)/rtl/common/tau_pkg.sv $(RTL_ROOT)/rtl/common/secded_pkg.sv
+COMMON   := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(RTL_ROOT)/rtl/common/*.sv))
+RTL    := $(COMMON) $(addprefix $(RTL_ROOT)/rtl/proc/,table_arbiter.sv pileup_quiet_copy.sv quiet_sum.sv \
+            pileup_median.sv pileup.sv)
+
+VERILATOR := verilator --binary --timing -O2 -Wno-fatal -j $(JOBS) --Mdir
+
+# The model writes the trace case at test time. A missing model fails the target.
+CASE     ?= $(BUILD)/case
+GEN_ARGS := --events 40 --seed 7 --crc-error 5:3 --crc-error 9:20 --crc-error 9:21 --disable-lane 7 \
+            --dead-lane 12:14:16 --dead-lane 30:25:25 --tie 20 --spike 22
+
+.PHONY: all test lint selftest clean
+all: lint test
+
+lint:
+	verilator --lint-only -Wall lint.vlt $(RTL) --top-module pileup
+
+test: $(BUILD)/obj/Vtb_pileup $(BUILD)/trace/Vtb_trace $(BUILD)/stimulus.txt
+	@set -o pipefail; \
+	 $(BUILD)/obj/Vtb_pileup | tee $(BUILD)/test.log; a=$$?; \
+	 $(BUILD)/trace/Vtb_trace +stimulus=$(BUILD)/stimulus.txt | tee $(BUILD)/trace.log; b=$$?; \
+	 sh ../tables/summary.sh $(BUILD)/test.log $(BUILD)/trace.log && test $$a -eq 0 -a $$b -eq 0
+
+$(BUILD)/stimulus.txt: trace_stimulus.py
+	@mkdir -p $(BUILD)
+	cd $(ROOT)/model && python3 -m taumodel gen $(CASE) $(GEN_ARGS) --trace > $(BUILD)/model.log 2>&1 \
+	  || (cat $(BUILD)/model.log; false)
+	python3 trace_stimulus.py $(CASE) $@
+
+$(BUILD)/trace/Vtb_trace: $(RTL) tb_trace.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(BUILD)/trace $(RTL) tb_trace.sv --top-module tb_trace > $(BUILD)/trace_build.log 2>&1 || (tail -30 $(BUILD)/trace_build.log; false)
+
+$(BUILD)/obj/Vtb_pileup: $(RTL) tb_pileup.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(BUILD)/obj $(RTL) tb_pileup.sv --top-module tb_pileup > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
+
+selftest:
+	python3 ../tables/plant.py planted.txt $(BUILD) $(CURDIR) test
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+ROOT  := $(abspath ../../..)
+# Planted-bug runs point RTL_ROOT at a modified copy of rtl/.
+RTL_ROOT ?= $(ROOT)
+BUILD ?= $(ROOT)/build/unit/tables
+JOBS  ?= 8
+
+PROC   := $(addprefix $(RTL_ROOT)/rtl/proc/,table_arbiter.sv gain_tables.sv pileup_quiet_copy.sv quiet_sum.sv \
+            pileup_median.sv pileup.sv table_port.sv proc_counters.sv spy.sv)
+PACKAGES := $(RTL_ROOT)/rtl/common/tau_pkg.sv $(RTL_ROOT)/rtl/common/secded_pkg.sv
+COMMON   := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(RTL_ROOT)/rtl/common/*.sv))
+RTL    := $(COMMON) $(PROC)
+
+VERILATOR := verilator --binary --timing -O2 -Wno-fatal -j $(JOBS) -I$(CURDIR) --Mdir
+
+.PHONY: all test lint selftest clean
+all: lint test
+
+lint:
+	for top in table_arbiter gain_tables table_port proc_counters spy; do \
+	  verilator --lint-only -Wall lint.vlt $(RTL) --top-module $$top || exit 1; done
+
+test: $(BUILD)/arbiter/Vtb_arbiter $(BUILD)/tables/Vtb_tables
+	@set -o pipefail; \
+	 $(BUILD)/arbiter/Vtb_arbiter | tee $(BUILD)/arbiter.log; a=$$?; \
+	 $(BUILD)/tables/Vtb_tables | tee $(BUILD)/tables.log; b=$$?; \
+	 sh summary.sh $(BUILD)/arbiter.log $(BUILD)/tables.log && test $$a -eq 0 -a $$b -eq 0
+
+$(BUILD)/arbiter/Vtb_arbiter: $(RTL) tb_arbiter.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(BUILD)/arbiter $(RTL) tb_arbiter.sv --top-module tb_arbiter > $(BUILD)/arbiter_build.log 2>&1 \
+	  || (tail -30 $(BUILD)/arbiter_build.log; false)
+
+$(BUILD)/tables/Vtb_tables: $(RTL) tb_tables.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(BUILD)/tables $(RTL) tb_tables.sv --top-module tb_tables > $(BUILD)/tables_build.log 2>&1 \
+	  || (tail -30 $(BUILD)/tables_build.log; false)
+
+selftest:
+	python3 plant.py planted.txt $(BUILD) $(CURDIR) test
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,534 @@
+// Table port, gain tables, history, counters and spy behind the host handshake.
+module tb_tables;
+  import tau_pkg::*;
+
+  logic clk = 1'b0, clk_ctrl = 1'b0;
+  logic rst = 1'b1;
+  always #5.5 clk = ~clk;
+  always #12.5 clk_ctrl = ~clk_ctrl;
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed <= 30) $display("FAIL %s", what);
+    end
+  endtask
+
+  `include "tb_code.svh"
+
+  // DEVICE UNDER TEST
+  cfg_proc_t cfg;
+  logic        treq_toggle = 1'b0, treq_write = 1'b0, treq_scrub = 1'b0;
+  logic [19:0] treq_addr = '0;
+  logic [31:0] treq_wdata = '0;
+  logic        tack_toggle, tack_corrected;
+  logic [31:0] tack_rdata;
+  logic [1:0]  tack_status;
+
+  logic        mt_write, mt_scrub;
+  logic [15:0] mt_addr;
+  logic [31:0] mt_wdata;
+  logic        gain_req, gain_ack, gain_corrected, gain_uncorr;
+  logic [11:0] gain_rdata;
+  logic        history_req, history_ack, history_corrected, history_uncorr;
+  logic [19:0] history_rdata;
+  logic        spy_req, spy_ack, spy_bad, counter_req, counter_ack, counter_bad;
+  logic [31:0] spy_rdata, counter_rdata;
+  logic        scrub_corrected, scrub_uncorr;
+  logic        port_mismatch, gain_mismatch, pileup_mismatch, spy_mismatch, counter_mismatch;
+
+  logic                            rd_issue = 1'b0;
+  logic [5:0]                      rd_idx = '0;
+  logic [N_LANES-1:0][11:0]        gain;
+  logic [N_LANES-1:0]              gain_uncorr_dp;
+  logic                            cs_valid = 1'b0, cs_first = 1'b0;
+  logic [5:0]                      cs_idx = '0;
+  logic [N_LANES-1:0][11:0]        cs_cell = '0;
+  logic [N_LANES-1:0]              cs_uncorr = '0;
+  logic                            st_valid = 1'b0, st_ecc_err = 1'b0;
+  logic [N_LANES-1:0]              st_lane_bad = '1;
+  logic [3:0]                      st_tag = '0;
+  logic [N_REGIONS-1:0][1:0][15:0] density;
+  logic                            sd_valid = 1'b0;
+  seed_t [N_SEEDS-1:0]             sd_seed = '0;
+  logic [6:0]                      sd_lost = '0;
+  logic                            res_valid = 1'b0;
+  logic [3:0]                      res_seed = '0;
+  cand_t                           res = '0;
+
+  logic [5:0] inc_deskew_corr = '0, inc_deskew_uncorr = '0;
+  logic [6:0] inc_grid_corr = '0, inc_grid_uncorr = '0;
+  logic       inc_seed_overflow = 1'b0, inc_bad_event = 1'b0, inc_mismatch = 1'b0;
+  logic [1:0] inc_late = '0;
+
+  table_port port (
+    .clk(clk), .rst(rst),
+    .treq_toggle, .treq_write, .treq_scrub, .treq_addr, .treq_wdata,
+    .tack_toggle, .tack_rdata, .tack_status, .tack_corrected,
+    .mt_write, .mt_scrub, .mt_addr, .mt_wdata,
+    .gain_req, .gain_ack, .gain_rdata, .gain_corrected, .gain_uncorr,
+    .history_req, .history_ack, .history_rdata, .history_corrected, .history_uncorr,
+    .spy_req, .spy_ack, .spy_rdata, .spy_bad,
+    .counter_req, .counter_ack, .counter_rdata, .counter_bad,
+    .scrub_corrected, .scrub_uncorr, .mismatch(port_mismatch)
+  );
+
+  gain_tables gains (
+    .clk(clk), .rst(rst), .rd_issue, .rd_idx, .gain, .gain_uncorr(gain_uncorr_dp),
+    .mt_req(gain_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[10:0]), .mt_wdata(mt_wdata[11:0]),
+    .mt_ack(gain_ack), .mt_rdata(gain_rdata), .mt_corrected(gain_corrected), .mt_uncorr(gain_uncorr),
+    .mismatch(gain_mismatch)
+  );
+
+  pileup pileup (
+    .clk(clk), .rst(rst), .cfg, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
+    .st_valid, .st_lane_bad, .density,
+    .mt_req(history_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[7:0]), .mt_wdata(mt_wdata[19:0]),
+    .mt_ack(history_ack), .mt_rdata(history_rdata), .mt_corrected(history_corrected),
+    .mt_uncorr(history_uncorr), .mismatch(pileup_mismatch)
+  );
+
+  spy spy (
+    .clk(clk), .rst(rst), .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
+    .sd_valid, .sd_seed, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .density,
+    .res_valid, .res_seed, .res,
+    .mt_req(spy_req), .mt_write, .mt_addr(mt_addr[11:0]), .mt_wdata, .mt_ack(spy_ack), .mt_rdata(spy_rdata),
+    .mt_bad(spy_bad), .mismatch(spy_mismatch)
+  );
+
+  proc_counters counters (
+    .clk(clk), .rst(rst),
+    .deskew_corrected(inc_deskew_corr), .deskew_uncorr(inc_deskew_uncorr),
+    .grid_corrected(inc_grid_corr), .grid_uncorr(inc_grid_uncorr),
+    .table_corrected(scrub_corrected), .table_uncorr(scrub_uncorr),
+    .seed_overflow(inc_seed_overflow), .bad_event(inc_bad_event), .late_result(inc_late),
+    .tmr_mismatch(inc_mismatch),
+    .mt_req(counter_req), .mt_write, .mt_addr(mt_addr[7:0]), .mt_ack(counter_ack), .mt_rdata(counter_rdata),
+    .mt_bad(counter_bad), .mismatch(counter_mismatch)
+  );
+
+  // Second spy driven directly, for the arm ordering at cycle level.
+  logic        direct_req = 1'b0, direct_write = 1'b0, direct_ack, direct_bad, direct_mismatch;
+  logic [11:0] direct_addr = '0;
+  logic [31:0] direct_wdata = '0, direct_rdata;
+
+  spy direct_spy (
+    .clk(clk), .rst(rst), .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
+    .sd_valid, .sd_seed, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .density,
+    .res_valid, .res_seed, .res,
+    .mt_req(direct_req), .mt_write(direct_write), .mt_addr(direct_addr), .mt_wdata(direct_wdata),
+    .mt_ack(direct_ack), .mt_rdata(direct_rdata), .mt_bad(direct_bad), .mismatch(direct_mismatch)
+  );
+
+  // HOST HANDSHAKE, CONTROL SIDE
+  task automatic bus(input bit write, input bit scrub, input logic [19:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic [1:0] status, output bit corrected);
+    @(negedge clk_ctrl);
+    treq_write  = write;
+    treq_scrub  = scrub;
+    treq_addr   = addr;
+    treq_wdata  = wdata;
+    treq_toggle = !treq_toggle;
+    do @(posedge clk_ctrl); while (tack_toggle != treq_toggle);
+    @(posedge clk_ctrl);
+    rdata     = tack_rdata;
+    status    = tack_status;
+    corrected = tack_corrected;
+  endtask
+
+  task automatic bus_write(input logic [19:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic [1:0]  status;
+    bit          corrected;
+    bus(1'b1, 1'b0, addr, wdata, rdata, status, corrected);
+    check(status == BUS_OK, $sformatf("write %h status %0d", addr, status));
+  endtask
+
+  task automatic bus_read(input logic [19:0] addr, output logic [31:0] rdata, output logic [1:0] status);
+    bit corrected;
+    bus(1'b0, 1'b0, addr, '0, rdata, status, corrected);
+  endtask
+
+  // EVENT TRAFFIC
+  // Event n has cell (lane, k) = (n * 131 + lane * 37 + k * 5) mod 4096 with
+  // every 50th cell marked uncorrectable, seeds and results from n as well.
+  function automatic logic [11:0] cell_of(input int n, input int lane, input int k);
+    return 12'((n * 131 + lane * 37 + k * 5) % 4096);
+  endfunction
+
+  function automatic bit uncorr_of(input int n, input int lane, input int k);
+    return ((n + lane * 48 + k) % 50) == 0;
+  endfunction
+
+  function automatic seed_t seed_of(input int n, input int i);
+    return '{valid: 1'b1, eta: 4'(n + i), phi: 5'(3 * i), energy: 12'(n * 16 + i)};
+  endfunction
+
+  function automatic cand_t result_of(input int n, input int i);
+    return '{valid: 1'b1, pass: i[0], eta: 4'(i), phi: 5'(n), sat: 1'b0, et: 12'(n + 100 * i),
+             iso: 8'(i * 3), emf: 8'(n)};
+  endfunction
+
+  logic [N_LANES-1:0] bad_of_event = '1;
+  bit traffic = 1'b0;
+  int event_number = 0;
+  int period_phase = 0;
+  int last_status_event = -1;
+  logic [N_REGIONS-1:0][1:0][15:0] density_of [int];
+
+  always @(negedge clk) begin
+    rd_issue  = 1'b0;
+    cs_valid  = 1'b0;
+    cs_first  = 1'b0;
+    st_valid  = 1'b0;
+    sd_valid  = 1'b0;
+    res_valid = 1'b0;
+    if (traffic) begin
+      for (int k = 0; k < N_CELLS; k++) begin
+        if (period_phase == (15 * k) / 8) begin
+          rd_issue = 1'b1;
+          rd_idx   = 6'(k);
+        end
+        if (period_phase == ((15 * k) / 8 + 2) % EVENT_PROC) begin
+          int n;
+          n = (15 * k) / 8 + 2 >= EVENT_PROC ? event_number - 1 : event_number;
+          cs_valid = 1'b1;
+          cs_first = k == 0;
+          cs_idx   = 6'(k);
+          for (int l = 0; l < N_LANES; l++) begin
+            cs_cell[l]   = cell_of(n, l, k);
+            cs_uncorr[l] = uncorr_of(n, l, k);
+          end
+        end
+      end
+      if (period_phase == 1 && event_number > 0) begin
+        st_valid    = 1'b1;
+        st_lane_bad = bad_of_event;
+        st_tag      = 4'(event_number - 1);
+        st_ecc_err  = event_number[0];
+        last_status_event = event_number - 1;
+      end
+      if (period_phase == 60) begin
+        sd_valid = 1'b1;
+        sd_lost  = 7'(event_number);
+        for (int i = 0; i < N_SEEDS; i++) sd_seed[i] = seed_of(event_number, i);
+      end
+      if (period_phase >= 40 && period_phase < 40 + N_SEEDS && event_number > 0) begin
+        // Results of the previous event, in a shuffled seed order.
+        int i;
+        i = ((period_phase - 40) * 7) % N_SEEDS;
+        res_valid = 1'b1;
+        res_seed  = 4'(i);
+        res       = result_of(event_number - 1, i);
+      end
+      period_phase++;
+      if (period_phase == EVENT_PROC) begin
+        period_phase = 0;
+        event_number++;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (st_valid) begin
+      @(negedge clk);
+      density_of[last_status_event] = density;
+    end
+
+  // Gain words against the table, two cycles after each read issue.
+  logic [11:0] gain_table [N_LANES * N_CELLS];
+  bit          gain_check = 1'b0;
+  int          gain_checked = 0, gain_wrong = 0;
+  logic [5:0]  issued [2];
+  logic [1:0]  issue_pipe = '0;
+
+  always @(posedge clk) begin
+    issue_pipe <= {issue_pipe[0], rd_issue};
+    issued[0]  <= rd_idx;
+    issued[1]  <= issued[0];
+    if (gain_check && issue_pipe[1])
+      for (int l = 0; l < N_LANES; l++) begin
+        gain_checked++;
+        if (gain[l] !== gain_table[48 * l + int'(issued[1])] || gain_uncorr_dp[l]) gain_wrong++;
+      end
+  end
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] rdata;
+    logic [1:0]  status;
+    bit          corrected;
+    int          table_index, spied;
+    logic [19:0] history_value [30];
+    bit          ok;
+
+    cfg = '0;
+    cfg.lane_enable = '1;
+    cfg.ceiling_em = 10'd64;
+    cfg.ceiling_had = 10'd64;
+    cfg.weight = {5{8'd128}};
+    for (int r = 0; r < N_REGIONS; r++) cfg.pileup_factor[r] = {16'd40000, 16'd30000};
+
+    repeat (4) @(posedge clk);
+    rst = 1'b0;
+    traffic = 1'b1;
+
+    // GAIN LOAD AND READ-BACK
+    for (int w = 0; w < N_LANES * N_CELLS; w++) begin
+      gain_table[w] = 12'($urandom);
+      bus_write(20'h10000 + 20'(w), 32'(gain_table[w]));
+    end
+    ok = 1'b1;
+    for (int w = 0; w < N_LANES * N_CELLS; w += 7) begin
+      bus_read(20'h10000 + 20'(w), rdata, status);
+      if (rdata != 32'(gain_table[w]) || status != BUS_OK) ok = 1'b0;
+    end
+    check(ok, "gain table host read-back");
+
+    // Gain words on the datapath over two full events.
+    @(negedge clk);
+    while (period_phase != 0) @(negedge clk);
+    gain_check = 1'b1;
+    repeat (2 * EVENT_PROC) @(negedge clk);
+    gain_check = 1'b0;
+    check(gain_checked == 2 * N_LANES * N_CELLS && gain_wrong == 0,
+          $sformatf("datapath gain words %0d checked, %0d wrong", gain_checked, gain_wrong));
+
+    // SCRUB OF A GAIN TABLE WITH ONE FLIPPED BIT IN EVERY WORD
+    for (int w = 0; w < 96; w++)
+      gains.g_table[5].arbiter.ram.mem[w] = code12(gain_table[480 + w]) ^ 18'(1 << $urandom_range(0, 17));
+    ok = 1'b1;
+    for (int w = 0; w < 96; w++) begin
+      bus(1'b0, 1'b1, 20'h10000 + 20'(480 + w), '0, rdata, status, corrected);
+      if (!corrected || status != BUS_OK || rdata != 32'(gain_table[480 + w])) ok = 1'b0;
+    end
+    check(ok, "gain scrub reports every word corrected");
+    ok = 1'b1;
+    for (int w = 0; w < 96; w++)
+      if (gains.g_table[5].arbiter.ram.mem[w] != code12(gain_table[480 + w])) ok = 1'b0;
+    check(ok, "gain scrub wrote every word back clean");
+
+    // SCRUB OF A HISTORY TABLE WITH ONE FLIPPED BIT IN EVERY WORD
+    for (int e = 0; e < 30; e++) begin
+      history_value[e] = 20'($urandom);
+      bus_write(20'h20000 + 20'(32 * 3 + 16 * (e / 15) + e % 15), 32'(history_value[e]));
+    end
+    for (int e = 0; e < 30; e++)
+      pileup.g_region[3].arbiter.ram.mem[16 * (e / 15) + e % 15] =
+        code20(history_value[e]) ^ 26'(1 << $urandom_range(0, 25));
+    ok = 1'b1;
+    for (int e = 0; e < 30; e++) begin
+      bus(1'b0, 1'b1, 20'h20000 + 20'(32 * 3 + 16 * (e / 15) + e % 15), '0, rdata, status, corrected);
+      if (!corrected || status != BUS_OK || rdata != 32'(history_value[e])) ok = 1'b0;
+    end
+    check(ok, "history scrub reports every word corrected");
+    ok = 1'b1;
+    for (int e = 0; e < 30; e++)
+      if (pileup.g_region[3].arbiter.ram.mem[16 * (e / 15) + e % 15] != code20(history_value[e])) ok = 1'b0;
+    check(ok, "history scrub wrote every word back clean");
+
+    // UNCORRECTABLE WORD
+    gains.g_table[0].arbiter.ram.mem[3] = code12(gain_table[3]) ^ 18'b101;
+    bus(1'b0, 1'b1, 20'h10003, '0, rdata, status, corrected);
+    check(status == BUS_ECC, "scrub of a double error answers ECC");
+    check(gains.g_table[0].arbiter.ram.mem[3] == (code12(gain_table[3]) ^ 18'b101), "double error left in place");
+    bus_read(20'h10003, rdata, status);
+    check(status == BUS_ECC, "host read of a double error answers ECC");
+    bus_write(20'h10003, 32'(gain_table[3]));
+
+    // TABLE COUNTERS
+    bus_read(20'h38004, rdata, status);
+    check(rdata == 32'd126 && status == BUS_OK, $sformatf("table corrected count %0d", rdata));
+    bus_read(20'h38005, rdata, status);
+    check(rdata == 32'd1, $sformatf("table uncorrectable count %0d", rdata));
+
+    // BAD ADDRESSES
+    begin
+      logic [19:0] bad_addresses [8] = '{20'h00000, 20'h10600, 20'h2000F, 20'h20100, 20'h3800B, 20'h30643,
+                                         20'h40000, 20'h31000};
+      foreach (bad_addresses[i]) begin
+        bus_read(bad_addresses[i], rdata, status);
+        check(status == BUS_BAD_ADDR, $sformatf("bad address %h status %0d", bad_addresses[i], status));
+      end
+      bus(1'b0, 1'b1, 20'h30000, '0, rdata, status, corrected);
+      check(status == BUS_BAD_ADDR, "scrub of a spy word is a bad address");
+      bus(1'b0, 1'b1, 20'h2006F, '0, rdata, status, corrected);
+      check(status == BUS_OK && !corrected, "scrub of the spare entry 15");
+      bus(1'b1, 1'b0, 20'h30600, 32'd1, rdata, status, corrected);
+      check(status == BUS_BAD_ADDR, "write to a spy data word is a bad address");
+    end
+
+    // PROCESSING COUNTERS
+    @(negedge clk);
+    inc_deskew_corr = 6'd5;
+    inc_grid_uncorr = 7'd64;
+    inc_late = 2'b10;
+    inc_bad_event = 1'b1;
+    repeat (3) @(negedge clk);
+    inc_deskew_corr = '0;
+    inc_grid_uncorr = '0;
+    inc_late = '0;
+    inc_bad_event = 1'b0;
+    bus_read(20'h38000, rdata, status);
+    check(rdata == 32'd15, $sformatf("deskew corrected count %0d", rdata));
+    bus_read(20'h38003, rdata, status);
+    check(rdata == 32'd192, $sformatf("grid uncorrectable count %0d", rdata));
+    bus_read(20'h38009, rdata, status);
+    check(rdata == 32'd3, $sformatf("late right count %0d", rdata));
+    bus_read(20'h38008, rdata, status);
+    check(rdata == 32'd0, $sformatf("late left count %0d", rdata));
+    bus_read(20'h38007, rdata, status);
+    check(rdata == 32'd3, $sformatf("bad event count %0d", rdata));
+    bus_write(20'h38000, '0);
+    bus_read(20'h38000, rdata, status);
+    check(rdata == 32'd0, "write clears a counter");
+    bus_read(20'h3800A, rdata, status);
+    check(rdata == 32'd0, "no TMR mismatch counted");
+
+    // SPY THROUGH THE TABLE PORT
+    bus_write(20'h30640, 32'd1);
+    spied = -1;
+    fork
+      begin
+        do @(posedge clk); while (!(spy.ctrl.mode == 3'd1 && spy.cell_write));
+        spied = cs_first ? event_number : -1;
+      end
+    join
+    do begin
+      bus_read(20'h30640, rdata, status);
+    end while (rdata[2] == 1'b0);
+    check(spied >= 0, "spy capture began on a first cell");
+    ok = 1'b1;
+    for (int w = 0; w < N_LANES * N_CELLS; w++) begin
+      bus_read(20'h30000 + 20'(w), rdata, status);
+      if (rdata != {19'd0, uncorr_of(spied, w / 48, w % 48), cell_of(spied, w / 48, w % 48)} || status != BUS_OK) begin
+        if (ok) $display("spy word %0d read %h status %0d expected %h", w, rdata, status,
+                         {uncorr_of(spied, w / 48, w % 48), cell_of(spied, w / 48, w % 48)});
+        ok = 1'b0;
+      end
+    end
+    check(ok, $sformatf("spy cells of event %0d", spied));
+    ok = 1'b1;
+    for (int i = 0; i < N_SEEDS; i++) begin
+      cand_t expected_result;
+      expected_result = result_of(spied, i);
+      bus_read(20'h30600 + 20'(i), rdata, status);
+      if (rdata != 32'(seed_of(spied, i))) begin
+        $display("seed %0d read %h expected %h", i, rdata, seed_of(spied, i));
+        ok = 1'b0;
+      end
+      bus_read(20'h30610 + 20'(2 * i), rdata, status);
+      if (rdata != expected_result[31:0]) begin
+        $display("result %0d low read %h expected %h", i, rdata, expected_result[31:0]);
+        ok = 1'b0;
+      end
+      bus_read(20'h30611 + 20'(2 * i), rdata, status);
+      if (rdata != 32'(expected_result[39:32])) begin
+        $display("result %0d high read %h expected %h", i, rdata, expected_result[39:32]);
+        ok = 1'b0;
+      end
+    end
+    check(ok, "spy seeds and results");
+    ok = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      bus_read(20'h30630 + 20'(i), rdata, status);
+      if (rdata != 32'(density_of[spied][i / 2][i % 2])) ok = 1'b0;
+    end
+    check(ok, "spy densities");
+    bus_read(20'h30641, rdata, status);
+    check(rdata == {17'd0, 7'(spied), 3'd0, 1'(spied + 1), 4'(spied)}, $sformatf("spy event word %h", rdata));
+    bus_read(20'h30642, rdata, status);
+    check(rdata == 32'hFFFF_FFFF, "spy lane-bad word");
+
+    // ARM ORDERING
+    // An arm in the cycle of a first cell captures the next event.
+    while (!(period_phase == 2)) @(negedge clk);
+    direct_req = 1'b1;
+    direct_write = 1'b1;
+    direct_addr = 12'h640;
+    direct_wdata = 32'd1;
+    table_index = event_number;
+    @(negedge clk);
+    direct_req = 1'b0;
+    direct_write = 1'b0;
+    repeat (EVENT_PROC * 3) @(negedge clk);
+    check(direct_spy.ctrl.mode == 3'd5, "direct spy done");
+    direct_addr = 12'd0;
+    direct_req = 1'b1;
+    do @(posedge clk); while (!direct_ack);
+    @(negedge clk);
+    direct_req = 1'b0;
+    check(direct_rdata[11:0] == cell_of(table_index + 1, 0, 0),
+          "arm in the cycle of a first cell captures the next event");
+
+    // PROCESSING RESET
+    // A request raised while the domain is in reset waits for the release.
+    @(negedge clk);
+    rst = 1'b1;
+    fork
+      bus_read(20'h10000 + 20'd77, rdata, status);
+      begin
+        repeat (40) @(negedge clk);
+        check(port.ctrl.busy == 1'b0 && tack_toggle == 1'b0, "no request taken during reset");
+        rst = 1'b0;
+      end
+    join
+    check(rdata == 32'(gain_table[77]) && status == BUS_OK, "request raised during reset is done after it");
+
+    // The control side parks treq_toggle at 0 during the reset, so an answered
+    // request does not run again.
+    begin
+      int taken;
+      taken = 0;
+      fork
+        begin
+          repeat (30) begin
+            @(posedge clk);
+            if (port.done) taken++;
+          end
+        end
+        begin
+          @(negedge clk);
+          rst = 1'b1;
+          @(negedge clk_ctrl);
+          treq_toggle = 1'b0;
+          @(negedge clk);
+          rst = 1'b0;
+        end
+      join
+      check(taken == 0 && tack_toggle == 1'b0, "an answered request is not repeated after a reset");
+    end
+
+    // Access in the first cycle after a reset ends.
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk_ctrl);
+    treq_toggle = 1'b0;
+    repeat (3) @(negedge clk);
+    fork
+      begin
+        @(negedge clk);
+        rst = 1'b0;
+      end
+      bus_read(20'h10000 + 20'd1000, rdata, status);
+    join
+    check(rdata == 32'(gain_table[1000]) && status == BUS_OK, "access in the first cycle after reset");
+
+    check(!(port_mismatch || gain_mismatch || pileup_mismatch || spy_mismatch || counter_mismatch),
+          "no TMR mismatch without upsets");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "table test failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+endmodule
