@@ -593,6 +593,48 @@ The processing domain is scheduled from the event phase p (0 to 89) after the re
 
 In part 0, port A carries the EM2 window and port B the EM1 window. In part 1, port A carries the HAD window (positions 0 to 14) and port B the PS window (positions 0 to 9) and the EM3 window (positions 16 to 25). The base bank of a layer's window is (5·floor((η0 − 2)/c) + φ0 − 2 + offset) mod 32, with PS's offset used for port B in part 1.
 
+Unit details
+------------
+
+The rules below were settled while the units were built. They fix what the unit boundaries leave open.
+
+Lane receivers
+~~~~~~~~~~~~~~
+
+- Random cell data contain the sync pattern about twice per frame, so a hunting receiver writes its per-position sync flags into unused words of its own deskew EBR (cells 49 to 63 of slots 0 to 9) and reads them back one frame later. A candidate is a sync seen at the same position and slip in two consecutive frames, and lock still needs the third.
+- An eye-search step is 4 moves and up to 770 lane clocks, judged on two frames with sync and a good CRC. The tap is the centre of the longest good run (4·start + 2·(length − 1)), and the first run wins a tie. With no good step the old voted tap is kept. A whole search takes at most about 167 µs.
+- A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs.
+- A missing sync counts as a bad frame at that frame's word 1, a CRC failure at the next frame's word 1. A bad frame clears the tag-mismatch count.
+- The event toggles and the frame-start toggle are not reset by a lane reset, so a reset never shows as an event. The stored tap is read 4 clocks after the lane reset is released.
+- A lane counts in an event only if its frame start lands within 12 processing cycles of the reference lane's arrival phase, so a lane more than about 155 ns late is flagged bad rather than read stale. This check runs every event, so a lane that locks late joins by itself.
+- The first event read after alignment is the second frame after the measured one, and the expected tag is the measured frame counter plus one.
+- The status word of slot (expected − 1) is written invalid at phase 1, between the reads of cells 1 and 2. While not aligned, port B writes every status word invalid in turn.
+- st_valid comes at phase 2 of the next event period, in the cycle of that event's first cs_valid.
+
+Decode, grid and seeds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Decode has a latency of 5 cycles from the cell stream.
+- win_start is high with seed 0 part 0. Reads start once cell 47 of an event is written and its seeds have arrived, and all 32 read cycles always run. Invalid seeds read nothing, and unused window positions are zero.
+- The grid's corrected and uncorrectable counts are per read, so a word read by several windows counts each time.
+- The write buffer toggles on dv_first. If a write and a read meet on port A of one block, the write wins.
+
+Engines and outputs
+~~~~~~~~~~~~~~~~~~~
+
+- An output slot holds words 0 to 8 of the frame and a header {7'b0, valid, tag} at word 9, all SECDED-coded. Slot address is {0, lane mod 2, tag, word}, and output EBR k holds lanes 2k and 2k + 1.
+- The formatter writes after the 16th result of an event. bad_lane counts enabled lanes only, and ecc_err is st_ecc_err or any window ECC error of the event.
+- A not-aligned frame carries sync, the transmitter's own tag, 48 no-data words and a valid CRC. A late frame has no-data candidates and the status word 0xE00, and it is counted once per lane frame.
+- An uncorrectable header gives no-data candidates and the status word 0xC80. An uncorrectable data word gives no-data candidates and the stored status word with ecc_err set.
+- The transmitter reads a slot 30 lane clocks before its frame. With the transmitter's lag of 4 bits from tx_word to the pad and the receiver's lag from the frame-end pulse back to the last input bit, the output counter is loaded at the reference frame end with position (−(X div 4 − 3)) mod 150 and bit delay X mod 4, where X = 1200 − rx_lag − tx_lag + slip.
+
+Pileup and tables
+~~~~~~~~~~~~~~~~~
+
+- The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
+- After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
+- Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
+
 Vector files
 ------------
 
