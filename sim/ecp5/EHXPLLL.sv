@@ -149,19 +149,27 @@ module EHXPLLL #(
 
   for (genvar k = 0; k < 4; k++) begin : gen_output
     if (ENABLED[k]) begin : gen_enabled
+      // Edges are placed on an absolute time grid from the start of each lock,
+      // because a delay rounded to 1 ps on every half period would drift by
+      // 200 ps per microsecond at 300 MHz.
       initial forever begin
-        int start;
+        int      start;
+        longint  edges;
+        realtime origin, half;
         clock_out[k] = 1'b0;
         wait (locked && !RST);
         @(posedge CLKI);
         start = epoch;
         #(phase_delay(k));
+        origin = $realtime;
+        half   = vco_period() * DIVIDER[k] / 2.0;
+        edges  = 0;
         while (!RST && epoch == start) begin
-          clock_out[k] = 1'b1;
-          #(vco_period() * DIVIDER[k] / 2.0);
-          clock_out[k] = 1'b0;
-          #(vco_period() * DIVIDER[k] / 2.0);
+          clock_out[k] = !clock_out[k];
+          edges++;
+          #(origin + half * real'(edges) - $realtime);
         end
+        clock_out[k] = 1'b0;
       end
     end else begin : gen_disabled
       initial clock_out[k] = 1'b0;
