@@ -470,12 +470,18 @@ module tb_top;
 
   logic [31:0] readback_addr [$];
 
+  // A configuration write waits for its copy into clk_proc, up to two events a
+  // word, so a block of 64 needs far more than the short timeout.
   task automatic load_config();
     int status;
     int i = 0;
+`ifndef TB_STANDIN
+    realtime saved = host.timeout;
+    host.timeout = 1_000_000.0;
+`endif
     while (i < config_addr.size()) begin
       int j = i + 1;
-      while (j < config_addr.size() && j - i < 128 && config_addr[j] == config_addr[j-1] + 1) j++;
+      while (j < config_addr.size() && j - i < 64 && config_addr[j] == config_addr[j-1] + 1) j++;
       if (j - i == 1) begin
         host_write(config_addr[i], config_data[i], status);
       end else begin
@@ -486,6 +492,9 @@ module tb_top;
       if (status != ST_OK) fail($sformatf("write at %08h answered status %0d", config_addr[i], status));
       i = j;
     end
+`ifndef TB_STANDIN
+    host.timeout = saved;
+`endif
   endtask
 
   task automatic check_registers(input string what, input bit defaults);
