@@ -308,7 +308,7 @@ Identity, status and commands
      - 31:0
      - 0
 
-A command reset bit asserts that domain's reset for about 0.5 µs. A counter clear and an event in the same clk_ctrl cycle leave the counter at zero.
+A command reset bit asserts that domain's reset for about 0.5 µs. A counter clear zeroes each counter word at the word's next visit (see Counter and configuration RAM), and the command's reply waits until every word in its range has been cleared, at most 38 clk_ctrl cycles. An event that arrives between the command and that visit is not counted.
 
 Processing configuration
 ------------------------
@@ -410,7 +410,7 @@ Lane k has eight words at 0x200 + 8·k. Counters saturate at their largest value
 
 The current tap is exact only while the lane is locked. The stored tap is captured from the lane's voted tap while the lane is locked, survives a ctrl reset and a clock loss, and is offered back to the lane as tap_stored with tap_stored_valid.
 
-Each counter counts changes of a toggle from the lane domain, at most one per microsecond. Toggle bit e of lane_event[k] feeds offset e + 1.
+Each counter counts changes of a toggle from the lane domain, at most one per microsecond. Toggle bit e of lane_event[k] feeds offset e + 1. A change shows in the counter within 40 clk_ctrl cycles (1 µs) plus two cycles of synchronizer.
 
 Global counters
 ---------------
@@ -434,7 +434,7 @@ Global counters
      - host table reads that were corrected
      - 15:0
    * - 0x304
-     - masked upsets in clk_ctrl
+     - masked upsets in clk_ctrl, including every slot that finds the three RAM copies of a word different
      - 15:0
    * - 0x308 + i
      - changes of toggle global_event[i], i = 0 to 7, from the processing and lane domains
@@ -522,4 +522,29 @@ The scrubber visits the 1,536 gain words and all 256 history words (entry 15 of 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-The voted configuration is copied into triplicated registers in clk_proc by a request and acknowledge handshake. The proc side takes the copy at an event boundary, or at once while it holds no copy since its reset. A host write to a configuration register waits while a copy is in flight, so the copied bus is stable while it is sampled. The processing domain must not start its first event after a reset before cfg_valid is high.
+Configuration words are copied one at a time into triplicated registers in clk_proc. A triplicated transfer register in clk_ctrl holds the word index and its value, and a request and acknowledge handshake moves it. The proc side takes a word at an event boundary, or at once while it holds no whole copy since its reset. The transfer register is loaded only while no word is in flight, and a host write to a configuration register waits while a word is in flight or a whole copy is under way, so the copied word is stable while it is sampled.
+
+A host write copies only its own word. After a proc reset every word is fetched from the RAM and copied again, one per free slot (19 clk_ctrl cycles), and cfg_valid rises with the last of the 67 words, about 32 µs after the release. After a ctrl reset the defaults are copied the same way but, with cfg_valid already high, one word per event, so the whole copy takes about 70 µs and the processing domain sees the old and the new words mixed during it. The processing domain must not start its first event after a reset before cfg_valid is high.
+
+Counter and configuration RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration, the scratch word and the lane and global counters are held in three copies of a 54-bit wide block RAM (three DP16KD per copy) in clk_ctrl. Every access reads all three copies, votes the word bit by bit and writes the voted result back to all three copies one cycle later, so a single upset in one copy is never returned and is repaired by the next access to that word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM word
+     - Contents
+   * - 0x00 + lane
+     - CRC errors (15:0), lock losses (23:16), DELAYF reloads (31:24), tag reloads (39:32), eye searches (47:40), last counted level of the five toggles (52:48)
+   * - 0x20 + g, g = 0 to 2
+     - global counters 3g, 3g + 1 and 3g + 2 (15:0, 31:16, 47:32), last counted toggle levels (50:48)
+   * - 0x40 + k
+     - configuration word 0x100 + k
+   * - 0x88
+     - scratch
+
+Slots run in a frame of 19 clk_ctrl cycles. Eighteen of them visit the 35 counter words in turn, and the last is free for a host access, a configuration fetch or the scan of the next configuration word, in that order. A visit compares each stored toggle level with the synchronized toggle, adds one to every counter whose toggle has changed and stores the new levels. Any 37 consecutive cycles visit every counter word, which is fewer than the 40 cycles between two changes of one toggle, so a change is always counted before the next one can arrive. Events in flight between a synchronizer and its visit are held by the difference between the toggle and its stored level, which lives in the voted RAM. The scan visits the 72 configuration words and the scratch word in about 35 µs. A free slot is not given to the word that the slot before it writes.
+
+After a ctrl reset the register file writes every RAM word with its default for 137 clk_ctrl cycles (3.4 µs). Accesses taken during that time are answered after it.

@@ -1,4 +1,4 @@
-// Control register file: identity, configuration, lane and global counters, and the table request port.
+// Control register file with configuration and counters held in three voted block RAM copies.
 module ctrl_regs
   import tau_pkg::*;
   import host_pkg::*;
@@ -15,10 +15,14 @@ module ctrl_regs
   output logic [31:0] rdata,
   output logic [1:0]  status,
 
-  // CONFIGURATION
-  output cfg_proc_t   cfg,
-  output logic        cfg_changed,
+  // CONFIGURATION COPY
   input  logic        cfg_busy,
+  input  logic        fetch_request,       // cfg_sync wants the word at fetch_index
+  input  logic [6:0]  fetch_index,
+  output logic        fetch_done,
+  output logic        word_valid,          // a configuration word was written or fetched
+  output logic [6:0]  word_index,
+  output logic [31:0] word_data,
   output logic        scrub_enable,
 
   // TABLE PORT TO clk_proc
@@ -56,17 +60,42 @@ module ctrl_regs
   input  logic        upset_seen,          // mismatch of other clk_ctrl units
   output logic        mismatch
 );
-  localparam int CFG_WORDS = 72;           // 0x100 to 0x147
+  // RAM LAYOUT
+  // Words are 54 bits in three slices. Counter words carry the last toggle level that they
+  // counted, so the pending events of a source are the difference to its synchronized toggle.
+  localparam int WORD_W       = 54;
+  localparam int SLICES       = 3;
+  localparam int COUNTER_WORDS = N_LANES + 3;             // 32 lane words, 3 global words
+  localparam logic [7:0] GLOBAL_BASE  = 8'h20;
+  localparam logic [7:0] CONFIG_BASE  = 8'h40;
+  localparam logic [7:0] SCRATCH_WORD = 8'h88;
+  localparam int CFG_WORDS    = 72;                       // 0x100 to 0x147
+
+  // The slot frame is 19 cycles, one of them free for the host, the copy and the scan. Any
+  // 37 consecutive cycles then visit all 35 counter words, which is less than the 40 cycles
+  // between two changes of one toggle, so no change can pass unseen between two visits.
+  localparam int FRAME = 19;
 
   // SYNCHRONIZERS
   logic proc_up, proc_down, acknowledge_seen;
+  logic [N_LANES-1:0][LANE_EVENTS-1:0] lane_seen;
+  logic [GLOBAL_EVENTS-1:0] global_seen;
 
   sync_bit proc_ready_sync (.clk, .rst, .d(proc_ready), .q(proc_up));
   sync_bit #(.RESET(1'b1)) proc_reset_sync (.clk, .rst, .d(proc_in_reset), .q(proc_down));
   sync_bit acknowledge_sync (.clk, .rst, .d(tack_toggle), .q(acknowledge_seen));
 
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_event_sync
+    for (genvar e = 0; e < LANE_EVENTS; e++) begin : gen_bit
+      sync_bit event_sync (.clk, .rst, .d(lane_event[lane][e]), .q(lane_seen[lane][e]));
+    end
+  end
+  for (genvar i = 0; i < GLOBAL_EVENTS; i++) begin : gen_global_sync
+    sync_bit event_sync (.clk, .rst, .d(global_event[i]), .q(global_seen[i]));
+  end
+
   // CONTROL STATE
-  typedef enum logic [1:0] {IDLE, CONFIG_WAIT, TABLE_WAIT, READ_WAIT} mode_t;
+  typedef enum logic [2:0] {IDLE, CONFIG_WAIT, TABLE_WAIT, READ_WAIT, SLOT_WAIT, CLEAR_WAIT} mode_t;
   typedef enum logic [1:0] {PORT_IDLE, PORT_HOST, PORT_SCRUB} port_t;
 
   typedef struct packed {
@@ -79,9 +108,18 @@ module ctrl_regs
     logic        scrub_enable;
     logic [2:0]  reset_request;
     logic [3:0]  reset_timer;
+    logic        initializing;
+    logic [7:0]  init_word;                // counts down to zero
+    logic [4:0]  frame;
+    logic [5:0]  visit;                    // next counter word
+    logic [6:0]  scan;                     // next configuration word to scan, 72 is scratch
+    logic        clear_lane;
+    logic        clear_global;
+    logic [5:0]  clear_mark;               // last counter word of the clear round
   } state_t;
 
-  localparam state_t STATE_RESET = '{mode: IDLE, port: PORT_IDLE, scrub_enable: 1'b1, default: '0};
+  localparam state_t STATE_RESET = '{mode: IDLE, port: PORT_IDLE, scrub_enable: 1'b1, initializing: 1'b1,
+                                     init_word: SCRATCH_WORD, default: '0};
 
   state_t state, next;
   logic   state_mismatch;
@@ -99,35 +137,20 @@ module ctrl_regs
                   || (address[17:16] == 2'd2 && address[15:0] < 16'(HISTORY_WORDS))
                   || (address[17:16] == 2'd3 && address[15:0] < 16'h1000);
 
-  // CONFIGURATION REGISTERS
-  // One protected register per word, so a write only enables the copies of its own word.
-  logic [CFG_WORDS-1:0] cfg_write;
-  logic [CFG_WORDS-1:0] cfg_present;
-  logic [CFG_WORDS-1:0][31:0] cfg_word;
-  logic [CFG_WORDS-1:0] cfg_mismatch;
-  logic                 host_config_write;
+  // CONFIGURATION FIELDS
+  function automatic bit field_present(input int k);
+    return k < 11 || (k >= 16 && k < CFG_WORDS);
+  endfunction
 
-  always_comb begin
-    cfg_present = '0;
-    cfg_present[0] = 1'b1;
-    cfg_present[1] = 1'b1;
-    cfg_present[2] = 1'b1;
-    cfg_present[3] = 1'b1;
-    for (int k = 4; k < 9; k++) cfg_present[k] = 1'b1;
-    cfg_present[9] = 1'b1;
-    cfg_present[10] = 1'b1;
-    for (int k = 16; k < 72; k++) cfg_present[k] = 1'b1;
-  end
-
-  function automatic int field_width(input int k);
-    if (k == 0) return 32;
-    if (k == 1) return 12;
-    if (k == 2 || k == 3) return 4;
-    if (k < 9) return 8;
-    if (k < 11) return 10;
-    if (k < 32) return 16;
-    if (k < 48) return 12;
-    return 8;
+  function automatic logic [31:0] field_mask(input int k);
+    if (k == 0) return '1;
+    if (k == 1) return 32'hFFF;
+    if (k == 2 || k == 3) return 32'hF;
+    if (k < 9) return 32'hFF;
+    if (k < 11) return 32'h3FF;
+    if (k < 32) return 32'hFFFF;
+    if (k < 48) return 32'hFFF;
+    return 32'hFF;
   endfunction
 
   function automatic logic [31:0] field_reset(input int k);
@@ -149,55 +172,14 @@ module ctrl_regs
     return '0;
   endfunction
 
-  for (genvar k = 0; k < CFG_WORDS; k++) begin : gen_cfg
-    localparam int FW = field_width(k);
-    if (k == 11 || k == 12 || k == 13 || k == 14 || k == 15) begin : gen_gap
-      logic unused;
-      assign unused = cfg_write[k];
-      assign cfg_word[k] = '0;
-      assign cfg_mismatch[k] = 1'b0;
-    end else begin : gen_field
-      logic [FW-1:0] value;
+  logic [CFG_WORDS-1:0]       cfg_present;
+  logic [CFG_WORDS-1:0][31:0] cfg_mask, cfg_reset;
 
-      tmr_reg #(.W(FW), .RESET(FW'(field_reset(k)))) field (
-        .clk, .rst, .en(cfg_write[k]), .d(wdata[FW-1:0]), .q(value), .mismatch(cfg_mismatch[k])
-      );
-
-      assign cfg_word[k] = 32'(value);
-    end
+  for (genvar k = 0; k < CFG_WORDS; k++) begin : gen_field
+    assign cfg_present[k] = field_present(k);
+    assign cfg_mask[k]    = field_mask(k);
+    assign cfg_reset[k]   = field_reset(k);
   end
-
-  always_comb begin
-    cfg_write = '0;
-    if (host_config_write && offset < 8'(CFG_WORDS)) cfg_write[offset[6:0]] = 1'b1;
-  end
-
-  always_comb begin
-    cfg.lane_enable    = cfg_word[0];
-    cfg.seed_threshold = cfg_word[1][11:0];
-    cfg.core_d2        = cfg_word[2][3:0];
-    cfg.iso_d2         = cfg_word[3][3:0];
-    for (int layer = 0; layer < N_LAYERS; layer++) cfg.weight[layer] = cfg_word[4 + layer][7:0];
-    cfg.ceiling_em     = cfg_word[9][9:0];
-    cfg.ceiling_had    = cfg_word[10][9:0];
-    for (int region = 0; region < N_REGIONS; region++) begin
-      cfg.pileup_factor[region][0] = cfg_word[16 + 2*region][15:0];
-      cfg.pileup_factor[region][1] = cfg_word[17 + 2*region][15:0];
-      cfg.calib[region]   = cfg_word[32 + region][11:0];
-      cfg.et_min[region]  = cfg_word[40 + region][11:0];
-      cfg.iso_max[region] = cfg_word[48 + region][7:0];
-      cfg.emf_min[region] = cfg_word[56 + region][7:0];
-      cfg.emf_max[region] = cfg_word[64 + region][7:0];
-    end
-  end
-
-  // SCRATCH
-  logic [31:0] scratch;
-  logic        scratch_write, scratch_mismatch;
-
-  tmr_reg #(.W(32)) scratch_reg (
-    .clk, .rst, .en(scratch_write), .d(wdata), .q(scratch), .mismatch(scratch_mismatch)
-  );
 
   // LANE STATUS AND STORED TAPS
   // Stored taps have no reset, so a ctrl reset leaves the lanes their last good taps.
@@ -225,35 +207,8 @@ module ctrl_regs
     assign tap_stored_valid[lane] = stored[TAP_W];
   end
 
-  // COUNTERS
-  logic clear_lane;
-  logic [N_LANES-1:0][CRC_COUNT_W-1:0] crc_count;
-  logic [N_LANES*(LANE_EVENTS-1)-1:0][LANE_COUNT_W-1:0] lane_count;
-  logic [N_LANES*(LANE_EVENTS-1)-1:0] lane_toggle;
-  logic [N_LANES-1:0] crc_toggle;
-  logic [GLOBAL_EVENTS-1:0][GLOBAL_COUNT_W-1:0] global_count;
-  logic crc_mismatch, lane_mismatch, global_mismatch;
-
-  always_comb
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      crc_toggle[lane] = lane_event[lane][0];
-      for (int e = 1; e < LANE_EVENTS; e++)
-        lane_toggle[(LANE_EVENTS-1)*lane + e - 1] = lane_event[lane][e];
-    end
-
-  event_counters #(.N(N_LANES), .W(CRC_COUNT_W)) crc_counters (
-    .clk, .rst, .clear(clear_lane), .toggle(crc_toggle), .count(crc_count), .mismatch(crc_mismatch)
-  );
-
-  event_counters #(.N(N_LANES*(LANE_EVENTS-1)), .W(LANE_COUNT_W)) lane_counters (
-    .clk, .rst, .clear(clear_lane), .toggle(lane_toggle), .count(lane_count), .mismatch(lane_mismatch)
-  );
-
-  event_counters #(.N(GLOBAL_EVENTS), .W(GLOBAL_COUNT_W)) global_counters (
-    .clk, .rst, .clear(clear_global), .toggle(global_event), .count(global_count), .mismatch(global_mismatch)
-  );
-
-  // Local counts: host table reads corrected, and masked upsets in clk_ctrl
+  // LOCAL COUNTERS
+  // Host table reads corrected, and masked upsets in clk_ctrl, both counted in clk_ctrl itself
   logic [15:0] corrected_count, upset_count;
   logic        count_corrected, count_upset, local_count_mismatch, upset_count_mismatch;
 
@@ -269,21 +224,186 @@ module ctrl_regs
     .q(upset_count), .mismatch(upset_count_mismatch)
   );
 
-  // READ MUX
-  logic [4:0]  lane_index;
-  logic [6:0]  lane_counter;
+  // RAM COPIES
+  logic [7:0]                    read_word;
+  logic                          write_enable;
+  logic [7:0]                    write_word;
+  logic [WORD_W-1:0]             write_data;
+  logic [2:0][SLICES*18-1:0]     copy_data;
+  logic [WORD_W-1:0]             voted;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0][SLICES*18-1:0]     write_echo;        // port B only writes
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy
+    for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+      tdp_ram #(.AW(10), .DW(18)) ram (
+        .clk_a(clk), .we_a(1'b0), .addr_a({2'b00, read_word}), .wdata_a('0), .rdata_a(copy_data[c][18*s +: 18]),
+        .clk_b(clk), .we_b(write_enable), .addr_b({2'b00, write_word}), .wdata_b(write_data[18*s +: 18]),
+        .rdata_b(write_echo[c][18*s +: 18])
+      );
+    end
+  end
+
+  tmr_voter #(.W(WORD_W)) copy_vote (.a(copy_data[0]), .b(copy_data[1]), .c(copy_data[2]), .y(voted));
+
+  // SLOT PIPELINE
+  typedef enum logic [2:0] {SLOT_NONE, SLOT_INIT, SLOT_VISIT, SLOT_HOST, SLOT_FETCH, SLOT_SCAN} slot_t;
+
+  typedef struct packed {
+    slot_t      kind;
+    logic [7:0] word;
+    logic       clear;                     // visit that zeroes its counters
+  } slot_info_t;
+
+  slot_info_t slot, slot_read;
+  logic       slot_mismatch;
+  logic       free_slot, host_slot_wanted;
+  logic [7:0] host_word;
+
+  // The slot register reloads every clock, so all three copies share one d.
+  tmr_reg #(.W($bits(slot_info_t))) slot_reg (
+    .clk, .rst, .en(1'b1), .d(slot), .q(slot_read), .mismatch(slot_mismatch)
+  );
+
+  assign read_word = slot.word;
+
+  // Host RAM word: configuration, lane counters, global counters and scratch
+  always_comb begin
+    host_word = SCRATCH_WORD;
+    if (is_config) host_word = CONFIG_BASE + {1'b0, offset[6:0]};
+    if (is_lane)   host_word = {3'b000, offset[7:3]};
+    if (is_global) host_word = GLOBAL_BASE + 8'(offset[2:0] / 3'd3);
+  end
+
+  // A free slot is not given to a word that the slot before writes, because the ports would collide
+  assign free_slot        = state.frame == 5'(FRAME - 1);
+  assign host_slot_wanted = state.mode == SLOT_WAIT && host_word != slot_read.word;
+
+  always_comb begin
+    slot = '{kind: SLOT_NONE, word: '0, clear: 1'b0};
+    if (state.initializing)
+      slot = '{kind: SLOT_INIT, word: state.init_word, clear: 1'b1};
+    else if (!free_slot)
+      slot = '{kind: SLOT_VISIT, word: state.visit < 6'(N_LANES) ? {2'b00, state.visit} : GLOBAL_BASE + 8'(state.visit - 6'(N_LANES)),
+               clear: state.visit < 6'(N_LANES) ? state.clear_lane : state.clear_global};
+    else if (host_slot_wanted)
+      slot = '{kind: SLOT_HOST, word: host_word, clear: 1'b0};
+    else if (fetch_request && CONFIG_BASE + {1'b0, fetch_index} != slot_read.word)
+      slot = '{kind: SLOT_FETCH, word: CONFIG_BASE + {1'b0, fetch_index}, clear: 1'b0};
+    else if (CONFIG_BASE + {1'b0, state.scan} != slot_read.word)
+      slot = '{kind: SLOT_SCAN, word: CONFIG_BASE + {1'b0, state.scan}, clear: 1'b0};
+  end
+
+  // WRITE-BACK
+  // Every slot writes its word back to all three copies, so a visit or a scan repairs the copies.
+  logic               read_is_lane, read_is_global, read_is_config;
+  logic [4:0]         lane_now;
+  logic [2:0]         global_now;
+  logic [6:0]         config_index;
+  logic [WORD_W-1:0]  counted;
+  logic               copies_differ;
+
+  assign read_is_lane   = slot_read.word < GLOBAL_BASE;
+  assign read_is_global = slot_read.word >= GLOBAL_BASE && slot_read.word < CONFIG_BASE;
+  assign read_is_config = slot_read.word >= CONFIG_BASE && slot_read.word < SCRATCH_WORD;
+  assign config_index   = 7'(slot_read.word - CONFIG_BASE);
+  assign lane_now       = lane_seen[slot_read.word[4:0]];
+
+  always_comb
+    case (slot_read.word[1:0])
+      2'd0:    global_now = global_seen[2:0];
+      2'd1:    global_now = global_seen[5:3];
+      default: global_now = {1'b0, global_seen[7:6]};
+    endcase
+
+  function automatic logic [15:0] bump16(input logic [15:0] value, input logic step);
+    return step && !(&value) ? value + 16'd1 : value;
+  endfunction
+
+  function automatic logic [7:0] bump8(input logic [7:0] value, input logic step);
+    return step && !(&value) ? value + 8'd1 : value;
+  endfunction
+
+  // Counter words: lane {toggles[52:48], search, tag reload, reload, lock loss, crc[15:0]},
+  // global {toggles[50:48], count 3g+2, count 3g+1, count 3g}
+  always_comb begin
+    logic [4:0] step;
+    counted = '0;
+    if (read_is_lane) begin
+      step = slot_read.clear ? 5'd0 : voted[52:48] ^ lane_now;
+      counted[15:0]  = slot_read.clear ? '0 : bump16(voted[15:0], step[0]);
+      counted[23:16] = slot_read.clear ? '0 : bump8(voted[23:16], step[1]);
+      counted[31:24] = slot_read.clear ? '0 : bump8(voted[31:24], step[2]);
+      counted[39:32] = slot_read.clear ? '0 : bump8(voted[39:32], step[3]);
+      counted[47:40] = slot_read.clear ? '0 : bump8(voted[47:40], step[4]);
+      counted[52:48] = lane_now;
+    end else begin
+      step = slot_read.clear ? 5'd0 : {2'b00, voted[50:48] ^ global_now};
+      counted[15:0]  = slot_read.clear ? '0 : bump16(voted[15:0], step[0]);
+      counted[31:16] = slot_read.clear ? '0 : bump16(voted[31:16], step[1]);
+      counted[47:32] = slot_read.clear ? '0 : bump16(voted[47:32], step[2]);
+      counted[50:48] = global_now;
+    end
+  end
+
+  logic host_write_slot;
+
+  assign host_write_slot = slot_read.kind == SLOT_HOST && write;
+
+  always_comb begin
+    write_enable = slot_read.kind != SLOT_NONE;
+    write_word   = slot_read.word;
+    write_data   = voted;
+    if (read_is_lane || read_is_global) write_data = counted;
+    if (slot_read.kind == SLOT_INIT && !(read_is_lane || read_is_global))
+      write_data = read_is_config ? WORD_W'(cfg_reset[config_index]) : '0;
+    if (host_write_slot)
+      write_data = {22'd0, read_is_config ? wdata & cfg_mask[config_index] : wdata};
+  end
+
+  // Copies are compared only on words that were written since the reset
+  assign copies_differ = slot_read.kind != SLOT_NONE && slot_read.kind != SLOT_INIT
+                      && (copy_data[0] != copy_data[1] || copy_data[1] != copy_data[2]);
+
+  // Configuration words leave for clk_proc as written or fetched
+  assign word_valid = (host_write_slot && read_is_config) || slot_read.kind == SLOT_FETCH;
+  assign word_index = config_index;
+  assign word_data  = write_data[31:0];
+  assign fetch_done = slot_read.kind == SLOT_FETCH;
+
+  // HOST READ FROM RAM
+  logic [31:0] slot_value;
+
+  always_comb begin
+    slot_value = voted[31:0];
+    if (is_lane)
+      case (offset[2:0])
+        3'd1:    slot_value = 32'(voted[15:0]);
+        3'd2:    slot_value = 32'(voted[23:16]);
+        3'd3:    slot_value = 32'(voted[31:24]);
+        3'd4:    slot_value = 32'(voted[39:32]);
+        default: slot_value = 32'(voted[47:40]);
+      endcase
+    if (is_global)
+      case (offset[2:0] % 3'd3)
+        3'd0:    slot_value = 32'(voted[15:0]);
+        3'd1:    slot_value = 32'(voted[31:16]);
+        default: slot_value = 32'(voted[47:32]);
+      endcase
+  end
+
+  // REGISTER READ MUX
   logic [31:0] read_value, read_held;
-  logic        read_present, writable;
+  logic        read_present, writable, in_ram;
 
   always_ff @(posedge clk) read_held <= read_value;
-
-  assign lane_index   = offset[7:3];
-  assign lane_counter = 7'((LANE_EVENTS - 1) * int'(lane_index) + int'(offset[2:0]) - 2);
 
   always_comb begin
     read_value = '0;
     read_present = 1'b0;
     writable = 1'b0;
+    in_ram = 1'b0;
 
     if (is_ident)
       case (offset)
@@ -296,24 +416,21 @@ module ctrl_regs
         8'h03: begin read_present = 1'b1; writable = 1'b1; end
         8'h04: begin read_value = {31'd0, state.scrub_enable}; read_present = 1'b1; writable = 1'b1; end
         8'h05: begin read_value = locked; read_present = 1'b1; end
-        8'h06: begin read_value = scratch; read_present = 1'b1; writable = 1'b1; end
+        8'h06: begin read_present = 1'b1; writable = 1'b1; in_ram = 1'b1; end
         default: ;
       endcase
 
     if (is_config && offset < 8'(CFG_WORDS) && cfg_present[offset[6:0]]) begin
-      read_value = cfg_word[offset[6:0]];
       read_present = 1'b1;
       writable = 1'b1;
+      in_ram = 1'b1;
     end
 
     if (is_lane && offset[2:0] < 3'd6) begin
       read_present = 1'b1;
-      case (offset[2:0])
-        3'd0: read_value = {7'd0, tap_stored_valid[lane_index], 1'b0, tap_stored[lane_index],
-                            7'd0, locked[lane_index], 1'b0, tap_seen[lane_index]};
-        3'd1: read_value = 32'(crc_count[lane_index]);
-        default: read_value = 32'(lane_count[lane_counter]);
-      endcase
+      in_ram = offset[2:0] != 3'd0;
+      read_value = {7'd0, tap_stored_valid[offset[7:3]], 1'b0, tap_stored[offset[7:3]],
+                    7'd0, locked[offset[7:3]], 1'b0, tap_seen[offset[7:3]]};
     end
 
     if (is_global)
@@ -325,8 +442,8 @@ module ctrl_regs
         8'h04: begin read_value = 32'(upset_count); read_present = 1'b1; end
         default:
           if (offset >= 8'h08 && offset < 8'h08 + 8'(GLOBAL_EVENTS)) begin
-            read_value = 32'(global_count[offset[2:0]]);
             read_present = 1'b1;
+            in_ram = 1'b1;
           end
       endcase
   end
@@ -336,23 +453,38 @@ module ctrl_regs
   logic        reply;
   logic [31:0] reply_data;
   logic [1:0]  reply_status;
+  logic [5:0]  visit_next;
 
-  assign pending = state.toggle != acknowledge_seen;
+  assign pending    = state.toggle != acknowledge_seen;
+  assign visit_next = state.visit == 6'(COUNTER_WORDS - 1) ? 6'd0 : state.visit + 6'd1;
 
   always_comb begin
     next = state;
     reply = 1'b0;
     reply_data = '0;
     reply_status = BUS_OK;
-    host_config_write = 1'b0;
-    scratch_write = 1'b0;
-    clear_lane = 1'b0;
     clear_global = 1'b0;
-    cfg_changed = 1'b0;
     scrub_done = 1'b0;
     scrub_status = BUS_OK;
     scrub_corrected = 1'b0;
     count_corrected = 1'b0;
+
+    // SLOT SCHEDULE
+    if (state.initializing) begin
+      next.init_word = state.init_word - 8'd1;
+      if (state.init_word == 8'd0) next.initializing = 1'b0;
+    end else begin
+      next.frame = free_slot ? 5'd0 : state.frame + 5'd1;
+      if (slot.kind == SLOT_VISIT) begin
+        next.visit = visit_next;
+        if (state.visit == state.clear_mark) begin
+          next.clear_lane = 1'b0;
+          next.clear_global = 1'b0;
+        end
+      end
+      if (slot.kind == SLOT_SCAN)
+        next.scan = state.scan == 7'(CFG_WORDS) ? 7'd0 : state.scan + 7'd1;
+    end
 
     // RESET REQUESTS, held long enough for clk_mon to see them
     if (state.reset_timer != 4'd0) next.reset_timer = state.reset_timer - 4'd1;
@@ -373,14 +505,20 @@ module ctrl_regs
             reply_status = BUS_BAD_ADDR;
           end else if (write && is_config && cfg_busy)
             next.mode = CONFIG_WAIT;
+          else if (in_ram)
+            next.mode = SLOT_WAIT;
           else if (!write)
             next.mode = READ_WAIT;
           else begin
-            reply = 1'b1;
-            host_config_write = is_config;
-            cfg_changed = is_config;
+            reply = !(is_ident && offset == 8'h03 && wdata[1:0] != 2'd0);
             if (is_ident && offset == 8'h03) begin
-              clear_lane = wdata[0];
+              // A clear takes a full round of counter visits, and the reply waits for it
+              if (wdata[1:0] != 2'd0) begin
+                next.mode = CLEAR_WAIT;
+                next.clear_lane = wdata[0];
+                next.clear_global = wdata[1];
+                next.clear_mark = state.visit == 6'd0 ? 6'(COUNTER_WORDS - 1) : state.visit - 6'd1;
+              end
               clear_global = wdata[1];
               if (|wdata[6:4]) begin
                 next.reset_request = wdata[6:4];
@@ -388,7 +526,6 @@ module ctrl_regs
               end
             end
             if (is_ident && offset == 8'h04) next.scrub_enable = wdata[0];
-            scratch_write = is_ident && offset == 8'h06;
           end
         end
 
@@ -400,10 +537,18 @@ module ctrl_regs
       end
 
       CONFIG_WAIT:
-        if (!cfg_busy) begin
+        if (!cfg_busy) next.mode = SLOT_WAIT;
+
+      SLOT_WAIT:
+        if (slot_read.kind == SLOT_HOST) begin
           reply = 1'b1;
-          host_config_write = 1'b1;
-          cfg_changed = 1'b1;
+          reply_data = slot_value;
+          next.mode = IDLE;
+        end
+
+      CLEAR_WAIT:
+        if (!state.clear_lane && !state.clear_global) begin
+          reply = 1'b1;
           next.mode = IDLE;
         end
 
@@ -491,8 +636,7 @@ module ctrl_regs
   assign reset_request = state.reset_request;
 
   // UPSETS
-  assign mismatch    = state_mismatch || scratch_mismatch || |cfg_mismatch || |tap_mismatch
-                    || crc_mismatch || lane_mismatch || global_mismatch
+  assign mismatch    = state_mismatch || slot_mismatch || copies_differ || |tap_mismatch
                     || local_count_mismatch || upset_count_mismatch;
   assign count_upset = mismatch || upset_seen;
 endmodule

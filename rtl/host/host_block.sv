@@ -220,8 +220,10 @@ module host_block
   );
 
   // CONTROL DOMAIN
-  cfg_proc_t   cfg_ctrl;
-  logic        cfg_changed, cfg_busy, scrub_enable, clear_global;
+  logic        cfg_busy, scrub_enable, clear_global;
+  logic        fetch_request, fetch_done, word_valid;
+  logic [6:0]  fetch_index, word_index;
+  logic [31:0] word_data;
   logic        scrub_request, scrub_done, scrub_corrected;
   logic [19:0] scrub_address;
   logic [1:0]  scrub_status;
@@ -232,7 +234,8 @@ module host_block
     .clk(clk_ctrl), .rst(rst_ctrl),
     .request(ctrl_request), .write(ctrl_write), .address(ctrl_address), .wdata(ctrl_wdata),
     .done(ctrl_done), .rdata(ctrl_rdata), .status(ctrl_status),
-    .cfg(cfg_ctrl), .cfg_changed, .cfg_busy, .scrub_enable,
+    .cfg_busy, .fetch_request, .fetch_index, .fetch_done, .word_valid, .word_index, .word_data,
+    .scrub_enable,
     .proc_ready(!held[0]), .proc_in_reset(asserted[0]), .treq_toggle, .treq_write, .treq_scrub, .treq_addr, .treq_wdata,
     .tack_toggle, .tack_rdata, .tack_status, .tack_corrected,
     .scrub_request, .scrub_address, .scrub_done, .scrub_status, .scrub_corrected, .scrub_counts,
@@ -244,8 +247,8 @@ module host_block
   );
 
   cfg_sync copy (
-    .clk_ctrl, .rst_ctrl, .cfg_in(cfg_ctrl), .changed(cfg_changed), .proc_ready(!held[0]), .proc_in_reset(asserted[0]),
-    .busy(cfg_busy), .mismatch_ctrl(cfg_ctrl_mismatch),
+    .clk_ctrl, .rst_ctrl, .word_valid, .word_index, .word_data, .fetch_done, .fetch_request, .fetch_index,
+    .proc_ready(!held[0]), .proc_in_reset(asserted[0]), .busy(cfg_busy), .mismatch_ctrl(cfg_ctrl_mismatch),
     .clk_proc, .rst_proc, .event_boundary, .cfg_out(cfg_proc), .cfg_valid,
     .mismatch_proc(cfg_proc_mismatch)
   );

@@ -7,10 +7,7 @@ package host_pkg;
 
   // LANE COUNTERS, one toggle each per lane
   localparam int LANE_EVENTS   = 5;          // crc, lock loss, reload, tag reload, search
-  localparam int CRC_COUNT_W   = 16;
-  localparam int LANE_COUNT_W  = 8;
   localparam int GLOBAL_EVENTS = 8;          // toggles from the processing and lane domains
-  localparam int GLOBAL_COUNT_W = 16;
   localparam int TAP_W         = 7;
 
   // SCRUB

@@ -10,7 +10,7 @@ SOURCES := $(RTL)/common/tau_pkg.sv $(RTL)/common/secded_pkg.sv \
 MODELS  := $(ROOT)/sim/ecp5/IDDRX1F.sv $(ROOT)/sim/ecp5/ODDRX1F.sv $(ROOT)/sim/ecp5/DCCA.sv $(ROOT)/sim/ecp5/OSCG.sv
 BENCH   := $(ROOT)/tb/common/rgmii_host.sv table_stub.sv tb_host.sv
 
-.PHONY: all lint test mutants timing clean
+.PHONY: all lint test mutants timing clean ramcheck
 
 all: lint test
 
@@ -31,7 +31,7 @@ test: $(BUILD)/obj/Vtb_host
 
 # PLANTED BUGS
 # Each mutant copies the RTL with one planted bug and passes only when the bench fails on it.
-MUTANTS := repeat fcs unavailable
+MUTANTS := repeat fcs unavailable vote frame
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%/caught)
 	@echo "$(words $(MUTANTS)) planted bugs caught"
@@ -62,3 +62,24 @@ $(BUILD)/timing/host_block.json: $(SOURCES)
 $(BUILD)/timing/report.json: $(BUILD)/timing/host_block.json clocks.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 \
 	  --json $< --pre-pack clocks.py --report $@ --log $(BUILD)/timing/pnr.log
+
+# RAM COPIES IN THE NETLIST
+# The second build votes one copy three times and passes only if the check rejects it.
+SYNTH_FILES = $(shell cd $(ROOT) && python3 flow/filelist.py host_block rtl/*/*_pkg.sv $$(ls rtl/*/*.sv | grep -v _pkg.sv))
+
+ramcheck: $(BUILD)/netlist/host_block.json $(BUILD)/onecopy/rejected
+	python3 check_ram_copies.py $<
+
+$(BUILD)/netlist/host_block.json: $(SOURCES)
+	mkdir -p $(BUILD)/netlist
+	cd $(ROOT) && TOP=host_block OUT=$(BUILD)/netlist FILES="$(SYNTH_FILES)" yosys -q -c flow/synth.tcl
+
+$(BUILD)/onecopy/rejected: $(SOURCES) check_ram_copies.py
+	rm -rf $(BUILD)/onecopy
+	mkdir -p $(BUILD)/onecopy
+	sed 's/\.b(copy_data\[1\]), \.c(copy_data\[2\])/.b(copy_data[0]), .c(copy_data[0])/' $(RTL)/host/ctrl_regs.sv > $(BUILD)/onecopy/ctrl_regs.sv
+	! cmp -s $(RTL)/host/ctrl_regs.sv $(BUILD)/onecopy/ctrl_regs.sv
+	cd $(ROOT) && TOP=host_block OUT=$(BUILD)/onecopy \
+	  FILES="$(subst rtl/host/ctrl_regs.sv,$(BUILD)/onecopy/ctrl_regs.sv,$(SYNTH_FILES))" yosys -q -c flow/synth.tcl
+	! python3 check_ram_copies.py $(BUILD)/onecopy/host_block.json
+	touch $@

@@ -11,6 +11,12 @@ PLANTS = {
     "unavailable": ("bus_bridge.sv",
                     "assign available = enabled && !held_in_reset;",
                     "assign available = 1'b1;"),
+    "vote": ("ctrl_regs.sv",
+             ".b(copy_data[1]), .c(copy_data[2])",
+             ".b(copy_data[1]), .c(copy_data[1])"),
+    "frame": ("ctrl_regs.sv",
+              "localparam int FRAME = 19;",
+              "localparam int FRAME = 3;"),
 }
 
 name, folder = sys.argv[1], pathlib.Path(sys.argv[2])

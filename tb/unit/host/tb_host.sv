@@ -93,27 +93,63 @@ module tb_host;
   endtask
 
   // CONFIGURATION COPY INTERLOCK
-  // The configuration bus must not change while a copy is in flight.
+  // The transfer word must not change while it is in flight to clk_proc.
   int        interlock_violations;
-  cfg_proc_t cfg_last;
+  logic [39:0] transfer_last;
   logic      copy_in_flight_last;
   logic      copy_in_flight;
 
-  assign copy_in_flight = dut.copy.ctrl.request != dut.copy.acknowledge_seen;
+  assign copy_in_flight = dut.copy.ctrl.request != dut.copy.acknowledge;
 
   always @(posedge clk_ctrl) begin
-    if (copy_in_flight && copy_in_flight_last && dut.cfg_ctrl != cfg_last && !rst_ctrl) begin
+    if (copy_in_flight && copy_in_flight_last && dut.copy.transfer != transfer_last && !rst_ctrl) begin
       interlock_violations++;
-      $display("INTERLOCK at %0t: configuration changed during a copy", $realtime);
+      $display("INTERLOCK at %0t: transfer word changed during a copy", $realtime);
     end
-    cfg_last <= dut.cfg_ctrl;
+    transfer_last <= dut.copy.transfer;
     copy_in_flight_last <= copy_in_flight;
   end
 
-  // The proc side may take a copy only while the ctrl side holds a request
+  // The proc side may take a word only while the ctrl side holds a request
   always @(posedge clk_proc)
     if (dut.copy.load && !rst_proc && dut.copy.ctrl.request == dut.copy.acknowledge)
       $display("INTERLOCK at %0t: copy taken without a request", $realtime);
+
+  // RAM COPIES
+  function automatic logic [53:0] ram_word(input int copy, input int word);
+    logic [53:0] value;
+    case (copy)
+      0: value = {dut.regs.gen_copy[0].gen_slice[2].ram.mem[word], dut.regs.gen_copy[0].gen_slice[1].ram.mem[word],
+                  dut.regs.gen_copy[0].gen_slice[0].ram.mem[word]};
+      1: value = {dut.regs.gen_copy[1].gen_slice[2].ram.mem[word], dut.regs.gen_copy[1].gen_slice[1].ram.mem[word],
+                  dut.regs.gen_copy[1].gen_slice[0].ram.mem[word]};
+      default: value = {dut.regs.gen_copy[2].gen_slice[2].ram.mem[word], dut.regs.gen_copy[2].gen_slice[1].ram.mem[word],
+                        dut.regs.gen_copy[2].gen_slice[0].ram.mem[word]};
+    endcase
+    return value;
+  endfunction
+
+  // The configuration as held by the control domain, from copy 0
+  function automatic cfg_proc_t ctrl_configuration();
+    cfg_proc_t cfg;
+    cfg.lane_enable    = 32'(ram_word(0, 'h40));
+    cfg.seed_threshold = 12'(ram_word(0, 'h41));
+    cfg.core_d2        = 4'(ram_word(0, 'h42));
+    cfg.iso_d2         = 4'(ram_word(0, 'h43));
+    for (int layer = 0; layer < N_LAYERS; layer++) cfg.weight[layer] = 8'(ram_word(0, 'h44 + layer));
+    cfg.ceiling_em     = 10'(ram_word(0, 'h49));
+    cfg.ceiling_had    = 10'(ram_word(0, 'h4A));
+    for (int region = 0; region < N_REGIONS; region++) begin
+      cfg.pileup_factor[region][0] = 16'(ram_word(0, 'h50 + 2*region));
+      cfg.pileup_factor[region][1] = 16'(ram_word(0, 'h51 + 2*region));
+      cfg.calib[region]   = 12'(ram_word(0, 'h60 + region));
+      cfg.et_min[region]  = 12'(ram_word(0, 'h68 + region));
+      cfg.iso_max[region] = 8'(ram_word(0, 'h70 + region));
+      cfg.emf_min[region] = 8'(ram_word(0, 'h78 + region));
+      cfg.emf_max[region] = 8'(ram_word(0, 'h80 + region));
+    end
+    return cfg;
+  endfunction
 
   // ACCESSES NEAR A RESET EDGE
   // Time of the last reset release and of the last access seen by each domain (proc, ctrl, eth)
@@ -131,10 +167,20 @@ module tb_host;
   always @(posedge clk_ctrl) if (dut.ctrl_request) access_at[1] = $realtime;
   always @(posedge rxc) if (dut.mac_rx.state.mode != 3'd2 && dut.mac_rx.next.mode == 3'd2) access_at[2] = $realtime;
 
+  localparam int sample_lanes[3] = '{0, 17, 31};
+
   // HELPERS
   task automatic wait_ready();
     wait (phy_rst_n && !rst_eth && !rst_ctrl && !rst_proc && !rst_lane_l && clk_ctrl_en);
+    wait (cfg_valid && !dut.cfg_busy);
     #2us;
+  endtask
+
+  // A whole copy after a reset takes about one word per event
+  task automatic wait_copied();
+    #200ns;
+    wait (cfg_valid && !dut.cfg_busy);
+    #200ns;
   endtask
 
   task automatic clocks_present(input bit present);

@@ -66,8 +66,8 @@ task automatic test_basic();
         "pileup factors copied into clk_proc");
 
   configuration_burst();
-  #3us;
-  check(cfg_proc == dut.cfg_ctrl, "proc copy equals the control registers after a burst");
+  wait_copied();
+  check(cfg_proc == ctrl_configuration(), "proc copy equals the control registers after a burst");
 endtask
 
 // ADDRESSES AND STATUS CODES
@@ -274,7 +274,8 @@ task automatic test_clock_loss();
   expect_word(SCRATCH, 32'h0000_7001, "scratch kept through the loss");
   expect_word(32'h101, 32'd77, "configuration kept through the loss");
   expect_word(32'h30A, 32'd2, "counter kept through the loss");
-  check(cfg_valid && cfg_proc == dut.cfg_ctrl, "configuration copied again after the proc reset");
+  wait_copied();
+  check(cfg_valid && cfg_proc == ctrl_configuration(), "configuration copied again after the proc reset");
   check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap kept through the loss");
 endtask
 
@@ -299,7 +300,8 @@ task automatic test_resets();
   check(wrong == 0 && ok_count > 0, $sformatf("table reads across a proc reset: %0d ok, %0d unavailable, %0d wrong",
                                              ok_count, unavailable_count, wrong));
   check(tables.stale == 0, "no table request executed that the control side had given up");
-  check(cfg_valid && cfg_proc == dut.cfg_ctrl, "configuration copied after the proc reset");
+  wait_copied();
+  check(cfg_valid && cfg_proc == ctrl_configuration(), "configuration copied after the proc reset");
 
   // Lane reset by command touches one side only
   fork
@@ -326,8 +328,8 @@ task automatic test_resets();
   host.read_word(SCRATCH, value, status);
   check(status == OK && value == 32'h0, "scratch back to zero after a ctrl reset");
   expect_word(32'h101, 32'd15, "configuration back to defaults after a ctrl reset");
-  #3us;
-  check(cfg_proc.seed_threshold == 12'd15 && cfg_proc == dut.cfg_ctrl, "default configuration copied after a ctrl reset");
+  wait_copied();
+  check(cfg_proc.seed_threshold == 12'd15 && cfg_proc == ctrl_configuration(), "default configuration copied after a ctrl reset");
   check(tap_stored[3] == 7'd42 && tap_stored_valid[3], "stored tap kept through a ctrl reset");
   expect_word(32'h30A, 32'd0, "counters cleared by a ctrl reset");
 
@@ -358,6 +360,79 @@ task automatic test_resets();
   expect_word(SCRATCH, 32'h0000_5678, "state behind the bridge after an eth reset");
   expect_word(32'h101, 32'd15, "configuration kept through an eth reset");
   check($realtime > released, "order of the reset tests");
+endtask
+
+// COUNTERS AT FULL RATE
+// Every lane and global toggle changes once a microsecond, which is the most that a source may send.
+task automatic test_counter_rate();
+  localparam int ROUNDS = 20;
+  int status, wrong;
+  logic [31:0] value;
+
+  host.write_word(COMMAND, 32'h3, status);
+  check(status == OK, "clear all counters before the full-rate run");
+  for (int round = 0; round < ROUNDS; round++) begin
+    lane_event = ~lane_event;
+    global_event = ~global_event;
+    #1us;
+  end
+  #1us;
+
+  wrong = 0;
+  foreach (sample_lanes[i])
+    for (int offset = 1; offset < 6; offset++) begin
+      host.read_word(32'h200 + 32'(8 * sample_lanes[i] + offset), value, status);
+      if (status != OK || value != ROUNDS) begin
+        wrong++;
+        $display("lane %0d offset %0d: status %0d count %0d", sample_lanes[i], offset, status, value);
+      end
+    end
+  for (int i = 0; i < GLOBAL_EVENTS; i++) begin
+    host.read_word(32'h308 + 32'(i), value, status);
+    if (status != OK || value != ROUNDS) begin
+      wrong++;
+      $display("global %0d: status %0d count %0d", i, status, value);
+    end
+  end
+  check(wrong == 0, $sformatf("every toggle counted at full rate on all sources, %0d counters wrong", wrong));
+endtask
+
+// UPSETS IN THE RAM COPIES
+// One copy of a counter word and of a configuration word is flipped. Reads must vote it out,
+// and the counter visit and the configuration scan must write the voted word back.
+task automatic test_upsets();
+  logic [31:0] value, upsets_before;
+  logic [53:0] good;
+  int status;
+
+  host.read_word(32'h304, upsets_before, status);
+
+  @(negedge clk_ctrl);
+  good = ram_word(0, 17);
+  dut.regs.gen_copy[1].gen_slice[0].ram.mem[17] = 18'(good) ^ 18'h4;
+  check(ram_word(1, 17) != good, "upset planted in copy 1 of the lane 17 counter word");
+  #2us;
+  check(ram_word(1, 17) == good && ram_word(2, 17) == good, "counter visit wrote the voted word back");
+  expect_word(32'h289, 32'd20, "lane 17 CRC count through the upset");
+
+  // A host read writes the voted word back as well, so the scan is shown on a word that is not read
+  @(negedge clk_ctrl);
+  good = ram_word(0, 'h41);
+  dut.regs.gen_copy[2].gen_slice[0].ram.mem['h41] = 18'(good) ^ 18'h40;
+  expect_word(32'h101, 32'd15, "seed_threshold read through the vote");
+  check(ram_word(2, 'h41) == good, "host read wrote the voted word back");
+
+  wait (dut.regs.state.scan == 7'd8);
+  @(negedge clk_ctrl);
+  good = ram_word(0, 'h47);
+  dut.regs.gen_copy[0].gen_slice[1].ram.mem['h47] = 18'(good >> 18) ^ 18'h1;
+  #20us;
+  check(ram_word(0, 'h47) != good, "planted word waits for the scan");
+  #25us;
+  check(ram_word(0, 'h47) == good, "configuration scan wrote the voted word back");
+  check(cfg_proc.seed_threshold == 12'd15 && cfg_proc.weight[3] == 8'd128, "proc copy untouched by the upsets");
+  host.read_word(32'h304, value, status);
+  check(status == OK && value >= upsets_before + 3, $sformatf("upsets counted in clk_ctrl, %0d to %0d", upsets_before, value));
 endtask
 
 // RESET EDGES
@@ -454,7 +529,7 @@ task automatic run_tests();
     return;
   end
   if ($test$plusargs("no_interlock")) begin
-    force dut.regs.cfg_busy = 1'b0;
+    force dut.copy.acknowledge_seen = dut.copy.ctrl.request;
     configuration_burst();
     #3us;
     return;
@@ -468,6 +543,8 @@ task automatic run_tests();
   test_scrub();
   test_clock_loss();
   test_resets();
+  test_counter_rate();
+  test_upsets();
   sweep_reset_edge(0);
   sweep_reset_edge(1);
   sweep_reset_edge(2);
