@@ -40,71 +40,57 @@ module lane_rx
 );
   localparam int LAST_WORD    = EVENT_LANE - 1;
   localparam int TAG_WORD     = 2;
-  localparam int FIRST_CELL   = 3;
-  localparam int LAST_CELL    = 146;
-  localparam int STEP_CYCLES  = 770;       // a map pass, four frames and the latency
   localparam int LAST_STEP    = 31;        // 32 steps of 4 taps
-  localparam int MOVE_SETTLE  = 2;         // idle cycles after every MOVE pulse
-  localparam int LOCK_SYNCS   = 3;
+  localparam int STEP_FRAMES  = 6;         // frame wraps per eye-search step
   localparam int BAD_FRAMES   = 4;
   localparam int TAG_FRAMES   = 4;
   localparam int ACTIVE_LIMIT = 8;
   localparam int INIT_CYCLES  = 4;
-  localparam int MAP_GROUPS   = 10;        // 10 x 15 map words cover the 150 word positions
-  localparam int MAP_INDEXES  = 15;
-  localparam int MAP_FIRST    = STATUS_IDX + 1;
 
   typedef enum logic [1:0] {INIT, SEARCH, LOCKING, LOCKED} mode_t;
-  typedef enum logic [1:0] {DLY_IDLE, DLY_LOAD, DLY_MOVE, DLY_SETTLE} delay_t;
 
   typedef struct packed {
     mode_t       mode;
-    delay_t      delay;
-    logic [6:0]  moves;          // MOVE pulses still to send
-    logic [1:0]  settle;
     logic        loadn;          // DELAYF pins
     logic        move;
+    logic [1:0]  phase;          // 3 at a pulse, then two idle cycles
+    logic        more;           // another pulse follows the idle cycles
+    logic [6:0]  position;       // DELAYF tap counted from its last load
     logic [6:0]  tap;            // voted tap
     logic        eval;           // SEARCH: step settled and under test
     logic        tally;          // SEARCH: step result waiting to be counted
-    logic        result;
-    logic        finish;         // SEARCH: all steps counted, tap to be set
-    logic [4:0]  step;
-    logic [9:0]  timer;
-    logic [5:0]  run_length;
-    logic [6:0]  run_centre;     // centre tap of the current run
-    logic [5:0]  best_length;
-    logic [6:0]  best_centre;
+    logic        due;            // SEARCH: all steps counted, LOCKING: search due
+    logic        lost;           // LOCKED: fourth bad frame seen, reload due
+    logic [4:0]  run_length;
+    logic [4:0]  best_length;
+    logic [4:0]  best_end;       // last step of the longest run
+    logic [2:0]  frames;         // INIT cycles, search frame wraps or active frames
+    logic        active;         // LOCKING: transitions seen in this frame period
     logic [1:0]  slip;
     logic [7:0]  wpos;           // word position of the current aligned word
     logic        at_sync;        // wpos is 1, the last sync word
     logic        at_tag;         // wpos is 2
     logic        at_last;        // wpos is 149
-    logic        timer_end;      // the timer holds its last value in this mode
+    logic [1:0]  map_age;        // frame wraps since the sync map was last idle
     logic        anchored;
-    logic [1:0]  hits;
-    logic        active;         // LOCKING: transitions seen in this frame period
-    logic [3:0]  active_frames;
+    logic        hit;            // SEARCH: the anchored frame had a good CRC
     logic        frame_write;    // LOCKED: this frame had its sync
     logic        prev_write;     // LOCKED: the previous frame was written, its CRC is due
     logic        load_tag;
     logic [3:0]  frame;
-    logic [2:0]  bad;
-    logic [2:0]  tag_miss;
-    logic [3:0]  map_group;      // sync map position
-    logic [3:0]  map_index;
-    logic        map_fresh;      // every map word was written in this hunt
+    logic [1:0]  bad;
+    logic [1:0]  tag_miss;
   } state_t;
 
+  // Every lock loss reloads the DELAYF, so the two share one toggle.
   typedef struct packed {
     logic crc_error;
     logic lock_loss;
-    logic reload;
     logic tag_reload;
     logic search_start;
   } events_t;
 
-  localparam state_t STATE_RESET = '{mode: INIT, delay: DLY_IDLE, loadn: 1'b1, default: '0};
+  localparam state_t STATE_RESET = '{mode: INIT, loadn: 1'b1, default: '0};
 
   function automatic logic [11:0] crc_step(input logic [11:0] crc, input logic [3:0] word);
     logic [11:0] next = crc;
@@ -136,7 +122,7 @@ module lane_rx
   logic [3:0][3:0] slip_word;            // aligned word for each bit slip
   logic [3:0]      slip_sync;            // sync pattern ends at this word, per slip
   logic            activity;
-  logic [3:0][3:0] slip_word_1, slip_word_2, slip_word_3;
+  logic [3:0][3:0] slip_word_1, slip_word_2;
   logic [3:0]      slip_sync_1, slip_sync_2, slip_sync_3;
   logic            activity_1, activity_2, activity_3;
   logic            map_check_1, map_check_2, map_check_3;
@@ -144,7 +130,9 @@ module lane_rx
   logic [3:0]      word_pick;
   logic            sync_pick;
   logic            hunting;
+  logic            map_write;
   logic            map_check;
+  logic            anchor;
 
   always_ff @(posedge clk) begin
     history <= {history[7:0], rx_word};
@@ -156,18 +144,20 @@ module lane_rx
   end
 
   // SYNC MAP
-  // While hunting, the sync flags of every word position are written into spare words
-  // of the deskew EBR (indexes 49 to 63 of 10 slots) and read back one frame later. A
-  // sync seen at the same position in two frames is the frame sync, which data words
-  // that happen to hold the pattern almost never are. The words reach the control three
-  // cycles after their flags are written, which is when the registered map read arrives.
-  assign hunting   = (cur.mode == SEARCH && cur.eval) || (cur.mode == LOCKING && cur.delay == DLY_IDLE);
-  assign map_check = hunting && cur.map_fresh;
+  // Outside LOCKED the sync flags of every word position go into spare words of the
+  // deskew EBR (indexes 54 to 63 of all 16 slots, addressed by the word position) and
+  // are read back one frame later. A sync seen at the same position in two frames is
+  // the frame sync, which data words that happen to hold the pattern almost never are.
+  // The map is trusted after two frame wraps without LOCKED, when every word has been
+  // rewritten. The words reach the control three cycles after their flags are written,
+  // which is when the registered map read arrives.
+  assign hunting   = cur.eval || (cur.mode == LOCKING && cur.phase == 0);
+  assign map_write = cur.mode != LOCKED;
+  assign map_check = hunting && cur.map_age == 2'd2;
 
   always_ff @(posedge clk) begin
     slip_word_1 <= slip_word;
     slip_word_2 <= slip_word_1;
-    slip_word_3 <= slip_word_2;
     slip_sync_1 <= slip_sync;
     slip_sync_2 <= slip_sync_1;
     slip_sync_3 <= slip_sync_2;
@@ -193,10 +183,15 @@ module lane_rx
     end
 
   // DATA PIPELINE
+  // Word positions come from the control flags, and the cells from the cell counter.
+  // A word that follows a slip change may be wrong, but no frame is written then.
   logic [3:0]  data_word;
-  logic [7:0]  data_pos;
+  logic        data_sync;
+  logic        data_tag;
+  logic        data_last;
   logic        data_write;
   logic [3:0]  data_slot;
+  logic        in_cells;
   logic [11:0] crc;
   logic [7:0]  rx_crc;
   logic [7:0]  cell_bits;
@@ -204,6 +199,7 @@ module lane_rx
   logic [5:0]  cell_index;
   logic [3:0]  tag;
   logic        crc_ok;
+  logic        tag_match;      // the frame's tag equals its slot
   logic        cell_en;
   logic [5:0]  cell_addr;
   logic [3:0]  cell_slot;
@@ -211,8 +207,10 @@ module lane_rx
   logic [17:0] cell_code;
 
   always_ff @(posedge clk) begin
-    data_word <= slip_word_3[cur.slip];
-    data_pos  <= cur.wpos;
+    data_word <= word_pick;
+    data_sync <= cur.at_sync || anchor;
+    data_tag  <= cur.at_tag;
+    data_last <= cur.at_last;
     data_slot <= cur.frame;
   end
 
@@ -221,24 +219,31 @@ module lane_rx
     else     data_write <= cur.mode == LOCKED && cur.frame_write;
 
   always_ff @(posedge clk) begin
-    if (data_pos == 8'(TAG_WORD)) begin
-      crc        <= crc_step(CRC_INIT, data_word);
+    // The CRC is preset on the last sync word, so the tag word needs no step of its own.
+    if (data_sync)              crc <= CRC_INIT;
+    else if (data_tag || in_cells) crc <= crc_step(crc, data_word);
+
+    if (data_tag) begin
       tag        <= data_word;
       cell_sub   <= '0;
       cell_index <= '0;
-    end else if (data_pos >= 8'(FIRST_CELL) && data_pos <= 8'(LAST_CELL)) begin
-      crc       <= crc_step(crc, data_word);
+      in_cells   <= 1'b1;
+    end else if (in_cells) begin
       cell_bits <= {cell_bits[3:0], data_word};
       cell_sub  <= cell_sub == 2'd2 ? 2'd0 : cell_sub + 2'd1;
       if (cell_sub == 2'd2) cell_index <= cell_index + 6'd1;
+      if (cell_sub == 2'd2 && cell_index == 6'(N_CELLS - 1)) in_cells <= 1'b0;
     end else begin
       rx_crc <= {rx_crc[3:0], data_word};
     end
 
-    if (data_pos == 8'(LAST_WORD)) crc_ok <= {rx_crc, data_word} == crc;
+    if (data_last) begin
+      crc_ok    <= {rx_crc, data_word} == crc;
+      tag_match <= tag == data_slot;
+    end
 
     cell_slot <= data_slot;
-    if (data_pos == 8'(LAST_WORD)) begin
+    if (data_last) begin
       cell_addr <= 6'(STATUS_IDX);
       cell_word <= {1'b1, 1'b1, {rx_crc, data_word} == crc, 5'b0, tag};
     end else begin
@@ -249,40 +254,46 @@ module lane_rx
 
   always_ff @(posedge clk or posedge rst)
     if (rst) cell_en <= 1'b0;
-    else     cell_en <= data_write && (data_pos == 8'(LAST_WORD) ||
-                        (data_pos >= 8'(FIRST_CELL) && data_pos <= 8'(LAST_CELL) && cell_sub == 2'd2));
+    else     cell_en <= data_write && (data_last || (in_cells && cell_sub == 2'd2));
 
   secded_enc #(.DW(12)) encoder (.data(cell_word), .code(cell_code));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) wr_en <= 1'b0;
-    else     wr_en <= cell_en || hunting;
+    else     wr_en <= cell_en || map_write;
 
-  always_ff @(posedge clk)
-    if (cell_en) begin
-      wr_addr <= {cell_slot, cell_addr};
-      wr_data <= cell_code;
-    end else begin
-      wr_addr <= {cur.map_group, 6'(MAP_FIRST) + {2'b00, cur.map_index}};
-      wr_data <= {14'd0, slip_sync};
-    end
+  // The inverted high position bits put the map at indexes 54 to 63, above the status word.
+  // The upper bits of a map word are not read, so they need no select.
+  always_ff @(posedge clk) begin
+    wr_addr         <= cell_en ? {cell_slot, cell_addr} : {cur.wpos[3:0], 2'b11, ~cur.wpos[7:4]};
+    wr_data[17:4]   <= cell_code[17:4];
+    wr_data[3:0]    <= cell_en ? cell_code[3:0] : slip_sync;
+  end
 
   // CONTROL
-  logic [3:0] word;
-  logic       word_sync;
   logic [3:0] repeated;
   logic       any_repeat;
   logic [1:0] first_slip;
+  logic       is_init, is_search, is_locking, is_locked;
   logic       delay_busy;
+  logic       init_done;
   logic       step_good;
-  logic [5:0] new_run_length;
-  logic [6:0] new_run_centre;
+  logic       step_end;
+  logic       lock_done;
+  logic       line_active;
+  logic       search_start;
+  logic       frame_close;
+  logic       crc_fail;
+  logic       crc_pass;
+  logic [2:0] bad_count;
+  logic       lock_lost;
+  logic       last_step;
+  logic       tag_count;
+  logic       tag_reload;
+  logic [5:0] centre;
 
-  assign word       = word_pick;
-  assign word_sync  = sync_pick;
   assign repeated   = slip_sync_3 & map_flags & {4{map_check_3}};
   assign any_repeat = |repeated;
-  assign delay_busy = cur.delay != DLY_IDLE;
 
   always_comb begin
     first_slip = 2'd0;
@@ -290,276 +301,189 @@ module lane_rx
       if (repeated[s]) first_slip = 2'(s);
   end
 
-  always_comb begin
-    logic [2:0] bad;
-    logic [2:0] tag_miss;
+  // DECODE
+  // EVAL and TALLY are set only in SEARCH, and LOAD_TAG and LOST only in LOCKED, so
+  // they need no mode term.
+  assign is_init    = cur.mode == INIT;
+  assign is_search  = cur.mode == SEARCH;
+  assign is_locking = cur.mode == LOCKING;
+  assign is_locked  = cur.mode == LOCKED;
+  assign delay_busy = cur.phase != 0;
 
+  assign init_done    = is_init && cur.frames == 3'(INIT_CYCLES - 1);
+  // The map check already carries the hunt qualifier. A late anchor in a cycle that
+  // no longer hunts is cleared below, and LOCKED never anchors because it keeps its
+  // anchor from the lock.
+  assign anchor       = (is_search || is_locking) && !cur.anchored && any_repeat;
+  assign step_good    = cur.anchored && cur.at_sync && crc_ok && cur.hit;
+  assign step_end     = cur.eval && (step_good || (cur.at_last && cur.frames == 3'(STEP_FRAMES - 1)));
+  // An anchor in LOCKING already stands for two frames with the sync at one position.
+  assign lock_done    = is_locking && !delay_busy && cur.anchored && cur.at_sync && sync_pick;
+  assign line_active  = cur.active || activity_3;
+  assign search_start = (init_done && !stored_valid) || (is_locking && cur.due);
+
+  // Word 1 closes the previous frame (its CRC is now known) and opens this one.
+  assign frame_close = is_locked && cur.at_sync;
+  assign crc_fail    = cur.prev_write && !crc_ok;
+  assign crc_pass    = cur.prev_write && crc_ok;
+  assign bad_count   = (crc_pass ? 3'd0 : {1'b0, cur.bad} + 3'(crc_fail)) + 3'(!sync_pick);
+  assign lock_lost   = frame_close && bad_count >= 3'(BAD_FRAMES);
+  assign last_step   = cur.position[6:2] == 5'(LAST_STEP);
+  assign tag_count   = crc_pass && !tag_match;
+  assign tag_reload  = frame_close && tag_count && cur.tag_miss == 2'(TAG_FRAMES - 1);
+
+  // Centre of the longest run, 4 * end - 2 * length + 2 taps.
+  assign centre = {cur.best_end, 1'b1} - {1'b0, cur.best_length};
+
+  always_comb begin
     nxt = cur;
     events = '0;
-    step_good = 1'b0;
-    new_run_length = '0;
-    new_run_centre = cur.run_centre;
-    bad = cur.bad;
-    tag_miss = cur.tag_miss;
 
-    nxt.wpos    = cur.at_last ? 8'd0 : cur.wpos + 8'd1;
-    nxt.at_sync = cur.wpos == 8'd0;
-    nxt.at_tag  = cur.at_sync;
-    nxt.at_last = cur.wpos == 8'(LAST_WORD - 1);
-
-    // The timer ends at a value that depends on the mode, and every branch that clears
-    // the timer also clears the flag below.
-    case (cur.mode)
-      INIT:    nxt.timer_end = cur.timer == 10'(INIT_CYCLES - 1);
-      SEARCH:  nxt.timer_end = cur.timer == 10'(STEP_CYCLES - 2);
-      default: nxt.timer_end = cur.timer == 10'(LAST_WORD - 1);
-    endcase
-
-    // SYNC MAP POSITION
-    if (!hunting) begin
-      nxt.map_group = '0;
-      nxt.map_index = '0;
-      nxt.map_fresh = 1'b0;
-    end else if (cur.map_index != 4'(MAP_INDEXES - 1)) begin
-      nxt.map_index = cur.map_index + 4'd1;
+    // WORD POSITION
+    if (anchor) begin
+      nxt.wpos    = 8'(TAG_WORD);
+      nxt.at_sync = 1'b0;
+      nxt.at_tag  = 1'b1;
+      nxt.at_last = 1'b0;
+      nxt.slip    = first_slip;
     end else begin
-      nxt.map_index = '0;
-      nxt.map_group = cur.map_group == 4'(MAP_GROUPS - 1) ? 4'd0 : cur.map_group + 4'd1;
-      if (cur.map_group == 4'(MAP_GROUPS - 1)) nxt.map_fresh = 1'b1;
+      nxt.wpos    = cur.at_last ? 8'd0 : cur.wpos + 8'd1;
+      nxt.at_sync = cur.wpos == 8'd0;
+      nxt.at_tag  = cur.at_sync;
+      nxt.at_last = cur.wpos == 8'(LAST_WORD - 1);
     end
 
+    if (!map_write)                         nxt.map_age = '0;
+    else if (cur.at_tag && !cur.map_age[1]) nxt.map_age = cur.map_age + 2'd1;
+
     // DELAY SEQUENCER
+    // The sequencer moves the DELAYF up from its last load until its position reaches
+    // the tap, or while searching to the next multiple of 4, which is the step's tap.
+    // Every pulse is followed by two idle cycles, and a step or a load starts the
+    // phase, so the phase alone tells whether the delay is settled.
     nxt.loadn = 1'b1;
     nxt.move  = 1'b0;
-    case (cur.delay)
-      DLY_LOAD, DLY_MOVE: begin
-        nxt.delay  = DLY_SETTLE;
-        nxt.settle = 2'(MOVE_SETTLE - 1);
+    // The next pulse is decided one cycle ahead, to keep the compare off the pulse path.
+    if (delay_busy) nxt.phase = cur.phase - 2'd1;
+    if (cur.move) nxt.position = cur.position + 7'd1;
+    nxt.more = is_search ? cur.position[1:0] != 0 : cur.position != cur.tap;
+    if (cur.phase == 2'd1 && cur.more) begin
+      nxt.move  = 1'b1;
+      nxt.phase = 2'd3;
+    end
+    if (cur.tally && !last_step) begin
+      nxt.move  = 1'b1;
+      nxt.phase = 2'd3;
+    end
+
+    if (init_done || search_start || (is_search && cur.due) || cur.lost) begin
+      nxt.loadn    = 1'b0;
+      nxt.move     = 1'b0;
+      nxt.phase    = 2'd3;
+      nxt.position = '0;
+    end
+
+    // MODE
+    if (init_done && stored_valid) nxt.mode = LOCKING;
+    if (search_start)              nxt.mode = SEARCH;
+    if (is_search && cur.due)   nxt.mode = LOCKING;
+    if (lock_done)                 nxt.mode = LOCKED;
+    if (cur.lost)                  nxt.mode = LOCKING;
+
+    if (search_start) events.search_start = 1'b1;
+
+    // A dead line never counts, so it waits in LOCKING instead of searching.
+    if (is_locking) nxt.due = !delay_busy && cur.at_last && line_active && cur.frames == 3'(ACTIVE_LIMIT - 1);
+    if (lock_lost)    events.lock_loss    = 1'b1;
+    nxt.lost = lock_lost;
+
+    // FRAME COUNT
+    // INIT counts cycles, a search step its frame wraps and LOCKING its active frames.
+    if (is_init || (cur.eval && cur.at_last) ||
+        (is_locking && !delay_busy && cur.at_last && line_active))
+      nxt.frames = cur.frames + 3'd1;
+    if (init_done || (is_search && !cur.eval) || (is_search && cur.due) || cur.lost)
+      nxt.frames = '0;
+
+    if (is_locking && !delay_busy) nxt.active = line_active && !cur.at_last;
+    if ((is_search && cur.due) || cur.lost) nxt.active = 1'b0;
+
+    // TAP
+    // Without any good step the old tap is kept, and LOCKING waits for the line to
+    // come alive.
+    if (init_done) nxt.tap = stored_tap;
+    if (is_search && cur.due && cur.best_length != 0) nxt.tap = {centre, 1'b0};
+
+    // EYE SEARCH
+    // Two frames at one position with good CRCs make a good step. The window leaves
+    // one spare frame for an anchor on a data word that repeated by chance. The result
+    // of a step is counted, and the tap derived, in cycles of their own. The record is
+    // cleared when a search ends, so the next one starts from zero.
+    if (is_search && !cur.eval && !cur.tally && !cur.due && !delay_busy) nxt.eval = 1'b1;
+    if (step_end) begin
+      nxt.eval       = 1'b0;
+      nxt.tally      = 1'b1;
+      // A run of all 32 steps wraps to zero on the last one, and the best run then
+      // keeps the first 31, which is still a centred tap.
+      nxt.run_length = step_good ? cur.run_length + 5'd1 : 5'd0;
+    end
+    if (cur.tally) begin
+      nxt.tally = 1'b0;
+      nxt.due   = last_step;
+      if (cur.run_length > cur.best_length) begin
+        nxt.best_length = cur.run_length;
+        nxt.best_end    = cur.position[6:2];
       end
-      DLY_SETTLE:
-        if (cur.settle != 0) begin
-          nxt.settle = cur.settle - 2'd1;
-        end else if (cur.moves != 0) begin
-          nxt.delay = DLY_MOVE;
-          nxt.move  = 1'b1;
-          nxt.moves = cur.moves - 7'd1;
-        end else begin
-          nxt.delay = DLY_IDLE;
-        end
-      default: ;
-    endcase
+    end
+    if (is_search && cur.due) begin
+      nxt.due         = 1'b0;
+      nxt.run_length  = '0;
+      nxt.best_length = '0;
+    end
 
-    case (cur.mode)
-      // INIT
-      INIT: begin
-        nxt.timer = cur.timer + 10'd1;
-        if (cur.timer_end) begin
-          if (stored_valid) begin
-            nxt.tap   = stored_tap;
-            nxt.delay = DLY_LOAD;
-            nxt.loadn = 1'b0;
-            nxt.moves = stored_tap;
-            nxt.mode  = LOCKING;
-            nxt.timer = '0;
-            nxt.timer_end = 1'b0;
-          end else begin
-            nxt.mode          = SEARCH;
-            events.search_start = 1'b1;
-            nxt.delay         = DLY_LOAD;
-            nxt.loadn         = 1'b0;
-            nxt.moves         = '0;
-            nxt.step          = '0;
-            nxt.eval          = 1'b0;
-            nxt.run_length    = '0;
-            nxt.best_length   = '0;
-          end
-        end
+    // ANCHOR
+    if (cur.anchored && cur.at_sync) begin
+      nxt.hit      = crc_ok;
+      nxt.anchored = sync_pick && (crc_ok || !is_search);
+    end
+    if (anchor) begin
+      nxt.anchored = 1'b1;
+      nxt.hit      = 1'b0;
+    end
+    if ((is_search && !cur.eval) || (is_locking && delay_busy) || cur.lost) nxt.anchored = 1'b0;
+
+    // FRAME SLOT
+    if (lock_done) begin
+      nxt.frame_write = 1'b1;
+      nxt.prev_write  = 1'b0;
+      nxt.load_tag    = 1'b1;
+      nxt.bad         = '0;
+      nxt.tag_miss    = '0;
+    end
+
+    if (cur.at_tag && cur.load_tag) begin
+      nxt.frame    = word_pick;
+      nxt.load_tag = 1'b0;
+    end
+    if (is_locked && cur.at_last) begin
+      nxt.frame      = cur.frame + 4'd1;
+      nxt.prev_write = cur.frame_write;
+    end
+
+    // A good frame whose tag disagrees with the slot counts towards a tag reload, and
+    // any other frame clears the count.
+    if (frame_close) begin
+      nxt.frame_write = sync_pick && !lock_lost;
+      nxt.bad         = lock_lost ? 2'd0 : bad_count[1:0];
+      // The count wraps to zero at the reload.
+      if (!sync_pick)          nxt.tag_miss = '0;
+      else if (cur.prev_write) nxt.tag_miss = tag_count ? cur.tag_miss + 2'd1 : 2'd0;
+      if (crc_fail) events.crc_error = 1'b1;
+      if (tag_reload) begin
+        nxt.frame         = tag + 4'd1;
+        events.tag_reload = 1'b1;
       end
-
-      // EYE SEARCH
-      SEARCH: begin
-        // The result of a step is counted, and the tap derived, in cycles of their own.
-        if (cur.finish) begin
-          // Centre of the longest run. Without any good step the old tap is kept and
-          // LOCKING waits for the line to come alive.
-          nxt.finish = 1'b0;
-          if (cur.best_length != 0) nxt.tap = cur.best_centre;
-          nxt.delay         = DLY_LOAD;
-          nxt.loadn         = 1'b0;
-          nxt.moves         = cur.best_length != 0 ? cur.best_centre : cur.tap;
-          nxt.mode          = LOCKING;
-          nxt.timer         = '0;
-          nxt.timer_end     = 1'b0;
-          nxt.active        = 1'b0;
-          nxt.active_frames = '0;
-        end else if (cur.tally) begin
-          // A run's centre moves by half a step, 2 taps, with every step added to it.
-          nxt.tally = 1'b0;
-          new_run_length = cur.result ? cur.run_length + 6'd1 : 6'd0;
-          new_run_centre = cur.run_length == 0 ? {cur.step, 2'b00} : cur.run_centre + 7'd2;
-          nxt.run_length = new_run_length;
-          nxt.run_centre = new_run_centre;
-          if (cur.result && cur.run_length >= cur.best_length) begin
-            nxt.best_length = new_run_length;
-            nxt.best_centre = new_run_centre;
-          end
-          if (cur.step == 5'(LAST_STEP)) begin
-            nxt.finish = 1'b1;
-          end else begin
-            nxt.step   = cur.step + 5'd1;
-            nxt.delay  = DLY_SETTLE;
-            nxt.settle = '0;
-            nxt.moves  = 7'd4;
-          end
-        end else if (!cur.eval) begin
-          nxt.anchored = 1'b0;
-          nxt.hits     = '0;
-          nxt.timer    = '0;
-          nxt.timer_end = 1'b0;
-          if (!delay_busy) nxt.eval = 1'b1;
-        end else begin
-          nxt.timer = cur.timer + 10'd1;
-
-          // Two frames at one position with good CRCs make a good step. The window
-          // leaves one spare frame for an anchor on a data word that repeated by chance.
-          if (!cur.anchored) begin
-            if (any_repeat) begin
-              nxt.anchored = 1'b1;
-              nxt.slip     = first_slip;
-              nxt.wpos     = 8'(TAG_WORD);
-              nxt.at_tag   = 1'b1;
-              nxt.at_sync  = 1'b0;
-              nxt.at_last  = 1'b0;
-              nxt.hits     = '0;
-            end
-          end else if (cur.at_sync) begin
-            nxt.hits = crc_ok ? cur.hits + 2'd1 : 2'd0;
-            if (crc_ok && cur.hits == 2'd1) step_good = 1'b1;
-            if (!word_sync || !crc_ok) nxt.anchored = 1'b0;
-          end
-
-          if (step_good || cur.timer_end) begin
-            nxt.eval   = 1'b0;
-            nxt.tally  = 1'b1;
-            nxt.result = step_good;
-          end
-        end
-      end
-
-      // FRAME LOCK
-      LOCKING: begin
-        if (delay_busy) begin
-          nxt.anchored = 1'b0;
-          nxt.hits     = '0;
-          nxt.timer    = '0;
-          nxt.timer_end = 1'b0;
-        end else if (cur.anchored && cur.at_sync && word_sync && cur.hits == 2'(LOCK_SYNCS - 1)) begin
-          nxt.mode        = LOCKED;
-          nxt.frame_write = 1'b1;
-          nxt.prev_write  = 1'b0;
-          nxt.load_tag    = 1'b1;
-          nxt.bad         = '0;
-          nxt.tag_miss    = '0;
-        end else begin
-          if (!cur.anchored) begin
-            if (any_repeat) begin
-              nxt.anchored = 1'b1;
-              nxt.slip     = first_slip;
-              nxt.wpos     = 8'(TAG_WORD);
-              nxt.at_tag   = 1'b1;
-              nxt.at_sync  = 1'b0;
-              nxt.at_last  = 1'b0;
-              nxt.hits     = 2'd2;
-            end
-          end else if (cur.at_sync) begin
-            nxt.anchored = word_sync;
-            nxt.hits     = word_sync ? cur.hits + 2'd1 : 2'd0;
-          end
-
-          // A dead line never counts, so it waits here instead of searching.
-          nxt.timer  = cur.timer_end ? 10'd0 : cur.timer + 10'd1;
-          nxt.active = cur.active | activity_3;
-          if (cur.timer_end) begin
-            nxt.active = 1'b0;
-            if (cur.active | activity_3) begin
-              nxt.active_frames = cur.active_frames + 4'd1;
-              if (cur.active_frames == 4'(ACTIVE_LIMIT - 1)) begin
-                nxt.mode          = SEARCH;
-                events.search_start = 1'b1;
-                nxt.delay         = DLY_LOAD;
-                nxt.loadn         = 1'b0;
-                nxt.moves         = '0;
-                nxt.step          = '0;
-                nxt.eval          = 1'b0;
-                nxt.run_length    = '0;
-                nxt.best_length   = '0;
-              end
-            end
-          end
-        end
-      end
-
-      // LOCKED
-      default: begin
-        if (cur.at_tag && cur.load_tag) begin
-          nxt.frame    = word;
-          nxt.load_tag = 1'b0;
-        end
-
-        if (cur.at_last) begin
-          nxt.frame      = cur.frame + 4'd1;
-          nxt.prev_write = cur.frame_write;
-        end
-
-        // Word 1 closes the previous frame (its CRC is now known) and opens this one.
-        if (cur.at_sync) begin
-          if (cur.prev_write) begin
-            if (!crc_ok) begin
-              bad = bad + 3'd1;
-              events.crc_error = 1'b1;
-              tag_miss = '0;
-            end else begin
-              bad = '0;
-              if (tag != cur.frame - 4'd1) begin
-                tag_miss = tag_miss + 3'd1;
-                if (tag_miss == 3'(TAG_FRAMES)) begin
-                  nxt.frame = tag + 4'd1;
-                  events.tag_reload = 1'b1;
-                  tag_miss = '0;
-                end
-              end else begin
-                tag_miss = '0;
-              end
-            end
-          end
-
-          nxt.frame_write = word_sync;
-          if (!word_sync) begin
-            bad = bad + 3'd1;
-            tag_miss = '0;
-          end
-          nxt.tag_miss = tag_miss;
-          nxt.bad = bad;
-
-          if (bad >= 3'(BAD_FRAMES)) begin
-            events.lock_loss  = 1'b1;
-            events.reload     = 1'b1;
-            nxt.delay         = DLY_LOAD;
-            nxt.loadn         = 1'b0;
-            nxt.moves         = cur.tap;
-            nxt.mode          = LOCKING;
-            nxt.frame_write   = 1'b0;
-            nxt.anchored      = 1'b0;
-            nxt.hits          = '0;
-            nxt.timer         = '0;
-            nxt.timer_end     = 1'b0;
-            nxt.active        = 1'b0;
-            nxt.active_frames = '0;
-            nxt.bad           = '0;
-          end
-        end
-      end
-    endcase
+    end
   end
 
   tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
@@ -580,7 +504,7 @@ module lane_rx
       frame_start <= 1'b0;
       frame_end   <= 1'b0;
     end else begin
-      frame_start <= nxt.mode == LOCKED && nxt.frame_write && cur.at_sync;
+      frame_start <= cur.at_sync && sync_pick && (lock_done || (is_locked && !lock_lost));
       frame_end   <= cur.mode == LOCKED && cur.at_last;
     end
 
@@ -597,7 +521,7 @@ module lane_rx
 
   assign toggle_crc_error    = toggles.crc_error;
   assign toggle_lock_loss    = toggles.lock_loss;
-  assign toggle_reload       = toggles.reload;
+  assign toggle_reload       = toggles.lock_loss;
   assign toggle_tag_reload   = toggles.tag_reload;
   assign toggle_search_start = toggles.search_start;
 endmodule

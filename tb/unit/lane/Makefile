@@ -1,7 +1,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/lane
 
-COMMON := $(addprefix $(ROOT)/rtl/common/,tau_pkg.sv secded_pkg.sv tmr_voter.sv tmr_reg.sv \
+COMMON := $(addprefix $(ROOT)/rtl/common/,tau_pkg.sv secded_pkg.sv tmr_voter.sv tmr_reg.sv tmr_copy.sv \
             tmr_reg_nr.sv sync_bit.sv secded_enc.sv secded_dec.sv tdp_ram.sv)
 LANE   := $(addprefix $(ROOT)/rtl/lane/,lane_rx.sv deskew_reader.sv lane_array.sv)
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.sv IDDRX2F.sv ODDRX2F.sv ECLKSYNCB.sv CLKDIVF.sv)
@@ -57,9 +57,9 @@ FAULTS := window reload crc
 fault_window_file := deskew_reader.sv
 fault_window_sed  := s/status_bad\[l\] = !cur.arrived\[l\] || /status_bad[l] = /
 fault_reload_file := lane_rx.sv
-fault_reload_sed  := s/nxt.moves         = cur.tap;/nxt.moves         = cur.moves;/
+fault_reload_sed  := s/(is_search \&\& cur.due) || cur.lost) begin/(is_search \&\& cur.due)) begin/
 fault_crc_file    := lane_rx.sv
-fault_crc_sed     := s/crc_ok <= {rx_crc, data_word} == crc;/crc_ok <= crc == crc;/
+fault_crc_sed     := s/crc_ok    <= {rx_crc, data_word} == crc;/crc_ok    <= crc == crc;/
 
 faults:
 	@mkdir -p $(BUILD)/faults

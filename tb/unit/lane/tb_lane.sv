@@ -204,15 +204,15 @@ module tb_lane;
     always @(posedge sclk) if (trace_lane == l) begin
       searching <= dut.g_lane[l].receiver.cur.eval;
       if (searching && !dut.g_lane[l].receiver.cur.eval)
-        $display("%0t ps: lane %0d step %0d run %0d best %0d centre %0d, tap %0d", $time, l,
-                 dut.g_lane[l].receiver.cur.step, dut.g_lane[l].receiver.cur.run_length,
-                 dut.g_lane[l].receiver.cur.best_length, dut.g_lane[l].receiver.cur.best_centre, delay.tap);
+        $display("%0t ps: lane %0d step %0d run %0d best %0d ending at %0d, tap %0d", $time, l,
+                 dut.g_lane[l].receiver.cur.position[6:2], dut.g_lane[l].receiver.cur.run_length,
+                 dut.g_lane[l].receiver.cur.best_length, dut.g_lane[l].receiver.cur.best_end, delay.tap);
       if (dut.g_lane[l].receiver.cur.eval && (dut.g_lane[l].receiver.any_repeat ||
           (dut.g_lane[l].receiver.cur.anchored && dut.g_lane[l].receiver.cur.wpos == 8'd1)))
-        $display("%0t ps: lane %0d repeat %b anchored %0d sync %0d crc %0d hits %0d timer %0d", $time, l,
+        $display("%0t ps: lane %0d repeat %b anchored %0d sync %0d crc %0d hit %0d frames %0d", $time, l,
                  dut.g_lane[l].receiver.repeated, dut.g_lane[l].receiver.cur.anchored,
-                 dut.g_lane[l].receiver.word_sync, dut.g_lane[l].receiver.crc_ok,
-                 dut.g_lane[l].receiver.cur.hits, dut.g_lane[l].receiver.cur.timer);
+                 dut.g_lane[l].receiver.sync_pick, dut.g_lane[l].receiver.crc_ok,
+                 dut.g_lane[l].receiver.cur.hit, dut.g_lane[l].receiver.cur.frames);
     end
 
     // Dead frames hold the line low.
