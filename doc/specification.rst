@@ -496,8 +496,8 @@ When the clock monitor sees a PLL unlock or clk_proc stop, it gates clk_ctrl off
      - 15 ms
    * - settling time after the locks
      - 50 µs
-   * - DELAYF reload from the stored tap (up to 127 moves at 2 lane clocks)
-     - 1.7 µs
+   * - DELAYF reload from the stored tap (up to 127 moves at 3 lane clocks)
+     - 2.5 µs
    * - relock, 3 frames
      - 3 µs
    * - alignment and transmitter phase set, up to 4 events
@@ -601,9 +601,9 @@ The rules below were settled while the units were built. They fix what the unit 
 Lane receivers
 ~~~~~~~~~~~~~~
 
-- Random cell data contain the sync pattern about twice per frame, so a hunting receiver writes its per-position sync flags into unused words of its own deskew EBR (cells 49 to 63 of slots 0 to 9) and reads them back one frame later. A candidate is a sync seen at the same position and slip in two consecutive frames, and lock still needs the third.
-- An eye-search step is 4 moves and up to 770 lane clocks, judged on two frames with sync and a good CRC. The tap is the centre of the longest good run (4·start + 2·(length − 1)), and the first run wins a tie. With no good step the old voted tap is kept. A whole search takes at most about 167 µs.
-- A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs.
+- Random cell data contain the sync pattern about twice per frame, so a lane that is not LOCKED writes the sync flags of all four bit slips into indexes 54 to 63 of every deskew slot, at an address taken from the word position, and reads them back one frame later. The map is used only after the tag word has passed twice since the lane left LOCKED. A map entry counts as the first of the three frames that LOCKING needs, and the current frame and the next must show the sync at the same position at the final tap.
+- An eye-search step lasts until it is found good or until the sixth frame wrap after the delay has settled, so a full search takes at most about 29,200 lane clocks (195 µs). The centre tap is 4·e − 2·n + 2 for the longest run of n good steps ending at step e, and a later run replaces the best one only when it is strictly longer. With no good step the old voted tap is kept.
+- A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs. It starts one lane clock after the frame that completes the fourth bad frame, and a lock loss always reloads.
 - A missing sync counts as a bad frame at that frame's word 1, a CRC failure at the next frame's word 1. A bad frame clears the tag-mismatch count.
 - The event toggles and the frame-start toggle are not reset by a lane reset, so a reset never shows as an event. The stored tap is read 4 clocks after the lane reset is released.
 - A lane counts in an event only if its frame start lands within 12 processing cycles of the reference lane's arrival phase, so a lane more than about 155 ns late is flagged bad rather than read stale. This check runs every event, so a lane that locks late joins by itself.
