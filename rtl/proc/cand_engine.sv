@@ -1,9 +1,7 @@
-// Candidate engine for seeds ENGINE and ENGINE + 8.
+// Candidate engine taking all 16 seeds of an event, one seed every two cycles.
 module cand_engine
   import tau_pkg::*;
-#(
-  parameter int ENGINE = 0
-) (
+(
   input  logic                            clk,
   input  logic                            rst,
   // Only the fields for sums and cuts are read.
@@ -13,7 +11,10 @@ module cand_engine
 
   // WINDOWS
   input  logic                            win_start,
+  // Seed energies are not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  seed_t [N_SEEDS-1:0]             win_seeds,      // seed list, valid with win_start
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                            win_valid,
   input  logic [3:0]                      win_seed,
   input  logic                            win_part,
@@ -78,7 +79,7 @@ module cand_engine
   // PIPELINE TAGS
   typedef struct packed {
     logic       part;
-    logic       slot;                            // 0 for seed ENGINE, 1 for ENGINE + 8
+    logic [3:0] seed;
     logic       seed_valid;
     logic [3:0] eta;
     logic [4:0] phi;
@@ -88,27 +89,41 @@ module cand_engine
   tag_t [LAST-1:1] tag;
 
   // SEED LIST
-  seed_t [1:0] seed_list;
-  /* verilator lint_off UNUSEDSIGNAL */
-  seed_t       seed_now;                         // energy not needed
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        match;
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] eta;
+    logic [4:0] phi;
+  } place_t;
+
+  place_t [N_SEEDS-1:0] seed_list;
+  place_t               seed_now;
+  logic                 match;
 
   always_ff @(posedge clk)
-    if (win_start) seed_list <= {win_seeds[ENGINE + 8], win_seeds[ENGINE]};
+    if (win_start)
+      for (int s = 0; s < N_SEEDS; s++)
+        seed_list[s] <= '{valid: win_seeds[s].valid, eta: win_seeds[s].eta, phi: win_seeds[s].phi};
 
   // The first window may come with win_start, so the list is bypassed then.
-  assign seed_now = win_start ? win_seeds[{win_seed[3], 3'(ENGINE)}] : seed_list[win_seed[3]];
-  assign match    = win_valid && win_seed[2:0] == 3'(ENGINE);
+  always_comb begin
+    seed_now = seed_list[win_seed];
+    if (win_start)
+      seed_now = '{valid: win_seeds[win_seed].valid, eta: win_seeds[win_seed].eta,
+                   phi: win_seeds[win_seed].phi};
+  end
+
+  assign match = win_valid;
 
   // DENSITY OF THE SEED'S REGION
   // Latched with the first half of the window, because the density moves to
-  // the next event at st_valid while this seed is still in the pipeline.
-  logic [1:0][1:0][15:0] rho_slot;
+  // the next event at st_valid while this seed is still in the pipeline. Four
+  // slots by seed number, because a slot is read five cycles after it is
+  // written and a new seed's density is written every two cycles.
+  logic [3:0][1:0][15:0] rho_slot;
 
   always_ff @(posedge clk)
     if (match && !win_part)
-      rho_slot[win_seed[3]] <= density[{seed_now.eta[3:2], seed_now.phi[4]}];
+      rho_slot[win_seed[1:0]] <= density[{seed_now.eta[3:2], seed_now.phi[4]}];
 
   // CAPTURE
   logic [24:0][11:0] cap_a;
@@ -120,7 +135,7 @@ module cand_engine
 
   always_ff @(posedge clk)
     if (match) begin
-      tag[1] <= '{part: win_part, slot: win_seed[3], seed_valid: seed_now.valid,
+      tag[1] <= '{part: win_part, seed: win_seed, seed_valid: seed_now.valid,
                   eta: seed_now.eta, phi: seed_now.phi};
       cap_a  <= win_a[24:0];
       cap_b  <= win_b[25:0];
@@ -364,7 +379,7 @@ module cand_engine
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++)
       for (int k = 0; k < 2; k++)
-        s5_rho[g][k] <= rho_slot[tag[4].slot][g];
+        s5_rho[g][k] <= rho_slot[tag[4].seed[1:0]][g];
     s5_count <= s4_count;
     for (int g = 0; g < 2; g++)
       for (int k = 0; k < 2; k++)
@@ -473,7 +488,7 @@ module cand_engine
     res.et    <= et_delay[18];
     res.iso   <= iso_quot;
     res.emf   <= emf_final;
-    res_seed  <= {tag[18].slot, 3'(ENGINE)};
+    res_seed  <= tag[18].seed;
   end
 
   assign res_valid = valid[LAST];
@@ -485,7 +500,7 @@ module cand_engine
 
   // SUMS OUT
   assign sum_valid  = valid[7];
-  assign sum_seed   = {tag[7].slot, 3'(ENGINE)};
+  assign sum_seed   = tag[7].seed;
   assign sum_core   = {s7_sum[1][0], s7_sum[0][0]};
   assign sum_ring   = {s7_sum[1][1], s7_sum[0][1]};
   assign count_core = {s7_count[1][0], s7_count[0][0]};

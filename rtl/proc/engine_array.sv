@@ -1,4 +1,4 @@
-// Eight candidate engines and the collector of their results.
+// Candidate engine shared by all 16 seeds, behind the array ports of the top level.
 module engine_array
   import tau_pkg::*;
 (
@@ -19,48 +19,20 @@ module engine_array
   output logic [3:0]                      res_seed,
   output cand_t                           res
 );
-  logic  [N_OUT-1:0]       engine_valid;
-  logic  [N_OUT-1:0][3:0]  engine_seed;
-  cand_t [N_OUT-1:0]       engine_res;
-
-  // ENGINES
-  // The sums outputs feed only the testbench and the spy buffer.
+  // The windows of one seed come in two consecutive cycles and the next
+  // seed follows at once, so one engine keeps up with the whole stream.
+  // The sums outputs are read by the testbench only.
   /* verilator lint_off PINCONNECTEMPTY */
-  for (genvar e = 0; e < N_OUT; e++) begin : engine
-    cand_engine #(.ENGINE(e)) unit (
-      .clk, .rst, .cfg,
-      .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b, .density,
-      .res_valid  (engine_valid[e]),
-      .res_seed   (engine_seed[e]),
-      .res        (engine_res[e]),
-      .sum_valid  (),
-      .sum_seed   (),
-      .sum_core   (),
-      .sum_ring   (),
-      .count_core (),
-      .count_ring ()
-    );
-  end
+  cand_engine engine (
+    .clk, .rst, .cfg,
+    .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b, .density,
+    .res_valid, .res_seed, .res,
+    .sum_valid  (),
+    .sum_seed   (),
+    .sum_core   (),
+    .sum_ring   (),
+    .count_core (),
+    .count_ring ()
+  );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  // COLLECTOR
-  // Seed s leaves its engine 2s cycles after seed 0, so at most one engine
-  // has a result in any cycle and the results can be merged by OR.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) res_valid <= 1'b0;
-    else     res_valid <= |engine_valid;
-
-  always_ff @(posedge clk) begin
-    logic [3:0] seed_any;
-    cand_t      res_any;
-    seed_any = '0;
-    res_any  = '0;
-    for (int e = 0; e < N_OUT; e++)
-      if (engine_valid[e]) begin
-        seed_any = seed_any | engine_seed[e];
-        res_any  = res_any | engine_res[e];
-      end
-    res_seed <= seed_any;
-    res      <= res_any;
-  end
 endmodule

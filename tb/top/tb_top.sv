@@ -9,13 +9,13 @@ module tb_top;
 
   // HOST REGISTERS
   localparam logic [31:0] REG_IDENTITY    = 32'h0000_0000;
-  localparam logic [31:0] REG_COMMAND     = 32'h0000_0002;
+  localparam logic [31:0] REG_COMMAND     = 32'h0000_0003;
   localparam logic [31:0] REG_LANE_BASE   = 32'h0000_0200;
   localparam logic [31:0] REG_MON_STATUS  = 32'h0000_0400;
   localparam logic [31:0] REG_MON_LOSSES  = 32'h0000_0401;
   localparam logic [31:0] GAIN_BASE       = 32'h0001_0000;
-  localparam int LANE_CRC_ERRORS = 1, LANE_LOCK_LOSSES = 4, LANE_RELOADS = 5;
-  localparam int CMD_LANE_L = 0, CMD_LANE_R = 1, CMD_PROC = 2, CMD_CTRL = 3, CMD_ETH = 4;
+  localparam int LANE_CRC_ERRORS = 1, LANE_LOCK_LOSSES = 2, LANE_RELOADS = 3, LANE_WORDS = 6;
+  localparam int CMD_PROC = 4, CMD_LANE_L = 5, CMD_LANE_R = 6, CMD_CTRL = 7, CMD_ETH = 8;
   localparam int ST_OK = 0, ST_UNAVAILABLE = 1, ST_NO_REPLY = -1;
 
   // BUDGETS
@@ -528,8 +528,8 @@ module tb_top;
     logic [31:0] block [$];
     for (int k = 0; k < N_LANES; k++) begin
       int want [3] = '{rules[k].crc_errors, rules[k].lock_losses, rules[k].reloads};
-      host_read_block(REG_LANE_BASE + 8*k, 8, block, status);
-      if (status != ST_OK || block.size() != 8) begin
+      host_read_block(REG_LANE_BASE + 8*k, LANE_WORDS, block, status);
+      if (status != ST_OK || block.size() != LANE_WORDS) begin
         fail($sformatf("%s: lane %0d counters answered status %0d with %0d words", what, k, status,
                        block.size()));
         continue;

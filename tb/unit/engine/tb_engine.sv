@@ -335,27 +335,38 @@ module tb_engine;
     end
 
   // SUMS CHECK
-  for (genvar e = 0; e < 8; e++) begin : sums
-    always @(posedge clk)
-      if (dut.engine[e].unit.sum_valid && (!from_trace || seed_ok[int'(dut.engine[e].unit.sum_seed)])) begin
-        expect_t x;
-        int s;
-        s = int'(dut.engine[e].unit.sum_seed);
-        x = expect_q[s];
-        sums_checked++;
-        for (int g = 0; g < 2; g++)
-          if (int'(dut.engine[e].unit.sum_core[g]) != x.core[g] || int'(dut.engine[e].unit.sum_ring[g]) != x.ring[g]
-              || int'(dut.engine[e].unit.count_core[g]) != x.n_core[g]
-              || int'(dut.engine[e].unit.count_ring[g]) != x.n_ring[g]) begin
-            errors++;
-            if (errors < 20)
-              $display("seed %0d group %0d (%0d,%0d) core_d2 %0d iso_d2 %0d: sums %0d %0d counts %0d %0d, expected %0d %0d %0d %0d",
-                       s, g, seed_eta[s], seed_phi[s], cfg.core_d2, cfg.iso_d2,
-                       dut.engine[e].unit.sum_core[g], dut.engine[e].unit.sum_ring[g],
-                       dut.engine[e].unit.count_core[g], dut.engine[e].unit.count_ring[g],
-                       x.core[g], x.ring[g], x.n_core[g], x.n_ring[g]);
-          end
-      end
+  always @(posedge clk)
+    if (dut.engine.sum_valid && (!from_trace || seed_ok[int'(dut.engine.sum_seed)])) begin
+      expect_t x;
+      int s;
+      s = int'(dut.engine.sum_seed);
+      x = expect_q[s];
+      sums_checked++;
+      for (int g = 0; g < 2; g++)
+        if (int'(dut.engine.sum_core[g]) != x.core[g] || int'(dut.engine.sum_ring[g]) != x.ring[g]
+            || int'(dut.engine.count_core[g]) != x.n_core[g]
+            || int'(dut.engine.count_ring[g]) != x.n_ring[g]) begin
+          errors++;
+          if (errors < 20)
+            $display("seed %0d group %0d (%0d,%0d) core_d2 %0d iso_d2 %0d: sums %0d %0d counts %0d %0d, expected %0d %0d %0d %0d",
+                     s, g, seed_eta[s], seed_phi[s], cfg.core_d2, cfg.iso_d2,
+                     dut.engine.sum_core[g], dut.engine.sum_ring[g],
+                     dut.engine.count_core[g], dut.engine.count_ring[g],
+                     x.core[g], x.ring[g], x.n_core[g], x.n_ring[g]);
+        end
+    end
+
+  // LATENCY
+  // Cycles from win_start to the result of seed 15, which the output
+  // formatter needs well inside the 90-cycle event.
+  int start_cycle = 0, cycle = 0, latency_worst = 0;
+  int latency_limit = 52;                        // eight-engine array, win_start one cycle early
+
+  always @(posedge clk) begin
+    cycle++;
+    if (win_start) start_cycle = cycle;
+    if (res_valid && res_seed == 4'd15 && cycle - start_cycle > latency_worst)
+      latency_worst = cycle - start_cycle;
   end
 
   // SEQUENCE
@@ -365,6 +376,7 @@ module tb_engine;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     open_vectors();
+    void'($value$plusargs("latency_limit=%d", latency_limit));
     for (int n = 0; n < (from_trace ? vector_events : EVENTS); n++) begin
       @(posedge clk);
       if (from_trace) trace_event();
@@ -395,6 +407,8 @@ module tb_engine;
         end
     end
     $display("engine: %0d results, %0d sums checked, %0d errors", checked, sums_checked, errors);
+    $display("engine: seed 15 result %0d cycles after win_start, limit %0d", latency_worst, latency_limit);
+    if (latency_worst == 0 || latency_worst > latency_limit) errors++;
     $display("engine: %0d saturated, %0d with core 0, %0d passing, cut failing alone %0d %0d %0d %0d",
              n_sat, n_core_zero, n_pass, fail_alone[0], fail_alone[1], fail_alone[2], fail_alone[3]);
     if (from_trace) begin
