@@ -108,3 +108,38 @@ Second review
      - medium
      - The transmitter delays its bit stream in fabric by an amount taken from the reference lane's bit slip, so the latency is constant in bits.
      - Output unit test over every bit slip and both CLKDIVF phases, and the top-level clock-loss test run with both CLKDIVF phases.
+
+Changes after the first synthesis
+---------------------------------
+
+The first whole-design synthesis gave about 171,000 LUT4-equivalent (LUT4 plus two per carry cell) against the device's 83,640, so the units were measured alone and the largest were changed. Each change below had the same review as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - A1
+     - Eight candidate engines, each with its own window front end, took 36,096 LUT4-equivalent and 29,917 flip-flops out of context, while each engine was busy 2 of every 16 window cycles.
+     - high
+     - One engine with a shared front end and a back end that takes a seed every two cycles, the seed's density latched at its window. 4,817 LUT4-equivalent at 132.8 MHz, seed 15 one cycle earlier than before.
+     - Engine unit test against the model's traces (smoke and rules cases), the random test with its latency check, the engine mutants, and the top-level smoke case.
+   * - A2
+     - Configuration and counters held as triplicated registers behind wide read multiplexers made the host block about 40,300 LUT4-equivalent.
+     - high
+     - Counters and control-domain configuration live in three block RAM copies. Every access votes the three and writes the voted word back, a scan repairs the rest, and pending counter events are kept as stored toggle levels. The processing-domain shadow stays in triplicated registers, loaded word by word. 17,404 LUT4-equivalent.
+     - Host unit test (full-rate counters, upsets planted in one RAM copy) and the netlist check of three RAM copies, seen to fail on a one-copy build. Two upset tests of the host unit fail and are listed.
+   * - A3
+     - Three identical copies loading the same d were merged by synthesis into one flip-flop and one voter, which the first netlist check did not see because the register had been written with a shared enable.
+     - high
+     - Each copy is a kept module with its own parameter. Where all copies load d on every clock, voters 1 and 2 have no reader and are dropped, and the netlist check accepts a single voter only in that case.
+     - Netlist check tests: a kept build passes, a build whose copies and voters may merge fails, a single voter with different loads fails.
+   * - A4
+     - 1K x 18 blocks on one clock with constant upper address bits were mapped by synthesis to two DP16KD and glue logic, so the grid and gain tables needed 160 blocks instead of 80.
+     - medium
+     - The block RAM wrapper places one DP16KD directly in synthesis.
+     - Unit synthesis of the grid store (64 blocks) and gain tables (16 blocks).

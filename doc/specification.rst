@@ -153,7 +153,7 @@ Seeds
 
 An EM2 cell at (η, φ) is a local maximum when G > seed_threshold, G is greater than its four preceding neighbours and G is not less than its four following neighbours. The scan index is s = 32·η + φ. The preceding neighbours are (η−1, φ−1), (η−1, φ), (η−1, φ+1) and (η, φ−1). The following neighbours are (η, φ+1), (η+1, φ−1), (η+1, φ) and (η+1, φ+1). A neighbour outside the grid has G = 0.
 
-Two horizontally adjacent cells cannot both be maxima, so at most 16 maxima exist per row and at most 128 in the layer. The seeds are the 16 maxima with the highest G, ordered by G descending and, for equal G, by s ascending. Seed i (0 to 15) goes to engine i mod 8. The number of maxima past 16, n_lost = max(0, n_max − 16), is 7 bits wide and goes into the event's status word.
+Two horizontally adjacent cells cannot both be maxima, so at most 16 maxima exist per row and at most 128 in the layer. The seeds are the 16 maxima with the highest G, ordered by G descending and, for equal G, by s ascending. All 16 seeds go to one candidate engine, which takes seed i's two window parts in cycles 2i and 2i + 1 after win_start. The number of maxima past 16, n_lost = max(0, n_max − 16), is 7 bits wide and goes into the event's status word.
 
 Windows and sums
 ----------------
@@ -204,7 +204,7 @@ Ratios, calibration and cuts
            min(255, floor(C'_EM · 256 / core))  otherwise
    pass  = E_T ≥ et_min[r] and iso ≤ iso_max[r] and emf_min[r] ≤ emf ≤ emf_max[r]
 
-calib is 12 bits, value/1024. E_T has the grid LSB (200 MeV). The ratios are exact floor divisions, done in the engines by pipelined restoring dividers. The candidate's saturation bit is set when any in-grid core cell of any layer has G = 4095.
+calib is 12 bits, value/1024. E_T has the grid LSB (200 MeV). The ratios are exact floor divisions, done in the engine by two pipelined restoring dividers, one quotient bit per stage. The candidate's saturation bit is set when any in-grid core cell of any layer has G = 4095.
 
 Pileup estimate
 ---------------
@@ -232,7 +232,7 @@ f is a protected 16-bit factor per region and group, loaded by the host. It carr
 Candidate words and output frame
 --------------------------------
 
-An output frame has the input framing: sync 0xB4, tag, 48 words of 12 bits and the CRC-12 over tag and words. Engine e feeds output lane e with its two seeds, e and e + 8.
+An output frame has the input framing: sync 0xB4, tag, 48 words of 12 bits and the CRC-12 over tag and words. Output lane e carries seeds e and e + 8.
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +622,7 @@ Decode, grid and seeds
 Engines and outputs
 ~~~~~~~~~~~~~~~~~~~
 
+- One engine serves all seeds. Its front end captures the two window parts of a seed in consecutive cycles and forms the class sums, cell counts and saturation flag. The back end (pileup subtraction, calibration, the two dividers and the cuts) takes a new seed every two cycles. The seed's region density is latched with its part-0 window into one of four slots chosen by seed[1:0], because the density changes at st_valid while the last seeds of an event are still in the pipeline. Results come in seed order, and the result of seed 15 is valid at most 51 cycles after win_start.
 - An output slot holds words 0 to 8 of the frame and a header {7'b0, valid, tag} at word 9, all SECDED-coded. Slot address is {0, lane mod 2, tag, word}, and output EBR k holds lanes 2k and 2k + 1.
 - The formatter writes after the 16th result of an event. bad_lane counts enabled lanes only, and ecc_err is st_ecc_err or any window ECC error of the event.
 - A not-aligned frame carries sync, the transmitter's own tag, 48 no-data words and a valid CRC. A late frame has no-data candidates and the status word 0xE00, and it is counted once per lane frame.
