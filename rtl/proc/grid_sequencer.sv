@@ -21,10 +21,10 @@ module grid_sequencer
   output logic                     read_buffer,
   output logic [4:0]               base_a,
   output logic [4:0]               base_b,
-  output logic [N_BANKS-1:0][5:0]  address_a,
-  output logic [N_BANKS-1:0][5:0]  address_b,
-  output logic [N_BANKS-1:0]       used_a,
-  output logic [N_BANKS-1:0]       used_b,
+  output logic [1:0]               group_a,         // address bits 5:4 shared by every bank
+  output logic [1:0]               group_b,
+  output logic [N_BANKS-1:0][4:0]  bank_a,          // {outside, address bits 3:0} per bank
+  output logic [N_BANKS-1:0][4:0]  bank_b,
   output logic                     tmr_mismatch
 );
   // CONTROL STATE
@@ -104,12 +104,13 @@ module grid_sequencer
 
   // WINDOW GEOMETRY
   // Part 0 reads EM2 on port A and EM1 on port B, part 1 reads HAD on A and PS with EM3 on B.
+  // A cell sits at address c = 16 * group + low, so one group serves a whole port and part.
   logic                 geo_valid, geo_start, geo_part, geo_buffer;
   logic [3:0]           geo_seed;
   logic [4:0]           geo_base_a, geo_base_b;
   logic [4:0]           row_ok_a, row_ok_b, column_ok;
-  logic [4:0][5:0]      row_address_a, row_address_b;
-  logic [1:0][5:0]      row_address_em3;
+  logic [4:0][3:0]      low_a, low_b;
+  logic [1:0][3:0]      low_em3;
 
   function automatic logic signed [5:0] top_row(input logic [3:0] eta, input int shift);
     logic signed [5:0] rel;
@@ -123,13 +124,13 @@ module grid_sequencer
 
   always_ff @(posedge clk) begin
     logic signed [5:0] top_a, top_b, row_a, row_b, column;
-    logic [5:0]        first_a, first_b, rows_a, rows_b;
+    logic [5:0]        rows_a, rows_b;
+    logic [3:0]        first_b;
     logic [2:0]        span_a, span_b;
 
     top_a   = top_row(issue_eta, issue_part ? 1 : 0);
     top_b   = top_row(issue_eta, issue_part ? 2 : 0);
-    first_a = issue_part ? 6'd32 : 6'd0;
-    first_b = issue_part ? 6'd40 : 6'd16;
+    first_b = issue_part ? 4'd8 : 4'd0;
     rows_a  = issue_part ? 6'd8 : 6'd16;
     rows_b  = issue_part ? 6'd4 : 6'd16;
     span_a  = issue_part ? 3'd3 : 3'd5;
@@ -138,14 +139,14 @@ module grid_sequencer
     for (int i = 0; i < 5; i++) begin
       row_a = top_a + 6'(i);
       row_b = top_b + 6'(i);
-      row_ok_a[i]      <= issue_valid && issue_used && 3'(i) < span_a && row_a >= 0 && row_a < $signed(rows_a);
-      row_ok_b[i]      <= issue_valid && issue_used && 3'(i) < span_b && row_b >= 0 && row_b < $signed(rows_b);
-      row_address_a[i] <= first_a + row_a;
-      row_address_b[i] <= first_b + row_b;
+      row_ok_a[i]  <= issue_valid && issue_used && 3'(i) < span_a && row_a >= 0 && row_a < $signed(rows_a);
+      row_ok_b[i]  <= issue_valid && issue_used && 3'(i) < span_b && row_b >= 0 && row_b < $signed(rows_b);
+      low_a[i]     <= 4'(row_a);
+      low_b[i]     <= first_b + 4'(row_b);
       column = $signed({1'b0, issue_phi}) - 6'sd2 + 6'(i);
-      column_ok[i]     <= column >= 0 && column <= 6'sd31;
+      column_ok[i] <= column >= 0 && column <= 6'sd31;
     end
-    for (int i = 0; i < 2; i++) row_address_em3[i] <= 6'd44 + top_b + 6'(i);
+    for (int i = 0; i < 2; i++) low_em3[i] <= 4'd12 + 4'(top_b) + 4'(i);
 
     geo_base_a <= (5'(top_a) << 2) + 5'(top_a) + issue_phi - 5'd2;    // shifts keep the times five out of a DSP
     geo_base_b <= (5'(top_b) << 2) + 5'(top_b) + issue_phi - 5'd2;
@@ -157,26 +158,26 @@ module grid_sequencer
 
   // WINDOW POSITIONS
   // Position p = 5i + j holds window row i and column j, and EM3 sits 16 positions after PS.
-  logic [31:0][6:0] position_a, position_b;
+  // A position outside the grid or the window points its bank at the filler word {1, 1111}.
+  localparam logic [4:0] FILLER = 5'b11111;
+
+  logic [31:0][4:0] position_a, position_b;
 
   always_comb
     for (int p = 0; p < 32; p++) begin
-      position_a[p] = '0;
-      position_b[p] = '0;
+      position_a[p] = FILLER;
+      position_b[p] = FILLER;
       if (p < 25) begin
-        position_a[p] = {row_ok_a[p/5] & column_ok[p%5], row_address_a[p/5]};
-        if (!geo_part || p < 10)
-          position_b[p] = {row_ok_b[p/5] & column_ok[p%5], row_address_b[p/5]};
+        if (row_ok_a[p/5] && column_ok[p%5]) position_a[p] = {1'b0, low_a[p/5]};
+        if ((!geo_part || p < 10) && row_ok_b[p/5] && column_ok[p%5]) position_b[p] = {1'b0, low_b[p/5]};
       end
-      if (geo_part && p >= 16 && p < 26)
-        position_b[p] = {row_ok_b[(p-16)/5] & column_ok[(p-16)%5], row_address_em3[(p-16)/5]};
+      if (geo_part && p >= 16 && p < 26 && row_ok_b[(p-16)/5] && column_ok[(p-16)%5])
+        position_b[p] = {1'b0, low_em3[(p-16)/5]};
     end
 
   // BANK ORDER
-  logic [31:0][6:0] bank_a, bank_b;
-
-  grid_rotate #(.W(7), .LEFT(1'b1)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(bank_a));
-  grid_rotate #(.W(7), .LEFT(1'b1)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(bank_b));
+  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b10100)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(bank_a));
+  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b10100)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(bank_b));
 
   logic [1:0] delay_valid;
   logic [1:0] delay_start, delay_part, delay_buffer;
@@ -203,10 +204,6 @@ module grid_sequencer
   assign read_seed   = delay_seed[1];
   assign base_a      = delay_base_a[1];
   assign base_b      = delay_base_b[1];
-
-  always_comb
-    for (int b = 0; b < N_BANKS; b++) begin
-      {used_a[b], address_a[b]} = bank_a[b];
-      {used_b[b], address_b[b]} = bank_b[b];
-    end
+  assign group_a     = {delay_part[1], 1'b0};
+  assign group_b     = {delay_part[1], ~delay_part[1]};
 endmodule

@@ -35,6 +35,20 @@ module grid_store
     .clk, .rst, .en(dv_valid && dv_first), .d(~write_buffer), .q(write_buffer), .mismatch(buffer_mismatch)
   );
 
+  // FILLER WORDS
+  // Banks outside a window read a zero filler word, one per address group. The
+  // three fillers are rewritten with zeros in the first idle cycles of every
+  // event, so an upset in one lasts no longer than a grid cell's.
+  logic [1:0] filler_count, filler_next;
+  logic       filler_mismatch, filler_write;
+
+  assign filler_write = !dv_valid && filler_count != 2'd0;
+  assign filler_next  = dv_valid && dv_first ? 2'd3 : filler_write ? filler_count - 2'd1 : filler_count;
+
+  tmr_reg #(.W(2)) filler_reg (
+    .clk, .rst, .en(1'b1), .d(filler_next), .q(filler_count), .mismatch(filler_mismatch)
+  );
+
   // WRITE ROTATION
   // Lane phi of row r goes to bank (5r + phi + offset) mod 32.
   function automatic logic [4:0] write_amount(input logic [5:0] idx);
@@ -46,40 +60,42 @@ module grid_store
   endfunction
 
   logic                     in_valid, in_buffer;
-  logic [5:0]               in_idx;
+  logic [6:0]               in_address;                 // {filler, c}
   logic [4:0]               in_amount;
   logic [N_LANES-1:0][11:0] in_energy, rotated;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) in_valid <= 1'b0;
-    else     in_valid <= dv_valid;
+    else     in_valid <= dv_valid || filler_write;
 
   always_ff @(posedge clk) begin
-    in_buffer <= dv_first ? ~write_buffer : write_buffer;
-    in_idx    <= dv_idx;
-    in_amount <= write_amount(dv_idx);
-    in_energy <= dv_energy;
+    in_buffer  <= dv_first ? ~write_buffer : write_buffer;
+    in_address <= dv_valid ? {1'b0, dv_idx} : {1'b1, 2'(filler_count - 2'd1), 4'b1111};
+    in_amount  <= write_amount(dv_idx);
+    in_energy  <= dv_valid ? dv_energy : '0;
   end
 
-  grid_rotate #(.W(12), .LEFT(1'b1)) write_rotate (.clk, .in(in_energy), .amount(in_amount), .out(rotated));
+  grid_rotate #(.W(12), .LEFT(1'b1), .REGISTER(5'b10010)) write_rotate (
+    .clk, .in(in_energy), .amount(in_amount), .out(rotated)
+  );
 
   logic [1:0]      rotate_valid, rotate_buffer;
-  logic [1:0][5:0] rotate_idx;
+  logic [1:0][6:0] rotate_address;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) rotate_valid <= '0;
     else     rotate_valid <= {rotate_valid[0], in_valid};
 
   always_ff @(posedge clk) begin
-    rotate_buffer <= {rotate_buffer[0], in_buffer};
-    rotate_idx    <= {rotate_idx[0], in_idx};
+    rotate_buffer  <= {rotate_buffer[0], in_buffer};
+    rotate_address <= {rotate_address[0], in_address};
   end
 
   // ENCODE
   logic [N_BANKS-1:0][17:0] code;
   logic [N_BANKS-1:0][17:0] write_data;
   logic                     write_valid, write_target;
-  logic [5:0]               write_address;
+  logic [6:0]               write_address;
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_encode
     secded_enc #(.DW(12)) encoder (.data(rotated[b]), .code(code[b]));
@@ -92,119 +108,115 @@ module grid_store
   always_ff @(posedge clk) begin
     write_data    <= code;
     write_target  <= rotate_buffer[1];
-    write_address <= rotate_idx[1];
+    write_address <= rotate_address[1];
   end
 
   // SEQUENCER
   logic                     read_valid, read_start, read_part, read_buffer;
   logic [3:0]               read_seed;
   logic [4:0]               base_a, base_b;
-  logic [N_BANKS-1:0][5:0]  address_a, address_b;
-  logic [N_BANKS-1:0]       used_a, used_b;
+  logic [1:0]               group_a, group_b;
+  logic [N_BANKS-1:0][4:0]  bank_a, bank_b;
   logic                     sequencer_mismatch;
 
   grid_sequencer sequencer (
     .clk, .rst,
-    .write_done   (write_valid && write_address == 6'(N_CELLS - 1)),
+    .write_done   (write_valid && write_address == 7'(N_CELLS - 1)),
     .write_buffer (write_target),
     .sd_valid, .sd_seed, .sd_lost,
     .seeds        (win_seeds),
     .lost         (win_lost),
     .read_valid, .read_start, .read_seed, .read_part, .read_buffer,
-    .base_a, .base_b, .address_a, .address_b, .used_a, .used_b,
+    .base_a, .base_b, .group_a, .group_b, .bank_a, .bank_b,
     .tmr_mismatch (sequencer_mismatch)
   );
 
   // BANKS
-  // Port A of the buffer being written takes the write, every other port reads a window.
-  logic [N_BANKS-1:0][1:0][17:0] ram_a, ram_b;
+  // Each bank holds two copies of both buffers, copy 0 for port A windows and
+  // copy 1 for port B. Port A of a block only writes and port B only reads, so
+  // the buffer is an address bit and no read data or address is multiplexed.
+  // Address {buffer, filler, c}: cells at c, fillers at {1, group, 1111}.
+  logic [1:0][N_BANKS-1:0][17:0] ram_out;
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
-    for (genvar k = 0; k < 2; k++) begin : g_buffer
-      logic write_enable;
-      assign write_enable = write_valid && write_target == k;
+    for (genvar x = 0; x < 2; x++) begin : g_copy
+      logic [4:0]  bank;
+      logic [1:0]  group;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] write_old;            // port A only writes
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign bank  = x == 0 ? bank_a[b] : bank_b[b];
+      assign group = x == 0 ? group_a : group_b;
 
       tdp_ram #(.AW(10), .DW(18)) ram (
         .clk_a   (clk),
-        .we_a    (write_enable),
-        .addr_a  ({4'd0, write_enable ? write_address : address_a[b]}),
+        .we_a    (write_valid),
+        .addr_a  ({2'd0, write_target, write_address}),
         .wdata_a (write_data[b]),
-        .rdata_a (ram_a[b][k]),
+        .rdata_a (write_old),
         .clk_b   (clk),
         .we_b    (1'b0),
-        .addr_b  ({4'd0, address_b[b]}),
+        .addr_b  ({2'd0, read_buffer, bank[4], group, bank[3:0]}),
         .wdata_b (18'd0),
-        .rdata_b (ram_b[b][k])
+        .rdata_b (ram_out[x][b])
       );
     end
   end
 
   // READ PIPELINE CONTROL
-  // Stages: 0 address, 1 RAM output, 2 buffer select, 3 decode, 4 and 5 rotation.
+  // Stages: 0 address, 1 RAM output, 2 register, 3 decode, 4 and 5 rotation.
   logic [5:1]      stage_valid;
   logic [5:1]      stage_start, stage_part;
   logic [5:1][3:0] stage_seed;
   logic [3:1][4:0] stage_base_a, stage_base_b;
-  logic [2:1][N_BANKS-1:0] stage_used_a, stage_used_b;
-  logic            select_buffer;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_valid <= '0;
     else     stage_valid <= {stage_valid[4:1], read_valid};
 
   always_ff @(posedge clk) begin
-    stage_start   <= {stage_start[4:1], read_start};
-    stage_part    <= {stage_part[4:1], read_part};
-    stage_seed    <= {stage_seed[4:1], read_seed};
-    stage_base_a  <= {stage_base_a[2:1], base_a};
-    stage_base_b  <= {stage_base_b[2:1], base_b};
-    stage_used_a  <= {stage_used_a[1], used_a};
-    stage_used_b  <= {stage_used_b[1], used_b};
-    select_buffer <= read_buffer;
+    stage_start  <= {stage_start[4:1], read_start};
+    stage_part   <= {stage_part[4:1], read_part};
+    stage_seed   <= {stage_seed[4:1], read_seed};
+    stage_base_a <= {stage_base_a[2:1], base_a};
+    stage_base_b <= {stage_base_b[2:1], base_b};
   end
 
-  // BUFFER SELECT
-  logic [N_BANKS-1:0][17:0] raw_a, raw_b;
+  // RAM OUTPUT REGISTER
+  logic [1:0][N_BANKS-1:0][17:0] raw;
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < N_BANKS; b++) begin
-      raw_a[b] <= ram_a[b][select_buffer];
-      raw_b[b] <= ram_b[b][select_buffer];
-    end
+  always_ff @(posedge clk) raw <= ram_out;
 
   // CHECK AND CORRECT
-  // An uncorrectable word and a bank outside the window both read as zero.
-  logic [N_BANKS-1:0][11:0] fixed_a, fixed_b, clean_a, clean_b;
-  logic [N_BANKS-1:0]       corrected_a, corrected_b, bad_a, bad_b;
-  logic [N_BANKS-1:0]       count_corrected_a, count_corrected_b, count_bad_a, count_bad_b;
+  // An uncorrectable word reads as zero. Filler words are zero, so banks outside
+  // the window need no mask and count nothing unless their filler is upset.
+  logic [1:0][N_BANKS-1:0][11:0] fixed, clean;
+  logic [1:0][N_BANKS-1:0]       corrected, bad, count_corrected, count_bad;
 
-  for (genvar b = 0; b < N_BANKS; b++) begin : g_check
-    secded_dec #(.DW(12)) decoder_a (.code(raw_a[b]), .data(fixed_a[b]), .corrected(corrected_a[b]), .uncorrectable(bad_a[b]));
-    secded_dec #(.DW(12)) decoder_b (.code(raw_b[b]), .data(fixed_b[b]), .corrected(corrected_b[b]), .uncorrectable(bad_b[b]));
+  for (genvar x = 0; x < 2; x++) begin : g_check
+    for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
+      secded_dec #(.DW(12)) decoder (
+        .code(raw[x][b]), .data(fixed[x][b]), .corrected(corrected[x][b]), .uncorrectable(bad[x][b])
+      );
+    end
   end
 
   always_ff @(posedge clk)
-    for (int b = 0; b < N_BANKS; b++) begin
-      clean_a[b]           <= stage_used_a[2][b] && !bad_a[b] ? fixed_a[b] : 12'd0;
-      clean_b[b]           <= stage_used_b[2][b] && !bad_b[b] ? fixed_b[b] : 12'd0;
-      count_corrected_a[b] <= stage_used_a[2][b] && corrected_a[b];
-      count_corrected_b[b] <= stage_used_b[2][b] && corrected_b[b];
-      count_bad_a[b]       <= stage_used_a[2][b] && bad_a[b];
-      count_bad_b[b]       <= stage_used_b[2][b] && bad_b[b];
-    end
+    for (int x = 0; x < 2; x++)
+      for (int b = 0; b < N_BANKS; b++) begin
+        clean[x][b] <= bad[x][b] ? 12'd0 : fixed[x][b];
+        count_corrected[x][b] <= corrected[x][b];
+        count_bad[x][b]       <= bad[x][b];
+      end
 
   // WINDOW ORDER
-  // Positions past the last window cell of each port are never used and read as zero.
-  logic [N_BANKS-1:0][11:0] window_a, window_b;
-
-  grid_rotate #(.W(12), .LEFT(1'b0)) read_rotate_a (.clk, .in(clean_a), .amount(stage_base_a[3]), .out(window_a));
-  grid_rotate #(.W(12), .LEFT(1'b0)) read_rotate_b (.clk, .in(clean_b), .amount(stage_base_b[3]), .out(window_b));
-
-  always_comb
-    for (int p = 0; p < N_BANKS; p++) begin
-      win_a[p] = p < 25 ? window_a[p] : 12'd0;
-      win_b[p] = p < 26 ? window_b[p] : 12'd0;
-    end
+  grid_rotate #(.W(12), .LEFT(1'b0), .USED(25), .REGISTER(5'b10010)) read_rotate_a (
+    .clk, .in(clean[0]), .amount(stage_base_a[3]), .out(win_a)
+  );
+  grid_rotate #(.W(12), .LEFT(1'b0), .USED(26), .REGISTER(5'b10010)) read_rotate_b (
+    .clk, .in(clean[1]), .amount(stage_base_b[3]), .out(win_b)
+  );
 
   assign win_valid = stage_valid[5];
   assign win_start = stage_valid[5] && stage_start[5];
@@ -222,10 +234,10 @@ module grid_store
   logic [5:0] corrected_a_sum, corrected_b_sum, bad_a_sum, bad_b_sum;
 
   always_ff @(posedge clk) begin
-    corrected_a_sum   <= ones(count_corrected_a);
-    corrected_b_sum   <= ones(count_corrected_b);
-    bad_a_sum         <= ones(count_bad_a);
-    bad_b_sum         <= ones(count_bad_b);
+    corrected_a_sum   <= ones(count_corrected[0]);
+    corrected_b_sum   <= ones(count_corrected[1]);
+    bad_a_sum         <= ones(count_bad[0]);
+    bad_b_sum         <= ones(count_bad[1]);
     ecc_corrected     <= 7'(corrected_a_sum) + 7'(corrected_b_sum);
     ecc_uncorrectable <= 7'(bad_a_sum) + 7'(bad_b_sum);
     win_ecc_err       <= |{bad_a_sum, bad_b_sum};
@@ -233,5 +245,5 @@ module grid_store
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tmr_mismatch <= 1'b0;
-    else     tmr_mismatch <= buffer_mismatch | sequencer_mismatch;
+    else     tmr_mismatch <= buffer_mismatch | filler_mismatch | sequencer_mismatch;
 endmodule

@@ -43,14 +43,14 @@ module seed_finder
 
   // NEIGHBOUR COMPARISONS
   // Each comparison serves both cells, strict for the later one and not for the earlier.
+  // The seed threshold is applied after extraction, on two cells a cycle instead of 32.
   logic [N_LANES-1:0][11:0] above;
   logic [3:0]               above_eta;
-  logic [N_LANES-1:0]       over, same_column, partial, partial_hold, down_ok, up_ok, peaks;
+  logic [N_LANES-1:0]       same_column, partial, partial_hold, down_ok, up_ok, peaks;
   logic [N_LANES-2:0]       right_step, above_left, above_right;
 
   always_comb begin
     for (int k = 0; k < N_LANES; k++) begin
-      over[k]        = row[k] > cfg.seed_threshold;
       same_column[k] = above[k] >= row[k];
     end
     for (int k = 0; k < N_LANES - 1; k++) begin
@@ -62,7 +62,7 @@ module seed_finder
     for (int k = 0; k < N_LANES; k++) begin
       down_ok[k] = same_column[k];
       up_ok[k]   = ~same_column[k];
-      partial[k] = over[k];
+      partial[k] = 1'b1;
       if (k < N_LANES - 1) begin
         down_ok[k] &= above_left[k];
         up_ok[k]   &= ~above_right[k];
@@ -241,16 +241,9 @@ module seed_finder
     pair_y <= select(pick_y, snap_odd, snap_energy, snap_eta0, snap_eta1);
   end
 
-  // PEAK COUNT
-  logic [7:0] peak_count, count_next;
-
-  assign count_next = event_start ? 8'd0
-                    : peak_count + 8'(pair_valid && pair_x.valid) + 8'(pair_valid && pair_y.valid);
-
-  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst, .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
-
-  // ORDER THE PAIR
-  // x precedes y in scan order, so y goes first only when strictly higher.
+  // THRESHOLD AND ORDER
+  // x precedes y in scan order, so y goes first only when strictly higher. A
+  // maximum at or below the threshold leaves as an invalid entry.
   seed_t sorted_first, sorted_second;
   logic  sorted_valid;
 
@@ -258,14 +251,28 @@ module seed_finder
     if (rst) sorted_valid <= 1'b0;
     else     sorted_valid <= pair_valid;
 
-  always_ff @(posedge clk)
-    if (pair_y.valid && pair_y.energy > pair_x.energy) begin
-      sorted_first  <= pair_y;
-      sorted_second <= pair_x;
+  always_ff @(posedge clk) begin
+    seed_t x, y;
+    x = pair_x;
+    y = pair_y;
+    x.valid = pair_x.valid && pair_x.energy > cfg.seed_threshold;
+    y.valid = pair_y.valid && pair_y.energy > cfg.seed_threshold;
+    if (y.valid && pair_y.energy > pair_x.energy) begin
+      sorted_first  <= y;
+      sorted_second <= x;
     end else begin
-      sorted_first  <= pair_x;
-      sorted_second <= pair_y;
+      sorted_first  <= x;
+      sorted_second <= y;
     end
+  end
+
+  // PEAK COUNT
+  logic [7:0] peak_count, count_next;
+
+  assign count_next = event_start ? 8'd0
+                    : peak_count + 8'(sorted_valid && sorted_first.valid) + 8'(sorted_valid && sorted_second.valid);
+
+  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst, .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
 
   // INSERTION LIST
   // Candidates arrive in scan order, so an equal entry already listed stays ahead.

@@ -37,10 +37,10 @@ $(BUILD)/run/%: $(BUILD)/obj_%/tb
 	@mkdir -p $(BUILD)/run
 	-@cd $(ROOT) && timeout 600 $< +case=$(CASE) > $(BUILD)/$*.log 2>&1; grep -E "^(FAIL|RESULT|[a-z_]+:)" $(BUILD)/$*.log | head -20
 
-# Out-of-context place and route of each unit at the 90 MHz processing clock.
+# Out-of-context place and route of each unit through the project synthesis flow.
 timing:
 	@mkdir -p $(BUILD)/timing
-	cd $(BUILD)/timing && sh $(CURDIR)/timing.sh "$(COMMON)" "$(RTL)"
+	cd $(BUILD)/timing && sh $(CURDIR)/timing.sh "$(ROOT)"
 
 # Each planted fault must make its bench fail.
 mutants:

@@ -126,14 +126,14 @@ module tb_grid_store;
 
   // ERROR INJECTION
   logic       inject = 1'b0;
-  int         inject_bank, inject_buffer, inject_address;
+  int         inject_bank, inject_copy, inject_address;
   logic [17:0] inject_mask;
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_inject
-    for (genvar k = 0; k < 2; k++) begin : g_buffer
+    for (genvar k = 0; k < 2; k++) begin : g_copy
       always @(negedge clk)
-        if (inject && inject_bank == b && inject_buffer == k)
-          dut.g_bank[b].g_buffer[k].ram.mem[inject_address] ^= inject_mask;
+        if (inject && inject_bank == b && inject_copy == k)
+          dut.g_bank[b].g_copy[k].ram.mem[inject_address] ^= inject_mask;
     end
   end
 
@@ -172,8 +172,9 @@ module tb_grid_store;
         bit0 = $urandom_range(17, 0);
         do bit1 = $urandom_range(17, 0); while (bit1 == bit0);
         inject_bank    = bank;
-        inject_buffer  = (ev + 1) % 2;
-        inject_address = first_of(layer) + row;
+        // copy 0 feeds port A (EM2, HAD), copy 1 port B (EM1, PS, EM3); the buffer is address bit 7
+        inject_copy    = (layer == LAYER_EM2 || layer == LAYER_HAD) ? 0 : 1;
+        inject_address = 128 * ((ev + 1) % 2) + first_of(layer) + row;
         inject_mask    = 18'(1) << bit0;
         if (bad_bits[ev] == 2) inject_mask |= 18'(1) << bit1;
         inject <= 1'b1;
