@@ -143,3 +143,8 @@ The first whole-design synthesis gave about 171,000 LUT4-equivalent (LUT4 plus t
      - medium
      - The block RAM wrapper places one DP16KD directly in synthesis.
      - Unit synthesis of the grid store (64 blocks) and gain tables (16 blocks).
+   * - A5
+     - The grid store was 14,337 LUT4-equivalent and 108.5 MHz out of context, mostly buffer-select and per-block address multiplexers in front of the rotators.
+     - medium
+     - Each block holds both buffers and takes every write, one block per window port, and banks outside a window read a zero filler word. 6,949 LUT4-equivalent at 133.1 MHz.
+     - Grid unit tests (windows at every seed position, upsets in the serving block) and the model-trace bench.

@@ -142,11 +142,13 @@ With g = 1024 and w = 128 the grid energy is (E15 + 4) >> 3. The grid energy is 
 Grid store
 ----------
 
-The grid has 32 banks. Each bank is two DP16KD blocks in 1K × 18 mode, one per buffer. A grid word is the 12-bit energy and 6 SECDED check bits.
+The grid has 32 banks. Each bank is two DP16KD blocks in 1K × 18 mode, and each block holds both buffers. A grid word is the 12-bit energy and 6 SECDED check bits.
 
-Cell (layer, ηl, φ) is in bank (5·ηl + φ + offset(layer)) mod 32 at address c = first(layer) + ηl. Each decode cycle delivers one index c from all 32 lanes, and the 32 columns of one row land in 32 different banks. Any 5 × 5 window of one layer covers 25 different banks, because 5i + j takes 25 distinct values for i, j in −2 to 2. PS and EM3 windows are 2 rows × 5 columns each and sit 16 banks apart, so both fit in one read.
+Cell (layer, ηl, φ) is in bank (5·ηl + φ + offset(layer)) mod 32 at address 128·buffer + c, with c = first(layer) + ηl. Each decode cycle delivers one index c from all 32 lanes, and the 32 columns of one row land in 32 different banks. Any 5 × 5 window of one layer covers 25 different banks, because 5i + j takes 25 distinct values for i, j in −2 to 2. PS and EM3 windows are 2 rows × 5 columns each and sit 16 banks apart, so both fit in one read.
 
-Event N writes buffer N mod 2 while buffer (N − 1) mod 2 is read on both ports. Every read is checked and corrected. A corrected word and an uncorrectable word are each counted, and an uncorrectable word reads as zero and sets the event's ECC error flag.
+Both blocks of a bank receive every write on their port A. Block 0 serves window port A and block 1 window port B, each through its port B, so a block's port A only writes and its port B only reads. A bank that holds no cell of a window, or whose cell lies outside the grid, reads a filler word at 128·buffer + 64 + 16·g + 15, with the group g 0 for EM2, 1 for EM1 and 2 for HAD, PS and EM3. Fillers hold zero and are rewritten with zero in the first three cycles after an event's first decoded row in which no row arrives, so an upset in a filler lasts no longer than one in a cell.
+
+Event N writes buffer N mod 2 while buffer (N − 1) mod 2 is read. Every read is checked and corrected. A corrected word and an uncorrectable word are each counted, and an uncorrectable word reads as zero and sets the event's ECC error flag.
 
 Seeds
 -----
