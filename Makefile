@@ -57,9 +57,15 @@ flow-test:
 unit:
 	@dirs="$(sort $(dir $(wildcard tb/unit/*/Makefile)))"; \
 	test -n "$$dirs" || { echo "unit: no unit testbench found under tb/unit"; exit 1; }; \
+	mkdir -p $(BUILD); \
+	for dir in $$dirs; do \
+	  ( $(MAKE) -C $$dir > $(BUILD)/unit_$$(basename $$dir).log 2>&1; echo $$? > $(BUILD)/unit_$$(basename $$dir).rc ) & \
+	done; \
+	wait; \
 	fail=0; \
 	for dir in $$dirs; do \
-	  $(MAKE) -C $$dir || { echo "unit: $$dir FAILED"; fail=1; }; \
+	  name=$$(basename $$dir); tail -3 $(BUILD)/unit_$$name.log; \
+	  test "$$(cat $(BUILD)/unit_$$name.rc)" = 0 || { echo "unit: $$dir FAILED"; fail=1; }; \
 	done; \
 	test $$fail = 0
 

@@ -60,7 +60,7 @@ module eth_arp_udp
 
   rx_state_t rx, rx_next;
   tx_state_t tx, tx_next;
-  logic      rx_mismatch, tx_mismatch;
+  logic      rx_mismatch, tx_mismatch, start_mismatch, slice_mismatch;
 
   // RECEIVED FIELDS
   logic        unicast, broadcast, arp_ok, ip_ok;
@@ -142,20 +142,29 @@ module eth_arp_udp
   end
 
   // RECEIVE CONTROL
-  logic arp_accept, udp_accept;
+  logic arp_accept, udp_accept, lengths_ok, has_payload;
   logic [15:0] checksum_folded;
 
+  // The arithmetic checks are registered. Their last input, the UDP length, is taken at byte 39,
+  // so they are settled by the decision at byte 42.
   assign checksum_folded = checksum[15:0] + {15'd0, checksum[16]};
+
+  always_ff @(posedge clk) begin
+    lengths_ok <= checksum_folded == 16'hFFFF
+               && udp_length >= 16'd8 && ip_length == udp_length + 16'd20
+               && {5'd0, frame_length} >= ip_length + 16'd14;
+    has_payload <= udp_length > 16'd8;
+  end
+
   assign arp_accept = (unicast || broadcast) && arp_ok && ethertype == ETHERTYPE_ARP;
-  assign udp_accept = unicast && ip_ok && ethertype == ETHERTYPE_IPV4
-                   && checksum_folded == 16'hFFFF
-                   && udp_length >= 16'd8 && ip_length == udp_length + 16'd20
-                   && {5'd0, frame_length} >= ip_length + 16'd14;
+  assign udp_accept = unicast && ip_ok && ethertype == ETHERTYPE_IPV4 && lengths_ok;
+
+  logic payload_offer, payload_room, start;
 
   always_comb begin
     rx_next = rx;
     frame_ready = 1'b0;
-    payload_start = 1'b0;
+    start = 1'b0;
 
     case (rx.mode)
       HEADER: begin
@@ -171,10 +180,10 @@ module eth_arp_udp
           rx_next.mode = DRAIN;
           if (arp_accept)
             rx_next.mode = ARP_REPLY;
-          else if (udp_accept && udp_length > 16'd8) begin
+          else if (udp_accept && has_payload) begin
             rx_next.mode = PAYLOAD;
             rx_next.payload_left = udp_length[10:0] - 11'd8;
-            payload_start = 1'b1;
+            start = 1'b1;
           end
         end
       end
@@ -183,7 +192,7 @@ module eth_arp_udp
         if (tx.mode != TX_IDLE) rx_next.mode = DRAIN;
 
       PAYLOAD: begin
-        frame_ready = payload_ready;
+        frame_ready = payload_room;
         if (take) begin
           rx_next.payload_left = rx.payload_left - 11'd1;
           if (frame_last) rx_next.mode = WAIT_PROTOCOL;
@@ -204,9 +213,17 @@ module eth_arp_udp
     endcase
   end
 
+  // PAYLOAD SLICE
+  // The start pulse is registered alongside, and the first byte leaves the slice a clock after it.
   assign payload_length = udp_length[10:0] - 11'd8;
-  assign payload_valid  = rx.mode == PAYLOAD && frame_valid;
-  assign payload_data   = frame_data;
+  assign payload_offer  = rx.mode == PAYLOAD && frame_valid;
+
+  tmr_reg #(.W(1)) start_reg (.clk, .rst, .en(1'b1), .d(start), .q(payload_start), .mismatch(start_mismatch));
+
+  stream_skid #(.W(8)) payload_slice (
+    .clk, .rst, .in_valid(payload_offer), .in_data(frame_data), .in_ready(payload_room),
+    .out_valid(payload_valid), .out_data(payload_data), .out_ready(payload_ready), .mismatch(slice_mismatch)
+  );
 
   tmr_reg #(.W($bits(rx_state_t)), .RESET('0)) rx_state_reg (
     .clk, .rst, .en(frame_valid || rx.mode != HEADER || rx.index == 11'd42),
@@ -333,7 +350,7 @@ module eth_arp_udp
   assign tx_last  = tx.index == tx.last_index;
   assign tx_data  = in_header ? header_shift[41] : reply_data[8*(3 - int'(lane)) +: 8];
 
-  assign mismatch = rx_mismatch || tx_mismatch;
+  assign mismatch = rx_mismatch || tx_mismatch || start_mismatch || slice_mismatch;
 
   logic unused;
   assign unused = ^{header_fold2[19:16]};

@@ -18,7 +18,7 @@ module eth_mac_rx
   output logic        overflow_toggle,     // ring full
   output logic        mismatch
 );
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, LENGTH_HIGH, LENGTH_LOW, SKIP} mode_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, LENGTH_HIGH, LENGTH_LOW, SKIP, CHECK} mode_t;
 
   typedef struct packed {
     mode_t       mode;
@@ -34,18 +34,23 @@ module eth_mac_rx
   state_t state, next;
 
   // INPUT REGISTERS
+  // The preamble and SFD compares are made ahead of the register, so the next-state logic sees flags.
   logic [7:0] data;
-  logic       valid, error;
+  logic       valid, error, sfd, preamble;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      data  <= '0;
-      valid <= 1'b0;
-      error <= 1'b0;
+      data     <= '0;
+      valid    <= 1'b0;
+      error    <= 1'b0;
+      sfd      <= 1'b0;
+      preamble <= 1'b0;
     end else begin
-      data  <= rgmii_rxd;
-      valid <= rgmii_rx_ctl[0];
-      error <= rgmii_rx_ctl[1] ^ rgmii_rx_ctl[0];
+      data     <= rgmii_rxd;
+      valid    <= rgmii_rx_ctl[0];
+      error    <= rgmii_rx_ctl[1] ^ rgmii_rx_ctl[0];
+      sfd      <= rgmii_rxd == 8'hD5 && rgmii_rx_ctl[1] == rgmii_rx_ctl[0];
+      preamble <= rgmii_rxd == 8'h55 && rgmii_rx_ctl[1] == rgmii_rx_ctl[0];
     end
 
   // READ POINTER FROM clk_eth
@@ -63,11 +68,13 @@ module eth_mac_rx
   // DATAPATH
   logic [31:0] crc;
   logic [3:0][7:0] delay;                  // holds back the FCS
+  logic        crc_good;
 
   always_ff @(posedge clk) begin
     if (state.mode != DATA) crc <= '1;
     else if (valid)         crc <= crc32_byte(crc, data);
     if (valid) delay <= {delay[2:0], data};
+    crc_good <= crc == CRC32_RESIDUE;
   end
 
   // CONTROL
@@ -82,7 +89,7 @@ module eth_mac_rx
     else     room <= used < 12'd2044;
 
   assign frame_length = state.count - 11'd4;
-  assign frame_good   = !state.bad && !state.overflow && crc == CRC32_RESIDUE && state.count >= 11'd64;
+  assign frame_good   = !state.bad && !state.overflow && crc_good && |state.count[10:6];
 
   always_comb begin
     next = state;
@@ -97,30 +104,37 @@ module eth_mac_rx
       IDLE, PREAMBLE:
         if (!valid)
           next.mode = IDLE;
-        else if (data == 8'hD5 && !error) begin
+        else if (sfd) begin
           next.mode = DATA;
           next.frame_start = state.write_ptr;
           next.write_ptr = state.write_ptr + 12'd2;
           next.count = '0;
           next.bad = 1'b0;
           next.overflow = 1'b0;
-        end else if (data == 8'h55 && !error)
+        end else if (preamble)
           next.mode = PREAMBLE;
         else
           next.mode = SKIP;
 
+      // Bad stays set once a byte arrives at a count of MAX_FRAME + 4, so an equality does for the
+      // length limit, and the count limits are bit tests to keep carry chains out of this logic.
       DATA:
         if (valid) begin
           if (state.count != 11'h7FF) next.count = state.count + 11'd1;
-          if (error || state.count > 11'(MAX_FRAME + 3)) next.bad = 1'b1;
-          if (state.count >= 11'd4 && !state.bad) begin
+          if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
+          if (|state.count[10:2] && !state.bad) begin
             if (room) begin
               ring_we = 1'b1;
               next.write_ptr = state.write_ptr + 12'd1;
             end else
               next.overflow = 1'b1;
           end
-        end else if (frame_good)
+        end else
+          next.mode = CHECK;
+
+      // The FCS compare is registered, so the frame is judged one clock after its end
+      CHECK:
+        if (frame_good)
           next.mode = LENGTH_HIGH;
         else begin
           next.mode = IDLE;
@@ -161,7 +175,7 @@ module eth_mac_rx
       overflow_toggle <= 1'b0;
     end else begin
       commit_gray <= gray(state.commit_ptr);
-      if (state.mode == DATA && !valid) begin
+      if (state.mode == CHECK) begin
         if (state.overflow)   overflow_toggle <= !overflow_toggle;
         else if (!frame_good) bad_frame_toggle <= !bad_frame_toggle;
       end

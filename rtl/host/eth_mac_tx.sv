@@ -20,7 +20,7 @@ module eth_mac_tx
   } state_t;
 
   state_t state, next;
-  logic [31:0] crc;
+  logic [31:0] crc, crc_final;
   logic [7:0]  byte_out;
   logic        enable_out;
 
@@ -65,7 +65,7 @@ module eth_mac_tx
       end
 
       FCS: begin
-        byte_out = ~crc[8*state.count[1:0] +: 8];
+        byte_out = ~crc_final[8*state.count[1:0] +: 8];
         next.count = state.count + 11'd1;
         if (state.count == 11'd3) begin
           next.mode = GAP;
@@ -86,10 +86,20 @@ module eth_mac_tx
   );
 
   // FCS AND OUTPUT
+  // The CRC takes each byte from the output register a clock late, to keep the reply RAM out of
+  // its path. The first FCS byte therefore folds in the last frame byte itself.
+  logic crc_step;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc_step <= 1'b0;
+    else     crc_step <= state.mode == DATA || state.mode == PAD;
+
   always_ff @(posedge clk) begin
-    if (state.mode == PREAMBLE)                       crc <= '1;
-    else if (state.mode == DATA || state.mode == PAD) crc <= crc32_byte(crc, byte_out);
+    if (state.mode == PREAMBLE) crc <= '1;
+    else if (crc_step)          crc <= crc32_byte(crc, rgmii_txd);
   end
+
+  assign crc_final = crc_step ? crc32_byte(crc, rgmii_txd) : crc;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -47,7 +47,7 @@ module eth_rx_buffer
   // The read address is the pointer after this clock's step, so the RAM output always holds the byte at read_ptr.
   logic [7:0]  ram_data, write_side_data;
   logic [11:0] read_next;
-  logic        available, take;
+  logic        available, take, slice_ready, slice_mismatch, state_mismatch;
 
   tdp_ram #(.AW(RX_BUFFER_AW), .DW(8)) ring (
     .clk_a(clk_rx), .we_a(ring_we), .addr_a(ring_addr), .wdata_a(ring_wdata), .rdata_a(write_side_data),
@@ -77,7 +77,7 @@ module eth_rx_buffer
         end
 
       default:
-        if (available && frame_ready) begin
+        if (available && slice_ready) begin
           take = 1'b1;
           next.remaining = state.remaining - 11'd1;
           if (state.remaining == 11'd1) next.mode = LENGTH_HIGH;
@@ -89,18 +89,26 @@ module eth_rx_buffer
   end
 
   tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
-    .clk, .rst, .en(available), .d(next), .q(state), .mismatch
+    .clk, .rst, .en(available), .d(next), .q(state), .mismatch(state_mismatch)
   );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) read_gray <= '0;
     else     read_gray <= gray(state.read_ptr);
 
-  assign frame_valid  = state.mode == BODY && available;
-  assign frame_data   = ram_data;
-  assign frame_first  = state.remaining == state.length;
-  assign frame_last   = state.remaining == 11'd1;
+  // OUTPUT SLICE
+  // The length is read once the frame header has passed the slice. It is taken straight from the
+  // state, because it changes only after the last byte of its frame, and every frame is 60 bytes or more.
+  stream_skid #(.W(10)) slice (
+    .clk, .rst,
+    .in_valid(state.mode == BODY && available), .in_data({state.remaining == state.length, state.remaining == 11'd1, ram_data}),
+    .in_ready(slice_ready),
+    .out_valid(frame_valid), .out_data({frame_first, frame_last, frame_data}), .out_ready(frame_ready),
+    .mismatch(slice_mismatch)
+  );
+
   assign frame_length = state.length;
+  assign mismatch     = state_mismatch || slice_mismatch;
 
   logic unused;
   assign unused = ^write_side_data;

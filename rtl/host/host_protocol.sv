@@ -94,6 +94,15 @@ module host_protocol #(
                         || header_count == 8'd0 || header_count > 8'd64
                         || state.left != (header_op == OP_WRITE ? {1'b0, header_count, 2'b00} : 11'd0);
 
+  // The header checks are registered, so the decision waits one clock in DECIDE for them
+  logic magic_held, repeated_held, bad_held;
+
+  always_ff @(posedge clk) begin
+    magic_held    <= header_magic == MAGIC;
+    repeated_held <= repeated;
+    bad_held      <= header_bad;
+  end
+
   // CONTROL
   always_comb begin
     next = state;
@@ -121,29 +130,32 @@ module host_protocol #(
         end
       end
 
-      DECIDE: begin
-        next.sequence_number = header_sequence;
-        next.op = header_op;
-        next.count = header_count[6:0];
-        next.address = header[31:0];
-        next.done = '0;
-        next.step = '0;
-        next.issued = 1'b0;
-        next.status = STATUS_OK;
-        if (header_magic != MAGIC)
-          next.mode = DRAIN;
-        else if (repeated) begin
-          next.mode = DRAIN;
-          next.after = AFTER_RESEND;
-        end else if (header_bad) begin
-          next.mode = DRAIN;
-          next.after = AFTER_REPLY;
-          next.status = STATUS_MALFORMED;
-        end else begin
-          next.mode = header_op == OP_WRITE ? DATA : ACCESS;
-          next.after = AFTER_REPLY;
+      DECIDE:
+        if (state.step == 4'd12)
+          next.step = 4'd13;
+        else begin
+          next.sequence_number = header_sequence;
+          next.op = header_op;
+          next.count = header_count[6:0];
+          next.address = header[31:0];
+          next.done = '0;
+          next.step = '0;
+          next.issued = 1'b0;
+          next.status = STATUS_OK;
+          if (!magic_held)
+            next.mode = DRAIN;
+          else if (repeated_held) begin
+            next.mode = DRAIN;
+            next.after = AFTER_RESEND;
+          end else if (bad_held) begin
+            next.mode = DRAIN;
+            next.after = AFTER_REPLY;
+            next.status = STATUS_MALFORMED;
+          end else begin
+            next.mode = header_op == OP_WRITE ? DATA : ACCESS;
+            next.after = AFTER_REPLY;
+          end
         end
-      end
 
       DATA: begin
         payload_ready = 1'b1;

@@ -422,8 +422,10 @@ task automatic test_upsets();
   expect_word(32'h101, 32'd15, "seed_threshold read through the vote");
   check(ram_word(2, 'h41) == good, "host read wrote the voted word back");
 
+  // The scan reads word 0x47 as it steps to 8 and writes it back one clock later, so the
+  // upset is planted after that write-back and not into the word in flight.
   wait (dut.regs.state.scan == 7'd8);
-  @(negedge clk_ctrl);
+  repeat (3) @(negedge clk_ctrl);
   good = ram_word(0, 'h47);
   dut.regs.gen_copy[0].gen_slice[1].ram.mem['h47] = 18'(good >> 18) ^ 18'h1;
   #20us;
@@ -529,9 +531,17 @@ task automatic run_tests();
     return;
   end
   if ($test$plusargs("no_interlock")) begin
-    force dut.copy.acknowledge_seen = dut.copy.ctrl.request;
+    // The simulator evaluates a forced expression only once, so the comparison itself is forced
+    force dut.copy.in_flight = 1'b0;
     configuration_burst();
-    #3us;
+
+    // Host words arrive slower than events, so the change shows only in the whole copy after
+    // a ctrl reset, which fetches a word every free slot while clk_proc takes one per event.
+    reset_request[3] = 1'b1;
+    #500ns;
+    reset_request[3] = 1'b0;
+    wait (!rst_ctrl);
+    #100us;
     return;
   end
   test_basic();
