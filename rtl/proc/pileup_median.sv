@@ -8,21 +8,22 @@ module pileup_median (
 );
   // The eight smallest values so far, ascending. Empty places hold the
   // largest value, which also makes ties with a saturated sum come out right.
-  logic [7:0][19:0] smallest, base, next;
+  logic [7:0][19:0] smallest;
   logic [7:0]       below;
 
-  always_comb begin
-    base = in_first ? {8{20'hFFFFF}} : smallest;
+  always_comb
     for (int i = 0; i < 8; i++)
-      below[i] = in_value < base[i];
-    for (int i = 0; i < 8; i++)
-      if (!below[i])                 next[i] = base[i];
-      else if (i > 0 && below[i-1])  next[i] = base[i-1];
-      else                           next[i] = in_value;
-  end
+      below[i] = in_value < smallest[i];
 
+  // A place loads only when the value goes in at or ahead of it, so it needs
+  // no hold path. The first value fills place 0 and empties the others.
   always_ff @(posedge clk)
-    if (in_valid) smallest <= next;
+    if (in_valid) begin
+      if (in_first || below[0]) smallest[0] <= in_value;
+      for (int i = 1; i < 8; i++)
+        if (in_first)      smallest[i] <= '1;
+        else if (below[i]) smallest[i] <= below[i-1] ? smallest[i-1] : in_value;
+    end
 
   assign median = smallest[7];
 endmodule

@@ -1,9 +1,11 @@
-// One of the three copies of the quiet-sum path.
+// One of the three independent copies of the quiet-sum path.
 (* keep_hierarchy *)
 module pileup_quiet_copy
   import tau_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int COPY = 0              // makes each copy a distinct module
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                            clk,
   input  logic                            rst,
@@ -21,14 +23,8 @@ module pileup_quiet_copy
   input  logic [N_LANES-1:0][11:0]        cs_cell,
   input  logic [N_LANES-1:0]              cs_uncorr,
 
-  // ACCUMULATORS [band][half][group]
-  output logic [3:0][1:0][1:0][19:0]      acc,
-  input  logic [3:0][1:0][1:0][19:0]      acc_next_copy,
-  input  logic [3:0][1:0][1:0][19:0]      acc_prev_copy,
-  output logic [3:0][1:0][1:0][19:0]      hold,
-  input  logic [3:0][1:0][1:0][19:0]      hold_next_copy,
-  input  logic [3:0][1:0][1:0][19:0]      hold_prev_copy,
-  output logic [3:0][1:0][1:0][19:0]      hold_vote
+  // SUMS OF THE LAST COMPLETE EVENT [band][half][group]
+  output logic [3:0][1:0][1:0][19:0]      hold
 );
   // CELL CLASS
   logic [2:0] layer;
@@ -65,31 +61,27 @@ module pileup_quiet_copy
     end
   end
 
-  // STAGE 1, SUMS OF FOUR LANES
-  logic                 valid1, first1, last1, group1;
-  logic [1:0]           band1;
-  logic [7:0]           weight1;
-  logic [7:0][12:0]     part1;
+  // STAGE 1, WIDENED ENERGIES
+  // Synthesis flattens this module and would merge three copies fed from one
+  // cell stream into one. The first stage is therefore a kept tmr_copy, so
+  // every copy has its own flip-flops from here on. The widening and ceiling
+  // test before it hold no state and are shared in the netlist.
+  logic                     valid1, first1, last1, group1;
+  logic [1:0]               band1;
+  logic [7:0]               weight1;
+  logic [N_LANES-1:0][10:0] energy1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) valid1 <= 1'b0;
-    else     valid1 <= cs_valid;
+  tmr_copy #(.W(14 + 11 * N_LANES), .COPY(COPY)) stage1 (
+    .clk(clk), .rst(rst),
+    .d({cs_valid, cs_first, cs_idx == 6'(N_CELLS - 1), group, band, weight[layer], energy}),
+    .q({valid1, first1, last1, group1, band1, weight1, energy1})
+  );
 
-  always_ff @(posedge clk) begin
-    first1  <= cs_first;
-    last1   <= cs_idx == 6'(N_CELLS - 1);
-    group1  <= group;
-    band1   <= band;
-    weight1 <= weight[layer];
-    for (int p = 0; p < 8; p++)
-      part1[p] <= 13'(energy[4*p]) + 13'(energy[4*p+1]) + 13'(energy[4*p+2]) + 13'(energy[4*p+3]);
-  end
-
-  // STAGE 2, HALF SUMS
+  // STAGE 2, SUMS OF FOUR LANES
   logic                 valid2, first2, last2, group2;
   logic [1:0]           band2;
   logic [7:0]           weight2;
-  logic [1:0][14:0]     half2;
+  logic [7:0][12:0]     part2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) valid2 <= 1'b0;
@@ -97,64 +89,73 @@ module pileup_quiet_copy
 
   always_ff @(posedge clk) begin
     {first2, last2, group2, band2, weight2} <= {first1, last1, group1, band1, weight1};
-    for (int h = 0; h < 2; h++)
-      half2[h] <= 15'(part1[4*h]) + 15'(part1[4*h+1]) + 15'(part1[4*h+2]) + 15'(part1[4*h+3]);
+    for (int p = 0; p < 8; p++)
+      part2[p] <= 13'(energy1[4*p]) + 13'(energy1[4*p+1]) + 13'(energy1[4*p+2]) + 13'(energy1[4*p+3]);
   end
 
-  // STAGE 3, LAYER WEIGHT
+  // STAGE 3, HALF SUMS
   logic                 valid3, first3, last3, group3;
   logic [1:0]           band3;
-  logic [1:0][22:0]     product3;
+  logic [7:0]           weight3;
+  logic [1:0][14:0]     half3;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) valid3 <= 1'b0;
     else     valid3 <= valid2;
 
   always_ff @(posedge clk) begin
-    {first3, last3, group3, band3} <= {first2, last2, group2, band2};
+    {first3, last3, group3, band3, weight3} <= {first2, last2, group2, band2, weight2};
     for (int h = 0; h < 2; h++)
-      product3[h] <= 23'(half2[h]) * 23'(weight2);
+      half3[h] <= 15'(part2[4*h]) + 15'(part2[4*h+1]) + 15'(part2[4*h+2]) + 15'(part2[4*h+3]);
+  end
+
+  // STAGE 4, LAYER WEIGHT
+  logic                 valid4, first4, last4, group4;
+  logic [1:0]           band4;
+  logic [1:0][22:0]     product4;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid4 <= 1'b0;
+    else     valid4 <= valid3;
+
+  always_ff @(posedge clk) begin
+    {first4, last4, group4, band4} <= {first3, last3, group3, band3};
+    for (int h = 0; h < 2; h++)
+      product4[h] <= 23'(half3[h]) * 23'(weight3);
   end
 
   // ACCUMULATE
-  logic [3:0][1:0][1:0][19:0] acc_vote, acc_d, hold_d;
+  // One adder per half serves the eight accumulators of that half. The sums
+  // cannot saturate: a band collects at most 10 EM or 2 HAD cycles of at most
+  // (16 * 2044 * 255) >> 7 = 65,152, which is below 2^20.
+  logic [3:0][1:0][1:0][19:0] acc;
+  logic [1:0][19:0]           sum;
+  logic                       clear, done;
 
-  tmr_voter #(.W(320), .COPY(COPY)) acc_voter (
-    .a(acc), .b(acc_next_copy), .c(acc_prev_copy), .y(acc_vote)
-  );
-  tmr_voter #(.W(320), .COPY(COPY)) hold_voter (
-    .a(hold), .b(hold_next_copy), .c(hold_prev_copy), .y(hold_vote)
-  );
+  always_comb
+    for (int h = 0; h < 2; h++)
+      sum[h] = acc[band4][h][group4] + 20'(product4[h][22:7]);
 
-  // Every accumulator has its own adder, to keep the band select off the carry path.
-  logic last4;
+  // The accumulators clear while the first cell is one stage short of them.
+  // The schedule leaves at least one idle cycle after an event's last cell, so
+  // the clear never meets an accumulation, and the hold takes the sums in
+  // that same cycle.
+  assign clear = valid3 && first3;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) last4 <= 1'b0;
-    else     last4 <= valid3 && last3;
+    if (rst) done <= 1'b0;
+    else     done <= valid4 && last4;
 
-  always_comb begin
+  always_ff @(posedge clk)
     for (int b = 0; b < 4; b++)
       for (int h = 0; h < 2; h++)
-        for (int g = 0; g < 2; g++) begin
-          logic [20:0] wide;
-          wide = 21'(first3 ? 20'd0 : acc_vote[b][h][g]) + 21'(product3[h][22:7]);
-          if (valid3 && band3 == 2'(b) && group3 == 1'(g)) acc_d[b][h][g] = wide[20] ? 20'hFFFFF : wide[19:0];
-          else if (valid3 && first3)                          acc_d[b][h][g] = '0;
-          else                                                acc_d[b][h][g] = acc_vote[b][h][g];
-        end
+        for (int g = 0; g < 2; g++)
+          if (clear)                                                acc[b][h][g] <= '0;
+          else if (valid4 && band4 == 2'(b) && group4 == 1'(g))     acc[b][h][g] <= sum[h];
 
-    // The hold takes the sums one cycle after the last cell, when they are
-    // still in the accumulators even if the next event starts at once.
-    hold_d = last4 ? acc_vote : hold_vote;
-  end
+  always_ff @(posedge clk)
+    if (done) hold <= acc;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      acc  <= '0;
-      hold <= '0;
-    end else begin
-      acc  <= acc_d;
-      hold <= hold_d;
-    end
+  logic unused;
+  assign unused = ^{first4, product4[0][6:0], product4[1][6:0]};
 endmodule

@@ -49,7 +49,7 @@ module proc_counters (
   };
 
   // COUNTERS
-  // Counters saturate, and a host write to a counter clears it.
+  // A host write to a counter clears it.
   logic [N_COUNTERS-1:0][31:0] count;
   logic [N_COUNTERS-1:0]       count_mismatch;
   logic                        clear_now;
@@ -57,6 +57,8 @@ module proc_counters (
 
   assign clear_now = mt_req && mt_write && !mt_ack;
 
+  // Every copy reloads each cycle from the one vote through the adder, so an
+  // idle counter adds zero and needs no hold path. The counters saturate.
   for (genvar i = 0; i < N_COUNTERS; i++) begin : g_counter
     logic [32:0] sum;
     logic [31:0] next;
@@ -67,8 +69,7 @@ module proc_counters (
     assign next  = clear ? 32'd0 : (sum[32] ? 32'hFFFF_FFFF : sum[31:0]);
 
     tmr_reg #(.W(32)) counter_reg (
-      .clk(clk), .rst(rst), .en(clear || increment[i] != 7'd0), .d(next), .q(count[i]),
-      .mismatch(count_mismatch[i])
+      .clk(clk), .rst(rst), .en(1'b1), .d(next), .q(count[i]), .mismatch(count_mismatch[i])
     );
   end
 

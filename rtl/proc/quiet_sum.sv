@@ -1,4 +1,4 @@
-// Triplicated quiet sums of the eight regions, held per event for the pileup history.
+// Quiet sums of the eight regions from three independent copies, voted for the push.
 module quiet_sum
   import tau_pkg::*;
 (
@@ -13,11 +13,19 @@ module quiet_sum
   input  logic [N_LANES-1:0][11:0]          cs_cell,
   input  logic [N_LANES-1:0]                cs_uncorr,
 
-  // sums of the last complete event, from five cycles after its cell 47
-  output logic [N_REGIONS-1:0][1:0][19:0]   quiet,
+  // PUSH WORDS, one cycle after push_group
+  input  logic                              push_group,
+  output logic [N_REGIONS-1:0][19:0]        push_word,
   output logic                              mismatch
 );
-  logic [2:0][3:0][1:0][1:0][19:0] acc, hold, hold_vote;
+  // The sums restart every event, so the copies run without voters and a
+  // single upset spoils one copy until its next event. The vote of the three
+  // copies masks it at the push. Each copy registers its own word of the
+  // group being pushed, which keeps the group select off the EBR write path.
+  // The held sums of an event are there from six cycles after its cell 47.
+  logic [2:0][3:0][1:0][1:0][19:0]  hold;
+  logic [2:0][N_REGIONS-1:0][19:0]  word;
+  logic [2:0]                       parity;
 
   for (genvar k = 0; k < 3; k++) begin : g_copy
     pileup_quiet_copy #(.COPY(k)) path (
@@ -25,18 +33,24 @@ module quiet_sum
       .lane_enable(cfg.lane_enable), .ceiling_em(cfg.ceiling_em), .ceiling_had(cfg.ceiling_had),
       .weight(cfg.weight),
       .cs_valid(cs_valid), .cs_first(cs_first), .cs_idx(cs_idx), .cs_cell(cs_cell), .cs_uncorr(cs_uncorr),
-      .acc(acc[k]), .acc_next_copy(acc[(k+1)%3]), .acc_prev_copy(acc[(k+2)%3]),
-      .hold(hold[k]), .hold_next_copy(hold[(k+1)%3]), .hold_prev_copy(hold[(k+2)%3]),
-      .hold_vote(hold_vote[k])
+      .hold(hold[k])
     );
+
+    // Region r = 2 * band + half.
+    always_ff @(posedge clk)
+      for (int r = 0; r < N_REGIONS; r++)
+        word[k][r] <= hold[k][r / 2][r % 2][push_group];
+
+    assign parity[k] = ^word[k];
   end
 
-  // Region r = 2 * band + half, so [band][half] packs as [region].
-  assign quiet    = hold_vote[0];
-  assign mismatch = acc[0] != acc[1] || acc[1] != acc[2] || hold[0] != hold[1] || hold[1] != hold[2];
+  tmr_voter #(.W(N_REGIONS * 20)) push_voter (.a(word[0]), .b(word[1]), .c(word[2]), .y(push_word));
+
+  // A single upset flips the parity of one copy's word of the pushed group.
+  assign mismatch = parity[0] != parity[1] || parity[1] != parity[2];
 
   // Only the quiet-path fields of the configuration are used here.
   logic unused;
   assign unused = ^{cfg.seed_threshold, cfg.core_d2, cfg.iso_d2, cfg.pileup_factor, cfg.calib,
-                    cfg.et_min, cfg.iso_max, cfg.emf_min, cfg.emf_max, hold_vote[1], hold_vote[2]};
+                    cfg.et_min, cfg.iso_max, cfg.emf_min, cfg.emf_max};
 endmodule

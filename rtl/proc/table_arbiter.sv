@@ -3,7 +3,8 @@ module table_arbiter #(
   parameter int AW     = 10,
   parameter int DW     = 12,
   parameter bit READ_A = 1'b1,      // datapath reads on port A (gain tables)
-  parameter bit LATE_B = 1'b0       // port B reads answer after three cycles
+  parameter bit LATE_B = 1'b0,      // port B reads answer after three cycles
+  parameter bit HELD   = 1'b0       // reads on both ports answer after three cycles
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -11,11 +12,11 @@ module table_arbiter #(
   // DATAPATH
   input  logic          dp_rd_a,
   input  logic [AW-1:0] dp_addr_a,
-  output logic [DW-1:0] dp_data_a,      // two cycles after dp_rd_a
+  output logic [DW-1:0] dp_data_a,      // two or, with HELD, three cycles after dp_rd_a
   output logic          dp_uncorr_a,
   input  logic          dp_rd_b,
   input  logic [AW-1:0] dp_addr_b,
-  output logic [DW-1:0] dp_data_b,      // two or, with LATE_B, three cycles after dp_rd_b
+  output logic [DW-1:0] dp_data_b,      // two or, with LATE_B or HELD, three cycles after dp_rd_b
   output logic          dp_uncorr_b,
   input  logic          dp_wr,          // only while claim is held and idle was seen
   input  logic [AW-1:0] dp_wr_addr,
@@ -38,7 +39,7 @@ module table_arbiter #(
 );
   localparam int CW = DW + 6;
 
-  typedef enum logic [2:0] {IDLE, WAIT, CHECK, WRITE_BACK, ACK} state_t;
+  typedef enum logic [2:0] {IDLE, WAIT, CHECK, WRITE_BACK, ACK, DECIDE} state_t;
 
   typedef struct packed {
     state_t        state;
@@ -53,13 +54,13 @@ module table_arbiter #(
   logic          we_a;
   logic [AW-1:0] addr_a, addr_b;
   logic [DW-1:0] wdata;
-  logic [CW-1:0] code_a, code_b, wcode;
+  logic [CW-1:0] code_a, code_b, wcode, wcode_a;
   logic          free;
 
   assign free = !(dp_rd_a || dp_rd_b || dp_wr);
 
   tdp_ram #(.AW(AW), .DW(CW)) ram (
-    .clk_a(clk), .we_a(we_a), .addr_a(addr_a), .wdata_a(wcode), .rdata_a(code_a),
+    .clk_a(clk), .we_a(we_a), .addr_a(addr_a), .wdata_a(wcode_a), .rdata_a(code_a),
     .clk_b(clk), .we_b(1'b0), .addr_b(addr_b), .wdata_b('0), .rdata_b(code_b)
   );
 
@@ -100,12 +101,16 @@ module table_arbiter #(
         end
       WAIT:
         seq_next.state = CHECK;
+      // The write-back is decided a cycle after the check, to keep the
+      // decoder off the state logic.
       CHECK: begin
         seq_next.data      = check_data;
         seq_next.corrected = check_corr;
         seq_next.uncorr    = check_uncorr;
-        seq_next.state     = (mt_scrub && check_corr) ? WRITE_BACK : ACK;
+        seq_next.state     = DECIDE;
       end
+      DECIDE:
+        seq_next.state = (mt_scrub && seq.corrected) ? WRITE_BACK : ACK;
       WRITE_BACK:
         if (free) seq_next.state = ACK;
       default:
@@ -124,20 +129,26 @@ module table_arbiter #(
   assign mt_uncorr    = seq.uncorr;
 
   // PORT SELECT
+  // Datapath writes have their own encoder, and the maintenance data is
+  // chosen by state alone, so the datapath write strobe only picks between
+  // two codes ahead of the EBR.
+  logic [CW-1:0] dp_wcode;
+
+  secded_enc #(.DW(DW)) dp_encoder (.data(dp_wr_data), .code(dp_wcode));
+
+  assign wdata = (seq.state == WRITE_BACK) ? seq.data : mt_wdata;
+
   always_comb begin
-    we_a   = 1'b0;
-    addr_a = mt_addr;
-    wdata  = mt_wdata;
+    we_a    = 1'b0;
+    addr_a  = mt_addr;
+    wcode_a = wcode;
     if (dp_rd_a) begin
       addr_a = dp_addr_a;
     end else if (dp_wr) begin
-      we_a   = 1'b1;
-      addr_a = dp_wr_addr;
-      wdata  = dp_wr_data;
-    end else if (wb_now) begin
-      we_a   = 1'b1;
-      wdata  = seq.data;
-    end else if (mt_wr_now) begin
+      we_a    = 1'b1;
+      addr_a  = dp_wr_addr;
+      wcode_a = dp_wcode;
+    end else if (wb_now || mt_wr_now) begin
       we_a   = 1'b1;
     end
   end
@@ -147,28 +158,58 @@ module table_arbiter #(
   // DATAPATH READS
   // The late reads decode the held code, which keeps the EBR output time off
   // the decoder path where the reader can wait a cycle.
-  always_ff @(posedge clk) begin
-    dp_data_b   <= LATE_B ? check_data : dec_data_b;
-    dp_uncorr_b <= LATE_B ? check_uncorr : dec_uncorr_b;
-  end
-
-  if (READ_A) begin : g_read_a
-    logic [DW-1:0] dec_data_a;
-    logic          dec_uncorr_a;
-    logic          dec_corr_a_unused;
-
-    secded_dec #(.DW(DW)) decoder_a (.code(code_a), .data(dec_data_a), .corrected(dec_corr_a_unused),
-                                     .uncorrectable(dec_uncorr_a));
+  if (HELD) begin : g_held
+    // Each port keeps the code of its last datapath read until the next one,
+    // so a read issued early still answers after maintenance cycles between.
+    logic [1:0]          read_seen;
+    logic [CW-1:0]       dp_code_a, dp_code_b;
+    logic [DW-1:0]       held_data_a, held_data_b;
+    logic                held_uncorr_a, held_uncorr_b, unused_corr_a, unused_corr_b;
 
     always_ff @(posedge clk) begin
-      dp_data_a   <= dec_data_a;
-      dp_uncorr_a <= dec_uncorr_a;
+      read_seen <= {dp_rd_b, dp_rd_a};
+      if (read_seen[0]) dp_code_a <= code_a;
+      if (read_seen[1]) dp_code_b <= code_b;
     end
-  end else begin : g_no_read_a
-    // Port A only writes, so yosys maps the RAM as one pseudo dual-port EBR.
-    logic [CW-1:0] code_a_unused;
-    assign code_a_unused = code_a;
-    assign dp_data_a     = '0;
-    assign dp_uncorr_a   = 1'b0;
+
+    secded_dec #(.DW(DW)) decoder_held_a (.code(dp_code_a), .data(held_data_a), .corrected(unused_corr_a),
+                                          .uncorrectable(held_uncorr_a));
+    secded_dec #(.DW(DW)) decoder_held_b (.code(dp_code_b), .data(held_data_b), .corrected(unused_corr_b),
+                                          .uncorrectable(held_uncorr_b));
+
+    always_ff @(posedge clk) begin
+      dp_data_a   <= held_data_a;
+      dp_uncorr_a <= held_uncorr_a;
+      dp_data_b   <= held_data_b;
+      dp_uncorr_b <= held_uncorr_b;
+    end
+
+    logic [DW:0] unused_b;
+    assign unused_b = {dec_data_b, dec_uncorr_b};
+  end else begin : g_direct
+    always_ff @(posedge clk) begin
+      dp_data_b   <= LATE_B ? check_data : dec_data_b;
+      dp_uncorr_b <= LATE_B ? check_uncorr : dec_uncorr_b;
+    end
+
+    if (READ_A) begin : g_read_a
+      logic [DW-1:0] dec_data_a;
+      logic          dec_uncorr_a;
+      logic          dec_corr_a_unused;
+
+      secded_dec #(.DW(DW)) decoder_a (.code(code_a), .data(dec_data_a), .corrected(dec_corr_a_unused),
+                                       .uncorrectable(dec_uncorr_a));
+
+      always_ff @(posedge clk) begin
+        dp_data_a   <= dec_data_a;
+        dp_uncorr_a <= dec_uncorr_a;
+      end
+    end else begin : g_no_read_a
+      // Port A only writes, so yosys maps the RAM as one pseudo dual-port EBR.
+      logic [CW-1:0] code_a_unused;
+      assign code_a_unused = code_a;
+      assign dp_data_a     = '0;
+      assign dp_uncorr_a   = 1'b0;
+    end
   end
 endmodule

@@ -44,7 +44,7 @@ $(BUILD)/obj/Vtb_pileup: $(RTL) tb_pileup.sv
 	$(VERILATOR) $(BUILD)/obj $(RTL) tb_pileup.sv --top-module tb_pileup > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
 
 selftest:
-	python3 ../tables/plant.py planted.txt $(BUILD) $(CURDIR) test
+	python3 ../tables/plant.py planted.txt $(BUILD) $(CURDIR) test $(ROWS)
 
 clean:
 	rm -rf $(BUILD)

@@ -193,12 +193,14 @@ module tb_pileup;
     end
 
   always @(posedge clk)
-    if (dut.write_em && status_event >= 0 && status_event < N_EVENTS)
-      for (int r = 0; r < N_REGIONS; r++)
-        for (int g = 0; g < 2; g++)
-          check(dut.quiet[r][g] == quiet_ref[status_event][r][g],
-                $sformatf("event %0d quiet[%0d][%0d] %h expected %h", status_event, r, g,
-                          dut.quiet[r][g], quiet_ref[status_event][r][g]));
+    if ((dut.write_em || dut.write_had) && status_event >= 0 && status_event < N_EVENTS)
+      for (int r = 0; r < N_REGIONS; r++) begin
+        int g;
+        g = dut.write_had;
+        check(dut.push_word[r] == quiet_ref[status_event][r][g],
+              $sformatf("event %0d quiet[%0d][%0d] %h expected %h", status_event, r, g,
+                        dut.push_word[r], quiet_ref[status_event][r][g]));
+      end
 
   // SEQUENCE
   initial begin

@@ -130,16 +130,17 @@ module tb_trace;
     end
 
   always @(posedge clk)
-    if (dut.write_em)
-      for (int r = 0; r < N_REGIONS; r++)
-        for (int g = 0; g < 2; g++) begin
-          check(dut.quiet[r][g] == quiet_model[status_event][r][g],
-                $sformatf("event %0d Q %0d %0d %h model %h", status_event, r, g, dut.quiet[r][g],
-                          quiet_model[status_event][r][g]));
-          check(dut.ctrl.push[r] == pushed_model[status_event][r][g],
-                $sformatf("event %0d push of region %0d %0d model %0d", status_event, r, dut.ctrl.push[r],
-                          pushed_model[status_event][r][g]));
-        end
+    if (dut.write_em || dut.write_had)
+      for (int r = 0; r < N_REGIONS; r++) begin
+        int g;
+        g = dut.write_had;
+        check(dut.push_word[r] == quiet_model[status_event][r][g],
+              $sformatf("event %0d Q %0d %0d %h model %h", status_event, r, g, dut.push_word[r],
+                        quiet_model[status_event][r][g]));
+        check(dut.ctrl.push[r] == pushed_model[status_event][r][g],
+              $sformatf("event %0d push of region %0d %0d model %0d", status_event, r, dut.ctrl.push[r],
+                        pushed_model[status_event][r][g]));
+      end
 
   initial begin
     string path;

@@ -37,7 +37,7 @@ $(BUILD)/tables/Vtb_tables: $(RTL) tb_tables.sv
 	  || (tail -30 $(BUILD)/tables_build.log; false)
 
 selftest:
-	python3 plant.py planted.txt $(BUILD) $(CURDIR) test
+	python3 plant.py planted.txt $(BUILD) $(CURDIR) test $(ROWS)
 
 clean:
 	rm -rf $(BUILD)

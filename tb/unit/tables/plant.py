@@ -4,7 +4,7 @@ import subprocess
 import sys
 
 
-def main(mutation_file, build, make_dir, target):
+def main(mutation_file, build, make_dir, target, only=""):
     root = os.path.abspath(os.path.join(os.path.dirname(__file__), "../../.."))
     rows = []
     with open(mutation_file) as f:
@@ -12,9 +12,13 @@ def main(mutation_file, build, make_dir, target):
             line = line.rstrip("\n")
             if line and not line.startswith("#"):
                 rows.append(line.split(" @@ "))
+    # Rows run one at a time, because each build is a full Verilator compile
+    # and the machine is shared. ROWS=1,4 runs only those rows.
+    chosen = {int(n) for n in only.split(",") if n} if only else set(range(len(rows)))
     missed = 0
-    runs = []
     for number, (path, before, after) in enumerate(rows):
+        if number not in chosen:
+            continue
         copy = os.path.join(build, "planted", str(number))
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(os.path.join(root, "rtl"), os.path.join(copy, "rtl"))
@@ -25,13 +29,10 @@ def main(mutation_file, build, make_dir, target):
             missed += 1
             continue
         open(target_file, "w").write(text.replace(before, after))
-        log = open(os.path.join(copy, "run.log"), "w")
-        runs.append((number, path, copy, log, subprocess.Popen(
-            ["make", "-C", make_dir, target, "RTL_ROOT=" + copy, "BUILD=" + os.path.join(copy, "build"),
-             "JOBS=2"], stdout=log, stderr=subprocess.STDOUT)))
-    for number, path, copy, log, process in runs:
-        code = process.wait()
-        log.close()
+        with open(os.path.join(copy, "run.log"), "w") as log:
+            code = subprocess.run(
+                ["make", "-C", make_dir, target, "RTL_ROOT=" + copy, "BUILD=" + os.path.join(copy, "build"),
+                 "JOBS=6"], stdout=log, stderr=subprocess.STDOUT).returncode
         lines = open(os.path.join(copy, "run.log")).read().splitlines()
         tail = [l for l in lines if " passed, " in l]
         if code == 0:
@@ -39,7 +40,7 @@ def main(mutation_file, build, make_dir, target):
             missed += 1
         else:
             print("bug %d in %s caught (%s)" % (number, path, tail[-1] if tail else "build or run failed"))
-    print("%d passed, %d failed" % (len(rows) - missed, missed))
+    print("%d passed, %d failed" % (len(chosen) - missed, missed))
     return 1 if missed else 0
 
 

@@ -110,7 +110,7 @@ module tb_arbiter;
     h_req = 1'b0;
   endtask
 
-  localparam logic [2:0] IDLE = 3'd0, WAIT = 3'd1, WRITE_BACK = 3'd3, ACK = 3'd4;
+  localparam logic [2:0] IDLE = 3'd0, WAIT = 3'd1, CHECK = 3'd2, WRITE_BACK = 3'd3, ACK = 3'd4;
 
   initial begin
     logic [11:0] gd, gd2;
@@ -275,7 +275,7 @@ module tb_arbiter;
     // in its own decoder and the write-back waits for a free cycle.
     history.ram.mem[10] = code20(20'h0BEEF) ^ 26'(1 << 2);
     h_start(1'b0, 1'b1, 10, '0);
-    do @(posedge clk); while (history.seq.state != WAIT);
+    do @(posedge clk); while (history.seq.state != CHECK);
     @(negedge clk);
     h_rd = 1'b1;
     h_addr = 9'd10;

@@ -517,6 +517,43 @@ module tb_tables;
     join
     check(rdata == 32'(gain_table[1000]) && status == BUS_OK, "access in the first cycle after reset");
 
+    // GAIN READS AFTER A BREAK IN THE SCHEDULE
+    // The first index after a gap comes from the idle reads of index 0, and a
+    // host write during the gap reaches it.
+    @(negedge clk);
+    while (period_phase != 0) @(negedge clk);
+    traffic = 1'b0;
+    gain_table[96] = ~gain_table[96];
+    bus_write(20'h10000 + 20'd96, 32'(gain_table[96]));
+    repeat (20) @(negedge clk);
+    gain_checked = 0;
+    gain_wrong = 0;
+    gain_check = 1'b1;
+    period_phase = 0;
+    traffic = 1'b1;
+    // The last index of the second event is checked after the window.
+    repeat (2 * EVENT_PROC) @(negedge clk);
+    gain_check = 1'b0;
+    check(gain_checked == (2 * N_CELLS - 1) * N_LANES && gain_wrong == 0,
+          $sformatf("gain words after a break, %0d checked, %0d wrong", gain_checked, gain_wrong));
+
+    // An index off the schedule is flagged on every lane.
+    while (period_phase != 0) @(negedge clk);
+    traffic = 1'b0;
+    // Driven just after the edge, because the traffic block clears rd_issue on it.
+    repeat (10) @(negedge clk);
+    #1;
+    rd_issue = 1'b1;
+    rd_idx   = 6'd5;
+    @(posedge clk);
+    #1;
+    rd_issue = 1'b0;
+    @(posedge clk);
+    #1;
+    check(&gain_uncorr_dp, "an index off the schedule is flagged");
+    @(negedge clk);
+    traffic = 1'b1;
+
     check(!(port_mismatch || gain_mismatch || pileup_mismatch || spy_mismatch || counter_mismatch),
           "no TMR mismatch without upsets");
 
