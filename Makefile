@@ -43,7 +43,7 @@ lint:
 	    $$files --top-module $$module || { echo "lint: $$module FAILED"; fail=1; }; \
 	done; \
 	for model in $(MODELS); do \
-	  $(VERILATOR) --lint-only -Wall --timing $$model || { echo "lint: $$model FAILED"; fail=1; }; \
+	  $(VERILATOR) --lint-only -Wall --timing flow/lint.vlt $$model || { echo "lint: $$model FAILED"; fail=1; }; \
 	done; \
 	test $$fail = 0 && echo "lint: $$(echo $$modules | wc -w) modules and $(words $(MODELS)) models clean"
 
@@ -68,6 +68,9 @@ unit:
 	  test "$$(cat $(BUILD)/unit_$$name.rc)" = 0 || { echo "unit: $$dir FAILED"; fail=1; }; \
 	done; \
 	test $$fail = 0
+
+unit-%:
+	$(MAKE) -C tb/unit/$*
 
 sim:
 	$(MAKE) -C tb/top

@@ -288,9 +288,9 @@ Identity, status and commands
      - 2:0
      -
    * - 0x003
-     - command, reads 0: bit 0 clear lane counters, bit 1 clear global counters, bit 4 reset proc, bit 5 reset lane_l, bit 6 reset lane_r
+     - command, reads 0: bit 0 clear lane counters, bit 1 clear global counters, bit 4 reset proc, bit 5 reset lane_l, bit 6 reset lane_r, bit 7 reset ctrl, bit 8 reset eth
      - write
-     - 6:0
+     - 8:0
      -
    * - 0x004
      - scrub_enable
@@ -308,7 +308,7 @@ Identity, status and commands
      - 31:0
      - 0
 
-A command reset bit asserts that domain's reset for about 0.5 µs. A counter clear zeroes each counter word at the word's next visit (see Counter and configuration RAM), and the command's reply waits until every word in its range has been cleared, at most 38 clk_ctrl cycles. An event that arrives between the command and that visit is not counted.
+A command reset bit asserts that domain's reset for about 0.5 µs. The reply to a write that resets eth can be lost, and a ctrl reset returns the configuration to its defaults while the stored taps and the tables are kept. A counter clear zeroes each counter word at the word's next visit (see Counter and configuration RAM), and the command's reply waits until every word in its range has been cleared, at most 38 clk_ctrl cycles. An event that arrives between the command and that visit is not counted.
 
 Processing configuration
 ------------------------

@@ -53,6 +53,24 @@ CHECKS = {
 }
 
 
+# The unit testbench that covers each RTL file, so a mutant runs one bench
+# rather than all of them.
+UNIT_OF = [
+    ("rtl/lane/out_", "output"), ("rtl/proc/out_", "output"), ("rtl/lane/", "lane"),
+    ("rtl/proc/cand_", "engine"), ("rtl/proc/engine_", "engine"), ("rtl/proc/divider", "engine"),
+    ("rtl/proc/decode", "grid"), ("rtl/proc/grid_", "grid"), ("rtl/proc/seed_", "grid"),
+    ("rtl/proc/pileup", "pileup"), ("rtl/proc/quiet_", "pileup"),
+    ("rtl/proc/", "tables"), ("rtl/host/", "host"),
+]
+
+
+def checks_for(path, pool):
+    if pool != "rtl":
+        return CHECKS[pool]
+    unit = next((name for prefix, name in UNIT_OF if path.startswith(prefix)), None)
+    return ["lint"] + ([f"unit-{unit}"] if unit else ["unit"]) + CHECKS["rtl"][2:]
+
+
 def operators_for(path):
     for name, (roots, suffixes, operators) in POOLS.items():
         if any(path == root or path.startswith(root + "/") for root in roots) and path.endswith(suffixes):
@@ -190,15 +208,10 @@ def run(args):
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
 
-        if pool == "rtl":
-            code, _ = make(tree, "synth", os.path.join(tree, "synth.log"))
-            if code:
-                print(f"mutate: row {row['id']}: the mutant does not build, so the row leaves the table")
-                removed += 1
-                continue
-
+        # The cheap checks run first, and synthesis only when a netlist check
+        # is reached, because a whole-design synthesis takes several minutes.
         verdict = None
-        for check in CHECKS[pool]:
+        for check in checks_for(row["file"], pool):
             code, seconds = make(tree, check, os.path.join(tree, f"{check}.log"))
             if code == 0:
                 continue
@@ -214,7 +227,7 @@ def run(args):
         else:
             missed += 1
             print(f"mutate: row {row['id']}: {row['file']}:{number} {row['operator']} NOT caught "
-                  f"by {', '.join(CHECKS[pool])}")
+                  f"by {', '.join(checks_for(row['file'], pool))}")
     print(f"mutate: {caught} caught, {missed} missed, {removed} to leave the table")
     if caught < 3 or not caught_flow:
         print("mutate: fewer than three rows caught, or none in the constraints or flow settings")

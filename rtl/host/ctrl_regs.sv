@@ -56,7 +56,7 @@ module ctrl_regs
   input  logic [GLOBAL_EVENTS-1:0]      global_event,
 
   // COMMANDS
-  output logic [2:0]  reset_request,       // proc, lane_l, lane_r
+  output logic [4:0]  reset_request,       // proc, lane_l, lane_r, ctrl, eth
   input  logic        upset_seen,          // mismatch of other clk_ctrl units
   output logic        mismatch
 );
@@ -106,7 +106,7 @@ module ctrl_regs
     logic        scrub;
     logic [19:0] address;
     logic        scrub_enable;
-    logic [2:0]  reset_request;
+    logic [4:0]  reset_request;
     logic [3:0]  reset_timer;
     logic        initializing;
     logic [7:0]  init_word;                // counts down to zero
@@ -520,8 +520,8 @@ module ctrl_regs
                 next.clear_mark = state.visit == 6'd0 ? 6'(COUNTER_WORDS - 1) : state.visit - 6'd1;
               end
               clear_global = wdata[1];
-              if (|wdata[6:4]) begin
-                next.reset_request = wdata[6:4];
+              if (|wdata[8:4]) begin
+                next.reset_request = wdata[8:4];
                 next.reset_timer = 4'd15;
               end
             end

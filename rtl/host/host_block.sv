@@ -65,7 +65,7 @@ module host_block
   logic        proc_beat, beat_mismatch, clocks_ok, eth_ok, monitor_mismatch, reset_mismatch;
   logic [4:0]  seen, held, asserted;
   logic [15:0] losses;
-  logic [2:0]  command_reset;
+  logic [4:0]  command_reset;
   logic        rst_eth_rx;
 
   clock_heartbeat heartbeat (.clk(clk_proc), .beat(proc_beat), .mismatch(beat_mismatch));
@@ -76,7 +76,7 @@ module host_block
   );
 
   reset_ctrl #(.GAP(GAP), .PHY_RESET(PHY_RESET)) resets (
-    .clk_mon, .clocks_ok, .eth_ok, .request(reset_request | {2'b00, command_reset}),
+    .clk_mon, .clocks_ok, .eth_ok, .request(reset_request | command_reset),
     .clk_ctrl_en, .phy_rst_n, .held, .asserted, .mismatch(reset_mismatch),
     .clk_lane_l, .clk_lane_r, .clk_proc, .clk_ctrl, .clk_eth, .clk_eth_rx,
     .rst_lane_l, .rst_lane_r, .rst_proc, .rst_ctrl, .rst_eth, .rst_eth_rx

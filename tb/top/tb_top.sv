@@ -15,6 +15,7 @@ module tb_top;
   localparam logic [31:0] REG_MON_LOSSES  = 32'h0000_0401;
   localparam logic [31:0] GAIN_BASE       = 32'h0001_0000;
   localparam int LANE_CRC_ERRORS = 1, LANE_LOCK_LOSSES = 2, LANE_RELOADS = 3, LANE_WORDS = 6;
+  int history_catchup = 0;                        // disrupted frames that differ in candidates only
   localparam int CMD_PROC = 4, CMD_LANE_L = 5, CMD_LANE_R = 6, CMD_CTRL = 7, CMD_ETH = 8;
   localparam int ST_OK = 0, ST_UNAVAILABLE = 1, ST_NO_REPLY = -1;
 
@@ -355,9 +356,19 @@ module tb_top;
         fail($sformatf("event %0d output %0d: tag %h words%s, expected tag %h words%s", n, lane,
                        frame_tag(f), show_words(f), expected_tag[n*N_OUT + lane], want));
       end
-      if (mode == 1 && !exact && (candidates || !(status[9] || status[8])))
-        fail($sformatf("event %0d output %0d: disrupted frame with candidates or no error bit:%s",
-                       n, lane, show_words(f)));
+      // Around a reset the pushes of flagged events are missing from the pileup
+      // history, so later candidates can differ from the undisturbed model until
+      // the history has turned over. Such a frame must still carry the expected
+      // tag and status word, and the replay after the re-warm is compared exactly.
+      if (mode == 1 && !exact) begin
+        if (!candidates && (status[9] || status[8])) begin
+        end else if (frame_tag(f) == expected_tag[n*N_OUT + lane] &&
+                     frame_word(f, 8) == expected_word[(n*N_OUT + lane)*N_WORDS + 8])
+          history_catchup++;
+        else
+          fail($sformatf("event %0d output %0d: disrupted frame with candidates or no error bit:%s",
+                         n, lane, show_words(f)));
+      end
       return;
     end
 
@@ -821,6 +832,7 @@ module tb_top;
       else
         fail_in(latency_test, $sformatf("no aligned frame on side %0d", side));
     $display("simulated %0.1f us", real'($time) / 1.0e6);
+    $display("disrupted frames differing in candidates only: %0d", history_catchup);
     foreach (test_name[i]) begin
       $display("%-14s %s (%0d errors)", test_name[i], test_errors[i] == 0 ? "passed" : "FAILED",
                test_errors[i]);
