@@ -514,6 +514,85 @@ The proc side synchronizes treq_toggle and acts whenever it differs from tack_to
 
 A scrub request reads the word, corrects it and writes it back in one locked sequence. It returns tack_corrected when a single error was corrected and status 3 when the word is uncorrectable.
 
+Table access ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gain EBR serves the datapath on both ports in every scheduled read cycle. Host reads, host writes and scrubs use only the other cycles, one at a time, in the order the control side sends them.
+
+- A host write and a datapath read of one word in the same cycle: the read returns the old word, and the write is used from the next event.
+- A datapath read between a scrub's read and its write-back returns the corrected word, not flagged. The write-back waits for a free cycle.
+- A scrub after a host write reads the written word and writes nothing. A host write after a scrub leaves the host value.
+- For the first read after a reset or a gap in the schedule, a host write to an index-0 word acknowledged less than 3 cycles before that read takes effect from the next event.
+
+The pileup's pushes and median reads have priority on the history tables, and a push is made only while the arbiter is idle under the pileup's claim.
+
+- A push requested during a scrub waits for the scrub's write-back, at most four cycles.
+- A scrub requested during the claim starts after it and reads the pushed value.
+- A host write and a push to one word: the later one stays. A host write requested during the claim lands after the pushes.
+- A host write and a median read of one word in the same cycle: the read gets the old value, and the write reaches the density from the event after the next median pass.
+
+A host access and a proc reset: a request in flight at the reset's notice may or may not have been done, and nothing left over from before the reset runs after it.
+
+Spy buffers
+~~~~~~~~~~~
+
+An arm write (0x3_0640, bit 0 set) takes effect in its own cycle. Capture begins at the first event start in a later cycle, so an arm in the cycle of an event start captures the next event. The captured event's seeds are the first seed list after its first cell, its status, tag and lane-bad mask the first status word after its cell 47, its densities those of the cycle after that status word, and its results the next 16 results after that status word. A new arm restarts the capture, and writing 0 stops it. A host read of a cell in the cycle the capture writes the same cell waits one cycle, so it returns one event's word, never a mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset from 0x3_0000
+     - Contents
+   * - 0x000 – 0x5FF
+     - cell word 48·lane + cell: uncorrectable flag in bit 12, cell in bits 11:0
+   * - 0x600 + i
+     - seed i (valid, η, φ, energy)
+   * - 0x610 + 2i, 0x611 + 2i
+     - result i, bits 31:0 and 39:32
+   * - 0x630 + 2r + g
+     - density of region r and group g
+   * - 0x640
+     - control and status: read bit 0 armed, bit 1 capturing, bit 2 done; write bit 0 arms
+   * - 0x641
+     - n_lost in bits 14:8, ecc_err in bit 4, tag in bits 3:0
+   * - 0x642
+     - lane-bad mask
+
+Any other spy offset, a write to a data word, or a scrub of a spy address returns 'bad address'.
+
+Processing counters
+~~~~~~~~~~~~~~~~~~~
+
+These counters live in clk_proc, are read through the table path at 0x3_8000 + i, and a write clears one. They are 32 bits, saturate, and are cleared by a proc reset. A clear and an increment in the same cycle leave zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - Counter
+   * - 0
+     - deskew words corrected
+   * - 1
+     - deskew words uncorrectable
+   * - 2
+     - grid and output buffer words corrected
+   * - 3
+     - grid and output buffer words uncorrectable
+   * - 4
+     - table words corrected by the scrubber
+   * - 5
+     - table words found uncorrectable by the scrubber
+   * - 6
+     - events with maxima lost past 16
+   * - 7
+     - events with a bad enabled lane
+   * - 8
+     - late results, left side
+   * - 9
+     - late results, right side
+   * - 10
+     - clk_proc cycles with a masked upset
+
 Scrub
 ~~~~~
 
