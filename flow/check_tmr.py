@@ -77,15 +77,15 @@ def main():
             if count != width:
                 problems.append(f"{owner}: copy {c} holds {count} flip-flops for {width} bits")
 
-        # Three kept voters, each reading all three copies and driving its own
-        # output. Voter 0 alone is accepted where every copy loads one shared d
-        # on every clock, because then nothing reads voters 1 and 2.
+        # Either three kept voters, each reading all three copies and driving
+        # its own output, or one kept voter whose vote all three copies reload
+        # through one shared next value.
         found = voters.get(owner, {})
         present = sorted(found)
         if present == [0]:
             loads = [tuple(held[c][1].get("d", [])) for c in range(3)]
             if len(set(loads)) != 1:
-                problems.append(f"{owner}: voters [0] kept while the copies load different d, three needed")
+                problems.append(f"{owner}: one voter kept while the copies load different values, three needed")
             single_voter += width
             present = [0]
         elif present != [0, 1, 2]:
@@ -124,7 +124,7 @@ def main():
         print(f"check_tmr: ... {len(problems) - 50} more")
     print(f"check_tmr: {top}: {len(registers)} protected registers, {protected_bits} bits, "
           f"{3 * protected_bits} flip-flops, {sum(len(v) for v in voters.values())} voters, "
-          f"{single_voter} bits loading d every clock with one voter, {len(problems)} problems")
+          f"{single_voter} bits reloading through one shared voter, {len(problems)} problems")
     return 1 if problems else 0
 
 

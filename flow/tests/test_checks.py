@@ -74,7 +74,7 @@ def probe(tmp_path_factory):
 def test_tmr_passes_on_kept_voters(probe):
     result = run(sys.executable, f"{FLOW}/check_tmr.py", probe[0])
     assert result.returncode == 0, result.stdout
-    assert "3 bits, 9 flip-flops, 3 voters, 0 bits loading d every clock with one voter, 0 problems" in result.stdout
+    assert "3 bits, 9 flip-flops, 1 voters, 3 bits reloading through one shared voter, 0 problems" in result.stdout
 
 
 def test_tmr_fails_when_voters_can_merge(probe):
@@ -109,7 +109,7 @@ def tied(tmp_path_factory):
 def test_tmr_accepts_one_voter_when_copies_share_d(tied):
     result = run(sys.executable, f"{FLOW}/check_tmr.py", tied)
     assert result.returncode == 0, result.stdout
-    assert "3 bits loading d every clock with one voter, 0 problems" in result.stdout
+    assert "3 bits reloading through one shared voter, 0 problems" in result.stdout
 
 
 def test_tmr_fails_one_voter_with_different_d(tied, tmp_path):
@@ -118,7 +118,7 @@ def test_tmr_fails_one_voter_with_different_d(tied, tmp_path):
     cells["count.flop1"]["connections"]["d"] = cells["count.flop1"]["connections"]["q"]
     (tmp_path / "split.json").write_text(json.dumps(netlist))
     result = run(sys.executable, f"{FLOW}/check_tmr.py", tmp_path / "split.json")
-    assert result.returncode == 1 and "copies load different d" in result.stdout
+    assert result.returncode == 1 and "copies load different values" in result.stdout
 
 
 # CONSTRAINTS

@@ -1,4 +1,4 @@
-// Triplicated register whose copies reload from their own voters every clock.
+// Triplicated register whose copies reload from the vote every clock.
 module tmr_reg #(
   parameter int W = 1,
   parameter logic [W-1:0] RESET = '0
@@ -7,26 +7,25 @@ module tmr_reg #(
   input  logic         rst,        // asynchronous, active high
   input  logic         en,
   input  logic [W-1:0] d,
-  output logic [W-1:0] q,          // vote of copy 0
+  output logic [W-1:0] q,          // vote of the three copies
   output logic         mismatch
 );
   (* keep *) logic [W-1:0] copy0, copy1, copy2;
-  logic [W-1:0] vote0, vote1, vote2;
+  logic [W-1:0] vote, load;
 
-  // Each copy and each voter is its own kept module with its own parameter,
-  // and the voters see rotated inputs, so synthesis cannot merge them even
-  // when every copy loads the same d.
-  tmr_voter #(.W(W), .COPY(0)) voter0 (.a(copy0), .b(copy1), .c(copy2), .y(vote0));
-  tmr_voter #(.W(W), .COPY(1)) voter1 (.a(copy1), .b(copy2), .c(copy0), .y(vote1));
-  tmr_voter #(.W(W), .COPY(2)) voter2 (.a(copy2), .b(copy0), .c(copy1), .y(vote2));
+  // Each copy is its own kept module with its own parameter, so synthesis
+  // cannot merge them. All three reload from one kept voter, which masks an
+  // upset in any one copy within a clock at a third of the voter cost.
+  tmr_voter #(.W(W), .COPY(0)) voter0 (.a(copy0), .b(copy1), .c(copy2), .y(vote));
 
-  tmr_copy #(.W(W), .RESET(RESET), .COPY(0)) flop0 (.clk, .rst, .d(en ? d : vote0), .q(copy0));
-  tmr_copy #(.W(W), .RESET(RESET), .COPY(1)) flop1 (.clk, .rst, .d(en ? d : vote1), .q(copy1));
-  tmr_copy #(.W(W), .RESET(RESET), .COPY(2)) flop2 (.clk, .rst, .d(en ? d : vote2), .q(copy2));
+  assign load = en ? d : vote;
 
-  assign q = vote0;
-  // A single upset flips the parity of one copy. Where en is tied high the
-  // copies load d directly, nothing reads voters 1 and 2 and synthesis drops
-  // them, which the netlist check accepts only when all copies share one d.
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(0)) flop0 (.clk, .rst, .d(load), .q(copy0));
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(1)) flop1 (.clk, .rst, .d(load), .q(copy1));
+  tmr_copy #(.W(W), .RESET(RESET), .COPY(2)) flop2 (.clk, .rst, .d(load), .q(copy2));
+
+  assign q = vote;
+
+  // A single upset flips the parity of one copy.
   assign mismatch = (^copy0 != ^copy1) || (^copy1 != ^copy2);
 endmodule

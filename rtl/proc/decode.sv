@@ -77,31 +77,22 @@ module decode
   end
 
   // GAIN TIMES WEIGHT
-  // Written as shifted sums so that synthesis keeps it in fabric and leaves
-  // the lane's single MULT18X18D to the energy product.
-  logic [3:0][13:0] pair, pair1;
-  logic [17:0]      gain_weight;
-
-  always_comb
-    for (int k = 0; k < 4; k++)
-      pair[k] = (weight1[2*k] ? 14'(gain1) : 14'd0) + (weight1[2*k+1] ? 14'(gain1) << 1 : 14'd0);
+  // A second MULT18X18D per lane, because the fabric product of 12 by 8 bits
+  // cost about 140 LUT4-equivalent per lane in carry chains.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] gain_weight_full;       // bits 1:0 fall below gw's LSB
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0] gain_weight;
 
   always_ff @(posedge clk) begin
-    pair1        <= pair;
-    energy2      <= energy1;
-    saturated[2] <= saturated[1];
-    zeroed[2]    <= zeroed[1];
+    gain_weight_full <= gain1 * weight1;
+    energy2          <= energy1;
+    saturated[2]     <= saturated[1];
+    zeroed[2]        <= zeroed[1];
   end
 
-  logic [15:0] low, high;
-  logic [17:0] shifted_product;
-
-  assign low             = 16'(pair1[0]) + (16'(pair1[1]) << 2);
-  assign high            = 16'(pair1[2]) + (16'(pair1[3]) << 2);
-  assign shifted_product = 18'((20'(low) + (20'(high) << 4)) >> 2);
-
   always_ff @(posedge clk) begin
-    gain_weight  <= shifted_product;
+    gain_weight  <= gain_weight_full[19:2];
     energy3      <= energy2;
     saturated[3] <= saturated[2];
     zeroed[3]    <= zeroed[2];
