@@ -148,3 +148,13 @@ The first whole-design synthesis gave about 171,000 LUT4-equivalent (LUT4 plus t
      - medium
      - Each block holds both buffers and takes every write, one block per window port, and banks outside a window read a zero filler word. 6,949 LUT4-equivalent at 133.1 MHz.
      - Grid unit tests (windows at every seed position, upsets in the serving block) and the model-trace bench.
+   * - A6
+     - With the units shrunk the whole design still synthesized to 80,280 LUT4-equivalent, 96 % of the device. Per-copy voters and hold multiplexers on the 1,733 protected bits with a load enable cost about 6,900 LUT4.
+     - high
+     - All three copies reload through one kept voter. An upset in any copy is still masked within a clock. The copies stay distinct kept modules, so the merge of R8 cannot happen, but a transient in the one voter or in the shared next-state logic reaches all three copies. That exposure is listed.
+     - Netlist check: three kept copies, one voter reading all three, one shared load, seen to fail on a build whose copies may merge and on a single voter with different loads.
+   * - A7
+     - The gain-times-weight product in fabric cost about 140 LUT4-equivalent per decode lane in carry chains.
+     - low
+     - A second MULT18X18D per lane (64 in decode, 77 in the design against 156).
+     - Grid unit test of decode against the formula and the model trace.
