@@ -27,8 +27,52 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-STATUS_PLACEHOLDER
+Figures below come from commit 3125028 unless a line names another, and from the runs recorded in `runs/`.
+
+| Item | State | Figure, run |
+|---|---|---|
+| Bit-exact model, generator, vector cases | met | 10,000-event generate-and-run in 68 s, the slow test in `tests/model` |
+| Top-level testbench against the model | met | 19 passed, 0 failed, both CLKDIVF phases, every output word of 48 events and 8 lanes, on 6e32fe1 and again on 209f906 (runs/03) |
+| Latency identical for every event, under 3 µs | met in simulation | 1,200.78 bit periods (2.0013 µs) on both sides, spread 1 ps, across resets and a clock loss (runs/03) |
+| Recovery within 1 ms after a clock loss | open | logic part 62.4 µs in simulation, but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
+| Whole-design synthesis | met | 66,627 LUT4-equivalent (79.7 %), 54,466 FF, 147 DP16KD, 77 MULT18X18D (runs/04) |
+| Three kept copies per protected bit | met | 5,485 protected bits, 16,455 flip-flops, one kept voter each (runs/04) |
+| Place and route on the device | see runs/04 | |
+| Every clock met with a third of slack out of context | open | lane receiver 191 MHz against 200, clk_eth 89.5 MHz against 125 (runs/02) |
+| Upset campaigns | open | not built |
+| 90 % line coverage, netlist smoke test, four-state run | open | not built |
+
+The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design.
+
+| Unit | Estimate | Synthesized alone |
+|---|---|---|
+| lane receivers, alignment, CRC, deskew (32) | 13,440 | 17,770 |
+| decode, gain and weight (32) | 9,600 | 8,448 before the second multiplier, not measured alone since |
+| grid store | 5,000 | 6,949 |
+| seed finder | 3,500 | 4,268 |
+| candidate engine | 13,600 (8 engines) | 4,817 (one engine) |
+| pileup | 2,500 | 9,003 |
+| output formatter and transmitters | 2,000 | 3,200 |
+| host, Ethernet, spy, scrub, voting | 5,000 | 17,549 host block, plus 4,132 gain tables, 2,100 spy, 1,798 counters |
+
 
 ## Known issues
 
-KNOWN_PLACEHOLDER
+Each item is open, with its reason.
+
+1. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is 62.4 µs in simulation.
+2. **Place and route has not met every clock.** See runs/04 for the achieved frequencies and worst paths of the first run, and which clocks miss.
+3. **clk_eth misses 125 MHz out of context** (89.5 MHz). The path runs from the transmit state through the reply RAM address arithmetic in `eth_arp_udp`.
+4. **The lane receiver misses a third of slack** (191 MHz out of context against 200 MHz), and the seed finder misses its area target (4,268 against 4,000).
+5. **Upset campaigns are not built.** No simulation yet flips every protected flip-flop and every table word, or the datapath flip-flops on the path into the pileup history. Unit tests flip single RAM words, TMR copies of some registers and the DELAYF tap.
+6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies.
+7. **The cell-stream and status registers of the deskew reader are single** on the path into the pileup history. An upset there can change one event's quiet sums or push decision, and so the densities of up to 15 later events.
+8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (7 seen in the lane unit test). The tap cannot be triplicated or read back.
+9. **The host unit test's interlock self-check** has not been seen to fail with the interlock forced off, so the configuration-copy interlock assertion is not shown to catch a violation. It is reported as a known miss on every run.
+10. **Release items not run:** four-seed place and route with hold checked on each, 90 % line coverage, the smoke test on the synthesized netlist, the four-state Icarus run (the engine and transmitter do not yet compile under Icarus), the routed bounds of the deskew and output-buffer crossings, and long Verilator runs.
+11. **Not built:** the SPI flash master and the golden-image multiboot (the fallback cannot be simulated here in any case), the MDIO master, and the hadronic-leakage veto that follows the first release.
+12. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
+13. **Physics:** seeding on EM2 alone loses about a third of 1-prong and more than half of 3-prong taus, and the default cuts were chosen before the grid energy was rounded and not tuned since (doc/physics.rst).
+14. **CI time** is about 50 minutes on this machine, above the 20-minute aim, mostly Verilator builds and whole-design synthesis.
+15. **A configuration write during data taking** reaches the processing domain one word per event, so an event can see old and new words mixed.
+
