@@ -160,9 +160,11 @@ def copy_tree(source, destination, synth_cache):
 
 
 def make(tree, target, log):
+    # BUILD is left to the tree's own Makefiles, because a value given on the
+    # command line would reach every unit testbench's Makefile too.
     started = time.time()
     with open(log, "w") as handle:
-        code = subprocess.run(["make", "-C", tree, target, "BUILD=build"], stdout=handle,
+        code = subprocess.run(["make", "-C", tree, target], stdout=handle,
                               stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
     return code, time.time() - started
 
