@@ -154,24 +154,6 @@ module cfg_sync
     return 8;
   endfunction
 
-  function automatic logic [31:0] field_reset(input int k);
-    cfg_proc_t d;
-    d = CFG_DEFAULT;
-    if (k == 0) return d.lane_enable;
-    if (k == 1) return {20'd0, d.seed_threshold};
-    if (k == 2) return {28'd0, d.core_d2};
-    if (k == 3) return {28'd0, d.iso_d2};
-    if (k < 9) return {24'd0, d.weight[k-4]};
-    if (k == 9) return {22'd0, d.ceiling_em};
-    if (k == 10) return {22'd0, d.ceiling_had};
-    if (k >= 16 && k < 32) return {16'd0, d.pileup_factor[(k-16)/2][(k-16)%2]};
-    if (k >= 32 && k < 40) return {20'd0, d.calib[k-32]};
-    if (k >= 40 && k < 48) return {20'd0, d.et_min[k-40]};
-    if (k >= 48 && k < 56) return {24'd0, d.iso_max[k-48]};
-    if (k >= 56 && k < 64) return {24'd0, d.emf_min[k-56]};
-    if (k >= 64) return {24'd0, d.emf_max[k-64]};
-    return '0;
-  endfunction
 
   for (genvar k = 0; k < CFG_WORDS; k++) begin : gen_shadow
     localparam int FW = field_width(k);
@@ -182,7 +164,7 @@ module cfg_sync
       logic [FW-1:0] value;
 
 
-      tmr_reg #(.W(FW), .RESET(FW'(field_reset(k)))) word (
+      tmr_reg #(.W(FW), .RESET(FW'(cfg_field_reset(k)))) word (
         .clk(clk_proc), .rst(rst_proc), .en(load && transfer.index == 7'(k)), .d(transfer.data[FW-1:0]), .q(value),
         .mismatch(field_mismatch[k])
       );
