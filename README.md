@@ -73,6 +73,6 @@ Each item is open, with its reason.
 11. **Not built:** the SPI flash master and the golden-image multiboot (the fallback cannot be simulated here in any case), the MDIO master, and the hadronic-leakage veto that follows the first release.
 12. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
 13. **Physics:** seeding on EM2 alone loses about a third of 1-prong and more than half of 3-prong taus, and the default cuts were chosen before the grid energy was rounded and not tuned since (doc/physics.rst).
-14. **CI time** is about 50 minutes on this machine, above the 20-minute aim, mostly Verilator builds and whole-design synthesis.
+14. **CI time** was about 54 minutes on this machine from a clean clone with an empty HOME (the first stage 15 minutes, the planted faults 39 minutes), above the 20-minute aim. Most of it is Verilator builds, lint of every module and whole-design synthesis, repeated for each planted fault.
 15. **A configuration write during data taking** reaches the processing domain one word per event, so an event can see old and new words mixed.
 
