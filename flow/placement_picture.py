@@ -6,7 +6,7 @@ import struct
 import sys
 import zlib
 
-TILE = re.compile(r"^\.tile R(\d+)C(\d+):(\S+)")
+TILE = re.compile(r"^\.tile (?:[A-Z0-9]+_)?R(\d+)C(\d+):(\S+)")
 SCALE = 3
 
 
@@ -30,11 +30,16 @@ def main():
     kind = None
     with open(sys.argv[1]) as handle:
         for line in handle:
+            if line.startswith(".tile_group"):
+                # Block RAM and multiplier settings span a group of tiles.
+                first = re.match(r"^\.tile_group (?:[A-Z0-9]+_)?R(\d+)C(\d+):(\S+)", line)
+                kind = (int(first.group(1)), int(first.group(2)), "MIB") if first else None
+                continue
             match = TILE.match(line)
             if match:
                 row, col, name = int(match.group(1)), int(match.group(2)), match.group(3)
-                kind = (row, col, "PLC" if name.startswith("PLC") else "MIB" if "EBR" in name or "DSP" in name
-                        or "MIB" in name else None)
+                kind = (row, col, "PLC" if name.startswith("PLC") else
+                        "MIB" if name.startswith("MIB") and ("EBR" in name or "DSP" in name) else None)
                 continue
             if kind and kind[2] and line.startswith(("enum:", "word:", "unknown:")):
                 used[kind] = used.get(kind, 0) + 1

@@ -33,3 +33,41 @@ mutate: 3 caught, 0 missed, 0 to leave the table
 ```
 
 The first attempt of the planted stage failed on the clean tree, because `BUILD=build` on the command line reached the unit testbench Makefiles and the engine bench looked for its model case in the wrong folder. The runner now leaves BUILD to each Makefile.
+
+## Routed result, seed 1, without region constraints
+
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed 1 --lpf flow/tau.lpf`, every clock constrained by the LPF and no allow-fail option. Placement took about 20 minutes and routing 54 minutes (`Router1 time 3215.99s`). nextpnr ends with 4 timing errors.
+
+| Clock | Achieved (MHz) | Target (MHz) | Result |
+|---|---|---|---|
+| clk_proc | 47.6 | 90 | fail |
+| clk_lane_l | 105.8 | 150 | fail |
+| clk_lane_r | 97.8 | 150 | fail |
+| clk_eth | 79.5 | 125 | fail |
+| rgmii_rxc (clk_eth_rx) | 135.3 | 125 | pass |
+| clk_ctrl | 71.4 | 40 | pass |
+| clk_mon | 144.3 | 62 | pass |
+
+| Resource | Used | Device | Requirements' estimate |
+|---|---|---|---|
+| LUT4 (TRELLIS_COMB) | 69,808 | 83,640 | 54,640 |
+| flip-flops | 54,466 | 83,640 | |
+| DP16KD | 147 | 208 | 140 |
+| MULT18X18D | 77 | 156 | 112 |
+| I/O | 60 | 365 | |
+| PLL | 4 | 4 | |
+
+Worst paths from `flow/pnr_report.py`:
+
+```
+posedge clk_ctrl -> posedge clk_proc: 23.58 ns, core.host.regs.state_reg.flop2 to core.counters.g_counter[5].counter_reg.flop1
+posedge clk_proc -> posedge clk_proc: 21.01 ns, core.lanes.reader.state_reg.flop2 to core.host.copy.gen_shadow[0].gen_field.word.flop1
+posedge clk_ctrl -> posedge clk_ctrl: 14.00 ns, core.host.regs.gen_copy[1].gen_slice[2].ram.block.ram to core.host.regs.upset_counter.flop1
+posedge clk_eth -> posedge clk_eth: 12.58 ns, core.host.mac_tx.state_reg.flop1 to core.host.eth_upset_counter.flop1
+```
+
+The critical path of every failing clock ends in a masked-upset counter or toggle (`counters.g_counter[5]`, the TMR mismatch counter of clk_proc, `lane_l_upset_toggle`, `lane_r_upset_toggle`, `eth_upset_counter`). Each protected register's parity compare was combinational, and the flags of hundreds of registers were ORed across the chip into one counter in the same clock: the clk_proc path is 7.2 ns of logic and 16.4 ns of routing through that tree. The fix, in the commit that follows this run, registers the mismatch flag inside every triplicated register, so the OR tree starts from flip-flops. It has not been placed and routed again in this session. clk_ctrl to clk_proc appears as a timed pair because both come from the processing PLL.
+
+![placement](placement.png)
+
+The picture (`flow/placement_picture.py` on the routed text configuration) shows used logic tiles in blue, darker where more of a tile's settings are used, and block RAM and multiplier tiles in red. The logic fills the device evenly, with no region left for the copies of the protected registers.
