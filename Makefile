@@ -118,13 +118,17 @@ ooc:
 	$(PYTHON) flow/ooc.py --units flow/ooc_units.txt --build $(OOC) --seeds "$(SEEDS)" --jobs $(JOBS) $(RTL)
 
 # PLACE AND ROUTE
+# The region constraints of flow/regions.py stall the placer's refinement on
+# the whole design, so they are applied only when PREPLACE names the script.
+PREPLACE ?=
+
 $(PNR)/inputs.sha: $(SYNTH)/$(TOP).json FORCE
-	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts flow/regions.py -s "$(SEED)" -s "$$($(NEXTPNR) --version 2>&1)"
+	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts flow/regions.py -s "$(SEED)" -s "$(PREPLACE)" -s "$$($(NEXTPNR) --version 2>&1)"
 
 $(PNR)/$(TOP).config: $(PNR)/inputs.sha
 	@mkdir -p $(PNR)
 	$(NEXTPNR) $(OPTS) --lpf $(LPF) --json $(SYNTH)/$(TOP).json --seed $(SEED) \
-	  --pre-place flow/regions.py --report $(PNR)/report.json --textcfg $@.tmp --log $(PNR)/nextpnr.log \
+	  $(if $(PREPLACE),--pre-place $(PREPLACE)) --report $(PNR)/report.json --textcfg $@.tmp --log $(PNR)/nextpnr.log \
 	  > /dev/null 2>&1 || { grep -E '^ERROR' $(PNR)/nextpnr.log; exit 1; }
 	$(PYTHON) flow/pnr_report.py $(PNR)/report.json $(PNR)/nextpnr.log | tee $(PNR)/summary.txt
 	mv $@.tmp $@

@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Figures below come from commit 3125028 unless a line names another, and from the runs recorded in `runs/`.
+Figures below come from commit 3125028 unless a line names another (the commits after it register the mismatch flag and move one table of reset values, and have passed lint, the unit tests and the top-level testbench but no new place and route), and from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
@@ -37,7 +37,7 @@ Figures below come from commit 3125028 unless a line names another, and from the
 | Recovery within 1 ms after a clock loss | open | logic part 62.4 µs in simulation, but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
 | Whole-design synthesis | met | 66,627 LUT4-equivalent (79.7 %), 54,466 FF, 147 DP16KD, 77 MULT18X18D (runs/04) |
 | Three kept copies per protected bit | met | 5,485 protected bits, 16,455 flip-flops, one kept voter each (runs/04) |
-| Place and route on the device | see runs/04 | |
+| Place and route on the device | placed and routed once, clocks open | seed 1, 69,808 LUT4 (83 %): clk_proc 47.6 / 90 MHz, clk_lane_l 105.8 / 150, clk_lane_r 97.8 / 150, clk_eth 79.5 / 125 fail; clk_ctrl 71.4 / 40, clk_mon 144.3 / 62, clk_eth_rx 135.3 / 125 pass (runs/04) |
 | Every clock met with a third of slack out of context | open | lane receiver 191 MHz against 200, clk_eth 89.5 MHz against 125 (runs/02) |
 | Upset campaigns | open | not built |
 | 90 % line coverage, netlist smoke test, four-state run | open | not built |
@@ -61,7 +61,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 Each item is open, with its reason.
 
 1. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is 62.4 µs in simulation.
-2. **Place and route has not met every clock.** See runs/04 for the achieved frequencies and worst paths of the first run, and which clocks miss.
+2. **Place and route has not met every clock.** The first routed run (seed 1, runs/04) misses clk_proc (47.6 MHz against 90), both lane clocks (105.8 and 97.8 against 150) and clk_eth (79.5 against 125). Each failing critical path ended in a masked-upset counter fed by the combinational mismatch tree of the triplicated registers. The mismatch flag is now registered in every triplicated register, which removes that tree from the paths, but the design has not been placed and routed again since. Hold is not reported separately, and seeds 2 to 4 have not been run to the end.
 3. **clk_eth misses 125 MHz out of context** (89.5 MHz). The path runs from the transmit state through the reply RAM address arithmetic in `eth_arp_udp`.
 4. **The lane receiver misses a third of slack** (191 MHz out of context against 200 MHz), and the seed finder misses its area target (4,268 against 4,000).
 5. **Upset campaigns are not built.** No simulation yet flips every protected flip-flop and every table word, or the datapath flip-flops on the path into the pileup history. Unit tests flip single RAM words, TMR copies of some registers and the DELAYF tap.
@@ -75,4 +75,5 @@ Each item is open, with its reason.
 13. **Physics:** seeding on EM2 alone loses about a third of 1-prong and more than half of 3-prong taus, and the default cuts were chosen before the grid energy was rounded and not tuned since (doc/physics.rst).
 14. **CI time** was about 54 minutes on this machine from a clean clone with an empty HOME (the first stage 15 minutes, the planted faults 39 minutes), above the 20-minute aim. Most of it is Verilator builds, lint of every module and whole-design synthesis, repeated for each planted fault.
 15. **A configuration write during data taking** reaches the processing domain one word per event, so an event can see old and new words mixed.
+16. **The three copies of a protected register are not placed in separate regions.** With the interleaved-band constraints of `flow/regions.py` nextpnr's refinement made no progress in 33 minutes on four seeds (runs/04), so the first routed run left them out. The copies are distinct cells, but their separation on the die is not enforced.
 
