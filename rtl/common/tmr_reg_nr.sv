@@ -22,6 +22,8 @@ module tmr_reg_nr #(
 
   assign q = vote;
 
-  // A single upset flips the parity of one copy.
-  assign mismatch = (^copy0 != ^copy1) || (^copy1 != ^copy2);
+  // A single upset flips the parity of one copy. The flag is registered,
+  // because the flags of every register are ORed across the chip into the
+  // upset counters, and that tree otherwise set the critical path of each clock.
+  always_ff @(posedge clk) mismatch <= (^copy0 != ^copy1) || (^copy1 != ^copy2);
 endmodule
