@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Figures below come from commit 3125028 unless a line names another (the commits after it register the mismatch flag and move one table of reset values, and have passed lint, the unit tests and the top-level testbench but no new place and route), and from the runs recorded in `runs/`.
+Figures below come from commit 3125028 unless a line names another (the commits after it register the mismatch flag and move one table of reset values, and have passed lint, every unit testbench and the top-level testbench (on e739071) but no new place and route), and from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|

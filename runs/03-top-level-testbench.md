@@ -29,3 +29,4 @@ disrupted frames differing in candidates only: 8
 The main run simulates 2,766 µs and the clock-loss run 1,454 µs. Every domain reset realigns in about 12 µs, the ctrl reset in 770 µs because the testbench reloads the whole configuration after it. The fraction of a bit period above 1,200 is the phase at which the lane models sample, the same for every event.
 The build took 8 minutes and the two runs 5 minutes on the loaded machine.
 On commit 209f906 (one shared voter per register, gain times weight in a DSP) the same pair of runs again gives 19 passed, 0 failed.
+On commit e739071 (mismatch flags registered) the pair again gives 19 passed, 0 failed, and every unit testbench passes.
