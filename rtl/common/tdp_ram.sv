@@ -1,7 +1,8 @@
 // True dual-port block RAM with one clock per port, read-first.
 module tdp_ram #(
   parameter int AW = 10,
-  parameter int DW = 18
+  parameter int DW = 18,
+  parameter bit OUTREG_B = 1'b0             // port B read data one more clock late, from the block's own register
 ) (
   input  logic          clk_a,
   input  logic          we_a,
@@ -20,7 +21,7 @@ module tdp_ram #(
   if (AW == 10 && DW == 18) begin : block
     DP16KD #(
       .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
-      .REGMODE_A("NOREG"), .REGMODE_B("NOREG"),
+      .REGMODE_A("NOREG"), .REGMODE_B(OUTREG_B ? "OUTREG" : "NOREG"),
       .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
       .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
       .GSR("DISABLED")
@@ -52,9 +53,17 @@ module tdp_ram #(
     if (we_a) mem[addr_a] <= wdata_a;
   end
 
+  logic [DW-1:0] read_b;
+
   always_ff @(posedge clk_b) begin
-    rdata_b <= mem[addr_b];
+    read_b <= mem[addr_b];
     if (we_b) mem[addr_b] <= wdata_b;
+  end
+
+  if (OUTREG_B) begin : output_register
+    always_ff @(posedge clk_b) rdata_b <= read_b;
+  end else begin : no_output_register
+    assign rdata_b = read_b;
   end
 `ifdef SYNTHESIS
   end

@@ -271,11 +271,11 @@ module deskew_reader
   assign idx_3    = pipe.idx[2];
   assign tag_3    = pipe.tag[2];
 
-  // The EBR words hold their SECDED bits, so an upset here is corrected.
+  // The EBR words hold their SECDED bits, so an upset here is corrected. The read data
+  // comes from each block's own output register, one clock after the address.
   logic [N_LANES-1:0][17:0] rdata;
 
-  always_ff @(posedge clk)
-    rdata <= ram_rdata;
+  assign rdata = ram_rdata;
 
   // CORRECTION
   logic [N_LANES-1:0][11:0] word;

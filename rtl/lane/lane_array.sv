@@ -131,7 +131,7 @@ module lane_array
     );
 
     // Port A is the lane's, port B the reader's. Only the sync map reads port A.
-    tdp_ram #(.AW(10), .DW(18)) deskew_ram (
+    tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1)) deskew_ram (
       .clk_a   (side_clk[SIDE]),
       .we_a    (wr_en[l]),
       .addr_a  (wr_addr[l]),

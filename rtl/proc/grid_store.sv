@@ -149,7 +149,7 @@ module grid_store
       assign bank  = x == 0 ? bank_a[b] : bank_b[b];
       assign group = x == 0 ? group_a : group_b;
 
-      tdp_ram #(.AW(10), .DW(18)) ram (
+      tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1)) ram (
         .clk_a   (clk),
         .we_a    (write_valid),
         .addr_a  ({2'd0, write_target, write_address}),
@@ -184,9 +184,10 @@ module grid_store
   end
 
   // RAM OUTPUT REGISTER
+  // Stage 2 is the block's own output register, which takes 1,152 flip-flops off the fabric.
   logic [1:0][N_BANKS-1:0][17:0] raw;
 
-  always_ff @(posedge clk) raw <= ram_out;
+  assign raw = ram_out;
 
   // CHECK AND CORRECT
   // An uncorrectable word reads as zero. Filler words are zero, so banks outside
