@@ -53,31 +53,51 @@ module table_port
 
   sync_bit request_sync (.clk(clk), .rst(rst), .d(treq_toggle), .q(request_seen));
 
+  // REQUEST CAPTURE
+  // The fields are loaded one cycle after the synchronized toggle is seen, when they
+  // have been stable for at least two cycles, and nothing else reads them. Only the
+  // load multiplexer of the three copies lies between clk_ctrl and these flip-flops.
+  typedef struct packed {
+    logic        write;
+    logic        scrub;
+    logic [19:0] addr;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t request;
+  logic     capture, request_mismatch;
+
+  tmr_reg #(.W($bits(request_t))) request_reg (
+    .clk(clk), .rst(rst), .en(capture), .d({treq_write, treq_scrub, treq_addr, treq_wdata}),
+    .q(request), .mismatch(request_mismatch)
+  );
+
   // DECODE
   logic [3:0]  block;
   logic [15:0] word;
   logic        to_gain, to_history, to_spy, to_counters, bad_address;
 
-  assign block = treq_addr[19:16];
-  assign word  = treq_addr[15:0];
+  assign block = request.addr[19:16];
+  assign word  = request.addr[15:0];
 
   always_comb begin
     to_gain     = block == 4'h1 && word < 16'd1536;
     // Entry 15 of each region and group is a spare word that only the scrubber visits.
-    to_history  = block == 4'h2 && word < 16'd256 && (word[3:0] != 4'hF || treq_scrub);
-    to_spy      = block == 4'h3 && word < 16'h1000 && !treq_scrub;
-    to_counters = block == 4'h3 && word[15:8] == 8'h80 && !treq_scrub;
+    to_history  = block == 4'h2 && word < 16'd256 && (word[3:0] != 4'hF || request.scrub);
+    to_spy      = block == 4'h3 && word < 16'h1000 && !request.scrub;
+    to_counters = block == 4'h3 && word[15:8] == 8'h80 && !request.scrub;
     bad_address = !(to_gain || to_history || to_spy || to_counters);
   end
 
-  assign mt_write = treq_write;
-  assign mt_scrub = treq_scrub;
+  assign mt_write = request.write;
+  assign mt_scrub = request.scrub;
   assign mt_addr  = word;
-  assign mt_wdata = treq_wdata;
+  assign mt_wdata = request.wdata;
 
   // CONTROL
   // Replies are written as {rdata, status, corrected} concatenations.
   typedef struct packed {
+    logic captured;
     logic busy;
   } ctrl_t;
 
@@ -100,12 +120,18 @@ module table_port
     done       = 1'b0;
     scrub_corrected = 1'b0;
     scrub_uncorr    = 1'b0;
+    capture         = 1'b0;
 
-    if (!ctrl.busy) begin
-      if (pending && bad_address) begin
+    if (!ctrl.captured) begin
+      if (pending) begin
+        capture            = 1'b1;
+        ctrl_next.captured = 1'b1;
+      end
+    end else if (!ctrl.busy) begin
+      if (bad_address) begin
         reply_next = {32'd0, BUS_BAD_ADDR, 1'b0};
         done       = 1'b1;
-      end else if (pending) begin
+      end else begin
         ctrl_next.busy = 1'b1;
       end
     end else if (to_gain && gain_ack) begin
@@ -123,9 +149,9 @@ module table_port
     end
 
     if (done) begin
-      ctrl_next.busy  = 1'b0;
-      scrub_corrected = treq_scrub && !bad_address && reply_next.corrected;
-      scrub_uncorr    = treq_scrub && !bad_address && reply_next.status == BUS_ECC;
+      ctrl_next       = '0;
+      scrub_corrected = request.scrub && !bad_address && reply_next.corrected;
+      scrub_uncorr    = request.scrub && !bad_address && reply_next.status == BUS_ECC;
     end
     toggle_next = done ? !toggle : toggle;
   end
@@ -153,5 +179,5 @@ module table_port
   assign tack_rdata     = reply.rdata;
   assign tack_status    = reply.status;
   assign tack_corrected = reply.corrected;
-  assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch;
+  assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch || request_mismatch;
 endmodule

@@ -152,9 +152,13 @@ module tb_tables;
   end
 
   // HOST HANDSHAKE, CONTROL SIDE
+  // While the processing domain is in reset the control side holds treq_toggle at
+  // 0, the reset value of tack_toggle, so a request raised then always sets it to 1.
+  // A request that cleared it would pass for its own acknowledge.
   task automatic bus(input bit write, input bit scrub, input logic [19:0] addr, input logic [31:0] wdata,
                      output logic [31:0] rdata, output logic [1:0] status, output bit corrected);
     @(negedge clk_ctrl);
+    if (rst) check(treq_toggle == 1'b0, "request raised during reset from the parked toggle");
     treq_write  = write;
     treq_scrub  = scrub;
     treq_addr   = addr;
@@ -179,6 +183,26 @@ module tb_tables;
     bit corrected;
     bus(1'b0, 1'b0, addr, '0, rdata, status, corrected);
   endtask
+
+  // HOLD OF THE REQUEST FIELDS
+  // The capture edge and the two clk_proc edges before it must see the same fields,
+  // so they last changed more than two cycles before the capture.
+  logic [53:0] request_fields, fields_before [2];
+  int          captures = 0, short_holds = 0;
+
+  assign request_fields = {treq_write, treq_scrub, treq_addr, treq_wdata};
+
+  always @(posedge clk) begin
+    if (port.capture) begin
+      captures++;
+      if (request_fields != fields_before[0] || request_fields != fields_before[1]) begin
+        short_holds++;
+        if (short_holds <= 5) $display("request %h captured within two cycles of a change", request_fields);
+      end
+    end
+    fields_before[1] = fields_before[0];
+    fields_before[0] = request_fields;
+  end
 
   // EVENT TRAFFIC
   // Event n has cell (lane, k) = (n * 131 + lane * 37 + k * 5) mod 4096 with
@@ -523,6 +547,8 @@ module tb_tables;
     // A request raised while the domain is in reset waits for the release.
     @(negedge clk);
     rst = 1'b1;
+    @(negedge clk_ctrl);
+    treq_toggle = 1'b0;
     fork
       bus_read(20'h10000 + 20'd77, rdata, status);
       begin
@@ -609,6 +635,9 @@ module tb_tables;
     check(&gain_uncorr_dp, "an index off the schedule is flagged");
     @(negedge clk);
     traffic = 1'b1;
+
+    check(captures > 0 && short_holds == 0,
+          $sformatf("request fields held two cycles before the capture, %0d captures, %0d short", captures, short_holds));
 
     check(!(port_mismatch || gain_mismatch || pileup_mismatch || spy_mismatch || counter_mismatch),
           "no TMR mismatch without upsets");
