@@ -485,8 +485,8 @@ Crossings
      - one retry per aborted swap
    * - ctrl, proc
      - table requests and replies
-     - toggle handshake, data held until acknowledged
-     - one request in flight
+     - toggle handshake, data held until acknowledged, request fields captured in clk_proc
+     - one request in flight, fields stable for two clk_proc cycles before the capture
    * - lane, ctrl
      - counter event toggles, locked level, voted tap
      - sync_bit and edge detect; tap sampled while locked
@@ -725,6 +725,7 @@ Pileup and tables
 - The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
 - After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
 - Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
+- The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and every decode and target reads the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
 
 Configuration changes
 ---------------------

@@ -32,7 +32,7 @@ def main(mutation_file, build, make_dir, target, only=""):
         with open(os.path.join(copy, "run.log"), "w") as log:
             code = subprocess.run(
                 ["make", "-C", make_dir, target, "RTL_ROOT=" + copy, "BUILD=" + os.path.join(copy, "build"),
-                 "JOBS=6"], stdout=log, stderr=subprocess.STDOUT).returncode
+                 "JOBS=" + os.environ.get("JOBS", "6")], stdout=log, stderr=subprocess.STDOUT).returncode
         lines = open(os.path.join(copy, "run.log")).read().splitlines()
         tail = [l for l in lines if " passed, " in l]
         if code == 0:
