@@ -1,4 +1,4 @@
-// Eight candidate engines on the window stream, seed i in engine i mod 8.
+// Eight candidate engines on the window stream, seed i in engine i mod 8 behind front end i mod 4.
 module engine_array
   import tau_pkg::*;
 (
@@ -65,8 +65,8 @@ module engine_array
   assign emf_max_all = cfg.emf_max;
 
   // SEED SETTINGS
-  // Registered in the part-0 cycle and taken by the engine in the part-1
-  // cycle, so the list and region muxes do not reach all eight engines in one cycle.
+  // Registered in the part-0 cycle and taken by the engine and its front end in the
+  // part-1 cycle, so the list and region muxes do not reach all eight engines in one cycle.
   logic             info_valid;
   logic [3:0]       info_eta;
   logic [4:0]       info_phi;
@@ -86,6 +86,35 @@ module engine_array
     info_emf_max <= emf_max_all[region];
   end
 
+  // FRONT ENDS
+  // Front end f captures and walks the windows of seeds f, f + 4, f + 8 and
+  // f + 12, one every eight cycles, for engines f and f + 4.
+  localparam int N_FRONTS = 4;
+
+  logic [N_FRONTS-1:0][15:0] step_em;
+  logic [N_FRONTS-1:0][13:0] step_had;
+  logic [N_FRONTS-1:0][3:0]  step_em_cells;
+  logic [N_FRONTS-1:0][1:0]  step_had_cells;
+  logic [N_FRONTS-1:0]       step_full;
+
+  for (genvar f = 0; f < N_FRONTS; f++) begin : front
+    logic front_reset;
+
+    reset_sync local_reset (.clk, .request(rst), .rst(front_reset));
+
+    engine_front #(.INDEX(2'(f))) unit (
+      .clk, .rst(front_reset),
+      .win_valid, .win_seed, .win_part, .win_a, .win_b,
+      .seed_eta  (info_eta),
+      .seed_phi  (info_phi),
+      .em_part   (step_em[f]),
+      .had_part  (step_had[f]),
+      .em_cells  (step_em_cells[f]),
+      .had_cells (step_had_cells[f]),
+      .full      (step_full[f])
+    );
+  end
+
   // ENGINES
   logic [N_ENGINES-1:0]            done;
   logic [N_ENGINES-1:0][3:0]       done_seed;
@@ -102,27 +131,32 @@ module engine_array
     /* verilator lint_off PINCONNECTEMPTY */
     cand_engine #(.INDEX(3'(e))) unit (
       .clk, .rst(engine_reset),
-      .core_d2      (cfg.core_d2),
-      .iso_d2       (cfg.iso_d2),
-      .win_valid, .win_seed, .win_part, .win_a, .win_b,
-      .seed_valid   (info_valid),
-      .seed_eta     (info_eta),
-      .seed_phi     (info_phi),
-      .seed_rho     (info_rho),
-      .seed_calib   (info_calib),
-      .seed_et_min  (info_et_min),
-      .seed_iso_max (info_iso_max),
-      .seed_emf_min (info_emf_min),
-      .seed_emf_max (info_emf_max),
-      .res_valid    (done[e]),
-      .res_seed     (done_seed[e]),
-      .res          (done_res[e]),
-      .sum_valid    (),
-      .sum_seed     (),
-      .sum_core     (),
-      .sum_ring     (),
-      .count_core   (),
-      .count_ring   ()
+      .core_d2        (cfg.core_d2),
+      .iso_d2         (cfg.iso_d2),
+      .win_valid, .win_seed, .win_part,
+      .step_em        (step_em[e % N_FRONTS]),
+      .step_had       (step_had[e % N_FRONTS]),
+      .step_em_cells  (step_em_cells[e % N_FRONTS]),
+      .step_had_cells (step_had_cells[e % N_FRONTS]),
+      .step_full      (step_full[e % N_FRONTS]),
+      .seed_valid     (info_valid),
+      .seed_eta       (info_eta),
+      .seed_phi       (info_phi),
+      .seed_rho       (info_rho),
+      .seed_calib     (info_calib),
+      .seed_et_min    (info_et_min),
+      .seed_iso_max   (info_iso_max),
+      .seed_emf_min   (info_emf_min),
+      .seed_emf_max   (info_emf_max),
+      .res_valid      (done[e]),
+      .res_seed       (done_seed[e]),
+      .res            (done_res[e]),
+      .sum_valid      (),
+      .sum_seed       (),
+      .sum_core       (),
+      .sum_ring       (),
+      .count_core     (),
+      .count_ring     ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end

@@ -3,18 +3,18 @@ BUILD  := $(ROOT)/build/unit/engine
 PKGS   := $(ROOT)/rtl/common/tau_pkg.sv $(ROOT)/rtl/common/secded_pkg.sv
 COMMON := $(PKGS) $(filter-out $(PKGS),$(wildcard $(ROOT)/rtl/common/*.sv))
 RTL    ?= $(ROOT)/rtl
-UNIT   = $(RTL)/proc/cand_engine.sv $(RTL)/proc/engine_array.sv
+UNIT   = $(RTL)/proc/engine_front.sv $(RTL)/proc/cand_engine.sv $(RTL)/proc/engine_array.sv
 # The benches run for a second or two, so the C++ is built without optimisation,
 # which cuts the build of tb_engine from about five minutes to one.
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
-TESTS  := lint lint_tb_engine engine trace_smoke trace_rules
+TESTS  := lint lint_tb_engine engine spacing trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
 ARRAY  := edges saturation ratios cuts pileup d2 density density_mid counts back_to_back random
 TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trace_smoke array_trace_rules selftest
 
-.PHONY: all lint_tb_engine lint_tb_array lint engine selftest mutants array_mutants timing FORCE
+.PHONY: all lint_tb_engine lint_tb_array lint engine spacing selftest mutants array_mutants timing FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -42,6 +42,12 @@ lint_tb_engine:
 
 engine: $(BUILD)/engine/tb
 	$(BUILD)/engine/tb
+
+# The front ends' spacing check must stop the run when a window lands in step 6 of the walk before it.
+spacing: $(BUILD)/engine/tb
+	! $(BUILD)/engine/tb +crowd_event=2 > $(BUILD)/spacing_run.log 2>&1
+	grep "engine_front 0: seed 4 part 0 arrives in step 6 of the previous walk" $(BUILD)/spacing_run.log
+	@echo "RESULT PASS"
 
 # The model's trace of a committed case, run on a copy outside the tree.
 trace_%: FORCE $(BUILD)/engine/tb

@@ -398,6 +398,7 @@ module tb_engine;
   // formatter needs well inside the 90-cycle event.
   int start_cycle = 0, cycle = 0, latency_worst = 0;
   int latency_limit = 72;                        // win_start one cycle early on alternate events
+  int crowd_event = -1;
 
   always @(posedge clk) begin
     cycle++;
@@ -414,6 +415,7 @@ module tb_engine;
     rst <= 1'b0;
     open_vectors();
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("crowd_event=%d", crowd_event));
     for (int n = 0; n < (from_trace ? vector_events : EVENTS); n++) begin
       @(posedge clk);
       if (from_trace) trace_event();
@@ -424,12 +426,23 @@ module tb_engine;
         @(posedge clk);
         win_start = 1'b0;
       end
-      for (int s = 0; s < 16; s++)
+      for (int slot = 0; slot < 16; slot++) begin
+        int s;
+        s = slot;
+        // With +crowd_event=N, seed 4 of event N comes after an idle cycle in
+        // place of seed 3, so its part-0 window lands in step 6 of seed 0.
+        if (n == crowd_event && slot == 3) begin
+          win_valid = 1'b0;
+          @(posedge clk);
+          s = 4;
+        end else if (n == crowd_event && slot == 4)
+          s = 3;
         for (int part = 0; part < 2; part++) begin
-          win_start = (n % 2 == 0) && s == 0 && part == 0;
+          win_start = (n % 2 == 0) && slot == 0 && part == 0;
           drive_window(s, part);
           @(posedge clk);
         end
+      end
       win_start = 1'b0;
       win_valid = 1'b0;
       // The density moves on at the next status, before the last results are out.
