@@ -223,3 +223,38 @@ The single engine of A1 was replaced by eight sequential engines, seed i to engi
      - low
      - Result words swap together at the read of cell 0 of the next event, which falls outside every engine's walk (specification, "Configuration changes").
      - Top-level config_change test.
+
+Shared front ends
+-----------------
+
+The window capture and lane walk of the eight engines moved into four front ends, each serving seeds f, f + 4, f + 8 and f + 12 for engines f and f + 4 (specification, "Engines and outputs"), because the eight-engine image did not route at 87.5 % of the LUTs. The window and engine text was reviewed once from the requirements and that text alone. Five of the nine findings were already answered by other parts of the specification that the review did not see: the result words of a configuration change swap outside every walk (E10), an invalid seed captures zeros and makes a no-data result (E3), an engine's result register is zero outside its own cycle, the proc reset is defined in the reset stages table (E8), and the ratio bound is a signed difference (E1). The other four are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1
+     - An upset that clears one bit of an engine's schedule loses that seed's result, so the formatter never writes the event and the transmitter reads the slot of the same tag from 16 events before.
+     - medium
+     - No change. The transmitter writes every header back as invalid after reading it, so an unwritten slot reads as missing, the event goes out as no-data and is counted as late. Only the event in flight is spoiled.
+     - Open. The datapath upset campaign does not yet flip the engine schedules.
+   * - F2
+     - The hadronic-leakage veto may grow the candidate engines by a tenth, but the front ends now hold the per-cell lanes that a veto on single HAD cells would need.
+     - low
+     - The veto baseline is one engine plus half a front end (specification, "Engines and outputs", and the unit area record), and a veto that needs single cells is placed in the front end and counted against the same tenth.
+     - Unit synthesis of cand_engine and engine_front.
+   * - F3
+     - A flip in a captured window word changes one seed's sums by up to 2,048 and is not counted. These 4,080 flip-flops are the largest unchecked store in the datapath.
+     - low
+     - No change. The requirements allow a datapath upset to spoil the event in flight, and the words are rewritten for every seed. Listed as a weakness.
+     - None.
+   * - F4
+     - The sharing needs at least 32 cycles between two win_start strobes, and only a simulation check guards it.
+     - low
+     - No change. win_start follows the reader's event strobe, whose period is 90 cycles, so the spacing cannot fall below 90. The simulation check in every front end stops a run whose window for it arrives during steps 1 to 6 of its previous seed.
+     - Engine array spacing test, which sees the check fire on a window moved into the walk.
