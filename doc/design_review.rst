@@ -246,7 +246,7 @@ The window capture and lane walk of the eight engines moved into four front ends
    * - F2
      - The hadronic-leakage veto may grow the candidate engines by a tenth, but the front ends now hold the per-cell lanes that a veto on single HAD cells would need.
      - low
-     - The veto baseline is one engine plus half a front end (specification, "Engines and outputs", and the unit area record), and a veto that needs single cells is placed in the front end and counted against the same tenth.
+     - The veto baseline is one engine plus half a front end, 1,130 LUT4-equivalent, 1,350 flip-flops and 6 MULT18X18D in the unit area record. A veto that needs single cells goes in the front end and is counted against the same tenth.
      - Unit synthesis of cand_engine and engine_front.
    * - F3
      - A flip in a captured window word changes one seed's sums by up to 2,048 and is not counted. These 4,080 flip-flops are the largest unchecked store in the datapath.
