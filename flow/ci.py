@@ -1,50 +1,95 @@
 #!/usr/bin/env python3
-"""Run the CI checks, independent ones side by side, and close with a count of passed and failed checks."""
+"""Run the CI checks, each as soon as the checks it waits for have ended, and close with a count of passed and failed checks."""
 
+import os
 import subprocess
 import sys
+import threading
 import time
-from concurrent.futures import ThreadPoolExecutor
 
-# Each stage runs its groups side by side; a group runs its targets in order.
-# Checks after a failed synthesis still run, and fail on their own.
-STAGES = [
-    [["pins-check", "flow-test", "lint", "model-test", "four-state"], ["unit"], ["sim"], ["synth"]],
-    [["tmr-check", "lpf-check", "pack"]],
-    [["planted"]],
-]
+# TARGETS
+# A target starts when every target it waits for has ended, passed or failed,
+# so the checks after a failed synthesis still run and fail on their own.
+# planted runs its clean-tree checks in this checkout, so it waits for every
+# target that writes the same build folders.
+WAITS_FOR = {
+    "sim": [],
+    "synth": [],
+    "unit": [],
+    "lint": [],
+    "four-state": [],
+    "model-test": [],
+    "flow-test": [],
+    "pins-check": [],
+    "tmr-check": ["synth"],
+    "lpf-check": ["synth"],
+    "pack": ["synth"],
+    "planted": ["synth", "lint", "unit", "pack", "pins-check"],
+}
+
+# JOB COUNTS
+# The top-level build and the unit benches lie on the two longest paths. The
+# build gets 10 compile jobs, and the short checks beside them run at low
+# priority so that they only take idle cores.
+VARIABLES = {"sim": ["JOBS=10"]}
+NICE = {"lint": 10, "four-state": 10, "model-test": 10, "flow-test": 10}
 
 
 def run(target):
     started = time.time()
+    command = ["make", "--no-print-directory", target, *VARIABLES.get(target, [])]
+    if target in NICE:
+        command = ["nice", "-n", str(NICE[target]), *command]
     with open(f"build/ci_{target}.log", "w") as log:
-        code = subprocess.run(["make", "--no-print-directory", target], stdin=subprocess.DEVNULL,
-                              stdout=log, stderr=subprocess.STDOUT).returncode
+        code = subprocess.run(command, stdin=subprocess.DEVNULL, stdout=log,
+                              stderr=subprocess.STDOUT).returncode
     seconds = time.time() - started
-    print(f"=== {target}: {'passed' if code == 0 else 'FAILED'} in {seconds:.0f} s", flush=True)
+    print(f"=== {target}: {'passed' if code == 0 else 'FAILED'} in {seconds:.0f} s "
+          f"(ended at {time.time() - START:.0f} s, load {os.getloadavg()[0]:.1f})", flush=True)
     if code != 0:
         with open(f"build/ci_{target}.log") as log:
             print("".join(log.readlines()[-40:]), flush=True)
-    return target, code, seconds
+    return code, started - START, seconds
+
+
+START = time.time()
 
 
 def main():
     subprocess.run(["mkdir", "-p", "build"], check=True)
-    wanted = set(sys.argv[1:])
-    results = []
-    for stage in STAGES:
-        groups = [[t for t in group if not wanted or t in wanted] for group in stage]
-        groups = [group for group in groups if group]
-        with ThreadPoolExecutor(max_workers=max(1, len(groups))) as pool:
-            for found in pool.map(lambda group: [run(t) for t in group], groups):
-                results += found
+    wanted = [t for t in WAITS_FOR if not sys.argv[1:] or t in sys.argv[1:]]
+    unknown = [t for t in sys.argv[1:] if t not in WAITS_FOR]
+    if unknown:
+        print(f"ci: no CI target {' '.join(unknown)}")
+        print("0 passed, 1 failed")
+        return 1
+
+    ended = {target: threading.Event() for target in wanted}
+    results = {}
+
+    def worker(target):
+        for other in WAITS_FOR[target]:
+            if other in ended:
+                ended[other].wait()
+        try:
+            results[target] = run(target)
+        finally:
+            ended[target].set()
+
+    threads = [threading.Thread(target=worker, args=(target,)) for target in wanted]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
 
     print()
-    for target, code, seconds in results:
-        print(f"{target:<12} {'passed' if code == 0 else 'FAILED':<7} {seconds:>7.0f} s")
-    passed = sum(1 for _, code, _ in results if code == 0)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    return 0 if results and passed == len(results) else 1
+    print(f"{'target':<12} {'result':<7} {'start':>7} {'time':>7}")
+    for target in wanted:
+        code, start, seconds = results.get(target, (1, 0, 0))
+        print(f"{target:<12} {'passed' if code == 0 else 'FAILED':<7} {start:>5.0f} s {seconds:>5.0f} s")
+    passed = sum(1 for target in wanted if results.get(target, (1,))[0] == 0)
+    print(f"{passed} passed, {len(wanted) - passed} failed")
+    return 0 if wanted and passed == len(wanted) else 1
 
 
 if __name__ == "__main__":

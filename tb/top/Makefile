@@ -38,16 +38,45 @@ THREADS ?= 1
 SELFTEST_JOBS ?= 4
 CLKDIVF ?= clkdivf_phase
 
+# SHARDS
+# The main run and the clock-loss run are each cut into shards of the same binary, which run
+# side by side. Every shard does its own power-up, configuration load, alignment and case
+# play (about 870 us), then the tests that its +only names. The control reset reloads the
+# whole configuration, so it sets the length of the longest shard, and the others are
+# filled up to about that length. summary.sh fails the run when a test of MAIN_TESTS or
+# PHASE1_TESTS has no result line in any log of its run.
+MAIN_TESTS    := latency case_files config_load alignment case_outputs spy counters lane_counters \
+                 host_traffic reset_eth first_eth reset_lane_left window_lane_left reset_lane_right \
+                 window_lane_right reset_proc window_proc first_proc reset_ctrl window_ctrl first_ctrl \
+                 clock_loss config_change
+PHASE1_TESTS  := latency case_files config_load alignment case_outputs lane_counters clock_loss \
+                 lane_late_join lane_beyond_skew
+MAIN_SHARDS   := spy,lane_counters,host_traffic,reset_eth reset_ctrl \
+                 reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change
+PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join
+MAIN_LOGS     := $(foreach n,$(shell seq $(words $(MAIN_SHARDS))),$(BUILD)/ci_main$(n).log)
+PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_phase1_$(n).log)
+
+# A shard's log ends with its exit code and wall time
+shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(2) > $(1) 2>&1; \
+          echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
+
 .PHONY: ci long selftest badinput lint clean
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/ci_*.log
-	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(SMOKE) +test=ci +$(CLKDIVF)=0 +seed=1 +change_case=$(CHANGE) \
-	     +spy=$(BUILD)/spy/smoke.txt \
-	     > ci_main.log 2>&1; echo "exit $$?" >> ci_main.log ) & \
-	 ( cd $(BUILD) && ./rtl/Vtb_top +case=$(SMOKE) +test=clockloss +$(CLKDIVF)=1 +seed=2 \
-	     > ci_phase1.log 2>&1; echo "exit $$?" >> ci_phase1.log ) & \
+	@n=0; \
+	 for only in $(MAIN_SHARDS); do \
+	   n=$$((n + 1)); \
+	   $(call shard,ci_main$$n.log,+test=ci +only=$$only +$(CLKDIVF)=0 +seed=1 +change_case=$(CHANGE) \
+	     +spy=$(BUILD)/spy/smoke.txt) & \
+	 done; \
+	 n=0; \
+	 for only in $(PHASE1_SHARDS); do \
+	   n=$$((n + 1)); \
+	   $(call shard,ci_phase1_$$n.log,+test=clockloss +only=$$only +$(CLKDIVF)=1 +seed=2) & \
+	 done; \
 	 wait
-	@sh summary.sh $(BUILD)/ci_main.log $(BUILD)/ci_phase1.log
+	@sh summary.sh -r "$(MAIN_TESTS)" $(MAIN_LOGS) -r "$(PHASE1_TESTS)" $(PHASE1_LOGS)
 
 long: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/long.txt
 	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=long +$(CLKDIVF)=0 +seed=3 +change_case=$(CHANGE) \
@@ -76,15 +105,38 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 
 # DEVICE BUILD
 # A missing top level or host model is a failed build, never a skipped test.
+# The main initial block of tb_top, with every task inlined, is a single function of about
+# 15 MB of C++ that takes gcc longer at -Os than the whole model. Its file is taken out of
+# its compile group and built at -O0. The block mostly waits, so the simulation speed does
+# not depend on it. When the largest file of tb_top holds anything else, or no group holds
+# it, the model is built as generated.
+MAIN_OPT   := -O0
+USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
+
 $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(RTL_FILES) $(UPSET_FILES)
 	@test -f $(ROOT)/rtl/top/tau_top.sv || { echo "rtl/top/tau_top.sv is missing"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@test -f $(ROOT)/tb/common/rgmii_host.sv || { echo "tb/common/rgmii_host.sv is missing"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(BUILD)/rtl
-	$(VERILATOR) --threads $(THREADS) --vpi -Wno-MULTITOP --prefix Vtb_top --Mdir $(BUILD)/rtl/obj -o ../Vtb_top \
+	$(patsubst --binary,--cc --exe --main,$(VERILATOR)) --threads $(THREADS) --vpi -Wno-MULTITOP \
+	  --prefix Vtb_top --Mdir $(BUILD)/rtl/obj -o ../Vtb_top \
 	  $(RTL_FILES) $(TB_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
 	  echo "0 passed, 1 failed"; exit 1; }
+	@cd $(BUILD)/rtl/obj || exit 1; \
+	 main=$$(ls -S Vtb_top_tb_top__[0-9]*.cpp | grep -v Slow | head -1); \
+	 group=$$(grep -l "^#include \"$$main\"" Vtb_top_vm_classes_[0-9]*.cpp 2>/dev/null); \
+	 bodies=$$(grep '^[A-Za-z].*) {$$' "$$main" 2>/dev/null); \
+	 if [ $$(echo "$$bodies" | wc -l) = 1 ] && [ $$(echo $$group | wc -w) = 1 ] && \
+	    echo "$$bodies" | grep -q '^VlCoroutine Vtb_top_tb_top___eval_initial__TOP__tb_top__'; then \
+	   echo "$$main: $(MAIN_OPT), out of $$group" | tee -a ../build.log; \
+	   sed -i "/^#include \"$$main\"/d" $$group; \
+	   extra="VM_USER_CLASSES=$(USER_CLASS) $${main%.cpp}"; \
+	   $(MAKE) -f Vtb_top.mk -j $(JOBS) "$$extra" --eval="$${main%.cpp}.o: OPT_FAST = $(MAIN_OPT)" >> ../build.log 2>&1; \
+	 else \
+	   echo "no single main block file found, the model is built as generated" | tee -a ../build.log; \
+	   $(MAKE) -f Vtb_top.mk -j $(JOBS) >> ../build.log 2>&1; \
+	 fi || { tail -30 ../build.log; echo "0 passed, 1 failed"; exit 1; }
 
 # STAND-IN BUILD
 # The stand-in replays expected.txt at the pins, so the testbench can be checked on its own,

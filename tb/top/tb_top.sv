@@ -628,6 +628,20 @@ module tb_top;
   bit     host_up;
   string  test_set;
   int     replay_count;
+  string  only [$];                               // from +only, every test when empty
+
+  // A name of a pair selects both tests, because one sequence drives them.
+  function automatic string pair_lead(input string name);
+    if (name == "counters") return "spy";
+    if (name == "lane_beyond_skew") return "lane_late_join";
+    return name;
+  endfunction
+
+  function automatic bit selected(input string name);
+    if (only.size() == 0) return 1'b1;
+    foreach (only[i]) if (pair_lead(only[i]) == pair_lead(name)) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // The control reset is issued during zero frames, so the lane counters it clears are not
   // refilled by case events before they are read.
@@ -773,19 +787,21 @@ module tb_top;
   endtask
 
   task automatic host_tests();
-    begin_test("lane_counters");
-    check_counters("after the case", 1);
+    if (selected("lane_counters")) begin
+      begin_test("lane_counters");
+      check_counters("after the case", 1);
+    end
 
     if (test_set == "ci" || test_set == "long") begin
-      host_traffic();
-      domain_reset("eth", CMD_ETH, REG_IDENTITY, 1'b0, 0);
-      domain_reset("lane_left", CMD_LANE_L, REG_LANE_BASE, 1'b1, 1);
-      domain_reset("lane_right", CMD_LANE_R, REG_LANE_BASE + 8*16, 1'b1, 1);
-      domain_reset("proc", CMD_PROC, GAIN_BASE + 32'h2FF, 1'b1, 1);
-      domain_reset("ctrl", CMD_CTRL, 32'h120, 1'b1, 2);
+      if (selected("host_traffic")) host_traffic();
+      if (selected("reset_eth")) domain_reset("eth", CMD_ETH, REG_IDENTITY, 1'b0, 0);
+      if (selected("reset_lane_left")) domain_reset("lane_left", CMD_LANE_L, REG_LANE_BASE, 1'b1, 1);
+      if (selected("reset_lane_right")) domain_reset("lane_right", CMD_LANE_R, REG_LANE_BASE + 8*16, 1'b1, 1);
+      if (selected("reset_proc")) domain_reset("proc", CMD_PROC, GAIN_BASE + 32'h2FF, 1'b1, 1);
+      if (selected("reset_ctrl")) domain_reset("ctrl", CMD_CTRL, 32'h120, 1'b1, 2);
     end
-    clock_loss();
-    if (test_set == "clockloss" || test_set == "long") lane_skew_tests();
+    if (selected("clock_loss")) clock_loss();
+    if ((test_set == "clockloss" || test_set == "long") && selected("lane_late_join")) lane_skew_tests();
   endtask
 
 `include "config_change.svh"
@@ -808,6 +824,19 @@ module tb_top;
 
     // Case files
     begin_test("case_files");
+    begin
+      string names;
+      if ($value$plusargs("only=%s", names)) begin
+        for (int i = 0; i < names.len(); i++) if (names.getc(i) == ",") names.putc(i, " ");
+        split(names, only);
+        if (only.size() == 0) fail("+only names no test");
+        foreach (only[i])
+          if (!(only[i] inside {"spy", "counters", "lane_counters", "host_traffic", "reset_eth",
+                                "reset_lane_left", "reset_lane_right", "reset_proc", "reset_ctrl",
+                                "clock_loss", "lane_late_join", "lane_beyond_skew", "config_change"}))
+            fail($sformatf("+only names %s, which is no test after the case play", only[i]));
+      end
+    end
     if (case_dir == "") fail("no +case=<directory>");
     errors += read_config({case_dir, "/config.txt"});
     errors += read_lanes({case_dir, "/lanes.txt"});
@@ -879,7 +908,7 @@ module tb_top;
 
       begin_test("case_outputs");
       strict_from = frame_now() + 2;
-      if (host_up && (test_set == "ci" || test_set == "long")) begin
+      if (host_up && (test_set == "ci" || test_set == "long") && selected("spy")) begin
         counts_t start_counts;
         spy_test = add_test("spy");
         counters_test = add_test("counters");
@@ -902,11 +931,12 @@ module tb_top;
           rest = '{"spy", "counters", "lane_counters", "host_traffic", "reset_eth", "reset_lane_left",
                    "reset_lane_right", "reset_proc", "reset_ctrl", "clock_loss"};
         foreach (rest[i]) begin
+          if (!selected(rest[i])) continue;
           begin_test(rest[i]);
           fail("not run, the host port did not answer");
         end
       end
-      if (test_set != "clockloss") config_change();
+      if (test_set != "clockloss" && selected("config_change")) config_change();
     end
 
     // Summary
