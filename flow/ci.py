@@ -30,9 +30,10 @@ WAITS_FOR = {
 # JOB COUNTS
 # The top-level build and the unit benches lie on the two longest paths. The
 # build gets 10 compile jobs, and the short checks beside them run at low
-# priority so that they only take idle cores.
+# priority so that they only take idle cores. four-state keeps its priority,
+# because its run has a wall-clock time-out that a starved run can reach.
 VARIABLES = {"sim": ["JOBS=10"]}
-NICE = {"lint": 10, "four-state": 10, "model-test": 10, "flow-test": 10}
+NICE = {"lint": 10, "model-test": 10, "flow-test": 10}
 
 
 def run(target):
