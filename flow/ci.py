@@ -29,11 +29,12 @@ WAITS_FOR = {
 
 # JOB COUNTS
 # The top-level build and the unit benches lie on the two longest paths. The
-# build gets 10 compile jobs, and the short checks beside them run at low
-# priority so that they only take idle cores. four-state keeps its priority,
-# because its run has a wall-clock time-out that a starved run can reach.
+# build gets 10 compile jobs, and lint and the flow tests run at low priority
+# so that they only take idle cores. four-state and model-test keep their
+# priority, because each holds a wall-clock limit (the run's 600 s time-out,
+# 300 s for the 10,000-event model run) that a starved run reaches.
 VARIABLES = {"sim": ["JOBS=10"]}
-NICE = {"lint": 10, "model-test": 10, "flow-test": 10}
+NICE = {"lint": 10, "flow-test": 10}
 
 
 def run(target):
