@@ -129,7 +129,87 @@ Stages
      - clears the stage folders and runs ``release``
      -
 
-``make ci`` runs the CI subset through ``flow/ci.py`` and closes with a line ``N passed, N failed``.
+Continuous integration
+----------------------
+
+``.ci/run`` checks that the tools are on the path and calls ``make ci``, which runs ``flow/ci.py``. Each target starts as soon as every target it waits for has ended, passed or failed, so the checks after a failed synthesis still run and fail on their own. The run closes with the start and run time of every target and a line ``N passed, N failed``. A target name that ``flow/ci.py`` does not know fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Waits for
+   * - ``sim``, ``synth``, ``unit``, ``lint``, ``four-state``, ``model-test``, ``flow-test``, ``pins-check``
+     - nothing
+   * - ``tmr-check``, ``lpf-check``, ``pack``
+     - ``synth``
+   * - ``planted``
+     - ``synth``, ``lint``, ``unit``, ``pack``, ``pins-check``
+
+``planted`` runs a check that fails on a mutant once more on the clean tree, in the checkout itself, so it waits for every target that writes the same build folders. It does not wait for ``sim``.
+
+The top-level model is built with 10 compile jobs (``JOBS=10``), which leaves cores for synthesis and the unit benches. Lint and the flow tests run at nice 10, so they only take cores that the longer targets leave idle. The four-state run and the model tests keep their priority, because each holds a wall-clock limit (the 600 s time-out of the run, 300 s for the 10,000-event model run) that a starved run reaches. The unit benches all start at once, each with its own job count.
+
+tb_top's main initial block, with every task inlined, is one function of about 15 MB of C++. In the build of a628bd1 at ``-j 6`` (load average 13 to 34) gcc spent 21 minutes at the default ``-Os`` on the compile group that holds it, against about 4 minutes for each of the other groups. ``tb/top/Makefile`` therefore verilates without building, takes that file out of its group and compiles it at ``-O0`` (63 s alone), then builds the rest as generated. The block spends its time waiting on the pins, so its code speed matters little. Only a file that holds nothing but a tb_top initial block is moved, and otherwise the model is built as generated.
+
+``sim`` runs the top-level sequences as four shards of the same binary, described in the verification plan. The longest shard sets the length of the target. Four simulations leave cores for the short upset draw, which needs the model of ``sim`` and the netlist of ``synth`` and can start when both have ended.
+
+Measured times
+~~~~~~~~~~~~~~
+
+We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commit 4335732. The machine was shared with other jobs, at a load average of 15 to 38 during the run (21 at the start), so the times are longer than on an idle machine. The run took 1,720 s and failed one check, reset_lane_left in the third ``sim`` shard (see the verification plan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Start
+     - Time
+     - Result
+   * - ``sim``
+     - 0 s
+     - 1,671 s
+     - failed, 41 tests passed and 1 failed
+   * - ``synth``
+     - 0 s
+     - 929 s
+     - passed
+   * - ``unit``
+     - 0 s
+     - 1,094 s
+     - passed
+   * - ``lint``
+     - 0 s
+     - 936 s
+     - passed
+   * - ``four-state``
+     - 0 s
+     - 175 s
+     - passed
+   * - ``model-test``
+     - 0 s
+     - 194 s
+     - passed
+   * - ``flow-test``
+     - 0 s
+     - 856 s
+     - passed
+   * - ``pins-check``
+     - 0 s
+     - 0 s
+     - passed
+   * - ``tmr-check``, ``lpf-check``, ``pack``
+     - 929 s
+     - 4 s, 5 s, 19 s
+     - passed
+   * - ``planted``
+     - 1,094 s
+     - 624 s
+     - passed, 3 caught
+
+The longest path was ``sim``: verilation ended at 439 s and the model at 759 s, then the four shards took 817 to 912 s. ``unit`` followed by ``planted`` ended at 1,718 s, 47 s later, and is the next path. In the unit stage the grid, host and pileup benches took longest, and in ``planted`` both RTL rows rebuild the host bench. Lint and the flow tests ran niced and took their time from idle cores.
+
+Before these changes, with each target run alone on the same machine at commit a628bd1 (load average 8 to 34), the model build took 1,487 s at ``-j 6`` and the unsharded main run 1,670 s, so ``sim`` alone came to about 53 minutes, followed by the netlist checks and 692 s of ``planted``.
 
 Multiboot flash image
 ---------------------

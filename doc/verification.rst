@@ -103,7 +103,39 @@ The quarter-bit placement of the reference lanes keeps output edges on the bunch
 Tests
 ~~~~~
 
-``make -C tb/top`` builds the testbench with the design into ``build/tb_top`` and runs two simulations in parallel: the full sequence with ``+clkdivf_phase=0`` and the clock-loss sequence with ``+clkdivf_phase=1``. ``make -C tb/top long`` runs the same pair on the long case with every replay at full length. Each ends with one line ``N passed, N failed`` and exits non-zero on any failure. A simulation that ends without its summary line counts as failed.
+``make -C tb/top`` builds the testbench with the design into ``build/tb_top`` and runs the full sequence with ``+clkdivf_phase=0`` and the clock-loss sequence with ``+clkdivf_phase=1``. Each sequence is cut into shards, which are simulations of the same binary run side by side. A shard does its own power-up, configuration load, alignment and case play, and then only the tests that ``+only`` names, so case_files, config_load, alignment, case_outputs and latency are checked in every shard. A test therefore starts from the state after the case play, not from the state left by the tests before it in the full sequence. ``make -C tb/top long`` runs the two sequences unsharded on the long case with every replay at full length, which keeps that order.
+
+Each simulation ends with one line ``N passed, N failed`` and exits non-zero on any failure. A simulation that ends without its summary line counts as failed, and so does a test of the sequence that has no result line in any shard. ``+only`` with a name that is not a test after the case play fails case_files and stops the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - ``+only``
+     - Simulated
+     - Wall
+   * - full
+     - spy, lane_counters, host_traffic, reset_eth
+     - 1,758 µs
+     - 817 s
+   * - full
+     - reset_ctrl
+     - 1,928 µs
+     - 890 s
+   * - full
+     - reset_lane_left, reset_lane_right, reset_proc, clock_loss, config_change
+     - 1,862 µs
+     - 880 s
+   * - clock-loss
+     - lane_counters, clock_loss, lane_late_join
+     - 1,902 µs
+     - 912 s
+
+The figures are from the CI run of commit 4335732 on a clean clone, with the shared machine at a load average of 15 to 38. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length.
+
+In that run reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The same test passed in the unsharded main run of a628bd1, where it followed host_traffic and reset_eth, so the failure depends on where in the output frame the reset falls. It is kept as a failing test and is open.
+
+A name of a pair selects both tests of the pair (spy and counters, lane_late_join and lane_beyond_skew), because one sequence drives them.
 
 .. list-table::
    :header-rows: 1
