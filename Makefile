@@ -85,9 +85,10 @@ sim:
 four-state:
 	$(MAKE) -C tb/fourstate
 
-# The short upset draw runs the simulator of sim and fails without the netlist of synth.
-upset:
-	$(MAKE) -C tb/upset short NETLIST=$(abspath $(SYNTH)/$(TOP).json)
+# The short upset draw runs the simulator of sim (built here when missing) and counts the
+# protected bits in the netlist of synth.
+upset: $(SYNTH)/$(TOP).json
+	$(MAKE) -C tb/upset short NETLIST=$(abspath $<)
 
 # SYNTHESIS
 $(SYNTH)/inputs.sha: FORCE

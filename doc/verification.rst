@@ -298,7 +298,10 @@ The lists are found in the elaborated design at run time, never written by hand.
      - every bit of every ``tmr_copy`` inside a ``tmr_reg`` or ``tmr_reg_nr``
      - every bit once
    * - quiet-sum copy flip-flops
-     - every bit of the ``tmr_copy`` stage of each ``pileup_quiet_copy``
+     - every bit of the three ``tmr_copy`` copies of the quiet stream in ``pileup_entry`` (``g_copy``)
+     - every bit once
+   * - corrected-word copy flip-flops
+     - every bit of the three ``tmr_copy`` copies of the corrected words ahead of the quiet widening in ``pileup_entry`` (``g_held``)
      - every bit once
    * - host RAM words
      - every word of the nine ``tdp_ram`` instances of ``ctrl_regs``
@@ -316,7 +319,7 @@ The lists are found in the elaborated design at run time, never written by hand.
      - the public registers of ``deskew_reader`` (cell stream and status)
      - a random draw
 
-The spy snapshot RAM and the Ethernet receive ring are found and left alone. The run fails when a copy or RAM cannot be reached or belongs to no list, when a list is empty, when the netlist is missing, or when the protected list does not hold exactly three flip-flops for every protected bit that ``flow/check_tmr.py`` counts in the synthesized netlist. The quiet-sum copies are not ``tmr_reg`` instances, so the netlist check does not count them.
+The spy snapshot RAM, the Ethernet receive ring and the flash page buffer are found and left alone. They hold data in flight, and the case sends no flash command. The run fails when a copy or RAM cannot be reached or belongs to no list, when a list is empty, when the netlist is missing, or when the protected list does not hold exactly three flip-flops for every protected bit that ``flow/check_tmr.py`` counts in the synthesized netlist. The quiet-sum and corrected-word copies are not ``tmr_reg`` instances, so the netlist check does not count them.
 
 Protected campaign
 ~~~~~~~~~~~~~~~~~~
@@ -325,17 +328,18 @@ Flips start 25 µs into the case and stop ``+tail`` events (150 by default) befo
 
 - Register copies are flipped one at a time, each followed by a 1 µs window. Right after the flip exactly one copy of the register must differ from the other two. Every flip must give exactly one count in its window and be voted out by its end. The sum of the masked-upset counters (0x304, 0x30C to 0x30E, 0x402, 0x406, 0x407) must rise by the number of flips, and processing counter 10 by as much as its global event (0x30C).
 - Quiet-sum copies are flipped one at a time with a 2.5 µs window, because their copies are compared only when their event's sums are pushed. A flip may be counted once at most, and every flip whose copy's pushed word then differs from the other two must be counted. A flip that changes no pushed word has no effect and is not counted, as designed.
-- Counter RAM words are flipped 1 ns after a clk_proc edge. A word rewritten within two cycles was overwritten by a write-back of a read taken before the flip, and is flipped again later. Any other word whose bit comes back within 1 µs was found by its visit and must be counted exactly once. A word never visited (11 to 1023) must not be counted. Bits 35:32 of the second block are spare, written with zero and never compared, so they are not flipped.
-- Host RAM words are flipped 1 ns after a clk_ctrl edge, 150 ns apart, and the same word address is left alone for 50 µs. A flip that is gone after the next edge was overwritten by a write-back already under way and is flipped again later. After 40 µs, longer than a scan of the configuration words, clk_ctrl's masked-upset counter must have risen by exactly the number of flips whose bit is back. Each count of this phase is logged with the slot that found it.
+- Corrected-word copies are flipped one at a time with the same window. The specification has their upsets masked by the vote but not counted, so no pushed word of the quiet-sum copies may differ and no count may arrive.
+- Counter RAM words are flipped 1 ns after a clk_proc edge. A word whose three copies agree again within two cycles was overwritten by a write-back of a read taken before the flip, and is flipped again later. Any other word whose copies agree again within 1 µs was found by its visit and must be counted exactly once. A word never visited (11 to 1023) must not be counted. The flipped bit alone cannot tell a visit, because counter 10 steps by the count of the flip found in it. Bits 35:32 of the second block are spare, written with zero and never compared, so they are not flipped.
+- Host RAM words are flipped 1 ns after a clk_ctrl edge, 150 ns apart, and the same word address is left alone for 50 µs. A flip whose copies agree again after the next edge was overwritten by a write-back already under way and is flipped again later. After 40 µs, longer than a scan of the configuration words, clk_ctrl's masked-upset counter must have risen by exactly the number of flips whose copies agree again. Each count of this phase is logged with the slot that found it.
 - Gain words are flipped just ahead of the scrubber (``+scrub_words``, gain word i in table i / 96 at word i mod 96). Every one must be found, and the scrub counters (0x300 and processing counter 4) must rise by exactly their number.
 - The drawn table words are flipped last, 50 ns apart, and reported. The uncorrectable scrub counters (0x301 and processing counter 5) must not move during the campaign.
 
-After the phases the testbench reads back its configuration sample. With ``+stop_after_case=1`` the run ends when ``tb_top`` has judged the case and prints the results of its tests so far, otherwise the rest of ``tb_top`` runs as usual.
+A run takes the phases named by ``+phases`` (``registers``, ``quiet``, ``held``, ``counters``, ``host``, ``scrub``, ``tables``, all by default) and prints the checks of those phases only. ``tb/upset/run.py`` fails when a phase check is printed by none of the runs. After the phases the testbench reads back its configuration sample. With ``+stop_after_case=1`` the run ends when ``tb_top`` has judged the case and prints the results of its tests so far, otherwise the rest of ``tb_top`` runs as usual.
 
 Datapath campaign
 ~~~~~~~~~~~~~~~~~
 
-``tb_top`` cannot let one event differ, so the datapath campaign runs the same case and seeds with a flip every 8 µs into a datapath word or deskew reader register, and dumps every output frame. The reference is the stream of protected slice 0, which the model has matched frame by frame when that slice passes. ``tb/upset/run.py`` ties each differing frame to its event by time. Every changed event must lie between the start of its input frame and the end of its output frame of one flip, a flip may change one event at most, and a flip into a SECDED word may change none. A single flip must never be counted as uncorrectable. The corrected counts are reported only, because a flipped word can be rewritten before it is read. The campaign keeps its own random generator, so ``tb_top`` draws the same lane offsets in every run.
+``tb_top`` cannot let one event differ, so the datapath campaign runs the same case and seeds with a flip every 8 µs into a datapath word or deskew reader register, and dumps every output frame. The reference is the output stream of the first protected run, which the model has matched frame by frame when that run passes. ``tb/upset/run.py`` ties each differing frame to its event by time. Every changed event must lie between the start of its input frame and the end of its output frame of one flip, a flip may change one event at most, and a flip into a SECDED word may change none. A single flip must never be counted as uncorrectable. The corrected counts are reported only, because a flipped word can be rewritten before it is read. The campaign keeps its own random generator, so ``tb_top`` draws the same lane offsets in every run.
 
 Targets
 ~~~~~~~
@@ -348,17 +352,20 @@ Targets
    * - ``make -C tb/upset full``
      - every list in six slices, three runs side by side on a 7,000-event case, 40 gain words ahead of the scrubber, and the datapath run with flips until the window ends
    * - ``make -C tb/upset short``
-     - a fixed draw of 40 items from each list on a 700-event case, 4 gain words ahead of the scrubber, and the datapath run with 20 flips, both stopped after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
+     - a fixed draw of 40 items from each list on a 440-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
    * - ``make -C tb/upset selftest``
-     - two bad runs that must fail: one leaves the first item of each list unflipped, one flips the same bit in two copies of a register in one cycle, and two made-up output streams for the comparator
+     - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, one that flips the same bit in two copies of a register in one cycle, and two made-up output streams for the comparator
 
 Each target ends with one line ``N passed, N failed``. The protected count comes from ``build/synth/tau_top.json`` (``make synth``). Results are kept in the run records.
+
+Every run first spends about 806 µs of simulated time on the configuration load and alignment of ``tb_top``, so the short draw is a few runs side by side on a short case rather than one long run. ``make upset`` at the top level runs it for continuous integration. It needs the netlist of ``make synth`` and the ``tb_top`` simulator of ``make sim``, which it builds when missing.
 
 Limits
 ~~~~~~
 
 - The expected counts rest on the flips being single. The campaign does not flip the voter, the shared next-state logic or a clock, so a transient that reaches all three copies is not covered.
 - A quiet-sum copy is compared only at the push of its event's sums, so an upset there is counted only when it changes the pushed word. Flips between events or in lanes that are not summed leave no trace and cannot be checked beyond the outputs.
+- The band sums of each quiet-sum copy sit in a small LUT RAM, and its side flag and class pipeline are plain flip-flops. None of these is public in this build, so they are not flipped.
 - History words are rewritten by pushes within 15 events, long before the scrubber reaches them in a campaign of a few milliseconds, so their scrub count is not checked. Only their masking at the outputs is. A full scrub pass takes 17.9 ms, so only the gain words flipped ahead of the scrubber are checked for their count.
 - Host RAM words that the register file never visits (0x89 to 0x3FF) and counter RAM words 11 to 1023 keep their flip to the end. They are flipped and reported but cannot be counted.
 - Datapath flip-flops are limited to the public deskew reader registers. Other pipeline registers are not public in this build. A flip there can spoil an event without any counter moving, because those registers carry no check.

@@ -26,17 +26,20 @@ full: sim $(FULL_CASE)/expected.txt
 	$(RUN) --out $(BUILD)/full --case $(FULL_CASE) --slices 6 --parallel 3 --scrub-words 40
 
 # SHORT
-# A fixed draw from every list, for continuous integration.
+# A fixed draw from every list, for continuous integration. The protected phases are split
+# over two runs beside the datapath run, and the case is only as long as the longer run needs,
+# because every run first spends about 806 us on tb_top's configuration load and alignment.
+SHORT_GROUPS := registers,counters,host,scrub,tables;quiet,held
+SHORT_RUN    := $(RUN) --case $(SHORT_CASE) --groups "$(SHORT_GROUPS)" --tail 80 --stop-after-case
+
 short: sim $(SHORT_CASE)/expected.txt
-	$(RUN) --out $(BUILD)/short --case $(SHORT_CASE) --draw 40 --datapath-flips 20 --scrub-words 4 \
-	  --stop-after-case
+	$(SHORT_RUN) --out $(BUILD)/short --draw 40 --datapath-flips 20 --scrub-words 4
 
 # SELF-CHECK
 # A draw that leaves one item of each list out, and a double upset in one register, must
 # each fail the campaign for its own reason.
 selftest: sim $(SHORT_CASE)/expected.txt
-	$(RUN) --out $(BUILD)/selftest --case $(SHORT_CASE) --draw 30 --scrub-words 3 --selftest \
-	  --stop-after-case
+	$(SHORT_RUN) --out $(BUILD)/selftest --draw 30 --scrub-words 3 --selftest
 
 sim:
 	$(MAKE) -C $(ROOT)/tb/top $(SIM) BUILD=$(TOP_BUILD) JOBS=$(JOBS)
@@ -44,8 +47,8 @@ sim:
 $(FULL_CASE)/expected.txt:
 	$(GEN) $(FULL_CASE) --events 7000 --seed 21
 
-$(SHORT_CASE)/expected.txt:
-	$(GEN) $(SHORT_CASE) --events 700 --seed 11
+$(SHORT_CASE)/expected.txt: Makefile
+	$(GEN) $(SHORT_CASE) --events 440 --seed 11
 
 clean:
 	rm -rf $(BUILD)

@@ -14,6 +14,15 @@ FRAME_PS = 1_000_000
 BEFORE_PS = 1_100_000
 AFTER_PS = 3_100_000
 
+# Checks that the protected runs must print between them, so a phase left out of every run
+# is a failure rather than a silent skip.
+REQUIRED = ("every_flop", "every_quiet_flop", "every_held_flop", "every_counter_word", "every_host_word",
+            "every_table_word", "flops_counted_once", "masked_upsets", "quiet_changes_counted", "held_masked",
+            "held_not_counted", "counter_words_counted", "host_words_counted", "scrub_counted")
+LEFT_OUT = ("every_flop", "every_quiet_flop", "every_held_flop", "every_host_word", "every_counter_word",
+            "every_table_word")
+ALL_PHASES = "registers,quiet,held,counters,host,scrub,tables"
+
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 CHECK = re.compile(r"^upset check (\S+)\s+(passed|FAILED)\s*(.*)$")
 FLIP = re.compile(r"^upset flip (\d+) (\d+) (.*)$")
@@ -65,7 +74,7 @@ def read_log(log):
 
 # A run passes its share when the testbench's own summary is there and the campaign reached
 # its end line. Every campaign check line is one test.
-def score_run(log, tally, label, testbench=True):
+def score_run(log, tally, label, testbench=True, seen=None):
     lines = read_log(log)
     summary = [SUMMARY.match(line) for line in lines if SUMMARY.match(line)]
     ended = any(line.startswith("upset: campaign") for line in lines)
@@ -74,6 +83,8 @@ def score_run(log, tally, label, testbench=True):
         match = CHECK.match(line)
         if match:
             tally.add(f"{label} {match.group(1)}", match.group(2) == "passed", match.group(3))
+            if seen is not None:
+                seen.add(match.group(1))
             if match.group(2) != "passed":
                 failures[match.group(1)] = match.group(3)
     tally.add(f"{label} campaign ended", ended, "" if ended else "no end line, see " + log)
@@ -86,6 +97,10 @@ def score_run(log, tally, label, testbench=True):
         if line.startswith("upset:") or line.startswith("wall"):
             print(f"  {line}")
     return failures
+
+
+def missing_checks(seen):
+    return [name for name in REQUIRED if name not in seen]
 
 
 def read_stream(path):
@@ -189,6 +204,9 @@ def main():
     parser.add_argument("--scrub-words", type=int, default=4)
     parser.add_argument("--stop-after-case", action="store_true")
     parser.add_argument("--only-slices", default="", help="comma-separated slices to run, without the datapath run")
+    parser.add_argument("--groups", default=ALL_PHASES,
+                        help="protected phases of each run side by side, runs separated by semicolons")
+    parser.add_argument("--tail", type=int, default=150, help="events after the last flip")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -204,48 +222,66 @@ def main():
         return 1
     common = [f"+case={args.case}", "+test=upset", "+clkdivf_phase=0", "+seed=5", "+upset_seed=3",
               f"+protected_bits={bits}", f"+scrub_words={args.scrub_words}",
-              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}"]
+              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}", f"+tail={args.tail}"]
     if args.stop_after_case:
         common.append("+stop_after_case=1")
 
+    groups = [group for group in args.groups.split(";") if group]
     if args.selftest:
         # BAD INPUTS
-        runs = {"drop": ["+drop=1"], "double": ["+double=1"]}
-        with ThreadPoolExecutor(len(runs)) as pool:
+        # Each group leaves the first item of its lists out, and one run flips the same bit in
+        # two copies of a register.
+        runs = {f"drop_{k}": ["+drop=1", f"+phases={group}"] for k, group in enumerate(groups)}
+        runs["double"] = ["+double=1", "+held_unvoted=1", "+phases=registers,held"]
+        with ThreadPoolExecutor(args.parallel or len(runs)) as pool:
             logs = {name: pool.submit(simulate, args.sim, args.out, f"selftest_{name}",
                                       common + ["+campaign=protected", f"+draw={args.draw}"] + extra)
                     for name, extra in runs.items()}
             logs = {name: future.result() for name, future in logs.items()}
         inner = Tally()
-        dropped = score_run(logs["drop"], inner, "drop")
+        dropped = {}
+        for name in runs:
+            if name != "double":
+                dropped.update(score_run(logs[name], inner, name))
         doubled = score_run(logs["double"], inner, "double")
-        left_out = ("every_flop", "every_quiet_flop", "every_host_word", "every_counter_word", "every_table_word")
-        tally.add("selftest left-out item caught", all(name in dropped for name in left_out),
+        tally.add("selftest left-out item caught", all(name in dropped for name in LEFT_OUT),
                   ", ".join(sorted(dropped)))
         tally.add("selftest double upset caught", "single_upsets" in doubled,
                   doubled.get("single_upsets", "single_upsets passed") + "; failed: " + ", ".join(sorted(doubled)))
+        tally.add("selftest unvoted copy caught", "held_masked" in doubled and "held_not_counted" in doubled,
+                  "; ".join(doubled.get(name, name + " passed") for name in ("held_masked", "held_not_counted")))
+        left = missing_checks(set(REQUIRED) - {"held_masked"})
+        tally.add("selftest phase left out of every run", left == ["held_masked"], "missing: " + ", ".join(left))
         comparator_selftest(tally)
     else:
         # PROTECTED AND DATAPATH
         # Slice 0 keeps its output stream, which matches the model when the slice passes and is
         # the reference for the datapath run.
         wanted = [int(s) for s in args.only_slices.split(",")] if args.only_slices else list(range(args.slices))
-        runs = [(f"protected_{s}", common + ["+campaign=protected", f"+slice={s}", f"+slices={args.slices}",
-                                             f"+draw={args.draw}"] + (["+dump=protected_0.txt"] if s == 0 else []))
-                for s in wanted]
+        runs = []
+        for s in wanted:
+            for k, group in enumerate(groups):
+                name = f"protected_{s}" + (f"_{k}" if len(groups) > 1 else "")
+                runs.append((name, common + ["+campaign=protected", f"+slice={s}", f"+slices={args.slices}",
+                                             f"+draw={args.draw}", f"+phases={group}"]
+                             + (["+dump=reference.txt"] if s == 0 and k == 0 else [])))
         if not args.only_slices:
             runs.append(("datapath", common + ["+campaign=datapath", f"+draw={args.datapath_flips}",
                                                "+dump=datapath.txt"]))
         with ThreadPoolExecutor(args.parallel or len(runs)) as pool:
             logs = [pool.submit(simulate, args.sim, args.out, name, arguments) for name, arguments in runs]
             logs = [future.result() for future in logs]
+        seen = set()
         for (name, _), log in zip(runs, logs):
             if name != "datapath":
-                score_run(log, tally, name)
+                score_run(log, tally, name, seen=seen)
+        missing = missing_checks(seen)
+        tally.add("every phase checked", not missing, "not printed by any run: " + ", ".join(missing) if missing
+                  else f"{len(REQUIRED)} checks printed")
         if args.only_slices:
             tally.add("datapath run", False, "not run, only slices " + args.only_slices)
         else:
-            datapath_score(args, tally, "protected_0.txt")
+            datapath_score(args, tally, "reference.txt")
 
     print(f"wall {time.time() - start:.0f} s")
     print(f"{tally.passed} passed, {tally.failed} failed")

@@ -20,16 +20,18 @@ module tb_upset;
   import "DPI-C" function int upset_flip(input int cls, input int index, input int position);
   import "DPI-C" function int upset_bit(input int cls, input int index, input int position);
   import "DPI-C" function int upset_agree(input int cls, input int index, input int position);
+  import "DPI-C" function int upset_copies_agree(input int cls, input int index, input int position);
 
   // TARGET CLASSES
   localparam int PROTECTED_FLOP = 0, HOST_WORD = 1, TABLE_WORD = 2, DATAPATH_WORD = 3, DATAPATH_FLOP = 4,
-                 QUIET_FLOP = 5, COUNTER_WORD = 6;
-  localparam int CLASSES = 7;
+                 QUIET_FLOP = 5, COUNTER_WORD = 6, HELD_FLOP = 7;
+  localparam int CLASSES = 8;
   string class_name [CLASSES] = '{"protected flip-flops", "host RAM words", "table words",
                                   "datapath RAM words", "datapath flip-flops", "quiet-sum copy flip-flops",
-                                  "counter RAM words"};
+                                  "counter RAM words", "corrected-word copy flip-flops"};
   string check_name [CLASSES] = '{"every_flop", "every_host_word", "every_table_word", "", "",
-                                  "every_quiet_flop", "every_counter_word"};
+                                  "every_quiet_flop", "every_counter_word", "every_held_flop"};
+  string phase_name [CLASSES] = '{"registers", "host", "tables", "", "", "quiet", "counters", "held"};
 
   // HOST COUNTERS
   localparam logic [31:0] SCRUB_CORRECTED  = 32'h300;   // to 0x304, masked upsets in clk_ctrl
@@ -49,10 +51,12 @@ module tb_upset;
 
   // SETTINGS
   string  campaign = "";
+  string  phases = "registers,quiet,held,counters,host,scrub,tables";
   int     seed = 1, slice = 0, slices = 1, draw = 0, protected_bits = 0, scrub_words = 4;
-  int     drop = 0, double_upset = 0, trace = 0, tail_frames = 150, stop_after_case = 0;
+  int     drop = 0, double_upset = 0, held_unvoted = 0, trace = 0, tail_frames = 150, stop_after_case = 0;
   longint probe_window = 64'd1_000_000;   // ps, longer than two cycles of the slowest counting clock
-  longint quiet_window = 64'd2_500_000;   // a quiet-sum copy is compared only at its event's push
+  longint quiet_window = 64'd2_500_000;   // a quiet-sum copy is compared only at its event's push, and
+                                          // the corrected-word copies feed it
   longint host_spacing = 64'd150_000;
   longint table_spacing = 64'd50_000;
   longint datapath_gap = 64'd8_000_000;
@@ -67,6 +71,21 @@ module tb_upset;
     rng ^= rng >> 7;
     rng ^= rng << 17;
     return limit == 0 ? 0 : int'(rng[62:31] % limit);
+  endfunction
+
+  // PHASES
+  // A run can take some of the protected phases, so a draw spreads over runs side by side.
+  function automatic bit phase_on(input string name);
+    string list = {",", phases, ","};
+    string wanted = {",", name, ","};
+    if (name == "") return 1'b0;
+    for (int i = 0; i + wanted.len() <= list.len(); i++)
+      if (list.substr(i, i + wanted.len() - 1) == wanted) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void phase_start(input string name);
+    $display("upset: phase %s from %0.1f us", name, real'($time) / 1.0e6);
   endfunction
 
   // RESULTS
@@ -176,7 +195,7 @@ module tb_upset;
         int width = upset_width(cls, i);
         // Bits 35:32 of a processing counter word are spare, written with zero and never compared
         if (cls == COUNTER_WORD && upset_group(cls, i) == 1) width = 14;
-        if (cls == PROTECTED_FLOP || cls == QUIET_FLOP || cls == DATAPATH_FLOP)
+        if (cls == PROTECTED_FLOP || cls == QUIET_FLOP || cls == HELD_FLOP || cls == DATAPATH_FLOP)
           for (int b = 0; b < width; b++) list.push_back('{cls, i, b});
         else
           list.push_back('{cls, i, (i * 7 + i / 1024) % width});
@@ -236,14 +255,17 @@ module tb_upset;
   // FLIP-FLOP PHASES
   // One flip at a time, each followed by a window in which its count must arrive. The counts
   // of a triplicated register are exact. A quiet-sum copy is voted only at the push, so its
-  // upset is counted only when it reaches its copy's pushed word.
+  // upset is counted only when it reaches its copy's pushed word. The corrected-word copies
+  // ahead of the quiet widening are voted where they are used and have no compare, so an upset
+  // there must change no pushed word and give no count.
   int flips [CLASSES];
-  int counted_once [CLASSES], counted_none [CLASSES], counted_more [CLASSES];
-  int flop_not_voted, vote_carried, quiet_missed;
+  int counted_once [CLASSES], counted_none [CLASSES], counted_more [CLASSES], miscounted [CLASSES];
+  int flop_not_voted, vote_carried, quiet_missed, held_reached;
   int uncounted_by_owner [string];
 
   task automatic flip_flops(input int cls);
-    longint window = cls == QUIET_FLOP ? quiet_window : probe_window;
+    longint window = cls == QUIET_FLOP || cls == HELD_FLOP ? quiet_window : probe_window;
+    int expected = cls == HELD_FLOP ? 0 : 1;
     for (int i = 0; i < chosen[cls].size(); i++) begin
       item_t item = chosen[cls][i];
       int value, count_before, counts, differ_before;
@@ -263,7 +285,7 @@ module tb_upset;
       value = upset_flip(item.cls, item.index, item.position);
 
       // A second copy of the same register bit in the same cycle breaks the single-upset premise
-      if (double_upset != 0 && i == 0) begin
+      if (double_upset != 0 && i == 0 && cls == PROTECTED_FLOP) begin
         int other = -1;
         for (int k = 0; k < upset_count(cls); k++)
           if (k != item.index && upset_group(cls, k) == upset_group(cls, item.index)) other = k;
@@ -284,10 +306,15 @@ module tb_upset;
         quiet_missed++;
         if (quiet_missed <= 10) $display("upset: %s changed its copy's pushed word, not counted", describe(item));
       end
-      if (counts != 1) begin
+      if (cls == HELD_FLOP && quiet_differ != differ_before) begin
+        held_reached++;
+        if (held_reached <= 10) $display("upset: %s reached a quiet-sum copy's pushed word", describe(item));
+      end
+      if (counts != expected) begin
         string owner = upset_owner(cls, item.index);
+        miscounted[cls]++;
         uncounted_by_owner[{class_name[cls], " under ", owner}]++;
-        if (trace != 0 || counted_none[cls] + counted_more[cls] <= 20)
+        if (trace != 0 || miscounted[cls] <= 20)
           $display("upset: %s counted %0d times, flipped at %0d ps", describe(item), counts, flipped_at);
       end
       if (cls == PROTECTED_FLOP && upset_bit(item.cls, item.index, item.position) == value) begin
@@ -299,10 +326,9 @@ module tb_upset;
 
   // HOST WORDS
   // A flip that lands between the register file's read of a word and its write-back is
-  // overwritten unseen. Flips are placed 1 ns after a clk_ctrl edge, so a word found rewritten
-  // after the next edge was absorbed that way and is flipped again later.
+  // overwritten unseen. Flips are placed 1 ns after a clk_ctrl edge, so a word whose copies
+  // agree again after the next edge was absorbed that way and is flipped again later.
   longint host_last [int];
-  int     host_value [$];
   item_t  host_done [$];
   int     host_absorbed, host_found, host_left;
 
@@ -331,16 +357,15 @@ module tb_upset;
         #(host_spacing);
         continue;
       end
-      value = upset_flip(item.cls, item.index, item.position);
+      void'(upset_flip(item.cls, item.index, item.position));
       host_last[address] = $time;
       #(64'd25_000);
-      if (upset_bit(item.cls, item.index, item.position) != value) begin
+      if (upset_copies_agree(item.cls, item.index, item.position) != 0) begin
         host_absorbed++;
         queue.push_back(item);
         order.push_back(k);
       end else begin
         host_done.push_back(item);
-        host_value.push_back(value);
         flips[HOST_WORD]++;
       end
       #(host_spacing - 64'd26_000);
@@ -350,15 +375,16 @@ module tb_upset;
 
   task automatic tally_host_words();
     foreach (host_done[i])
-      if (upset_bit(HOST_WORD, host_done[i].index, host_done[i].position) != host_value[i]) host_found++;
+      if (upset_copies_agree(HOST_WORD, host_done[i].index, host_done[i].position) == 1) host_found++;
       else host_left++;
   endtask
 
   // COUNTER RAM WORDS
   // The processing counters read a word two cycles before writing it back, so a flip is placed
   // 1 ns after a clk_proc edge, and a word rewritten within two cycles was absorbed unseen
-  // and is flipped again later. Any other word whose bit comes back was found by its visit and
-  // must be counted once, and a word never visited must not be counted.
+  // and is flipped again later. Any other word whose copies agree again was found by its visit
+  // and must be counted once, and a word never visited must not be counted. The bit itself
+  // cannot tell, because counter 10 steps by the count of the flip that was found in it.
   int counter_absorbed, counter_found, counter_left, counter_wrong;
 
   task automatic flip_counter_words();
@@ -371,7 +397,7 @@ module tb_upset;
     while (queue.size() > 0 && window_left(probe_window)) begin
       item_t item = queue.pop_front();
       int k = order.pop_front();
-      int value, count_before, counts;
+      int count_before, counts;
       bit found;
       if (drop != 0 && k == 0) begin
         leave_out(item, 1);
@@ -380,9 +406,9 @@ module tb_upset;
       @(posedge tb_top.dut.clk_proc);
       #(64'd1_000);
       count_before = probe_total;
-      value = upset_flip(item.cls, item.index, item.position);
+      void'(upset_flip(item.cls, item.index, item.position));
       #(64'd24_000);
-      if (upset_bit(item.cls, item.index, item.position) != value) begin
+      if (upset_copies_agree(item.cls, item.index, item.position) != 0) begin
         counter_absorbed++;
         queue.push_back(item);
         order.push_back(k);
@@ -392,7 +418,7 @@ module tb_upset;
       #(probe_window);
       flips[COUNTER_WORD]++;
       counts = probe_total - count_before;
-      found = upset_bit(item.cls, item.index, item.position) != value;
+      found = upset_copies_agree(item.cls, item.index, item.position) == 1;
       if (found) counter_found++;
       else counter_left++;
       if (counts != (found ? 1 : 0)) begin
@@ -492,37 +518,65 @@ module tb_upset;
           $sformatf("%0d register copy flip-flops listed, netlist check %0d protected bits x 3 = %0d", listed_bits,
                     protected_bits, 3 * protected_bits));
     check("word_lists", items[TABLE_WORD].size() > 0 && items[HOST_WORD].size() > 0
-                        && items[COUNTER_WORD].size() > 0 && items[QUIET_FLOP].size() > 0,
-          $sformatf("%0d table words, %0d host RAM words, %0d counter RAM words, %0d quiet-sum copy flip-flops",
+                        && items[COUNTER_WORD].size() > 0 && items[QUIET_FLOP].size() > 0
+                        && items[HELD_FLOP].size() > 0,
+          $sformatf("%0d table words, %0d host RAM words, %0d counter RAM words, %0d quiet-sum copy flip-flops, %0d corrected-word copy flip-flops",
                     items[TABLE_WORD].size(), items[HOST_WORD].size(), items[COUNTER_WORD].size(),
-                    items[QUIET_FLOP].size()));
+                    items[QUIET_FLOP].size(), items[HELD_FLOP].size()));
+    $display("upset: phases %s", phases);
 
     // Triplicated registers
     read_counters(start, errors);
-    probe_start = probe_total;
-    flip_flops(PROTECTED_FLOP);
-    #(64'd2_000_000);
-    read_counters(middle, errors);
-    probe_flops = probe_total - probe_start;
+    if (phase_on("registers")) begin
+      phase_start("registers");
+      probe_start = probe_total;
+      flip_flops(PROTECTED_FLOP);
+      #(64'd2_000_000);
+      read_counters(middle, errors);
+      probe_flops = probe_total - probe_start;
+    end
 
-    // Quiet-sum copies, host words and counter words
-    flip_flops(QUIET_FLOP);
-    flip_counter_words();
-    read_counters(host_start, errors);
-    log_ctrl = 1'b1;
-    flip_host_words();
-    #(64'd40_000_000);
-    log_ctrl = 1'b0;
-    tally_host_words();
-    read_counters(host_end, errors);
+    // Quiet path copies
+    if (phase_on("quiet")) begin
+      phase_start("quiet");
+      flip_flops(QUIET_FLOP);
+    end
+    if (phase_on("held")) begin
+      phase_start("held");
+      flip_flops(HELD_FLOP);
+    end
+
+    // Counter and host words
+    if (phase_on("counters")) begin
+      phase_start("counters");
+      flip_counter_words();
+    end
+    if (phase_on("host")) begin
+      phase_start("host");
+      read_counters(host_start, errors);
+      log_ctrl = 1'b1;
+      flip_host_words();
+      #(64'd40_000_000);
+      log_ctrl = 1'b0;
+      tally_host_words();
+      read_counters(host_end, errors);
+    end
 
     // Scrub, then the rest of the table words
-    scrub_start = host_end;
-    scrub_ahead(scrub_first, scrub_last);
-    read_counters(scrub_end, errors);
-    flip_table_words();
-    #(64'd5_000_000);
-    tally_table_words();
+    if (phase_on("scrub")) begin
+      phase_start("scrub");
+      if (phase_on("host")) scrub_start = host_end;
+      else read_counters(scrub_start, errors);
+      scrub_ahead(scrub_first, scrub_last);
+      read_counters(scrub_end, errors);
+    end
+    if (phase_on("tables")) begin
+      phase_start("tables");
+      flip_table_words();
+      #(64'd5_000_000);
+      tally_table_words();
+    end
+    phase_start("final reads");
     read_counters(finish, errors);
     tb_top.check_registers("after the upset campaign", 1'b0);
 
@@ -530,65 +584,85 @@ module tb_upset;
     check("inside_case", $time < case_end, $sformatf("campaign ended at %0.1f us, case ends at %0.1f us",
                                                      real'($time) / 1.0e6, real'(case_end) / 1.0e6));
     for (int cls = 0; cls < CLASSES; cls++)
-      if (check_name[cls] != "")
+      if (phase_on(phase_name[cls]))
         check(check_name[cls], chosen[cls].size() > 0 && left_out[cls] == 0,
               $sformatf("%0d of %0d %s upset%s", chosen[cls].size() - left_out[cls], chosen[cls].size(),
                         class_name[cls], left_out[cls] != 0 ? {", first left out ", first_left[cls]} : ""));
-    check("flops_voted_out", flop_not_voted == 0, $sformatf("%0d flips still in place %0d ns later",
-                                                            flop_not_voted, probe_window / 1000));
     foreach (uncounted_by_owner[owner])
-      $display("upset: %0d flips of %s not counted exactly once", uncounted_by_owner[owner], owner);
-    check("single_upsets", vote_carried == 0,
-          $sformatf("%0d flips left their value in more than one copy of a register", vote_carried));
-    check("flops_counted_once", counted_once[PROTECTED_FLOP] == flips[PROTECTED_FLOP],
-          $sformatf("%0d of %0d flips counted once, %0d not counted, %0d more than once",
-                    counted_once[PROTECTED_FLOP], flips[PROTECTED_FLOP], counted_none[PROTECTED_FLOP],
-                    counted_more[PROTECTED_FLOP]));
+      $display("upset: %0d flips of %s counted other than expected", uncounted_by_owner[owner], owner);
 
-    masked = masked_sum(start, middle);
-    $display("upset: masked-upset deltas ctrl %0d, proc %0d, lane left %0d, lane right %0d, mon %0d, eth_rx %0d, eth %0d, proc cycles %0d",
-             delta(start, middle, C_CTRL), delta(start, middle, C_PROC_TOGGLE), delta(start, middle, C_LANE_L),
-             delta(start, middle, C_LANE_R), delta(start, middle, C_MON), delta(start, middle, C_ETH_RX),
-             delta(start, middle, C_ETH), delta(start, middle, P_UPSETS));
-    check("masked_upsets", masked == flips[PROTECTED_FLOP] && masked == probe_flops,
-          $sformatf("sum of masked-upset counters rose by %0d for %0d flips, %0d counts seen leaving the domains",
-                    masked, flips[PROTECTED_FLOP], probe_flops));
-    check("proc_cycles", delta(start, middle, P_UPSETS) == delta(start, middle, C_PROC_TOGGLE),
-          $sformatf("clk_proc counter rose by %0d, its global event by %0d", delta(start, middle, P_UPSETS),
-                    delta(start, middle, C_PROC_TOGGLE)));
+    if (phase_on("registers")) begin
+      check("flops_voted_out", flop_not_voted == 0, $sformatf("%0d flips still in place %0d ns later",
+                                                              flop_not_voted, probe_window / 1000));
+      check("single_upsets", vote_carried == 0,
+            $sformatf("%0d flips left their value in more than one copy of a register", vote_carried));
+      check("flops_counted_once", counted_once[PROTECTED_FLOP] == flips[PROTECTED_FLOP],
+            $sformatf("%0d of %0d flips counted once, %0d not counted, %0d more than once",
+                      counted_once[PROTECTED_FLOP], flips[PROTECTED_FLOP], counted_none[PROTECTED_FLOP],
+                      counted_more[PROTECTED_FLOP]));
 
-    $display("upset: quiet-sum copy flips %0d, counted once %0d, not counted %0d, more than once %0d",
-             flips[QUIET_FLOP], counted_once[QUIET_FLOP], counted_none[QUIET_FLOP], counted_more[QUIET_FLOP]);
-    check("quiet_counted_at_most_once", counted_more[QUIET_FLOP] == 0,
-          $sformatf("%0d of %0d flips counted more than once", counted_more[QUIET_FLOP], flips[QUIET_FLOP]));
-    check("quiet_changes_counted", quiet_missed == 0,
-          $sformatf("%0d of %0d flips changed their copy's pushed word and were not counted", quiet_missed,
-                    flips[QUIET_FLOP]));
+      masked = masked_sum(start, middle);
+      $display("upset: masked-upset deltas ctrl %0d, proc %0d, lane left %0d, lane right %0d, mon %0d, eth_rx %0d, eth %0d, proc cycles %0d",
+               delta(start, middle, C_CTRL), delta(start, middle, C_PROC_TOGGLE), delta(start, middle, C_LANE_L),
+               delta(start, middle, C_LANE_R), delta(start, middle, C_MON), delta(start, middle, C_ETH_RX),
+               delta(start, middle, C_ETH), delta(start, middle, P_UPSETS));
+      check("masked_upsets", masked == flips[PROTECTED_FLOP] && masked == probe_flops,
+            $sformatf("sum of masked-upset counters rose by %0d for %0d flips, %0d counts seen leaving the domains",
+                      masked, flips[PROTECTED_FLOP], probe_flops));
+      check("proc_cycles", delta(start, middle, P_UPSETS) == delta(start, middle, C_PROC_TOGGLE),
+            $sformatf("clk_proc counter rose by %0d, its global event by %0d", delta(start, middle, P_UPSETS),
+                      delta(start, middle, C_PROC_TOGGLE)));
+    end
 
-    $display("upset: counter RAM flips %0d (%0d absorbed by a write-back and flipped again), %0d found, %0d in words never visited",
-             flips[COUNTER_WORD], counter_absorbed, counter_found, counter_left);
-    check("counter_words_counted", counter_wrong == 0 && counter_found > 0,
-          $sformatf("%0d of %0d flips counted other than once when found and never when left", counter_wrong,
-                    flips[COUNTER_WORD]));
+    if (phase_on("quiet")) begin
+      $display("upset: quiet-sum copy flips %0d, counted once %0d, not counted %0d, more than once %0d",
+               flips[QUIET_FLOP], counted_once[QUIET_FLOP], counted_none[QUIET_FLOP], counted_more[QUIET_FLOP]);
+      check("quiet_counted_at_most_once", counted_more[QUIET_FLOP] == 0,
+            $sformatf("%0d of %0d flips counted more than once", counted_more[QUIET_FLOP], flips[QUIET_FLOP]));
+      check("quiet_changes_counted", quiet_missed == 0,
+            $sformatf("%0d of %0d flips changed their copy's pushed word and were not counted", quiet_missed,
+                      flips[QUIET_FLOP]));
+    end
 
-    $display("upset: host RAM flips %0d (%0d absorbed by a write-back and flipped again), %0d found, %0d in words never visited",
-             flips[HOST_WORD], host_absorbed, host_found, host_left);
-    check("host_words_counted", delta(host_start, host_end, C_CTRL) == host_found && host_found > 0,
-          $sformatf("clk_ctrl masked-upset counter rose by %0d for %0d found words", delta(host_start, host_end, C_CTRL),
-                    host_found));
+    if (phase_on("held")) begin
+      check("held_masked", held_reached == 0,
+            $sformatf("%0d of %0d flips reached a quiet-sum copy's pushed word", held_reached, flips[HELD_FLOP]));
+      check("held_not_counted", counted_none[HELD_FLOP] == flips[HELD_FLOP],
+            $sformatf("%0d of %0d flips not counted, %0d counted", counted_none[HELD_FLOP], flips[HELD_FLOP],
+                      flips[HELD_FLOP] - counted_none[HELD_FLOP]));
+    end
 
-    $display("upset: scrub words %0d to %0d flipped ahead of the scrubber: %0d, found %0d", scrub_first, scrub_last,
-             scrub_flipped, scrub_found);
-    check("scrub_counted", scrub_flipped > 0 && scrub_found == scrub_flipped
-                           && delta(scrub_start, scrub_end, C_SCRUB) == scrub_flipped
-                           && delta(scrub_start, scrub_end, P_SCRUB) == scrub_flipped,
-          $sformatf("scrub corrected rose by %0d (host) and %0d (clk_proc) for %0d gain words flipped ahead of the scrubber",
-                    delta(scrub_start, scrub_end, C_SCRUB), delta(scrub_start, scrub_end, P_SCRUB), scrub_flipped));
+    if (phase_on("counters")) begin
+      $display("upset: counter RAM flips %0d (%0d absorbed by a write-back and flipped again), %0d found, %0d in words never visited",
+               flips[COUNTER_WORD], counter_absorbed, counter_found, counter_left);
+      check("counter_words_counted", counter_wrong == 0 && counter_found > 0,
+            $sformatf("%0d of %0d flips counted other than once when found and never when left", counter_wrong,
+                      flips[COUNTER_WORD]));
+    end
+
+    if (phase_on("host")) begin
+      $display("upset: host RAM flips %0d (%0d absorbed by a write-back and flipped again), %0d found, %0d in words never visited",
+               flips[HOST_WORD], host_absorbed, host_found, host_left);
+      check("host_words_counted", delta(host_start, host_end, C_CTRL) == host_found && host_found > 0,
+            $sformatf("clk_ctrl masked-upset counter rose by %0d for %0d found words",
+                      delta(host_start, host_end, C_CTRL), host_found));
+    end
+
+    if (phase_on("scrub")) begin
+      $display("upset: scrub words %0d to %0d flipped ahead of the scrubber: %0d, found %0d", scrub_first, scrub_last,
+               scrub_flipped, scrub_found);
+      check("scrub_counted", scrub_flipped > 0 && scrub_found == scrub_flipped
+                             && delta(scrub_start, scrub_end, C_SCRUB) == scrub_flipped
+                             && delta(scrub_start, scrub_end, P_SCRUB) == scrub_flipped,
+            $sformatf("scrub corrected rose by %0d (host) and %0d (clk_proc) for %0d gain words flipped ahead of the scrubber",
+                      delta(scrub_start, scrub_end, C_SCRUB), delta(scrub_start, scrub_end, P_SCRUB), scrub_flipped));
+    end
     check("scrub_uncorrectable", delta(start, finish, C_SCRUB_UNCORR) == 0 && delta(start, finish, P_SCRUB_UNCORR) == 0,
           $sformatf("uncorrectable rose by %0d (host) and %0d (clk_proc)", delta(start, finish, C_SCRUB_UNCORR),
                     delta(start, finish, P_SCRUB_UNCORR)));
-    $display("upset: table flips %0d, gain words scrubbed %0d, history words rewritten %0d",
-             flips[TABLE_WORD], gain_found, history_found);
+    if (phase_on("tables"))
+      $display("upset: table flips %0d, gain words scrubbed %0d, history words rewritten %0d",
+               flips[TABLE_WORD], gain_found, history_found);
   endtask
 
   // DATAPATH CAMPAIGN
@@ -637,6 +711,7 @@ module tb_upset;
     int problems;
     if ($value$plusargs("campaign=%s", campaign)) begin
       void'($value$plusargs("upset_seed=%d", seed));
+      void'($value$plusargs("phases=%s", phases));
       void'($value$plusargs("slice=%d", slice));
       void'($value$plusargs("slices=%d", slices));
       void'($value$plusargs("draw=%d", draw));
@@ -644,6 +719,7 @@ module tb_upset;
       void'($value$plusargs("protected_bits=%d", protected_bits));
       void'($value$plusargs("drop=%d", drop));
       void'($value$plusargs("double=%d", double_upset));
+      void'($value$plusargs("held_unvoted=%d", held_unvoted));
       void'($value$plusargs("trace=%d", trace));
       void'($value$plusargs("tail=%d", tail_frames));
       void'($value$plusargs("stop_after_case=%d", stop_after_case));
@@ -658,6 +734,10 @@ module tb_upset;
       foreach (items[cls]) $display("upset: %0d %s listed", items[cls].size(), class_name[cls]);
       check("scan", problems == 0, $sformatf("%0d targets could not be reached or classed", problems));
       for (int cls = 0; cls < CLASSES; cls++) choose(cls, draw);
+
+      // Self-check: quiet-sum copies judged as corrected-word copies, which have no vote ahead of
+      // the sums, so an upset there reaches a pushed word and is counted
+      if (held_unvoted != 0) chosen[HELD_FLOP] = chosen[QUIET_FLOP];
 
       if (campaign == "protected") protected_campaign();
       else if (campaign == "datapath") datapath_campaign();

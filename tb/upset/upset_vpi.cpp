@@ -14,7 +14,7 @@
 // CLASSES
 // Kept in step with the class numbers in tb_upset.sv.
 enum { PROTECTED_FLOP = 0, HOST_WORD = 1, TABLE_WORD = 2, DATAPATH_WORD = 3, DATAPATH_FLOP = 4,
-       QUIET_FLOP = 5, COUNTER_WORD = 6, CLASSES = 7 };
+       QUIET_FLOP = 5, COUNTER_WORD = 6, HELD_FLOP = 7, CLASSES = 8 };
 
 struct Target {
   vpiHandle handle;   // variable, or memory word
@@ -23,12 +23,15 @@ struct Target {
   std::string owner;  // module that holds the copy or RAM
   int group;          // register of a copy, or generate index of a RAM
   int address;        // word within its RAM
+  int word_group;     // copies of the same word in voted RAMs, or -1
 };
 
 static std::vector<Target> targets[CLASSES];
 static std::map<std::string, int> registers;            // scope of a copy's register
 static std::vector<std::vector<int>> copies;            // copies of each register
 static std::map<std::pair<int, int>, int> last_flip;    // flipped value of a copy bit
+static std::map<std::string, int> word_keys;            // word of a voted RAM, copy index left out
+static std::vector<std::vector<int>> word_copies;       // copies of each such word
 static std::vector<std::string> problems;               // targets not reached or not classed
 static std::vector<std::string> summary;                // RAMs and copies found, by owner
 static vpiHandle scrub_address = nullptr;
@@ -47,16 +50,33 @@ static int last_index(const std::string& name) {
   return open == std::string::npos ? -1 : std::atoi(name.c_str() + open + 1);
 }
 
+// Name of a RAM with the index of its gen_copy scope left out, or empty for a RAM without copies.
+static std::string copy_key(const std::string& name) {
+  size_t open = name.find("gen_copy[");
+  if (open == std::string::npos) return "";
+  size_t close = name.find(']', open);
+  return name.substr(0, open) + "gen_copy[*" + name.substr(close);
+}
+
 static void add_words(int cls, vpiHandle memory, const std::string& name, const std::string& owner) {
   int words = vpi_get(vpiSize, memory);
+  std::string key = cls == HOST_WORD || cls == COUNTER_WORD ? copy_key(name) : "";
+  if ((cls == HOST_WORD || cls == COUNTER_WORD) && key.empty()) problems.push_back(name + " has no gen_copy scope");
   for (int i = 0; i < words; i++) {
     vpiHandle word = vpi_handle_by_index(memory, i);
     if (!word) {
       problems.push_back(name + "[" + std::to_string(i) + "] not reachable");
       continue;
     }
+    int group = -1;
+    if (!key.empty()) {
+      auto found = word_keys.emplace(key + "[" + std::to_string(i) + "]", int(word_copies.size()));
+      if (found.second) word_copies.emplace_back();
+      group = found.first->second;
+      word_copies[group].push_back(int(targets[cls].size()));
+    }
     targets[cls].push_back({word, vpi_get(vpiSize, word), name + "[" + std::to_string(i) + "]", owner,
-                            last_index(name), i});
+                            last_index(name), i, group});
   }
 }
 
@@ -102,9 +122,9 @@ static std::string base(const std::string& def) {
   return cut == std::string::npos ? def : def.substr(0, cut);
 }
 
-// A copy belongs to a triplicated register, or to one of the independent quiet-sum copies.
-// A RAM is classed by the module that holds it, and a RAM under a table arbiter by the
-// module above the arbiter.
+// A copy belongs to a triplicated register, to the voted register of corrected words ahead of
+// the quiet widening, or to one of the independent quiet-sum copies after it. A RAM is classed
+// by the module that holds it, and a RAM under a table arbiter by the module above the arbiter.
 static void sort_scopes() {
   std::map<std::string, int> found;
   std::set<std::string> seen;
@@ -115,8 +135,14 @@ static void sort_scopes() {
       if (!flop) flop = by_name(full + ".q");
       std::string owner_scope;
       std::string owner = base(parent_def(full, &owner_scope));
-      int cls = owner == "tmr_reg" || owner == "tmr_reg_nr" ? PROTECTED_FLOP
-              : owner == "pileup_quiet_copy" ? QUIET_FLOP : -1;
+      int cls = owner == "tmr_reg" || owner == "tmr_reg_nr" ? PROTECTED_FLOP : -1;
+      if (owner == "pileup_entry" && full.find(".g_held[") != std::string::npos) {
+        cls = HELD_FLOP;
+        owner_scope += ".g_held";
+      } else if (owner == "pileup_entry" && full.find(".g_copy[") != std::string::npos) {
+        cls = QUIET_FLOP;
+        owner_scope += ".g_copy";
+      }
       std::string leaf = full.substr(full.rfind('.') + 1);
       if (cls < 0 && owner.empty() && (leaf == "flop0" || leaf == "flop1" || leaf == "flop2")) {
         // No module scope above the copy, so its register is known by the copy's name only
@@ -131,11 +157,11 @@ static void sort_scopes() {
       auto reg = registers.emplace(owner_scope, int(copies.size()));
       if (reg.second) copies.emplace_back();
       copies[reg.first->second].push_back(int(targets[cls].size()));
-      found[std::string(cls == QUIET_FLOP ? "quiet-sum copy" : "register copy") + " bits under " + owner] +=
-          vpi_get(vpiSize, flop);
+      found[std::string(cls == QUIET_FLOP ? "quiet-sum copy" : cls == HELD_FLOP ? "corrected-word copy" : "register copy") +
+            " bits under " + owner] += vpi_get(vpiSize, flop);
       // Named by the unit that holds the register
       std::string unit = cls == PROTECTED_FLOP ? base(parent_def(owner_scope)) : owner;
-      targets[cls].push_back({flop, vpi_get(vpiSize, flop), full, unit, reg.first->second, 0});
+      targets[cls].push_back({flop, vpi_get(vpiSize, flop), full, unit, reg.first->second, 0, -1});
 
     } else if (def == "tdp_ram") {
       if (!seen.insert(full).second) {
@@ -151,8 +177,9 @@ static void sort_scopes() {
               : owner == "gain_tables" || owner == "pileup" ? TABLE_WORD
               : owner == "lane_array" || owner == "grid_store" || owner == "out_formatter" ? DATAPATH_WORD
               : -1;
-      // Not flipped: the spy snapshot and the Ethernet receive ring hold no protected state.
-      if (owner == "spy" || owner == "eth_rx_buffer") {
+      // Not flipped: the spy snapshot, the Ethernet receive ring and the flash page buffer hold
+      // data in flight, and the case never sends a flash command.
+      if (owner == "spy" || owner == "eth_rx_buffer" || owner == "spi_flash") {
         found["RAM under " + owner + ", not flipped"] += 1;
         continue;
       }
@@ -169,7 +196,7 @@ static void sort_scopes() {
         vpiHandle var = vpi_scan(vars);
         if (!var) break;
         targets[DATAPATH_FLOP].push_back({var, vpi_get(vpiSize, var), vpi_get_str(vpiFullName, var),
-                                          "deskew_reader", 0, 0});
+                                          "deskew_reader", 0, 0, -1});
       }
 
     } else if (def == "scrub_pacer") {
@@ -187,6 +214,8 @@ extern "C" int upset_scan() {
   registers.clear();
   copies.clear();
   last_flip.clear();
+  word_keys.clear();
+  word_copies.clear();
   problems.clear();
   summary.clear();
   scopes.clear();
@@ -277,4 +306,16 @@ extern "C" int upset_bit(int cls, int index, int position) {
   for (int other : copies[targets[cls][index].group])
     if (bit_of(targets[cls][other], position) != own) return flipped->second;
   return !flipped->second;
+}
+
+// 1 when every RAM copy of the word holds the same value at position, 0 when they differ, and
+// -1 for a word without copies. A counter word can change by its own count, so a flip is
+// judged by the copies agreeing again rather than by the value of its bit.
+extern "C" int upset_copies_agree(int cls, int index, int position) {
+  int group = targets[cls][index].word_group;
+  if (group < 0) return -1;
+  int own = bit_of(targets[cls][index], position);
+  for (int other : word_copies[group])
+    if (bit_of(targets[cls][other], position) != own) return 0;
+  return 1;
 }
