@@ -109,3 +109,108 @@ By then each slice was in its register phase, which flips one register copy bit 
 - The short draw checks a quiet-sum flip that changes a pushed word only when one occurs. With 40 flips it is likely but not certain that the old parity compare would have failed it.
 - The datapath corrections are reported, not checked.
 - The speed cost of `--vpi` and the public copies on the top-level simulation was not measured against a build without them. `make -C tb/top ci` on the shared build passed (20 passed, 0 failed), and its main run simulated 3,094 µs at 2.9 µs/s at a load average of about 25.
+
+# Merged design
+
+The campaign had not been run since the eight candidate engines, the shared gain-table sequencer, the processing counters in voted RAM copies, the staged configuration, the new pileup entry and the reset-stage changes were merged. The runs below are on the RTL of commit a628bd1. The protected-bit count comes from `flow/check_tmr.py` on the netlist of that RTL, synthesized outside this worktree, which was copied to `build/net_a628.json`:
+
+```
+check_tmr: tau_top: 267 protected registers, 5309 bits, 15927 flip-flops, 267 voters, 5309 bits reloading through one shared voter, 0 problems
+```
+
+## Causes
+
+The first `make -C tb/upset short` on a628bd1 ended with `26 passed, 5 failed`, in 621 s at a load average of 21 to 24.
+
+**Scan, word lists and quiet-sum coverage.** The quiet stream is now copied in `pileup_entry`, and `pileup_quiet_copy` keeps its sums in a LUT RAM with no `tmr_copy`. The six copies under `pileup_entry` belonged to no list, so the scan failed in both runs, the quiet-sum list was empty and `every_quiet_flop` failed on 0 of 0. The flash page buffer of `spi_flash` is a new RAM and was not classed either.
+
+```
+upset: tb_top.dut.core.host.flash.buffer is a RAM under spi_flash, not classed
+upset: tb_top.dut.core.lanes.reader.quiet_entry.g_held[0].flop is a copy under pileup_entry, not classed
+upset check word_lists                 FAILED  18432 table words, 9216 host RAM words, 6144 counter RAM words, 0 quiet-sum copy flip-flops
+```
+
+The `g_copy` copies after the widening are the quiet-sum copies, compared at the push as before. The `g_held` copies of the corrected words ahead of the widening are voted where they are used and have no compare. The specification states that their upsets are masked but not counted, so they are a list of their own whose flips must reach no pushed word and give no count. The flash buffer holds one command's data in flight and the case sends no flash command, so it is left alone like the spy and Ethernet buffers.
+
+**Counter RAM words, 2 of 40 counted wrongly.** Two flips in a row were judged wrongly:
+
+```
+upset: tb_top.dut.core.counters.gen_copy[2].gen_slice[0].ram[10] bit 0 never visited and counted 1 times
+upset: tb_top.dut.core.counters.gen_copy[2].gen_slice[0].ram[3] bit 5         found and counted 2 times
+```
+
+Word 10 is the masked-upset counter of clk_proc. The flip in it was found and counted, and at the next visit the count of that same flip was folded into the word, which set bit 0 back to the flipped value. The campaign took the bit for a flip never visited and flipped it back as an undo, which was a second upset of word 10, found during the window of the next item. The campaign fault was judging a flip by its bit. Counter and host words are now judged by whether their three RAM copies agree again, both for the write-back that absorbs a flip and for a visit that finds it.
+
+No design fault was found. A reading of `pileup_quiet_copy` suggested that a copy whose side flag is upset might stay out of step with the other two. A small bench of `quiet_sum` alone flipped the side flag of one copy in the middle of an event and showed mismatches in that event's push only, because each copy reads its own side of its own sums. The bench was not kept.
+
+## Short draw
+
+The short draw now runs three simulations side by side. The first takes the register, counter word, host word, scrub and table phases, the second the quiet-sum and corrected-word copies, and the third is the datapath run. The case has 440 events instead of 700 and the flips stop 80 events before its end (`--tail 80`). Every run first spends about 806 µs of simulated time on the configuration load and alignment of `tb_top`, so the whole run shrinks from 1,523 µs to 1,263 µs only. `run.py` fails when a phase check is printed by none of the runs.
+
+The phases of the final short run started at these simulated times:
+
+| Run | Phase | Start (µs) |
+|---|---|---|
+| 1 | registers | 846.8 |
+| 1 | counter words | 908.5 |
+| 1 | host words | 958.1 |
+| 1 | scrub | 1,082.0 |
+| 1 | tables | 1,152.7 |
+| 1 | end of campaign | 1,203.7 (case ends at 1,246.1) |
+| 2 | quiet-sum copies | 846.8 |
+| 2 | corrected-word copies | 951.1 |
+| 2 | end of campaign | 1,099.2 |
+| 3 | datapath flips end | 1,040.5 |
+
+| Check | First run (a628bd1) | Final short run |
+|---|---|---|
+| scan | failed, 7 targets not classed | passed |
+| quiet-sum copy flip-flops listed | 0 | 1,077 |
+| corrected-word copy flip-flops listed | not a list | 1,107 |
+| register flips counted once | 40 of 40 | 40 of 40 |
+| sum of masked-upset counters for the flips | 40 for 40 | 40 for 40 |
+| counter RAM flips counted as expected | 38 of 40 | 40 of 40 (25 found, 15 never visited, 8 absorbed and flipped again) |
+| clk_ctrl counter for found host words | 19 for 19 | 19 for 19 |
+| scrub counters for gain words found | 4 and 4 for 4 | 4 and 4 for 4 |
+| quiet-sum flips | none listed | 40, 21 counted once, 19 not counted, none changed a pushed word uncounted |
+| corrected-word flips | none listed | 40, none reached a pushed word, none counted |
+| datapath flips changing an event | 0 of 20 | 1 of 20, its own event |
+| result | 26 passed, 5 failed | 43 passed, 0 failed |
+
+```
+protected_0_1 held_masked                    passed  0 of 40 flips reached a quiet-sum copy's pushed word
+protected_0_1 held_not_counted               passed  40 of 40 flips not counted, 0 counted
+  flip at 922441000 ps into tb_top.dut.core.lanes.reader.cs_uncorr bit 15 changed event frame [923]
+43 passed, 0 failed
+```
+
+The final short run (`make -C tb/upset short NETLIST=$PWD/build/net_a628.json` on the build of commit 9071d87, the simulator already built) took 7 min 0 s of wall time, with the three simulations at 407 to 416 s. The load average was 17.6 at the start and 16.9 at the end, on 15 cores, so every simulation shared its core with other work. The simulations ran at about 3.1 µs of simulated time per second. The same draw on an earlier build with identical results took 8 min 35 s at a load average of 27 to 33 (2.5 µs/s). At these speeds the draw does not meet the 5 minutes planned for continuous integration. It needs about 4.2 µs/s, and an idle machine was not available to measure.
+
+For continuous integration, `make upset` at the top level depends on `build/synth/tau_top.json`, which make synthesizes again first when the RTL stamp has changed, so CI must call it after `synth`. It then runs `make -C tb/upset short` with that netlist. That target builds the `tb_top` simulator of `make sim` when it is missing or older than its sources, and writes the 440-event case with the model. On this worktree, with the netlist of a628bd1 in `build/synth` and a current stamp, `make upset` did not start synthesis and ended as below.
+
+## Self-check on the merged design
+
+`make -C tb/upset selftest NETLIST=$PWD/build/net_a628.json` on the build of commit 9071d87 ended with `7 passed, 0 failed` in 7 min 8 s at a load average of 28. The two runs that leave the first item of each of their lists unflipped failed exactly the six coverage checks, and the run that flips the same bit in two copies of a register and then flips quiet-sum copies in place of the corrected-word copies failed exactly `single_upsets`, `held_masked` and `held_not_counted`:
+
+```
+upset check every_quiet_flop           FAILED  29 of 30 quiet-sum copy flip-flops upset, first left out tb_top.dut.core.lanes.reader.quiet_entry.g_copy[1].flop bit 154
+upset check every_held_flop            FAILED  29 of 30 corrected-word copy flip-flops upset, first left out tb_top.dut.core.lanes.reader.quiet_entry.g_held[0].flop bit 162
+double single_upsets                         FAILED  1 flips left their value in more than one copy of a register
+double held_masked                           FAILED  20 of 30 flips reached a quiet-sum copy's pushed word
+double held_not_counted                      FAILED  10 of 30 flips not counted, 20 counted
+selftest phase left out of every run         passed  missing: held_masked
+```
+
+The coverage of the runs is checked on a made-up set of printed checks with `held_masked` missing, not on a real run that leaves a phase out. The judgement of counter and host words by their copies was not given a bad input of its own. Its check is the one that failed on the first run above, where the old judgement was wrong.
+
+## Full campaign
+
+`make -C tb/upset full` was not run on the merged design. The tb_top build took 21 to 23 minutes with 6 jobs at a load average of 15 to 33, and the three builds and the short and self-check runs filled the time. At the 2.5 µs/s measured here, a slice of the 7,000-event case (about 7.8 ms) takes about 52 minutes, so the six slices three at a time and the datapath run need about 2 hours.
+
+## Open
+
+- The 5-minute target for the short draw was not met on this machine and was not measured on an idle one (above).
+- The full campaign on the merged design.
+- The side flag, class pipeline and band sums of each quiet-sum copy are not flipped, because they are not public in this build.
+- The datapath run changed one event in 20 flips, so the datapath checks rest on little evidence in the short draw.
+- The netlist count comes from a netlist of a628bd1 made outside this worktree, not from `make synth` here.
