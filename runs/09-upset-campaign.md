@@ -186,7 +186,16 @@ protected_0_1 held_not_counted               passed  40 of 40 flips not counted,
 
 The final short run (`make -C tb/upset short NETLIST=$PWD/build/net_a628.json` on the build of commit 9071d87, the simulator already built) took 7 min 0 s of wall time, with the three simulations at 407 to 416 s. The load average was 17.6 at the start and 16.9 at the end, on 15 cores, so every simulation shared its core with other work. The simulations ran at about 3.1 µs of simulated time per second. The same draw on an earlier build with identical results took 8 min 35 s at a load average of 27 to 33 (2.5 µs/s). At these speeds the draw does not meet the 5 minutes planned for continuous integration. It needs about 4.2 µs/s, and an idle machine was not available to measure.
 
-For continuous integration, `make upset` at the top level depends on `build/synth/tau_top.json`, which make synthesizes again first when the RTL stamp has changed, so CI must call it after `synth`. It then runs `make -C tb/upset short` with that netlist. That target builds the `tb_top` simulator of `make sim` when it is missing or older than its sources, and writes the 440-event case with the model. On this worktree, with the netlist of a628bd1 in `build/synth` and a current stamp, `make upset` did not start synthesis and ended as below.
+For continuous integration, `make upset` at the top level depends on `build/synth/tau_top.json`, which make synthesizes again first when the RTL stamp has changed, so CI must call it after `synth`. It then runs `make -C tb/upset short` with that netlist. That target builds the `tb_top` simulator of `make sim` when it is missing or older than its sources, and writes the 440-event case with the model. On this worktree, with the netlist of a628bd1 in `build/synth` and a current stamp, `make upset` did not start synthesis and ended as below, in 7 min 3 s at a load average of 14.6 at the start and 10.9 at the end:
+
+```
+netlist count                                passed  5309 protected bits in 267 registers
+every phase checked                          passed  14 checks printed
+wall 422 s
+43 passed, 0 failed
+```
+
+The simulations ran at about 3.0 µs/s in this run too, although the load was lower. The load is therefore not the main cost, and we do not expect an idle machine to reach the 4.2 µs/s that 5 minutes need. Meeting that target would need a shorter configuration load in `tb_top` for campaign runs, or a saved model state after alignment.
 
 ## Self-check on the merged design
 
@@ -209,7 +218,7 @@ The coverage of the runs is checked on a made-up set of printed checks with `hel
 
 ## Open
 
-- The 5-minute target for the short draw was not met on this machine and was not measured on an idle one (above).
+- The short draw takes about 7 minutes, not the 5 planned, and was not measured on an idle machine (above).
 - The full campaign on the merged design.
 - The side flag, class pipeline and band sums of each quiet-sum copy are not flipped, because they are not public in this build.
 - The datapath run changed one event in 20 flips, so the datapath checks rest on little evidence in the short draw.
