@@ -24,7 +24,7 @@ PACK  := $(BUILD)/pack
 PNR   := $(BUILD)/pnr
 OOC   := $(BUILD)/ooc
 
-.PHONY: all ci lint model-test flow-test unit sim synth tmr-check lpf-check pins pins-check pack \
+.PHONY: all ci lint model-test flow-test unit sim sim-build synth tmr-check lpf-check pins pins-check pack \
         ooc pnr bitstream release results planted upset four-state clean FORCE
 .DELETE_ON_ERROR:
 
@@ -81,6 +81,9 @@ unit-%:
 
 sim:
 	$(MAKE) -C tb/top
+
+sim-build:
+	$(MAKE) -C tb/top build
 
 four-state:
 	$(MAKE) -C tb/fourstate

@@ -139,20 +139,24 @@ Continuous integration
 
    * - Target
      - Waits for
-   * - ``sim``, ``synth``, ``unit``, ``lint``, ``four-state``, ``model-test``, ``flow-test``, ``pins-check``
+   * - ``sim-build``, ``synth``, ``unit``, ``lint``, ``four-state``, ``model-test``, ``flow-test``, ``pins-check``
      - nothing
+   * - ``sim``
+     - ``sim-build``
    * - ``tmr-check``, ``lpf-check``, ``pack``
      - ``synth``
+   * - ``upset``
+     - ``sim-build``, ``synth``
    * - ``planted``
      - ``synth``, ``lint``, ``unit``, ``pack``, ``pins-check``
 
 ``planted`` runs a check that fails on a mutant once more on the clean tree, in the checkout itself, so it waits for every target that writes the same build folders. It does not wait for ``sim``.
 
-The top-level model is built with 10 compile jobs (``JOBS=10``), which leaves cores for synthesis and the unit benches. Lint and the flow tests run at nice 10, so they only take cores that the longer targets leave idle. The four-state run and the model tests keep their priority, because each holds a wall-clock limit (the 600 s time-out of the run, 300 s for the 10,000-event model run) that a starved run reaches. The unit benches all start at once, each with its own job count.
+The top-level model is built with 10 compile jobs (``JOBS=10`` on ``sim-build``), which leaves cores for synthesis and the unit benches. Lint and the flow tests run at nice 10, so they only take cores that the longer targets leave idle. The four-state run and the model tests keep their priority, because each holds a wall-clock limit (the 600 s time-out of the run, 300 s for the 10,000-event model run) that a starved run reaches. The unit benches all start at once, each with its own job count.
 
 tb_top's main initial block, with every task inlined, is one function of about 15 MB of C++. In the build of a628bd1 at ``-j 6`` (load average 13 to 34) gcc spent 21 minutes at the default ``-Os`` on the compile group that holds it, against about 4 minutes for each of the other groups. ``tb/top/Makefile`` therefore verilates without building, takes that file out of its group and compiles it at ``-O0`` (63 s alone), then builds the rest as generated. The block spends its time waiting on the pins, so its code speed matters little. Only a file that holds nothing but a tb_top initial block is moved, and otherwise the model is built as generated.
 
-``sim`` runs the top-level sequences as four shards of the same binary, described in the verification plan. The longest shard sets the length of the target. Four simulations leave cores for the short upset draw, which needs the model of ``sim`` and the netlist of ``synth`` and can start when both have ended.
+``sim-build`` builds the top-level model once. ``sim`` then runs the top-level sequences as four shards of that binary, described in the verification plan, and the longest shard sets the length of the target. ``upset`` runs the short upset draw (three runs of the same binary) beside the shards, as soon as the model and the netlist of ``synth`` exist. Both wait for the build, because two makes building one model at once would write the same object folder.
 
 Measured times
 ~~~~~~~~~~~~~~

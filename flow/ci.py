@@ -13,7 +13,8 @@ import time
 # planted runs its clean-tree checks in this checkout, so it waits for every
 # target that writes the same build folders.
 WAITS_FOR = {
-    "sim": [],
+    "sim-build": [],
+    "sim": ["sim-build"],
     "synth": [],
     "unit": [],
     "lint": [],
@@ -25,15 +26,16 @@ WAITS_FOR = {
     "lpf-check": ["synth"],
     "pack": ["synth"],
     "planted": ["synth", "lint", "unit", "pack", "pins-check"],
+    "upset": ["sim-build", "synth"],
 }
 
 # JOB COUNTS
 # The top-level build and the unit benches lie on the two longest paths. The
-# build gets 10 compile jobs, and lint and the flow tests run at low priority
+# build, shared by sim and upset, gets 10 compile jobs, and lint and the flow tests run at low priority
 # so that they only take idle cores. four-state and model-test keep their
 # priority, because each holds a wall-clock limit (the run's 600 s time-out,
 # 300 s for the 10,000-event model run) that a starved run reaches.
-VARIABLES = {"sim": ["JOBS=10"]}
+VARIABLES = {"sim-build": ["JOBS=10"], "sim": ["JOBS=10"]}
 NICE = {"lint": 10, "flow-test": 10}
 
 

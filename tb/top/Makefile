@@ -61,7 +61,9 @@ PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_
 shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(2) > $(1) 2>&1; \
           echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
 
-.PHONY: ci long selftest badinput lint clean
+.PHONY: ci build long selftest badinput lint clean
+build: $(BUILD)/rtl/Vtb_top
+
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/ci_*.log
 	@n=0; \
