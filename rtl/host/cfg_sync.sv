@@ -178,12 +178,23 @@ module cfg_sync
     logic       retry;
   } proc_state_t;
 
+  // Whether the armed swap may be made at the next boundary is registered from the next state,
+  // so the word enables start at voted registers and the boundary input.
+  typedef struct packed {
+    logic ready;                           // armed, and the next boundary is the one
+    logic dirty;                           // a pending word has both staged copies bad
+  } plan_t;
+
+  localparam int GROUPS = (CFG_WORDS + 7) / 8;
+
   proc_state_t proc, proc_next;
+  plan_t       plan, plan_next;
   logic        request_seen, load, control, apply_now, swap_cells, swap_results, abort, cancel;
-  logic        proc_state_mismatch, pending_mismatch, staging_upset;
+  logic        proc_state_mismatch, pending_mismatch, plan_mismatch, staging_upset;
   logic [CFG_WORDS-1:0]       pending, pending_next, stage_write, stage_bad, stage_single;
   logic [CFG_WORDS-1:0]       field_mismatch;
   logic [CFG_WORDS-1:0][31:0] field;
+  logic [GROUPS-1:0]          group_bad, group_single;
 
   sync_bit request_sync (.clk(clk_proc), .rst(rst_proc), .d(ctrl.request), .q(request_seen));
 
@@ -192,12 +203,10 @@ module cfg_sync
   assign control = transfer.index == APPLY_WORD && !transfer.fetched;
 
   // Before the first whole copy there is no event to protect, so a swap is made at once
-  assign apply_now = proc.swap == ARMED
-                  && (!proc.valid || (event_boundary
-                      && (!proc.named || !aligned || (proc.tag_known && proc.next_tag == proc.tag))));
+  assign apply_now    = plan.ready && (!proc.valid || event_boundary);
   assign cancel       = request_seen == proc.acknowledge && (proc.swap == ARMED || proc.swap == ABORTED);
-  assign abort        = apply_now && !cancel && |(pending & stage_bad);
-  assign swap_cells   = apply_now && !cancel && !abort;
+  assign abort        = apply_now && !cancel && plan.dirty;
+  assign swap_cells   = apply_now && !cancel && !plan.dirty;
   assign swap_results = (swap_cells && !proc.valid) || (proc.swap == LATE && event_boundary);
 
   always_comb begin
@@ -276,13 +285,42 @@ module cfg_sync
     end
   end
 
+  // The next state equals the voted state when nothing changes, so the copies load it every clock
   tmr_reg #(.W($bits(proc_state_t))) proc_state_reg (
-    .clk(clk_proc), .rst(rst_proc), .en(proc_next != proc), .d(proc_next), .q(proc), .mismatch(proc_state_mismatch)
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(proc_next), .q(proc), .mismatch(proc_state_mismatch)
   );
 
   tmr_reg #(.W(CFG_WORDS)) pending_reg (
-    .clk(clk_proc), .rst(rst_proc), .en(pending_next != pending), .d(pending_next), .q(pending),
-    .mismatch(pending_mismatch)
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(pending_next), .q(pending), .mismatch(pending_mismatch)
+  );
+
+  // SWAP PLAN
+  // The staging verdicts reach the plan through one register per group of eight words, two
+  // clocks late. A word rewritten within those clocks can still abort a swap on its old copies,
+  // which only happens after two upsets in one word and is safe.
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      group_bad <= '0;
+      group_single <= '0;
+    end else
+      for (int group = 0; group < GROUPS; group++) begin
+        group_bad[group] <= 1'b0;
+        group_single[group] <= 1'b0;
+        for (int k = 8 * group; k < 8 * group + 8 && k < CFG_WORDS; k++) begin
+          if (pending[k] && stage_bad[k]) group_bad[group] <= 1'b1;
+          if (pending[k] && stage_single[k]) group_single[group] <= 1'b1;
+        end
+      end
+
+  always_comb begin
+    plan_next.ready = proc_next.swap == ARMED
+                   && (!proc_next.valid || !proc_next.named || !aligned
+                       || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
+    plan_next.dirty = |group_bad;
+  end
+
+  tmr_reg #(.W($bits(plan_t))) plan_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(plan_next), .q(plan), .mismatch(plan_mismatch)
   );
 
   // STAGING AND SHADOW
@@ -325,7 +363,7 @@ module cfg_sync
   end
 
   // Masked staging upsets are flagged when their word is swapped
-  assign staging_upset = (swap_cells || swap_results) && |(pending & stage_single);
+  assign staging_upset = (swap_cells || swap_results) && |group_single;
 
   always_comb begin
     logic [N_LAYERS-1:0][7:0]     weight;
@@ -372,5 +410,6 @@ module cfg_sync
   assign acknowledge   = proc.acknowledge;
   assign retry_level   = proc.retry;
   assign cfg_valid     = proc.valid;
-  assign mismatch_proc = proc_state_mismatch || pending_mismatch || staging_upset || abort || |field_mismatch;
+  assign mismatch_proc = proc_state_mismatch || pending_mismatch || plan_mismatch || staging_upset || abort
+                      || |field_mismatch;
 endmodule

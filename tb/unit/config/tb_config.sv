@@ -18,14 +18,20 @@ module tb_config;
 
   // EVENTS
   // Event n starts at phase 0 and carries tag n mod 16. Its status arrives at phase 2 of n + 1.
-  int   phase, event_number;
+  // A test can set jump_phase to shorten an event, so a boundary lands a chosen number of
+  // clocks after a word is taken.
+  int   phase, event_number, jump_phase = -1;
   bit   aligned;
   logic event_boundary, status_valid;
   logic [3:0] status_tag;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) phase <= 0;
-    else begin
+    else if (jump_phase >= 0) begin
+      phase <= jump_phase;
+      if (jump_phase == 0) event_number <= event_number + 1;
+      jump_phase <= -1;
+    end else begin
       phase <= phase == 89 ? 0 : phase + 1;
       if (phase == 89) event_number <= event_number + 1;
     end
@@ -380,6 +386,83 @@ module tb_config;
     check(cfg_out.seed_threshold == 12'd44 && cfg_out == ram_configuration(), "direct write after the ctrl reset");
   endtask
 
+  // The apply word is taken lead clocks before the boundary of the event it names
+  task automatic test_late_apply(input int lead);
+    cfg_proc_t old_cfg, new_cfg;
+    int first, named, seen, taken_event;
+    old_cfg = ram_configuration();
+    first = event_number + 1;
+    host_write(APPLY, 32'(1) << HOLD_BIT);
+    host_write(1, 32'(60 + lead));
+    host_write(50, 32'(70 + lead));
+    wait_idle();
+    do @(negedge clk_proc); while (phase != 5);
+    named = event_number + 1;
+    taken_event = -1;
+    fork
+      host_write(APPLY, (32'(1) << APPLY_BIT) | 32'(named % 16));
+      begin
+        do @(negedge clk_proc); while (!(dut.load && dut.control));
+        taken_event = event_number;
+        jump_phase = lead == 1 ? 0 : 91 - lead;
+      end
+    join
+    new_cfg = ram_configuration();
+    wait_idle();
+    wait_events(2);
+    check(taken_event == named - 1, $sformatf("apply taken in event %0d, before event %0d", taken_event, named));
+    seen = change_event(first, event_number - 2, new_cfg);
+    check(seen == named, $sformatf("apply taken %0d clocks before the boundary applied at event %0d, named %0d",
+                                   lead, seen, named));
+    check_events(first, event_number - 2, named, old_cfg, new_cfg, $sformatf("apply %0d clocks ahead", lead));
+  endtask
+
+  // Single upsets in the staging set within the last clocks before each swap step
+  task automatic test_late_upset();
+    cfg_proc_t old_cfg, new_cfg;
+    int first, named, seen;
+    old_cfg = ram_configuration();
+    first = event_number + 1;
+    staged_change(6, 4, named);
+    new_cfg = ram_configuration();
+    do @(negedge clk_proc); while (!(event_number == named - 1 && phase == 89));
+    dut.gen_word[5].gen_field.copy_a[2] = !dut.gen_word[5].gen_field.copy_a[2];
+    @(negedge clk_proc);
+    check(event_boundary && event_number == named, "upset made in the clock of the cell swap");
+    dut.gen_word[1].gen_field.copy_b[4] = !dut.gen_word[1].gen_field.copy_b[4];
+    dut.gen_word[17].gen_field.copy_a[0] = !dut.gen_word[17].gen_field.copy_a[0];
+    do @(negedge clk_proc); while (!(event_number == named + 1 && phase == 0));
+    check(event_boundary, "upset made in the clock of the result swap");
+    dut.gen_word[2].gen_field.copy_a[1] = !dut.gen_word[2].gen_field.copy_a[1];
+    dut.gen_word[47].gen_field.copy_b[3] = !dut.gen_word[47].gen_field.copy_b[3];
+    wait_idle();
+    wait_events(2);
+    seen = change_event(first, event_number - 2, new_cfg);
+    check(seen == named, $sformatf("set with upsets in the swap clocks applied at event %0d, named %0d", seen, named));
+    check_events(first, event_number - 2, named, old_cfg, new_cfg, "upsets in the swap clocks masked");
+  endtask
+
+  // One copy of the swap plan flips while a staged set waits for a later event
+  task automatic test_plan_upset();
+    cfg_proc_t old_cfg, new_cfg;
+    int first, named, seen, upsets;
+    old_cfg = ram_configuration();
+    first = event_number + 1;
+    staged_change(7, 5, named);
+    new_cfg = ram_configuration();
+    upsets = proc_upsets;
+    do @(negedge clk_proc); while (!(event_number == named - 2 && phase == 0));
+    dut.plan_reg.flop1.q[1] = !dut.plan_reg.flop1.q[1];
+    do @(negedge clk_proc); while (!(event_number == named && phase == 0));
+    dut.plan_reg.flop2.q[0] = !dut.plan_reg.flop2.q[0];
+    wait_idle();
+    wait_events(2);
+    seen = change_event(first, event_number - 2, new_cfg);
+    check(seen == named, $sformatf("set with plan upsets applied at event %0d, named %0d", seen, named));
+    check_events(first, event_number - 2, named, old_cfg, new_cfg, "plan upsets masked");
+    check(proc_upsets > upsets, "plan upsets flagged");
+  endtask
+
   task automatic test_not_aligned();
     cfg_proc_t new_cfg;
     int named;
@@ -412,6 +495,10 @@ module tb_config;
     test_abort();
     test_shadow_upset();
     test_in_flight();
+    test_late_apply(1);
+    test_late_apply(2);
+    test_late_upset();
+    test_plan_upset();
     test_proc_reset();
     test_ctrl_reset();
     test_not_aligned();
