@@ -182,7 +182,7 @@ module cfg_sync
   // so the word enables start at voted registers and the boundary input.
   typedef struct packed {
     logic ready;                           // armed, and the next boundary is the one
-    logic dirty;                           // a pending word has both staged copies bad
+    logic dirty;                           // a staged word has both copies bad
   } plan_t;
 
   localparam int GROUPS = (CFG_WORDS + 7) / 8;
@@ -190,11 +190,10 @@ module cfg_sync
   proc_state_t proc, proc_next;
   plan_t       plan, plan_next;
   logic        request_seen, load, control, apply_now, swap_cells, swap_results, abort, cancel;
-  logic        proc_state_mismatch, pending_mismatch, plan_mismatch, staging_upset;
-  logic [CFG_WORDS-1:0]       pending, pending_next, stage_write, stage_bad, stage_single;
-  logic [CFG_WORDS-1:0]       field_mismatch;
+  logic        proc_state_mismatch, plan_mismatch, staging_upset;
+  logic [CFG_WORDS-1:0]       stage_write, stage_bad, stage_single;
   logic [CFG_WORDS-1:0][31:0] field;
-  logic [GROUPS-1:0]          group_bad, group_single;
+  logic [GROUPS-1:0]          group_bad, group_single, group_single_seen;
 
   sync_bit request_sync (.clk(clk_proc), .rst(rst_proc), .d(ctrl.request), .q(request_seen));
 
@@ -211,7 +210,6 @@ module cfg_sync
 
   always_comb begin
     proc_next = proc;
-    pending_next = pending;
     stage_write = '0;
 
     // EVENT TAG
@@ -240,7 +238,6 @@ module cfg_sync
       end
     end else if (load) begin
       stage_write[transfer.index] = 1'b1;
-      pending_next[transfer.index] = 1'b1;
       if (transfer.fetched && transfer.index == LAST_WORD) begin
         // A retried swap keeps the event that it was armed for
         proc_next.swap = ARMED;
@@ -258,7 +255,7 @@ module cfg_sync
 
     // SWAP
     // A ctrl reset parks the request at the acknowledge level, which cancels a held word. The
-    // staged words stay pending and go with the sweep that follows the reset.
+    // staged words stay and go with the sweep that follows the reset.
     if (cancel) begin
       proc_next.swap = IDLE;
     end else if (abort) begin
@@ -277,21 +274,11 @@ module cfg_sync
       proc_next.swap = IDLE;
       if (request_seen != proc.acknowledge) proc_next.acknowledge = !proc.acknowledge;
     end
-
-    for (int k = 0; k < CFG_WORDS; k++) begin
-      if (swap_cells && (!result_word(k) || !proc.valid)) pending_next[k] = 1'b0;
-      if (proc.swap == LATE && event_boundary && result_word(k)) pending_next[k] = 1'b0;
-      if (stage_write[k]) pending_next[k] = 1'b1;
-    end
   end
 
   // The next state equals the voted state when nothing changes, so the copies load it every clock
   tmr_reg #(.W($bits(proc_state_t))) proc_state_reg (
     .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(proc_next), .q(proc), .mismatch(proc_state_mismatch)
-  );
-
-  tmr_reg #(.W(CFG_WORDS)) pending_reg (
-    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(pending_next), .q(pending), .mismatch(pending_mismatch)
   );
 
   // SWAP PLAN
@@ -302,15 +289,18 @@ module cfg_sync
     if (rst_proc) begin
       group_bad <= '0;
       group_single <= '0;
-    end else
+      group_single_seen <= '0;
+    end else begin
       for (int group = 0; group < GROUPS; group++) begin
         group_bad[group] <= 1'b0;
         group_single[group] <= 1'b0;
         for (int k = 8 * group; k < 8 * group + 8 && k < CFG_WORDS; k++) begin
-          if (pending[k] && stage_bad[k]) group_bad[group] <= 1'b1;
-          if (pending[k] && stage_single[k]) group_single[group] <= 1'b1;
+          if (stage_bad[k]) group_bad[group] <= 1'b1;
+          if (stage_single[k]) group_single[group] <= 1'b1;
         end
       end
+      group_single_seen <= group_single;
+    end
 
   always_comb begin
     plan_next.ready = proc_next.swap == ARMED
@@ -323,25 +313,67 @@ module cfg_sync
     .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(plan_next), .q(plan), .mismatch(plan_mismatch)
   );
 
+  // SHADOW LAYOUT
+  // Each step's words are packed into one triplicated register, word 0 at the bottom
+  function automatic int step_offset(input int k);
+    int offset = 0;
+    for (int j = 0; j < k; j++) if (result_word(j) == result_word(k)) offset += field_width(j);
+    return offset;
+  endfunction
+
+  function automatic int step_bits(input bit results);
+    int bits = 0;
+    for (int k = 0; k < CFG_WORDS; k++) if (result_word(k) == results) bits += field_width(k);
+    return bits;
+  endfunction
+
+  localparam int CELL_BITS   = step_bits(1'b0);
+  localparam int RESULT_BITS = step_bits(1'b1);
+
+  function automatic logic [CELL_BITS-1:0] cell_default();
+    cell_default = '0;
+    for (int k = 0; k < CFG_WORDS; k++)
+      if (!result_word(k) && field_width(k) > 0)
+        for (int i = 0; i < field_width(k); i++) cell_default[step_offset(k) + i] = cfg_field_reset(k)[i];
+  endfunction
+
+  function automatic logic [RESULT_BITS-1:0] result_default();
+    result_default = '0;
+    for (int k = 0; k < CFG_WORDS; k++)
+      if (result_word(k) && field_width(k) > 0)
+        for (int i = 0; i < field_width(k); i++) result_default[step_offset(k) + i] = cfg_field_reset(k)[i];
+  endfunction
+
+  logic [CELL_BITS-1:0]   cell_staged, cell_value;
+  logic [RESULT_BITS-1:0] result_staged, result_value;
+  logic                   cell_mismatch, result_mismatch;
+
   // STAGING AND SHADOW
   // A staged word is held twice, each copy with its own parity bit, so a single upset is masked
   // by taking the other copy. A word with both copies bad aborts the swap, which is then staged
-  // again from the RAM. The shadow is triplicated. The second copy is stored inverted, because
-  // synthesis merges two flip-flops with one input into one.
+  // again from the RAM. The second copy is stored inverted, because synthesis merges two
+  // flip-flops with one input into one.
+  // The staging set resets with the shadow, and a word that is not being changed holds the
+  // shadow's value, so each swap step loads all of its words and no word needs a pending flag.
   for (genvar k = 0; k < CFG_WORDS; k++) begin : gen_word
     localparam int FW = field_width(k);
     if (FW == 0) begin : gen_gap
       assign field[k] = '0;
-      assign field_mismatch[k] = 1'b0;
       assign stage_bad[k] = 1'b0;
       assign stage_single[k] = 1'b0;
     end else begin : gen_field
-      logic [FW:0]   copy_a, copy_b;       // parity in the top bit, copy_b inverted
-      logic [FW-1:0] value, staged;
-      logic          good_a, good_b, swap_word;
+      localparam logic [FW-1:0] DEFAULT = FW'(cfg_field_reset(k));
+      localparam int OFFSET = step_offset(k);
 
-      always_ff @(posedge clk_proc)
-        if (stage_write[k]) begin
+      logic [FW:0]   copy_a, copy_b;       // parity in the top bit, copy_b inverted
+      logic [FW-1:0] staged;
+      logic          good_a, good_b;
+
+      always_ff @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc) begin
+          copy_a <= {^DEFAULT, DEFAULT};
+          copy_b <= ~{^DEFAULT, DEFAULT};
+        end else if (stage_write[k]) begin
           copy_a <= {^transfer.data[FW-1:0], transfer.data[FW-1:0]};
           copy_b <= ~{^transfer.data[FW-1:0], transfer.data[FW-1:0]};
         end
@@ -351,19 +383,28 @@ module cfg_sync
       assign staged          = good_a ? copy_a[FW-1:0] : ~copy_b[FW-1:0];
       assign stage_bad[k]    = !good_a && !good_b;
       assign stage_single[k] = good_a != good_b;
-      assign swap_word       = pending[k] && !stage_bad[k] && (result_word(k) ? swap_results : swap_cells);
 
-      tmr_reg #(.W(FW), .RESET(FW'(cfg_field_reset(k)))) word (
-        .clk(clk_proc), .rst(rst_proc), .en(swap_word), .d(staged), .q(value),
-        .mismatch(field_mismatch[k])
-      );
-
-      assign field[k] = 32'(value);
+      if (result_word(k)) begin : gen_result
+        assign result_staged[OFFSET +: FW] = staged;
+        assign field[k] = 32'(result_value[OFFSET +: FW]);
+      end else begin : gen_cell
+        assign cell_staged[OFFSET +: FW] = staged;
+        assign field[k] = 32'(cell_value[OFFSET +: FW]);
+      end
     end
   end
 
-  // Masked staging upsets are flagged when their word is swapped
-  assign staging_upset = (swap_cells || swap_results) && |group_single;
+  tmr_reg #(.W(CELL_BITS), .RESET(cell_default())) cell_shadow (
+    .clk(clk_proc), .rst(rst_proc), .en(swap_cells), .d(cell_staged), .q(cell_value), .mismatch(cell_mismatch)
+  );
+
+  tmr_reg #(.W(RESULT_BITS), .RESET(result_default())) result_shadow (
+    .clk(clk_proc), .rst(rst_proc), .en(swap_results), .d(result_staged), .q(result_value), .mismatch(result_mismatch)
+  );
+
+  // A masked staging upset is flagged once, when its group first shows it. Two upsets in one
+  // result word between the steps load a wrong word, which is flagged as well.
+  assign staging_upset = |(group_single & ~group_single_seen) || (swap_results && plan.dirty);
 
   always_comb begin
     logic [N_LAYERS-1:0][7:0]     weight;
@@ -410,6 +451,6 @@ module cfg_sync
   assign acknowledge   = proc.acknowledge;
   assign retry_level   = proc.retry;
   assign cfg_valid     = proc.valid;
-  assign mismatch_proc = proc_state_mismatch || pending_mismatch || plan_mismatch || staging_upset || abort
-                      || |field_mismatch;
+  assign mismatch_proc = proc_state_mismatch || plan_mismatch || staging_upset || abort
+                      || cell_mismatch || result_mismatch;
 endmodule

@@ -37,7 +37,7 @@ test: $(BUILD)/obj/Vtb_config
 #   nodirty   a word with both staged copies bad never aborts the swap
 FAULTS := together onecopy noretry nocancel lateplan nodirty
 
-together_SED := s/(result_word(k) ? swap_results : swap_cells)/swap_cells/
+together_SED := s/.en(swap_results), .d(result_staged)/.en(swap_cells), .d(result_staged)/
 onecopy_SED  := s/good_a ? copy_a\[FW-1:0\] : ~copy_b\[FW-1:0\]/copy_a[FW-1:0]/
 noretry_SED  := s/proc_next.retry = !proc.retry;/proc_next.retry = proc.retry;/
 nocancel_SED := s/(proc.swap == ARMED || proc.swap == ABORTED)/(1 == 0)/

@@ -290,8 +290,9 @@ module tb_config;
     held = cfg_out;
     upsets = proc_upsets;
     @(negedge clk_proc);
-    dut.gen_word[1].gen_field.word.flop1.q[2] = !dut.gen_word[1].gen_field.word.flop1.q[2];
-    dut.gen_word[50].gen_field.word.flop2.q[0] = !dut.gen_word[50].gen_field.word.flop2.q[0];
+    // Bit 2 of word 1 and bit 0 of word 50 in the packed shadow
+    dut.cell_shadow.flop1.q[34] = !dut.cell_shadow.flop1.q[34];
+    dut.result_shadow.flop2.q[216] = !dut.result_shadow.flop2.q[216];
     #1ns;
     check(cfg_out == held, "shadow copy upsets voted out at once");
     wait_events(2);
@@ -442,6 +443,42 @@ module tb_config;
     check_events(first, event_number - 2, named, old_cfg, new_cfg, "upsets in the swap clocks masked");
   endtask
 
+  // A single upset in a word that is not being changed is counted once, when it happens
+  task automatic test_idle_upset();
+    int upsets;
+    wait_idle();
+    upsets = proc_upsets;
+    @(negedge clk_proc);
+    dut.gen_word[60].gen_field.copy_b[2] = !dut.gen_word[60].gen_field.copy_b[2];
+    repeat (20) @(posedge clk_proc);
+    check(proc_upsets == upsets + 1, $sformatf("idle staging upset counted %0d times", proc_upsets - upsets));
+    @(negedge clk_proc);
+    dut.gen_word[60].gen_field.copy_b[2] = !dut.gen_word[60].gen_field.copy_b[2];
+    repeat (20) @(posedge clk_proc);
+  endtask
+
+  // Both copies of a result word flip between the two swap steps
+  task automatic test_late_double();
+    cfg_proc_t old_cfg, new_cfg;
+    int first, named, upsets;
+    old_cfg = ram_configuration();
+    first = event_number + 1;
+    staged_change(8, 4, named);
+    new_cfg = ram_configuration();
+    do @(negedge clk_proc); while (!(event_number == named && phase == 30));
+    upsets = proc_upsets;
+    dut.gen_word[44].gen_field.copy_a[0] = !dut.gen_word[44].gen_field.copy_a[0];
+    dut.gen_word[44].gen_field.copy_b[1] = !dut.gen_word[44].gen_field.copy_b[1];
+    wait_idle();
+    wait_events(2);
+    check(event_seen[named - 1] == old_cfg && event_seen[named].seed_threshold == new_cfg.seed_threshold,
+          "cell words swapped at the named event");
+    check(proc_upsets > upsets, "two upsets in one result word between the steps flagged");
+    host_write(44, ram[44]);
+    wait_idle();
+    check(cfg_out == ram_configuration(), "word rewritten after the flagged swap");
+  endtask
+
   // One copy of the swap plan flips while a staged set waits for a later event
   task automatic test_plan_upset();
     cfg_proc_t old_cfg, new_cfg;
@@ -499,6 +536,8 @@ module tb_config;
     test_late_apply(2);
     test_late_upset();
     test_plan_upset();
+    test_idle_upset();
+    test_late_double();
     test_proc_reset();
     test_ctrl_reset();
     test_not_aligned();
