@@ -57,12 +57,36 @@ module bus_bridge #(
   assign available = enabled && !held_in_reset;
   assign pending   = eth.request != acknowledge_seen;
 
-  // ADDRESS DECODE
-  logic is_local, is_ctrl;
+  // REQUEST STAGE
+  // The request and its address decode are registered before the bridge acts on them, so no
+  // path runs from the protocol state through the decode into the bridge state and back. The
+  // protocol holds the address, write flag and data from its request until bus_done.
+  typedef struct packed {
+    logic request;
+    logic is_local;
+    logic is_ctrl;
+    logic local_bad;                       // write, unused word or outside 0x400 to 0x40F
+  } stage_t;
 
-  assign is_local = bus_address[31:8] == 24'h000004;
-  assign is_ctrl  = bus_address[31:10] == 22'd0
-                 || (bus_address[31:18] == 14'd0 && bus_address[17:16] != 2'd0);
+  stage_t      stage, stage_next;
+  logic [31:0] local_data;
+  logic        stage_mismatch, state_mismatch;
+
+  always_comb begin
+    stage_next.request   = bus_request;
+    stage_next.is_local  = bus_address[31:8] == 24'h000004;
+    stage_next.is_ctrl   = bus_address[31:10] == 22'd0
+                        || (bus_address[31:18] == 14'd0 && bus_address[17:16] != 2'd0);
+    stage_next.local_bad = bus_write || !local_used[bus_address[3:0]] || bus_address[7:4] != 4'd0;
+  end
+
+  tmr_reg #(.W($bits(stage_t))) stage_reg (
+    .clk(clk_eth), .rst(rst_eth), .en(1'b1), .d(stage_next), .q(stage), .mismatch(stage_mismatch)
+  );
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) local_data <= '0;
+    else         local_data <= local_words[bus_address[3:0]];
 
   // ETH SIDE CONTROL
   logic        done_next;
@@ -87,14 +111,12 @@ module bus_bridge #(
         status_next = BUS_UNAVAILABLE;
         eth_next.waiting = 1'b0;
       end
-    end else if (bus_request) begin
+    end else if (stage.request) begin
       done_next = 1'b1;
-      if (is_local) begin
-        if (bus_write || !local_used[bus_address[3:0]] || bus_address[7:4] != 4'd0)
-          status_next = BUS_BAD_ADDR;
-        else
-          rdata_next = local_words[bus_address[3:0]];
-      end else if (!is_ctrl)
+      if (stage.is_local) begin
+        if (stage.local_bad) status_next = BUS_BAD_ADDR;
+        else                 rdata_next = local_data;
+      end else if (!stage.is_ctrl)
         status_next = BUS_BAD_ADDR;
       else if (!available || pending)
         status_next = BUS_UNAVAILABLE;
@@ -121,8 +143,11 @@ module bus_bridge #(
   end
 
   tmr_reg #(.W($bits(eth_state_t))) eth_state_reg (
-    .clk(clk_eth), .rst(rst_eth), .en(eth.waiting || bus_request || reset_seen), .d(eth_next), .q(eth), .mismatch(mismatch_eth)
+    .clk(clk_eth), .rst(rst_eth), .en(eth.waiting || stage.request || reset_seen), .d(eth_next), .q(eth),
+    .mismatch(state_mismatch)
   );
+
+  assign mismatch_eth = stage_mismatch || state_mismatch;
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -134,7 +159,7 @@ module bus_bridge #(
       bus_done <= done_next;
       bus_rdata <= rdata_next;
       bus_status <= status_next;
-      if (!eth.waiting && bus_request) held_wdata <= bus_wdata;
+      if (!eth.waiting && stage.request) held_wdata <= bus_wdata;
     end
 
   // CTRL SIDE

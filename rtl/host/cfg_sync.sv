@@ -178,18 +178,20 @@ module cfg_sync
     logic       retry;
   } proc_state_t;
 
-  // Whether the armed swap may be made at the next boundary is registered from the next state,
-  // so the word enables start at voted registers and the boundary input.
+  // The swap conditions are registered from the next state, so the word enables start at
+  // voted registers and the boundary input.
   typedef struct packed {
-    logic ready;                           // armed, and the next boundary is the one
+    logic ready;                           // armed, not cancelled, and the next boundary is the one
     logic dirty;                           // a staged word has both copies bad
+    logic now;                             // no whole copy yet, so no boundary is awaited
+    logic late;                            // the result words wait for the next boundary
   } plan_t;
 
   localparam int GROUPS = (CFG_WORDS + 7) / 8;
 
   proc_state_t proc, proc_next;
   plan_t       plan, plan_next;
-  logic        request_seen, load, control, apply_now, swap_cells, swap_results, abort, cancel;
+  logic        request_seen, load, control, arming, apply_now, swap_cells, swap_results, abort, cancel;
   logic        proc_state_mismatch, plan_mismatch, staging_upset;
   logic [CFG_WORDS-1:0]       stage_write, stage_bad, stage_single;
   logic [CFG_WORDS-1:0][31:0] field;
@@ -201,12 +203,16 @@ module cfg_sync
   assign load    = request_seen != proc.acknowledge && (proc.swap == IDLE || proc.swap == RETRY);
   assign control = transfer.index == APPLY_WORD && !transfer.fetched;
 
+  // A word that arms a swap is the apply word, the last word of a sweep or a write without a hold
+  assign arming = control ? transfer.data[4] || !transfer.data[8]
+                          : (transfer.fetched && transfer.index == LAST_WORD) || !(transfer.fetched || proc.hold);
+
   // Before the first whole copy there is no event to protect, so a swap is made at once
-  assign apply_now    = plan.ready && (!proc.valid || event_boundary);
+  assign apply_now    = plan.ready && (plan.now || event_boundary);
+  assign abort        = apply_now && plan.dirty;
+  assign swap_cells   = apply_now && !plan.dirty;
+  assign swap_results = (swap_cells && plan.now) || (plan.late && event_boundary);
   assign cancel       = request_seen == proc.acknowledge && (proc.swap == ARMED || proc.swap == ABORTED);
-  assign abort        = apply_now && !cancel && plan.dirty;
-  assign swap_cells   = apply_now && !cancel && !plan.dirty;
-  assign swap_results = (swap_cells && !proc.valid) || (proc.swap == LATE && event_boundary);
 
   always_comb begin
     proc_next = proc;
@@ -255,21 +261,22 @@ module cfg_sync
 
     // SWAP
     // A ctrl reset parks the request at the acknowledge level, which cancels a held word. The
-    // staged words stay and go with the sweep that follows the reset.
-    if (cancel) begin
-      proc_next.swap = IDLE;
-    end else if (abort) begin
+    // staged words stay and go with the sweep that follows the reset. The plan has seen the
+    // request a clock earlier, so a swap taken in the clock of a cancel goes ahead whole.
+    if (abort) begin
       proc_next.swap = ABORTED;
       proc_next.retry = !proc.retry;
-    end else if (proc.swap == ABORTED && event_boundary) begin
-      proc_next.swap = RETRY;
-      proc_next.acknowledge = !proc.acknowledge;
     end else if (swap_cells) begin
       proc_next.swap = swap_t'(proc.valid ? LATE : IDLE);
       if (!proc.valid) begin
         proc_next.acknowledge = !proc.acknowledge;
         proc_next.valid = proc.whole;
       end
+    end else if (cancel) begin
+      proc_next.swap = IDLE;
+    end else if (proc.swap == ABORTED && event_boundary) begin
+      proc_next.swap = RETRY;
+      proc_next.acknowledge = !proc.acknowledge;
     end else if (proc.swap == LATE && event_boundary) begin
       proc_next.swap = IDLE;
       if (request_seen != proc.acknowledge) proc_next.acknowledge = !proc.acknowledge;
@@ -302,11 +309,15 @@ module cfg_sync
       group_single_seen <= group_single;
     end
 
+  // The armed state is written out here rather than taken from the priority chain above, which
+  // is deeper. The valid flag does not change while a swap is armed.
   always_comb begin
-    plan_next.ready = proc_next.swap == ARMED
-                   && (!proc_next.valid || !proc_next.named || !aligned
+    plan_next.ready = ((proc.swap == ARMED && !apply_now && !cancel) || (load && arming))
+                   && (!proc.valid || !proc_next.named || !aligned
                        || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
     plan_next.dirty = |group_bad;
+    plan_next.now   = !proc_next.valid;
+    plan_next.late  = proc_next.swap == LATE;
   end
 
   tmr_reg #(.W($bits(plan_t))) plan_reg (
@@ -344,8 +355,8 @@ module cfg_sync
         for (int i = 0; i < field_width(k); i++) result_default[step_offset(k) + i] = cfg_field_reset(k)[i];
   endfunction
 
-  logic [CELL_BITS-1:0]   cell_staged, cell_value;
-  logic [RESULT_BITS-1:0] result_staged, result_value;
+  logic [CELL_BITS-1:0]   cell_next, cell_value;
+  logic [RESULT_BITS-1:0] result_next, result_value;
   logic                   cell_mismatch, result_mismatch;
 
   // STAGING AND SHADOW
@@ -367,7 +378,7 @@ module cfg_sync
 
       logic [FW:0]   copy_a, copy_b;       // parity in the top bit, copy_b inverted
       logic [FW-1:0] staged;
-      logic          good_a, good_b;
+      logic          good_a, good_b, swap_word;
 
       always_ff @(posedge clk_proc or posedge rst_proc)
         if (rst_proc) begin
@@ -383,27 +394,29 @@ module cfg_sync
       assign staged          = good_a ? copy_a[FW-1:0] : ~copy_b[FW-1:0];
       assign stage_bad[k]    = !good_a && !good_b;
       assign stage_single[k] = good_a != good_b;
+      assign swap_word       = !stage_bad[k] && (result_word(k) ? swap_results : swap_cells);
 
+      // Each word has its own enable, which keeps the swap's fanout to one LUT per word
       if (result_word(k)) begin : gen_result
-        assign result_staged[OFFSET +: FW] = staged;
+        assign result_next[OFFSET +: FW] = swap_word ? staged : result_value[OFFSET +: FW];
         assign field[k] = 32'(result_value[OFFSET +: FW]);
       end else begin : gen_cell
-        assign cell_staged[OFFSET +: FW] = staged;
+        assign cell_next[OFFSET +: FW] = swap_word ? staged : cell_value[OFFSET +: FW];
         assign field[k] = 32'(cell_value[OFFSET +: FW]);
       end
     end
   end
 
   tmr_reg #(.W(CELL_BITS), .RESET(cell_default())) cell_shadow (
-    .clk(clk_proc), .rst(rst_proc), .en(swap_cells), .d(cell_staged), .q(cell_value), .mismatch(cell_mismatch)
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(cell_next), .q(cell_value), .mismatch(cell_mismatch)
   );
 
   tmr_reg #(.W(RESULT_BITS), .RESET(result_default())) result_shadow (
-    .clk(clk_proc), .rst(rst_proc), .en(swap_results), .d(result_staged), .q(result_value), .mismatch(result_mismatch)
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(result_next), .q(result_value), .mismatch(result_mismatch)
   );
 
-  // A masked staging upset is flagged once, when its group first shows it. Two upsets in one
-  // result word between the steps load a wrong word, which is flagged as well.
+  // A masked staging upset is flagged once, when its group first shows it. A word with both
+  // copies bad that reaches a result step keeps its old value, which is flagged as well.
   assign staging_upset = |(group_single & ~group_single_seen) || (swap_results && plan.dirty);
 
   always_comb begin

@@ -55,31 +55,44 @@ module eth_mac_rx
 
   // READ POINTER FROM clk_eth
   logic [11:0] read_sync_gray, read_ptr;
+  logic [5:0]  read_high, read_low_gray;
 
   for (genvar i = 0; i < 12; i++) begin : gen_read_sync
     sync_bit read_sync (.clk, .rst, .d(read_gray[i]), .q(read_sync_gray[i]));
   end
 
-  // The read pointer and the room test run a clock late, which only makes the room test stricter
+  // The Gray code is turned to binary in two registered halves, so no XOR chain runs across all
+  // twelve bits in one clock. The read pointer and the room test run two clocks late, which
+  // only makes the room test stricter.
   always_ff @(posedge clk or posedge rst)
-    if (rst) read_ptr <= '0;
-    else     read_ptr <= ungray(read_sync_gray);
+    if (rst) begin
+      read_high <= '0;
+      read_low_gray <= '0;
+      read_ptr <= '0;
+    end else begin
+      for (int i = 6; i < 12; i++) read_high[i - 6] <= ^(read_sync_gray >> i);
+      read_low_gray <= read_sync_gray[5:0];
+      read_ptr[11:6] <= read_high;
+      for (int i = 0; i < 6; i++) read_ptr[i] <= read_high[0] ^ (^(read_low_gray >> i));
+    end
 
   // DATAPATH
   logic [31:0] crc;
   logic [3:0][7:0] delay;                  // holds back the FCS
-  logic        crc_good;
+  logic        frame_good;
 
+  // The frame is judged a clock after its last byte. The cycle that leaves DATA changes no
+  // count or flag, so the verdict registered there holds for CHECK.
   always_ff @(posedge clk) begin
     if (state.mode != DATA) crc <= '1;
     else if (valid)         crc <= crc32_byte(crc, data);
     if (valid) delay <= {delay[2:0], data};
-    crc_good <= crc == CRC32_RESIDUE;
+    frame_good <= !state.bad && !state.overflow && crc == CRC32_RESIDUE && |state.count[10:6];
   end
 
   // CONTROL
   logic [11:0] used;
-  logic        room, frame_good;
+  logic        room;
   logic [10:0] frame_length;
 
   assign used = state.write_ptr - read_ptr;
@@ -89,7 +102,6 @@ module eth_mac_rx
     else     room <= used < 12'd2044;
 
   assign frame_length = state.count - 11'd4;
-  assign frame_good   = !state.bad && !state.overflow && crc_good && |state.count[10:6];
 
   always_comb begin
     next = state;

@@ -169,11 +169,12 @@ module host_protocol #(
         end
       end
 
+      // Every way into DRAIN leaves the step at zero, so the exit does not clear it again and
+      // the byte count stays off the step's next state.
       DRAIN: begin
         payload_ready = 1'b1;
         if (take) next.left = state.left - 11'd1;
         if (state.left == 11'd0 || (take && state.left == 11'd1)) begin
-          next.step = '0;
           case (state.after)
             AFTER_REPLY:  next.mode = REPLY_HEADER;
             AFTER_RESEND: next.mode = SEND;

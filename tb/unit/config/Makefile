@@ -33,15 +33,15 @@ test: $(BUILD)/obj/Vtb_config
 #   onecopy   staged word always taken from its first copy
 #   noretry   an abort is never staged again
 #   nocancel  a word held for a swap survives a ctrl reset
-#   lateplan  swap plan taken from the voted state, a clock late
+#   lateplan  an arming word reaches the swap plan a clock late
 #   nodirty   a word with both staged copies bad never aborts the swap
 FAULTS := together onecopy noretry nocancel lateplan nodirty
 
-together_SED := s/.en(swap_results), .d(result_staged)/.en(swap_cells), .d(result_staged)/
+together_SED := s/(result_word(k) ? swap_results : swap_cells)/swap_cells/
 onecopy_SED  := s/good_a ? copy_a\[FW-1:0\] : ~copy_b\[FW-1:0\]/copy_a[FW-1:0]/
 noretry_SED  := s/proc_next.retry = !proc.retry;/proc_next.retry = proc.retry;/
 nocancel_SED := s/(proc.swap == ARMED || proc.swap == ABORTED)/(1 == 0)/
-lateplan_SED := s/plan_next.ready = proc_next.swap == ARMED/plan_next.ready = proc.swap == ARMED/
+lateplan_SED := s/ || (load \&\& arming))/)/
 nodirty_SED  := s/plan_next.dirty = |group_bad;/plan_next.dirty = 1'"'"'b0;/
 
 selfcheck: $(FAULTS:%=$(BUILD)/fault_%/caught)

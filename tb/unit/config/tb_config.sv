@@ -94,6 +94,25 @@ module tb_config;
 
   always @(posedge clk_proc) if (mismatch_proc) proc_upsets++;
 
+  // The swap plan is written out apart from the state machine, so it is compared every clock
+  // with the voted state it must follow, with the inputs of the clock before.
+  int   plan_errors;
+  bit   aligned_last;
+
+  always @(negedge clk_proc)
+    if (rst_proc) aligned_last = 1'b0;
+    else begin
+      bit ready;
+      ready = dut.proc.swap == 3'd1
+           && (!dut.proc.valid || !dut.proc.named || !aligned_last
+               || (dut.proc.tag_known && dut.proc.next_tag == dut.proc.tag));
+      if (dut.plan.ready != ready || dut.plan.now != !dut.proc.valid || dut.plan.late != (dut.proc.swap == 3'd2)) begin
+        plan_errors++;
+        if (plan_errors < 4) $display("PLAN at %0t: ready %0d, expected %0d", $realtime, dut.plan.ready, ready);
+      end
+      aligned_last = aligned;
+    end
+
   // EXPECTED CONFIGURATION
   function automatic cfg_proc_t ram_configuration();
     cfg_proc_t cfg;
@@ -542,6 +561,7 @@ module tb_config;
     test_ctrl_reset();
     test_not_aligned();
     check(mismatch_ctrl === 1'b0, "no masked upset in clk_ctrl");
+    check(plan_errors == 0, $sformatf("swap plan follows the voted state, %0d differences", plan_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

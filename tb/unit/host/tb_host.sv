@@ -130,6 +130,70 @@ module tb_host;
     transfer_seen = dut.copy.transfer;
   end
 
+  // WORD BUS HANDSHAKE
+  // The bridge acts on a request one clock after it, so the protocol must hold the write flag,
+  // address and data from its request until bus_done and raise no request while one is open.
+  int          bus_violations, bus_requests;
+  bit          bus_open;
+  logic [64:0] bus_held;
+
+  always @(posedge clk_eth)
+    if (rst_eth) bus_open = 1'b0;
+    else begin
+      if (bus_open && {dut.bus_write, dut.bus_address, dut.bus_wdata} != bus_held) begin
+        bus_violations++;
+        $display("BUS at %0t: request fields changed before bus_done", $realtime);
+      end
+      if (dut.bus_done) begin
+        if (!bus_open) begin
+          bus_violations++;
+          $display("BUS at %0t: bus_done without an open request", $realtime);
+        end
+        bus_open = 1'b0;
+      end
+      if (dut.bus_request) begin
+        if (bus_open) begin
+          bus_violations++;
+          $display("BUS at %0t: request while one is open", $realtime);
+        end
+        bus_open = 1'b1;
+        bus_held = {dut.bus_write, dut.bus_address, dut.bus_wdata};
+        bus_requests++;
+      end
+    end
+
+  // The protocol leaves DRAIN without clearing its step, which relies on every way in leaving it at zero
+  int drain_step_errors;
+
+  always @(negedge clk_eth)
+    if (!rst_eth && dut.protocol.state.mode == 3'd5 && dut.protocol.state.step != 4'd0) begin
+      drain_step_errors++;
+      if (drain_step_errors < 4) $display("DRAIN at %0t: step %0d", $realtime, dut.protocol.state.step);
+    end
+
+  // RECEIVE READ POINTER
+  // The MAC converts the synchronized Gray read pointer to binary in two registered halves, so
+  // its binary pointer must equal the conversion of the Gray code two receive clocks earlier.
+  int          read_pointer_errors, read_pointer_wraps, read_pointer_clocks;
+  logic [11:0] gray_history [2];
+  logic [11:0] read_pointer_last;
+
+  always @(negedge dut.clk_eth_rx)
+    if (dut.rst_eth_rx) read_pointer_clocks = 0;
+    else begin
+      if (read_pointer_clocks >= 2 && dut.mac_rx.read_ptr != eth_pkg::ungray(gray_history[1])) begin
+        read_pointer_errors++;
+        if (read_pointer_errors < 4)
+          $display("RXPTR at %0t: read pointer %0h, Gray %0h two clocks earlier", $realtime,
+                   dut.mac_rx.read_ptr, gray_history[1]);
+      end
+      if (read_pointer_clocks >= 2 && dut.mac_rx.read_ptr < read_pointer_last) read_pointer_wraps++;
+      read_pointer_last = dut.mac_rx.read_ptr;
+      gray_history[1] = gray_history[0];
+      gray_history[0] = dut.mac_rx.read_sync_gray;
+      read_pointer_clocks++;
+    end
+
   // RAM COPIES
   function automatic logic [53:0] ram_word(input int copy, input int word);
     logic [53:0] value;

@@ -599,5 +599,12 @@ task automatic run_tests();
   sweep_reset_edge(1);
   sweep_reset_edge(2);
   check(interlock_violations == 0, "configuration bus stable during every copy");
+  check(read_pointer_wraps > 0 && read_pointer_errors == 0,
+        $sformatf("receive read pointer follows its Gray code, %0d wraps, %0d errors", read_pointer_wraps,
+                  read_pointer_errors));
+  $display("word bus %0d requests, receive read pointer %0d wraps", bus_requests, read_pointer_wraps);
+  check(drain_step_errors == 0, $sformatf("protocol step zero throughout DRAIN, %0d errors", drain_step_errors));
+  check(bus_requests > 100 && bus_violations == 0,
+        $sformatf("word bus held from each of %0d requests to its done, %0d violations", bus_requests, bus_violations));
   check(host.fcs_errors == 0, "every frame from the DUT had a good FCS");
 endtask
