@@ -464,6 +464,11 @@ module cfg_sync
   assign acknowledge   = proc.acknowledge;
   assign retry_level   = proc.retry;
   assign cfg_valid     = proc.valid;
+
+  // Words 11 to 15 have no staging
+  logic unused;
+  assign unused = ^stage_write[15:11];
+
   assign mismatch_proc = proc_state_mismatch || plan_mismatch || staging_upset || abort
                       || cell_mismatch || result_mismatch;
 endmodule
