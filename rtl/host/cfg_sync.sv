@@ -298,13 +298,11 @@ module cfg_sync
       group_single <= '0;
       group_single_seen <= '0;
     end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_bad[group] <= 1'b0;
-        group_single[group] <= 1'b0;
-        for (int k = 8 * group; k < 8 * group + 8 && k < CFG_WORDS; k++) begin
-          if (stage_bad[k]) group_bad[group] <= 1'b1;
-          if (stage_single[k]) group_single[group] <= 1'b1;
-        end
+      group_bad <= '0;
+      group_single <= '0;
+      for (int k = 0; k < CFG_WORDS; k++) begin
+        if (stage_bad[k]) group_bad[k / 8] <= 1'b1;
+        if (stage_single[k]) group_single[k / 8] <= 1'b1;
       end
       group_single_seen <= group_single;
     end
@@ -342,17 +340,23 @@ module cfg_sync
   localparam int RESULT_BITS = step_bits(1'b1);
 
   function automatic logic [CELL_BITS-1:0] cell_default();
+    logic [31:0] value;
     cell_default = '0;
     for (int k = 0; k < CFG_WORDS; k++)
-      if (!result_word(k) && field_width(k) > 0)
-        for (int i = 0; i < field_width(k); i++) cell_default[step_offset(k) + i] = cfg_field_reset(k)[i];
+      if (!result_word(k) && field_width(k) > 0) begin
+        value = cfg_field_reset(k);
+        for (int i = 0; i < field_width(k); i++) cell_default[step_offset(k) + i] = value[i];
+      end
   endfunction
 
   function automatic logic [RESULT_BITS-1:0] result_default();
+    logic [31:0] value;
     result_default = '0;
     for (int k = 0; k < CFG_WORDS; k++)
-      if (result_word(k) && field_width(k) > 0)
-        for (int i = 0; i < field_width(k); i++) result_default[step_offset(k) + i] = cfg_field_reset(k)[i];
+      if (result_word(k) && field_width(k) > 0) begin
+        value = cfg_field_reset(k);
+        for (int i = 0; i < field_width(k); i++) result_default[step_offset(k) + i] = value[i];
+      end
   endfunction
 
   logic [CELL_BITS-1:0]   cell_next, cell_value;
