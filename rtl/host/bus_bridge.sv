@@ -58,14 +58,16 @@ module bus_bridge #(
   assign pending   = eth.request != acknowledge_seen;
 
   // REQUEST STAGE
-  // The request and its address decode are registered before the bridge acts on them, so no
-  // path runs from the protocol state through the decode into the bridge state and back. The
-  // protocol holds the address, write flag and data from its request until bus_done.
+  // The request, its fields and its address decode are registered in the clock of the request
+  // and acted on a clock later, so no path runs from the protocol state through the decode
+  // into the bridge state and back.
   typedef struct packed {
-    logic request;
-    logic is_local;
-    logic is_ctrl;
-    logic local_bad;                       // write, unused word or outside 0x400 to 0x40F
+    logic        request;
+    logic        write;
+    logic [17:0] address;
+    logic        is_local;
+    logic        is_ctrl;
+    logic        local_bad;                // write, unused word or outside 0x400 to 0x40F
   } stage_t;
 
   stage_t      stage, stage_next;
@@ -74,6 +76,8 @@ module bus_bridge #(
 
   always_comb begin
     stage_next.request   = bus_request;
+    stage_next.write     = bus_write;
+    stage_next.address   = bus_address[17:0];
     stage_next.is_local  = bus_address[31:8] == 24'h000004;
     stage_next.is_ctrl   = bus_address[31:10] == 22'd0
                         || (bus_address[31:18] == 14'd0 && bus_address[17:16] != 2'd0);
@@ -125,8 +129,8 @@ module bus_bridge #(
         eth_next.waiting = 1'b1;
         eth_next.timer = '0;
         eth_next.request = !eth.request;
-        eth_next.write = bus_write;
-        eth_next.address = bus_address[17:0];
+        eth_next.write = stage.write;
+        eth_next.address = stage.address;
       end
     end
 
@@ -159,7 +163,7 @@ module bus_bridge #(
       bus_done <= done_next;
       bus_rdata <= rdata_next;
       bus_status <= status_next;
-      if (!eth.waiting && stage.request) held_wdata <= bus_wdata;
+      if (!eth.waiting && bus_request) held_wdata <= bus_wdata;
     end
 
   // CTRL SIDE

@@ -131,8 +131,8 @@ module tb_host;
   end
 
   // WORD BUS HANDSHAKE
-  // The bridge acts on a request one clock after it, so the protocol must hold the write flag,
-  // address and data from its request until bus_done and raise no request while one is open.
+  // The bridge takes a request's fields in its clock and answers at least a clock later. Every
+  // request gets one bus_done before the next request, and the protocol holds its fields until then.
   int          bus_violations, bus_requests;
   bit          bus_open;
   logic [64:0] bus_held;
