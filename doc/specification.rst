@@ -764,7 +764,7 @@ A staged word is held in two copies, each with an even parity bit over the word.
 
 The word enables of the shadow start at registers. Whether the armed swap may be made at the next boundary is registered from the next state into a triplicated plan register, so the event at which a set is applied is the same as if it were decided in the boundary cycle itself. The parity verdicts reach the plan through one register per group of eight words, so the abort sees the staging set as it was two clk_proc cycles before the boundary. A single staging upset is counted once, two cycles after it happens. A second upset in the same group of eight words is not counted while the first one is still in the staging set.
 
-The configuration has 752 bits in 67 words. A triplicated staging set would match the shadow's 3 × 752 = 2,256 flip-flops and voters. Parity alone would need 752 + 67 = 819 flip-flops, but an upset of a result word between the two swap steps could then be detected and not undone, because the cell words are already in the shadow. We chose two copies with parity, 2 × 819 = 1,638 flip-flops and no voters, which mask that upset too. The second copy is stored inverted, because synthesis otherwise merged the two copies into one. Synthesized alone with the project's synthesis script, cfg_sync grew from 2,625 LUT4-equivalent and 2,493 flip-flops (commit cc12a89) to 4,615 LUT4-equivalent and 4,404 flip-flops (commit ce0d620). Without per-word pending flags and with one triplicated shadow register per swap step it takes 4,317 LUT4-equivalent and 4,162 flip-flops (commit 4c678c4). A triplicated staging set was not synthesized for comparison.
+The configuration has 752 bits in 67 words. A triplicated staging set would match the shadow's 3 × 752 = 2,256 flip-flops and voters. Parity alone would need 752 + 67 = 819 flip-flops, but an upset of a result word between the two swap steps could then be detected and not undone, because the cell words are already in the shadow. We chose two copies with parity, 2 × 819 = 1,638 flip-flops and no voters, which mask that upset too. The second copy is stored inverted, because synthesis otherwise merged the two copies into one. Synthesized alone with the project's synthesis script, cfg_sync grew from 2,625 LUT4-equivalent and 2,493 flip-flops (commit cc12a89) to 4,615 LUT4-equivalent and 4,404 flip-flops (commit ce0d620). Without per-word pending flags and with one triplicated shadow register per swap step it takes 4,312 LUT4-equivalent and 4,162 flip-flops (commit 47e3f94). A triplicated staging set was not synthesized for comparison.
 
 The remaining exposure is two upsets in the two copies of one word, either in a result word within the 1 µs between the steps or in a cell word within the two cycles before the first step. That word then keeps its old value, the result step counts it as an upset, and the next swap finds the word bad, aborts and is staged again from the RAM.
 

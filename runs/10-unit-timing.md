@@ -105,3 +105,73 @@ The out-of-context runs time the units with their reset as a port, so they show 
 ## Transmitter change taken back
 
 The transmitter change above (own reset stage per side, tag-slot rewrite decided a cycle ahead) was merged with the rest of the design and then taken back. With it, the top-level testbench's clock-loss test on the CLKDIVF phase 0 run saw, on every left-side output lane, a frame with a good sync and CRC but one word out of place while the outputs realigned (`unaligned frame with word 0 = b40`), the same bogus frame that the output bench had started to skip around a reset. The transmitter is back at its earlier figures (166.8 to 185.7 MHz against 200) until a version that sends no partial frame around a release is found.
+
+## Host clocks and the configuration copy
+
+The units of the host rows above were timed again on commit a628bd1 (two seeds) and after the changes below on commit 4c678c4 (four seeds), with the same script and targets. On a628bd1 cfg_sync gave 87.1 and 88.7 MHz where the table above has 81.9 and 93.9 for the same sources, so a few MHz between runs are placement noise.
+
+```
+python3 flow/ooc.py --units flow/ooc_units.txt --build build/ooc-final --seeds "1 2 3 4" --jobs 2 \
+  --only "cfg_sync host_block bus_bridge eth_mac_rx host_protocol" <rtl/*/*.sv>
+ooc: 12 clocks met, 1 missed or not run
+```
+
+| Unit | Clock | Target (MHz) | a628bd1, seeds 1 and 2 | 4c678c4, seeds 1 to 4 | Cause | Fix |
+|---|---|---|---|---|---|---|
+| cfg_sync | clk_proc | 120 | 87.1 / 88.7 | 144.4 / 145.7 / 152.5 / 151.6 | staging parity of every word ORed into the abort, which gated the enables of all 752 shadow bits | swap plan registered from the next state, staging verdicts through group registers |
+| cfg_sync | clk_ctrl | 53.3 | 199.6 / 204.2 | 218.2 / 214.1 / 199.2 / 204.6 |  |  |
+| host_block | clk_proc | 120 | 93.1 / 97.1 | 141.8 / 148.4 / 136.5 / 143.1 | the cfg_sync tree | as in cfg_sync |
+| host_block | clk_eth | 167 | 131.5 / 130.1 | 127.6 / 129.4 / 135.5 / 126.5 | protocol address through the bridge's local decode and word mux into its reply registers | bridge registers the request and its decode; the misses left are inside eth_arp_udp and from eth_mac_tx through eth_arp_udp into the protocol |
+| host_block | clk_eth_rx | 167 | 154.2 / 158.6 | 177.2 / 174.1 / 172.0 / 164.5 | Gray-to-binary chain of the read pointer in eth_mac_rx, eleven LUTs in a row | conversion in two registered halves |
+| host_block | clk_ctrl | 53.3 | 78.8 / 74.5 | 82.0 / 85.2 / 79.2 / 79.0 |  |  |
+| host_block | clk_mon | 82.7 | 158.3 / 151.8 | 155.5 / 138.7 / 144.5 / 148.7 |  |  |
+| bus_bridge | clk_eth | 167 | 186.8 / 214.0 | 213.6 / 208.5 / 193.2 / 217.2, on fcb3452 209.0 / 208.9 / 196.2 / 198.2 |  | as above |
+| bus_bridge | clk_ctrl | 53.3 | 343.6 / 309.7 | 316.4 / 288.0 / 351.1 / 328.7, on fcb3452 290.0 / 347.2 / 327.7 / 325.2 |  |  |
+| eth_mac_rx | clk | 167 | 165.0 / 169.1 | 170.5 / 167.0 / 185.1 / 184.9 | voted count through the frame verdict into the write pointer | frame verdict registered a clock ahead of CHECK |
+| host_protocol | clk | 167 | 163.9 / 175.9 | 175.1 / 159.1 / 167.3 / 158.4 | step and byte count decode into the mode and step | DRAIN exit no longer clears the step |
+
+The lane clocks of host_block stay above 750 MHz and are left out. host_block on fcb3452, seeds 1 and 2: clk_eth_rx 173.0 / 153.8, clk_eth 133.1 / 133.6, clk_ctrl 75.8 / 80.3, clk_proc 130.6 / 124.6, clk_mon 132.7 / 138.9 MHz. Its seed 2 runs from the voted byte count through the ring write enable into the block RAM (6.50 ns) on clk_eth_rx and from the voted acknowledge through the plan's next state into `plan_reg` (8.02 ns) on clk_proc, so those two clocks keep little margin.
+
+### Causes and fixes
+
+- **cfg_sync.** Every word's staging verdict went through a 67-word OR into `abort`, which gated `swap_cells` and so the load of every shadow bit (`gen_word[61].gen_field.copy_a` to `gen_word[62].gen_field.word.flop1`, 11.48 ns with 9.29 ns of routing on seed 1). Whether an armed swap may be made at the next boundary is now held in a triplicated plan register (`ready`, `dirty`, `now`, `late`), computed from the next state, so the swap still lands on the boundary it would have landed on before. The parity verdicts of eight words at a time are registered and ORed into the plan, two clocks behind the staging set. Each word keeps its own enable (`swap_word`), so the swap fans out to one LUT per word. A ctrl reset's cancel now reaches the swap through the plan, a clock later than before, so a swap that falls in the clock of a cancel goes ahead whole, as if the request had crossed a clock later. The worst clk_proc paths of host_block are now the plan's next state (the voted acknowledge through `load` into `plan_reg`, 7.33 ns on seed 3), the staging copy select into the shadow (6.74 ns on seed 2) and the upset parity of the 360-bit cell shadow (7.05 ns on seed 1).
+- **Bus bridge.** The protocol's address went through the bridge's local-word decode and 16-word multiplexer into its reply registers in the clock of the request. The bridge now registers the request with its write flag, its low 18 address bits and the decode flags (triplicated), and the addressed local word, all in the clock of the request, and acts on them a clock later. Every access takes one more clk_eth cycle. In 4c678c4 the write flag and address were still taken from the port a clock after the request. The top-level reset checks drive the port for one clock only, and three of them failed on that build (below), so fcb3452 takes both into the stage and the port keeps its one-clock request. bus_bridge was timed again on fcb3452 with four seeds and host_block with two (below).
+- **Receive MAC.** The read pointer was converted from Gray code with a chain of eleven XOR LUTs in one clock (`gen_read_sync[11]` through `gen_read_sync[0]` into `read_ptr`, 6.30 ns). It is converted in two registered halves, so the pointer and the room test are two clocks late, which only makes the room test stricter. The frame verdict (`frame_good`) is registered in the clock that leaves DATA, where no count or flag changes, instead of being formed from the voted state in CHECK.
+- **Host protocol.** Every way into DRAIN leaves the step at zero, so DRAIN no longer clears it on exit, and the byte count is off the step's next state. The figures alone moved both ways (four seeds average 165.0 against 170.6 for the unchanged protocol), and seeds 2 and 4 now run from `done` through the ACCESS decision into the mode (6.3 ns).
+
+### Area of cfg_sync
+
+cfg_sync was synthesized alone by `flow/synth.tcl` (`TOP=cfg_sync`, the netlists of the `ooc.py` runs above). The pending flags were not needed once the staging set resets with the shadow. A word that is not being changed then holds the shadow's value, so each swap step loads all of its words and the 72 triplicated pending bits go. Each step's words are packed into one triplicated register, so the 67 per-word upset flags and parity compares become two.
+
+| | a628bd1 | 4c678c4 |
+|---|---|---|
+| LUT4-equivalent | 4,569 | 4,317 |
+| flip-flops | 4,404 | 4,162 |
+| kept voter LUTs | 895 | 827 |
+| flip-flops in kept copies | 2,685 | 2,481 |
+
+The LUTs of 4c678c4 were split by synthesizing two changed copies of cfg_sync. Leaving the shadow's upset flags unconnected gives 3,529 LUT4-equivalent, and taking every staged word from its first copy gives 3,561.
+
+| Part | LUT4-equivalent |
+|---|---|
+| kept voters of 827 protected bits | 827 |
+| parity trees of the shadow's upset flags | 788 |
+| choice between the two staged copies | 756 |
+| shadow loads, staging parity, write decode, both control sides | 1,946 |
+
+Commit 47e3f94 rewrites two loops of cfg_sync so that Icarus elaborates it without warnings, and synthesizes to 4,312 LUT4-equivalent and 4,162 flip-flops.
+
+Each shadow bit needs its voter, a load that picks between the old value and the two staged copies (five inputs, two LUT4), and its share of three parity trees, so what is left cannot shrink much without giving up masking or upset counting.
+
+### Checks
+
+- `tb/unit/config`: 46 passed, 0 failed, and `make selfcheck` catches all six planted faults. The new checks are an apply taken one and two clocks before its boundary (shortened events), single upsets in the clocks of both swap steps, an upset in one copy of the plan, an idle staging upset counted once, two upsets in a result word between the steps flagged, and the plan compared every clock with the voted state. Run with the cfg_sync of a628bd1 (the shadow flips renamed to its per-word registers and the plan flips left out) the bench fails three of them (plan upsets flagged, idle staging upset counted, two upsets between the steps flagged), and with two plan copies flipped at once it fails the early-swap check.
+- `tb/unit/host`: 145 passed, 0 failed (144 in the main run and the interlock run), with 879 word-bus requests and 6 wraps of the receive read pointer checked. The new checks are the bus fields held from each request to its done, the receive read pointer against the conversion of its Gray code two clocks earlier, and the protocol's step at zero throughout DRAIN. The mutants `hold` (address valid only in the request clock), `step` (ACCESS entered with a step left over) and `gray` (low half of the read pointer not folded with the high half) are added to `make mutants`. On 4c678c4 each of the three fails the bench: `hold` with 9,149 bus violations and wrong register reads (37 passed, 69 failed), `step` with the step at 4 in DRAIN and wrong table replies (25 passed, 81 failed), and `gray` with read-pointer differences and host reads that time out (44 passed, 62 failed). The five older mutants were not run again, and none was run on fcb3452, where `hold` can only show in the bus check because the bridge no longer reads the address after the request clock.
+- Top-level testbench, built from 4c678c4 (`tb/top`, Verilator with 6 jobs): a run with `+test=change` (configuration load, the smoke case, lane counters, clock loss and the mid-run configuration change) gave 8 passed, 0 failed, with a latency of 1,200.78 bit periods on both sides. The main CI run on that build (`+test=ci`, CLKDIVF phase 0, seed 1) gave 20 passed, 3 failed: `window_proc`, `first_proc` and `first_ctrl` read wrong words, because the testbench forces the bridge's port for one clock and that bridge took the address a clock later. The CLKDIVF phase 1 run (`+test=clockloss`, seed 2) gave 9 passed, 0 failed. TOP2_RESULT
+
+### Not met or not run
+
+- host_block clk_eth still misses 167 MHz on every seed (126.5 to 135.5). Its worst paths on seeds 1 and 2 are inside eth_arp_udp (receive state through `take` into the receive state, 7.83 ns) and from eth_mac_tx's state through eth_arp_udp's transmit state and `reply_done` into the protocol's mode (7.73 ns). Neither unit was changed here. Registering `reply_done` in the protocol needs `reply_request` to fall in the same clock, or eth_arp_udp starts a second reply.
+- host_block clk_eth_rx misses on seed 4 of 4c678c4 (164.5 MHz) and on seed 2 of fcb3452 (153.8 MHz, the ring write enable above). That path runs from the voted commit pointer through its compare with the commit target and the increment back into the commit pointer (6.08 ns) and was not changed.
+- host_protocol alone meets 167 MHz on seeds 1 and 3 only. A registered, triplicated `done == count` flag for the ACCESS decision would take the seed 2 and 4 path off, since `bus_done` comes at least a clock after the request, and was not tried.
+- cfg_sync was not compared with a triplicated staging set, and the remaining exposure (two upsets in one word between the steps, or within the two clocks before the first step) is flagged but not undone.
