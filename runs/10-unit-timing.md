@@ -167,7 +167,7 @@ Each shadow bit needs its voter, a load that picks between the old value and the
 
 - `tb/unit/config`: 46 passed, 0 failed, and `make selfcheck` catches all six planted faults. The new checks are an apply taken one and two clocks before its boundary (shortened events), single upsets in the clocks of both swap steps, an upset in one copy of the plan, an idle staging upset counted once, two upsets in a result word between the steps flagged, and the plan compared every clock with the voted state. Run with the cfg_sync of a628bd1 (the shadow flips renamed to its per-word registers and the plan flips left out) the bench fails three of them (plan upsets flagged, idle staging upset counted, two upsets between the steps flagged), and with two plan copies flipped at once it fails the early-swap check.
 - `tb/unit/host`: 145 passed, 0 failed on 4c678c4 and again on fcb3452 (144 in the main run and the interlock run), with 879 word-bus requests and 6 wraps of the receive read pointer checked. The new checks are the bus fields held from each request to its done, the receive read pointer against the conversion of its Gray code two clocks earlier, and the protocol's step at zero throughout DRAIN. The mutants `hold` (address valid only in the request clock), `step` (ACCESS entered with a step left over) and `gray` (low half of the read pointer not folded with the high half) are added to `make mutants`. On 4c678c4 each of the three fails the bench: `hold` with 9,149 bus violations and wrong register reads (37 passed, 69 failed), `step` with the step at 4 in DRAIN and wrong table replies (25 passed, 81 failed), and `gray` with read-pointer differences and host reads that time out (44 passed, 62 failed). The five older mutants were not run again, and none was run on fcb3452, where `hold` can only show in the bus check because the bridge no longer reads the address after the request clock.
-- Top-level testbench, built from 4c678c4 (`tb/top`, Verilator with 6 jobs): a run with `+test=change` (configuration load, the smoke case, lane counters, clock loss and the mid-run configuration change) gave 8 passed, 0 failed, with a latency of 1,200.78 bit periods on both sides. The main CI run on that build (`+test=ci`, CLKDIVF phase 0, seed 1) gave 20 passed, 3 failed: `window_proc`, `first_proc` and `first_ctrl` read wrong words, because the testbench forces the bridge's port for one clock and that bridge took the address a clock later. The CLKDIVF phase 1 run (`+test=clockloss`, seed 2) gave 9 passed, 0 failed. TOP2_RESULT
+- Top-level testbench, built from 4c678c4 (`tb/top`, Verilator with 6 jobs): a run with `+test=change` (configuration load, the smoke case, lane counters, clock loss and the mid-run configuration change) gave 8 passed, 0 failed, with a latency of 1,200.78 bit periods on both sides. The main CI run on that build (`+test=ci`, CLKDIVF phase 0, seed 1) gave 20 passed, 3 failed: `window_proc`, `first_proc` and `first_ctrl` read wrong words, because the testbench forces the bridge's port for one clock and that bridge took the address a clock later. The CLKDIVF phase 1 run (`+test=clockloss`, seed 2) gave 9 passed, 0 failed. Rebuilt from fcb3452, the same main CI run gave 23 passed, 0 failed, config_change and the three reset checks included. The phase 1 run and the `+test=change` run were not repeated on fcb3452.
 
 ### Not met or not run
 
