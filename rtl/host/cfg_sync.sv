@@ -178,12 +178,24 @@ module cfg_sync
     logic       retry;
   } proc_state_t;
 
+  // The swap conditions are registered from the next state, so the word enables start at
+  // voted registers and the boundary input.
+  typedef struct packed {
+    logic ready;                           // armed, not cancelled, and the next boundary is the one
+    logic dirty;                           // a staged word has both copies bad
+    logic now;                             // no whole copy yet, so no boundary is awaited
+    logic late;                            // the result words wait for the next boundary
+  } plan_t;
+
+  localparam int GROUPS = (CFG_WORDS + 7) / 8;
+
   proc_state_t proc, proc_next;
-  logic        request_seen, load, control, apply_now, swap_cells, swap_results, abort, cancel;
-  logic        proc_state_mismatch, pending_mismatch, staging_upset;
-  logic [CFG_WORDS-1:0]       pending, pending_next, stage_write, stage_bad, stage_single;
-  logic [CFG_WORDS-1:0]       field_mismatch;
+  plan_t       plan, plan_next;
+  logic        request_seen, load, control, arming, apply_now, swap_cells, swap_results, abort, cancel;
+  logic        proc_state_mismatch, plan_mismatch, staging_upset;
+  logic [CFG_WORDS-1:0]       stage_write, stage_bad, stage_single;
   logic [CFG_WORDS-1:0][31:0] field;
+  logic [GROUPS-1:0]          group_bad, group_single, group_single_seen;
 
   sync_bit request_sync (.clk(clk_proc), .rst(rst_proc), .d(ctrl.request), .q(request_seen));
 
@@ -191,18 +203,19 @@ module cfg_sync
   assign load    = request_seen != proc.acknowledge && (proc.swap == IDLE || proc.swap == RETRY);
   assign control = transfer.index == APPLY_WORD && !transfer.fetched;
 
+  // A word that arms a swap is the apply word, the last word of a sweep or a write without a hold
+  assign arming = control ? transfer.data[4] || !transfer.data[8]
+                          : (transfer.fetched && transfer.index == LAST_WORD) || !(transfer.fetched || proc.hold);
+
   // Before the first whole copy there is no event to protect, so a swap is made at once
-  assign apply_now = proc.swap == ARMED
-                  && (!proc.valid || (event_boundary
-                      && (!proc.named || !aligned || (proc.tag_known && proc.next_tag == proc.tag))));
+  assign apply_now    = plan.ready && (plan.now || event_boundary);
+  assign abort        = apply_now && plan.dirty;
+  assign swap_cells   = apply_now && !plan.dirty;
+  assign swap_results = (swap_cells && plan.now) || (plan.late && event_boundary);
   assign cancel       = request_seen == proc.acknowledge && (proc.swap == ARMED || proc.swap == ABORTED);
-  assign abort        = apply_now && !cancel && |(pending & stage_bad);
-  assign swap_cells   = apply_now && !cancel && !abort;
-  assign swap_results = (swap_cells && !proc.valid) || (proc.swap == LATE && event_boundary);
 
   always_comb begin
     proc_next = proc;
-    pending_next = pending;
     stage_write = '0;
 
     // EVENT TAG
@@ -231,7 +244,6 @@ module cfg_sync
       end
     end else if (load) begin
       stage_write[transfer.index] = 1'b1;
-      pending_next[transfer.index] = 1'b1;
       if (transfer.fetched && transfer.index == LAST_WORD) begin
         // A retried swap keeps the event that it was armed for
         proc_next.swap = ARMED;
@@ -249,61 +261,134 @@ module cfg_sync
 
     // SWAP
     // A ctrl reset parks the request at the acknowledge level, which cancels a held word. The
-    // staged words stay pending and go with the sweep that follows the reset.
-    if (cancel) begin
-      proc_next.swap = IDLE;
-    end else if (abort) begin
+    // staged words stay and go with the sweep that follows the reset. The plan has seen the
+    // request a clock earlier, so a swap taken in the clock of a cancel goes ahead whole.
+    if (abort) begin
       proc_next.swap = ABORTED;
       proc_next.retry = !proc.retry;
-    end else if (proc.swap == ABORTED && event_boundary) begin
-      proc_next.swap = RETRY;
-      proc_next.acknowledge = !proc.acknowledge;
     end else if (swap_cells) begin
       proc_next.swap = swap_t'(proc.valid ? LATE : IDLE);
       if (!proc.valid) begin
         proc_next.acknowledge = !proc.acknowledge;
         proc_next.valid = proc.whole;
       end
+    end else if (cancel) begin
+      proc_next.swap = IDLE;
+    end else if (proc.swap == ABORTED && event_boundary) begin
+      proc_next.swap = RETRY;
+      proc_next.acknowledge = !proc.acknowledge;
     end else if (proc.swap == LATE && event_boundary) begin
       proc_next.swap = IDLE;
       if (request_seen != proc.acknowledge) proc_next.acknowledge = !proc.acknowledge;
     end
-
-    for (int k = 0; k < CFG_WORDS; k++) begin
-      if (swap_cells && (!result_word(k) || !proc.valid)) pending_next[k] = 1'b0;
-      if (proc.swap == LATE && event_boundary && result_word(k)) pending_next[k] = 1'b0;
-      if (stage_write[k]) pending_next[k] = 1'b1;
-    end
   end
 
+  // The next state equals the voted state when nothing changes, so the copies load it every clock
   tmr_reg #(.W($bits(proc_state_t))) proc_state_reg (
-    .clk(clk_proc), .rst(rst_proc), .en(proc_next != proc), .d(proc_next), .q(proc), .mismatch(proc_state_mismatch)
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(proc_next), .q(proc), .mismatch(proc_state_mismatch)
   );
 
-  tmr_reg #(.W(CFG_WORDS)) pending_reg (
-    .clk(clk_proc), .rst(rst_proc), .en(pending_next != pending), .d(pending_next), .q(pending),
-    .mismatch(pending_mismatch)
+  // SWAP PLAN
+  // The staging verdicts reach the plan through one register per group of eight words, two
+  // clocks late. A word rewritten within those clocks can still abort a swap on its old copies,
+  // which only happens after two upsets in one word and is safe.
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      group_bad <= '0;
+      group_single <= '0;
+      group_single_seen <= '0;
+    end else begin
+      group_bad <= '0;
+      group_single <= '0;
+      for (int k = 0; k < CFG_WORDS; k++) begin
+        if (stage_bad[k]) group_bad[k / 8] <= 1'b1;
+        if (stage_single[k]) group_single[k / 8] <= 1'b1;
+      end
+      group_single_seen <= group_single;
+    end
+
+  // The armed state is written out here rather than taken from the priority chain above, which
+  // is deeper. The valid flag does not change while a swap is armed.
+  always_comb begin
+    plan_next.ready = ((proc.swap == ARMED && !apply_now && !cancel) || (load && arming))
+                   && (!proc.valid || !proc_next.named || !aligned
+                       || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
+    plan_next.dirty = |group_bad;
+    plan_next.now   = !proc_next.valid;
+    plan_next.late  = proc_next.swap == LATE;
+  end
+
+  tmr_reg #(.W($bits(plan_t))) plan_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(plan_next), .q(plan), .mismatch(plan_mismatch)
   );
+
+  // SHADOW LAYOUT
+  // Each step's words are packed into one triplicated register, word 0 at the bottom
+  function automatic int step_offset(input int k);
+    int offset = 0;
+    for (int j = 0; j < k; j++) if (result_word(j) == result_word(k)) offset += field_width(j);
+    return offset;
+  endfunction
+
+  function automatic int step_bits(input bit results);
+    int bits = 0;
+    for (int k = 0; k < CFG_WORDS; k++) if (result_word(k) == results) bits += field_width(k);
+    return bits;
+  endfunction
+
+  localparam int CELL_BITS   = step_bits(1'b0);
+  localparam int RESULT_BITS = step_bits(1'b1);
+
+  function automatic logic [CELL_BITS-1:0] cell_default();
+    logic [31:0] value;
+    cell_default = '0;
+    for (int k = 0; k < CFG_WORDS; k++)
+      if (!result_word(k) && field_width(k) > 0) begin
+        value = cfg_field_reset(k);
+        for (int i = 0; i < field_width(k); i++) cell_default[step_offset(k) + i] = value[i];
+      end
+  endfunction
+
+  function automatic logic [RESULT_BITS-1:0] result_default();
+    logic [31:0] value;
+    result_default = '0;
+    for (int k = 0; k < CFG_WORDS; k++)
+      if (result_word(k) && field_width(k) > 0) begin
+        value = cfg_field_reset(k);
+        for (int i = 0; i < field_width(k); i++) result_default[step_offset(k) + i] = value[i];
+      end
+  endfunction
+
+  logic [CELL_BITS-1:0]   cell_next, cell_value;
+  logic [RESULT_BITS-1:0] result_next, result_value;
+  logic                   cell_mismatch, result_mismatch;
 
   // STAGING AND SHADOW
   // A staged word is held twice, each copy with its own parity bit, so a single upset is masked
   // by taking the other copy. A word with both copies bad aborts the swap, which is then staged
-  // again from the RAM. The shadow is triplicated. The second copy is stored inverted, because
-  // synthesis merges two flip-flops with one input into one.
+  // again from the RAM. The second copy is stored inverted, because synthesis merges two
+  // flip-flops with one input into one.
+  // The staging set resets with the shadow, and a word that is not being changed holds the
+  // shadow's value, so each swap step loads all of its words and no word needs a pending flag.
   for (genvar k = 0; k < CFG_WORDS; k++) begin : gen_word
     localparam int FW = field_width(k);
     if (FW == 0) begin : gen_gap
       assign field[k] = '0;
-      assign field_mismatch[k] = 1'b0;
       assign stage_bad[k] = 1'b0;
       assign stage_single[k] = 1'b0;
     end else begin : gen_field
+      localparam logic [FW-1:0] DEFAULT = FW'(cfg_field_reset(k));
+      localparam int OFFSET = step_offset(k);
+
       logic [FW:0]   copy_a, copy_b;       // parity in the top bit, copy_b inverted
-      logic [FW-1:0] value, staged;
+      logic [FW-1:0] staged;
       logic          good_a, good_b, swap_word;
 
-      always_ff @(posedge clk_proc)
-        if (stage_write[k]) begin
+      always_ff @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc) begin
+          copy_a <= {^DEFAULT, DEFAULT};
+          copy_b <= ~{^DEFAULT, DEFAULT};
+        end else if (stage_write[k]) begin
           copy_a <= {^transfer.data[FW-1:0], transfer.data[FW-1:0]};
           copy_b <= ~{^transfer.data[FW-1:0], transfer.data[FW-1:0]};
         end
@@ -313,19 +398,30 @@ module cfg_sync
       assign staged          = good_a ? copy_a[FW-1:0] : ~copy_b[FW-1:0];
       assign stage_bad[k]    = !good_a && !good_b;
       assign stage_single[k] = good_a != good_b;
-      assign swap_word       = pending[k] && !stage_bad[k] && (result_word(k) ? swap_results : swap_cells);
+      assign swap_word       = !stage_bad[k] && (result_word(k) ? swap_results : swap_cells);
 
-      tmr_reg #(.W(FW), .RESET(FW'(cfg_field_reset(k)))) word (
-        .clk(clk_proc), .rst(rst_proc), .en(swap_word), .d(staged), .q(value),
-        .mismatch(field_mismatch[k])
-      );
-
-      assign field[k] = 32'(value);
+      // Each word has its own enable, which keeps the swap's fanout to one LUT per word
+      if (result_word(k)) begin : gen_result
+        assign result_next[OFFSET +: FW] = swap_word ? staged : result_value[OFFSET +: FW];
+        assign field[k] = 32'(result_value[OFFSET +: FW]);
+      end else begin : gen_cell
+        assign cell_next[OFFSET +: FW] = swap_word ? staged : cell_value[OFFSET +: FW];
+        assign field[k] = 32'(cell_value[OFFSET +: FW]);
+      end
     end
   end
 
-  // Masked staging upsets are flagged when their word is swapped
-  assign staging_upset = (swap_cells || swap_results) && |(pending & stage_single);
+  tmr_reg #(.W(CELL_BITS), .RESET(cell_default())) cell_shadow (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(cell_next), .q(cell_value), .mismatch(cell_mismatch)
+  );
+
+  tmr_reg #(.W(RESULT_BITS), .RESET(result_default())) result_shadow (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(result_next), .q(result_value), .mismatch(result_mismatch)
+  );
+
+  // A masked staging upset is flagged once, when its group first shows it. A word with both
+  // copies bad that reaches a result step keeps its old value, which is flagged as well.
+  assign staging_upset = |(group_single & ~group_single_seen) || (swap_results && plan.dirty);
 
   always_comb begin
     logic [N_LAYERS-1:0][7:0]     weight;
@@ -372,5 +468,11 @@ module cfg_sync
   assign acknowledge   = proc.acknowledge;
   assign retry_level   = proc.retry;
   assign cfg_valid     = proc.valid;
-  assign mismatch_proc = proc_state_mismatch || pending_mismatch || staging_upset || abort || |field_mismatch;
+
+  // Words 11 to 15 have no staging
+  logic unused;
+  assign unused = ^stage_write[15:11];
+
+  assign mismatch_proc = proc_state_mismatch || plan_mismatch || staging_upset || abort
+                      || cell_mismatch || result_mismatch;
 endmodule
