@@ -80,7 +80,7 @@ unit-%:
 	$(MAKE) -C tb/unit/$*
 
 sim:
-	$(MAKE) -C tb/top
+	$(MAKE) -C tb/top ci
 
 sim-build:
 	$(MAKE) -C tb/top build

@@ -54,7 +54,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - open
    * - ``tb/unit/config``
-     - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change; ``make selfcheck`` plants four faults that it must catch
+     - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change, an apply one and two clocks ahead of its boundary, upsets in the swap clocks and in one plan copy; ``make selfcheck`` plants six faults that it must catch
      - open
    * - ``tb/unit/flash``
      - SPI flash master against a flash model: JEDEC ID, erase, page program, read-back compare, program without write enable, golden protection, status polling while busy, page buffer ECC, upsets and a reset inside a program

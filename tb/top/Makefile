@@ -62,8 +62,6 @@ shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(
           echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
 
 .PHONY: ci build long selftest badinput lint clean
-build: $(BUILD)/rtl/Vtb_top
-
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/ci_*.log
 	@n=0; \
@@ -79,6 +77,8 @@ ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	 done; \
 	 wait
 	@sh summary.sh -r "$(MAIN_TESTS)" $(MAIN_LOGS) -r "$(PHASE1_TESTS)" $(PHASE1_LOGS)
+
+build: $(BUILD)/rtl/Vtb_top
 
 long: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/long.txt
 	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=long +$(CLKDIVF)=0 +seed=3 +change_case=$(CHANGE) \
