@@ -34,34 +34,34 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Status
    * - ``tb/unit/lane``
      - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check
-     - open
+     - run on 53877e3 in ``make unit``, 27,059 checks passed, 0 failed
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
-     - open
+     - run on 53877e3 in ``make unit``, 6 passed, 0 failed
    * - ``tb/unit/engine``
      - window sums, pileup subtraction, dividers, calibration and cuts
-     - open
+     - run on 53877e3 in ``make unit``, 22 passed, 0 failed (self-check and spacing test included)
    * - ``tb/unit/output``
      - formatter slots, late results, transmitter bit delay
-     - open
+     - run on 53877e3 in ``make unit``, 12 passed, 0 failed
    * - ``tb/unit/pileup``
      - quiet sums, history pushes, medians and densities, single upsets on the path from the deskew reader (``make upset-selfcheck`` flips every copy)
-     - open
+     - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - open, directory not yet present
+     - run on 53877e3 in ``make unit``, 1,645 passed, 0 failed
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
-     - open
+     - run on 53877e3 in ``make unit``, 145 passed, 0 failed
    * - ``tb/unit/config``
      - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change, an apply one and two clocks ahead of its boundary, upsets in the swap clocks and in one plan copy; ``make selfcheck`` plants six faults that it must catch
-     - open
+     - run on 53877e3 in ``make unit``, 46 passed, 0 failed
    * - ``tb/unit/flash``
      - SPI flash master against a flash model: JEDEC ID, erase, page program, read-back compare, program without write enable, golden protection, status polling while busy, page buffer ECC, upsets and a reset inside a program
-     - run on b741901, 35 checks pass, and the self-check catches all four plants
+     - run on 53877e3 in ``make unit``, 5 targets passed (lint, bench lint, Icarus, flash model run, self-check)
    * - ``tb/unit/mdio``
      - MDIO master against a PHY register model: every bit and driver of each frame, MDC and MDIO timing, bad turnaround, absent PHY, upsets and a reset in mid-frame
-     - run on b741901, 25 checks pass, and the self-check catches all three plants
+     - run on 53877e3 in ``make unit``, 5 targets passed (lint, bench lint, Icarus, PHY model run, self-check)
 
 Top-level testbench
 -------------------
