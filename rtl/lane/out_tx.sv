@@ -64,10 +64,11 @@ module out_tx
   // it belongs to the current pos without a path through the counter increment.
   localparam int READ_POS = 120;
 
-  typedef enum logic [2:0] {SYNC_HIGH, SYNC_LOW, TAG, PAYLOAD, FILL, CHECK} kind_t;
+  typedef enum logic [2:0] {SYNC_HIGH, SYNC_LOW, TAG, PAYLOAD, FILL, CHECK, QUIET} kind_t;
 
   typedef struct packed {
     kind_t      kind;
+    logic       silent;                          // frame held off the line
     logic [1:0] nibble;
     logic       issue;                           // buffer access at this pos
     logic [4:0] item;
@@ -75,35 +76,67 @@ module out_tx
   } slot_t;
 
   // FRAME STATE
+  // Whole frames are held off the line, so that the line is never cut inside a
+  // frame except by the reset itself. The line stays low from the release and
+  // around every phase load for at least one frame, so that no 600-bit window
+  // can join the end of one frame to the start of another.
   typedef struct packed {
     logic [7:0] pos;
     logic [3:0] tag;
     logic [1:0] delay;
     logic       aligned;
+    logic       quiet;                           // frames from the next start are held
+    logic       waited;                          // a whole frame has passed while quiet
   } state_t;
+
+  function automatic state_t state_reset();
+    state_reset       = '0;
+    state_reset.quiet = 1'b1;
+  endfunction
+
+  localparam state_t STATE_RESET = state_reset();
 
   state_t state, state_next;
   phase_t phase;
   logic   state_mismatch, count_mismatch;
-  logic   load;
+  logic   pending, decide, load;
 
-  assign load  = aligned && !state.aligned && ref_frame_end && ref_valid;
-  assign phase = PHASE[ref_slip];
+  assign pending = aligned && !state.aligned;
+  assign decide  = state.pos == 8'(EVENT_LANE - 2);
+  assign load    = pending && state.quiet && ref_frame_end && ref_valid;
+  assign phase   = PHASE[ref_slip];
 
   always_comb begin
     state_next = state;
     state_next.pos = (state.pos == 8'(EVENT_LANE - 1)) ? '0 : state.pos + 8'd1;
     if (state.pos == 8'(EVENT_LANE - 1)) state_next.tag = state.tag + 4'd1;
     if (!aligned) state_next.aligned = 1'b0;
+
+    // Quiet changes only on the last position but one, a cycle ahead of the
+    // slot that starts the next frame.
+    if (decide) begin
+      if (!state.quiet && pending) begin
+        state_next.quiet  = 1'b1;
+        state_next.waited = 1'b0;
+      end else if (state.quiet && state.waited && !pending) begin
+        state_next.quiet  = 1'b0;
+      end else if (state.quiet) begin
+        state_next.waited = 1'b1;
+      end
+    end
+
+    // The phase moves only while the line is quiet, and the quiet frame count
+    // starts again from the load.
     if (load) begin
       state_next.pos     = phase.pos;
       state_next.tag     = ref_frame_count - phase.tag_back;
       state_next.delay   = phase.delay;
       state_next.aligned = 1'b1;
+      state_next.waited  = 1'b0;
     end
   end
 
-  tmr_reg #(.W($bits(state_t))) frame_state (
+  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) frame_state (
     .clk, .rst, .en(1'b1), .d(state_next), .q(state), .mismatch(state_mismatch)
   );
 
@@ -113,8 +146,16 @@ module out_tx
 
   sync_bit proc_sync (.clk, .rst, .d(proc_aligned), .q(proc_ready));
 
-  // The slot is one cycle off after a phase load, while the frames are idle.
+  // The slot is one cycle off after a phase load, while the line is quiet.
   slot_t slot, slot_ahead;
+
+  function automatic slot_t slot_reset();
+    slot_reset        = '0;
+    slot_reset.kind   = SYNC_HIGH;
+    slot_reset.silent = 1'b1;
+  endfunction
+
+  localparam slot_t SLOT_RESET = slot_reset();
 
   // Only equality tests on pos, no range compares, to keep carry chains off this path.
   always_comb begin
@@ -133,10 +174,11 @@ module out_tx
     else if (pos == 8'(READ_POS + 21)) slot_ahead.issue = 1'b0;
     slot_ahead.item       = 5'(pos[4:0] - 5'(READ_POS - 1));
     slot_ahead.late_check = pos == 8'(READ_POS + 24);
+    slot_ahead.silent     = state.quiet;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) slot <= '0;
+    if (rst) slot <= SLOT_RESET;
     else     slot <= slot_ahead;
 
   // BUFFER READS
@@ -319,7 +361,8 @@ module out_tx
   counts_t counts, counts_next;
   logic    publish;
 
-  assign publish = slot.kind == TAG && (late_frame != '0 || corrected_frame != '0 || uncorrectable_frame != '0);
+  // Counts of a frame that is held off the line are dropped with it.
+  assign publish = slot.kind == TAG && !slot.silent && (late_frame != '0 || corrected_frame != '0 || uncorrectable_frame != '0);
   assign counts_next = {!counts.toggle, late_frame, corrected_frame, uncorrectable_frame};
 
   tmr_reg #(.W($bits(counts_t))) count_state (
@@ -345,15 +388,19 @@ module out_tx
     return next;
   endfunction
 
-  kind_t      nibble_kind;
+  kind_t      slot_kind, nibble_kind;
   logic [1:0] nibble_index;
+
+  always_comb
+    if (slot.silent) slot_kind = QUIET;
+    else             slot_kind = slot.kind;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      nibble_kind  <= SYNC_HIGH;
+      nibble_kind  <= QUIET;
       nibble_index <= '0;
     end else begin
-      nibble_kind  <= slot.kind;
+      nibble_kind  <= slot_kind;
       nibble_index <= slot.nibble;
     end
 
@@ -365,7 +412,7 @@ module out_tx
     always_ff @(posedge clk or posedge rst)
       if (rst) nibble <= '0;
       else
-        case (slot.kind)
+        case (slot_kind)
           SYNC_HIGH: nibble <= SYNC[7:4];
           SYNC_LOW:  nibble <= SYNC[3:0];
           TAG:       nibble <= state.tag;

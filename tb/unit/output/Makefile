@@ -9,9 +9,11 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/c
 # Both CLKDIVF phases and input offsets of 0 to 3 UI, which together give
 # every bit slip on both sides.
 PHASES := 0_0 0_1 0_2 0_3 1_0 1_1 1_2 1_3
-TESTS  := lint_formatter lint_tx lint_tb_output icarus_tx $(addprefix output_,$(PHASES))
+SLIPS  := 0 1 2 3
+TESTS  := lint_formatter lint_tx lint_tb_output lint_tb_release icarus_tx $(addprefix output_,$(PHASES)) \
+          $(addprefix release_,$(SLIPS))
 
-.PHONY: all lint_tb_output lint_formatter lint_tx icarus_tx build mutants timing FORCE
+.PHONY: all lint_tb_output lint_tb_release lint_formatter lint_tx icarus_tx build mutants timing FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -58,6 +60,19 @@ build: $(BUILD)/sim/tb
 
 output_%: FORCE build
 	$(BUILD)/sim/tb +clkdivf_phase=$(word 2,$(subst _, ,$@)) +offset=$(word 3,$(subst _, ,$@))
+
+# RELEASE SWEEP
+# The transmitter alone, released at each of the 150 lane clocks of the frame, once per bit slip.
+lint_tb_release:
+	verilator --lint-only -Wall --timing tb_lint.vlt $(COMMON) $(RTL)/lane/out_tx.sv tb_release.sv --top-module tb_release
+	@echo "RESULT PASS"
+
+$(BUILD)/release/tb: $(COMMON) $(RTL)/lane/out_tx.sv tb_release.sv
+	@mkdir -p $(BUILD)/release
+	verilator $(VFLAGS) --top-module tb_release -Mdir $(BUILD)/release $(COMMON) $(RTL)/lane/out_tx.sv tb_release.sv -o tb
+
+release_%: FORCE $(BUILD)/release/tb
+	$(BUILD)/release/tb +slip=$*
 
 # Each mutant plants one bug in a copy of the RTL and must make a test fail.
 mutants:

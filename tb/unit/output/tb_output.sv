@@ -198,6 +198,13 @@ module tb_output;
       if (int'(ui) < SPAN) unaligned[x][ui] = !tx_aligned[x] || !side[x].tx.proc_ready;
   end
 
+  // A frame that starts a new phase must follow a line held low for a whole frame.
+  function automatic bit quiet_before(input int x, input int l, input int start);
+    for (int t = start - 600; t < start; t++)
+      if (t >= 0 && out_line[x][l][t]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit unaligned_near(input int x, input int start);
     for (int t = start - 1300; t < start + 600; t++)
       if (t >= 0 && t < SPAN && unaligned[x][t]) return 1'b1;
@@ -397,6 +404,10 @@ module tb_output;
           if (previous_start >= 0 && start - previous_start != 600 && !unaligned_near(x, start)) begin
             errors++;
             $display("lane %0d: frame at UI %0d follows the last one by %0d", lane, start, start - previous_start);
+          end
+          if (start - previous_start != 600 && !quiet_before(x, l, start)) begin
+            errors++;
+            $display("lane %0d: frame at UI %0d starts a new phase less than a frame after other bits", lane, start);
           end
           previous_start = start;
           all_idle = 1'b1;
