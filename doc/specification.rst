@@ -293,6 +293,8 @@ The time is measured from the start of the last input bit to the start of the fi
 
 The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
 
+The transmitter never cuts a frame of its own. It decides at each frame boundary whether the next frame goes out or the line is held low, and the output phase is set only while the line is low. The line stays low after a lane reset is released, and from the end of the frame in flight when the side becomes aligned, until at least one whole frame time has passed and, after a phase set, a whole frame time from the set. Frames then start at a frame boundary of the new phase. A 600-bit window that holds the end of one frame therefore never reaches the start of another phase, so a receiver that hunts for a sync with a good CRC finds the first whole frame of the new phase and no window that joins two phases. The counts of a frame held off the line are dropped with it. Only the reset itself cuts a frame, because it is asynchronous. The frame in flight then ends where the reset lands, and it is followed by the rest of the reset and about two frame times of low line.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
@@ -422,7 +424,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
    * - Domain reset
      - Effect
    * - lane (one side)
-     - receivers return to LOCKING from their stored taps, transmitters send no-data frames until realigned, deskew slots are stale and read as missing
+     - receivers return to LOCKING from their stored taps, transmitters hold the line low for about two frames and then send no-data frames until realigned, deskew slots are stale and read as missing
    * - proc
      - event strobe and alignment restart, pileup history is kept (it is a table), densities restart from the history, outputs send no-data until the next alignment
    * - ctrl
@@ -532,8 +534,10 @@ When the clock monitor sees a PLL unlock or clk_proc stop, it gates clk_ctrl off
      - 3 µs
    * - alignment and transmitter phase set, up to 4 events
      - 4 µs
+   * - low line after the phase set, up to 2 frames
+     - 2 µs
    * - logic total after lock
-     - 59 µs
+     - 61 µs
 
 The logic recovers in about 60 µs after the PLLs lock. The assumed lock time alone exceeds the 1 ms requirement by a factor of 15, so the requirement cannot be shown met with that figure. This gap is listed in the known issues. A lost lane alone needs no PLL lock: it is good again from its third frame after it returns, and the outputs carry no-data candidates until then.
 
@@ -718,7 +722,7 @@ Engines and outputs
 
 - An output slot holds words 0 to 8 of the frame and a header {7'b0, valid, tag} at word 9, all SECDED-coded. Slot address is {0, lane mod 2, tag, word}, and output EBR k holds lanes 2k and 2k + 1.
 - The formatter writes after the 16th result of an event. bad_lane counts enabled lanes only, and ecc_err is st_ecc_err or any window ECC error of the event.
-- A not-aligned frame carries sync, the transmitter's own tag, 48 no-data words and a valid CRC. A late frame has no-data candidates and the status word 0xE00, and it is counted once per lane frame.
+- A not-aligned frame carries sync, the transmitter's own tag, 48 no-data words and a valid CRC. The transmitter holds whole frames off the line from its frame counter's position 148, one cycle ahead of the slot that starts the next frame. After a reset release, and from the first position 148 at which the side is aligned but the transmitter is not, the line is held low. The phase is loaded at the next reference frame end while the line is low. The line is released at a position 148 once a whole frame has passed, counted from the last load if there was one. The first aligned frame leaves 1 to 4 frames after the side alignment, against 0 to 2 frames if the phase were set at once. A late frame has no-data candidates and the status word 0xE00, and it is counted once per lane frame.
 - An uncorrectable header gives no-data candidates and the status word 0xC80. An uncorrectable data word gives no-data candidates and the stored status word with ecc_err set.
 - The transmitter reads a slot 30 lane clocks before its frame. With the transmitter's lag of 4 bits from tx_word to the pad and the receiver's lag from the frame-end pulse back to the last input bit, the output counter is loaded at the reference frame end with position (−(X div 4 − 3)) mod 150 and bit delay X mod 4, where X = 1200 − rx_lag − tx_lag + slip.
 
