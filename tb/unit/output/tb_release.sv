@@ -109,6 +109,7 @@ module tb_release;
   // frame of the aligned phase with its event's words or the late words.
   int errors = 0, idle_frames = 0, event_frames = 0, late_frames = 0, cut_frames = 0;
   int phase = -1;
+  int idle_at [4][$];
 
   function automatic logic [11:0] crc_of(input logic [579:0] bits);
     logic [11:0] crc;
@@ -172,6 +173,7 @@ module tb_release;
 
         if (idle) begin
           idle_frames++;
+          idle_at[l].push_back(start);
         end else if (match && start % 600 == phase) begin
           if (late) late_frames++;
           else      event_frames++;
@@ -186,6 +188,24 @@ module tb_release;
         start += 600;
       end
     end
+  endtask
+
+  // A receiver that starts to hunt inside a no-data frame tries windows that
+  // reach past its end. Inside a run of no-data frames none of them passes, so
+  // one that passes must reach a phase join or a cut.
+  task automatic check_hunts();
+    for (int l = 0; l < 4; l++)
+      foreach (idle_at[l][i])
+        for (int start = idle_at[l][i] + 1; start < idle_at[l][i] + 600 && start + 600 <= BITS; start++) begin
+          logic [599:0] frame;
+          for (int b = 0; b < 600; b++) frame[599 - b] = line[l][start + b];
+          if (frame[599:592] != SYNC || crc_of(frame[591:12]) != frame[11:0]) continue;
+          errors++;
+          if (spans_reset(start)) cut_frames++;
+          if (errors <= 10)
+            $display("lane %0d: window at bit %0d from inside the no-data frame at bit %0d passes%s",
+                     l, start, idle_at[l][i], spans_reset(start) ? ", holds a reset" : "");
+        end
   endtask
 
   // SEQUENCE
@@ -214,6 +234,7 @@ module tb_release;
     while (cycle < CYCLES) @(negedge clk);
 
     check_lines();
+    check_hunts();
     $display("release slip=%0d: %0d releases, %0d event frames, %0d late, %0d idle, aligned phase %0d, %0d errors (%0d holding a reset)",
              s, RELEASES, event_frames, late_frames, idle_frames, phase, errors, cut_frames);
     if (event_frames < 4 * RELEASES * (RUN - RELOCK - 5)) begin
