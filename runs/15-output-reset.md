@@ -11,7 +11,13 @@ reset_lane_left FAILED (4 errors)
 13 passed, 1 failed
 ```
 
-The same shard passes at 78f55b0 (14 passed, 0 failed) with the old transmitter, because later RTL changes moved the point of the frame where the reset falls.
+The same shard passes at 78f55b0 (14 passed, 0 failed) with the old transmitter, because later RTL changes moved the point of the frame where the reset falls. On 53877e3, still with the old transmitter, the same shard failed reset_lane_right instead, with the same frame on all four right outputs:
+
+```
+[1080939217 ps] ERROR reset_lane_right: output 4: unaligned frame with word 0 = b40
+reset_lane_right FAILED (4 errors)
+ci_main3.log: 13 passed, 1 failed
+```
 
 ## Cause
 
