@@ -161,7 +161,7 @@ tb_top's main initial block, with every task inlined, is one function of about 1
 Measured times
 ~~~~~~~~~~~~~~
 
-We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commit 4335732. The machine was shared with other jobs, at a load average of 15 to 38 during the run (21 at the start), so the times are longer than on an idle machine. The run took 1,720 s and failed one check, reset_lane_left in the third ``sim`` shard (see the verification plan).
+We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commit 5e6d880. Two whole-design nextpnr runs and a third starting up shared the machine, at a load average of 32 at the start, 13 when synthesis ended and 6 at the end. The run took 1,071 s and passed all 14 targets.
 
 .. list-table::
    :header-rows: 1
@@ -170,50 +170,56 @@ We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commi
      - Start
      - Time
      - Result
-   * - ``sim``
+   * - ``sim-build``
      - 0 s
-     - 1,671 s
-     - failed, 41 tests passed and 1 failed
+     - 323 s
+     - passed
+   * - ``sim``
+     - 323 s
+     - 673 s
+     - passed, 42 tests passed and 0 failed in four shards
    * - ``synth``
      - 0 s
-     - 929 s
+     - 452 s
      - passed
    * - ``unit``
      - 0 s
-     - 1,094 s
+     - 604 s
      - passed
    * - ``lint``
      - 0 s
-     - 936 s
+     - 333 s
      - passed
    * - ``four-state``
      - 0 s
-     - 175 s
+     - 75 s
      - passed
    * - ``model-test``
      - 0 s
-     - 194 s
+     - 94 s
      - passed
    * - ``flow-test``
      - 0 s
-     - 856 s
+     - 213 s
      - passed
    * - ``pins-check``
      - 0 s
      - 0 s
      - passed
    * - ``tmr-check``, ``lpf-check``, ``pack``
-     - 929 s
-     - 4 s, 5 s, 19 s
+     - 452 s
+     - 3 s, 3 s, 17 s
      - passed
+   * - ``upset``
+     - 452 s
+     - 497 s
+     - passed, 43 checks
    * - ``planted``
-     - 1,094 s
-     - 624 s
+     - 604 s
+     - 465 s
      - passed, 3 caught
 
-The longest path was ``sim``: verilation ended at 439 s and the model at 759 s, then the four shards took 817 to 912 s. ``unit`` followed by ``planted`` ended at 1,718 s, 47 s later, and is the next path. In the unit stage the grid, host and pileup benches took longest, and in ``planted`` both RTL rows rebuild the host bench. Lint and the flow tests ran niced and took their time from idle cores.
-
-Before these changes, with each target run alone on the same machine at commit a628bd1 (load average 8 to 34), the model build took 1,487 s at ``-j 6`` and the unsharded main run 1,670 s, so ``sim`` alone came to about 53 minutes, followed by the netlist checks and 692 s of ``planted``.
+The longest path is ``sim-build`` and ``sim`` (996 s), then ``unit`` and ``planted`` (1,069 s). The first clean-clone run of the shards, on 4335732 at a load average of 15 to 38, took 1,720 s, and before the shards and the ``-O0`` main block the model build alone took 1,487 s and the main run 1,670 s (a628bd1, targets run one at a time).
 
 Multiboot flash image
 ---------------------

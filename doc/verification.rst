@@ -133,7 +133,7 @@ Each simulation ends with one line ``N passed, N failed`` and exits non-zero on 
 
 The figures are from the CI run of commit 4335732 on a clean clone, with the shared machine at a load average of 15 to 38. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length.
 
-In that run reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The same test passed in the unsharded main run of a628bd1, where it followed host_traffic and reset_eth, so the failure depends on where in the output frame the reset falls. It is kept as a failing test and is open.
+In that run reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all.
 
 A name of a pair selects both tests of the pair (spy and counters, lane_late_join and lane_beyond_skew), because one sequence drives them.
 
