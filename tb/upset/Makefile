@@ -21,9 +21,11 @@ RUN     := python3 $(CURDIR)/run.py --sim $(SIM) --netlist $(NETLIST)
 .PHONY: full short selftest sim clean
 
 # FULL
-# Every list in slices, three runs side by side, then the datapath run.
+# Every list in slices and the datapath run, PARALLEL runs side by side.
+PARALLEL ?= 3
+
 full: sim $(FULL_CASE)/expected.txt
-	$(RUN) --out $(BUILD)/full --case $(FULL_CASE) --slices 6 --parallel 3 --scrub-words 40
+	$(RUN) --out $(BUILD)/full --case $(FULL_CASE) --slices 6 --parallel $(PARALLEL) --scrub-words 40
 
 # SHORT
 # A fixed draw from every list, for continuous integration. The protected phases are split
