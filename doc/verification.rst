@@ -281,34 +281,34 @@ Design review findings
      - Status
    * - R1 deskew tag check could never fail
      - case_outputs on the smoke case (wrong tag, lane dead for 18 events) and the long case (lane dead for 31 events, CRC errors), lane unit test for a lane dropped mid-frame
-     - open on the design
+     - smoke case and lane unit test passed in the CI run of 5e6d880, long case not run
    * - R2 pileup history fed by unprotected registers
      - datapath upset campaign on the path into the history, case_outputs on CRC errors inside a region
-     - open
+     - short draw and smoke case passed in the CI run of 5e6d880
    * - R3 pileup subtraction scaled by the region's cell count
      - model unit test with flat pileup, case_outputs on the long case with pileup
-     - open
+     - model tests passed in the CI run of 5e6d880, long case not run
    * - R4 bunch-clock loss reset configuration and counters
      - clock_loss
-     - open on the design
+     - passed in both CLKDIVF phases in the CI run of 5e6d880
    * - R5 alignment waited for every lane
      - a lane dead at power-up, a dead reference lane and a late lane, each aligned within 1 ms
      - open, needs a case whose lanes are dead during the warm-up
    * - R6 recovery budget left out the PLL lock
      - clock_loss prints the time from the clock return to aligned output
-     - open on the design
+     - about 64 µs in simulation (runs/15), with the PLL lock time assumed (known issues)
    * - R7 table EBRs without a scrub or host port
      - tables unit test in every order, table upset campaign
-     - open
+     - tables unit test and the tables phase of the short draw passed in the CI run of 5e6d880
    * - R8 synthesis could merge the voters
      - netlist check of three flip-flops and three voters per protected bit
-     - open
+     - ``make tmr-check`` passed in the CI run of 5e6d880 (5,323 bits, one shared voter per register, review row A6)
    * - R9 DELAYF tap not protected
      - an upset of the DELAYF model's tap, checking the reload, its count and at most 9 spoiled events
      - open, needs an upset hook in the DELAYF model
    * - R10 release rule checked only the loosest word
      - lane 23 at the largest skew in every top-level run, routed delays of both deskew paths against the release margin
-     - open on the design
+     - top-level runs passed in the CI run of 5e6d880, routed delays open (no routed netlist of the design)
 
 Upset campaigns
 ---------------
@@ -534,7 +534,7 @@ The Verilator build dominates, so the run is kept outside ``make ci``. The netli
 Results so far
 --------------
 
-The stand-in runs have been run. The design runs have been built and started, and fail because the core is not yet connected behind ``tau_top``.
+The stand-in runs were made when the testbench was first built. The design runs below are those of the clean-clone CI run of commit 5e6d880.
 
 .. list-table::
    :header-rows: 1
@@ -547,5 +547,7 @@ The stand-in runs have been run. The design runs have been built and started, an
      - 12 passed, 0 failed, 1,710 µs simulated, about 50 µs per second
    * - stand-in, 11 planted faults
      - every fault caught
-   * - design, smoke case
-     - builds, fails at config_load (no host answer in 500 µs) and alignment (no status word in 1 ms), about 19 µs simulated per second
+   * - design, smoke case, four shards (``make sim``)
+     - 42 passed, 0 failed (setup tests counted in every shard), 673 s after a build of 323 s
+   * - design, short upset draw (``make upset``)
+     - 43 passed, 0 failed, 497 s

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a small PNG of the used logic, block RAM and multiplier tiles from a routed text configuration."""
+"""Draw a small PNG of the used logic, block RAM and multiplier tiles from a routed text configuration or a placed SVG."""
 
 import re
 import struct
@@ -7,6 +7,9 @@ import sys
 import zlib
 
 TILE = re.compile(r"^\.tile (?:[A-Z0-9]+_)?R(\d+)C(\d+):(\S+)")
+# nextpnr --placed-svg draws one filled rectangle per placed cell, on a grid of 50 units per tile.
+PLACED = re.compile(r'^<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"')
+PITCH = 50.0
 SCALE = 3
 
 
@@ -25,11 +28,16 @@ def png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_picture.py TEXTCFG PNG")
+        sys.exit("usage: placement_picture.py TEXTCFG|SVG PNG")
     used = {}
     kind = None
     with open(sys.argv[1]) as handle:
         for line in handle:
+            placed = PLACED.match(line)
+            if placed:
+                tile = (int(float(placed.group(2)) // PITCH), int(float(placed.group(1)) // PITCH), "PLC")
+                used[tile] = used.get(tile, 0) + 1
+                continue
             if line.startswith(".tile_group"):
                 # Block RAM and multiplier settings span a group of tiles.
                 first = re.match(r"^\.tile_group (?:[A-Z0-9]+_)?R(\d+)C(\d+):(\S+)", line)
