@@ -214,12 +214,32 @@ The coverage of the runs is checked on a made-up set of printed checks with `hel
 
 ## Full campaign
 
-`make -C tb/upset full` was not run on the merged design. The tb_top build took 21 to 23 minutes with 6 jobs at a load average of 15 to 33, and the three builds and the short and self-check runs filled the time. At the 2.5 µs/s measured here, a slice of the 7,000-event case (about 7.8 ms) takes about 52 minutes, so the six slices three at a time and the datapath run need about 2 hours.
+The full campaign ran on the RTL of 5e6d880 with its own netlist (`make synth`, 5,323 protected bits in 204 registers) and the build of `make -C tb/upset sim`, all seven runs side by side:
+
+```
+make -C tb/upset full PARALLEL=7 NETLIST=$PWD/build/synth/tau_top.json
+```
+
+The machine also ran two nextpnr jobs, at a load average of about 10. The simulations ran at about 1.9 µs/s, and every slice ended its flips at 6,857 to 6,890 µs of the 7,850 µs case, about 60 minutes after the start. The runs then go on through the rest of tb_top's tests.
+
+| Check, per slice | Slices 0 to 4 | Slice 5 |
+|---|---|---|
+| protected flip-flops upset, counted exactly once | 2,661 or 2,662 of each, all | 2,661 of 2,661 |
+| sum of masked-upset counters | rose by the number of flips | rose by 2,661 for 2,661 |
+| table words upset | 3,072 of 3,072 | 3,072 of 3,072 |
+| host RAM words found and counted | 159 or 165, all | 159 of 159 |
+| scrub corrected for 40 gain words ahead of the scrubber | 40 (host) and 40 (clk_proc) | the same |
+| quiet-sum copy flips counted at most once | 0 of 179 or 180 twice | **1 of 179 counted twice** |
+| checks | 24 passed, 0 failed | 23 passed, 1 failed |
+
+The datapath run made 800 flips into 102,400 RAM words and 495 flip-flops and passed its three checks inside the simulation. The comparison of its output stream with that of slice 0, which ties each changed frame to its flip, is made by `tb/upset/run.py` after every run has ended, and the runs were still going through tb_top's later tests when this record was committed, so that comparison and the campaign's closing line are not in this record.
+
+Slice 5 failed `quiet_counted_at_most_once`: one flip of a quiet-sum copy raised the count twice. Its upset was masked, since `quiet_changes_counted` passed and no pushed word changed without a count, but the counter overstates it by one. The log names only the count, not the flip, so the cause was not traced. A flip that lands in a bit the copy holds over two push write cycles would be compared in both, which fits the specification's rule that a difference is counted in the push write cycles. The check stays in and fails.
 
 ## Open
 
 - The short draw takes about 7 minutes, not the 5 planned, and was not measured on an idle machine (above).
-- The full campaign on the merged design.
+- One quiet-sum copy flip counted twice in the full campaign (slice 5), not traced.
 - The side flag, class pipeline and band sums of each quiet-sum copy are not flipped, because they are not public in this build.
 - The datapath run changed one event in 20 flips, so the datapath checks rest on little evidence in the short draw.
 - The netlist count comes from a netlist of a628bd1 made outside this worktree, not from `make synth` here.

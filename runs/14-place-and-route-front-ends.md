@@ -51,14 +51,14 @@ Router1 started with 320,900 arcs, against 343,807 in runs/13. The overuse fell 
 | about 3,700 | 63,741 | 79,762 | 89,569 | 88,652 |
 | about 5,800 | 38,262 | 59,045 | 70,221 | 65,443 |
 
-runs/13 had 145,000 to 227,000 overused wires after 4,500 s. Seeds 3 and 4 were stopped at 6,111 s and 6,780 s with 69,299 and 65,561 overused wires, to free the machine for the CI run, because at their rate neither could finish before this record was written.
+runs/13 had 145,000 to 227,000 overused wires after 4,500 s. Seeds 3 and 4 were stopped after about 6,800 s, their last reports (6,111 s and 6,780 s) at 69,299 and 65,561 overused wires, to free the machine for the CI run, because at their rate neither could finish before this record was written.
 
-Seeds 1 and 2 ran on. Their overuse kept falling, but more and more slowly, and they were stopped when this record was committed:
+Seeds 1 and 2 ran on for three and a half hours. Their overuse kept falling, but more and more slowly (seed 1 lost about 1,000 overused wires in its last ten minutes), and they were stopped when this record was committed:
 
 | Seed | Time (s) | Arcs tried | Overused wires |
 |---|---|---|---|
-| 1 | SEED1T | SEED1A | SEED1O |
-| 2 | SEED2T | SEED2A | SEED2O |
+| 1 | 12,748 | 1,096,000 | 13,830 |
+| 2 | 12,713 | 996,000 | 36,254 |
 | 3 | 6,111 | 778,000 | 69,299 (stopped) |
 | 4 | 6,780 | 774,000 | 65,561 (stopped) |
 
