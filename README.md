@@ -42,7 +42,7 @@ Whole-design synthesis figures come from commit 5e6d880 (`make synth`), place-an
 | Place and route on the device | open | the eight-engine netlist of b963cf1 (68,629 LUT4-equivalent, 86 % of the logic cells after packing) did not finish routing on four seeds of router1 or two of router2, and the heap placer cannot legalize it (runs/14); placement estimates clk_proc 37 to 40 MHz against 90. Last routed figures, on the one-engine netlist of e739071: clk_proc 68.8, clk_lane_l 139.1, clk_lane_r 142.1, clk_eth 91.3 MHz, no hold violation (runs/11) |
 | Every clock crossing bounded in the routed delays | open | the table port now captures its request (a9b7ee9), which removes the path through its address decode that runs/11 measured at 23.43 ns; no routed netlist of the current design exists to check the pairs again |
 | Every unit a third faster than its clock out of context | open | cfg_sync (144.4 to 152.5 / 120 on 4c678c4) and host_block clk_proc (130.6 / 120 on fcb3452) now met (runs/10); open: lane_array 168.3 / 200, out_tx 167.4 / 200 (runs/15), host_block clk_eth 135.5 / 167, engine_array on seeds 1 and 3 only (142.0 best, 93.1 worst / 120, runs/12) |
-| Upset campaigns | partly met | short draw 43 passed, 0 failed in the CI run of 5e6d880; self-check 7 of 7 (e457a63); full campaign on 5e6d880: five slices of six passed every check, every protected flip-flop (15,969), table word and host word upset once; slice 5 counted one quiet-sum flip twice; the datapath stream comparison had not finished (runs/09) |
+| Upset campaigns | partly met | short draw 43 passed, 0 failed in the CI run of 5e6d880; self-check 7 of 7 (e457a63); full campaign on 5e6d880: 164 passed, 1 failed in 5,392 s, every protected flip-flop (15,969), table word and host word upset once, 800 datapath flips each changing at most the event in flight; slice 5 counted one quiet-sum flip twice (runs/09) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes (CI run of 5e6d880); the netlist smoke test passed on 6c5cbd7 for reset, PLL lock and host access only; coverage not measured |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass in the CI run of 5e6d880; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
@@ -69,7 +69,7 @@ Each item is open, with its reason.
 2. **Area above the estimates.** The host row is 15,876 LUT4-equivalent against 5,000 (the processing configuration shadow of 752 bits with its atomic staging, 4,312 on 47e3f94), the pileup 5,172 against 2,500 (triplicated quiet sums, four protected history tables) and the lane receivers 19,143 against 13,440 (runs/12). The engines came down to 10,081 with the shared front ends, and the whole design to 81.6 % of the LUTs, which is still too full to route quickly.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array reaches 168 MHz against 200 (runs/10), the transmitter 167 MHz against 200 (157 to 167 after the whole-frame fix of runs/15, 167 to 186 before), host_block 135.5 MHz on clk_eth against 167 (paths inside eth_arp_udp and from eth_mac_tx into the protocol), and engine_array misses 120 MHz on two seeds of four (93.1 and 125.3 on seeds 1 and 3, a density register through a pileup MULT18X18D placed far from it, runs/12).
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
-5. **Upset campaigns.** In the full campaign on 5e6d880, one flip of a quiet-sum copy raised the masked-upset count twice (slice 5, not traced), so `quiet_counted_at_most_once` fails there. The comparison of the datapath run's output stream had not finished when the figures were taken (runs/09). The datapath draw changed 1 event in 20 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
+5. **Upset campaigns.** In the full campaign on 5e6d880, one flip of a quiet-sum copy raised the masked-upset count twice (slice 5, not traced), so `quiet_counted_at_most_once` fails there. (runs/09). The datapath draw changed 1 event in 20 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (7 seen in the lane unit test). The tap cannot be triplicated or read back.
