@@ -232,7 +232,7 @@ The machine also ran two nextpnr jobs, at a load average of about 10. The simula
 | quiet-sum copy flips counted at most once | 0 of 179 or 180 twice | **1 of 179 counted twice** |
 | checks | 24 passed, 0 failed | 23 passed, 1 failed |
 
-The datapath run made 800 flips into 102,400 RAM words and 495 flip-flops and passed its three checks inside the simulation. The comparison of its output stream with that of slice 0 (95,388 frames each) found 24 changed events for 24 of the 800 flips, each changed event in the frame of its own flip, so `datapath only the event in flight` passed. The 402 flips into SECDED words were corrected (120 corrected in grid and output words, none uncorrectable). The campaign closed with `164 passed, 1 failed` after 5,392 s of wall time, the one failure being slice 5 below.
+The datapath run made 800 flips into 102,400 RAM words and 495 flip-flops and passed its three checks inside the simulation. The comparison of its output stream with that of slice 0 (95,388 frames each) found 24 changed events for 24 of the 800 flips, each changed event in the frame of its own flip, so `datapath only the event in flight` passed. Of the 402 flips into SECDED words, 120 were counted as corrected in grid and output words and none as uncorrectable. The corrected counts are only reported, because a flipped word can be rewritten before it is read. The campaign closed with `164 passed, 1 failed` after 5,392 s of wall time, the one failure being slice 5 below.
 
 Slice 5 failed `quiet_counted_at_most_once`: one flip of a quiet-sum copy raised the count twice. Its upset was masked, since `quiet_changes_counted` passed and no pushed word changed without a count, but the counter overstates it by one. The log names only the count, not the flip, so the cause was not traced. A flip that lands in a bit the copy holds over two push write cycles would be compared in both, which fits the specification's rule that a difference is counted in the push write cycles. The check stays in and fails.
 
