@@ -359,14 +359,15 @@ Protected campaign
 Flips start 25 µs into the case and stop ``+tail`` events (150 by default) before its end, so every counter read finishes before ``tb_top`` uses the host port again. Each masked-upset count leaves its domain as a toggle or a counter step (the clk_proc, lane and clk_mon toggles, the clk_eth_rx toggle, and the clk_eth and clk_ctrl upset counters), and the wrapper counts these changes as they happen. The host counters are read over RGMII before and after each phase.
 
 - Register copies are flipped one at a time, each followed by a 1 µs window. Right after the flip exactly one copy of the register must differ from the other two. Every flip must give exactly one count in its window and be voted out by its end. The sum of the masked-upset counters (0x304, 0x30C to 0x30E, 0x402, 0x406, 0x407) must rise by the number of flips, and processing counter 10 by as much as its global event (0x30C).
-- Quiet-sum copies are flipped one at a time with a 2.5 µs window, because their copies are compared only when their event's sums are pushed. A flip may be counted once at most, and every flip whose copy's pushed word then differs from the other two must be counted. A flip that changes no pushed word has no effect and is not counted, as designed.
+- Quiet-sum copies are flipped one at a time with a 2.5 µs window, because their copies are compared only when their event's sums are pushed. A flip may be counted once at most, and every flip whose copy's pushed word then differs from the other two must be counted. The differing words of one flip must all lie in one push. A flip that changes no pushed word has no effect and is not counted, as designed. A flip counted more than once or seen in two pushes is printed with its time, copy, bit and the cell its copy held, and with every differing push write and clk_proc count of its window.
+- Index flips are placed last. Each flips one of the six cell index bits of a quiet-sum copy 1 ns after the clk_proc edge that loaded a chosen valid cell (``+moves``, 12 by default, copies in turn). Such a flip moves the cell into another band or group of that copy, which random flips reach only a few times in a full campaign. Each must be counted exactly once when a pushed word differs and never otherwise, all in one push, and at least one of them must change a pushed word.
 - Corrected-word copies are flipped one at a time with the same window. The specification has their upsets masked by the vote but not counted, so no pushed word of the quiet-sum copies may differ and no count may arrive.
 - Counter RAM words are flipped 1 ns after a clk_proc edge. A word whose three copies agree again within two cycles was overwritten by a write-back of a read taken before the flip, and is flipped again later. Any other word whose copies agree again within 1 µs was found by its visit and must be counted exactly once. A word never visited (11 to 1023) must not be counted. The flipped bit alone cannot tell a visit, because counter 10 steps by the count of the flip found in it. Bits 35:32 of the second block are spare, written with zero and never compared, so they are not flipped.
 - Host RAM words are flipped 1 ns after a clk_ctrl edge, 150 ns apart, and the same word address is left alone for 50 µs. A flip whose copies agree again after the next edge was overwritten by a write-back already under way and is flipped again later. After 40 µs, longer than a scan of the configuration words, clk_ctrl's masked-upset counter must have risen by exactly the number of flips whose copies agree again. Each count of this phase is logged with the slot that found it.
 - Gain words are flipped just ahead of the scrubber (``+scrub_words``, gain word i in table i / 96 at word i mod 96). Every one must be found, and the scrub counters (0x300 and processing counter 4) must rise by exactly their number.
 - The drawn table words are flipped last, 50 ns apart, and reported. The uncorrectable scrub counters (0x301 and processing counter 5) must not move during the campaign.
 
-A run takes the phases named by ``+phases`` (``registers``, ``quiet``, ``held``, ``counters``, ``host``, ``scrub``, ``tables``, all by default) and prints the checks of those phases only. ``tb/upset/run.py`` fails when a phase check is printed by none of the runs. After the phases the testbench reads back its configuration sample. With ``+stop_after_case=1`` the run ends when ``tb_top`` has judged the case and prints the results of its tests so far, otherwise the rest of ``tb_top`` runs as usual.
+A run takes the phases named by ``+phases`` (``registers``, ``quiet``, ``held``, ``counters``, ``host``, ``scrub``, ``tables``, ``moves``, all by default) and prints the checks of those phases only. ``tb/upset/run.py`` fails when a phase check is printed by none of the runs. After the phases the testbench reads back its configuration sample. With ``+stop_after_case=1`` the run ends when ``tb_top`` has judged the case and prints the results of its tests so far, otherwise the rest of ``tb_top`` runs as usual. With ``+stop_after_campaign=1`` (``run.py --stop-after-campaign``) it ends right after the campaign, for a narrowed rerun of one slice, and ``run.py`` then fails the top-level testbench of that run as not judged.
 
 Datapath campaign
 ~~~~~~~~~~~~~~~~~
@@ -384,7 +385,7 @@ Targets
    * - ``make -C tb/upset full``
      - every list in six slices, three runs side by side on a 7,000-event case, 40 gain words ahead of the scrubber, and the datapath run with flips until the window ends
    * - ``make -C tb/upset short``
-     - a fixed draw of 40 items from each list on a 440-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
+     - a fixed draw of 40 items from each list on a 440-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists and the index flips), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
    * - ``make -C tb/upset selftest``
      - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, and one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
 

@@ -31,7 +31,7 @@ full: sim $(FULL_CASE)/expected.txt
 # A fixed draw from every list, for continuous integration. The protected phases are split
 # over two runs beside the datapath run, and the case is only as long as the longer run needs,
 # because every run first spends about 806 us on tb_top's configuration load and alignment.
-SHORT_GROUPS := registers,counters,host,scrub,tables;quiet,held
+SHORT_GROUPS := registers,counters,host,scrub,tables;quiet,held,moves
 SHORT_RUN    := $(RUN) --case $(SHORT_CASE) --groups "$(SHORT_GROUPS)" --tail 80 --stop-after-case
 
 short: sim $(SHORT_CASE)/expected.txt

@@ -18,10 +18,11 @@ AFTER_PS = 3_100_000
 # is a failure rather than a silent skip.
 REQUIRED = ("every_flop", "every_quiet_flop", "every_held_flop", "every_counter_word", "every_host_word",
             "every_table_word", "flops_counted_once", "masked_upsets", "quiet_changes_counted", "held_masked",
-            "held_not_counted", "counter_words_counted", "host_words_counted", "scrub_counted")
+            "held_not_counted", "counter_words_counted", "host_words_counted", "scrub_counted", "quiet_one_event",
+            "moves_counted_once", "moves_one_event")
 LEFT_OUT = ("every_flop", "every_quiet_flop", "every_held_flop", "every_host_word", "every_counter_word",
             "every_table_word")
-ALL_PHASES = "registers,quiet,held,counters,host,scrub,tables"
+ALL_PHASES = "registers,quiet,held,counters,host,scrub,tables,moves"
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 CHECK = re.compile(r"^upset check (\S+)\s+(passed|FAILED)\s*(.*)$")
@@ -91,6 +92,8 @@ def score_run(log, tally, label, testbench=True, seen=None):
     if testbench:
         ok = bool(summary) and int(summary[-1].group(2)) == 0
         detail = summary[-1].group(0) if summary else "no summary line"
+        if any(line.startswith("upset: stopped after the campaign") for line in lines):
+            detail = "not judged, the run stopped after the campaign"
         errors = [line for line in lines if " ERROR " in line][:3]
         tally.add(f"{label} top-level testbench", ok, detail + ("; " + " | ".join(errors) if errors else ""))
     for line in lines:
@@ -203,6 +206,9 @@ def main():
     parser.add_argument("--datapath-flips", type=int, default=0)
     parser.add_argument("--scrub-words", type=int, default=4)
     parser.add_argument("--stop-after-case", action="store_true")
+    parser.add_argument("--stop-after-campaign", action="store_true",
+                        help="end each run after its campaign, so the case is not judged")
+    parser.add_argument("--moves", type=int, default=12, help="index flips on valid quiet cells")
     parser.add_argument("--only-slices", default="", help="comma-separated slices to run, without the datapath run")
     parser.add_argument("--groups", default=ALL_PHASES,
                         help="protected phases of each run side by side, runs separated by semicolons")
@@ -222,9 +228,12 @@ def main():
         return 1
     common = [f"+case={args.case}", "+test=upset", "+clkdivf_phase=0", "+seed=5", "+upset_seed=3",
               f"+protected_bits={bits}", f"+scrub_words={args.scrub_words}",
-              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}", f"+tail={args.tail}"]
+              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}", f"+tail={args.tail}",
+              f"+moves={args.moves}"]
     if args.stop_after_case:
         common.append("+stop_after_case=1")
+    if args.stop_after_campaign:
+        common.append("+stop_after_campaign=1")
 
     groups = [group for group in args.groups.split(";") if group]
     if args.selftest:

@@ -51,9 +51,10 @@ module tb_upset;
 
   // SETTINGS
   string  campaign = "";
-  string  phases = "registers,quiet,held,counters,host,scrub,tables";
+  string  phases = "registers,quiet,held,counters,host,scrub,tables,moves";
   int     seed = 1, slice = 0, slices = 1, draw = 0, protected_bits = 0, scrub_words = 4;
   int     drop = 0, double_upset = 0, held_unvoted = 0, trace = 0, tail_frames = 150, stop_after_case = 0;
+  int     stop_after_campaign = 0;
   longint probe_window = 64'd1_000_000;   // ps, longer than two cycles of the slowest counting clock
   longint quiet_window = 64'd2_500_000;   // a quiet-sum copy is compared only at its event's push, and
                                           // the corrected-word copies feed it
@@ -132,7 +133,10 @@ module tb_upset;
   int probe_total = 0;
   int probe_ctrl = 0;
 
-  always @(tb_top.dut.core.global_toggle_proc[4]) probe_total++;
+  always @(tb_top.dut.core.global_toggle_proc[4]) begin
+    probe_total++;
+    if (proc_count_at.size() < 12) proc_count_at.push_back($time);
+  end
   always @(tb_top.dut.core.lane_l_upset_toggle) probe_total++;
   always @(tb_top.dut.core.lane_r_upset_toggle) probe_total++;
   always @(tb_top.dut.core.host.monitor_upset_toggle) probe_total++;
@@ -157,14 +161,36 @@ module tb_upset;
                tb_top.dut.core.host.regs.upset_seen);
     end
 
-  // Pushes at which the quiet-sum copies' words differ, whether or not their parities do
-  int quiet_differ = 0;
+  // Push write cycles at which the quiet-sum copies' words differ, whether or not their
+  // parities do. Each one is logged with its push, the region pair and the copy that differs.
+  int     quiet_differ = 0;
+  int     push_number = 0;
+  bit     push_writing = 1'b0;
+  string  push_log [$];
+  int     push_seen [$];
+  longint proc_count_at [$];
 
-  always @(posedge tb_top.dut.clk_proc)
-    if (tb_top.dut.core.pileup_unit.writing
-        && (tb_top.dut.core.pileup_unit.quiet_path.word[0] != tb_top.dut.core.pileup_unit.quiet_path.word[1]
-            || tb_top.dut.core.pileup_unit.quiet_path.word[1] != tb_top.dut.core.pileup_unit.quiet_path.word[2]))
+  always @(posedge tb_top.dut.clk_proc) begin
+    logic [2:0][1:0][19:0] word;
+    logic [2:0] step;
+    word = tb_top.dut.core.pileup_unit.quiet_path.word;
+    step = tb_top.dut.core.pileup_unit.write_index;
+    if (tb_top.dut.core.pileup_unit.writing && !push_writing) push_number++;
+    push_writing = tb_top.dut.core.pileup_unit.writing;
+    if (push_writing && (word[0] != word[1] || word[1] != word[2])) begin
+      int odd;
+      logic [1:0] halves;
+      odd = word[0] == word[1] ? 2 : word[0] == word[2] ? 1 : word[1] == word[2] ? 0 : -1;
+      halves = odd < 0 ? 2'b11 : {word[odd][1] != word[(odd + 1) % 3][1], word[odd][0] != word[(odd + 1) % 3][0]};
       quiet_differ++;
+      if (push_log.size() < 12)
+        push_log.push_back($sformatf("push %0d write %0d (regions %0d and %0d %s) at %0d ps, copy %0d differs in %s",
+                                     push_number, step, 2 * {step[0], step[2]}, 2 * {step[0], step[2]} + 1,
+                                     step[1] ? "HAD" : "EM", $time, odd,
+                                     halves == 2'b11 ? "both regions" : halves[0] ? "the first" : "the second"));
+      if (push_seen.size() == 0 || push_seen[$] != push_number) push_seen.push_back(push_number);
+    end
+  end
 
   // TARGET LISTS
   typedef struct {
@@ -260,15 +286,50 @@ module tb_upset;
   // there must change no pushed word and give no count.
   int flips [CLASSES];
   int counted_once [CLASSES], counted_none [CLASSES], counted_more [CLASSES], miscounted [CLASSES];
-  int flop_not_voted, vote_carried, quiet_missed, held_reached;
+  int flop_not_voted, vote_carried, quiet_missed, held_reached, quiet_spread;
   int uncounted_by_owner [string];
+  string quiet_first_more, quiet_first_spread;
+
+  // QUIET-SUM COPY BITS
+  // A copy holds {valid, index, 32 lanes of 11-bit energy}, and it is named by its g_copy index.
+  function automatic int copy_of(input string name);
+    for (int i = 0; i + 7 < name.len(); i++)
+      if (name.substr(i, i + 6) == "g_copy[") return name.getc(i + 7) - "0";
+    return -1;
+  endfunction
+
+  function automatic string quiet_field(input item_t item);
+    int width = upset_width(item.cls, item.index);
+    if (item.position == width - 1) return "valid";
+    if (item.position >= width - 7) return $sformatf("index bit %0d", item.position - (width - 7));
+    return $sformatf("lane %0d energy bit %0d", item.position / 11, item.position % 11);
+  endfunction
+
+  // The flip, the cell its copy held then, and every differing push write and clk_proc count
+  // in its window
+  function automatic string quiet_story(input item_t item, input longint flipped_at, input bit held_valid,
+                                        input int held_idx, input int counts);
+    string text = $sformatf("%s (copy %0d, %s) at %0d ps, holding cell %0d%s, counted %0d times",
+                            describe(item), copy_of(upset_name(item.cls, item.index)), quiet_field(item),
+                            flipped_at, held_idx, held_valid ? "" : " not valid", counts);
+    foreach (push_log[i]) text = {text, "; ", push_log[i]};
+    foreach (proc_count_at[i]) text = {text, $sformatf("; count at %0d ps", proc_count_at[i])};
+    return text;
+  endfunction
+
+  function automatic void quiet_window_open();
+    push_log.delete();
+    push_seen.delete();
+    proc_count_at.delete();
+  endfunction
 
   task automatic flip_flops(input int cls);
     longint window = cls == QUIET_FLOP || cls == HELD_FLOP ? quiet_window : probe_window;
     int expected = cls == HELD_FLOP ? 0 : 1;
     for (int i = 0; i < chosen[cls].size(); i++) begin
       item_t item = chosen[cls][i];
-      int value, count_before, counts, differ_before;
+      int value, count_before, counts, differ_before, held_idx;
+      bit held_valid;
       longint flipped_at;
       if (!window_left(window + 64'd300_000)) begin
         leave_out(item, chosen[cls].size() - i);
@@ -282,6 +343,12 @@ module tb_upset;
       count_before = probe_total;
       differ_before = quiet_differ;
       flipped_at = $time;
+      if (cls == QUIET_FLOP) begin
+        int k = copy_of(upset_name(item.cls, item.index));
+        held_valid = k >= 0 && tb_top.dut.core.q_valid[k];
+        held_idx = k >= 0 ? int'(tb_top.dut.core.q_idx[k]) : -1;
+        quiet_window_open();
+      end
       value = upset_flip(item.cls, item.index, item.position);
 
       // A second copy of the same register bit in the same cycle breaks the single-upset premise
@@ -305,6 +372,17 @@ module tb_upset;
       if (cls == QUIET_FLOP && counts == 0 && quiet_differ != differ_before) begin
         quiet_missed++;
         if (quiet_missed <= 10) $display("upset: %s changed its copy's pushed word, not counted", describe(item));
+      end
+      if (cls == QUIET_FLOP && counts > 1) begin
+        string story = quiet_story(item, flipped_at, held_valid, held_idx, counts);
+        if (counted_more[cls] == 1) quiet_first_more = story;
+        $display("upset: quiet flip counted more than once: %s", story);
+      end
+      if (cls == QUIET_FLOP && push_seen.size() > 1) begin
+        string story = quiet_story(item, flipped_at, held_valid, held_idx, counts);
+        quiet_spread++;
+        if (quiet_spread == 1) quiet_first_spread = story;
+        $display("upset: quiet flip seen in %0d pushes: %s", push_seen.size(), story);
       end
       if (cls == HELD_FLOP && quiet_differ != differ_before) begin
         held_reached++;
@@ -507,6 +585,65 @@ module tb_upset;
     end
   endtask
 
+  // CELL INDEX FLIPS
+  // A quiet-sum copy's index bit flipped while the copy holds a valid cell moves that cell's
+  // energy into another band or group of the same copy, which can change two pushed words of
+  // one event. Random flips reach this case rarely, so these are placed on a valid cell. Each
+  // must be counted once when a pushed word changes and never otherwise, within one event.
+  int    moves = 12;
+  int    move_flips, move_changed, move_wrong, move_spread, move_left;
+  string move_first_wrong, move_first_spread;
+
+  task automatic flip_moves();
+    int target [3] = '{-1, -1, -1};
+    for (int i = 0; i < upset_count(QUIET_FLOP); i++) begin
+      int k = copy_of(upset_name(QUIET_FLOP, i));
+      if (k >= 0 && k < 3) target[k] = i;
+    end
+    for (int i = 0; i < moves; i++) begin
+      item_t item;
+      int k = i % 3, wanted = random_below(48), count_before, differ_before, counts, waited = 0;
+      longint flipped_at;
+      bit changed;
+      if (target[k] < 0 || !window_left(quiet_window + 64'd1_500_000)) begin
+        move_left = moves - i;
+        break;
+      end
+      item = '{QUIET_FLOP, target[k], upset_width(QUIET_FLOP, target[k]) - 7 + random_below(6)};
+
+      // Flip 1 ns after the edge that loaded the cell, so it lasts the cell's cycle
+      do begin
+        @(posedge tb_top.dut.clk_proc);
+        #(64'd1_000);
+        waited++;
+      end while (!(tb_top.dut.core.q_valid[k] && int'(tb_top.dut.core.q_idx[k]) == wanted) && waited < 200);
+      if (waited >= 200) begin
+        move_left = moves - i;
+        break;
+      end
+      count_before = probe_total;
+      differ_before = quiet_differ;
+      flipped_at = $time;
+      quiet_window_open();
+      void'(upset_flip(item.cls, item.index, item.position));
+      move_flips++;
+      #(quiet_window);
+
+      counts = probe_total - count_before;
+      changed = quiet_differ != differ_before;
+      move_changed += changed;
+      if (counts != int'(changed)) begin
+        move_wrong++;
+        if (move_wrong == 1) move_first_wrong = quiet_story(item, flipped_at, 1'b1, wanted, counts);
+      end
+      if (push_seen.size() > 1) begin
+        move_spread++;
+        if (move_spread == 1) move_first_spread = quiet_story(item, flipped_at, 1'b1, wanted, counts);
+      end
+      $display("upset: index flip %s", quiet_story(item, flipped_at, 1'b1, wanted, counts));
+    end
+  endtask
+
   // PROTECTED CAMPAIGN
   task automatic protected_campaign();
     snapshot_t start, middle, host_start, host_end, scrub_start, scrub_end, finish;
@@ -576,6 +713,10 @@ module tb_upset;
       #(64'd5_000_000);
       tally_table_words();
     end
+    if (phase_on("moves")) begin
+      phase_start("moves");
+      flip_moves();
+    end
     phase_start("final reads");
     read_counters(finish, errors);
     tb_top.check_registers("after the upset campaign", 1'b0);
@@ -618,10 +759,24 @@ module tb_upset;
       $display("upset: quiet-sum copy flips %0d, counted once %0d, not counted %0d, more than once %0d",
                flips[QUIET_FLOP], counted_once[QUIET_FLOP], counted_none[QUIET_FLOP], counted_more[QUIET_FLOP]);
       check("quiet_counted_at_most_once", counted_more[QUIET_FLOP] == 0,
-            $sformatf("%0d of %0d flips counted more than once", counted_more[QUIET_FLOP], flips[QUIET_FLOP]));
+            $sformatf("%0d of %0d flips counted more than once%s", counted_more[QUIET_FLOP], flips[QUIET_FLOP],
+                      counted_more[QUIET_FLOP] != 0 ? {", first ", quiet_first_more} : ""));
+      check("quiet_one_event", quiet_spread == 0,
+            $sformatf("%0d of %0d flips changed pushed words of more than one event%s", quiet_spread,
+                      flips[QUIET_FLOP], quiet_spread != 0 ? {", first ", quiet_first_spread} : ""));
       check("quiet_changes_counted", quiet_missed == 0,
             $sformatf("%0d of %0d flips changed their copy's pushed word and were not counted", quiet_missed,
                       flips[QUIET_FLOP]));
+    end
+
+    if (phase_on("moves")) begin
+      check("moves_counted_once", move_left == 0 && move_changed > 0 && move_wrong == 0,
+            $sformatf("%0d of %0d index flips counted other than once when they changed a pushed word and never otherwise, %0d changed one, %0d not made%s",
+                      move_wrong, move_flips, move_changed, move_left,
+                      move_wrong != 0 ? {", first ", move_first_wrong} : ""));
+      check("moves_one_event", move_flips > 0 && move_spread == 0,
+            $sformatf("%0d of %0d index flips changed pushed words of more than one event%s", move_spread, move_flips,
+                      move_spread != 0 ? {", first ", move_first_spread} : ""));
     end
 
     if (phase_on("held")) begin
@@ -722,6 +877,8 @@ module tb_upset;
       void'($value$plusargs("held_unvoted=%d", held_unvoted));
       void'($value$plusargs("trace=%d", trace));
       void'($value$plusargs("tail=%d", tail_frames));
+      void'($value$plusargs("moves=%d", moves));
+      void'($value$plusargs("stop_after_campaign=%d", stop_after_campaign));
       void'($value$plusargs("stop_after_case=%d", stop_after_case));
       if ($value$plusargs("dump=%s", dump_file)) stream = $fopen(dump_file, "w");
       rng ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
@@ -745,6 +902,12 @@ module tb_upset;
 
       $display("upset: campaign %s slice %0d of %0d ended at %0.1f us, %0d checks passed, %0d failed", campaign,
                slice, slices, real'($time) / 1.0e6, checks_passed, checks_failed);
+
+      // A narrowed run can stop here, before tb_top has judged the case
+      if (stop_after_campaign != 0) begin
+        $display("upset: stopped after the campaign at %0.1f us, the case was not judged", real'($time) / 1.0e6);
+        $finish;
+      end
 
       // The run can stop once tb_top has judged the case, which skips its later host tests
       if (stop_after_case != 0) begin
