@@ -576,7 +576,7 @@ Upset protection
 
 Protected state is every control machine, configuration register, counter, lane-alignment register and event-timing counter, and the quiet-sum path. Each protected bit is three flip-flops, each reloading every clock from its own majority voter of all three, so an upset is gone one cycle later.
 
-The quiet-sum path from the deskew EBR to the history write is protected in three ways (see the pileup section). The reader's port B address, read pipeline and lane-bad flags are triplicated registers as above. The register of corrected words ahead of the quiet widening is three copies that reload every cycle and are voted where they are used, and its upsets are masked but not counted. The quiet copies after the widening run without voters and are voted at the push, where a difference between the copies is counted in the push write cycles. Each voter is its own kept module (``tmr_voter``), so synthesis cannot merge the three. Every table EBR (gains, pileup history) carries SECDED with a scrubber that writes corrected words back. Deskew, grid and output EBRs carry SECDED on data in flight. The deskew and grid EBRs are read through the output register of the block itself, so the check of a read word also covers an upset in that register. Pipeline registers are not protected, and an upset there spoils only the event in flight.
+The quiet-sum path from the deskew EBR to the history write is protected in three ways (see the pileup section). The reader's port B address, read pipeline and lane-bad flags are triplicated registers as above. The register of corrected words ahead of the quiet widening is three copies that reload every cycle and are voted where they are used, and its upsets are masked but not counted. The quiet copies after the widening run without voters and are voted at the push. A difference between the copies is counted once per push, in the first of its eight write cycles that shows it. One upset can change two pushed words of a copy, because an upset of the cell index moves the cell's energy into another band or group, and it still gives one count. Each voter is its own kept module (``tmr_voter``), so synthesis cannot merge the three. Every table EBR (gains, pileup history) carries SECDED with a scrubber that writes corrected words back. Deskew, grid and output EBRs carry SECDED on data in flight. The deskew and grid EBRs are read through the output register of the block itself, so the check of a read word also covers an upset in that register. Pipeline registers are not protected, and an upset there spoils only the event in flight.
 
 SECDED is a Hamming code with an overall parity bit. For 12 data bits there are 5 Hamming bits and one parity bit (18 bits). The code of all-zero data is all zero, so an EBR initialised to zero holds valid words.
 

@@ -313,8 +313,18 @@ module pileup
   assign unused = ^{mult_product[15:0], cfg.seed_threshold, cfg.core_d2, cfg.iso_d2, cfg.ceiling_em,
                     cfg.ceiling_had, cfg.calib, cfg.et_min, cfg.iso_max, cfg.emf_min, cfg.emf_max};
 
+  // QUIET COUNT
+  // An upset of a copy's cell index moves the cell into another band or group,
+  // so one upset can change two pushed words of its event. The difference is
+  // counted in the first write cycle that shows it and not again in that push.
+  logic quiet_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) quiet_seen <= 1'b0;
+    else     quiet_seen <= writing && (quiet_seen || quiet_mismatch);
+
   // The copies of the quiet path differ until their next event, so a
   // difference is counted only in the write cycles of the pushes.
-  assign mismatch = (quiet_mismatch && writing) || ctrl_mismatch || read_mismatch
+  assign mismatch = (quiet_mismatch && writing && !quiet_seen) || ctrl_mismatch || read_mismatch
                     || pointer_mismatch || |table_mismatch;
 endmodule
