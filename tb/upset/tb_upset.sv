@@ -180,14 +180,20 @@ module tb_upset;
     if (push_writing && (word[0] != word[1] || word[1] != word[2])) begin
       int odd;
       logic [1:0] halves;
+      string group, where;
       odd = word[0] == word[1] ? 2 : word[0] == word[2] ? 1 : word[1] == word[2] ? 0 : -1;
       halves = odd < 0 ? 2'b11 : {word[odd][1] != word[(odd + 1) % 3][1], word[odd][0] != word[(odd + 1) % 3][0]};
+      // String literals in a conditional are padded to one width, so names are assigned apart
+      if (step[1]) group = "HAD";
+      else group = "EM";
+      if (halves == 2'b11) where = "both regions";
+      else if (halves[0]) where = "the first";
+      else where = "the second";
       quiet_differ++;
       if (push_log.size() < 12)
         push_log.push_back($sformatf("push %0d write %0d (regions %0d and %0d %s) at %0d ps, copy %0d differs in %s",
                                      push_number, step, 2 * {step[0], step[2]}, 2 * {step[0], step[2]} + 1,
-                                     step[1] ? "HAD" : "EM", $time, odd,
-                                     halves == 2'b11 ? "both regions" : halves[0] ? "the first" : "the second"));
+                                     group, $time, odd, where));
       if (push_seen.size() == 0 || push_seen[$] != push_number) push_seen.push_back(push_number);
     end
   end
@@ -309,9 +315,11 @@ module tb_upset;
   // in its window
   function automatic string quiet_story(input item_t item, input longint flipped_at, input bit held_valid,
                                         input int held_idx, input int counts);
-    string text = $sformatf("%s (copy %0d, %s) at %0d ps, holding cell %0d%s, counted %0d times",
-                            describe(item), copy_of(upset_name(item.cls, item.index)), quiet_field(item),
-                            flipped_at, held_idx, held_valid ? "" : " not valid", counts);
+    string held = $sformatf("cell %0d", held_idx);
+    string text;
+    if (!held_valid) held = {held, " not valid"};
+    text = $sformatf("%s (copy %0d, %s) at %0d ps, holding %s, counted %0d times", describe(item),
+                     copy_of(upset_name(item.cls, item.index)), quiet_field(item), flipped_at, held, counts);
     foreach (push_log[i]) text = {text, "; ", push_log[i]};
     foreach (proc_count_at[i]) text = {text, $sformatf("; count at %0d ps", proc_count_at[i])};
     return text;
