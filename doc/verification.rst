@@ -387,7 +387,7 @@ Targets
    * - ``make -C tb/upset short``
      - a fixed draw of 40 items from each list on a 440-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists and the index flips), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
    * - ``make -C tb/upset selftest``
-     - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, and one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
+     - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies, and one that flips every quiet-sum and index flip again one event later (``+repeat_flip=1``), which must fail the two at-most-once and the two one-event checks. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
 
 Each target ends with one line ``N passed, N failed``. The protected count comes from ``build/synth/tau_top.json`` (``make synth``). Results are kept in the run records.
 

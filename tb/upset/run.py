@@ -242,6 +242,7 @@ def main():
         # two copies of a register.
         runs = {f"drop_{k}": ["+drop=1", f"+phases={group}"] for k, group in enumerate(groups)}
         runs["double"] = ["+double=1", "+held_unvoted=1", "+phases=registers,held"]
+        runs["repeat"] = ["+repeat_flip=1", "+phases=quiet,moves"]
         with ThreadPoolExecutor(args.parallel or len(runs)) as pool:
             logs = {name: pool.submit(simulate, args.sim, args.out, f"selftest_{name}",
                                       common + ["+campaign=protected", f"+draw={args.draw}"] + extra)
@@ -250,15 +251,19 @@ def main():
         inner = Tally()
         dropped = {}
         for name in runs:
-            if name != "double":
+            if name not in ("double", "repeat"):
                 dropped.update(score_run(logs[name], inner, name))
         doubled = score_run(logs["double"], inner, "double")
+        repeated = score_run(logs["repeat"], inner, "repeat")
         tally.add("selftest left-out item caught", all(name in dropped for name in LEFT_OUT),
                   ", ".join(sorted(dropped)))
         tally.add("selftest double upset caught", "single_upsets" in doubled,
                   doubled.get("single_upsets", "single_upsets passed") + "; failed: " + ", ".join(sorted(doubled)))
         tally.add("selftest unvoted copy caught", "held_masked" in doubled and "held_not_counted" in doubled,
                   "; ".join(doubled.get(name, name + " passed") for name in ("held_masked", "held_not_counted")))
+        twice = ("quiet_counted_at_most_once", "quiet_one_event", "moves_counted_once", "moves_one_event")
+        tally.add("selftest flip repeated one event later caught", all(name in repeated for name in twice),
+                  "; ".join(repeated.get(name, name + " passed") for name in twice))
         left = missing_checks(set(REQUIRED) - {"held_masked"})
         tally.add("selftest phase left out of every run", left == ["held_masked"], "missing: " + ", ".join(left))
         comparator_selftest(tally)

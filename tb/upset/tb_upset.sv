@@ -54,7 +54,7 @@ module tb_upset;
   string  phases = "registers,quiet,held,counters,host,scrub,tables,moves";
   int     seed = 1, slice = 0, slices = 1, draw = 0, protected_bits = 0, scrub_words = 4;
   int     drop = 0, double_upset = 0, held_unvoted = 0, trace = 0, tail_frames = 150, stop_after_case = 0;
-  int     stop_after_campaign = 0;
+  int     stop_after_campaign = 0, repeat_flip = 0;
   longint probe_window = 64'd1_000_000;   // ps, longer than two cycles of the slowest counting clock
   longint quiet_window = 64'd2_500_000;   // a quiet-sum copy is compared only at its event's push, and
                                           // the corrected-word copies feed it
@@ -371,7 +371,15 @@ module tb_upset;
         if (vote_carried <= 10) $display("upset: %s outvotes its register's other copies", describe(item));
       end
       flips[cls]++;
-      #(window);
+
+      // Self-check: the same bit flipped again one event later must show as two events
+      if (repeat_flip != 0 && cls == QUIET_FLOP) begin
+        #(64'd1_000_000);
+        void'(upset_flip(item.cls, item.index, item.position));
+        #(window - 64'd1_000_000);
+      end else begin
+        #(window);
+      end
 
       counts = probe_total - count_before;
       if (counts == 1) counted_once[cls]++;
@@ -635,6 +643,14 @@ module tb_upset;
       quiet_window_open();
       void'(upset_flip(item.cls, item.index, item.position));
       move_flips++;
+      if (repeat_flip != 0) begin
+        #(64'd100_000);
+        do begin
+          @(posedge tb_top.dut.clk_proc);
+          #(64'd1_000);
+        end while (!(tb_top.dut.core.q_valid[k] && int'(tb_top.dut.core.q_idx[k]) == wanted));
+        void'(upset_flip(item.cls, item.index, item.position));
+      end
       #(quiet_window);
 
       counts = probe_total - count_before;
@@ -883,6 +899,7 @@ module tb_upset;
       void'($value$plusargs("drop=%d", drop));
       void'($value$plusargs("double=%d", double_upset));
       void'($value$plusargs("held_unvoted=%d", held_unvoted));
+      void'($value$plusargs("repeat_flip=%d", repeat_flip));
       void'($value$plusargs("trace=%d", trace));
       void'($value$plusargs("tail=%d", tail_frames));
       void'($value$plusargs("moves=%d", moves));
