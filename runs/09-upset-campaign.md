@@ -243,3 +243,93 @@ Slice 5 failed `quiet_counted_at_most_once`: one flip of a quiet-sum copy raised
 - The side flag, class pipeline and band sums of each quiet-sum copy are not flipped, because they are not public in this build.
 - The datapath run changed one event in 20 flips, so the datapath checks rest on little evidence in the short draw.
 - The netlist count comes from a netlist of a628bd1 made outside this worktree, not from `make synth` here.
+
+# Quiet-sum flip counted twice
+
+The one failure of the full campaign on 5e6d880, `quiet_counted_at_most_once` in slice 5, is traced here. The campaign now names every quiet-sum flip that is counted more than once, with its time, copy, bit, the cell its copy held and each differing push write and clk_proc count in its window. Slice 5 was run again with the same draw on the RTL of 5e6d880, and the flip is now named.
+
+## Flip
+
+Only the register and quiet-sum phases of slice 5 were rerun, followed by the new index flips described under Fix (`--only-slices 5 --groups "registers,quiet,moves" --stop-after-campaign`). The build held the campaign of commit 2f358b0, with one comment different, and the RTL of 5e6d880. The quiet phase starts after the register phase, so the register phase is needed to place each quiet flip at the same simulated time. The figures of the full campaign come back exactly (2,661 of 2,661 register flips counted once, 179 quiet-sum flips, one of them counted twice):
+
+```
+protected_5 quiet_counted_at_most_once       FAILED  1 of 179 flips counted more than once, first tb_top.dut.core.lanes.reader.quiet_entry.g_copy[1].flop bit 354 (copy 1, index bit 2) at 4216812000 ps, holding cell 20, counted 2 times; push 4042 write 0 (regions 0 and 1  EM) at 4217493056 ps, copy 1 differs in both regions; push 4042 write 4 (regions 2 and 3  EM) at 4217537500 ps, copy 1 differs in both regions; count at 4217493056 ps; count at 4217537500 ps
+```
+
+(The build printed a few padding blanks after "cell 20" and before "EM", which are left out here. Commit 66ec1c4 removes them.) The log of the full campaign named no flip, so this rerun cannot prove that it is the same one. The draw, the times and every figure are the same, and no other quiet flip of the slice is counted twice.
+
+## Cause
+
+Copy 1 held cell 20 (EM1, row 4, band 1) for one clk_proc cycle when bit 2 of its index was flipped, so for that cycle it read cell 16 (EM1, row 0, band 0). Both are EM1 cells with the same weight and neither starts a band, so copy 1 added the cell's energy to the EM sums of band 0 and not to those of band 1. At the push 681 ns later, copy 1 differed from the other two in two words: band 0 EM (regions 0 and 1, write 0) and band 1 EM (regions 2 and 3, write 4). The vote took the other two copies both times, so no history word changed and `quiet_changes_counted` passed. `pileup` counted `quiet_mismatch && writing` in every write cycle, so the one upset gave two clk_proc cycles with a mismatch, four cycles apart, and the masked-upset count rose by two.
+
+The guess in the Full campaign section above does not hold. The copy register reloads every cycle, so the flip lasted one cycle and was gone long before the push. It was counted twice because it spoiled two words. An energy bit or a valid bit spoils at most one word. Only an index flip can move a cell into another band or group, so such a flip needs exactly the cycle in which its copy holds a valid cell with some quiet energy. That is why random flips hit the case about once in a full campaign.
+
+The specification said only that a difference "is counted in the push write cycles", which does not say how often. The masked-upset counters count upsets, and the verification plan allows a quiet flip one count at most. We treat the double count as a design fault: a count per differing write cycle is not a count per upset.
+
+## Fix
+
+`pileup` now keeps a flag (`quiet_seen`) that is set by a differing write cycle and cleared outside the writes, so a push counts its first differing write cycle only. The specification now says that a difference is counted once per push, in the first of its eight write cycles that shows it, even when one upset changes two pushed words. Processing counter 10 still counts clk_proc cycles with a masked upset, and there is now one such cycle per spoiled push. The flag is a plain flip-flop and the campaign does not flip it. An upset in it alone changes nothing, and together with a second upset in the same push it can hide or repeat one count. The protected count stays at 5,323 bits because the flag is not a triplicated register.
+
+Random flips rarely reach this case, so the campaign now also runs a last phase, `moves`. It flips one of the six index bits of a quiet-sum copy 1 ns after the edge that loaded a chosen valid cell (12 flips, copies in turn). Each flip must be counted exactly once when a pushed word differs and never otherwise, and all the differing words of a flip must lie in one push (`moves_one_event`, and `quiet_one_event` for the random quiet flips).
+
+## Reruns
+
+| Check, slice 5 (registers, quiet, moves) | RTL of 5e6d880 | RTL of d1b76b0 |
+|---|---|---|
+| register flips counted once | 2,661 of 2,661 | 2,661 of 2,661 |
+| quiet-sum flips counted once, not counted, twice | 101, 77, 1 | 102, 77, 0 |
+| `quiet_counted_at_most_once` | FAILED, the flip above | passed |
+| `quiet_one_event` | passed | passed |
+| index flips that changed a pushed word | 7 of 12 | 7 of 12 |
+| index flips counted other than once when a word changed | 6 (each counted twice) | 0 |
+| `moves_counted_once` | FAILED | passed |
+| campaign checks | 16 passed, 2 failed | 18 passed, 0 failed |
+| wall time | 2,072 s | 2,087 s |
+
+The two runs went side by side, each from `python3 tb/upset/run.py --case <full case> --slices 6 --only-slices 5 --groups "registers,quiet,moves" --scrub-words 40 --stop-after-campaign` with the netlist of 5e6d880, at a load average of 12 to 18. Both end with `every phase checked`, `datapath run` and the top-level testbench reported FAILED: the first because the other phases were left out, the second because only one slice ran, and the third because the run stopped after the campaign, before `tb_top` judged the case.
+
+The quiet group of slice 5 (`--groups "quiet,held,moves"`) on the RTL of d1b76b0 passed its 15 campaign checks in 863 s: 179 quiet flips (101 counted once, 78 not counted, none twice, none in two pushes), 184 corrected-word flips neither counted nor reaching a pushed word, and 9 of 12 index flips changing a pushed word, each counted once. Its quiet phase starts about 3 ms earlier than in the full campaign, so its flips meet other events than those of the full run.
+
+`make -C tb/upset short` on commit 0a87018 (the simulator of `make -C tb/upset sim`, the netlist of 5e6d880) ended with `46 passed, 0 failed` in 566 s at a load average of 15 to 23. The three new checks are in the second run, where 11 of the 12 index flips changed a pushed word and each was counted once:
+
+```
+protected_0_1 quiet_counted_at_most_once     passed  0 of 40 flips counted more than once
+protected_0_1 quiet_one_event                passed  0 of 40 flips changed pushed words of more than one event
+protected_0_1 moves_counted_once             passed  0 of 12 index flips counted other than once when they changed a pushed word and never otherwise, 11 changed one, 0 not made
+protected_0_1 moves_one_event                passed  0 of 12 index flips changed pushed words of more than one event
+46 passed, 0 failed
+```
+
+## Self-check
+
+The self-check has a fourth bad run, which flips every quiet-sum flip and every index flip again one event later. The same commands as `make -C tb/upset selftest`, with `--parallel 3` to keep to three simulations at a time, ended with `8 passed, 0 failed` in 902 s at a load average of 18 to 20. The drop and double runs failed exactly as before, and the new run failed exactly its four checks:
+
+```
+repeat quiet_counted_at_most_once            FAILED  14 of 30 flips counted more than once, first tb_top.dut.core.lanes.reader.quiet_entry.g_copy[1].flop bit 154 (copy 1, lane 14 energy bit 0) at 891503000 ps, holding cell 5, counted 2 times; push 717 write 4 (regions 2 and 3 EM) at 892537500 ps, copy 1 differs in the first; push 718 write 4 ...
+repeat quiet_one_event                       FAILED  14 of 30 flips changed pushed words of more than one event, first ...
+repeat moves_counted_once                    FAILED  9 of 12 index flips counted other than once when they changed a pushed word and never otherwise, 9 changed one, 0 not made, first ...
+repeat moves_one_event                       FAILED  9 of 12 index flips changed pushed words of more than one event, first ...
+selftest flip repeated one event later caught passed
+```
+
+The new `moves_counted_once` also failed on the RTL of 5e6d880 in the slice 5 rerun above. `quiet_counted_at_most_once` failed there too with its new message. `quiet_one_event` and `moves_one_event` failed only in the repeat run, because no single flip reached two pushes in any run.
+
+## Area, timing and unit bench
+
+`pileup` synthesized alone with `make ooc UNITS=pileup` (flow/synth.tcl, nextpnr out of context, seeds 1 to 4, target 120 MHz), on the RTL of 5e6d880 and of d1b76b0:
+
+| pileup | 5e6d880 | d1b76b0 |
+|---|---|---|
+| LUT4 + 2 x CCU2C | 2,750 + 2 x 986 = 4,722 | 2,749 + 2 x 986 = 4,721 |
+| TRELLIS_DPR16X4 | 60 | 60 |
+| flip-flops | 3,768 | 3,769 |
+| Fmax, seeds 1 to 4 (MHz) | 137.3 / 136.3 / 136.8 / 133.0 | 126.6 / 135.0 / 132.6 / 136.5 |
+
+Both pass the target. Seed 1 lost 10.7 MHz, and the critical path of that seed was not examined. `make -C tb/unit/pileup test` on d1b76b0 passed 3,812 reference, 1,921 model-trace and 53 upset checks (`5786 passed, 0 failed`). Its upset bench does not look at the counts.
+
+## Not rerun
+
+- The full campaign was not run again on d1b76b0. Only the register, quiet-sum and index-flip phases of slice 5 and the quiet group of slice 5 were. The other phases of slice 5, slices 0 to 4 and the datapath run are not rerun, and no rerun let `tb_top` judge the case.
+- The whole design was not synthesized with the fix, so the netlist count is that of 5e6d880. The fix adds no triplicated register.
+- `quiet_seen` is not flipped by the campaign.
+- The side flag, class pipeline and band sums of each quiet-sum copy are still not flipped (see Open above). An index flip that makes a cell the last one, or the last cell another, toggles the side flag of its copy an extra time or not at all. From a reading of `pileup_quiet_copy`, each copy reads its own side and every band restarts in the next event, so such a flip should spoil that copy's sums of one event only. No flip of any run here hit those cells, so this was not checked.
