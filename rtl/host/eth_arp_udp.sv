@@ -44,8 +44,12 @@ module eth_arp_udp
 
   typedef struct packed {
     rx_mode_t    mode;
-    logic [10:0] index;
+    logic [5:0]  index;                    // header byte, stops at 42
     logic [10:0] payload_left;
+    logic        header_end;               // index is 42
+    logic        last_payload;             // payload_left is 1
+    logic        open;                     // ready in HEADER before byte 42, and in DRAIN
+    logic        in_payload;
   } rx_state_t;
 
   // TRANSMIT STATE
@@ -61,6 +65,7 @@ module eth_arp_udp
     logic       in_header;
     logic [1:0] lane;                      // payload byte within its word
     logic [6:0] fetch;                     // reply word read ahead of the one being sent
+    logic       done;                      // reply sent, the clock before reply_request falls
   } tx_state_t;
 
   rx_state_t rx, rx_next;
@@ -82,19 +87,24 @@ module eth_arp_udp
 
   // The field checks run a clock behind the stream, from registered copies of the byte and its
   // position, so the compares on the position start at a flip-flop and not at the voted state.
-  // The index stops at 42 in the header, so six bits of it are enough here, and every field is
-  // written through constant part selects to keep arithmetic off the position.
+  // Every field is written through constant part selects to keep arithmetic off the position.
   logic        taken;
   logic [5:0]  position;
   logic [7:0]  octet;
   logic [16:0] checksum_step;
+  logic        is_arp, is_ipv4;            // ethertype, from byte 15 on
 
   always_ff @(posedge clk or posedge rst)
     if (rst) taken <= 1'b0;
     else     taken <= take;
 
   always_ff @(posedge clk) begin
-    position <= rx.index[5:0];
+    is_arp  <= ethertype == ETHERTYPE_ARP;
+    is_ipv4 <= ethertype == ETHERTYPE_IPV4;
+  end
+
+  always_ff @(posedge clk) begin
+    position <= rx.index;
     octet    <= frame_data;
   end
 
@@ -134,7 +144,7 @@ module eth_arp_udp
       endcase
       for (int i = 0; i < 4; i++)
         if (position == 6'(38 + i) && octet != IP[8*(3-i) +: 8]) arp_ok <= 1'b0;
-      if (ethertype == ETHERTYPE_ARP) begin
+      if (is_arp) begin
         for (int i = 0; i < 6; i++)
           if (position == 6'(22 + i)) peer_mac[8*(5-i) +: 8] <= octet;
         for (int i = 0; i < 4; i++)
@@ -152,7 +162,7 @@ module eth_arp_udp
         default: ;
       endcase
       for (int i = 0; i < 4; i++) begin
-        if (ethertype == ETHERTYPE_IPV4 && position == 6'(26 + i)) peer_ip[8*(3-i) +: 8] <= octet;
+        if (is_ipv4 && position == 6'(26 + i)) peer_ip[8*(3-i) +: 8] <= octet;
         if (position == 6'(30 + i) && octet != IP[8*(3-i) +: 8]) ip_ok <= 1'b0;
       end
 
@@ -164,78 +174,105 @@ module eth_arp_udp
   end
 
   // RECEIVE CONTROL
-  logic arp_accept, udp_accept, lengths_ok, has_payload;
-  logic [15:0] checksum_folded;
+  logic arp_accept, udp_accept, lengths_ok, has_payload, single_byte;
+  logic checksum_ok, udp_long_enough, frame_fits;
+  logic [10:0] frame_bytes;
+  logic [15:0] checksum_folded, udp_plus_header, ip_plus_frame;
 
-  // The arithmetic checks are registered. Their last input, the UDP length, is taken a clock after
-  // byte 39, and the last ARP field a clock after byte 41, so all are settled by the decision,
-  // which waits one clock in DECIDE after byte 41.
+  // The arithmetic checks run in two register stages. Their last input, the UDP length, is taken
+  // a clock after byte 39, and the decision is taken two clocks after byte 41, so both stages
+  // have settled by then, as has the last ARP field a clock after byte 41. The frame length
+  // comes from the far side of the receive buffer and is registered here first. It holds from
+  // the first byte of its frame, and the IPv4 length from byte 17, so their compare has a third
+  // stage to spare.
   assign checksum_folded = checksum[15:0] + {15'd0, checksum[16]};
 
   always_ff @(posedge clk) begin
-    lengths_ok <= checksum_folded == 16'hFFFF
-               && udp_length >= 16'd8 && ip_length == udp_length + 16'd20
-               && {5'd0, frame_length} >= ip_length + 16'd14;
-    has_payload <= udp_length > 16'd8;
+    checksum_ok     <= checksum_folded == 16'hFFFF;
+    udp_long_enough <= udp_length >= 16'd8;
+    udp_plus_header <= udp_length + 16'd20;
+    ip_plus_frame   <= ip_length + 16'd14;
+    frame_bytes     <= frame_length;
+    frame_fits      <= {5'd0, frame_bytes} >= ip_plus_frame;
+    lengths_ok      <= checksum_ok && udp_long_enough && ip_length == udp_plus_header && frame_fits;
+    has_payload     <= udp_length > 16'd8;
+    single_byte     <= udp_length[10:0] == 11'd9;
   end
 
-  assign arp_accept = (unicast || broadcast) && arp_ok && ethertype == ETHERTYPE_ARP;
-  assign udp_accept = unicast && ip_ok && ethertype == ETHERTYPE_IPV4 && lengths_ok;
+  assign arp_accept = (unicast || broadcast) && arp_ok && is_arp;
+  assign udp_accept = unicast && ip_ok && is_ipv4 && lengths_ok;
 
   logic payload_offer, payload_room, start;
 
+  // The ready flags are registered with the state and set beside each change of mode, so
+  // frame_ready and take are one LUT after the voters, and no decode of the next mode sits in
+  // front of the flags.
+  assign frame_ready = rx.open || (rx.in_payload && payload_room);
+
   always_comb begin
     rx_next = rx;
-    frame_ready = 1'b0;
     start = 1'b0;
 
     case (rx.mode)
-      HEADER: begin
-        frame_ready = 1'b1;
-        if (frame_valid) begin
-          rx_next.index = rx.index + 11'd1;
+      HEADER:
+        // Decide once the UDP header has been taken and checked
+        if (rx.header_end)
+          rx_next.mode = DECIDE;
+        else if (frame_valid) begin
+          rx_next.index = rx.index + 6'd1;
+          rx_next.header_end = rx.index == 6'd41;
+          rx_next.open = rx.index != 6'd41 && !frame_last;
           if (frame_last) rx_next.mode = WAIT_PROTOCOL;
         end
-        // Decide once the UDP header has been taken and checked
-        if (rx.index == 11'd42) begin
-          frame_ready = 1'b0;
-          rx_next.index = rx.index;
-          rx_next.mode = DECIDE;
-        end
-      end
 
       DECIDE: begin
         rx_next.mode = DRAIN;
-        if (arp_accept)
+        rx_next.open = 1'b1;
+        if (arp_accept) begin
           rx_next.mode = ARP_REPLY;
-        else if (udp_accept && has_payload) begin
+          rx_next.open = 1'b0;
+        end else if (udp_accept && has_payload) begin
           rx_next.mode = PAYLOAD;
+          rx_next.open = 1'b0;
+          rx_next.in_payload = 1'b1;
           rx_next.payload_left = udp_length[10:0] - 11'd8;
+          rx_next.last_payload = single_byte;
           start = 1'b1;
         end
       end
 
       ARP_REPLY:
-        if (tx.mode != TX_IDLE) rx_next.mode = DRAIN;
+        if (tx.mode != TX_IDLE) begin
+          rx_next.mode = DRAIN;
+          rx_next.open = 1'b1;
+        end
 
-      PAYLOAD: begin
-        frame_ready = payload_room;
+      PAYLOAD:
         if (take) begin
           rx_next.payload_left = rx.payload_left - 11'd1;
-          if (frame_last) rx_next.mode = WAIT_PROTOCOL;
-          else if (rx.payload_left == 11'd1) rx_next.mode = DRAIN;
+          rx_next.last_payload = rx.payload_left == 11'd2;
+          if (frame_last) begin
+            rx_next.mode = WAIT_PROTOCOL;
+            rx_next.in_payload = 1'b0;
+          end else if (rx.last_payload) begin
+            rx_next.mode = DRAIN;
+            rx_next.in_payload = 1'b0;
+            rx_next.open = 1'b1;
+          end
         end
-      end
 
-      DRAIN: begin
-        frame_ready = 1'b1;
-        if (frame_valid && frame_last) rx_next.mode = WAIT_PROTOCOL;
-      end
+      DRAIN:
+        if (frame_valid && frame_last) begin
+          rx_next.mode = WAIT_PROTOCOL;
+          rx_next.open = 1'b0;
+        end
 
       default:
         if (!protocol_busy && tx.mode == TX_IDLE) begin
           rx_next.mode = HEADER;
           rx_next.index = '0;
+          rx_next.header_end = 1'b0;
+          rx_next.open = 1'b1;
         end
     endcase
   end
@@ -243,7 +280,7 @@ module eth_arp_udp
   // PAYLOAD SLICE
   // The start pulse is registered alongside, and the first byte leaves the slice a clock after it.
   assign payload_length = udp_length[10:0] - 11'd8;
-  assign payload_offer  = rx.mode == PAYLOAD && frame_valid;
+  assign payload_offer  = rx.in_payload && frame_valid;
 
   tmr_reg #(.W(1)) start_reg (.clk, .rst, .en(1'b1), .d(start), .q(payload_start), .mismatch(start_mismatch));
 
@@ -252,9 +289,12 @@ module eth_arp_udp
     .out_valid(payload_valid), .out_data(payload_data), .out_ready(payload_ready), .mismatch(slice_mismatch)
   );
 
-  tmr_reg #(.W($bits(rx_state_t)), .RESET('0)) rx_state_reg (
-    .clk, .rst, .en(frame_valid || rx.mode != HEADER || rx.index == 11'd42),
-    .d(rx_next), .q(rx), .mismatch(rx_mismatch)
+  // The reset state is HEADER at index 0, ready for the first byte. The next state holds every
+  // field it does not change, so the register reloads every clock.
+  localparam rx_state_t RX_RESET = '{mode: HEADER, open: 1'b1, default: '0};
+
+  tmr_reg #(.W($bits(rx_state_t)), .RESET(RX_RESET)) rx_state_reg (
+    .clk, .rst, .en(1'b1), .d(rx_next), .q(rx), .mismatch(rx_mismatch)
   );
 
   // REPLY HEADER
@@ -324,9 +364,12 @@ module eth_arp_udp
   logic [31:0] word;
   logic        word_load;
 
+  // reply_done is registered with the rest of the state, so the protocol takes it a clock after
+  // the last byte and reply_request falls a clock later still. A request seen with done set is
+  // therefore the reply just sent, and it must not start a second one.
   always_comb begin
     tx_next = tx;
-    reply_done = 1'b0;
+    tx_next.done = 1'b0;
     word_load = 1'b0;
 
     case (tx.mode)
@@ -335,7 +378,7 @@ module eth_arp_udp
           tx_next.mode = TX_LENGTH;
           tx_next.arp = 1'b1;
           tx_next.last_index = 9'd41;
-        end else if (reply_request) begin
+        end else if (reply_request && !tx.done) begin
           tx_next.mode = TX_LENGTH;
           tx_next.arp = 1'b0;
           tx_next.last_index = 9'd41 + reply_length;
@@ -373,14 +416,14 @@ module eth_arp_udp
           if (!tx.in_header) tx_next.lane = tx.lane + 2'd1;
           if (tx.last) begin
             tx_next.mode = TX_IDLE;
-            reply_done = !tx.arp;
+            tx_next.done = !tx.arp;
           end
         end
     endcase
   end
 
   tmr_reg #(.W($bits(tx_state_t)), .RESET('0)) tx_state_reg (
-    .clk, .rst, .en(tx.mode != TX_IDLE || rx.mode == ARP_REPLY || reply_request),
+    .clk, .rst, .en(tx.mode != TX_IDLE || tx.done || rx.mode == ARP_REPLY || reply_request),
     .d(tx_next), .q(tx), .mismatch(tx_mismatch)
   );
 
@@ -395,6 +438,7 @@ module eth_arp_udp
     if (word_load) word <= reply_data;
   end
 
+  assign reply_done    = tx.done;
   assign reply_address = tx.fetch;
   assign tx_valid      = tx.mode == TX_SEND;
   assign tx_last       = tx.last;

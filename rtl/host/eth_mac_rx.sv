@@ -7,7 +7,7 @@ module eth_mac_rx
   input  logic [7:0]  rgmii_rxd,           // {falling, rising} nibbles
   input  logic [1:0]  rgmii_rx_ctl,        // {falling, rising}
 
-  // RING WRITE PORT
+  // RING WRITE PORT, registered
   output logic                    ring_we,
   output logic [RX_BUFFER_AW-1:0] ring_addr,
   output logic [7:0]              ring_wdata,
@@ -24,9 +24,11 @@ module eth_mac_rx
     mode_t       mode;
     logic [11:0] write_ptr;
     logic [11:0] frame_start;
-    logic [11:0] commit_target;
     logic [11:0] commit_ptr;
+    logic [11:0] commit_left;              // bytes of good frames not yet published
+    logic        publish;                  // commit_left is not zero
     logic [10:0] count;                    // bytes after the SFD, FCS included
+    logic        storing;                  // count is 4 or more, past the FCS delay
     logic        bad;
     logic        overflow;
   } state_t;
@@ -103,14 +105,23 @@ module eth_mac_rx
 
   assign frame_length = state.count - 11'd4;
 
+  logic                    write;
+  logic [RX_BUFFER_AW-1:0] write_addr;
+  logic [7:0]              write_data;
+
   always_comb begin
     next = state;
-    ring_we = 1'b0;
-    ring_addr = state.write_ptr[RX_BUFFER_AW-1:0];
-    ring_wdata = delay[3];
+    write = 1'b0;
+    write_addr = state.write_ptr[RX_BUFFER_AW-1:0];
+    write_data = delay[3];
 
-    // Publish the commit one step a clock so the Gray pointer never skips a code
-    if (state.commit_ptr != state.commit_target) next.commit_ptr = state.commit_ptr + 12'd1;
+    // Publish the commit one step a clock so the Gray pointer never skips a code. The bytes left
+    // are counted down, so the flag compares a register with a constant rather than two pointers.
+    if (state.publish) begin
+      next.commit_ptr = state.commit_ptr + 12'd1;
+      next.commit_left = state.commit_left - 12'd1;
+      next.publish = state.commit_left != 12'd1;
+    end
 
     case (state.mode)
       IDLE, PREAMBLE:
@@ -121,6 +132,7 @@ module eth_mac_rx
           next.frame_start = state.write_ptr;
           next.write_ptr = state.write_ptr + 12'd2;
           next.count = '0;
+          next.storing = 1'b0;
           next.bad = 1'b0;
           next.overflow = 1'b0;
         end else if (preamble)
@@ -133,10 +145,11 @@ module eth_mac_rx
       DATA:
         if (valid) begin
           if (state.count != 11'h7FF) next.count = state.count + 11'd1;
+          if (state.count == 11'd3) next.storing = 1'b1;
           if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
-          if (|state.count[10:2] && !state.bad) begin
+          if (state.storing && !state.bad) begin
             if (room) begin
-              ring_we = 1'b1;
+              write = 1'b1;
               next.write_ptr = state.write_ptr + 12'd1;
             end else
               next.overflow = 1'b1;
@@ -154,17 +167,19 @@ module eth_mac_rx
         end
 
       LENGTH_HIGH: begin
-        ring_we = 1'b1;
-        ring_addr = state.frame_start[RX_BUFFER_AW-1:0];
-        ring_wdata = {5'b0, frame_length[10:8]};
+        write = 1'b1;
+        write_addr = state.frame_start[RX_BUFFER_AW-1:0];
+        write_data = {5'b0, frame_length[10:8]};
         next.mode = LENGTH_LOW;
       end
 
+      // The frame is at least 62 bytes past the published pointer, so publishing always goes on
       LENGTH_LOW: begin
-        ring_we = 1'b1;
-        ring_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
-        ring_wdata = frame_length[7:0];
-        next.commit_target = state.write_ptr;
+        write = 1'b1;
+        write_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
+        write_data = frame_length[7:0];
+        next.commit_left = state.write_ptr - state.commit_ptr - 12'(state.publish);
+        next.publish = 1'b1;
         next.mode = mode_t'(valid ? SKIP : IDLE);
       end
 
@@ -179,6 +194,18 @@ module eth_mac_rx
     .clk, .rst, .en(1'b1),
     .d(next), .q(state), .mismatch
   );
+
+  // RING WRITE PORT
+  // The port is registered, so the block RAM sees flip-flops only. Every write lands a clock later,
+  // still ahead of the commit that publishes it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_we <= 1'b0;
+    else     ring_we <= write;
+
+  always_ff @(posedge clk) begin
+    ring_addr  <= write_addr;
+    ring_wdata <= write_data;
+  end
 
   // OUTPUTS
   always_ff @(posedge clk or posedge rst)

@@ -17,6 +17,8 @@ module eth_mac_tx
   typedef struct packed {
     mode_t       mode;
     logic [10:0] count;
+    logic        data;                     // mode is DATA
+    logic        full_size;                // count is 59 or more in DATA, so no padding follows
   } state_t;
 
   state_t state, next;
@@ -24,7 +26,18 @@ module eth_mac_tx
   logic [7:0]  byte_out;
   logic        enable_out;
 
-  assign tx_ready = state.mode == DATA;
+  assign tx_ready = state.data;
+
+  // The count starts from zero in every mode and stays below 64 outside DATA, so each end compare
+  // takes only the low bits it needs. In DATA the flag is only ever set, so a repeat at 122 and
+  // on is harmless.
+  logic preamble_end, data_full, pad_end, fcs_end, gap_end;
+
+  assign preamble_end = state.count[2:0] == 3'd7;
+  assign data_full    = state.count[5:0] == 6'd58;
+  assign pad_end      = state.count[5:0] == 6'd59;
+  assign fcs_end      = state.count[1:0] == 2'd3;
+  assign gap_end      = state.count[3:0] == 4'd11;
 
   always_comb begin
     next = state;
@@ -41,24 +54,30 @@ module eth_mac_tx
       end
 
       PREAMBLE: begin
-        byte_out = state.count == 11'd7 ? 8'hD5 : 8'h55;
+        byte_out = preamble_end ? 8'hD5 : 8'h55;
         next.count = state.count + 11'd1;
-        if (state.count == 11'd7) begin
+        if (preamble_end) begin
           next.mode = DATA;
           next.count = '0;
+          next.data = 1'b1;
+          next.full_size = 1'b0;
         end
       end
 
       DATA: begin
         byte_out = tx_data;
         next.count = state.count + 11'd1;
-        if (tx_last) next.mode = mode_t'(state.count < 11'd59 ? PAD : FCS);
-        if (tx_last && state.count >= 11'd59) next.count = '0;
+        if (data_full) next.full_size = 1'b1;
+        if (tx_last) begin
+          next.mode = state.full_size ? FCS : PAD;
+          next.data = 1'b0;
+        end
+        if (tx_last && state.full_size) next.count = '0;
       end
 
       PAD: begin
         next.count = state.count + 11'd1;
-        if (state.count == 11'd59) begin
+        if (pad_end) begin
           next.mode = FCS;
           next.count = '0;
         end
@@ -67,7 +86,7 @@ module eth_mac_tx
       FCS: begin
         byte_out = ~crc_final[8*state.count[1:0] +: 8];
         next.count = state.count + 11'd1;
-        if (state.count == 11'd3) begin
+        if (fcs_end) begin
           next.mode = GAP;
           next.count = '0;
         end
@@ -76,7 +95,7 @@ module eth_mac_tx
       default: begin
         enable_out = 1'b0;
         next.count = state.count + 11'd1;
-        if (state.count == 11'd11) next.mode = IDLE;
+        if (gap_end) next.mode = IDLE;
       end
     endcase
   end

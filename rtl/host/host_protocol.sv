@@ -41,6 +41,8 @@ module host_protocol #(
     mode_t       mode;
     after_t      after;
     logic [10:0] left;                     // payload bytes not yet taken
+    logic        left_zero;                // left is 0
+    logic        left_one;                 // left is 1
     logic [3:0]  step;                     // header byte, data byte or reply word
     logic        decide;                   // DECIDE with the header checks held
     logic        issued;
@@ -48,6 +50,7 @@ module host_protocol #(
     logic [7:0]  op;
     logic [6:0]  count;                    // words requested, less one
     logic [6:0]  done;
+    logic        last_word;                // done equalled count a clock ago
     logic [7:0]  status;
     logic [31:0] address;                  // word of the next access, start address plus done
     logic        reply_valid;
@@ -103,6 +106,12 @@ module host_protocol #(
     repeated_held <= repeated;
     bad_held      <= header_bad;
   end
+
+  // The reply's address word is the start address, which the state holds as address less done.
+  // It is registered every clock from the voted state, so no subtractor feeds the reply store.
+  logic [31:0] start_address;
+
+  always_ff @(posedge clk) start_address <= state.address - {25'd0, state.done};
 
   // CONTROL
   always_comb begin
@@ -163,7 +172,7 @@ module host_protocol #(
             store_write = state.op == OP_READ;
             next.done = state.done + 7'd1;
             next.address = state.address + 32'd1;
-            if (state.done == state.count) next.mode = DRAIN;
+            if (state.last_word) next.mode = DRAIN;
             else next.mode = mode_t'(state.op == OP_WRITE ? DATA : ACCESS);
           end
         end
@@ -174,7 +183,7 @@ module host_protocol #(
       DRAIN: begin
         payload_ready = 1'b1;
         if (take) next.left = state.left - 11'd1;
-        if (state.left == 11'd0 || (take && state.left == 11'd1)) begin
+        if (state.left_zero || (take && state.left_one)) begin
           case (state.after)
             AFTER_REPLY:  next.mode = REPLY_HEADER;
             AFTER_RESEND: next.mode = SEND;
@@ -189,7 +198,7 @@ module host_protocol #(
         case (state.step)
           4'd0:    store_data = {MAGIC, state.sequence_number};
           4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, state.status, 8'h00};
-          default: store_data = state.address - {25'd0, state.done};
+          default: store_data = start_address;
         endcase
         next.step = state.step + 4'd1;
         if (state.step == 4'd2) begin
@@ -230,6 +239,19 @@ module host_protocol #(
         next.mode = mode_t'(header_op == OP_WRITE ? DATA : ACCESS);
         next.after = AFTER_REPLY;
       end
+    end
+
+    // bus_done comes a clock after its request at the earliest, and done and count change only
+    // with bus_done or the decision, so the flag is a clock late but always settled when used.
+    next.last_word = state.done == state.count;
+
+    // The count flags follow left, which is loaded at the start and steps down with each byte taken
+    if (state.mode == IDLE && payload_start) begin
+      next.left_zero = payload_length == 11'd0;
+      next.left_one  = payload_length == 11'd1;
+    end else if (take) begin
+      next.left_zero = state.left_one;
+      next.left_one  = state.left == 11'd2;
     end
   end
 

@@ -194,6 +194,111 @@ module tb_host;
       read_pointer_clocks++;
     end
 
+  // REPLY HANDSHAKE
+  // reply_done is registered, so reply_request stays up for the clock after it. Each entry of the
+  // protocol into SEND may start one reply frame, and reply_request must fall right after done.
+  int   send_entries, reply_starts, reply_handshake_errors, replies_owed;
+  logic reply_done_last;
+
+  always @(negedge clk_eth)
+    if (rst_eth) begin
+      replies_owed = 0;
+      reply_done_last = 1'b0;
+    end else begin
+      if (dut.protocol.next.mode == 3'd7 && dut.protocol.state.mode != 3'd7) begin
+        send_entries++;
+        replies_owed++;
+      end
+      if (dut.frames.tx.mode == 3'd0 && dut.frames.tx_next.mode == 3'd1 && !dut.frames.tx_next.arp) begin
+        reply_starts++;
+        if (replies_owed == 0) begin
+          reply_handshake_errors++;
+          $display("REPLY at %0t: reply frame started with no send owed", $realtime);
+        end else
+          replies_owed--;
+      end
+      if (reply_done_last && dut.reply_request) begin
+        reply_handshake_errors++;
+        $display("REPLY at %0t: reply_request held after reply_done", $realtime);
+      end
+      if (dut.reply_done && !dut.reply_request) begin
+        reply_handshake_errors++;
+        $display("REPLY at %0t: reply_done without reply_request", $realtime);
+      end
+      reply_done_last = dut.reply_done;
+    end
+
+  // RECEIVE READY
+  // frame_ready comes from flags registered with the receive state, and must equal the decode of
+  // the mode and index that it replaces in every clock.
+  int   ready_errors;
+  logic ready_expected;
+
+  always @(negedge clk_eth)
+    if (!rst_eth) begin
+      ready_expected = (dut.frames.rx.mode == 3'd0 && dut.frames.rx.index != 6'd42) || dut.frames.rx.mode == 3'd4
+                    || (dut.frames.rx.mode == 3'd3 && dut.frames.payload_room);
+      if (dut.frame_ready !== ready_expected) begin
+        ready_errors++;
+        if (ready_errors < 4) $display("READY at %0t: frame_ready %b in receive mode %0d, index %0d", $realtime,
+                                       dut.frame_ready, dut.frames.rx.mode, dut.frames.rx.index);
+      end
+    end
+
+  // COMMIT POINTER
+  // After each good frame the MAC publishes its end one byte a clock. The end is the write
+  // pointer in LENGTH_LOW and counts from the next clock, as a target register would.
+  int          commit_errors, commits, commit_overlaps;
+  logic [11:0] commit_end, commit_end_last, end_pending, commit_ptr_last;
+  bit          commit_known, end_waiting;
+
+  always @(negedge dut.clk_eth_rx)
+    if (dut.rst_eth_rx) begin
+      commit_known = 0;
+      end_waiting = 0;
+      commit_end = '0;
+    end else begin
+      if (end_waiting) commit_end = end_pending;
+      end_waiting = 0;
+      if (commit_known && dut.mac_rx.state.commit_ptr != (commit_ptr_last != commit_end_last ? commit_ptr_last + 12'd1
+                                                                                             : commit_ptr_last)) begin
+        commit_errors++;
+        if (commit_errors < 4) $display("COMMIT at %0t: pointer %0h after %0h, end %0h", $realtime,
+                                        dut.mac_rx.state.commit_ptr, commit_ptr_last, commit_end_last);
+      end
+      if (dut.mac_rx.state.mode == 3'd4) begin
+        if (dut.mac_rx.state.commit_ptr != commit_end) commit_overlaps++;
+        end_pending = dut.mac_rx.state.write_ptr;
+        end_waiting = 1;
+        commits++;
+      end
+      commit_ptr_last = dut.mac_rx.state.commit_ptr;
+      commit_end_last = commit_end;
+      commit_known = 1;
+    end
+
+  // TRANSMIT FRAME SIZE
+  // Each frame on the wire is the preamble, the bytes taken from eth_arp_udp padded to 60, and the FCS.
+  int frame_size_errors, frames_sized, taken_bytes, wire_bytes;
+
+  always @(negedge clk_eth)
+    if (rst_eth) begin
+      taken_bytes = 0;
+      wire_bytes = 0;
+    end else begin
+      if (dut.tx_valid && dut.tx_ready) taken_bytes++;
+      if (tx_ctl_word[0]) wire_bytes++;
+      else if (wire_bytes != 0) begin
+        frames_sized++;
+        if (wire_bytes != 8 + (taken_bytes < 60 ? 60 : taken_bytes) + 4) begin
+          frame_size_errors++;
+          $display("SIZE at %0t: %0d bytes on the wire for %0d bytes taken", $realtime, wire_bytes, taken_bytes);
+        end
+        taken_bytes = 0;
+        wire_bytes = 0;
+      end
+    end
+
   // RAM COPIES
   function automatic logic [53:0] ram_word(input int copy, input int word);
     logic [53:0] value;

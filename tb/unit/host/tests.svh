@@ -185,6 +185,27 @@ task automatic test_back_to_back();
   check(replies == 12 && good == 12, $sformatf("back-to-back requests: %0d replies, %0d good", replies, good));
 endtask
 
+// LONG FRAME THEN SHORT
+// A 64-word write leaves straight before a read, so the read's frame is committed while the
+// MAC is still publishing the write's 310 bytes.
+task automatic test_long_then_short();
+  logic [31:0] words[$], back[$];
+  logic [15:0] write_number, read_number;
+  int write_status, read_status, overlaps_before;
+
+  for (int k = 0; k < 64; k++) words.push_back(32'hD000_0000 + 32'(k));
+  overlaps_before = commit_overlaps;
+  host.send_request(8'h02, 32'h1_0200, 64, words, write_number);
+  host.send_request(8'h01, SCRATCH, 1, '{}, read_number);
+  host.wait_reply(write_number, write_status, back);
+  host.wait_reply(read_number, read_status, back);
+  check(write_status == OK && read_status == OK && back.size() == 1 && back[0] == 32'h0000_7001,
+        $sformatf("short request behind a long one: write status %0d, read status %0d", write_status, read_status));
+  check(commit_overlaps > overlaps_before, "short frame committed while the long one was still being published");
+  host.read_block(32'h1_0200, 64, back, read_status);
+  check(read_status == OK && back == words, "long write arrived whole");
+endtask
+
 // LANES AND COUNTERS
 task automatic lane_toggle(input int lane, input int kind);
   lane_event[lane][kind] = !lane_event[lane][kind];
@@ -589,6 +610,7 @@ task automatic run_tests();
   test_tables();
   test_protocol();
   test_back_to_back();
+  test_long_then_short();
   test_counters();
   test_scrub();
   test_clock_loss();
@@ -607,4 +629,13 @@ task automatic run_tests();
   check(bus_requests > 100 && bus_violations == 0,
         $sformatf("word bus held from each of %0d requests to its done, %0d violations", bus_requests, bus_violations));
   check(host.fcs_errors == 0, "every frame from the DUT had a good FCS");
+  check(reply_starts > 100 && reply_handshake_errors == 0,
+        $sformatf("one reply frame per send, %0d sends, %0d frames started, %0d handshake errors",
+                  send_entries, reply_starts, reply_handshake_errors));
+  check(ready_errors == 0, $sformatf("frame_ready equals the receive mode decode, %0d errors", ready_errors));
+  check(commits > 100 && commit_errors == 0,
+        $sformatf("commit pointer steps to the end of each of %0d frames, %0d errors", commits, commit_errors));
+  check(frames_sized > 100 && frame_size_errors == 0,
+        $sformatf("transmit frames padded to 60 bytes, %0d frames, %0d errors", frames_sized, frame_size_errors));
+  $display("replies %0d, frames committed %0d, frames sent %0d", reply_starts, commits, frames_sized);
 endtask
