@@ -28,9 +28,9 @@ module eth_mac_tx
 
   assign tx_ready = state.data;
 
-  // The count starts from zero in every mode and stays below 64 outside DATA, so each end compare
-  // takes only the low bits it needs. In DATA the flag is only ever set, so a repeat at 122 and
-  // on is harmless.
+  // Outside DATA the count stays below 64, so each end compare takes only the low bits that the
+  // mode's count spans. In DATA the 60-byte flag is only ever set, so the repeats of the low-bit
+  // match from a count of 122 on are harmless.
   logic preamble_end, data_full, pad_end, fcs_end, gap_end;
 
   assign preamble_end = state.count[2:0] == 3'd7;
