@@ -171,6 +171,27 @@ module tb_host;
       if (drain_step_errors < 4) $display("DRAIN at %0t: step %0d", $realtime, dut.protocol.state.step);
     end
 
+  // PROTOCOL FLAGS
+  // last_word is registered from done and count a clock late, which holds only because bus_done
+  // never comes in the clock of its request. The byte count flags must follow left exactly.
+  int flag_errors;
+
+  always @(negedge clk_eth)
+    if (!rst_eth) begin
+      if (dut.bus_done && dut.protocol.state.mode == 3'd4
+          && dut.protocol.state.last_word != (dut.protocol.state.done == dut.protocol.state.count)) begin
+        flag_errors++;
+        $display("FLAGS at %0t: last_word %b with done %0d of count %0d", $realtime, dut.protocol.state.last_word,
+                 dut.protocol.state.done, dut.protocol.state.count);
+      end
+      if (dut.protocol.state.mode == 3'd5 && (dut.protocol.state.left_zero != (dut.protocol.state.left == 11'd0)
+                                           || dut.protocol.state.left_one != (dut.protocol.state.left == 11'd1))) begin
+        flag_errors++;
+        if (flag_errors < 4) $display("FLAGS at %0t: left %0d with flags %b%b in DRAIN", $realtime,
+                                      dut.protocol.state.left, dut.protocol.state.left_zero, dut.protocol.state.left_one);
+      end
+    end
+
   // RECEIVE READ POINTER
   // The MAC converts the synchronized Gray read pointer to binary in two registered halves, so
   // its binary pointer must equal the conversion of the Gray code two receive clocks earlier.

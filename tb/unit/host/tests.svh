@@ -633,6 +633,8 @@ task automatic run_tests();
         $sformatf("one reply frame per send, %0d sends, %0d frames started, %0d handshake errors",
                   send_entries, reply_starts, reply_handshake_errors));
   check(ready_errors == 0, $sformatf("frame_ready equals the receive mode decode, %0d errors", ready_errors));
+  check(flag_errors == 0, $sformatf("protocol word and byte count flags agree with their counts, %0d errors",
+                                    flag_errors));
   check(commits > 100 && commit_errors == 0,
         $sformatf("commit pointer steps to the end of each of %0d frames, %0d errors", commits, commit_errors));
   check(frames_sized > 100 && frame_size_errors == 0,
