@@ -175,3 +175,71 @@ Each shadow bit needs its voter, a load that picks between the old value and the
 - host_block clk_eth_rx misses on seed 4 of 4c678c4 (164.5 MHz) and on seed 2 of fcb3452 (153.8 MHz). The first runs from the voted commit pointer through its compare with the commit target and the increment back into the commit pointer (6.08 ns), the second is the ring write enable above. Neither was changed.
 - host_protocol alone meets 167 MHz on seeds 1 and 3 only. A registered, triplicated `done == count` flag for the ACCESS decision would take the seed 2 and 4 path off, since `bus_done` comes at least a clock after the request, and was not tried.
 - cfg_sync was not compared with a triplicated staging set, and the remaining exposure (two upsets in one word between the steps, or within the two clocks before the first step) is flagged but not undone.
+
+## Ethernet clocks of host_block
+
+The Ethernet units and host_block were timed again on commit e4f946f (before) and on commit 4255f00 (after), with the same script and targets. host_block ran on seeds 1 to 4, two runs side by side, and the units alone on seeds 1 and 2.
+
+```
+python3 flow/ooc.py --units flow/ooc_units.txt --build build/ooc-before --seeds "1 2 3 4" --jobs 3 --only "host_block" <rtl/*/*.sv>
+python3 flow/ooc.py --units flow/ooc_units.txt --build build/ooc-before --seeds "1 2" --jobs 3 \
+  --only "eth_arp_udp eth_mac_tx host_protocol eth_rx_buffer eth_mac_rx" <rtl/*/*.sv>
+python3 flow/ooc.py --units flow/ooc_units.txt --build build/ooc-final --seeds "1 2 3 4" --jobs 2 --only "host_block" <rtl/*/*.sv>
+python3 flow/ooc.py --units flow/ooc_units.txt --build build/ooc-final --seeds "1 2" --jobs 2 \
+  --only "eth_arp_udp eth_mac_tx host_protocol eth_rx_buffer eth_mac_rx" <rtl/*/*.sv>
+```
+
+The unit runs after are from commit 856d194, which differs from 4255f00 in one comment of eth_mac_tx, and the eth_mac_tx netlist gave the same figures as on 4255f00.
+
+| Unit | Clock | Target (MHz) | e4f946f | 4255f00 | Worst path after |
+|---|---|---|---|---|---|
+| host_block | clk_eth | 167 | 128.2 / 135.2 / 127.2 / 106.3 | 148.1 / 140.1 / 143.1 / 145.1 | losses Gray chain into the bridge reply word (seed 1), bridge state through `done_next` (seed 2), protocol mode next state (seeds 3 and 4) |
+| host_block | clk_eth_rx | 167 | 158.4 / 158.5 / 156.9 / 158.1 | 171.4 / 171.4 / 170.5 / 171.5 | write pointer less commit pointer into the bytes left to publish |
+| host_block | clk_proc | 120 | 128.9 / 136.0 / 139.1 / 131.5 | 145.6 / 145.0 / 141.6 / 139.0 | not changed here |
+| host_block | clk_ctrl | 53.3 | 80.5 / 80.8 / 80.4 / 79.5 | 76.4 / 77.3 / 77.4 / 79.0 | not changed here |
+| host_block | clk_mon | 82.7 | 148.4 / 141.8 / 147.5 / 143.4 | 151.9 / 139.7 / 148.8 / 147.4 | not changed here |
+| eth_arp_udp | clk | 167 | 169.6 / 160.5 | 179.8 / 177.8 | |
+| eth_mac_tx | clk | 167 | 170.2 / 169.8 | 187.9 / 183.2 | |
+| host_protocol | clk | 167 | 175.1 / 159.1 | 166.4 / 167.4 | mode decode through the next mode |
+| eth_mac_rx | clk | 167 | 170.5 / 167.0 | 184.7 / 184.4 | |
+| eth_rx_buffer | clk | 167 | 198.9 / 197.4 | sources unchanged | |
+
+The lane clocks of host_block stay above 700 MHz and are left out. Seed 4 of e4f946f ran from eth_mac_tx's voted state through eth_arp_udp's transmit state and `reply_done` into the protocol's mode (9.41 ns, 7.21 ns of it routing).
+
+### Causes and fixes
+
+- **Reply handshake.** `reply_done` was decoded from eth_arp_udp's transmit state and eth_mac_tx's `tx_ready`, and went straight into the protocol's next mode (`mac_tx.state_reg` to `protocol.state_reg`, 7.80 ns on seed 1 of e4f946f). It is now a voted bit of the transmit state, set in the clock of the last byte. The protocol leaves SEND a clock later, so `reply_request` is still up in the clock of `reply_done`. eth_arp_udp starts no reply while its own done bit is set, so the request of that clock is the reply just sent and not a new one. The frame on the wire is unchanged, and the protocol is back in IDLE one clk_eth cycle later than before after every reply.
+- **Receive ready.** `frame_ready` came from the voted receive mode and the compare of the index with 42, and `take` then went through the payload count into the receive state (7.39 ns on seed 2). The ready in HEADER and DRAIN, the PAYLOAD mode, the end of the header and the last payload byte are now voted flags set beside each change of mode, so `frame_ready` is one LUT after the voters. The index is six bits, since it stops at 42.
+- **Receive decision.** With the above, the decision in DECIDE ran from the ethertype compare (6.88 ns) and the length checks ran from the IPv4 length and the receive buffer's frame length through two adders and a compare (6.87 ns, then 7.72 ns with 2.09 ns of routing across from the buffer). The ethertype is compared into two registers, the length checks run in two stages, and the frame length is registered in eth_arp_udp before its compare. The UDP length is taken a clock after byte 39 and the decision two clocks after byte 41, so the stages are settled in time and the decision is taken in the same clock as before.
+- **Transmit MAC.** `tx_ready` was the decode of the voted mode, and the DATA exit compared the 11-bit count with 59 through a carry chain. DATA and the 60-byte limit are now voted flags, and the end compares of PREAMBLE, PAD, FCS and GAP take only the low bits that the count spans in each mode.
+- **Commit pointer.** The voted commit pointer went through its compare with the commit target and then through the increment back into itself (6.08 ns on seed 4 of 4c678c4, not among the worst paths of e4f946f). The commit now steps on a voted flag, and the bytes left to publish are counted down, so the flag compares one register with a constant. A first version, not committed, compared the pointer with the last byte of the frame and left a chain of seven LUTs from the voted pointer into the flag (6.23 ns on seeds 1 and 2).
+- **Ring write.** The voted byte count went through the FCS-delay test (`|count[10:2]`) and the room test into the write pointer (6.31 to 6.38 ns on seeds 1, 3 and 4) and into the block RAM write enable (6.31 ns on seed 2). The FCS delay is a voted flag, and the write enable, address and data are registered in front of the RAM. Each write lands a clock later, still ahead of the commit that publishes it, so a frame reaches clk_eth at the same time as before.
+- **Host protocol.** The ACCESS exit compared `done` with `count` (6.28 ns on seed 2 of the unit alone). It now takes a voted flag registered from that compare every clock. The flag is a clock late, and it holds because `bus_done` never comes in the clock of its request and `done` and `count` change only with `bus_done` or the decision. The DRAIN exit takes voted flags for a byte count of zero and one, and the reply's address word is registered from the voted state instead of passing through a subtractor into the reply store.
+
+### Checks
+
+- `tb/unit/host`: 152 passed, 0 failed on 4255f00. The new checks are one reply frame started for each entry of the protocol into SEND and `reply_request` down in the clock after `reply_done`, `frame_ready` equal to the decode of the receive mode and index every clock, the commit pointer stepping one byte a clock to the write pointer taken in LENGTH_LOW, every transmitted frame padded to 60 bytes, and a 64-word write followed at once by a read, whose frame is committed while the write's 310 bytes are still being published.
+- `tb/unit/host` on e3014cf: 153 passed, 0 failed. That commit adds two checks of the protocol's flags, `last_word` against `done == count` at every `bus_done` in ACCESS, which is the condition that the one-clock-late flag relies on, and the byte count flags against `left` throughout DRAIN.
+- Six mutants are added to `make mutants`, and each was run once on e3014cf, where the bench fails on every one of them.
+
+| Mutant | Planted bug | Result |
+|---|---|---|
+| `double` | a reply starts while done is set | every reply sent twice (630 sends, 1,260 frames started), the back-to-back replies out of step, 149 passed, 3 failed |
+| `ready` | HEADER stays ready at byte 42 | `frame_ready` up at index 42 of the first frame, so byte 42 is taken in HEADER, and every request times out, 15 passed, 94 failed and a time-out |
+| `commit` | the bytes left ignore a commit still being published | 2,842 commit pointer errors, the only failing check |
+| `pad` | the 60-byte flag set two bytes early | 382 frames of 642 sent unpadded (70 bytes on the wire for 58 taken), 97 passed, 55 failed |
+| `last` | `last_word` registered from `done + 1 == count` | `last_word` errors at `bus_done`, requests end one word early, 15 passed, 94 failed and a time-out |
+| `drain` | the zero flag never set from a byte taken | DRAIN with `left` at 0 and both flags clear, every later request times out, 15 passed, 94 failed and a time-out |
+
+The eight older mutants were not run again.
+
+- Top-level testbench, built from 856d194, whose RTL and tb/top equal those of e3014cf (`make -C tb/top build JOBS=4`), with the first two shards of the main CI run (`+test=ci +clkdivf_phase=0 +seed=1`): `+only=spy,lane_counters,host_traffic,reset_eth` gave 11 passed, 0 failed (host_traffic with 9 back-to-back requests and 8 replies in order, the ninth has a bad FCS), and `+only=reset_ctrl` gave 8 passed, 0 failed. The latency was 1,200.78 bit periods on both sides. The third main shard and the CLKDIVF phase 1 run were not made.
+
+### Not met or not run
+
+- host_block clk_eth still misses 167 MHz on every seed (140.1 to 148.1 MHz). The worst paths are no longer in the Ethernet units. Seed 1 runs through the Gray-to-binary conversion of the clock-loss count in host_block (`losses_eth[i] = ^losses_seen[15:i]`, nine LUTs in a row) into the bridge's reply word (6.75 ns), seed 2 from the bridge's voted eth state through `done_next` back into that state (7.14 ns), and seeds 3 and 4 through the protocol's mode decode into its next mode (6.99 and 6.89 ns, seed 4 through `payload_ready` and eth_arp_udp's payload slice). host_block.sv and bus_bridge.sv were not changed here. The conversion could be split into two registered halves as in eth_mac_rx, and the protocol could hold its ready and exit decodes as voted flags beside each mode change, as eth_arp_udp now does. Neither was tried.
+- host_protocol alone gives 166.4 MHz on seed 1, 0.6 MHz short of its target, and 167.4 MHz on seed 2. Seeds 3 and 4 were not run for the units.
+- host_block clk_eth_rx passes on every seed, with 2 % to 3 % over the target. Its worst path is now the update of the bytes left to publish in LENGTH_LOW (the write pointer less the commit pointer and the publish flag, 5.84 ns).
+- Every reply now keeps the protocol in SEND one clk_eth cycle longer, so the protocol and eth_arp_udp's receive side return to idle one cycle later after each reply. The reply frame, the receive decision and the commit of a received frame take the same clocks as before, and a ring write lands one rgmii_rxc cycle later.
+- Three new registers are plain flip-flops reloaded from protected state: the ring write port of eth_mac_rx (enable, address and data, one clock), the reply's start address in host_protocol, and the frame length copy in eth_arp_udp. An upset of the write port can write one stray byte into the ring, which is not protected either. An upset of the start address reaches a reply only in the clock before its address word is stored.
+- No whole-design place and route was made with these changes.
