@@ -226,9 +226,9 @@ The lane clocks of host_block stay above 700 MHz and are left out. Seed 4 of e4f
 |---|---|---|
 | `double` | a reply starts while done is set | every reply sent twice (630 sends, 1,260 frames started), the back-to-back replies out of step, 149 passed, 3 failed |
 | `ready` | HEADER stays ready at byte 42 | `frame_ready` up at index 42 of the first frame, so byte 42 is taken in HEADER, and every request times out, 15 passed, 94 failed and a time-out |
-| `commit` | the bytes left ignore a commit still being published | 2,842 commit pointer errors, the only failing check |
+| `commit` | the bytes left ignore a commit still being published | 2,842 commit pointer errors, the only failing check, 151 passed, 1 failed |
 | `pad` | the 60-byte flag set two bytes early | 382 frames of 642 sent unpadded (70 bytes on the wire for 58 taken), 97 passed, 55 failed |
-| `last` | `last_word` registered from `done + 1 == count` | `last_word` errors at `bus_done`, requests end one word early, 15 passed, 94 failed and a time-out |
+| `last` | `last_word` registered from `done + 1 == count` | `last_word` errors at `bus_done`, longer requests end a word early and one-word requests run on to a bad address, 15 passed, 94 failed and a time-out |
 | `drain` | the zero flag never set from a byte taken | DRAIN with `left` at 0 and both flags clear, every later request times out, 15 passed, 94 failed and a time-out |
 
 The eight older mutants were not run again.
