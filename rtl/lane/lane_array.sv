@@ -70,7 +70,7 @@ module lane_array
   logic [N_LANES-1:0]       lane_mismatch;
   logic [N_LANES-1:0]       toggle_mismatch;
   logic [N_LANES-1:0]       frame_start;
-  logic [N_LANES-1:0]       frame_end;
+  logic [N_LANES-1:0]       frame_end_ahead;
   logic [N_LANES-1:0]       start_toggle;
   logic [N_LANES-1:0][1:0]  bit_slip;
   logic [N_LANES-1:0][3:0]  frame_counter;
@@ -111,7 +111,7 @@ module lane_array
       .wr_data             (wr_data[l]),
       .map_rdata           (map_rdata[3:0]),
       .frame_start         (frame_start[l]),
-      .frame_end           (frame_end[l]),
+      .frame_end_ahead     (frame_end_ahead[l]),
       .bit_slip            (bit_slip[l]),
       .frame_counter       (frame_counter[l]),
       .locked              (lane_locked[l]),
@@ -185,17 +185,35 @@ module lane_array
   // TRANSMITTER REFERENCES
   // The reader sets the lane index long before it raises the valid, so the bits can
   // cross one by one.
+  // The reference is selected in two registered stages of four lanes each, because
+  // the receivers lie along the die edge. The first stage takes the receiver's frame
+  // end a clock early, so the frame end keeps its timing. Slip and frame count arrive
+  // a clock late and only matter with the frame end. The slip does not change in that
+  // clock, and the count has just been incremented, so one is added after the select.
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic       valid_sync;
     logic [3:0] lane_sync;
-    logic [4:0] lane_index;
 
     sync_bit valid_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_valid[side]), .q(valid_sync));
     for (genvar i = 0; i < 4; i++) begin : g_bit
       sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_lane[side][i]), .q(lane_sync[i]));
     end
 
-    assign lane_index = {1'(side), lane_sync};
+    logic [3:0]      group_end;
+    logic [3:0][1:0] group_slip;
+    logic [3:0][3:0] group_frame;
+
+    always_ff @(posedge side_clk[side] or posedge side_rst[side])
+      if (side_rst[side]) begin
+        group_end   <= '0;
+        group_slip  <= '0;
+        group_frame <= '0;
+      end else
+        for (int g = 0; g < 4; g++) begin
+          group_end[g]   <= frame_end_ahead[16 * side + 4 * g + int'(lane_sync[1:0])];
+          group_slip[g]  <= bit_slip[16 * side + 4 * g + int'(lane_sync[1:0])];
+          group_frame[g] <= frame_counter[16 * side + 4 * g + int'(lane_sync[1:0])];
+        end
 
     logic       valid_q;
     logic [3:0] lane_q;
@@ -213,9 +231,9 @@ module lane_array
       end else begin
         valid_q     <= valid_sync;
         lane_q      <= lane_sync;
-        frame_end_q <= valid_sync && frame_end[lane_index];
-        bit_slip_q  <= bit_slip[lane_index];
-        frame_q     <= frame_counter[lane_index];
+        frame_end_q <= valid_sync && group_end[lane_sync[3:2]];
+        bit_slip_q  <= group_slip[lane_sync[3:2]];
+        frame_q     <= group_frame[lane_sync[3:2]] + 4'd1;
       end
 
     assign tx_ref_valid[side]     = valid_q;

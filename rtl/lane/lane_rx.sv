@@ -24,7 +24,7 @@ module lane_rx
 
   // FRAME TIMING
   output logic        frame_start,
-  output logic        frame_end,
+  output logic        frame_end_ahead,     // locked at word 149 from the next clock
   output logic [1:0]  bit_slip,
   output logic [3:0]  frame_counter,
   output logic        locked,
@@ -69,6 +69,7 @@ module lane_rx
     logic        active;         // LOCKING: transitions seen in this frame period
     logic [1:0]  slip;
     logic [7:0]  wpos;           // word position of the current aligned word
+    logic        at_first;       // wpos is 0
     logic        at_sync;        // wpos is 1, the last sync word
     logic        at_tag;         // wpos is 2
     logic        at_last;        // wpos is 149
@@ -82,6 +83,15 @@ module lane_rx
     logic [3:0]  frame;
     logic [1:0]  bad;
     logic [1:0]  tag_miss;
+    // Word tests decoded one cycle ahead
+    logic        lock_armed;     // a sync at this word 1 locks
+    logic        good_armed;     // a good CRC at this word 1 ends the step as good
+    logic        miss_armed;     // this word 149 ends the step as missed
+    logic        search_last;    // the step counted now is the last one
+    logic        init_due;       // INIT: reload now
+    logic        locking_settled; // LOCKING: settled at this word 149
+    logic        locking_last;   // and the active frame count is full
+    logic [1:0]  loss_rule;      // LOCKED word 1: failures that lose the lock
   } state_t;
 
   // Every lock loss reloads the DELAYF, so the two share one toggle.
@@ -94,8 +104,9 @@ module lane_rx
 
   function automatic state_t reset_state();
     state_t state = '0;
-    state.mode  = INIT;
-    state.loadn = 1'b1;
+    state.mode     = INIT;
+    state.loadn    = 1'b1;
+    state.at_first = 1'b1;
     return state;
   endfunction
 
@@ -292,25 +303,29 @@ module lane_rx
   logic [1:0] first_slip;
   logic       is_init, is_search, is_locking, is_locked;
   logic       delay_busy;
-  (* keep *) logic step_good;
-  (* keep *) logic step_miss;
-  (* keep *) logic step_end;
-  (* keep *) logic lock_done;
+  logic       step_good;
+  logic       step_miss;
+  logic       step_end;
+  logic       lock_done;
   logic       line_active;
   logic       frame_close;
   logic       crc_fail;
   logic       crc_pass;
-  logic [2:0] bad_count;
-  (* keep *) logic lock_lost;
-  (* keep *) logic last_step;
+  logic [1:0] bad_count;       // below the limit whenever the lock is kept
+  logic       lock_lost;
+  logic       closing;
   logic       tag_count;
   (* keep *) logic tag_reload;
   logic [5:0] centre;
+  logic       locking_count;
+  logic       due_init, due_search, due_locking;
 
-  // The terms of the reload flag are kept apart, so that each maps to a shallow cone
-  // of its own instead of one deep tree shared with the other next-state bits.
-  (* keep *) logic locking_count;
-  (* keep *) logic due_init, due_search, due_locking;
+  // The tap compare is split in two kept halves, which maps to two levels instead of a
+  // chain of seven.
+  (* keep *) logic tap_low_differs, tap_high_differs;
+
+  assign tap_low_differs  = cur.position[3:0] != cur.tap[3:0];
+  assign tap_high_differs = cur.position[6:4] != cur.tap[6:4];
 
   assign repeated   = slip_sync_3 & map_flags & {4{map_check_3}};
   assign any_repeat = |repeated;
@@ -333,29 +348,38 @@ module lane_rx
   // A map check is raised only while hunting, and a lane that locks holds its anchor
   // for a whole frame, longer than the check takes to drain, so the anchor needs no
   // mode term. A late anchor in a cycle that no longer hunts is cleared below.
-  assign anchor       = !cur.anchored && any_repeat;
-  // A step is good at word 1 and missed at word 149, so the two never meet.
-  assign step_good    = cur.eval && cur.anchored && cur.at_sync && crc_ok && cur.hit;
-  assign step_miss    = cur.eval && cur.at_last && cur.frames == 3'(STEP_FRAMES - 1);
+  assign anchor = !cur.anchored && any_repeat;
+
+  // The word tests below read flags set in the cycle before word 1 or word 149. No
+  // mode, phase, count or anchor they depend on can change in that cycle, so each
+  // flag equals its full decode at the word and only the received sync and CRC
+  // remain in the cone. A step is good at word 1 and missed at word 149, so the two
+  // never meet. An anchor in LOCKING already stands for two frames with the sync at
+  // one position.
+  assign step_good    = cur.good_armed && cur.at_sync && crc_ok;
+  assign step_miss    = cur.miss_armed && cur.at_last;
   assign step_end     = step_good || step_miss;
-  // An anchor in LOCKING already stands for two frames with the sync at one position.
-  assign lock_done    = is_locking && !delay_busy && cur.anchored && cur.at_sync && sync_pick;
+  assign lock_done    = cur.lock_armed && sync_pick;
   assign line_active  = cur.active || activity_3;
 
   // Word 1 closes the previous frame (its CRC is now known) and opens this one.
   assign frame_close = is_locked && cur.at_sync;
   assign crc_fail    = cur.prev_write && !crc_ok;
   assign crc_pass    = cur.prev_write && crc_ok;
-  assign bad_count   = (crc_pass ? 3'd0 : {1'b0, cur.bad} + 3'(crc_fail)) + 3'(!sync_pick);
-  assign lock_lost   = frame_close && bad_count >= 3'(BAD_FRAMES);
-  assign last_step   = cur.position[6:2] == 5'(LAST_STEP);
+  assign bad_count   = (crc_pass ? 2'd0 : cur.bad + 2'(crc_fail)) + 2'(!sync_pick);
+  assign lock_lost   = cur.at_sync && cur.loss_rule != 2'd0 && (!cur.loss_rule[1] || !crc_ok) &&
+                       (!cur.loss_rule[0] || !sync_pick);
   assign tag_count   = cur.prev_write && tag_wrong;
   assign tag_reload  = frame_close && tag_count && cur.tag_miss == 2'(TAG_FRAMES - 1);
 
-  assign locking_count = is_locking && !delay_busy && cur.at_last && line_active;
-  assign due_init      = is_init && cur.frames == 3'(INIT_CYCLES - 2);
-  assign due_search    = is_search && cur.tally && last_step;
-  assign due_locking   = locking_count && cur.frames == 3'(ACTIVE_LIMIT - 1);
+  assign locking_count = cur.locking_settled && cur.at_last && line_active;
+  assign due_init      = cur.init_due;
+  assign due_search    = cur.tally && cur.search_last;
+  assign due_locking   = cur.locking_last && cur.at_last && line_active;
+
+  // Next cycle is word 1 of a locked frame, unless an anchor moves the word position,
+  // and the loss test then takes the word-1 flag itself.
+  assign closing = cur.at_first && is_locked && !cur.due;
 
   // Centre of the longest run, 4 * end - 2 * length + 2 taps.
   assign centre = {cur.best_end, 1'b1} - {1'b0, cur.best_length};
@@ -378,6 +402,8 @@ module lane_rx
       nxt.at_last = cur.wpos == 8'(LAST_WORD - 1);
     end
 
+    nxt.at_first = !anchor && cur.at_last;
+
     if (!map_write)                         nxt.map_age = '0;
     else if (cur.at_tag && !cur.map_age[1]) nxt.map_age = cur.map_age + 2'd1;
 
@@ -391,12 +417,12 @@ module lane_rx
     // The next pulse is decided one cycle ahead, to keep the compare off the pulse path.
     if (delay_busy) nxt.phase = cur.phase - 2'd1;
     if (cur.move) nxt.position = cur.position + 7'd1;
-    nxt.more = is_search ? cur.position[1:0] != 0 : cur.position != cur.tap;
+    nxt.more = is_search ? cur.position[1:0] != 0 : tap_low_differs || tap_high_differs;
     if (cur.phase == 2'd1 && cur.more) begin
       nxt.move  = 1'b1;
       nxt.phase = 2'd3;
     end
-    if (cur.tally && !last_step) begin
+    if (cur.tally && !cur.search_last) begin
       nxt.move  = 1'b1;
       nxt.phase = 2'd3;
     end
@@ -497,7 +523,7 @@ module lane_rx
     // any other frame clears the count.
     if (frame_close) begin
       nxt.frame_write = sync_pick && !lock_lost;
-      nxt.bad         = lock_lost ? 2'd0 : bad_count[1:0];
+      nxt.bad         = lock_lost ? 2'd0 : bad_count;
       // The count wraps to zero at the reload.
       if (!sync_pick)          nxt.tag_miss = '0;
       else if (cur.prev_write) nxt.tag_miss = tag_count ? cur.tag_miss + 2'd1 : 2'd0;
@@ -511,11 +537,40 @@ module lane_rx
       nxt.frame         = tag + 4'd1;
       events.tag_reload = 1'b1;
     end
+
+    // WORD TESTS AHEAD
+    // Bad frames lose the lock at BAD_FRAMES. One short, a sync miss or a CRC failure
+    // is enough, and two short it takes both. A good CRC clears the count first.
+    nxt.lock_armed  = is_locking && cur.phase == 2'd0 && !cur.due && cur.anchored && cur.at_first;
+    nxt.good_armed  = cur.eval && cur.anchored && cur.hit;
+    nxt.miss_armed  = cur.eval && cur.frames == 3'(STEP_FRAMES - 1);
+    nxt.search_last = cur.eval && cur.position[6:2] == 5'(LAST_STEP);
+    nxt.init_due    = is_init && !cur.due && cur.frames == 3'(INIT_CYCLES - 3);
+    nxt.locking_settled = is_locking && !cur.due && (cur.phase == 2'd0 || (cur.phase == 2'd1 && !cur.more));
+    nxt.locking_last    = nxt.locking_settled && cur.frames == 3'(ACTIVE_LIMIT - 1);
+    if (!closing)                              nxt.loss_rule = 2'b00;
+    else if (cur.bad == 2'(BAD_FRAMES - 1) && cur.prev_write) nxt.loss_rule = 2'b10;   // CRC failure
+    else if (cur.bad == 2'(BAD_FRAMES - 1))                   nxt.loss_rule = 2'b01;   // sync miss
+    else if (cur.bad == 2'(BAD_FRAMES - 2) && cur.prev_write) nxt.loss_rule = 2'b11;   // both
+    else                                        nxt.loss_rule = 2'b00;
   end
 
-  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
-    .clk, .rst(reset), .en(1'b1), .d(nxt), .q(cur), .mismatch(state_mismatch)
+  // The state is kept in two registers of at most 64 bits, so that each parity tree
+  // of the upset flag stays three levels deep.
+  localparam int LOW_BITS = $bits(state_t) / 2;
+
+  logic [1:0] half_mismatch;
+
+  tmr_reg #(.W(LOW_BITS), .RESET(STATE_RESET[LOW_BITS-1:0])) state_low (
+    .clk, .rst(reset), .en(1'b1), .d(nxt[LOW_BITS-1:0]), .q(cur[LOW_BITS-1:0]), .mismatch(half_mismatch[0])
   );
+
+  tmr_reg #(.W($bits(state_t) - LOW_BITS), .RESET(STATE_RESET[$bits(state_t)-1:LOW_BITS])) state_high (
+    .clk, .rst(reset), .en(1'b1), .d(nxt[$bits(state_t)-1:LOW_BITS]), .q(cur[$bits(state_t)-1:LOW_BITS]),
+    .mismatch(half_mismatch[1])
+  );
+
+  assign state_mismatch = |half_mismatch;
 
   // The toggles survive a domain reset, so that the counters in the control domain
   // see no false event when this domain is reset.
@@ -526,13 +581,22 @@ module lane_rx
   assign mismatch = state_mismatch || toggle_mismatch;
 
   // OUTPUTS
+  // The frame end is also given a clock ahead, for the reference select of the array.
+  // Its terms are kept apart from the word position's next state, which shares the
+  // increment and would put the carry chain into this cone.
+  (* keep *) logic near_end;
+  logic            end_ahead;
+
+  assign near_end  = cur.wpos == 8'(LAST_WORD - 1);
+  assign end_ahead = (lock_done || (is_locked && !cur.due)) && !anchor && near_end;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      frame_start <= 1'b0;
-      frame_end   <= 1'b0;
+      frame_start     <= 1'b0;
+      frame_end_ahead <= 1'b0;
     end else begin
-      frame_start <= cur.at_sync && sync_pick && (lock_done || (is_locked && !lock_lost));
-      frame_end   <= cur.locked && cur.at_last;
+      frame_start     <= cur.at_sync && sync_pick && (lock_done || (is_locked && !lock_lost));
+      frame_end_ahead <= end_ahead;
     end
 
   // MOVE and LOADN come straight from the voted state. All three copies switch the

@@ -482,6 +482,28 @@ module tb_lane;
     end
   end
 
+  // The transmitter takes the reference lane's slip and frame count with the frame end,
+  // as they stood in the clock of the receiver's frame end.
+  logic [1:0]      side_clock;
+  logic [1:0][1:0] last_slip;
+  logic [1:0][3:0] last_frame;
+  int              reference_ends = 0;
+
+  assign side_clock = {clk_lane_r, clk_lane_l};
+
+  for (genvar side = 0; side < 2; side++) begin : g_reference
+    always @(posedge side_clock[side]) begin
+      last_slip[side]  <= dut.bit_slip[16 * side + int'(tx_ref_lane[side])];
+      last_frame[side] <= dut.frame_counter[16 * side + int'(tx_ref_lane[side])];
+      if (tx_ref_valid[side] && tx_ref_frame_end[side]) begin
+        reference_ends++;
+        check(tx_ref_bit_slip[side] == last_slip[side] && tx_ref_frame[side] == last_frame[side],
+              $sformatf("side %0d reference slip %0d and frame %0d at the frame end, receiver %0d and %0d",
+                        side, tx_ref_bit_slip[side], tx_ref_frame[side], last_slip[side], last_frame[side]));
+      end
+    end
+  end
+
   // END OF RUN
   initial begin
     #(T0 + longint'(LAST_CHECKED + 3) * EVENT_PS - $time);
@@ -492,6 +514,7 @@ module tb_lane;
     check(ecc_events == 1, "double-bit event seen");
     check(tx_ref_valid == 2'b11, "both sides have a reference lane");
     check(tx_ref_lane[0] == 4'd0 && tx_ref_lane[1] == 4'd0, "reference lanes 0 and 16");
+    check(reference_ends >= 300, $sformatf("%0d reference frame ends checked", reference_ends));
     for (int l = 0; l < N_LANES; l++) begin
       automatic int want_loss = (l == LANE_DEAD || l == LANE_UPSET) ? 1 : 0;
       check(count_search[l] == 1, $sformatf("lane %0d searched %0d times", l, count_search[l]));
