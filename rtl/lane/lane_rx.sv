@@ -24,7 +24,7 @@ module lane_rx
 
   // FRAME TIMING
   output logic        frame_start,
-  output logic        frame_end_ahead,     // locked at word 149 from the next clock
+  output logic        frame_end_ahead,     // frame end, one clock early
   output logic [1:0]  bit_slip,
   output logic [3:0]  frame_counter,
   output logic        locked,
@@ -83,7 +83,7 @@ module lane_rx
     logic [3:0]  frame;
     logic [1:0]  bad;
     logic [1:0]  tag_miss;
-    // Word tests decoded one cycle ahead
+    // word tests decoded a clock ahead
     logic        lock_armed;     // a sync at this word 1 locks
     logic        good_armed;     // a good CRC at this word 1 ends the step as good
     logic        miss_armed;     // this word 149 ends the step as missed
@@ -377,8 +377,8 @@ module lane_rx
   assign due_search    = cur.tally && cur.search_last;
   assign due_locking   = cur.locking_last && cur.at_last && line_active;
 
-  // Next cycle is word 1 of a locked frame, unless an anchor moves the word position,
-  // and the loss test then takes the word-1 flag itself.
+  // Next clock is word 1 of a locked frame, unless an anchor moves the word position.
+  // That is why the loss test also takes at_sync.
   assign closing = cur.at_first && is_locked && !cur.due;
 
   // Centre of the longest run, 4 * end - 2 * length + 2 taps.
@@ -548,11 +548,11 @@ module lane_rx
     nxt.init_due    = is_init && !cur.due && cur.frames == 3'(INIT_CYCLES - 3);
     nxt.locking_settled = is_locking && !cur.due && (cur.phase == 2'd0 || (cur.phase == 2'd1 && !cur.more));
     nxt.locking_last    = nxt.locking_settled && cur.frames == 3'(ACTIVE_LIMIT - 1);
-    if (!closing)                              nxt.loss_rule = 2'b00;
+    if (!closing)                                             nxt.loss_rule = 2'b00;
     else if (cur.bad == 2'(BAD_FRAMES - 1) && cur.prev_write) nxt.loss_rule = 2'b10;   // CRC failure
     else if (cur.bad == 2'(BAD_FRAMES - 1))                   nxt.loss_rule = 2'b01;   // sync miss
     else if (cur.bad == 2'(BAD_FRAMES - 2) && cur.prev_write) nxt.loss_rule = 2'b11;   // both
-    else                                        nxt.loss_rule = 2'b00;
+    else                                                      nxt.loss_rule = 2'b00;
   end
 
   // The state is kept in two registers of at most 64 bits, so that each parity tree
@@ -581,8 +581,8 @@ module lane_rx
   assign mismatch = state_mismatch || toggle_mismatch;
 
   // OUTPUTS
-  // The frame end is also given a clock ahead, for the reference select of the array.
-  // Its terms are kept apart from the word position's next state, which shares the
+  // The frame end leaves a clock early, for the reference select of the array. Its
+  // position test is kept apart from the word position's next state, which shares the
   // increment and would put the carry chain into this cone.
   (* keep *) logic near_end;
   logic            end_ahead;
