@@ -26,13 +26,22 @@ module secded_dec #(
 
   assign syndrome = stored ^ recomputed;
 
+  // At most one syndrome bit set, taken from a table so that no carry chain is mapped.
+  logic single;
+
+  always_comb
+    case (syndrome)
+      5'd0, 5'd1, 5'd2, 5'd4, 5'd8, 5'd16: single = 1'b1;
+      default:                             single = 1'b0;
+    endcase
+
   // DECODE
   always_comb begin
     data = raw;
     corrected = 1'b0;
     uncorrectable = 1'b0;
     if (odd) begin
-      if (syndrome == 0 || (syndrome & (syndrome - 1)) == 0) begin
+      if (single) begin
         corrected = 1'b1;
       end else begin
         uncorrectable = 1'b1;

@@ -68,6 +68,8 @@ module out_tx
 
   typedef struct packed {
     kind_t      kind;
+    logic       tag;                             // kind is TAG
+    logic       payload;                         // kind is PAYLOAD
     logic       silent;                          // frame held off the line
     logic [1:0] nibble;
     logic       issue;                           // buffer access at this pos
@@ -160,7 +162,10 @@ module out_tx
   // Only equality tests on pos, no range compares, to keep carry chains off this path.
   always_comb begin
     logic [7:0] pos;
+    logic       kind_set;
     pos = state.pos;
+    kind_set = pos == 8'(EVENT_LANE - 1) || pos == 8'd0 || pos == 8'd1 || pos == 8'd2 ||
+               pos == 8'd29 || pos == 8'd146;
     slot_ahead = slot;
     if (pos == 8'(EVENT_LANE - 1)) slot_ahead.kind = SYNC_HIGH;
     else if (pos == 8'd0)          slot_ahead.kind = SYNC_LOW;
@@ -175,6 +180,8 @@ module out_tx
     slot_ahead.item       = 5'(pos[4:0] - 5'(READ_POS - 1));
     slot_ahead.late_check = pos == 8'(READ_POS + 24);
     slot_ahead.silent     = state.quiet;
+    slot_ahead.tag        = pos == 8'd1 || (slot.tag && !kind_set);
+    slot_ahead.payload    = pos == 8'd2 || (slot.payload && !kind_set);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -255,6 +262,7 @@ module out_tx
 
     logic         take_head;
     logic [8:0]   take_word;
+    logic         take_data;                       // any of take_word
     logic         good, bad;
     logic [8:0]   word_bad;
     logic [107:0] words;
@@ -263,10 +271,13 @@ module out_tx
       if (rst) begin
         take_head <= 1'b0;
         take_word <= '0;
+        take_data <= 1'b0;
       end else begin
         take_head <= issued[2] && issued_item[2][0] == 1'(l) && issued_item[2][4:1] == 4'd0;
         for (int w = 0; w < 9; w++)
           take_word[w] <= issued[2] && issued_item[2][0] == 1'(l) && issued_item[2][4:1] == 4'(w + 1);
+        take_data <= issued[2] && issued_item[2][0] == 1'(l) && issued_item[2][4:1] >= 4'd1 &&
+                     issued_item[2][4:1] <= 4'd9;
       end
 
     always_ff @(posedge clk or posedge rst)
@@ -284,24 +295,42 @@ module out_tx
           if (take_word[w]) word_bad[w] <= read_uncorrectable[PAIR];
       end
 
+    // The tag-slot rewrite is decided from flags registered a clock after the header
+    // and word checks, so the 108 word enables of a lane see no compare or OR tree.
+    // In a running frame the checks end several clocks before the tag slot. Only right
+    // after a phase load can a check fall in the clock before a tag slot, and that
+    // frame is held off the line while every word is read and checked again.
+    logic mark_words, lost_words, empty_words;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        mark_words  <= 1'b0;
+        lost_words  <= 1'b0;
+        empty_words <= 1'b1;
+      end else begin
+        mark_words  <= bad || (good && word_bad != '0);
+        lost_words  <= bad || word_bad[8];
+        empty_words <= !bad && !good;
+      end
+
     always_ff @(posedge clk) begin
       if (capturing) begin
         for (int w = 0; w < 9; w++)
           if (take_word[w]) words[107 - 12 * w -: 12] <= read_data[PAIR];
-      end else if (slot.kind == TAG) begin
+      end else if (slot.tag) begin
         if (!sending)
           words <= {9{NO_DATA}};
-        else if (bad || (good && word_bad != '0))
-          words <= {{8{NO_DATA}}, (bad || word_bad[8]) ? 12'hC80 : words[11:0] | 12'h080};
-        else if (!good)
+        else if (mark_words)
+          words <= {{8{NO_DATA}}, lost_words ? 12'hC80 : words[11:0] | 12'h080};
+        else if (empty_words)
           words <= {{8{NO_DATA}}, 12'hE00};
-      end else if (slot.kind == PAYLOAD) begin
+      end else if (slot.payload) begin
         words <= {words[103:0], 4'd0};
       end
     end
 
     assign take_header[l] = take_head;
-    assign take_any[l]    = take_word != '0;
+    assign take_any[l]    = take_data;
     assign header_good[l] = good;
     assign header_bad[l]  = bad;
     assign lane_nibble[l] = words[107:104];
@@ -336,7 +365,7 @@ module out_tx
       late_frame          <= '0;
       corrected_frame     <= '0;
       uncorrectable_frame <= '0;
-    end else if (slot.kind == TAG) begin
+    end else if (slot.tag) begin
       late_frame          <= '0;
       corrected_frame     <= '0;
       uncorrectable_frame <= '0;
@@ -362,7 +391,7 @@ module out_tx
   logic    publish;
 
   // Counts of a frame that is held off the line are dropped with it.
-  assign publish = slot.kind == TAG && !slot.silent && (late_frame != '0 || corrected_frame != '0 || uncorrectable_frame != '0);
+  assign publish = slot.tag && !slot.silent && (late_frame != '0 || corrected_frame != '0 || uncorrectable_frame != '0);
   assign counts_next = {!counts.toggle, late_frame, corrected_frame, uncorrectable_frame};
 
   tmr_reg #(.W($bits(counts_t))) count_state (
