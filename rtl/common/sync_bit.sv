@@ -9,6 +9,9 @@ module sync_bit #(
 );
   (* async_reg = "true" *) logic meta, stable;
 
+  // Kept, so that synthesis does not merge synchronizers of one signal, which would
+  // fold the three copies of a reset stage, and the stages of many lanes, into one.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) {stable, meta} <= {RESET, RESET};
     else     {stable, meta} <= {meta, d};
