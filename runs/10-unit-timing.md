@@ -175,3 +175,68 @@ Each shadow bit needs its voter, a load that picks between the old value and the
 - host_block clk_eth_rx misses on seed 4 of 4c678c4 (164.5 MHz) and on seed 2 of fcb3452 (153.8 MHz). The first runs from the voted commit pointer through its compare with the commit target and the increment back into the commit pointer (6.08 ns), the second is the ring write enable above. Neither was changed.
 - host_protocol alone meets 167 MHz on seeds 1 and 3 only. A registered, triplicated `done == count` flag for the ACCESS decision would take the seed 2 and 4 path off, since `bus_done` comes at least a clock after the request, and was not tried.
 - cfg_sync was not compared with a triplicated staging set, and the remaining exposure (two upsets in one word between the steps, or within the two clocks before the first step) is flagged but not undone.
+
+## Lane receiver, lane array and transmitter
+
+The lane units were timed again on the RTL of e4f946f and after the changes below, with `make ooc` (`flow/ooc.py`, `--out-of-context --placer static`, seeds 1 to 4, up to three runs side by side):
+
+```
+make ooc JOBS=3 SEEDS="1 2 3 4" UNITS="lane_rx out_tx lane_array" OOC=build/ooc-before   # e4f946f
+make ooc JOBS=2 SEEDS="1 2 3 4" UNITS="lane_array out_tx lane_rx" OOC=build/ooc-after    # bd4447a
+make ooc JOBS=1 SEEDS="1 2" UNITS="lane_array" OOC=build/ooc-sync12                      # aaab82c
+make ooc JOBS=1 SEEDS="3 4" UNITS="lane_array" OOC=build/ooc-sync34
+make ooc JOBS=1 SEEDS="1 2 3 4" UNITS="lane_rx out_tx" OOC=build/ooc-final                # aaab82c
+```
+
+On e4f946f lane_array's clk_proc no longer passes (108.8 to 113.7 MHz, against 124.3 to 133.6 in the table above). Its path runs from a deskew EBR's registered output through the reader's SECDED decode and the lane-bad logic into `lane_bad_reg` (9.19 ns on seed 2), nine LUT levels since the reads come through the DP16KD output register (bf2acb1).
+
+| Unit | Clock | Target (MHz) | e4f946f, seeds 1 to 4 | bd4447a, seeds 1 to 4 | aaab82c, seeds 1 to 4 |
+|---|---|---|---|---|---|
+| lane_rx | clk | 200 | 201.1 / 194.8 / 198.2 / 204.7 | 214.4 / 220.8 / 213.5 / 213.8 | 197.4 / 217.4 / 212.9 / 180.0 |
+| out_tx | clk | 200 | 167.4 / 163.6 / 157.0 / 158.4 | 201.5 / 202.2 / 202.9 / 193.7 | 201.5 / 202.2 / 202.9 / 193.7 |
+| lane_array | clk_lane_l | 200 | 159.9 / 159.6 / 163.5 / 152.5 | 178.6 / 172.0 / 157.3 / 174.4 | 183.9 / 179.3 / 184.7 / 190.2 |
+| lane_array | clk_lane_r | 200 | 156.9 / 156.5 / 158.3 / 161.8 | 167.1 / 172.1 / 174.7 / 167.2 | 182.6 / 185.3 / 190.4 / 176.7 |
+| lane_array | clk_proc | 120 | 113.7 / 108.8 / 111.4 / 112.8 | 118.2 / 118.4 / 120.8 / 114.9 | 118.2 / 120.4 / 114.0 / 113.4 |
+
+bd4447a holds the receiver, array and transmitter changes and the SECDED table, aaab82c adds the kept synchronizers. The bd4447a runs were made on its logic before a comment and line-wrap edit of lane_rx and out_tx. With the kept synchronizers lane_rx alone falls to 197.4 and 180.0 MHz on seeds 1 and 4. Its three reset copies and voter are now real, the logic cones are unchanged, and both seeds run through the same `anchored` cone as the other seeds (5.55 ns on seed 4), so we read the drop as placement.
+
+### Causes and fixes
+
+The receiver's misses were word tests decoded from the voted state in the clock that used them, four to five LUT levels behind the voter. In lane_array two more path kinds came up: the reference select for the transmitters and, after the receiver fixes, the side reset.
+
+- **Receiver word tests.** `lock_done`, `step_good`, `step_miss`, the tally's last-step test, the INIT and LOCKING reload tests and `lock_lost` each took the mode, phase, frame count, anchor and bad count in the clock of word 1 or word 149 (seed 2 of e4f946f: `cur[16]` through `step_miss` into the run length, 5.13 ns). The receiver now decodes each of them in the clock before the word into a voted flag of its own (`lock_armed`, `good_armed`, `miss_armed`, `search_last`, `init_due`, `locking_settled`, `locking_last` and a two-bit `loss_rule`), plus `at_first` for word position 0. None of the terms a flag reads can change in that clock, so each flag equals its old decode at the word, and only the received sync and CRC are left in the cone. The lock loss keeps `at_sync` as an input, because an anchor in the clock before can still move the word position.
+- **Tap compare.** `more` compared the 7-bit position with the tap and was mapped as a chain of seven LUTs (seed 1 of the first try, 187.5 MHz). The compare is now two kept halves.
+- **Upset flag.** With 84 state bits the parity tree of each copy needs four levels, and the registered mismatch flag became the worst lane_array path on seed 1 (6.10 ns). The state is kept in two triplicated registers of 42 bits, each with its own flag, ORed at the output.
+- **Reference select.** lane_array chose the reference lane's frame end, slip and frame count with one 16-way multiplexer per side, after a route of 2.5 ns from a receiver on the die edge (seed 1: `bit_slip[7]` to `tx_ref_bit_slip`, 6.25 ns). The select now runs in two registered stages of four lanes. The receiver gives its frame end a clock ahead (`frame_end_ahead`, which replaces `frame_end`), so `tx_ref_frame_end` keeps its clock. Slip and frame count pass the stages a clock late. The slip cannot change in that clock, and the count has just been incremented, so one is added after the select. `tx_ref_frame` therefore equals the old value only in the clock of `tx_ref_frame_end`, which is the only clock the transmitter reads it.
+- **Transmitter.** The voted alignment and the tag-slot decode went through `bad`, `good` and the OR of `word_bad` into the enables of the 108 word flip-flops of every lane (seed 3 of e4f946f, 6.37 ns). The slot register now carries one-hot `tag` and `payload` bits, and the rewrite reads three flags per lane (`mark_words`, `lost_words`, `empty_words`) registered a clock after the checks. A check can fall in the clock before a tag slot only right after a phase load, when that frame is held off the line and every word is read and checked again before a frame is sent. `take_any` is registered with the word strobes instead of ORed from them.
+- **SECDED decode.** The single-bit test `(syndrome & (syndrome - 1)) == 0` in `secded_dec` was mapped to a carry chain, which set the transmitter's path on seed 1 (5.64 ns). It is now a case table. This is a change to a shared file, and every decoder of the design maps without that chain. Over all 2^18 code words the new decoder gives the same data and flags as the old one (Icarus, a short testbench not kept). The same bench with one table entry left out shows 4,096 differences.
+
+### Area
+
+Synthesized alone with `flow/synth.tcl` (the netlists of the runs above, "After" is bd4447a):
+
+| Unit | e4f946f LUT4-equivalent | After | e4f946f flip-flops | After |
+|---|---|---|---|---|
+| lane_rx | 460 | 486 | 414 | 445 |
+| lane_array (32 receivers) | 19,318 | 20,162 | 16,992 | 18,040 |
+| lane_rx, aaab82c | | 487 | | 449 |
+| lane_array, aaab82c | | 20,109 | | 18,228 |
+| out_tx | 1,119 | 1,114 | 822 | 838 |
+
+Each receiver gains 26 LUT4-equivalent and 31 flip-flops (ten voted bits and the second upset flag), and lane_array 56 flip-flops for the select stages. lane_array also has 27 carry cells fewer (821 against 794), which we take to come from the SECDED change in the reader's 32 decoders. That was not isolated.
+
+### Checks
+
+- Lane bench (`make -C tb/unit/lane`): 27,390 passed, 0 failed (lint, Icarus, the simulation and the frames against the model). A new check compares `tx_ref_bit_slip` and `tx_ref_frame` at every `tx_ref_frame_end` with the reference receiver's slip and count of the clock before (330 frame ends). It passes on the lane RTL of e4f946f, and with the increment after the select left out it fails 330 times.
+- Output bench (`make -C tb/unit/output`): 17 passed, 0 failed (lint, Icarus, the eight output runs and the four release sweeps).
+- `make lint MODULES="lane_rx lane_array out_tx secded_dec sync_bit reset_sync deskew_reader tau_core"`: 8 modules clean.
+- Both units were run in lockstep with their e4f946f versions (a wrapper and a copy of the old module, not kept). In the lane bench all 32 receivers agree with the old ones on every output in every clock, the frame end ahead agrees with the old frame end a clock later, and the reference outputs agree at all 330 frame ends. With `miss_armed` taken at STEP_FRAMES − 2 instead of STEP_FRAMES − 1, the lockstep reports 796,600 differences, while the lane bench itself still passes (29,027 passed, 0 failed), so the bench does not check the length of a search step. In the output bench (eight runs) and the release sweep (four slips, 342,000 clocks each) both transmitters agree on every output in every clock.
+
+### Not met or not run
+
+- **lane_array misses 200 MHz on every seed**, at 179.3 to 190.4 MHz on the lane clocks with all changes. On seed 1 clk_lane_r now runs from a deskew EBR's port A to the receiver's `map_flags` (`g_lane[23].deskew_ram` DOA3, 4.10 ns clock to output and 1.38 ns of routing, 5.48 ns). Port A has no output register, so this path alone holds the lane clocks near 182 MHz. Registering it adds a clock to the sync-map check, and keeping the anchor on the same word then needs a stage in the receiver's data path, which moves the receive lag that sets the output latency. That was not tried. The receiver paths left are the next state of `anchored` (mode decode through the clear terms, 5.44 ns on seed 1 clk_lane_l) and of the bad-frame count (`bad`, 5.40 ns on seed 2 clk_lane_r), each five LUT levels behind the voter.
+- **Reset stages merged by synthesis.** Yosys merges identical synchronizers, so the three copies of every `reset_sync` and the stages of all 16 receivers of a side became one pair of flip-flops, whose output was routed to every receiver's voter (seed 1, clk_lane_r: `g_lane[31]` stage to `g_lane[27]` voter, 4.34 ns of routing, 5.99 ns). The local stages of the earlier section and the triplication of the reset stage were therefore absent from the netlist. `sync_bit` now keeps its flip-flops (`keep` on the process), which gives 12 flip-flops and two voters for two stages in a small test where there were 2 and none before. lane_array then has 188 flip-flops more, and its lane clocks rise to 176.7 to 190.4 MHz (table above), with the reset stage off the worst paths. This changes every synchronizer of the design, and whole-design synthesis, the triplication check and the upset campaigns were not run on it.
+- **clk_proc of lane_array** reaches 120 MHz on one seed of four (120.8 on seed 3 of bd4447a, 120.4 on seed 2 of aaab82c) and misses on the others, from the reader's SECDED decode above. The deskew reader was not changed here.
+- The transmitter misses on seed 4 (193.7 MHz), from the voted alignment through `sending` into the word enables (5.16 ns), and its next paths are the slot decode from the voted position.
+- The lane bench passes with a receiver whose search step is a frame short (above). Only the lockstep run, which was not kept, sees it.
+- The upset campaigns, the fault runs of the lane bench (`make faults`) and the output mutants were not run again.
