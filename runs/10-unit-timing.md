@@ -209,7 +209,7 @@ The receiver's misses were word tests decoded from the voted state in the clock 
 - **Upset flag.** With 84 state bits the parity tree of each copy needs four levels, and the registered mismatch flag became the worst lane_array path on seed 1 (6.10 ns). The state is kept in two triplicated registers of 42 bits, each with its own flag, ORed at the output.
 - **Reference select.** lane_array chose the reference lane's frame end, slip and frame count with one 16-way multiplexer per side, after a route of 2.5 ns from a receiver on the die edge (seed 1: `bit_slip[7]` to `tx_ref_bit_slip`, 6.25 ns). The select now runs in two registered stages of four lanes. The receiver gives its frame end a clock ahead (`frame_end_ahead`, which replaces `frame_end`), so `tx_ref_frame_end` keeps its clock. Slip and frame count pass the stages a clock late. The slip cannot change in that clock, and the count has just been incremented, so one is added after the select. `tx_ref_frame` therefore equals the old value only in the clock of `tx_ref_frame_end`, which is the only clock the transmitter reads it.
 - **Transmitter.** The voted alignment and the tag-slot decode went through `bad`, `good` and the OR of `word_bad` into the enables of the 108 word flip-flops of every lane (seed 3 of e4f946f, 6.37 ns). The slot register now carries one-hot `tag` and `payload` bits, and the rewrite reads three flags per lane (`mark_words`, `lost_words`, `empty_words`) registered a clock after the checks. A check can fall in the clock before a tag slot only right after a phase load, when that frame is held off the line and every word is read and checked again before a frame is sent. `take_any` is registered with the word strobes instead of ORed from them.
-- **SECDED decode.** The single-bit test `(syndrome & (syndrome - 1)) == 0` in `secded_dec` was mapped to a carry chain, which set the transmitter's path on seed 1 (5.64 ns). It is now a case table. This is a change to a shared file, and every decoder of the design maps without that chain. Over all 2^18 code words the new decoder gives the same data and flags as the old one (Icarus, a short testbench not kept). The same bench with one table entry left out shows 4,096 differences.
+- **SECDED decode.** The single-bit test `(syndrome & (syndrome - 1)) == 0` in `secded_dec` was mapped to a carry chain, which set the transmitter's path on seed 1 (5.64 ns). It is now a case table. `secded_dec` is common to the whole design, so every decoder now maps without that chain. Over all 2^18 code words the new decoder gives the same data and flags as the old one (Icarus, a short testbench not kept). The same bench with one table entry left out shows 4,096 differences.
 
 ### Area
 
@@ -230,6 +230,8 @@ Each receiver gains 26 LUT4-equivalent and 31 flip-flops (ten voted bits and the
 - Lane bench (`make -C tb/unit/lane`): 27,390 passed, 0 failed (lint, Icarus, the simulation and the frames against the model). A new check compares `tx_ref_bit_slip` and `tx_ref_frame` at every `tx_ref_frame_end` with the reference receiver's slip and count of the clock before (330 frame ends). It passes on the lane RTL of e4f946f, and with the increment after the select left out it fails 330 times.
 - Output bench (`make -C tb/unit/output`): 17 passed, 0 failed (lint, Icarus, the eight output runs and the four release sweeps).
 - `make lint MODULES="lane_rx lane_array out_tx secded_dec sync_bit reset_sync deskew_reader tau_core"`: 8 modules clean.
+- Top-level testbench on aaab82c (`make -C tb/top build JOBS=4`, then the four shard command lines of the `ci` target run two at a time instead of four, and `summary.sh` on their logs): 42 passed, 0 failed (main shards 11, 8 and 14, clock-loss shard 9), latency 1,200.78 bit periods on both sides. Recovery in shard 3: reset_lane_left 35.0 µs, reset_lane_right 35.1 µs, reset_proc 31.1 µs, clock_loss 63.2 µs. Shard 3 built from an exported copy of e4f946f gives the same four times and 14 passed, 0 failed, so the changes move no recovery.
+- Lane fault runs (`make -C tb/unit/lane faults`): all four faults caught (window, reload, crc, retag). Output mutants (`make -C tb/unit/output mutants`): 7 caught, 1 missed, the known miss of the low line after a load.
 - Both units were run in lockstep with their e4f946f versions (a wrapper and a copy of the old module, not kept). In the lane bench all 32 receivers agree with the old ones on every output in every clock, the frame end ahead agrees with the old frame end a clock later, and the reference outputs agree at all 330 frame ends. With `miss_armed` taken at STEP_FRAMES − 2 instead of STEP_FRAMES − 1, the lockstep reports 796,600 differences, while the lane bench itself still passes (29,027 passed, 0 failed), so the bench does not check the length of a search step. In the output bench (eight runs) and the release sweep (four slips, 342,000 clocks each) both transmitters agree on every output in every clock.
 
 ### Not met or not run
@@ -239,4 +241,4 @@ Each receiver gains 26 LUT4-equivalent and 31 flip-flops (ten voted bits and the
 - **clk_proc of lane_array** reaches 120 MHz on one seed of four (120.8 on seed 3 of bd4447a, 120.4 on seed 2 of aaab82c) and misses on the others, from the reader's SECDED decode above. The deskew reader was not changed here.
 - The transmitter misses on seed 4 (193.7 MHz), from the voted alignment through `sending` into the word enables (5.16 ns), and its next paths are the slot decode from the voted position.
 - The lane bench passes with a receiver whose search step is a frame short (above). Only the lockstep run, which was not kept, sees it.
-- The upset campaigns, the fault runs of the lane bench (`make faults`) and the output mutants were not run again.
+- The upset campaigns, whole-design synthesis and place and route were not run on these changes.
