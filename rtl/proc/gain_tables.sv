@@ -28,16 +28,41 @@ module gain_tables
 );
   localparam int N_TABLES = N_LANES / 2;
 
+  // REQUEST COPY
+  // The table port holds the fields from the cycle before mt_req rises until the acknowledge,
+  // so a copy loaded every cycle is already current when the request arrives. Only the copy is
+  // read here, which keeps the port's capture register off the address logic of the EBRs.
+  typedef struct packed {
+    logic        write;
+    logic        scrub;
+    logic [10:0] addr;
+    logic [11:0] wdata;
+  } request_t;
+
+  request_t request;
+  logic     request_mismatch, seq_mismatch;
+
+  tmr_reg #(.W($bits(request_t))) request_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, mt_addr, mt_wdata}),
+    .q(request), .mismatch(request_mismatch)
+  );
+
   // ADDRESS SPLIT
-  // EBR t holds host words 96t to 96t + 95, so t = floor(word / 96) is taken
-  // from word[10:5] / 3.
+  // EBR t holds host words 96t to 96t + 95, so word[10:5] = 3t + local[6:5]. The split is a
+  // table of the 48 values of word[10:5] rather than a divider and a subtractor, to keep it
+  // short enough for the EBR address and write enables.
+  function automatic logic [5:0] split(input logic [5:0] high);
+    split = '0;
+    for (int i = 0; i < 3 * N_TABLES; i++)
+      if (high == 6'(i)) split = {4'(i / 3), 2'(i % 3)};
+  endfunction
+
   logic [3:0] table_sel;
+  logic [1:0] local_high;
   logic [6:0] local_word;
 
-  always_comb begin
-    table_sel  = 4'(mt_addr[10:5] / 6'd3);
-    local_word = 7'(mt_addr - ({7'd0, table_sel} << 6) - ({7'd0, table_sel} << 5));
-  end
+  assign {table_sel, local_high} = split(request.addr[10:5]);
+  assign local_word              = {local_high, request.addr[4:0]};
 
   // READ SCHEDULE
   // Each EBR is read one cycle ahead of rd_issue and its code held, so the
@@ -102,7 +127,7 @@ module gain_tables
 
   assign free      = !read_now;
   assign mt_start  = seq.state == IDLE && mt_req && free;
-  assign mt_wr_now = mt_start && mt_write;
+  assign mt_wr_now = mt_start && request.write;
   assign wb_now    = seq.state == WRITE_BACK && free;
 
   // The held code of the chosen table is picked in one cycle and checked in
@@ -121,7 +146,7 @@ module gain_tables
     case (seq.state)
       IDLE:
         if (mt_start) begin
-          if (mt_write) seq_next.state = ACK;
+          if (request.write) seq_next.state = ACK;
           else          seq_next.state = WAIT;
           seq_next.corrected = 1'b0;
           seq_next.uncorr    = 1'b0;
@@ -136,7 +161,7 @@ module gain_tables
         seq_next.data      = check_data;
         seq_next.corrected = check_corr;
         seq_next.uncorr    = check_uncorr;
-        if (mt_scrub && check_corr) seq_next.state = WRITE_BACK;
+        if (request.scrub && check_corr) seq_next.state = WRITE_BACK;
         else                        seq_next.state = ACK;
       end
       WRITE_BACK:
@@ -147,10 +172,10 @@ module gain_tables
   end
 
   tmr_reg #(.W($bits(seq_t)), .RESET('0)) seq_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(seq_mismatch)
   );
 
-  secded_enc #(.DW(12)) encoder (.data(seq.state == WRITE_BACK ? seq.data : mt_wdata), .code(wcode));
+  secded_enc #(.DW(12)) encoder (.data(seq.state == WRITE_BACK ? seq.data : request.wdata), .code(wcode));
 
   assign mt_ack       = seq.state == ACK;
   assign mt_rdata     = seq.data;
@@ -202,7 +227,14 @@ module gain_tables
     end
   end
 
-  always_ff @(posedge clk) code_pick <= code_held[table_sel];
+  // The pick reads table_sel from a register of its own, because PICK comes at least two
+  // cycles after the start, and the split then stays off the 16-way select.
+  logic [3:0] pick_sel;
+
+  always_ff @(posedge clk) pick_sel <= table_sel;
+
+  always_ff @(posedge clk) code_pick <= code_held[pick_sel];
 
   assign gain_uncorr = word_uncorr | {N_LANES{bad_2}};
+  assign mismatch    = seq_mismatch || request_mismatch;
 endmodule

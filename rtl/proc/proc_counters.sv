@@ -86,18 +86,34 @@ module proc_counters (
     .clk(clk), .rst(rst), .en(1'b1), .d(schedule_next), .q(schedule), .mismatch(schedule_mismatch)
   );
 
+  // REQUEST COPY
+  // The table port holds the fields from the cycle before mt_req rises, so this copy is current
+  // when the request arrives.
+  typedef struct packed {
+    logic       write;
+    logic [7:0] addr;
+  } request_t;
+
+  request_t request;
+  logic     request_mismatch;
+
+  tmr_reg #(.W($bits(request_t))) request_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_addr}), .q(request), .mismatch(request_mismatch)
+  );
+
   // HOST ACCESS
   // A request is served at its counter's visit, so a read returns the increments presented
   // up to two cycles before, and a write clears the count, dropping those of the cycle before.
-  logic hit, clear, ack_next, ack_mismatch;
+  // The bad-address flag is registered with the acknowledge.
+  logic hit, clear, bad, ack_next, ack_mismatch;
 
-  assign mt_bad   = mt_addr >= 8'(N_COUNTERS);
-  assign hit      = mt_req && !mt_ack && !mt_bad && mt_addr[3:0] == visit && !schedule.initializing;
-  assign clear    = hit && mt_write;
-  assign ack_next = mt_req && !mt_ack && (mt_bad || hit);
+  assign bad      = request.addr >= 8'(N_COUNTERS);
+  assign hit      = mt_req && !mt_ack && !bad && request.addr[3:0] == visit && !schedule.initializing;
+  assign clear    = hit && request.write;
+  assign ack_next = mt_req && !mt_ack && (bad || hit);
 
-  tmr_reg #(.W(1)) ack_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d(ack_next), .q(mt_ack), .mismatch(ack_mismatch)
+  tmr_reg #(.W(2)) ack_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({ack_next, bad}), .q({mt_ack, mt_bad}), .mismatch(ack_mismatch)
   );
 
   // PENDING COUNTS
@@ -110,7 +126,7 @@ module proc_counters (
 
     always_comb begin
       next = value + PW'(increment[k]);
-      if (visit == 4'(k)) next = (clear && mt_addr[3:0] == 4'(k)) ? '0 : PW'(increment[k]);
+      if (visit == 4'(k)) next = (clear && request.addr[3:0] == 4'(k)) ? '0 : PW'(increment[k]);
     end
 
     tmr_reg #(.W(PW)) count_reg (
@@ -175,8 +191,9 @@ module proc_counters (
   always_ff @(posedge clk or posedge rst)
     if (rst)                     mt_rdata <= '0;
     else if (hit)                mt_rdata <= folded;
-    else if (mt_req && mt_bad)   mt_rdata <= '0;
+    else if (mt_req && bad)      mt_rdata <= '0;
 
-  assign own_mismatch = schedule_mismatch || |pending_mismatch || ack_mismatch || copies_differ;
+  assign own_mismatch = schedule_mismatch || |pending_mismatch || ack_mismatch || copies_differ
+                      || request_mismatch;
   assign mismatch     = own_mismatch;
 endmodule

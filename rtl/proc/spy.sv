@@ -52,18 +52,38 @@ module spy
     logic       seeds_taken;
     logic       density_next;       // density is taken the cycle after st_valid
     logic [4:0] results;
-    logic       reading;
+    logic       reading;            // buffer word out of the block
+    logic       choosing;           // four-lane group held, word chosen
+    logic       replying;
   } ctrl_t;
+
+  // REQUEST COPY
+  // The table port holds the fields from the cycle before mt_req rises, so this copy is current
+  // when the request arrives. Only bit 0 of the write data is used.
+  typedef struct packed {
+    logic        write;
+    logic [11:0] addr;
+    logic        arm;
+  } request_t;
+
+  request_t request;
+  logic     request_mismatch;
+
+  tmr_reg #(.W($bits(request_t))) request_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_addr, mt_wdata[0]}),
+    .q(request), .mismatch(request_mismatch)
+  );
 
   ctrl_t ctrl, ctrl_next;
   logic  ctrl_mismatch;
   logic  [5:0] cell_index;
   logic  [4:0] lane_index;
-  logic  cell_write, seed_take, status_take, result_take, arm_write, is_cell;
+  logic  cell_write, seed_take, status_take, result_take, arm_write, is_cell, idle;
 
-  assign is_cell = mt_addr < 12'd1536;
+  assign is_cell = request.addr < 12'd1536;
+  assign idle    = !ctrl.reading && !ctrl.choosing && !ctrl.replying;
 
-  assign arm_write   = mt_req && !ctrl.reading && mt_write && mt_addr == CONTROL;
+  assign arm_write   = mt_req && idle && request.write && request.addr == CONTROL;
   assign cell_write  = cs_valid && ((ctrl.mode == ARMED && cs_first) || ctrl.mode == CELLS);
   assign seed_take   = sd_valid && !ctrl.seeds_taken && (ctrl.mode == CELLS || ctrl.mode == STATUS);
   assign status_take = st_valid && ctrl.mode == STATUS;
@@ -96,11 +116,13 @@ module spy
     endcase
 
     // An arm write restarts the capture from any mode, a write of zero stops it.
-    if (arm_write) ctrl_next.mode = mode_t'(mt_wdata[0] ? ARMED : IDLE);
+    if (arm_write) ctrl_next.mode = mode_t'(request.arm ? ARMED : IDLE);
 
-    // A host read of a cell word waits while the capture writes the same cell index.
-    if (ctrl.reading)                                            ctrl_next.reading = 1'b0;
-    else if (mt_req && !(is_cell && cell_write && cs_idx == cell_index)) ctrl_next.reading = 1'b1;
+    // A host read of a cell word waits while the capture writes the same cell index. The read
+    // word then takes two register stages before the acknowledge.
+    ctrl_next.reading  = mt_req && idle && !(is_cell && cell_write && cs_idx == cell_index);
+    ctrl_next.choosing = ctrl.reading;
+    ctrl_next.replying = ctrl.choosing;
   end
 
   tmr_reg #(.W($bits(ctrl_t)), .RESET('0)) ctrl_reg (
@@ -120,11 +142,19 @@ module spy
     .clk_b(clk), .we_b(1'b0), .addr_b(cell_index), .wdata_b('0), .rdata_b(read_row)
   );
 
-  // Word 48 * lane + cell, so lane = floor(word[10:4] / 3).
-  always_comb begin
-    lane_index = 5'(mt_addr[10:4] / 7'd3);
-    cell_index = 6'(mt_addr[10:0] - ({6'd0, lane_index} << 5) - ({6'd0, lane_index} << 4));
-  end
+  // Word 48 * lane + cell, so word[10:4] = 3 * lane + cell[5:4]. The split is a table of the
+  // 96 values of word[10:4] rather than a divider and a subtractor, to keep it short enough
+  // for the buffer address in the cycle of the read.
+  function automatic logic [6:0] split(input logic [6:0] high);
+    split = '0;
+    for (int i = 0; i < 3 * N_LANES; i++)
+      if (high == 7'(i)) split = {5'(i / 3), 2'(i % 3)};
+  endfunction
+
+  logic [1:0] cell_high;
+
+  assign {lane_index, cell_high} = split(request.addr[10:4]);
+  assign cell_index              = {cell_high, request.addr[3:0]};
 
   // SMALL CAPTURES
   seed_t [N_SEEDS-1:0]             seeds;
@@ -154,46 +184,83 @@ module spy
   logic [39:0] result_word;
   logic [3:0]  pick;
 
-  assign pick = 4'((mt_addr - RESULT_BASE) >> 1);
+  assign pick = 4'((request.addr - RESULT_BASE) >> 1);
 
   always_ff @(posedge clk) begin
     if (result_take) results[res_seed] <= res;
     result_word <= results[pick];
   end
 
+  // READ SELECT
+  // The word is chosen in the cycle after the buffer read, from a select registered in the
+  // cycle of the read, so the address decode and the lane split stay off the reply path.
+  typedef enum logic [2:0] {
+    READ_CELL, READ_SEED, READ_RESULT, READ_DENSITY, READ_CONTROL, READ_EVENT, READ_LANE_BAD, READ_NONE
+  } kind_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [4:0] lane;
+    logic [3:0] low;                // seed, density pair and group, result half
+    logic       bad;
+  } select_t;
+
+  select_t select, select_next;
+
+  always_comb begin
+    if (is_cell)                                                      select_next.kind = READ_CELL;
+    else if (request.addr >= SEED_BASE && request.addr < RESULT_BASE)     select_next.kind = READ_SEED;
+    else if (request.addr >= RESULT_BASE && request.addr < DENSITY_BASE)  select_next.kind = READ_RESULT;
+    else if (request.addr >= DENSITY_BASE && request.addr < CONTROL)      select_next.kind = READ_DENSITY;
+    else if (request.addr == CONTROL)                                 select_next.kind = READ_CONTROL;
+    else if (request.addr == EVENT_WORD)                              select_next.kind = READ_EVENT;
+    else if (request.addr == LANE_BAD_WORD)                           select_next.kind = READ_LANE_BAD;
+    else                                                              select_next.kind = READ_NONE;
+    select_next.lane = lane_index;
+    select_next.low  = request.addr[3:0];
+    select_next.bad  = select_next.kind == READ_NONE || (request.write && request.addr != CONTROL);
+  end
+
+  always_ff @(posedge clk) select <= select_next;
+
+  // LANE GROUP
+  // The block output is late in the cycle, so only a 4-to-1 select by lane[1:0] follows it
+  // before a register, and the group is chosen by lane[4:2] in the next cycle.
+  logic [N_LANES/4-1:0][12:0] group_word;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < N_LANES / 4; g++) group_word[g] <= read_row[4 * g + int'(select.lane[1:0])];
+
   // READ
   logic [2:0]       status_bits;
   logic [1:0][15:0] density_pair;
+  logic [31:0]      word;
 
-  assign density_pair = densities[mt_addr[3:1]];
+  assign density_pair = densities[select.low[3:1]];
 
   assign status_bits = {ctrl.mode == DONE, ctrl.mode == CELLS || ctrl.mode == STATUS || ctrl.mode == RESULTS_WAIT, ctrl.mode == ARMED};
 
   always_comb begin
-    mt_rdata = '0;
-    mt_bad   = 1'b0;
-    if (is_cell)
-      mt_rdata = 32'(read_row[lane_index]);
-    else if (mt_addr >= SEED_BASE && mt_addr < RESULT_BASE)
-      mt_rdata = 32'(seeds[mt_addr[3:0]]);
-    else if (mt_addr >= RESULT_BASE && mt_addr < DENSITY_BASE)
-      mt_rdata = mt_addr[0] ? 32'(result_word[39:32]) : result_word[31:0];
-    else if (mt_addr >= DENSITY_BASE && mt_addr < CONTROL)
-      mt_rdata = 32'(density_pair[mt_addr[0]]);
-    else if (mt_addr == CONTROL)
-      mt_rdata = 32'(status_bits);
-    else if (mt_addr == EVENT_WORD)
-      mt_rdata = {17'd0, lost, 3'd0, ecc_err, tag};
-    else if (mt_addr == LANE_BAD_WORD)
-      mt_rdata = lane_bad;
-    else
-      mt_bad = 1'b1;
-    if (mt_write && mt_addr != CONTROL) mt_bad = 1'b1;
+    word = '0;
+    case (select.kind)
+      READ_CELL:     word = 32'(group_word[select.lane[4:2]]);
+      READ_SEED:     word = 32'(seeds[select.low]);
+      READ_RESULT:   word = select.low[0] ? 32'(result_word[39:32]) : result_word[31:0];
+      READ_DENSITY:  word = 32'(density_pair[select.low[0]]);
+      READ_CONTROL:  word = 32'(status_bits);
+      READ_EVENT:    word = {17'd0, lost, 3'd0, ecc_err, tag};
+      READ_LANE_BAD: word = lane_bad;
+      default:       ;
+    endcase
   end
 
-  assign mt_ack   = ctrl.reading;
+  // REPLY
+  always_ff @(posedge clk)
+    if (ctrl.choosing) {mt_rdata, mt_bad} <= {word, select.bad};
+
+  assign mt_ack = ctrl.replying;
 
   logic [30:0] unused_wdata;
   assign unused_wdata = mt_wdata[31:1];
-  assign mismatch = ctrl_mismatch;
+  assign mismatch = ctrl_mismatch || request_mismatch;
 endmodule

@@ -50,6 +50,27 @@ module table_arbiter #(
 
   seq_t seq, seq_next;
 
+  // REQUEST COPY
+  // The fields are loaded every cycle with the request seen outside the acknowledge, and an
+  // access starts only once the copy holds that request. The copy then has the fields of the
+  // request even where they change together with mt_req or right after an acknowledge, at the
+  // cost of one cycle per access.
+  typedef struct packed {
+    logic          req;
+    logic          write;
+    logic          scrub;
+    logic [AW-1:0] addr;
+    logic [DW-1:0] wdata;
+  } request_t;
+
+  request_t request;
+  logic     request_mismatch, seq_mismatch;
+
+  tmr_reg #(.W($bits(request_t))) request_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_req && !mt_ack, mt_write, mt_scrub, mt_addr, mt_wdata}),
+    .q(request), .mismatch(request_mismatch)
+  );
+
   // RAM PORTS
   logic          we_a;
   logic [AW-1:0] addr_a, addr_b;
@@ -86,8 +107,8 @@ module table_arbiter #(
   secded_dec #(.DW(DW)) decoder_check (.code(code_held), .data(check_data), .corrected(check_corr),
                                        .uncorrectable(check_uncorr));
 
-  assign mt_start  = seq.state == IDLE && mt_req && !claim && free;
-  assign mt_wr_now = mt_start && mt_write;
+  assign mt_start  = seq.state == IDLE && mt_req && request.req && !claim && free;
+  assign mt_wr_now = mt_start && request.write;
   assign wb_now    = seq.state == WRITE_BACK && free;
 
   always_comb begin
@@ -95,7 +116,7 @@ module table_arbiter #(
     case (seq.state)
       IDLE:
         if (mt_start) begin
-          if (mt_write) seq_next.state = ACK;
+          if (request.write) seq_next.state = ACK;
           else          seq_next.state = WAIT;
           seq_next.corrected = 1'b0;
           seq_next.uncorr    = 1'b0;
@@ -111,7 +132,7 @@ module table_arbiter #(
         seq_next.state     = DECIDE;
       end
       DECIDE:
-        if (mt_scrub && seq.corrected) seq_next.state = WRITE_BACK;
+        if (request.scrub && seq.corrected) seq_next.state = WRITE_BACK;
         else                           seq_next.state = ACK;
       WRITE_BACK:
         if (free) seq_next.state = ACK;
@@ -121,7 +142,7 @@ module table_arbiter #(
   end
 
   tmr_reg #(.W($bits(seq_t)), .RESET('0)) seq_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(seq_mismatch)
   );
 
   assign idle         = seq.state == IDLE;
@@ -129,6 +150,7 @@ module table_arbiter #(
   assign mt_rdata     = seq.data;
   assign mt_corrected = seq.corrected;
   assign mt_uncorr    = seq.uncorr;
+  assign mismatch     = seq_mismatch || request_mismatch;
 
   // PORT SELECT
   // Datapath writes have their own encoder, and the maintenance data is
@@ -138,11 +160,11 @@ module table_arbiter #(
 
   secded_enc #(.DW(DW)) dp_encoder (.data(dp_wr_data), .code(dp_wcode));
 
-  assign wdata = (seq.state == WRITE_BACK) ? seq.data : mt_wdata;
+  assign wdata = (seq.state == WRITE_BACK) ? seq.data : request.wdata;
 
   always_comb begin
     we_a    = 1'b0;
-    addr_a  = mt_addr;
+    addr_a  = request.addr;
     wcode_a = wcode;
     if (dp_rd_a) begin
       addr_a = dp_addr_a;
@@ -155,7 +177,7 @@ module table_arbiter #(
     end
   end
 
-  assign addr_b = dp_rd_b ? dp_addr_b : mt_addr;
+  assign addr_b = dp_rd_b ? dp_addr_b : request.addr;
 
   // DATAPATH READS
   // The late reads decode the held code, which keeps the EBR output time off

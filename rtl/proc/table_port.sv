@@ -110,17 +110,18 @@ module table_port
   ctrl_t  ctrl, ctrl_next;
   reply_t reply, reply_next;
   logic   toggle, toggle_next, done, pending;
-  logic   ctrl_mismatch, reply_mismatch, toggle_mismatch;
+  logic   ctrl_mismatch, reply_mismatch, toggle_mismatch, target_mismatch;
+  logic   done_corrected, done_uncorr;
 
   assign pending = request_seen != toggle;
 
   always_comb begin
     ctrl_next  = ctrl;
     reply_next = reply;
-    done       = 1'b0;
-    scrub_corrected = 1'b0;
-    scrub_uncorr    = 1'b0;
-    capture         = 1'b0;
+    done           = 1'b0;
+    done_corrected = 1'b0;
+    done_uncorr    = 1'b0;
+    capture        = 1'b0;
 
     if (!ctrl.captured) begin
       if (pending) begin
@@ -149,9 +150,9 @@ module table_port
     end
 
     if (done) begin
-      ctrl_next       = '0;
-      scrub_corrected = request.scrub && !bad_address && reply_next.corrected;
-      scrub_uncorr    = request.scrub && !bad_address && reply_next.status == BUS_ECC;
+      ctrl_next      = '0;
+      done_corrected = request.scrub && !bad_address && reply_next.corrected;
+      done_uncorr    = request.scrub && !bad_address && reply_next.status == BUS_ECC;
     end
     toggle_next = done ? !toggle : toggle;
   end
@@ -170,14 +171,32 @@ module table_port
     .clk(clk), .rst(rst), .en(1'b1), .d(toggle_next), .q(toggle), .mismatch(toggle_mismatch)
   );
 
-  assign gain_req    = ctrl.busy && to_gain;
-  assign history_req = ctrl.busy && to_history;
-  assign spy_req     = ctrl.busy && to_spy;
-  assign counter_req = ctrl.busy && to_counters;
+  // TARGET REQUESTS
+  // A request is registered, so it rises in the second cycle after the capture, with busy, and
+  // falls in the cycle after its acknowledge. The targets load the fields every cycle and read
+  // only their own copy, which therefore holds the new request by the time its request rises.
+  // The next value is taken from the acknowledges directly rather than from ctrl_next, which
+  // keeps the reply multiplexer off this path.
+  logic [3:0] target_next;
+
+  assign target_next = {to_gain, to_history, to_spy, to_counters}
+                     & (ctrl.busy ? ~{gain_ack, history_ack, spy_ack, counter_ack} : {4{ctrl.captured}});
+
+  tmr_reg #(.W(4)) target_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(target_next),
+    .q({gain_req, history_req, spy_req, counter_req}), .mismatch(target_mismatch)
+  );
+
+  // The scrub results feed the counters at the other end of the domain, so they leave from a
+  // register rather than from the reply multiplexer. They are counted a cycle later.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {scrub_corrected, scrub_uncorr} <= '0;
+    else     {scrub_corrected, scrub_uncorr} <= {done_corrected, done_uncorr};
 
   assign tack_toggle    = toggle;
   assign tack_rdata     = reply.rdata;
   assign tack_status    = reply.status;
   assign tack_corrected = reply.corrected;
-  assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch || request_mismatch;
+  assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch || request_mismatch
+                       || target_mismatch;
 endmodule

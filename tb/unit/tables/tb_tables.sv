@@ -204,6 +204,26 @@ module tb_tables;
     fields_before[0] = request_fields;
   end
 
+  // HOLD OF THE TARGET FIELDS
+  // Every target reads a copy of mt_* taken a cycle earlier, so the fields seen in a cycle
+  // with a request raised must equal those of the cycle before.
+  logic [49:0] target_fields, target_fields_before;
+  int          target_cycles = 0, early_requests = 0;
+
+  assign target_fields = {mt_write, mt_scrub, mt_addr, mt_wdata};
+
+  always @(negedge clk) begin
+    if (gain_req || history_req || spy_req || counter_req) begin
+      target_cycles++;
+      if (target_fields != target_fields_before) begin
+        early_requests++;
+        if (early_requests <= 5) $display("request raised with fields %h, a cycle earlier %h", target_fields,
+                                          target_fields_before);
+      end
+    end
+    target_fields_before = target_fields;
+  end
+
   // EVENT TRAFFIC
   // Event n has cell (lane, k) = (n * 131 + lane * 37 + k * 5) mod 4096 with
   // every 50th cell marked uncorrectable, seeds and results from n as well.
@@ -449,6 +469,7 @@ module tb_tables;
       @(negedge clk);
       direct_count_addr  = 8'd0;
       direct_count_write = 1'b1;
+      @(negedge clk);
       direct_count_req   = 1'b1;
       do begin @(posedge clk); #1; end while (!direct_count_ack);
       cleared = count_cycle - 1;
@@ -524,11 +545,13 @@ module tb_tables;
 
     // ARM ORDERING
     // An arm in the cycle of a first cell captures the next event.
-    while (!(period_phase == 2)) @(negedge clk);
-    direct_req = 1'b1;
+    // The fields are set a cycle ahead of the request, as the table port sets them.
+    while (!(period_phase == 1)) @(negedge clk);
     direct_write = 1'b1;
     direct_addr = 12'h640;
     direct_wdata = 32'd1;
+    @(negedge clk);
+    direct_req = 1'b1;
     table_index = event_number;
     @(negedge clk);
     direct_req = 1'b0;
@@ -536,6 +559,7 @@ module tb_tables;
     repeat (EVENT_PROC * 3) @(negedge clk);
     check(direct_spy.ctrl.mode == 3'd5, "direct spy done");
     direct_addr = 12'd0;
+    @(negedge clk);
     direct_req = 1'b1;
     do @(posedge clk); while (!direct_ack);
     @(negedge clk);
@@ -638,6 +662,10 @@ module tb_tables;
 
     check(captures > 0 && short_holds == 0,
           $sformatf("request fields held two cycles before the capture, %0d captures, %0d short", captures, short_holds));
+
+    check(target_cycles > 0 && early_requests == 0,
+          $sformatf("target fields held a cycle before each request, %0d request cycles, %0d early",
+                    target_cycles, early_requests));
 
     check(!(port_mismatch || gain_mismatch || pileup_mismatch || spy_mismatch || counter_mismatch),
           "no TMR mismatch without upsets");
