@@ -732,8 +732,9 @@ Pileup and tables
 - The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
 - After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
 - Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
-- The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and every decode and target reads the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
-- The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. A spy access takes one more cycle than a gain or counter access, because its word is registered after the cell buffer read. A history access also takes one more cycle, because each arbiter starts only once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request. The scrub results reach the processing counters from a register, one cycle after the acknowledge.
+- The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and the decode and the targets' own copies read the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
+- The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. The scrub results reach the processing counters from a register, one cycle after the acknowledge.
+- The spy acknowledges an access three cycles after its request, or later while a capture write of the same cell holds it off, because the cell buffer output passes a register after a 4-to-1 lane select and the chosen word a second one. A history arbiter starts an access in the cycle after its request at the earliest, once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request.
 
 Configuration changes
 ---------------------
