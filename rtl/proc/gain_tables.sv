@@ -147,7 +147,7 @@ module gain_tables
       IDLE:
         if (mt_start) begin
           if (request.write) seq_next.state = ACK;
-          else          seq_next.state = WAIT;
+          else               seq_next.state = WAIT;
           seq_next.corrected = 1'b0;
           seq_next.uncorr    = 1'b0;
         end
@@ -162,7 +162,7 @@ module gain_tables
         seq_next.corrected = check_corr;
         seq_next.uncorr    = check_uncorr;
         if (request.scrub && check_corr) seq_next.state = WRITE_BACK;
-        else                        seq_next.state = ACK;
+        else                             seq_next.state = ACK;
       end
       WRITE_BACK:
         if (free) seq_next.state = ACK;

@@ -192,8 +192,8 @@ module spy
   end
 
   // READ SELECT
-  // The word is chosen in the cycle after the buffer read, from a select registered in the
-  // cycle of the read, so the address decode and the lane split stay off the reply path.
+  // The address decode and the lane split are registered from the copy in the cycle of the
+  // buffer read, so they stay off the paths after the block output.
   typedef enum logic [2:0] {
     READ_CELL, READ_SEED, READ_RESULT, READ_DENSITY, READ_CONTROL, READ_EVENT, READ_LANE_BAD, READ_NONE
   } kind_t;
@@ -208,14 +208,14 @@ module spy
   select_t select, select_next;
 
   always_comb begin
-    if (is_cell)                                                      select_next.kind = READ_CELL;
-    else if (request.addr >= SEED_BASE && request.addr < RESULT_BASE)     select_next.kind = READ_SEED;
-    else if (request.addr >= RESULT_BASE && request.addr < DENSITY_BASE)  select_next.kind = READ_RESULT;
-    else if (request.addr >= DENSITY_BASE && request.addr < CONTROL)      select_next.kind = READ_DENSITY;
-    else if (request.addr == CONTROL)                                 select_next.kind = READ_CONTROL;
-    else if (request.addr == EVENT_WORD)                              select_next.kind = READ_EVENT;
-    else if (request.addr == LANE_BAD_WORD)                           select_next.kind = READ_LANE_BAD;
-    else                                                              select_next.kind = READ_NONE;
+    if (is_cell)                                                         select_next.kind = READ_CELL;
+    else if (request.addr >= SEED_BASE && request.addr < RESULT_BASE)    select_next.kind = READ_SEED;
+    else if (request.addr >= RESULT_BASE && request.addr < DENSITY_BASE) select_next.kind = READ_RESULT;
+    else if (request.addr >= DENSITY_BASE && request.addr < CONTROL)     select_next.kind = READ_DENSITY;
+    else if (request.addr == CONTROL)                                    select_next.kind = READ_CONTROL;
+    else if (request.addr == EVENT_WORD)                                 select_next.kind = READ_EVENT;
+    else if (request.addr == LANE_BAD_WORD)                              select_next.kind = READ_LANE_BAD;
+    else                                                                 select_next.kind = READ_NONE;
     select_next.lane = lane_index;
     select_next.low  = request.addr[3:0];
     select_next.bad  = select_next.kind == READ_NONE || (request.write && request.addr != CONTROL);

@@ -117,7 +117,7 @@ module table_arbiter #(
       IDLE:
         if (mt_start) begin
           if (request.write) seq_next.state = ACK;
-          else          seq_next.state = WAIT;
+          else               seq_next.state = WAIT;
           seq_next.corrected = 1'b0;
           seq_next.uncorr    = 1'b0;
         end
@@ -133,7 +133,7 @@ module table_arbiter #(
       end
       DECIDE:
         if (request.scrub && seq.corrected) seq_next.state = WRITE_BACK;
-        else                           seq_next.state = ACK;
+        else                                seq_next.state = ACK;
       WRITE_BACK:
         if (free) seq_next.state = ACK;
       default:

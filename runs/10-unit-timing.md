@@ -175,3 +175,71 @@ Each shadow bit needs its voter, a load that picks between the old value and the
 - host_block clk_eth_rx misses on seed 4 of 4c678c4 (164.5 MHz) and on seed 2 of fcb3452 (153.8 MHz). The first runs from the voted commit pointer through its compare with the commit target and the increment back into the commit pointer (6.08 ns), the second is the ring write enable above. Neither was changed.
 - host_protocol alone meets 167 MHz on seeds 1 and 3 only. A registered, triplicated `done == count` flag for the ACCESS decision would take the seed 2 and 4 path off, since `bus_done` comes at least a clock after the request, and was not tried.
 - cfg_sync was not compared with a triplicated staging set, and the remaining exposure (two upsets in one word between the steps, or within the two clocks before the first step) is flagged but not undone.
+
+## Maintenance bus
+
+The placement of the whole e4f9 netlist (static placer, seed 1) put the table port, the spy, the gain tables, the history arbiters of the pileup and the processing counters far apart, and it estimated the longest clk_proc paths of the image at 24 to 32 ns against 11.1 ns. All of them ran through the maintenance bus in one cycle:
+
+- the voted `request_reg` of table_port through `mt_addr`, the spy's lane split (`mt_addr[10:4] / 3` and the cell subtraction), the spy read multiplexer and `reply_next` into `reply_reg`
+- the same start through the address split of the gain tables and the history arbiters into the DP16KD address pins, `code_pick` and `seq_reg`
+- table_port into proc_counters (`hit`, `pending_visit`, the pending counts, the RAM write data), and `mt_bad` back into `reply_reg`
+
+Each unit met its clock alone, because out of context nextpnr does not time paths that start at an input port, so the address arithmetic behind `mt_addr` was never timed there. The whole design was not placed again after the change below.
+
+### Change
+
+Every target now loads mt_write, mt_scrub, mt_addr and mt_wdata every cycle into a triplicated register of its own (`request_reg`, its flag ORed into the unit's mismatch output) and reads only that copy. table_port raises each request from a triplicated register in the second cycle after its capture, as before, so the copy already holds the new fields when the request rises. The table bench checks that hold on every request cycle. Every reply leaves its unit from a register in the cycle of its acknowledge (spy data and bad flag, the counters' bad flag with `ack_reg`), and the scrub results leave table_port from a register.
+
+Once the fields came from a register, the out-of-context runs timed the address arithmetic for the first time, and gain_tables fell to 63.5 MHz and the spy to 54.3 MHz. The restoring dividers by 3 are replaced by a table of the 48 (gain) or 96 (spy) values of the high address bits, which gives the table or lane and the top bits of the local word with no subtraction. The gain pick reads the table number from a register of its own. The spy's cell buffer output is late (4.1 to 4.3 ns clock to output), so a 4-to-1 lane select by `lane[1:0]` is registered after it and the word is chosen by `lane[4:2]` and a registered address decode in the next cycle.
+
+Two accesses take longer. A spy access is acknowledged three cycles after its request instead of one. A history arbiter starts one cycle after its request at the earliest, because it waits until its copy holds the request. The pileup bench presents the fields in the same cycle as the request and also right after an acknowledge, which a copy used at once would get wrong. The specification (Pileup and tables) gives both.
+
+### Figures
+
+Out of context, 120 MHz target, seeds 1 and 2, before on an exported copy of e4f9 and after on this branch:
+
+```
+python3 flow/ooc.py --units flow/ooc_units.txt --build <folder> --seeds "1 2" --jobs 1 \
+  --only "table_port spy proc_counters gain_tables" <rtl/*/*.sv>
+```
+
+| Unit | e4f9, seeds 1 / 2 (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|
+| table_port | 140.8 / 143.6 | 141.4 / 139.6 | voted capture through the ack select into `target_reg` |
+| gain_tables | 134.5 / 128.5 | 127.2 / 124.0 | copy through the split and the port A/B address select into ADB (8.06 ns) |
+| proc_counters | 140.3 / 148.9 | 125.7 / 129.0 | copy through `hit` and the pending counts into `pending_visit` (7.96 ns) |
+| spy | 196.7 / 211.2 | 138.7 / 140.2 | cell buffer output through the 4-to-1 select into `group_word` (7.21 ns) |
+
+The before figures do not time the paths from `mt_addr`, so the two columns do not compare like for like. The after figures include every path from the copies.
+
+Area of each unit synthesized alone by `flow/synth.tcl` (the netlists of the runs above, and of pileup alone for its four arbiters), LUT4-equivalent = LUT4 + 2 × CCU2C:
+
+| Unit | LUT4-equivalent e4f9 | After | Flip-flops e4f9 | After |
+|---|---|---|---|---|
+| table_port | 453 | 449 | 282 | 297 |
+| gain_tables | 2,057 | 2,099 | 1,380 | 1,460 |
+| proc_counters | 663 | 699 | 426 | 457 |
+| spy | 1,484 | 1,558 | 1,566 | 1,765 |
+| pileup | 4,722 | 5,046 | 3,768 | 4,168 |
+
+The spy also holds 10 TRELLIS_DPR16X4 before and after. Whole-design synthesis (`make synth`) went from 68,289 to 69,225 LUT4-equivalent and from 60,274 to 60,999 flip-flops, which is about twice the sum of the unit changes (472). The rest was not traced. `make tmr-check` found 204 protected registers with 5,323 bits on e4f9 and 212 registers with 5,506 bits (16,518 flip-flops) here, with 0 problems.
+
+### Checks
+
+The table bench gives 1,646 passed, 0 failed (arbiter 28, tables 1,618), and the pileup bench 5,786 passed, 0 failed. Each broken version below was planted with `tb/unit/tables/plant.py` and caught:
+
+| Planted change | Result |
+|---|---|
+| spy acknowledge one cycle early (`ctrl.reading`), the reply taken before it is registered | caught, 1,638 passed, 8 failed (spy cells, seeds, densities, event word, bad addresses) |
+| table_port requests raised in the cycle after the capture, while the copies still hold the old fields | caught, 1,636 passed, 10 failed, among them the new hold check (14,726 request cycles, 3,533 early) |
+| arbiter starting on `mt_req` without waiting for its copy | caught, 1,640 passed, 6 failed (G2, G4 to G7, H1 of the arbiter bench) |
+
+The four earlier rows of `planted.txt` on the changed lines (arbiter claim and write-back, scrub count, result pick) were moved to the new names and are still caught (`make -C tb/unit/tables selftest ROWS=1,2,3,4,10,11,12`, 7 passed, 0 failed). The other rows were not run again.
+
+### Open
+
+- The history replies still pass the pileup's table multiplexer (`mt_rdata = table_rdata[mt_table]`, with `mt_table` taken from `mt_addr`), so one path still runs from the capture through the pileup and back into `reply_reg` in one cycle. A table index from the arbiters' copies, or replies zeroed outside the acknowledge and ORed, would close it in pileup.sv, which this change does not touch.
+- The requests themselves still cross from table_port into each unit's start logic in one cycle (`target_reg` to `mt_start`, `read_now`, `hit` and the EBR write enables). They now leave a register with no decode in front, but the route is as long as before.
+- proc_counters lost most of its margin (125.7 and 129.0 MHz against 120) once the copy to `hit` and the pending counts was timed. gain_tables keeps 3 % to 6 %.
+- No whole-design placement was made after the change, so the estimated 24 to 32 ns paths are not measured again.
+- The upset campaign finds the new triplicated registers from the netlist and the simulation by name, and tb/upset was not changed. It was not run here.
