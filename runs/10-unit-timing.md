@@ -184,19 +184,19 @@ The placement of the whole e4f9 netlist (static placer, seed 1) put the table po
 - the same start through the address split of the gain tables and the history arbiters into the DP16KD address pins, `code_pick` and `seq_reg`
 - table_port into proc_counters (`hit`, `pending_visit`, the pending counts, the RAM write data), and `mt_bad` back into `reply_reg`
 
-Each unit met its clock alone, because out of context nextpnr does not time paths that start at an input port, so the address arithmetic behind `mt_addr` was never timed there. The whole design was not placed again after the change below.
+Each unit met its clock alone, because the out-of-context reports hold only register-to-register paths (the e4f9 logs have a single `posedge -> posedge` report per unit), so the address arithmetic behind the `mt_addr` input port was never timed there. The whole design was not placed again after the change below.
 
 ### Change
 
-Every target now loads mt_write, mt_scrub, mt_addr and mt_wdata every cycle into a triplicated register of its own (`request_reg`, its flag ORed into the unit's mismatch output) and reads only that copy. table_port raises each request from a triplicated register in the second cycle after its capture, as before, so the copy already holds the new fields when the request rises. The table bench checks that hold on every request cycle. Every reply leaves its unit from a register in the cycle of its acknowledge (spy data and bad flag, the counters' bad flag with `ack_reg`), and the scrub results leave table_port from a register.
+Every target now loads mt_write, mt_scrub, mt_addr and mt_wdata every cycle into a triplicated register of its own (`request_reg`, its flag ORed into the unit's mismatch output) and reads only that copy. table_port raises each request from a triplicated register in the second cycle after its capture, the same cycle as before, so the copy already holds the new fields when the request rises. The table bench checks that hold on every request cycle. Every reply leaves its unit from a register in the cycle of its acknowledge (spy data and bad flag, the counters' bad flag with `ack_reg`), and the scrub results leave table_port from a register.
 
 Once the fields came from a register, the out-of-context runs timed the address arithmetic for the first time, and gain_tables fell to 63.5 MHz and the spy to 54.3 MHz. The restoring dividers by 3 are replaced by a table of the 48 (gain) or 96 (spy) values of the high address bits, which gives the table or lane and the top bits of the local word with no subtraction. The gain pick reads the table number from a register of its own. The spy's cell buffer output is late (4.1 to 4.3 ns clock to output), so a 4-to-1 lane select by `lane[1:0]` is registered after it and the word is chosen by `lane[4:2]` and a registered address decode in the next cycle.
 
-Two accesses take longer. A spy access is acknowledged three cycles after its request instead of one. A history arbiter starts one cycle after its request at the earliest, because it waits until its copy holds the request. The pileup bench presents the fields in the same cycle as the request and also right after an acknowledge, which a copy used at once would get wrong. The specification (Pileup and tables) gives both.
+Two accesses take longer. A spy access is acknowledged three cycles after its request instead of one. A history arbiter starts one cycle after its request at the earliest, because it waits until its copy holds the request. The pileup and arbiter benches present the fields in the same cycle as the request, and the arbiter bench raises a new request right after an acknowledge, both of which a copy used at once would get wrong. The specification (Pileup and tables) gives both.
 
 ### Figures
 
-Out of context, 120 MHz target, seeds 1 and 2, before on an exported copy of e4f9 and after on this branch:
+Out of context, 120 MHz target, seeds 1 and 2, before on an exported copy of e4f9 and after on 1f4c772:
 
 ```
 python3 flow/ooc.py --units flow/ooc_units.txt --build <folder> --seeds "1 2" --jobs 1 \
@@ -226,7 +226,7 @@ The spy also holds 10 TRELLIS_DPR16X4 before and after. Whole-design synthesis (
 
 ### Checks
 
-The table bench gives 1,646 passed, 0 failed (arbiter 28, tables 1,618), and the pileup bench 5,786 passed, 0 failed. Each broken version below was planted with `tb/unit/tables/plant.py` and caught:
+The table bench gives 1,646 passed, 0 failed (arbiter 28, tables 1,618) on 1f4c772, and the pileup bench 5,786 passed, 0 failed. The pileup bench, the planted rows, the unit areas and the whole-design synthesis ran on the RTL of c40c1f7, from which 1f4c772 differs in comments and alignment only. Each broken version below was planted with `tb/unit/tables/plant.py` and caught:
 
 | Planted change | Result |
 |---|---|
