@@ -104,11 +104,14 @@ module proc_counters (
   // HOST ACCESS
   // A request is served at its counter's visit, so a read returns the increments presented
   // up to two cycles before, and a write clears the count, dropping those of the cycle before.
-  // The bad-address flag is registered with the acknowledge.
+  // The bad-address flag is registered with the acknowledge. A hit needs only the upper address
+  // bits clear, because the visit index is always below N_COUNTERS, which keeps the compare
+  // off the pending counts.
   logic hit, clear, bad, ack_next, ack_mismatch;
 
   assign bad      = request.addr >= 8'(N_COUNTERS);
-  assign hit      = mt_req && !mt_ack && !bad && request.addr[3:0] == visit && !schedule.initializing;
+  assign hit      = mt_req && !mt_ack && request.addr[7:4] == 4'd0 && request.addr[3:0] == visit
+                 && !schedule.initializing;
   assign clear    = hit && request.write;
   assign ack_next = mt_req && !mt_ack && (bad || hit);
 
@@ -126,7 +129,8 @@ module proc_counters (
 
     always_comb begin
       next = value + PW'(increment[k]);
-      if (visit == 4'(k)) next = (clear && request.addr[3:0] == 4'(k)) ? '0 : PW'(increment[k]);
+      // A clear is a hit, so it falls only in its own counter's visit.
+      if (visit == 4'(k)) next = clear ? '0 : PW'(increment[k]);
     end
 
     tmr_reg #(.W(PW)) count_reg (
