@@ -146,6 +146,13 @@ module tb_tables;
 
   always @(negedge clk) direct_increment = 6'(count_cycle * 7);
 
+  // A clear only ever falls on a counter address.
+  int bad_clears = 0;
+
+  always @(negedge clk)
+    if ((counters.clear && counters.request.addr >= 8'd11)
+        || (direct_counters.clear && direct_counters.request.addr >= 8'd11)) bad_clears++;
+
   always @(posedge clk) begin
     presented[count_cycle % 1024] = int'(direct_increment);
     count_cycle++;
@@ -490,6 +497,29 @@ module tb_tables;
       for (int i = cleared; i <= served - 2; i++) expected += presented[i % 1024];
       check(direct_count_rdata == 32'(expected) && !direct_count_mismatch,
             $sformatf("counter over edges %0d to %0d: %0d, expected %0d", cleared, served - 2, direct_count_rdata, expected));
+    end
+
+    // BAD COUNTER WRITES
+    // One request every three cycles meets each of the eleven visits once.
+    begin
+      int answered;
+      answered = 0;
+      @(negedge clk);
+      direct_count_addr  = 8'h10;
+      direct_count_write = 1'b1;
+      @(negedge clk);
+      for (int i = 0; i < 11; i++) begin
+        direct_count_req = 1'b1;
+        do begin @(posedge clk); #1; end while (!direct_count_ack);
+        if (direct_count_bad) answered++;
+        @(negedge clk);
+        direct_count_req = 1'b0;
+        @(negedge clk);
+      end
+      direct_count_write = 1'b0;
+      direct_count_addr  = 8'd0;
+      check(answered == 11 && bad_clears == 0,
+            $sformatf("counter word 0x10 at every visit: %0d bad answers, %0d clears", answered, bad_clears));
     end
 
     // SPY THROUGH THE TABLE PORT
