@@ -196,7 +196,7 @@ Two accesses take longer. A spy access is acknowledged three cycles after its re
 
 ### Figures
 
-Out of context, 120 MHz target, seeds 1 and 2, before on an exported copy of e4f9 and after on 1f4c772:
+Out of context, 120 MHz target, seeds 1 and 2, before on an exported copy of e4f9 and after on 258dd4d:
 
 ```
 python3 flow/ooc.py --units flow/ooc_units.txt --build <folder> --seeds "1 2" --jobs 1 \
@@ -207,7 +207,7 @@ python3 flow/ooc.py --units flow/ooc_units.txt --build <folder> --seeds "1 2" --
 |---|---|---|---|
 | table_port | 140.8 / 143.6 | 141.4 / 139.6 | voted capture through the ack select into `target_reg` |
 | gain_tables | 134.5 / 128.5 | 127.2 / 124.0 | copy through the split and the port A/B address select into ADB (8.06 ns) |
-| proc_counters | 140.3 / 148.9 | 125.7 / 129.0 | copy through `hit` and the pending counts into `pending_visit` (7.96 ns) |
+| proc_counters | 140.3 / 148.9 | 131.6 / 130.7 | voted visit through the pending counts into `pending_visit` (7.60 ns) |
 | spy | 196.7 / 211.2 | 138.7 / 140.2 | cell buffer output through the 4-to-1 select into `group_word` (7.21 ns) |
 
 The before figures do not time the paths from `mt_addr`, so the two columns do not compare like for like. The after figures include every path from the copies.
@@ -218,28 +218,29 @@ Area of each unit synthesized alone by `flow/synth.tcl` (the netlists of the run
 |---|---|---|---|---|
 | table_port | 453 | 449 | 282 | 297 |
 | gain_tables | 2,057 | 2,099 | 1,380 | 1,460 |
-| proc_counters | 663 | 699 | 426 | 457 |
+| proc_counters | 663 | 696 | 426 | 457 |
 | spy | 1,484 | 1,558 | 1,566 | 1,765 |
 | pileup | 4,722 | 5,046 | 3,768 | 4,168 |
 
-The spy also holds 10 TRELLIS_DPR16X4 before and after. Whole-design synthesis (`make synth`) went from 68,289 to 69,225 LUT4-equivalent and from 60,274 to 60,999 flip-flops, which is about twice the sum of the unit changes (472). The rest was not traced. `make tmr-check` found 204 protected registers with 5,323 bits on e4f9 and 212 registers with 5,506 bits (16,518 flip-flops) here, with 0 problems.
+The spy also holds 10 TRELLIS_DPR16X4 before and after. Whole-design synthesis (`make synth`) went from 68,289 LUT4-equivalent on e4f9 to 69,225 on c40c1f7 and 69,179 on 4eb0caf, and from 60,274 to 60,999 flip-flops, which is about twice the sum of the unit changes (469). The rest was not traced. `make tmr-check` found 204 protected registers with 5,323 bits (15,969 flip-flops) on e4f9 and 212 registers with 5,506 bits (16,518 flip-flops) on c40c1f7 and 4eb0caf, with 0 problems.
 
 ### Checks
 
-The table bench gives 1,646 passed, 0 failed (arbiter 28, tables 1,618) on 1f4c772, and the pileup bench 5,786 passed, 0 failed. The pileup bench, the planted rows, the unit areas and the whole-design synthesis ran on the RTL of c40c1f7, from which 1f4c772 differs in comments and alignment only. Each broken version below was planted with `tb/unit/tables/plant.py` and caught:
+The table bench gives 1,649 passed, 0 failed (arbiter 28, tables 1,621) on 4eb0caf, and the pileup bench 5,786 passed, 0 failed. Two shards of the top-level testbench (`+only=spy,lane_counters,host_traffic,reset_eth` and `+only=reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change`, smoke case, seed 1) gave 11 passed, 0 failed and 14 passed, 0 failed, with the 1,602 spy words and the counters equal to the model. The other shards were not run. The pileup bench, the top-level shards, the first planted rows and the pileup area ran on the RTL of c40c1f7. It differs from 258dd4d in comments, alignment and the two proc_counters simplifications below, and the latter were not run through those benches again. Each broken version below was planted with `tb/unit/tables/plant.py` and caught:
 
 | Planted change | Result |
 |---|---|
 | spy acknowledge one cycle early (`ctrl.reading`), the reply taken before it is registered | caught, 1,638 passed, 8 failed (spy cells, seeds, densities, event word, bad addresses) |
 | table_port requests raised in the cycle after the capture, while the copies still hold the old fields | caught, 1,636 passed, 10 failed, among them the new hold check (14,726 request cycles, 3,533 early) |
 | arbiter starting on `mt_req` without waiting for its copy | caught, 1,640 passed, 6 failed (G2, G4 to G7, H1 of the arbiter bench) |
+| counter hit without its test of the upper address bits | caught on 4eb0caf, 1,648 passed, 1 failed (a write to 0x10 cleared counter 0 once in eleven visits); a single bad write through the port missed it |
 
-The four earlier rows of `planted.txt` on the changed lines (arbiter claim and write-back, scrub count, result pick) were moved to the new names and are still caught (`make -C tb/unit/tables selftest ROWS=1,2,3,4,10,11,12`, 7 passed, 0 failed). The other rows were not run again.
+The four earlier rows of `planted.txt` on the changed lines (arbiter claim and write-back, scrub count, result pick) were moved to the new names and are still caught (`make -C tb/unit/tables selftest ROWS=1,2,3,4,10,11,12`, 7 passed, 0 failed, and row 8, the counter clear, on 258dd4d). The other rows were not run again.
 
 ### Open
 
 - The history replies still pass the pileup's table multiplexer (`mt_rdata = table_rdata[mt_table]`, with `mt_table` taken from `mt_addr`), so one path still runs from the capture through the pileup and back into `reply_reg` in one cycle. A table index from the arbiters' copies, or replies zeroed outside the acknowledge and ORed, would close it in pileup.sv, which this change does not touch.
 - The requests themselves still cross from table_port into each unit's start logic in one cycle (`target_reg` to `mt_start`, `read_now`, `hit` and the EBR write enables). They now leave a register with no decode in front, but the route is as long as before.
-- proc_counters lost most of its margin (125.7 and 129.0 MHz against 120) once the copy to `hit` and the pending counts was timed. gain_tables keeps 3 % to 6 %.
+- proc_counters fell from 140.3 / 148.9 to 125.7 / 129.0 MHz once the copy to `hit` and the pending counts was timed. A clear no longer compares the counter index again (it is a hit, so it falls in its own visit), and a hit tests only the upper address bits for a bad address, because the visit index is always below 11. That gave 131.6 / 130.7 MHz. gain_tables keeps 3 % to 6 %.
 - No whole-design placement was made after the change, so the estimated 24 to 32 ns paths are not measured again.
 - The upset campaign finds the new triplicated registers from the netlist and the simulation by name, and tb/upset was not changed. It was not run here.
