@@ -146,6 +146,13 @@ module tb_tables;
 
   always @(negedge clk) direct_increment = 6'(count_cycle * 7);
 
+  // A clear only ever falls on a counter address.
+  int bad_clears = 0;
+
+  always @(negedge clk)
+    if ((counters.clear && counters.request.addr >= 8'd11)
+        || (direct_counters.clear && direct_counters.request.addr >= 8'd11)) bad_clears++;
+
   always @(posedge clk) begin
     presented[count_cycle % 1024] = int'(direct_increment);
     count_cycle++;
@@ -202,6 +209,26 @@ module tb_tables;
     end
     fields_before[1] = fields_before[0];
     fields_before[0] = request_fields;
+  end
+
+  // HOLD OF THE TARGET FIELDS
+  // Every target reads a copy of mt_* taken a cycle earlier, so the fields seen in a cycle
+  // with a request raised must equal those of the cycle before.
+  logic [49:0] target_fields, target_fields_before;
+  int          target_cycles = 0, early_requests = 0;
+
+  assign target_fields = {mt_write, mt_scrub, mt_addr, mt_wdata};
+
+  always @(negedge clk) begin
+    if (gain_req || history_req || spy_req || counter_req) begin
+      target_cycles++;
+      if (target_fields != target_fields_before) begin
+        early_requests++;
+        if (early_requests <= 5) $display("request raised with fields %h, a cycle earlier %h", target_fields,
+                                          target_fields_before);
+      end
+    end
+    target_fields_before = target_fields;
   end
 
   // EVENT TRAFFIC
@@ -434,6 +461,10 @@ module tb_tables;
     check(rdata == 32'd0, $sformatf("late left count %0d", rdata));
     bus_read(20'h38007, rdata, status);
     check(rdata == 32'd3, $sformatf("bad event count %0d", rdata));
+    bus(1'b1, 1'b0, 20'h38010, '0, rdata, status, corrected);
+    check(status == BUS_BAD_ADDR, "write to counter word 0x10 is a bad address");
+    bus_read(20'h38000, rdata, status);
+    check(rdata == 32'd15, $sformatf("a bad counter address clears nothing, count %0d", rdata));
     bus_write(20'h38000, '0);
     bus_read(20'h38000, rdata, status);
     check(rdata == 32'd0, "write clears a counter");
@@ -449,6 +480,7 @@ module tb_tables;
       @(negedge clk);
       direct_count_addr  = 8'd0;
       direct_count_write = 1'b1;
+      @(negedge clk);
       direct_count_req   = 1'b1;
       do begin @(posedge clk); #1; end while (!direct_count_ack);
       cleared = count_cycle - 1;
@@ -465,6 +497,29 @@ module tb_tables;
       for (int i = cleared; i <= served - 2; i++) expected += presented[i % 1024];
       check(direct_count_rdata == 32'(expected) && !direct_count_mismatch,
             $sformatf("counter over edges %0d to %0d: %0d, expected %0d", cleared, served - 2, direct_count_rdata, expected));
+    end
+
+    // BAD COUNTER WRITES
+    // One request every three cycles meets each of the eleven visits once.
+    begin
+      int answered;
+      answered = 0;
+      @(negedge clk);
+      direct_count_addr  = 8'h10;
+      direct_count_write = 1'b1;
+      @(negedge clk);
+      for (int i = 0; i < 11; i++) begin
+        direct_count_req = 1'b1;
+        do begin @(posedge clk); #1; end while (!direct_count_ack);
+        if (direct_count_bad) answered++;
+        @(negedge clk);
+        direct_count_req = 1'b0;
+        @(negedge clk);
+      end
+      direct_count_write = 1'b0;
+      direct_count_addr  = 8'd0;
+      check(answered == 11 && bad_clears == 0,
+            $sformatf("counter word 0x10 at every visit: %0d bad answers, %0d clears", answered, bad_clears));
     end
 
     // SPY THROUGH THE TABLE PORT
@@ -524,11 +579,13 @@ module tb_tables;
 
     // ARM ORDERING
     // An arm in the cycle of a first cell captures the next event.
-    while (!(period_phase == 2)) @(negedge clk);
-    direct_req = 1'b1;
+    // The fields are set a cycle ahead of the request, as the table port sets them.
+    while (!(period_phase == 1)) @(negedge clk);
     direct_write = 1'b1;
     direct_addr = 12'h640;
     direct_wdata = 32'd1;
+    @(negedge clk);
+    direct_req = 1'b1;
     table_index = event_number;
     @(negedge clk);
     direct_req = 1'b0;
@@ -536,6 +593,7 @@ module tb_tables;
     repeat (EVENT_PROC * 3) @(negedge clk);
     check(direct_spy.ctrl.mode == 3'd5, "direct spy done");
     direct_addr = 12'd0;
+    @(negedge clk);
     direct_req = 1'b1;
     do @(posedge clk); while (!direct_ack);
     @(negedge clk);
@@ -638,6 +696,10 @@ module tb_tables;
 
     check(captures > 0 && short_holds == 0,
           $sformatf("request fields held two cycles before the capture, %0d captures, %0d short", captures, short_holds));
+
+    check(target_cycles > 0 && early_requests == 0,
+          $sformatf("target fields held a cycle before each request, %0d request cycles, %0d early",
+                    target_cycles, early_requests));
 
     check(!(port_mismatch || gain_mismatch || pileup_mismatch || spy_mismatch || counter_mismatch),
           "no TMR mismatch without upsets");
