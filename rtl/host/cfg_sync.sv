@@ -20,7 +20,7 @@ module cfg_sync
   // PROC SIDE
   input  logic        clk_proc,
   input  logic        rst_proc,
-  input  logic        event_boundary,
+  input  logic        event_boundary,      // registered here, so the swap follows a clock later
   input  logic        status_valid,        // event status of the reader
   input  logic [3:0]  status_tag,
   input  logic        aligned,
@@ -179,15 +179,34 @@ module cfg_sync
   } proc_state_t;
 
   // The swap conditions are registered from the next state, so the word enables start at
-  // voted registers and the boundary input.
+  // voted registers and the registered boundary.
   typedef struct packed {
     logic ready;                           // armed, not cancelled, and the next boundary is the one
+    logic armed;                           // armed and not cancelled, for a boundary while not aligned
     logic dirty;                           // a staged word has both copies bad
     logic now;                             // no whole copy yet, so no boundary is awaited
     logic late;                            // the result words wait for the next boundary
   } plan_t;
 
   localparam int GROUPS = (CFG_WORDS + 7) / 8;
+
+  // READER INPUTS
+  // The boundary and the reader's status arrive from across the die, so they are registered
+  // before any decision. The boundary therefore comes one clock ahead of the swap.
+  typedef struct packed {
+    logic       boundary;
+    logic       status_valid;
+    logic [3:0] status_tag;
+    logic       aligned;
+  } reader_t;
+
+  reader_t     reader;
+  logic        reader_mismatch;
+
+  tmr_reg #(.W($bits(reader_t))) reader_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d({event_boundary, status_valid, status_tag, aligned}),
+    .q(reader), .mismatch(reader_mismatch)
+  );
 
   proc_state_t proc, proc_next;
   plan_t       plan, plan_next;
@@ -207,11 +226,14 @@ module cfg_sync
   assign arming = control ? transfer.data[4] || !transfer.data[8]
                           : (transfer.fetched && transfer.index == LAST_WORD) || !(transfer.fetched || proc.hold);
 
-  // Before the first whole copy there is no event to protect, so a swap is made at once
-  assign apply_now    = plan.ready && (plan.now || event_boundary);
+  // Before the first whole copy there is no event to protect, so a swap is made at once.
+  // The plan is formed before the registered aligned flag of the boundary is known, and the
+  // first boundary after alignment follows the rise of that flag by one clock. A swap that
+  // only waits for a tag is therefore released by the flag of the boundary clock itself.
+  assign apply_now    = (plan.ready || (plan.armed && !reader.aligned)) && (plan.now || reader.boundary);
   assign abort        = apply_now && plan.dirty;
   assign swap_cells   = apply_now && !plan.dirty;
-  assign swap_results = (swap_cells && plan.now) || (plan.late && event_boundary);
+  assign swap_results = (swap_cells && plan.now) || (plan.late && reader.boundary);
   assign cancel       = request_seen == proc.acknowledge && (proc.swap == ARMED || proc.swap == ABORTED);
 
   always_comb begin
@@ -219,10 +241,10 @@ module cfg_sync
     stage_write = '0;
 
     // EVENT TAG
-    if (!aligned) proc_next.tag_known = 1'b0;
-    else if (status_valid) begin
+    if (!reader.aligned) proc_next.tag_known = 1'b0;
+    else if (reader.status_valid) begin
       proc_next.tag_known = 1'b1;
-      proc_next.next_tag = status_tag + 4'd2;
+      proc_next.next_tag = reader.status_tag + 4'd2;
     end
 
     // WORDS
@@ -274,10 +296,10 @@ module cfg_sync
       end
     end else if (cancel) begin
       proc_next.swap = IDLE;
-    end else if (proc.swap == ABORTED && event_boundary) begin
+    end else if (proc.swap == ABORTED && reader.boundary) begin
       proc_next.swap = RETRY;
       proc_next.acknowledge = !proc.acknowledge;
-    end else if (proc.swap == LATE && event_boundary) begin
+    end else if (proc.swap == LATE && reader.boundary) begin
       proc_next.swap = IDLE;
       if (request_seen != proc.acknowledge) proc_next.acknowledge = !proc.acknowledge;
     end
@@ -310,9 +332,9 @@ module cfg_sync
   // The armed state is written out here rather than taken from the priority chain above, which
   // is deeper. The valid flag does not change while a swap is armed.
   always_comb begin
-    plan_next.ready = ((proc.swap == ARMED && !apply_now && !cancel) || (load && arming))
-                   && (!proc.valid || !proc_next.named || !aligned
-                       || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
+    plan_next.armed = (proc.swap == ARMED && !apply_now && !cancel) || (load && arming);
+    plan_next.ready = plan_next.armed
+                   && (!proc.valid || !proc_next.named || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
     plan_next.dirty = |group_bad;
     plan_next.now   = !proc_next.valid;
     plan_next.late  = proc_next.swap == LATE;
@@ -473,6 +495,6 @@ module cfg_sync
   logic unused;
   assign unused = ^stage_write[15:11];
 
-  assign mismatch_proc = proc_state_mismatch || plan_mismatch || staging_upset || abort
+  assign mismatch_proc = reader_mismatch || proc_state_mismatch || plan_mismatch || staging_upset || abort
                       || cell_mismatch || result_mismatch;
 endmodule

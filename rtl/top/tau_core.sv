@@ -145,8 +145,12 @@ module tau_core
   // EVENT BOUNDARY
   // Configuration copies land on an event start once the reader is aligned,
   // and on a free-running 90-cycle tick before that so a copy never waits.
+  // The boundary is taken two cycles before cell 0 of the event leaves the
+  // reader, because cfg_sync registers it and the copies below add a cycle.
+  // That is the read of cell 47 of the event before, or the first aligned
+  // cycle for the first event.
   logic [6:0] tick_count;
-  logic       tick_mismatch, event_boundary;
+  logic       tick_mismatch, aligned_last, aligned_mismatch, event_boundary;
 
   tmr_reg #(.W(7)) tick_reg (
     .clk(clk_proc), .rst(rst_proc), .en(1'b1),
@@ -154,7 +158,73 @@ module tau_core
     .q(tick_count), .mismatch(tick_mismatch)
   );
 
-  assign event_boundary = st_aligned ? (rd_issue && rd_idx == 6'd0) : (tick_count == 7'd0);
+  tmr_reg #(.W(1)) aligned_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(st_aligned), .q(aligned_last), .mismatch(aligned_mismatch)
+  );
+
+  assign event_boundary = st_aligned ? (rd_issue && rd_idx == 6'(N_CELLS - 1)) || !aligned_last
+                                     : tick_count == 7'd0;
+
+`ifndef SYNTHESIS
+  logic [1:0] boundary_pipe;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) boundary_pipe <= '0;
+    else          boundary_pipe <= {boundary_pipe[0], event_boundary && st_aligned};
+
+  always @(posedge clk_proc)
+    if (!rst_proc && st_aligned && boundary_pipe[1] != (rd_issue && rd_idx == 6'd0))
+      $error("tau_core: aligned event boundary not two cycles ahead of the read of cell 0");
+`endif
+
+  // CONFIGURATION COPIES
+  // Every unit takes the voted shadow through a register of its own, so the
+  // long nets end at a register near each unit. The copies reload every
+  // cycle, and an upset in a plain copy spoils at most the event in flight.
+  // The lane and pileup copies are triplicated, because their fields reach
+  // the pileup history, which outlives the event.
+  cfg_proc_t cfg_decode, cfg_seed, cfg_pileup, cfg_engine, cfg_format;
+  cfg_proc_t cfg_decode_plain, cfg_pileup_plain;
+  logic [N_LANES-1:0]          lane_disable_decode, lane_enable_lane, lane_enable_pileup;
+  logic [9:0]                  ceiling_em_lane, ceiling_had_lane;
+  logic [N_LAYERS-1:0][7:0]    weight_ahead, weight_pileup;
+  logic                        mismatch_cfg_lane, mismatch_cfg_pileup, mismatch_cfg_weight;
+
+  // The decoders' enables are stored inverted, because synthesis merges
+  // them with the formatter's copy otherwise.
+  always_ff @(posedge clk_proc) begin
+    cfg_decode_plain    <= cfg;
+    lane_disable_decode <= ~cfg.lane_enable;
+    cfg_seed            <= cfg;
+    cfg_pileup_plain    <= cfg;
+    cfg_engine          <= cfg;
+    cfg_format          <= cfg;
+  end
+
+  tmr_reg #(.W(N_LANES + 20), .RESET({{N_LANES{1'b1}}, CEILING_RESET, CEILING_RESET})) cfg_lane_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d({cfg.lane_enable, cfg.ceiling_em, cfg.ceiling_had}),
+    .q({lane_enable_lane, ceiling_em_lane, ceiling_had_lane}), .mismatch(mismatch_cfg_lane)
+  );
+
+  tmr_reg #(.W(N_LANES + 8 * N_LAYERS), .RESET({{N_LANES{1'b1}}, {N_LAYERS{WEIGHT_RESET}}})) cfg_pileup_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d({cfg.lane_enable, cfg.weight}),
+    .q({lane_enable_pileup, weight_ahead}), .mismatch(mismatch_cfg_pileup)
+  );
+
+  // The quiet copies weight a cell two cycles after the reader has passed
+  // it, so cell 47 meets the first cycle of the next event's set. Their
+  // weights therefore take one more stage.
+  tmr_reg #(.W(8 * N_LAYERS), .RESET({N_LAYERS{WEIGHT_RESET}})) cfg_weight_reg (
+    .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(weight_ahead), .q(weight_pileup), .mismatch(mismatch_cfg_weight)
+  );
+
+  always_comb begin
+    cfg_decode             = cfg_decode_plain;
+    cfg_decode.lane_enable = ~lane_disable_decode;
+    cfg_pileup             = cfg_pileup_plain;
+    cfg_pileup.lane_enable = lane_enable_pileup;
+    cfg_pileup.weight      = weight_pileup;
+  end
 
   // HOST, CONTROL, CLOCK MONITOR AND RESETS
   logic [N_LANES-1:0][LANE_EVENTS-1:0] lane_event;
@@ -188,7 +258,7 @@ module tau_core
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
     .tx_ref_valid, .tx_ref_lane, .tx_ref_frame_end, .tx_ref_bit_slip, .tx_ref_frame,
-    .lane_enable(cfg.lane_enable), .ceiling_em(cfg.ceiling_em), .ceiling_had(cfg.ceiling_had),
+    .lane_enable(lane_enable_lane), .ceiling_em(ceiling_em_lane), .ceiling_had(ceiling_had_lane),
     .rd_issue, .rd_idx, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
     .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .ecc_corrected(deskew_corrected), .ecc_uncorrectable(deskew_uncorr),
@@ -205,14 +275,14 @@ module tau_core
   );
 
   decode_array decoders (
-    .clk(clk_proc), .rst(rst_proc), .cfg,
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_decode),
     .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr, .gain, .gain_uncorr,
     .dv_valid, .dv_first, .dv_idx, .dv_energy
   );
 
   // SEEDS AND GRID
   seed_finder seeds (
-    .clk(clk_proc), .rst(rst_proc), .cfg,
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_seed),
     .dv_valid, .dv_first, .dv_idx, .dv_energy,
     .sd_valid, .sd_seed, .sd_lost, .tmr_mismatch(mismatch_seed)
   );
@@ -228,7 +298,7 @@ module tau_core
 
   // PILEUP
   pileup pileup_unit (
-    .clk(clk_proc), .rst(rst_proc), .cfg,
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_pileup),
     .q_valid, .q_idx, .q_energy, .st_valid(q_st_valid), .st_lane_bad(q_lane_bad), .density,
     .mt_req(history_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[7:0]), .mt_wdata(mt_wdata[19:0]),
     .mt_ack(history_ack), .mt_rdata(history_rdata), .mt_corrected(history_corrected),
@@ -237,14 +307,14 @@ module tau_core
 
   // ENGINES
   engine_array engines (
-    .clk(clk_proc), .rst(rst_proc), .cfg,
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_engine),
     .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b,
     .density, .res_valid, .res_seed, .res
   );
 
   // OUTPUT BUFFERS AND TRANSMITTERS
   out_formatter formatter (
-    .clk(clk_proc), .rst(rst_proc), .cfg,
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_format),
     .sd_valid, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .win_start, .win_valid, .win_ecc_err,
     .res_valid, .res_seed, .res,
@@ -329,9 +399,10 @@ module tau_core
 
   logic bad_event, seed_overflow, proc_mismatch;
 
-  assign bad_event     = st_valid && st_aligned && (st_lane_bad & cfg.lane_enable) != '0;
+  assign bad_event     = st_valid && st_aligned && (st_lane_bad & lane_enable_lane) != '0;
   assign seed_overflow = sd_valid && sd_lost != '0;
-  assign proc_mismatch = tick_mismatch | mismatch_lane_proc | mismatch_seed | mismatch_grid | mismatch_pileup
+  assign proc_mismatch = tick_mismatch | aligned_mismatch | mismatch_cfg_lane | mismatch_cfg_pileup | mismatch_cfg_weight
+                       | mismatch_lane_proc | mismatch_seed | mismatch_grid | mismatch_pileup
                        | mismatch_gain | mismatch_format | mismatch_port | mismatch_counters | mismatch_spy | upset_proc;
 
   proc_counters counters (

@@ -35,14 +35,16 @@ test: $(BUILD)/obj/Vtb_config
 #   nocancel  a word held for a swap survives a ctrl reset
 #   lateplan  an arming word reaches the swap plan a clock late
 #   nodirty   a word with both staged copies bad never aborts the swap
-FAULTS := together onecopy noretry nocancel lateplan nodirty
+#   early     the swap takes the boundary input before its register, a clock early
+FAULTS := together onecopy noretry nocancel lateplan nodirty early
 
 together_SED := s/(result_word(k) ? swap_results : swap_cells)/swap_cells/
 onecopy_SED  := s/good_a ? copy_a\[FW-1:0\] : ~copy_b\[FW-1:0\]/copy_a[FW-1:0]/
 noretry_SED  := s/proc_next.retry = !proc.retry;/proc_next.retry = proc.retry;/
 nocancel_SED := s/(proc.swap == ARMED || proc.swap == ABORTED)/(1 == 0)/
-lateplan_SED := s/ || (load \&\& arming))/)/
+lateplan_SED := s/ || (load \&\& arming);/;/
 nodirty_SED  := s/plan_next.dirty = |group_bad;/plan_next.dirty = 1'"'"'b0;/
+early_SED    := s/(plan.now || reader.boundary)/(plan.now || event_boundary)/
 
 selfcheck: $(FAULTS:%=$(BUILD)/fault_%/caught)
 	@echo "$(words $(FAULTS)) planted faults caught"

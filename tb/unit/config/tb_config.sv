@@ -17,7 +17,9 @@ module tb_config;
   always #5.5556ns clk_proc = !clk_proc;
 
   // EVENTS
-  // Event n starts at phase 0 and carries tag n mod 16. Its status arrives at phase 2 of n + 1.
+  // Event n starts at phase 0, with its first cell read, and carries tag n mod 16. Its status
+  // arrives at phase 2 of n + 1. The boundary input comes at phase 88, two clocks ahead, as in
+  // tau_core, so the swap is made at phase 89 and cfg_out holds the new set from phase 0.
   // A test can set jump_phase to shorten an event, so a boundary lands a chosen number of
   // clocks after a word is taken.
   int   phase, event_number, jump_phase = -1;
@@ -36,7 +38,7 @@ module tb_config;
       if (phase == 89) event_number <= event_number + 1;
     end
 
-  assign event_boundary = phase == 0 && !rst_proc;
+  assign event_boundary = phase == 88 && !rst_proc;
   assign status_valid   = aligned && phase == 2;
   assign status_tag     = 4'(event_number - 1);
 
@@ -95,23 +97,36 @@ module tb_config;
   always @(posedge clk_proc) if (mismatch_proc) proc_upsets++;
 
   // The swap plan is written out apart from the state machine, so it is compared every clock
-  // with the voted state it must follow, with the inputs of the clock before.
+  // with the voted state it must follow.
   int   plan_errors;
-  bit   aligned_last;
 
   always @(negedge clk_proc)
-    if (rst_proc) aligned_last = 1'b0;
-    else begin
-      bit ready;
-      ready = dut.proc.swap == 3'd1
-           && (!dut.proc.valid || !dut.proc.named || !aligned_last
-               || (dut.proc.tag_known && dut.proc.next_tag == dut.proc.tag));
-      if (dut.plan.ready != ready || dut.plan.now != !dut.proc.valid || dut.plan.late != (dut.proc.swap == 3'd2)) begin
+    if (!rst_proc) begin
+      bit armed, ready;
+      armed = dut.proc.swap == 3'd1;
+      ready = armed && (!dut.proc.valid || !dut.proc.named || (dut.proc.tag_known && dut.proc.next_tag == dut.proc.tag));
+      if (dut.plan.ready != ready || dut.plan.armed != armed || dut.plan.now != !dut.proc.valid
+          || dut.plan.late != (dut.proc.swap == 3'd2)) begin
         plan_errors++;
         if (plan_errors < 4) $display("PLAN at %0t: ready %0d, expected %0d", $realtime, dut.plan.ready, ready);
       end
-      aligned_last = aligned;
     end
+
+  // The units take cfg_out through a register, so the cell read at phase 1 is the first to use
+  // cfg_out of phase 0, and the decode of the last cell at phase 0 uses cfg_out of phase 89.
+  // A valid copy may therefore change only from phase 89 to phase 0.
+  int        inside_changes;
+  cfg_proc_t cfg_last;
+  bit        valid_last;
+
+  always @(posedge clk_proc) begin
+    if (!rst_proc && cfg_valid && valid_last && phase != 0 && cfg_out != cfg_last) begin
+      inside_changes++;
+      if (inside_changes < 4) $display("INSIDE at %0t: cfg_out changed at phase %0d", $realtime, phase);
+    end
+    cfg_last = cfg_out;
+    valid_last = cfg_valid && !rst_proc;
+  end
 
   // EXPECTED CONFIGURATION
   function automatic cfg_proc_t ram_configuration();
@@ -137,6 +152,7 @@ module tb_config;
 
   // EVENT MONITOR
   // Cell words of event n are read in its own period, result words in the period after it.
+  // Each is sampled at phase 0, the cfg_out that the units' copies hold at phase 1.
   cfg_proc_t cell_seen [int];
   cfg_proc_t event_seen [int];
 
@@ -153,7 +169,7 @@ module tb_config;
   endfunction
 
   always @(posedge clk_proc)
-    if (phase == 1 && !rst_proc && cfg_valid) begin
+    if (phase == 0 && !rst_proc && cfg_valid) begin
       cell_seen[event_number] = cfg_out;
       if (cell_seen.exists(event_number - 1))
         event_seen[event_number - 1] = merge(cell_seen[event_number - 1], cfg_out);
@@ -406,7 +422,9 @@ module tb_config;
     check(cfg_out.seed_threshold == 12'd44 && cfg_out == ram_configuration(), "direct write after the ctrl reset");
   endtask
 
-  // The apply word is taken lead clocks before the boundary of the event it names
+  // The apply word is taken lead clocks before the swap of the event it names, which is made in
+  // the clock after the boundary input. The take is seen a clock ahead, in the request
+  // synchronizer, so the event can be cut short to the chosen lead.
   task automatic test_late_apply(input int lead);
     cfg_proc_t old_cfg, new_cfg;
     int first, named, seen, taken_event;
@@ -422,9 +440,12 @@ module tb_config;
     fork
       host_write(APPLY, (32'(1) << APPLY_BIT) | 32'(named % 16));
       begin
-        do @(negedge clk_proc); while (!(dut.load && dut.control));
+        do @(negedge clk_proc);
+        while (!(dut.control && dut.request_sync.meta != dut.request_sync.stable && dut.proc.swap == 3'd0));
+        jump_phase = 89 - lead;
+        @(negedge clk_proc);
+        check(dut.load && dut.control, "apply take seen a clock ahead");
         taken_event = event_number;
-        jump_phase = lead == 1 ? 0 : 91 - lead;
       end
     join
     new_cfg = ram_configuration();
@@ -445,14 +466,14 @@ module tb_config;
     first = event_number + 1;
     staged_change(6, 4, named);
     new_cfg = ram_configuration();
-    do @(negedge clk_proc); while (!(event_number == named - 1 && phase == 89));
+    do @(negedge clk_proc); while (!(event_number == named - 1 && phase == 88));
     dut.gen_word[5].gen_field.copy_a[2] = !dut.gen_word[5].gen_field.copy_a[2];
     @(negedge clk_proc);
-    check(event_boundary && event_number == named, "upset made in the clock of the cell swap");
+    check(dut.swap_cells && event_number == named - 1, "upset made in the clock of the cell swap");
     dut.gen_word[1].gen_field.copy_b[4] = !dut.gen_word[1].gen_field.copy_b[4];
     dut.gen_word[17].gen_field.copy_a[0] = !dut.gen_word[17].gen_field.copy_a[0];
-    do @(negedge clk_proc); while (!(event_number == named + 1 && phase == 0));
-    check(event_boundary, "upset made in the clock of the result swap");
+    do @(negedge clk_proc); while (!(event_number == named && phase == 89));
+    check(dut.swap_results, "upset made in the clock of the result swap");
     dut.gen_word[2].gen_field.copy_a[1] = !dut.gen_word[2].gen_field.copy_a[1];
     dut.gen_word[47].gen_field.copy_b[3] = !dut.gen_word[47].gen_field.copy_b[3];
     wait_idle();
@@ -531,6 +552,36 @@ module tb_config;
     wait_events(3);
   endtask
 
+  // A named apply armed while not aligned, with the aligned flag rising in the clock of the
+  // boundary input, as the reader's does before its first aligned boundary. The plan was
+  // formed before the flag rose, and the swap must still wait for the named tag.
+  task automatic test_align_rise();
+    cfg_proc_t old_cfg, new_cfg;
+    int first, named, seen, rise_event;
+    aligned = 1'b0;
+    wait_events(2);
+    old_cfg = ram_configuration();
+    host_write(APPLY, 32'(1) << HOLD_BIT);
+    host_write(1, 32'd91);
+    host_write(44, 32'd191);
+    wait_idle();
+    do @(negedge clk_proc); while (phase != 5);
+    first = event_number + 1;
+    named = event_number + 8;
+    host_write(APPLY, (32'(1) << APPLY_BIT) | 32'(named % 16));
+    new_cfg = ram_configuration();
+    do @(negedge clk_proc); while (phase != 88);
+    check(dut.proc.swap == 3'd1, "named apply armed before the aligned flag rises");
+    aligned = 1'b1;
+    rise_event = event_number;
+    wait_idle();
+    wait_events(2);
+    seen = change_event(first, event_number - 2, new_cfg);
+    check(seen == named, $sformatf("apply armed across the aligned rise in event %0d applied at event %0d, named %0d",
+                                   rise_event, seen, named));
+    check_events(first, event_number - 2, named, old_cfg, new_cfg, "apply armed across the aligned rise");
+  endtask
+
   // MAIN
   initial begin
     for (int k = 0; k < CFG_WORDS; k++) ram[k] = cfg_field_reset(k) ^ ((k >= 16 && k < 32) ? 32'h0101 : 32'h0);
@@ -560,8 +611,10 @@ module tb_config;
     test_proc_reset();
     test_ctrl_reset();
     test_not_aligned();
+    test_align_rise();
     check(mismatch_ctrl === 1'b0, "no masked upset in clk_ctrl");
     check(plan_errors == 0, $sformatf("swap plan follows the voted state, %0d differences", plan_errors));
+    check(inside_changes == 0, $sformatf("copy changed inside an event %0d times", inside_changes));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
