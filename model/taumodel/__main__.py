@@ -75,6 +75,8 @@ def main(argv=None):
                    help="override a default cut (et_min, iso_max, emf_min, emf_max, calib)")
     p.add_argument("--config-change", type=int, metavar="EVENT",
                    help="stage new cuts and pileup factors that apply from this event (changes.txt)")
+    p.add_argument("--change-ceilings", action="store_true",
+                   help="with --config-change, also stage lower quiet ceilings and a higher EM3 weight")
     p.add_argument("--truth", action="store_true", help="also write truth.txt")
     p.add_argument("--trace", action="store_true", help="also write trace.txt")
     p.add_argument("--no-run", action="store_true")
@@ -148,11 +150,13 @@ def main(argv=None):
     os.makedirs(args.case_dir, exist_ok=True)
     config, cells, truth = gen.generate(options)
     write_config(os.path.join(args.case_dir, "config.txt"), config, header)
+    if args.change_ceilings and args.config_change is None:
+        parser.error("--change-ceilings needs --config-change")
     if args.config_change is not None:
         if not 0 < args.config_change < args.events:
             parser.error("--config-change must name an event after the first one")
         write_changes(os.path.join(args.case_dir, "changes.txt"),
-                      {args.config_change: gen.config_change(config)}, header)
+                      {args.config_change: gen.config_change(config, args.change_ceilings)}, header)
     gen.write_lanes(os.path.join(args.case_dir, "lanes.txt"), gen.frames_for(options, cells), header)
     if args.truth:
         gen.write_truth(os.path.join(args.case_dir, "truth.txt"), truth, header)

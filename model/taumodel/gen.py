@@ -302,8 +302,16 @@ def write_truth(path, truth, header):
 # STAGED CHANGE
 # Cuts are tightened in the even regions and loosened in the odd ones, and the pileup
 # factors grow by half, so both directions show in the candidates after the change.
-def config_change(config):
+# With ceilings, the quiet ceilings drop to an eighth and the EM3 weight grows by half.
+# The reader takes the ceilings first, for cell 0 of the change event, and the decoders
+# take the EM3 weight last, for cell 47 of the event before, so a swap a clock late or
+# early changes the quiet sums or the energies of one event.
+def config_change(config, ceilings=False):
     writes = []
+    if ceilings:
+        writes.append((0x104 + geo.EM3, min(255, config.weight[geo.EM3] * 3 // 2)))
+        writes.append((0x109, config.ceiling_em // 8))
+        writes.append((0x10A, config.ceiling_had // 8))
     for region in range(geo.N_REGIONS):
         odd = region % 2
         writes.append((0x128 + region, 70 if odd else 140))

@@ -14,7 +14,7 @@ LONG := $(BUILD)/cases/long
 endif
 GEN := cd $(ROOT)/model && python3 -m taumodel gen
 SPY := cd $(ROOT)/model && python3 -m taumodel spy
-CHANGE := $(ROOT)/tests/cases/config_change
+CHANGE := $(ROOT)/tests/cases/config_change_boundary
 
 # SOURCES
 TB_FILES  := tb_pkg.sv tb_serial_rx.sv tb_top.sv

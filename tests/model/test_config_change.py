@@ -10,6 +10,7 @@ from taumodel.model import read_lanes, run_events
 from test_cases import body, generator_command
 
 CASE_DIR = os.path.join(REPO, "tests", "cases", "config_change")
+BOUNDARY_DIR = os.path.join(REPO, "tests", "cases", "config_change_boundary")
 
 
 def load():
@@ -19,13 +20,14 @@ def load():
     return config, changes, present, frames
 
 
-def test_case_is_current(tmp_path):
-    args = generator_command(CASE_DIR)
-    assert args[0] == "gen" and args[1] == os.path.relpath(CASE_DIR, REPO)
+@pytest.mark.parametrize("case_dir", [CASE_DIR, BOUNDARY_DIR], ids=["config_change", "config_change_boundary"])
+def test_case_is_current(case_dir, tmp_path):
+    args = generator_command(case_dir)
+    assert args[0] == "gen" and args[1] == os.path.relpath(case_dir, REPO)
     args[1] = str(tmp_path)
     assert main(args) == 0
     for name in ("config.txt", "changes.txt", "lanes.txt", "expected.txt", "events.txt"):
-        assert body(os.path.join(CASE_DIR, name)) == body(tmp_path / name), name
+        assert body(os.path.join(case_dir, name)) == body(tmp_path / name), name
 
 
 def test_change_applies_whole_at_its_event():
