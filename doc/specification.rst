@@ -744,12 +744,55 @@ Staged change
 
 - The host writes the apply register (0x10F) with the hold bit set. From then on every configuration write is copied into the staging set in clk_proc and waits there. Register reads return the staged value.
 - The host writes the new words. Words it does not write keep their values.
-- The host writes the apply register with the apply bit and a tag t. The staged set takes effect at event T, the first event with tag t whose deskew read starts after the apply word has reached clk_proc. Event T and every later event use the new set in every unit, and event T − 1 and every earlier event use the old set.
+- The host writes the apply register with the apply bit and a tag t. The staged set takes effect at event T, the first event with tag t whose cell 0 the reader issues in or after the clk_proc cycle in which the apply word is taken. Event T and every later event use the new set in every unit, and event T − 1 and every earlier event use the old set.
 - The copy-busy status bit stays set from the apply until the swap is complete, so the host can see that the change was made.
 
-An event's configuration is read at two times, because its results are formed in the period after its cells. The shadow therefore swaps in two steps. The cell words (lane_enable, seed_threshold, the weights, the two ceilings and the pileup factors) are swapped at the deskew read of cell 0 of event T. The result words (core_d2, iso_d2, calib and the four cuts) are swapped at the read of cell 0 of event T + 1, when the engines have finished event T − 1 and have not started event T. The pileup factors belong to the cell words, because the density of event T is computed during the read period of event T.
+An event's configuration is read at two times, because its results are formed in the period after its cells. The shadow therefore swaps in two steps. The cell words (lane_enable, seed_threshold, the weights, the two ceilings and the pileup factors) take effect at the deskew read of cell 0 of event T. The result words (core_d2, iso_d2, calib and the four cuts) take effect at the read of cell 0 of event T + 1, when the engines have finished event T − 1 and have not started event T. The pileup factors belong to the cell words, because the density of event T is computed during the read period of event T.
 
 The bad-lane mask of an event is taken at its status word, two cycles into the period of the next event. A staged change of lane_enable therefore already applies to the bad-lane flag, the pileup push and the ECC flag of event T − 1. This is the one exception to the rule above, and the model follows it. A separate late copy of lane_enable would remove it.
+
+Event boundary
+~~~~~~~~~~~~~~
+
+The shadow sits far from most of the units that read it, so the boundary and the configuration are both pipelined. The event boundary is a strobe formed in tau_core two clk_proc cycles before cell 0 of the event leaves the reader (rd_issue with rd_idx 0, cycle B below). Once the reader is aligned, the strobe is the issue of cell 47 of the event before, which the read schedule places exactly two cycles ahead, or the first aligned cycle for the first event after alignment. cfg_sync registers the strobe together with the reader's status and aligned flag and makes the swap in the next cycle, B − 1. Every unit then takes the shadow through a register of its own that reloads every cycle, so the new cell words reach the units at B + 1. The pileup's weights pass one more register and arrive at B + 2. A simulation check in tau_core stops the run if an aligned strobe is not followed by the issue of cell 0 two cycles later.
+
+The table gives, for each reader of the cell words, the cycles in which it uses the set of event n. B′ = B + 90 is cycle B of event n + 1, and the copy must hold the set of event n from B + 1 to B′.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Words
+     - First use
+     - Last use
+   * - reader, quiet entry and ECC counts
+     - lane_enable, ceilings
+     - B + 1, cell 0
+     - B′, the status word counts (cell 47 at B′ − 1)
+   * - decoders
+     - lane_enable, weights
+     - B + 2, cell 0
+     - B′, cell 47
+   * - pileup quiet copies
+     - weights
+     - B + 3, cell 0
+     - B′ + 1, cell 47, from the extra register
+   * - seed finder
+     - seed_threshold
+     - after B + 7
+     - well before B′
+   * - pileup density
+     - pileup factors
+     - after the status of event n − 1 at B + 2
+     - about B′ − 2 when the history claim does not wait
+   * - engines
+     - result words of event n − 1
+     - after win_start of event n − 1
+     - about B + 70
+
+The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1 and used by the engines in the period of event T + 1, so they have a whole period of margin.
+
+The strobe leads by exactly the two cycles that the register in cfg_sync and the copies add, so the event at which a change takes effect is the one named above. An apply word for event T must be taken at the latest in the cycle in which the reader issues cell 0 of event T internally, B − 2. While the reader is not aligned the strobe is the free-running 90-cycle tick. The tick can also fall in the cycle between the rise of the aligned flag and the first aligned boundary, which is harmless because no event is read before that boundary.
 
 Tags repeat every 16 events, so the host must write the apply after event T − 16 has started and early enough for the apply word to reach clk_proc before event T starts. The tag of each event is taken from the reader's status word, so an apply that arrives in the first two events after alignment waits for the next event with its tag.
 
@@ -770,7 +813,7 @@ Protection of the staging set
 
 A staged word is held in two copies, each with an even parity bit over the word. The swap takes the first copy whose parity holds, so a single upset in the staging set is masked. The staging set is reset to the defaults together with the shadow, and a word that is not being changed holds the shadow's value, so each swap step loads every word of its step from the staging set. When both copies of any staged word fail, the swap is aborted before any word is swapped. The retry bit crosses to clk_ctrl an event ahead of the acknowledge of the apply word, the control side then sweeps the whole set from the RAM into the staging set again, and the swap takes place at the first event with tag t after the sweep (32 to 48 events later). The control state, the swap plan and the shadow are triplicated.
 
-The word enables of the shadow start at registers. Whether the armed swap may be made at the next boundary is registered from the next state into a triplicated plan register, so the event at which a set is applied is the same as if it were decided in the boundary cycle itself. The parity verdicts reach the plan through one register per group of eight words, so the abort sees the staging set as it was two clk_proc cycles before the boundary. A single staging upset is counted once, two cycles after it happens. A second upset in the same group of eight words is not counted while the first one is still in the staging set.
+The word enables of the shadow start at registers. Whether the armed swap may be made at the next boundary is registered from the next state into a triplicated plan register, so the event at which a set is applied is the same as if it were decided in the boundary cycle itself. The first aligned boundary follows the rise of the registered aligned flag by one cycle, before the plan can see it, so the plan keeps a second bit for a swap that only waits for a tag, and the aligned flag of the boundary cycle decides whether that swap may go. The parity verdicts reach the plan through one register per group of eight words, so the abort sees the staging set as it was two clk_proc cycles before the boundary. A single staging upset is counted once, two cycles after it happens. A second upset in the same group of eight words is not counted while the first one is still in the staging set.
 
 The configuration has 752 bits in 67 words. A triplicated staging set would match the shadow's 3 × 752 = 2,256 flip-flops and voters. Parity alone would need 752 + 67 = 819 flip-flops, but an upset of a result word between the two swap steps could then be detected and not undone, because the cell words are already in the shadow. We chose two copies with parity, 2 × 819 = 1,638 flip-flops and no voters, which mask that upset too. The second copy is stored inverted, because synthesis otherwise merged the two copies into one. Synthesized alone with the project's synthesis script, cfg_sync grew from 2,625 LUT4-equivalent and 2,493 flip-flops (commit cc12a89) to 4,615 LUT4-equivalent and 4,404 flip-flops (commit ce0d620). Without per-word pending flags and with one triplicated shadow register per swap step it takes 4,312 LUT4-equivalent and 4,162 flip-flops (commit 47e3f94). A triplicated staging set was not synthesized for comparison.
 
