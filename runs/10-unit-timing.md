@@ -175,3 +175,73 @@ Each shadow bit needs its voter, a load that picks between the old value and the
 - host_block clk_eth_rx misses on seed 4 of 4c678c4 (164.5 MHz) and on seed 2 of fcb3452 (153.8 MHz). The first runs from the voted commit pointer through its compare with the commit target and the increment back into the commit pointer (6.08 ns), the second is the ring write enable above. Neither was changed.
 - host_protocol alone meets 167 MHz on seeds 1 and 3 only. A registered, triplicated `done == count` flag for the ACCESS decision would take the seed 2 and 4 path off, since `bus_done` comes at least a clock after the request, and was not tried.
 - cfg_sync was not compared with a triplicated staging set, and the remaining exposure (two upsets in one word between the steps, or within the two clocks before the first step) is flagged but not undone.
+
+## Configuration and event-boundary nets
+
+A static placement of the whole design (nextpnr static placer, seed 1, netlist of e4f946f) spread the units over the die and estimated 18 to 28 ns against 11.1 ns on clk_proc paths that run on unregistered nets between units, each of which meets 120 MHz alone. That placement was not repeated after the change below.
+
+- The deskew reader's voted state through `st_aligned` and the event boundary (formed in tau_core from `st_aligned`, `rd_issue`, `rd_idx` and the tick) into cfg_sync's next state and plan (`proc_next`, `plan`) and on into the load enables of `result_shadow`, `cell_shadow`, `plan_reg` and `proc_state_reg`. The reader sits near the bottom of the die and cfg_sync near the top.
+- The voted shadow (`cfg_proc`, `cfg` in tau_core) into the region multiplexers and enables of engine_array (`info_calib`, `info_emf_*`, `info_et_min`, `info_iso_max`, `ring_cells` and the `core_sum` enable), the seed finder (`sorted_first`, `sorted_second`), the decoders and the pileup factors.
+
+### Change
+
+- The boundary strobe is formed two cycles before cell 0 of an event leaves the reader: at the issue of cell 47 of the event before, which the read schedule puts exactly two cycles ahead (read phase 88 of 90), or in the first aligned cycle for the first event. While not aligned it is still the 90-cycle tick. A simulation check in tau_core stops the run if an aligned strobe is not followed two cycles later by `rd_issue` with `rd_idx` 0.
+- cfg_sync registers the strobe with the reader's status, tag and aligned flag in one triplicated register (`reader_reg`) and swaps one cycle later, so nothing of the reader reaches the plan or the shadow enables in the same cycle.
+- tau_core gives every unit its own copy of the shadow, reloaded every cycle: plain registers for the decoders, seed finder, pileup factors, engines and formatter, and triplicated ones for the lane array (enables and ceilings, also used for the bad-event count) and the pileup (enables and weights), whose fields reach the pileup history. Synthesis keeps only the fields each unit uses. The decoders' enables are stored inverted, because Yosys otherwise merged them with the formatter's copy.
+- The plan gets a second bit, `armed`. The first aligned boundary comes one cycle after the registered aligned flag rises, before the plan can see it, so a swap that only waits for a tag is released by the aligned flag of the boundary cycle.
+
+### Boundary analysis
+
+From the RTL, with B the cycle in which the reader issues cell 0 of event n (`rd_issue`, `rd_idx` 0) and B′ = B + 90:
+
+| Unit | Words | First use | Last use |
+|---|---|---|---|
+| reader, quiet entry and ECC counts | lane_enable, ceilings | B + 1 | B′ (status word counts) |
+| decoders | lane_enable, weights | B + 2 | B′ (cell 47) |
+| pileup quiet copies | weights | B + 3 | B′ + 1 (cell 47) |
+| seed finder | seed_threshold | after B + 7 | before B′ |
+| pileup density | pileup factors | after B + 2 | about B′ − 2 if the history claim does not wait |
+| engines | result words of event n − 1 | after win_start | about B + 70 |
+
+Before the change the shadow changed at B + 1, which is where the copies now change, so the named event is unchanged. The reader's first use and the decoders' last use leave no slack at all. The quiet copies take a cell's weight two cycles after the reader has passed it, so cell 47 of event T − 1 met the first cycle of the new set. On e4f946f a weight change therefore already reached that cell's quiet sum, against the rule that every event uses one set. The pileup's weights now pass one more triplicated register. The lane_enable exception of the specification (bad-lane flag, pileup push and ECC flag of event T − 1) is unchanged. The only timing that moves is the latest cycle in which an apply word can be taken for event T, now B − 2 instead of B − 1.
+
+### Figures
+
+cfg_sync was timed alone again with `make ooc UNITS=cfg_sync SEEDS="1 2 3 4" JOBS=1` (`ooc: 2 clocks met, 0 missed or not run`).
+
+| Unit | Clock | Target (MHz) | 4c678c4, seeds 1 to 4 | 9f734e4, seeds 1 to 4 |
+|---|---|---|---|---|
+| cfg_sync | clk_proc | 120 | 144.4 / 145.7 / 152.5 / 151.6 | 132.7 / 128.0 / 144.3 / 143.6 |
+| cfg_sync | clk_ctrl | 53.3 | 218.2 / 214.1 / 199.2 / 204.6 | 207.3 / 198.2 / 217.2 / 208.6 |
+
+The registered aligned flag now enters the swap decision, and on seed 2 the worst path runs from `reader_reg` through its voter and four LUTs into the load of a result word in `result_shadow` (7.82 ns, 6.16 ns of it routing). cfg_sync alone synthesizes to 4,332 LUT4-equivalent and 4,187 flip-flops, against 4,312 and 4,162 on 47e3f94.
+
+`make synth` on the sources of 9f734e4 in the worktree's own build folder, against the same command on an exported copy of e4f946f:
+
+| | e4f946f | 9f734e4 |
+|---|---|---|
+| LUT4 | 56,675 | 57,137 |
+| CCU2C | 5,299 | 5,268 |
+| LUT4-equivalent (LUT4 + 2 × CCU2C) | 67,273 | 67,673 |
+| flip-flops | 60,274 | 61,562 |
+| protected registers, bits (`make tmr-check`) | 204, 5,323 | 209, 5,496 |
+| flip-flops in kept copies | 15,969 | 16,488 |
+
+The 1,288 added flip-flops are 764 in plain copies (engines 392, pileup factors 256, decoders 72, formatter 32, seed finder 12), 519 in the triplicated reader register, aligned flag, lane, pileup and weight copies and the plan bit, and 5 upset flags. `make tmr-check` reports 0 problems. The LUT4-equivalent grows by 400, mostly the voters of the 173 new protected bits and their parity flags.
+
+### Checks
+
+- `tb/unit/config`: 52 passed, 0 failed. The boundary input now comes two cycles before the event's first cell, as in tau_core, and cfg_out is sampled in the cycle before the units' copies use it. New checks are that a valid cfg_out never changes inside an event (only from its phase 89 to phase 0), the apply take timed by the request synchronizer a clock ahead, and a named apply armed while not aligned with the aligned flag rising in the boundary cycle. `make selfcheck` catches all seven planted faults, the new `early` fault (the swap taken from the boundary input before its register) among them. Two hand-made cfg_sync variants also fail the bench: the swap one clock late (32 passed, 20 failed) and one clock early (45 passed, 7 failed). A variant that takes the aligned flag at plan time fails the new alignment check only, applying at the first aligned event instead of the named one.
+- The mid-run change of the top-level testbench now uses `tests/cases/config_change_boundary` (`gen --config-change 14 --change-ceilings`, 8 objects, seed 3). It adds lower quiet ceilings and a higher EM3 weight to the cuts and pileup factors. The seed and event were chosen with a model variant that is not committed. Giving cell 0 of event 14 the old ceilings and enables (a swap one cycle late) changes the output words of event 25, giving cell 47 of event 13 the new weights in the decoders and the quiet sums (one cycle early) changes events 13 and 19, and the new weight in cell 47's quiet sum alone, which is what e4f946f does, changes event 19.
+- Top-level testbench, built from the sources of 5ab2f6c (the RTL of 9f734e4 and the new case) with `make -C tb/top build JOBS=3` into the worktree's build folder and run with `make -C tb/top ci`: main shards 11 passed, 0 failed, 8 passed, 0 failed and 14 passed, 0 failed (config_change, the proc reset and the clock loss among them), and the CLKDIVF phase 1 shard 9 passed, 0 failed, 42 passed, 0 failed in all. The latency stayed at 1,200.78 bit periods on both sides. The tau_core boundary check did not fire in any shard. Three more builds were made from earlier states of this branch, which differ from the final sources only in how the decoders' enable copy is stored and how the reset values are spelled, and run with `+test=ci +only=config_change`. With the two hand-made cfg_sync variants, config_change fails one clock late at event 25 (`event 25 output 1: tag 9 words 4e2 86f b53 b04 ..., expected ... 4e2 870 a54 b08 ...`) and one clock early at events 13 and 19. With the pileup weights through one register only (the weight timing of e4f946f) it fails at event 19 alone (`event 19 output 0: ... 839 ..., expected ... b3a ...`), so the new case also shows the weight fault that the extra stage removes. The build with both weight registers passed (6 passed, 0 failed).
+- `tb/unit/host` 145 passed, 0 failed, the four-state run (`make -C tb/fourstate`) 2 passed and its module compile 65 passed, the model tests 48 passed, and lint of cfg_sync and tau_core is clean.
+
+### Not met or not run
+
+- The whole-design placement was not repeated, so the new figures of the paths above are not known. The copies are placed by nextpnr with no constraint, and a copy placed near the shadow instead of near its unit would leave the long net after the register.
+- Yosys merges plain registers with the same input, so the copies must differ in their input to stay apart. The decoders' enables are stored inverted for that reason. Nothing checks that a later change does not merge two copies again.
+- cfg_sync on its own lost margin (128.0 MHz on seed 2 against 145.7 before). host_block and the whole design were not timed again.
+- The pileup factors are read until about two cycles before the next boundary, counted from the RTL when the history claim does not wait for a table access. A longer wait would let the next event's factors reach the density of the event in flight. This margin predates the change and was not checked in simulation.
+- The lane_enable exception of the specification stays. A late copy of lane_enable for the status uses would remove it and was not built.
+- The upset campaigns were not run. The five new triplicated registers (173 bits) are found by the campaign's scan, and the plain copies are not among its datapath flips.
+- The choice of seed and change event rests on a model variant that is not committed, and the named event of a one-cycle-late swap shows only through the pileup median of event 25, eleven events after the change.
