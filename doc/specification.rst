@@ -792,7 +792,7 @@ The table gives, for each reader of the cell words, the cycles in which it uses 
 
 The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1 and used by the engines in the period of event T + 1, so they have a whole period of margin.
 
-The strobe leads by exactly the two cycles that the register in cfg_sync and the copies add, so the event at which a change takes effect is the one named above. An apply word for event T must be taken at the latest in the cycle in which the reader issues cell 0 of event T internally, B − 2. While the reader is not aligned the strobe is the free-running 90-cycle tick. The tick can also fall in the cycle between the rise of the aligned flag and the first aligned boundary, which is harmless because no event is read before that boundary.
+The strobe comes ahead by exactly the two cycles that the register in cfg_sync and the copies add, so the event at which a change takes effect is the one named above. An apply word for event T must be taken at the latest in the cycle in which the reader issues cell 0 of event T internally, B − 2. While the reader is not aligned the strobe is the free-running 90-cycle tick. The tick can also fall in the cycle between the rise of the aligned flag and the first aligned boundary, which is harmless because no event is read before that boundary.
 
 Tags repeat every 16 events, so the host must write the apply after event T − 16 has started and early enough for the apply word to reach clk_proc before event T starts. The tag of each event is taken from the reader's status word, so an apply that arrives in the first two events after alignment waits for the next event with its tag.
 
