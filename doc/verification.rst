@@ -189,7 +189,7 @@ A name of a pair selects both tests of the pair (spy and counters, lane_late_joi
      - during the loss a control register answers unavailable and the monitor status and clock-loss counter answer OK, aligned output within 1 ms of the return, sampled configuration and counters unchanged, the loss counted once, and a replay exact at the same latency as before the loss
      - run (stand-in), fails on the design
 
-The main run ends with one more test on its own case, ``tests/cases/config_change``, given by ``+change_case``.
+The main run ends with one more test on its own case, ``tests/cases/config_change_boundary``, given by ``+change_case``.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +199,9 @@ The main run ends with one more test on its own case, ``tests/cases/config_chang
      - Checks and pass criterion
      - Status
    * - config_change
-     - the case's configuration where it differs from the one loaded, a hold, the 48 writes of ``changes.txt`` (cuts and pileup factors), then the 32 case events after 18 zero frames, with the apply for event 20 written ten input frames ahead
-     - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 20, and every frame of every event equal to the model, which switches the whole set at event 20
-     - passed on the design (RTL of 09c66f1, 13 passed in the main run and 7 in the clock-loss run), and seen to fail with an ``expected.txt`` made for event 21 (event 20, output 1 differs)
+     - the case's configuration where it differs from the one loaded, a hold, the 51 writes of ``changes.txt`` (cuts, pileup factors, both quiet ceilings and the EM3 weight), then the 32 case events after 18 zero frames, with the apply for event 14 written ten input frames ahead
+     - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 14, and every frame of every event equal to the model, which switches the whole set at event 14
+     - passed on the design (RTL of 9f734e4, 14 passed in its main shard), and seen to fail with the swap one clock late (event 25 differs) or one clock early (events 13 and 19 differ), run record 10
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 
