@@ -201,7 +201,7 @@ The main run ends with one more test on its own case, ``tests/cases/config_chang
    * - config_change
      - the case's configuration where it differs from the one loaded, a hold, the 51 writes of ``changes.txt`` (cuts, pileup factors, both quiet ceilings and the EM3 weight), then the 32 case events after 18 zero frames, with the apply for event 14 written ten input frames ahead
      - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 14, and every frame of every event equal to the model, which switches the whole set at event 14
-     - passed on the design (RTL of 9f734e4, 14 passed in its main shard), and seen to fail with the swap one clock late (event 25 differs) or one clock early (events 13 and 19 differ), run record 10
+     - passed on the design (RTL of 9f734e4, 14 passed in its main shard), and seen to fail with the swap one clock late (event 25 differs) or one clock early (events 13 and 19 differ), see the run record on unit timing out of context
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 
