@@ -212,10 +212,21 @@ module pileup
     );
   end
 
-  assign mt_ack       = |table_ack;
-  assign mt_rdata     = table_rdata[mt_table];
-  assign mt_corrected = table_corrected[mt_table];
-  assign mt_uncorr    = table_uncorr[mt_table];
+  // Only the addressed table acknowledges, so its reply is picked by its own
+  // acknowledge and the reply path never goes back through mt_addr.
+  always_comb begin
+    mt_rdata     = '0;
+    mt_corrected = 1'b0;
+    mt_uncorr    = 1'b0;
+    for (int t = 0; t < 4; t++)
+      if (table_ack[t]) begin
+        mt_rdata     |= table_rdata[t];
+        mt_corrected |= table_corrected[t];
+        mt_uncorr    |= table_uncorr[t];
+      end
+  end
+
+  assign mt_ack = |table_ack;
 
   // MEDIANS
   // Read data arrive three cycles after the read, and the median one cycle later.
