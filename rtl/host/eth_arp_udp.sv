@@ -291,7 +291,13 @@ module eth_arp_udp
 
   // The reset state is HEADER at index 0, ready for the first byte. The next state holds every
   // field it does not change, so the register reloads every clock.
-  localparam rx_state_t RX_RESET = '{mode: HEADER, open: 1'b1, default: '0};
+  function automatic rx_state_t rx_reset();
+    rx_reset      = '0;
+    rx_reset.mode = HEADER;
+    rx_reset.open = 1'b1;
+  endfunction
+
+  localparam rx_state_t RX_RESET = rx_reset();
 
   tmr_reg #(.W($bits(rx_state_t)), .RESET(RX_RESET)) rx_state_reg (
     .clk, .rst, .en(1'b1), .d(rx_next), .q(rx), .mismatch(rx_mismatch)

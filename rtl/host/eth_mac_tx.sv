@@ -69,7 +69,8 @@ module eth_mac_tx
         next.count = state.count + 11'd1;
         if (data_full) next.full_size = 1'b1;
         if (tx_last) begin
-          next.mode = state.full_size ? FCS : PAD;
+          if (state.full_size) next.mode = FCS;
+          else                 next.mode = PAD;
           next.data = 1'b0;
         end
         if (tx_last && state.full_size) next.count = '0;
