@@ -67,7 +67,7 @@ The clk_bc pin reaches only the upper-left PLL directly. That PLL is the left la
 Resets
 ------
 
-Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. Reset paths are not timed (``BLOCK RESETPATHS``), because every reset is released synchronously in its own domain. Crossings between clock domains are not timed either (``BLOCK ASYNCPATHS``), and their bounds are checked from the routed delays against the crossing list.
+Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. The constraints carry ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, but nextpnr reads neither, so it times every reset release and every crossing. A release is launched in its own domain, so its path to the LSR pins is a real one-cycle path and counts against its clock (in runs/16 both lane clocks end on one). Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
 
 I/O cells
 ---------
@@ -156,7 +156,7 @@ The top-level model is built with 10 compile jobs (``JOBS=10`` on ``sim-build``)
 
 tb_top's main initial block, with every task inlined, is one function of about 15 MB of C++. In the build of a628bd1 at ``-j 6`` (load average 13 to 34) gcc spent 21 minutes at the default ``-Os`` on the compile group that holds it, against about 4 minutes for each of the other groups. ``tb/top/Makefile`` therefore verilates without building, takes that file out of its group and compiles it at ``-O0`` (63 s alone), then builds the rest as generated. The block spends its time waiting on the pins, so its code speed matters little. Only a file that holds nothing but a tb_top initial block is moved, and otherwise the model is built as generated.
 
-``sim-build`` builds the top-level model once. ``sim`` then runs the top-level sequences as four shards of that binary, described in the verification plan, and the longest shard sets the length of the target. ``upset`` runs the short upset draw (three runs of the same binary) beside the shards, as soon as the model and the netlist of ``synth`` exist. Both wait for the build, because two makes building one model at once would write the same object folder.
+``sim-build`` builds the top-level model once. ``sim`` then runs the top-level sequences as five shards of that binary, described in the verification plan, and the longest shard sets the length of the target. ``upset`` runs the short upset draw (three runs of the same binary) beside the shards, as soon as the model and the netlist of ``synth`` exist. Both wait for the build, because two makes building one model at once would write the same object folder.
 
 Measured times
 ~~~~~~~~~~~~~~
@@ -220,6 +220,8 @@ We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commi
      - passed, 3 caught
 
 The longest path is ``sim-build`` and ``sim`` (996 s), then ``unit`` and ``planted`` (1,069 s). The first clean-clone run of the shards, on 4335732 at a load average of 15 to 38, took 1,720 s, and before the shards and the ``-O0`` main block the model build alone took 1,487 s and the main run 1,670 s (a628bd1, targets run one at a time).
+
+A clean-clone run of 58e8772 beside six whole-design nextpnr runs, at a load average of 33 at the start and 7 at the end, took 2,410 s and passed all 14 targets. The mid-run configuration change now runs in a shard of its own and takes 1,818 s of it, because its case loads about 1,550 gain words that differ from the smoke case before the change (README, known issues). The run of 17be78c before it took 3,044 s with that test in the reset shard (2,273 s) and failed only the four-state run, on two Ethernet lines that Icarus does not elaborate.
 
 Multiboot flash image
 ---------------------

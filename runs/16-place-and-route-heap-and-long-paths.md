@@ -41,6 +41,20 @@ clk_eth      8.86 ns (3.00 logic,  5.86 routing)  core.host.frames.ip_length -> 
 
 The picture (`flow/placement_picture.py` on the routed text configuration) fills the logic rows evenly, as in runs/14.
 
+## Routing of the four seeds
+
+Arcs left in router1's queue over time:
+
+| Time (s) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 1,600 | 147,174 | 137,126 | 88,633 | 92,926 |
+| 3,700 | 99,951 | 105,318 | 27,434 | 60,670 |
+| 5,600 | 82,344 | 85,975 | 442 (routed at 5,640) | 46,047 |
+| 9,300 | 58,181 (stopped) | 67,188 (stopped) | | 26,115 |
+| 11,293 | | | | 25,124 (stopped) |
+
+Seeds 1 and 2 were stopped after about 9,300 and 9,500 s to free the machine for the next netlist, because at their rate neither could finish within the session. Seed 4 stalled between 25,000 and 26,000 arcs for the last 2,000 s and was stopped after 11,293 s. Only seed 3 gives routed figures, so no clock has a spread over seeds.
+
 ## Heap placer without an attempt limit
 
 runs/14 reported that the heap placer cannot legalize the design. Its error names an attempt limit (`after 10001 attempts ... Use --placer-heap-cell-placement-timeout to change the number of attempts`), not a full device, so seeds 1 and 2 ran again with `--placer heap --placer-heap-cell-placement-timeout 0` on the same netlist, and seed 1 a third time with router2. The analytical placer then legalized the design in 11 to 20 iterations, and the annealer refined it.
@@ -90,3 +104,54 @@ Every unit on these paths meets 120 MHz alone (runs/10), so the paths only appea
 - **Deskew reader.** The reader serves the deskew blocks of both sides, and its voted state drives the reference-frame selection, the lane-bad register and the error counts across the width of the die.
 
 The first three are being changed at their cause: each table unit takes the request into a triplicated register of its own and registers its reply, and the configuration and the event-boundary nets get a register near their consumers. The netlist of this run has none of these changes.
+
+## The netlist after the fixes
+
+The netlist of 17be78c has the maintenance bus and the configuration and event-boundary nets registered at their consumers, the lane, transmitter and Ethernet timing changes and the kept synchronizers (runs/10): 70,029 LUT4-equivalent (83.7 %) and 63,842 flip-flops (76.3 %), against 68,289 and 60,274 for e4f946f. It was placed and routed on seeds 1 to 6 side by side (`make pnr SEED=n SYNTH=build/synth-17be PNR=build/pnr-s17-seedn`), on a machine that also ran two clean-clone CI runs.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|
+| clk_proc | 90 | 54.7 | 56.0 | 58.3 | 58.3 | 57.1 | 56.2 |
+| clk_lane_l | 150 | 96.5 | 94.4 | 89.7 | 63.8 | 101.5 | 82.7 |
+| clk_lane_r | 150 | 85.8 | 90.2 | 80.3 | 84.5 | 87.7 | 75.4 |
+| clk_eth | 125 | 127.3 | 90.7 | 70.1 | 75.3 | 122.5 | 88.5 |
+| clk_eth_rx | 125 | 185.6 | 134.5 | 190.0 | 106.9 | 192.2 | 134.5 |
+| clk_ctrl | 40 | 53.9 | 66.5 | 46.6 | 48.8 | 63.9 | 52.5 |
+| clk_mon | 62 | 154.2 | 152.6 | 114.6 | 134.2 | 140.3 | 109.0 |
+| wire length | | 851,609 | 795,022 | 824,161 | 863,910 | 816,233 | 777,741 |
+
+These are placement estimates. The clk_proc estimate rose from 36.6 to 43.1 MHz to 54.7 to 58.3 MHz, while the wire length grew by about 15 % and router1 starts with 331,660 arcs instead of 320,886.
+
+`flow/placed_paths.py` on the seed 3 placement (written out with `--no-route --write`) no longer finds the maintenance bus or the event boundary among the longest clk_proc paths. They now run from the grid's window stream into the engine array's per-seed region registers, where the seed's region selects its calibration, cuts and densities from the configuration copy in the part-0 cycle:
+
+```
+   22.69   core.grid > core.engines, core.engines.info_et_min...DI
+   22.24   core.grid > core.engines, core.engines.info_calib...DI
+   21.35   core.engines, core.engines.engine[7].unit.pileup...M
+   20.66   core.lanes, core.lanes.reader.g_frame_sync[1].frame_sync_bit.meta...DI
+   20.28   core.gains, core.gains.g_table[4].ram.block.ram.ADB9
+```
+
+Taking the region a cycle earlier, from the seed list that the array keeps from win_start, would take this path off. It was not tried.
+
+## Unit areas on 17be78c
+
+Each unit of the requirements' table synthesized alone (`python3 flow/unit_area.py --build build/area_17be --jobs 2 <every file of rtl/, packages first>`), LUT4-equivalent counting a carry cell as two LUT4:
+
+| Unit | Estimate | Synthesized alone | Ratio | FF | EBR | MULT |
+|---|---|---|---|---|---|---|
+| Lane receiver, alignment, CRC, deskew | 13,440 | 19,877 | 1.48 | 18,000 | 0 | 0 |
+| Code decode, gain and weight | 9,600 | 4,213 | 0.44 | 5,636 | 16 | 64 |
+| Grid store with SECDED | 5,000 | 6,689 | 1.34 | 5,276 | 64 | 0 |
+| Seed finder | 3,500 | 4,715 | 1.35 | 2,850 | 0 | 0 |
+| Candidate engine (8) | 13,600 | 10,127 | 0.74 | 11,167 | 0 | 48 |
+| Pileup medians | 2,500 | 5,522 | 2.21 | 4,169 | 4 | 8 |
+| Output formatter and transmitters | 2,000 | 3,003 | 1.50 | 2,536 | 4 | 0 |
+| Host bus, Ethernet, spy, scrub, voting | 5,000 | 15,808 | 3.16 | 13,160 | 30 | 0 |
+
+Against e4f946f (same command) the lane row grew by 627 (the receivers' early word tests), the pileup by 320 (each history arbiter's triplicated maintenance request) and the host row by 144, and the decode row fell by 145 (the gain tables' address map by table). The causes of the rows above one and a half times their estimate are those of runs/12, plus:
+
+- **Pileup (2.21).** The four history arbiters now hold a triplicated copy of the maintenance request each.
+- **Output formatter and transmitters (1.50, 3,003 against 2,000).** Each of the eight output lanes assembles its 108-bit frame in fabric registers and checks its own words, each side keeps a triplicated frame state, and the whole-frame gating of runs/15 added the flags that keep a lane off the line around releases and phase loads.
+
+One engine alone is unchanged at 542 LUT4-equivalent, 668 flip-flops and 6 MULT18X18D.
