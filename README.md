@@ -31,7 +31,7 @@ Whole-design synthesis figures come from commit 17be78c (`make synth`), routed f
 
 | Item | State | Figure, run |
 |---|---|---|
-| Bit-exact model, generator, vector cases | met | model tests 46 passed on 8ab0af6 |
+| Bit-exact model, generator, vector cases | met | model tests 48 passed in the CI run of 58e8772 |
 | Top-level testbench against the model | met | 47 passed, 0 failed in the five shards of the CI run of 58e8772 (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases and a mid-run configuration change |
 | Latency identical for every event, under 3 µs | met in simulation | 1,200.78 bit periods (2.0013 µs) on both sides, spread 1 ps, across resets and a clock loss (CI run of 58e8772) |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
