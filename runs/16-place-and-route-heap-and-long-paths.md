@@ -1,6 +1,6 @@
-# Place and route of e4f9 and the long paths between units
+# Place and route of e4f946f and the long paths between units
 
-The netlist of e4f9 (`make synth`: 68,289 LUT4-equivalent, 60,274 flip-flops, 150 DP16KD, 120 MULT18X18D; 71,878 TRELLIS_COMB, 85 %, and 60,274 TRELLIS_FF, 72 %, after packing) was placed and routed on seeds 1 to 4 with the committed options, side by side:
+The netlist of e4f946f (`make synth`: 68,289 LUT4-equivalent, 60,274 flip-flops, 150 DP16KD, 120 MULT18X18D; 71,878 TRELLIS_COMB, 86 %, and 60,274 TRELLIS_FF, 72 %, after packing) was placed and routed on seeds 1 to 4 with the committed options, side by side:
 
 ```
 make pnr SEED=n SYNTH=build/synth-e4f9 PNR=build/pnr-s16-seedn
@@ -103,7 +103,7 @@ Every unit on these paths meets 120 MHz alone (runs/10), so the paths only appea
 - **Configuration into the datapath.** The voted shadow reaches the engine array's region multiplexers and enables, the seed finder and the decoders without a register on the way.
 - **Deskew reader.** The reader serves the deskew blocks of both sides, and its voted state drives the reference-frame selection, the lane-bad register and the error counts across the width of the die.
 
-The first three are being changed at their cause: each table unit takes the request into a triplicated register of its own and registers its reply, and the configuration and the event-boundary nets get a register near their consumers. The netlist of this run has none of these changes.
+The first three were changed at their cause after this run (runs/10): each table unit takes the request into a triplicated register of its own and registers its reply, and the configuration and the event-boundary nets get a register near their consumers. The routed netlist of e4f946f has none of these changes.
 
 ## The netlist after the fixes
 
