@@ -122,6 +122,15 @@ The netlist of 17be78c has the maintenance bus and the configuration and event-b
 
 These are placement estimates. The clk_proc estimate rose from 36.6 to 43.1 MHz to 54.7 to 58.3 MHz, while the wire length grew by about 15 % and router1 starts with 331,660 arcs instead of 320,886.
 
+Arcs left in router1's queue:
+
+| Time (s) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|
+| 1,600 | 197,937 | 180,129 | 177,364 | 178,622 | 212,884 | 168,203 |
+| 3,700 | 166,488 | 144,977 | 142,328 | 142,387 | 173,683 | 120,715 |
+
+At 3,700 s the best seed had 4.4 times the arcs left of seed 3 of e4f946f. Seeds 1, 2 and 5 were stopped after about 4,000 s to free the machine for the full upset campaign, and seeds 3, 4 and 6 ran on.
+
 `flow/placed_paths.py` on the seed 3 placement (written out with `--no-route --write`) no longer finds the maintenance bus or the event boundary among the longest clk_proc paths. They now run from the grid's window stream into the engine array's per-seed region registers, where the seed's region selects its calibration, cuts and densities from the configuration copy in the part-0 cycle:
 
 ```
