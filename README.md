@@ -42,7 +42,7 @@ Whole-design synthesis figures come from commit 17be78c (`make synth`), routed f
 | Place and route on the device | open | the eight-engine netlist of e4f946f (86 % of the logic cells) routed on seed 3 of four in 5,640 s: clk_proc 47.2 / 90, clk_lane_l 134.9 / 150, clk_lane_r 113.8 / 150, clk_eth 112.9 / 125 MHz, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; seeds 1, 2 and 4 stopped with 58,181, 67,188 and 25,124 arcs left (runs/16). The netlist of 17be78c, with the long paths between units registered, places with clk_proc estimates of 54.7 to 58.3 MHz on six seeds against 36.6 to 43.1 for e4f946f, and none of its six routing runs had finished when this was committed (runs/16) |
 | Every clock crossing bounded in the routed delays | met on e4f946f | 22 clock pairs inside one destination period on the routed seed 3, clk_proc to clk_ctrl 6.95 ns and clk_ctrl to clk_proc 8.70 ns (runs/16); not checked on the netlist of 17be78c |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (213.5 to 220.8 / 200), host_block clk_eth_rx (170.5 to 171.5 / 167), cfg_sync (128.0 to 144.3 / 120), the table units (124.0 to 141.4 / 120), runs/10; open: lane_array lane clocks 176.7 to 190.4 / 200, out_tx seed 4 193.7 / 200, host_block clk_eth 140.1 to 148.1 / 167, engine_array seeds 1 and 3 (93.1 and 125.3 / 120, runs/12) |
-| Upset campaigns | partly met | short draw 46 passed, 0 failed in the CI run of 58e8772; self-check 8 of 8 (0a87018); full campaign on 5e6d880: 164 passed, 1 failed in 5,392 s; the failure, one quiet-sum index flip counted twice, is fixed in pileup (d1b76b0) and its slice passes again, but the full campaign was not rerun (runs/09) |
+| Upset campaigns | met in simulation | full campaign on 58e8772: 183 passed, 0 failed in 6,159 s, every protected flip-flop (18,018), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09); short draw 46 passed, 0 failed in the CI run of 58e8772; self-check 8 of 8 (0a87018) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes (CI run of 58e8772); the netlist smoke test passed on 6c5cbd7 for reset, PLL lock and host access only; coverage not measured |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass in the CI run of 58e8772; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
@@ -69,7 +69,7 @@ Each item is open, with its reason.
 2. **Area above the estimates.** The host row is 15,808 LUT4-equivalent against 5,000 (the processing configuration shadow of 752 bits with its atomic staging, 4,332), the pileup 5,522 against 2,500 (triplicated quiet sums, four protected history tables, each arbiter now with its own triplicated maintenance request), the lane receivers 19,877 against 13,440 (each receiver's word tests now decoded a clock early into voted flags), and the output row 3,003 against 2,000 (each of the eight output lanes assembles its 108-bit frame in fabric registers beside its own SECDED check, and each side keeps a triplicated frame state). The whole design is 83.7 % of the LUTs and 76.3 % of the flip-flops on 17be78c, up from 81.6 % and 72.1 % on e4f946f, because of the timing and protection changes of runs/10.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array reaches 176.7 to 190.4 MHz on the lane clocks against 200 (the deskew EBR's port A has no output register in front of the receiver's map flags, and adding one changes the receive lag), out_tx misses on seed 4 (193.7), host_block clk_eth reaches 140.1 to 148.1 against 167 (the Gray-to-binary chain of the clock-loss count, the bridge's state and the protocol's mode decode), and engine_array misses 120 MHz on two seeds of four (a density register through a pileup MULT18X18D placed far from it, runs/12). gain_tables keeps only 3 to 6 % above 120 MHz.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
-5. **Upset campaigns.** The full campaign was not rerun after the quiet-count fix (d1b76b0), the kept synchronizers, the maintenance-bus registers and the per-unit configuration copies, so the 45 protected registers added since 5e6d880 have been upset only by the short draw. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The datapath draw changes 1 event in 20 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
+5. **Upset campaigns.** The full campaign passes on 58e8772 (runs/09), but the flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped, and neither are the plain registers of item 19. The datapath draw changes 24 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (7 seen in the lane unit test). The tap cannot be triplicated or read back.

@@ -333,3 +333,22 @@ Both pass the target. Seed 1 lost 10.7 MHz, and the critical path of that seed w
 - The whole design was not synthesized with the fix, so the netlist count is that of 5e6d880. The fix adds no triplicated register.
 - `quiet_seen` is not flipped by the campaign.
 - The side flag, class pipeline and band sums of each quiet-sum copy are still not flipped (see Open above). An index flip that makes a cell the last one, or the last cell another, toggles the side flag of its copy an extra time or not at all. From a reading of `pileup_quiet_copy`, each copy reads its own side and every band restarts in the next event, so such a flip should spoil that copy's sums of one event only. No flip of any run here hit those cells, so this was not checked.
+
+## Full campaign on the current design
+
+The full campaign ran again on the RTL of 58e8772 (the quiet-count fix, the kept synchronizers, the maintenance-bus registers and the per-unit configuration copies), counting against the netlist of 17be78c (249 protected registers, 6,006 bits), all seven runs side by side beside three nextpnr runs:
+
+```
+make -C tb/upset full PARALLEL=7 NETLIST=$PWD/build/synth/tau_top.json
+```
+
+| Check, per slice | Slices 0 to 5 |
+|---|---|
+| protected flip-flops upset, counted exactly once | 3,003 of each slice's list, all (18,018 in all) |
+| table words upset | 3,072 of 3,072 |
+| quiet-sum copy flips counted at most once, one event each | 179 or 180 of each, 0 twice |
+| index flips on valid cells counted once, one event each | 12 of 12 in every slice |
+| scrub corrected for 40 gain words ahead of the scrubber | 40 (host) and 40 (clk_proc) |
+| campaign checks | 27 passed, 0 failed in each slice |
+
+The datapath run made 800 flips (402 into SECDED words, 398 into flip-flops) and passed its three checks inside the simulation. The comparison of its output stream with that of slice 0 (95,388 frames each) found 24 changed events for 24 of the 800 flips, each in the frame of its own flip, so `datapath only the event in flight` passed. The campaign closed with `183 passed, 0 failed` after 6,159 s of wall time. The slices ran through their flips in about 60 minutes, and the mid-run configuration change that tb_top plays after them took most of the rest (README, known issues).
