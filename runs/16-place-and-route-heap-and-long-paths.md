@@ -128,8 +128,9 @@ Arcs left in router1's queue:
 |---|---|---|---|---|---|---|
 | 1,600 | 197,937 | 180,129 | 177,364 | 178,622 | 212,884 | 168,203 |
 | 3,700 | 166,488 | 144,977 | 142,328 | 142,387 | 173,683 | 120,715 |
+| 11,600 to 11,850 | | | 86,437 | 90,087 | | 54,570 |
 
-At 3,700 s the best seed had 4.4 times the arcs left of seed 3 of e4f946f. Seeds 1, 2 and 5 were stopped after about 4,000 s to free the machine for the full upset campaign, and seeds 3, 4 and 6 ran on.
+At 3,700 s the best seed had 4.4 times the arcs left of seed 3 of e4f946f. Seeds 1, 2 and 5 were stopped after about 4,000 s to free the machine for the full upset campaign. Seeds 3, 4 and 6 ran on beside it and were still routing, none near the end, when this record was last updated, so the netlist of 17be78c has no routed figure.
 
 `flow/placed_paths.py` on the seed 3 placement (written out with `--no-route --write`) no longer finds the maintenance bus or the event boundary among the longest clk_proc paths. They now run from the grid's window stream into the engine array's per-seed region registers, where the seed's region selects its calibration, cuts and densities from the configuration copy in the part-0 cycle:
 
