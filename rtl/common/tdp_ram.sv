@@ -2,7 +2,11 @@
 module tdp_ram #(
   parameter int AW = 10,
   parameter int DW = 18,
-  parameter bit OUTREG_B = 1'b0             // port B read data one more clock late, from the block's own register
+  parameter bit OUTREG_B = 1'b0,            // port B read data one more clock late, from the block's own register
+  // Read only by synthesis, through the attribute on the array.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit COLLISION_FREE = 1'b0       // no read of a row in the clock it is written, so no bypass logic
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic          clk_a,
   input  logic          we_a,
@@ -43,7 +47,7 @@ module tdp_ram #(
 `endif
   // Written from two clocks, as a true dual-port block is.
   /* verilator lint_off MULTIDRIVEN */
-  (* ram_style = "block" *) logic [DW-1:0] mem [0:(1<<AW)-1];
+  (* ram_style = "block", no_rw_check = COLLISION_FREE *) logic [DW-1:0] mem [0:(1<<AW)-1];
   /* verilator lint_on MULTIDRIVEN */
 
   initial for (int i = 0; i < (1 << AW); i++) mem[i] = '0;

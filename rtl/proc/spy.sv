@@ -137,7 +137,7 @@ module spy
     assign cell_row[l] = {cs_uncorr[l], cs_cell[l]};
   end
 
-  tdp_ram #(.AW(6), .DW(13 * N_LANES)) cells (
+  tdp_ram #(.AW(6), .DW(13 * N_LANES), .COLLISION_FREE(1'b1)) cells (
     .clk_a(clk), .we_a(cell_write), .addr_a(cs_idx), .wdata_a(cell_row), .rdata_a(unused_row),
     .clk_b(clk), .we_b(1'b0), .addr_b(cell_index), .wdata_b('0), .rdata_b(read_row)
   );
@@ -259,6 +259,18 @@ module spy
     if (ctrl.choosing) {mt_rdata, mt_bad} <= {word, select.bad};
 
   assign mt_ack = ctrl.replying;
+
+`ifndef SYNTHESIS
+  // The cell buffer has no bypass logic, so a row read in the clock of its capture write is
+  // undefined on the device. The hold-off above keeps such a read from reaching the reply.
+  logic read_collided;
+
+  always_ff @(posedge clk) begin
+    read_collided <= cell_write && cs_idx == cell_index;
+    if (ctrl.reading && select.kind == READ_CELL && read_collided)
+      $error("spy: cell row read in the clock of its capture write");
+  end
+`endif
 
   logic [30:0] unused_wdata;
   assign unused_wdata = mt_wdata[31:1];
