@@ -256,3 +256,34 @@ def test_crossing_check_fails_on_an_unknown_clock_or_no_pair(tmp_path):
     assert run(sys.executable, f"{FLOW}/check_crossings.py", same).returncode == 1
     missing = tmp_path / "missing.json"
     assert run(sys.executable, f"{FLOW}/check_crossings.py", missing).returncode == 1
+
+
+# CONGESTION
+def placed_design(tmp_path):
+    cells = {
+        "core.grid.a": {"attributes": {"NEXTPNR_BEL": "X1/Y0/SLICEA"}},
+        "core.grid.b": {"attributes": {"NEXTPNR_BEL": "X1/Y1/SLICEB"}},
+        "core.spy_unit.c": {"attributes": {"NEXTPNR_BEL": "X0/Y1/SLICEA"}},
+    }
+    path = tmp_path / "placed.json"
+    path.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    return path
+
+
+def test_congestion_shares_overuse_by_unit(tmp_path):
+    (tmp_path / "heat.csv").write_text("0,1,\n6,3,\n")
+    result = run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "heat.csv", placed_design(tmp_path), "--depth", "2")
+    assert result.returncode == 0
+    assert re.search(r"90\.0%\s+2\s+4500\.0\s+core\.grid", result.stdout)
+    assert re.search(r"10\.0%\s+1\s+1000\.0\s+core\.spy_unit", result.stdout)
+
+
+def test_congestion_fails_on_bad_input(tmp_path):
+    design = placed_design(tmp_path)
+    (tmp_path / "text.csv").write_text("0,1,\n6,x,\n")
+    assert run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "text.csv", design).returncode == 1
+    (tmp_path / "zero.csv").write_text("0,0,\n0,0,\n")
+    assert run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "zero.csv", design).returncode == 1
+    (tmp_path / "small.csv").write_text("1,\n")
+    assert run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "small.csv", design).returncode == 1
+    assert run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "missing.csv", design).returncode == 1
