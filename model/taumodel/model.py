@@ -171,7 +171,7 @@ class Model:
             self.hit("stale cells of a bad lane", n)
 
         # decode
-        r.grid = grid_energy(r.cells, cfg.gain, cfg.weight, cfg.lane_enable)
+        r.grid = self.decode(n, r.cells)
         if (~self.enabled).any() and (r.cells[~self.enabled] & 0xFFF != 0).any():
             self.hit("disabled lane", n)
         if ((r.cells & 0x800) != 0)[self.enabled].any():
@@ -217,17 +217,27 @@ class Model:
         r.words = self.output_words(r)
         return r
 
-    def quiet_sums(self, n, cells):
+    def decode(self, n, cells):
+        cfg = self.config
+        return grid_energy(cells, cfg.gain, cfg.weight, cfg.lane_enable)
+
+    # Ceilings, weights and enables per cell index or [lane][index] can be given in place of
+    # the event's own, which is how a change taken a clock off is modelled (skew.py).
+    def quiet_sums(self, n, cells, ceiling=None, weight=None, enabled=None):
         cfg = self.config
         flag = (cells & 0x800) != 0
         code = cells & 0x7FF
-        ceiling = np.where(geo.INDEX_GROUP == geo.GROUP_EM, cfg.ceiling_em, cfg.ceiling_had)
+        if ceiling is None:
+            ceiling = np.where(geo.INDEX_GROUP == geo.GROUP_EM, cfg.ceiling_em, cfg.ceiling_had)
+        if weight is None:
+            weight = np.asarray(cfg.weight, dtype=np.int64)[geo.INDEX_LAYER]
+        if enabled is None:
+            enabled = np.repeat(self.enabled[:, None], geo.N_CELLS, axis=1)
         below = code < ceiling[None, :]
-        quiet = self.enabled[:, None] & ~flag & below
-        if (self.enabled[:, None] & ~flag & ~below).any():
+        quiet = enabled & ~flag & below
+        if (enabled & ~flag & ~below).any():
             self.hit("quiet-ceiling exclusion", n)
         e15 = np.where(quiet, widen(code), 0)
-        weight = np.asarray(cfg.weight, dtype=np.int64)[geo.INDEX_LAYER]
         quiet_sum = np.zeros((geo.N_REGIONS, 2), dtype=np.int64)
         for half in range(2):
             s = e15[16 * half:16 * half + 16].sum(axis=0)
@@ -339,8 +349,8 @@ def read_lanes(path):
     return np.array(present, dtype=bool).reshape(len(events), geo.N_LANES), frames
 
 
-def run_events(config, present, frames, changes=None):
-    model = Model(config)
+def run_events(config, present, frames, changes=None, model=None):
+    model = model or Model(config)
     sync, tags, cells, crc_ok = decode_frames(frames)
     count = frames.shape[0]
     configs = configs_per_event(config, changes or {}, count)

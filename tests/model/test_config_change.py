@@ -7,16 +7,17 @@ from conftest import REPO
 from taumodel.__main__ import main
 from taumodel.config import parse_changes, parse_config
 from taumodel.model import read_lanes, run_events
+from taumodel.skew import differing_events
 from test_cases import body, generator_command
 
 CASE_DIR = os.path.join(REPO, "tests", "cases", "config_change")
 BOUNDARY_DIR = os.path.join(REPO, "tests", "cases", "config_change_boundary")
 
 
-def load():
-    config = parse_config(os.path.join(CASE_DIR, "config.txt"))
-    changes = parse_changes(os.path.join(CASE_DIR, "changes.txt"))
-    present, frames = read_lanes(os.path.join(CASE_DIR, "lanes.txt"))
+def load(case_dir=CASE_DIR):
+    config = parse_config(os.path.join(case_dir, "config.txt"))
+    changes = parse_changes(os.path.join(case_dir, "changes.txt"))
+    present, frames = read_lanes(os.path.join(case_dir, "lanes.txt"))
     return config, changes, present, frames
 
 
@@ -44,6 +45,20 @@ def test_change_applies_whole_at_its_event():
         assert r.words == (old if n < event else new)[n].words, "event %d" % n
     differ = [n for n in range(event, len(changed)) if old[n].words != new[n].words]
     assert len(differ) >= 3, "the change shows in too few events: %s" % differ
+
+
+# The top-level test loads this case over the smoke case, so it must write no table word
+def test_boundary_case_has_the_smoke_tables():
+    smoke = parse_config(os.path.join(REPO, "tests", "cases", "smoke", "config.txt"))
+    config, _, _, _ = load(BOUNDARY_DIR)
+    assert smoke.writes() == config.writes()
+
+
+def test_boundary_case_shows_a_swap_one_clock_off():
+    config, changes, present, frames = load(BOUNDARY_DIR)
+    differ = differing_events(config, present, frames, changes)
+    assert differ[-1], "no event differs with the swap one clock early"
+    assert differ[1], "no event differs with the swap one clock late"
 
 
 def test_lane_enable_change_reaches_the_status_before_it():
