@@ -2,6 +2,7 @@
 """Run the CI checks, each as soon as the checks it waits for have ended, and close with a count of passed and failed checks."""
 
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -38,6 +39,36 @@ WAITS_FOR = {
 VARIABLES = {"sim-build": ["JOBS=10"], "sim": ["JOBS=10"]}
 NICE = {"lint": 10, "flow-test": 10}
 
+# SHARD SUMMARIES
+# Every shard log of these targets must end its run with its own summary line, so a shard
+# that crashed, hung or was never started fails the target even where make returned 0.
+SHARD_LOGS = {"sim": ["make", "-s", "--no-print-directory", "-C", "tb/top", "shard-logs"]}
+SUMMARY = re.compile(r"^[0-9]+ passed, [0-9]+ failed$", re.MULTILINE)
+
+
+def shard_problems(logs, since=0):
+    if not logs:
+        return ["no shard log is named"]
+    problems = []
+    for log in logs:
+        if not os.path.exists(log):
+            problems.append(f"{log}: missing")
+            continue
+        if os.path.getmtime(log) < since:
+            problems.append(f"{log}: left from an earlier run")
+            continue
+        with open(log, errors="replace") as handle:
+            if not SUMMARY.search(handle.read()):
+                problems.append(f"{log}: no summary line")
+    return problems
+
+
+def check_shards(target, since):
+    listed = subprocess.run(SHARD_LOGS[target], stdin=subprocess.DEVNULL, capture_output=True, text=True)
+    if listed.returncode != 0:
+        return [f"shard logs of {target} not listed: {listed.stderr.strip()}"]
+    return shard_problems(listed.stdout.split(), since)
+
 
 def run(target):
     started = time.time()
@@ -47,6 +78,12 @@ def run(target):
     with open(f"build/ci_{target}.log", "w") as log:
         code = subprocess.run(command, stdin=subprocess.DEVNULL, stdout=log,
                               stderr=subprocess.STDOUT).returncode
+        if target in SHARD_LOGS:
+            problems = check_shards(target, started)
+            for problem in problems:
+                log.write(f"ci: {problem}, counted as a failure\n")
+            if problems:
+                code = code or 1
     seconds = time.time() - started
     print(f"=== {target}: {'passed' if code == 0 else 'FAILED'} in {seconds:.0f} s "
           f"(ended at {time.time() - START:.0f} s, load {os.getloadavg()[0]:.1f})", flush=True)

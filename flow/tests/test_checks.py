@@ -256,3 +256,23 @@ def test_crossing_check_fails_on_an_unknown_clock_or_no_pair(tmp_path):
     assert run(sys.executable, f"{FLOW}/check_crossings.py", same).returncode == 1
     missing = tmp_path / "missing.json"
     assert run(sys.executable, f"{FLOW}/check_crossings.py", missing).returncode == 1
+
+
+# SHARD SUMMARIES
+def test_ci_fails_a_shard_without_its_summary(tmp_path):
+    sys.path.insert(0, FLOW)
+    import ci
+    good, bare = tmp_path / "ci_main1.log", tmp_path / "ci_main2.log"
+    good.write_text("latency   passed (1200.78)\n11 passed, 0 failed\nexit 0\n")
+    bare.write_text("[870000000 ps] case play done\nexit 139\n")
+    assert ci.shard_problems([str(good)]) == []
+    assert ci.shard_problems([str(good), str(bare)]) == [f"{bare}: no summary line"]
+    assert ci.shard_problems([str(tmp_path / "ci_main3.log")]) == [f"{tmp_path / 'ci_main3.log'}: missing"]
+    assert ci.shard_problems([]) == ["no shard log is named"]
+    assert ci.shard_problems([str(good)], since=good.stat().st_mtime + 1) != []
+
+
+def test_ci_lists_every_top_level_shard():
+    result = run("make", "-s", "--no-print-directory", "-C", "tb/top", "shard-logs")
+    logs = result.stdout.split()
+    assert result.returncode == 0 and logs and len(logs) == len(set(logs))

@@ -62,7 +62,7 @@ PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_
 shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(2) > $(1) 2>&1; \
           echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
 
-.PHONY: ci build long selftest badinput lint clean
+.PHONY: ci shard-logs build long selftest badinput lint clean
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/ci_*.log
 	@n=0; \
@@ -78,6 +78,10 @@ ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	 done; \
 	 wait
 	@sh summary.sh -r "$(MAIN_TESTS)" $(MAIN_LOGS) -r "$(PHASE1_TESTS)" $(PHASE1_LOGS)
+
+# flow/ci.py reads this list and fails sim when a log has no summary line
+shard-logs:
+	@echo $(MAIN_LOGS) $(PHASE1_LOGS)
 
 build: $(BUILD)/rtl/Vtb_top
 
