@@ -42,10 +42,11 @@ CLKDIVF ?= clkdivf_phase
 # The main run and the clock-loss run are each cut into shards of the same binary, which run
 # side by side. Every shard does its own power-up, configuration load, alignment and case
 # play (about 870 us), then the tests that its +only names. The control reset reloads the
-# whole configuration, and the mid-run change loads a case whose gain tables differ from the
-# smoke case in about 1,550 words, so these two set the length of the longest shards and run
-# alone, and the others are filled up to about that length. summary.sh fails the run when a test of MAIN_TESTS or
-# PHASE1_TESTS has no result line in any log of its run.
+# whole configuration, so it sets the length of the longest shard and runs alone, and the
+# others are filled up to about that length. The mid-run change case shares the smoke case's
+# tables and writes only its staged words, so it fits beside the lane and proc resets.
+# summary.sh fails the run when a test of MAIN_TESTS or PHASE1_TESTS has no result line in
+# any log of its run.
 MAIN_TESTS    := latency case_files config_load alignment case_outputs spy counters lane_counters \
                  host_traffic reset_eth first_eth reset_lane_left window_lane_left reset_lane_right \
                  window_lane_right reset_proc window_proc first_proc reset_ctrl window_ctrl first_ctrl \
@@ -53,7 +54,7 @@ MAIN_TESTS    := latency case_files config_load alignment case_outputs spy count
 PHASE1_TESTS  := latency case_files config_load alignment case_outputs lane_counters clock_loss \
                  lane_late_join lane_beyond_skew
 MAIN_SHARDS   := spy,lane_counters,host_traffic,reset_eth reset_ctrl \
-                 reset_lane_left,reset_lane_right,reset_proc,clock_loss config_change
+                 reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change
 PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join
 MAIN_LOGS     := $(foreach n,$(shell seq $(words $(MAIN_SHARDS))),$(BUILD)/ci_main$(n).log)
 PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_phase1_$(n).log)
