@@ -156,7 +156,9 @@ The top-level model is built with 10 compile jobs (``JOBS=10`` on ``sim-build``)
 
 tb_top's main initial block, with every task inlined, is one function of about 15 MB of C++. In the build of a628bd1 at ``-j 6`` (load average 13 to 34) gcc spent 21 minutes at the default ``-Os`` on the compile group that holds it, against about 4 minutes for each of the other groups. ``tb/top/Makefile`` therefore verilates without building, takes that file out of its group and compiles it at ``-O0`` (63 s alone), then builds the rest as generated. The block spends its time waiting on the pins, so its code speed matters little. Only a file that holds nothing but a tb_top initial block is moved, and otherwise the model is built as generated.
 
-``sim-build`` builds the top-level model once. ``sim`` then runs the top-level sequences as five shards of that binary, described in the verification plan, and the longest shard sets the length of the target. ``upset`` runs the short upset draw (three runs of the same binary) beside the shards, as soon as the model and the netlist of ``synth`` exist. Both wait for the build, because two makes building one model at once would write the same object folder.
+``sim-build`` builds the top-level model once. ``sim`` then runs the top-level sequences as four shards of that binary, described in the verification plan, and the longest shard sets the length of the target. ``upset`` runs the short upset draw (three runs of the same binary) beside the shards, as soon as the model and the netlist of ``synth`` exist. Both wait for the build, because two makes building one model at once would write the same object folder.
+
+After ``sim`` ends, ``flow/ci.py`` takes the list of shard logs from ``make -C tb/top shard-logs`` and fails the target when a log is missing, is older than the target's start or holds no ``N passed, N failed`` line. ``tb/top/summary.sh`` already fails such a shard inside the target, and the second test keeps the rule in force when that script or the shard list changes.
 
 Measured times
 ~~~~~~~~~~~~~~
@@ -222,6 +224,8 @@ We ran ``env -i PATH=$PATH HOME=$(mktemp -d) .ci/run`` on a clean clone of commi
 The longest path is ``sim-build`` and ``sim`` (996 s), then ``unit`` and ``planted`` (1,069 s). The first clean-clone run of the shards, on 4335732 at a load average of 15 to 38, took 1,720 s, and before the shards and the ``-O0`` main block the model build alone took 1,487 s and the main run 1,670 s (a628bd1, targets run one at a time).
 
 A clean-clone run of 58e8772 beside six whole-design nextpnr runs, at a load average of 33 at the start and 7 at the end, took 2,410 s and passed all 14 targets. The mid-run configuration change now runs in a shard of its own and takes 1,818 s of it, because its case loads about 1,550 gain words that differ from the smoke case before the change (README, known issues). The run of 17be78c before it took 3,044 s with that test in the reset shard (2,273 s) and failed only the four-state run, on two Ethernet lines that Icarus does not elaborate.
+
+The change case now shares the smoke case's tables (model notes), so config_change writes only its staged words. Run alone on the same binary, its shard took 1,447 s (4,486 µs simulated) with the old case and 441 s (1,102 µs) with the new one. It runs again in the lane and proc reset shard, and ``python3 flow/ci.py sim`` took 560 s on four cores at a load average of 12 to 18, set by the control reset shard (2,023 µs). The whole of ``make ci`` was not run after the change.
 
 Multiboot flash image
 ---------------------

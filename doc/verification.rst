@@ -116,24 +116,24 @@ Each simulation ends with one line ``N passed, N failed`` and exits non-zero on 
      - Wall
    * - full
      - spy, lane_counters, host_traffic, reset_eth
-     - 1,758 µs
-     - 817 s
+     - 1,854 µs
+     - 519 s
    * - full
      - reset_ctrl
-     - 1,928 µs
-     - 890 s
+     - 2,023 µs
+     - 560 s
    * - full
      - reset_lane_left, reset_lane_right, reset_proc, clock_loss, config_change
-     - 1,862 µs
-     - 880 s
+     - 1,902 µs
+     - 543 s
    * - clock-loss
      - lane_counters, clock_loss, lane_late_join
-     - 1,902 µs
-     - 912 s
+     - 1,934 µs
+     - 550 s
 
-The figures are from the CI run of commit 4335732 on a clean clone, with the shared machine at a load average of 15 to 38. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length.
+The figures are from ``python3 flow/ci.py sim`` on commit c99fa3e, with the four shards on four cores of the shared machine at a load average of 12 to 18. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length. The mid-run change case shares the smoke case's tables, so config_change writes only its 51 staged words and adds about 180 µs to its shard (4,486 µs in a shard of its own before, 1,102 µs now).
 
-In that run reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all.
+In the CI run of 4335732 reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all.
 
 A name of a pair selects both tests of the pair (spy and counters, lane_late_join and lane_beyond_skew), because one sequence drives them.
 
@@ -199,9 +199,9 @@ The main run ends with one more test on its own case, ``tests/cases/config_chang
      - Checks and pass criterion
      - Status
    * - config_change
-     - the case's configuration where it differs from the one loaded, a hold, the 51 writes of ``changes.txt`` (cuts, pileup factors, both quiet ceilings and the EM3 weight), then the 32 case events after 18 zero frames, with the apply for event 14 written ten input frames ahead
-     - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 14, and every frame of every event equal to the model, which switches the whole set at event 14
-     - passed on the design (RTL of 9f734e4, 14 passed in its main shard), and seen to fail with the swap one clock late (event 25 differs) or one clock early (events 13 and 19 differ), see the run record on unit timing out of context
+     - the case's configuration where it differs from the one loaded (nothing after the smoke case, whose tables it shares), a hold, the 51 writes of ``changes.txt`` (cuts, pileup factors, both quiet ceilings and the EM3 weight), then the 24 case events after 18 zero frames, with the apply for event 11 written ten input frames ahead
+     - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 11, and every frame of every event equal to the model, which switches the whole set at event 11
+     - passed on the design (RTL of 5046e7f, 14 passed in its main shard), and seen to fail with the swap one clock late (event 22 differs) or one clock early (events 10 and 12 differ), as the model's skew check predicts, see the run record on CI time
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 
