@@ -37,7 +37,7 @@ def main(argv=None):
     p.add_argument("case_dir")
     p.add_argument("output")
     p = sub.add_parser("skew", help="events that differ when the staged change is taken a clock "
-                                    "early or late, which must both be some")
+                                    "early or late, exit 1 when either list is empty")
     p.add_argument("case_dir")
     p = sub.add_parser("physics", help="efficiency and rejection tables")
     p.add_argument("--events", type=int, default=10000, help="events per object kind")
@@ -129,8 +129,8 @@ def main(argv=None):
         from .skew import differing_events
         config = parse_config(os.path.join(args.case_dir, "config.txt"))
         changes = parse_changes(os.path.join(args.case_dir, "changes.txt"))
-        if len(changes) != 1:
-            parser.error("changes.txt must stage exactly one change")
+        if len(changes) != 1 or min(changes) < 1:
+            parser.error("changes.txt must stage exactly one change, after event 0")
         present, frames = read_lanes(os.path.join(args.case_dir, "lanes.txt"))
         differ = differing_events(config, present, frames, changes)
         for skew, name in ((-1, "early"), (1, "late")):
