@@ -42,10 +42,11 @@ CLKDIVF ?= clkdivf_phase
 # The main run and the clock-loss run are each cut into shards of the same binary, which run
 # side by side. Every shard does its own power-up, configuration load, alignment and case
 # play (about 870 us), then the tests that its +only names. The control reset reloads the
-# whole configuration, and the mid-run change loads a case whose gain tables differ from the
-# smoke case in about 1,550 words, so these two set the length of the longest shards and run
-# alone, and the others are filled up to about that length. summary.sh fails the run when a test of MAIN_TESTS or
-# PHASE1_TESTS has no result line in any log of its run.
+# whole configuration, so it sets the length of the longest shard and runs alone, and the
+# others are filled up to about that length. The mid-run change case shares the smoke case's
+# tables and writes only its staged words, so it fits beside the lane and proc resets.
+# summary.sh fails the run when a test of MAIN_TESTS or PHASE1_TESTS has no result line in
+# any log of its run.
 MAIN_TESTS    := latency case_files config_load alignment case_outputs spy counters lane_counters \
                  host_traffic reset_eth first_eth reset_lane_left window_lane_left reset_lane_right \
                  window_lane_right reset_proc window_proc first_proc reset_ctrl window_ctrl first_ctrl \
@@ -53,7 +54,7 @@ MAIN_TESTS    := latency case_files config_load alignment case_outputs spy count
 PHASE1_TESTS  := latency case_files config_load alignment case_outputs lane_counters clock_loss \
                  lane_late_join lane_beyond_skew
 MAIN_SHARDS   := spy,lane_counters,host_traffic,reset_eth reset_ctrl \
-                 reset_lane_left,reset_lane_right,reset_proc,clock_loss config_change
+                 reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change
 PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join
 MAIN_LOGS     := $(foreach n,$(shell seq $(words $(MAIN_SHARDS))),$(BUILD)/ci_main$(n).log)
 PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_phase1_$(n).log)
@@ -62,7 +63,7 @@ PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_
 shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(2) > $(1) 2>&1; \
           echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
 
-.PHONY: ci build long selftest badinput lint clean
+.PHONY: ci shard-logs build long selftest badinput lint clean
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/ci_*.log
 	@n=0; \
@@ -78,6 +79,10 @@ ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	 done; \
 	 wait
 	@sh summary.sh -r "$(MAIN_TESTS)" $(MAIN_LOGS) -r "$(PHASE1_TESTS)" $(PHASE1_LOGS)
+
+# flow/ci.py reads this list and fails sim when a log has no summary line
+shard-logs:
+	@echo $(MAIN_LOGS) $(PHASE1_LOGS)
 
 build: $(BUILD)/rtl/Vtb_top
 
