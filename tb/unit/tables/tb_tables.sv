@@ -254,6 +254,7 @@ module tb_tables;
   logic [N_LANES-1:0] bad_of_event = '1;
   bit traffic = 1'b0;
   int event_number = 0;
+  int cs_event = 0;                 // event of the cell on the stream
   int period_phase = 0;
   int last_status_event = -1;
   logic [N_REGIONS-1:0][1:0][15:0] density_of [int];
@@ -275,6 +276,7 @@ module tb_tables;
           int n;
           n = (15 * k) / 8 + 2 >= EVENT_PROC ? event_number - 1 : event_number;
           cs_valid = 1'b1;
+          cs_event = n;
           cs_first = k == 0;
           cs_idx   = 6'(k);
           for (int l = 0; l < N_LANES; l++) begin
@@ -316,6 +318,47 @@ module tb_tables;
       @(negedge clk);
       density_of[last_status_event] = density;
     end
+
+  // CELL WRITES BY EDGE
+  // Every cell on the stream is logged against the clock edge that takes it.
+  int edge_count = 0;
+  int written_cell [int], written_event [int];
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (cs_valid) begin
+      written_cell[edge_count]  = int'(cs_idx);
+      written_event[edge_count] = cs_event;
+    end
+  end
+
+  // DIRECT SPY ACCESS
+  // Called just after an edge. The fields are set at once and the request is first taken at
+  // edge request_edge, at least two edges later. The latency counts edges from the one that
+  // takes the request to the one that takes the acknowledge.
+  task automatic direct_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                               input int request_edge, output logic [31:0] rdata, output int latency);
+    if (request_edge < edge_count + 2) $fatal(1, "direct spy request at edge %0d leaves the fields no cycle", request_edge);
+    direct_write = write;
+    direct_addr  = addr;
+    direct_wdata = wdata;
+    while (edge_count + 1 < request_edge) begin @(posedge clk); #1; end
+    direct_req = 1'b1;
+    do begin @(posedge clk); #1; end while (!direct_ack && edge_count < request_edge + 20);
+    latency      = edge_count + 1 - request_edge;
+    rdata        = direct_rdata;
+    direct_req   = 1'b0;
+    direct_write = 1'b0;
+  endtask
+
+  // Returns just after the edge before the one that takes the given phase.
+  task automatic wait_phase(input int phase);
+    do begin @(posedge clk); #1; end while (period_phase != phase);
+  endtask
+
+  function automatic logic [31:0] spy_word(input int n, input int lane, input int k);
+    return {19'd0, uncorr_of(n, lane, k), cell_of(n, lane, k)};
+  endfunction
 
   // Gain words against the table, two cycles after each read issue.
   logic [11:0] gain_table [N_LANES * N_CELLS];
@@ -600,6 +643,92 @@ module tb_tables;
     direct_req = 1'b0;
     check(direct_rdata[11:0] == cell_of(table_index + 1, 0, 0),
           "arm in the cycle of a first cell captures the next event");
+
+    // READS IN THE CLOCK OF A CAPTURE WRITE
+    // Every cell row is read once with the request taken one edge before its capture write,
+    // once at the write edge and once an edge after. A read taken before the write still
+    // sees the previous capture. A read at the write edge waits one cycle and returns the
+    // new event, and every other spy read is acknowledged three cycles after its request.
+    begin
+      int reads [3], wrong_words [3], wrong_latency [3], misplaced [3];
+      int old_event, new_event, arm_edge, write_edge, latency, lane, polls;
+      logic [31:0] expected;
+
+      // A first full capture, the previous contents of every pass below
+      wait_phase(70);
+      arm_edge = edge_count + 2;
+      direct_access(1'b1, 12'h640, 32'd1, arm_edge, rdata, latency);
+      polls = 0;
+      do begin
+        direct_access(1'b0, 12'h640, '0, edge_count + 2, rdata, latency);
+        polls++;
+      end while (!rdata[2] && polls < 200);
+      old_event = written_event.exists(arm_edge + 21) ? written_event[arm_edge + 21] : -1;
+
+      foreach (reads[i]) begin
+        reads[i] = 0;
+        wrong_words[i] = 0;
+        wrong_latency[i] = 0;
+        misplaced[i] = 0;
+      end
+
+      // The first read before a write depends on this capture.
+      if (!(rdata[2] && written_cell.exists(arm_edge + 21) && written_cell[arm_edge + 21] == 0)) misplaced[0]++;
+
+      for (int k = 0; k < N_CELLS; k++)
+        for (int offset = -1; offset <= 1; offset++) begin
+          // Arm at phase 71, so cell 0 of the next period is taken 21 edges later.
+          written_cell.delete();
+          written_event.delete();
+          wait_phase(70);
+          arm_edge = edge_count + 2;
+          direct_access(1'b1, 12'h640, 32'd1, arm_edge, rdata, latency);
+          write_edge = arm_edge + 21 + (15 * k) / 8;
+          lane       = (7 * k + 11 * (offset + 1)) % N_LANES;
+
+          direct_access(1'b0, 12'(48 * lane + k), '0, write_edge + offset, rdata, latency);
+
+          new_event = written_event.exists(arm_edge + 21) ? written_event[arm_edge + 21] : -1;
+          expected  = spy_word(offset < 0 ? old_event : new_event, lane, k);
+          reads[offset + 1]++;
+          if (!(written_cell.exists(arm_edge + 21) && written_cell[arm_edge + 21] == 0
+                && written_cell.exists(write_edge) && written_cell[write_edge] == k
+                && written_event[write_edge] == new_event)) misplaced[offset + 1]++;
+          if (rdata != expected || direct_bad) begin
+            if (wrong_words[offset + 1] < 3)
+              $display("spy cell %0d lane %0d, request %0d edges from its write: read %h, expected %h (event %0d)",
+                       k, lane, offset, rdata, expected, offset < 0 ? old_event : new_event);
+            wrong_words[offset + 1]++;
+          end
+          if (latency != (offset == 0 ? 4 : 3)) begin
+            if (wrong_latency[offset + 1] < 3)
+              $display("spy cell %0d, request %0d edges from its write: acknowledge after %0d cycles", k, offset,
+                       latency);
+            wrong_latency[offset + 1]++;
+          end
+
+          // Let the capture finish, so the next pass reads this event before its write.
+          polls = 0;
+          do begin
+            direct_access(1'b0, 12'h640, '0, edge_count + 2, rdata, latency);
+            polls++;
+          end while (!rdata[2] && polls < 200);
+          if (!rdata[2]) misplaced[offset + 1]++;
+          old_event = new_event;
+        end
+
+      for (int offset = -1; offset <= 1; offset++) begin
+        check(reads[offset + 1] == N_CELLS && misplaced[offset + 1] == 0,
+              $sformatf("spy reads %0d edges from the capture write: %0d reads, %0d misplaced", offset,
+                        reads[offset + 1], misplaced[offset + 1]));
+        check(wrong_words[offset + 1] == 0,
+              $sformatf("spy reads %0d edges from the capture write: %0d of %0d words wrong", offset,
+                        wrong_words[offset + 1], reads[offset + 1]));
+        check(wrong_latency[offset + 1] == 0,
+              $sformatf("spy reads %0d edges from the capture write: %0d of %0d acknowledged late or early", offset,
+                        wrong_latency[offset + 1], reads[offset + 1]));
+      end
+    end
 
     // PROCESSING RESET
     // A request raised while the domain is in reset waits for the release.
