@@ -2,7 +2,8 @@
 module tdp_ram #(
   parameter int AW = 10,
   parameter int DW = 18,
-  parameter bit OUTREG_B = 1'b0             // port B read data one more clock late, from the block's own register
+  parameter bit OUTREG_A = 1'b0,            // port A read data one more clock late, from the block's own register
+  parameter bit OUTREG_B = 1'b0
 ) (
   input  logic          clk_a,
   input  logic          we_a,
@@ -21,7 +22,7 @@ module tdp_ram #(
   if (AW == 10 && DW == 18) begin : block
     DP16KD #(
       .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
-      .REGMODE_A("NOREG"), .REGMODE_B(OUTREG_B ? "OUTREG" : "NOREG"),
+      .REGMODE_A(OUTREG_A ? "OUTREG" : "NOREG"), .REGMODE_B(OUTREG_B ? "OUTREG" : "NOREG"),
       .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
       .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
       .GSR("DISABLED")
@@ -48,9 +49,17 @@ module tdp_ram #(
 
   initial for (int i = 0; i < (1 << AW); i++) mem[i] = '0;
 
+  logic [DW-1:0] read_a;
+
   always_ff @(posedge clk_a) begin
-    rdata_a <= mem[addr_a];
+    read_a <= mem[addr_a];
     if (we_a) mem[addr_a] <= wdata_a;
+  end
+
+  if (OUTREG_A) begin : output_register_a
+    always_ff @(posedge clk_a) rdata_a <= read_a;
+  end else begin : no_output_register_a
+    assign rdata_a = read_a;
   end
 
   logic [DW-1:0] read_b;

@@ -20,7 +20,7 @@ module lane_rx
   output logic        wr_en,
   output logic [9:0]  wr_addr,
   output logic [17:0] wr_data,
-  input  logic [3:0]  map_rdata,           // port A read data, bits 3:0
+  input  logic [3:0]  map_rdata,           // port A read data, bits 3:0, from the output register
 
   // FRAME TIMING
   output logic        frame_start,
@@ -153,13 +153,12 @@ module lane_rx
   logic [3:0]      slip_sync_1, slip_sync_2, slip_sync_3;
   logic            activity_1, activity_2, activity_3;
   logic            map_check_1, map_check_2, map_check_3;
-  logic [3:0]      map_flags;
   logic [3:0]      word_pick;
   logic            sync_pick;
   logic            hunting;
   logic            map_write;
   logic            map_check;
-  logic            anchor;
+  (* keep *) logic anchor;
 
   always_ff @(posedge clk) begin
     history <= {history[7:0], rx_word};
@@ -177,7 +176,8 @@ module lane_rx
   // the frame sync, which data words that happen to hold the pattern almost never are.
   // The map is trusted after two frame wraps without LOCKED, when every word has been
   // rewritten. The words reach the control three cycles after their flags are written,
-  // which is when the registered map read arrives.
+  // which is when the map read arrives from the EBR's output register. The map is used
+  // straight from that register, because the EBR's unregistered output is 4.1 ns late.
   assign hunting   = cur.eval || (cur.mode == LOCKING && cur.phase == 0);
   assign map_write = !cur.locked;
   assign map_check = hunting && cur.map_age == 2'd2;
@@ -191,7 +191,6 @@ module lane_rx
     activity_1  <= activity;
     activity_2  <= activity_1;
     activity_3  <= activity_2;
-    map_flags   <= map_rdata;
     // The slip only changes at an anchor, and these two are not used in the cycle
     // after one, so they may be selected a cycle early.
     word_pick   <= slip_word_2[cur.slip];
@@ -298,9 +297,9 @@ module lane_rx
   end
 
   // CONTROL
-  logic [3:0] repeated;
+  logic [3:0] repeated;        // sync in both frames, per slip, before the map check
   logic       any_repeat;
-  logic [1:0] first_slip;
+  (* keep *) logic [1:0] first_slip;
   logic       is_init, is_search, is_locking, is_locked;
   logic       delay_busy;
   logic       step_good;
@@ -311,7 +310,6 @@ module lane_rx
   logic       frame_close;
   logic       crc_fail;
   logic       crc_pass;
-  logic [1:0] bad_count;       // below the limit whenever the lock is kept
   logic       lock_lost;
   logic       closing;
   logic       tag_count;
@@ -327,15 +325,6 @@ module lane_rx
   assign tap_low_differs  = cur.position[3:0] != cur.tap[3:0];
   assign tap_high_differs = cur.position[6:4] != cur.tap[6:4];
 
-  assign repeated   = slip_sync_3 & map_flags & {4{map_check_3}};
-  assign any_repeat = |repeated;
-
-  always_comb begin
-    first_slip = 2'd0;
-    for (int s = 3; s >= 0; s--)
-      if (repeated[s]) first_slip = 2'(s);
-  end
-
   // DECODE
   // EVAL and TALLY are set only in SEARCH, and LOAD_TAG only in LOCKED, so they need
   // no mode term.
@@ -348,7 +337,19 @@ module lane_rx
   // A map check is raised only while hunting, and a lane that locks holds its anchor
   // for a whole frame, longer than the check takes to drain, so the anchor needs no
   // mode term. A late anchor in a cycle that no longer hunts is cleared below.
-  assign anchor = !cur.anchored && any_repeat;
+  // The map comes straight from the EBR, so the anchor is built from two kept halves
+  // of the slip test, which keeps it two LUTs behind the block.
+  (* keep *) logic repeat_low, repeat_high;
+
+  assign repeated    = slip_sync_3 & map_rdata;
+  assign repeat_low  = |repeated[1:0];
+  assign repeat_high = |repeated[3:2];
+  assign any_repeat  = map_check_3 && (repeat_low || repeat_high);
+  assign anchor      = !cur.anchored && any_repeat;
+
+  // Lowest slip that repeats. It is taken only at an anchor, where at least one slip
+  // repeats, so it needs neither the map check nor a case for none.
+  assign first_slip  = {!repeat_low, !repeated[0] && (repeated[1] || !repeated[2])};
 
   // The word tests below read flags set in the cycle before word 1 or word 149. No
   // mode, phase, count or anchor they depend on can change in that cycle, so each
@@ -366,7 +367,6 @@ module lane_rx
   assign frame_close = is_locked && cur.at_sync;
   assign crc_fail    = cur.prev_write && !crc_ok;
   assign crc_pass    = cur.prev_write && crc_ok;
-  assign bad_count   = (crc_pass ? 2'd0 : cur.bad + 2'(crc_fail)) + 2'(!sync_pick);
   assign lock_lost   = cur.at_sync && cur.loss_rule != 2'd0 && (!cur.loss_rule[1] || !crc_ok) &&
                        (!cur.loss_rule[0] || !sync_pick);
   assign tag_count   = cur.prev_write && tag_wrong;
@@ -376,6 +376,17 @@ module lane_rx
   assign due_init      = cur.init_due;
   assign due_search    = cur.tally && cur.search_last;
   assign due_locking   = cur.locking_last && cur.at_last && line_active;
+
+  // The anchor and the bad-frame count are built from kept terms of their own, because
+  // left to itself synthesis maps each as a chain of five LUTs behind the voter.
+  (* keep *) logic       anchor_drop, anchor_hold;
+  (* keep *) logic       bad_clear;
+  (* keep *) logic [1:0] bad_count;    // below the limit whenever the lock is kept
+
+  assign anchor_drop = (is_search && !cur.eval) || (is_locking && delay_busy) || (is_locked && cur.due);
+  assign anchor_hold = cur.anchored && (!cur.at_sync || (sync_pick && (crc_ok || !is_search)));
+  assign bad_clear   = lock_done || (frame_close && lock_lost);
+  assign bad_count   = (crc_pass ? 2'd0 : cur.bad + 2'(crc_fail)) + 2'(!sync_pick);
 
   // Next clock is word 1 of a locked frame, unless an anchor moves the word position.
   // That is why the loss test also takes at_sync.
@@ -491,22 +502,15 @@ module lane_rx
     end
 
     // ANCHOR
-    if (cur.anchored && cur.at_sync) begin
-      nxt.hit      = crc_ok;
-      nxt.anchored = sync_pick && (crc_ok || !is_search);
-    end
-    if (anchor) begin
-      nxt.anchored = 1'b1;
-      nxt.hit      = 1'b0;
-    end
-    if ((is_search && !cur.eval) || (is_locking && delay_busy) || (is_locked && cur.due)) nxt.anchored = 1'b0;
+    if (cur.anchored && cur.at_sync) nxt.hit = crc_ok;
+    if (anchor)                      nxt.hit = 1'b0;
+    nxt.anchored = !anchor_drop && (anchor_hold || anchor);
 
     // FRAME SLOT
     if (lock_done) begin
       nxt.frame_write = 1'b1;
       nxt.prev_write  = 1'b0;
       nxt.load_tag    = 1'b1;
-      nxt.bad         = '0;
       nxt.tag_miss    = '0;
     end
 
@@ -523,12 +527,15 @@ module lane_rx
     // any other frame clears the count.
     if (frame_close) begin
       nxt.frame_write = sync_pick && !lock_lost;
-      nxt.bad         = lock_lost ? 2'd0 : bad_count;
       // The count wraps to zero at the reload.
       if (!sync_pick)          nxt.tag_miss = '0;
       else if (cur.prev_write) nxt.tag_miss = tag_count ? cur.tag_miss + 2'd1 : 2'd0;
       if (crc_fail) events.crc_error = 1'b1;
     end
+
+    // A lock, or a lock loss at the frame close, clears the count.
+    if (bad_clear)        nxt.bad = '0;
+    else if (frame_close) nxt.bad = bad_count;
 
     // The reload waits one cycle, which is still before any cell of this frame is
     // written and before its tag word reaches TAG.
@@ -584,11 +591,12 @@ module lane_rx
   // The frame end leaves a clock early, for the reference select of the array. Its
   // position test is kept apart from the word position's next state, which shares the
   // increment and would put the carry chain into this cone.
-  (* keep *) logic near_end;
+  (* keep *) logic near_end, end_locked;
   logic            end_ahead;
 
-  assign near_end  = cur.wpos == 8'(LAST_WORD - 1);
-  assign end_ahead = (lock_done || (is_locked && !cur.due)) && !anchor && near_end;
+  assign near_end   = cur.wpos == 8'(LAST_WORD - 1);
+  assign end_locked = (lock_done || (is_locked && !cur.due)) && near_end;
+  assign end_ahead  = end_locked && !anchor;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
