@@ -64,6 +64,7 @@ module eth_arp_udp
     logic       last;                      // index is last_index
     logic       in_header;
     logic [1:0] lane;                      // payload byte within its word
+    logic       word_due;                  // this byte is header byte 41 or a word's last
     logic [6:0] fetch;                     // reply word read ahead of the one being sent
     logic       done;                      // reply sent, the clock before reply_request falls
   } tx_state_t;
@@ -366,7 +367,9 @@ module eth_arp_udp
 
   // TRANSMIT CONTROL
   // The reply word after the one being sent is read ahead, so the reply RAM address comes
-  // straight from the state and the payload byte from a register.
+  // straight from the state and the payload byte from a register. The word load is decided
+  // a byte ahead into word_due, so tx_ready, which arrives late from the MAC, passes a
+  // single LUT before the word and fetch enables.
   logic [31:0] word;
   logic        word_load;
 
@@ -408,13 +411,15 @@ module eth_arp_udp
         tx_next.in_header = 1'b1;
         tx_next.lane = '0;
         tx_next.fetch = '0;
+        tx_next.word_due = 1'b0;
       end
 
       default:
         if (tx_ready) begin
           tx_next.index = tx.index + 9'd1;
           tx_next.last = tx.index == tx.before_last;
-          if (tx.index == 9'd41 || (!tx.in_header && tx.lane == 2'd3)) begin
+          tx_next.word_due = tx.index == 9'd40 || (!tx.in_header && tx.lane == 2'd2);
+          if (tx.word_due) begin
             word_load = 1'b1;
             tx_next.fetch = tx.fetch + 7'd1;
           end
@@ -428,9 +433,10 @@ module eth_arp_udp
     endcase
   end
 
+  // Idle without a request, the next state equals the state, so the register reloads every
+  // clock and no enable sits in front of its copies.
   tmr_reg #(.W($bits(tx_state_t)), .RESET('0)) tx_state_reg (
-    .clk, .rst, .en(tx.mode != TX_IDLE || tx.done || rx.mode == ARP_REPLY || reply_request),
-    .d(tx_next), .q(tx), .mismatch(tx_mismatch)
+    .clk, .rst, .en(1'b1), .d(tx_next), .q(tx), .mismatch(tx_mismatch)
   );
 
   // The header leaves from a shift register, loaded once the checksum is known

@@ -85,7 +85,6 @@ module eth_mac_tx
       end
 
       FCS: begin
-        byte_out = ~crc_final[8*state.count[1:0] +: 8];
         next.count = state.count + 11'd1;
         if (fcs_end) begin
           next.mode = GAP;
@@ -101,32 +100,51 @@ module eth_mac_tx
     endcase
   end
 
+  // The next state holds every field it does not change, so the register reloads every clock
+  // and no enable sits in front of its copies.
   tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
-    .clk, .rst, .en(tx_valid || state.mode != IDLE), .d(next), .q(state), .mismatch
+    .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch
   );
 
   // FCS AND OUTPUT
-  // The CRC takes each byte from the output register a clock late, to keep the reply RAM out of
-  // its path. The first FCS byte therefore folds in the last frame byte itself.
-  logic crc_step;
+  // Every byte passes a stage before the output register, and the FCS bytes are put in at
+  // the output register from the CRC register itself. The CRC takes each byte from the stage
+  // a clock late, to keep the reply RAM out of its path, and by the first FCS byte it holds
+  // the whole frame. The frame leaves one clock later than the state that sends it.
+  logic [7:0] byte_stage;
+  logic       enable_stage;
+  logic       fcs_stage;
+  logic [1:0] fcs_index;
+  logic       crc_step;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) crc_step <= 1'b0;
-    else     crc_step <= state.mode == DATA || state.mode == PAD;
+    if (rst) begin
+      byte_stage   <= '0;
+      enable_stage <= 1'b0;
+      fcs_stage    <= 1'b0;
+      fcs_index    <= '0;
+      crc_step     <= 1'b0;
+    end else begin
+      byte_stage   <= byte_out;
+      enable_stage <= enable_out;
+      fcs_stage    <= state.mode == FCS;
+      fcs_index    <= state.count[1:0];
+      crc_step     <= state.mode == DATA || state.mode == PAD;
+    end
 
   always_ff @(posedge clk) begin
     if (state.mode == PREAMBLE) crc <= '1;
-    else if (crc_step)          crc <= crc32_byte(crc, rgmii_txd);
+    else if (crc_step)          crc <= crc32_byte(crc, byte_stage);
   end
 
-  assign crc_final = crc_step ? crc32_byte(crc, rgmii_txd) : crc;
+  assign crc_final = ~crc;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rgmii_txd <= '0;
       rgmii_tx_ctl <= '0;
     end else begin
-      rgmii_txd <= byte_out;
-      rgmii_tx_ctl <= {enable_out, enable_out};
+      rgmii_txd <= fcs_stage ? crc_final[8*fcs_index +: 8] : byte_stage;
+      rgmii_tx_ctl <= {enable_stage, enable_stage};
     end
 endmodule

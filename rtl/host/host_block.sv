@@ -187,8 +187,12 @@ module host_block
     sync_bit losses_sync (.clk(clk_eth), .rst(rst_eth), .d(losses_gray[i]), .q(losses_seen[i]));
   end
 
+  // The Gray count is converted into a register of its own, so the chain of XORs stays out of
+  // the bridge's reply path. The count is read as a level, and one clock later does not matter.
   for (genvar i = 0; i < 16; i++) begin : gen_losses_binary
-    assign losses_eth[i] = ^losses_seen[15:i];
+    always_ff @(posedge clk_eth or posedge rst_eth)
+      if (rst_eth) losses_eth[i] <= 1'b0;
+      else         losses_eth[i] <= ^losses_seen[15:i];
   end
 
   event_counters #(.N(4), .W(16)) eth_counters (

@@ -48,6 +48,7 @@ module host_protocol #(
     logic        issued;
     logic [15:0] sequence_number;
     logic [7:0]  op;
+    logic        write;                    // op is OP_WRITE
     logic [6:0]  count;                    // words requested, less one
     logic [6:0]  done;
     logic        last_word;                // done equalled count a clock ago
@@ -99,13 +100,20 @@ module host_protocol #(
                         || state.left != (header_op == OP_WRITE ? {1'b0, header_count, 2'b00} : 11'd0);
 
   // The header checks are registered, so the decision waits one clock in DECIDE for them
-  logic magic_held, repeated_held, bad_held;
+  logic magic_held, repeated_held, bad_held, write_held;
 
   always_ff @(posedge clk) begin
     magic_held    <= header_magic == MAGIC;
     repeated_held <= repeated;
     bad_held      <= header_bad;
+    write_held    <= header_op == OP_WRITE;
   end
+
+  // The payload length is settled from the UDP header on, several clocks ahead of
+  // payload_start, so its compare is registered.
+  logic short_payload;
+
+  always_ff @(posedge clk) short_payload <= payload_length < 11'd12;
 
   // The reply's address word is the start address, which the state holds as address less done.
   // It is registered every clock from the voted state, so no subtractor feeds the reply store.
@@ -116,7 +124,6 @@ module host_protocol #(
   // CONTROL
   always_comb begin
     next = state;
-    payload_ready = 1'b0;
     bus_request = 1'b0;
     store_write = 1'b0;
     store_address = 7'd3 + state.done;
@@ -127,12 +134,11 @@ module host_protocol #(
         if (payload_start) begin
           next.left = payload_length;
           next.step = '0;
-          next.mode = mode_t'(payload_length < 11'd12 ? DRAIN : HEADER);
+          next.mode = mode_t'(short_payload ? DRAIN : HEADER);
           next.after = AFTER_NONE;
         end
 
       HEADER: begin
-        payload_ready = 1'b1;
         if (take) begin
           next.left = state.left - 11'd1;
           next.step = state.step + 4'd1;
@@ -149,7 +155,6 @@ module host_protocol #(
         end
 
       DATA: begin
-        payload_ready = 1'b1;
         if (take) begin
           next.left = state.left - 11'd1;
           next.step = state.step + 4'd1;
@@ -173,7 +178,7 @@ module host_protocol #(
             next.done = state.done + 7'd1;
             next.address = state.address + 32'd1;
             if (state.last_word) next.mode = DRAIN;
-            else next.mode = mode_t'(state.op == OP_WRITE ? DATA : ACCESS);
+            else next.mode = mode_t'(state.write ? DATA : ACCESS);
           end
         end
       end
@@ -181,7 +186,6 @@ module host_protocol #(
       // Every way into DRAIN leaves the step at zero, so the exit does not clear it again and
       // the byte count stays off the step's next state.
       DRAIN: begin
-        payload_ready = 1'b1;
         if (take) next.left = state.left - 11'd1;
         if (state.left_zero || (take && state.left_one)) begin
           case (state.after)
@@ -220,6 +224,7 @@ module host_protocol #(
       next.decide = 1'b0;
       next.sequence_number = header_sequence;
       next.op = header_op;
+      next.write = write_held;
       next.count = header_count[6:0] - 7'd1;
       next.address = header[31:0];
       next.done = '0;
@@ -236,7 +241,7 @@ module host_protocol #(
         next.after = AFTER_REPLY;
         next.status = STATUS_MALFORMED;
       end else begin
-        next.mode = mode_t'(header_op == OP_WRITE ? DATA : ACCESS);
+        next.mode = mode_t'(write_held ? DATA : ACCESS);
         next.after = AFTER_REPLY;
       end
     end
@@ -261,8 +266,9 @@ module host_protocol #(
     .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch
   );
 
+  assign payload_ready = state.mode == HEADER || state.mode == DATA || state.mode == DRAIN;
   assign busy          = state.mode != IDLE;
-  assign bus_write     = state.op == OP_WRITE;
+  assign bus_write     = state.write;
   assign bus_address   = state.address;
   assign bus_wdata     = word;
   assign reply_request = state.mode == SEND;
