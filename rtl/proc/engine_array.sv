@@ -43,14 +43,32 @@ module engine_array
       for (int s = 0; s < N_SEEDS; s++)
         seed_list[s] <= {win_seeds[s].valid, win_seeds[s].eta, win_seeds[s].phi};
 
-  // The first window may come with win_start, so the list is bypassed then.
-  always_comb begin
-    seed_now = seed_list[win_seed];
-    if (win_start)
-      seed_now = {win_seeds[win_seed].valid, win_seeds[win_seed].eta, win_seeds[win_seed].phi};
+  // NEXT SEED
+  // The seed of the next window cycle is registered a cycle ahead, so the grid's
+  // window strobes reach only these registers and the list and region selects
+  // below run from local flip-flops. A part-0 window follows the part-1 window
+  // of the seed before it, and a window after an idle cycle or after seed 15 is
+  // seed 0 of a new list. That first window may come with win_start, before the
+  // list above is loaded, so it takes seed 0 from win_seeds, which the grid
+  // sequencer loads nine cycles ahead of win_start.
+  logic [3:0] next_index;
+  logic       next_first;
+  place_t     first_place;
+
+  always_ff @(posedge clk) begin
+    next_index  <= win_valid ? win_seed + 4'(win_part) : 4'd0;
+    next_first  <= !win_valid || (win_part && win_seed == 4'd15);
+    first_place <= {win_seeds[0].valid, win_seeds[0].eta, win_seeds[0].phi};
   end
 
-  assign region = {seed_now.eta[3:2], seed_now.phi[4]};
+  assign seed_now = next_first ? first_place : seed_list[next_index];
+  assign region   = {seed_now.eta[3:2], seed_now.phi[4]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (win_valid && next_first && first_place != {win_seeds[0].valid, win_seeds[0].eta, win_seeds[0].phi})
+      $error("engine_array: seed list changed in the cycle of its first window");
+`endif
 
   // REGION SETTINGS OF THE SEED
   // The fields are copied out of the configuration first, because a variable

@@ -12,9 +12,12 @@ TESTS  := lint lint_tb_engine engine spacing trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
 ARRAY  := edges saturation ratios cuts pileup d2 density density_mid counts back_to_back random
-TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trace_smoke array_trace_rules selftest
+TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trace_smoke array_trace_rules selftest seed_lead
 
-.PHONY: all lint_tb_engine lint_tb_array lint engine spacing selftest mutants array_mutants timing FORCE
+# The seed settings at the engine inputs against a same-cycle reference.
+TESTS  += lint_tb_info info info_late
+
+.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing seed_lead info info_late selftest mutants array_mutants timing FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -84,6 +87,31 @@ array_%: FORCE $(BUILD)/array/tb
 # The bench must fail on each planted fault, and pass on the same vectors without it.
 selftest: $(BUILD)/array/tb
 	sh selftest.sh $(BUILD)/array/tb $(BUILD)/selftest
+
+# The array must stop a run whose seed list comes only with its first window.
+seed_lead: $(BUILD)/array/tb
+	mkdir -p $(BUILD)/cases
+	python3 array_vectors.py random $(BUILD)/cases/seed_lead.txt
+	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=0 > $(BUILD)/seed_lead_run.log 2>&1
+	grep "engine_array: seed list changed in the cycle of its first window" $(BUILD)/seed_lead_run.log
+	@echo "RESULT PASS"
+
+# INFO TESTS
+$(BUILD)/info/tb: $(COMMON) $(UNIT) tb_info.sv
+	verilator $(VFLAGS) --top-module tb_info -Mdir $(BUILD)/info $(COMMON) $(UNIT) tb_info.sv -o tb
+
+lint_tb_info:
+	verilator --lint-only -Wall --timing tb_lint.vlt $(COMMON) $(UNIT) tb_info.sv --top-module tb_info
+	@echo "RESULT PASS"
+
+info: $(BUILD)/info/tb
+	$(BUILD)/info/tb
+
+# A density taken one cycle late in the reference must make the compare fail.
+info_late: $(BUILD)/info/tb
+	! $(BUILD)/info/tb +plant_late=1 > $(BUILD)/info_late_run.log 2>&1
+	grep "RESULT FAIL" $(BUILD)/info_late_run.log
+	@echo "RESULT PASS"
 
 # Each mutant plants one bug in a copy of the RTL and must make a test fail.
 mutants:

@@ -136,6 +136,7 @@ module tb_array;
   bit  planted = 1'b0;
 
   // BOOKKEEPING
+  int  seed_lead = 9;                                  // cycles the list comes before win_start
   int  cycle = 0;
   bit  running = 1'b0;
   int  pending [N_SEEDS][$];                           // events awaiting each seed's result
@@ -143,7 +144,7 @@ module tb_array;
   int  per_seed [N_SEEDS];
   int  worst_seed [N_SEEDS];
   int  worst = 0, worst_event = 0, worst_index = 0;
-  int  window_event = 0, density_event = 0, seed_event = 0;
+  int  window_event = 0, density_event = 0, seed_event = 0, list_event = 0;
 
   task automatic report(input string text);
     errors++;
@@ -231,6 +232,12 @@ module tb_array;
         density_event++;
       end
 
+      // seed list, as far ahead of win_start as the grid sequencer loads it
+      if (list_event < events && cycle >= start[list_event] - seed_lead) begin
+        win_seeds <= event_seeds[list_event];
+        list_event++;
+      end
+
       // windows
       while (window_event < events && cycle >= start[window_event] + 2 * N_SEEDS) window_event++;
       if (window_event < events && cycle >= start[window_event]) begin
@@ -242,7 +249,6 @@ module tb_array;
         win_a     <= window_a[window_event * 2 * N_SEEDS + t];
         win_b     <= window_b[window_event * 2 * N_SEEDS + t];
         if (t == 0) begin
-          win_seeds <= event_seeds[window_event];
           for (int i = 0; i < N_SEEDS; i++) pending[i].push_back(window_event);
           seed_event = window_event + 1;
         end
@@ -272,6 +278,7 @@ module tb_array;
     void'($value$plusargs("plant_flip=%d", plant_flip));
     void'($value$plusargs("plant_drop=%d", plant_drop));
     void'($value$plusargs("plant_extra=%d", plant_extra));
+    void'($value$plusargs("seed_lead=%d", seed_lead));
     read_vectors(path);
     cfg = event_cfg[0];
     repeat (4) @(posedge clk);

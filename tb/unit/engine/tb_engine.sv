@@ -420,12 +420,11 @@ module tb_engine;
       @(posedge clk);
       if (from_trace) trace_event();
       else            new_event(n);
-      // Every other event sends win_start one cycle ahead of the first window.
-      if (n % 2 == 1) begin
-        win_start = 1'b1;
-        @(posedge clk);
-        win_start = 1'b0;
-      end
+      // The seed list comes a cycle ahead of the first window, as it does from
+      // the grid sequencer, and every other event sends win_start in that cycle.
+      win_start = n % 2 == 1;
+      @(posedge clk);
+      win_start = 1'b0;
       for (int slot = 0; slot < 16; slot++) begin
         int s;
         s = slot;
