@@ -134,13 +134,17 @@ module cand_engine
   for (genvar g = 0; g < 2; g++) begin : group
     // Each multiplier gets its own copy of the density, which the placer can
     // put beside its block. The copies hold still from the part-1 cycle on.
-    (* keep *) logic [15:0] rho_core, rho_ring;
+    // The keep sits on the processes, because one on the nets alone still let
+    // synthesis merge the two copies into one register for both blocks.
+    logic [15:0] rho_core, rho_ring;
 
+    (* keep *)
     always_ff @(posedge clk)
-      if (take1) begin
-        rho_core <= seed_rho[g];
-        rho_ring <= seed_rho[g];
-      end
+      if (take1) rho_core <= seed_rho[g];
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (take1) rho_ring <= seed_rho[g];
 
     always_ff @(posedge clk) begin
       if (at[11]) begin
