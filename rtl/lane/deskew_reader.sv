@@ -112,7 +112,27 @@ module deskew_reader
 
   // The reference frame counter changes once per frame and is sampled only several
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
-  assign reference_frame = lane_frame[cur.reference_lane];
+  // The select is a copy of the voted reference lane, so that the multiplexer and
+  // the synchronizers can sit together among the lanes' counters. The copy lags
+  // the state by a cycle, and frame_sync is read no earlier than three cycles after
+  // the reference lane is chosen, from a sample taken two cycles after it.
+  logic [4:0] frame_select;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_select <= '0;
+    else     frame_select <= cur.reference_lane;
+
+  assign reference_frame = lane_frame[frame_select];
+
+`ifndef SYNTHESIS
+  logic [1:0][4:0] select_seen;
+
+  always @(posedge clk) begin
+    select_seen <= {select_seen[0], frame_select};
+    if (cur.align == PRIME && cur.sample_delay == 2'd1 && select_seen[1] != cur.reference_lane)
+      $error("deskew_reader: frame counter sampled before its select followed the reference lane");
+  end
+`endif
 
   for (genvar i = 0; i < 4; i++) begin : g_frame_sync
     sync_bit frame_sync_bit (.clk, .rst, .d(reference_frame[i]), .q(frame_sync[i]));
