@@ -18,9 +18,11 @@ module deskew_reader
   output logic [9:0]               ram_addr,
   input  logic [N_LANES-1:0][17:0] ram_rdata,
 
-  // READ ISSUE
+  // READ ISSUE, AND THE SAME ONE CYCLE AHEAD
   output logic                     rd_issue,
   output logic [5:0]               rd_idx,
+  output logic                     rd_issue_next,
+  output logic [5:0]               rd_idx_next,
 
   // CELL STREAM
   output logic                     cs_valid,
@@ -281,15 +283,17 @@ module deskew_reader
   logic [5:0] idx_3;
   logic [3:0] tag_3;
 
-  assign ram_we   = pipe.ram_we;
-  assign ram_addr = pipe.ram_addr;
-  assign rd_issue = pipe.issue[1];
-  assign rd_idx   = pipe.idx[1];
-  assign issue_3  = pipe.issue[2];
-  assign status_3 = pipe.status[2];
-  assign status_4 = pipe.status[3];
-  assign idx_3    = pipe.idx[2];
-  assign tag_3    = pipe.tag[2];
+  assign ram_we        = pipe.ram_we;
+  assign ram_addr      = pipe.ram_addr;
+  assign rd_issue      = pipe.issue[1];
+  assign rd_idx        = pipe.idx[1];
+  assign rd_issue_next = pipe.issue[0];
+  assign rd_idx_next   = pipe.idx[0];
+  assign issue_3       = pipe.issue[2];
+  assign status_3      = pipe.status[2];
+  assign status_4      = pipe.status[3];
+  assign idx_3         = pipe.idx[2];
+  assign tag_3         = pipe.tag[2];
 
   // The EBR words hold their SECDED bits, so an upset here is corrected. The read data
   // comes from each block's own output register, one clock after the address.

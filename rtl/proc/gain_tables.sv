@@ -5,9 +5,11 @@ module gain_tables
   input  logic                      clk,
   input  logic                      rst,
 
-  // READ ISSUE
+  // READ ISSUE, AND THE SAME ONE CYCLE AHEAD
   input  logic                      rd_issue,
   input  logic [5:0]                rd_idx,
+  input  logic                      rd_issue_next,
+  input  logic [5:0]                rd_idx_next,
 
   // GAIN WORDS
   output logic [N_LANES-1:0][11:0]  gain,
@@ -28,14 +30,26 @@ module gain_tables
 );
   localparam int N_TABLES = N_LANES / 2;
 
+  // ADDRESS SPLIT
+  // EBR t holds host words 96t to 96t + 95, so word[10:5] = 3t + local[6:5]. The split is a
+  // table of the 48 values of word[10:5] rather than a divider and a subtractor.
+  function automatic logic [5:0] split(input logic [5:0] high);
+    split = '0;
+    for (int i = 0; i < 3 * N_TABLES; i++)
+      if (high == 6'(i)) split = {4'(i / 3), 2'(i % 3)};
+  endfunction
+
   // REQUEST COPY
   // The table port holds the fields from the cycle before mt_req rises until the acknowledge,
   // so a copy loaded every cycle is already current when the request arrives. Only the copy is
   // read here, which keeps the port's capture register off the address logic of the EBRs.
+  // The copy holds the address already split, so the EBR addresses and write enables see
+  // only its voter.
   typedef struct packed {
     logic        write;
     logic        scrub;
-    logic [10:0] addr;
+    logic [3:0]  table_sel;
+    logic [6:0]  local_word;
     logic [11:0] wdata;
   } request_t;
 
@@ -43,50 +57,62 @@ module gain_tables
   logic     request_mismatch, seq_mismatch;
 
   tmr_reg #(.W($bits(request_t))) request_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, mt_addr, mt_wdata}),
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, split(mt_addr[10:5]), mt_addr[4:0], mt_wdata}),
     .q(request), .mismatch(request_mismatch)
   );
 
-  // ADDRESS SPLIT
-  // EBR t holds host words 96t to 96t + 95, so word[10:5] = 3t + local[6:5]. The split is a
-  // table of the 48 values of word[10:5] rather than a divider and a subtractor, to keep it
-  // short enough for the EBR address and write enables.
-  function automatic logic [5:0] split(input logic [5:0] high);
-    split = '0;
-    for (int i = 0; i < 3 * N_TABLES; i++)
-      if (high == 6'(i)) split = {4'(i / 3), 2'(i % 3)};
-  endfunction
-
   logic [3:0] table_sel;
-  logic [1:0] local_high;
   logic [6:0] local_word;
 
-  assign {table_sel, local_high} = split(request.addr[10:5]);
-  assign local_word              = {local_high, request.addr[4:0]};
+  assign table_sel  = request.table_sel;
+  assign local_word = request.local_word;
 
   // READ SCHEDULE
   // Each EBR is read one cycle ahead of rd_issue and its code held, so the
   // decoder runs from a register. The next index follows the fixed schedule
   // floor(15k/8): one cycle after an index that is a multiple of 8, two cycles
   // after any other, and index 0 two cycles after index 47.
-  logic       early_next, early_now, issue_ok, bad_1, bad_2;
-  logic [5:0] early_idx, read_idx, next_idx, held_idx;
-  logic       step_one;
-
-  assign next_idx = (rd_idx == 6'(N_CELLS - 1)) ? 6'd0 : rd_idx + 6'd1;
-  assign step_one = rd_issue && rd_idx[2:0] == 3'd0;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) early_next <= 1'b0;
-    else     early_next <= rd_issue && !step_one;
-
-  always_ff @(posedge clk)
-    early_idx <= next_idx;
-
   // Between scheduled reads every idle cycle reads index 0, so the first
   // index of the first event after a reset or a realignment is also held.
-  assign early_now = step_one || early_next;
-  assign read_idx  = step_one ? next_idx : early_next ? early_idx : 6'd0;
+  function automatic logic [5:0] after(input logic [5:0] idx);
+    return (idx == 6'(N_CELLS - 1)) ? 6'd0 : idx + 6'd1;
+  endfunction
+
+  // The read of each cycle is decided a cycle ahead, from the next cycle's issue
+  // for a step of one and from this cycle's issue for a step of two, so rd_issue
+  // and rd_idx reach only registers, and every table takes its read address from
+  // registers of its own beside its block.
+  logic       early_now, issue_ok, bad_1, bad_2;
+  logic [5:0] read_idx, held_idx;
+  logic       step_one, step_two, step_one_next, early_now_next;
+  logic [5:0] read_idx_next;
+
+  assign step_one       = rd_issue && rd_idx[2:0] == 3'd0;
+  assign step_two       = rd_issue && !step_one;
+  assign step_one_next  = rd_issue_next && rd_idx_next[2:0] == 3'd0;
+  assign early_now_next = step_one_next || step_two;
+  assign read_idx_next  = step_one_next ? after(rd_idx_next) : step_two ? after(rd_idx) : 6'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {early_now, read_idx} <= '0;
+    else     {early_now, read_idx} <= {early_now_next, read_idx_next};
+
+  // The same read as taken from this cycle's issue, which needs rd_issue_next
+  // to be rd_issue exactly one cycle ahead.
+`ifndef SYNTHESIS
+  logic       step_two_seen;
+  logic [5:0] after_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) {step_two_seen, after_seen} <= '0;
+    else begin
+      if (early_now != (step_one || step_two_seen)
+          || read_idx != (step_one ? after(rd_idx) : step_two_seen ? after_seen : 6'd0))
+        $error("gain_tables: read decided a cycle ahead differs from the read issue");
+      step_two_seen <= step_two;
+      after_seen    <= after(rd_idx);
+    end
+`endif
 
   // Idle reads stop while a host or scrub request waits, so every table
   // holds the same index. An index that was not read ahead is flagged rather
@@ -194,17 +220,27 @@ module gain_tables
   always_ff @(posedge clk) read_seen <= read_now;
 
   for (genvar t = 0; t < N_TABLES; t++) begin : g_table
-    logic        write;
+    logic        write, read_here, scheduled;
+    logic [5:0]  read_addr_a;
+    logic [6:0]  read_addr_b;
     logic [17:0] code_a, code_b, read_a, read_b;
     logic [11:0] data_a, data_b;
     logic        uncorr_a, uncorr_b, unused_a, unused_b;
 
     assign write = (wb_now || mt_wr_now) && table_sel == 4'(t);
 
+    // Kept, because the sixteen copies would otherwise merge into one register again.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) {scheduled, read_addr_a, read_addr_b} <= {1'b0, 6'd0, 7'd48};
+      else     {scheduled, read_addr_a, read_addr_b} <= {early_now_next, read_idx_next, 7'(read_idx_next) + 7'd48};
+
+    assign read_here = scheduled || !mt_req;
+
     tdp_ram #(.AW(10), .DW(18)) ram (
-      .clk_a(clk), .we_a(write), .addr_a(read_now ? {4'd0, read_idx} : {3'd0, local_word}),
+      .clk_a(clk), .we_a(write), .addr_a(read_here ? {4'd0, read_addr_a} : {3'd0, local_word}),
       .wdata_a(wcode), .rdata_a(code_a),
-      .clk_b(clk), .we_b(1'b0), .addr_b(read_now ? 10'(read_idx) + 10'd48 : {3'd0, local_word}),
+      .clk_b(clk), .we_b(1'b0), .addr_b(read_here ? {3'd0, read_addr_b} : {3'd0, local_word}),
       .wdata_b('0), .rdata_b(code_b)
     );
 

@@ -76,8 +76,8 @@ module tau_core
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][1:0]          tx_ref_bit_slip;
   logic [1:0][3:0]          tx_ref_frame;
-  logic                     rd_issue;
-  logic [5:0]               rd_idx;
+  logic                     rd_issue, rd_issue_next;
+  logic [5:0]               rd_idx, rd_idx_next;
   logic                     cs_valid, cs_first;
   logic [5:0]               cs_idx;
   logic [N_LANES-1:0][11:0] cs_cell;
@@ -259,7 +259,7 @@ module tau_core
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
     .tx_ref_valid, .tx_ref_lane, .tx_ref_frame_end, .tx_ref_bit_slip, .tx_ref_frame,
     .lane_enable(lane_enable_lane), .ceiling_em(ceiling_em_lane), .ceiling_had(ceiling_had_lane),
-    .rd_issue, .rd_idx, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
+    .rd_issue, .rd_idx, .rd_issue_next, .rd_idx_next, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
     .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .ecc_corrected(deskew_corrected), .ecc_uncorrectable(deskew_uncorr),
     .q_valid, .q_idx, .q_energy, .q_st_valid, .q_lane_bad,
@@ -268,7 +268,7 @@ module tau_core
 
   // GAIN TABLES AND DECODE
   gain_tables gains (
-    .clk(clk_proc), .rst(rst_proc), .rd_issue, .rd_idx, .gain, .gain_uncorr,
+    .clk(clk_proc), .rst(rst_proc), .rd_issue, .rd_idx, .rd_issue_next, .rd_idx_next, .gain, .gain_uncorr,
     .mt_req(gain_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[10:0]), .mt_wdata(mt_wdata[11:0]),
     .mt_ack(gain_ack), .mt_rdata(gain_rdata), .mt_corrected(gain_corrected), .mt_uncorr(gain_word_uncorr),
     .mismatch(mismatch_gain)

@@ -252,8 +252,8 @@ module tb_lane;
   logic [1:0]               tx_ref_valid, tx_ref_frame_end;
   logic [1:0][3:0]          tx_ref_lane, tx_ref_frame;
   logic [1:0][1:0]          tx_ref_bit_slip;
-  logic                     rd_issue, cs_valid, cs_first, st_valid, st_ecc_err, st_aligned;
-  logic [5:0]               rd_idx, cs_idx, ecc_corrected, ecc_uncorrectable;
+  logic                     rd_issue, rd_issue_next, cs_valid, cs_first, st_valid, st_ecc_err, st_aligned;
+  logic [5:0]               rd_idx, rd_idx_next, cs_idx, ecc_corrected, ecc_uncorrectable;
   logic [N_LANES-1:0][11:0] cs_cell;
   logic [N_LANES-1:0]       cs_uncorr, st_lane_bad;
   logic [3:0]               st_tag;
@@ -271,7 +271,7 @@ module tb_lane;
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
     .tx_ref_valid, .tx_ref_lane, .tx_ref_frame_end, .tx_ref_bit_slip, .tx_ref_frame,
     .lane_enable('1), .ceiling_em(10'd64), .ceiling_had(10'd64),
-    .rd_issue, .rd_idx, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
+    .rd_issue, .rd_idx, .rd_issue_next, .rd_idx_next, .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
     .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .ecc_corrected, .ecc_uncorrectable,
     .q_valid, .q_idx, .q_energy, .q_st_valid, .q_lane_bad,
@@ -344,6 +344,8 @@ module tb_lane;
   longint issue_base = 0;
   logic [1:0] issue_pipe = '0;
   logic [1:0][5:0] idx_pipe;
+  logic issue_ahead = 1'b0;
+  logic [5:0] idx_ahead = '0;
   int last_issue_idx = -1;
 
   always @(posedge clk_proc) begin
@@ -366,6 +368,11 @@ module tb_lane;
     if (cs_valid)
       check(issue_pipe[1] && cs_idx == idx_pipe[1] && cs_first == (cs_idx == 0),
             $sformatf("cell stream index %0d two cycles after its issue", cs_idx));
+    issue_ahead <= rd_issue_next;
+    idx_ahead   <= rd_idx_next;
+    if (rd_issue || issue_ahead)
+      check(rd_issue == issue_ahead && rd_idx == idx_ahead,
+            $sformatf("issue of cell %0d announced a cycle ahead", rd_idx));
   end
 
   // ECC INJECTION

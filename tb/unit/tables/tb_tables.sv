@@ -40,8 +40,8 @@ module tb_tables;
   logic        scrub_corrected, scrub_uncorr;
   logic        port_mismatch, gain_mismatch, pileup_mismatch, spy_mismatch, counter_mismatch;
 
-  logic                            rd_issue = 1'b0;
-  logic [5:0]                      rd_idx = '0;
+  logic                            rd_issue = 1'b0, issue_early = 1'b0;
+  logic [5:0]                      rd_idx = '0, idx_early = '0;
   logic [N_LANES-1:0][11:0]        gain;
   logic [N_LANES-1:0]              gain_uncorr_dp;
   logic                            cs_valid = 1'b0, cs_first = 1'b0;
@@ -77,7 +77,8 @@ module tb_tables;
   );
 
   gain_tables gains (
-    .clk(clk), .rst(rst), .rd_issue, .rd_idx, .gain, .gain_uncorr(gain_uncorr_dp),
+    .clk(clk), .rst(rst), .rd_issue, .rd_idx, .rd_issue_next(issue_early), .rd_idx_next(idx_early),
+    .gain, .gain_uncorr(gain_uncorr_dp),
     .mt_req(gain_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[10:0]), .mt_wdata(mt_wdata[11:0]),
     .mt_ack(gain_ack), .mt_rdata(gain_rdata), .mt_corrected(gain_corrected), .mt_uncorr(gain_uncorr),
     .mismatch(gain_mismatch)
@@ -258,8 +259,12 @@ module tb_tables;
   int last_status_event = -1;
   logic [N_REGIONS-1:0][1:0][15:0] density_of [int];
 
+  // The schedule drives the issue a cycle ahead, as the reader's pipeline
+  // announces it, and the issue itself follows from a register.
+  always @(posedge clk) {rd_issue, rd_idx} <= {issue_early, idx_early};
+
   always @(negedge clk) begin
-    rd_issue  = 1'b0;
+    issue_early = 1'b0;
     cs_valid  = 1'b0;
     cs_first  = 1'b0;
     st_valid  = 1'b0;
@@ -268,8 +273,8 @@ module tb_tables;
     if (traffic) begin
       for (int k = 0; k < N_CELLS; k++) begin
         if (period_phase == (15 * k) / 8) begin
-          rd_issue = 1'b1;
-          rd_idx   = 6'(k);
+          issue_early = 1'b1;
+          idx_early   = 6'(k);
         end
         if (period_phase == ((15 * k) / 8 + 2) % EVENT_PROC) begin
           int n;
@@ -680,15 +685,15 @@ module tb_tables;
     // An index off the schedule is flagged on every lane.
     while (period_phase != 0) @(negedge clk);
     traffic = 1'b0;
-    // Driven just after the edge, because the traffic block clears rd_issue on it.
+    // Driven just after the edge, because the traffic block clears the issue on it.
     repeat (10) @(negedge clk);
     #1;
-    rd_issue = 1'b1;
-    rd_idx   = 6'd5;
+    issue_early = 1'b1;
+    idx_early   = 6'd5;
     @(posedge clk);
     #1;
-    rd_issue = 1'b0;
-    @(posedge clk);
+    issue_early = 1'b0;
+    repeat (2) @(posedge clk);
     #1;
     check(&gain_uncorr_dp, "an index off the schedule is flagged");
     @(negedge clk);
