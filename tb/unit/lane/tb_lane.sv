@@ -368,9 +368,10 @@ module tb_lane;
     if (cs_valid)
       check(issue_pipe[1] && cs_idx == idx_pipe[1] && cs_first == (cs_idx == 0),
             $sformatf("cell stream index %0d two cycles after its issue", cs_idx));
-    issue_ahead <= rd_issue_next;
+    // A processing reset clears the announcement and the issue together.
+    issue_ahead <= rd_issue_next && !rst_proc;
     idx_ahead   <= rd_idx_next;
-    if (rd_issue || issue_ahead)
+    if (!rst_proc && (rd_issue || issue_ahead))
       check(rd_issue == issue_ahead && rd_idx == idx_ahead,
             $sformatf("issue of cell %0d announced a cycle ahead", rd_idx));
   end
