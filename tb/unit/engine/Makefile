@@ -110,7 +110,7 @@ info: $(BUILD)/info/tb
 # A density taken one cycle late in the reference must make the compare fail.
 info_late: $(BUILD)/info/tb
 	! $(BUILD)/info/tb +plant_late=1 > $(BUILD)/info_late_run.log 2>&1
-	grep "RESULT FAIL" $(BUILD)/info_late_run.log
+	grep "^info: .*, [1-9][0-9]* errors$$" $(BUILD)/info_late_run.log
 	@echo "RESULT PASS"
 
 # Each mutant plants one bug in a copy of the RTL and must make a test fail.
