@@ -116,8 +116,9 @@ module deskew_reader
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
   // The select is a copy of the voted reference lane, so that the multiplexer and
   // the synchronizers can sit together among the lanes' counters. The copy lags
-  // the state by a cycle, and frame_sync is read no earlier than three cycles after
-  // the reference lane is chosen, from a sample taken two cycles after it.
+  // the state by a cycle. frame_sync is read at the earliest three cycles after the
+  // reference lane changes, from the sample taken in the cycle after the change,
+  // which the copy already selects.
   logic [4:0] frame_select;
 
   always_ff @(posedge clk or posedge rst)
