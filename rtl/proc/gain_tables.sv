@@ -220,7 +220,7 @@ module gain_tables
   always_ff @(posedge clk) read_seen <= read_now;
 
   for (genvar t = 0; t < N_TABLES; t++) begin : g_table
-    logic        write, read_here, scheduled;
+    logic        write;
     logic [5:0]  read_addr_a;
     logic [6:0]  read_addr_b;
     logic [17:0] code_a, code_b, read_a, read_b;
@@ -230,17 +230,17 @@ module gain_tables
     assign write = (wb_now || mt_wr_now) && table_sel == 4'(t);
 
     // Kept, because the sixteen copies would otherwise merge into one register again.
+    // The select stays the one read_now of all tables, because it also holds off
+    // every write, so an upset in it can delay a write but never move one.
     (* keep *)
     always_ff @(posedge clk or posedge rst)
-      if (rst) {scheduled, read_addr_a, read_addr_b} <= {1'b0, 6'd0, 7'd48};
-      else     {scheduled, read_addr_a, read_addr_b} <= {early_now_next, read_idx_next, 7'(read_idx_next) + 7'd48};
-
-    assign read_here = scheduled || !mt_req;
+      if (rst) {read_addr_a, read_addr_b} <= {6'd0, 7'd48};
+      else     {read_addr_a, read_addr_b} <= {read_idx_next, 7'(read_idx_next) + 7'd48};
 
     tdp_ram #(.AW(10), .DW(18)) ram (
-      .clk_a(clk), .we_a(write), .addr_a(read_here ? {4'd0, read_addr_a} : {3'd0, local_word}),
+      .clk_a(clk), .we_a(write), .addr_a(read_now ? {4'd0, read_addr_a} : {3'd0, local_word}),
       .wdata_a(wcode), .rdata_a(code_a),
-      .clk_b(clk), .we_b(1'b0), .addr_b(read_here ? {3'd0, read_addr_b} : {3'd0, local_word}),
+      .clk_b(clk), .we_b(1'b0), .addr_b(read_now ? {3'd0, read_addr_b} : {3'd0, local_word}),
       .wdata_b('0), .rdata_b(code_b)
     );
 
