@@ -33,8 +33,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Scope
      - Status
    * - ``tb/unit/lane``
-     - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check
-     - run on 53877e3 in ``make unit``, 27,059 checks passed, 0 failed
+     - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead
+     - 35,447 checks passed, 0 failed, runs/17
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
@@ -49,7 +49,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - run on 53877e3 in ``make unit``, 1,645 passed, 0 failed
+     - 1,649 passed, 0 failed, runs/17
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - run on 53877e3 in ``make unit``, 145 passed, 0 failed
