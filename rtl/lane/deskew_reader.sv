@@ -65,7 +65,7 @@ module deskew_reader
   localparam int ARRIVAL_COPY  = 3;                       // after the last status check
   localparam int WAIT_EVENTS   = 200;
   localparam int MEASURE_LIMIT = 2 * EVENT_PROC;
-  localparam int SAMPLE_DELAY  = 3;
+  localparam int SAMPLE_DELAY  = 4;
 
   typedef enum logic [1:0] {WAIT, MEASURE, PRIME, ALIGNED} align_t;
 
@@ -75,7 +75,7 @@ module deskew_reader
     logic [5:0]            next_cell;
     logic [7:0]            wait_events;
     logic [7:0]            measure_timer;
-    logic [1:0]            sample_delay;
+    logic [2:0]            sample_delay;
     logic                  primed;
     logic [4:0]            reference_lane;
     logic [1:0]            side_valid;
@@ -105,7 +105,6 @@ module deskew_reader
   logic [N_LANES-1:0] locked_sync;
   logic [N_LANES-1:0] toggle_sync;
   logic [3:0]         frame_sync;
-  logic [3:0]         reference_frame;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane_sync
     sync_bit locked_sync_bit (.clk, .rst, .d(lane_locked[l]), .q(locked_sync[l]));
@@ -114,32 +113,46 @@ module deskew_reader
 
   // The reference frame counter changes once per frame and is sampled only several
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
-  // The select is a copy of the voted reference lane, so that the multiplexer and
-  // the synchronizers can sit together among the lanes' counters. The copy lags
-  // the state by a cycle. frame_sync is read at the earliest three cycles after the
-  // reference lane changes, from the sample taken in the cycle after the change,
-  // which the copy already selects.
-  logic [4:0] frame_select;
+  // The lanes lie along both sides of the die, so each group of eight lanes picks
+  // its candidate with a select copy of its own and synchronizes it beside its
+  // counters, and the group is picked after the synchronizers into a register.
+  // The copies and the pick add two cycles, which the fourth sample cycle of PRIME
+  // covers: it reads the sample taken in the cycle after the reference lane changed.
+  localparam int FRAME_GROUPS = N_LANES / 8;
+
+  logic [2:0]                    group_select [FRAME_GROUPS];
+  logic [FRAME_GROUPS-1:0][3:0]  group_frame, group_sync;
+  logic [1:0]                    pick_select;
+
+  for (genvar g = 0; g < FRAME_GROUPS; g++) begin : g_frame_group
+    // Kept, because the four copies would otherwise merge into one register.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) group_select[g] <= '0;
+      else     group_select[g] <= cur.reference_lane[2:0];
+
+    assign group_frame[g] = lane_frame[8 * g + int'(group_select[g])];
+
+    for (genvar i = 0; i < 4; i++) begin : g_frame_sync
+      sync_bit frame_sync_bit (.clk, .rst, .d(group_frame[g][i]), .q(group_sync[g][i]));
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) frame_select <= '0;
-    else     frame_select <= cur.reference_lane;
-
-  assign reference_frame = lane_frame[frame_select];
+    if (rst) {pick_select, frame_sync} <= '0;
+    else     {pick_select, frame_sync} <= {cur.reference_lane[4:3], group_sync[pick_select]};
 
 `ifndef SYNTHESIS
-  logic [1:0][4:0] select_seen;
+  logic [2:0][2:0] group_seen;
+  logic [1:0]      pick_seen;
 
   always @(posedge clk) begin
-    select_seen <= {select_seen[0], frame_select};
-    if (cur.align == PRIME && cur.sample_delay == 2'd1 && select_seen[1] != cur.reference_lane)
+    group_seen <= {group_seen[1:0], group_select[0]};
+    pick_seen  <= pick_select;
+    if (cur.align == PRIME && cur.sample_delay == 3'd1 && {pick_seen, group_seen[2]} != cur.reference_lane)
       $error("deskew_reader: frame counter sampled before its select followed the reference lane");
   end
 `endif
-
-  for (genvar i = 0; i < 4; i++) begin : g_frame_sync
-    sync_bit frame_sync_bit (.clk, .rst, .d(reference_frame[i]), .q(frame_sync[i]));
-  end
 
   // ALIGNMENT AND SCHEDULE
   logic [N_LANES-1:0] edges;
@@ -207,7 +220,7 @@ module deskew_reader
           nxt.align        = PRIME;
           nxt.phase        = 7'(PHASE_AT_EDGE + 1);
           nxt.primed       = 1'b0;
-          nxt.sample_delay = 2'(SAMPLE_DELAY);
+          nxt.sample_delay = 3'(SAMPLE_DELAY);
           nxt.arriving     = '0;
         end else if (cur.measure_timer == 8'(MEASURE_LIMIT)) begin
           nxt.align      = WAIT;
@@ -218,8 +231,8 @@ module deskew_reader
       // The event right after the release is not read, because its arrival window
       // began before the phase was set. Reading starts with the next one.
       PRIME: begin
-        if (cur.sample_delay != 0) nxt.sample_delay = cur.sample_delay - 2'd1;
-        if (cur.sample_delay == 2'd1) nxt.expected = frame_sync + 4'd1;
+        if (cur.sample_delay != 0) nxt.sample_delay = cur.sample_delay - 3'd1;
+        if (cur.sample_delay == 3'd1) nxt.expected = frame_sync + 4'd1;
         if (cur.phase == 7'(PHASE_LAST)) begin
           nxt.primed = 1'b1;
           if (cur.primed) begin
