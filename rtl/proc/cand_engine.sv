@@ -133,18 +133,21 @@ module cand_engine
 
   for (genvar g = 0; g < 2; g++) begin : group
     // Each multiplier gets its own copy of the density, which the placer can
-    // put beside its block. The copies hold still from the part-1 cycle on.
-    // The keep sits on the processes, because one on the nets alone still let
-    // synthesis merge the two copies into one register for both blocks.
-    logic [15:0] rho_core, rho_ring;
+    // put beside its block. The density is held here from the part-1 cycle, and
+    // the copies reload from it every cycle, so the part-1 strobe need not reach
+    // them. The products read them from cycle 11 on. The keep sits on the
+    // processes, because one on the nets alone still let synthesis merge the two
+    // copies into one register for both blocks.
+    logic [15:0] rho_held, rho_core, rho_ring;
+
+    always_ff @(posedge clk)
+      if (take1) rho_held <= seed_rho[g];
 
     (* keep *)
-    always_ff @(posedge clk)
-      if (take1) rho_core <= seed_rho[g];
+    always_ff @(posedge clk) rho_core <= rho_held;
 
     (* keep *)
-    always_ff @(posedge clk)
-      if (take1) rho_ring <= seed_rho[g];
+    always_ff @(posedge clk) rho_ring <= rho_held;
 
     always_ff @(posedge clk) begin
       if (at[11]) begin
