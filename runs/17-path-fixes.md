@@ -7,7 +7,7 @@ The placement estimate of 17be78c in runs/16 ranked five clk_proc paths that onl
 | 1, 2 | 22.69, 22.24 | core.grid > core.engines, info_et_min and info_calib | win_seed from the grid went through the 16-entry list select, the region and the 8-way region selects of the configuration into the info registers in one cycle | next seed index and seed 0 of a new list registered a cycle ahead | e0463bd |
 | 3 | 21.35 | engine[7].unit.pileup | the core and ring density copies of a group were merged by synthesis into one register driving two MULT18X18D | keep on the copies' processes, then the copies reload from one held register | 7817612, c1ad077 |
 | 4 | 20.66 | lanes.reader.g_frame_sync[1].frame_sync_bit.meta | the reference lane selects a 32-way multiplexer of the lanes' frame counters in front of the synchronizer, and its leaves sit at the lanes on both sides of the die | select and synchronizer per group of eight lanes, group picked after the synchronizers | fb4a70a, 3c82ea8 |
-| 5 | 20.28 | gains.g_table[4].ram ADB9 | the read index, its increment, the +48 of port B and the maintenance select were formed once and fanned out to the 32 address ports of 16 blocks | per-block address registers decided a cycle ahead | 816901b |
+| 5 | 20.28 | gains.g_table[4].ram ADB9 | the read index, its increment, the +48 of port B and the maintenance select were formed once and fanned out to the 32 address ports of 16 blocks | per-block address registers decided a cycle ahead | 816901b, 594ffe6 |
 
 ## Engine array
 
@@ -69,15 +69,15 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --threads 1 --ti
 python3 flow/placed_paths.py placed.json --clock '$glbnet$clk_proc' --paths 30
 ```
 
-| Clock | Target (MHz) | 17be78c seed 1 / 3 (runs/16) | 594ffe6 seed 1 / 3 | c1ad077 seed 3 |
+| Clock | Target (MHz) | 17be78c seeds 1 / 2 / 3 (runs/16) | 594ffe6 seeds 1 / 3 | c1ad077 seeds 1 / 2 / 3 |
 |---|---|---|---|---|
-| clk_proc | 90 | 54.7 / 58.3 | 57.7 / 62.1 | 64.6 |
-| clk_lane_l | 150 | 96.5 / 89.7 | 89.7 / 102.0 | 71.3 |
-| clk_lane_r | 150 | 85.8 / 80.3 | 92.8 / 80.3 | 68.0 |
-| clk_eth | 125 | 127.3 / 70.1 | 88.5 / 102.0 | 82.8 |
-| wire length | | 851,609 / 824,161 | 838,668 / 773,835 | 890,618 |
+| clk_proc | 90 | 54.7 / 56.0 / 58.3 | 57.7 / 62.1 | 57.1 / 68.7 / 64.6 |
+| clk_lane_l | 150 | 96.5 / 94.4 / 89.7 | 89.7 / 102.0 | 83.6 / 59.7 / 71.3 |
+| clk_lane_r | 150 | 85.8 / 90.2 / 80.3 | 92.8 / 80.3 | 91.7 / 89.7 / 68.0 |
+| clk_eth | 125 | 127.3 / 90.7 / 70.1 | 88.5 / 102.0 | 78.2 / 115.4 / 82.8 |
+| wire length | | 851,609 / 795,022 / 824,161 | 838,668 / 773,835 | 836,043 / 825,320 / 890,618 |
 
-These are nextpnr's estimates after placement. The clk_proc estimate rose by 3 to 4 MHz on 594ffe6 and by 6.3 MHz on seed 3 of c1ad077, which is still 25 MHz short of the target. No lane-clock or Ethernet logic changed, but on seed 3 of c1ad077 clk_lane_l fell from 102.0 to 71.3 MHz and clk_lane_r from 80.3 to 68.0 MHz against 594ffe6. Over the six seeds of 17be78c in runs/16 clk_lane_l ranged from 63.8 to 101.5 MHz, and only seed 3 of c1ad077 was placed, so placement noise cannot be told apart from an effect of the reader's group synchronizers, which now sit among the lanes. More seeds are needed before this netlist is routed.
+These are nextpnr's estimates after placement. On the same seeds the clk_proc estimate of c1ad077 is 2.4 to 12.7 MHz above that of 17be78c, and the best seed is still 21 MHz short of the target. No lane-clock logic changed, but clk_lane_l is lower on every seed of c1ad077 (59.7 to 83.6 MHz against 89.7 to 96.5). Over the six seeds of 17be78c in runs/16 clk_lane_l already ranged from 63.8 to 101.5 MHz, so three seeds cannot tell placement noise from an effect of the reader's 16 group synchronizers and four select copies, which now sit among the lanes and compete for their tiles. This should be settled on more seeds before the netlist is routed.
 
 The five paths of runs/16 on seed 3, with `flow/placed_paths.py` estimates in ns:
 
@@ -89,17 +89,17 @@ The five paths of runs/16 on seed 3, with `flow/placed_paths.py` estimates in ns
 | frame_sync meta (DI) | 20.66 | 21.17 | not among the 3,000 longest |
 | gain table address (ADB9) | 20.28 | not among the 3,000 longest | not among the 3,000 longest |
 
-The info paths no longer start in the grid. They now run from next_index through the list and region selects to info registers that the placer spreads towards the eight engines (on c1ad077 from (64, 13) to (17, 88)). The longest clk_proc path of c1ad077 is the reader's own edge select, from its voted state through the 32-way select of edges[reference_lane] among the lanes' toggle synchronizers on both sides of the die into the MEASURE next state (22.24 ns). On 594ffe6 the longest was the host's result shadow (21.97 ns).
+The info paths no longer start in the grid. They now run from next_index through the list and region selects to info registers that the placer spreads towards the eight engines (on seed 3 of c1ad077 from (64, 13) to (17, 88)). On seed 1 of c1ad077 they are the longest clk_proc paths (24.17 ns into info_calib, from (36, 11) to (105, 87)), longer than the 22.69 ns that seed 3 of 17be78c gave for the path through the grid, so taking the grid off these paths did not shorten them on every placement. On seed 2 the longest is the host's result shadow (20.07 ns), with the info paths at 17.6 to 18.7 ns. The gain table address and frame_sync synchronizer paths are not among the 3,000 longest on any seed of c1ad077. The longest clk_proc path on seed 3 of c1ad077 is the reader's own edge select, from its voted state through the 32-way select of edges[reference_lane] among the lanes' toggle synchronizers on both sides of the die into the MEASURE next state (22.24 ns). On 594ffe6 the longest was the host's result shadow (21.97 ns).
 
 ## What stays open
 
-- The info registers of the array are still formed in one cycle from next_index through the 16-way list select and the 8-way region selects, and they lie spread towards the engines (20.0 to 21.2 ns on c1ad077). The grid's strobes allow the index two cycles ahead (win_seed + 1 in both parts), so the region itself could be registered a cycle ahead and the region selects would start at a register. That needs win_seeds two cycles before the first window (the sequencer gives nine) and was not done.
-- The reader's MEASURE edge select (22.24 ns) and the host's result shadow (21.97 ns on 594ffe6) lead the placed ranking and were not touched.
+- The info registers of the array are still formed in one cycle from next_index through the 16-way list select and the 8-way region selects, and they lie spread towards the engines (20.0 to 21.2 ns on seed 3 and up to 24.17 ns on seed 1 of c1ad077). The grid's strobes allow the index two cycles ahead (win_seed + 1 in both parts), so the region itself could be registered a cycle ahead and the region selects would start at a register. That needs win_seeds two cycles before the first window (the sequencer gives nine) and was not done.
+- The reader's MEASURE edge select (22.24 ns on seed 3 of c1ad077) and the host's result shadow (20.07 ns on seed 2, 21.97 ns on seed 3 of 594ffe6) lead the placed ranking and were not touched.
 - The window strobes still reach the capture enables of the four front ends (1,020 flip-flops each) and the seed state and held densities of the eight engines through one compare of win_seed (16.9 ns into rho_held on c1ad077).
 - The densities still come from the pileup's register through the 8-way region select into info_rho in one cycle. The select is now local, but the data crosses from the pileup. Registering them earlier would move the cycle in which a seed samples its density.
 - The calibration and ratio multipliers of each engine share the `den` register.
 - mt_req from the table port still enters every gain table's address LUT and the write enables after a long wire, and the split of the maintenance address now sits between the port's voter and the gain tables' copy.
-- The reference lane copy and the 16 sets of read address registers are plain flip-flops reloaded every cycle. An upset in a read address register makes its block read the gain word of another cell in that cycle, so one cell of two lanes gets a wrong gain. Before, only the reads one cycle after an issue passed a plain register (early_idx), and now every datapath read does. The upset campaigns were not run on these changes. An upset in the lane copy matters only in the one cycle whose sample is read after an alignment.
+- The deskew group select copies and pick and the 16 sets of gain read address registers are plain flip-flops reloaded every cycle. An upset in a read address register makes its block read the gain word of another cell in that cycle, so one cell of two lanes gets a wrong gain. Before, only the reads one cycle after an issue passed a plain register (early_idx), and now every datapath read does. The upset campaigns were not run on these changes. An upset in a deskew copy matters only in the one cycle whose sample is read after an alignment.
 
 ## Out-of-context timing
 
@@ -154,7 +154,7 @@ The flip-flops added up to 594ffe6 are mainly the 256 density copies that synthe
 | `make -C tb/fourstate compile`, `run` | 2929be0 | 65 passed and 2 passed, 0 failed |
 | top-level shard 1 (`+only=spy,lane_counters,host_traffic,reset_eth`) | 816901b, 594ffe6, c1ad077 | 11 passed, 0 failed each (536, 523 and 495 s) |
 | top-level shard 3 (`+only=reset_lane_left,reset_lane_right,reset_proc,clock_loss`) | 816901b, 594ffe6, c1ad077 | 13 passed, 0 failed each (565, 471 and 506 s) |
-| top-level clock-loss shard (`+test=clockloss +only=lane_counters,clock_loss,lane_late_join +clkdivf_phase=1 +seed=2`) | 594ffe6 | 9 passed, 0 failed in 527 s |
+| top-level clock-loss shard (`+test=clockloss +only=lane_counters,clock_loss,lane_late_join +clkdivf_phase=1 +seed=2`) | 594ffe6, c1ad077 | 9 passed, 0 failed each (527 and 551 s) |
 
 Every top-level run gave a latency of 1,200.7800 to 1,200.7806 bit periods on both sides. The shards were run one at a time from `build/tb_top` with the arguments of `make -C tb/top ci`, the binary built by `make -C tb/top build JOBS=4` (JOBS=3 for c1ad077). 816901b differs from 594ffe6 only in the gain tables' address select.
 
@@ -168,7 +168,7 @@ Each new simulation check was seen to fail once on a bad input:
 
 ## Not run
 
-- Routing of any of the new netlists, so no routed clk_proc figure exists for them. Only one placement seed of c1ad077 was run.
+- Routing of any of the new netlists, so no routed clk_proc figure exists for them. c1ad077 was placed on three seeds, 594ffe6 on two.
 - Out-of-context lane_array, which contains the deskew reader.
 - The remaining rows of `make -C tb/unit/tables selftest`, `make -C tb/unit/engine mutants` and the rest of `array_mutants`.
 - The top-level shards for reset_ctrl, config_change and the clock loss in the second CLKDIVF phase, `make -C tb/top long`, the stand-in self-test, the upset campaigns, `make ci` and the netlist smoke test.
