@@ -618,8 +618,8 @@ The processing domain is scheduled from the event phase p (0 to 89) after the re
      - Contract
    * - read issue
      - deskew reader to deskew EBRs and gain arbiters
-     - ``rd_issue``, ``rd_idx[5:0]``
-     - high at p = floor(15k/8) with rd_idx = k; every gain arbiter reads cell k of both its lanes in that cycle
+     - ``rd_issue``, ``rd_idx[5:0]``, ``rd_issue_next``, ``rd_idx_next[5:0]``
+     - high at p = floor(15k/8) with rd_idx = k; every gain arbiter reads cell k of both its lanes in that cycle; rd_issue_next and rd_idx_next are the same one cycle earlier, from the reader's pipeline, and a proc reset clears both
    * - cell stream
      - deskew reader to decode, pileup, spy
      - ``cs_valid``, ``cs_first``, ``cs_idx[5:0]``, ``cs_cell[32][11:0]``, ``cs_uncorr[32]``
@@ -682,13 +682,14 @@ Decode, grid and seeds
 
 - Decode has a latency of 5 cycles from the cell stream.
 - win_start is high with seed 0 part 0. Reads start once cell 47 of an event is written and its seeds have arrived, and all 32 read cycles always run. Invalid seeds read nothing, and unused window positions are zero.
+- win_seeds takes the event's list in the cycle after its reads start, nine cycles before win_start, and holds it until the next reads start.
 - The grid's corrected and uncorrectable counts are per read, so a word read by several windows counts each time.
 - The write buffer toggles on dv_first. If a write and a read meet on port A of one block, the write wins.
 
 Engines and outputs
 ~~~~~~~~~~~~~~~~~~~
 
-- Eight engines and four front ends share the window stream. Both window ports are broadcast to the four front ends only. Front end f captures the part-0 and part-1 words of every seed whose win_seed[1:0] is f: 25 EM2 words, 25 EM1 words, 15 HAD words, 10 PS words and 10 EM3 words (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array keeps the seed list from win_start. In the part-0 cycle of each seed it registers the seed's place and its region's densities, calib and cut values, and the owning engine keeps them from the part-1 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. Event N's windows start after st_valid of event N (phase 2 of the next period) and its last result leaves at about phase 70, well before st_valid of event N + 1, so the densities never change while a seed is in an engine. The register keeps the list and region multiplexers off the paths into the eight engines. An engine gets its next seed 16 cycles later, so every register that holds a seed's value for longer than 16 cycles is copied to a second register 15 cycles after the part-1 window (the handover).
+- Eight engines and four front ends share the window stream. Both window ports are broadcast to the four front ends only. Front end f captures the part-0 and part-1 words of every seed whose win_seed[1:0] is f: 25 EM2 words, 25 EM1 words, 15 HAD words, 10 PS words and 10 EM3 words (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array keeps the seed list from win_start. In the part-0 cycle of each seed it registers the seed's place and its region's densities, calib and cut values, and the owning engine keeps them from the part-1 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. The index of the next window's seed is registered a cycle ahead (the same seed after a part-0 window, the next one after a part-1 window), so the grid's window strobes reach only registers of the array. A window after an idle cycle or after seed 15 is taken as seed 0 of a new list, whose place comes from win_seeds of the cycle before, because win_start may come with that window before the list is loaded. The array therefore needs win_seeds to hold the new list from the cycle before the first window, and a simulation check stops a run in which it changes in the cycle of that window. Event N's windows start after st_valid of event N (phase 2 of the next period) and its last result leaves at about phase 70, well before st_valid of event N + 1, so the densities never change while a seed is in an engine. The register keeps the list and region multiplexers off the paths into the eight engines. An engine gets its next seed 16 cycles later, so every register that holds a seed's value for longer than 16 cycles is copied to a second register 15 cycles after the part-1 window (the handover).
 - The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The saturation flag is set by the 4095 flag of a core step.
 - A front end holds a seed's captured words only for its walk. Seed s has its part-0 window in cycle 2s and its part-1 window in cycle 2s + 1 after win_start, and its seven steps read the captured words in cycles 2s + 2 to 2s + 8. The front end's next seed, s + 4, has its part-0 window in cycle 2s + 8, and those words are written at the end of that cycle, after step 7 of seed s has read the old ones. Its part-1 words, flags and η0 follow at the end of cycle 2s + 9. Across events the same holds, because all 32 read cycles always run and the next win_start comes at least 32 cycles after the last one, so seed 0 of the next event arrives no earlier than step 7 of seed 12. The step sums of seeds s and s + 4 reach the engines eight cycles apart, in cycles 4 to 10 of each seed's own schedule, so the two engines of a front end never accumulate in the same cycle. A simulation check in every front end stops the run when a window for it arrives in a cycle of steps 1 to 6 of its previous seed. It is left out of synthesis.
 - The back end runs one step per cycle. The four pileup products ρ_g · n use one MULT18X18D each, followed by the clipped subtractions and the core and ring sums. The calibration uses one MULT18X18D for core[17:0] · calib and adds calib · 2^18 in fabric when core[18] is set (core is below 2^19). Both ratios use a single MULT18X18D in alternate cycles. For quotient bit k from 7 down to 0, the trial t = q | 2^k is kept when t · core ≤ 256 · num, with t · core[17:0] from the multiplier and the core[18] term subtracted from 256 · num in the same cycle. The difference is formed in the trial cycle and registered beside the product, so the compare in the next cycle never sees the operands of the engine's next seed. Each seed's first trial starts from q = 0. This search gives min(255, floor(256 · num / core)) without a separate saturation check, and it gives 255 for core = 0, which is the iso rule. For emf, core = 0 would keep every trial, so a registered core-is-zero flag makes every emf trial fail and emf is 0. The trials of the two ratios take 16 cycles, exactly the spacing of an engine's two seeds.
@@ -732,6 +733,7 @@ Pileup and tables
 - The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
 - After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
 - Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
+- The gain tables decide each cycle's datapath read one cycle ahead. Cell k + 1 is read in the cycle of issue k when k is a multiple of 8, which rd_issue_next announces, and in the cycle after issue k otherwise, which rd_issue gives. Each of the 16 blocks keeps that read address and a read flag in registers of its own, and its address pins take them or the voted maintenance address through one LUT, which mt_req selects. The maintenance copy holds the address already split into block and word. A simulation check stops the run when the read decided ahead differs from the one that rd_issue gives.
 - The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and the decode and the targets' own copies read the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
 - The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. The scrub results reach the processing counters from a register, one cycle after the acknowledge.
 - The spy acknowledges an access three cycles after its request, or later while a capture write of the same cell holds it off, because the cell buffer output passes a register after a 4-to-1 lane select and the chosen word a second one. A history arbiter starts an access in the cycle after its request at the earliest, once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request.

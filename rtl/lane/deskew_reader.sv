@@ -18,9 +18,11 @@ module deskew_reader
   output logic [9:0]               ram_addr,
   input  logic [N_LANES-1:0][17:0] ram_rdata,
 
-  // READ ISSUE
+  // READ ISSUE, AND THE SAME ONE CYCLE AHEAD
   output logic                     rd_issue,
   output logic [5:0]               rd_idx,
+  output logic                     rd_issue_next,
+  output logic [5:0]               rd_idx_next,
 
   // CELL STREAM
   output logic                     cs_valid,
@@ -63,7 +65,7 @@ module deskew_reader
   localparam int ARRIVAL_COPY  = 3;                       // after the last status check
   localparam int WAIT_EVENTS   = 200;
   localparam int MEASURE_LIMIT = 2 * EVENT_PROC;
-  localparam int SAMPLE_DELAY  = 3;
+  localparam int SAMPLE_DELAY  = 4;
 
   typedef enum logic [1:0] {WAIT, MEASURE, PRIME, ALIGNED} align_t;
 
@@ -73,7 +75,7 @@ module deskew_reader
     logic [5:0]            next_cell;
     logic [7:0]            wait_events;
     logic [7:0]            measure_timer;
-    logic [1:0]            sample_delay;
+    logic [2:0]            sample_delay;
     logic                  primed;
     logic [4:0]            reference_lane;
     logic [1:0]            side_valid;
@@ -103,7 +105,6 @@ module deskew_reader
   logic [N_LANES-1:0] locked_sync;
   logic [N_LANES-1:0] toggle_sync;
   logic [3:0]         frame_sync;
-  logic [3:0]         reference_frame;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane_sync
     sync_bit locked_sync_bit (.clk, .rst, .d(lane_locked[l]), .q(locked_sync[l]));
@@ -112,11 +113,46 @@ module deskew_reader
 
   // The reference frame counter changes once per frame and is sampled only several
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
-  assign reference_frame = lane_frame[cur.reference_lane];
+  // The lanes lie along both sides of the die, so each group of eight lanes picks
+  // its candidate with a select copy of its own and synchronizes it beside its
+  // counters, and the group is picked after the synchronizers into a register.
+  // The copies and the pick add two cycles, which the fourth sample cycle of PRIME
+  // covers: it reads the sample taken in the cycle after the reference lane changed.
+  localparam int FRAME_GROUPS = N_LANES / 8;
 
-  for (genvar i = 0; i < 4; i++) begin : g_frame_sync
-    sync_bit frame_sync_bit (.clk, .rst, .d(reference_frame[i]), .q(frame_sync[i]));
+  logic [2:0]                    group_select [FRAME_GROUPS];
+  logic [FRAME_GROUPS-1:0][3:0]  group_frame, group_sync;
+  logic [1:0]                    pick_select;
+
+  for (genvar g = 0; g < FRAME_GROUPS; g++) begin : g_frame_group
+    // Kept, because the four copies would otherwise merge into one register.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) group_select[g] <= '0;
+      else     group_select[g] <= cur.reference_lane[2:0];
+
+    assign group_frame[g] = lane_frame[8 * g + int'(group_select[g])];
+
+    for (genvar i = 0; i < 4; i++) begin : g_frame_sync
+      sync_bit frame_sync_bit (.clk, .rst, .d(group_frame[g][i]), .q(group_sync[g][i]));
+    end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {pick_select, frame_sync} <= '0;
+    else     {pick_select, frame_sync} <= {cur.reference_lane[4:3], group_sync[pick_select]};
+
+`ifndef SYNTHESIS
+  logic [2:0][2:0] group_seen;
+  logic [1:0]      pick_seen;
+
+  always @(posedge clk) begin
+    group_seen <= {group_seen[1:0], group_select[0]};
+    pick_seen  <= pick_select;
+    if (cur.align == PRIME && cur.sample_delay == 3'd1 && {pick_seen, group_seen[2]} != cur.reference_lane)
+      $error("deskew_reader: frame counter sampled before its select followed the reference lane");
+  end
+`endif
 
   // ALIGNMENT AND SCHEDULE
   logic [N_LANES-1:0] edges;
@@ -184,7 +220,7 @@ module deskew_reader
           nxt.align        = PRIME;
           nxt.phase        = 7'(PHASE_AT_EDGE + 1);
           nxt.primed       = 1'b0;
-          nxt.sample_delay = 2'(SAMPLE_DELAY);
+          nxt.sample_delay = 3'(SAMPLE_DELAY);
           nxt.arriving     = '0;
         end else if (cur.measure_timer == 8'(MEASURE_LIMIT)) begin
           nxt.align      = WAIT;
@@ -195,8 +231,8 @@ module deskew_reader
       // The event right after the release is not read, because its arrival window
       // began before the phase was set. Reading starts with the next one.
       PRIME: begin
-        if (cur.sample_delay != 0) nxt.sample_delay = cur.sample_delay - 2'd1;
-        if (cur.sample_delay == 2'd1) nxt.expected = frame_sync + 4'd1;
+        if (cur.sample_delay != 0) nxt.sample_delay = cur.sample_delay - 3'd1;
+        if (cur.sample_delay == 3'd1) nxt.expected = frame_sync + 4'd1;
         if (cur.phase == 7'(PHASE_LAST)) begin
           nxt.primed = 1'b1;
           if (cur.primed) begin
@@ -261,15 +297,17 @@ module deskew_reader
   logic [5:0] idx_3;
   logic [3:0] tag_3;
 
-  assign ram_we   = pipe.ram_we;
-  assign ram_addr = pipe.ram_addr;
-  assign rd_issue = pipe.issue[1];
-  assign rd_idx   = pipe.idx[1];
-  assign issue_3  = pipe.issue[2];
-  assign status_3 = pipe.status[2];
-  assign status_4 = pipe.status[3];
-  assign idx_3    = pipe.idx[2];
-  assign tag_3    = pipe.tag[2];
+  assign ram_we        = pipe.ram_we;
+  assign ram_addr      = pipe.ram_addr;
+  assign rd_issue      = pipe.issue[1];
+  assign rd_idx        = pipe.idx[1];
+  assign rd_issue_next = pipe.issue[0];
+  assign rd_idx_next   = pipe.idx[0];
+  assign issue_3       = pipe.issue[2];
+  assign status_3      = pipe.status[2];
+  assign status_4      = pipe.status[3];
+  assign idx_3         = pipe.idx[2];
+  assign tag_3         = pipe.tag[2];
 
   // The EBR words hold their SECDED bits, so an upset here is corrected. The read data
   // comes from each block's own output register, one clock after the address.
