@@ -344,6 +344,34 @@ module cfg_sync
     .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d(plan_next), .q(plan), .mismatch(plan_mismatch)
   );
 
+  // SWAP FLAGS PER GROUP
+  // The swap reaches about 750 word multiplexers in each shadow copy, which span the shadow.
+  // Every group of eight words therefore takes the plan and the reader's boundary and aligned
+  // flags into a triplicated register of its own, loaded from the same inputs as the plan and
+  // reader registers, and forms the swap from it. The group flags equal the central swap in
+  // every clock, so the words still change in the clock of the boundary.
+  logic [GROUPS-1:0] group_swap_cells, group_swap_results, group_mismatch;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    plan_t plan_copy;
+    logic  boundary, aligned_copy, apply;
+
+    tmr_reg #(.W($bits(plan_t) + 2)) group_reg (
+      .clk(clk_proc), .rst(rst_proc), .en(1'b1), .d({plan_next, event_boundary, aligned}),
+      .q({plan_copy, boundary, aligned_copy}), .mismatch(group_mismatch[g])
+    );
+
+    assign apply                 = (plan_copy.ready || (plan_copy.armed && !aligned_copy)) && (plan_copy.now || boundary);
+    assign group_swap_cells[g]   = apply && !plan_copy.dirty;
+    assign group_swap_results[g] = (group_swap_cells[g] && plan_copy.now) || (plan_copy.late && boundary);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (!rst_proc && (group_swap_cells != {GROUPS{swap_cells}} || group_swap_results != {GROUPS{swap_results}}))
+      $error("cfg_sync: group swap flags differ from the plan");
+`endif
+
   // SHADOW LAYOUT
   // Each step's words are packed into one triplicated register, word 0 at the bottom
   function automatic int step_offset(input int k);
@@ -420,7 +448,7 @@ module cfg_sync
       assign staged          = good_a ? copy_a[FW-1:0] : ~copy_b[FW-1:0];
       assign stage_bad[k]    = !good_a && !good_b;
       assign stage_single[k] = good_a != good_b;
-      assign swap_word       = !stage_bad[k] && (result_word(k) ? swap_results : swap_cells);
+      assign swap_word       = !stage_bad[k] && (result_word(k) ? group_swap_results[k / 8] : group_swap_cells[k / 8]);
 
       // Each word has its own enable, which keeps the swap's fanout to one LUT per word
       if (result_word(k)) begin : gen_result
@@ -496,5 +524,5 @@ module cfg_sync
   assign unused = ^stage_write[15:11];
 
   assign mismatch_proc = reader_mismatch || proc_state_mismatch || plan_mismatch || staging_upset || abort
-                      || cell_mismatch || result_mismatch;
+                      || cell_mismatch || result_mismatch || |group_mismatch;
 endmodule

@@ -28,7 +28,8 @@ test: $(BUILD)/obj/Vtb_config
 	  || { grep "^[0-9]* passed, [0-9]* failed$$" $(BUILD)/main.log || echo "0 passed, 1 failed"; exit 1; }
 
 # PLANTED FAULTS
-# Each fault is planted in a copy of cfg_sync.sv, and the bench must fail on it.
+# Each fault is planted in a copy of cfg_sync.sv, and the bench must fail on it. The run goes on
+# past the design's own assertions, so the bench's checks give the verdict.
 #   together  result words swapped with the cell words, one event early
 #   onecopy   staged word always taken from its first copy
 #   noretry   an abort is never staged again
@@ -36,15 +37,17 @@ test: $(BUILD)/obj/Vtb_config
 #   lateplan  an arming word reaches the swap plan a clock late
 #   nodirty   a word with both staged copies bad never aborts the swap
 #   early     the swap takes the boundary input before its register, a clock early
-FAULTS := together onecopy noretry nocancel lateplan nodirty early
+#   grouplate the swap flags of the first word group take the registered boundary, a clock late
+FAULTS := together onecopy noretry nocancel lateplan nodirty early grouplate
 
-together_SED := s/(result_word(k) ? swap_results : swap_cells)/swap_cells/
+together_SED := s/(result_word(k) ? group_swap_results\[k \/ 8\] : group_swap_cells\[k \/ 8\])/group_swap_cells[k \/ 8]/
 onecopy_SED  := s/good_a ? copy_a\[FW-1:0\] : ~copy_b\[FW-1:0\]/copy_a[FW-1:0]/
 noretry_SED  := s/proc_next.retry = !proc.retry;/proc_next.retry = proc.retry;/
 nocancel_SED := s/(proc.swap == ARMED || proc.swap == ABORTED)/(1 == 0)/
 lateplan_SED := s/ || (load \&\& arming);/;/
 nodirty_SED  := s/plan_next.dirty = |group_bad;/plan_next.dirty = 1'"'"'b0;/
-early_SED    := s/(plan.now || reader.boundary)/(plan.now || event_boundary)/
+grouplate_SED := s/.d({plan_next, event_boundary, aligned})/.d({plan_next, g == 0 ? reader.boundary : event_boundary, aligned})/
+early_SED    := s/(plan.now || reader.boundary)/(plan.now || event_boundary)/;s/(plan_copy.now || boundary)/(plan_copy.now || event_boundary)/
 
 selfcheck: $(FAULTS:%=$(BUILD)/fault_%/caught)
 	@echo "$(words $(FAULTS)) planted faults caught"
@@ -56,7 +59,7 @@ $(BUILD)/fault_%/caught: $(SOURCES) $(DUT) tb_config.sv
 	@! cmp -s $(DUT) $(BUILD)/fault_$*/cfg_sync.sv || { echo "fault $*: pattern not found"; exit 1; }
 	@$(VERILATOR) -Mdir $(BUILD)/fault_$*/obj -o Vtb_config $(SOURCES) $(BUILD)/fault_$*/cfg_sync.sv tb_config.sv \
 	  > $(BUILD)/fault_$*/build.log 2>&1 || { tail -20 $(BUILD)/fault_$*/build.log; exit 1; }
-	@cd $(BUILD)/fault_$* && ./obj/Vtb_config > main.log 2>&1; true
+	@cd $(BUILD)/fault_$* && ./obj/Vtb_config +verilator+error+limit+1000000 > main.log 2>&1; true
 	@grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(BUILD)/fault_$*/main.log \
 	  && { echo "fault $* caught:"; grep "^FAIL" $(BUILD)/fault_$*/main.log | head -2; touch $@; } \
 	  || { echo "fault $* not caught"; exit 1; }
