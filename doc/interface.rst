@@ -715,7 +715,7 @@ Any other spy offset, a write to a data word, or a scrub of a spy address return
 Processing counters
 ~~~~~~~~~~~~~~~~~~~
 
-These counters live in clk_proc, are read through the table path at 0x3_8000 + i, and a write clears one. They are 32 bits, saturate, and are cleared by a proc reset. They are held in three voted block RAM copies and visited in turn, one counter a cycle, while the increments between two visits collect in a triplicated pending count. A read or a clear is served at its counter's visit, within 12 cycles of the request (after a proc reset, once the first round of 11 cycles has cleared the RAM). Increments are registered on entry, so a read returns the increments presented up to two cycles before its visit, and a clear also drops those presented in the cycle before its visit.
+These counters live in clk_proc, are read through the table path at 0x3_8000 + i, and a write clears one. They are 32 bits, saturate, and are cleared by a proc reset. They are held in three voted block RAM copies and visited in turn, one counter a cycle, while the increments between two visits collect in a triplicated pending count. A read or a clear is served at its counter's visit, never in the cycle its request reaches the counters, so within 13 cycles of the request (after a proc reset, once the first round of 11 cycles has cleared the RAM). Increments are registered on entry, so a read returns the increments presented up to two cycles before its visit, and a clear also drops those presented in the cycle before its visit.
 
 .. list-table::
    :header-rows: 1

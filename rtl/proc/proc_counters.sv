@@ -107,13 +107,22 @@ module proc_counters (
   // The bad-address flag is registered with the acknowledge. A hit needs only the upper address
   // bits clear, because the visit index is always below N_COUNTERS, which keeps the compare
   // off the pending counts.
-  logic hit, clear, bad, ack_next, ack_mismatch;
+  // The hit is registered from the next visit, so the fold and the pending counts start at a
+  // voted flag. A request that is pending and unanswered stays so for the next cycle, but the
+  // visit in the cycle the request rises is missed, which adds a round of the schedule to one
+  // request in eleven and a clock to the longest wait.
+  logic hit, hit_next, clear, bad, ack_next, ack_mismatch, hit_mismatch;
+
+  assign hit_next = mt_req && !mt_ack && request.addr[7:4] == 4'd0 && request.addr[3:0] == schedule_next.visit
+                 && !schedule_next.initializing;
+
+  tmr_reg #(.W(1)) hit_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(hit_next), .q(hit), .mismatch(hit_mismatch)
+  );
 
   assign bad      = request.addr >= 8'(N_COUNTERS);
-  assign hit      = mt_req && !mt_ack && request.addr[7:4] == 4'd0 && request.addr[3:0] == visit
-                 && !schedule.initializing;
   assign clear    = hit && request.write;
-  assign ack_next = mt_req && !mt_ack && (bad || hit);
+  assign ack_next = hit || (mt_req && !mt_ack && bad);
 
   tmr_reg #(.W(2)) ack_reg (
     .clk(clk), .rst(rst), .en(1'b1), .d({ack_next, bad}), .q({mt_ack, mt_bad}), .mismatch(ack_mismatch)
@@ -198,6 +207,6 @@ module proc_counters (
     else if (mt_req && bad)      mt_rdata <= '0;
 
   assign own_mismatch = schedule_mismatch || |pending_mismatch || ack_mismatch || copies_differ
-                      || request_mismatch;
+                      || request_mismatch || hit_mismatch;
   assign mismatch     = own_mismatch;
 endmodule
