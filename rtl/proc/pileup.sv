@@ -43,18 +43,33 @@ module pileup
   );
 
   // PUSH FLAGS
-  logic [1:0]           half_bad;
-  logic [N_REGIONS-1:0] push_now;
+  // The bad-lane test of each half meets the lane status and the configuration copy, which
+  // arrive from far apart, so it is registered before the flags are formed. The flags load a
+  // clock after st_valid into a register of their own. They are first read in the push state,
+  // which follows the settle steps after st_valid.
+  logic [1:0]           half_bad, half_bad_held;
+  logic                 status_held, status_mismatch, push_mismatch;
+  logic [N_REGIONS-1:0] push_now, push_flags;
   logic [N_LANES-1:0]   lane_enable;
 
   assign lane_enable = cfg.lane_enable;
 
-  always_comb begin
+  always_comb
     for (int h = 0; h < 2; h++)
       half_bad[h] = |(st_lane_bad[16*h +: 16] & lane_enable[16*h +: 16]);
+
+  tmr_reg #(.W(3)) status_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({st_valid, half_bad}), .q({status_held, half_bad_held}),
+    .mismatch(status_mismatch)
+  );
+
+  always_comb
     for (int r = 0; r < N_REGIONS; r++)
-      push_now[r] = !half_bad[r % 2];
-  end
+      push_now[r] = !half_bad_held[r % 2];
+
+  tmr_reg #(.W(N_REGIONS)) push_reg (
+    .clk(clk), .rst(rst), .en(status_held), .d(push_now), .q(push_flags), .mismatch(push_mismatch)
+  );
 
   // CONTROL
   // Table t holds the regions of half t[0] in bands 2 * t[1] and 2 * t[1] + 1,
@@ -72,7 +87,6 @@ module pileup
     logic [1:0]           pass;
     logic [3:0]           entry;
     logic                 pending;
-    logic [N_REGIONS-1:0] push;
   } ctrl_t;
 
   localparam int PUSHES       = 8;
@@ -95,9 +109,7 @@ module pileup
   logic [3:0]                table_idle;
   logic                      writing;
   logic [2:0]                push_index, write_index;
-  logic [N_REGIONS-1:0]      push_flags;
 
-  assign push_flags  = ctrl.push;
   assign writing     = (ctrl.state == PUSH || ctrl.state == READ) && ctrl.count >= 4'd1 && ctrl.count <= 4'(PUSHES);
   assign push_index  = ctrl.count[2:0];
   assign write_index = 3'(ctrl.count - 4'd1);
@@ -108,10 +120,7 @@ module pileup
     ctrl_next    = ctrl;
     pointer_next = pointer;
 
-    if (st_valid) begin
-      ctrl_next.pending = 1'b1;
-      ctrl_next.push    = push_now;
-    end
+    if (st_valid) ctrl_next.pending = 1'b1;
 
     case (ctrl.state)
       IDLE:
@@ -337,5 +346,5 @@ module pileup
   // The copies of the quiet path differ until their next event, so a
   // difference is counted only in the write cycles of the pushes.
   assign mismatch = (quiet_mismatch && writing && !quiet_seen) || ctrl_mismatch || read_mismatch
-                    || pointer_mismatch || |table_mismatch;
+                    || pointer_mismatch || |table_mismatch || status_mismatch || push_mismatch;
 endmodule

@@ -145,8 +145,8 @@ module tb_trace;
         check(dut.push_word[h] == quiet_model[status_event][r][g],
               $sformatf("event %0d Q %0d %0d %h model %h", status_event, r, g, dut.push_word[h],
                         quiet_model[status_event][r][g]));
-        check(dut.ctrl.push[r] == pushed_model[status_event][r][g],
-              $sformatf("event %0d push of region %0d %0d model %0d", status_event, r, dut.ctrl.push[r],
+        check(dut.push_flags[r] == pushed_model[status_event][r][g],
+              $sformatf("event %0d push of region %0d %0d model %0d", status_event, r, dut.push_flags[r],
                         pushed_model[status_event][r][g]));
       end
 
