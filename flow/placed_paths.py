@@ -41,6 +41,8 @@ def main():
     parser.add_argument("design", help="JSON written by nextpnr --write after placement")
     parser.add_argument("--clock", default="$glbnet$clk_proc")
     parser.add_argument("--paths", type=int, default=20)
+    parser.add_argument("--chain", action="append", default=[],
+                        help="print the cells of the longest path into an end pin that matches this pattern")
     args = parser.parse_args()
 
     try:
@@ -156,6 +158,25 @@ def main():
         print(f"placed_paths: no path ends on {args.clock}")
         return 1
     ends.sort(reverse=True)
+
+    # CHAINS
+    for pattern in args.chain:
+        hits = [end for end in ends if re.search(pattern, f"{end[1]}.{end[2]}")]
+        if not hits:
+            print(f"placed_paths: no end pin matches {pattern}")
+            return 1
+        total, name, port, bit = hits[0]
+        print(f"{total:8.2f}   {name}.{port}")
+        chain, cursor = [], bit
+        while cursor is not None:
+            chain.append(cursor)
+            cursor = arrive(cursor)[1]
+        for cursor in reversed(chain):
+            cell = driver.get(cursor, "?")
+            x, y = place.get(cell, ("?", "?"))
+            print(f"{arrive(cursor)[0]:8.2f}   X{x}/Y{y}  {cell}  ({names.get(cursor, '?')})")
+    if args.chain:
+        return 0
 
     # REPORT
     shown = set()
