@@ -818,7 +818,7 @@ Protection of the staging set
 
 A staged word is held in two copies, each with an even parity bit over the word. The swap takes the first copy whose parity holds, so a single upset in the staging set is masked. The staging set is reset to the defaults together with the shadow, and a word that is not being changed holds the shadow's value, so each swap step loads every word of its step from the staging set. When both copies of any staged word fail, the swap is aborted before any word is swapped. The retry bit crosses to clk_ctrl an event ahead of the acknowledge of the apply word, the control side then sweeps the whole set from the RAM into the staging set again, and the swap takes place at the first event with tag t after the sweep (32 to 48 events later). The control state, the swap plan and the shadow are triplicated.
 
-The word enables of the shadow start at registers. Whether the armed swap may be made at the next boundary is registered from the next state into a triplicated plan register, so the event at which a set is applied is the same as if it were decided in the boundary cycle itself. The first aligned boundary follows the rise of the registered aligned flag by one cycle, before the plan can see it, so the plan keeps a second bit for a swap that only waits for a tag, and the aligned flag of the boundary cycle decides whether that swap may go. The parity verdicts reach the plan through one register per group of eight words, so the abort sees the staging set as it was two clk_proc cycles before the boundary. A single staging upset is counted once, two cycles after it happens. A second upset in the same group of eight words is not counted while the first one is still in the staging set.
+The word enables of the shadow start at registers. Whether the armed swap may be made at the next boundary is registered from the next state into a triplicated plan register, so the event at which a set is applied is the same as if it were decided in the boundary cycle itself. The first aligned boundary follows the rise of the registered aligned flag by one cycle, before the plan can see it, so the plan keeps a second bit for a swap that only waits for a tag, and the aligned flag of the boundary cycle decides whether that swap may go. The swap itself is formed once more in every group of eight words, from a triplicated copy of the plan and of the boundary and aligned flags that loads from the same inputs as the central registers, so the swap reaches each group's word multiplexers from registers beside them and still falls in the same cycle. The parity verdicts reach the plan through one register per group of eight words, so the abort sees the staging set as it was two clk_proc cycles before the boundary. A single staging upset is counted once, two cycles after it happens. A second upset in the same group of eight words is not counted while the first one is still in the staging set.
 
 The configuration has 752 bits in 67 words. A triplicated staging set would match the shadow's 3 × 752 = 2,256 flip-flops and voters. Parity alone would need 752 + 67 = 819 flip-flops, but an upset of a result word between the two swap steps could then be detected and not undone, because the cell words are already in the shadow. We chose two copies with parity, 2 × 819 = 1,638 flip-flops and no voters, which mask that upset too. The second copy is stored inverted, because synthesis otherwise merged the two copies into one. Synthesized alone with the project's synthesis script, cfg_sync grew from 2,625 LUT4-equivalent and 2,493 flip-flops (commit cc12a89) to 4,615 LUT4-equivalent and 4,404 flip-flops (commit ce0d620). Without per-word pending flags and with one triplicated shadow register per swap step it takes 4,312 LUT4-equivalent and 4,162 flip-flops (commit 47e3f94). A triplicated staging set was not synthesized for comparison.
 
