@@ -448,9 +448,6 @@ The large units release their domain reset again through a stage of their own (`
    * - candidate engine
      - one per engine
      - 2 clk_proc cycles
-   * - deskew reader
-     - one
-     - 2 clk_proc cycles
 
 The rest of each domain is released with the domain reset itself. The two added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 6 lane clocks after the lane reset is released. None of these units accepts a transfer from another unit. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first two cycles.
 

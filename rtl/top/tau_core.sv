@@ -252,14 +252,8 @@ module tau_core
   );
 
   // LANE RECEIVERS AND DESKEW
-  // The deskew reader spans both sides of the die, so its part of the domain
-  // is released through a stage of its own, as the engines are.
-  logic rst_proc_reader;
-
-  reset_sync reader_reset (.clk(clk_proc), .request(rst_proc), .rst(rst_proc_reader));
-
   lane_array lanes (
-    .clk_lane_l, .rst_lane_l, .clk_lane_r, .rst_lane_r, .clk_proc, .rst_proc(rst_proc_reader),
+    .clk_lane_l, .rst_lane_l, .clk_lane_r, .rst_lane_r, .clk_proc, .rst_proc,
     .rx_word, .dly_loadn, .dly_move, .dly_direction,
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
