@@ -59,7 +59,7 @@ core_d2 and iso_d2 leave the single cfg_engine register in tau_core for all eigh
 
 Every cell of this path lies in proc_counters. The cells named after core.lanes are LUTs of the counters that synthesis named after the lane signals their increment registers take, so the path never leaves the unit. It runs from the voted visit through the address compare of the host hit, the clear, the pending counts and the next-visit multiplexer, over the 50 tiles that the unit spans between its six block RAMs and its increment sources. The same hit reaches the fold into the RAM write port and the read register.
 
-The hit is now registered into a triplicated flag, decided a clock ahead from the next visit while the request is pending and unanswered. A pending, unanswered request stays so for the next cycle, so the hit falls on the same visit as before, except in the cycle in which the request reaches the counters, which is no longer served. That adds a round of 11 cycles to one request in eleven and one clock to the longest wait. The table port waits for the acknowledge with no limit, and the interface specification now gives 13 cycles. The clear, the fold and the pending counts start at the voted flag.
+The hit is now registered into a triplicated flag, decided a clock ahead from the next visit while the request is pending and unanswered. A pending, unanswered request stays so for the next cycle, so the hit falls on the same visit as before, except in the cycle in which the request reaches the counters, which is no longer served. That adds a round of 11 cycles to one request in eleven and one clock to the longest wait. The table port waits for the acknowledge without a limit of its own, the bridge's time-out of 65,535 clk_eth cycles is far longer, and the interface specification now gives 13 cycles. The clear, the fold and the pending counts start at the voted flag.
 
 ### Push flags of the pileup
 
@@ -70,7 +70,7 @@ The hit is now registered into a triplicated flag, decided a clock ahead from th
    19.19   X123/Y79 core.pileup_unit.ctrl_reg.d_LUT4_Z_9
 ```
 
-The push flags were formed at st_valid from the lane status and the lane enables of the triplicated pileup copy (16 lanes per half), and loaded into the control register, whose three copies serve the whole unit and were placed 90 tiles apart. The test of each half is now registered first (`status_reg`, triplicated, with st_valid), and the flags load a clock after st_valid into a triplicated register of their own (`push_reg`). The flags are first read in the push state, which follows at least the five settle steps after st_valid, so the extra clock changes no push.
+The push flags were formed at st_valid from the lane status and the lane enables of the triplicated pileup copy (16 lanes per half), and loaded into the control register, whose copies serve the whole unit, so the next-state LUT of one copy sat 90 tiles from the half test. The test of each half is now registered first (`status_reg`, triplicated, with st_valid), and the flags load a clock after st_valid into a triplicated register of their own (`push_reg`). The flags are first read in the push state, which follows at least the five settle steps after st_valid, so the extra clock changes no push.
 
 ### Release of the deskew reader
 
