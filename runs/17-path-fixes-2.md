@@ -149,10 +149,13 @@ The longest clk_proc paths on the new placement run from the grid into the engin
 | host bench | `make -C tb/unit/host` | cc07dfd | 153 passed, 0 failed, and 42 violations caught with the copy interlock forced off |
 | top level, five shards one or two at a time | the shard commands of `tb/top/Makefile`, `summary.sh` over the five logs | cc07dfd | 47 passed, 0 failed |
 | top level, the same five shards | as above | 89c8f78, with the reader's reset stage | 47 passed, 0 failed |
+| short upset draw | `make -C tb/upset short NETLIST=$PWD/build/synth/tau_top.json`, on two cores | cc07dfd | **44 passed, 2 failed** |
 
 The configuration bench gained a planted fault, `grouplate`, in which the first word group takes the registered boundary and swaps a clock late. The group check in cfg_sync stops that run at its first differing clock, so the planted-fault runs now go on past the design's assertions (`+verilator+error+limit+1000000`), and the bench's own checks fail it with 24 passed and 28 failed, among them a copy that changes inside an event. The other seven faults still fail the bench as before.
 
 In the top-level run of cc07dfd the config_change shard (the boundary case, which fails with the swap a clock early or late) took 1,214 s and the other four 481 to 552 s, with latency 1,200.78 to 1,200.7806 bit periods on both sides. The shards ran two at a time.
+
+The short upset draw fails two checks of its first protected run, which ended at 1,304.9 µs while its case ends at 1,290.2 µs (`inside_case`), so its table phase, which comes last, flipped none of its 40 table words (`every_table_word`). Every other check passed, among them the netlist count of 6,073 protected bits in 261 registers, the list of 18,219 flip-flops and both runs' top-level tests. The phases of that run started at 891.5, 954.2, 999.7, 1,175.0 and 1,256.2 µs. The same draw passed 46 of 46 in the CI run of 58e8772. The cause was not found. The counters' longer wait adds at most 11 clk_proc cycles to a counter read, far less than the 14.7 µs overrun, and the draw from the longer register list picks other registers, whose checks may wait longer. No run of the draw on 5046e7f was made to compare the phase times, and the failure stays listed.
 
 ## Synthesis
 
@@ -163,5 +166,5 @@ In the top-level run of cc07dfd the config_change shard (the boundary case, whic
 - The engines' configuration copy and the reader's synchronizer resets need changes in engine_array and deskew_reader, which were not made.
 - The mismatch OR into the upset toggle was not changed.
 - No routing was run, and the placement above is one seed of a netlist with the reader's stage still in.
-- The upset campaigns (short draw and full), the four-state run, the planted-fault check of the flow, the pileup and table self-tests and `make -C tb/top long` were not run. The new triplicated registers are therefore not yet flipped by any campaign.
+- The short upset draw fails as above. The full upset campaign, the four-state run, the planted-fault check of the flow, the pileup and table self-tests and `make -C tb/top long` were not run. The short draw lists the new registers, but whether it drew any of them was not checked.
 - Out-of-context timing ran on seeds 1 and 2 only.
