@@ -34,13 +34,13 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Status
    * - ``tb/unit/lane``
      - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead
-     - 35,447 checks passed, 0 failed, runs/17
+     - 35,447 checks passed, 0 failed, runs/18
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
    * - ``tb/unit/engine``
      - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference
-     - 26 passed, 0 failed (self-check, spacing, list lead and late density included), runs/17
+     - 26 passed, 0 failed (self-check, spacing, list lead and late density included), runs/18
    * - ``tb/unit/output``
      - formatter slots, late results, transmitter bit delay
      - run on 53877e3 in ``make unit``, 12 passed, 0 failed
@@ -49,7 +49,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - 1,649 passed, 0 failed, runs/17
+     - 1,649 passed, 0 failed, runs/18
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - run on 53877e3 in ``make unit``, 145 passed, 0 failed
@@ -385,7 +385,7 @@ Targets
    * - ``make -C tb/upset full``
      - every list in six slices, three runs side by side on a 7,000-event case, 40 gain words ahead of the scrubber, and the datapath run with flips until the window ends
    * - ``make -C tb/upset short``
-     - a fixed draw of 40 items from each list on a 440-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists and the index flips), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
+     - a fixed draw of 40 items from each list on a 470-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists and the index flips), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
    * - ``make -C tb/upset selftest``
      - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies, and one that flips every quiet-sum and index flip again one event later (``+repeat_flip=1``), which must fail the two at-most-once and the two one-event checks. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
 

@@ -50,7 +50,7 @@ $(FULL_CASE)/expected.txt:
 	$(GEN) $(FULL_CASE) --events 7000 --seed 21
 
 $(SHORT_CASE)/expected.txt: Makefile
-	$(GEN) $(SHORT_CASE) --events 440 --seed 11
+	$(GEN) $(SHORT_CASE) --events 470 --seed 11
 
 clean:
 	rm -rf $(BUILD)
