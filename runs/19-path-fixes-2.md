@@ -157,6 +157,8 @@ In the top-level run of cc07dfd the config_change shard (the boundary case, whic
 
 The short upset draw fails two checks of its first protected run, which ended at 1,304.9 µs while its case ends at 1,290.2 µs (`inside_case`), so its table phase, which comes last, flipped none of its 40 table words (`every_table_word`). Every other check passed, among them the netlist count of 6,073 protected bits in 261 registers, the list of 18,219 flip-flops and both runs' top-level tests. The phases of that run started at 891.5, 954.2, 999.7, 1,175.0 and 1,256.2 µs. The same draw passed 46 of 46 in the CI run of 58e8772. The cause was not found. The counters' longer wait adds at most 11 clk_proc cycles to a counter read, far less than the 14.7 µs overrun, and the draw from the longer register list picks other registers, whose checks may wait longer. No run of the draw on 5046e7f was made to compare the phase times, and the failure stays listed.
 
+After the merge into 4d192bf the short case was lengthened from 440 to 470 events (`tb/upset/Makefile`), which gives the longer run 30 µs more before the case ends. On 22ddf92 the draw passes, 46 passed and 0 failed, its first protected run ending at 1,252.2 µs against a case end of 1,320.2 µs with 40 of 40 table words upset. Its phases did not finish at the 1,304.9 µs of the run above, which used the netlist of cc07dfd without the other branches of the merge, and the two draws were not compared.
+
 ## Synthesis
 
 `make synth` on cc07dfd gives 70,255 LUT4-equivalent (84.0 %) and 64,055 flip-flops (76.6 %), against 70,142 and 63,842 for 5046e7f, with 150 DP16KD and 120 MULT18X18D as before. `make tmr-check` finds 261 protected registers, 6,073 bits and 18,219 flip-flops with 0 problems, against 249, 6,006 and 18,018. The 12 added registers are the nine group registers of cfg_sync (63 bits), the counters' hit flag (1 bit) and the pileup's status and push registers (11 bits), less the 8 push bits that left the pileup's control register. Each new register also has its registered mismatch flag.
@@ -166,5 +168,5 @@ The short upset draw fails two checks of its first protected run, which ended at
 - The engines' configuration copy and the reader's synchronizer resets need changes in engine_array and deskew_reader, which were not made.
 - The mismatch OR into the upset toggle was not changed.
 - No routing was run, and the placement above is one seed of a netlist with the reader's stage still in.
-- The short upset draw fails as above. The full upset campaign, the four-state run, the planted-fault check of the flow, the pileup and table self-tests and `make -C tb/top long` were not run. The short draw lists the new registers, but whether it drew any of them was not checked.
+- The short upset draw fails as above on cc07dfd and passes on the 470-event case of 22ddf92. The full upset campaign, the four-state run, the planted-fault check of the flow, the pileup and table self-tests and `make -C tb/top long` were not run. The short draw lists the new registers, but whether it drew any of them was not checked.
 - Out-of-context timing ran on seeds 1 and 2 only.
