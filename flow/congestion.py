@@ -35,12 +35,28 @@ def unit_of(name, depth):
     return re.sub(r"\[\d+\]", "[*]", ".".join(parts[:depth]))
 
 
+def draw(path, heat):
+    # White for no overuse to full red at the 99th percentile of the used tiles
+    from placement_picture import png, SCALE
+    used = sorted(value for row in heat for value in row if value)
+    top = used[int(0.99 * (len(used) - 1))] if used else 1
+    width, height = len(heat) * SCALE, len(heat[0]) * SCALE
+    pixels = bytearray(width * height * 3)
+    for y in range(height):
+        for x in range(width):
+            level = min(heat[x // SCALE][y // SCALE] / top, 1.0)
+            shade = int(255 * (1 - level))
+            pixels[3 * (y * width + x):3 * (y * width + x) + 3] = bytes((255, shade, shade))
+    png(path, width, height, pixels)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("heatmap", help="congestion-by-coordinate CSV of one router2 iteration")
     parser.add_argument("design", help="JSON written by nextpnr --write with the same placement")
     parser.add_argument("--depth", type=int, default=3, help="name levels that make a unit")
     parser.add_argument("--units", type=int, default=25)
+    parser.add_argument("--picture", help="PNG of the overuse per tile, X across and Y down")
     args = parser.parse_args()
 
     try:
@@ -81,6 +97,9 @@ def main():
     if outside:
         print(f"congestion: {outside} tiles lie outside the heatmap")
         return 1
+
+    if args.picture:
+        draw(args.picture, heat)
 
     print(f"overuse {total} over {len(heat)} x {len(heat[0])} tiles")
     print(f"{'share':>6} {'cells':>7} {'per 1000':>9}  unit")

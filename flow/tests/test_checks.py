@@ -272,8 +272,10 @@ def placed_design(tmp_path):
 
 def test_congestion_shares_overuse_by_unit(tmp_path):
     (tmp_path / "heat.csv").write_text("0,1,\n6,3,\n")
-    result = run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "heat.csv", placed_design(tmp_path), "--depth", "2")
+    result = run(sys.executable, f"{FLOW}/congestion.py", tmp_path / "heat.csv", placed_design(tmp_path), "--depth", "2",
+                 "--picture", tmp_path / "heat.png")
     assert result.returncode == 0
+    assert (tmp_path / "heat.png").read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
     assert re.search(r"90\.0%\s+2\s+4500\.0\s+core\.grid", result.stdout)
     assert re.search(r"10\.0%\s+1\s+1000\.0\s+core\.spy_unit", result.stdout)
 
