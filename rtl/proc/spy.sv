@@ -265,7 +265,7 @@ module spy
   // undefined on the device. The hold-off above keeps such a read from reaching the reply.
   logic read_collided;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     read_collided <= cell_write && cs_idx == cell_index;
     if (ctrl.reading && select.kind == READ_CELL && read_collided)
       $error("spy: cell row read in the clock of its capture write");
