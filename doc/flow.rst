@@ -225,7 +225,7 @@ The longest path is ``sim-build`` and ``sim`` (996 s), then ``unit`` and ``plant
 
 A clean-clone run of 58e8772 beside six whole-design nextpnr runs, at a load average of 33 at the start and 7 at the end, took 2,410 s and passed all 14 targets. The mid-run configuration change now runs in a shard of its own and takes 1,818 s of it, because its case loads about 1,550 gain words that differ from the smoke case before the change (README, known issues). The run of 17be78c before it took 3,044 s with that test in the reset shard (2,273 s) and failed only the four-state run, on two Ethernet lines that Icarus does not elaborate.
 
-The change case now shares the smoke case's tables (model notes), so config_change writes only its staged words. Run alone on the same binary, its shard took 1,447 s (4,486 µs simulated) with the old case and 441 s (1,102 µs) with the new one. It runs again in the lane and proc reset shard, and ``python3 flow/ci.py sim`` took 560 s on four cores at a load average of 12 to 18, set by the control reset shard (2,023 µs). The whole of ``make ci`` was not run after the change.
+The change case now shares the smoke case's tables (model notes), so config_change writes only its staged words. Run alone on the same binary, its shard took 1,447 s (4,486 µs simulated) with the old case and 441 s (1,102 µs) with the new one. It runs again in the lane and proc reset shard, and ``python3 flow/ci.py sim`` took 560 s on four cores at a load average of 12 to 18, set by the control reset shard (2,023 µs). After the merges of this round a clean clone of c689f62 took 908 s and failed only the four-state run, because Icarus does not elaborate a system task in the ``always_ff`` block of a simulation check in the spy. With that check in a plain ``always`` block, a clean clone of 047f670 passed all 14 targets in 885 s beside four whole-design nextpnr runs, at a load average of 9 to 15. Its longest path was ``unit`` and ``planted`` (884 s), then ``sim-build`` and ``sim`` (874 s).
 
 Multiboot flash image
 ---------------------

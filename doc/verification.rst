@@ -49,7 +49,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - 1,649 passed, 0 failed, runs/18
+     - 1,658 passed, 0 failed, spy reads at and around the capture write of their row included, CI run of 047f670
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - run on 53877e3 in ``make unit``, 145 passed, 0 failed

@@ -83,9 +83,20 @@ The flow tests cover the check on a log without a summary, a missing log, an emp
 
 The stand-in self-test (`make -C tb/top selftest SELFTEST_JOBS=3`), which plays the new change case on a stand-in that replays `expected.txt`, gives 23 passed, 0 failed: the clean run and all 22 planted testbench faults caught, config_change among the catching tests for the word, tag, late, crc, drop and norealign faults. `make model-test` gives 50 passed and `make flow-test` 31 passed.
 
+## Clean-clone CI after the merge
+
+The whole of `make ci` was later run from clean clones with an empty HOME (`env -i PATH=$PATH HOME=$(mktemp -d) TMPDIR=/tmp bash .ci/run`), beside four whole-design nextpnr runs:
+
+| Commit | Targets | Time | Longest path |
+|---|---|---|---|
+| c689f62 | 13 passed, 1 failed (four-state) | 908 s | `unit` and `planted`, 907 s |
+| 047f670 | 14 passed, 0 failed | 885 s | `unit` and `planted`, 884 s |
+
+The four-state run of c689f62 failed to compile the spy, because Icarus does not elaborate `$error` in an `always_ff` block. The check was moved into a plain `always` block in 047f670. In that run `sim` gave 42 passed, 0 failed in four shards and ended at 874 s, so the unit benches and the planted-fault check now set the length of CI, as expected above.
+
 ## Not run
 
-- The whole of `make ci` was not run after the change. It starts about ten compile jobs, synthesis, the unit benches and seven simulations at once, which this run could not do within its four cores. The CI time of a clean clone is therefore not measured. Before the change `sim` set the length of the run. With `sim` at 560 s here, the unit benches followed by the planted-fault check (1,069 s together in the run of 5e6d880) may set it instead.
+- The whole of `make ci` was not run on the commits of this change alone. It starts about ten compile jobs, synthesis, the unit benches and seven simulations at once, which this run could not do within its four cores. The clean-clone times of the merged commits are above. Before the change `sim` set the length of the run. With `sim` at 560 s here, the unit benches followed by the planted-fault check (1,069 s together in the run of 5e6d880) may set it instead.
 - The sim time above was measured on four cores beside other jobs, not inside a CI run, where ten compile jobs and the upset runs share the machine.
 - `make -C tb/top long` and the upset campaigns were not run. The upset campaigns pass `tests/cases/config_change` as their change case, and that case was not changed.
 - The one-clock-off faults were planted in cfg_sync only. A unit that takes its copy a clock off on its own is not covered by this test, apart from the check in tau_core that the boundary strobe precedes cell 0 by two cycles.
