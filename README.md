@@ -82,7 +82,7 @@ Each item is open, with its reason.
 15. **Crossings on the current netlist.** Every timed clock pair is inside its bound on the routed netlist of e4f946f (runs/16), but no later netlist was routed. The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
 16. **Planted faults.** Row 4 (a dropped keep on a gearbox) is equivalent and stays listed, since all 32 IDDRX2F remain in its netlist. The output bench misses one transmitter mutant (the whole-frame wait after a phase load dropped), because a receiver locked to the old phase hunts only from the end of the last old frame (runs/15). The tables bench misses its planted row 0 (the arbiter's free flag without the port B read), and row 7 (the gain tables' step one on index 7) ran for more than 10 minutes without an end and was stopped undecided. Neither bench self-test is in CI.
 17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). No test covers it.
-18. **The long top-level run fails.** `make -C tb/top long` plays the long case unsharded, keeping orders such as the control reset after the proc reset. On 34685c6 it reports case_outputs wrong in events 46, 47, 59 and 206 in every replay, and the counters count 49 bad events where the model gives 46. The same case_outputs errors come from the testbench of 5046e7f, so they are older than this round. The case has CRC errors on lane 2 in four consecutive events (40 to 43) and lane 25 dead in events 200 to 203. The specification has a lane reload its DELAYF and relock at the fourth consecutive bad frame, and the design flags a bad lane in events 46, 47 and 206, after those two runs, which fits a relocking lane. The log was not traced to the lane. The model has no reload and expects those events whole, and a history that differs after event 47 would change event 59. The model or the case must follow the reload.
+18. **The long top-level run fails.** `make -C tb/top long` plays the long case unsharded, keeping orders such as the control reset after the proc reset. On 34685c6 it reports case_outputs wrong in events 46, 47, 59 and 206 in every replay, and the counters count 49 bad events where the model gives 46. The same case_outputs errors come from the testbench of 5046e7f, so they are older than this round. The case has CRC errors on lane 2 in four consecutive events (40 to 43) and lane 25 dead in events 200 to 203. At the fourth consecutive bad frame a lane reloads its DELAYF and relocks (specification, lane receivers). The model relocks after three frames with sync but has no reload time, which the specification puts at up to 127 tap moves of 3 lane clocks each. It therefore expects the lane back in events 46 and 206, where the design still flags a bad lane in events 46, 47 and 206, and a history that differs after event 47 would change event 59. The log was not traced to the lane. The model needs the reload time, or the case a run of bad frames that the reload does not follow.
 19. **Plain registers reloaded from protected state.** Some registers added for timing are single flip-flops reloaded every cycle from voted state: the per-unit configuration copies of the decoders, seed finder, engines and formatter, the Ethernet ring write port, the reply start address and the frame-length copy, the spy's reply, lane-group and select registers, the table port's scrub result, the gain tables' per-table read addresses, the registered clock-loss count and the deskew EBR's port A output register. An upset in one lasts a cycle. In a configuration copy it can spoil the event in flight. In the ring write port it can write one stray byte into the unprotected receive ring.
 20. **Synchronizers were merged before 8d57235.** Synthesis merged identical `sync_bit` instances, so each triplicated `reset_sync` and the per-lane release stages of a side collapsed into one flip-flop pair in every netlist before the keep attribute, including the routed one of e4f946f. The triplication check did not report it.
 21. **Reset releases into synchronizers are timed.** The longest estimated paths of clk_lane_r, clk_eth_rx and on some seeds clk_proc end at the reset pins of synchronizer flip-flops far from the reset controller (runs/21). nextpnr times them like any other path, and its `set_false_path` does nothing, so they lower the reported figures. The paths were not changed.
