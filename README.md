@@ -39,10 +39,10 @@ Whole-design synthesis figures come from commit 4d192bf (`make synth`), routed f
 | Whole-design synthesis | met | 69,981 LUT4-equivalent (83.7 %), 63,967 FF (76.5 %), 150 DP16KD, 120 MULT18X18D (4d192bf) |
 | Three kept copies per protected bit | met | 261 protected registers, 6,076 bits, 18,228 flip-flops, 0 problems (4d192bf) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17) |
-| Place and route on the device | open | the eight-engine netlist of e4f946f (86 % of the logic cells) routed on seed 3 of four in 5,640 s: clk_proc 47.2 / 90, clk_lane_l 134.9 / 150, clk_lane_r 113.8 / 150, clk_eth 112.9 / 125 MHz, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation (runs/16). No later netlist routed: 5046e7f (87.9 % of the logic cells) on six seeds, the best with 45,276 arcs left after 11,300 s, the overuse concentrated in the processing core (runs/21). Placement estimates of 4d192bf: clk_proc 50.3 and 57.4 MHz on seeds 1 and 2 (runs/21) |
+| Place and route on the device | open | the eight-engine netlist of e4f946f (86 % of the logic cells) routed on seed 3 of four in 5,640 s: clk_proc 47.2 / 90, clk_lane_l 134.9 / 150, clk_lane_r 113.8 / 150, clk_eth 112.9 / 125 MHz, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation (runs/16). No later netlist routed: 5046e7f (87.9 % of the logic cells) on six seeds, the best with 28,549 arcs left after 17,000 s, the overuse concentrated in the processing core (runs/21). Placement estimates of 4d192bf: clk_proc 50.3 and 57.4 MHz on seeds 1 and 2 (runs/21) |
 | Every clock crossing bounded in the routed delays | met on e4f946f | 22 clock pairs inside one destination period on the routed seed 3, clk_proc to clk_ctrl 6.95 ns and clk_ctrl to clk_proc 8.70 ns (runs/16); not checked on any later netlist |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), cfg_sync clk_proc (142.0 and 143.0 / 120), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), gain_tables (131.0 and 144.7), cand_engine (162.0 and 152.2, runs/18), the other table units (runs/10); open: lane_array lane clocks 187.5 to 204.0 / 200, host_block clk_eth 132.9 to 151.7 / 167 and clk_eth_rx seed 4 162.6 / 167 (runs/20), out_tx seed 4 193.7 / 200, engine_array 128.7 and 122.7 / 120 on seeds 1 and 2 with 2 to 7 % margin (runs/18) |
-| Upset campaigns | met in simulation | full campaign on 58e8772: 183 passed, 0 failed in 6,159 s, every protected flip-flop (18,018), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09), not run on the 261 registers of 4d192bf; short draw 46 passed, 0 failed in the CI run of 047f670; self-check 8 of 8 (0a87018) |
+| Upset campaigns | met in simulation | full campaign on the RTL of 34685c6 against the netlist of 4d192bf: 183 passed, 0 failed in 4,210 s, every protected flip-flop (18,228), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09); short draw 46 passed, 0 failed in the CI run of 047f670; self-check 8 of 8 (0a87018) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes (CI run of 047f670); the netlist smoke test passed on 6c5cbd7 for reset, PLL lock and host access only; coverage not measured |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass in the CI run of 047f670; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
@@ -65,11 +65,11 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The netlist of e4f946f (68,289 LUT4-equivalent, 86 % of the logic cells after packing) routed on seed 3 only, in 5,640 s of router1, and misses clk_proc (47.2 against 90 MHz), clk_lane_l (134.9 against 150), clk_lane_r (113.8 against 150) and clk_eth (112.9 against 125), with no hold violation (runs/16). No later netlist has routed: none of the six seeds of 17be78c in about 11,700 s (runs/16) and none of the six of 5046e7f, the best of which still had 45,276 arcs left after 11,300 s and fell by about 4 arcs a second (runs/21). The design fills 87.9 % of the logic cells after packing, so the static placer has no room to spread it, and router2's heatmap puts the overuse that the router cannot clear in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). router2 left more overused wires in its sixth iteration than in its fifth on both netlists where it was tried (runs/14, runs/21). Placement estimates of the latest netlist, 4d192bf, are 50.3 and 57.4 MHz for clk_proc on two seeds, limited by the engine array's seed settings and by the processing reset's release into synchronizers across the die (runs/21).
+1. **Place and route does not close.** The netlist of e4f946f (68,289 LUT4-equivalent, 86 % of the logic cells after packing) routed on seed 3 only, in 5,640 s of router1, and misses clk_proc (47.2 against 90 MHz), clk_lane_l (134.9 against 150), clk_lane_r (113.8 against 150) and clk_eth (112.9 against 125), with no hold violation (runs/16). No later netlist has routed: none of the six seeds of 17be78c in about 11,700 s (runs/16) and none of the six of 5046e7f, the best of which still had 28,549 arcs left after 17,000 s and fell by about 3 arcs a second (runs/21). The design fills 87.9 % of the logic cells after packing, so the static placer has no room to spread it, and router2's heatmap puts the overuse that the router cannot clear in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). router2 left more overused wires in its sixth iteration than in its fifth on both netlists where it was tried (runs/14, runs/21). Placement estimates of the latest netlist, 4d192bf, are 50.3 and 57.4 MHz for clk_proc on two seeds, limited by the engine array's seed settings and by the processing reset's release into synchronizers across the die (runs/21).
 2. **Area above the estimates.** The host row is 15,808 LUT4-equivalent against 5,000 (the processing configuration shadow of 752 bits with its atomic staging, 4,332), the pileup 5,522 against 2,500 (triplicated quiet sums, four protected history tables, each arbiter now with its own triplicated maintenance request), the lane receivers 19,877 against 13,440 (each receiver's word tests now decoded a clock early into voted flags), and the output row 3,003 against 2,000 (each of the eight output lanes assembles its 108-bit frame in fabric registers beside its own SECDED check, and each side keeps a triplicated frame state). The whole design is 83.7 % of the LUTs and 76.5 % of the flip-flops on 4d192bf, up from 81.6 % and 72.1 % on e4f946f, because of the timing and protection changes of runs/10 and runs/18 to 20. The unit rows were not measured again after 17be78c.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array reaches 187.5 to 204.0 MHz on the lane clocks against 200, its remaining paths being receiver next states of a voter and four LUTs (runs/20). host_block clk_eth reaches 132.9 to 151.7 MHz against 167, now limited by host_protocol's next state, and clk_eth_rx misses on seed 4 (162.6, a reset release into the receive MAC, runs/20). out_tx misses on seed 4 (193.7), and two rewrites of that path gave no shallower logic. engine_array keeps only 2 to 7 % above 120 MHz on seeds 1 and 2 (128.7 and 122.7, runs/18).
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
-5. **Upset campaigns.** The full campaign passes on 58e8772 (runs/09) and was not run on the 261 protected registers of 4d192bf, but the flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped, and neither are the plain registers of item 19. The datapath draw changes 24 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
+5. **Upset campaigns.** The full campaign passes on 34685c6 (runs/09), but the flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped, and neither are the plain registers of item 19. The datapath draw changes 24 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (7 seen in the lane unit test). The tap cannot be triplicated or read back.

@@ -352,3 +352,21 @@ make -C tb/upset full PARALLEL=7 NETLIST=$PWD/build/synth/tau_top.json
 | campaign checks | 27 passed, 0 failed in each slice |
 
 The datapath run made 800 flips (402 into SECDED words, 398 into flip-flops) and passed its three checks inside the simulation. The comparison of its output stream with that of slice 0 (95,388 frames each) found 24 changed events for 24 of the 800 flips, each in the frame of its own flip, so `datapath only the event in flight` passed. The campaign closed with `183 passed, 0 failed` after 6,159 s of wall time. The slices ran through their flips in about 60 minutes, and the mid-run configuration change that tb_top plays after them took most of the rest (README, known issues).
+
+## Full campaign on 34685c6
+
+The campaign ran on the RTL of 34685c6, with the cfg_sync group registers, the counters' hit flag and the pileup's push registers of runs/19, counting against the netlist of 4d192bf (261 protected registers, 6,076 bits), all seven runs side by side beside four nextpnr runs:
+
+```
+make -C tb/upset full PARALLEL=7 NETLIST=<netlist of 4d192bf>
+```
+
+| Check, per slice | Slices 0 to 5 |
+|---|---|
+| protected flip-flops upset, counted exactly once | 3,038 of each slice's list, all (18,228 in all) |
+| table words, host RAM words upset | 3,072 of 3,072 and 1,536 of 1,536 |
+| quiet-sum copy flips counted at most once, one event each | 180 in slice 0, 0 twice |
+| corrected-word copy flips masked and not counted | 185 of 185 in slice 0 |
+| campaign checks | 27 passed, 0 failed in each slice |
+
+The datapath run made 800 flips (402 into SECDED words), and its output stream matched the reference in 95,516 frames except in the events of its own flips, so `datapath only the event in flight` passed. The campaign closed with `183 passed, 0 failed` after 4,210 s of wall time, against 6,159 s on 58e8772, probably because the mid-run change case that tb_top plays after the flips now shares the smoke tables (runs/17).

@@ -34,8 +34,10 @@ Arcs left in router1's queue (the "remaining" column of the log):
 | 8,600 | | | | 134,435 (stopped) | | 138,757 (stopped) |
 | 9,300 | 124,395 | 53,640 | 81,889 | | 110,857 | |
 | 11,300 | 114,926 | 45,276 | 70,712 | | 102,887 | |
+| 15,000 | 105,561 | 34,334 | 61,700 | | 87,574 | |
+| 17,000 | 96,907 | 28,549 | 56,007 | | 85,077 | |
 
-Seed 2 led from the start. It fell by about 14 arcs a second between 3,700 and 5,600 s and by about 4 a second after 9,300 s, so at that rate it needs more than 10,000 s more. At 3,700 s every seed had more than 3.7 times the arcs left of seed 3 of e4f946f, the one routed run (27,434, runs/16).
+Seed 2 led from the start. It fell by about 14 arcs a second between 3,700 and 5,600 s and by about 3 a second after 11,300 s, so at that rate it needed about 10,000 s more when this record was written. At 3,700 s every seed had more than 3.7 times the arcs left of seed 3 of e4f946f, the one routed run (27,434, runs/16).
 
 ## Where the router is congested
 
