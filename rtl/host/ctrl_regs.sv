@@ -81,17 +81,21 @@ module ctrl_regs
   logic [N_LANES-1:0][LANE_EVENTS-1:0] lane_seen;
   logic [GLOBAL_EVENTS-1:0] global_seen;
 
-  sync_bit proc_ready_sync (.clk, .rst, .d(proc_ready), .q(proc_up));
-  sync_bit #(.RESET(1'b1)) proc_reset_sync (.clk, .rst, .d(proc_in_reset), .q(proc_down));
-  sync_bit acknowledge_sync (.clk, .rst, .d(tack_toggle), .q(acknowledge_seen));
+  // No synchronizer here takes the ctrl reset. Their sources are not reset with clk_ctrl,
+  // a host word reaches the port logic no earlier than the second cycle after the release,
+  // when a reset synchronizer would have settled too, and the initialization stores each
+  // counter's current toggle level.
+  sync_bit proc_ready_sync (.clk, .rst(1'b0), .d(proc_ready), .q(proc_up));
+  sync_bit proc_reset_sync (.clk, .rst(1'b0), .d(proc_in_reset), .q(proc_down));
+  sync_bit acknowledge_sync (.clk, .rst(1'b0), .d(tack_toggle), .q(acknowledge_seen));
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_event_sync
     for (genvar e = 0; e < LANE_EVENTS; e++) begin : gen_bit
-      sync_bit event_sync (.clk, .rst, .d(lane_event[lane][e]), .q(lane_seen[lane][e]));
+      sync_bit event_sync (.clk, .rst(1'b0), .d(lane_event[lane][e]), .q(lane_seen[lane][e]));
     end
   end
   for (genvar i = 0; i < GLOBAL_EVENTS; i++) begin : gen_global_sync
-    sync_bit event_sync (.clk, .rst, .d(global_event[i]), .q(global_seen[i]));
+    sync_bit event_sync (.clk, .rst(1'b0), .d(global_event[i]), .q(global_seen[i]));
   end
 
   // CONTROL STATE
@@ -181,9 +185,10 @@ module ctrl_regs
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_lane
     logic [TAP_W:0] stored;
 
-    sync_bit locked_sync (.clk, .rst, .d(lane_locked[lane]), .q(locked[lane]));
+    // locked_before keeps its reset, so no tap is stored while clk_ctrl is in reset.
+    sync_bit locked_sync (.clk, .rst(1'b0), .d(lane_locked[lane]), .q(locked[lane]));
     for (genvar b = 0; b < TAP_W; b++) begin : gen_tap_sync
-      sync_bit tap_sync (.clk, .rst, .d(lane_tap[lane][b]), .q(tap_seen[lane][b]));
+      sync_bit tap_sync (.clk, .rst(1'b0), .d(lane_tap[lane][b]), .q(tap_seen[lane][b]));
     end
 
     always_ff @(posedge clk or posedge rst)

@@ -31,6 +31,7 @@ module host_block
   output logic        rst_proc,
   output logic        rst_ctrl,
   output logic        rst_eth,
+  output logic [4:0]  reset_asserted,      // proc, lane_l, lane_r, ctrl, eth; clk_mon levels for local stages
 
   // RGMII, fabric side of the DDR cells
   input  logic [7:0]  rgmii_rxd,
@@ -306,6 +307,9 @@ module host_block
 
   assign upset_proc = beat_mismatch || cfg_proc_mismatch;
 
+  // The levels also leave the block, for the release stages of units far from here
+  assign reset_asserted = asserted;
+
   logic unused;
-  assign unused = ^{frame_first, regs_mismatch, asserted[4], asserted[2:1]};
+  assign unused = ^{frame_first, regs_mismatch};
 endmodule

@@ -106,9 +106,13 @@ module deskew_reader
   logic [N_LANES-1:0] toggle_sync;
   logic [3:0]         frame_sync;
 
+  // The lane synchronizers take no reset, because they sit beside the lanes and a
+  // timed release would have to cross the die to reach them. A proc reset leaves the
+  // lane levels and toggles running, WAIT ignores them, and toggle_last follows them
+  // from the first cycle after the release, so no stale edge reaches MEASURE.
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane_sync
-    sync_bit locked_sync_bit (.clk, .rst, .d(lane_locked[l]), .q(locked_sync[l]));
-    sync_bit toggle_sync_bit (.clk, .rst, .d(lane_start_toggle[l]), .q(toggle_sync[l]));
+    sync_bit locked_sync_bit (.clk, .rst(1'b0), .d(lane_locked[l]), .q(locked_sync[l]));
+    sync_bit toggle_sync_bit (.clk, .rst(1'b0), .d(lane_start_toggle[l]), .q(toggle_sync[l]));
   end
 
   // The reference frame counter changes once per frame and is sampled only several
@@ -124,17 +128,19 @@ module deskew_reader
   logic [FRAME_GROUPS-1:0][3:0]  group_frame, group_sync;
   logic [1:0]                    pick_select;
 
+  // The select copies and their synchronizers have no reset either. The copies reload
+  // from the reference lane every cycle, which is held at lane 0 through the reset, and
+  // the counter is sampled only in PRIME.
   for (genvar g = 0; g < FRAME_GROUPS; g++) begin : g_frame_group
     // Kept, because the four copies would otherwise merge into one register.
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) group_select[g] <= '0;
-      else     group_select[g] <= cur.reference_lane[2:0];
+    always_ff @(posedge clk)
+      group_select[g] <= cur.reference_lane[2:0];
 
     assign group_frame[g] = lane_frame[8 * g + int'(group_select[g])];
 
     for (genvar i = 0; i < 4; i++) begin : g_frame_sync
-      sync_bit frame_sync_bit (.clk, .rst, .d(group_frame[g][i]), .q(group_sync[g][i]));
+      sync_bit frame_sync_bit (.clk, .rst(1'b0), .d(group_frame[g][i]), .q(group_sync[g][i]));
     end
   end
 

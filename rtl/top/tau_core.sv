@@ -53,7 +53,23 @@ module tau_core
   logic rst_lane_l, rst_lane_r, rst_proc;
   /* verilator lint_off UNUSEDSIGNAL */
   logic rst_ctrl, rst_eth;                       // used inside the host block
+  logic [4:0] reset_asserted;                    // clk_mon levels, proc, lane_l and lane_r used here
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The lane array, the transmitters, the reader and the engines span too much of the
+  // die for one release net, so each takes the controller's clk_mon level into a stage
+  // of its own. The long wire then carries only the asynchronous assertion, and the
+  // timed release starts at a voter beside the unit. Each stage resolves on its own,
+  // so these units can leave reset one cycle before or after the rest of their domain.
+  logic [1:0] rst_lanes, rst_transmit;
+  logic       rst_reader, rst_engines;
+
+  reset_sync lanes_l_reset   (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_lanes[0]));
+  reset_sync lanes_r_reset   (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
+  reset_sync transmit_l_reset (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_transmit[0]));
+  reset_sync transmit_r_reset (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_transmit[1]));
+  reset_sync reader_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
+  reset_sync engines_reset   (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
 
   // Each side's edge clock restarts with its lane domain, so a clock loss
   // leaves CLKDIVF in either phase; the transmitters absorb that.
@@ -240,7 +256,7 @@ module tau_core
     .lock_proc, .lock_lane_l, .lock_lane_r, .lock_eth,
     .clk_ctrl_en, .phy_rst_n,
     .reset_request(5'd0),
-    .rst_lane_l, .rst_lane_r, .rst_proc, .rst_ctrl, .rst_eth,
+    .rst_lane_l, .rst_lane_r, .rst_proc, .rst_ctrl, .rst_eth, .reset_asserted,
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl,
     .event_boundary, .event_status(st_valid), .event_tag(st_tag), .event_aligned(st_aligned),
     .cfg_proc(cfg), .cfg_valid,
@@ -253,7 +269,7 @@ module tau_core
 
   // LANE RECEIVERS AND DESKEW
   lane_array lanes (
-    .clk_lane_l, .rst_lane_l, .clk_lane_r, .rst_lane_r, .clk_proc, .rst_proc,
+    .clk_lane_l, .rst_lane_l(rst_lanes[0]), .clk_lane_r, .rst_lane_r(rst_lanes[1]), .clk_proc, .rst_proc(rst_reader),
     .rx_word, .dly_loadn, .dly_move, .dly_direction,
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
@@ -307,7 +323,7 @@ module tau_core
 
   // ENGINES
   engine_array engines (
-    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_engine),
+    .clk(clk_proc), .rst(rst_engines), .cfg(cfg_engine),
     .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b,
     .density, .res_valid, .res_seed, .res
   );
@@ -332,7 +348,7 @@ module tau_core
   logic [1:0] tx_clk, tx_rst;
 
   assign tx_clk = {clk_lane_r, clk_lane_l};
-  assign tx_rst = {rst_lane_r, rst_lane_l};
+  assign tx_rst = rst_transmit;
 
   for (genvar side = 0; side < 2; side++) begin : transmit
     logic [3:0][3:0] side_word;
@@ -364,8 +380,10 @@ module tau_core
   logic [1:0] late_result, tx_toggle_seen, tx_toggle_last;
   logic [6:0] out_corrected, out_uncorr;
 
+  // The toggle synchronizers take no reset, because a proc reset leaves the transmitters
+  // running and the edge detector below is held by the reset.
   for (genvar side = 0; side < 2; side++) begin : tx_count_sync
-    sync_bit toggle_sync (.clk(clk_proc), .rst(rst_proc), .d(tx_count_toggle[side]), .q(tx_toggle_seen[side]));
+    sync_bit toggle_sync (.clk(clk_proc), .rst(1'b0), .d(tx_count_toggle[side]), .q(tx_toggle_seen[side]));
   end
 
   always_ff @(posedge clk_proc or posedge rst_proc)
