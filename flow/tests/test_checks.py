@@ -121,6 +121,61 @@ def test_tmr_fails_one_voter_with_different_d(tied, tmp_path):
     assert result.returncode == 1 and "copies load different values" in result.stdout
 
 
+# RESET NETS
+RESET_PROBE = """module reset_probe (input logic clk, request, d, output logic q, free, output logic [2:0] count);
+  logic rst;
+  reset_sync stage (.clk, .request, .rst);
+  sync_bit level_sync (.clk, .rst, .d, .q);
+  sync_bit free_sync (.clk, .rst(1'b0), .d, .q(free));
+  always_ff @(posedge clk or posedge rst)
+    if (rst) count <= '0;
+    else     count <= count + 3'd1;
+endmodule
+"""
+
+
+@pytest.fixture(scope="module")
+def reset_probe(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("resets")
+    design = folder / "reset_probe.sv"
+    design.write_text(RESET_PROBE)
+    return synthesize(str(folder), [f"{COMMON}/tmr_voter.sv", f"{COMMON}/sync_bit.sv",
+                                    f"{COMMON}/reset_sync.sv", design], "reset_probe")
+
+
+def reset_rows(text):
+    rows = {}
+    for line in text.splitlines():
+        match = re.match(r"^\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\S+)$", line)
+        if match:
+            rows[match[6]] = tuple(int(match[i]) for i in range(1, 6))
+    return rows
+
+
+def test_reset_pins_splits_stages_and_synchronizers(reset_probe):
+    result = run(sys.executable, f"{FLOW}/reset_pins.py", reset_probe, "--units", "^rst$")
+    assert result.returncode == 0, result.stdout
+    rows = reset_rows(result.stdout)
+    # The reset net takes the counter and one level synchronizer, the request the three
+    # copies of the stage, and the synchronizer without reset appears nowhere.
+    assert rows == {"rst": (5, 2, 0, 3, 1), "request": (6, 0, 6, 0, 1)}, result.stdout
+    assert "sync_bit.sv" in result.stdout
+
+
+def test_reset_pins_fails_on_bad_input(reset_probe, tmp_path):
+    assert run(sys.executable, f"{FLOW}/reset_pins.py", tmp_path / "none.json").returncode == 1
+    (tmp_path / "broken.json").write_text("{\"modules\": ")
+    assert run(sys.executable, f"{FLOW}/reset_pins.py", tmp_path / "broken.json").returncode == 1
+    netlist = json.load(open(reset_probe))
+    for cell in netlist["modules"]["reset_probe"]["cells"].values():
+        cell["parameters"].pop("SRMODE", None)
+    (tmp_path / "plain.json").write_text(json.dumps(netlist))
+    result = run(sys.executable, f"{FLOW}/reset_pins.py", tmp_path / "plain.json")
+    assert result.returncode == 1 and "no flip-flop with an asynchronous reset" in result.stdout
+    result = run(sys.executable, f"{FLOW}/reset_pins.py", reset_probe, "--units", "no_such_net")
+    assert result.returncode == 1 and "no reset net matches" in result.stdout
+
+
 # CONSTRAINTS
 @pytest.fixture(scope="module")
 def top_netlist(tmp_path_factory):
