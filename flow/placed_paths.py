@@ -41,6 +41,8 @@ def main():
     parser.add_argument("design", help="JSON written by nextpnr --write after placement")
     parser.add_argument("--clock", default="$glbnet$clk_proc")
     parser.add_argument("--paths", type=int, default=20)
+    parser.add_argument("--resets", action="store_true",
+                        help="rank only the releases of asynchronous resets (LSR pins of ASYNC flip-flops)")
     parser.add_argument("--chain", action="append", default=[],
                         help="print the cells of the longest path into an end pin that matches this pattern")
     args = parser.parse_args()
@@ -149,6 +151,8 @@ def main():
             continue
         for port, bit in inputs[name]:
             if port.startswith("CLK"):
+                continue
+            if args.resets and (port != "LSR" or cell["parameters"].get("SRMODE") != "ASYNC"):
                 continue
             time, _ = arrive(bit)
             if time == float("-inf"):
