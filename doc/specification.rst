@@ -434,22 +434,45 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 
 No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
 
-The large units release their domain reset again through a stage of their own (``reset_sync``, three copies of two flip-flops and a voter), so that the release net from the reset controller reaches only these stages and never fans out to the flip-flops of a whole side or of the engine array.
+The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. nextpnr times a reset release like any other path, and one release net from the controller reaches the far side of the die only with delays above the clock period. Units that spread over much of the die therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). The receivers, the engine front ends and the engines release once more through a stage of their own, fed by their unit's stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Stages
-     - Released after the domain reset
+     - Synchronizer
+     - Released
+   * - lane array, one side
+     - one per side, from the clk_mon level
+     - with the domain reset
+   * - transmitter, one side
+     - one per side, from the clk_mon level
+     - with the domain reset
+   * - deskew reader
+     - one, from the clk_mon level
+     - with the domain reset
+   * - engine array
+     - one, from the clk_mon level
+     - with the domain reset
    * - lane receiver
-     - one per lane
-     - 2 lane clocks
+     - one per lane, from its side's stage
+     - 2 lane clocks after the domain reset
+   * - engine front end
+     - one per front end, from the engine array's stage
+     - 2 clk_proc cycles after the domain reset
    * - candidate engine
-     - one per engine
-     - 2 clk_proc cycles
+     - one per engine, from the engine array's stage
+     - 2 clk_proc cycles after the domain reset
 
-The rest of each domain is released with the domain reset itself. The two added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 6 lane clocks after the lane reset is released. None of these units accepts a transfer from another unit. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first two cycles.
+Every synchronizer of one level resolves the falling edge on its own, so a unit with a synchronizer of its own can leave reset one destination cycle before or after the rest of its domain. None of these units takes a transfer from another unit in its first cycles. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first cycles. The receivers start from LOCKING and send no frame end before they lock, and a transmitter holds its line low for at least a frame after its release. The added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 6 lane clocks after the lane reset is released.
+
+A synchronizer of a level or toggle whose source lies outside the domain being reset has no reset when nothing reads it in the first cycles after the release. It keeps sampling through the reset, so after the release it shows the current level at once, where a reset synchronizer would show its reset value for two cycles.
+
+- The deskew reader's locked levels, frame-start toggles and reference frame counter, and its group select copies. WAIT ignores them, and toggle_last follows the toggles from the first cycle, so no stale edge reaches MEASURE. The reader can leave WAIT two cycles earlier than with reset synchronizers, so an alignment whose reference frame start falls into those two cycles is made one event earlier.
+- The two transmitter-count toggles in clk_proc. Their edge detector keeps its reset, so in the first cycle after the release it compares the toggle with 0, and a toggle left at 1 counts the held counts of one frame, as it did in the third cycle with a reset synchronizer.
+- Every synchronizer of the control register file. A host word reaches the register file no earlier than the second clk_ctrl cycle after the release, when a reset synchronizer has settled as well, and a scrub request comes no earlier than the scrub interval. The initialization stores each counter's current toggle level. The register that delays the locked level for the tap store keeps its reset, so no tap is stored while clk_ctrl is in reset.
+
+Synchronizers of handshakes (the bridge request, the table request and the configuration copy's handshake) keep their reset, because their reset value is part of the handshake.
 
 Crossings
 ---------
@@ -512,7 +535,7 @@ Crossings
    * - mon, every domain
      - resets
      - asynchronous assert, synchronous release in the destination
-     - 2 destination cycles, 4 in the units with a stage of their own
+     - 2 destination cycles, one more when the level falls close to an edge, 2 more in the receivers, front ends and engines
 
 Recovery after a clock or lane loss
 -----------------------------------

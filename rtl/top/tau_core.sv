@@ -58,18 +58,19 @@ module tau_core
 
   // The lane array, the transmitters, the reader and the engines span too much of the
   // die for one release net, so each takes the controller's clk_mon level into a stage
-  // of its own. The long wire then carries only the asynchronous assertion, and the
-  // timed release starts at a voter beside the unit. Each stage resolves on its own,
-  // so these units can leave reset one cycle before or after the rest of their domain.
+  // of its own. The wire from clk_mon carries only the asynchronous assertion, a clock
+  // crossing, and each unit's release is timed from its own stage. Each stage resolves
+  // on its own, so these units can leave reset one cycle before or after the rest of
+  // their domain.
   logic [1:0] rst_lanes, rst_transmit;
   logic       rst_reader, rst_engines;
 
-  reset_sync lanes_l_reset   (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_lanes[0]));
-  reset_sync lanes_r_reset   (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
+  reset_sync lanes_l_reset    (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_lanes[0]));
+  reset_sync lanes_r_reset    (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
   reset_sync transmit_l_reset (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_transmit[0]));
   reset_sync transmit_r_reset (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_transmit[1]));
-  reset_sync reader_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
-  reset_sync engines_reset   (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
+  reset_sync reader_reset     (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
+  reset_sync engines_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
 
   // Each side's edge clock restarts with its lane domain, so a clock loss
   // leaves CLKDIVF in either phase; the transmitters absorb that.
