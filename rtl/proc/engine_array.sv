@@ -35,8 +35,6 @@ module engine_array
   } place_t;
 
   place_t [N_SEEDS-1:0] seed_list;
-  place_t               seed_now;
-  logic [2:0]           region;
 
   always_ff @(posedge clk)
     if (win_start)
@@ -44,30 +42,46 @@ module engine_array
         seed_list[s] <= {win_seeds[s].valid, win_seeds[s].eta, win_seeds[s].phi};
 
   // NEXT SEED
-  // The seed of the next window cycle is registered a cycle ahead, so the grid's
-  // window strobes reach only these registers and the list and region selects
-  // below run from local flip-flops. A part-0 window follows the part-1 window
-  // of the seed before it, and a window after an idle cycle or after seed 15 is
-  // seed 0 of a new list. That first window may come with win_start, before the
-  // list above is loaded, so it takes seed 0 from win_seeds, which the grid
-  // sequencer loads nine cycles ahead of win_start.
-  logic [3:0] next_index;
-  logic       next_first;
+  // The seed of each window is fetched two cycles ahead, so the grid's window
+  // strobes reach only the registers of the first stage, and the region selects
+  // below start from seed_now, the register of the second. Two cycles after a
+  // window comes the same part of the next seed, because seed s has its windows
+  // in cycles 2s and 2s + 1. Two cycles after seed 15 or an idle cycle the
+  // window is idle or seed 0 of a new list. That list may be loaded only at the
+  // win_start of its first window, so seed 0 comes from win_seeds, which the
+  // grid sequencer loads nine cycles ahead of win_start.
+  logic [3:0] ahead_index;
+  logic       ahead_first;
   place_t     first_place;
+  place_t     seed_now;
+  logic [2:0] region;
 
   always_ff @(posedge clk) begin
-    next_index  <= win_valid ? win_seed + 4'(win_part) : 4'd0;
-    next_first  <= !win_valid || (win_part && win_seed == 4'd15);
+    ahead_index <= win_valid ? win_seed + 4'd1 : 4'd0;
+    ahead_first <= !win_valid || win_seed == 4'd15;
     first_place <= {win_seeds[0].valid, win_seeds[0].eta, win_seeds[0].phi};
   end
 
-  assign seed_now = next_first ? first_place : seed_list[next_index];
-  assign region   = {seed_now.eta[3:2], seed_now.phi[4]};
+  always_ff @(posedge clk)
+    seed_now <= ahead_first ? first_place : seed_list[ahead_index];
+
+  assign region = {seed_now.eta[3:2], seed_now.phi[4]};
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
-    if (win_valid && next_first && first_place != {win_seeds[0].valid, win_seeds[0].eta, win_seeds[0].phi})
-      $error("engine_array: seed list changed in the cycle of its first window");
+  // First window check
+  // Seed 0 of a new list is read from win_seeds two cycles before its part-0
+  // window and the rest of the list in that window's cycle, so the list must
+  // not change in between.
+  seed_t [N_SEEDS-1:0] list_last, list_before;
+  logic                first_last;
+
+  always @(posedge clk) begin
+    list_last   <= win_seeds;
+    list_before <= list_last;
+    first_last  <= ahead_first;
+    if (win_valid && !win_part && first_last && (win_seeds != list_last || list_last != list_before))
+      $error("engine_array: seed list changed in the two cycles before its first window");
+  end
 `endif
 
   // REGION SETTINGS OF THE SEED
@@ -84,7 +98,8 @@ module engine_array
 
   // SEED SETTINGS
   // Registered in the part-0 cycle and taken by the engine and its front end in the
-  // part-1 cycle, so the list and region muxes do not reach all eight engines in one cycle.
+  // part-1 cycle. The densities are sampled here in the part-0 cycle, as before the
+  // place moved a cycle ahead, so the region select is registered but the density is not.
   logic             info_valid;
   logic [3:0]       info_eta;
   logic [4:0]       info_phi;

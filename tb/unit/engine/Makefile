@@ -88,12 +88,15 @@ array_%: FORCE $(BUILD)/array/tb
 selftest: $(BUILD)/array/tb
 	sh selftest.sh $(BUILD)/array/tb $(BUILD)/selftest
 
-# The array must stop a run whose seed list comes only with its first window.
+# The array must stop a run whose seed list comes only one cycle ahead of its
+# first window, and pass the same vectors with the list two cycles ahead.
 seed_lead: $(BUILD)/array/tb
 	mkdir -p $(BUILD)/cases
 	python3 array_vectors.py random $(BUILD)/cases/seed_lead.txt
-	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=0 > $(BUILD)/seed_lead_run.log 2>&1
-	grep "engine_array: seed list changed in the cycle of its first window" $(BUILD)/seed_lead_run.log
+	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=1 > $(BUILD)/seed_lead_run.log 2>&1
+	grep "engine_array: seed list changed in the two cycles before its first window" $(BUILD)/seed_lead_run.log
+	$(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=2 > $(BUILD)/seed_lead_two.log 2>&1
+	grep "^RESULT PASS" $(BUILD)/seed_lead_two.log
 	@echo "RESULT PASS"
 
 # INFO TESTS

@@ -420,8 +420,10 @@ module tb_engine;
       @(posedge clk);
       if (from_trace) trace_event();
       else            new_event(n);
-      // The seed list comes a cycle ahead of the first window, as it does from
-      // the grid sequencer, and every other event sends win_start in that cycle.
+      // The seed list comes two cycles ahead of the first window, the least
+      // that the array takes, and every other event sends win_start in the
+      // idle cycle before that window.
+      @(posedge clk);
       win_start = n % 2 == 1;
       @(posedge clk);
       win_start = 1'b0;

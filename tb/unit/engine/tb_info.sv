@@ -87,8 +87,9 @@ module tb_info;
   // STIMULUS
   // Density and configuration change at random in any cycle, so a settings word
   // sampled one cycle off differs. Gaps run from 0 to 12 idle cycles, the list
-  // arrives 1 to 20 cycles ahead of the first window, and every third event
-  // sends win_start in the idle cycle before it.
+  // arrives 2 to 20 cycles ahead of the first window (exactly 2 for every fourth
+  // event, the least the array takes), and every third event sends win_start in
+  // the idle cycle before it.
   localparam int EVENTS = 3000;
 
   function automatic cfg_proc_t random_cfg();
@@ -112,7 +113,7 @@ module tb_info;
 
   int start [EVENTS], list_at [EVENTS];
   bit early [EVENTS];
-  int tick = 0, window_event = 0, list_event = 0, last = 0;
+  int tick = 0, window_event = 0, list_event = 0, last = 0, lead_two = 0;
 
   task automatic schedule();
     int gap, lead;
@@ -121,8 +122,9 @@ module tb_info;
       gap = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 12);
       if (early[n] && gap == 0) gap = 1;
       start[n] = (n == 0) ? 30 : start[n - 1] + 2 * N_SEEDS + gap;
-      lead = $urandom_range(1, 20);
+      lead = (n % 4 == 1) ? 2 : $urandom_range(2, 20);
       if (n > 0 && lead > start[n] - start[n - 1] - 1) lead = start[n] - start[n - 1] - 1;
+      if (lead == 2) lead_two++;
       list_at[n] = start[n] - lead;
     end
     last = start[EVENTS - 1] + 2 * N_SEEDS + 4;
@@ -157,8 +159,9 @@ module tb_info;
     rst <= 1'b0;
     wait (tick >= last);
     @(posedge clk);
-    $display("info: %0d cycles compared, %0d of them taken by an engine, %0d errors", compared, taken, errors);
-    if (errors != 0 || taken != EVENTS * N_SEEDS) $fatal(1, "RESULT FAIL");
+    $display("info: %0d cycles compared, %0d of them taken by an engine, %0d lists two cycles ahead, %0d errors",
+             compared, taken, lead_two, errors);
+    if (errors != 0 || taken != EVENTS * N_SEEDS || lead_two < EVENTS / 4) $fatal(1, "RESULT FAIL");
     $display("RESULT PASS");
     $finish;
   end
