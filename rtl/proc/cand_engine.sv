@@ -176,8 +176,12 @@ module cand_engine
 
   // CALIBRATION
   // The multiplier takes core[17:0], and core[18] adds calib << 18 in fabric.
+  // The sum is registered beside its adder and clamped a cycle later, because
+  // et is placed towards the cuts and the result merge, and the carry chain of
+  // the sum and its compare on that wire were the engine's longest path.
   logic [19:0] calib_low;
   logic [11:0] calib_high;
+  logic [20:0] scaled;
   logic [11:0] et;
 
   always_ff @(posedge clk) begin
@@ -185,11 +189,8 @@ module cand_engine
       calib_low  <= 20'(30'(den[17:0] * calib) >> 10);
       calib_high <= den[18] ? calib : '0;
     end
-    if (at[15]) begin
-      logic [20:0] scaled;
-      scaled = 21'(calib_low) + {1'b0, calib_high, 8'd0};
-      et <= (scaled > 21'd4095) ? 12'd4095 : scaled[11:0];
-    end
+    if (at[15]) scaled <= 21'(calib_low) + {1'b0, calib_high, 8'd0};
+    if (at[16]) et <= (|scaled[20:12]) ? 12'd4095 : scaled[11:0];
   end
 
   // RATIOS
