@@ -55,14 +55,28 @@ module cand_engine
   // at[t] marks cycle t after the part-1 window. The engine's next seed comes
   // 16 cycles later, so nothing written for one seed is read more than 16
   // cycles after the write.
-  logic       take1;
+  // The part-1 strobe is registered from the part-0 window, which the part-1
+  // window of the same seed always follows in the next cycle. The load enables
+  // of the seed state then start at a register of the engine, not at the grid.
+  logic       take0, take1;
   logic [LAST:1] at;
 
-  assign take1 = win_valid && win_part && win_seed[2:0] == INDEX;
+  assign take0 = win_valid && !win_part && win_seed[2:0] == INDEX;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) at <= '0;
-    else     at <= {at[LAST-1:1], take1};
+    if (rst) begin
+      take1 <= 1'b0;
+      at    <= '0;
+    end else begin
+      take1 <= take0;
+      at    <= {at[LAST-1:1], take1};
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (take1 != (win_valid && win_part && win_seed[2:0] == INDEX))
+      $error("cand_engine %0d: part-1 window not in the cycle after its part-0 window", INDEX);
+`endif
 
   // SEED STATE
   // Sampled by the array in the part-0 cycle and kept here from the part-1

@@ -94,15 +94,27 @@ module engine_front
 
   // WALK
   // walk[k] is high k cycles after the part-1 window, in the cycle of table step k - 1.
+  // The part-1 strobe is registered from the part-0 window, as in the engines,
+  // so the capture and flag enables of part 1 start at a register.
   logic       take0, take1;
   logic [7:1] walk;
 
   assign take0 = win_valid && !win_part && win_seed[1:0] == INDEX;
-  assign take1 = win_valid &&  win_part && win_seed[1:0] == INDEX;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) walk <= '0;
-    else     walk <= {walk[6:1], take1};
+    if (rst) begin
+      take1 <= 1'b0;
+      walk  <= '0;
+    end else begin
+      take1 <= take0;
+      walk  <= {walk[6:1], take1};
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (take1 != (win_valid && win_part && win_seed[1:0] == INDEX))
+      $error("engine_front %0d: part-1 window not in the cycle after its part-0 window", INDEX);
+`endif
 
   // SPACING CHECK
   // The next seed of this front end overwrites the capture at the end of its

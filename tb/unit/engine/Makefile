@@ -8,7 +8,7 @@ UNIT   = $(RTL)/proc/engine_front.sv $(RTL)/proc/cand_engine.sv $(RTL)/proc/engi
 # which cuts the build of tb_engine from about five minutes to one.
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
-TESTS  := lint lint_tb_engine engine spacing trace_smoke trace_rules
+TESTS  := lint lint_tb_engine engine spacing split trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
 ARRAY  := edges saturation ratios cuts pileup d2 density density_mid counts back_to_back random
@@ -17,7 +17,7 @@ TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trac
 # The seed settings at the engine inputs against a same-cycle reference.
 TESTS  += lint_tb_info info info_late
 
-.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing seed_lead info info_late selftest mutants array_mutants timing FORCE
+.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split seed_lead info info_late selftest mutants array_mutants timing FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -50,6 +50,14 @@ engine: $(BUILD)/engine/tb
 spacing: $(BUILD)/engine/tb
 	! $(BUILD)/engine/tb +crowd_event=2 > $(BUILD)/spacing_run.log 2>&1
 	grep "engine_front 0: seed 4 part 0 arrives in step 6 of the previous walk" $(BUILD)/spacing_run.log
+	@echo "RESULT PASS"
+
+# The registered part-1 strobes of the engine and the front end must stop a run
+# whose part-1 window does not follow its part-0 window in the next cycle.
+split: $(BUILD)/engine/tb
+	! $(BUILD)/engine/tb +split_event=2 +verilator+error+limit+20 > $(BUILD)/split_run.log 2>&1
+	grep "cand_engine 5: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
+	grep "engine_front 1: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
 	@echo "RESULT PASS"
 
 # The model's trace of a committed case, run on a copy outside the tree.

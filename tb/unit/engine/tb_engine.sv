@@ -399,6 +399,7 @@ module tb_engine;
   int start_cycle = 0, cycle = 0, latency_worst = 0;
   int latency_limit = 72;                        // win_start one cycle early on alternate events
   int crowd_event = -1;
+  int split_event = -1;
 
   always @(posedge clk) begin
     cycle++;
@@ -416,6 +417,7 @@ module tb_engine;
     open_vectors();
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("crowd_event=%d", crowd_event));
+    void'($value$plusargs("split_event=%d", split_event));
     for (int n = 0; n < (from_trace ? vector_events : EVENTS); n++) begin
       @(posedge clk);
       if (from_trace) trace_event();
@@ -439,6 +441,11 @@ module tb_engine;
         end else if (n == crowd_event && slot == 4)
           s = 3;
         for (int part = 0; part < 2; part++) begin
+          // With +split_event=N, seed 5 of event N has an idle cycle between its two windows.
+          if (n == split_event && slot == 5 && part == 1) begin
+            win_valid = 1'b0;
+            @(posedge clk);
+          end
           win_start = (n % 2 == 0) && slot == 0 && part == 0;
           drive_window(s, part);
           @(posedge clk);
