@@ -39,8 +39,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
    * - ``tb/unit/engine``
-     - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference
-     - 26 passed, 0 failed (self-check, spacing, list lead and late density included), runs/18
+     - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference, the registered part-1 strobes
+     - 27 passed, 0 failed (self-check, spacing, split windows, list lead and late density included), runs/23
    * - ``tb/unit/output``
      - formatter slots, late results, transmitter bit delay
      - run on 53877e3 in ``make unit``, 12 passed, 0 failed
