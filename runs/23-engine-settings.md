@@ -133,7 +133,7 @@ On seed 1 of da77b2a the longest clk_proc path is the gain tables' write enable 
 | `make tmr-check SYNTH=build/synth-da77` | da77b2a | 261 protected registers, 6,076 bits, 18,228 flip-flops, 0 problems |
 | `make -C tb/fourstate compile` | da77b2a | 65 passed, 0 failed |
 | `make -C tb/fourstate run` | da77b2a | 2 passed, 0 failed, 0 unknown values 5 µs after the reset release |
-| the two rewritten array mutants, each on a copy of the RTL with `make array_random` or `make array_ratios` | da77b2a | both caught: seed 0 from the list instead of win_seeds (array_random, 396 errors), the clamp at 4094 (array_ratios, 322 errors) |
+| `make mutants` and `make array_mutants` in tb/unit/engine, the same loop with the Verilator build at `-j 1` | da77b2a | 7 of 7 and 13 of 13 caught, among them the two rewritten lines: seed 0 from the list instead of win_seeds (array_random, 396 errors) and the clamp at 4094 (array_ratios, 322 errors) |
 
 The engine bench builds were run with `-j 1` in VFLAGS instead of the Makefile's `-j 4`, to keep to two cores. The top-level model was built with `make -C tb/top build JOBS=1`, and the four shards of `make -C tb/top ci` ran one after another from `build/tb_top` with the arguments of that target.
 
@@ -149,7 +149,6 @@ The three main shards also took `+change_case` and `+spy` as in the target. Ever
 ## Not run
 
 - Routing of any of the new netlists, so no routed clk_proc figure exists for them. da77b2a and df3f53a were placed on seeds 1 and 2 only.
-- `make -C tb/unit/engine mutants` and the rest of `array_mutants`.
 - `make -C tb/fourstate selfcheck`, `make -C tb/top long`, the stand-in self-test, the upset campaigns, `make ci` and the netlist smoke test.
 - The 53c0e51 and df3f53a commits on the top-level shards.
 
