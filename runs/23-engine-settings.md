@@ -154,8 +154,8 @@ The three main shards also took `+change_case` and `+spy` as in the target. Ever
 
 ## Known weaknesses
 
-- The ratio loop of each engine (product and bound through the 28-bit compare into the next trial and the multiplier operand) is now the worst engine_array path out of context (7.17 to 7.65 ns on da77b2a), and at 16.31 ns the worst engine path on the seed 1 placement. It is an iteration of the quotient search and cannot take a register without a second trial per bit.
+- The ratio loop of each engine (product and bound through the 28-bit compare into the next trial and the multiplier operand) is now the worst engine_array path out of context (7.17 to 7.65 ns on da77b2a), and at 16.31 ns one of the two worst engine paths on the seed 1 placement. It is one step of the quotient search, so a register inside it needs a different search, for example with both trials of a bit formed side by side.
 - The accumulation enables still decode core_d2 and iso_d2 from the configuration register of the core in the cycle of the add. Synthesis shares the decode between the eight engines, so it lies between them and each enable crosses to its engine (16.31 ns into ring_cells on seed 1 of da77b2a). Registering the enables a cycle ahead from at[9:3] would move the configuration compare off that path, but needs a check that core_d2 and iso_d2 never change in the cycle before an add.
 - The ratio results iso and emf are written from the last trial's compare into registers that the placer puts towards the cuts. On seed 2 of da77b2a these are the longest engine paths and the second and third of the design (19.62 ns into emf of engine 3, 19.14 ns into iso of engine 6). The last emf trial is in cycle 30 and the cuts in cycle 31, so emf has no spare cycle. iso has one (cycle 30), so a copy near the cuts could take it.
-- A density copy of the pileup multipliers can still sit far from its MULT18X18D (engine 1 on seed 2 of df3f53a, copy at (91, 57), multiplier at (27, 58), 18.08 ns), because the copies reload from the held density and the placer keeps them near it.
+- A density copy of the pileup multipliers can still sit far from its MULT18X18D (engine 1 on seed 2 of df3f53a, copy at (91, 57), multiplier at (27, 58), 18.08 ns, and 15.87 ns on seed 1 of da77b2a). Why the placer keeps the copy away from its multiplier was not traced.
 - The new registers (ahead_index, ahead_first, first_place, seed_now, scaled and the twelve take1 registers) are plain flip-flops rewritten every cycle or every seed. An upset in the first four or in scaled spoils the settings or the E_T of one seed. An upset in a take1 register acts like one in the first stage of the schedule or walk behind it, which was possible before: it starts a walk or a schedule with no window, and that engine's result can collide with another's in the merge. The upset campaigns were not run on these changes.
