@@ -55,14 +55,28 @@ module cand_engine
   // at[t] marks cycle t after the part-1 window. The engine's next seed comes
   // 16 cycles later, so nothing written for one seed is read more than 16
   // cycles after the write.
-  logic       take1;
+  // The part-1 strobe is registered from the part-0 window, which the part-1
+  // window of the same seed always follows in the next cycle. The load enables
+  // of the seed state then start at a register of the engine, not at the grid.
+  logic       take0, take1;
   logic [LAST:1] at;
 
-  assign take1 = win_valid && win_part && win_seed[2:0] == INDEX;
+  assign take0 = win_valid && !win_part && win_seed[2:0] == INDEX;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) at <= '0;
-    else     at <= {at[LAST-1:1], take1};
+    if (rst) begin
+      take1 <= 1'b0;
+      at    <= '0;
+    end else begin
+      take1 <= take0;
+      at    <= {at[LAST-1:1], take1};
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (take1 != (win_valid && win_part && win_seed[2:0] == INDEX))
+      $error("cand_engine %0d: part-1 window not in the cycle after its part-0 window", INDEX);
+`endif
 
   // SEED STATE
   // Sampled by the array in the part-0 cycle and kept here from the part-1
@@ -176,8 +190,12 @@ module cand_engine
 
   // CALIBRATION
   // The multiplier takes core[17:0], and core[18] adds calib << 18 in fabric.
+  // The sum is registered beside its adder and clamped a cycle later, because
+  // et is placed towards the cuts and the result merge, and the carry chain of
+  // the sum and its compare on that wire were the engine's longest path.
   logic [19:0] calib_low;
   logic [11:0] calib_high;
+  logic [20:0] scaled;
   logic [11:0] et;
 
   always_ff @(posedge clk) begin
@@ -185,11 +203,8 @@ module cand_engine
       calib_low  <= 20'(30'(den[17:0] * calib) >> 10);
       calib_high <= den[18] ? calib : '0;
     end
-    if (at[15]) begin
-      logic [20:0] scaled;
-      scaled = 21'(calib_low) + {1'b0, calib_high, 8'd0};
-      et <= (scaled > 21'd4095) ? 12'd4095 : scaled[11:0];
-    end
+    if (at[15]) scaled <= 21'(calib_low) + {1'b0, calib_high, 8'd0};
+    if (at[16]) et <= (|scaled[20:12]) ? 12'd4095 : scaled[11:0];
   end
 
   // RATIOS
