@@ -59,6 +59,7 @@ class Lane:
         self.sync_count = 0
         self.bad_count = 0
         self.mismatch_count = 0
+        self.ignored = 0
 
 
 class EventResult:
@@ -91,6 +92,9 @@ class Model:
         lane = self.lanes[lane_index]
         has_sync = present and sync
         if lane.state == LOCKING:
+            if lane.ignored:
+                lane.ignored -= 1
+                return
             if not has_sync:
                 lane.sync_count = 0
                 return
@@ -127,10 +131,14 @@ class Model:
             self.hit("tag counter reload", n)
         else:
             lane.counter = (lane.counter + 1) % 16
+        # The receiver trusts its sync map from the third frame wrap after the lock loss.
+        # It finds the loss at word 1 of a missing frame itself, but of the frame after a
+        # CRC failure, so three frames pass unseen after a bad CRC and two after a miss.
         if lane.bad_count == 4:
             lane.state = LOCKING
             lane.sync_count = 0
             lane.bad_count = 0
+            lane.ignored = 3 if has_sync else 2
             self.hit("unlock after 4 bad frames", n)
 
     # ONE EVENT

@@ -174,13 +174,15 @@ module lane_rx
   // deskew EBR (indexes 54 to 63 of all 16 slots, addressed by the word position) and
   // are read back one frame later. A sync seen at the same position in two frames is
   // the frame sync, which data words that happen to hold the pattern almost never are.
-  // The map is trusted after two frame wraps without LOCKED, when every word has been
-  // rewritten. The words reach the control three cycles after their flags are written,
+  // The map is trusted after three frame wraps without LOCKED. Every word has been
+  // rewritten after two, but the reload after a lock loss moves the DELAYF for up to
+  // 2.6 frames, and the third wrap keeps the frames of a partial tap out of the map, so
+  // a relock takes the same number of frames at every tap. The words reach the control three cycles after their flags are written,
   // which is when the map read arrives from the EBR's output register. The map is used
   // straight from that register, because the EBR's unregistered output is 4.1 ns late.
   assign hunting   = cur.eval || (cur.mode == LOCKING && cur.phase == 0);
   assign map_write = !cur.locked;
-  assign map_check = hunting && cur.map_age == 2'd2;
+  assign map_check = hunting && cur.map_age == 2'd3;
 
   always_ff @(posedge clk) begin
     slip_word_1 <= slip_word;
@@ -416,7 +418,7 @@ module lane_rx
     nxt.at_first = !anchor && cur.at_last;
 
     if (!map_write)                         nxt.map_age = '0;
-    else if (cur.at_tag && !cur.map_age[1]) nxt.map_age = cur.map_age + 2'd1;
+    else if (cur.at_tag && cur.map_age != 2'd3) nxt.map_age = cur.map_age + 2'd1;
 
     // DELAY SEQUENCER
     // The sequencer moves the DELAYF up from its last load until its position reaches

@@ -19,6 +19,7 @@ CHANGE := $(ROOT)/tests/cases/config_change_boundary
 # SOURCES
 TB_FILES  := tb_pkg.sv tb_serial_rx.sv tb_top.sv
 TB_INCLUDES := config_change.svh reset_checks.svh host_reads.svh host_traffic.svh lane_skew.svh
+TRACE_FILES := lane_trace.sv
 PACKAGES  := $(ROOT)/rtl/common/tau_pkg.sv $(ROOT)/rtl/common/secded_pkg.sv \
              $(filter-out %/tau_pkg.sv %/secded_pkg.sv,$(wildcard $(ROOT)/rtl/*/*_pkg.sv))
 RTL_FILES := $(PACKAGES) \
@@ -86,9 +87,12 @@ shard-logs:
 
 build: $(BUILD)/rtl/Vtb_top
 
+# LONG_TRACE=<hex lane mask> prints the relock progress of those receivers into the main log.
+LONG_TRACE ?=
+
 long: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/long.txt
 	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=long +$(CLKDIVF)=0 +seed=3 +change_case=$(CHANGE) \
-	     +spy=$(BUILD)/spy/long.txt \
+	     +spy=$(BUILD)/spy/long.txt $(if $(LONG_TRACE),+trace_lanes=$(LONG_TRACE)) \
 	     > long_main.log 2>&1; echo "exit $$?" >> long_main.log ) & \
 	 ( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=clockloss +$(CLKDIVF)=1 +seed=4 \
 	     > long_phase1.log 2>&1; echo "exit $$?" >> long_phase1.log ) & \
@@ -121,7 +125,7 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 MAIN_OPT   := -O0
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
 
-$(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(RTL_FILES) $(UPSET_FILES)
+$(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(RTL_FILES) $(UPSET_FILES)
 	@test -f $(ROOT)/rtl/top/tau_top.sv || { echo "rtl/top/tau_top.sv is missing"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@test -f $(ROOT)/tb/common/rgmii_host.sv || { echo "tb/common/rgmii_host.sv is missing"; \
@@ -129,7 +133,7 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(RTL_FILES) $(UPSET_FILES)
 	@mkdir -p $(BUILD)/rtl
 	$(patsubst --binary,--cc --exe --main,$(VERILATOR)) --threads $(THREADS) --vpi -Wno-MULTITOP \
 	  --prefix Vtb_top --Mdir $(BUILD)/rtl/obj -o ../Vtb_top \
-	  $(RTL_FILES) $(TB_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
+	  $(RTL_FILES) $(TB_FILES) $(TRACE_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@cd $(BUILD)/rtl/obj || exit 1; \
 	 main=$$(ls -S Vtb_top_tb_top__[0-9]*.cpp | grep -v Slow | head -1); \
@@ -177,11 +181,14 @@ $(BUILD)/spy/long.txt: $(LONG)/expected.txt
 	$(SPY) $(LONG) $@
 
 # GENERATED CASES
-$(BUILD)/cases/smoke/expected.txt:
+# A model change writes the cases again.
+MODEL_FILES := $(wildcard $(ROOT)/model/taumodel/*.py)
+
+$(BUILD)/cases/smoke/expected.txt: $(MODEL_FILES)
 	$(GEN) $(BUILD)/cases/smoke --events 48 --crc-error 5:3 --wrong-tag 9:20 \
 	  --dead-lane 7:12:29 --many-maxima 14 --saturate 20
 
-$(BUILD)/cases/long/expected.txt:
+$(BUILD)/cases/long/expected.txt: $(MODEL_FILES)
 	$(GEN) $(BUILD)/cases/long --events 400 --seed 7 --crc-error 40:2 --crc-error 41:2 \
 	  --crc-error 42:2 --crc-error 43:2 --wrong-tag 90:18 --dead-lane 0:120:150 \
 	  --dead-lane 25:200:203 --many-maxima 250 --saturate 260 --spike 300 --tie 310

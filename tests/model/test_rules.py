@@ -100,9 +100,38 @@ def test_crc_errors_below_and_at_unlock():
         frames[n, 4, 20] ^= 1
     model, results = run_events(config, np.ones((20, 32), dtype=bool), frames)
     bad = [n for n, r in enumerate(results) if r.lane_bad]
-    assert bad == [2, 3, 4, 8, 9, 10, 11, 12, 13]
+    assert bad == [2, 3, 4] + list(range(8, 17))
     assert model.hits["unlock after 4 bad frames"] == [11]
-    assert model.hits["relock after 3 frames"] == [14]
+    assert model.hits["relock after 3 frames"] == [17]
+
+
+def test_short_outage_relocks_after_two_ignored_frames():
+    config = unit_config()
+    cells = np.full((20, 32, 48), 0x10)
+    model, results = run_cells(config, cells, missing=[(n, 25) for n in range(5, 9)])
+    bad = [n for n, r in enumerate(results) if r.lane_bad]
+    assert bad == list(range(5, 13))
+    assert model.hits["unlock after 4 bad frames"] == [8]
+    assert model.hits["relock after 3 frames"] == [13]
+
+
+def test_crc_errors_then_missing_frame():
+    config = unit_config()
+    cells = np.full((20, 32, 48), 0x10)
+    tags = np.repeat((np.arange(20) % 16)[:, None], 32, axis=1)
+    from taumodel.frame import encode_frames
+    from taumodel.model import run_events
+    frames = encode_frames(tags, cells)
+    for n in (2, 3, 4):
+        frames[n, 4, 20] ^= 1
+    present = np.ones((20, 32), dtype=bool)
+    present[5, 4] = False
+    frames[5, 4] = 0
+    model, results = run_events(config, present, frames)
+    bad = [n for n, r in enumerate(results) if r.lane_bad]
+    assert bad == list(range(2, 10))
+    assert model.hits["unlock after 4 bad frames"] == [5]
+    assert model.hits["relock after 3 frames"] == [10]
 
 
 def test_wrong_tag_and_counter_reload():
