@@ -22,6 +22,18 @@ module tb_lane;
   localparam int LANE_LATE   = 17;
   localparam int LANE_BEYOND = 29, LANE_STALE  = 30;
   localparam int LANE_SINGLE = 2,  EVENT_SINGLE = 230;
+  // Four bad frames in a row, each followed by a reload and a relock
+  localparam int LANE_CRC4   = 6,  EVENT_CRC4  = 185;
+  localparam int LANE_GONE   = 10, EVENT_GONE  = 190;
+  localparam int EVENT_CRC4_UP = 200, EVENT_GONE_DOWN = 205;   // on the drifting lanes
+  localparam int LANE_FAR_CRC = 28, LANE_FAR_GONE = 31;        // taps a bit period further after the reset
+  localparam int EVENT_FAR_CRC = 281, EVENT_FAR_GONE = 283;
+  localparam int FAR_TAPS    = 67;                             // 1,675 ps, one bit and 8 ps
+  // A far tap 8 taps (200 ps) short of the centre, within the eye check below. With the
+  // map trusted after two frame wraps, the reload's partial tap at the sync of the second
+  // frame after the loss then lies more than half a bit from the centre.
+  localparam int LANE_EDGE   = 18, EVENT_EDGE = 285;
+  localparam int EDGE_TAPS   = FAR_TAPS - 8;
   localparam int LANE_DOUBLE = 4,  EVENT_DOUBLE = 231;
   localparam int ECC_CELL    = 20;
   localparam int EVENT_PROC_RESET = 250;         // processing reset, realignment
@@ -75,6 +87,7 @@ module tb_lane;
     for (int b = 8; b < 588; b++) crc = crc_bit(crc, frame[b]);
     frame[588:599] = crc;
     if (lane == LANE_CRC && n == EVENT_CRC) frame[12 + 12*10 + 11] = ~frame[12 + 12*10 + 11];
+    if (crc_run(lane, n)) frame[12 + 12*20 + 3] = ~frame[12 + 12*20 + 3];
     return frame;
   endfunction
 
@@ -97,7 +110,43 @@ module tb_lane;
     return (lane == LANE_UP ? 1 : -1) * longint'(step) * 500 / (DRIFT_LAST - DRIFT_FIRST);
   endfunction
 
+  // First event of a run of four bad frames on this lane, or -1
+  function automatic int crc_first(input int lane);
+    case (lane)
+      LANE_CRC4:    return EVENT_CRC4;
+      LANE_UP:      return EVENT_CRC4_UP;
+      LANE_FAR_CRC: return EVENT_FAR_CRC;
+      LANE_EDGE:    return EVENT_EDGE;
+      default:      return -1;
+    endcase
+  endfunction
+
+  function automatic int gone_first(input int lane);
+    case (lane)
+      LANE_GONE:     return EVENT_GONE;
+      LANE_DOWN:     return EVENT_GONE_DOWN;
+      LANE_FAR_GONE: return EVENT_FAR_GONE;
+      default:       return -1;
+    endcase
+  endfunction
+
+  function automatic bit crc_run(input int lane, input int n);
+    return crc_first(lane) >= 0 && n >= crc_first(lane) && n < crc_first(lane) + 4;
+  endfunction
+
+  function automatic bit gone_run(input int lane, input int n);
+    return gone_first(lane) >= 0 && n >= gone_first(lane) && n < gone_first(lane) + 4;
+  endfunction
+
+  // After four CRC failures the lane is out for 9 events, after four missing frames for 8,
+  // at every tap (specification, lane status per frame).
+  function automatic bit relock_out(input int lane, input int n);
+    return (crc_first(lane) >= 0 && n >= crc_first(lane) && n < crc_first(lane) + 9) ||
+           (gone_first(lane) >= 0 && n >= gone_first(lane) && n < gone_first(lane) + 8);
+  endfunction
+
   function automatic int expected(input int lane, input int n);
+    if (relock_out(lane, n)) return BAD;
     if (lane == LANE_BEYOND || lane == LANE_STALE) return BAD;
     if (lane >= 16 && n >= EVENT_RESET - 1 && n <= EVENT_RESET + 9) return EITHER;
     if (lane == LANE_CRC && n == EVENT_CRC) return BAD;
@@ -202,11 +251,44 @@ module tb_lane;
 
     always_comb model_tap[l] = delay.tap;
 
-    // Eye search trace with +trace_lane=<lane>
+    // Eye search and relock trace with +trace_lane=<lane> or +trace_lanes=<hex mask>
     int   trace_lane = -1;
+    bit [N_LANES-1:0] trace_mask = '0;
     logic searching = 1'b0;
-    initial void'($value$plusargs("trace_lane=%d", trace_lane));
-    always @(posedge sclk) if (trace_lane == l) begin
+    initial begin
+      void'($value$plusargs("trace_lane=%d", trace_lane));
+      void'($value$plusargs("trace_lanes=%h", trace_mask));
+      if (trace_lane == l) trace_mask[l] = 1'b1;
+    end
+    logic was_due = 1'b0, was_busy = 1'b0;
+    logic [1:0] last_age = '0;
+    int reload_clocks = 0;
+    string note;
+
+    always @(posedge sclk) if (trace_mask[l]) begin
+      // RELOCK
+      was_due  <= dut.g_lane[l].receiver.cur.due;
+      was_busy <= dut.g_lane[l].receiver.cur.phase != 0;
+      last_age <= dut.g_lane[l].receiver.cur.map_age;
+      reload_clocks <= dut.g_lane[l].receiver.cur.due && !was_due ? 0 : reload_clocks + 1;
+      if (dut.g_lane[l].receiver.cur.due && !was_due)
+        $display("%0t ps: lane %0d reload from mode %0d at word %0d, voted tap %0d, DELAYF tap %0d", $time, l,
+                 dut.g_lane[l].receiver.cur.mode, dut.g_lane[l].receiver.cur.wpos, dut.g_lane[l].receiver.cur.tap, delay.tap);
+      if (was_busy && dut.g_lane[l].receiver.cur.phase == 0 && dut.g_lane[l].receiver.cur.mode != 2'd1)
+        $display("%0t ps: lane %0d DELAYF settled at tap %0d, %0d lane clocks after the reload, word %0d", $time, l,
+                 delay.tap, reload_clocks, dut.g_lane[l].receiver.cur.wpos);
+      if (dut.g_lane[l].receiver.cur.mode == 2'd2 && dut.g_lane[l].receiver.cur.map_age != last_age)
+        $display("%0t ps: lane %0d map age %0d", $time, l, dut.g_lane[l].receiver.cur.map_age);
+      if (dut.g_lane[l].receiver.anchor && dut.g_lane[l].receiver.cur.mode != 2'd1)
+        $display("%0t ps: lane %0d anchor at slip %0d", $time, l, dut.g_lane[l].receiver.first_slip);
+      note = dut.g_lane[l].receiver.lock_lost ? "lock lost" : dut.g_lane[l].receiver.lock_done ? "locked" : "-";
+      if (dut.g_lane[l].receiver.cur.at_sync && dut.g_lane[l].receiver.cur.mode != 2'd1 && (dut.g_lane[l].receiver.cur.mode != 2'd3 ||
+          dut.g_lane[l].receiver.cur.bad != 0 || !dut.g_lane[l].receiver.crc_ok || !dut.g_lane[l].receiver.sync_pick))
+        $display("%0t ps: lane %0d word 1 mode %0d sync %0d previous CRC %0d bad %0d tag %0d %s", $time, l,
+                 dut.g_lane[l].receiver.cur.mode, dut.g_lane[l].receiver.sync_pick, dut.g_lane[l].receiver.crc_ok,
+                 dut.g_lane[l].receiver.cur.bad, dut.g_lane[l].receiver.tag, note);
+
+      // EYE SEARCH
       searching <= dut.g_lane[l].receiver.cur.eval;
       if (searching && !dut.g_lane[l].receiver.cur.eval)
         $display("%0t ps: lane %0d step %0d run %0d best %0d ending at %0d, tap %0d", $time, l,
@@ -225,7 +307,7 @@ module tb_lane;
       line[l] = 1'b0;
       for (int n = 0; n < N_EVENTS; n++) begin
         automatic logic [0:599] frame = make_frame(n, l);
-        automatic bit dead = l == LANE_DEAD && n >= DEAD_FIRST && n <= DEAD_LAST;
+        automatic bit dead = (l == LANE_DEAD && n >= DEAD_FIRST && n <= DEAD_LAST) || gone_run(l, n);
         for (int b = 0; b < 600; b++) begin
           automatic longint t = T0 + longint'(n) * EVENT_PS + skew_ps(l) + longint'(b) * 5000 / 3 + drift_ps(l, n);
           if (t > $time) #(t - $time);
@@ -313,6 +395,10 @@ module tb_lane;
     for (int l = 16; l < N_LANES; l++) begin
       check(lane_locked[l], $sformatf("lane %0d locked before the right side reset", l));
       tap_stored[l] = tap_voted[l];
+      if ((l == LANE_FAR_CRC || l == LANE_FAR_GONE) && int'(tap_voted[l]) + FAR_TAPS <= 127)
+        tap_stored[l] = tap_voted[l] + 7'(FAR_TAPS);
+      if (l == LANE_EDGE && int'(tap_voted[l]) + EDGE_TAPS <= 127)
+        tap_stored[l] = tap_voted[l] + 7'(EDGE_TAPS);
       tap_stored_valid[l] = 1'b1;
     end
     #(T0 + EVENT_RESET * EVENT_PS + 333_000 - $time);
@@ -516,6 +602,14 @@ module tb_lane;
   initial begin
     #(T0 + longint'(LAST_CHECKED + 3) * EVENT_PS - $time);
     check(last_event >= LAST_CHECKED, $sformatf("events read up to %0d", last_event));
+    for (int l = 0; l < N_LANES; l++)
+      if (crc_first(l) >= 0)
+        $display("lane %0d tap %0d: four CRC failures from event %0d", l, model_tap[l], crc_first(l));
+      else if (gone_first(l) >= 0)
+        $display("lane %0d tap %0d: four missing frames from event %0d", l, model_tap[l], gone_first(l));
+    // The long reloads must reach past the second frame after the loss.
+    check(model_tap[LANE_FAR_CRC] >= 120 && model_tap[LANE_FAR_GONE] >= 120 && model_tap[LANE_EDGE] >= 120,
+          $sformatf("far taps %0d, %0d and %0d", model_tap[LANE_FAR_CRC], model_tap[LANE_FAR_GONE], model_tap[LANE_EDGE]));
     check(spoiled >= 1 && spoiled <= SPOIL_LIMIT, $sformatf("tap upset spoiled %0d events", spoiled));
     check(corrected_total == 1, $sformatf("%0d corrected deskew words", corrected_total));
     check(uncorrectable_total == 1, $sformatf("%0d uncorrectable deskew words", uncorrectable_total));
@@ -524,13 +618,15 @@ module tb_lane;
     check(tx_ref_lane[0] == 4'd0 && tx_ref_lane[1] == 4'd0, "reference lanes 0 and 16");
     check(reference_ends >= 300, $sformatf("%0d reference frame ends checked", reference_ends));
     for (int l = 0; l < N_LANES; l++) begin
-      automatic int want_loss = (l == LANE_DEAD || l == LANE_UPSET) ? 1 : 0;
+      automatic int want_loss = (l == LANE_DEAD || l == LANE_UPSET || crc_first(l) >= 0 || gone_first(l) >= 0) ? 1 : 0;
       check(count_search[l] == 1, $sformatf("lane %0d searched %0d times", l, count_search[l]));
       check(count_loss[l] == want_loss && count_reload[l] == want_loss,
             $sformatf("lane %0d lock losses %0d, reloads %0d", l, count_loss[l], count_reload[l]));
       check(count_tag[l] == (l == LANE_RETAG ? 2 : 0), $sformatf("lane %0d tag reloads %0d", l, count_tag[l]));
       if (l == LANE_CRC)
         check(count_crc[l] == 1, $sformatf("lane %0d CRC errors %0d", l, count_crc[l]));
+      else if (crc_first(l) >= 0)
+        check(count_crc[l] == 4, $sformatf("lane %0d CRC errors %0d", l, count_crc[l]));
       else if (l == LANE_UPSET)
         check(count_crc[l] <= 2, $sformatf("lane %0d CRC errors %0d", l, count_crc[l]));
       else
