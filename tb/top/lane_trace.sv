@@ -5,6 +5,7 @@
 // A third top module of the tb_top build. It only prints.
 module lane_trace;
   localparam int N_LANES = 32;
+  localparam int SEARCH  = 1;
   localparam int LOCKED  = 3;
 
   bit [N_LANES-1:0] trace_mask = '0;
@@ -27,6 +28,7 @@ module lane_trace;
                                           case_event(frame), tb_top.dut.core.lanes.g_lane[l].receiver.cur.wpos);
       automatic int     mode  = int'(tb_top.dut.core.lanes.g_lane[l].receiver.cur.mode);
       automatic int     tap   = tb_top.dut.gen_rx[l].delay.tap;
+      automatic string  note  = "";
 
       // RELOAD
       was_due <= tb_top.dut.core.lanes.g_lane[l].receiver.cur.due;
@@ -39,28 +41,28 @@ module lane_trace;
         reload_clocks <= reload_clocks + 1;
       end
       was_busy <= tb_top.dut.core.lanes.g_lane[l].receiver.cur.phase != 0;
-      if (was_busy && tb_top.dut.core.lanes.g_lane[l].receiver.cur.phase == 0)
+      if (mode != SEARCH && was_busy && tb_top.dut.core.lanes.g_lane[l].receiver.cur.phase == 0)
         $display("%s: DELAYF settled at tap %0d, %0d lane clocks after the reload", where, tap, reload_clocks);
 
       // MAP AND ANCHOR
       last_age <= tb_top.dut.core.lanes.g_lane[l].receiver.cur.map_age;
       if (mode != LOCKED && tb_top.dut.core.lanes.g_lane[l].receiver.cur.map_age != last_age)
         $display("%s: map age %0d", where, tb_top.dut.core.lanes.g_lane[l].receiver.cur.map_age);
-      if (tb_top.dut.core.lanes.g_lane[l].receiver.anchor)
+      if (mode != SEARCH && tb_top.dut.core.lanes.g_lane[l].receiver.anchor)
         $display("%s: anchor at slip %0d", where, tb_top.dut.core.lanes.g_lane[l].receiver.first_slip);
 
       // FRAME CLOSE
-      if (tb_top.dut.core.lanes.g_lane[l].receiver.cur.at_sync &&
+      if (tb_top.dut.core.lanes.g_lane[l].receiver.lock_lost) note = ", lock lost";
+      if (tb_top.dut.core.lanes.g_lane[l].receiver.lock_done) note = ", locked";
+      if (tb_top.dut.core.lanes.g_lane[l].receiver.cur.at_sync && mode != SEARCH &&
           (mode != LOCKED || tb_top.dut.core.lanes.g_lane[l].receiver.cur.bad != 0 ||
            !tb_top.dut.core.lanes.g_lane[l].receiver.crc_ok ||
            !tb_top.dut.core.lanes.g_lane[l].receiver.sync_pick))
-        $display("%s: word 1 mode %0d sync %0d previous CRC %0d bad %0d anchored %0d%s%s", where, mode,
+        $display("%s: word 1 mode %0d sync %0d previous CRC %0d bad %0d anchored %0d%s", where, mode,
                  tb_top.dut.core.lanes.g_lane[l].receiver.sync_pick,
                  tb_top.dut.core.lanes.g_lane[l].receiver.crc_ok,
                  tb_top.dut.core.lanes.g_lane[l].receiver.cur.bad,
-                 tb_top.dut.core.lanes.g_lane[l].receiver.cur.anchored,
-                 tb_top.dut.core.lanes.g_lane[l].receiver.lock_lost ? ", lock lost" : "",
-                 tb_top.dut.core.lanes.g_lane[l].receiver.lock_done ? ", locked" : "");
+                 tb_top.dut.core.lanes.g_lane[l].receiver.cur.anchored, note);
     end
   end
 endmodule
