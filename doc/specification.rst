@@ -389,13 +389,13 @@ Lane receiver
      - sweep the DELAYF in steps of 4 taps over 128 taps, two frames per step, marking a step good when sync is found at the same bit and word position in both frames and both CRCs are good
      - centre of the longest good run, to LOCKING
    * - LOCKING
-     - hunt the sync at every bit slip and word position
+     - hunt the sync at every bit slip and word position, after a lock loss only once the reload is over
      - sync at one position in 3 consecutive frames, to LOCKED; 8 frames of line activity without a sync, to SEARCH
    * - LOCKED
      - write cells and the status word every frame
      - 4 consecutive frames with sync missing or CRC bad, to LOCKING after reloading the DELAYF
 
-A single bad frame is flagged and counted but leaves the tap alone, because reloading the DELAYF steps it from its default through every tap between and would spoil the next event too. Four consecutive bad frames mean a wrong tap (an upset in the I/O cell or a drift), so the DELAYF is reloaded from the voted tap and the reload is counted. An upset of the tap held in the I/O cell can therefore spoil at most 4 frames before the reload, plus the reload time and 3 frames of relock, 9 events in all. This limit stays listed, because the tap in the I/O cell can be neither triplicated nor read back.
+A single bad frame is flagged and counted but leaves the tap alone, because reloading the DELAYF steps it from its default through every tap between and would spoil the next event too. Four consecutive bad frames mean a wrong tap (an upset in the I/O cell or a drift), so the DELAYF is reloaded from the voted tap and the reload is counted. An upset of the tap held in the I/O cell in frame U spoils frames U to U + 3. When the fourth of them fails its CRC, the loss is found at word 1 of frame U + 4, the DELAYF has settled within frame U + 6, frames U + 7 and U + 8 give the sync map and the anchor, and frame U + 9 is the first written again, so at most 9 events are spoiled. When the fourth has no sync, the loss is found a frame earlier and 8 events are spoiled. This limit stays listed, because the tap in the I/O cell can be neither triplicated nor read back.
 
 Lane status per frame
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +406,7 @@ The model follows the receiver at frame level with the rules below, which the RT
 - A LOCKING lane counts consecutive frames with sync. At the third it becomes LOCKED, loads its frame counter from that frame's tag and writes that frame. A frame without sync clears the count.
 - A LOCKED lane writes every frame period into slot frame_counter mod 16 and then increments the counter. A missing frame writes nothing. A frame with sync writes its cells and a status word with its tag and CRC result.
 - A LOCKED lane counts consecutive bad frames (missing sync or failed CRC). At the fourth it reloads the DELAYF and returns to LOCKING.
+- A lane that returns to LOCKING ignores the next three frames when the fourth bad frame had a sync (its CRC failed) and the next two when it had none, whatever they hold, and only then counts frames with sync. With good frames from then on, its first written frame is the sixth after a fourth bad frame with a failed CRC and the fifth after a missing one, at every tap.
 - A LOCKED lane counts consecutive frames with a good CRC whose tag differs from its counter. At the fourth it writes that frame at the old counter and continues from the received tag plus one.
 - The reader of event n reads slot n mod 16 of every lane, cells first, then the status word, which it invalidates. The lane is good when the status word is valid, its tag equals n mod 16 and its CRC was good. Cells are used as read, so a bad lane's stale cells still reach the grid, the seed finder and n_lost, while its candidates are replaced by no-data words.
 - The fourth bad frame is still written (when it has a sync), and the counter still advances.
@@ -539,7 +540,7 @@ When the clock monitor sees a PLL unlock or clk_proc stop, it gates clk_ctrl off
    * - logic total after lock
      - 61 µs
 
-The logic recovers in about 60 µs after the PLLs lock. The assumed lock time alone exceeds the 1 ms requirement by a factor of 15, so the requirement cannot be shown met with that figure. This gap is listed in the known issues. A lost lane alone needs no PLL lock: it is good again from its third frame after it returns, and the outputs carry no-data candidates until then.
+The logic recovers in about 60 µs after the PLLs lock. The assumed lock time alone exceeds the 1 ms requirement by a factor of 15, so the requirement cannot be shown met with that figure. This gap is listed in the known issues. A lost lane alone needs no PLL lock: it is good again from its third frame after it returns, or from the fifth frame after its fourth missing frame if it returns sooner, and the outputs carry no-data candidates until then.
 
 Configuration flash and fallback
 --------------------------------
@@ -667,7 +668,7 @@ The rules below were settled while the units were built. They fix what the unit 
 Lane receivers
 ~~~~~~~~~~~~~~
 
-- Random cell data contain the sync pattern about twice per frame, so a lane that is not LOCKED writes the sync flags of all four bit slips into indexes 54 to 63 of every deskew slot, at an address taken from the word position, and reads them back one frame later through port A's output register. The map is used only after the tag word has passed twice since the lane left LOCKED. A map entry counts as the first of the three frames that LOCKING needs, and the current frame and the next must show the sync at the same position at the final tap.
+- Random cell data contain the sync pattern about twice per frame, so a lane that is not LOCKED writes the sync flags of all four bit slips into indexes 54 to 63 of every deskew slot, at an address taken from the word position, and reads them back one frame later through port A's output register. The map is used only after the tag word has passed three times since the lane left LOCKED. Twice would cover the rewrite of every entry, but the reload after a lock loss may move the DELAYF until word 87 of the second frame after the one in which the loss was found, and a map entry written at a partial tap can move the first anchor by a frame, depending on the tap and the bit phase. With the third wrap, the first map that can be used after a lock loss is always written at the final tap, so the relock takes a fixed number of frames. A map entry counts as the first of the three frames that LOCKING needs, and the current frame and the next must show the sync at the same position at the final tap.
 - An eye-search step lasts until it is found good or until the sixth frame wrap after the delay has settled, so a full search takes at most about 29,200 lane clocks (195 µs). The centre tap is 4·e − 2·n + 2 for the longest run of n good steps ending at step e, and a later run replaces the best one only when it is strictly longer. With no good step the old voted tap is kept.
 - A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs. It starts one lane clock after the frame that completes the fourth bad frame, and a lock loss always reloads.
 - A missing sync counts as a bad frame at that frame's word 1, a CRC failure at the next frame's word 1. A bad frame clears the tag-mismatch count.
