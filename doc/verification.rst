@@ -33,8 +33,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Scope
      - Status
    * - ``tb/unit/lane``
-     - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead
-     - 35,447 checks passed, 0 failed, runs/18
+     - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead, relock after four bad frames at taps 36 to 127 and on drifting lanes
+     - 35,380 checks passed, 0 failed, runs/22
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed

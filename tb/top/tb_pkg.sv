@@ -301,6 +301,7 @@ package tb_pkg;
     int        sync_count;
     int        bad_count;
     int        mismatch_count;
+    int        ignored;                           // frames left unseen after a lock loss
     int        counter;
     int        crc_errors;                        // sync found, CRC failed, while locked
     int        missing;                           // sync missing while locked
@@ -318,6 +319,10 @@ package tb_pkg;
     bit crc_ok = frame_crc_ok(f);
     int tag = int'(frame_tag(f));
     if (!s.locked) begin
+      if (s.ignored != 0) begin
+        s.ignored--;
+        return;
+      end
       if (!has_sync) begin
         s.sync_count = 0;
         return;
@@ -344,6 +349,7 @@ package tb_pkg;
       s.locked = 1'b0;
       s.sync_count = 0;
       s.bad_count = 0;
+      s.ignored = has_sync ? 3 : 2;
       s.lock_losses++;
       s.reloads++;
     end
