@@ -85,6 +85,22 @@ The lane bench gained seven relock lanes: four CRC failures on lanes 6 (tap 36),
 
 The shards were run by a script with the commands of the `ci` target, one at a time, because the machine allowed two cores for this work. They used the binary of 4f730f1, whose relock trace printed padded lines and search steps; 4f1c79f changes only that printing and was not rebuilt.
 
+## Out-of-context timing of lane_array
+
+lane_array was timed before and after the receiver change with the Makefile's `ooc` target (`flow/ooc.py`, seeds 1 to 4, two runs side by side), the before run on the same sources with the `lane_rx` of 34685c6:
+
+```
+make ooc JOBS=2 SEEDS="1 2 3 4" UNITS="lane_array" OOC=build/ooc-relock     # 4f730f1
+```
+
+| Clock | Target (MHz) | 34685c6 receiver, seeds 1 to 4 | 4f730f1, seeds 1 to 4 |
+|---|---|---|---|
+| clk_lane_l | 200 | 194.3 / 187.1 / 200.7 / 183.4 | 191.9 / 195.6 / 191.4 / 197.2 |
+| clk_lane_r | 200 | 196.2 / 195.0 / 196.0 / 190.9 | 184.8 / 199.3 / 193.0 / 196.4 |
+| clk_proc | 120 | 119.7 / 123.4 / 116.1 / 113.3 | 117.2 / 117.8 / 114.2 / 113.8 |
+
+The packed design has 20,089 LUT4 against 20,154 and 18,145 flip-flops in both. The lane clocks span 183.4 to 200.7 MHz before and 184.8 to 199.3 MHz after, and clk_proc, whose logic did not change, moves by as much between the runs, so the change is within the seed spread. The worst lane paths after the change have 1.28 to 1.29 ns of logic and 3.7 to 4.1 ns of routing: receiver next states behind the state voters (seeds 1, 3 and 4), the map word from the EBR into `data_sync` (seed 1, clk_lane_l), the frame-end flag (seed 2) and the CRC compare into the status word (seeds 2 and 4). None goes through the map age. These paths were not changed, so lane_array still misses 200 MHz on the lane clocks.
+
 ## Still failing
 
 reset_ctrl in the long main run. After the control reset and the replay, the lock-loss and reload counters of lane 0 read 6 where the replay gives 1:
@@ -98,7 +114,7 @@ A run of the long case with `+only=reset_ctrl +trace_lanes=00000001` reads 2 aga
 
 ## Not run
 
-- Out-of-context timing of lane_array. The receiver change is a 2-bit compare in the map check and the map age's next state and was not timed.
+- A fix of the worst lane_array paths. They were only timed and read (above).
 - `make ci` as one command, lint, the four-state run, the short upset draw, synthesis and the triplication check. The map age stays a 2-bit field of the protected state, so the protected bit count does not change, but this was not checked on a netlist.
 - The tb_top build after 300c033, whose lane rules in `tb_pkg.sv` were only linted. They give the same counts as before on both cases.
 - A top-level run of the receiver of 34685c6 with the trace. Its behaviour above is read from the map age times of the fixed receiver, the failing log and the lane bench with the old receiver.
