@@ -69,6 +69,7 @@ module out_tx
   typedef struct packed {
     kind_t      kind;
     logic       tag;                             // kind is TAG
+    logic       tag_soon;                        // the tag slot follows
     logic       payload;                         // kind is PAYLOAD
     logic       silent;                          // frame held off the line
     logic [1:0] nibble;
@@ -159,29 +160,53 @@ module out_tx
 
   localparam slot_t SLOT_RESET = slot_reset();
 
-  // Only equality tests on pos, no range compares, to keep carry chains off this path.
+  // POSITION MARKS
+  // Every position that the slot tests is flagged a clock ahead, from the next position of
+  // the frame state, so the slot reads one flag per test and no compare on the voted count.
+  // The flags are plain and reload every clock, so an upset lasts a clock, with the effect
+  // of an upset in the slot register itself.
+  logic at_sync_high, at_sync_low, at_tag, at_payload, at_fill, at_check, at_issue, at_stop, at_late;
+
+  function automatic logic mark_ahead(input int mark);
+    return load ? phase.pos == 8'(mark) : state.pos == 8'((mark + EVENT_LANE - 1) % EVENT_LANE);
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      {at_sync_high, at_sync_low, at_tag, at_payload, at_fill} <= 5'b01000;
+      {at_check, at_issue, at_stop, at_late}                   <= 4'b0000;
+    end else begin
+      at_sync_high <= mark_ahead(EVENT_LANE - 1);
+      at_sync_low  <= mark_ahead(0);
+      at_tag       <= mark_ahead(1);
+      at_payload   <= mark_ahead(2);
+      at_fill      <= mark_ahead(29);
+      at_check     <= mark_ahead(146);
+      at_issue     <= mark_ahead(READ_POS - 1);
+      at_stop      <= mark_ahead(READ_POS + 21);
+      at_late      <= mark_ahead(READ_POS + 24);
+    end
+
   always_comb begin
-    logic [7:0] pos;
-    logic       kind_set;
-    pos = state.pos;
-    kind_set = pos == 8'(EVENT_LANE - 1) || pos == 8'd0 || pos == 8'd1 || pos == 8'd2 ||
-               pos == 8'd29 || pos == 8'd146;
+    logic kind_set;
+    kind_set = at_sync_high || at_sync_low || at_tag || at_payload || at_fill || at_check;
     slot_ahead = slot;
-    if (pos == 8'(EVENT_LANE - 1)) slot_ahead.kind = SYNC_HIGH;
-    else if (pos == 8'd0)          slot_ahead.kind = SYNC_LOW;
-    else if (pos == 8'd1)          slot_ahead.kind = TAG;
-    else if (pos == 8'd2)          slot_ahead.kind = PAYLOAD;
-    else if (pos == 8'd29)         slot_ahead.kind = FILL;
-    else if (pos == 8'd146)        slot_ahead.kind = CHECK;
-    if (pos == 8'd29 || pos == 8'd146 || slot.nibble == 2'd2) slot_ahead.nibble = 2'd0;
-    else                                                       slot_ahead.nibble = slot.nibble + 2'd1;
-    if (pos == 8'(READ_POS - 1))       slot_ahead.issue = 1'b1;
-    else if (pos == 8'(READ_POS + 21)) slot_ahead.issue = 1'b0;
-    slot_ahead.item       = 5'(pos[4:0] - 5'(READ_POS - 1));
-    slot_ahead.late_check = pos == 8'(READ_POS + 24);
+    if (at_sync_high)     slot_ahead.kind = SYNC_HIGH;
+    else if (at_sync_low) slot_ahead.kind = SYNC_LOW;
+    else if (at_tag)      slot_ahead.kind = TAG;
+    else if (at_payload)  slot_ahead.kind = PAYLOAD;
+    else if (at_fill)     slot_ahead.kind = FILL;
+    else if (at_check)    slot_ahead.kind = CHECK;
+    if (at_fill || at_check || slot.nibble == 2'd2) slot_ahead.nibble = 2'd0;
+    else                                             slot_ahead.nibble = slot.nibble + 2'd1;
+    if (at_issue)     slot_ahead.issue = 1'b1;
+    else if (at_stop) slot_ahead.issue = 1'b0;
+    slot_ahead.item       = 5'(state.pos[4:0] - 5'(READ_POS - 1));
+    slot_ahead.late_check = at_late;
     slot_ahead.silent     = state.quiet;
-    slot_ahead.tag        = pos == 8'd1 || (slot.tag && !kind_set);
-    slot_ahead.payload    = pos == 8'd2 || (slot.payload && !kind_set);
+    slot_ahead.tag        = at_tag || (slot.tag && !kind_set);
+    slot_ahead.tag_soon   = at_sync_low;
+    slot_ahead.payload    = at_payload || (slot.payload && !kind_set);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -233,16 +258,37 @@ module out_tx
   // Words 0 to 8 of a lane sit in a shift register that is filled by the reads,
   // corrected at pos 2 for late, ECC and alignment, and shifted out from pos 3.
   logic [LANES-1:0]      header_good, header_bad;
+  logic [2:0]            issued;
   logic [LANES-1:0]      take_header, take_any;
   logic [LANES-1:0][3:0] lane_nibble;
   logic [2:0]            late_frame;
   logic [5:0]            corrected_frame, uncorrectable_frame;
-  logic                  sending;
+  logic                  sending, send_next;
+  logic                  tag_hold, tag_send;
 
-  assign sending = state.aligned && proc_ready;
+  // SENDING AND THE TAG-SLOT ACTION
+  // Both are registered a clock ahead from the next frame state, so the 108 word
+  // enables of each lane start at flip-flops and not at the frame state's voter.
+  // The formatter's ready is therefore taken a clock later than the alignment,
+  // which moves an asynchronous level by one lane clock. Neither is protected,
+  // and both reload every clock, so an upset lasts one clock. At a tag slot it
+  // can send one frame's words as no-data or the other way round. The tag slot
+  // is foreseen from pos 0, which is a clock off only after a phase load, in a
+  // frame that is held off the line.
+  assign send_next = state_next.aligned && proc_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sending  <= 1'b0;
+      tag_hold <= 1'b0;
+      tag_send <= 1'b0;
+    end else begin
+      sending  <= send_next;
+      tag_hold <= slot.tag_soon && !issued[2] && !send_next;
+      tag_send <= slot.tag_soon && !issued[2] && send_next;
+    end
 
   // Capture strobes per lane and per word, decoded from the issue three cycles on.
-  logic [2:0]      issued;
   logic [2:0][4:0] issued_item;
 
   always_ff @(posedge clk or posedge rst)
@@ -317,10 +363,10 @@ module out_tx
       if (capturing) begin
         for (int w = 0; w < 9; w++)
           if (take_word[w]) words[107 - 12 * w -: 12] <= read_data[PAIR];
-      end else if (slot.tag) begin
-        if (!sending)
-          words <= {9{NO_DATA}};
-        else if (mark_words)
+      end else if (tag_hold) begin
+        words <= {9{NO_DATA}};
+      end else if (tag_send) begin
+        if (mark_words)
           words <= {{8{NO_DATA}}, lost_words ? 12'hC80 : words[11:0] | 12'h080};
         else if (empty_words)
           words <= {{8{NO_DATA}}, 12'hE00};

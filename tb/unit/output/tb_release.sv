@@ -57,6 +57,26 @@ module tb_release;
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
+  // POSITION MARKS
+  // The transmitter flags each position that its slot tests a clock ahead. Every flag must
+  // equal the compare of the frame position it stands for in every clock, phase loads included.
+  int mark_errors = 0;
+
+  always @(negedge clk)
+    if (!rst) begin
+      logic [7:0] pos;
+      logic [8:0] marks, expected;
+      pos = tx.state.pos;
+      marks = {tx.at_sync_high, tx.at_sync_low, tx.at_tag, tx.at_payload, tx.at_fill, tx.at_check,
+               tx.at_issue, tx.at_stop, tx.at_late};
+      expected = {pos == 8'(EVENT_LANE - 1), pos == 8'd0, pos == 8'd1, pos == 8'd2, pos == 8'd29, pos == 8'd146,
+                  pos == 8'd119, pos == 8'd141, pos == 8'd144};
+      if (marks != expected) begin
+        mark_errors++;
+        if (mark_errors <= 5) $display("marks %b at position %0d, expected %b", marks, pos, expected);
+      end
+    end
+
   // SLOT CONTENTS
   // Event n is written to slot n mod 16 at the frame end of its input frame.
   localparam int EVENTS = CYCLES / EVENT_LANE + 1;
@@ -241,6 +261,8 @@ module tb_release;
       errors++;
       $display("too few event frames");
     end
+    $display("position marks: %0d clocks with a mark that differs from its compare", mark_errors);
+    errors += mark_errors;
     if (mismatch) errors++;
     if (errors != 0) $fatal(1, "RESULT FAIL");
     $display("RESULT PASS");
