@@ -111,26 +111,65 @@ module eth_arp_udp
 
   assign checksum_step = {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, held, octet};
 
+  // The destination and IPv4 tests are registered as misses and applied a clock later, so
+  // the octet compares and the position decode do not meet in one cone with the flags.
+  // Their last byte is 37, several clocks ahead of the decision. The ARP tests run to byte
+  // 41 and stay direct. The misses are plain and reload every clock.
+  logic first_taken, unicast_miss, broadcast_miss, ip_miss;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      first_taken    <= 1'b0;
+      unicast_miss   <= 1'b0;
+      broadcast_miss <= 1'b0;
+      ip_miss        <= 1'b0;
+    end else begin
+      first_taken    <= taken && position == 6'd0;
+      unicast_miss   <= 1'b0;
+      broadcast_miss <= 1'b0;
+      ip_miss        <= 1'b0;
+      if (taken) begin
+        for (int i = 0; i < 6; i++)
+          if (position == 6'(i)) begin
+            if (octet != MAC[8*(5-i) +: 8]) unicast_miss <= 1'b1;
+            if (octet != 8'hFF) broadcast_miss <= 1'b1;
+          end
+        case (position)
+          6'd14: if (octet != 8'h45) ip_miss <= 1'b1;
+          6'd20: if (octet[5:0] != 6'd0) ip_miss <= 1'b1;   // MF and offset
+          6'd21: if (octet != 8'h00) ip_miss <= 1'b1;
+          6'd23: if (octet != 8'd17) ip_miss <= 1'b1;
+          default: ;
+        endcase
+        for (int i = 0; i < 4; i++)
+          if (position == 6'(30 + i) && octet != IP[8*(3-i) +: 8]) ip_miss <= 1'b1;
+        if (position == 6'd37 && {held, octet} != PORT) ip_miss <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (first_taken) begin
+      unicast   <= 1'b1;
+      broadcast <= 1'b1;
+      ip_ok     <= 1'b1;
+    end
+    if (unicast_miss)   unicast <= 1'b0;
+    if (broadcast_miss) broadcast <= 1'b0;
+    if (ip_miss)        ip_ok <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (taken) begin
       if (position[0] == 1'b0) held <= octet;
 
       if (position == 6'd0) begin
-        unicast <= 1'b1;
-        broadcast <= 1'b1;
         arp_ok <= 1'b1;
-        ip_ok <= 1'b1;
         checksum <= '0;
       end
 
       // Ethernet header
-      for (int i = 0; i < 6; i++) begin
-        if (position == 6'(i)) begin
-          if (octet != MAC[8*(5-i) +: 8]) unicast <= 1'b0;
-          if (octet != 8'hFF) broadcast <= 1'b0;
-        end
+      for (int i = 0; i < 6; i++)
         if (position == 6'(6 + i)) peer_mac[8*(5-i) +: 8] <= octet;
-      end
       if (position == 6'd13) ethertype <= {held, octet};
 
       // ARP request for our address
@@ -154,22 +193,12 @@ module eth_arp_udp
 
       // IPv4 header, no options, not fragmented, UDP to our address
       if (position >= 6'd14 && position < 6'd34 && position[0] == 1'b1) checksum <= checksum_step;
-      case (position)
-        6'd14: if (octet != 8'h45) ip_ok <= 1'b0;
-        6'd17: ip_length <= {held, octet};
-        6'd20: if (octet[5:0] != 6'd0) ip_ok <= 1'b0;   // MF and offset
-        6'd21: if (octet != 8'h00) ip_ok <= 1'b0;
-        6'd23: if (octet != 8'd17) ip_ok <= 1'b0;
-        default: ;
-      endcase
-      for (int i = 0; i < 4; i++) begin
+      if (position == 6'd17) ip_length <= {held, octet};
+      for (int i = 0; i < 4; i++)
         if (is_ipv4 && position == 6'(26 + i)) peer_ip[8*(3-i) +: 8] <= octet;
-        if (position == 6'(30 + i) && octet != IP[8*(3-i) +: 8]) ip_ok <= 1'b0;
-      end
 
       // UDP header; the received UDP checksum is not checked
       if (position == 6'd35) peer_port <= {held, octet};
-      if (position == 6'd37 && {held, octet} != PORT) ip_ok <= 1'b0;
       if (position == 6'd39) udp_length <= {held, octet};
     end
   end

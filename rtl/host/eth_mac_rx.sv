@@ -18,10 +18,14 @@ module eth_mac_rx
   output logic        overflow_toggle,     // ring full
   output logic        mismatch
 );
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, LENGTH_HIGH, LENGTH_LOW, SKIP, CHECK} mode_t;
-
+  // The mode is one-hot. Hunt covers the idle line and the preamble, which are handled alike.
   typedef struct packed {
-    mode_t       mode;
+    logic        hunt;
+    logic        data;
+    logic        check;
+    logic        length_high;
+    logic        length_low;
+    logic        skip;
     logic [11:0] write_ptr;
     logic [11:0] frame_start;
     logic [11:0] commit_ptr;
@@ -32,6 +36,13 @@ module eth_mac_rx
     logic        bad;
     logic        overflow;
   } state_t;
+
+  function automatic state_t state_reset();
+    state_reset      = '0;
+    state_reset.hunt = 1'b1;
+  endfunction
+
+  localparam state_t STATE_RESET = state_reset();
 
   state_t state, next;
 
@@ -86,22 +97,38 @@ module eth_mac_rx
   // The frame is judged a clock after its last byte. The cycle that leaves DATA changes no
   // count or flag, so the verdict registered there holds for CHECK.
   always_ff @(posedge clk) begin
-    if (state.mode != DATA) crc <= '1;
+    if (!state.data)        crc <= '1;
     else if (valid)         crc <= crc32_byte(crc, data);
     if (valid) delay <= {delay[2:0], data};
     frame_good <= !state.bad && !state.overflow && crc == CRC32_RESIDUE && |state.count[10:6];
   end
 
   // CONTROL
+  // The ring fill is registered ahead of its compare, so the room test lags the write
+  // pointer by two clocks. The pointer moves by at most two in that time, because an SFD
+  // is followed by four clocks without a write, so the last write that room lets through
+  // still leaves a byte of the ring free. Both registers reload every clock, so an upset
+  // in either lasts a clock and can let one byte through or flag one overflow.
   logic [11:0] used;
   logic        room;
   logic [10:0] frame_length;
 
-  assign used = state.write_ptr - read_ptr;
-
   always_ff @(posedge clk or posedge rst)
-    if (rst) room <= 1'b0;
-    else     room <= used < 12'd2044;
+    if (rst) begin
+      used <= '0;
+      room <= 1'b0;
+    end else begin
+      used <= state.write_ptr - read_ptr;
+      room <= used < 12'd2044;
+    end
+
+  // The bytes to publish after a frame are formed both with and without the step that the
+  // commit pointer takes in the same clock, and the flag picks one after the subtraction,
+  // so it stays off the carry chains.
+  logic [11:0] backlog, backlog_less;
+
+  assign backlog      = state.write_ptr - state.commit_ptr;
+  assign backlog_less = state.write_ptr + ~state.commit_ptr;
 
   assign frame_length = state.count - 11'd4;
 
@@ -123,74 +150,61 @@ module eth_mac_rx
       next.publish = state.commit_left != 12'd1;
     end
 
-    case (state.mode)
-      IDLE, PREAMBLE:
-        if (!valid)
-          next.mode = IDLE;
-        else if (sfd) begin
-          next.mode = DATA;
-          next.frame_start = state.write_ptr;
-          next.write_ptr = state.write_ptr + 12'd2;
-          next.count = '0;
-          next.storing = 1'b0;
-          next.bad = 1'b0;
-          next.overflow = 1'b0;
-        end else if (preamble)
-          next.mode = PREAMBLE;
-        else
-          next.mode = SKIP;
+    // MODE
+    next.hunt        = (state.hunt && (!valid || (!sfd && preamble))) || ((state.skip || state.length_low) && !valid)
+                    || (state.check && !frame_good);
+    next.data        = (state.hunt && valid && sfd) || (state.data && valid);
+    next.check       = state.data && !valid;
+    next.length_high = state.check && frame_good;
+    next.length_low  = state.length_high;
+    next.skip        = (state.hunt && valid && !sfd && !preamble) || ((state.skip || state.length_low) && valid);
 
-      // Bad stays set once a byte arrives at a count of MAX_FRAME + 4, so an equality does for the
-      // length limit, and the count limits are bit tests to keep carry chains out of this logic.
-      DATA:
-        if (valid) begin
-          if (state.count != 11'h7FF) next.count = state.count + 11'd1;
-          if (state.count == 11'd3) next.storing = 1'b1;
-          if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
-          if (state.storing && !state.bad) begin
-            if (room) begin
-              write = 1'b1;
-              next.write_ptr = state.write_ptr + 12'd1;
-            end else
-              next.overflow = 1'b1;
-          end
+    if (state.hunt && valid && sfd) begin
+      next.frame_start = state.write_ptr;
+      next.write_ptr = state.write_ptr + 12'd2;
+      next.count = '0;
+      next.storing = 1'b0;
+      next.bad = 1'b0;
+      next.overflow = 1'b0;
+    end
+
+    // Bad stays set once a byte arrives at a count of MAX_FRAME + 4, so an equality does for the
+    // length limit, and the count limits are bit tests to keep carry chains out of this logic.
+    if (state.data && valid) begin
+      if (state.count != 11'h7FF) next.count = state.count + 11'd1;
+      if (state.count == 11'd3) next.storing = 1'b1;
+      if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
+      if (state.storing && !state.bad) begin
+        if (room) begin
+          write = 1'b1;
+          next.write_ptr = state.write_ptr + 12'd1;
         end else
-          next.mode = CHECK;
-
-      // The FCS compare is registered, so the frame is judged one clock after its end
-      CHECK:
-        if (frame_good)
-          next.mode = LENGTH_HIGH;
-        else begin
-          next.mode = IDLE;
-          next.write_ptr = state.frame_start;
-        end
-
-      LENGTH_HIGH: begin
-        write = 1'b1;
-        write_addr = state.frame_start[RX_BUFFER_AW-1:0];
-        write_data = {5'b0, frame_length[10:8]};
-        next.mode = LENGTH_LOW;
+          next.overflow = 1'b1;
       end
+    end
 
-      // The frame is at least 62 bytes past the published pointer, so publishing always goes on
-      LENGTH_LOW: begin
-        write = 1'b1;
-        write_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
-        write_data = frame_length[7:0];
-        next.commit_left = state.write_ptr - state.commit_ptr - 12'(state.publish);
-        next.publish = 1'b1;
-        next.mode = mode_t'(valid ? SKIP : IDLE);
-      end
+    // The FCS compare is registered, so the frame is judged one clock after its end
+    if (state.check && !frame_good) next.write_ptr = state.frame_start;
 
-      default:
-        if (!valid) next.mode = IDLE;
-    endcase
+    if (state.length_high) begin
+      write = 1'b1;
+      write_addr = state.frame_start[RX_BUFFER_AW-1:0];
+      write_data = {5'b0, frame_length[10:8]};
+    end
+
+    // The frame is at least 62 bytes past the published pointer, so publishing always goes on
+    if (state.length_low) begin
+      write = 1'b1;
+      write_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
+      write_data = frame_length[7:0];
+      next.commit_left = state.publish ? backlog_less : backlog;
+      next.publish = 1'b1;
+    end
   end
 
   // The next state holds while idle with nothing to publish, so the register reloads every
   // clock and no enable sits in front of its copies.
-  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
     .clk, .rst, .en(1'b1),
     .d(next), .q(state), .mismatch
   );
@@ -215,7 +229,7 @@ module eth_mac_rx
       overflow_toggle <= 1'b0;
     end else begin
       commit_gray <= gray(state.commit_ptr);
-      if (state.mode == CHECK) begin
+      if (state.check) begin
         if (state.overflow)   overflow_toggle <= !overflow_toggle;
         else if (!frame_good) bad_frame_toggle <= !bad_frame_toggle;
       end

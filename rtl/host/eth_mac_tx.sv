@@ -12,14 +12,26 @@ module eth_mac_tx
   output logic [1:0] rgmii_tx_ctl,
   output logic       mismatch
 );
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} mode_t;
-
+  // The mode is one-hot and the end of each counted mode is a flag of its own, set a clock
+  // ahead from the count, so every next-state bit is a few flags deep behind the voter.
   typedef struct packed {
-    mode_t       mode;
-    logic [10:0] count;
-    logic        data;                     // mode is DATA
-    logic        full_size;                // count is 59 or more in DATA, so no padding follows
+    logic        idle;
+    logic        preamble;
+    logic        data;
+    logic        pad;
+    logic        fcs;
+    logic        gap;
+    logic [10:0] count;                    // zero in IDLE and at the start of each mode
+    logic        at_end;                   // count is the last of PREAMBLE, PAD, FCS or GAP
+    logic        full_size;                // count reached 59 in DATA, so no padding follows
   } state_t;
+
+  function automatic state_t state_reset();
+    state_reset      = '0;
+    state_reset.idle = 1'b1;
+  endfunction
+
+  localparam state_t STATE_RESET = state_reset();
 
   state_t state, next;
   logic [31:0] crc, crc_final;
@@ -28,81 +40,47 @@ module eth_mac_tx
 
   assign tx_ready = state.data;
 
-  // Outside DATA the count stays below 64, so each end compare takes only the low bits that the
-  // mode's count spans. In DATA the 60-byte flag is only ever set, so the repeats of the low-bit
-  // match from a count of 122 on are harmless.
-  logic preamble_end, data_full, pad_end, fcs_end, gap_end;
+  // The count stays below 64 outside DATA, so each compare takes only the low bits that its
+  // mode spans. In DATA the 60-byte flag is only ever set, so the repeats of the low-bit
+  // match from a count of 122 on are harmless. The padding then ends at a count of 59.
+  logic preamble_due, data_full, pad_due, fcs_due, gap_due, clear;
 
-  assign preamble_end = state.count[2:0] == 3'd7;
+  assign preamble_due = state.count[2:0] == 3'd6;
   assign data_full    = state.count[5:0] == 6'd58;
-  assign pad_end      = state.count[5:0] == 6'd59;
-  assign fcs_end      = state.count[1:0] == 2'd3;
-  assign gap_end      = state.count[3:0] == 4'd11;
+  assign pad_due      = state.count[5:0] == 6'd58;
+  assign fcs_due      = state.count[1:0] == 2'd2;
+  assign gap_due      = state.count[3:0] == 4'd10;
+
+  // Each counted mode leaves at its end flag with the count cleared, and DATA leaves on its
+  // last byte, cleared only when no padding follows.
+  assign clear = state.idle || state.at_end || (state.data && tx_last && state.full_size);
 
   always_comb begin
     next = state;
-    byte_out = 8'h00;
-    enable_out = 1'b1;
 
-    case (state.mode)
-      IDLE: begin
-        enable_out = 1'b0;
-        if (tx_valid) begin
-          next.mode = PREAMBLE;
-          next.count = '0;
-        end
-      end
+    next.idle     = (state.idle && !tx_valid) || (state.gap && state.at_end);
+    next.preamble = (state.idle && tx_valid) || (state.preamble && !state.at_end);
+    next.data     = (state.preamble && state.at_end) || (state.data && !tx_last);
+    next.pad      = (state.data && tx_last && !state.full_size) || (state.pad && !state.at_end);
+    next.fcs      = (state.data && tx_last && state.full_size) || (state.pad && state.at_end)
+                 || (state.fcs && !state.at_end);
+    next.gap      = (state.fcs && state.at_end) || (state.gap && !state.at_end);
 
-      PREAMBLE: begin
-        byte_out = preamble_end ? 8'hD5 : 8'h55;
-        next.count = state.count + 11'd1;
-        if (preamble_end) begin
-          next.mode = DATA;
-          next.count = '0;
-          next.data = 1'b1;
-          next.full_size = 1'b0;
-        end
-      end
+    next.count  = clear ? '0 : state.count + 11'd1;
+    next.at_end = !state.at_end && ((state.preamble && preamble_due)
+                                 || (state.data && tx_last && !state.full_size && pad_due)
+                                 || (state.pad && pad_due) || (state.fcs && fcs_due) || (state.gap && gap_due));
 
-      DATA: begin
-        byte_out = tx_data;
-        next.count = state.count + 11'd1;
-        if (data_full) next.full_size = 1'b1;
-        if (tx_last) begin
-          if (state.full_size) next.mode = FCS;
-          else                 next.mode = PAD;
-          next.data = 1'b0;
-        end
-        if (tx_last && state.full_size) next.count = '0;
-      end
+    if (state.preamble && state.at_end) next.full_size = 1'b0;
+    if (state.data && data_full)        next.full_size = 1'b1;
 
-      PAD: begin
-        next.count = state.count + 11'd1;
-        if (pad_end) begin
-          next.mode = FCS;
-          next.count = '0;
-        end
-      end
-
-      FCS: begin
-        next.count = state.count + 11'd1;
-        if (fcs_end) begin
-          next.mode = GAP;
-          next.count = '0;
-        end
-      end
-
-      default: begin
-        enable_out = 1'b0;
-        next.count = state.count + 11'd1;
-        if (gap_end) next.mode = IDLE;
-      end
-    endcase
+    byte_out   = state.preamble ? (state.at_end ? 8'hD5 : 8'h55) : state.data ? tx_data : 8'h00;
+    enable_out = !state.idle && !state.gap;
   end
 
   // The next state holds every field it does not change, so the register reloads every clock
   // and no enable sits in front of its copies.
-  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
     .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch
   );
 
@@ -127,13 +105,13 @@ module eth_mac_tx
     end else begin
       byte_stage   <= byte_out;
       enable_stage <= enable_out;
-      fcs_stage    <= state.mode == FCS;
+      fcs_stage    <= state.fcs;
       fcs_index    <= state.count[1:0];
-      crc_step     <= state.mode == DATA || state.mode == PAD;
+      crc_step     <= state.data || state.pad;
     end
 
   always_ff @(posedge clk) begin
-    if (state.mode == PREAMBLE) crc <= '1;
+    if (state.preamble)         crc <= '1;
     else if (crc_step)          crc <= crc32_byte(crc, byte_stage);
   end
 

@@ -63,12 +63,16 @@ module eth_rx_buffer
   assign fetch = state.fetch_ptr != commit_ptr
               && 3'(state.count) + 3'(state.flight[0]) + 3'(state.flight[1]) <= 3'd3;
 
+  // The landing byte goes behind the last queued one. Its slot is picked by take after the
+  // count compares, so no subtraction sits between take and the queue enables.
   always_ff @(posedge clk) begin
     landing <= ram_data;
-    for (int i = 0; i < 4; i++) begin
-      if (take && i < 3) queue[i] <= queue[(i + 1) % 4];
-      if (push && 3'(i) == state.count - 3'(take)) queue[i] <= landing;
-    end
+    for (int i = 0; i < 4; i++)
+      if (take) begin
+        if (push && state.count == 3'(i + 1)) queue[i] <= landing;
+        else if (i < 3)                        queue[i] <= queue[(i + 1) % 4];
+      end else if (push && state.count == 3'(i))
+        queue[i] <= landing;
   end
 
   // FRAMES

@@ -187,13 +187,22 @@ module host_block
     sync_bit losses_sync (.clk(clk_eth), .rst(rst_eth), .d(losses_gray[i]), .q(losses_seen[i]));
   end
 
-  // The Gray count is converted into a register of its own, so the chain of XORs stays out of
-  // the bridge's reply path. The count is read as a level, and one clock later does not matter.
-  for (genvar i = 0; i < 16; i++) begin : gen_losses_binary
-    always_ff @(posedge clk_eth or posedge rst_eth)
-      if (rst_eth) losses_eth[i] <= 1'b0;
-      else         losses_eth[i] <= ^losses_seen[15:i];
-  end
+  // The Gray count is converted in two registered halves, so no XOR chain runs across all
+  // sixteen bits in one clock or into the bridge's reply path. The count is read as a level,
+  // and two clocks later does not matter. Both halves come from one sample of the count.
+  logic [7:0] losses_high, losses_low_gray;
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      losses_high     <= '0;
+      losses_low_gray <= '0;
+      losses_eth      <= '0;
+    end else begin
+      for (int i = 8; i < 16; i++) losses_high[i - 8] <= ^(losses_seen >> i);
+      losses_low_gray  <= losses_seen[7:0];
+      losses_eth[15:8] <= losses_high;
+      for (int i = 0; i < 8; i++) losses_eth[i] <= losses_high[0] ^ (^(losses_low_gray >> i));
+    end
 
   event_counters #(.N(4), .W(16)) eth_counters (
     .clk(clk_eth), .rst(rst_eth), .clear(1'b0),

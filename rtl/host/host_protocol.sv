@@ -34,17 +34,25 @@ module host_protocol #(
   localparam logic [7:0] OP_READ = 8'h01, OP_WRITE = 8'h02;
   localparam logic [7:0] STATUS_OK = 8'd0, STATUS_MALFORMED = 8'd4;
 
-  typedef enum logic [2:0] {IDLE, HEADER, DECIDE, DATA, ACCESS, DRAIN, REPLY_HEADER, SEND} mode_t;
-  typedef enum logic [1:0] {AFTER_NONE, AFTER_REPLY, AFTER_RESEND} after_t;
-
+  // The mode is one-hot, and so is what follows DRAIN (neither flag: back to IDLE). The
+  // header decision takes two clocks, check while the header tests are registered and decide.
   typedef struct packed {
-    mode_t       mode;
-    after_t      after;
+    logic        idle;
+    logic        header;
+    logic        check;
+    logic        decide;
+    logic        data;
+    logic        access;
+    logic        drain;
+    logic        reply_header;
+    logic        send;
+    logic        after_reply;
+    logic        after_resend;
     logic [10:0] left;                     // payload bytes not yet taken
     logic        left_zero;                // left is 0
     logic        left_one;                 // left is 1
     logic [3:0]  step;                     // header byte, data byte or reply word
-    logic        decide;                   // DECIDE with the header checks held
+    logic        step_end;                 // step is the last of HEADER (11), DATA (3) or REPLY_HEADER (2)
     logic        issued;
     logic [15:0] sequence_number;
     logic [7:0]  op;
@@ -59,6 +67,13 @@ module host_protocol #(
     logic [8:0]  last_length;
   } state_t;
 
+  function automatic state_t state_reset();
+    state_reset      = '0;
+    state_reset.idle = 1'b1;
+  endfunction
+
+  localparam state_t STATE_RESET = state_reset();
+
   state_t state, next;
 
   // PAYLOAD REGISTERS
@@ -70,8 +85,8 @@ module host_protocol #(
 
   always_ff @(posedge clk)
     if (take) begin
-      if (state.mode == HEADER) header <= {header[87:0], payload_data};
-      if (state.mode == DATA)   word <= {word[23:0], payload_data};
+      if (state.header) header <= {header[87:0], payload_data};
+      if (state.data)   word <= {word[23:0], payload_data};
     end
 
   // REPLY STORE
@@ -99,14 +114,17 @@ module host_protocol #(
                         || header_count == 8'd0 || header_count > 8'd64
                         || state.left != (header_op == OP_WRITE ? {1'b0, header_count, 2'b00} : 11'd0);
 
-  // The header checks are registered, so the decision waits one clock in DECIDE for them
-  logic magic_held, repeated_held, bad_held, write_held;
+  // The header checks are registered, so the decision waits one clock in check for them.
+  // Like the header itself they are plain and reload every clock. A new request is accepted
+  // with a good magic word and a new sequence number, and then goes on unless it is bad.
+  logic magic_held, repeated_held, bad_held, write_held, accept_held;
 
   always_ff @(posedge clk) begin
     magic_held    <= header_magic == MAGIC;
     repeated_held <= repeated;
     bad_held      <= header_bad;
     write_held    <= header_op == OP_WRITE;
+    accept_held   <= header_magic == MAGIC && !repeated;
   end
 
   // The payload length is settled from the UDP header on, several clocks ahead of
@@ -122,6 +140,16 @@ module host_protocol #(
   always_ff @(posedge clk) start_address <= state.address - {25'd0, state.done};
 
   // CONTROL
+  // Each mode bit is set from a few terms of flags, so no decode of an encoded mode or step
+  // sits in its cone. The payload is taken only in HEADER, DATA and DRAIN.
+  logic drain_end, last_taken, access_done, access_ok, step_clear, step_count;
+
+  assign payload_ready = state.header || state.data || state.drain;
+  assign drain_end     = state.left_zero || (payload_valid && state.left_one);
+  assign last_taken    = payload_valid && state.step_end;
+  assign access_done   = bus_done && (bus_status != 2'd0 || state.last_word);
+  assign access_ok     = bus_done && bus_status == 2'd0 && !state.last_word;
+
   always_comb begin
     next = state;
     bus_request = 1'b0;
@@ -129,120 +157,93 @@ module host_protocol #(
     store_address = 7'd3 + state.done;
     store_data = bus_rdata;
 
-    case (state.mode)
-      IDLE:
-        if (payload_start) begin
-          next.left = payload_length;
-          next.step = '0;
-          next.mode = mode_t'(short_payload ? DRAIN : HEADER);
-          next.after = AFTER_NONE;
-        end
+    // MODE
+    next.idle         = (state.idle && !payload_start) || (state.send && reply_done)
+                     || (state.drain && drain_end && !state.after_reply && !state.after_resend);
+    next.header       = (state.idle && payload_start && !short_payload) || (state.header && !last_taken);
+    next.check        = state.header && last_taken;
+    next.decide       = state.check;
+    next.data         = (state.decide && accept_held && !bad_held && write_held) || (state.data && !last_taken)
+                     || (state.access && access_ok && state.write);
+    next.access       = (state.decide && accept_held && !bad_held && !write_held) || (state.data && last_taken)
+                     || (state.access && !access_done && !(access_ok && state.write));
+    next.drain        = (state.decide && (!accept_held || bad_held)) || (state.idle && payload_start && short_payload)
+                     || (state.access && access_done) || (state.drain && !drain_end);
+    next.reply_header = (state.drain && drain_end && state.after_reply) || (state.reply_header && !state.step_end);
+    next.send         = (state.drain && drain_end && state.after_resend) || (state.reply_header && state.step_end)
+                     || (state.send && !reply_done);
 
-      HEADER: begin
-        if (take) begin
-          next.left = state.left - 11'd1;
-          next.step = state.step + 4'd1;
-          if (state.step == 4'd11) next.mode = DECIDE;
-        end
-      end
+    // STEP
+    // The step is cleared in IDLE, at the decision and at the last data byte, and counts
+    // in HEADER, DATA and REPLY_HEADER. Every way into DRAIN leaves it at zero, so the exit
+    // does not clear it again. Every mode is entered with the step below its last, so
+    // step_end is clear on entry without a term of its own. The mode flags stand in for
+    // payload_ready in each term.
+    step_clear = state.idle || state.decide || (state.data && last_taken);
+    step_count = (state.header && payload_valid) || (state.data && payload_valid) || state.reply_header;
+    if (step_clear)      next.step = '0;
+    else if (step_count) next.step = state.step + 4'd1;
 
-      // The decision itself is taken below on its own voted flag, so that the
-      // mode and step decode stays off the paths of the held checks.
-      DECIDE:
-        if (!state.decide) begin
-          next.step = 4'd13;
-          next.decide = 1'b1;
-        end
+    if (state.header && payload_valid) next.step_end = state.step == 4'd10;
+    if (state.data && payload_valid)   next.step_end = state.step == 4'd2;
+    if (state.reply_header)            next.step_end = state.step == 4'd1;
 
-      DATA: begin
-        if (take) begin
-          next.left = state.left - 11'd1;
-          next.step = state.step + 4'd1;
-          if (state.step == 4'd3) begin
-            next.mode = ACCESS;
-            next.step = '0;
-          end
-        end
-      end
+    // BYTE COUNT AND ACCESSES
+    if (state.idle && payload_start) begin
+      next.left = payload_length;
+      next.after_reply = 1'b0;
+      next.after_resend = 1'b0;
+    end
 
-      ACCESS: begin
-        bus_request = !state.issued;
-        next.issued = 1'b1;
-        if (bus_done) begin
-          next.issued = 1'b0;
-          if (bus_status != 2'd0) begin
-            next.status = {6'd0, bus_status};
-            next.mode = DRAIN;
-          end else begin
-            store_write = state.op == OP_READ;
-            next.done = state.done + 7'd1;
-            next.address = state.address + 32'd1;
-            if (state.last_word) next.mode = DRAIN;
-            else next.mode = mode_t'(state.write ? DATA : ACCESS);
-          end
-        end
-      end
+    if ((state.header || state.data || state.drain) && payload_valid) next.left = state.left - 11'd1;
 
-      // Every way into DRAIN leaves the step at zero, so the exit does not clear it again and
-      // the byte count stays off the step's next state.
-      DRAIN: begin
-        if (take) next.left = state.left - 11'd1;
-        if (state.left_zero || (take && state.left_one)) begin
-          case (state.after)
-            AFTER_REPLY:  next.mode = REPLY_HEADER;
-            AFTER_RESEND: next.mode = SEND;
-            default:      next.mode = IDLE;
-          endcase
+    // The op is a read or a write in ACCESS, because a bad header never reaches it, so the
+    // write flag stands for the op compare.
+    if (state.access) begin
+      bus_request = !state.issued;
+      next.issued = 1'b1;
+      if (bus_done) begin
+        next.issued = 1'b0;
+        if (bus_status != 2'd0)
+          next.status = {6'd0, bus_status};
+        else begin
+          store_write = !state.write;
+          next.done = state.done + 7'd1;
+          next.address = state.address + 32'd1;
         end
       end
+    end
 
-      REPLY_HEADER: begin
-        store_write = 1'b1;
-        store_address = {3'd0, state.step};
-        case (state.step)
-          4'd0:    store_data = {MAGIC, state.sequence_number};
-          4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, state.status, 8'h00};
-          default: store_data = start_address;
-        endcase
-        next.step = state.step + 4'd1;
-        if (state.step == 4'd2) begin
-          next.mode = SEND;
-          next.reply_valid = 1'b1;
-          next.last_sequence = state.sequence_number;
-          next.last_length = state.op == OP_READ ? 9'd12 + {state.done, 2'b00} : 9'd12;
-        end
+    if (state.reply_header) begin
+      store_write = 1'b1;
+      store_address = {3'd0, state.step};
+      case (state.step)
+        4'd0:    store_data = {MAGIC, state.sequence_number};
+        4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, state.status, 8'h00};
+        default: store_data = start_address;
+      endcase
+      if (state.step_end) begin
+        next.reply_valid = 1'b1;
+        next.last_sequence = state.sequence_number;
+        next.last_length = state.op == OP_READ ? 9'd12 + {state.done, 2'b00} : 9'd12;
       end
+    end
 
-      SEND:
-        if (reply_done) next.mode = IDLE;
-
-      default:
-        next.mode = IDLE;
-    endcase
-
+    // DECISION
     if (state.decide) begin
-      next.decide = 1'b0;
       next.sequence_number = header_sequence;
       next.op = header_op;
       next.write = write_held;
       next.count = header_count[6:0] - 7'd1;
       next.address = header[31:0];
       next.done = '0;
-      next.step = '0;
       next.issued = 1'b0;
       next.status = STATUS_OK;
-      if (!magic_held)
-        next.mode = DRAIN;
-      else if (repeated_held) begin
-        next.mode = DRAIN;
-        next.after = AFTER_RESEND;
-      end else if (bad_held) begin
-        next.mode = DRAIN;
-        next.after = AFTER_REPLY;
-        next.status = STATUS_MALFORMED;
-      end else begin
-        next.mode = mode_t'(write_held ? DATA : ACCESS);
-        next.after = AFTER_REPLY;
+      if (magic_held && repeated_held)
+        next.after_resend = 1'b1;
+      else if (magic_held) begin
+        next.after_reply = 1'b1;
+        if (bad_held) next.status = STATUS_MALFORMED;
       end
     end
 
@@ -251,7 +252,7 @@ module host_protocol #(
     next.last_word = state.done == state.count;
 
     // The count flags follow left, which is loaded at the start and steps down with each byte taken
-    if (state.mode == IDLE && payload_start) begin
+    if (state.idle && payload_start) begin
       next.left_zero = payload_length == 11'd0;
       next.left_one  = payload_length == 11'd1;
     end else if (take) begin
@@ -262,15 +263,14 @@ module host_protocol #(
 
   // The next state holds every field it does not change, so the register reloads every clock
   // and no enable sits in front of its copies.
-  tmr_reg #(.W($bits(state_t)), .RESET('0)) state_reg (
+  tmr_reg #(.W($bits(state_t)), .RESET(STATE_RESET)) state_reg (
     .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch
   );
 
-  assign payload_ready = state.mode == HEADER || state.mode == DATA || state.mode == DRAIN;
-  assign busy          = state.mode != IDLE;
+  assign busy          = !state.idle;
   assign bus_write     = state.write;
   assign bus_address   = state.address;
   assign bus_wdata     = word;
-  assign reply_request = state.mode == SEND;
+  assign reply_request = state.send;
   assign reply_length  = state.last_length;
 endmodule

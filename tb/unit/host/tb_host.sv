@@ -166,7 +166,7 @@ module tb_host;
   int drain_step_errors;
 
   always @(negedge clk_eth)
-    if (!rst_eth && dut.protocol.state.mode == 3'd5 && dut.protocol.state.step != 4'd0) begin
+    if (!rst_eth && dut.protocol.state.drain && dut.protocol.state.step != 4'd0) begin
       drain_step_errors++;
       if (drain_step_errors < 4) $display("DRAIN at %0t: step %0d", $realtime, dut.protocol.state.step);
     end
@@ -178,17 +178,45 @@ module tb_host;
 
   always @(negedge clk_eth)
     if (!rst_eth) begin
-      if (dut.bus_done && dut.protocol.state.mode == 3'd4
+      if (dut.bus_done && dut.protocol.state.access
           && dut.protocol.state.last_word != (dut.protocol.state.done == dut.protocol.state.count)) begin
         flag_errors++;
         $display("FLAGS at %0t: last_word %b with done %0d of count %0d", $realtime, dut.protocol.state.last_word,
                  dut.protocol.state.done, dut.protocol.state.count);
       end
-      if (dut.protocol.state.mode == 3'd5 && (dut.protocol.state.left_zero != (dut.protocol.state.left == 11'd0)
+      if (dut.protocol.state.drain && (dut.protocol.state.left_zero != (dut.protocol.state.left == 11'd0)
                                            || dut.protocol.state.left_one != (dut.protocol.state.left == 11'd1))) begin
         flag_errors++;
         if (flag_errors < 4) $display("FLAGS at %0t: left %0d with flags %b%b in DRAIN", $realtime,
                                       dut.protocol.state.left, dut.protocol.state.left_zero, dut.protocol.state.left_one);
+      end
+    end
+
+  // ONE-HOT MODES AND END FLAGS
+  // The protocol and the transmit MAC keep their modes one-hot and the end of each counted
+  // mode as a flag of its own, which must equal the decode of the step or count in every clock.
+  int mode_errors;
+
+  always @(negedge clk_eth)
+    if (!rst_eth) begin
+      automatic logic [8:0] protocol_mode = {dut.protocol.state.idle, dut.protocol.state.header,
+        dut.protocol.state.check, dut.protocol.state.decide, dut.protocol.state.data, dut.protocol.state.access,
+        dut.protocol.state.drain, dut.protocol.state.reply_header, dut.protocol.state.send};
+      automatic logic [5:0] mac_mode = {dut.mac_tx.state.idle, dut.mac_tx.state.preamble, dut.mac_tx.state.data,
+        dut.mac_tx.state.pad, dut.mac_tx.state.fcs, dut.mac_tx.state.gap};
+      automatic logic [3:0] step = dut.protocol.state.step;
+      automatic logic [10:0] count = dut.mac_tx.state.count;
+      automatic logic step_last = (dut.protocol.state.header && step == 4'd11) || (dut.protocol.state.data && step == 4'd3)
+                                || (dut.protocol.state.reply_header && step == 4'd2);
+      automatic logic count_last = (dut.mac_tx.state.preamble && count == 11'd7) || (dut.mac_tx.state.pad && count == 11'd59)
+                                 || (dut.mac_tx.state.fcs && count == 11'd3) || (dut.mac_tx.state.gap && count == 11'd11);
+      automatic bit step_used = dut.protocol.state.header || dut.protocol.state.data || dut.protocol.state.reply_header;
+      if (!$onehot(protocol_mode) || !$onehot(mac_mode) || (step_used && dut.protocol.state.step_end != step_last)
+          || dut.mac_tx.state.at_end != count_last) begin
+        mode_errors++;
+        if (mode_errors < 4) $display("MODE at %0t: protocol %b step %0d end %b, MAC %b count %0d end %b", $realtime,
+                                      protocol_mode, step, dut.protocol.state.step_end, mac_mode, count,
+                                      dut.mac_tx.state.at_end);
       end
     end
 
@@ -226,7 +254,7 @@ module tb_host;
       replies_owed = 0;
       reply_done_last = 1'b0;
     end else begin
-      if (dut.protocol.next.mode == 3'd7 && dut.protocol.state.mode != 3'd7) begin
+      if (dut.protocol.next.send && !dut.protocol.state.send) begin
         send_entries++;
         replies_owed++;
       end
@@ -287,7 +315,7 @@ module tb_host;
         if (commit_errors < 4) $display("COMMIT at %0t: pointer %0h after %0h, end %0h", $realtime,
                                         dut.mac_rx.state.commit_ptr, commit_ptr_last, commit_end_last);
       end
-      if (dut.mac_rx.state.mode == 3'd4) begin
+      if (dut.mac_rx.state.length_low) begin
         if (dut.mac_rx.state.commit_ptr != commit_end) commit_overlaps++;
         end_pending = dut.mac_rx.state.write_ptr;
         end_waiting = 1;
@@ -370,7 +398,7 @@ module tb_host;
     seen_last <= tables.seen;
   end
   always @(posedge clk_ctrl) if (dut.ctrl_request) access_at[1] = $realtime;
-  always @(posedge rxc) if (dut.mac_rx.state.mode != 3'd2 && dut.mac_rx.next.mode == 3'd2) access_at[2] = $realtime;
+  always @(posedge rxc) if (!dut.mac_rx.state.data && dut.mac_rx.next.data) access_at[2] = $realtime;
 
   localparam int sample_lanes[3] = '{0, 17, 31};
 

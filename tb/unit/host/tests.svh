@@ -635,6 +635,8 @@ task automatic run_tests();
   check(ready_errors == 0, $sformatf("frame_ready equals the receive mode decode, %0d errors", ready_errors));
   check(flag_errors == 0, $sformatf("protocol word and byte count flags agree with their counts, %0d errors",
                                     flag_errors));
+  check(mode_errors == 0, $sformatf("one-hot modes and end flags of the protocol and the transmit MAC, %0d errors",
+                                    mode_errors));
   check(commits > 100 && commit_errors == 0,
         $sformatf("commit pointer steps to the end of each of %0d frames, %0d errors", commits, commit_errors));
   check(frames_sized > 100 && frame_size_errors == 0,
