@@ -59,25 +59,28 @@ PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join
 MAIN_LOGS     := $(foreach n,$(shell seq $(words $(MAIN_SHARDS))),$(BUILD)/ci_main$(n).log)
 PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_phase1_$(n).log)
 
-# A shard's log ends with its exit code and wall time
+# A shard's log ends with its exit code and wall time. All shards run at once unless
+# SHARD_JOBS is lower.
+SHARD_JOBS ?= 4
 shard = ( cd $(BUILD) && started=$$(date +%s) && ./rtl/Vtb_top +case=$(SMOKE) $(2) > $(1) 2>&1; \
           echo "exit $$?" >> $(1); echo "wall $$(( $$(date +%s) - started )) s" >> $(1) )
 
-.PHONY: ci shard-logs build long selftest badinput lint clean
+.PHONY: ci shard-logs build long selftest badinput lint clean coverage coverage-run coverage-table \
+        coverage-table-run
 ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
-	@rm -f $(BUILD)/ci_*.log
-	@n=0; \
-	 for only in $(MAIN_SHARDS); do \
-	   n=$$((n + 1)); \
-	   $(call shard,ci_main$$n.log,+test=ci +only=$$only +$(CLKDIVF)=0 +seed=1 +change_case=$(CHANGE) \
-	     +spy=$(BUILD)/spy/smoke.txt) & \
-	 done; \
-	 n=0; \
-	 for only in $(PHASE1_SHARDS); do \
-	   n=$$((n + 1)); \
-	   $(call shard,ci_phase1_$$n.log,+test=clockloss +only=$$only +$(CLKDIVF)=1 +seed=2) & \
-	 done; \
-	 wait
+	@rm -f $(BUILD)/ci_*.log $(BUILD)/ci_*.dat
+	@{ n=0; \
+	   for only in $(MAIN_SHARDS); do \
+	     n=$$((n + 1)); \
+	     echo ci_main$$n +test=ci +only=$$only +$(CLKDIVF)=0 +seed=1 +change_case=$(CHANGE) \
+	       +spy=$(BUILD)/spy/smoke.txt; \
+	   done; \
+	   n=0; \
+	   for only in $(PHASE1_SHARDS); do \
+	     n=$$((n + 1)); \
+	     echo ci_phase1_$$n +test=clockloss +only=$$only +$(CLKDIVF)=1 +seed=2; \
+	   done; } | \
+	 xargs -L 1 -P $(SHARD_JOBS) sh -c 'name=$$0; $(call shard,$$name.log,"$$@" $(COVERAGE_FILE))'
 	@sh summary.sh -r "$(MAIN_TESTS)" $(MAIN_LOGS) -r "$(PHASE1_TESTS)" $(PHASE1_LOGS)
 
 # flow/ci.py reads this list and fails sim when a log has no summary line
@@ -85,6 +88,35 @@ shard-logs:
 	@echo $(MAIN_LOGS) $(PHASE1_LOGS)
 
 build: $(BUILD)/rtl/Vtb_top
+
+# LINE COVERAGE
+# The CI shards run again on a model built with line coverage in its own build folder, each
+# shard writing its own data file. A shard that fails stops at $$fatal and writes no data, so
+# the table fails on its missing file as well as on a total under COVERAGE_MIN.
+COVERAGE_MIN  ?= 90
+COVERAGE_JOBS ?= 3
+COVERAGE_FLAGS := $(if $(COVERAGE),--coverage-line)
+COVERAGE_FILE  := $(if $(COVERAGE),+verilator+coverage+file+$$name.dat)
+COVERAGE_DATA  := $(MAIN_LOGS:.log=.dat) $(PHASE1_LOGS:.log=.dat)
+TABLE := python3 $(ROOT)/flow/coverage.py --root $(ROOT) --min $(COVERAGE_MIN) \
+         --merged $(BUILD)/coverage.dat --missed $(BUILD)/missed.txt
+
+coverage:
+	@$(MAKE) --no-print-directory coverage-run BUILD=$(BUILD)_cov COVERAGE=1 \
+	  JOBS=$(COVERAGE_JOBS) SHARD_JOBS=$(COVERAGE_JOBS)
+
+coverage-run:
+	@status=0; \
+	 $(MAKE) --no-print-directory ci || status=1; \
+	 $(TABLE) $(COVERAGE_DATA) || status=1; \
+	 exit $$status
+
+# The table again from the data files of the last coverage run
+coverage-table:
+	@$(MAKE) --no-print-directory coverage-table-run BUILD=$(BUILD)_cov COVERAGE=1
+
+coverage-table-run:
+	@$(TABLE) $(COVERAGE_DATA)
 
 long: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/long.txt
 	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=long +$(CLKDIVF)=0 +seed=3 +change_case=$(CHANGE) \
@@ -116,8 +148,9 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 # The main initial block of tb_top, with every task inlined, is a single function of about
 # 15 MB of C++ that takes gcc longer at -Os than the whole model. Its file is taken out of
 # its compile group and built at -O0. The block mostly waits, so the simulation speed does
-# not depend on it. When the largest file of tb_top holds anything else, or no group holds
-# it, the model is built as generated.
+# not depend on it. With line coverage Verilator splits the block into parts in the same file.
+# When the largest file of tb_top holds anything but that block, or no group holds it, the
+# model is built as generated.
 MAIN_OPT   := -O0
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
 
@@ -127,7 +160,7 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(RTL_FILES) $(UPSET_FILES)
 	@test -f $(ROOT)/tb/common/rgmii_host.sv || { echo "tb/common/rgmii_host.sv is missing"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(BUILD)/rtl
-	$(patsubst --binary,--cc --exe --main,$(VERILATOR)) --threads $(THREADS) --vpi -Wno-MULTITOP \
+	$(patsubst --binary,--cc --exe --main,$(VERILATOR)) $(COVERAGE_FLAGS) --threads $(THREADS) --vpi -Wno-MULTITOP \
 	  --prefix Vtb_top --Mdir $(BUILD)/rtl/obj -o ../Vtb_top \
 	  $(RTL_FILES) $(TB_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
 	  echo "0 passed, 1 failed"; exit 1; }
@@ -135,8 +168,10 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(RTL_FILES) $(UPSET_FILES)
 	 main=$$(ls -S Vtb_top_tb_top__[0-9]*.cpp | grep -v Slow | head -1); \
 	 group=$$(grep -l "^#include \"$$main\"" Vtb_top_vm_classes_[0-9]*.cpp 2>/dev/null); \
 	 bodies=$$(grep '^[A-Za-z].*) {$$' "$$main" 2>/dev/null); \
-	 if [ $$(echo "$$bodies" | wc -l) = 1 ] && [ $$(echo $$group | wc -w) = 1 ] && \
-	    echo "$$bodies" | grep -q '^VlCoroutine Vtb_top_tb_top___eval_initial__TOP__tb_top__'; then \
+	 block=$$(echo "$$bodies" | head -1 | \
+	   sed -n 's/^VlCoroutine \(Vtb_top_tb_top___eval_initial__TOP__tb_top__[A-Za-z0-9_]*\)(.*/\1/p'); \
+	 if [ -n "$$block" ] && [ $$(echo $$group | wc -w) = 1 ] && \
+	    ! echo "$$bodies" | grep -qv "^[A-Za-z]* $$block\(__[0-9]*\)*("; then \
 	   echo "$$main: $(MAIN_OPT), out of $$group" | tee -a ../build.log; \
 	   sed -i "/^#include \"$$main\"/d" $$group; \
 	   extra="VM_USER_CLASSES=$(USER_CLASS) $${main%.cpp}"; \
