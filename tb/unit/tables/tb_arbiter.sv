@@ -110,12 +110,43 @@ module tb_arbiter;
     h_req = 1'b0;
   endtask
 
+  // Waits for the acknowledge while the pileup reads on, and ends the reads after the given
+  // number of cycles. An acknowledge before then is reported as early.
+  task automatic h_finish_beside_reads(input int reads, output logic [19:0] data, output bit corrected,
+                                       output bit early);
+    int cycles;
+    cycles = 0;
+    forever begin
+      @(posedge clk);
+      if (h_ack) break;
+      @(negedge clk);
+      cycles++;
+      if (cycles == reads) h_rd = 1'b0;
+    end
+    early = cycles < reads;
+    data = h_rdata;
+    corrected = h_corrected;
+    @(negedge clk);
+    h_req = 1'b0;
+    h_rd = 1'b0;
+  endtask
+
   localparam logic [2:0] IDLE = 3'd0, WAIT = 3'd1, CHECK = 3'd2, WRITE_BACK = 3'd3, ACK = 3'd4;
+
+  // PORT USE
+  // A maintenance read, write or write-back takes only a cycle in which the datapath
+  // uses neither port of the block.
+  int port_shared = 0;
+
+  always @(posedge clk) begin
+    if ((gain.mt_start || gain.wb_now) && g_rd) port_shared++;
+    if ((history.mt_start || history.wb_now) && (h_rd || h_wr)) port_shared++;
+  end
 
   initial begin
     logic [11:0] gd, gd2;
     logic [19:0] hd;
-    bit corr, unc;
+    bit corr, unc, early;
     int ack_cycle, wb_cycle;
 
     repeat (3) @(negedge clk);
@@ -288,6 +319,26 @@ module tb_arbiter;
     h_finish(hd, corr);
     check(history.ram.mem[10] == code20(20'h0BEEF), "H6 write-back done after the read");
 
+    // H7: median reads on port B for ten cycles and no claim. A host read of another word and a
+    // scrub with its write-back both wait for a cycle without a read, and each returns its own word.
+    history.ram.mem[12] = code20(20'h0AAAA);
+    history.ram.mem[13] = code20(20'h0BBBB);
+    history.ram.mem[14] = code20(20'h0CCCC) ^ 26'(1 << 9);
+    h_rd = 1'b1;
+    h_addr = 9'd13;
+    h_start(1'b0, 1'b0, 12, '0);
+    h_finish_beside_reads(10, hd, corr, early);
+    check(!early, "H7 host read held off while the pileup reads port B");
+    check(hd == 20'h0AAAA && !corr, $sformatf("H7 host read beside median reads returns %h", hd));
+    h_start(1'b0, 1'b1, 14, '0);
+    while (history.seq.state != CHECK) @(negedge clk);
+    h_rd = 1'b1;
+    h_finish_beside_reads(10, hd, corr, early);
+    check(!early, "H7 scrub write-back held while the pileup reads port B");
+    check(hd == 20'h0CCCC && corr && history.ram.mem[14] == code20(20'h0CCCC),
+          "H7 scrub beside median reads corrects its own word");
+    check(port_shared == 0, $sformatf("%0d maintenance cycles shared a port with the datapath", port_shared));
+
     check(!g_mismatch && !h_mismatch, "no TMR mismatch without upsets");
 
     // Upset of the scrub data copy inside the sequence is masked.
@@ -307,8 +358,11 @@ module tb_arbiter;
     $finish;
   end
 
+  // TIME-OUT
+  // The sequence ends at about 2 ns of simulated time, so a wait that never ends is
+  // stopped at about ten times that. The self-test counts a stop here as undecided.
   initial begin
-    #1ms;
+    #20ns;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");

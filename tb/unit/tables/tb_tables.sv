@@ -843,8 +843,11 @@ module tb_tables;
     $finish;
   end
 
+  // TIME-OUT
+  // The sequence ends at about 0.86 us of simulated time, so a wait that never ends is
+  // stopped at about ten times that. The self-test counts a stop here as undecided.
   initial begin
-    #20ms;
+    #10us;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
