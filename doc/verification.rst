@@ -48,8 +48,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - quiet sums, history pushes, medians and densities, single upsets on the path from the deskew reader (``make upset-selfcheck`` flips every copy)
      - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
-     - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - 1,658 passed, 0 failed, spy reads at and around the capture write of their row included, CI run of 047f670
+     - table arbiters: host write, scrub write-back and datapath read on one word in every order, and maintenance held off by median reads on port B without a claim; ``make selftest`` plants 15 faults that it must catch
+     - 1,663 passed, 0 failed (arbiter 33, tables 1,630); self-test 14 of 15 caught, row 13 names a line the counters no longer have, runs/26
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - run on 53877e3 in ``make unit``, 145 passed, 0 failed
@@ -62,6 +62,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
    * - ``tb/unit/mdio``
      - MDIO master against a PHY register model: every bit and driver of each frame, MDC and MDIO timing, bad turnaround, absent PHY, upsets and a reset in mid-frame
      - run on 53877e3 in ``make unit``, 5 targets passed (lint, bench lint, Icarus, PHY model run, self-check)
+
+The planted faults of the tables and pileup benches are listed in each bench's ``planted.txt`` and run by ``make selftest`` (``tb/unit/tables/plant.py``), one row at a time in a copy of ``rtl/``. A row counts as caught only when the bench ends with a failed check. A row stopped after ``ROW_TIMEOUT`` seconds (1,200 by default), a bench that ends on its own time-out and a row without a result line are undecided, and each counts as a failure of the self-test. Each tables bench stops itself at about ten times its own simulated length (20 ns for the arbiter sequence, 10 µs for the tables sequence), so a wait that never ends costs seconds. Neither self-test is in CI, because each row is two or three full Verilator builds.
 
 Top-level testbench
 -------------------
@@ -134,6 +136,8 @@ Each simulation ends with one line ``N passed, N failed`` and exits non-zero on 
 The figures are from ``python3 flow/ci.py sim`` on commit c99fa3e, with the four shards on four cores of the shared machine at a load average of 12 to 18. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length. The mid-run change case shares the smoke case's tables, so config_change writes only its 51 staged words and adds about 180 µs to its shard (4,486 µs in a shard of its own before, 1,102 µs now).
 
 In the CI run of 4335732 reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all.
+
+``make -C tb/top ci`` starts all four shards at once. ``SHARD_JOBS`` sets how many run side by side, and the coverage run uses it to stay within its cores.
 
 A name of a pair selects both tests of the pair (spy and counters, lane_late_join and lane_beyond_skew), because one sequence drives them.
 
@@ -414,9 +418,9 @@ Coverage, netlist and four-state runs
    * - Run
      - Pass criterion
      - Status
-   * - line coverage (Verilator ``--coverage-line`` on the top-level runs)
-     - at least 90% of the RTL's lines
-     - open
+   * - line coverage (``make -C tb/top coverage``, Verilator ``--coverage-line`` on the four CI shards)
+     - at least 90% of the lines under ``rtl/``
+     - not met: 86.5 %, 2,721 of 3,144 lines, on the RTL of c883834 (runs/26)
    * - netlist smoke test (the synthesized netlist in place of the RTL)
      - the smoke case passes at the pins
      - open, a shorter run at the pins is built (below)
@@ -426,6 +430,15 @@ Coverage, netlist and four-state runs
    * - four-state run (``make -C tb/fourstate``, Icarus)
      - no unknown value on any control output after reset
      - passed with the Icarus rewrites of nine files applied in a copy, fails to compile on the committed files (below)
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make -C tb/top coverage`` builds the top-level model with ``--coverage-line`` in ``build/tb_top_cov`` and runs the four CI shards on it, three at a time by default (``COVERAGE_JOBS``), each writing its own data file. ``flow/coverage.py`` merges the files with ``verilator_coverage``, counts the lines of the lcov output that belong to files under ``rtl/`` and prints one row per file. A line counts as reached when a coverage point on it counted at least once. The check fails when the total is under 90 %, and also when a shard's data file is missing, holds a line it cannot parse or has fewer points than the other shards. A failing shard stops at ``$fatal`` and writes no data, so it fails the check too. ``make -C tb/top coverage-table`` prints the table again from the last data files. Unit benches are not merged, so the figure is that of the top-level testbench alone.
+
+Verilator counts the lines of functions that only compute parameters and reset values, which run at elaboration and never in simulation, and the lines of simulation checks that run only when a check fails. Both stay in the count.
+
+On the RTL of c883834 the four shards reach 2,721 of 3,144 lines (86.5 %), and 13 of 49 files are under 90 % (runs/26). The largest gaps are the SPI flash and MDIO masters, which the top-level testbench never commands, the history table arbiters, which no host access and no scrub reaches within a shard, the rarer configuration swap variants, ARP, and the SECDED corrections, which only upsets reach. 144 of the missed lines are in functions that compute parameters and reset values. The coverage run is not in CI, because its shards take 45 to 55 minutes each.
 
 Four-state run
 ~~~~~~~~~~~~~~
