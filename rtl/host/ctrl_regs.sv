@@ -130,6 +130,9 @@ module ctrl_regs
     state_reset.scrub_enable = 1'b1;
     state_reset.initializing = 1'b1;
     state_reset.init_word    = SCRATCH_WORD;
+    // The initialization writes word 0 last, so the first visit reads word 1 to
+    // avoid a read of the word that the same clock writes.
+    state_reset.visit        = 6'd1;
   endfunction
 
   localparam state_t STATE_RESET = state_reset();
