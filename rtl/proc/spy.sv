@@ -54,6 +54,7 @@ module spy
     logic [4:0] results;
     logic       reading;            // buffer word out of the block
     logic       choosing;           // four-lane group held, word chosen
+    logic       merging;            // word of each kind held, kind chosen
     logic       replying;
   } ctrl_t;
 
@@ -81,7 +82,7 @@ module spy
   logic  cell_write, seed_take, status_take, result_take, arm_write, is_cell, idle;
 
   assign is_cell = request.addr < 12'd1536;
-  assign idle    = !ctrl.reading && !ctrl.choosing && !ctrl.replying;
+  assign idle    = !ctrl.reading && !ctrl.choosing && !ctrl.merging && !ctrl.replying;
 
   assign arm_write   = mt_req && idle && request.write && request.addr == CONTROL;
   assign cell_write  = cs_valid && ((ctrl.mode == ARMED && cs_first) || ctrl.mode == CELLS);
@@ -119,10 +120,11 @@ module spy
     if (arm_write) ctrl_next.mode = mode_t'(request.arm ? ARMED : IDLE);
 
     // A host read of a cell word waits while the capture writes the same cell index. The read
-    // word then takes two register stages before the acknowledge.
+    // word then takes three register stages before the acknowledge.
     ctrl_next.reading  = mt_req && idle && !(is_cell && cell_write && cs_idx == cell_index);
     ctrl_next.choosing = ctrl.reading;
-    ctrl_next.replying = ctrl.choosing;
+    ctrl_next.merging  = ctrl.choosing;
+    ctrl_next.replying = ctrl.merging;
   end
 
   tmr_reg #(.W($bits(ctrl_t)), .RESET('0)) ctrl_reg (
@@ -205,7 +207,7 @@ module spy
     logic       bad;
   } select_t;
 
-  select_t select, select_next;
+  select_t select_next;
 
   always_comb begin
     if (is_cell)                                                         select_next.kind = READ_CELL;
@@ -221,7 +223,10 @@ module spy
     select_next.bad  = select_next.kind == READ_NONE || (request.write && request.addr != CONTROL);
   end
 
-  always_ff @(posedge clk) select <= select_next;
+  logic [1:0] read_lane;
+
+  (* keep *)
+  always_ff @(posedge clk) read_lane <= select_next.lane[1:0];
 
   // LANE GROUP
   // The block output is late in the cycle, so only a 4-to-1 select by lane[1:0] follows it
@@ -229,34 +234,61 @@ module spy
   logic [N_LANES/4-1:0][12:0] group_word;
 
   always_ff @(posedge clk)
-    for (int g = 0; g < N_LANES / 4; g++) group_word[g] <= read_row[4 * g + int'(select.lane[1:0])];
+    for (int g = 0; g < N_LANES / 4; g++) group_word[g] <= read_row[4 * g + int'(read_lane)];
 
   // READ
+  // Each kind's word is chosen beside its capture and registered in the choosing cycle, the
+  // cycle that sampled the captures before, and the kind is chosen a cycle later. The select
+  // has a copy of its own for each of the two stages, because one register for both was placed
+  // far from the seed captures and its wires crossed the die twice before the reply.
+  logic [2:0] word_group;
+  logic [3:0] word_low;
+  kind_t      reply_kind;
+  logic       reply_bad;
   logic [2:0]       status_bits;
   logic [1:0][15:0] density_pair;
+  logic [12:0]      cell_word;
+  logic [31:0]      seed_word, result_half, density_word, event_word, lane_bad_word, status_word;
   logic [31:0]      word;
 
-  assign density_pair = densities[select.low[3:1]];
+  (* keep *)
+  always_ff @(posedge clk) {word_group, word_low} <= {select_next.lane[4:2], select_next.low};
+
+  (* keep *)
+  always_ff @(posedge clk) {reply_kind, reply_bad} <= {select_next.kind, select_next.bad};
+
+  assign density_pair = densities[word_low[3:1]];
 
   assign status_bits = {ctrl.mode == DONE, ctrl.mode == CELLS || ctrl.mode == STATUS || ctrl.mode == RESULTS_WAIT, ctrl.mode == ARMED};
 
+  always_ff @(posedge clk)
+    if (ctrl.choosing) begin
+      cell_word     <= group_word[word_group];
+      seed_word     <= 32'(seeds[word_low]);
+      result_half   <= word_low[0] ? 32'(result_word[39:32]) : result_word[31:0];
+      density_word  <= 32'(density_pair[word_low[0]]);
+      event_word    <= {17'd0, lost, 3'd0, ecc_err, tag};
+      lane_bad_word <= lane_bad;
+      status_word   <= 32'(status_bits);
+    end
+
   always_comb begin
     word = '0;
-    case (select.kind)
-      READ_CELL:     word = 32'(group_word[select.lane[4:2]]);
-      READ_SEED:     word = 32'(seeds[select.low]);
-      READ_RESULT:   word = select.low[0] ? 32'(result_word[39:32]) : result_word[31:0];
-      READ_DENSITY:  word = 32'(density_pair[select.low[0]]);
-      READ_CONTROL:  word = 32'(status_bits);
-      READ_EVENT:    word = {17'd0, lost, 3'd0, ecc_err, tag};
-      READ_LANE_BAD: word = lane_bad;
+    case (reply_kind)
+      READ_CELL:     word = 32'(cell_word);
+      READ_SEED:     word = seed_word;
+      READ_RESULT:   word = result_half;
+      READ_DENSITY:  word = density_word;
+      READ_CONTROL:  word = status_word;
+      READ_EVENT:    word = event_word;
+      READ_LANE_BAD: word = lane_bad_word;
       default:       ;
     endcase
   end
 
   // REPLY
   always_ff @(posedge clk)
-    if (ctrl.choosing) {mt_rdata, mt_bad} <= {word, select.bad};
+    if (ctrl.merging) {mt_rdata, mt_bad} <= {word, reply_bad};
 
   assign mt_ack = ctrl.replying;
 
@@ -267,7 +299,7 @@ module spy
 
   always @(posedge clk) begin
     read_collided <= cell_write && cs_idx == cell_index;
-    if (ctrl.reading && select.kind == READ_CELL && read_collided)
+    if (ctrl.reading && reply_kind == READ_CELL && read_collided)
       $error("spy: cell row read in the clock of its capture write");
   end
 `endif
