@@ -50,14 +50,13 @@ module gain_tables
     logic        scrub;
     logic [3:0]  table_sel;
     logic [6:0]  local_word;
-    logic [11:0] wdata;
   } request_t;
 
   request_t request;
   logic     request_mismatch, seq_mismatch;
 
   tmr_reg #(.W($bits(request_t))) request_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, split(mt_addr[10:5]), mt_addr[4:0], mt_wdata}),
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, split(mt_addr[10:5]), mt_addr[4:0]}),
     .q(request), .mismatch(request_mismatch)
   );
 
@@ -82,16 +81,22 @@ module gain_tables
   // for a step of one and from this cycle's issue for a step of two, so rd_issue
   // and rd_idx reach only registers, and every table takes its read address from
   // registers of its own beside its block.
+  // The step-two read is taken from registers of rd_issue_next and rd_idx_next, which equal
+  // rd_issue and rd_idx, and the step-one read needs no adder, because the cell after a multiple
+  // of 8 only sets bit 0. rd_idx_next therefore reaches the block addresses through LUTs alone.
   logic       early_now, issue_ok, bad_1, bad_2;
   logic [5:0] read_idx, held_idx;
   logic       step_one, step_two, step_one_next, early_now_next;
-  logic [5:0] read_idx_next;
+  logic [5:0] read_idx_next, after_two;
 
   assign step_one       = rd_issue && rd_idx[2:0] == 3'd0;
-  assign step_two       = rd_issue && !step_one;
   assign step_one_next  = rd_issue_next && rd_idx_next[2:0] == 3'd0;
   assign early_now_next = step_one_next || step_two;
-  assign read_idx_next  = step_one_next ? after(rd_idx_next) : step_two ? after(rd_idx) : 6'd0;
+  assign read_idx_next  = step_one_next ? {rd_idx_next[5:3], 3'd1} : step_two ? after_two : 6'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {step_two, after_two} <= '0;
+    else     {step_two, after_two} <= {rd_issue_next && rd_idx_next[2:0] != 3'd0, after(rd_idx_next)};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) {early_now, read_idx} <= '0;
@@ -109,7 +114,7 @@ module gain_tables
       if (early_now != (step_one || step_two_seen)
           || read_idx != (step_one ? after(rd_idx) : step_two_seen ? after_seen : 6'd0))
         $error("gain_tables: read decided a cycle ahead differs from the read issue");
-      step_two_seen <= step_two;
+      step_two_seen <= rd_issue && !step_one;
       after_seen    <= after(rd_idx);
     end
 `endif
@@ -147,7 +152,7 @@ module gain_tables
   seq_t seq, seq_next;
   logic mt_start, mt_wr_now, wb_now, free;
 
-  logic [17:0] code_pick, wcode;
+  logic [17:0] code_pick, wcode, wcode_next;
   logic [11:0] check_data;
   logic        check_corr, check_uncorr;
 
@@ -201,7 +206,18 @@ module gain_tables
     .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(seq_mismatch)
   );
 
-  secded_enc #(.DW(12)) encoder (.data(seq.state == WRITE_BACK ? seq.data : request.wdata), .code(wcode));
+  // WRITE CODE
+  // The code is registered a cycle ahead, so the sixteen write ports see only a register. A host
+  // write takes the held field, which the port drives from the cycle before the request, and a
+  // write-back takes the corrected word from DECIDE on. The register is plain, because a flip in
+  // it writes at most one bad bit of a code that the decoders correct and the scrubber repairs.
+  logic [11:0] wcode_data;
+
+  assign wcode_data = seq.state == DECIDE ? check_data : seq.state == WRITE_BACK ? seq.data : mt_wdata;
+
+  secded_enc #(.DW(12)) encoder (.data(wcode_data), .code(wcode_next));
+
+  always_ff @(posedge clk) wcode <= wcode_next;
 
   assign mt_ack       = seq.state == ACK;
   assign mt_rdata     = seq.data;
