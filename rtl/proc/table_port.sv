@@ -94,6 +94,39 @@ module table_port
   assign mt_addr  = word;
   assign mt_wdata = request.wdata;
 
+  // REPLY STAGE
+  // The acknowledges and replies of the targets are registered here before the reply
+  // multiplexer, the done decode and the scrub results, because they come from across the die
+  // and the arbiters' voters then sat in front of four LUTs and a second long wire. This adds
+  // one cycle to every table access. The acknowledges and flags are triplicated, because a
+  // false acknowledge would end an access early. The data is plain, because it is loaded
+  // every cycle and read only in the cycle of done, so an upset spoils at most that reply.
+  typedef struct packed {
+    logic gain_ack, gain_corrected, gain_uncorr;
+    logic history_ack, history_corrected, history_uncorr;
+    logic spy_ack, spy_bad;
+    logic counter_ack, counter_bad;
+  } answer_t;
+
+  answer_t     answer;
+  logic [31:0] answer_rdata;
+  logic        answer_mismatch;
+
+  tmr_reg #(.W($bits(answer_t))) answer_reg (
+    .clk(clk), .rst(rst), .en(1'b1),
+    .d({gain_ack, gain_corrected, gain_uncorr, history_ack, history_corrected, history_uncorr,
+        spy_ack, spy_bad, counter_ack, counter_bad}),
+    .q(answer), .mismatch(answer_mismatch)
+  );
+
+  always_ff @(posedge clk)
+    case (1'b1)
+      to_gain:    answer_rdata <= 32'(gain_rdata);
+      to_history: answer_rdata <= 32'(history_rdata);
+      to_spy:     answer_rdata <= spy_rdata;
+      default:    answer_rdata <= counter_rdata;
+    endcase
+
   // CONTROL
   // Replies are written as {rdata, status, corrected} concatenations.
   typedef struct packed {
@@ -135,17 +168,17 @@ module table_port
       end else begin
         ctrl_next.busy = 1'b1;
       end
-    end else if (to_gain && gain_ack) begin
-      reply_next = {32'(gain_rdata), gain_uncorr ? BUS_ECC : BUS_OK, gain_corrected};
+    end else if (to_gain && answer.gain_ack) begin
+      reply_next = {answer_rdata, answer.gain_uncorr ? BUS_ECC : BUS_OK, answer.gain_corrected};
       done       = 1'b1;
-    end else if (to_history && history_ack) begin
-      reply_next = {32'(history_rdata), history_uncorr ? BUS_ECC : BUS_OK, history_corrected};
+    end else if (to_history && answer.history_ack) begin
+      reply_next = {answer_rdata, answer.history_uncorr ? BUS_ECC : BUS_OK, answer.history_corrected};
       done       = 1'b1;
-    end else if (to_spy && spy_ack) begin
-      reply_next = {spy_rdata, spy_bad ? BUS_BAD_ADDR : BUS_OK, 1'b0};
+    end else if (to_spy && answer.spy_ack) begin
+      reply_next = {answer_rdata, answer.spy_bad ? BUS_BAD_ADDR : BUS_OK, 1'b0};
       done       = 1'b1;
-    end else if (to_counters && counter_ack) begin
-      reply_next = {counter_rdata, counter_bad ? BUS_BAD_ADDR : BUS_OK, 1'b0};
+    end else if (to_counters && answer.counter_ack) begin
+      reply_next = {answer_rdata, answer.counter_bad ? BUS_BAD_ADDR : BUS_OK, 1'b0};
       done       = 1'b1;
     end
 
@@ -176,11 +209,14 @@ module table_port
   // falls in the cycle after its acknowledge. The targets load the fields every cycle and read
   // only their own copy, which therefore holds the new request by the time its request rises.
   // The next value is taken from the acknowledges directly rather than from ctrl_next, which
-  // keeps the reply multiplexer off this path.
+  // keeps the reply multiplexer off this path. The registered acknowledge holds the request
+  // low in the cycle of done, while busy is still set.
   logic [3:0] target_next;
 
   assign target_next = {to_gain, to_history, to_spy, to_counters}
-                     & (ctrl.busy ? ~{gain_ack, history_ack, spy_ack, counter_ack} : {4{ctrl.captured}});
+                     & (ctrl.busy ? ~({gain_ack, history_ack, spy_ack, counter_ack}
+                                      | {answer.gain_ack, answer.history_ack, answer.spy_ack, answer.counter_ack})
+                                  : {4{ctrl.captured}});
 
   tmr_reg #(.W(4)) target_reg (
     .clk(clk), .rst(rst), .en(1'b1), .d(target_next),
@@ -198,5 +234,5 @@ module table_port
   assign tack_status    = reply.status;
   assign tack_corrected = reply.corrected;
   assign mismatch       = ctrl_mismatch || reply_mismatch || toggle_mismatch || request_mismatch
-                       || target_mismatch;
+                       || target_mismatch || answer_mismatch;
 endmodule
