@@ -117,8 +117,24 @@ module cand_engine
   logic [1:0][6:0]  core_cells, ring_cells;
   logic             sat;
 
-  assign add_core = |(at[10:4] & in_core);
-  assign add_ring = |(at[10:4] & in_ring);
+  // The enables are registered from the schedule a cycle ahead, so the compare with the
+  // configuration, which synthesis shares between the engines, ends at a register of each
+  // engine instead of at the load enables of its sums. The enables therefore take core_d2 and
+  // iso_d2 of the cycle before each add, which the check below holds to the cycle of the add.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {add_core, add_ring} <= '0;
+    else     {add_core, add_ring} <= {|(at[9:3] & in_core), |(at[9:3] & in_ring)};
+
+`ifndef SYNTHESIS
+  logic [3:0] core_d2_seen, iso_d2_seen;
+
+  always @(posedge clk) begin
+    core_d2_seen <= core_d2;
+    iso_d2_seen  <= iso_d2;
+    if (|at[10:4] && (core_d2 != core_d2_seen || iso_d2 != iso_d2_seen))
+      $error("cand_engine %0d: core_d2 or iso_d2 changed in the cycle before an add", INDEX);
+  end
+`endif
 
   // The front end's sums of step k arrive in cycle k + 3 of this engine's own
   // schedule, and those of the other engine's seeds eight cycles apart.
