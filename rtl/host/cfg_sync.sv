@@ -443,16 +443,8 @@ module cfg_sync
           copy_b <= ~{^transfer.data[FW-1:0], transfer.data[FW-1:0]};
         end
 
-      // The parity verdicts are registered, so the word multiplexers see the copies and two flags
-      // rather than a parity tree behind a long wire from the copies. A written copy is good by
-      // construction, so the flags are set with the write and a swap in the next clock takes the
-      // new word. An upset in a copy is therefore seen one clock late, and a swap in that clock
-      // takes the upset copy. A flip of one flag alone only moves the choice to the other good
-      // copy and is counted as a staging upset.
-      always_ff @(posedge clk_proc or posedge rst_proc)
-        if (rst_proc)              {good_a, good_b} <= 2'b11;
-        else if (stage_write[k])   {good_a, good_b} <= 2'b11;
-        else                       {good_a, good_b} <= {!(^copy_a), !(^(~copy_b))};
+      assign good_a          = !(^copy_a);
+      assign good_b          = !(^(~copy_b));
       assign staged          = good_a ? copy_a[FW-1:0] : ~copy_b[FW-1:0];
       assign stage_bad[k]    = !good_a && !good_b;
       assign stage_single[k] = good_a != good_b;
