@@ -94,9 +94,9 @@ module gain_tables
   assign early_now_next = step_one_next || step_two;
   assign read_idx_next  = step_one_next ? {rd_idx_next[5:3], 3'd1} : step_two ? after_two : 6'd0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) {step_two, after_two} <= '0;
-    else     {step_two, after_two} <= {rd_issue_next && rd_idx_next[2:0] != 3'd0, after(rd_idx_next)};
+  // No reset, because the reader's issue runs through a proc reset and these must equal it in
+  // the first cycle after the release.
+  always_ff @(posedge clk) {step_two, after_two} <= {rd_issue_next && rd_idx_next[2:0] != 3'd0, after(rd_idx_next)};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) {early_now, read_idx} <= '0;
@@ -122,9 +122,16 @@ module gain_tables
   // Idle reads stop while a host or scrub request waits, so every table
   // holds the same index. An index that was not read ahead is flagged rather
   // than given a wrong gain.
-  logic read_now;
+  // The request is registered first, because it comes from the port's voter across the die and
+  // reaches every write enable and address select. Each access therefore starts a cycle later,
+  // and CLOSE waits out the cycle in which the registered request is still high after ACK.
+  logic read_now, req_seen, req_mismatch;
 
-  assign read_now = early_now || !mt_req;
+  tmr_reg #(.W(1)) req_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(mt_req), .q(req_seen), .mismatch(req_mismatch)
+  );
+
+  assign read_now = early_now || !req_seen;
 
   always_ff @(posedge clk)
     if (read_now) held_idx <= read_idx;
@@ -140,7 +147,7 @@ module gain_tables
   // to one table, so one sequencer, one check and one encoder serve all 16.
   // Maintenance takes only cycles with no datapath read, so no EBR cycle
   // ever holds a read and a write of the same word.
-  typedef enum logic [2:0] {IDLE, WAIT, PICK, CHECK, DECIDE, WRITE_BACK, ACK} state_t;
+  typedef enum logic [2:0] {IDLE, WAIT, PICK, CHECK, DECIDE, WRITE_BACK, ACK, CLOSE} state_t;
 
   typedef struct packed {
     state_t      state;
@@ -157,7 +164,7 @@ module gain_tables
   logic        check_corr, check_uncorr;
 
   assign free      = !read_now;
-  assign mt_start  = seq.state == IDLE && mt_req && free;
+  assign mt_start  = seq.state == IDLE && req_seen && free;
   assign mt_wr_now = mt_start && request.write;
   assign wb_now    = seq.state == WRITE_BACK && free;
 
@@ -197,6 +204,8 @@ module gain_tables
       end
       WRITE_BACK:
         if (free) seq_next.state = ACK;
+      ACK:
+        seq_next.state = CLOSE;
       default:
         seq_next.state = IDLE;
     endcase
@@ -288,5 +297,5 @@ module gain_tables
   always_ff @(posedge clk) code_pick <= code_held[pick_sel];
 
   assign gain_uncorr = word_uncorr | {N_LANES{bad_2}};
-  assign mismatch    = seq_mismatch || request_mismatch;
+  assign mismatch    = seq_mismatch || request_mismatch || req_mismatch;
 endmodule
