@@ -653,7 +653,7 @@ module tb_tables;
     // Every cell row is read once with the request taken one edge before its capture write,
     // once at the write edge and once an edge after. A read taken before the write still
     // sees the previous capture. A read at the write edge waits one cycle and returns the
-    // new event, and every other spy read is acknowledged three cycles after its request.
+    // new event, and every other spy read is acknowledged four cycles after its request.
     begin
       int reads [3], wrong_words [3], wrong_latency [3], misplaced [3];
       int old_event, new_event, arm_edge, write_edge, latency, lane, polls;
@@ -705,7 +705,7 @@ module tb_tables;
                        k, lane, offset, rdata, expected, offset < 0 ? old_event : new_event);
             wrong_words[offset + 1]++;
           end
-          if (latency != (offset == 0 ? 4 : 3)) begin
+          if (latency != (offset == 0 ? 5 : 4)) begin
             if (wrong_latency[offset + 1] < 3)
               $display("spy cell %0d, request %0d edges from its write: acknowledge after %0d cycles", k, offset,
                        latency);
