@@ -8,7 +8,7 @@ UNIT   = $(RTL)/proc/engine_front.sv $(RTL)/proc/cand_engine.sv $(RTL)/proc/engi
 # which cuts the build of tb_engine from about five minutes to one.
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
-TESTS  := lint lint_tb_engine engine spacing split trace_smoke trace_rules
+TESTS  := lint lint_tb_engine engine spacing split d2_change trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
 ARRAY  := edges saturation ratios cuts pileup d2 density density_mid counts back_to_back random
@@ -17,7 +17,7 @@ TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trac
 # The seed settings at the engine inputs against a same-cycle reference.
 TESTS  += lint_tb_info info info_late
 
-.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split seed_lead info info_late selftest mutants array_mutants timing FORCE
+.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split d2_change seed_lead info info_late selftest mutants array_mutants timing FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -58,6 +58,12 @@ split: $(BUILD)/engine/tb
 	! $(BUILD)/engine/tb +split_event=2 +verilator+error+limit+20 > $(BUILD)/split_run.log 2>&1
 	grep "cand_engine 5: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
 	grep "engine_front 1: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
+	@echo "RESULT PASS"
+
+# The engines' registered add enables must stop a run whose core_d2 changes during the adds.
+d2_change: $(BUILD)/engine/tb
+	! $(BUILD)/engine/tb +d2_event=2 +verilator+error+limit+20 > $(BUILD)/d2_change_run.log 2>&1
+	grep "core_d2 or iso_d2 changed in the cycle before an add" $(BUILD)/d2_change_run.log
 	@echo "RESULT PASS"
 
 # The model's trace of a committed case, run on a copy outside the tree.

@@ -400,6 +400,7 @@ module tb_engine;
   int latency_limit = 72;                        // win_start one cycle early on alternate events
   int crowd_event = -1;
   int split_event = -1;
+  int d2_event = -1;
 
   always @(posedge clk) begin
     cycle++;
@@ -418,6 +419,7 @@ module tb_engine;
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("crowd_event=%d", crowd_event));
     void'($value$plusargs("split_event=%d", split_event));
+    void'($value$plusargs("d2_event=%d", d2_event));
     for (int n = 0; n < (from_trace ? vector_events : EVENTS); n++) begin
       @(posedge clk);
       if (from_trace) trace_event();
@@ -450,6 +452,8 @@ module tb_engine;
           drive_window(s, part);
           @(posedge clk);
         end
+        // With +d2_event=N, core_d2 changes after seed 5 of event N, inside the adds of seeds 1 to 4.
+        if (n == d2_event && slot == 5) cfg.core_d2 = cfg.core_d2 + 4'd1;
       end
       win_start = 1'b0;
       win_valid = 1'b0;
