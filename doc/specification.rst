@@ -714,7 +714,7 @@ Engines and outputs
 ~~~~~~~~~~~~~~~~~~~
 
 - Eight engines and four front ends share the window stream. Both window ports are broadcast to the four front ends only. Front end f captures the part-0 and part-1 words of every seed whose win_seed[1:0] is f: 25 EM2 words, 25 EM1 words, 15 HAD words, 10 PS words and 10 EM3 words (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array keeps the seed list from win_start. In the part-0 cycle of each seed it registers the seed's place and its region's densities, calib and cut values, and the owning engine keeps them from the part-1 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. The seed of each window is fetched two cycles ahead, because two cycles after a window comes the same part of the next seed. The index (win_seed + 1) is registered in the first of these cycles and the seed's place in the second, so the grid's window strobes reach only registers of the array, and the region selects of the densities, calib and cut values start from the place register. Two cycles after seed 15 or an idle cycle the window is idle or seed 0 of a new list. The array loads that list at win_start, which comes with the first window, so seed 0's place is taken from win_seeds two cycles before its part-0 window and one cycle before its part-1 window. The array therefore needs win_seeds to hold the new list from two cycles before the first window, and a simulation check stops a run in which it changes in those two cycles or in the cycle of that window. Only the place moves ahead, so the densities are still sampled in the part-0 cycle. Event N's windows start after st_valid of event N (phase 2 of the next period) and its last result leaves at about phase 70, well before st_valid of event N + 1, so the densities never change while a seed is in an engine. The settings register keeps the list and region multiplexers off the paths into the eight engines. Every engine and front end registers its part-1 strobe from the part-0 window of its seed, which the part-1 window always follows in the next cycle, so the load enables of the seed state and of the part-1 captures start at a register of the unit and not at the grid. A simulation check in each of them stops a run in which the part-1 window is not in the cycle after the part-0 window. An engine gets its next seed 16 cycles later, so every register that holds a seed's value for longer than 16 cycles is copied to a second register 15 cycles after the part-1 window (the handover).
-- The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The saturation flag is set by the 4095 flag of a core step.
+- The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The compare is made in the cycle before each add and registered into the engine's two add enables, so core_d2 and iso_d2 must not change in the cycle before an add. A simulation check in every engine stops the run when either field changes in cycles 4 to 10 of its schedule. The saturation flag is set by the 4095 flag of a core step.
 - A front end holds a seed's captured words only for its walk. Seed s has its part-0 window in cycle 2s and its part-1 window in cycle 2s + 1 after win_start, and its seven steps read the captured words in cycles 2s + 2 to 2s + 8. The front end's next seed, s + 4, has its part-0 window in cycle 2s + 8, and those words are written at the end of that cycle, after step 7 of seed s has read the old ones. Its part-1 words, flags and η0 follow at the end of cycle 2s + 9. Across events the same holds, because all 32 read cycles always run and the next win_start comes at least 32 cycles after the last one, so seed 0 of the next event arrives no earlier than step 7 of seed 12. The step sums of seeds s and s + 4 reach the engines eight cycles apart, in cycles 4 to 10 of each seed's own schedule, so the two engines of a front end never accumulate in the same cycle. A simulation check in every front end stops the run when a window for it arrives in a cycle of steps 1 to 6 of its previous seed. It is left out of synthesis.
 - The back end runs one step per cycle. The four pileup products ρ_g · n use one MULT18X18D each, followed by the clipped subtractions and the core and ring sums. The calibration uses one MULT18X18D for core[17:0] · calib and adds calib · 2^18 in fabric when core[18] is set (core is below 2^19). Both ratios use a single MULT18X18D in alternate cycles. For quotient bit k from 7 down to 0, the trial t = q | 2^k is kept when t · core ≤ 256 · num, with t · core[17:0] from the multiplier and the core[18] term subtracted from 256 · num in the same cycle. The difference is formed in the trial cycle and registered beside the product, so the compare in the next cycle never sees the operands of the engine's next seed. Each seed's first trial starts from q = 0. This search gives min(255, floor(256 · num / core)) without a separate saturation check, and it gives 255 for core = 0, which is the iso rule. For emf, core = 0 would keep every trial, so a registered core-is-zero flag makes every emf trial fail and emf is 0. The trials of the two ratios take 16 cycles, exactly the spacing of an engine's two seeds.
 - Every engine has the same fixed schedule, counted from its part-1 window cycle (cycle 0 below), and the array registers the OR of the eight result streams. The result of seed s is therefore on res_valid in cycle 2s + 34 after win_start, in seed order two cycles apart with no arbitration. Seed 15 comes out in cycle 64, inside the 72 cycles that the latency budget gives. The schedule is a shift register of the part-1 strobe, not a counter, and every engine register is rewritten for each seed, so a datapath upset in an engine spoils at most the seeds of the event in flight. The formatter counts results from win_start, so a stray result cannot shift later events. A proc reset clears the schedules of the engines and the walks of the front ends and drops the seeds in flight, and the outputs send no-data until the next alignment.
@@ -757,10 +757,10 @@ Pileup and tables
 - The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
 - After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
 - Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
-- The gain tables decide each cycle's datapath read one cycle ahead. Cell k + 1 is read in the cycle of issue k when k is a multiple of 8, which rd_issue_next announces, and in the cycle after issue k otherwise, which rd_issue gives. Each of the 16 blocks keeps that read address and a read flag in registers of its own, and its address pins take them or the voted maintenance address through one LUT, which mt_req selects. The maintenance copy holds the address already split into block and word. A simulation check stops the run when the read decided ahead differs from the one that rd_issue gives.
-- The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and the decode and the targets' own copies read the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
-- The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. The scrub results reach the processing counters from a register, one cycle after the acknowledge.
-- The spy acknowledges an access three cycles after its request, or later while a capture write of the same cell holds it off, because the cell buffer output passes a register after a 4-to-1 lane select and the chosen word a second one. A history arbiter starts an access in the cycle after its request at the earliest, once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request.
+- The gain tables decide each cycle's datapath read one cycle ahead. Cell k + 1 is read in the cycle of issue k when k is a multiple of 8, which rd_issue_next announces, and in the cycle after issue k otherwise, which rd_issue gives. Each of the 16 blocks keeps that read address and a read flag in registers of its own, and its address pins take them or the voted maintenance address through one LUT, which mt_req selects. The maintenance copy holds the address already split into block and word. A simulation check stops the run when the read decided ahead differs from the one that rd_issue gives. The write code of the blocks is encoded a cycle ahead into a plain register, from the held mt_wdata for a host write and from the corrected word for a write-back, so the 16 write ports see only that register.
+- The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and the decode and the targets' own copies read the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access, and so does the reply stage below. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
+- The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. The port registers every acknowledge with its flags in a triplicated register and the reply data of the addressed target in a plain one, and forms the reply, the acknowledge toggle and the scrub results from these a cycle later. The target's request still falls in the cycle after its acknowledge, and the registered acknowledge keeps it low while the reply is formed. The scrub results reach the processing counters from a register, two cycles after the acknowledge.
+- The spy acknowledges an access four cycles after its request, or later while a capture write of the same cell holds it off, because the cell buffer output passes a register after a 4-to-1 lane select, each kind of word (cell, seed, result, density and the three status words) is chosen and registered beside its capture, and the kind is chosen into the reply register. The captures are sampled in the same cycle as with one stage less, so a read during a capture returns the same word. A history arbiter starts an access in the cycle after its request at the earliest, once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request.
 
 Configuration changes
 ---------------------
