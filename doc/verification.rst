@@ -39,8 +39,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
    * - ``tb/unit/engine``
-     - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference, the registered part-1 strobes
-     - 27 passed, 0 failed (self-check, spacing, split windows, list lead and late density included), runs/23
+     - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference, the registered part-1 strobes, the check of core_d2 and iso_d2 during the adds
+     - 28 passed, 0 failed (self-check, spacing, split windows, a core_d2 change during the adds, list lead and late density included), runs/29
    * - ``tb/unit/output``
      - formatter slots, late results, transmitter bit delay
      - run on 53877e3 in ``make unit``, 12 passed, 0 failed
@@ -49,7 +49,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - run on 53877e3 in ``make unit``, 53 and 5,786 checks passed, 0 failed
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order
-     - 1,658 passed, 0 failed, spy reads at and around the capture write of their row included, CI run of 047f670
+     - 1,658 passed, 0 failed, spy reads at and around the capture write of their row included, runs/29
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
      - run on 53877e3 in ``make unit``, 145 passed, 0 failed
