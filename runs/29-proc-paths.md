@@ -2,9 +2,9 @@
 
 On the seed 1 and 2 placements of c50af0a, clk_proc is estimated at 70.77 and 69.57 MHz against 90 MHz. Apart from reset releases, the longest clk_proc paths ran through the maintenance bus (spy reply, gain table write data and write enable, table port reply), the gain tables' kept read addresses, the engines' accumulation enables, an engine's pileup multiplier and the configuration shadow. We read each one in the placed netlist and the RTL, changed the four units where the cause could be removed without moving an event cycle, and placed the whole design again on the same two seeds.
 
-Every targeted path became shorter on both seeds, most of them by 3 to 11 ns, but the whole-design estimate fell to 55.85 and 64.08 MHz. The new worst paths are the configuration copy's triplicated registers, the engines' ratio results and the deskew reader, none of which changed here, and the spy's hold-off decision, which did get longer because of the spy change (see Results).
+The spy reply, the gain write data, the gain read addresses and the engines' add enables became shorter on both seeds (by 2.8 to 11.4 ns on seed 1). The port's reply registers and the gain write enables did not, because what is left of those paths lies inside the two units. The whole-design estimate fell to 55.85 and 64.08 MHz. The new worst paths are the configuration copy's triplicated registers, the engines' ratio results and the deskew reader, none of which changed here, and the spy's hold-off decision, which did get longer because of the spy change (see Results).
 
-The placements of c50af0a were made with the committed options and read with `flow/placed_paths.py`:
+The placements of c50af0a were made before this work with the committed options (not repeated here), and every placement was read with `flow/placed_paths.py`:
 
 ```
 python3 flow/placed_paths.py <placed.json> --clock '$glbnet$clk_proc' --paths 40
@@ -178,13 +178,18 @@ Every unit keeps at least 12 % above its target. gain_tables and engine_array ro
 | `make -C tb/unit/tables JOBS=1` | 1,658 passed, 0 failed (arbiter 28, tables 1,630) |
 | `make -C tb/unit/config` (Verilator at `-j 1`) | 52 passed, 0 failed, cfg_sync as on c50af0a |
 | `make -C tb/unit/config` with the registered parity verdicts of 64c8ad7 | 49 passed, 3 failed (upsets in the swap clocks, plan upsets) |
-| top-level shards, below | SHARDS_RESULT |
+| top-level shards, below, `tb/top/summary.sh` over the four logs | 42 passed, 0 failed |
 
 The tables bench failed twice on the way, and both failures were fixed: the spy latency check expected the old three cycles (48 of 48 reads at each offset, now four and five cycles), and the gain tables' check of the read decided ahead fired after a proc reset while the step-two registers had an asynchronous reset. The top-level model was built with `make -C tb/top build JOBS=1` (976 s), and the four shards of `make -C tb/top ci` ran one after another from `build/tb_top` with the arguments of that target:
 
 | Shard | Arguments | Result | Wall time |
 |---|---|---|---|
-SHARD_ROWS
+| 1 | `+test=ci +only=spy,lane_counters,host_traffic,reset_eth +clkdivf_phase=0 +seed=1` | 11 passed, 0 failed | 533 s |
+| 2 | `+test=ci +only=reset_ctrl +clkdivf_phase=0 +seed=1` | 8 passed, 0 failed | 590 s |
+| 3 | `+test=ci +only=reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change +clkdivf_phase=0 +seed=1` | 14 passed, 0 failed | 559 s |
+| clock loss | `+test=clockloss +only=lane_counters,clock_loss,lane_late_join +clkdivf_phase=1 +seed=2` | 9 passed, 0 failed | 559 s |
+
+The three main shards also took `+change_case` and `+spy` as in the target. Every shard gave a latency of 1,200.7800 to 1,200.7806 bit periods on both sides, as before, and no simulation check fired in any of them.
 
 ## Not run
 
