@@ -757,7 +757,7 @@ Pileup and tables
 - The history write pointer of each region survives a proc reset, because it belongs to the history. A host access to entry 15 returns a bad address, and only the scrubber reaches it.
 - After a proc reset the medians are recomputed from the kept history, and the densities are zero until the first st_valid.
 - Maintenance (host and scrub) uses only cycles in which the datapath uses neither port of the block. A scrub writes back only a corrected word and leaves an uncorrectable word in place.
-- The gain tables decide each cycle's datapath read one cycle ahead. Cell k + 1 is read in the cycle of issue k when k is a multiple of 8, which rd_issue_next announces, and in the cycle after issue k otherwise, which rd_issue gives. Each of the 16 blocks keeps that read address and a read flag in registers of its own, and its address pins take them or the voted maintenance address through one LUT, which mt_req selects. The maintenance copy holds the address already split into block and word. A simulation check stops the run when the read decided ahead differs from the one that rd_issue gives. The gain tables register mt_req in a triplicated copy and start an access from that copy, a cycle after the request rises, so the port's voter reaches only that register and not the write enables and address selects of the 16 blocks. After the acknowledge the sequencer waits one more cycle, in which the copy still holds the old request. The write code of the blocks is encoded a cycle ahead into a plain register, from the held mt_wdata for a host write and from the corrected word for a write-back, so the 16 write ports see only that register.
+- The gain tables decide each cycle's datapath read one cycle ahead. Cell k + 1 is read in the cycle of issue k when k is a multiple of 8, which rd_issue_next announces, and in the cycle after issue k otherwise, which rd_issue gives. Each of the 16 blocks keeps that read address and a read flag in registers of its own, and its address pins take them or the voted maintenance address through one LUT, which the gain tables' registered copy of mt_req selects. The maintenance copy holds the address already split into block and word. A simulation check stops the run when the read decided ahead differs from the one that rd_issue gives. The gain tables register mt_req in a triplicated copy and start an access from that copy, a cycle after the request rises, so the port's voter reaches only that register and not the write enables and address selects of the 16 blocks. After the acknowledge the sequencer waits one more cycle, in which the copy still holds the old request. The write code of the blocks is encoded a cycle ahead into a plain register, from the held mt_wdata for a host write and from the corrected word for a write-back, so the 16 write ports see only that register.
 - The table port loads the request fields into a triplicated capture register in the cycle after its synchronizer shows a new toggle, and the decode and the targets' own copies read the capture. The control side changes the fields only together with the toggle, so they have been stable for at least two clk_proc cycles when they are loaded, and the routed delay from clk_ctrl into the capture must stay within one clk_proc period. The capture adds one clk_proc cycle to every table access, and so does the reply stage below. Note that the fields still pass the load multiplexer of the three copies, one LUT, which selects the voted value outside a capture.
 - The port raises a target's request from a triplicated register, in the second cycle after the capture, and holds the fields on mt_write, mt_scrub, mt_addr and mt_wdata from the cycle after the capture until the acknowledge. Every target (gain tables, the four history arbiters, spy and processing counters) loads the fields into a triplicated register of its own every cycle and reads only that copy, which therefore holds the new request when its request rises. Every reply leaves its target from a register in the cycle of its acknowledge. The history replies then pass the pileup's table multiplexer, which mt_addr selects, so that one path still runs from the port through the pileup and back in a single cycle. The port registers every acknowledge with its flags in a triplicated register and the reply data of the addressed target in a plain one, and forms the reply, the acknowledge toggle and the scrub results from these a cycle later. The target's request still falls in the cycle after its acknowledge, and the registered acknowledge keeps it low while the reply is formed. The scrub results reach the processing counters from a register, two cycles after the acknowledge.
 - The spy acknowledges an access four cycles after its request, or later while a capture write of the same cell holds it off, because the cell buffer output passes a register after a 4-to-1 lane select, each kind of word (cell, seed, result, density and the three status words) is chosen and registered beside its capture, and the kind is chosen into the reply register. The captures are sampled in the same cycle as with one stage less, so a read during a capture returns the same word. A history arbiter starts an access in the cycle after its request at the earliest, once its copy holds the request, which keeps it correct for a driver that changes the fields together with the request.
