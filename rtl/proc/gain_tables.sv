@@ -50,14 +50,13 @@ module gain_tables
     logic        scrub;
     logic [3:0]  table_sel;
     logic [6:0]  local_word;
-    logic [11:0] wdata;
   } request_t;
 
   request_t request;
   logic     request_mismatch, seq_mismatch;
 
   tmr_reg #(.W($bits(request_t))) request_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, split(mt_addr[10:5]), mt_addr[4:0], mt_wdata}),
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_scrub, split(mt_addr[10:5]), mt_addr[4:0]}),
     .q(request), .mismatch(request_mismatch)
   );
 
@@ -82,16 +81,22 @@ module gain_tables
   // for a step of one and from this cycle's issue for a step of two, so rd_issue
   // and rd_idx reach only registers, and every table takes its read address from
   // registers of its own beside its block.
+  // The step-two read is taken from registers of rd_issue_next and rd_idx_next, which equal
+  // rd_issue and rd_idx, and the step-one read needs no adder, because the cell after a multiple
+  // of 8 only sets bit 0. rd_idx_next therefore reaches the block addresses through LUTs alone.
   logic       early_now, issue_ok, bad_1, bad_2;
   logic [5:0] read_idx, held_idx;
   logic       step_one, step_two, step_one_next, early_now_next;
-  logic [5:0] read_idx_next;
+  logic [5:0] read_idx_next, after_two;
 
   assign step_one       = rd_issue && rd_idx[2:0] == 3'd0;
-  assign step_two       = rd_issue && !step_one;
   assign step_one_next  = rd_issue_next && rd_idx_next[2:0] == 3'd0;
   assign early_now_next = step_one_next || step_two;
-  assign read_idx_next  = step_one_next ? after(rd_idx_next) : step_two ? after(rd_idx) : 6'd0;
+  assign read_idx_next  = step_one_next ? {rd_idx_next[5:3], 3'd1} : step_two ? after_two : 6'd0;
+
+  // No reset, because the reader's issue runs through a proc reset and these must equal it in
+  // the first cycle after the release.
+  always_ff @(posedge clk) {step_two, after_two} <= {rd_issue_next && rd_idx_next[2:0] != 3'd0, after(rd_idx_next)};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) {early_now, read_idx} <= '0;
@@ -109,7 +114,7 @@ module gain_tables
       if (early_now != (step_one || step_two_seen)
           || read_idx != (step_one ? after(rd_idx) : step_two_seen ? after_seen : 6'd0))
         $error("gain_tables: read decided a cycle ahead differs from the read issue");
-      step_two_seen <= step_two;
+      step_two_seen <= rd_issue && !step_one;
       after_seen    <= after(rd_idx);
     end
 `endif
@@ -117,9 +122,16 @@ module gain_tables
   // Idle reads stop while a host or scrub request waits, so every table
   // holds the same index. An index that was not read ahead is flagged rather
   // than given a wrong gain.
-  logic read_now;
+  // The request is registered first, because it comes from the port's voter across the die and
+  // reaches every write enable and address select. Each access therefore starts a cycle later,
+  // and CLOSE waits out the cycle in which the registered request is still high after ACK.
+  logic read_now, req_seen, req_mismatch;
 
-  assign read_now = early_now || !mt_req;
+  tmr_reg #(.W(1)) req_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(mt_req), .q(req_seen), .mismatch(req_mismatch)
+  );
+
+  assign read_now = early_now || !req_seen;
 
   always_ff @(posedge clk)
     if (read_now) held_idx <= read_idx;
@@ -135,7 +147,7 @@ module gain_tables
   // to one table, so one sequencer, one check and one encoder serve all 16.
   // Maintenance takes only cycles with no datapath read, so no EBR cycle
   // ever holds a read and a write of the same word.
-  typedef enum logic [2:0] {IDLE, WAIT, PICK, CHECK, DECIDE, WRITE_BACK, ACK} state_t;
+  typedef enum logic [2:0] {IDLE, WAIT, PICK, CHECK, DECIDE, WRITE_BACK, ACK, CLOSE} state_t;
 
   typedef struct packed {
     state_t      state;
@@ -147,12 +159,12 @@ module gain_tables
   seq_t seq, seq_next;
   logic mt_start, mt_wr_now, wb_now, free;
 
-  logic [17:0] code_pick, wcode;
+  logic [17:0] code_pick, wcode, wcode_next;
   logic [11:0] check_data;
   logic        check_corr, check_uncorr;
 
   assign free      = !read_now;
-  assign mt_start  = seq.state == IDLE && mt_req && free;
+  assign mt_start  = seq.state == IDLE && req_seen && free;
   assign mt_wr_now = mt_start && request.write;
   assign wb_now    = seq.state == WRITE_BACK && free;
 
@@ -192,6 +204,8 @@ module gain_tables
       end
       WRITE_BACK:
         if (free) seq_next.state = ACK;
+      ACK:
+        seq_next.state = CLOSE;
       default:
         seq_next.state = IDLE;
     endcase
@@ -201,7 +215,18 @@ module gain_tables
     .clk(clk), .rst(rst), .en(1'b1), .d(seq_next), .q(seq), .mismatch(seq_mismatch)
   );
 
-  secded_enc #(.DW(12)) encoder (.data(seq.state == WRITE_BACK ? seq.data : request.wdata), .code(wcode));
+  // WRITE CODE
+  // The code is registered a cycle ahead, so the sixteen write ports see only a register. A host
+  // write takes the held field, which the port drives from the cycle before the request, and a
+  // write-back takes the corrected word from DECIDE on. The register is plain, because a flip in
+  // it writes at most one bad bit of a code that the decoders correct and the scrubber repairs.
+  logic [11:0] wcode_data;
+
+  assign wcode_data = seq.state == DECIDE ? check_data : seq.state == WRITE_BACK ? seq.data : mt_wdata;
+
+  secded_enc #(.DW(12)) encoder (.data(wcode_data), .code(wcode_next));
+
+  always_ff @(posedge clk) wcode <= wcode_next;
 
   assign mt_ack       = seq.state == ACK;
   assign mt_rdata     = seq.data;
@@ -272,5 +297,5 @@ module gain_tables
   always_ff @(posedge clk) code_pick <= code_held[pick_sel];
 
   assign gain_uncorr = word_uncorr | {N_LANES{bad_2}};
-  assign mismatch    = seq_mismatch || request_mismatch;
+  assign mismatch    = seq_mismatch || request_mismatch || req_mismatch;
 endmodule
