@@ -18,6 +18,11 @@ module seed_finder
   output logic [6:0]               sd_lost,
   output logic                     tmr_mismatch
 );
+  // RESET LEAF
+  logic reset;
+
+  reset_node leaf (.clk, .parent(rst), .rst(reset));
+
   localparam int SLOTS = N_LANES / 2;            // one slot per column pair
   localparam int ENTRY = 4 + 2 * SLOTS + 12 * SLOTS;
 
@@ -27,8 +32,8 @@ module seed_finder
   logic [3:0]               row_eta;
   logic [N_LANES-1:0][11:0] row;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) row_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) row_valid <= 1'b0;
     else     row_valid <= dv_valid && dv_idx <= 6'd16;
 
   always_ff @(posedge clk) begin
@@ -86,8 +91,8 @@ module seed_finder
   logic [SLOTS-1:0]        emit_slot, emit_odd;
   logic [SLOTS-1:0][11:0]  emit_energy;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) emit_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) emit_valid <= 1'b0;
     else     emit_valid <= row_valid && !row_top;
 
   always_ff @(posedge clk) begin
@@ -123,8 +128,8 @@ module seed_finder
 
   logic [3:0] mismatch;
 
-  tmr_reg #(.W(5)) write_ptr_reg (.clk, .rst, .en(1'b1), .d(write_next), .q(write_ptr), .mismatch(mismatch[0]));
-  tmr_reg #(.W(5)) read_ptr_reg  (.clk, .rst, .en(1'b1), .d(read_next),  .q(read_ptr),  .mismatch(mismatch[1]));
+  tmr_reg #(.W(5)) write_ptr_reg (.clk, .rst(reset), .en(1'b1), .d(write_next), .q(write_ptr), .mismatch(mismatch[0]));
+  tmr_reg #(.W(5)) read_ptr_reg  (.clk, .rst(reset), .en(1'b1), .d(read_next),  .q(read_ptr),  .mismatch(mismatch[1]));
 
   // EXTRACTION
   // Two rows are open at once so that two peaks leave every cycle even across row ends.
@@ -195,8 +200,8 @@ module seed_finder
   logic [2*SLOTS-1:0][11:0]  snap_energy;
   logic [3:0]                snap_eta0, snap_eta1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) pick_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) pick_valid <= 1'b0;
     else     pick_valid <= has1 || mask1 != '0;
 
   always_ff @(posedge clk) begin
@@ -227,8 +232,8 @@ module seed_finder
   seed_t pair_x, pair_y;
   logic  pair_valid;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) pair_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) pair_valid <= 1'b0;
     else     pair_valid <= pick_valid;
 
   always_ff @(posedge clk) begin
@@ -242,8 +247,8 @@ module seed_finder
   seed_t sorted_first, sorted_second;
   logic  sorted_valid;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) sorted_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) sorted_valid <= 1'b0;
     else     sorted_valid <= pair_valid;
 
   always_ff @(posedge clk) begin
@@ -267,7 +272,7 @@ module seed_finder
   assign count_next = event_start ? 8'd0
                     : peak_count + 8'(sorted_valid && sorted_first.valid) + 8'(sorted_valid && sorted_second.valid);
 
-  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst, .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
+  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst(reset), .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
 
   // INSERTION LIST
   // Candidates arrive in scan order, so an equal entry already listed stays ahead.
@@ -301,10 +306,10 @@ module seed_finder
                   && !pick_valid && !pair_valid && !sorted_valid;
   assign done_next = event_start ? 1'b0 : (emit_valid && emit_last) ? 1'b1 : finish ? 1'b0 : rows_done;
 
-  tmr_reg #(.W(1)) rows_done_reg (.clk, .rst, .en(1'b1), .d(done_next), .q(rows_done), .mismatch(mismatch[3]));
+  tmr_reg #(.W(1)) rows_done_reg (.clk, .rst(reset), .en(1'b1), .d(done_next), .q(rows_done), .mismatch(mismatch[3]));
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) sd_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) sd_valid <= 1'b0;
     else     sd_valid <= finish && !event_start;
 
   // The list and count are copied every cycle and are valid with sd_valid
@@ -315,7 +320,7 @@ module seed_finder
     sd_lost <= peak_count > 8'd16 ? 7'(peak_count - 8'd16) : 7'd0;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) tmr_mismatch <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) tmr_mismatch <= 1'b0;
     else     tmr_mismatch <= |mismatch;
 endmodule
