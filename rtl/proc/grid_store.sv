@@ -71,7 +71,7 @@ module grid_store
 
   always_ff @(posedge clk or posedge reset)
     if (reset) in_valid <= 1'b0;
-    else     in_valid <= dv_valid || filler_write;
+    else       in_valid <= dv_valid || filler_write;
 
   always_ff @(posedge clk) begin
     in_buffer  <= dv_first ? ~write_buffer : write_buffer;
@@ -89,7 +89,7 @@ module grid_store
 
   always_ff @(posedge clk or posedge reset)
     if (reset) rotate_valid <= '0;
-    else     rotate_valid <= {rotate_valid[0], in_valid};
+    else       rotate_valid <= {rotate_valid[0], in_valid};
 
   always_ff @(posedge clk) begin
     rotate_buffer  <= {rotate_buffer[0], in_buffer};
@@ -108,7 +108,7 @@ module grid_store
 
   always_ff @(posedge clk or posedge reset)
     if (reset) write_valid <= 1'b0;
-    else     write_valid <= rotate_valid[1];
+    else       write_valid <= rotate_valid[1];
 
   always_ff @(posedge clk) begin
     write_data    <= code;
@@ -178,7 +178,7 @@ module grid_store
 
   always_ff @(posedge clk or posedge reset)
     if (reset) stage_valid <= '0;
-    else     stage_valid <= {stage_valid[4:1], read_valid};
+    else       stage_valid <= {stage_valid[4:1], read_valid};
 
   always_ff @(posedge clk) begin
     stage_start  <= {stage_start[4:1], read_start};
@@ -249,5 +249,5 @@ module grid_store
 
   always_ff @(posedge clk or posedge reset)
     if (reset) tmr_mismatch <= 1'b0;
-    else     tmr_mismatch <= buffer_mismatch | filler_mismatch | sequencer_mismatch;
+    else       tmr_mismatch <= buffer_mismatch | filler_mismatch | sequencer_mismatch;
 endmodule

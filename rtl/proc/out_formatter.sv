@@ -72,7 +72,7 @@ module out_formatter
   end
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)           out_aligned <= 1'b0;
+    if (reset)         out_aligned <= 1'b0;
     else if (st_valid) out_aligned <= st_aligned;
 
   // RESULTS
@@ -164,7 +164,7 @@ module out_formatter
 
     always_ff @(posedge clk or posedge reset)
       if (reset) {write_enable[k], word_valid} <= '0;
-      else     {write_enable[k], word_valid} <= {word_valid, seq.busy};
+      else       {write_enable[k], word_valid} <= {word_valid, seq.busy};
 
     always_ff @(posedge clk) begin
       word          <= word_value[k];

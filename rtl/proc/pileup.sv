@@ -313,7 +313,7 @@ module pileup
 
   always_ff @(posedge clk or posedge reset)
     if (reset) {mult_valid, mult_done} <= '0;
-    else     {mult_valid, mult_done} <= {mult_run, mult_valid};
+    else       {mult_valid, mult_done} <= {mult_run, mult_valid};
 
   always_ff @(posedge clk) begin
     mult_index      <= issue_index;
@@ -364,7 +364,7 @@ module pileup
 
   always_ff @(posedge clk or posedge reset)
     if (reset) quiet_seen <= 1'b0;
-    else     quiet_seen <= writing && (quiet_seen || quiet_mismatch);
+    else       quiet_seen <= writing && (quiet_seen || quiet_mismatch);
 
   // The copies of the quiet path differ until their next event, so a
   // difference is counted only in the write cycles of the pushes.

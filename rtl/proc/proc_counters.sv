@@ -56,7 +56,7 @@ module proc_counters (
   // from the mismatch flags of the domain reaches the pending counts.
   always_ff @(posedge clk or posedge reset)
     if (reset) increment <= '0;
-    else     increment <= {
+    else       increment <= {
       7'(tmr_mismatch || own_mismatch),
       7'(late_result[1]), 7'(late_result[0]),
       7'(bad_event), 7'(seed_overflow),
@@ -209,12 +209,12 @@ module proc_counters (
   // The compare of the copies is registered like the flags of the triplicated registers
   always_ff @(posedge clk or posedge reset)
     if (reset) copies_differ <= 1'b0;
-    else     copies_differ <= !schedule.initializing
-                           && (copy_held[0] != copy_held[1] || copy_held[1] != copy_held[2]);
+    else       copies_differ <= !schedule.initializing
+                             && (copy_held[0] != copy_held[1] || copy_held[1] != copy_held[2]);
 
   // READ
   always_ff @(posedge clk or posedge reset)
-    if (reset)                     mt_rdata <= '0;
+    if (reset)                   mt_rdata <= '0;
     else if (hit)                mt_rdata <= folded;
     else if (mt_req && bad)      mt_rdata <= '0;
 

@@ -34,7 +34,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) row_valid <= 1'b0;
-    else     row_valid <= dv_valid && dv_idx <= 6'd16;
+    else       row_valid <= dv_valid && dv_idx <= 6'd16;
 
   always_ff @(posedge clk) begin
     row_top <= dv_first || dv_idx == 6'd0;
@@ -93,7 +93,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) emit_valid <= 1'b0;
-    else     emit_valid <= row_valid && !row_top;
+    else       emit_valid <= row_valid && !row_top;
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
@@ -202,7 +202,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) pick_valid <= 1'b0;
-    else     pick_valid <= has1 || mask1 != '0;
+    else       pick_valid <= has1 || mask1 != '0;
 
   always_ff @(posedge clk) begin
     pick_x      <= has1 ? {{SLOTS{1'b0}}, first0} : {first1, {SLOTS{1'b0}}};
@@ -234,7 +234,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) pair_valid <= 1'b0;
-    else     pair_valid <= pick_valid;
+    else       pair_valid <= pick_valid;
 
   always_ff @(posedge clk) begin
     pair_x <= select(pick_x, snap_odd, snap_energy, snap_eta0, snap_eta1);
@@ -249,7 +249,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) sorted_valid <= 1'b0;
-    else     sorted_valid <= pair_valid;
+    else       sorted_valid <= pair_valid;
 
   always_ff @(posedge clk) begin
     seed_t x, y;
@@ -310,7 +310,7 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) sd_valid <= 1'b0;
-    else     sd_valid <= finish && !event_start;
+    else       sd_valid <= finish && !event_start;
 
   // The list and count are copied every cycle and are valid with sd_valid
   // only. An enable from finish fanned out to 359 flip-flops and set the
@@ -322,5 +322,5 @@ module seed_finder
 
   always_ff @(posedge clk or posedge reset)
     if (reset) tmr_mismatch <= 1'b0;
-    else     tmr_mismatch <= |mismatch;
+    else       tmr_mismatch <= |mismatch;
 endmodule
