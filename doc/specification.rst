@@ -437,7 +437,7 @@ No port accepts a transfer while the logic behind it is in reset. The host bridg
 
 The reset controller synchronizes each domain reset into its destination clock (``reset_sync``, three copies of two flip-flops and a voter), and the control, Ethernet and host-facing units take that reset. nextpnr times a reset release like any other path, and one release net from the controller reaches the far side of the die only with delays above the clock period. A synchronizer whose only connections are its request, a constant input and one large load net is also free to sit anywhere along that net, and the placer leaves it beside the clk_mon source (runs/24).
 
-The datapath units therefore release through trees. Each tree has a root stage (``reset_sync``) on the controller's clk_mon level (``reset_asserted``), so the wire from clk_mon carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period. Below the root, each node (``reset_node``) is three flip-flops and one voter. The flip-flops are set asynchronously by the parent's output and load 0, so a node is asserted with the request without a clock and released one clock after its parent. A node drives a few other nodes or a leaf of some tens to a hundred flip-flops, so its location changes the length of its output net and the placer puts it between its parent and its loads. A single upset in a node is outvoted and rewritten at the next clock, and during the reset the set holds every copy.
+The datapath units therefore release through trees. Each tree has a root stage (``reset_sync``) on the controller's clk_mon level (``reset_asserted``), so the wire from clk_mon carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period. Below the root, each node (``reset_node``) is three flip-flops and one voter. The flip-flops are set asynchronously by the parent's output and load 0, so a node is asserted with the request without a clock and released one clock after its parent. A node drives a few other nodes or a leaf of some tens to a hundred flip-flops, so its location changes the length of its output net. The reader's node is the exception and drives the whole deskew reader. A single upset in a node is outvoted and rewritten at the next clock, and during the reset the set holds every copy.
 
 - proc: the root feeds one node per unit in tau_core (deskew reader, engine array, decode array, seed finder, grid store, pileup, output formatter, processing counters). The decode array, seed finder, grid store and output formatter have one leaf each inside the unit. The pileup has a leaf for its control, one per history table and one per pair of density regions. The processing counters have a leaf for their control and two for the pending counts. The engine array's node feeds the stages of the engines and front ends.
 - lane, one side: the lane array's stage feeds a node for every four receivers along the die edge and a node for the reference select. The transmitters keep a stage of their own.
