@@ -111,8 +111,17 @@ A chain of two-pin hops has the same wire length wherever its middle nodes sit o
 | triplication check | `make tmr-check` | 295 protected registers, 6,122 bits, 18,366 flip-flops, 295 voters, 0 problems |
 | lane unit bench | `make -C tb/unit/lane JOBS=1` | 35,381 passed, 0 failed |
 | pileup unit bench | `make -C tb/unit/pileup JOBS=1` | 5,786 passed, 0 failed (3,812, 1,921 and 53 in its parts) |
-TESTS_MORE
+| grid unit bench (decode, seed finder, grid store) | `make -C tb/unit/grid` with `-j 1` | 6 passed, 0 failed |
+| output unit bench (formatter) | `make -C tb/unit/output` with `-j 1` | 17 passed, 0 failed |
+| top-level shards, one at a time | the four `ci` shards of tb/top with their own arguments, then `summary.sh` | 42 passed, 0 failed (14, 8, 11 and 9; 575, 625, 580 and 590 s) |
+
+The simulations, the triplication check and the placement ran on b6821f8. The commits after it realign `else` branches and change documents only (`git diff -w b6821f8 -- rtl` is empty), and the lint, grid and output runs were on the later sources. Every domain's reset test passed. The register file took its first access in clk_ctrl cycle 2, the receive MAC in rgmii_rxc cycle 2, and the table port took the first proc access in cycle 11, one cycle after it arrived in cycle 10 (cycles 9 and 10 in runs/24). After the proc reset the outputs realigned 31.1 µs after the command, after each lane reset 35.0 and 35.1 µs, as in runs/24, and the latency stayed 1,200.7800 to 1,200.7806 bit periods.
 
 ## Not run
 
-RESULTS_NOTRUN
+- Placement of seed 2 after the change (stopped in legalisation, see above), and any other seed. With one placement after, the clock figures do not show whether the tree changed the clocks at all.
+- Routing. No netlist of this change was routed, so there is no routed figure, hold result or crossing check.
+- The full `make lint`, the four-state run (`make four-state`), the flow tests, the engine, config, host, flash and mdio benches, the short upset draw and the planted faults. The four-state run is the check that the reference lane-index synchronizers without reset hold a known value at the first release after power-up. It was not run.
+- The lane bench's new DELAYF load figure (7) was not seen to fail with the old figure on the new RTL. The lane bench counted 35,381 checks against 35,447 in runs/24. The bench was not run on main before this change, so the difference is not explained here.
+- A placement constraint for the lane side stages and group nodes, or a `reset_node` in place of the receivers' own stage, both of which the lane result above calls for. lane_rx, deskew_reader and engine_array were outside this change.
+- The units that stay on the controller's rst_proc (gain tables, table port, spy, configuration copies and tick, transmitter-count edge detector, and host_block's proc logic) keep releases of 15.4 to 16.6 ns on seed 1.
