@@ -113,9 +113,10 @@ A chain of two-pin hops has the same wire length wherever its middle nodes sit o
 | pileup unit bench | `make -C tb/unit/pileup JOBS=1` | 5,786 passed, 0 failed (3,812, 1,921 and 53 in its parts) |
 | grid unit bench (decode, seed finder, grid store) | `make -C tb/unit/grid` with `-j 1` | 6 passed, 0 failed |
 | output unit bench (formatter) | `make -C tb/unit/output` with `-j 1` | 17 passed, 0 failed |
+| tables unit bench (pileup tables, counters) | `make -C tb/unit/tables JOBS=1` | 1,658 passed, 0 failed (arbiter 28, tables 1,630) |
 | top-level shards, one at a time | the four `ci` shards of tb/top with their own arguments, then `summary.sh` | 42 passed, 0 failed (14, 8, 11 and 9; 575, 625, 580 and 590 s) |
 
-The simulations, the triplication check and the placement ran on b6821f8. The commits after it realign `else` branches and change documents only (`git diff -w b6821f8 -- rtl` is empty), and the lint, grid and output runs were on the later sources. Every domain's reset test passed. The register file took its first access in clk_ctrl cycle 2, the receive MAC in rgmii_rxc cycle 2, and the table port took the first proc access in cycle 11, one cycle after it arrived in cycle 10 (cycles 9 and 10 in runs/24). After the proc reset the outputs realigned 31.1 µs after the command, after each lane reset 35.0 and 35.1 µs, as in runs/24, and the latency stayed 1,200.7800 to 1,200.7806 bit periods.
+The simulations, the triplication check and the placement ran on b6821f8. The commits after it realign `else` branches and change documents only (`git diff -w b6821f8 -- rtl` is empty), and the lint, grid, output and tables runs were on the later sources. Every domain's reset test passed. The register file took its first access in clk_ctrl cycle 2, the receive MAC in rgmii_rxc cycle 2, and the table port took the first proc access in cycle 11, one cycle after it arrived in cycle 10 (cycles 9 and 10 in runs/24). After the proc reset the outputs realigned 31.1 µs after the command, after each lane reset 35.0 and 35.1 µs, as in runs/24, and the latency stayed 1,200.7800 to 1,200.7806 bit periods.
 
 ## Not run
 
