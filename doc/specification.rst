@@ -435,48 +435,43 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 
 No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
 
-The reset controller synchronizes each domain reset into its destination clock (``reset_sync``, three copies of two flip-flops and a voter), and the control, Ethernet and host-facing units take that reset. nextpnr times a reset release like any other path, and one release net from the controller reaches the far side of the die only with delays above the clock period. A synchronizer whose only connections are its request, a constant input and one large load net is also free to sit anywhere along that net, and the placer leaves it beside the clk_mon source (runs/24).
-
-The datapath units therefore release through trees. Each tree has a root stage (``reset_sync``) on the controller's clk_mon level (``reset_asserted``), so the wire from clk_mon carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period. Below the root, each node (``reset_node``) is three flip-flops and one voter. The flip-flops are set asynchronously by the parent's output and load 0, so a node is asserted with the request without a clock and released one clock after its parent. A node drives a few other nodes or a leaf of some tens to a hundred flip-flops, so its location changes the length of its output net. The reader's node is the exception and drives the whole deskew reader. A single upset in a node is outvoted and rewritten at the next clock, and during the reset the set holds every copy.
-
-- proc: the root feeds one node per unit in tau_core (deskew reader, engine array, decode array, seed finder, grid store, pileup, output formatter, processing counters). The decode array, seed finder, grid store and output formatter have one leaf each inside the unit. The pileup has a leaf for its control, one per history table and one per pair of density regions. The processing counters have a leaf for their control and two for the pending counts. The engine array's node feeds the stages of the engines and front ends.
-- lane, one side: the lane array's stage feeds a node for every four receivers along the die edge and a node for the reference select. The transmitters keep a stage of their own.
-
-The gain tables, the table port, the spy, the configuration copies and the event tick of the core stay on the controller's proc reset, so that they leave reset in the same cycle as the configuration copy in the host block.
+The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. nextpnr times a reset release like any other path, and one release net from the controller reaches the far side of the die only with delays above the clock period. Units that spread over much of the die therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). The receivers, the engine front ends and the engines release once more through a stage of their own, fed by their unit's stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Release path
+     - Synchronizer
      - Released
-   * - lane array reference select, one side
-     - side stage, select node
-     - 1 lane clock after the domain reset
-   * - lane receiver
-     - side stage, group node, the receiver's own stage
-     - 3 lane clocks after the domain reset
+   * - lane array, one side
+     - one per side, from the clk_mon level
+     - with the domain reset
    * - transmitter, one side
-     - one stage per side
+     - one per side, from the clk_mon level
      - with the domain reset
    * - deskew reader
-     - proc root, reader node
-     - 1 clk_proc cycle after the domain reset
-   * - decode array, seed finder, grid store, pileup, output formatter, processing counters
-     - proc root, unit node, leaf
+     - one, from the clk_mon level
+     - with the domain reset
+   * - engine array
+     - one, from the clk_mon level
+     - with the domain reset
+   * - lane receiver
+     - one per lane, from its side's stage
+     - 2 lane clocks after the domain reset
+   * - engine front end
+     - one per front end, from the engine array's stage
      - 2 clk_proc cycles after the domain reset
-   * - engine front end, candidate engine
-     - proc root, engine array node, the engine's own stage
-     - 3 clk_proc cycles after the domain reset
+   * - candidate engine
+     - one per engine, from the engine array's stage
+     - 2 clk_proc cycles after the domain reset
 
-The cycles are counted from the release of the controller's domain reset, which resolves in the same clock as a root stage. Every synchronizer of one level resolves the falling edge on its own, so a root stage can leave reset one destination cycle before or after the controller's stage, and every unit below it moves with it. None of the units below a root takes a transfer from another unit in its first cycles. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no decode, seed, grid, pileup or window input and no engine window comes in the first cycles. A host table request waits for the release to pass two clk_ctrl synchronizer stages and a clk_ctrl cycle of the register file, and then crosses two clk_proc stages into the table port, so it reaches a pileup table or the counters at least 60 ns after the proc level falls. These units are out of reset at most 45 ns (four clk_proc cycles and the stage's resolution) after it. The receivers start from LOCKING and send no frame end before they lock, and a transmitter holds its line low for at least a frame after its release. The added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 7 lane clocks after the lane array's reset is released.
+Every synchronizer of one level resolves the falling edge on its own, so a unit with a synchronizer of its own can leave reset one destination cycle before or after the rest of its domain. None of these units takes a transfer from another unit in its first cycles. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first cycles. The receivers start from LOCKING and send no frame end before they lock, and a transmitter holds its line low for at least a frame after its release. The added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 6 lane clocks after the lane reset is released.
 
 A synchronizer of a level or toggle whose source lies outside the domain being reset has no reset when nothing reads it in the first cycles after the release. It keeps sampling through the reset, so after the release it shows the current level at once, where a reset synchronizer would show its reset value for two cycles.
 
 - The deskew reader's locked levels, frame-start toggles and reference frame counter, and its group select copies. WAIT ignores them, and toggle_last follows the toggles from the first cycle, so no stale edge reaches MEASURE. The reader can leave WAIT two cycles earlier than with reset synchronizers, so an alignment whose reference frame start falls into those two cycles is made one event earlier.
 - The two transmitter-count toggles in clk_proc. Their edge detector keeps its reset, so in the first cycle after the release it compares the toggle with 0, and a toggle left at 1 counts the held counts of one frame, as it did in the third cycle with a reset synchronizer.
 - Every synchronizer of the control register file. A host word reaches the register file no earlier than the second clk_ctrl cycle after the release, when a reset synchronizer has settled as well, and a scrub request comes no earlier than the scrub interval. The initialization stores each counter's current toggle level. The register that delays the locked level for the tap store keeps its reset, so no tap is stored while clk_ctrl is in reset.
-- The lane array's reference lane-index synchronizers in each lane clock. The reader sets the index as it leaves WAIT, a whole MEASURE and PRIME before it raises the reference valid, and changes it only while the valid is low. A lane reset leaves the reader running, so the index is stable through the release. Everything taken through the index is used only with the valid, which keeps its reset.
 
 Synchronizers of handshakes (the bridge request, the table request and the configuration copy's handshake) keep their reset, because their reset value is part of the handshake.
 
@@ -700,7 +695,7 @@ Lane receivers
 - An eye-search step lasts until it is found good or until the sixth frame wrap after the delay has settled, so a full search takes at most about 29,200 lane clocks (195 µs). The centre tap is 4·e − 2·n + 2 for the longest run of n good steps ending at step e, and a later run replaces the best one only when it is strictly longer. With no good step the old voted tap is kept.
 - A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs. It starts one lane clock after the frame that completes the fourth bad frame, and a lock loss always reloads.
 - A missing sync counts as a bad frame at that frame's word 1, a CRC failure at the next frame's word 1. A bad frame clears the tag-mismatch count.
-- The event toggles and the frame-start toggle are not reset by a lane reset, so a reset never shows as an event. The stored tap is read 5 clocks after the lane array's reset is released.
+- The event toggles and the frame-start toggle are not reset by a lane reset, so a reset never shows as an event. The stored tap is read 4 clocks after the lane reset is released.
 - A lane counts in an event only if its frame start lands within 12 processing cycles of the reference lane's arrival phase, so a lane more than about 155 ns late is flagged bad rather than read stale. This check runs every event, so a lane that locks late joins by itself.
 - The first event read after alignment is the second frame after the measured one, and the expected tag is the measured frame counter plus one.
 - The status word of slot (expected − 1) is written invalid at phase 1, between the reads of cells 1 and 2. While not aligned, port B writes every status word invalid in turn.

@@ -89,20 +89,6 @@ module lane_array
   assign side_clk = {clk_lane_r, clk_lane_l};
   assign side_rst = {rst_lane_r, rst_lane_l};
 
-  // RESET LEAVES
-  // Every four receivers along the die edge, and the reference select of each side,
-  // take the side's reset through a node of their own.
-  logic [7:0] group_rst;
-  logic [1:0] select_rst;
-
-  for (genvar g = 0; g < 8; g++) begin : g_group_leaf
-    reset_node leaf (.clk(side_clk[g / 4]), .parent(side_rst[g / 4]), .rst(group_rst[g]));
-  end
-
-  for (genvar side = 0; side < 2; side++) begin : g_select_leaf
-    reset_node leaf (.clk(side_clk[side]), .parent(side_rst[side]), .rst(select_rst[side]));
-  end
-
   // LANES
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
     localparam int SIDE = l / 16;
@@ -114,7 +100,7 @@ module lane_array
 
     lane_rx receiver (
       .clk                 (side_clk[SIDE]),
-      .rst                 (group_rst[l / 4]),
+      .rst                 (side_rst[SIDE]),
       .rx_word             (rx_word[l]),
       .dly_loadn           (dly_loadn[l]),
       .dly_move            (dly_move[l]),
@@ -213,22 +199,17 @@ module lane_array
     logic       valid_sync;
     logic [3:0] lane_sync;
 
-    // The lane index synchronizers have no reset. The reader sets the index as it leaves
-    // WAIT, a whole MEASURE and PRIME before it raises the valid, and changes it only
-    // while the valid is low. A lane reset leaves the reader running, so the index is
-    // stable through the release and is shown at once. The valid keeps its reset, and
-    // everything taken through the index is used only with the valid.
-    sync_bit valid_sync_bit (.clk(side_clk[side]), .rst(select_rst[side]), .d(ref_valid[side]), .q(valid_sync));
+    sync_bit valid_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_valid[side]), .q(valid_sync));
     for (genvar i = 0; i < 4; i++) begin : g_bit
-      sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(1'b0), .d(ref_lane[side][i]), .q(lane_sync[i]));
+      sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_lane[side][i]), .q(lane_sync[i]));
     end
 
     logic [3:0]      group_end;
     logic [3:0][1:0] group_slip;
     logic [3:0][3:0] group_frame;
 
-    always_ff @(posedge side_clk[side] or posedge select_rst[side])
-      if (select_rst[side]) begin
+    always_ff @(posedge side_clk[side] or posedge side_rst[side])
+      if (side_rst[side]) begin
         group_end   <= '0;
         group_slip  <= '0;
         group_frame <= '0;
@@ -245,8 +226,8 @@ module lane_array
     logic [1:0] bit_slip_q;
     logic [3:0] frame_q;
 
-    always_ff @(posedge side_clk[side] or posedge select_rst[side])
-      if (select_rst[side]) begin
+    always_ff @(posedge side_clk[side] or posedge side_rst[side])
+      if (side_rst[side]) begin
         valid_q     <= 1'b0;
         lane_q      <= '0;
         frame_end_q <= 1'b0;

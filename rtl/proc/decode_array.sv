@@ -19,11 +19,6 @@ module decode_array
   output logic [5:0]                     dv_idx,
   output logic [N_LANES-1:0][11:0]       dv_energy
 );
-  // RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   // Every lane carries its own copy of the strobes so that each unit stays
   // whole when timed alone. Lane 0's copy is used and synthesis removes the rest.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -33,7 +28,7 @@ module decode_array
 
   for (genvar k = 0; k < N_LANES; k++) begin : g_lane
     decode #(.LANE(k)) unit (
-      .clk, .rst(reset), .cfg,
+      .clk, .rst, .cfg,
       .cs_valid, .cs_first, .cs_idx,
       .cs_cell     (cs_cell[k]),
       .cs_uncorr   (cs_uncorr[k]),

@@ -28,16 +28,11 @@ module grid_store
   output logic [6:0]                    ecc_uncorrectable,
   output logic                          tmr_mismatch
 );
-  // RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   // WRITE BUFFER
   logic write_buffer, buffer_mismatch;
 
   tmr_reg #(.W(1)) write_buffer_reg (
-    .clk, .rst(reset), .en(dv_valid && dv_first), .d(~write_buffer), .q(write_buffer), .mismatch(buffer_mismatch)
+    .clk, .rst, .en(dv_valid && dv_first), .d(~write_buffer), .q(write_buffer), .mismatch(buffer_mismatch)
   );
 
   // FILLER WORDS
@@ -51,7 +46,7 @@ module grid_store
   assign filler_next  = dv_valid && dv_first ? 2'd3 : filler_write ? filler_count - 2'd1 : filler_count;
 
   tmr_reg #(.W(2)) filler_reg (
-    .clk, .rst(reset), .en(1'b1), .d(filler_next), .q(filler_count), .mismatch(filler_mismatch)
+    .clk, .rst, .en(1'b1), .d(filler_next), .q(filler_count), .mismatch(filler_mismatch)
   );
 
   // WRITE ROTATION
@@ -69,9 +64,9 @@ module grid_store
   logic [4:0]               in_amount;
   logic [N_LANES-1:0][11:0] in_energy, rotated;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) in_valid <= 1'b0;
-    else       in_valid <= dv_valid || filler_write;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= dv_valid || filler_write;
 
   always_ff @(posedge clk) begin
     in_buffer  <= dv_first ? ~write_buffer : write_buffer;
@@ -87,9 +82,9 @@ module grid_store
   logic [1:0]      rotate_valid, rotate_buffer;
   logic [1:0][6:0] rotate_address;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) rotate_valid <= '0;
-    else       rotate_valid <= {rotate_valid[0], in_valid};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rotate_valid <= '0;
+    else     rotate_valid <= {rotate_valid[0], in_valid};
 
   always_ff @(posedge clk) begin
     rotate_buffer  <= {rotate_buffer[0], in_buffer};
@@ -106,9 +101,9 @@ module grid_store
     secded_enc #(.DW(12)) encoder (.data(rotated[b]), .code(code[b]));
   end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) write_valid <= 1'b0;
-    else       write_valid <= rotate_valid[1];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_valid <= 1'b0;
+    else     write_valid <= rotate_valid[1];
 
   always_ff @(posedge clk) begin
     write_data    <= code;
@@ -125,7 +120,7 @@ module grid_store
   logic                     sequencer_mismatch;
 
   grid_sequencer sequencer (
-    .clk, .rst(reset),
+    .clk, .rst,
     .write_done   (write_valid && write_address == 7'(N_CELLS - 1)),
     .write_buffer (write_target),
     .sd_valid, .sd_seed, .sd_lost,
@@ -176,9 +171,9 @@ module grid_store
   logic [5:1][3:0] stage_seed;
   logic [3:1][4:0] stage_base_a, stage_base_b;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) stage_valid <= '0;
-    else       stage_valid <= {stage_valid[4:1], read_valid};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stage_valid <= '0;
+    else     stage_valid <= {stage_valid[4:1], read_valid};
 
   always_ff @(posedge clk) begin
     stage_start  <= {stage_start[4:1], read_start};
@@ -247,7 +242,7 @@ module grid_store
     win_ecc_err       <= |{bad_a_sum, bad_b_sum};
   end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) tmr_mismatch <= 1'b0;
-    else       tmr_mismatch <= buffer_mismatch | filler_mismatch | sequencer_mismatch;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tmr_mismatch <= 1'b0;
+    else     tmr_mismatch <= buffer_mismatch | filler_mismatch | sequencer_mismatch;
 endmodule

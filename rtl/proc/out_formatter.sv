@@ -37,11 +37,6 @@ module out_formatter
   input  logic [3:0][17:0]          buf_wdata,
   output logic [3:0][17:0]          buf_rdata
 );
-  // RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   typedef struct packed {
     logic [3:0] tag;
     logic       bad_lane;
@@ -71,8 +66,8 @@ module out_formatter
       event_meta.ecc_err <= 1'b1;
   end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset)         out_aligned <= 1'b0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           out_aligned <= 1'b0;
     else if (st_valid) out_aligned <= st_aligned;
 
   // RESULTS
@@ -109,7 +104,7 @@ module out_formatter
   end
 
   tmr_reg #(.W($bits(seq_t))) seq_state (
-    .clk, .rst(reset), .en(1'b1), .d(seq_next), .q(seq), .mismatch
+    .clk, .rst, .en(1'b1), .d(seq_next), .q(seq), .mismatch
   );
 
   always_ff @(posedge clk)
@@ -162,9 +157,9 @@ module out_formatter
     logic [9:0]  word_addr;
     logic [17:0] code;
 
-    always_ff @(posedge clk or posedge reset)
-      if (reset) {write_enable[k], word_valid} <= '0;
-      else       {write_enable[k], word_valid} <= {word_valid, seq.busy};
+    always_ff @(posedge clk or posedge rst)
+      if (rst) {write_enable[k], word_valid} <= '0;
+      else     {write_enable[k], word_valid} <= {word_valid, seq.busy};
 
     always_ff @(posedge clk) begin
       word          <= word_value[k];

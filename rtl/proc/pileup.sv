@@ -31,18 +31,13 @@ module pileup
 
   output logic                              mismatch
 );
-  // CONTROL RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   // QUIET SUMS
   logic [1:0]       push_band;
   logic             push_group, quiet_mismatch;
   logic [1:0][19:0] push_word;
 
   quiet_sum quiet_path (
-    .clk(clk), .rst(reset), .weight(cfg.weight),
+    .clk(clk), .rst(rst), .weight(cfg.weight),
     .q_valid(q_valid), .q_idx(q_idx), .q_energy(q_energy),
     .push_band(push_band), .push_group(push_group), .push_word(push_word), .mismatch(quiet_mismatch)
   );
@@ -64,7 +59,7 @@ module pileup
       half_bad[h] = |(st_lane_bad[16*h +: 16] & lane_enable[16*h +: 16]);
 
   tmr_reg #(.W(3)) status_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d({st_valid, half_bad}), .q({status_held, half_bad_held}),
+    .clk(clk), .rst(rst), .en(1'b1), .d({st_valid, half_bad}), .q({status_held, half_bad_held}),
     .mismatch(status_mismatch)
   );
 
@@ -73,7 +68,7 @@ module pileup
       push_now[r] = !half_bad_held[r % 2];
 
   tmr_reg #(.W(N_REGIONS)) push_reg (
-    .clk(clk), .rst(reset), .en(status_held), .d(push_now), .q(push_flags), .mismatch(push_mismatch)
+    .clk(clk), .rst(rst), .en(status_held), .d(push_now), .q(push_flags), .mismatch(push_mismatch)
   );
 
   // CONTROL
@@ -176,7 +171,7 @@ module pileup
   end
 
   tmr_reg #(.W($bits(ctrl_t)), .RESET(CTRL_RESET)) ctrl_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d(ctrl_next), .q(ctrl), .mismatch(ctrl_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(ctrl_next), .q(ctrl), .mismatch(ctrl_mismatch)
   );
 
   // The read strobe is a registered copy of the state, to keep the state
@@ -184,7 +179,7 @@ module pileup
   logic read, read_mismatch;
 
   tmr_reg #(.W(1), .RESET(1'b1)) read_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d(ctrl_next.state == READ), .q(read), .mismatch(read_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(ctrl_next.state == READ), .q(read), .mismatch(read_mismatch)
   );
 
   // The write pointers belong to the history, so they survive a reset.
@@ -205,15 +200,12 @@ module pileup
     logic [19:0] unused_data_a;
     logic        unused_uncorr_a, unused_uncorr_b;
     logic [2:0]  region;
-    logic        table_reset;
-
-    reset_node leaf (.clk, .parent(rst), .rst(table_reset));
 
     assign region         = {write_index[0], write_index[2], 1'(t % 2)};
     assign table_write[t] = writing && write_index[0] == 1'(t / 2) && push_flags[region];
 
     table_arbiter #(.AW(9), .DW(20), .READ_A(1'b0), .LATE_B(1'b1)) arbiter (
-      .clk(clk), .rst(table_reset),
+      .clk(clk), .rst(rst),
       .dp_rd_a(1'b0), .dp_addr_a('0), .dp_data_a(unused_data_a), .dp_uncorr_a(unused_uncorr_a),
       .dp_rd_b(read), .dp_addr_b({3'd0, ctrl.pass, ctrl.entry}),
       .dp_data_b(history[t]), .dp_uncorr_b(unused_uncorr_b),
@@ -253,8 +245,8 @@ module pileup
   logic            median_take;
   logic [1:0]      median_pass;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       read_valid  <= '0;
       median_take <= 1'b0;
     end else begin
@@ -289,10 +281,10 @@ module pileup
   logic [19:0] mult_median;
   logic [15:0] mult_factor;
   logic [35:0] mult_product;
-  logic [2*N_REGIONS-1:0][15:0] factor_list;                 // {region, group}
+  logic [2*N_REGIONS-1:0][15:0] factor_list, density_next;   // {region, group}
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       mult_run  <= 1'b0;
       mult_unit <= '0;
     end else if (median_take) begin
@@ -311,9 +303,9 @@ module pileup
   assign issue_index = {mult_unit[1], mult_pass[1], mult_unit[0], mult_pass[0]};
   assign factor_list = cfg.pileup_factor;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) {mult_valid, mult_done} <= '0;
-    else       {mult_valid, mult_done} <= {mult_run, mult_valid};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {mult_valid, mult_done} <= '0;
+    else     {mult_valid, mult_done} <= {mult_run, mult_valid};
 
   always_ff @(posedge clk) begin
     mult_index      <= issue_index;
@@ -323,32 +315,17 @@ module pileup
     mult_index_done <= mult_index;
   end
 
-  // The densities fan out to every engine, so each pair of regions has a leaf of its own.
-  logic [15:0] product_clipped;
-
-  assign product_clipped = (mult_product[35:32] != 4'd0) ? 16'hFFFF : mult_product[31:16];
-
-  for (genvar q = 0; q < N_REGIONS / 2; q++) begin : g_density
-    logic                  density_reset;
-    logic [3:0][15:0]      pair_next;
-    logic [1:0][1:0][15:0] pair_held;
-
-    reset_node leaf (.clk, .parent(rst), .rst(density_reset));
-
-    always_ff @(posedge clk or posedge density_reset)
-      if (density_reset) begin
-        pair_next <= '0;
-        pair_held <= '0;
-      end else begin
-        for (int i = 0; i < 4; i++)
-          if (mult_done && mult_index_done == 4'(4 * q + i))
-            pair_next[i] <= product_clipped;
-        if (st_valid)
-          pair_held <= pair_next;
-      end
-
-    assign density[2 * q +: 2] = pair_held;
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      density_next <= '0;
+      density      <= '0;
+    end else begin
+      if (mult_done)
+        density_next[mult_index_done] <=
+          (mult_product[35:32] != 4'd0) ? 16'hFFFF : mult_product[31:16];
+      if (st_valid)
+        density <= density_next;
+    end
 
   // The ceilings are used where the quiet stream is formed, and the rest of
   // the configuration belongs to other units.
@@ -362,9 +339,9 @@ module pileup
   // counted in the first write cycle that shows it and not again in that push.
   logic quiet_seen;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) quiet_seen <= 1'b0;
-    else       quiet_seen <= writing && (quiet_seen || quiet_mismatch);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) quiet_seen <= 1'b0;
+    else     quiet_seen <= writing && (quiet_seen || quiet_mismatch);
 
   // The copies of the quiet path differ until their next event, so a
   // difference is counted only in the write cycles of the pushes.

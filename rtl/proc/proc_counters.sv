@@ -25,19 +25,7 @@ module proc_counters (
 
   output logic        mismatch
 );
-  // RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   localparam int N_COUNTERS = 11;
-
-  // Counts 0 to 3 are the widest, so they have a leaf of their own.
-  logic [1:0] pending_reset;
-
-  for (genvar g = 0; g < 2; g++) begin : g_pending_leaf
-    reset_node leaf (.clk, .parent(rst), .rst(pending_reset[g]));
-  end
 
   // Counter k is folded into its RAM word once every N_COUNTERS cycles. Between two visits its
   // increments collect in a short triplicated pending count, wide enough for eleven cycles
@@ -54,9 +42,9 @@ module proc_counters (
 
   // Increments are registered on entry, so that no path from another unit or
   // from the mismatch flags of the domain reaches the pending counts.
-  always_ff @(posedge clk or posedge reset)
-    if (reset) increment <= '0;
-    else       increment <= {
+  always_ff @(posedge clk or posedge rst)
+    if (rst) increment <= '0;
+    else     increment <= {
       7'(tmr_mismatch || own_mismatch),
       7'(late_result[1]), 7'(late_result[0]),
       7'(bad_event), 7'(seed_overflow),
@@ -95,7 +83,7 @@ module proc_counters (
   end
 
   tmr_reg #(.W($bits(schedule_t)), .RESET(SCHEDULE_RESET)) schedule_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d(schedule_next), .q(schedule), .mismatch(schedule_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(schedule_next), .q(schedule), .mismatch(schedule_mismatch)
   );
 
   // REQUEST COPY
@@ -110,7 +98,7 @@ module proc_counters (
   logic     request_mismatch;
 
   tmr_reg #(.W($bits(request_t))) request_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d({mt_write, mt_addr}), .q(request), .mismatch(request_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_addr}), .q(request), .mismatch(request_mismatch)
   );
 
   // HOST ACCESS
@@ -129,7 +117,7 @@ module proc_counters (
                  && !schedule_next.initializing;
 
   tmr_reg #(.W(1)) hit_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d(hit_next), .q(hit), .mismatch(hit_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d(hit_next), .q(hit), .mismatch(hit_mismatch)
   );
 
   assign bad      = request.addr >= 8'(N_COUNTERS);
@@ -137,7 +125,7 @@ module proc_counters (
   assign ack_next = hit || (mt_req && !mt_ack && bad);
 
   tmr_reg #(.W(2)) ack_reg (
-    .clk(clk), .rst(reset), .en(1'b1), .d({ack_next, bad}), .q({mt_ack, mt_bad}), .mismatch(ack_mismatch)
+    .clk(clk), .rst(rst), .en(1'b1), .d({ack_next, bad}), .q({mt_ack, mt_bad}), .mismatch(ack_mismatch)
   );
 
   // PENDING COUNTS
@@ -155,7 +143,7 @@ module proc_counters (
     end
 
     tmr_reg #(.W(PW)) count_reg (
-      .clk(clk), .rst(pending_reset[k < 4 ? 0 : 1]), .en(1'b1), .d(next), .q(value), .mismatch(pending_mismatch[k])
+      .clk(clk), .rst(rst), .en(1'b1), .d(next), .q(value), .mismatch(pending_mismatch[k])
     );
 
     assign pending_next[k] = 11'(next);
@@ -207,14 +195,14 @@ module proc_counters (
   assign write_data = 36'(folded);
 
   // The compare of the copies is registered like the flags of the triplicated registers
-  always_ff @(posedge clk or posedge reset)
-    if (reset) copies_differ <= 1'b0;
-    else       copies_differ <= !schedule.initializing
-                             && (copy_held[0] != copy_held[1] || copy_held[1] != copy_held[2]);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) copies_differ <= 1'b0;
+    else     copies_differ <= !schedule.initializing
+                           && (copy_held[0] != copy_held[1] || copy_held[1] != copy_held[2]);
 
   // READ
-  always_ff @(posedge clk or posedge reset)
-    if (reset)                   mt_rdata <= '0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                     mt_rdata <= '0;
     else if (hit)                mt_rdata <= folded;
     else if (mt_req && bad)      mt_rdata <= '0;
 

@@ -18,11 +18,6 @@ module seed_finder
   output logic [6:0]               sd_lost,
   output logic                     tmr_mismatch
 );
-  // RESET LEAF
-  logic reset;
-
-  reset_node leaf (.clk, .parent(rst), .rst(reset));
-
   localparam int SLOTS = N_LANES / 2;            // one slot per column pair
   localparam int ENTRY = 4 + 2 * SLOTS + 12 * SLOTS;
 
@@ -32,9 +27,9 @@ module seed_finder
   logic [3:0]               row_eta;
   logic [N_LANES-1:0][11:0] row;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) row_valid <= 1'b0;
-    else       row_valid <= dv_valid && dv_idx <= 6'd16;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) row_valid <= 1'b0;
+    else     row_valid <= dv_valid && dv_idx <= 6'd16;
 
   always_ff @(posedge clk) begin
     row_top <= dv_first || dv_idx == 6'd0;
@@ -91,9 +86,9 @@ module seed_finder
   logic [SLOTS-1:0]        emit_slot, emit_odd;
   logic [SLOTS-1:0][11:0]  emit_energy;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) emit_valid <= 1'b0;
-    else       emit_valid <= row_valid && !row_top;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) emit_valid <= 1'b0;
+    else     emit_valid <= row_valid && !row_top;
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
@@ -128,8 +123,8 @@ module seed_finder
 
   logic [3:0] mismatch;
 
-  tmr_reg #(.W(5)) write_ptr_reg (.clk, .rst(reset), .en(1'b1), .d(write_next), .q(write_ptr), .mismatch(mismatch[0]));
-  tmr_reg #(.W(5)) read_ptr_reg  (.clk, .rst(reset), .en(1'b1), .d(read_next),  .q(read_ptr),  .mismatch(mismatch[1]));
+  tmr_reg #(.W(5)) write_ptr_reg (.clk, .rst, .en(1'b1), .d(write_next), .q(write_ptr), .mismatch(mismatch[0]));
+  tmr_reg #(.W(5)) read_ptr_reg  (.clk, .rst, .en(1'b1), .d(read_next),  .q(read_ptr),  .mismatch(mismatch[1]));
 
   // EXTRACTION
   // Two rows are open at once so that two peaks leave every cycle even across row ends.
@@ -200,9 +195,9 @@ module seed_finder
   logic [2*SLOTS-1:0][11:0]  snap_energy;
   logic [3:0]                snap_eta0, snap_eta1;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) pick_valid <= 1'b0;
-    else       pick_valid <= has1 || mask1 != '0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pick_valid <= 1'b0;
+    else     pick_valid <= has1 || mask1 != '0;
 
   always_ff @(posedge clk) begin
     pick_x      <= has1 ? {{SLOTS{1'b0}}, first0} : {first1, {SLOTS{1'b0}}};
@@ -232,9 +227,9 @@ module seed_finder
   seed_t pair_x, pair_y;
   logic  pair_valid;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) pair_valid <= 1'b0;
-    else       pair_valid <= pick_valid;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pair_valid <= 1'b0;
+    else     pair_valid <= pick_valid;
 
   always_ff @(posedge clk) begin
     pair_x <= select(pick_x, snap_odd, snap_energy, snap_eta0, snap_eta1);
@@ -247,9 +242,9 @@ module seed_finder
   seed_t sorted_first, sorted_second;
   logic  sorted_valid;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) sorted_valid <= 1'b0;
-    else       sorted_valid <= pair_valid;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sorted_valid <= 1'b0;
+    else     sorted_valid <= pair_valid;
 
   always_ff @(posedge clk) begin
     seed_t x, y;
@@ -272,7 +267,7 @@ module seed_finder
   assign count_next = event_start ? 8'd0
                     : peak_count + 8'(sorted_valid && sorted_first.valid) + 8'(sorted_valid && sorted_second.valid);
 
-  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst(reset), .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
+  tmr_reg #(.W(8)) peak_count_reg (.clk, .rst, .en(1'b1), .d(count_next), .q(peak_count), .mismatch(mismatch[2]));
 
   // INSERTION LIST
   // Candidates arrive in scan order, so an equal entry already listed stays ahead.
@@ -306,11 +301,11 @@ module seed_finder
                   && !pick_valid && !pair_valid && !sorted_valid;
   assign done_next = event_start ? 1'b0 : (emit_valid && emit_last) ? 1'b1 : finish ? 1'b0 : rows_done;
 
-  tmr_reg #(.W(1)) rows_done_reg (.clk, .rst(reset), .en(1'b1), .d(done_next), .q(rows_done), .mismatch(mismatch[3]));
+  tmr_reg #(.W(1)) rows_done_reg (.clk, .rst, .en(1'b1), .d(done_next), .q(rows_done), .mismatch(mismatch[3]));
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) sd_valid <= 1'b0;
-    else       sd_valid <= finish && !event_start;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sd_valid <= 1'b0;
+    else     sd_valid <= finish && !event_start;
 
   // The list and count are copied every cycle and are valid with sd_valid
   // only. An enable from finish fanned out to 359 flip-flops and set the
@@ -320,7 +315,7 @@ module seed_finder
     sd_lost <= peak_count > 8'd16 ? 7'(peak_count - 8'd16) : 7'd0;
   end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) tmr_mismatch <= 1'b0;
-    else       tmr_mismatch <= |mismatch;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tmr_mismatch <= 1'b0;
+    else     tmr_mismatch <= |mismatch;
 endmodule

@@ -56,37 +56,21 @@ module tau_core
   logic [4:0] reset_asserted;                    // clk_mon levels, proc, lane_l and lane_r used here
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The lane array and the transmitters of each side take the controller's clk_mon level
-  // into a stage of their own, as does the proc tree below. The wire from clk_mon then
-  // carries only the asynchronous assertion, a clock crossing, and each release is timed
-  // from its own stage. Each stage resolves on its own, so these units can leave reset
-  // one cycle before or after the rest of their domain.
+  // The lane array, the transmitters, the reader and the engines span too much of the
+  // die for one release net, so each takes the controller's clk_mon level into a stage
+  // of its own. The wire from clk_mon carries only the asynchronous assertion, a clock
+  // crossing, and each unit's release is timed from its own stage. Each stage resolves
+  // on its own, so these units can leave reset one cycle before or after the rest of
+  // their domain.
   logic [1:0] rst_lanes, rst_transmit;
+  logic       rst_reader, rst_engines;
 
   reset_sync lanes_l_reset    (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_lanes[0]));
   reset_sync lanes_r_reset    (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
   reset_sync transmit_l_reset (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_transmit[0]));
   reset_sync transmit_r_reset (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_transmit[1]));
-
-  // PROC RELEASE TREE
-  // The datapath units release through a tree rooted in one stage on the clk_mon level.
-  // A stage or node with only its request and a few large loads is left by the placer
-  // beside the clk_mon source, so each unit has a node here and leaves of a few tens
-  // to a hundred flip-flops inside, and every node is pulled towards its loads. Each
-  // hop is one clk_proc cycle.
-  logic proc_root;
-  logic rst_reader, rst_engines, rst_decoders, rst_seeds, rst_grid, rst_pileup, rst_formatter, rst_counters;
-
-  reset_sync proc_root_stage (.clk(clk_proc), .request(reset_asserted[0]), .rst(proc_root));
-
-  reset_node reader_node    (.clk(clk_proc), .parent(proc_root), .rst(rst_reader));
-  reset_node engines_node   (.clk(clk_proc), .parent(proc_root), .rst(rst_engines));
-  reset_node decoders_node  (.clk(clk_proc), .parent(proc_root), .rst(rst_decoders));
-  reset_node seeds_node     (.clk(clk_proc), .parent(proc_root), .rst(rst_seeds));
-  reset_node grid_node      (.clk(clk_proc), .parent(proc_root), .rst(rst_grid));
-  reset_node pileup_node    (.clk(clk_proc), .parent(proc_root), .rst(rst_pileup));
-  reset_node formatter_node (.clk(clk_proc), .parent(proc_root), .rst(rst_formatter));
-  reset_node counters_node  (.clk(clk_proc), .parent(proc_root), .rst(rst_counters));
+  reset_sync reader_reset     (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
+  reset_sync engines_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
 
   // Each side's edge clock restarts with its lane domain, so a clock loss
   // leaves CLKDIVF in either phase; the transmitters absorb that.
@@ -308,20 +292,20 @@ module tau_core
   );
 
   decode_array decoders (
-    .clk(clk_proc), .rst(rst_decoders), .cfg(cfg_decode),
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_decode),
     .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr, .gain, .gain_uncorr,
     .dv_valid, .dv_first, .dv_idx, .dv_energy
   );
 
   // SEEDS AND GRID
   seed_finder seeds (
-    .clk(clk_proc), .rst(rst_seeds), .cfg(cfg_seed),
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_seed),
     .dv_valid, .dv_first, .dv_idx, .dv_energy,
     .sd_valid, .sd_seed, .sd_lost, .tmr_mismatch(mismatch_seed)
   );
 
   grid_store grid (
-    .clk(clk_proc), .rst(rst_grid),
+    .clk(clk_proc), .rst(rst_proc),
     .dv_valid, .dv_first, .dv_idx, .dv_energy,
     .sd_valid, .sd_seed, .sd_lost,
     .win_start, .win_valid, .win_seed, .win_part, .win_a, .win_b, .win_ecc_err,
@@ -331,7 +315,7 @@ module tau_core
 
   // PILEUP
   pileup pileup_unit (
-    .clk(clk_proc), .rst(rst_pileup), .cfg(cfg_pileup),
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_pileup),
     .q_valid, .q_idx, .q_energy, .st_valid(q_st_valid), .st_lane_bad(q_lane_bad), .density,
     .mt_req(history_req), .mt_write, .mt_scrub, .mt_addr(mt_addr[7:0]), .mt_wdata(mt_wdata[19:0]),
     .mt_ack(history_ack), .mt_rdata(history_rdata), .mt_corrected(history_corrected),
@@ -347,7 +331,7 @@ module tau_core
 
   // OUTPUT BUFFERS AND TRANSMITTERS
   out_formatter formatter (
-    .clk(clk_proc), .rst(rst_formatter), .cfg(cfg_format),
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_format),
     .sd_valid, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .win_start, .win_valid, .win_ecc_err,
     .res_valid, .res_seed, .res,
@@ -441,7 +425,7 @@ module tau_core
                        | mismatch_gain | mismatch_format | mismatch_port | mismatch_counters | mismatch_spy | upset_proc;
 
   proc_counters counters (
-    .clk(clk_proc), .rst(rst_counters),
+    .clk(clk_proc), .rst(rst_proc),
     .deskew_corrected, .deskew_uncorr,
     .grid_corrected(grid_corrected + out_corrected), .grid_uncorr(grid_uncorr + out_uncorr),
     .table_corrected(scrub_corrected), .table_uncorr(scrub_uncorr),

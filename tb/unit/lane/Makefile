@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/lane
 
 COMMON := $(addprefix $(ROOT)/rtl/common/,tau_pkg.sv secded_pkg.sv tmr_voter.sv tmr_reg.sv tmr_copy.sv \
-            tmr_reg_nr.sv sync_bit.sv reset_sync.sv reset_node.sv secded_enc.sv secded_dec.sv tdp_ram.sv)
+            tmr_reg_nr.sv sync_bit.sv reset_sync.sv secded_enc.sv secded_dec.sv tdp_ram.sv)
 LANE   := $(addprefix $(ROOT)/rtl/lane/,lane_rx.sv deskew_reader.sv lane_array.sv) $(ROOT)/rtl/proc/pileup_entry.sv
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.sv IDDRX2F.sv ODDRX2F.sv ECLKSYNCB.sv CLKDIVF.sv)
 TB     := $(CURDIR)/tb_lane.sv

@@ -39,7 +39,7 @@ module tb_lane;
   localparam int EVENT_PROC_RESET = 250;         // processing reset, realignment
   localparam int REALIGN_BY  = EVENT_PROC_RESET + 6;
   localparam int EVENT_RESET = 270;              // right side lane reset, stored taps
-  localparam int RESET_TO_LOAD = 7;              // lane clocks from the reset release to LOADN
+  localparam int RESET_TO_LOAD = 6;              // lane clocks from the reset release to LOADN
   localparam int ALIGN_BY    = 160;
   localparam int SPOIL_LIMIT = 9;
 
@@ -407,8 +407,8 @@ module tb_lane;
     #500_000;
     @(posedge clk_lane_r) rst_lane_r <= 1'b0;
 
-    // First DELAYF load after the release: one clock of the group's reset node, two
-    // of each lane's own reset stage, two INIT cycles, then DUE and LOADN.
+    // First DELAYF load after the release: two clocks of each lane's own reset
+    // stage, two INIT cycles, then DUE and LOADN.
     for (int cycles = 1; cycles <= RESET_TO_LOAD; cycles++) begin
       @(negedge clk_lane_r);
       check(dly_loadn[N_LANES-1:16] == (cycles < RESET_TO_LOAD ? 16'hFFFF : 16'h0000),

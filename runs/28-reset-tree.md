@@ -126,3 +126,12 @@ The simulations, the triplication check and the placement ran on b6821f8. The co
 - The lane bench's new DELAYF load figure (7) was not seen to fail with the old figure on the new RTL. The lane bench counted 35,381 checks against 35,447 in runs/24. The bench was not run on main before this change, so the difference is not explained here.
 - A placement constraint for the lane side stages and group nodes, or a `reset_node` in place of the receivers' own stage, both of which the lane result above calls for. lane_rx, deskew_reader and engine_array were outside this change.
 - The units that stay on the controller's rst_proc (gain tables, table port, spy, configuration copies and tick, transmitter-count edge detector, and host_block's proc logic) keep releases of 15.4 to 16.6 ns on seed 1.
+
+## Not kept
+
+The tree was merged with the engine, output, Ethernet, relock and maintenance-path changes (48bf5c8) and then taken out again, so the RTL of the tree is on the merge's second parent (fcedb89 and before) and not in the design. Two results decided it:
+
+- The merged netlist (70,126 LUT4-equivalent, 64,581 flip-flops, 356 voters) was placed on seeds 1, 2 and 3 side by side. Seeds 1 and 2 were still in strict legalisation after 15 minutes and were stopped, as seed 2 was in the run above. Seed 3 finished with a wire length of 1,013,738, against 812,210 and 830,724 for the netlist before the tree and the maintenance-path changes (4df73ae, seeds 2 and 1), and estimated clk_proc at 54.1 MHz, led by the configuration copy's own registers (24.2 ns). Every node and leaf adds a reset net of its own, and the two flip-flops of a slice must share one, which we take to be what makes legalisation and packing harder on a die that is 88 % full. This was not shown separately.
+- The short upset draw of the clean-clone CI run on 48bf5c8 failed (41 passed, 5 failed): the campaign's scan reached the 102 copies of the 34 nodes but could not class them, and its list of copies fell short of the netlist check by the same 102. A node has no mismatch flag, so a masked upset in it would not be counted either. Every other CI target passed on that run (model 52, top level 42, unit benches, synthesis, triplication 297 registers and 0 problems, planted faults 3 of 3).
+
+A tree for the release paths would need leaves that do not split the slices' reset nets, for example one node per unit whose leaves are the unit's existing stages, and a mismatch flag per node.
