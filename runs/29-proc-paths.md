@@ -1,10 +1,10 @@
 # clk_proc paths between the processing units
 
-On the seed 1 and 2 placements of c50af0a, clk_proc is estimated at 70.77 and 69.57 MHz against 90 MHz. Apart from reset releases, the longest clk_proc paths ran through the maintenance bus (spy reply, gain table write data and write enable, table port reply), the gain tables' kept read addresses, the engines' accumulation enables, an engine's pileup multiplier and the configuration shadow. We read each one in the placed netlist and the RTL, changed the four units where the cause could be removed without moving an event cycle, and placed the whole design again on the same two seeds.
+On the seed 1 and 2 placements of 4df73ae, clk_proc is estimated at 70.77 and 69.57 MHz against 90 MHz. Apart from reset releases, the longest clk_proc paths ran through the maintenance bus (spy reply, gain table write data and write enable, table port reply), the gain tables' kept read addresses, the engines' accumulation enables, an engine's pileup multiplier and the configuration shadow. We read each one in the placed netlist and the RTL, changed the four units where the cause could be removed without moving an event cycle, and placed the whole design again on the same two seeds.
 
 The spy reply, the gain write data, the gain read addresses and the engines' add enables became shorter on both seeds (by 2.8 to 11.4 ns on seed 1). The port's reply registers and the gain write enables did not, because what is left of those paths lies inside the two units. The whole-design estimate fell to 55.85 and 64.08 MHz. The new worst paths are the configuration copy's triplicated registers, the engines' ratio results and the deskew reader, none of which changed here, and the spy's hold-off decision, which did get longer because of the spy change (see Results).
 
-The placements of c50af0a were made before this work with the committed options (not repeated here), and every placement was read with `flow/placed_paths.py`:
+The placements were made before this work with the committed options (not repeated here) on the netlist of 4df73ae, which is the RTL of c50af0a without the relock rule and the Ethernet and transmitter changes of runs/22 and runs/25. The before column below therefore differs from this branch in those changes as well. Every placement was read with `flow/placed_paths.py`:
 
 ```
 python3 flow/placed_paths.py <placed.json> --clock '$glbnet$clk_proc' --paths 40
@@ -24,7 +24,7 @@ python3 flow/placed_paths.py <placed.json> --clock '$glbnet$clk_proc' --chain PA
 | engine pileup product (s2, 17.93 ns) | `rho_ring` (X18/Y35) to the MULT18X18D (X9/Y10) and back to `pileup` | not changed |
 | configuration shadow `cell_shadow`, `result_shadow` (s2, 17.85 ns, s1 16.31 ns) | a staging copy (X43/Y28) far from its parity tree and word multiplexer (X20/Y73) | tried and reverted |
 
-Seed 1 of c50af0a, the spy reply:
+Seed 1 of 4df73ae, the spy reply:
 
 ```
    18.66   core.spy_unit.mt_rdata_TRELLIS_FF_Q.DI
@@ -34,7 +34,7 @@ Seed 1 of c50af0a, the spy reply:
    17.25   X82/Y43  core.spy_unit.mt_rdata_TRELLIS_FF_Q_31_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_B_LUT4_D_Z_LUT4_D_Z_LUT4_D
 ```
 
-Seed 1 of c50af0a, the table port's scrub result:
+Seed 1 of 4df73ae, the table port's scrub result:
 
 ```
    17.28   core.port.scrub_corrected_TRELLIS_FF_Q.DI
@@ -74,7 +74,7 @@ The add enables are registered from `at[9:3]` and the step classes of the cycle 
 
 ## Results
 
-The netlist of the branch head was synthesized with `make synth` and placed without routing on seeds 1 and 2, one core per run, with the same options as the placements of c50af0a:
+The netlist of the branch head was synthesized with `make synth` and placed without routing on seeds 1 and 2, one core per run, with the same options as the placements of 4df73ae:
 
 ```
 make synth
@@ -85,14 +85,14 @@ python3 flow/placed_paths.py build/placed-N.json --clock '$glbnet$clk_proc' --pa
 
 | Netlist | LUT4 before packing | FF | clk_proc seed 1 (MHz) | clk_proc seed 2 (MHz) |
 |---|---|---|---|---|
-| c50af0a | 69,770 | 64,184 | 70.77 | 69.57 |
+| 4df73ae | 69,770 | 64,184 | 70.77 | 69.57 |
 | this branch | 69,864 | 64,485 | 55.85 | 64.08 |
 
 `make synth` on the branch gives 70,118 LUT4-equivalent (83.8 %), 64,485 FF, 150 DP16KD, 120 MULT18X18D and 323 voters.
 
 The longest estimated path into each group of end pins (ns). Each figure is the longest path into any end pin of the group, the one that `--chain` prints for a pattern matching the whole group:
 
-| End pins | c50af0a s1 | branch s1 | c50af0a s2 | branch s2 |
+| End pins | 4df73ae s1 | branch s1 | 4df73ae s2 | branch s2 |
 |---|---|---|---|---|
 | spy reply (`mt_rdata`, `mt_bad`) | 18.66 | 8.95 | 14.48 | 10.39 |
 | spy word registers of the new stage | | 16.21 | | 15.22 |
@@ -118,7 +118,7 @@ The longest estimated path into each group of end pins (ns). Each figure is the 
 - **Removed.** The spy reply, the gain write data and the engines' add enables are no longer near the top (at most 10.39, 6.10 and 9.01 ns). The kept read addresses fell by 2.8 ns on seed 1.
 - **Moved but not removed.** The port's reply registers no longer start at a target, but at the port's own request copy, whose copies the placer puts 4 ns from their voter, in front of the `to_gain` decode and the reply multiplexer (17.75 ns, seed 1). The gain write enable still runs from the registered request through `read_now`, the sequencer decode and a per-block LUT to the 16 blocks (17.79 and 16.12 ns). Registering the request only removed the wire from the port. The enables themselves must be registered a cycle ahead, which needs a write state in which the block is written a cycle after the decision, from the registered free flag `early_now`.
 - **Made longer.** The spy's hold-off decision (`ctrl_reg`, 19.48 and 18.84 ns) runs from the request copy's voter through the 96-entry address split and the compare with the capture index. The new word registers pull the spy apart, so the request copy and the decision now sit 3 to 6 ns from each other. The split can be moved in front of the request copy, as the gain tables already do, which leaves a voter and a compare on this path and on the cell buffer address.
-- **Not changed here.** The configuration copy (24.46 ns on seed 1 from a copy of a group register to its voter, 7 ns apart), the engines' ratio results, the deskew reader's state (20.91 ns on seed 2) and the pileup's multiplier product (17.58 ns on seed 2) got longer on one or both seeds without a change to their RTL, so the two placements spread the triplicated copies differently from those of c50af0a.
+- **Not changed here.** The configuration copy (24.46 ns on seed 1 from a copy of a group register to its voter, 7 ns apart), the engines' ratio results, the deskew reader's state (20.91 ns on seed 2) and the pileup's multiplier product (17.58 ns on seed 2) got longer on one or both seeds without a change to their RTL, so the two placements spread the triplicated copies differently from those of 4df73ae, which also lacks the relock and Ethernet changes.
 
 Seed 2 of the branch, the spy's hold-off decision:
 
@@ -199,7 +199,7 @@ The three main shards also took `+change_case` and `+spy` as in the target. Ever
 
 ## Known weaknesses
 
-- The whole-design estimate is lower than on c50af0a on both seeds (55.85 and 64.08 against 70.77 and 69.57 MHz). The paths that limit it are listed above, and most of them belong to units that did not change.
+- The whole-design estimate is lower than on 4df73ae on both seeds (55.85 and 64.08 against 70.77 and 69.57 MHz). The paths that limit it are listed above, and most of them belong to units that did not change.
 - The spy's hold-off decision and its cell buffer address still run through the 96-entry address split behind the request copy's voter, now up to 19.48 ns in the whole design and 7.11 ns alone. Holding the split address in the request copy would leave a voter and a compare.
 - The gain write enables still decode `read_now` and the sequencer state in the cycle of the write.
 - The table port's request copy through the target decode into the reply is now the port's worst path (17.75 ns on seed 1, 7.41 ns alone). The decode could be held in the capture register, as the gain tables hold their split address.
