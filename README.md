@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication, simulation and CI figures come from the clean-clone CI run of ab0c92f unless a line names another commit or run. Routed figures are still those of the netlist of e4f946f (runs/16), because no later netlist has routed (runs/30). The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication, simulation and CI figures come from the clean-clone CI run of ab0c92f unless a line names another commit or run. Routed figures come from seed 2 of the netlist of c883834 (runs/30), the RTL before the changes of runs/22 to 25 and 29, none of which has been routed. The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
@@ -39,8 +39,8 @@ Whole-design synthesis, triplication, simulation and CI figures come from the cl
 | Whole-design synthesis | met | 70,118 LUT4-equivalent (83.8 %), 64,485 FF (77.1 %), 150 DP16KD, 120 MULT18X18D; 73,511 TRELLIS_COMB (87 %) after packing |
 | Three kept copies per protected bit | met | 263 protected registers, 6,088 bits, 18,264 flip-flops, 0 problems |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17) |
-| Place and route on the device | open | the eight-engine netlist of e4f946f (86 % of the logic cells) routed on seed 3 of four in 5,640 s: clk_proc 47.2 / 90, clk_lane_l 134.9 / 150, clk_lane_r 113.8 / 150, clk_eth 112.9 / 125 MHz, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation (runs/16). No later netlist routed: c883834 on four seeds, the best with 9,493 arcs left after 16,670 s (seed 2) (runs/30). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
-| Every clock crossing bounded in the routed delays | met on e4f946f | 22 clock pairs inside one destination period on the routed seed 3, clk_proc to clk_ctrl 6.95 ns and clk_ctrl to clk_proc 8.70 ns (runs/16); not checked on any later netlist |
+| Place and route on the device | open | c883834 (87.7 % of the logic cells) routed on seed 2 of four in 18,416 s of router1: clk_proc 85.5 / 90, clk_lane_l 140.3 / 150, clk_lane_r 114.8 / 150 MHz, clk_eth 138.9 / 125, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; the committed seed 1 and seed 4 were stopped unrouted and seed 3 was still routing (runs/30). Before it, e4f946f routed on seed 3 with clk_proc 47.2 (runs/16). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
+| Every clock crossing bounded in the routed delays | met on c883834 | 22 clock pairs inside one destination period on the routed seed 2, clk_proc to clk_ctrl 7.55 ns and clk_ctrl to clk_proc 10.20 ns against 11.11 (runs/30); not checked on any later netlist |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), spy (140.7 and 140.0, runs/29), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); open: lane_array lane clocks 184.8 to 199.3 / 200 (runs/22), host_block clk_eth 152.9 to 160.9 / 167 and clk_eth_rx seed 2 154.9 / 167 (runs/25) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL of 34685c6 against the netlist of 4d192bf: 183 passed, 0 failed in 4,210 s, every protected flip-flop (18,228), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09); not run again on the 263 protected registers of ab0c92f; short draw 46 passed, 0 failed; self-check 8 of 8 (0a87018) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the netlist smoke test passed on 6c5cbd7 for reset, PLL lock and host access only; line coverage of the four top-level shards 86.5 % (2,721 of 3,144 rtl/ lines) on c883834, under 90 % (runs/26) |
@@ -65,7 +65,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The netlist of e4f946f (68,289 LUT4-equivalent, 86 % of the logic cells after packing) routed on seed 3 only, in 5,640 s of router1, and misses clk_proc (47.2 against 90 MHz), clk_lane_l (134.9 against 150), clk_lane_r (113.8 against 150) and clk_eth (112.9 against 125), with no hold violation (runs/16). No later netlist has routed. c883834 (69,981 LUT4-equivalent) ran on four seeds: seeds 1 and 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seeds 2 and 3 still had 9,493 and 13,765 arcs left after about 16,600 s, falling by less than one arc a second (runs/30), after 5046e7f's six seeds had ended the same way (runs/21). The design fills about 88 % of the logic cells after packing, and router2's heatmap puts the overuse that the router cannot clear in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The engine settings fetched two cycles ahead (runs/23) and the level synchronizers without a reset (runs/24) raised the clk_proc estimates from 50.3 and 57.4 MHz (c883834) to 70.8 and 69.6 (4df73ae). The maintenance-path changes of runs/29 shortened each path they aimed at, but the estimates of the current netlist are 55.9 and 64.1 MHz on seeds 1 and 2 (ab0c92f), led by the configuration copy's own shadow, plan and group registers (up to 24.5 ns), the deskew reader's state (20.9 ns), the spy's request decision, which runs/29 lengthened (19.5 ns), and the engines' iso and emf results (19.5 ns) (runs/29, runs/30). Placement alone moves clk_proc by 8 to 15 MHz between seeds of one netlist, so two seeds do not resolve a change of that size.
+1. **Place and route does not close.** The netlist of c883834 (69,981 LUT4-equivalent, 87.7 % of the logic cells after packing) routed on seed 2 in 18,416 s of router1 and misses clk_proc (85.5 against 90 MHz), clk_lane_l (140.3 against 150) and clk_lane_r (114.8 against 150), with no hold violation (runs/30). The worst paths are almost all wire: the deskew EBR of one lane into the reader's lane-bad register (11.69 ns, 9.35 of it routing), the right-side lane reset's release into the lane array's reference-select synchronizers (8.71 ns), and a receiver's tap synchronizer into its state (7.13 ns). The committed seed 1 and seed 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seed 3 still had 13,372 after 17,750 s, so no clock has a figure from two seeds and the release rule of the committed seed is not met. router2's heatmap puts the overuse that slows routing in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The changes landed after c883834 (runs/22 to 25 and 29) have not been routed. Their clk_proc placement estimates are 70.8 and 69.6 MHz for 4df73ae and 55.9 and 64.1 MHz for ab0c92f (runs/30), against 57.4 for the seed of c883834 that routed at 85.5, so the estimates do not predict the routed figure and two seeds do not resolve a change.
 2. **Area above the estimates.** On c883834 the host row is 15,600 LUT4-equivalent against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,952), the pileup 5,556 against 2,500 (triplicated quiet sums over 32 lanes and four protected history tables), the lane receivers 19,954 against 13,440, and the output row 3,003 against 2,000 (runs/27). The whole design is 83.8 % of the LUTs and 77.1 % of the flip-flops on ab0c92f, and 87 % of the logic cells after packing.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array reaches 184.8 to 199.3 MHz on the lane clocks against 200, its worst paths about 1.3 ns of logic and 3.7 to 4.1 ns of routing from a state voter into the next state, a map word into `data_sync` and a CRC compare into the status word (runs/22). host_block clk_eth reaches 152.9 to 160.9 MHz against 167, its worst paths in eth_arp_udp's receive decision, the bridge's Ethernet state and the protocol's sequence compare, each a voter or plain register and five or six LUTs, and clk_eth_rx misses on seed 2 (154.9 MHz, the receive MAC's commit count, runs/25). `flow/ooc.py` reports a clock as passing when any seed meets it, so its summary line is not the per-seed judgement used here.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
@@ -79,7 +79,7 @@ Each item is open, with its reason.
 12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D, runs/27).
 13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
 14. **Physics.** Seeding on EM2 alone loses 32 % of 1-prong and 57 % of 3-prong taus, all of them without an EM2 cell above the seed threshold, and the jet efficiency on the measuring sample sits at the tuning limit of 0.040 (doc/physics.rst).
-15. **Crossings on the current netlist.** Every timed clock pair is inside its bound on the routed netlist of e4f946f (runs/16), but no later netlist was routed. The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
+15. **Crossings on the current netlist.** Every timed clock pair is inside its bound on the routed seed 2 of c883834 (runs/30), but the landed RTL after it was not routed. The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
 16. **Planted faults.** Row 4 (a dropped keep on a gearbox) is equivalent and stays listed, since all 32 IDDRX2F remain in its netlist. The output bench misses one transmitter mutant (the whole-frame wait after a phase load dropped), because a receiver locked to the old phase hunts only from the end of the last old frame (runs/15). The tables bench self-test caught 14 of its 15 rows on c883834 (runs/26): row 0 is now caught by test H7 and row 7 by the gain tables' own check, and row 13 names a line that the processing counters no longer have, so it counts as failed until the table is revised. The read_now row was rewritten for the registered request of runs/29 and the self-test was not run again after it. Neither the tables nor the pileup self-test is in CI, and the pileup self-test was not run.
 17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). No test covers it.
 18. **Line coverage is under 90 %.** The four top-level shards reach 86.5 % of the rtl/ lines on c883834 (`make -C tb/top coverage`, runs/26). The SPI flash and MDIO masters are never commanded from the pins, no host access or scrub reaches a history table within a shard, ARP and the rarer configuration swaps are not exercised, and SECDED corrections need upsets. 144 of the missed lines are in functions that only compute parameters and reset values. Unit benches are not merged into the figure, and the coverage run (about an hour) is not in CI.

@@ -6,7 +6,41 @@ The netlist of c883834 (`make synth`: 69,981 LUT4-equivalent, 63,967 flip-flops,
 make pnr SEED=n SYNTH=build/synth-c883 PNR=build/pnr-c883-seedn
 ```
 
-None of the four seeds routed. Seeds 1 and 4 fell far behind seeds 2 and 3 and were stopped after about 6,100 s to make room for placements of the merged netlists. Seeds 2 and 3 were still routing when this record was written, seed 2 with 9,493 arcs left after 16,670 s and seed 3 with 13,765, both falling by less than one arc a second. This netlist therefore has no routed figure, hold result or crossing check, and the last routed figures stay those of e4f946f (runs/16).
+Seed 2 routed, the first routed run since e4f946f. Router1 took 18,416 s. Seeds 1 and 4 fell far behind seeds 2 and 3 and were stopped after about 6,100 s to make room for placements of the merged netlists. Seed 3 was still routing, with 13,372 arcs left after 17,750 s, when this record was written. The routed seed 2 misses clk_proc by 5 % and both lane clocks. It meets clk_eth, which missed on e4f946f, and every other clock. It has no hold violation, and every timed crossing is inside its bound. The committed seed 1 did not route, so the release rule of the committed seed and one other is not met.
+
+## Routed figures, seed 2
+
+| Clock | Target (MHz) | Routed | Placement estimate | e4f946f seed 3 (runs/16) |
+|---|---|---|---|---|
+| clk_proc | 90 | **85.5** | 57.4 | 47.2 |
+| clk_lane_l | 150 | **140.3** | 91.2 | 134.9 |
+| clk_lane_r | 150 | **114.8** | 73.0 | 113.8 |
+| clk_eth | 125 | 138.9 | 92.6 | 112.9 |
+| clk_eth_rx | 125 | 175.8 | 179.8 | 159.3 |
+| clk_ctrl | 40 | 65.2 | 47.2 | 67.5 |
+| clk_mon | 62 | 147.3 | 130.0 | 128.8 |
+
+Utilization after packing: 73,366 of 83,640 TRELLIS_COMB (87.7 %), 63,967 TRELLIS_FF, 150 of 208 DP16KD, 120 of 156 MULT18X18D, 60 I/O, 4 of 4 PLLs. `flow/pnr_report.py` finds 0 hold violations. nextpnr exits with an error because three clocks fail, so `make pnr` stops after its reports.
+
+The routed clk_proc figure is half again the placement estimate. The placement estimates of the later netlists below are therefore a poor guide to their routed figures.
+
+The worst path of each failing clock (`report.json`):
+
+```
+clk_proc    11.69 ns (2.34 logic, 9.35 routing)  core.lanes.g_lane[6].deskew_ram.block.ram -> core.lanes.reader.lane_bad_reg.flop0
+clk_lane_r   8.71 ns (0.86 logic, 7.85 routing)  core.host.resets.lane_r_sync copy -> core.lanes.g_side[1].g_bit[0].lane_sync_bit.meta
+clk_lane_l   7.13 ns (0.76 logic, 6.37 routing)  core.lanes.g_lane[13].receiver.g_tap_sync[4].tap_sync.meta -> receiver.state_high.flop0
+```
+
+- clk_proc runs from the deskew EBR of lane 6 through the reader's SECDED check into its triplicated lane-bad register. The EBR sits far from the reader, and four fifths of the path is wire.
+- clk_lane_r is the release of the reset controller's right-side lane reset into the lane array's reference-select synchronizers. runs/24 and runs/28 name these synchronizers as the worst clk_lane_r release, and their reset was not removed in the landed RTL.
+- clk_lane_l runs from a tap synchronizer of receiver 13 into the receiver's state, again almost all wire.
+
+`flow/check_crossings.py` lists 22 clock pairs, 0 over their bound. The two pairs from one PLL are clk_proc to clk_ctrl (7.55 ns, table port reply into the scrubber, bound 25 ns) and clk_ctrl to clk_proc (10.20 ns, the configuration transfer register into the shadow's word multiplexer, bound 11.11 ns). Both are handshake crossings of the specification's table (Crossings) with routed delays inside one destination period, as on e4f946f.
+
+![placement](placement-30.png)
+
+The picture (`flow/placement_picture.py` on the routed text configuration of seed 2) fills the logic rows as in runs/16.
 
 ## Routing progress
 
@@ -22,6 +56,7 @@ Arcs left in router1's queue (the "remaining" column of the log):
 | 12,000 | | 16,343 | 20,477 | |
 | 13,600 | | 12,461 | 19,384 | |
 | 16,600 | | 9,493 | 13,765 | |
+| 18,416 | | routed | 13,372 (at 17,750) | |
 
 Seeds 2 and 3 led 5046e7f's best seed at every time (65,203 and 66,289 arcs at 3,700 s against 103,699, runs/21), but fell more slowly as they went: seed 2 by about 1.4 arcs a second between 13,600 and 15,500 s.
 
@@ -62,5 +97,5 @@ The paths that runs/23, 24 and 29 aimed at are off the top on both seeds: the en
 
 ## Not run
 
-- No netlist after e4f946f was routed, so none has routed figures, a hold result or a crossing check.
+- Only seed 2 of c883834 routed. No netlist after c883834 was routed, so the changes of runs/22 to 25 and 29 have no routed figure, hold result or crossing check.
 - The merged netlists were placed on two seeds each, which does not separate a change from placement noise of 8 to 15 MHz on clk_proc.
