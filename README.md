@@ -32,7 +32,7 @@ Whole-design synthesis, triplication, simulation and CI figures come from the cl
 | Item | State | Figure, run |
 |---|---|---|
 | Bit-exact model, generator, vector cases | met | model tests 52 passed; a lane that reloads its DELAYF is out for a fixed number of frames at every tap, in the receiver, the model and the testbench alike (runs/22) |
-| Top-level testbench against the model | met | 42 passed, 0 failed in the four shards (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases and a mid-run configuration change; the unsharded long run `make -C tb/top long` passes: 34 passed, 0 failed on 9788b91 (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit; the clock-loss run passes on ab0c92f (9 passed), and its main run was not finished when this was written |
+| Top-level testbench against the model | met | 42 passed, 0 failed in the four shards (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases and a mid-run configuration change; the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
 | Latency identical for every event, under 3 µs | met in simulation | 1,200.7800 to 1,200.7806 bit periods (2.0013 µs) on both sides across resets and a clock loss |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
 | Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12); engine unit test 28 passed, 0 failed (runs/29); veto baseline one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D (runs/27) |
