@@ -213,7 +213,7 @@ Pileup estimate
 
 The pileup history outlives the event, so everything that feeds it is protected. The quiet sums are formed from the SECDED-corrected deskew words through a triplicated path, never from the decode outputs. The rule is that a single flip-flop upset anywhere between the deskew EBR and the history write is masked:
 
-- The deskew reader's port B address and strobe, its read pipeline (issue, index, tag and status strobes) and the lane-bad flags that decide a push are triplicated registers.
+- The deskew reader's port B address and strobe, its read pipeline (issue, index, tag and status strobes and the aligned flag) and the lane-bad flags that decide a push are triplicated registers.
 - The corrected words go into three copies of a register, and the quiet widening works on the vote of the three. The widening output goes into three copies again, and each copy sums its own quiet cells.
 - Each copy keeps its band sums in a 16-word LUT RAM with one side for the event in flight and one for the last complete event. The three copies are voted at the push, so an upset in one copy spoils only that copy until its next event.
 - The reader's cell and status registers of the decode path are single and feed only the decode units and the formatter, because an upset there spoils only the event in flight.
@@ -298,7 +298,7 @@ The transmitter never cuts a frame of its own. It decides at each frame boundary
 Latency budget
 ~~~~~~~~~~~~~~
 
-The budget below runs from the last bit of event N on the processing reference lane. The release point is 24 cycles after that lane's frame start, so the status words are read 113 cycles (1.256 µs) after the frame start, 0.26 µs after its end.
+The budget below runs from the last bit of event N on the processing reference lane. The release point is 25 cycles after that lane's frame start, so the status words are read 114 cycles (1.267 µs) after the frame start, 0.27 µs after its end.
 
 .. list-table::
    :header-rows: 1
@@ -306,15 +306,15 @@ The budget below runs from the last bit of event N on the processing reference l
    * - Step
      - Ends after the last input bit
    * - status words read at p = 89
-     - 0.26 µs
+     - 0.27 µs
    * - last decode and grid write (cell 47 at p = 88, decode pipeline)
-     - 0.33 µs
+     - 0.34 µs
    * - window reads of 16 seeds (32 cycles)
-     - 0.70 µs
+     - 0.71 µs
    * - engine pipeline (at most 40 cycles after the last window)
-     - 1.15 µs
+     - 1.16 µs
    * - formatter and output buffer write (at most 10 cycles)
-     - 1.26 µs
+     - 1.27 µs
    * - output frame start, L
      - 2.00 µs
 
@@ -372,9 +372,9 @@ The processing domain runs one event strobe with a period of 90 cycles. After th
 
 Cell k is complete at the receiver at word 6 + 3k of its frame, so cells arrive every 20 ns while reads average 20.8 ns. The floor makes cell 1 the tightest, with 8.9 ns less slack than cell 0, and the status word the loosest. The release rule and the routed-delay bound therefore use cell 1 and the status word.
 
-The largest lane skew is 100 ns: every lane's frame start lies within 100 ns of every other lane's. The alignment controller measures the frame start of the reference lane (the lowest-numbered locked lane) against the event strobe and sets the release point D_rel = 24 processing cycles after it. That covers the skew, the write of cell 1 and the synchronizer, so a lane that locks later needs no new alignment to join as long as it is within the skew.
+The largest lane skew is 100 ns: every lane's frame start lies within 100 ns of every other lane's. The alignment controller measures the frame start of the reference lane (the lowest-numbered locked lane) against the event strobe and sets the release point D_rel = 25 processing cycles after it. That covers the skew, the write of cell 1, the synchronizer and the fabric register that carries each read word from its EBR to the check, so a lane that locks later needs no new alignment to join as long as it is within the skew.
 
-Each lane writes its cells into its own deskew EBR at address {frame_counter[3:0], c[5:0]} and its status word at c = 48. The frame counter is the lane's own protected counter, loaded from the received tag when the lane locks and reloaded after four consecutive frames with a good CRC whose tags all disagree with it. The reader compares the tag in the status word with the expected tag and writes the status word back as invalid after reading it, so a slot that was not rewritten reads as missing.
+Each lane writes its cells into its own deskew EBR at address {frame_counter[3:0], c[5:0]} and its status word at c = 48. The frame counter is the lane's own protected counter, loaded from the received tag when the lane locks and reloaded after four consecutive frames with a good CRC whose tags all disagree with it. The reader compares the tag in the status word with the expected tag and writes the status word back as invalid after reading it, so a slot that was not rewritten reads as missing. The 32 blocks lie in the EBR rows across the die, so each read word leaves its block's output register into a register of its own in the fabric, and the SECDED check and the streams start from that register. The port B address therefore leads rd_issue by two cycles, and a read word reaches the check three cycles after its address.
 
 Lane receiver
 -------------
@@ -600,7 +600,7 @@ Upset protection
 
 Protected state is every control machine, configuration register, counter, lane-alignment register and event-timing counter, and the quiet-sum path. Each protected bit is three flip-flops, each reloading every clock from its own majority voter of all three, so an upset is gone one cycle later.
 
-The quiet-sum path from the deskew EBR to the history write is protected in three ways (see the pileup section). The reader's port B address, read pipeline and lane-bad flags are triplicated registers as above. The register of corrected words ahead of the quiet widening is three copies that reload every cycle and are voted where they are used, and its upsets are masked but not counted. The quiet copies after the widening run without voters and are voted at the push. A difference between the copies is counted once per push, in the first of its eight write cycles that shows it. One upset can change two pushed words of a copy, because an upset of the cell index moves the cell's energy into another band or group, and it still gives one count. Each voter is its own kept module (``tmr_voter``), so synthesis cannot merge the three. Every table EBR (gains, pileup history) carries SECDED with a scrubber that writes corrected words back. Deskew, grid and output EBRs carry SECDED on data in flight. The deskew and grid EBRs are read through the output register of the block itself, so the check of a read word also covers an upset in that register. Pipeline registers are not protected, and an upset there spoils only the event in flight.
+The quiet-sum path from the deskew EBR to the history write is protected in three ways (see the pileup section). The reader's port B address, read pipeline and lane-bad flags are triplicated registers as above. The register of corrected words ahead of the quiet widening is three copies that reload every cycle and are voted where they are used, and its upsets are masked but not counted. The quiet copies after the widening run without voters and are voted at the push. A difference between the copies is counted once per push, in the first of its eight write cycles that shows it. One upset can change two pushed words of a copy, because an upset of the cell index moves the cell's energy into another band or group, and it still gives one count. Each voter is its own kept module (``tmr_voter``), so synthesis cannot merge the three. Every table EBR (gains, pileup history) carries SECDED with a scrubber that writes corrected words back. Deskew, grid and output EBRs carry SECDED on data in flight. The deskew and grid EBRs are read through the output register of the block itself, so the check of a read word also covers an upset in that register. The deskew words then pass one more register in the fabric, still coded, before the reader's check, so the check covers that register too. Pipeline registers are not protected, and an upset there spoils only the event in flight.
 
 SECDED is a Hamming code with an overall parity bit. For 12 data bits there are 5 Hamming bits and one parity bit (18 bits). The code of all-zero data is all zero, so an EBR initialised to zero holds valid words.
 

@@ -24,7 +24,7 @@ package tau_pkg;
 
   // LATENCY
   localparam int LATENCY_BITS = 1200;        // last input bit to first output bit
-  localparam int D_REL        = 24;          // release after reference frame start
+  localparam int D_REL        = 25;          // release after reference frame start
 
   // PILEUP
   localparam int HIST_W = 15;

@@ -56,13 +56,13 @@ module deskew_reader
   output logic                     mismatch
 );
   localparam int PHASE_LAST    = EVENT_PROC - 1;
-  localparam int LEAD          = 2;                       // internal phase runs ahead of rd_issue
+  localparam int LEAD          = 3;                       // internal phase runs ahead of rd_issue
   localparam int PHASE_AT_EDGE = EVENT_PROC - D_REL + LEAD;  // phase of the reference arrival
   localparam int SKEW_CYCLES   = 12;                      // 100 ns and the synchronizer steps
   localparam int WINDOW_FIRST  = PHASE_AT_EDGE - SKEW_CYCLES;
   localparam int WINDOW_LAST   = PHASE_AT_EDGE + SKEW_CYCLES;
   localparam int INVALIDATE    = 2;                       // a phase with no cell read
-  localparam int ARRIVAL_COPY  = 3;                       // after the last status check
+  localparam int ARRIVAL_COPY  = 4;                       // after the status check in phase 3
   localparam int WAIT_EVENTS   = 200;
   localparam int MEASURE_LIMIT = 2 * EVENT_PROC;
   localparam int SAMPLE_DELAY  = 4;
@@ -272,54 +272,61 @@ module deskew_reader
   // The port B address and strobe and the read pipeline are triplicated,
   // because a wrong address or strobe would reach all three quiet copies.
   typedef struct packed {
+    logic            aligned;    // st_aligned, in step with the issue of the stream
     logic            ram_we;
     logic [9:0]      ram_addr;
-    logic [2:0]      issue;      // issue_1 to issue_3
-    logic [4:0]      status;     // status_1 to status_5
-    logic [2:0][5:0] idx;
-    logic [2:0][3:0] tag;
+    logic [3:0]      issue;      // issue_1 to issue_4
+    logic [5:0]      status;     // status_1 to status_6
+    logic [3:0][5:0] idx;
+    logic [3:0][3:0] tag;
   } pipe_t;
 
   pipe_t pipe, pipe_next;
   logic  pipe_mismatch;
 
   always_comb begin
-    pipe_next.ram_we = cur.align != ALIGNED || invalidate;
+    pipe_next.aligned = cur.align == ALIGNED;
+    pipe_next.ram_we  = cur.align != ALIGNED || invalidate;
     if (cur.align != ALIGNED) pipe_next.ram_addr = {cur.sweep, 6'(STATUS_IDX)};
     else if (invalidate)      pipe_next.ram_addr = {cur.expected - 4'd1, 6'(STATUS_IDX)};
     else if (status_read)     pipe_next.ram_addr = {cur.expected, 6'(STATUS_IDX)};
     else                      pipe_next.ram_addr = {cur.expected, cur.next_cell};
-    pipe_next.issue  = {pipe.issue[1:0], issue};
-    pipe_next.status = {pipe.status[3:0], status_read};
-    pipe_next.idx    = {pipe.idx[1:0], cur.next_cell};
-    pipe_next.tag    = {pipe.tag[1:0], cur.expected};
+    pipe_next.issue  = {pipe.issue[2:0], issue};
+    pipe_next.status = {pipe.status[4:0], status_read};
+    pipe_next.idx    = {pipe.idx[2:0], cur.next_cell};
+    pipe_next.tag    = {pipe.tag[2:0], cur.expected};
   end
 
   tmr_reg #(.W($bits(pipe_t))) pipe_reg (
     .clk, .rst, .en(1'b1), .d(pipe_next), .q(pipe), .mismatch(pipe_mismatch)
   );
 
-  logic       issue_3, status_3, status_4;
-  logic [5:0] idx_3;
-  logic [3:0] tag_3;
+  // Stage 4 is the check of the read words, and stage 5 the registered stream.
+  logic       issue_4, status_4, status_5;
+  logic [5:0] idx_4;
+  logic [3:0] tag_4;
 
   assign ram_we        = pipe.ram_we;
   assign ram_addr      = pipe.ram_addr;
-  assign rd_issue      = pipe.issue[1];
-  assign rd_idx        = pipe.idx[1];
-  assign rd_issue_next = pipe.issue[0];
-  assign rd_idx_next   = pipe.idx[0];
-  assign issue_3       = pipe.issue[2];
-  assign status_3      = pipe.status[2];
+  assign rd_issue      = pipe.issue[2];
+  assign rd_idx        = pipe.idx[2];
+  assign rd_issue_next = pipe.issue[1];
+  assign rd_idx_next   = pipe.idx[1];
+  assign issue_4       = pipe.issue[3];
   assign status_4      = pipe.status[3];
-  assign idx_3         = pipe.idx[2];
-  assign tag_3         = pipe.tag[2];
+  assign status_5      = pipe.status[4];
+  assign idx_4         = pipe.idx[3];
+  assign tag_4         = pipe.tag[3];
 
-  // The EBR words hold their SECDED bits, so an upset here is corrected. The read data
-  // comes from each block's own output register, one clock after the address.
+  // The read data comes from each block's own output register, one clock after the
+  // address, and passes one more register in the fabric before the check. The 32
+  // blocks lie in EBR rows across the die and the reader in one place, so this
+  // register takes the long wire from each block on a path of its own, without the
+  // check behind it. Both registers hold the coded word with its SECDED bits, so the
+  // check corrects an upset in either of them.
   logic [N_LANES-1:0][17:0] rdata;
 
-  assign rdata = ram_rdata;
+  always_ff @(posedge clk) rdata <= ram_rdata;
 
   // CORRECTION
   logic [N_LANES-1:0][11:0] word;
@@ -336,16 +343,16 @@ module deskew_reader
   // The event status leaves one cycle after the status words are corrected, so that
   // the ECC flag of all 32 lanes is gathered from registered flags.
   logic [N_LANES-1:0] status_bad;
-  logic [N_LANES-1:0] status_bad_4;
-  logic [N_LANES-1:0] status_uncorr_4;
-  logic [3:0]         tag_4;
+  logic [N_LANES-1:0] status_bad_5;
+  logic [N_LANES-1:0] status_uncorr_5;
+  logic [3:0]         tag_5;
   logic               event_uncorr;
   logic [N_LANES-1:0] count_corrected;
   logic [N_LANES-1:0] count_uncorrectable;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_status
     assign status_bad[l] = !cur.arrived[l] || uncorrectable[l] || !word[l][11] || !word[l][10] ||
-                           !word[l][9] || word[l][3:0] != tag_3;
+                           !word[l][9] || word[l][3:0] != tag_4;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -358,32 +365,32 @@ module deskew_reader
       ecc_corrected       <= '0;
       ecc_uncorrectable   <= '0;
     end else begin
-      cs_valid <= issue_3;
-      st_valid <= status_4;
+      cs_valid <= issue_4;
+      st_valid <= status_5;
       if (cs_valid)
         event_uncorr <= (event_uncorr && !cs_first) || |(cs_uncorr & lane_enable);
-      count_corrected     <= (issue_3 || status_3) ? corrected & lane_enable : '0;
-      count_uncorrectable <= (issue_3 || status_3) ? uncorrectable & lane_enable : '0;
+      count_corrected     <= (issue_4 || status_4) ? corrected & lane_enable : '0;
+      count_uncorrectable <= (issue_4 || status_4) ? uncorrectable & lane_enable : '0;
       ecc_corrected       <= 6'($countones(count_corrected));
       ecc_uncorrectable   <= 6'($countones(count_uncorrectable));
     end
 
   always_ff @(posedge clk) begin
-    if (issue_3) begin
-      cs_first  <= idx_3 == 0;
-      cs_idx    <= idx_3;
+    if (issue_4) begin
+      cs_first  <= idx_4 == 0;
+      cs_idx    <= idx_4;
       cs_cell   <= word;
       cs_uncorr <= uncorrectable;
     end
-    if (status_3) begin
-      status_bad_4    <= status_bad;
-      status_uncorr_4 <= uncorrectable;
-      tag_4           <= tag_3;
-    end
     if (status_4) begin
-      st_lane_bad <= status_bad_4;
-      st_tag      <= tag_4;
-      st_ecc_err  <= event_uncorr || |(status_uncorr_4 & lane_enable);
+      status_bad_5    <= status_bad;
+      status_uncorr_5 <= uncorrectable;
+      tag_5           <= tag_4;
+    end
+    if (status_5) begin
+      st_lane_bad <= status_bad_5;
+      st_tag      <= tag_5;
+      st_ecc_err  <= event_uncorr || |(status_uncorr_5 & lane_enable);
     end
   end
 
@@ -396,18 +403,18 @@ module deskew_reader
 
   pileup_entry quiet_entry (
     .clk, .rst, .lane_enable, .ceiling_em, .ceiling_had,
-    .valid(issue_3), .idx(idx_3), .word, .uncorr(uncorrectable),
+    .valid(issue_4), .idx(idx_4), .word, .uncorr(uncorrectable),
     .q_valid, .q_idx, .q_energy
   );
 
   tmr_reg #(.W(N_LANES)) lane_bad_reg (
-    .clk, .rst, .en(status_3), .d(status_bad), .q(q_lane_bad), .mismatch(lane_bad_mismatch)
+    .clk, .rst, .en(status_4), .d(status_bad), .q(q_lane_bad), .mismatch(lane_bad_mismatch)
   );
 
-  assign q_st_valid = pipe.status[4];
+  assign q_st_valid = pipe.status[5];
 
   assign mismatch   = state_mismatch || pipe_mismatch || lane_bad_mismatch;
-  assign st_aligned = cur.align == ALIGNED;
+  assign st_aligned = pipe.aligned;
   assign ref_valid  = cur.align == ALIGNED ? cur.side_valid : 2'b00;
   assign ref_lane   = cur.side_lane;
 endmodule

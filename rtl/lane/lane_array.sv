@@ -199,26 +199,26 @@ module lane_array
     logic       valid_sync;
     logic [3:0] lane_sync;
 
+    // Only the valid and the frame end take the side's reset. The lane index, the
+    // group selects, the slip and the count matter only while the valid is high,
+    // and the reader sets the lane long before it raises the valid, so these
+    // flip-flops have no reset. The release reaches only the four flip-flops of
+    // the valid and the frame end.
     sync_bit valid_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_valid[side]), .q(valid_sync));
     for (genvar i = 0; i < 4; i++) begin : g_bit
-      sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(side_rst[side]), .d(ref_lane[side][i]), .q(lane_sync[i]));
+      sync_bit lane_sync_bit (.clk(side_clk[side]), .rst(1'b0), .d(ref_lane[side][i]), .q(lane_sync[i]));
     end
 
     logic [3:0]      group_end;
     logic [3:0][1:0] group_slip;
     logic [3:0][3:0] group_frame;
 
-    always_ff @(posedge side_clk[side] or posedge side_rst[side])
-      if (side_rst[side]) begin
-        group_end   <= '0;
-        group_slip  <= '0;
-        group_frame <= '0;
-      end else
-        for (int g = 0; g < 4; g++) begin
-          group_end[g]   <= frame_end_ahead[16 * side + 4 * g + int'(lane_sync[1:0])];
-          group_slip[g]  <= bit_slip[16 * side + 4 * g + int'(lane_sync[1:0])];
-          group_frame[g] <= frame_counter[16 * side + 4 * g + int'(lane_sync[1:0])];
-        end
+    always_ff @(posedge side_clk[side])
+      for (int g = 0; g < 4; g++) begin
+        group_end[g]   <= frame_end_ahead[16 * side + 4 * g + int'(lane_sync[1:0])];
+        group_slip[g]  <= bit_slip[16 * side + 4 * g + int'(lane_sync[1:0])];
+        group_frame[g] <= frame_counter[16 * side + 4 * g + int'(lane_sync[1:0])];
+      end
 
     logic       valid_q;
     logic [3:0] lane_q;
@@ -229,17 +229,17 @@ module lane_array
     always_ff @(posedge side_clk[side] or posedge side_rst[side])
       if (side_rst[side]) begin
         valid_q     <= 1'b0;
-        lane_q      <= '0;
         frame_end_q <= 1'b0;
-        bit_slip_q  <= '0;
-        frame_q     <= '0;
       end else begin
         valid_q     <= valid_sync;
-        lane_q      <= lane_sync;
         frame_end_q <= valid_sync && group_end[lane_sync[3:2]];
-        bit_slip_q  <= group_slip[lane_sync[3:2]];
-        frame_q     <= group_frame[lane_sync[3:2]] + 4'd1;
       end
+
+    always_ff @(posedge side_clk[side]) begin
+      lane_q     <= lane_sync;
+      bit_slip_q <= group_slip[lane_sync[3:2]];
+      frame_q    <= group_frame[lane_sync[3:2]] + 4'd1;
+    end
 
     assign tx_ref_valid[side]     = valid_q;
     assign tx_ref_lane[side]      = lane_q;

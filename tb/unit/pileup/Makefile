@@ -33,11 +33,12 @@ test: $(BUILD)/obj/Vtb_pileup $(BUILD)/trace/Vtb_trace $(BUILD)/upset/Vtb_upset 
 	 sh ../tables/summary.sh $(BUILD)/test.log $(BUILD)/trace.log $(BUILD)/upset.log && test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0
 
 # Each upset again alone, with every copy of its bit flipped. Upsets 0 to 5
-# hit the single registers of the decode path and must still leave the
+# hit the single registers of the decode path and upset 6 the register of
+# coded read words, which the check corrects, and they must still leave the
 # history alone. Every later one must then reach it, or the test could not
 # tell a masked upset from one that never mattered.
-DECODE_UPSETS := 6
-UPSETS        := 24
+DECODE_UPSETS := 7
+UPSETS        := 25
 
 upset-selfcheck: $(BUILD)/upset/Vtb_upset
 	@seen=0; wrong=0; \

@@ -55,17 +55,18 @@ endmodule
 module tb_upset;
   import tau_pkg::*;
 
-  localparam int N_EVENTS    = 84;
+  localparam int N_EVENTS    = 87;
   localparam int FIRST_FLIP  = 8;         // events before it fill the history
   localparam int WRITE_PHASE = 10;        // first deskew write of a frame
   localparam int START_PHASE = 66;        // frame start toggle
 
-  // Bit positions in the reader's pipe_t, {ram_we, ram_addr, issue, status, idx, tag}.
-  localparam int PIPE_ISSUE3  = 37;
-  localparam int PIPE_STATUS5 = 34;
-  localparam int PIPE_IDX3    = 24;
-  localparam int PIPE_TAG3    = 8;
-  localparam int PIPE_ADDR    = 38;
+  // Bit positions in the reader's pipe_t, {aligned, ram_we, ram_addr, issue, status, idx, tag}.
+  // Stage 4 is the check of the read words, stage 6 the status valid into the pileup.
+  localparam int PIPE_ISSUE4  = 49;
+  localparam int PIPE_STATUS6 = 45;
+  localparam int PIPE_IDX4    = 34;
+  localparam int PIPE_TAG4    = 12;
+  localparam int PIPE_ADDR    = 50;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -247,7 +248,7 @@ module tb_upset;
   endtask
 
   task automatic wait_issue(input int c);
-    do @(negedge clk); while (!(hit.reader.pipe.issue[2] && hit.reader.pipe.idx[2] == 6'(c)));
+    do @(negedge clk); while (!(hit.reader.pipe.issue[3] && hit.reader.pipe.idx[3] == 6'(c)));
   endtask
 
   task automatic wait_status(input int stage);
@@ -378,7 +379,7 @@ module tb_upset;
     flip_done(hit.reader.cs_idx != clean.reader.cs_idx);
 
     next_flip("lane_bad of the decode path");
-    wait_status(4);
+    wait_status(5);
     if (active) hit.reader.st_lane_bad[4] = ~hit.reader.st_lane_bad[4];
     #1;
     flip_done(hit.reader.st_lane_bad != clean.reader.st_lane_bad);
@@ -388,6 +389,14 @@ module tb_upset;
     if (active) hit.reader.st_valid = 1'b1;
     #1;
     flip_done(hit.reader.st_valid != clean.reader.st_valid);
+
+    // The fabric register of coded read words, ahead of the check: a single
+    // flip is corrected.
+    next_flip("coded read register");
+    wait_issue(17);
+    if (active) hit.reader.rdata[5][7] = ~hit.reader.rdata[5][7];
+    #1;
+    flip_done(hit.reader.rdata != clean.reader.rdata);
 
     // Voted copies of the corrected words: code, clean flag, valid and index.
     next_flip("corrected code");
@@ -442,13 +451,13 @@ module tb_upset;
     // Triplicated read pipeline, status and alignment state of the reader.
     next_flip("read issue");
     wait_issue(25);
-    flip_pipe(PIPE_ISSUE3);
+    flip_pipe(PIPE_ISSUE4);
     #1;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("read index");
     wait_issue(8);
-    flip_pipe(PIPE_IDX3 + 2);
+    flip_pipe(PIPE_IDX4 + 2);
     #1;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
@@ -459,19 +468,19 @@ module tb_upset;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("status tag");
-    wait_status(2);
-    flip_pipe(PIPE_TAG3 + 1);
+    wait_status(3);
+    flip_pipe(PIPE_TAG4 + 1);
     #1;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("status valid into the pileup");
     wait_cell(6);
-    flip_pipe(PIPE_STATUS5);
+    flip_pipe(PIPE_STATUS6);
     #1;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("lane_bad into the pileup");
-    wait_status(3);
+    wait_status(4);
     flip_lane_bad(11);
     #1;
     flip_done(hit.reader.lane_bad_reg.flop2.q != clean.reader.lane_bad_reg.flop2.q);
@@ -533,7 +542,7 @@ module tb_upset;
     check(stream_errors == 0, $sformatf("quiet stream equals the decode stream (%0d differences)", stream_errors));
     check(nonzero_pushes > 100, $sformatf("pushes reach the history (%0d pushes, %0d nonzero words)", pushes,
                                           nonzero_pushes));
-    check(flip_count == 24, $sformatf("%0d of 24 upsets made", flip_count));
+    check(flip_count == 25, $sformatf("%0d of 25 upsets made", flip_count));
     check(differences == 0, $sformatf("%0d cycles differ in all", differences));
     $display("%0d pushes, %0d nonzero words", pushes, nonzero_pushes);
     $display("%0d passed, %0d failed", passed, failed);
