@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication, simulation and CI figures come from the clean-clone CI run of ab0c92f unless a line names another commit or run. Routed figures come from seed 2 of the netlist of c883834 (runs/30), the RTL before the changes of runs/22 to 25 and 29, none of which has been routed. The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication, simulation and CI figures come from the clean-clone CI run of ab0c92f unless a line names another commit or run. 1f49fd5 (read-word register and reference-select release, runs/31) has its own figures in runs/31 and was not placed or routed. Routed figures come from seed 2 of the netlist of c883834 (runs/30), the RTL before the changes of runs/22 to 25 and 29, none of which has been routed. The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
@@ -39,14 +39,14 @@ Whole-design synthesis, triplication, simulation and CI figures come from the cl
 | Whole-design synthesis | met | 70,118 LUT4-equivalent (83.8 %), 64,485 FF (77.1 %), 150 DP16KD, 120 MULT18X18D; 73,511 TRELLIS_COMB (87 %) after packing |
 | Three kept copies per protected bit | met | 263 protected registers, 6,088 bits, 18,264 flip-flops, 0 problems |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17) |
-| Place and route on the device | open | c883834 (87.7 % of the logic cells) routed on seed 2 of four in 18,416 s of router1: clk_proc 85.5 / 90, clk_lane_l 140.3 / 150, clk_lane_r 114.8 / 150 MHz, clk_eth 138.9 / 125, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; the committed seed 1 and seed 4 were stopped unrouted and seed 3 was still routing (runs/30). Before it, e4f946f routed on seed 3 with clk_proc 47.2 (runs/16). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
+| Place and route on the device | open | 1d6e6a9 (the RTL of ab0c92f) did not route on any of seeds 1 to 4 after about 17,200 s of router1, with 43,051, 13,588, 84,071 and 21,376 arcs left (runs/31). c883834 (87.7 % of the logic cells) routed on seed 2 of four in 18,416 s of router1: clk_proc 85.5 / 90, clk_lane_l 140.3 / 150, clk_lane_r 114.8 / 150 MHz, clk_eth 138.9 / 125, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; the committed seed 1 and seed 4 were stopped unrouted and seed 3 was still routing (runs/30). Before it, e4f946f routed on seed 3 with clk_proc 47.2 (runs/16). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
 | Every clock crossing bounded in the routed delays | met on c883834 | 22 clock pairs inside one destination period on the routed seed 2, clk_proc to clk_ctrl 7.55 ns and clk_ctrl to clk_proc 10.20 ns against 11.11 (runs/30); not checked on any later netlist |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), spy (140.7 and 140.0, runs/29), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); open: lane_array lane clocks 184.8 to 199.3 / 200 (runs/22), host_block clk_eth 152.9 to 160.9 / 167 and clk_eth_rx seed 2 154.9 / 167 (runs/25) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL of 34685c6 against the netlist of 4d192bf: 183 passed, 0 failed in 4,210 s, every protected flip-flop (18,228), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09); not run again on the 263 protected registers of ab0c92f; short draw 46 passed, 0 failed; self-check 8 of 8 (0a87018) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the netlist smoke test passed on 6c5cbd7 for reset, PLL lock and host access only; line coverage of the four top-level shards 86.5 % (2,721 of 3,144 rtl/ lines) on c883834, under 90 % (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
-| CI time near 20 minutes | met | 1,049 s, 14 of 14 targets passed, on a clean clone of ab0c92f beside two whole-design routing runs, two placements and the long top-level run (doc/flow.rst, runs/17) |
+| CI time near 20 minutes | met | 1,277 s, 14 of 14 passed, on a clean clone of 1f49fd5 beside four routing runs (runs/31); 1,049 s, 14 of 14 targets passed, on a clean clone of ab0c92f beside two whole-design routing runs, two placements and the long top-level run (doc/flow.rst, runs/17) |
 
 The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on c883834 (runs/27). The changes after it (runs/22 to 25 and 29) moved the whole design by 137 LUT4-equivalent and were not measured per unit.
 
@@ -65,7 +65,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The netlist of c883834 (69,981 LUT4-equivalent, 87.7 % of the logic cells after packing) routed on seed 2 in 18,416 s of router1 and misses clk_proc (85.5 against 90 MHz), clk_lane_l (140.3 against 150) and clk_lane_r (114.8 against 150), with no hold violation (runs/30). The worst paths are almost all wire: the deskew EBR of one lane into the reader's lane-bad register (11.69 ns, 9.35 of it routing), the right-side lane reset's release into the lane array's reference-select synchronizers (8.71 ns), and a receiver's tap synchronizer into its state (7.13 ns). The committed seed 1 and seed 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seed 3 still had 13,372 after 17,750 s, so no clock has a figure from two seeds and the release rule of the committed seed is not met. router2's heatmap puts the overuse that slows routing in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The changes landed after c883834 (runs/22 to 25 and 29) have not been routed. Their clk_proc placement estimates are 70.8 and 69.6 MHz for 4df73ae and 55.9 and 64.1 MHz for ab0c92f (runs/30), against 57.4 for the seed of c883834 that routed at 85.5, so the estimates do not predict the routed figure and two seeds do not resolve a change.
+1. **Place and route does not close.** The landed RTL of ab0c92f (netlist of 1d6e6a9) did not route on seeds 1 to 4 within about 17,200 s of router1 (runs/31), and 1f49fd5, which changes the two worst routed paths below, was not placed or routed. The netlist of c883834 (69,981 LUT4-equivalent, 87.7 % of the logic cells after packing) routed on seed 2 in 18,416 s of router1 and misses clk_proc (85.5 against 90 MHz), clk_lane_l (140.3 against 150) and clk_lane_r (114.8 against 150), with no hold violation (runs/30). The worst paths are almost all wire: the deskew EBR of one lane into the reader's lane-bad register (11.69 ns, 9.35 of it routing), the right-side lane reset's release into the lane array's reference-select synchronizers (8.71 ns), and a receiver's tap synchronizer into its state (7.13 ns). The committed seed 1 and seed 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seed 3 still had 13,372 after 17,750 s, so no clock has a figure from two seeds and the release rule of the committed seed is not met. router2's heatmap puts the overuse that slows routing in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The changes landed after c883834 (runs/22 to 25 and 29) have not been routed. Their clk_proc placement estimates are 70.8 and 69.6 MHz for 4df73ae and 55.9 and 64.1 MHz for ab0c92f (runs/30), against 57.4 for the seed of c883834 that routed at 85.5, so the estimates do not predict the routed figure and two seeds do not resolve a change.
 2. **Area above the estimates.** On c883834 the host row is 15,600 LUT4-equivalent against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,952), the pileup 5,556 against 2,500 (triplicated quiet sums over 32 lanes and four protected history tables), the lane receivers 19,954 against 13,440, and the output row 3,003 against 2,000 (runs/27). The whole design is 83.8 % of the LUTs and 77.1 % of the flip-flops on ab0c92f, and 87 % of the logic cells after packing.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array reaches 184.8 to 199.3 MHz on the lane clocks against 200, its worst paths about 1.3 ns of logic and 3.7 to 4.1 ns of routing from a state voter into the next state, a map word into `data_sync` and a CRC compare into the status word (runs/22). host_block clk_eth reaches 152.9 to 160.9 MHz against 167, its worst paths in eth_arp_udp's receive decision, the bridge's Ethernet state and the protocol's sequence compare, each a voter or plain register and five or six LUTs, and clk_eth_rx misses on seed 2 (154.9 MHz, the receive MAC's commit count, runs/25). `flow/ooc.py` reports a clock as passing when any seed meets it, so its summary line is not the per-seed judgement used here.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
@@ -88,3 +88,4 @@ Each item is open, with its reason.
 21. **Reset releases are timed across the die.** The level synchronizers of the deskew reader, the register file and the transmitter-count toggles no longer take a reset, and the lane array, both transmitters, the reader and the engine array release from stages of their own (runs/24). nextpnr times every release and its `set_false_path` does nothing. A stage has no connection that pulls it towards its loads, so the placer leaves every stage in the top rows beside the clk_mon source, and the longest releases still start with a long wire (clk_proc 16.8 ns, clk_lane_r 14.9 ns on the seed 1 placement of 3160255). A tree of triplicated reset nodes with leaves inside the units brought every tree release under 8.9 ns, but stalled legalisation on two of three seeds, lengthened the wire of the third by 22 % and could not be classed by the upset campaign, so it was taken out again (runs/28).
 22. **The spy buffer relies on its hold-off.** The cell buffer has no collision logic, so a read of a row in the clock of its capture write would return undefined data on the device. A simulation check stops such a read, and the tables bench reads every row at and around its write, but the behavioural RAM model returns the old word on a collision (runs/21).
 23. **RAM collisions outside the spy are not checked in simulation.** The register file's counter visit after a ctrl reset read word 0 in the clock in which the initialization wrote it, which left lane 0's counters uncleared in the long run (fixed in 9788b91, runs/22). The behavioural RAM model returns the old word on such a collision, where the device's is undefined, and no general check looks for a read and a write of one address in one clock.
+24. **One lane-bench check fewer on 1f49fd5.** `tb/unit/lane` reports 35,379 passed against 35,380 on 1d6e6a9, with no failure. The count of per-frame checks changed with the reference-select release of runs/31, and which check ran one time fewer was not traced.
