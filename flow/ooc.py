@@ -102,6 +102,13 @@ def place_and_route(unit, clocks, folder, seed):
     return result
 
 
+def judge(figures, target):
+    # Every seed must meet the clock, since the full design takes back the margin on any of them.
+    if not figures or any(f is None or f < target for f in figures):
+        return "FAIL"
+    return "PASS"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--units", required=True)
@@ -151,8 +158,7 @@ def main():
                 result = results[(unit, seed)]
                 figures.append(None if result is None else result.get(clock))
             cells = " ".join(f"{f:>8.1f}" if f is not None else f"{'none':>8}" for f in figures)
-            known = [f for f in figures if f is not None]
-            verdict = "PASS" if known and len(known) == len(figures) and max(known) >= target else "FAIL"
+            verdict = judge(figures, target)
             failed += verdict == "FAIL"
             lines.append(f"{unit:<18} {clock:<10} {target:>7.1f} {cells}  {verdict}")
     text = "\n".join(lines) + "\n"

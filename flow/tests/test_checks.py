@@ -363,3 +363,12 @@ def test_ci_lists_every_top_level_shard():
     result = run("make", "-s", "--no-print-directory", "-C", "tb/top", "shard-logs")
     logs = result.stdout.split()
     assert result.returncode == 0 and logs and len(logs) == len(set(logs))
+
+
+def test_ooc_clock_passes_only_when_every_seed_meets_it():
+    sys.path.insert(0, FLOW)
+    import ooc
+    assert ooc.judge([201.0, 205.5, 200.0], 200.0) == "PASS"
+    assert ooc.judge([184.8, 199.3, 210.0, 215.0], 200.0) == "FAIL"
+    assert ooc.judge([210.0, None], 200.0) == "FAIL"
+    assert ooc.judge([], 200.0) == "FAIL"
