@@ -109,7 +109,7 @@ Stages
      - an error, or a derived clock that differs from its constraint
    * - ``ooc``
      - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side
-     - a clock's best seed is below four thirds of its frequency, or a run does not finish in 20 minutes
+     - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes
    * - ``pnr``
      - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement
      - a clock is not met (nextpnr itself fails without an allow-fail option)
