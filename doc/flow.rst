@@ -111,7 +111,7 @@ Stages
      - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side
      - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes
    * - ``pnr``
-     - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement
+     - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement only when ``PREPLACE`` names it
      - a clock is not met (nextpnr itself fails without an allow-fail option)
    * - ``bitstream``
      - ecppack
