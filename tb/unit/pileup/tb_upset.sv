@@ -251,6 +251,11 @@ module tb_upset;
     do @(negedge clk); while (!(hit.reader.pipe.issue[3] && hit.reader.pipe.idx[3] == 6'(c)));
   endtask
 
+  // The port B address is issued for one cycle only, so the flip must meet an issued read.
+  task automatic wait_address(input int c);
+    do @(negedge clk); while (!(hit.reader.pipe.issue[0] && hit.reader.pipe.ram_addr[5:0] == 6'(c)));
+  endtask
+
   task automatic wait_status(input int stage);
     do @(negedge clk); while (!hit.reader.pipe.status[stage]);
   endtask
@@ -462,7 +467,7 @@ module tb_upset;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("port B address");
-    wait_issue(19);
+    wait_address(19);
     flip_pipe(PIPE_ADDR + 2);
     #1;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
