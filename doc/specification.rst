@@ -691,7 +691,7 @@ The rules below were settled while the units were built. They fix what the unit 
 Lane receivers
 ~~~~~~~~~~~~~~
 
-- Random cell data contain the sync pattern about twice per frame, so a lane that is not LOCKED writes the sync flags of all four bit slips into indexes 54 to 63 of every deskew slot, at an address taken from the word position, and reads them back one frame later through port A's output register. The map is used only after the tag word has passed three times since the lane left LOCKED. Twice would cover the rewrite of every entry, but the reload after a lock loss may move the DELAYF until word 87 of the second frame after the one in which the loss was found, and a map entry written at a partial tap can move the first anchor by a frame, depending on the tap and the bit phase. With the third wrap, the first map that can be used after a lock loss is always written at the final tap, so the relock takes a fixed number of frames. A map entry counts as the first of the three frames that LOCKING needs, and the current frame and the next must show the sync at the same position at the final tap.
+- Random cell data contain the sync pattern about twice per frame, so a lane that is not LOCKED writes the sync flags of all four bit slips into indexes 54 to 63 of every deskew slot, at an address taken from the word position, and reads them back one frame later through port A's output register and one register in the fabric. The map is used only after the tag word has passed three times since the lane left LOCKED. Twice would cover the rewrite of every entry, but the reload after a lock loss may move the DELAYF until word 87 of the second frame after the one in which the loss was found, and a map entry written at a partial tap can move the first anchor by a frame, depending on the tap and the bit phase. With the third wrap, the first map that can be used after a lock loss is always written at the final tap, so the relock takes a fixed number of frames. A map entry counts as the first of the three frames that LOCKING needs, and the current frame and the next must show the sync at the same position at the final tap.
 - An eye-search step lasts until it is found good or until the sixth frame wrap after the delay has settled, so a full search takes at most about 29,200 lane clocks (195 µs). The centre tap is 4·e − 2·n + 2 for the longest run of n good steps ending at step e, and a later run replaces the best one only when it is strictly longer. With no good step the old voted tap is kept.
 - A DELAYF reload is LOADN for one clock, then one MOVE clock and two settle clocks per tap, so it takes 3 + 3·tap lane clocks, at most 2.6 µs. It starts one lane clock after the frame that completes the fourth bad frame, and a lock loss always reloads.
 - A missing sync counts as a bad frame at that frame's word 1, a CRC failure at the next frame's word 1. A bad frame clears the tag-mismatch count.

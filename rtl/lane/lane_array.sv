@@ -76,6 +76,8 @@ module lane_array
   logic [N_LANES-1:0]       start_toggle;
   logic [N_LANES-1:0][1:0]  bit_slip;
   logic [N_LANES-1:0][3:0]  frame_counter;
+  logic [N_LANES-1:0][1:0]  slip_held;
+  logic [N_LANES-1:0][3:0]  frame_held;
   logic [N_LANES-1:0]       wr_en;
   logic [N_LANES-1:0][9:0]  wr_addr;
   logic [N_LANES-1:0][17:0] wr_data;
@@ -124,6 +126,19 @@ module lane_array
       .toggle_search_start (toggle_search_start[l]),
       .mismatch            (lane_mismatch[l])
     );
+
+    // Slip and frame count leave the voters of the receiver through a register of their
+    // own, so the wire to the reference select of the side starts at a flip-flop.
+    logic [1:0] slip_reg;
+    logic [3:0] frame_reg;
+
+    always_ff @(posedge side_clk[SIDE]) begin
+      slip_reg  <= bit_slip[l];
+      frame_reg <= frame_counter[l];
+    end
+
+    assign slip_held[l]  = slip_reg;
+    assign frame_held[l] = frame_reg;
 
     // The frame start crosses to the reader as a toggle, kept through a lane reset so
     // that the reset itself is not seen as an arrival.
@@ -192,9 +207,10 @@ module lane_array
   // cross one by one.
   // The reference is selected in two registered stages of four lanes each, because
   // the receivers lie along the die edge. The first stage takes the receiver's frame
-  // end a clock early, so the frame end keeps its timing. Slip and frame count arrive
-  // a clock late and only matter with the frame end. The slip does not change in that
-  // clock, and the count has just been incremented, so one is added after the select.
+  // end a clock early, so the frame end keeps its timing. Slip and frame count come
+  // from the held copies, a clock older than the frame end beside them, and only
+  // matter with the frame end. Neither changes in the two clocks before a frame end,
+  // and the count is incremented just after it, so one is added after the select.
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic       valid_sync;
     logic [3:0] lane_sync;
@@ -216,8 +232,8 @@ module lane_array
     always_ff @(posedge side_clk[side])
       for (int g = 0; g < 4; g++) begin
         group_end[g]   <= frame_end_ahead[16 * side + 4 * g + int'(lane_sync[1:0])];
-        group_slip[g]  <= bit_slip[16 * side + 4 * g + int'(lane_sync[1:0])];
-        group_frame[g] <= frame_counter[16 * side + 4 * g + int'(lane_sync[1:0])];
+        group_slip[g]  <= slip_held[16 * side + 4 * g + int'(lane_sync[1:0])];
+        group_frame[g] <= frame_held[16 * side + 4 * g + int'(lane_sync[1:0])];
       end
 
     logic       valid_q;

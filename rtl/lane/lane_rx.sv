@@ -51,7 +51,10 @@ module lane_rx
 
   typedef struct packed {
     mode_t       mode;
-    logic        locked;         // mode is LOCKED, kept as its own bit for the word-1 decodes
+    logic        init;           // mode is INIT, each mode also kept as a bit for the decodes
+    logic        searching;      // mode is SEARCH
+    logic        locking;        // mode is LOCKING
+    logic        locked;         // mode is LOCKED
     logic        loadn;          // DELAYF pins
     logic        move;
     logic [1:0]  phase;          // 3 at a pulse, then two idle cycles
@@ -73,6 +76,7 @@ module lane_rx
     logic        at_sync;        // wpos is 1, the last sync word
     logic        at_tag;         // wpos is 2
     logic        at_last;        // wpos is 149
+    logic        at_close;       // LOCKED word 1, where the previous frame closes
     logic [1:0]  map_age;        // frame wraps since the sync map was last idle
     logic        anchored;
     logic        hit;            // SEARCH: the anchored frame had a good CRC
@@ -85,7 +89,7 @@ module lane_rx
     logic [1:0]  tag_miss;
     // word tests decoded a clock ahead
     logic        lock_armed;     // a sync at this word 1 locks
-    logic        good_armed;     // a good CRC at this word 1 ends the step as good
+    logic        good_armed;     // this is word 1, and a good CRC here ends the step as good
     logic        miss_armed;     // this word 149 ends the step as missed
     logic        search_last;    // the step counted now is the last one
     logic        init_due;       // INIT: reload now
@@ -105,6 +109,7 @@ module lane_rx
   function automatic state_t reset_state();
     state_t state = '0;
     state.mode     = INIT;
+    state.init     = 1'b1;
     state.loadn    = 1'b1;
     state.at_first = 1'b1;
     return state;
@@ -125,7 +130,6 @@ module lane_rx
   state_t  cur, nxt;
   events_t events, toggles;
   logic    toggle_mismatch;
-  logic    state_mismatch;
 
   // LOCAL RESET
   // The side reset is released again in every lane, two clocks later, so that
@@ -150,15 +154,17 @@ module lane_rx
   logic [3:0]      slip_sync;            // sync pattern ends at this word, per slip
   logic            activity;
   logic [3:0][3:0] slip_word_1, slip_word_2;
-  logic [3:0]      slip_sync_1, slip_sync_2, slip_sync_3;
+  logic [3:0]      slip_sync_1, slip_sync_2;
   logic            activity_1, activity_2, activity_3;
-  logic            map_check_1, map_check_2, map_check_3;
+  logic            map_check_1, map_check_2;
+  logic [3:0]      repeat_enable;        // slips whose map entry is checked now
+  logic [3:0]      map_word;             // map entry of this word's position, one frame old
   logic [3:0]      word_pick;
   logic            sync_pick;
   logic            hunting;
   logic            map_write;
   logic            map_check;
-  (* keep *) logic anchor;
+  logic            anchor;
 
   always_ff @(posedge clk) begin
     history <= {history[7:0], rx_word};
@@ -177,9 +183,13 @@ module lane_rx
   // The map is trusted after three frame wraps without LOCKED. Every word has been
   // rewritten after two, but the reload after a lock loss moves the DELAYF for up to
   // 2.6 frames, and the third wrap keeps the frames of a partial tap out of the map, so
-  // a relock takes the same number of frames at every tap. The words reach the control three cycles after their flags are written,
-  // which is when the map read arrives from the EBR's output register. The map is used
-  // straight from that register, because the EBR's unregistered output is 4.1 ns late.
+  // a relock takes the same number of frames at every tap.
+  // The flags of a word go into the EBR in the cycle in which they reach slip_sync, so
+  // the map read leaves the EBR's output register two cycles later and passes a
+  // fabric register (map_word) before it meets the word three cycles after its flags.
+  // The EBRs lie in rows away from most of the receiver, so the long wire from the
+  // block ends at that register. The check and the slip flags of that cycle are
+  // combined a clock ahead.
   assign hunting   = cur.eval || (cur.mode == LOCKING && cur.phase == 0);
   assign map_write = !cur.locked;
   assign map_check = hunting && cur.map_age == 2'd3;
@@ -189,7 +199,6 @@ module lane_rx
     slip_word_2 <= slip_word_1;
     slip_sync_1 <= slip_sync;
     slip_sync_2 <= slip_sync_1;
-    slip_sync_3 <= slip_sync_2;
     activity_1  <= activity;
     activity_2  <= activity_1;
     activity_3  <= activity_2;
@@ -201,19 +210,22 @@ module lane_rx
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      map_check_1 <= 1'b0;
-      map_check_2 <= 1'b0;
-      map_check_3 <= 1'b0;
+      map_check_1   <= 1'b0;
+      map_check_2   <= 1'b0;
+      repeat_enable <= '0;
     end else begin
-      map_check_1 <= map_check;
-      map_check_2 <= map_check_1;
-      map_check_3 <= map_check_2;
+      map_check_1   <= map_check;
+      map_check_2   <= map_check_1;
+      repeat_enable <= map_check_2 ? slip_sync_2 : 4'b0;
     end
+
+  always_ff @(posedge clk) map_word <= map_rdata;
 
   // DATA PIPELINE
   // Word positions come from the control flags, and the cells from the cell counter.
   // A word that follows a slip change may be wrong, but no frame is written then.
   logic [3:0]  data_word;
+  logic [11:0] data_share;     // the word's share of the next CRC
   logic        data_sync;
   logic        data_tag;
   logic        data_last;
@@ -221,11 +233,15 @@ module lane_rx
   logic [3:0]  data_slot;
   logic        in_cells;
   logic [11:0] crc;
-  logic [7:0]  rx_crc;
   logic [7:0]  cell_bits;
   logic [1:0]  cell_sub;
   logic [5:0]  cell_index;
   logic [3:0]  tag;
+  logic [3:0]  retag_slot;     // slot after a tag reload
+  logic        crc_first_match; // the last data word equals the CRC's top 4 bits
+  logic        crc_high_match;  // and this one the next 4
+  logic        crc_low_match;   // and word_pick the low 4
+  logic        crc_match;
   logic        crc_ok;
   logic        tag_wrong;      // good CRC, but the frame's tag differs from its slot
   logic        cell_en;
@@ -235,21 +251,35 @@ module lane_rx
   logic [17:0] cell_code;
 
   always_ff @(posedge clk) begin
-    data_word <= word_pick;
-    data_sync <= cur.at_sync || anchor;
-    data_tag  <= cur.at_tag;
-    data_last <= cur.at_last;
-    data_slot <= cur.frame;
+    data_word  <= word_pick;
+    data_share <= crc_step(12'd0, word_pick);
+    data_sync  <= cur.at_sync || anchor;
+    data_tag   <= cur.at_tag;
+    data_last  <= cur.at_last;
+    data_slot  <= cur.frame;
   end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) data_write <= 1'b0;
     else     data_write <= cur.locked && cur.frame_write;
 
+  // The CRC step is linear, so the word's share is formed a clock early from word_pick
+  // and the CRC register sees at most six inputs per bit.
+  // Each received CRC word is compared with its part of the CRC as it passes, because
+  // the full compare and the status word select behind it did not fit a lane clock.
+  // The CRC holds still over the three CRC words, and crc_match is complete at
+  // data_last, when the last of them is in data_word.
+  assign crc_match = crc_high_match && crc_low_match;
+
   always_ff @(posedge clk) begin
     // The CRC is preset on the last sync word, so the tag word needs no step of its own.
-    if (data_sync)              crc <= CRC_INIT;
-    else if (data_tag || in_cells) crc <= crc_step(crc, data_word);
+    if (data_sync)                 crc <= CRC_INIT;
+    else if (data_tag || in_cells) crc <= crc_step(crc, 4'd0) ^ data_share;
+
+    crc_first_match <= data_word == crc[11:8];
+    crc_high_match  <= crc_first_match && data_word == crc[7:4];
+    crc_low_match   <= word_pick == crc[3:0];
+    retag_slot      <= tag + 4'd1;
 
     if (data_tag) begin
       tag        <= data_word;
@@ -261,19 +291,17 @@ module lane_rx
       cell_sub  <= cell_sub == 2'd2 ? 2'd0 : cell_sub + 2'd1;
       if (cell_sub == 2'd2) cell_index <= cell_index + 6'd1;
       if (cell_sub == 2'd2 && cell_index == 6'(N_CELLS - 1)) in_cells <= 1'b0;
-    end else begin
-      rx_crc <= {rx_crc[3:0], data_word};
     end
 
     if (data_last) begin
-      crc_ok    <= {rx_crc, data_word} == crc;
-      tag_wrong <= {rx_crc, data_word} == crc && tag != data_slot;
+      crc_ok    <= crc_match;
+      tag_wrong <= crc_match && tag != data_slot;
     end
 
     cell_slot <= data_slot;
     if (data_last) begin
       cell_addr <= 6'(STATUS_IDX);
-      cell_word <= {1'b1, 1'b1, {rx_crc, data_word} == crc, 5'b0, tag};
+      cell_word <= {1'b1, 1'b1, crc_match, 5'b0, tag};
     end else begin
       cell_addr <= cell_index;
       cell_word <= {cell_bits, data_word};
@@ -286,38 +314,46 @@ module lane_rx
 
   secded_enc #(.DW(12)) encoder (.data(cell_word), .code(cell_code));
 
+  // PORT A
+  // Cell writes pass one more register and take the port from the map write of their
+  // cycle, which comes straight from the state and slip_sync. Cells are written only
+  // in LOCKED and for a few cycles after it, when the map is not yet trusted.
+  logic        cell_write;
+  logic [9:0]  cell_write_addr;
+  logic [17:0] cell_write_code;
+
   always_ff @(posedge clk or posedge reset)
-    if (reset) wr_en <= 1'b0;
-    else     wr_en <= cell_en || map_write;
+    if (reset) cell_write <= 1'b0;
+    else     cell_write <= cell_en;
+
+  always_ff @(posedge clk) begin
+    cell_write_addr <= {cell_slot, cell_addr};
+    cell_write_code <= cell_code;
+  end
 
   // The inverted high position bits put the map at indexes 54 to 63, above the status word.
   // The upper bits of a map word are not read, so they need no select.
-  always_ff @(posedge clk) begin
-    wr_addr         <= cell_en ? {cell_slot, cell_addr} : {cur.wpos[3:0], 2'b11, ~cur.wpos[7:4]};
-    wr_data[17:4]   <= cell_code[17:4];
-    wr_data[3:0]    <= cell_en ? cell_code[3:0] : slip_sync;
-  end
+  assign wr_en         = cell_write || (map_write && !reset);
+  assign wr_addr       = cell_write ? cell_write_addr : {cur.wpos[3:0], 2'b11, ~cur.wpos[7:4]};
+  assign wr_data[17:4] = cell_write_code[17:4];
+  assign wr_data[3:0]  = cell_write ? cell_write_code[3:0] : slip_sync;
 
   // CONTROL
-  logic [3:0] repeated;        // sync in both frames, per slip, before the map check
+  logic [3:0] repeated;        // sync in both frames, per slip, while the map is checked
   logic       any_repeat;
   (* keep *) logic [1:0] first_slip;
   logic       is_init, is_search, is_locking, is_locked;
   logic       delay_busy;
   logic       step_good;
   logic       step_miss;
-  logic       step_end;
   logic       lock_done;
   logic       line_active;
   logic       frame_close;
   logic       crc_fail;
   logic       crc_pass;
-  logic       lock_lost;
   logic       closing;
   logic       tag_count;
-  (* keep *) logic tag_reload;
   logic [5:0] centre;
-  logic       locking_count;
   logic       due_init, due_search, due_locking;
 
   // The tap compare is split in two kept halves, which maps to two levels instead of a
@@ -330,27 +366,27 @@ module lane_rx
   // DECODE
   // EVAL and TALLY are set only in SEARCH, and LOAD_TAG only in LOCKED, so they need
   // no mode term.
-  assign is_init    = cur.mode == INIT;
-  assign is_search  = cur.mode == SEARCH;
-  assign is_locking = cur.mode == LOCKING;
+  assign is_init    = cur.init;
+  assign is_search  = cur.searching;
+  assign is_locking = cur.locking;
   assign is_locked  = cur.locked;
   assign delay_busy = cur.phase != 0;
 
   // A map check is raised only while hunting, and a lane that locks holds its anchor
   // for a whole frame, longer than the check takes to drain, so the anchor needs no
   // mode term. A late anchor in a cycle that no longer hunts is cleared below.
-  // The map comes straight from the EBR, so the anchor is built from two kept halves
-  // of the slip test, which keeps it two LUTs behind the block.
+  // The anchor is built from two kept halves of the slip test, which keeps it two LUTs
+  // behind map_word.
   (* keep *) logic repeat_low, repeat_high;
 
-  assign repeated    = slip_sync_3 & map_rdata;
+  assign repeated    = repeat_enable & map_word;
   assign repeat_low  = |repeated[1:0];
   assign repeat_high = |repeated[3:2];
-  assign any_repeat  = map_check_3 && (repeat_low || repeat_high);
+  assign any_repeat  = repeat_low || repeat_high;
   assign anchor      = !cur.anchored && any_repeat;
 
   // Lowest slip that repeats. It is taken only at an anchor, where at least one slip
-  // repeats, so it needs neither the map check nor a case for none.
+  // repeats, so it needs no case for none.
   assign first_slip  = {!repeat_low, !repeated[0] && (repeated[1] || !repeated[2])};
 
   // The word tests below read flags set in the cycle before word 1 or word 149. No
@@ -359,40 +395,85 @@ module lane_rx
   // remain in the cone. A step is good at word 1 and missed at word 149, so the two
   // never meet. An anchor in LOCKING already stands for two frames with the sync at
   // one position.
-  assign step_good    = cur.good_armed && cur.at_sync && crc_ok;
+  assign step_good    = cur.good_armed && crc_ok;
   assign step_miss    = cur.miss_armed && cur.at_last;
-  assign step_end     = step_good || step_miss;
   assign lock_done    = cur.lock_armed && sync_pick;
   assign line_active  = cur.active || activity_3;
 
-  // Word 1 closes the previous frame (its CRC is now known) and opens this one.
-  assign frame_close = is_locked && cur.at_sync;
+  // Word 1 closes the previous frame (its CRC is now known) and opens this one. The
+  // close is flagged a clock ahead, at word 0. A LOCKED lane checks no map entry after
+  // its first three clocks, so no anchor can move the word position in between, and
+  // the loss rule, set only at that word 0, needs no position test either.
+  assign closing     = cur.at_first && is_locked && !cur.due;
+  assign frame_close = cur.at_close;
   assign crc_fail    = cur.prev_write && !crc_ok;
   assign crc_pass    = cur.prev_write && crc_ok;
-  assign lock_lost   = cur.at_sync && cur.loss_rule != 2'd0 && (!cur.loss_rule[1] || !crc_ok) &&
-                       (!cur.loss_rule[0] || !sync_pick);
   assign tag_count   = cur.prev_write && tag_wrong;
-  assign tag_reload  = frame_close && tag_count && cur.tag_miss == 2'(TAG_FRAMES - 1);
 
-  assign locking_count = cur.locking_settled && cur.at_last && line_active;
-  assign due_init      = cur.init_due;
-  assign due_search    = cur.tally && cur.search_last;
-  assign due_locking   = cur.locking_last && cur.at_last && line_active;
+  assign due_init    = cur.init_due;
+  assign due_search  = cur.tally && cur.search_last;
+  assign due_locking = cur.locking_last && cur.at_last && line_active;
 
-  // The anchor and the bad-frame count are built from kept terms of their own, because
-  // left to itself synthesis maps each as a chain of five LUTs behind the voter.
+  // A reload leaves LOCKING, and INIT without a stored tap, for SEARCH, and every
+  // other mode for LOCKING.
+  (* keep *) logic reload_search;
+
+  assign reload_search = is_locking || (is_init && !stored_valid);
+
+  // KEPT TERMS
+  // Most terms below have at most four inputs and map to one LUT each. With them every
+  // next state but locking_last lies at most three LUTs behind the voter. Left to
+  // itself, synthesis shared terms between the cones and built chains of four or five,
+  // which did not fit a lane clock once the 32 receivers spread over the die.
+  (* keep *) logic       step_end;
+  (* keep *) logic       lock_lost;
+  (* keep *) logic       count_cycle, count_frame, count_clear, count_step;
+  (* keep *) logic [2:1] count_next;
+  (* keep *) logic       active_update, active_next;
+  (* keep *) logic       settle_mode, settle_delay, count_full;
+  (* keep *) logic       search_idle, delay_idle;
+  (* keep *) logic       drop_mode, drop_delay, hold_sync;
   (* keep *) logic       anchor_drop, anchor_hold;
-  (* keep *) logic       bad_clear;
+  (* keep *) logic       tag_step, tag_clear, tag_reload;
   (* keep *) logic [1:0] bad_count;    // below the limit whenever the lock is kept
+  (* keep *) logic       slot_load, slot_count;
+  (* keep *) logic [3:0] slot_value, slot_next;
 
-  assign anchor_drop = (is_search && !cur.eval) || (is_locking && delay_busy) || (is_locked && cur.due);
-  assign anchor_hold = cur.anchored && (!cur.at_sync || (sync_pick && (crc_ok || !is_search)));
-  assign bad_clear   = lock_done || (frame_close && lock_lost);
-  assign bad_count   = (crc_pass ? 2'd0 : cur.bad + 2'(crc_fail)) + 2'(!sync_pick);
+  assign step_end      = step_good || step_miss;
+  assign lock_lost     = cur.loss_rule != 2'd0 && (!cur.loss_rule[1] || !crc_ok) && (!cur.loss_rule[0] || !sync_pick);
 
-  // Next clock is word 1 of a locked frame, unless an anchor moves the word position.
-  // That is why the loss test also takes at_sync.
-  assign closing = cur.at_first && is_locked && !cur.due;
+  assign count_cycle   = is_init || (cur.eval && cur.at_last);
+  assign count_frame   = cur.locking_settled && cur.at_last && line_active;
+  assign count_clear   = cur.due || (is_search && !cur.eval);
+  assign count_step    = count_cycle || count_frame;
+  assign count_next    = {cur.frames[2] ^ (cur.frames[1] && cur.frames[0]), cur.frames[1] ^ cur.frames[0]};
+
+  assign active_update = is_locking && !delay_busy;
+  assign active_next   = line_active && !cur.at_last;
+
+  assign settle_mode   = is_locking && !cur.due;
+  assign settle_delay  = cur.phase == 2'd0 || (cur.phase == 2'd1 && !cur.more);
+  assign count_full    = cur.frames == 3'(ACTIVE_LIMIT - 1);
+
+  assign search_idle   = is_search && !cur.tally;
+  assign delay_idle    = !cur.due && !delay_busy;
+
+  assign drop_mode     = (is_search && !cur.eval) || (is_locked && cur.due);
+  assign drop_delay    = is_locking && delay_busy;
+  assign hold_sync     = sync_pick && (crc_ok || !is_search);
+  assign anchor_drop   = drop_mode || drop_delay;
+  assign anchor_hold   = cur.anchored && (!cur.at_sync || hold_sync);
+
+  assign tag_step      = frame_close && sync_pick && tag_count;
+  assign tag_clear     = frame_close && !(sync_pick && (!cur.prev_write || tag_wrong));
+  assign tag_reload    = frame_close && tag_count && cur.tag_miss == 2'(TAG_FRAMES - 1);
+
+  assign bad_count     = (crc_pass ? 2'd0 : cur.bad + 2'(crc_fail)) + 2'(!sync_pick);
+
+  assign slot_load     = cur.retag || (cur.at_tag && cur.load_tag);
+  assign slot_count    = is_locked && cur.at_last;
+  assign slot_value    = cur.retag ? retag_slot : word_pick;
+  assign slot_next     = cur.frame + 4'd1;
 
   // Centre of the longest run, 4 * end - 2 * length + 2 taps.
   assign centre = {cur.best_end, 1'b1} - {1'b0, cur.best_length};
@@ -402,6 +483,7 @@ module lane_rx
     events = '0;
 
     // WORD POSITION
+    // at_first stands for position 0.
     if (anchor) begin
       nxt.wpos    = 8'(TAG_WORD);
       nxt.at_sync = 1'b0;
@@ -410,12 +492,13 @@ module lane_rx
       nxt.slip    = first_slip;
     end else begin
       nxt.wpos    = cur.at_last ? 8'd0 : cur.wpos + 8'd1;
-      nxt.at_sync = cur.wpos == 8'd0;
+      nxt.at_sync = cur.at_first;
       nxt.at_tag  = cur.at_sync;
       nxt.at_last = cur.wpos == 8'(LAST_WORD - 1);
     end
 
     nxt.at_first = !anchor && cur.at_last;
+    nxt.at_close = closing;
 
     if (!map_write)                         nxt.map_age = '0;
     else if (cur.at_tag && cur.map_age != 2'd3) nxt.map_age = cur.map_age + 2'd1;
@@ -447,26 +530,32 @@ module lane_rx
     nxt.due = due_init || due_search || due_locking || lock_lost;
 
     if (cur.due) begin
-      nxt.loadn    = 1'b0;
-      nxt.move     = 1'b0;
-      nxt.phase    = 2'd3;
-      nxt.position = '0;
-      if (is_locking || (is_init && !stored_valid)) nxt.mode = SEARCH;
-      else                                          nxt.mode = LOCKING;
-      events.search_start = is_locking || (is_init && !stored_valid);
+      nxt.loadn     = 1'b0;
+      nxt.move      = 1'b0;
+      nxt.phase     = 2'd3;
+      nxt.position  = '0;
+      if (reload_search) nxt.mode = SEARCH;
+      else               nxt.mode = LOCKING;
+      nxt.init      = 1'b0;
+      nxt.searching = reload_search;
+      nxt.locking   = !reload_search;
+      events.search_start = reload_search;
       events.lock_loss    = is_locked;
     end
-    if (lock_done) nxt.mode = LOCKED;
+    if (lock_done) begin
+      nxt.mode    = LOCKED;
+      nxt.locking = 1'b0;
+    end
     nxt.locked = lock_done || (is_locked && !cur.due);
 
     // FRAME COUNT
     // INIT counts cycles, a search step its frame wraps and LOCKING its active frames.
     // A dead line never counts, so it waits in LOCKING instead of searching.
-    if (is_init || (cur.eval && cur.at_last) || locking_count) nxt.frames = cur.frames + 3'd1;
-    if (cur.due || (is_search && !cur.eval)) nxt.frames = '0;
+    if (count_step)  nxt.frames = {count_next, !cur.frames[0]};
+    if (count_clear) nxt.frames = '0;
 
-    if (is_locking && !delay_busy) nxt.active = line_active && !cur.at_last;
-    if (cur.due) nxt.active = 1'b0;
+    if (active_update) nxt.active = active_next;
+    if (cur.due)       nxt.active = 1'b0;
 
     // TAP
     // Without any good step the old tap is kept, and LOCKING waits for the line to
@@ -479,7 +568,7 @@ module lane_rx
     // one spare frame for an anchor on a data word that repeated by chance. The result
     // of a step is counted, and the tap derived, in cycles of their own. The record is
     // zero outside SEARCH, so clearing it at every reload starts the next search from zero.
-    if (is_search && !cur.eval && !cur.tally && !cur.due && !delay_busy) nxt.eval = 1'b1;
+    if (search_idle && !cur.eval && delay_idle) nxt.eval = 1'b1;
     // Both lengths hold still while a step is under test, so the compare is registered
     // every cycle and used at the tally, after a good step has made the run nonzero.
     // A run of all 32 steps wraps to zero on the last one, and the best run then keeps
@@ -504,8 +593,8 @@ module lane_rx
     end
 
     // ANCHOR
-    if (cur.anchored && cur.at_sync) nxt.hit = crc_ok;
-    if (anchor)                      nxt.hit = 1'b0;
+    // HIT is read only while anchored, so it is cleared whenever the lane is not.
+    nxt.hit      = cur.anchored && (cur.at_sync ? crc_ok : cur.hit);
     nxt.anchored = !anchor_drop && (anchor_hold || anchor);
 
     // FRAME SLOT
@@ -513,50 +602,43 @@ module lane_rx
       nxt.frame_write = 1'b1;
       nxt.prev_write  = 1'b0;
       nxt.load_tag    = 1'b1;
-      nxt.tag_miss    = '0;
     end
 
-    if (cur.at_tag && cur.load_tag) begin
-      nxt.frame    = word_pick;
-      nxt.load_tag = 1'b0;
-    end
-    if (is_locked && cur.at_last) begin
-      nxt.frame      = cur.frame + 4'd1;
+    if (cur.at_tag) nxt.load_tag = 1'b0;
+    if (slot_count) begin
+      nxt.frame      = slot_next;
       nxt.prev_write = cur.frame_write;
     end
-
-    // A good frame whose tag disagrees with the slot counts towards a tag reload, and
-    // any other frame clears the count.
-    if (frame_close) begin
-      nxt.frame_write = sync_pick && !lock_lost;
-      // The count wraps to zero at the reload.
-      if (!sync_pick)          nxt.tag_miss = '0;
-      else if (cur.prev_write) nxt.tag_miss = tag_count ? cur.tag_miss + 2'd1 : 2'd0;
-      if (crc_fail) events.crc_error = 1'b1;
-    end
-
-    // A lock, or a lock loss at the frame close, clears the count.
-    if (bad_clear)        nxt.bad = '0;
-    else if (frame_close) nxt.bad = bad_count;
-
     // The reload waits one cycle, which is still before any cell of this frame is
     // written and before its tag word reaches TAG.
-    nxt.retag = tag_reload;
-    if (cur.retag) begin
-      nxt.frame         = tag + 4'd1;
-      events.tag_reload = 1'b1;
+    if (slot_load) nxt.frame = slot_value;
+
+    // A good frame whose tag disagrees with the slot counts towards a tag reload, and
+    // any other frame clears the count. The count wraps to zero at the reload. It is
+    // read only in LOCKED, so it is held at zero in the other modes.
+    if (frame_close) begin
+      nxt.frame_write = sync_pick && !lock_lost;
+      if (crc_fail) events.crc_error = 1'b1;
     end
+    if (tag_step) nxt.tag_miss = cur.tag_miss + 2'd1;
+    if (!is_locked || tag_clear) nxt.tag_miss = '0;
+
+    // The count is zero outside LOCKED, because every lock loss clears it.
+    if (frame_close) nxt.bad = lock_lost ? 2'd0 : bad_count;
+
+    nxt.retag = tag_reload;
+    if (cur.retag) events.tag_reload = 1'b1;
 
     // WORD TESTS AHEAD
     // Bad frames lose the lock at BAD_FRAMES. One short, a sync miss or a CRC failure
     // is enough, and two short it takes both. A good CRC clears the count first.
-    nxt.lock_armed  = is_locking && cur.phase == 2'd0 && !cur.due && cur.anchored && cur.at_first;
-    nxt.good_armed  = cur.eval && cur.anchored && cur.hit;
+    nxt.lock_armed  = settle_mode && !delay_busy && cur.anchored && cur.at_first;
+    nxt.good_armed  = cur.eval && cur.anchored && cur.hit && cur.at_first;
     nxt.miss_armed  = cur.eval && cur.frames == 3'(STEP_FRAMES - 1);
     nxt.search_last = cur.eval && cur.position[6:2] == 5'(LAST_STEP);
     nxt.init_due    = is_init && !cur.due && cur.frames == 3'(INIT_CYCLES - 3);
-    nxt.locking_settled = is_locking && !cur.due && (cur.phase == 2'd0 || (cur.phase == 2'd1 && !cur.more));
-    nxt.locking_last    = nxt.locking_settled && cur.frames == 3'(ACTIVE_LIMIT - 1);
+    nxt.locking_settled = settle_mode && settle_delay;
+    nxt.locking_last    = settle_mode && settle_delay && count_full;
     if (!closing)                                             nxt.loss_rule = 2'b00;
     else if (cur.bad == 2'(BAD_FRAMES - 1) && cur.prev_write) nxt.loss_rule = 2'b10;   // CRC failure
     else if (cur.bad == 2'(BAD_FRAMES - 1))                   nxt.loss_rule = 2'b01;   // sync miss
@@ -564,22 +646,22 @@ module lane_rx
     else                                                      nxt.loss_rule = 2'b00;
   end
 
-  // The state is kept in two registers of at most 64 bits, so that each parity tree
-  // of the upset flag stays three levels deep.
-  localparam int LOW_BITS = $bits(state_t) / 2;
+  // The state is kept in registers of at most 16 bits, so that each parity tree of
+  // the upset flags is two levels deep. With two halves of 44 bits it took four or
+  // five, as long as the next states.
+  localparam int PARTS     = ($bits(state_t) + 15) / 16;
+  localparam int PART_BITS = ($bits(state_t) + PARTS - 1) / PARTS;
 
-  logic [1:0] half_mismatch;
+  logic [PARTS-1:0] part_mismatch;
 
-  tmr_reg #(.W(LOW_BITS), .RESET(STATE_RESET[LOW_BITS-1:0])) state_low (
-    .clk, .rst(reset), .en(1'b1), .d(nxt[LOW_BITS-1:0]), .q(cur[LOW_BITS-1:0]), .mismatch(half_mismatch[0])
-  );
+  for (genvar p = 0; p < PARTS; p++) begin : g_state
+    localparam int LOW  = p * PART_BITS;
+    localparam int HIGH = (p + 1) * PART_BITS > $bits(state_t) ? $bits(state_t) - 1 : (p + 1) * PART_BITS - 1;
 
-  tmr_reg #(.W($bits(state_t) - LOW_BITS), .RESET(STATE_RESET[$bits(state_t)-1:LOW_BITS])) state_high (
-    .clk, .rst(reset), .en(1'b1), .d(nxt[$bits(state_t)-1:LOW_BITS]), .q(cur[$bits(state_t)-1:LOW_BITS]),
-    .mismatch(half_mismatch[1])
-  );
-
-  assign state_mismatch = |half_mismatch;
+    tmr_reg #(.W(HIGH - LOW + 1), .RESET(STATE_RESET[HIGH:LOW])) state_reg (
+      .clk, .rst(reset), .en(1'b1), .d(nxt[HIGH:LOW]), .q(cur[HIGH:LOW]), .mismatch(part_mismatch[p])
+    );
+  end
 
   // The toggles survive a domain reset, so that the counters in the control domain
   // see no false event when this domain is reset.
@@ -587,26 +669,31 @@ module lane_rx
     .clk, .en(1'b1), .d(toggles ^ events), .q(toggles), .mismatch(toggle_mismatch)
   );
 
-  assign mismatch = state_mismatch || toggle_mismatch;
+  // The flags are gathered into one register, so the array ORs one flag per lane as
+  // before. An upset is counted a clock later.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) mismatch <= 1'b0;
+    else       mismatch <= |part_mismatch || toggle_mismatch;
 
   // OUTPUTS
-  // The frame end leaves a clock early, for the reference select of the array. Its
-  // position test is kept apart from the word position's next state, which shares the
+  // The frame end leaves a clock early, for the reference select of the array, at
+  // position 148 of a LOCKED frame that is not reloading. A lock completes only at
+  // word 1 and a LOCKED lane has no anchor, so the test needs neither. Its position
+  // test is kept apart from the word position's next state, which shares the
   // increment and would put the carry chain into this cone.
-  (* keep *) logic near_end, end_locked;
-  logic            end_ahead;
+  (* keep *) logic near_low, near_high;
 
-  assign near_end   = cur.wpos == 8'(LAST_WORD - 1);
-  assign end_locked = (lock_done || (is_locked && !cur.due)) && near_end;
-  assign end_ahead  = end_locked && !anchor;
+  assign near_low  = cur.wpos[3:0] == 4'(LAST_WORD - 1);
+  assign near_high = cur.wpos[7:4] == 4'((LAST_WORD - 1) >> 4);
 
+  // A lock completes at word 1, where a LOCKED frame closes.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       frame_start     <= 1'b0;
       frame_end_ahead <= 1'b0;
     end else begin
-      frame_start     <= cur.at_sync && sync_pick && (lock_done || (is_locked && !lock_lost));
-      frame_end_ahead <= end_ahead;
+      frame_start     <= sync_pick && (cur.lock_armed || (frame_close && !lock_lost));
+      frame_end_ahead <= is_locked && !cur.due && near_low && near_high;
     end
 
   // MOVE and LOADN come straight from the voted state. All three copies switch the

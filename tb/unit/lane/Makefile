@@ -72,9 +72,9 @@ FAULTS := window reload crc retag
 fault_window_file := deskew_reader.sv
 fault_window_sed  := s/status_bad\[l\] = !cur.arrived\[l\] || /status_bad[l] = /
 fault_reload_file := lane_rx.sv
-fault_reload_sed  := s/      nxt.loadn    = 1.b0;/      nxt.loadn    = is_locked;/
+fault_reload_sed  := s/      nxt.loadn     = 1.b0;/      nxt.loadn     = is_locked;/
 fault_crc_file    := lane_rx.sv
-fault_crc_sed     := s/crc_ok    <= {rx_crc, data_word} == crc;/crc_ok    <= crc == crc;/
+fault_crc_sed     := s/crc_ok    <= crc_match;/crc_ok    <= 1;/
 fault_retag_file  := lane_rx.sv
 fault_retag_sed   := s/nxt.retag = tag_reload;/nxt.retag = tag_reload \&\& is_init;/
 
