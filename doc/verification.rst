@@ -20,6 +20,12 @@ The model (``python3 -m taumodel``) writes the case directories under ``tests/ca
    * - ``long``
      - release (``make -C tb/top long``)
      - 400 events with pileup, repeated CRC errors that unlock a lane, a dead reference lane, a short dead lane, a spike and a seed tie, written by the Makefile with the model when the directory is not checked in
+   * - ``config_change_boundary``
+     - continuous integration, config_change
+     - 24 events on the smoke case's tables, with cuts, pileup factors, both quiet ceilings and the EM3 weight staged for event 11
+   * - ``config_change_distances``
+     - continuous integration, config_distances
+     - the events and tables of ``config_change_boundary``, with only core_d2 (2 to 4) and iso_d2 (8 to 5) staged for event 11, written by its ``generate.sh`` with the model
 
 Unit testbenches
 ----------------
@@ -117,25 +123,25 @@ Each simulation ends with one line ``N passed, N failed`` and exits non-zero on 
      - Simulated
      - Wall
    * - full
-     - spy, lane_counters, host_traffic, reset_eth
-     - 1,854 µs
-     - 519 s
+     - spy, lane_counters, host_traffic, reset_eth, protocol, config_distances
+     - 2,081 µs
+     - 693 s
    * - full
      - reset_ctrl
-     - 2,023 µs
-     - 560 s
+     - 2,087 µs
+     - 688 s
    * - full
-     - reset_lane_left, reset_lane_right, reset_proc, clock_loss, config_change
-     - 1,902 µs
-     - 543 s
+     - reset_lane_left, reset_lane_right, reset_proc, clock_loss, flash (with mdio), config_change
+     - 2,142 µs
+     - 730 s
    * - clock-loss
-     - lane_counters, clock_loss, lane_late_join
-     - 1,934 µs
-     - 550 s
+     - lane_counters, clock_loss, lane_late_join, tables
+     - 2,111 µs
+     - 656 s
 
-The figures are from ``python3 flow/ci.py sim`` on commit c99fa3e, with the four shards on four cores of the shared machine at a load average of 12 to 18. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest, and the others are filled up to about its length. The mid-run change case shares the smoke case's tables, so config_change writes only its 51 staged words and adds about 180 µs to its shard (4,486 µs in a shard of its own before, 1,102 µs now).
+The figures are from ``make -C tb/top ci`` on the 1f49fd5 RTL with ``SHARD_JOBS=3``, beside other simulations and place-and-route runs at a load average of 12 to 14. Before the tests protocol, flash, mdio, tables and config_distances were added, the same run on the same RTL gave 1,934, 2,087, 1,934 and 1,982 µs (653, 690, 661 and 678 s). At this load every shard already took more than ten minutes before them, and the longest shard grew from 2,087 to 2,142 µs of simulated time (2.6 %). The new tests take 71 µs (protocol), 76 µs (config_distances), 201 µs (flash and mdio) and 129 µs (tables), so they were put into the three shards that were shorter than the control reset shard. In the unsharded main run of a628bd1 the setup up to the end of the case play took 870 µs of simulated time, of which the configuration load was 805 µs, and 1,422 µs where the spy and counters are read during the play. The control reset reloads the whole configuration (1,050 µs), so its shard is the longest. The mid-run change cases share the smoke case's tables, so config_change writes only its 51 staged words and adds about 180 µs to its shard, and config_distances its 2 words.
 
-In the CI run of 4335732 reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all.
+In the CI run of 4335732 reset_lane_left failed in the third shard, where it follows the case play directly. All four left outputs sent a frame with a good sync and CRC, no status word and word 0 = 0xB40, about 9 µs after the reset command (at 912.9 µs). The transmitter started a frame right after a release and loaded a new phase in the middle of a frame, and a hunting receiver found a window across the join (runs/15). The transmitter now sends whole frames only and holds the line low around every release and phase load. In the clean-clone CI run of 5e6d880 every shard passed, 42 tests in all. With the tests below added, the four shards pass 47 tests on the 1f49fd5 RTL.
 
 ``make -C tb/top ci`` starts all four shards at once. ``SHARD_JOBS`` sets how many run side by side, and the coverage run uses it to stay within its cores.
 
@@ -192,8 +198,20 @@ A name of a pair selects both tests of the pair (spy and counters, lane_late_joi
      - the bunch clock stopped for 20 µs during zero frames, run with each CLKDIVF phase
      - during the loss a control register answers unavailable and the monitor status and clock-loss counter answer OK, aligned output within 1 ms of the return, sampled configuration and counters unchanged, the loss counted once, and a replay exact at the same latency as before the loss
      - run (stand-in), fails on the design
+   * - protocol
+     - ARP requests, request frames that each break one acceptance rule of the interface's Frames section, malformed requests, reads and writes of missing and read-only words, a read of words 0x000 to 0x007, a repeated sequence number, and a request from a second peer
+     - a correct ARP reply to a broadcast and a unicast request for the board's address; no reply to an ARP request for another address, to a frame for another MAC or IPv4 address, with a bad header checksum, fragmented, ICMP, to another port, with a UDP length longer than the IPv4 length, with a wrong magic or with an 11-byte payload; status 4 and count 0 for op 3, count 0, count 65, a read with data and a short write; status 2 at the failing word; identity, version 0x0001_0000, status 0x5, scrub enable 1 and all lanes locked; the stored reply for a repeat, which leaves the scratch word alone; the reply addressed to the second peer; identification 0, DF, TTL 64 and UDP checksum 0 in every reply
+     - passed on the 1f49fd5 RTL
+   * - flash, mdio
+     - the flash model of ``tb/unit/flash`` on the SPI pins (MCLK read from the USRMCLK model), with erase and program times of 3 to 6 µs, and the PHY model of ``tb/unit/mdio`` at PHY address 3 on MDC and MDIO. The MDIO frames run while the flash is commanded: a write frame, a read frame of the written register, and a read frame to the absent address 9
+     - MDIO: reset values, bad address for writes to 0x071 and 0x072, busy and 'unavailable' for command and PHY address writes during a frame, the written register in the PHY model, the read data back, the turnaround error and 0xFFFF from the absent PHY, 64 MDC periods of 500 ns per frame and no frame error in the PHY model. Flash: reset values, bad addresses, the JEDEC ID, the write enable latch, a sector erase, a 16-byte page program and a 20-byte read back into the buffer checked against the model's memory, 'unavailable' during the program, refusal with no select of a program across a page, of erases of the golden image and of the jump table block and of command 9, the protect bit, a corrected single error and an 'ECC' answer for a double error planted in the page buffer, a program from that buffer refused with status bit 2 and no select while the write enable latch stays set, and every flash clock period 100 ns
+     - passed on the 1f49fd5 RTL
+   * - tables
+     - single and double errors planted in a gain word, in a history entry and in entry 15 of two history regions, through the RAM models, and the scrubber moved to those words by writing the three copies of its state; scrubbing switched off and on; a history write; the counter clear command
+     - the gain word reads corrected with the host counter 0x303 counting it, is not repaired while scrubbing is off (status 0x1) and is repaired at the scrubber's next visit once it is on (status 0x5); history entries of zero frames read zero and entry 15 answers bad address; a written entry reads back, reads corrected with a single error and answers 'ECC' with a double error, and reads zero after its next push; the scrubber repairs a single error in entry 15 and leaves a double error in place; scrub counts 0x300 and 0x301 and processing counters 4 and 5 rise by exactly 2 and 1, 0x303 by 2; after the clear command the scrub, host, lane and global counters read zero, and a write clears processing counter 4
+     - passed on the 1f49fd5 RTL
 
-The main run ends with one more test on its own case, ``tests/cases/config_change_boundary``, given by ``+change_case``.
+The main run ends with two more tests on their own cases, ``tests/cases/config_change_distances`` given by ``+distance_case`` and ``tests/cases/config_change_boundary`` given by ``+change_case``.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +224,32 @@ The main run ends with one more test on its own case, ``tests/cases/config_chang
      - the case's configuration where it differs from the one loaded (nothing after the smoke case, whose tables it shares), a hold, the 51 writes of ``changes.txt`` (cuts, pileup factors, both quiet ceilings and the EM3 weight), then the 24 case events after 18 zero frames, with the apply for event 11 written ten input frames ahead
      - every write answered OK, the copy-busy bit cleared no earlier than the input frame of event 11, and every frame of every event equal to the model, which switches the whole set at event 11
      - passed on the design (RTL of 5046e7f, 14 passed in its main shard), and seen to fail with the swap one clock late (event 22 differs) or one clock early (events 10 and 12 differ), as the model's skew check predicts, see the run record on CI time
+   * - config_distances
+     - the same sequence on ``config_change_distances``, whose 2 staged words change core_d2 and iso_d2 for event 11, then a hold, the old values staged again and a release with a write of 0 to the apply register
+     - every frame of every event equal to the model, which changes events 11 to 14, 16 to 20, 22 and 23, and no stop from the engines' check of core_d2 and iso_d2; after the release the copy-busy bit clears within four frames, the apply register reads 0 and both words read their old values
+     - passed on the 1f49fd5 RTL
+
+The result words (core_d2, iso_d2, calib and the cuts) swap at the boundary of event T + 1, two cycles before the read of its cell 0, while the engines take event T − 1's seeds from win_start about six cycles into period T and make their last add in cycle 41 after win_start. A boundary swap therefore falls about 40 cycles after the last add of event T − 1 and about 11 cycles before the first add of event T, and it cannot fall inside a seed's adds. While the reader is not aligned no seed reaches an engine, so the free-running boundary and the swap made at once after a proc reset cannot meet an add either. config_distances runs this swap at the pins with the check of every engine compiled in.
+
+Each new test was seen to fail on a bad input. The plusargs below are kept in the testbench for that purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``+tb_fault=protocol``, the frame for another MAC address sent unchanged
+     - protocol failed, the frame was answered
+   * - ``+model_flip_read`` of the flash model, bit 0 of every byte read inverted
+     - flash failed on the read-back words, the erased word 0xFEFEFEFE and the corrected byte
+   * - ``+phy_flip_data`` of the PHY model, bit 0 of every read inverted
+     - mdio failed, 0x071 read 0xA5C2
+   * - ``+tb_fault=tables``, double errors planted where single ones belong
+     - tables failed on the 'ECC' answers of the gain word and the history entry and on the scrub counts
+   * - ``+tb_fault=config_distances``, the apply for event 10
+     - config_distances failed on event 10 alone (outputs 0 to 5), which the model gives as the one event that an early swap changes
+   * - ``+tb_fault=engine_d2``, core_d2 of engine 0 forced one higher for two cycles from cycle 5 of a seed's schedule in the second event of the play
+     - the engine's check stopped the run (``cand_engine 0: core_d2 or iso_d2 changed in the cycle before an add``)
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 

@@ -15,11 +15,15 @@ endif
 GEN := cd $(ROOT)/model && python3 -m taumodel gen
 SPY := cd $(ROOT)/model && python3 -m taumodel spy
 CHANGE := $(ROOT)/tests/cases/config_change_boundary
+DISTANCE := $(ROOT)/tests/cases/config_change_distances
 
 # SOURCES
 TB_FILES  := tb_pkg.sv tb_serial_rx.sv tb_top.sv
-TB_INCLUDES := config_change.svh reset_checks.svh host_reads.svh host_traffic.svh lane_skew.svh
+TB_INCLUDES := config_change.svh reset_checks.svh host_reads.svh host_traffic.svh lane_skew.svh protocol.svh \
+               flash_mdio.svh tables.svh
 TRACE_FILES := lane_trace.sv
+# The flash and PHY models of the unit benches answer the masters at the pins
+PIN_MODELS  := $(ROOT)/tb/unit/flash/flash_model.sv $(ROOT)/tb/unit/mdio/phy_model.sv
 PACKAGES  := $(ROOT)/rtl/common/tau_pkg.sv $(ROOT)/rtl/common/secded_pkg.sv \
              $(filter-out %/tau_pkg.sv %/secded_pkg.sv,$(wildcard $(ROOT)/rtl/*/*_pkg.sv))
 RTL_FILES := $(PACKAGES) \
@@ -44,19 +48,20 @@ CLKDIVF ?= clkdivf_phase
 # side by side. Every shard does its own power-up, configuration load, alignment and case
 # play (about 870 us), then the tests that its +only names. The control reset reloads the
 # whole configuration, so it sets the length of the longest shard and runs alone, and the
-# others are filled up to about that length. The mid-run change case shares the smoke case's
-# tables and writes only its staged words, so it fits beside the lane and proc resets.
+# others are filled up to about that length. The mid-run change cases share the smoke case's
+# tables and write only their staged words, so they fit into the shorter shards. The tables
+# test clears the counters and goes last in its shard.
 # summary.sh fails the run when a test of MAIN_TESTS or PHASE1_TESTS has no result line in
 # any log of its run.
 MAIN_TESTS    := latency case_files config_load alignment case_outputs spy counters lane_counters \
                  host_traffic reset_eth first_eth reset_lane_left window_lane_left reset_lane_right \
                  window_lane_right reset_proc window_proc first_proc reset_ctrl window_ctrl first_ctrl \
-                 clock_loss config_change
+                 clock_loss config_change protocol flash mdio config_distances
 PHASE1_TESTS  := latency case_files config_load alignment case_outputs lane_counters clock_loss \
-                 lane_late_join lane_beyond_skew
-MAIN_SHARDS   := spy,lane_counters,host_traffic,reset_eth reset_ctrl \
-                 reset_lane_left,reset_lane_right,reset_proc,clock_loss,config_change
-PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join
+                 lane_late_join lane_beyond_skew tables
+MAIN_SHARDS   := spy,lane_counters,host_traffic,reset_eth,protocol,config_distances reset_ctrl \
+                 reset_lane_left,reset_lane_right,reset_proc,clock_loss,flash,config_change
+PHASE1_SHARDS := lane_counters,clock_loss,lane_late_join,tables
 MAIN_LOGS     := $(foreach n,$(shell seq $(words $(MAIN_SHARDS))),$(BUILD)/ci_main$(n).log)
 PHASE1_LOGS   := $(foreach n,$(shell seq $(words $(PHASE1_SHARDS))),$(BUILD)/ci_phase1_$(n).log)
 
@@ -74,7 +79,7 @@ ci: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/smoke.txt
 	   for only in $(MAIN_SHARDS); do \
 	     n=$$((n + 1)); \
 	     echo ci_main$$n +test=ci +only=$$only +$(CLKDIVF)=0 +seed=1 +change_case=$(CHANGE) \
-	       +spy=$(BUILD)/spy/smoke.txt; \
+	       +distance_case=$(DISTANCE) +spy=$(BUILD)/spy/smoke.txt; \
 	   done; \
 	   n=0; \
 	   for only in $(PHASE1_SHARDS); do \
@@ -124,7 +129,7 @@ LONG_TRACE ?=
 
 long: $(BUILD)/rtl/Vtb_top $(BUILD)/spy/long.txt
 	@( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=long +$(CLKDIVF)=0 +seed=3 +change_case=$(CHANGE) \
-	     +spy=$(BUILD)/spy/long.txt $(if $(LONG_TRACE),+trace_lanes=$(LONG_TRACE)) \
+	     +distance_case=$(DISTANCE) +spy=$(BUILD)/spy/long.txt $(if $(LONG_TRACE),+trace_lanes=$(LONG_TRACE)) \
 	     > long_main.log 2>&1; echo "exit $$?" >> long_main.log ) & \
 	 ( cd $(BUILD) && ./rtl/Vtb_top +case=$(LONG) +test=clockloss +$(CLKDIVF)=1 +seed=4 \
 	     > long_phase1.log 2>&1; echo "exit $$?" >> long_phase1.log ) & \
@@ -158,7 +163,7 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 MAIN_OPT   := -O0
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
 
-$(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(RTL_FILES) $(UPSET_FILES)
+$(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(PIN_MODELS) $(RTL_FILES) $(UPSET_FILES)
 	@test -f $(ROOT)/rtl/top/tau_top.sv || { echo "rtl/top/tau_top.sv is missing"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@test -f $(ROOT)/tb/common/rgmii_host.sv || { echo "tb/common/rgmii_host.sv is missing"; \
@@ -166,7 +171,7 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(RTL_FILES) $(U
 	@mkdir -p $(BUILD)/rtl
 	$(patsubst --binary,--cc --exe --main,$(VERILATOR)) $(COVERAGE_FLAGS) --threads $(THREADS) --vpi -Wno-MULTITOP \
 	  --prefix Vtb_top --Mdir $(BUILD)/rtl/obj -o ../Vtb_top \
-	  $(RTL_FILES) $(TB_FILES) $(TRACE_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
+	  $(RTL_FILES) $(PIN_MODELS) $(TB_FILES) $(TRACE_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@cd $(BUILD)/rtl/obj || exit 1; \
 	 main=$$(ls -S Vtb_top_tb_top__[0-9]*.cpp | grep -v Slow | head -1); \
@@ -201,7 +206,8 @@ selftest: $(BUILD)/standin/Vtb_top $(BUILD)/spy/smoke.txt
 	@rm -f $(BUILD)/standin/*.log
 	@for f in clean $(FAULTS); do echo $$f; done | xargs -P $(SELFTEST_JOBS) -I{} sh -c \
 	  'cd $(BUILD)/standin && if [ {} = clean ]; then log=clean.log; fault=; else log=fault_{}.log; fault=+standin_fault={}; fi; \
-	   ./Vtb_top +case=$(SMOKE) +test=ci +seed=1 +change_case=$(CHANGE) +spy=$(BUILD)/spy/smoke.txt $$fault \
+	   ./Vtb_top +case=$(SMOKE) +test=ci +seed=1 +change_case=$(CHANGE) +distance_case=$(DISTANCE) \
+	     +spy=$(BUILD)/spy/smoke.txt $$fault \
 	     > $$log 2>&1; echo "exit $$?" >> $$log'
 	@sh selftest.sh $(BUILD)/standin $(FAULTS)
 

@@ -58,15 +58,31 @@ module tb_top;
   logic [7:0]  lane_tx;
   logic [3:0]  rgmii_rxd;
   logic        rgmii_rx_ctl;
-  // Flash and PHY management pins are not observed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  rgmii_txd;
   logic        rgmii_tx_ctl, rgmii_txc;
-  logic        phy_mdc, phy_rst_n, spi_cs_n, spi_mosi;
+  logic        phy_mdc, phy_rst_n, spi_cs_n, spi_mosi, spi_miso;
   /* verilator lint_on UNUSEDSIGNAL */
   wire         phy_mdio;
 
   pullup (phy_mdio);
+
+  // FLASH AND PHY
+  // Erase and program times are shortened to a few microseconds so that a shard can wait for
+  // them. The model parameters are in its own time unit of 1 ns.
+`ifndef TB_STANDIN
+  logic phy_drive, phy_value;
+
+  assign phy_mdio = phy_drive ? phy_value : 1'bz;
+
+  flash_model #(.ID(24'hEF4018), .PROGRAM_TIME(3000.0), .SECTOR_TIME(4000.0), .BLOCK_TIME(6000.0)) flash_chip (
+    .sck(dut.flash_clock.mclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso)
+  );
+
+  phy_model #(.ADDRESS(5'd3)) phy_chip (.mdc(phy_mdc), .mdio_in(phy_mdio), .drive(phy_drive), .value(phy_value));
+`else
+  assign spi_miso = 1'b1;
+`endif
 
   tau_top dut (
     .clk_bc       (clk_bc),
@@ -84,7 +100,7 @@ module tb_top;
     .phy_rst_n    (phy_rst_n),
     .spi_cs_n     (spi_cs_n),
     .spi_mosi     (spi_mosi),
-    .spi_miso     (1'b1)
+    .spi_miso     (spi_miso)
   );
 
   // HOST
@@ -622,6 +638,9 @@ module tb_top;
 `include "host_reads.svh"
 `include "host_traffic.svh"
 `include "lane_skew.svh"
+`include "protocol.svh"
+`include "flash_mdio.svh"
+`include "tables.svh"
 
   // TESTS
   string  case_dir;
@@ -634,6 +653,7 @@ module tb_top;
   function automatic string pair_lead(input string name);
     if (name == "counters") return "spy";
     if (name == "lane_beyond_skew") return "lane_late_join";
+    if (name == "mdio") return "flash";
     return name;
   endfunction
 
@@ -802,6 +822,13 @@ module tb_top;
     end
     if (selected("clock_loss")) clock_loss();
     if ((test_set == "clockloss" || test_set == "long") && selected("lane_late_join")) lane_skew_tests();
+
+    // The counter clear of the tables test comes after every test that reads counters
+`ifndef TB_STANDIN
+    if ((test_set == "ci" || test_set == "long") && selected("protocol")) protocol_checks();
+    if (selected("flash")) flash_mdio();
+    if (selected("tables")) table_checks();
+`endif
   endtask
 
 `include "config_change.svh"
@@ -833,7 +860,8 @@ module tb_top;
         foreach (only[i])
           if (!(only[i] inside {"spy", "counters", "lane_counters", "host_traffic", "reset_eth",
                                 "reset_lane_left", "reset_lane_right", "reset_proc", "reset_ctrl",
-                                "clock_loss", "lane_late_join", "lane_beyond_skew", "config_change"}))
+                                "clock_loss", "lane_late_join", "lane_beyond_skew", "config_change", "protocol",
+                                "flash", "mdio", "tables", "config_distances"}))
             fail($sformatf("+only names %s, which is no test after the case play", only[i]));
       end
     end
@@ -926,17 +954,30 @@ module tb_top;
         host_tests();
       end else begin
         string rest [$];
-        rest = '{"lane_counters", "clock_loss", "lane_late_join", "lane_beyond_skew"};
+        rest = '{"lane_counters", "clock_loss", "lane_late_join", "lane_beyond_skew", "flash", "mdio", "tables"};
         if (test_set != "clockloss")
           rest = '{"spy", "counters", "lane_counters", "host_traffic", "reset_eth", "reset_lane_left",
-                   "reset_lane_right", "reset_proc", "reset_ctrl", "clock_loss"};
+                   "reset_lane_right", "reset_proc", "reset_ctrl", "clock_loss", "protocol", "flash", "mdio",
+                   "tables"};
         foreach (rest[i]) begin
           if (!selected(rest[i])) continue;
           begin_test(rest[i]);
           fail("not run, the host port did not answer");
         end
       end
-      if (test_set != "clockloss" && selected("config_change")) config_change();
+      if (test_set != "clockloss") begin
+        string       change_dir;
+        logic [31:0] old_addr [$], old_data [$];
+        if (selected("config_distances")) begin
+          if (!$value$plusargs("distance_case=%s", change_dir)) change_dir = "";
+          config_change("config_distances", change_dir, $test$plusargs("tb_fault=config_distances"), old_addr, old_data);
+          release_hold(old_addr, old_data);
+        end
+        if (selected("config_change")) begin
+          if (!$value$plusargs("change_case=%s", change_dir)) change_dir = "";
+          config_change("config_change", change_dir, $test$plusargs("tb_fault=config_change"), old_addr, old_data);
+        end
+      end
     end
 
     // Summary
