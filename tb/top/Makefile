@@ -158,8 +158,9 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 # 15 MB of C++ that takes gcc longer at -Os than the whole model. Its file is taken out of
 # its compile group and built at -O0. The block mostly waits, so the simulation speed does
 # not depend on it. With line coverage Verilator splits the block into parts in the same file.
-# When the largest file of tb_top holds anything but that block, or no group holds it, the
-# model is built as generated.
+# With many build jobs Verilator may list that file as a class of its own instead of in a
+# group, and then only its optimization changes. When the largest file of tb_top holds
+# anything but that block, the model is built as generated.
 MAIN_OPT   := -O0
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
 
@@ -179,12 +180,17 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(PIN_MODELS) $(
 	 bodies=$$(grep '^[A-Za-z].*) {$$' "$$main" 2>/dev/null); \
 	 block=$$(echo "$$bodies" | head -1 | \
 	   sed -n 's/^VlCoroutine \(Vtb_top_tb_top___eval_initial__TOP__tb_top__[A-Za-z0-9_]*\)(.*/\1/p'); \
+	 alone=$$(grep -c "^  $${main%.cpp} " Vtb_top_classes.mk); \
 	 if [ -n "$$block" ] && [ $$(echo $$group | wc -w) = 1 ] && \
 	    ! echo "$$bodies" | grep -qv "^[A-Za-z]* $$block\(__[0-9]*\)*("; then \
 	   echo "$$main: $(MAIN_OPT), out of $$group" | tee -a ../build.log; \
 	   sed -i "/^#include \"$$main\"/d" $$group; \
 	   extra="VM_USER_CLASSES=$(USER_CLASS) $${main%.cpp}"; \
 	   $(MAKE) -f Vtb_top.mk -j $(JOBS) "$$extra" --eval="$${main%.cpp}.o: OPT_FAST = $(MAIN_OPT)" >> ../build.log 2>&1; \
+	 elif [ -n "$$block" ] && [ -z "$$group" ] && [ "$$alone" = 1 ] && \
+	    ! echo "$$bodies" | grep -qv "^[A-Za-z]* $$block\(__[0-9]*\)*("; then \
+	   echo "$$main: $(MAIN_OPT), a class file of its own" | tee -a ../build.log; \
+	   $(MAKE) -f Vtb_top.mk -j $(JOBS) --eval="$${main%.cpp}.o: OPT_FAST = $(MAIN_OPT)" >> ../build.log 2>&1; \
 	 else \
 	   echo "no single main block file found, the model is built as generated" | tee -a ../build.log; \
 	   $(MAKE) -f Vtb_top.mk -j $(JOBS) >> ../build.log 2>&1; \
