@@ -159,7 +159,7 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 # its compile group and built at -O0. The block mostly waits, so the simulation speed does
 # not depend on it. With line coverage Verilator splits the block into parts in the same file.
 # With many build jobs Verilator may list that file as a class of its own instead of in a
-# group, and then only its optimization changes. When the largest file of tb_top holds
+# group, and then it leaves that list instead, since the precompiled header is built at -Os. When the largest file of tb_top holds
 # anything but that block, the model is built as generated.
 MAIN_OPT   := -O0
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
@@ -190,7 +190,9 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(PIN_MODELS) $(
 	 elif [ -n "$$block" ] && [ -z "$$group" ] && [ "$$alone" = 1 ] && \
 	    ! echo "$$bodies" | grep -qv "^[A-Za-z]* $$block\(__[0-9]*\)*("; then \
 	   echo "$$main: $(MAIN_OPT), a class file of its own" | tee -a ../build.log; \
-	   $(MAKE) -f Vtb_top.mk -j $(JOBS) --eval="$${main%.cpp}.o: OPT_FAST = $(MAIN_OPT)" >> ../build.log 2>&1; \
+	   sed -i "/^  $${main%.cpp} \\\\$$/d" Vtb_top_classes.mk; \
+	   extra="VM_USER_CLASSES=$(USER_CLASS) $${main%.cpp}"; \
+	   $(MAKE) -f Vtb_top.mk -j $(JOBS) "$$extra" --eval="$${main%.cpp}.o: OPT_FAST = $(MAIN_OPT)" >> ../build.log 2>&1; \
 	 else \
 	   echo "no single main block file found, the model is built as generated" | tee -a ../build.log; \
 	   $(MAKE) -f Vtb_top.mk -j $(JOBS) >> ../build.log 2>&1; \
