@@ -57,7 +57,7 @@ function automatic int opcode_count(input byte unsigned opcode);
   return opcodes.exists(opcode) ? opcodes[opcode] : 0;
 endfunction
 
-// HOST WORD HELPERS
+// HOST WORD ACCESS
 task automatic expect_word(input int test, input string what, input logic [31:0] addr, input logic [31:0] want);
   logic [31:0] data;
   int status;
