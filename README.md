@@ -32,14 +32,14 @@ Whole-design synthesis, triplication, pack and unit figures come from the clean-
 | Item | State | Figure, run |
 |---|---|---|
 | Bit-exact model, generator, vector cases | met | model tests 52 passed; a lane that reloads its DELAYF is out for a fixed number of frames at every tap, in the receiver, the model and the testbench alike (runs/22) |
-| Top-level testbench against the model | met | TOPCOUNT in the four shards (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
+| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards on a clean clone with the build of c061c71 (walls 736 to 773 s, latency 1,200.7800 to 1,200.7806 bit periods on both sides) (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
 | Latency identical for every event, under 3 µs | met in simulation | 1,200.7800 to 1,200.7806 bit periods (2.0013 µs) on both sides across resets and a clock loss |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
 | Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12); engine unit test 28 passed, 0 failed (runs/29); veto baseline one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D (runs/27) |
 | Whole-design synthesis | met | 71,095 LUT4-equivalent (85.0 %), 65,996 FF (78.9 %), 150 DP16KD, 120 MULT18X18D; 74,484 TRELLIS_COMB (89.1 %) after packing; 1f49fd5 before the receiver change: 70,062, 65,100 and 73,451 (87.8 %) |
 | Three kept copies per protected bit | met | 391 protected registers, 6,229 bits, 18,687 flip-flops, 0 problems (the receiver's state is now six registers per lane, runs/33) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with every engine's add check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
-| Place and route on the device | open | 1f49fd5 did not route on any of seeds 1 to 10: the leading seed 6 had 13,217 arcs left after 18,835 s of router1, and the others were stopped after 2,500 to 12,700 s with 89,676 to 215,516 left (runs/32). 1d6e6a9 (the RTL of ab0c92f) did not route on any of seeds 1 to 4 after about 17,200 s of router1, with 43,051, 13,588, 84,071 and 21,376 arcs left (runs/31). c883834 (87.7 % of the logic cells) routed on seed 2 of four in 18,416 s of router1: clk_proc 85.5 / 90, clk_lane_l 140.3 / 150, clk_lane_r 114.8 / 150 MHz, clk_eth 138.9 / 125, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; the committed seed 1 and seed 4 were stopped unrouted and seed 3 was still routing (runs/30). Before it, e4f946f routed on seed 3 with clk_proc 47.2 (runs/16). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
+| Place and route on the device | open | 1f49fd5 did not route on any of seeds 1 to 10: the leading seed 6 had 10,098 arcs left after 20,163 s of router1, and the others were stopped after 2,500 to 12,700 s with 89,676 to 215,516 left (runs/32). 1d6e6a9 (the RTL of ab0c92f) did not route on any of seeds 1 to 4 after about 17,200 s of router1, with 43,051, 13,588, 84,071 and 21,376 arcs left (runs/31). c883834 (87.7 % of the logic cells) routed on seed 2 of four in 18,416 s of router1: clk_proc 85.5 / 90, clk_lane_l 140.3 / 150, clk_lane_r 114.8 / 150 MHz, clk_eth 138.9 / 125, clk_eth_rx, clk_ctrl and clk_mon met, no hold violation; the committed seed 1 and seed 4 were stopped unrouted and seed 3 was still routing (runs/30). Before it, e4f946f routed on seed 3 with clk_proc 47.2 (runs/16). Placement estimates of clk_proc: c883834 50.3 to 65.0 MHz on four seeds, 4df73ae (engine settings and reset releases) 70.8 and 69.6, ab0c92f 55.9 and 64.1 on seeds 1 and 2 (runs/30) |
 | Every clock crossing bounded in the routed delays | met on c883834 | 22 clock pairs inside one destination period on the routed seed 2, clk_proc to clk_ctrl 7.55 ns and clk_ctrl to clk_proc 10.20 ns against 11.11 (runs/30); not checked on any later netlist |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), spy (140.7 and 140.0, runs/29), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); lane_array 202.1 to 213.9 / 200 on both lane clocks and 124.4 to 133.0 / 120 at clk_proc on four seeds (runs/33); open: host_block clk_eth 152.9 to 160.9 / 167 and clk_eth_rx seed 2 154.9 / 167 (runs/25) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL of 34685c6 against the netlist of 4d192bf: 183 passed, 0 failed in 4,210 s, every protected flip-flop (18,228), table word and host word upset once, each counted once, and 800 datapath flips each changing at most the event in flight (runs/09); full campaign on the RTL and netlist of 1f49fd5 (`make -C tb/upset full`, 13,729 s on a loaded machine): 171 passed, 12 failed; every protected flip-flop (18,303), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once, and 800 datapath flips (402 SECDED words, 398 flip-flops) changing 31 events, each only the event in flight; the two failed checks of each of the six slices are one flip of host_protocol's state register not counted (item 5) (runs/32); the receiver registers of runs/33 were flipped by the short draw only; short draw 46 passed, 0 failed; self-check 8 of 8 (0a87018) |
@@ -65,9 +65,9 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** 1f49fd5, which changes the two worst routed paths below, did not route on any of ten seeds within the session. The leading seed 6 had 13,217 arcs left after 18,835 s, its ten placements measure 778,483 to 922,969 in wire length against 741,186 to 799,354 for c883834, and the committed seed 1 was among the slowest (runs/32). The receiver change of runs/33 adds 1,033 LUT4-equivalent and brings the packed design to 89.1 % of the logic cells, and it was not placed. The landed RTL of ab0c92f (netlist of 1d6e6a9) did not route on seeds 1 to 4 within about 17,200 s of router1 (runs/31). The netlist of c883834 (69,981 LUT4-equivalent, 87.7 % of the logic cells after packing) routed on seed 2 in 18,416 s of router1 and misses clk_proc (85.5 against 90 MHz), clk_lane_l (140.3 against 150) and clk_lane_r (114.8 against 150), with no hold violation (runs/30). The worst paths are almost all wire: the deskew EBR of one lane into the reader's lane-bad register (11.69 ns, 9.35 of it routing), the right-side lane reset's release into the lane array's reference-select synchronizers (8.71 ns), and a receiver's tap synchronizer into its state (7.13 ns). The committed seed 1 and seed 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seed 3 still had 13,372 after 17,750 s, so no clock has a figure from two seeds and the release rule of the committed seed is not met. router2's heatmap puts the overuse that slows routing in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The changes landed after c883834 (runs/22 to 25 and 29) have not been routed. Their clk_proc placement estimates are 70.8 and 69.6 MHz for 4df73ae and 55.9 and 64.1 MHz for ab0c92f (runs/30), against 57.4 for the seed of c883834 that routed at 85.5, so the estimates do not predict the routed figure and two seeds do not resolve a change.
+1. **Place and route does not close.** 1f49fd5, which changes the two worst routed paths below, did not route on any of ten seeds within the session. The leading seed 6 had 10,098 arcs left after 20,163 s, its ten placements measure 778,483 to 922,969 in wire length against 741,186 to 799,354 for c883834, and the committed seed 1 was among the slowest (runs/32). The receiver change of runs/33 adds 1,033 LUT4-equivalent and brings the packed design to 89.1 % of the logic cells, and it was not placed. The landed RTL of ab0c92f (netlist of 1d6e6a9) did not route on seeds 1 to 4 within about 17,200 s of router1 (runs/31). The netlist of c883834 (69,981 LUT4-equivalent, 87.7 % of the logic cells after packing) routed on seed 2 in 18,416 s of router1 and misses clk_proc (85.5 against 90 MHz), clk_lane_l (140.3 against 150) and clk_lane_r (114.8 against 150), with no hold violation (runs/30). The worst paths are almost all wire: the deskew EBR of one lane into the reader's lane-bad register (11.69 ns, 9.35 of it routing), the right-side lane reset's release into the lane array's reference-select synchronizers (8.71 ns), and a receiver's tap synchronizer into its state (7.13 ns). The committed seed 1 and seed 4 were stopped after about 6,100 s with 118,099 and 176,846 arcs left, and seed 3 still had 13,372 after 17,750 s, so no clock has a figure from two seeds and the release rule of the committed seed is not met. router2's heatmap puts the overuse that slows routing in the processing core, at the engine front ends, the deskew reader, the configuration copy, the engines and the grid's rotators, which are joined by the widest buses of the design (runs/21). The changes landed after c883834 (runs/22 to 25 and 29) have not been routed. Their clk_proc placement estimates are 70.8 and 69.6 MHz for 4df73ae and 55.9 and 64.1 MHz for ab0c92f (runs/30), against 57.4 for the seed of c883834 that routed at 85.5, so the estimates do not predict the routed figure and two seeds do not resolve a change.
 2. **Area above the estimates.** On c883834 the host row is 15,600 LUT4-equivalent against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,952), the pileup 5,556 against 2,500 (triplicated quiet sums over 32 lanes and four protected history tables), the lane receivers 19,954 against 13,440, and the output row 3,003 against 2,000 (runs/27). The whole design is 85.0 % of the LUTs and 78.9 % of the flip-flops on d8d4bb0, and 89.1 % of the logic cells after packing.
-3. **Every unit is not yet a third faster than its clock out of context.** lane_array now meets its clocks on four seeds (runs/33), but its clk_proc paths are the reader's (a read word through the check into the lane-bad register, eight LUTs) and reached 117.2 and 117.8 MHz on seed 1 in two intermediate runs, so that clock passes by the seed. host_block clk_eth reaches 152.9 to 160.9 MHz against 167, its worst paths in eth_arp_udp's receive decision, the bridge's Ethernet state and the protocol's sequence compare, each a voter or plain register and five or six LUTs, and clk_eth_rx misses on seed 2 (154.9 MHz, the receive MAC's commit count, runs/25). A rework of eth_arp_udp, the bridge, the receive MAC and the protocol was tried in this session and gave 152.8 to 175.6 MHz at clk_eth in its last four-seed run, no better at its worst seed than before, so it was not landed.
+3. **Every unit is not yet a third faster than its clock out of context.** lane_array now meets its clocks on four seeds (runs/33), but its clk_proc paths are the reader's (a read word through the check into the lane-bad register, eight LUTs) and reached 117.2 and 117.8 MHz on seed 1 in two intermediate runs, so that clock passes by the seed. host_block clk_eth reaches 152.9 to 160.9 MHz against 167, its worst paths in eth_arp_udp's receive decision, the bridge's Ethernet state and the protocol's sequence compare, each a voter or plain register and five or six LUTs, and clk_eth_rx misses on seed 2 (154.9 MHz, the receive MAC's commit count, runs/25). A rework of eth_arp_udp, the bridge, the receive MAC, the protocol and the host block's upset count was tried in this session. It met clk_eth_rx on every seed (185.0 to 199.5 MHz) but gave 151.5 to 173.2 MHz at clk_eth, its worst seed below the 159.7 of before, with the worst paths moved into event_counters and eth_rx_buffer, so it was not landed (runs/35).
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
 5. **Upset campaigns.** The full campaign on 1f49fd5 fails two checks in each of its six slices (runs/32). In every slice one single flip of copy 2 of host_protocol's state register, one of bits 43 to 48 (address bits 17 to 22), flipped at 1,974.588 µs, is never counted by the masked-upset counters (3,050 of 3,051 flips counted once), and the counter sum falls short by the same one. The flip was voted out like the others, and why it is not counted was not traced. The receiver's six state registers per lane of runs/33 (391 protected registers now) were flipped only as far as the short draw of CI reaches them. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 24 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.

@@ -17,9 +17,9 @@ Arcs left in router1's queue (the "remaining" column of the log; router1 started
 | 7,300 | 175,835 | 111,388 |  | 144,067 |  | 57,606 | 151,403 | 132,078 | 140,646 |  |
 | 9,300 |  | 99,455 |  |  |  | 40,458 |  | 119,670 |  |  |
 | 12,000 |  | 90,461 |  |  |  | 28,546 |  | 106,680 |  |  |
-| last | 172,122 (7,924) | 89,676 (12,614) | 215,516 (2,553) | 140,825 (7,904) | 214,897 (2,624) | 13,217 (18,835) | 149,573 (7,959) | 103,969 (12,741) | 133,920 (7,914) | 215,122 (2,475) |
+| last | 172,122 (7,924) | 89,676 (12,614) | 215,516 (2,553) | 140,825 (7,904) | 214,897 (2,624) | 10,098 (20,163) | 149,573 (7,959) | 103,969 (12,741) | 133,920 (7,914) | 215,122 (2,475) |
 
-Seeds 3, 5 and 10 were stopped after about 2,500 s, seeds 1, 4, 7 and 9 after about 7,900 s, and seeds 2 and 8 after about 12,700 s, so that the leading seed had the machine. Seed 6 was still routing when this record was written, with 13,217 arcs left after 18,835 s of router1, and it cleared about 1.7 arcs a second in the last hour. No run wrote a configuration, so this record has no placement picture (runs/30 has the last one).
+Seeds 3, 5 and 10 were stopped after about 2,500 s, seeds 1, 4, 7 and 9 after about 7,900 s, and seeds 2 and 8 after about 12,700 s, so that the leading seed had the machine. Seed 6 was still routing when this record was written, with 10,098 arcs left after 20,163 s of router1, and it cleared about 1.7 arcs a second in the last hour. No run wrote a configuration, so this record has no placement picture (runs/30 has the last one).
 
 Every seed routes more slowly than the seeds of 1d6e6a9 and c883834 did. At 3,700 s the best seed of 1f49fd5 had 114,236 arcs left, against 65,315 for the best seed of 1d6e6a9 and 65,203 for the routed seed of c883834 (runs/30, runs/31). These runs shared the machine with more work, so the times alone do not separate the netlist from the load. The placements, which do not depend on the load, are longer too:
 
