@@ -1,5 +1,6 @@
 import copy
 import os
+import subprocess
 
 import pytest
 
@@ -12,6 +13,7 @@ from test_cases import body, generator_command
 
 CASE_DIR = os.path.join(REPO, "tests", "cases", "config_change")
 BOUNDARY_DIR = os.path.join(REPO, "tests", "cases", "config_change_boundary")
+DISTANCES_DIR = os.path.join(REPO, "tests", "cases", "config_change_distances")
 
 
 def load(case_dir=CASE_DIR):
@@ -31,8 +33,17 @@ def test_case_is_current(case_dir, tmp_path):
         assert body(os.path.join(case_dir, name)) == body(tmp_path / name), name
 
 
-def test_change_applies_whole_at_its_event():
-    config, changes, present, frames = load()
+def test_distances_case_is_current(tmp_path):
+    subprocess.run(["sh", os.path.join(DISTANCES_DIR, "generate.sh"), str(tmp_path)], check=True, capture_output=True)
+    for name in ("config.txt", "lanes.txt", "expected.txt", "events.txt"):
+        assert body(os.path.join(DISTANCES_DIR, name)) == body(tmp_path / name), name
+    with open(os.path.join(DISTANCES_DIR, "changes.txt")) as committed, open(tmp_path / "changes.txt") as written:
+        assert committed.read() == written.read()
+
+
+@pytest.mark.parametrize("case_dir,least", [(CASE_DIR, 3), (DISTANCES_DIR, 1)], ids=["config_change", "config_change_distances"])
+def test_change_applies_whole_at_its_event(case_dir, least):
+    config, changes, present, frames = load(case_dir)
     (event, writes), = changes.items()
     new_config = copy.deepcopy(config)
     for addr, data in writes:
@@ -40,11 +51,11 @@ def test_change_applies_whole_at_its_event():
     _, changed = run_events(config, present, frames, changes)
     _, old = run_events(config, present, frames)
     _, new = run_events(new_config, present, frames)
-    # Cuts and pileup factors do not reach the history, so every event is either run's
+    # Cuts, pileup factors and distances do not reach the history, so every event is either run's
     for n, r in enumerate(changed):
         assert r.words == (old if n < event else new)[n].words, "event %d" % n
     differ = [n for n in range(event, len(changed)) if old[n].words != new[n].words]
-    assert len(differ) >= 3, "the change shows in too few events: %s" % differ
+    assert len(differ) >= least, "the change shows in too few events: %s" % differ
 
 
 # The top-level test loads this case over the smoke case, so it must write no table word
