@@ -62,12 +62,16 @@ The lane PLL and Ethernet PLL settings are those that ``ecppll`` gives. For the 
 
 nextpnr derives every PLL, DCCA and edge-clock output from the input constraints as well. The pack check compares each derived frequency with the LPF's own and fails when they differ, so a wrong divider or a wrong constraint is caught before placement.
 
+Every clock reaches its loads through a DCCA of its own in tau_top (``clock_proc``, ``clock_lane_l`` and so on, beside ``gate_bc`` and ``gate_ctrl``), so the DCCA input nets (``pll_proc_out``, ``div_lane_l``, ``osc_mon_out`` and the others) carry the same FREQUENCY as the clock. nextpnr would add the same buffers itself, but its own buffers take the low global networks first, and only networks 0 to 7 reach slice inputs other than the clock.
+
 The clk_bc pin reaches only the upper-left PLL directly. That PLL is the left lane PLL, because the left edge clock can only be driven from a left PLL. The other two PLLs on clk_bc take it through a DCCA on a primary clock line, never through general routing. In the routed design nextpnr places the left lane PLL at EHXPLL_UL, the processing PLL at EHXPLL_LL, the right lane PLL at EHXPLL_LR and the Ethernet PLL at EHXPLL_UR. Each side has one ECLKSYNCB and one CLKDIVF, and nextpnr carries the edge clock into both banks of the side through the edge clock buffers, so the 16 input lanes and 4 output lanes of a side share one edge clock and one lane clock.
 
 Resets
 ------
 
-Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. The constraints carry ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, but nextpnr reads neither, so it times every reset release and every crossing. A release is launched in its own domain, so its path to the LSR pins is a real one-cycle path and counts against its clock (in runs/16 both lane clocks end on one). Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
+Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. The constraints carry ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, but nextpnr reads neither, so it times every reset release and every crossing. A release is launched in its own domain, so its path to the LSR pins is a real one-cycle path and counts against its clock (in runs/16 both lane clocks end on one).
+
+The four resets with the most loads (``rst_proc`` with about 7,300 flip-flops, ``rst_reader`` with about 3,000, ``rst_eth`` and ``rst_ctrl`` with about 1,500 each) leave their ``reset_sync`` through a DCCA onto a global network, as ``GLOBAL`` sets it. They then use no general routing in the processing core, which is where the router is congested. nextpnr routes such a net only on networks 0 to 7, and it leaves the net on general routing, without a message, when those are taken. ``flow/pnr_report.py`` therefore fails unless every DCCA of the design appears on a network in the log. nextpnr gives a global network no delay, so the timed release of these four resets ends at the DCCA input, and the delay of the network itself is not part of any figure. Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
 
 I/O cells
 ---------

@@ -20,11 +20,12 @@ CLOCK_INPUTS = {
     "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"), "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3"),
     "TRELLIS_DPR16X4": ("WCK",), "IDDRX1F": ("SCLK",), "ODDRX1F": ("SCLK",),
     "IDDRX2F": ("SCLK", "ECLK"), "ODDRX2F": ("SCLK", "ECLK"), "EHXPLLL": ("CLKI",),
-    "ECLKSYNCB": ("ECLKI",), "CLKDIVF": ("CLKI",), "DCCA": ("CLKI",), "USRMCLK": ("USRMCLKI",),
+    "ECLKSYNCB": ("ECLKI",), "CLKDIVF": ("CLKI",), "USRMCLK": ("USRMCLKI",),
 }
+RESET_PINS = {"LSR", "CE", "rst", "en"}
 CLOCK_OUTPUTS = {
     "EHXPLLL": ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"), "ECLKSYNCB": ("ECLKO",),
-    "CLKDIVF": ("CDIVX",), "DCCA": ("CLKO",), "OSCG": ("OSC",),
+    "CLKDIVF": ("CDIVX",), "OSCG": ("OSC",),
 }
 
 STATEMENT = [
@@ -101,6 +102,21 @@ def clock_bits(module):
             clocks.update(b for b in cell["connections"].get(port, []) if isinstance(b, int))
         for port in CLOCK_OUTPUTS.get(cell["type"], ()):
             clocks.update(b for b in cell["connections"].get(port, []) if isinstance(b, int) and b in sinks)
+
+    # A DCCA carries a clock unless it drives only reset and enable pins, as the
+    # reset buffers do. Its input is then a clock as well.
+    loads = {}
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    loads.setdefault(bit, set()).add(port)
+    for cell in module["cells"].values():
+        if cell["type"] != "DCCA":
+            continue
+        source, output = cell["connections"]["CLKI"][0], cell["connections"]["CLKO"][0]
+        if output in sinks and not loads.get(output, {"clock"}) <= RESET_PINS:
+            clocks.update(b for b in (source, output) if isinstance(b, int))
     return clocks
 
 

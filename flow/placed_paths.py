@@ -39,7 +39,7 @@ def unit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="JSON written by nextpnr --write after placement")
-    parser.add_argument("--clock", default="$glbnet$clk_proc")
+    parser.add_argument("--clock", default="clk_proc")
     parser.add_argument("--paths", type=int, default=20)
     parser.add_argument("--resets", action="store_true",
                         help="rank only the releases of asynchronous resets (LSR pins of ASYNC flip-flops)")

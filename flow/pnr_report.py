@@ -49,6 +49,18 @@ def main():
         end = steps[-1]["to"]["cell"] if steps else "?"
         print(f"  {path.get('from', '?')} -> {path.get('to', '?')}: {delay:.2f} ns, {start} to {end}")
 
+    # A DCCA that drives slice inputs other than clocks needs one of the global networks
+    # 0 to 7. nextpnr leaves it on general routing, with no message, once those are taken.
+    buffers = re.search(r"^Info:\s+DCCA:\s+(\d+)/", log, re.M)
+    networks = dict(re.findall(r"routing clock net (\S+) using global (\d+)", log))
+    print()
+    if buffers is None:
+        print("pnr_report: the log gives no DCCA count")
+        failed += 1
+    else:
+        print(f"global networks: {len(networks)} of {buffers.group(1)} DCCA routed on one")
+        failed += len(networks) != int(buffers.group(1))
+
     # nextpnr prints each hold violation, and nothing when there is none.
     hold = re.findall(r"Hold/min time violation for (?:clock|path)", log)
     print()

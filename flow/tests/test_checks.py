@@ -185,7 +185,7 @@ def top_netlist(tmp_path_factory):
     stub = folder / "tau_core.sv"
     stub.write_text(core[:core.index("\n);\n") + 4] + "endmodule\n")
     files = [f"{COMMON}/tau_pkg.sv", f"{ROOT}/rtl/host/host_pkg.sv", stub, f"{ROOT}/rtl/top/tau_top.sv"]
-    return synthesize(str(folder), files, "tau_top")
+    return synthesize(str(folder), files, "tau_top", blackboxes=("tau_core",))
 
 
 def lpf_variant(tmp_path, edit):
@@ -251,6 +251,21 @@ def test_pnr_report_fails_on_a_missed_clock(tmp_path):
     (tmp_path / "l.log").write_text("Info: Program finished normally.\n")
     result = run(sys.executable, f"{FLOW}/pnr_report.py", tmp_path / "r.json", tmp_path / "l.log")
     assert result.returncode == 1 and "FAIL" in result.stdout
+
+
+def test_pnr_report_fails_on_a_buffer_off_the_global_networks(tmp_path):
+    report = {"fmax": {"clk_proc": {"achieved": 95.0, "constraint": 90.0}}, "utilization": {}}
+    (tmp_path / "r.json").write_text(json.dumps(report))
+    log = ("Info: \t                DCCA:       2/     56     3%\n"
+           "Info:     routing clock net core.rst_proc using global 0\n"
+           "Info:     routing clock net clk_proc using global 1\n"
+           "Info: Program finished normally.\n")
+    (tmp_path / "l.log").write_text(log)
+    result = run(sys.executable, f"{FLOW}/pnr_report.py", tmp_path / "r.json", tmp_path / "l.log")
+    assert result.returncode == 0 and "2 of 2 DCCA" in result.stdout
+    (tmp_path / "l.log").write_text(log.replace("Info:     routing clock net core.rst_proc using global 0\n", ""))
+    result = run(sys.executable, f"{FLOW}/pnr_report.py", tmp_path / "r.json", tmp_path / "l.log")
+    assert result.returncode == 1 and "1 of 2 DCCA" in result.stdout
 
 
 def test_stamp_changes_only_with_content(tmp_path):

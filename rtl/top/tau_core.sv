@@ -69,7 +69,7 @@ module tau_core
   reset_sync lanes_r_reset    (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
   reset_sync transmit_l_reset (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_transmit[0]));
   reset_sync transmit_r_reset (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_transmit[1]));
-  reset_sync reader_reset     (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
+  reset_sync #(.GLOBAL(1)) reader_reset (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
   reset_sync engines_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
 
   // Each side's edge clock restarts with its lane domain, so a clock loss

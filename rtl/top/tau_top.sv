@@ -27,7 +27,8 @@ module tau_top
   // CLOCKS
   // Every clock and I/O primitive is kept, so the pin and clock plan is packed
   // and checked even while parts of tau_core leave their outputs unused.
-  logic pll_lane_l_out, pll_lane_r_out, pll_ctrl_out;
+  logic pll_lane_l_out, pll_lane_r_out, pll_ctrl_out, pll_proc_out, pll_eth_out, pll_eth_tx90_out;
+  logic div_lane_l, div_lane_r, osc_mon_out;
   logic eclk_l, eclk_r, clk_lane_l, clk_lane_r;
   logic clk_proc, clk_ctrl, clk_eth, clk_eth_tx90, clk_eth_rx, clk_mon;
   logic lock_lane_l, lock_lane_r, lock_proc, lock_eth;
@@ -73,10 +74,10 @@ module tau_top
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(18), .CLKOS_CPHASE(17), .CLKOS_FPHASE(0)
   ) pll_proc (
-    .CLKI(clk_bc_global), .CLKFB(clk_proc), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(clk_bc_global), .CLKFB(pll_proc_out), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_proc), .CLKOS(pll_ctrl_out), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_proc_out), .CLKOS(pll_ctrl_out), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_proc), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -87,10 +88,10 @@ module tau_top
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2)
   ) pll_eth (
-    .CLKI(phy_clk125), .CLKFB(clk_eth), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(phy_clk125), .CLKFB(pll_eth_out), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_eth), .CLKOS(clk_eth_tx90), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_eth_out), .CLKOS(pll_eth_tx90_out), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_eth), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -98,13 +99,24 @@ module tau_top
   // EDGE CLOCKS
   (* keep *) ECLKSYNCB eclksync_l (.ECLKI(pll_lane_l_out), .STOP(rst_eclk_l), .ECLKO(eclk_l));
   (* keep *) ECLKSYNCB eclksync_r (.ECLKI(pll_lane_r_out), .STOP(rst_eclk_r), .ECLKO(eclk_r));
-  (* keep *) CLKDIVF #(.DIV("2.0")) clkdiv_l (.CLKI(eclk_l), .RST(rst_eclk_l), .ALIGNWD(1'b0), .CDIVX(clk_lane_l));
-  (* keep *) CLKDIVF #(.DIV("2.0")) clkdiv_r (.CLKI(eclk_r), .RST(rst_eclk_r), .ALIGNWD(1'b0), .CDIVX(clk_lane_r));
+  (* keep *) CLKDIVF #(.DIV("2.0")) clkdiv_l (.CLKI(eclk_l), .RST(rst_eclk_l), .ALIGNWD(1'b0), .CDIVX(div_lane_l));
+  (* keep *) CLKDIVF #(.DIV("2.0")) clkdiv_r (.CLKI(eclk_r), .RST(rst_eclk_r), .ALIGNWD(1'b0), .CDIVX(div_lane_r));
 
   // CONTROL, MONITOR AND RECEIVE CLOCKS
   (* keep *) DCCA gate_ctrl (.CLKI(pll_ctrl_out), .CE(clk_ctrl_en), .CLKO(clk_ctrl));
-  (* keep *) OSCG #(.DIV(5)) osc_mon (.OSC(clk_mon));
-  assign clk_eth_rx = rgmii_rxc;
+  (* keep *) OSCG #(.DIV(5)) osc_mon (.OSC(osc_mon_out));
+
+  // PRIMARY CLOCKS
+  // Every clock has its own DCCA here rather than one the placer adds. The placer's
+  // buffers take the low global networks first, and only networks 0 to 7 reach the
+  // slices' reset inputs, which the reset buffers of reset_sync need.
+  (* keep *) DCCA clock_proc     (.CLKI(pll_proc_out),     .CE(1'b1), .CLKO(clk_proc));
+  (* keep *) DCCA clock_eth      (.CLKI(pll_eth_out),      .CE(1'b1), .CLKO(clk_eth));
+  (* keep *) DCCA clock_eth_tx90 (.CLKI(pll_eth_tx90_out), .CE(1'b1), .CLKO(clk_eth_tx90));
+  (* keep *) DCCA clock_eth_rx   (.CLKI(rgmii_rxc),        .CE(1'b1), .CLKO(clk_eth_rx));
+  (* keep *) DCCA clock_lane_l   (.CLKI(div_lane_l),       .CE(1'b1), .CLKO(clk_lane_l));
+  (* keep *) DCCA clock_lane_r   (.CLKI(div_lane_r),       .CE(1'b1), .CLKO(clk_lane_r));
+  (* keep *) DCCA clock_mon      (.CLKI(osc_mon_out),      .CE(1'b1), .CLKO(clk_mon));
 
   // LANE INPUTS
   logic [N_LANES-1:0][3:0] rx_word;

@@ -4,7 +4,9 @@ module DCCA (
   input  logic CE,
   output logic CLKO
 );
-  logic enable;
+  // The latch starts open, so a buffer with CE tied high passes an input that is
+  // high from the start, such as an asserted reset.
+  logic enable = 1'b1;
 
   always_latch
     if (!CLKI) enable = CE;

@@ -16,7 +16,7 @@ BENCH   := $(ROOT)/tb/common/rgmii_host.sv table_stub.sv tb_host.sv
 all: lint test
 
 lint:
-	verilator --lint-only -Wall lint.vlt -I$(RTL)/common $(SOURCES) --top-module host_block
+	verilator --lint-only -Wall lint.vlt -I$(RTL)/common $(SOURCES) $(ROOT)/sim/ecp5/DCCA.sv --top-module host_block
 
 $(BUILD)/obj/Vtb_host: $(SOURCES) $(MODELS) $(BENCH) tests.svh lint.vlt
 	mkdir -p $(BUILD)

@@ -5,3 +5,5 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/tau_pkg.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/tmr_reg_nr.sv"
 // A held reset level feeds its reset synchronizer and, as status, a data synchronizer
 lint_off -rule SYNCASYNCNET -file "*rtl/common/sync_bit.sv"
+// Model state starts at the primitive's power-up value and is then changed by its pins
+lint_off -rule PROCASSINIT -file "*sim/ecp5/*.sv"
