@@ -361,7 +361,7 @@ Design review findings
 Upset campaigns
 ---------------
 
-The campaigns live in ``tb/upset``. The wrapper ``tb_upset`` is a second top module of the top-level build, so ``tb_top`` runs unchanged beside it and every output word is still compared with the model while bits are flipped through VPI. The wrapper stays idle unless ``+campaign`` is given. The build adds ``--vpi`` and ``tb/upset/upset.vlt``, which makes the copies, the RAM arrays, the deskew reader registers and the scrubber's address public.
+The campaigns live in ``tb/upset``. The wrapper ``tb_upset`` is a second top module of the top-level build, so ``tb_top`` runs unchanged beside it and every output word is still compared with the model while bits are flipped through VPI. The wrapper stays idle unless ``+campaign`` is given. The build adds ``--vpi`` and ``tb/upset/upset.vlt``, which makes the copies and their clock ports, the RAM arrays, the deskew reader registers and the scrubber's address public.
 
 Target lists
 ~~~~~~~~~~~~
@@ -406,6 +406,8 @@ Protected campaign
 
 Flips start 25 µs into the case and stop ``+tail`` events (150 by default) before its end, so every counter read finishes before ``tb_top`` uses the host port again. Each masked-upset count leaves its domain as a toggle or a counter step (the clk_proc, lane and clk_mon toggles, the clk_eth_rx toggle, and the clk_eth and clk_ctrl upset counters), and the wrapper counts these changes as they happen. The host counters are read over RGMII before and after each phase.
 
+A flip-flop flip (register, quiet-sum or corrected-word copy) is made 1 ns after a rising edge of its copy's own clock, which the wrapper polls every 100 ps. A flip written through VPI in the time step of a clock edge can run after that edge has sampled the copies and before they load, so the load overwrites it and no logic ever sees it. One flip of host_protocol's state in each slice of the full campaign was lost this way at a clk_eth edge and showed as a flip never counted (runs/32). Every flip must still be in place 1 ps after it is made, and a flip for which no rising edge of its clock came within 50 ns fails the same check (``flips_in_place``).
+
 - Register copies are flipped one at a time, each followed by a 1 µs window. Right after the flip exactly one copy of the register must differ from the other two. Every flip must give exactly one count in its window and be voted out by its end. The sum of the masked-upset counters (0x304, 0x30C to 0x30E, 0x402, 0x406, 0x407) must rise by the number of flips, and processing counter 10 by as much as its global event (0x30C).
 - Quiet-sum copies are flipped one at a time with a 2.5 µs window, because their copies are compared only when their event's sums are pushed. A flip may be counted once at most, and every flip whose copy's pushed word then differs from the other two must be counted. The differing words of one flip must all lie in one push. A flip that changes no pushed word has no effect and is not counted, as designed. A flip counted more than once or seen in two pushes is printed with its time, copy, bit and the cell its copy held, and with every differing push write and clk_proc count of its window.
 - Index flips are placed last. Each flips one of the six cell index bits of a quiet-sum copy 1 ns after the clk_proc edge that loaded a chosen valid cell (``+moves``, 12 by default, copies in turn). Such a flip moves the cell into another band or group of that copy, which random flips reach only a few times in a full campaign. Each must be counted exactly once when a pushed word differs and never otherwise, all in one push, and at least one of them must change a pushed word.
@@ -435,7 +437,7 @@ Targets
    * - ``make -C tb/upset short``
      - a fixed draw of 40 items from each list on a 470-event case with flips ending 80 events before its end, 4 gain words ahead of the scrubber, and the datapath run with 20 flips. The protected phases are split over two runs (registers, counter words, host words, scrub and tables, then the two quiet path lists and the index flips), and the three runs go side by side and stop after the case. A draw takes counter RAM words from words 0 to 15 and host RAM words from 0x00 to 0xFF, where the visited words lie
    * - ``make -C tb/upset selftest``
-     - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies, and one that flips every quiet-sum and index flip again one event later (``+repeat_flip=1``), which must fail the two at-most-once and the two one-event checks. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
+     - bad runs that must fail on the short case: two that leave the first item of each list of their phases unflipped, one that flips the same bit in two copies of a register in one cycle and then flips quiet-sum copies in place of the corrected-word copies, one that flips every quiet-sum and index flip again one event later (``+repeat_flip=1``), which must fail the two at-most-once and the two one-event checks, and one that writes its first register flip (host_protocol's state, copy 2, bit 43) in the time step of a clk_eth rising edge (``+edge_flip=1``), which must fail ``flips_in_place``. Two made-up output streams check the comparator, and a made-up set of printed checks with one phase check missing checks the coverage of the runs
 
 Each target ends with one line ``N passed, N failed``. The protected count comes from ``build/synth/tau_top.json`` (``make synth``). Results are kept in the run records.
 

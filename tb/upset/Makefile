@@ -38,8 +38,8 @@ short: sim $(SHORT_CASE)/expected.txt
 	$(SHORT_RUN) --out $(BUILD)/short --draw 40 --datapath-flips 20 --scrub-words 4
 
 # SELF-CHECK
-# A draw that leaves one item of each list out, and a double upset in one register, must
-# each fail the campaign for its own reason.
+# A draw that leaves one item of each list out, a double upset in one register, and a flip
+# written at its clock edge must each fail the campaign for its own reason.
 selftest: sim $(SHORT_CASE)/expected.txt
 	$(SHORT_RUN) --out $(BUILD)/selftest --draw 30 --scrub-words 3 --selftest
 

@@ -17,9 +17,9 @@ AFTER_PS = 3_100_000
 # Checks that the protected runs must print between them, so a phase left out of every run
 # is a failure rather than a silent skip.
 REQUIRED = ("every_flop", "every_quiet_flop", "every_held_flop", "every_counter_word", "every_host_word",
-            "every_table_word", "flops_counted_once", "masked_upsets", "quiet_changes_counted", "held_masked",
-            "held_not_counted", "counter_words_counted", "host_words_counted", "scrub_counted", "quiet_one_event",
-            "moves_counted_once", "moves_one_event")
+            "every_table_word", "flips_in_place", "flops_counted_once", "masked_upsets", "quiet_changes_counted",
+            "held_masked", "held_not_counted", "counter_words_counted", "host_words_counted", "scrub_counted",
+            "quiet_one_event", "moves_counted_once", "moves_one_event")
 LEFT_OUT = ("every_flop", "every_quiet_flop", "every_held_flop", "every_host_word", "every_counter_word",
             "every_table_word")
 ALL_PHASES = "registers,quiet,held,counters,host,scrub,tables,moves"
@@ -243,6 +243,7 @@ def main():
         runs = {f"drop_{k}": ["+drop=1", f"+phases={group}"] for k, group in enumerate(groups)}
         runs["double"] = ["+double=1", "+held_unvoted=1", "+phases=registers,held"]
         runs["repeat"] = ["+repeat_flip=1", "+phases=quiet,moves"]
+        runs["edge"] = ["+edge_flip=1", "+phases=registers"]
         with ThreadPoolExecutor(args.parallel or len(runs)) as pool:
             logs = {name: pool.submit(simulate, args.sim, args.out, f"selftest_{name}",
                                       common + ["+campaign=protected", f"+draw={args.draw}"] + extra)
@@ -251,10 +252,11 @@ def main():
         inner = Tally()
         dropped = {}
         for name in runs:
-            if name not in ("double", "repeat"):
+            if name not in ("double", "repeat", "edge"):
                 dropped.update(score_run(logs[name], inner, name))
         doubled = score_run(logs["double"], inner, "double")
         repeated = score_run(logs["repeat"], inner, "repeat")
+        edged = score_run(logs["edge"], inner, "edge")
         tally.add("selftest left-out item caught", all(name in dropped for name in LEFT_OUT),
                   ", ".join(sorted(dropped)))
         tally.add("selftest double upset caught", "single_upsets" in doubled,
@@ -264,6 +266,8 @@ def main():
         twice = ("quiet_counted_at_most_once", "quiet_one_event", "moves_counted_once", "moves_one_event")
         tally.add("selftest flip repeated one event later caught", all(name in repeated for name in twice),
                   "; ".join(repeated.get(name, name + " passed") for name in twice))
+        tally.add("selftest flip overwritten at its clock edge caught", "flips_in_place" in edged,
+                  edged.get("flips_in_place", "flips_in_place passed") + "; failed: " + ", ".join(sorted(edged)))
         left = missing_checks(set(REQUIRED) - {"held_masked"})
         tally.add("selftest phase left out of every run", left == ["held_masked"], "missing: " + ", ".join(left))
         comparator_selftest(tally)

@@ -17,6 +17,7 @@ module tb_upset;
   import "DPI-C" function int upset_address(input int cls, input int index);
   import "DPI-C" function int upset_find(input int cls, input string owner, input int group, input int address);
   import "DPI-C" function int upset_scrub_address();
+  import "DPI-C" function int upset_clock(input int cls, input int index);
   import "DPI-C" function int upset_flip(input int cls, input int index, input int position);
   import "DPI-C" function int upset_bit(input int cls, input int index, input int position);
   import "DPI-C" function int upset_agree(input int cls, input int index, input int position);
@@ -54,7 +55,7 @@ module tb_upset;
   string  phases = "registers,quiet,held,counters,host,scrub,tables,moves";
   int     seed = 1, slice = 0, slices = 1, draw = 0, protected_bits = 0, scrub_words = 4;
   int     drop = 0, double_upset = 0, held_unvoted = 0, trace = 0, tail_frames = 150, stop_after_case = 0;
-  int     stop_after_campaign = 0, repeat_flip = 0;
+  int     stop_after_campaign = 0, repeat_flip = 0, edge_flip = 0;
   longint probe_window = 64'd1_000_000;   // ps, longer than two cycles of the slowest counting clock
   longint quiet_window = 64'd2_500_000;   // a quiet-sum copy is compared only at its event's push, and
                                           // the corrected-word copies feed it
@@ -292,6 +293,7 @@ module tb_upset;
   // there must change no pushed word and give no count.
   int flips [CLASSES];
   int counted_once [CLASSES], counted_none [CLASSES], counted_more [CLASSES], miscounted [CLASSES];
+  int flips_made, flips_lost, no_edge;
   int flop_not_voted, vote_carried, quiet_missed, held_reached, quiet_spread;
   int uncounted_by_owner [string];
   string quiet_first_more, quiet_first_spread;
@@ -331,6 +333,36 @@ module tb_upset;
     proc_count_at.delete();
   endfunction
 
+  // FLIP PLACEMENT
+  // A flip written in the time step of a clock edge can run after the edge has sampled the
+  // copies and before they load, and the load then overwrites it before anything sees it. Each
+  // flip is made 1 ns after a rising edge of its copy's own clock instead, polled every 100 ps,
+  // and it must still be in place 1 ps later.
+  task automatic after_own_edge(input item_t item);
+    int last = upset_clock(item.cls, item.index);
+    for (int waited = 0; waited < 500; waited++) begin
+      int level;
+      #(64'd100);
+      level = upset_clock(item.cls, item.index);
+      if (last == 0 && level == 1) begin
+        #(64'd1_000);
+        return;
+      end
+      last = level;
+    end
+    no_edge++;
+    if (no_edge <= 10) $display("upset: no rising edge of the clock of %s within 50 ns", describe(item));
+  endtask
+
+  // Self-check: the first register flip is a host_protocol state bit written in the time step
+  // of a clk_eth rising edge. Whether the flip runs before or after the edge samples the copies,
+  // they load from the vote in that step, so it is no longer in place 1 ps later.
+  function automatic item_t edge_item();
+    for (int i = 0; i < upset_count(PROTECTED_FLOP); i++)
+      if (upset_name(PROTECTED_FLOP, i) == "tb_top.dut.core.host.protocol.state_reg.flop2") return '{PROTECTED_FLOP, i, 43};
+    return '{PROTECTED_FLOP, 0, 0};
+  endfunction
+
   task automatic flip_flops(input int cls);
     longint window = cls == QUIET_FLOP || cls == HELD_FLOP ? quiet_window : probe_window;
     int expected = cls == HELD_FLOP ? 0 : 1;
@@ -348,6 +380,13 @@ module tb_upset;
         continue;
       end
       #(longint'(random_below(250)) * 64'd1000);
+      if (edge_flip != 0 && i == 0 && cls == PROTECTED_FLOP) begin
+        item = edge_item();
+        @(negedge tb_top.dut.clk_eth);
+        #(64'd4_000);
+      end else begin
+        after_own_edge(item);
+      end
       count_before = probe_total;
       differ_before = quiet_differ;
       flipped_at = $time;
@@ -358,6 +397,7 @@ module tb_upset;
         quiet_window_open();
       end
       value = upset_flip(item.cls, item.index, item.position);
+      flips_made++;
 
       // A second copy of the same register bit in the same cycle breaks the single-upset premise
       if (double_upset != 0 && i == 0 && cls == PROTECTED_FLOP) begin
@@ -371,14 +411,19 @@ module tb_upset;
         if (vote_carried <= 10) $display("upset: %s outvotes its register's other copies", describe(item));
       end
       flips[cls]++;
+      #(64'd1);
+      if (upset_bit(item.cls, item.index, item.position) != value) begin
+        flips_lost++;
+        if (flips_lost <= 10) $display("upset: %s overwritten in the time step of its flip at %0d ps", describe(item), flipped_at);
+      end
 
       // Self-check: the same bit flipped again one event later must show as two events
       if (repeat_flip != 0 && cls == QUIET_FLOP) begin
-        #(64'd1_000_000);
+        #(64'd1_000_000 - 64'd1);
         void'(upset_flip(item.cls, item.index, item.position));
         #(window - 64'd1_000_000);
       end else begin
-        #(window);
+        #(window - 64'd1);
       end
 
       counts = probe_total - count_before;
@@ -756,6 +801,11 @@ module tb_upset;
     foreach (uncounted_by_owner[owner])
       $display("upset: %0d flips of %s counted other than expected", uncounted_by_owner[owner], owner);
 
+    if (phase_on("registers") || phase_on("quiet") || phase_on("held"))
+      check("flips_in_place", flips_made > 0 && flips_lost == 0 && no_edge == 0,
+            $sformatf("%0d of %0d flip-flop flips in place 1 ps after they were made, %0d made without a rising edge of their clock within 50 ns",
+                      flips_made - flips_lost, flips_made, no_edge));
+
     if (phase_on("registers")) begin
       check("flops_voted_out", flop_not_voted == 0, $sformatf("%0d flips still in place %0d ns later",
                                                               flop_not_voted, probe_window / 1000));
@@ -900,6 +950,7 @@ module tb_upset;
       void'($value$plusargs("double=%d", double_upset));
       void'($value$plusargs("held_unvoted=%d", held_unvoted));
       void'($value$plusargs("repeat_flip=%d", repeat_flip));
+      void'($value$plusargs("edge_flip=%d", edge_flip));
       void'($value$plusargs("trace=%d", trace));
       void'($value$plusargs("tail=%d", tail_frames));
       void'($value$plusargs("moves=%d", moves));

@@ -7,5 +7,8 @@ public_flat_rw -module "deskew_reader" -var "cs_*"
 public_flat_rw -module "deskew_reader" -var "status_bad_4"
 public_flat_rw -module "deskew_reader" -var "st_*"
 
+// COPY CLOCKS
+public_flat_rd -module "tmr_copy" -var "clk"
+
 // SCRUB POSITION
 public_flat_rd -module "scrub_pacer" -var "address"

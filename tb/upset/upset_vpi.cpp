@@ -24,6 +24,7 @@ struct Target {
   int group;          // register of a copy, or generate index of a RAM
   int address;        // word within its RAM
   int word_group;     // copies of the same word in voted RAMs, or -1
+  vpiHandle clock;    // clock of a register copy, or null
 };
 
 static std::vector<Target> targets[CLASSES];
@@ -76,7 +77,7 @@ static void add_words(int cls, vpiHandle memory, const std::string& name, const 
       word_copies[group].push_back(int(targets[cls].size()));
     }
     targets[cls].push_back({word, vpi_get(vpiSize, word), name + "[" + std::to_string(i) + "]", owner,
-                            last_index(name), i, group});
+                            last_index(name), i, group, nullptr});
   }
 }
 
@@ -150,8 +151,13 @@ static void sort_scopes() {
         owner = "a register found by name";
         owner_scope = full.substr(0, full.rfind('.'));
       }
+      vpiHandle clock = by_name(full + ".clk");
       if (!flop || cls < 0) {
         problems.push_back(full + (flop ? " is a copy under " + owner + ", not classed" : " not reachable"));
+        continue;
+      }
+      if (!clock) {
+        problems.push_back(full + ".clk not reachable");
         continue;
       }
       auto reg = registers.emplace(owner_scope, int(copies.size()));
@@ -161,7 +167,7 @@ static void sort_scopes() {
             " bits under " + owner] += vpi_get(vpiSize, flop);
       // Named by the unit that holds the register
       std::string unit = cls == PROTECTED_FLOP ? base(parent_def(owner_scope)) : owner;
-      targets[cls].push_back({flop, vpi_get(vpiSize, flop), full, unit, reg.first->second, 0, -1});
+      targets[cls].push_back({flop, vpi_get(vpiSize, flop), full, unit, reg.first->second, 0, -1, clock});
 
     } else if (def == "tdp_ram") {
       if (!seen.insert(full).second) {
@@ -196,7 +202,7 @@ static void sort_scopes() {
         vpiHandle var = vpi_scan(vars);
         if (!var) break;
         targets[DATAPATH_FLOP].push_back({var, vpi_get(vpiSize, var), vpi_get_str(vpiFullName, var),
-                                          "deskew_reader", 0, 0, -1});
+                                          "deskew_reader", 0, 0, -1, nullptr});
       }
 
     } else if (def == "scrub_pacer") {
@@ -264,6 +270,16 @@ static std::vector<s_vpi_vecval> read_value(const Target& target) {
   value.format = vpiVectorVal;
   vpi_get_value(target.handle, &value);
   return std::vector<s_vpi_vecval>(value.value.vector, value.value.vector + (target.width + 31) / 32);
+}
+
+// Level of a register copy's clock, or -1 for a target without one.
+extern "C" int upset_clock(int cls, int index) {
+  vpiHandle clock = targets[cls][index].clock;
+  if (!clock) return -1;
+  s_vpi_value value;
+  value.format = vpiIntVal;
+  vpi_get_value(clock, &value);
+  return value.value.integer;
 }
 
 // Flips one bit and returns its new value.
