@@ -186,6 +186,7 @@ class Options:
         self.spike = []
         self.tie = []
         self.cuts = {}
+        self.ceilings = None
         self.config_change = None
         self.__dict__.update(kwargs)
 
@@ -198,6 +199,8 @@ def generate(options):
         config.lane_enable &= ~(1 << lane)
     for name, value in options.cuts.items():
         setattr(config, name, [value] * geo.N_REGIONS if name != "seed_threshold" else value)
+    if options.ceilings is not None:
+        config.ceiling_em, config.ceiling_had = options.ceilings
     kinds = sorted(options.mix)
     weights = np.array([options.mix[k] for k in kinds], dtype=float)
     weights /= weights.sum()

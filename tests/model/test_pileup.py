@@ -2,6 +2,8 @@ import numpy as np
 import pytest
 
 from helpers import unit_config, run_cells
+from taumodel.__main__ import main
+from taumodel.config import parse_config
 
 N_EM, N_HAD = 160, 32
 
@@ -91,3 +93,11 @@ def test_flat_pileup_factor_without_gain_is_caught():
     model, r = flat_run(80, 1536, factor_rounding=lambda x: round(x / 1.5))
     worst, _ = residuals(model, r)
     assert worst.max() > 1
+
+
+def test_generator_ceilings(tmp_path):
+    assert main(["gen", str(tmp_path), "--events", "1", "--ceilings", "1000:900", "--no-run"]) == 0
+    config = parse_config(str(tmp_path / "config.txt"))
+    assert (config.ceiling_em, config.ceiling_had) == (1000, 900)
+    with pytest.raises(SystemExit):
+        main(["gen", str(tmp_path), "--events", "1", "--ceilings", "1024:900", "--no-run"])
