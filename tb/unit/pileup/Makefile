@@ -25,12 +25,15 @@ lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module pileup
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module pileup_entry
 
-test: $(BUILD)/obj/Vtb_pileup $(BUILD)/trace/Vtb_trace $(BUILD)/upset/Vtb_upset $(BUILD)/stimulus.txt
+test: $(BUILD)/obj/Vtb_pileup $(BUILD)/trace/Vtb_trace $(BUILD)/upset/Vtb_upset $(BUILD)/stimulus.txt \
+      $(BUILD)/stimulus_top.txt
 	@set -o pipefail; \
 	 $(BUILD)/obj/Vtb_pileup | tee $(BUILD)/test.log; a=$$?; \
 	 $(BUILD)/trace/Vtb_trace +stimulus=$(BUILD)/stimulus.txt | tee $(BUILD)/trace.log; b=$$?; \
+	 $(BUILD)/trace/Vtb_trace +stimulus=$(BUILD)/stimulus_top.txt | tee $(BUILD)/trace_top.log; d=$$?; \
 	 $(BUILD)/upset/Vtb_upset | tee $(BUILD)/upset.log; c=$$?; \
-	 sh ../tables/summary.sh $(BUILD)/test.log $(BUILD)/trace.log $(BUILD)/upset.log && test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0
+	 sh ../tables/summary.sh $(BUILD)/test.log $(BUILD)/trace.log $(BUILD)/trace_top.log $(BUILD)/upset.log \
+	   && test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0 -a $$d -eq 0
 
 # Each upset again alone, with every copy of its bit flipped. Upsets 0 to 5
 # hit the single registers of the decode path and upset 6 the register of
@@ -60,6 +63,18 @@ $(BUILD)/stimulus.txt: trace_stimulus.py
 	cd $(ROOT)/model && python3 -m taumodel gen $(CASE) $(GEN_ARGS) --trace > $(BUILD)/model.log 2>&1 \
 	  || (cat $(BUILD)/model.log; false)
 	python3 trace_stimulus.py $(CASE) $@
+
+# Under the default ceilings (64) no quiet code reaches 768, so a second case
+# raises them and takes objects of 100 to 300 GeV to put quiet cells in the top
+# exponent. Its stimulus step fails when the case has no such cell.
+CASE_TOP     ?= $(BUILD)/case_top
+GEN_TOP_ARGS := --events 40 --seed 7 --objects 4 --et-range 100:300 --ceilings 1000:900
+
+$(BUILD)/stimulus_top.txt: trace_stimulus.py
+	@mkdir -p $(BUILD)
+	cd $(ROOT)/model && python3 -m taumodel gen $(CASE_TOP) $(GEN_TOP_ARGS) --trace > $(BUILD)/model_top.log 2>&1 \
+	  || (cat $(BUILD)/model_top.log; false)
+	python3 trace_stimulus.py $(CASE_TOP) $@ --top-quiet-min 1
 
 $(BUILD)/trace/Vtb_trace: $(RTL) tb_trace.sv
 	@mkdir -p $(BUILD)

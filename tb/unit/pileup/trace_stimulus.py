@@ -1,7 +1,26 @@
+import argparse
 import sys
 
+HAD_CELLS = range(32, 40)
+TOP_CODE = 768
 
-def main(case_dir, out_path):
+
+# Quiet cells whose code has the top exponent of the quiet range (768 and above).
+def top_quiet_count(cfg, events):
+    count = 0
+    for ev in events:
+        for lane in range(32):
+            if not (cfg[0] >> lane) & 1:
+                continue
+            for c, text in enumerate(ev["cells"][lane]):
+                value = int(text, 16)
+                ceiling = cfg[2] if c in HAD_CELLS else cfg[1]
+                if not value & 0x800 and TOP_CODE <= value & 0x7FF < ceiling:
+                    count += 1
+    return count
+
+
+def main(case_dir, out_path, top_quiet_min=0):
     regs = {}
     with open(case_dir + "/config.txt") as f:
         for line in f:
@@ -55,10 +74,19 @@ def main(case_dir, out_path):
                 for g in range(2):
                     q, pushed = ev["Q"][(r, g)]
                     out.write("X %x %x %d\n" % (ev["D"][(r, g)], q, pushed))
+
+    count = top_quiet_count(cfg, events)
+    print("%s: %d quiet cells with codes from %d" % (case_dir, count, TOP_CODE))
+    if count < top_quiet_min:
+        raise SystemExit("%s: %d quiet cells with codes from %d, %d needed"
+                         % (case_dir, count, TOP_CODE, top_quiet_min))
     return 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: trace_stimulus.py CASE_DIR OUT")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case_dir")
+    parser.add_argument("out")
+    parser.add_argument("--top-quiet-min", type=int, default=0)
+    args = parser.parse_args()
+    sys.exit(main(args.case_dir, args.out, args.top_quiet_min))
