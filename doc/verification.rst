@@ -52,7 +52,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - run on 53877e3 in ``make unit``, 12 passed, 0 failed
    * - ``tb/unit/pileup``
      - quiet sums, history pushes, medians and densities against a reference of its own and two model traces, the second with ceilings 1000 and 900 so that quiet codes reach the top exponent, single upsets on the path from the deskew reader (``make upset-selfcheck`` flips every copy); ``make selftest`` plants 8 faults that it must catch
-     - 7,709 passed, 0 failed (reference 3,812, traces 1,921 each, upsets 55) on e5b2732; self-test 8 of 8 caught on e5b2732
+     - 7,709 passed, 0 failed (reference 3,812, traces 1,921 each, upsets 55) on f580cd5; self-test 8 of 8 caught on f580cd5
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order, and maintenance held off by median reads on port B without a claim; ``make selftest`` plants 15 faults that it must catch
      - 1,663 passed, 0 failed (arbiter 33, tables 1,630); self-test 14 of 15 caught, row 13 names a line the counters no longer have, runs/26
