@@ -112,7 +112,7 @@ Stages
      - nextpnr ``--pack-only`` with ``flow/nextpnr.opts`` and the LPF, then ``flow/check_pack.py``
      - an error, or a derived clock that differs from its constraint
    * - ``ooc``
-     - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side
+     - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side. nextpnr stops on the reset DCCAs of host_block out of context (runs/37), so synthesis there reads every DCCA as a plain connection (``flow/ooc_dcca.v``), and the global resets are timed to every flip-flop on general routing.
      - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes
    * - ``pnr``
      - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement only when ``PREPLACE`` names it

@@ -44,7 +44,7 @@ def digest(unit, files):
     total = hashlib.sha256(unit.encode() + b"\0")
     version = subprocess.run(["yosys", "-V"], capture_output=True, text=True).stdout
     total.update(version.encode() + b"\0")
-    for path in files + ["flow/synth.tcl", "flow/dp16kd_bb.sv"]:
+    for path in files + ["flow/synth.tcl", "flow/dp16kd_bb.sv", "flow/ooc_dcca.v"]:
         with open(path, "rb") as handle:
             total.update(os.path.basename(path).encode() + b"\0" + hashlib.sha256(handle.read()).digest())
     return total.hexdigest()
@@ -66,7 +66,7 @@ def synthesize(unit, files, folder):
     for stale in (stamp, netlist):
         if os.path.exists(stale):
             os.remove(stale)
-    env = dict(os.environ, TOP=unit, OUT=folder, FILES=" ".join(files))
+    env = dict(os.environ, TOP=unit, OUT=folder, FILES=" ".join(files), DCCA_MAP="flow/ooc_dcca.v")
     with open(os.path.join(folder, "yosys.log"), "w") as handle:
         code = subprocess.run(["yosys", "-q", "-c", "flow/synth.tcl"], env=env,
                               stdout=handle, stderr=subprocess.STDOUT).returncode

@@ -18,6 +18,13 @@ read_slang -v $cells --blackboxed-module tmr_voter --blackboxed-module tmr_copy 
 read_verilog -sv -overwrite {*}$kept
 hierarchy -check -top $top
 
+# nextpnr stops on the reset DCCAs of host_block out of context (router1 on an assertion,
+# router2 with arcs of rst_proc unrouted). ooc.py therefore names a map that turns each DCCA
+# into a plain connection, so such a net is timed on general routing there.
+if {[info exists ::env(DCCA_MAP)]} {
+  techmap -map $::env(DCCA_MAP)
+}
+
 # MAPPING
 synth_ecp5 -nowidelut -top $top -json $out/$top.json
 
