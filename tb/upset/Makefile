@@ -21,11 +21,13 @@ RUN     := python3 $(CURDIR)/run.py --sim $(SIM) --netlist $(NETLIST)
 .PHONY: full short selftest sim clean
 
 # FULL
-# Every list in slices and the datapath run, PARALLEL runs side by side.
+# Every list in slices and the datapath run, PARALLEL runs side by side. Each run stops after
+# the case, because the top-level tables test that follows plants single errors and counts
+# scrub corrections, and words the campaign flipped are still waiting for the scrubber then.
 PARALLEL ?= 3
 
 full: sim $(FULL_CASE)/expected.txt
-	$(RUN) --out $(BUILD)/full --case $(FULL_CASE) --slices 6 --parallel $(PARALLEL) --scrub-words 40
+	$(RUN) --out $(BUILD)/full --case $(FULL_CASE) --slices 6 --parallel $(PARALLEL) --scrub-words 40 --stop-after-case
 
 # SHORT
 # A fixed draw from every list, for continuous integration. The protected phases are split

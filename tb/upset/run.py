@@ -228,7 +228,8 @@ def main():
         return 1
     common = [f"+case={args.case}", "+test=upset", "+clkdivf_phase=0", "+seed=5", "+upset_seed=3",
               f"+protected_bits={bits}", f"+scrub_words={args.scrub_words}",
-              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}", f"+tail={args.tail}",
+              f"+change_case={os.path.join(ROOT, 'tests', 'cases', 'config_change')}",
+              f"+distance_case={os.path.join(ROOT, 'tests', 'cases', 'config_change_distances')}", f"+tail={args.tail}",
               f"+moves={args.moves}"]
     if args.stop_after_case:
         common.append("+stop_after_case=1")
