@@ -40,7 +40,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Status
    * - ``tb/unit/lane``
      - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead, relock after four bad frames at taps 36 to 127 and on drifting lanes
-     - 35,380 checks passed, 0 failed, runs/22
+     - 35,380 checks passed, 0 failed, runs/22; 35,379 passed, 0 failed with the RAM collision check, whose ``make collisions`` run fails on the open deskew collision (see Block RAM collisions)
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
@@ -58,18 +58,66 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - 1,663 passed, 0 failed (arbiter 33, tables 1,630); self-test 14 of 15 caught, row 13 names a line the counters no longer have, runs/26
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
-     - run on 53877e3 in ``make unit``, 145 passed, 0 failed
+     - run on 53877e3 in ``make unit``, 145 passed, 0 failed; 154 passed, 0 failed with the RAM collision check, whose ``make collisions`` run fails on the open register-file collision (see Block RAM collisions)
    * - ``tb/unit/config``
      - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change, an apply one and two clocks ahead of its boundary, upsets in the swap clocks and in one plan copy; ``make selfcheck`` plants six faults that it must catch
      - run on 53877e3 in ``make unit``, 46 passed, 0 failed
    * - ``tb/unit/flash``
      - SPI flash master against a flash model: JEDEC ID, erase, page program, read-back compare, program without write enable, golden protection, status polling while busy, page buffer ECC, upsets and a reset inside a program
      - run on 53877e3 in ``make unit``, 5 targets passed (lint, bench lint, Icarus, flash model run, self-check)
+   * - ``tb/unit/ram``
+     - the block RAM collision check: a clean run of legal accesses, then a read on either port, writes on both ports, the same on two clocks 0.5 ns apart in either order, writes on both ports of an instance with waived reads, and a window not below the clock period, each of which must stop the run with its own message
+     - 10 passed, 0 failed
    * - ``tb/unit/mdio``
      - MDIO master against a PHY register model: every bit and driver of each frame, MDC and MDIO timing, bad turnaround, absent PHY, upsets and a reset in mid-frame
      - run on 53877e3 in ``make unit``, 5 targets passed (lint, bench lint, Icarus, PHY model run, self-check)
 
-The planted faults of the tables and pileup benches are listed in each bench's ``planted.txt`` and run by ``make selftest`` (``tb/unit/tables/plant.py``), one row at a time in a copy of ``rtl/``. A row counts as caught only when the bench ends with a failed check. A row stopped after ``ROW_TIMEOUT`` seconds (1,200 by default), a bench that ends on its own time-out and a row without a result line are undecided, and each counts as a failure of the self-test. Each tables bench stops itself at about ten times its own simulated length (20 ns for the arbiter sequence, 10 µs for the tables sequence), so a wait that never ends costs seconds. Neither self-test is in CI, because each row is two or three full Verilator builds.
+The planted faults of the tables and pileup benches are listed in each bench's ``planted.txt`` and run by ``make selftest`` (``tb/unit/tables/plant.py``), one row at a time in a copy of ``rtl/``. A row counts as caught only when the bench ends with a failed check. A row stopped after ``ROW_TIMEOUT`` seconds (1,200 by default), a bench that ends on its own time-out and a row without a result line are undecided, and each counts as a failure of the self-test. Each tables bench stops itself at about ten times its own simulated length (20 µs for the arbiter sequence, 10 ms for the tables sequence), so a wait that never ends costs seconds. The tables, pileup and grid benches are built with a 1 ns time unit, like the other unit benches, so that their clocks have the periods that the RAM collision check below expects. Neither self-test is in CI, because each row is two or three full Verilator builds.
+
+Block RAM collisions
+~~~~~~~~~~~~~~~~~~~~
+
+Every block RAM of the design is ``rtl/common/tdp_ram.sv``, read-before-write on each port. When one port reads a row in the clock in which the other port writes it, the device returns an undefined word on the reading port, and when both ports write one row the row itself is undefined. The behavioural model returns the old word instead, so the model carries a check, compiled only in simulation, that stops the run with ``$error`` on either event. The message names the instance, the row, the ports, the distance between the two edges and the time. Under Verilator the first ``$error`` ends the run with a non-zero exit, which fails every unit bench and leaves a top-level shard without its summary line.
+
+Two ports on one clock collide when their rows match at the same edge. For two different clocks the design rule is that a read and a write, or two writes, of one row must be more than ``COLLISION_WINDOW_NS`` apart, 1 ns by default. The window is not a device figure. It has to stay below both clock periods, and the check stops the run when a port's period is not longer. The read of a row by the port that writes it is defined and is not checked.
+
+Neither port has a read enable, so a port reads in every clock, and an idle port that rests on a row the other port writes is reported even when its word is never used. Such an instance may waive the reads of that port with ``CHECK_READ_A`` or ``CHECK_READ_B`` and must give the reason at the instance. Writes on both ports stay checked, and each waiver prints one line at the start of a run. The waivers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Reads waived
+     - Reason
+   * - ``spy`` cell buffer
+     - port B
+     - the host read is held off in the clock of a capture write to its row, and the spy has its own check of that hold-off
+   * - ``spi_flash`` page buffer
+     - ports A and B
+     - the host reaches the buffer only while no transfer runs, and a transfer starts only from an idle host
+   * - ``gain_tables``, every table
+     - port B
+     - outside datapath reads port B takes the maintenance address, and a word read in a write clock is never picked
+   * - ``proc_counters``, every copy
+     - port A
+     - slot runs two words ahead of visit after the reset, and the first round ignores the word read
+   * - ``table_arbiter``, every pileup history table
+     - port B
+     - outside datapath reads port B rests on the maintenance address, the sequencer reads only in a free clock, and the datapath takes port B data only after its own read
+   * - ``out_formatter`` buffers
+     - port B
+     - only the transmitter's issued reads are taken, and a late write into an issued read is left to the tag check, unchecked here
+
+The deskew RAM that the pileup upset bench builds around the reader waives port A as well, because that port only writes.
+
+``tb/unit/ram`` checks the check itself. Its clean run makes only legal accesses (a read a clock after the write, a read-before-write on one port, two reads of one row, accesses of one row by two clocks 3 ns apart, and a waived read). Each further run makes one collision and must stop with its message.
+
+The check finds two collisions in the design that are real on the device. Each RAM that has one sets ``OPEN_COLLISION``, with the reason at the instance, so that a run prints its first three collisions as ``open collision`` and goes on. The plusarg ``+collision_strict`` stops such a run like any other, and ``make collisions`` in ``tb/unit/host`` and ``tb/unit/lane`` runs the bench that way. Both targets fail until the collisions are fixed.
+
+- Register file (``ctrl_regs``). A host access of a lane counter word takes the free slot at the end of a frame and writes the word back in the next clock. The host, fetch and scan slots keep off the word that the slot before writes, but a counter visit does not, so when the next visit is of the same word it reads the row in the clock of that write-back. On the device the visit reads an undefined word and writes it back with its new counts. The model returns the old word, which a host read writes back unchanged, so no result differs in simulation. The strict host bench stops at 2,275 µs (word 17). In a run of the four top-level shards with every collision printed, the clock-loss shard showed it first in lane_counters at 993 µs (word 9), and every shard showed such visits (words 4 to 31).
+- Deskew RAMs (``lane_array``). Until the reader is aligned, port B writes an invalid status word into one slot per clock, and a lane's status write can fall on the same row at the same edge. The row is then undefined on the device until the sweep passes it again, or, after the last pass, until the lane writes that slot again. The strict lane bench stops at 118 µs (lane 26, row 240). In the top-level run the three main shards showed it at 173 µs (lanes 20 and 27, row 688), during the configuration load, and the third shard also showed lane 16 (row 48) at 1,187 µs, during the processing reset test.
+
+``OPEN_COLLISION`` covers every collision of its RAM, so on the deskew RAMs it also lets through port B reads of cell rows of lane 30, the lane bench's stale lane, within 1 ns of the lane writing them, around the first event read. Whether those reads are taken has not been established.
 
 Top-level testbench
 -------------------

@@ -6,8 +6,13 @@ module tdp_ram #(
   parameter bit OUTREG_B = 1'b0,            // the same for port B
   // Read only by synthesis, through the attribute on the array.
   /* verilator lint_off UNUSEDPARAM */
-  parameter bit COLLISION_FREE = 1'b0       // no read of a row in the clock it is written, so no bypass logic
+  parameter bit COLLISION_FREE = 1'b0,      // no read of a row in the clock it is written, so no bypass logic
   /* verilator lint_on UNUSEDPARAM */
+  // Read only by the simulation collision check.
+  parameter real COLLISION_WINDOW_NS = 1.0, // edges of two clocks this close or closer count as one clock
+  parameter bit CHECK_READ_A = 1'b1,        // a waiver must give its reason at the instance
+  parameter bit CHECK_READ_B = 1'b1,
+  parameter bit OPEN_COLLISION = 1'b0       // a collision listed as open, which stops a run only with +collision_strict
 ) (
   input  logic          clk_a,
   input  logic          we_a,
@@ -80,5 +85,87 @@ module tdp_ram #(
   end
 `ifdef SYNTHESIS
   end
+`endif
+
+`ifndef SYNTHESIS
+  // COLLISION CHECK
+  // Both ports read their row in every clock, since the block has no read enable. On the
+  // device the read word of a port is undefined when the other port writes that row in the
+  // same clock, and the row itself is undefined when both ports write it. The model above
+  // returns the old word instead, so this check stops the simulation. Edges of two different
+  // clocks within the window are taken as one clock, and the same-port read of a written row
+  // is defined (READBEFOREWRITE) and not checked.
+  realtime window, last_edge_a, last_edge_b;
+  logic [AW-1:0] last_row_a, last_row_b;
+  logic last_write_a, last_write_b;
+  bit seen_a, seen_b;
+  int collisions;
+  bit strict;
+  string path;
+
+  initial begin
+    path   = $sformatf("%m");
+    window = COLLISION_WINDOW_NS * 1ns;
+    strict = $test$plusargs("collision_strict");
+    if (OPEN_COLLISION && !strict)
+      $display("tdp_ram %s: collisions listed as open are printed without stopping the run", path);
+    if (!CHECK_READ_A) $display("tdp_ram %s: port A reads waived from the collision check", path);
+    if (!CHECK_READ_B) $display("tdp_ram %s: port B reads waived from the collision check", path);
+  end
+
+  function automatic void collision(string kind, logic [AW-1:0] row, realtime apart);
+    collisions++;
+    if (OPEN_COLLISION && !strict) begin
+      if (collisions <= 3)
+        $display("tdp_ram %s: open collision, %s, row %0d, edges %0.3f ns apart, at %0.3f ns", path, kind, row,
+                 apart / 1ns, $realtime / 1ns);
+      return;
+    end
+    if (collisions <= 10)
+      $error("tdp_ram %s: collision, %s, row %0d, edges %0.3f ns apart, at %0.3f ns", path, kind, row, apart / 1ns,
+             $realtime / 1ns);
+  endfunction
+
+  // Each edge is compared with the last edge of the other port. The window must stay below
+  // both clock periods, otherwise a port's previous clock would be taken for the current one.
+  function automatic void compare(logic this_write, logic [AW-1:0] this_row, logic other_seen,
+                                  logic other_write, logic [AW-1:0] other_row, realtime other_edge,
+                                  bit check_this, bit check_other, string this_port, string other_port);
+    realtime apart = $realtime - other_edge;
+
+    // Written as a known match, so an unknown row or enable in a four-state run is no collision.
+    if (other_seen && apart <= window && this_row == other_row) begin
+      if (this_write && other_write)
+        collision($sformatf("ports %s and %s both write", this_port, other_port), this_row, apart);
+      else if (this_write && check_other)
+        collision($sformatf("port %s reads while port %s writes", other_port, this_port), this_row, apart);
+      else if (other_write && check_this)
+        collision($sformatf("port %s reads while port %s writes", this_port, other_port), this_row, apart);
+    end
+  endfunction
+
+  // The edge records are written blocking, so that an edge of the other port in the same time
+  // step sees this one whichever block runs first.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk_a) begin
+    if (seen_a && $realtime - last_edge_a <= window)
+      $error("tdp_ram %s: collision window %0.3f ns not below the port A clock period", path, COLLISION_WINDOW_NS);
+
+    compare(we_a, addr_a, seen_b, last_write_b, last_row_b, last_edge_b, CHECK_READ_A, CHECK_READ_B, "A", "B");
+    seen_a      = 1'b1;
+    last_edge_a = $realtime;
+    {last_row_a, last_write_a} = {addr_a, we_a};
+  end
+
+  always @(posedge clk_b) begin
+    if (seen_b && $realtime - last_edge_b <= window)
+      $error("tdp_ram %s: collision window %0.3f ns not below the port B clock period", path, COLLISION_WINDOW_NS);
+
+    compare(we_b, addr_b, seen_a, last_write_a, last_row_a, last_edge_a, CHECK_READ_B, CHECK_READ_A, "B", "A");
+    seen_b      = 1'b1;
+    last_edge_b = $realtime;
+    {last_row_b, last_write_b} = {addr_b, we_b};
+  end
+  /* verilator lint_on BLKSEQ */
 `endif
 endmodule

@@ -237,7 +237,9 @@ module ctrl_regs
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-      tdp_ram #(.AW(10), .DW(18)) ram (
+      // Open collision: a counter visit can read the word that the host slot before it writes
+      // back, so on the device the visit counts from an undefined word.
+      tdp_ram #(.AW(10), .DW(18), .OPEN_COLLISION(1'b1)) ram (
         .clk_a(clk), .we_a(1'b0), .addr_a({2'b00, read_word}), .wdata_a('0), .rdata_a(copy_data[c][18*s +: 18]),
         .clk_b(clk), .we_b(write_enable), .addr_b({2'b00, write_word}), .wdata_b(write_data[18*s +: 18]),
         .rdata_b(write_echo[c][18*s +: 18])

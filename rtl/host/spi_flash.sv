@@ -124,7 +124,10 @@ module spi_flash #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] code_a, code_b;
 
-  tdp_ram #(.AW(10), .DW(18)) buffer (
+  // Both addresses follow their own state in every clock. The reads of both ports are waived
+  // from the RAM's collision check, because the host reaches the buffer only while no transfer
+  // runs and a transfer starts only from an idle host, so a read in a write clock is never used.
+  tdp_ram #(.AW(10), .DW(18), .CHECK_READ_A(1'b0), .CHECK_READ_B(1'b0)) buffer (
     .clk_a(clk), .we_a, .addr_a({2'b00, addr_a}), .wdata_a, .rdata_a,
     .clk_b(clk), .we_b, .addr_b({2'b00, addr_b}), .wdata_b, .rdata_b
   );

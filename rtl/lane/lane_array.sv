@@ -149,7 +149,9 @@ module lane_array
 
     // Port A is the lane's, port B the reader's. Only the sync map reads port A, through
     // the block's output register, which stands in for the receiver's own map register.
-    tdp_ram #(.AW(10), .DW(18), .OUTREG_A(1'b1), .OUTREG_B(1'b1)) deskew_ram (
+    // Open collision: before alignment the reader's sweep and the lane's status write can
+    // write one row at the same edge, which leaves that row undefined on the device.
+    tdp_ram #(.AW(10), .DW(18), .OUTREG_A(1'b1), .OUTREG_B(1'b1), .OPEN_COLLISION(1'b1)) deskew_ram (
       .clk_a   (side_clk[SIDE]),
       .we_a    (wr_en[l]),
       .addr_a  (wr_addr[l]),

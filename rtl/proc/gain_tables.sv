@@ -262,7 +262,11 @@ module gain_tables
       if (rst) {read_addr_a, read_addr_b} <= {6'd0, 7'd48};
       else     {read_addr_a, read_addr_b} <= {read_idx_next, 7'(read_idx_next) + 7'd48};
 
-    tdp_ram #(.AW(10), .DW(18)) ram (
+    // Outside the datapath reads, port B takes the maintenance address of port A, so it reads
+    // the word that a host write or a write-back stores in that clock. Its reads are waived from
+    // the RAM's collision check, because the sequencer never picks a word read in a write clock
+    // and read_b loads only after a datapath read.
+    tdp_ram #(.AW(10), .DW(18), .CHECK_READ_B(1'b0)) ram (
       .clk_a(clk), .we_a(write), .addr_a(read_now ? {4'd0, read_addr_a} : {3'd0, local_word}),
       .wdata_a(wcode), .rdata_a(code_a),
       .clk_b(clk), .we_b(1'b0), .addr_b(read_now ? {3'd0, read_addr_b} : {3'd0, local_word}),

@@ -181,8 +181,12 @@ module out_formatter
       assign clk_read = clk_lane_r;
     end
 
+    // The transmitter's address follows its frame position in every clock, and only the reads
+    // it issues from pos 120 on are taken. Its port B reads are waived from the RAM's collision
+    // check, because the formatter writes the rows of the next tag while that address passes
+    // them. A write in the clock of a taken read is a late result, which is not checked here.
     /* verilator lint_off PINCONNECTEMPTY */
-    tdp_ram #(.AW(10), .DW(18)) ram (
+    tdp_ram #(.AW(10), .DW(18), .CHECK_READ_B(1'b0)) ram (
       .clk_a   (clk),
       .we_a    (write_enable[k]),
       .addr_a  (write_addr[k]),

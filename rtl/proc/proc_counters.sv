@@ -169,7 +169,10 @@ module proc_counters (
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-      tdp_ram #(.AW(10), .DW(18)) ram (
+      // Slot runs two words ahead of visit once the reset has loaded the schedule, so the ports
+      // meet only in a clock before that. Port A reads are waived from the RAM's collision check,
+      // because the round after the reset writes every word and ignores the word read.
+      tdp_ram #(.AW(10), .DW(18), .CHECK_READ_A(1'b0)) ram (
         .clk_a(clk), .we_a(1'b0), .addr_a({6'd0, schedule.slot}), .wdata_a('0), .rdata_a(copy_data[c][18*s +: 18]),
         .clk_b(clk), .we_b(1'b1), .addr_b({6'd0, visit}), .wdata_b(write_data[18*s +: 18]),
         .rdata_b(write_echo[c][18*s +: 18])

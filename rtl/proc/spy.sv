@@ -139,7 +139,10 @@ module spy
     assign cell_row[l] = {cs_uncorr[l], cs_cell[l]};
   end
 
-  tdp_ram #(.AW(6), .DW(13 * N_LANES), .COLLISION_FREE(1'b1)) cells (
+  // Port B follows the host's cell index in every clock, also in the clock of a capture write
+  // to that row. Its reads are waived from the RAM's collision check, because the read held
+  // off in that clock is invisible there and has its own check at the end of this module.
+  tdp_ram #(.AW(6), .DW(13 * N_LANES), .COLLISION_FREE(1'b1), .CHECK_READ_B(1'b0)) cells (
     .clk_a(clk), .we_a(cell_write), .addr_a(cs_idx), .wdata_a(cell_row), .rdata_a(unused_row),
     .clk_b(clk), .we_b(1'b0), .addr_b(cell_index), .wdata_b('0), .rdata_b(read_row)
   );

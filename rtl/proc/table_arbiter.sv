@@ -80,7 +80,11 @@ module table_arbiter #(
 
   assign free = !(dp_rd_a || dp_rd_b || dp_wr);
 
-  tdp_ram #(.AW(AW), .DW(CW)) ram (
+  // Outside datapath reads, port B rests on the maintenance address, which a datapath write or a
+  // maintenance write may store in that clock. Its reads are waived from the RAM's collision
+  // check, because the sequencer reads only in a free clock and the datapath takes port B data
+  // only after a read of its own.
+  tdp_ram #(.AW(AW), .DW(CW), .CHECK_READ_B(1'b0)) ram (
     .clk_a(clk), .we_a(we_a), .addr_a(addr_a), .wdata_a(wcode_a), .rdata_a(code_a),
     .clk_b(clk), .we_b(1'b0), .addr_b(addr_b), .wdata_b('0), .rdata_b(code_b)
   );

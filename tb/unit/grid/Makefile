@@ -10,7 +10,7 @@ OWN    := $(DECODE) $(SEEDS) $(GRID)
 CASE   ?= $(ROOT)/tests/cases/unit
 TESTS  := decode seed_finder grid_store trace code
 
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --timescale 1ns/1ps
 
 .PHONY: all lint timing mutants clean
 .SECONDARY:

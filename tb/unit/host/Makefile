@@ -11,7 +11,7 @@ SOURCES := $(RTL)/common/tau_pkg.sv $(RTL)/common/secded_pkg.sv \
 MODELS  := $(ROOT)/sim/ecp5/IDDRX1F.sv $(ROOT)/sim/ecp5/ODDRX1F.sv $(ROOT)/sim/ecp5/DCCA.sv $(ROOT)/sim/ecp5/OSCG.sv
 BENCH   := $(ROOT)/tb/common/rgmii_host.sv table_stub.sv tb_host.sv
 
-.PHONY: all lint test mutants timing clean ramcheck
+.PHONY: all lint test mutants timing clean ramcheck collisions
 
 all: lint test
 
@@ -29,6 +29,14 @@ test: $(BUILD)/obj/Vtb_host
 	@cd $(BUILD) && ./obj/Vtb_host > main.log 2>&1; echo "exit $$?" >> main.log
 	@cd $(BUILD) && ./obj/Vtb_host +no_interlock > interlock.log 2>&1; echo "exit $$?" >> interlock.log
 	@python3 summary.py $(BUILD)/main.log $(BUILD)/interlock.log
+
+# OPEN RAM COLLISIONS
+# The register file's open collision stops this run, so it fails until the collision is fixed.
+collisions: $(BUILD)/obj/Vtb_host
+	@cd $(BUILD) && ./obj/Vtb_host +collision_strict > collisions.log 2>&1; echo "exit $$?" >> collisions.log
+	@grep -m3 "collision" $(BUILD)/collisions.log || true
+	@grep -q "^SUMMARY .* 0 failed" $(BUILD)/collisions.log && grep -q "^exit 0" $(BUILD)/collisions.log \
+	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 
 # PLANTED BUGS
 # Each mutant copies the RTL with one planted bug and passes only when the bench fails on it.

@@ -13,7 +13,7 @@ SEED      ?= 1
 TIMEOUT   ?= 1800
 JOBS      ?= 4
 
-.PHONY: all lint icarus build run faults timing clean
+.PHONY: all lint icarus build run faults timing clean collisions
 
 all:
 	@mkdir -p $(BUILD)
@@ -61,6 +61,14 @@ build:
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	  --top-module tb_lane -Mdir $(BUILD)/obj -o Vtb_lane -CFLAGS -O2 -j $(JOBS) \
 	  $(RTL_FILES) $(MODELS) $(TB)
+
+# OPEN RAM COLLISIONS
+# The deskew RAMs' open collision stops this run, so it fails until the collision is fixed.
+collisions: build
+	@timeout $(TIMEOUT) $(BUILD)/obj/Vtb_lane +verilator+seed+$(SEED) +collision_strict > $(BUILD)/collisions.log 2>&1; \
+	 code=$$?; grep -m3 "collision" $(BUILD)/collisions.log; \
+	 if [ $$code -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $(BUILD)/collisions.log; then echo "1 passed, 0 failed"; \
+	 else echo "0 passed, 1 failed"; exit 1; fi
 
 run: build
 	$(BUILD)/obj/Vtb_lane +verilator+seed+$(SEED)

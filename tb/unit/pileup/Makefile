@@ -11,7 +11,7 @@ RTL    := $(COMMON) $(addprefix $(RTL_ROOT)/rtl/proc/,table_arbiter.sv pileup_en
             pileup_median.sv pileup.sv)
 READER := $(RTL_ROOT)/rtl/lane/deskew_reader.sv
 
-VERILATOR := verilator --binary --timing -O2 -Wno-fatal -j $(JOBS) --Mdir
+VERILATOR := verilator --binary --timing -O2 -Wno-fatal --timescale 1ns/1ps -j $(JOBS) --Mdir
 
 # The model writes the trace case at test time. A missing model fails the target.
 CASE     ?= $(BUILD)/case

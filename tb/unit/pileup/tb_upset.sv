@@ -29,7 +29,10 @@ module upset_system
   logic [19:0]                   mt_rdata;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
-    tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1)) deskew_ram (
+    // Port A only writes, and its address rests on the status row between frames, where the
+    // reader's sweep writes. Its reads are waived from the RAM's collision check because the
+    // word read is not used.
+    tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1), .CHECK_READ_A(1'b0)) deskew_ram (
       .clk_a(clk), .we_a(write_enable), .addr_a(write_address), .wdata_a(write_code[l]), .rdata_a(unused_rdata_a[l]),
       .clk_b(clk), .we_b(ram_we), .addr_b(ram_addr), .wdata_b(18'd0), .rdata_b(ram_rdata[l])
     );

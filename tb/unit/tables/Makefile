@@ -11,7 +11,7 @@ PACKAGES := $(RTL_ROOT)/rtl/common/tau_pkg.sv $(RTL_ROOT)/rtl/common/secded_pkg.
 COMMON   := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(RTL_ROOT)/rtl/common/*.sv))
 RTL    := $(COMMON) $(PROC)
 
-VERILATOR := verilator --binary --timing -O2 -Wno-fatal -j $(JOBS) -I$(CURDIR) --Mdir
+VERILATOR := verilator --binary --timing -O2 -Wno-fatal --timescale 1ns/1ps -j $(JOBS) -I$(CURDIR) --Mdir
 
 .PHONY: all test lint selftest clean
 all: lint test

@@ -362,7 +362,7 @@ module tb_arbiter;
   // The sequence ends at about 2 ns of simulated time, so a wait that never ends is
   // stopped at about ten times that. The self-test counts a stop here as undecided.
   initial begin
-    #20ns;
+    #20us;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");

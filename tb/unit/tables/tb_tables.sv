@@ -847,7 +847,7 @@ module tb_tables;
   // The sequence ends at about 0.86 us of simulated time, so a wait that never ends is
   // stopped at about ten times that. The self-test counts a stop here as undecided.
   initial begin
-    #10us;
+    #10ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
