@@ -71,7 +71,7 @@ Resets
 
 Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. The constraints carry ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, but nextpnr reads neither, so it times every reset release and every crossing. A release is launched in its own domain, so its path to the LSR pins is a real one-cycle path and counts against its clock (in runs/16 both lane clocks end on one).
 
-The four resets with the most loads (``rst_proc`` with about 7,300 flip-flops, ``rst_reader`` with about 3,000, ``rst_eth`` and ``rst_ctrl`` with about 1,500 each) leave their ``reset_sync`` through a DCCA onto a global network, as ``GLOBAL`` sets it. They then use no general routing in the processing core, which is where the router is congested. nextpnr routes such a net only on networks 0 to 7, and it leaves the net on general routing, without a message, when those are taken. ``flow/pnr_report.py`` therefore fails unless every DCCA of the design appears on a network in the log. nextpnr gives a global network no delay, so the timed release of these four resets ends at the DCCA input, and the delay of the network itself is not part of any figure. Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
+The four resets with the most loads (``rst_proc`` with about 7,300 flip-flops, ``rst_reader`` with about 3,000, ``rst_eth`` and ``rst_ctrl`` with about 1,500 each) leave their ``reset_sync`` through a DCCA onto a global network, as ``GLOBAL`` sets it. They then use no general routing in the processing core, which is where the router is congested. nextpnr routes such a net only on networks 0 to 7, and it leaves the net on general routing, without a message, when those are taken. ``flow/pnr_report.py`` therefore fails unless every DCCA of the design appears on a network in the log. On the netlist of d42aa5d nextpnr placed only nine of the thirteen DCCA nets on networks, and clk_lane_l, clk_lane_r, clk_eth and clk_eth_rx were routed on general routing, so the check fails there (runs/36). nextpnr gives a global network no delay, so the timed release of these four resets ends at the DCCA input, and the delay of the network itself is not part of any figure. Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
 
 I/O cells
 ---------

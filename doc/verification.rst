@@ -514,7 +514,7 @@ Coverage, netlist and four-state runs
      - Status
    * - line coverage (``make -C tb/top coverage``, Verilator ``--coverage-line`` on the four CI shards)
      - at least 90% of the lines under ``rtl/``
-     - met on the RTL of 1f49fd5 with the tests of d8d4bb0: 93.1 %, 2,968 of 3,189 lines (runs/34); 86.5 % on c883834 before those tests (runs/26)
+     - met on the RTL of d42aa5d: 93.1 %, 2,982 of 3,202 lines; 93.1 % on 1f49fd5 with the tests of d8d4bb0 (runs/34); 86.5 % on c883834 before those tests (runs/26)
    * - netlist smoke test (the synthesized netlist in place of the RTL)
      - the smoke case passes at the pins
      - open, a shorter run at the pins is built (below)
@@ -532,7 +532,7 @@ Line coverage
 
 Verilator counts the lines of functions that only compute parameters and reset values, which run at elaboration and never in simulation, and the lines of simulation checks that run only when a check fails. Both stay in the count.
 
-With the protocol, flash, mdio, tables and config_distances tests the four shards reach 2,968 of 3,189 lines (93.1 %) on the RTL of 1f49fd5, and 7 files stay under 90 %: engine_front, grid_check, cfg_sync, spi_flash, reset_ctrl, mdio_master and proc_counters (runs/34). Before those tests the shards reached 86.5 % on c883834 (runs/26). The coverage run is not in CI, because its shards take 45 to 70 minutes each.
+With the protocol, flash, mdio, tables and config_distances tests the four shards reach 2,968 of 3,189 lines (93.1 %) on the RTL of 1f49fd5, and 7 files stay under 90 %: engine_front, grid_check, cfg_sync, spi_flash, reset_ctrl, mdio_master and proc_counters (runs/34). Before those tests the shards reached 86.5 % on c883834 (runs/26). On the RTL of d42aa5d, with the receiver of runs/33 and the reset DCCAs, the shards reach 2,982 of 3,202 lines (93.1 %) with the same seven files under 90 %. The coverage run is not in CI, because its shards take 45 to 80 minutes each.
 
 Four-state run
 ~~~~~~~~~~~~~~
