@@ -39,7 +39,7 @@ Whole-design synthesis, triplication, pack, unit and top-level figures come from
 | Whole-design synthesis | met | 71,027 LUT4-equivalent (84.9 %), 65,996 FF (78.9 %), 150 DP16KD, 120 MULT18X18D, 13 DCCA, the same as d42aa5d; 74,412 TRELLIS_COMB (89.0 %) after packing (runs/36); 1f49fd5 before the receiver change: 70,062, 65,100 and 73,451 (87.8 %) |
 | Three kept copies per protected bit | met | 391 protected registers, 6,229 bits, 18,687 flip-flops, 0 problems (the receiver's state is now six registers per lane, runs/33) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with every engine's add check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
-| Place and route on the device | open | d42aa5d, the netlist of the landed commit (89.0 % of the logic cells), routed on seed 3 in 17,370 s of router1: clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz, clk_eth_rx 164.1 / 125, clk_ctrl 68.8 / 40 and clk_mon 148.7 / 62 met, no hold violation, but only 9 of its 13 DCCA nets on global networks (clk_lane_l, clk_lane_r, clk_eth and clk_eth_rx on general routing); the committed seed 1 was stopped with about 18,000 arcs left, seeds 10 and 12 were stopped far behind, and seeds 2, 4, 5, 9 and 11 stalled in the placer's strict legalisation (runs/36). c883834 routed on seed 2 with clk_proc 85.5, clk_lane_l 140.3, clk_lane_r 114.8 and clk_eth 138.9 MHz (runs/30) |
+| Place and route on the device | open | d42aa5d, the netlist of the landed commit (89.0 % of the logic cells), routed on seed 3 in 17,370 s of router1: clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz, clk_eth_rx 164.1 / 125, clk_ctrl 68.8 / 40 and clk_mon 148.7 / 62 met, no hold violation, but only 9 of its 13 DCCA nets on global networks (clk_lane_l, clk_lane_r, clk_eth and clk_eth_rx on general routing); the committed seed 1 was stopped with 15,053 arcs left after 17,580 s, seeds 10 and 12 were stopped far behind, and seeds 2, 4, 5, 9 and 11 stalled in the placer's strict legalisation (runs/36). c883834 routed on seed 2 with clk_proc 85.5, clk_lane_l 140.3, clk_lane_r 114.8 and clk_eth 138.9 MHz (runs/30) |
 | Every clock crossing bounded in the routed delays | met on d42aa5d | 22 clock pairs inside one destination period on the routed seed 3, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36); c883834 the same on its routed seed (runs/30) |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), spy (140.7 and 140.0, runs/29), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); lane_array 202.1 to 213.9 / 200 on both lane clocks and 124.4 to 133.0 / 120 at clk_proc on four seeds (runs/33); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of d42aa5d (`make -C tb/upset full` before 53fb1db, six protected slices in 5,840 to 6,040 s each): 28 of 28 campaign checks passed in every slice, every protected flip-flop (18,687 in six slices), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once, every flip in place after it was made and each counted once; the top-level testbench check failed in every slice on tests that run after the case (config_distances had no case, and the tables test met words the campaign left for the scrubber), which 53fb1db fixes by stopping after the case, not run again; the datapath run's 800 flips passed its three checks, and its comparison with the model had not ended when the results were taken; short draw 48 passed, 0 failed and self-check 9 of 9 on 24ded9b (CI: 48 passed on 07349ab); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
@@ -65,7 +65,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The netlist of d42aa5d, which has the same cells and connections as the landed commit's, fills 89.0 % of the logic cells after packing. It routed on seed 3 in 17,370 s of router1 and misses clk_proc (88.4 against 90 MHz), clk_lane_l (118.4 against 150), clk_lane_r (111.8 against 150) and clk_eth (99.2 against 125), with no hold violation (runs/36). The worst path of each is mostly wire: the spy's request register into its cell buffer address (9.30 of 11.31 ns routing), the left lane reset stage into a receiver's reset stage, a transmitter's send flag into its word register, and the receive buffer's state copies. The committed seed 1 was stopped with about 18,000 arcs left, so the committed seed has no routed figure and no clock has a figure from two seeds. router2 diverges after five iterations on this netlist. Five of the ten seeds tried (2, 4, 5, 9 and 11) never leave the placer's strict legalisation, and the cause was not traced, because the installed nextpnr has no symbols. The longest clk_proc paths of the seed 1 placement are estimated at 13.6 to 18.6 ns, long wires in every unit of the core (the gain tables' write enable across half the die, the pileup multiplier placed 45 rows from its inputs, an engine's synchronous clear placed 57 columns from the engine). The design needs fewer logic cells, or fewer long buses through the processing core, before it can close; the per-unit areas and their causes are in item 2 and runs/27.
+1. **Place and route does not close.** The netlist of d42aa5d, which has the same cells and connections as the landed commit's, fills 89.0 % of the logic cells after packing. It routed on seed 3 in 17,370 s of router1 and misses clk_proc (88.4 against 90 MHz), clk_lane_l (118.4 against 150), clk_lane_r (111.8 against 150) and clk_eth (99.2 against 125), with no hold violation (runs/36). The worst path of each is mostly wire: the spy's request register into its cell buffer address (9.30 of 11.31 ns routing), the left lane reset stage into a receiver's reset stage, a transmitter's send flag into its word register, and the receive buffer's state copies. The committed seed 1 was stopped with 15,053 arcs left after 17,580 s of router1, so the committed seed has no routed figure and no clock has a figure from two seeds. router2 diverges after five iterations on this netlist. Five of the ten seeds tried (2, 4, 5, 9 and 11) never leave the placer's strict legalisation, and the cause was not traced, because the installed nextpnr has no symbols. The longest clk_proc paths of the seed 1 placement are estimated at 13.6 to 18.6 ns, long wires in every unit of the core (the gain tables' write enable across half the die, the pileup multiplier placed 45 rows from its inputs, an engine's synchronous clear placed 57 columns from the engine). The design needs fewer logic cells, or fewer long buses through the processing core, before it can close; the per-unit areas and their causes are in item 2 and runs/27.
 2. **Area above the estimates.** On c883834 the host row is 15,600 LUT4-equivalent against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,952), the pileup 5,556 against 2,500 (triplicated quiet sums over 32 lanes and four protected history tables), the lane receivers 19,954 against 13,440, and the output row 3,003 against 2,000 (runs/27). The whole design is 85.0 % of the LUTs and 78.9 % of the flip-flops on d8d4bb0, and 89.1 % of the logic cells after packing.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array now meets its clocks on four seeds (runs/33), but its clk_proc paths are the reader's (a read word through the check into the lane-bad register, eight LUTs) and reached 117.2 and 117.8 MHz on seed 1 in two intermediate runs, so that clock passes by the seed. host_block clk_eth reaches 150.9 to 163.8 MHz against 167 on four seeds of 24ded9b, and clk_eth_rx meets on all four (170.4 to 183.5 MHz, runs/37). The worst clk_eth path of seeds 1, 3 and 4 is eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags, and on seed 2 the transmit MAC's voted state into the frame unit's transmit state. Two reworks of the Ethernet units were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but seeds move by up to 13 MHz between netlists with the same clk_eth logic and it added plain registers and a mutant the bench cannot catch (runs/37). Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.

@@ -77,9 +77,9 @@ The same RTL was synthesized again (`make synth`, the figures of d42aa5d above t
 | 12,000 | 33,749 | 17,979 | | |
 | 14,000 | 25,083 | 14,080 | | |
 | 16,000 | 18,531 | 10,227 | | |
-| last | stopped | routed at 17,370 s | 199,935 (5,152 s) | 230,147 (1,339 s) |
+| last | 15,053 (17,580 s) | routed at 17,370 s | 199,935 (5,152 s) | 230,147 (1,339 s) |
 
-Seed 3 cleared 43 arcs a second between 1,000 and 2,000 s, 14 between 4,000 and 5,000 s, and 1 to 8 from 5,000 s to 16,000 s, with single thousand-iteration steps of up to 70 s, as router1 ripped up and rerouted the same congested nets. It then cleared its last 10,000 arcs in about 1,400 s and finished in 17,370 s of router1. Seed 1 was stopped unrouted with about 18,000 arcs left when the results were taken.
+Seed 3 cleared 43 arcs a second between 1,000 and 2,000 s, 14 between 4,000 and 5,000 s, and 1 to 8 from 5,000 s to 16,000 s, with single thousand-iteration steps of up to 70 s, as router1 ripped up and rerouted the same congested nets. It then cleared its last 10,000 arcs in about 1,400 s and finished in 17,370 s of router1. Seed 1 was stopped unrouted with 15,053 arcs left after 17,580 s.
 
 Placement estimates of the four seeds that were placed (MHz):
 
