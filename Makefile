@@ -120,13 +120,14 @@ lpf-check: $(SYNTH)/$(TOP).json
 
 # PACK
 $(PACK)/inputs.sha: $(SYNTH)/$(TOP).json FORCE
-	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts -s "$$($(NEXTPNR) --version 2>&1)"
+	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts flow/check_pack.py flow/check_globals.py -s "$$($(NEXTPNR) --version 2>&1)"
 
 $(PACK)/pack.log: $(PACK)/inputs.sha
 	@mkdir -p $(PACK)
 	$(NEXTPNR) $(OPTS) --lpf $(LPF) --json $(SYNTH)/$(TOP).json --pack-only --log $@.tmp \
 	  > /dev/null 2>&1 || { grep -E '^ERROR' $@.tmp; }
 	$(PYTHON) flow/check_pack.py $@.tmp
+	$(PYTHON) flow/check_globals.py $(SYNTH)/$(TOP).json $@.tmp
 	mv $@.tmp $@
 
 pack: $(PACK)/pack.log

@@ -71,7 +71,7 @@ Resets
 
 Every domain reset is made inside tau_core by the reset controller in clk_mon from the PLL locks, so the top level has no reset pin. The ECLKSYNCB STOP, the CLKDIVF reset and the IDDRX2F and ODDRX2F resets of a side all come from ``rst_eclk_l`` or ``rst_eclk_r``. The RGMII DDR cells have no reset. The constraints carry ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, but nextpnr reads neither, so it times every reset release and every crossing. A release is launched in its own domain, so its path to the LSR pins is a real one-cycle path and counts against its clock (in runs/16 both lane clocks end on one).
 
-The four resets with the most loads (``rst_proc`` with about 7,300 flip-flops, ``rst_reader`` with about 3,000, ``rst_eth`` and ``rst_ctrl`` with about 1,500 each) leave their ``reset_sync`` through a DCCA onto a global network, as ``GLOBAL`` sets it. They then use no general routing in the processing core, which is where the router is congested. nextpnr routes such a net only on networks 0 to 7, and it leaves the net on general routing, without a message, when those are taken. ``flow/pnr_report.py`` therefore fails unless every DCCA of the design appears on a network in the log. On the netlist of d42aa5d nextpnr placed only nine of the thirteen DCCA nets on networks, and clk_lane_l, clk_lane_r, clk_eth and clk_eth_rx were routed on general routing, so the check fails there (runs/36). nextpnr gives a global network no delay, so the timed release of these four resets ends at the DCCA input, and the delay of the network itself is not part of any figure. Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
+The clocks and ``rst_proc`` reach their loads on global networks, each through a DCCA of its own. ``rst_proc`` (about 10,000 flip-flops with the deskew reader and the engine array) leaves its ``reset_sync`` through a DCCA, as ``GLOBAL`` sets it, so it uses no general routing in the processing core, where the router is congested. nextpnr gives a DCCA net that reaches any pin other than a slice or I/O clock pin (a block RAM or multiplier clock, a PLL input, a slice reset) only networks 0 to 7, and any other DCCA net the lowest free network of 0 to 15. It takes the nets one at a time in the order its packer lists them, about the reverse order of the DCCA names and its own buffers first, and leaves a net on general routing, without a message, once no network is left for it. The netlist of d42aa5d had thirteen DCCA nets, twelve of them reaching such pins, and four clocks went to general routing (runs/36). The design now has eight such nets (``clk_proc``, ``clk_ctrl``, ``clk_eth``, ``clk_eth_rx``, both lane clocks, the PLL reference ``clk_bc_global`` and ``rst_proc``) and two that reach clock pins only (``clk_eth_tx90`` and ``clk_mon``), whose DCCAs are named ``buffer_`` so that they come last. ``rst_eth`` and ``rst_ctrl`` are on general routing again. ``flow/check_globals.py`` replays the allocation from the synthesized netlist and the order in the pack log, and ``make pack`` fails when a DCCA net would miss its network or the packer promotes a net of its own. Its test routes a small design and compares the replay with nextpnr's own allocation. ``flow/pnr_report.py`` still fails a routed run unless every DCCA of the log is on a network. nextpnr gives a global network no delay, so the timed release of ``rst_proc`` ends at the DCCA input, and the delay of the network itself is not part of any figure. Crossings are judged from the routed delays against the crossing list by ``flow/check_crossings.py``.
 
 I/O cells
 ---------
@@ -109,8 +109,8 @@ Stages
      - ``flow/check_lpf.py`` and ``flow/pinplan.py --check``
      - a port lacks LOCATE or IO_TYPE, a clock lacks FREQUENCY, a bank mixes VCCIO, or the LPF is not what the pin plan generates
    * - ``pack``
-     - nextpnr ``--pack-only`` with ``flow/nextpnr.opts`` and the LPF, then ``flow/check_pack.py``
-     - an error, or a derived clock that differs from its constraint
+     - nextpnr ``--pack-only`` with ``flow/nextpnr.opts`` and the LPF, then ``flow/check_pack.py`` and ``flow/check_globals.py``
+     - an error, a derived clock that differs from its constraint, or a DCCA net that nextpnr would leave off the global networks
    * - ``ooc``
      - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side. nextpnr stops on the reset DCCAs of host_block out of context (runs/37), so synthesis there reads every DCCA as a plain connection (``flow/ooc_dcca.v``), and the global resets are timed to every flip-flop on general routing.
      - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes

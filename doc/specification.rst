@@ -435,7 +435,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 
 No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
 
-The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. nextpnr times a reset release like any other path, and one release net from the controller reaches the far side of the die only with delays above the clock period. Units that spread over much of the die therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). The receivers, the engine front ends and the engines release once more through a stage of their own, fed by their unit's stage.
+The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. ``rst_proc`` leaves its synchronizer through a DCCA onto a global network and reaches the whole processing domain, the deskew reader and the engine array included. nextpnr times a reset release like any other path, and a release net on general routing reaches the far side of the die only with delays above the clock period. The lane array and the transmitters therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). Each receiver takes its side's clk_mon level into a synchronizer four flip-flops deep, so it leaves reset two lane clocks after its side's stage without a timed net from that stage. The engine front ends and the engines release once more through a stage of their own, fed by ``rst_proc``.
 
 .. list-table::
    :header-rows: 1
@@ -450,22 +450,22 @@ The reset controller synchronizes each domain reset into its destination clock, 
      - one per side, from the clk_mon level
      - with the domain reset
    * - deskew reader
-     - one, from the clk_mon level
+     - none, takes ``rst_proc``
      - with the domain reset
    * - engine array
-     - one, from the clk_mon level
+     - none, takes ``rst_proc``
      - with the domain reset
    * - lane receiver
-     - one per lane, from its side's stage
+     - one per lane, four deep, from its side's clk_mon level
      - 2 lane clocks after the domain reset
    * - engine front end
-     - one per front end, from the engine array's stage
+     - one per front end, from ``rst_proc``
      - 2 clk_proc cycles after the domain reset
    * - candidate engine
-     - one per engine, from the engine array's stage
+     - one per engine, from ``rst_proc``
      - 2 clk_proc cycles after the domain reset
 
-Every synchronizer of one level resolves the falling edge on its own, so a unit with a synchronizer of its own can leave reset one destination cycle before or after the rest of its domain. None of these units takes a transfer from another unit in its first cycles. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first cycles. The receivers start from LOCKING and send no frame end before they lock, and a transmitter holds its line low for at least a frame after its release. The added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 6 lane clocks after the lane reset is released.
+Every synchronizer of one level resolves the falling edge on its own, so a unit with a synchronizer of its own can leave reset one destination cycle before or after the rest of its domain. None of these units takes a transfer from another unit in its first cycles. After a proc reset the deskew reader starts again from WAIT and issues no read before it is aligned, so no window reaches an engine in its first cycles. The receivers start from LOCKING and send no frame end before they lock, and a transmitter holds its line low for at least a frame after its release. The added cycles are far shorter than the GAP of 64 clk_mon cycles between the domain releases, so the domains are still released in the order ctrl, proc, lanes. A receiver loads its DELAYF 7 lane clocks after the lane reset is released.
 
 A synchronizer of a level or toggle whose source lies outside the domain being reset has no reset when nothing reads it in the first cycles after the release. It keeps sampling through the reset, so after the release it shows the current level at once, where a reset synchronizer would show its reset value for two cycles.
 

@@ -24,7 +24,7 @@ def is_sync(cell):
 
 
 def reset_stages(module):
-    """Synchronizer flip-flops of reset synchronizers: a constant input, or the flop after one."""
+    """Synchronizer flip-flops of reset synchronizers: a constant input, or a chain of flops after one."""
     constant, driver = set(), {}
     for name, cell in module["cells"].items():
         if is_sync(cell):
@@ -33,12 +33,14 @@ def reset_stages(module):
                 constant.add(name)
             for bit in cell["connections"].get("Q", []):
                 driver[bit] = name
-    stages = set(constant)
-    for name, cell in module["cells"].items():
-        if is_sync(cell):
+    stages, grown = set(constant), True
+    while grown:
+        grown = False
+        for name, cell in module["cells"].items():
             data = cell["connections"].get("DI", [])
-            if len(data) == 1 and driver.get(data[0]) in constant:
+            if is_sync(cell) and name not in stages and len(data) == 1 and driver.get(data[0]) in stages:
                 stages.add(name)
+                grown = True
     return stages
 
 

@@ -387,3 +387,84 @@ def test_ooc_clock_passes_only_when_every_seed_meets_it():
     assert ooc.judge([184.8, 199.3, 210.0, 215.0], 200.0) == "FAIL"
     assert ooc.judge([210.0, None], 200.0) == "FAIL"
     assert ooc.judge([], 200.0) == "FAIL"
+
+
+# GLOBAL NETWORKS
+# Eight DCCA nets that reach a slice reset and two that reach clock pins only.
+GLOBALS = """module globals_probe (input [9:0] source, input clk, input [9:0] d, output [9:0] q);
+  wire [9:0] net;
+  genvar i;
+  for (i = 0; i < 10; i = i + 1) begin : g
+    (* keep *) DCCA buffer (.CLKI(source[i]), .CE(1'b1), .CLKO(net[i]));
+    reg r;
+    if (i < 8) begin : reset_load
+      always @(posedge clk or posedge net[i]) if (net[i]) r <= 1'b0; else r <= d[i];
+    end else begin : clock_load
+      always @(posedge net[i]) r <= d[i];
+    end
+    assign q[i] = r;
+  end
+endmodule
+"""
+
+
+@pytest.fixture(scope="module")
+def globals_netlist(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("globals")
+    (folder / "globals_probe.v").write_text(GLOBALS)
+    out = folder / "globals_probe.json"
+    result = run("yosys", "-q", "-p", f"read_verilog {folder / 'globals_probe.v'}; "
+                 f"synth_ecp5 -top globals_probe -json {out}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    return folder, out
+
+
+def promoted(names):
+    return "".join(f"Info:     promoting clock net {n} to global network\n" for n in names)
+
+
+def test_globals_pass_when_clock_only_nets_come_last(globals_netlist):
+    folder, netlist = globals_netlist
+    (folder / "last.log").write_text(promoted([f"net[{i}]" for i in range(10)]))
+    result = run(sys.executable, f"{FLOW}/check_globals.py", netlist, folder / "last.log")
+    assert result.returncode == 0, result.stdout
+    assert "10 of 10 DCCA nets on a network" in result.stdout
+
+
+def test_globals_fail_when_a_clock_only_net_takes_a_low_network(globals_netlist):
+    folder, netlist = globals_netlist
+    order = [9] + list(range(9))
+    (folder / "first.log").write_text(promoted([f"net[{i}]" for i in order]))
+    result = run(sys.executable, f"{FLOW}/check_globals.py", netlist, folder / "first.log")
+    assert result.returncode == 1
+    assert "net[7]" in result.stdout and "finds no free network" in result.stdout
+
+
+def test_globals_fail_on_a_placer_buffer_a_missing_dcca_or_no_list(globals_netlist):
+    folder, netlist = globals_netlist
+    (folder / "extra.log").write_text(promoted(["clk"] + [f"net[{i}]" for i in range(10)]))
+    result = run(sys.executable, f"{FLOW}/check_globals.py", netlist, folder / "extra.log")
+    assert result.returncode == 1 and "promoted by the placer" in result.stdout
+    (folder / "short.log").write_text(promoted([f"net[{i}]" for i in range(9)]))
+    result = run(sys.executable, f"{FLOW}/check_globals.py", netlist, folder / "short.log")
+    assert result.returncode == 1 and "not in the log's list" in result.stdout
+    (folder / "empty.log").write_text("Info: Program finished normally.\n")
+    assert run(sys.executable, f"{FLOW}/check_globals.py", netlist, folder / "empty.log").returncode == 1
+    assert run(sys.executable, f"{FLOW}/check_globals.py", folder / "none.json", folder / "empty.log").returncode == 1
+
+
+def test_globals_replay_matches_the_router(globals_netlist):
+    # The probe's own clock is promoted by the placer and the ten DCCA nets exceed
+    # the networks, so the check fails, and its table must be the router's.
+    folder, netlist = globals_netlist
+    log = folder / "route.log"
+    result = run("nextpnr-ecp5", "--85k", "--package", "CABGA381", "--json", netlist, "--log", log)
+    assert result.returncode == 0, result.stderr[-2000:]
+    routed = dict(re.findall(r"routing clock net (\S+) using global (\d+)", log.read_text()))
+    result = run(sys.executable, f"{FLOW}/check_globals.py", netlist, log)
+    assert result.returncode == 1
+    replayed = dict(re.findall(r"^(\S+) .* network (\d+)$", result.stdout, re.M))
+    assert len(routed) == 8 and len(replayed) == 8
+    assert {n: g for n, g in routed.items() if not n.startswith("$glbnet$")} == \
+        {n: g for n, g in replayed.items() if n in routed}
+    assert "net[0]" not in routed and "net[0]" not in replayed

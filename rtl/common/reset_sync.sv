@@ -1,6 +1,7 @@
 // Triplicated reset synchronizer: asserts with its request, releases on the second destination edge.
 module reset_sync #(
-  parameter bit GLOBAL = 1'b0              // drive the reset through a DCCA onto a global network
+  parameter bit GLOBAL = 1'b0,             // drive the reset through a DCCA onto a global network
+  parameter int STAGES = 2                 // 2 or 4 destination edges to the release
 ) (
   input  logic clk,
   input  logic request,                    // asynchronous, active high
@@ -10,7 +11,15 @@ module reset_sync #(
   logic       voted;
 
   for (genvar i = 0; i < 3; i++) begin : gen_copy
-    sync_bit #(.RESET(1'b1)) copy (.clk, .rst(request), .d(1'b0), .q(stage[i]));
+    logic lead;
+
+    if (STAGES == 4) begin : gen_long
+      sync_bit #(.RESET(1'b1)) early (.clk, .rst(request), .d(1'b0), .q(lead));
+    end else begin : gen_short
+      assign lead = 1'b0;
+    end
+
+    sync_bit #(.RESET(1'b1)) copy (.clk, .rst(request), .d(lead), .q(stage[i]));
   end
 
   tmr_voter #(.W(1), .COPY(0)) voter (.a(stage[0]), .b(stage[1]), .c(stage[2]), .y(voted));

@@ -147,7 +147,7 @@ module reset_ctrl #(
   reset_sync lane_l_sync (.clk(clk_lane_l), .request(state.asserted[LANE_L]), .rst(rst_lane_l));
   reset_sync lane_r_sync (.clk(clk_lane_r), .request(state.asserted[LANE_R]), .rst(rst_lane_r));
   reset_sync #(.GLOBAL(1)) proc_sync (.clk(clk_proc),   .request(state.asserted[PROC]), .rst(rst_proc));
-  reset_sync #(.GLOBAL(1)) ctrl_sync (.clk(clk_ctrl),   .request(state.asserted[CTRL]), .rst(rst_ctrl));
-  reset_sync #(.GLOBAL(1)) eth_sync  (.clk(clk_eth),    .request(state.asserted[ETH]),  .rst(rst_eth));
+  reset_sync ctrl_sync   (.clk(clk_ctrl),   .request(state.asserted[CTRL]), .rst(rst_ctrl));
+  reset_sync eth_sync    (.clk(clk_eth),    .request(state.asserted[ETH]),  .rst(rst_eth));
   reset_sync eth_rx_sync (.clk(clk_eth_rx), .request(state.asserted[ETH]),  .rst(rst_eth_rx));
 endmodule

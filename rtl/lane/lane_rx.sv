@@ -3,7 +3,7 @@ module lane_rx
   import tau_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst,                 // side's clk_mon level, asynchronous
 
   // IDDRX2F AND DELAYF
   input  logic [3:0]  rx_word,             // {Q0, Q1, Q2, Q3}
@@ -132,11 +132,12 @@ module lane_rx
   logic    toggle_mismatch;
 
   // LOCAL RESET
-  // The side reset is released again in every lane, two clocks later, so that
-  // no release net reaches the flip-flops of all lanes of a side.
+  // Every lane synchronizes the side's clk_mon level on its own, four clocks deep, so
+  // that it leaves reset two clocks after the side's stage, and no timed release
+  // net reaches the flip-flops of all lanes of a side.
   logic reset;
 
-  reset_sync local_reset (.clk, .request(rst), .rst(reset));
+  reset_sync #(.STAGES(4)) local_reset (.clk, .request(rst), .rst(reset));
 
   // STORED TAP
   // The stored tap is static while this domain is in reset, so a per-bit synchronizer is enough.

@@ -60,18 +60,22 @@ module spy
 
   // REQUEST COPY
   // The table port holds the fields from the cycle before mt_req rises, so this copy is current
-  // when the request arrives. Only bit 0 of the write data is used.
+  // when the request arrives. Only bit 0 of the write data is used. The lane split of the cell
+  // word is made before the copy, so that only a voter and the wire lie between the copy and the
+  // buffer address.
   typedef struct packed {
     logic        write;
     logic [11:0] addr;
     logic        arm;
+    logic [4:0]  lane;
+    logic [1:0]  high;
   } request_t;
 
   request_t request;
   logic     request_mismatch;
 
   tmr_reg #(.W($bits(request_t))) request_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_addr, mt_wdata[0]}),
+    .clk(clk), .rst(rst), .en(1'b1), .d({mt_write, mt_addr, mt_wdata[0], split(mt_addr[10:4])}),
     .q(request), .mismatch(request_mismatch)
   );
 
@@ -148,8 +152,7 @@ module spy
   );
 
   // Word 48 * lane + cell, so word[10:4] = 3 * lane + cell[5:4]. The split is a table of the
-  // 96 values of word[10:4] rather than a divider and a subtractor, to keep it short enough
-  // for the buffer address in the cycle of the read.
+  // 96 values of word[10:4] rather than a divider and a subtractor.
   function automatic logic [6:0] split(input logic [6:0] high);
     split = '0;
     for (int i = 0; i < 3 * N_LANES; i++)
@@ -158,7 +161,7 @@ module spy
 
   logic [1:0] cell_high;
 
-  assign {lane_index, cell_high} = split(request.addr[10:4]);
+  assign {lane_index, cell_high} = {request.lane, request.high};
   assign cell_index              = {cell_high, request.addr[3:0]};
 
   // SMALL CAPTURES

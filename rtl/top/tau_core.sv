@@ -53,24 +53,22 @@ module tau_core
   logic rst_lane_l, rst_lane_r, rst_proc;
   /* verilator lint_off UNUSEDSIGNAL */
   logic rst_ctrl, rst_eth;                       // used inside the host block
-  logic [4:0] reset_asserted;                    // clk_mon levels, proc, lane_l and lane_r used here
+  logic [4:0] reset_asserted;                    // clk_mon levels, lane_l and lane_r used here
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The lane array, the transmitters, the reader and the engines span too much of the
-  // die for one release net, so each takes the controller's clk_mon level into a stage
-  // of its own. The wire from clk_mon carries only the asynchronous assertion, a clock
-  // crossing, and each unit's release is timed from its own stage. Each stage resolves
-  // on its own, so these units can leave reset one cycle before or after the rest of
-  // their domain.
+  // The lane array and the transmitters span too much of the die for one release
+  // net, so each takes the controller's clk_mon level into a stage of its own. The
+  // wire from clk_mon carries only the asynchronous assertion, a clock crossing, and
+  // each unit's release is timed from its own stage. Each stage resolves on its own,
+  // so these units can leave reset one cycle before or after the rest of their
+  // domain. The deskew reader and the engine array take rst_proc, which reaches the
+  // whole die on a global network.
   logic [1:0] rst_lanes, rst_transmit;
-  logic       rst_reader, rst_engines;
 
   reset_sync lanes_l_reset    (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_lanes[0]));
   reset_sync lanes_r_reset    (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_lanes[1]));
   reset_sync transmit_l_reset (.clk(clk_lane_l), .request(reset_asserted[1]), .rst(rst_transmit[0]));
   reset_sync transmit_r_reset (.clk(clk_lane_r), .request(reset_asserted[2]), .rst(rst_transmit[1]));
-  reset_sync #(.GLOBAL(1)) reader_reset (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_reader));
-  reset_sync engines_reset    (.clk(clk_proc),   .request(reset_asserted[0]), .rst(rst_engines));
 
   // Each side's edge clock restarts with its lane domain, so a clock loss
   // leaves CLKDIVF in either phase; the transmitters absorb that.
@@ -270,7 +268,7 @@ module tau_core
 
   // LANE RECEIVERS AND DESKEW
   lane_array lanes (
-    .clk_lane_l, .rst_lane_l(rst_lanes[0]), .clk_lane_r, .rst_lane_r(rst_lanes[1]), .clk_proc, .rst_proc(rst_reader),
+    .clk_lane_l, .rst_lane_l(rst_lanes[0]), .clk_lane_r, .rst_lane_r(rst_lanes[1]), .lane_level(reset_asserted[2:1]), .clk_proc, .rst_proc,
     .rx_word, .dly_loadn, .dly_move, .dly_direction,
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
@@ -324,7 +322,7 @@ module tau_core
 
   // ENGINES
   engine_array engines (
-    .clk(clk_proc), .rst(rst_engines), .cfg(cfg_engine),
+    .clk(clk_proc), .rst(rst_proc), .cfg(cfg_engine),
     .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b,
     .density, .res_valid, .res_seed, .res
   );

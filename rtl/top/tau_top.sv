@@ -107,16 +107,24 @@ module tau_top
   (* keep *) OSCG #(.DIV(5)) osc_mon (.OSC(osc_mon_out));
 
   // PRIMARY CLOCKS
-  // Every clock has its own DCCA here rather than one the placer adds. The placer's
-  // buffers take the low global networks first, and only networks 0 to 7 reach the
-  // slices' reset inputs, which the reset buffers of reset_sync need.
-  (* keep *) DCCA clock_proc     (.CLKI(pll_proc_out),     .CE(1'b1), .CLKO(clk_proc));
-  (* keep *) DCCA clock_eth      (.CLKI(pll_eth_out),      .CE(1'b1), .CLKO(clk_eth));
-  (* keep *) DCCA clock_eth_tx90 (.CLKI(pll_eth_tx90_out), .CE(1'b1), .CLKO(clk_eth_tx90));
-  (* keep *) DCCA clock_eth_rx   (.CLKI(rgmii_rxc),        .CE(1'b1), .CLKO(clk_eth_rx));
-  (* keep *) DCCA clock_lane_l   (.CLKI(div_lane_l),       .CE(1'b1), .CLKO(clk_lane_l));
-  (* keep *) DCCA clock_lane_r   (.CLKI(div_lane_r),       .CE(1'b1), .CLKO(clk_lane_r));
-  (* keep *) DCCA clock_mon      (.CLKI(osc_mon_out),      .CE(1'b1), .CLKO(clk_mon));
+  // Every clock has its own DCCA here rather than one the placer adds. nextpnr gives
+  // a DCCA net that reaches any pin other than a slice or I/O clock (a block RAM or
+  // multiplier clock, a PLL input, a slice reset) only networks 0 to 7, and a DCCA
+  // net that reaches clock pins alone the lowest free network of 0 to 15. It takes
+  // the DCCAs in about the reverse order of their names, the placer's own buffers
+  // first, and leaves a net on general routing, without a message, once its
+  // networks are taken. So exactly eight DCCA nets reach other pins (gate_bc,
+  // gate_ctrl, rst_proc's buffer and the five clock_ buffers), and the two that
+  // reach only clock pins are named buffer_ so that they come last and take
+  // networks 8 and 9. flow/check_globals.py replays this allocation on the
+  // packed design and fails when a DCCA net would miss its network.
+  (* keep *) DCCA clock_proc      (.CLKI(pll_proc_out),     .CE(1'b1), .CLKO(clk_proc));
+  (* keep *) DCCA clock_eth       (.CLKI(pll_eth_out),      .CE(1'b1), .CLKO(clk_eth));
+  (* keep *) DCCA clock_eth_rx    (.CLKI(rgmii_rxc),        .CE(1'b1), .CLKO(clk_eth_rx));
+  (* keep *) DCCA clock_lane_l    (.CLKI(div_lane_l),       .CE(1'b1), .CLKO(clk_lane_l));
+  (* keep *) DCCA clock_lane_r    (.CLKI(div_lane_r),       .CE(1'b1), .CLKO(clk_lane_r));
+  (* keep *) DCCA buffer_eth_tx90 (.CLKI(pll_eth_tx90_out), .CE(1'b1), .CLKO(clk_eth_tx90));
+  (* keep *) DCCA buffer_mon      (.CLKI(osc_mon_out),      .CE(1'b1), .CLKO(clk_mon));
 
   // LANE INPUTS
   logic [N_LANES-1:0][3:0] rx_word;
