@@ -789,6 +789,6 @@ The configuration, the scratch word and the lane and global counters are held in
    * - 0x88
      - scratch
 
-Slots run in a frame of 19 clk_ctrl cycles. Eighteen of them visit the 35 counter words in turn, and the last is free for a host access, a configuration fetch or the scan of the next configuration word, in that order. A visit compares each stored toggle level with the synchronized toggle, adds one to every counter whose toggle has changed and stores the new levels. Any 37 consecutive cycles visit every counter word, which is fewer than the 40 cycles between two changes of one toggle, so a change is always counted before the next one can arrive. Events in flight between a synchronizer and its visit are held by the difference between the toggle and its stored level, which lives in the voted RAM. The scan visits the 72 configuration words and the scratch word in about 35 µs. A free slot is not given to the word that the slot before it writes.
+Slots run in a frame of 19 clk_ctrl cycles. Eighteen of them visit the 35 counter words in turn, and the last is free for a host access, a configuration fetch or the scan of the next configuration word, in that order. A visit compares each stored toggle level with the synchronized toggle, adds one to every counter whose toggle has changed and stores the new levels. Any 37 consecutive cycles visit every counter word, which is fewer than the 40 cycles between two changes of one toggle, so a change is always counted before the next one can arrive. Events in flight between a synchronizer and its visit are held by the difference between the toggle and its stored level, which lives in the voted RAM. The scan visits the 72 configuration words and the scratch word in about 35 µs. A free slot is not given to the word that the slot before it writes, nor to the counter word that the first visit of the next frame reads, because the free slot writes its word back in the clock of that read. A host access of that counter word waits for the next free slot, 19 clk_ctrl cycles later.
 
 After a ctrl reset the register file writes every RAM word with its default for 137 clk_ctrl cycles (3.4 µs). Accesses taken during that time are answered after it. The initialization ends on word 0, so the counter visits start at word 1, because a visit of word 0 in the next clock would read the word being written.

@@ -237,9 +237,7 @@ module ctrl_regs
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-      // Open collision: a counter visit can read the word that the host slot before it writes
-      // back, so on the device the visit counts from an undefined word.
-      tdp_ram #(.AW(10), .DW(18), .OPEN_COLLISION(1'b1)) ram (
+      tdp_ram #(.AW(10), .DW(18)) ram (
         .clk_a(clk), .we_a(1'b0), .addr_a({2'b00, read_word}), .wdata_a('0), .rdata_a(copy_data[c][18*s +: 18]),
         .clk_b(clk), .we_b(write_enable), .addr_b({2'b00, write_word}), .wdata_b(write_data[18*s +: 18]),
         .rdata_b(write_echo[c][18*s +: 18])
@@ -267,7 +265,7 @@ module ctrl_regs
   slot_info_t slot, slot_read;
   logic       slot_mismatch;
   logic       free_slot, host_slot_wanted;
-  logic [7:0] host_word;
+  logic [7:0] host_word, visit_word;
 
   // The slot register reloads every clock, so all three copies share one d.
   tmr_reg #(.W($bits(slot_info_t))) slot_reg (
@@ -284,17 +282,20 @@ module ctrl_regs
     if (is_global) host_word = GLOBAL_BASE + 8'(offset[2:0] / 3'd3);
   end
 
-  // A free slot is not given to a word that the slot before writes, because the ports would collide
+  assign visit_word = state.visit < 6'(N_LANES) ? {2'b00, state.visit} : GLOBAL_BASE + 8'(state.visit - 6'(N_LANES));
+
+  // A free slot is not given to a word that the slot before writes, nor to the counter word
+  // that the visit after it reads while the free slot writes it back, because the ports would
+  // collide. A host access of that counter word waits for the next free slot.
   assign free_slot        = state.frame == 5'(FRAME - 1);
-  assign host_slot_wanted = state.mode == SLOT_WAIT && host_word != slot_read.word;
+  assign host_slot_wanted = state.mode == SLOT_WAIT && host_word != slot_read.word && host_word != visit_word;
 
   always_comb begin
     slot = slot_of(SLOT_NONE, '0, 1'b0);
     if (state.initializing)
       slot = slot_of(SLOT_INIT, state.init_word, 1'b1);
     else if (!free_slot)
-      slot = slot_of(SLOT_VISIT, state.visit < 6'(N_LANES) ? {2'b00, state.visit} : GLOBAL_BASE + 8'(state.visit - 6'(N_LANES)),
-                     state.visit < 6'(N_LANES) ? state.clear_lane : state.clear_global);
+      slot = slot_of(SLOT_VISIT, visit_word, state.visit < 6'(N_LANES) ? state.clear_lane : state.clear_global);
     else if (host_slot_wanted)
       slot = slot_of(SLOT_HOST, host_word, 1'b0);
     else if (fetch_request && CONFIG_BASE + {1'b0, fetch_index} != slot_read.word)

@@ -419,6 +419,69 @@ task automatic test_counter_rate();
   check(wrong == 0, $sformatf("every toggle counted at full rate on all sources, %0d counters wrong", wrong));
 endtask
 
+// COUNTER VISIT AFTER A HOST ACCESS
+// A host access of a counter word writes the word back in the clock after its free slot, and
+// the first visit of the next frame reads its own word in that clock. The reads below repeat
+// until several of them have waited at a free slot whose next visit is of the word read. The
+// events keep coming at the full rate meanwhile, and every one must be counted.
+task automatic test_visit_after_host();
+  localparam int LANE        = 9;
+  localparam int WANTED      = 4;
+  localparam int READ_LIMIT  = 400;
+  localparam logic [31:0] LANE_CRC = 32'h200 + 32'(8 * LANE + 1);
+  localparam logic [31:0] GLOBAL_0 = 32'h308;
+  logic [31:0] lane_start, global_start, start, value;
+  int status, reads, toggles, earlier, met, wrong;
+  bit running;
+
+  host.read_word(LANE_CRC, lane_start, status);
+  check(status == OK, "lane counter read before the visit run");
+  host.read_word(GLOBAL_0, global_start, status);
+  check(status == OK, "global counter read before the visit run");
+
+  met = 0;
+  running = 1'b1;
+  fork
+    while (running) begin
+      lane_event[LANE][0] = !lane_event[LANE][0];
+      global_event[0] = !global_event[0];
+      toggles++;
+      #1.1us;
+    end
+    while (running) begin
+      @(posedge clk_ctrl);
+      if (dut.regs.free_slot && !dut.regs.state.initializing && dut.regs.state.mode == 3'd4  // SLOT_WAIT
+          && ((dut.regs.host_word == 8'(LANE) && dut.regs.state.visit == 6'(LANE))
+              || (dut.regs.host_word == 8'h20 && dut.regs.state.visit == 6'(N_LANES))))
+        met++;
+    end
+    begin
+      wrong = 0;
+      for (reads = 0; reads < READ_LIMIT && met < WANTED; reads++) begin
+        // The pause moves each request against the slot frame. A read may miss the one
+        // toggle that was not yet visited when its request left.
+        #(13ns * (reads % 37));
+        start = reads % 2 == 0 ? lane_start : global_start;
+        earlier = toggles;
+        host.read_word(reads % 2 == 0 ? LANE_CRC : GLOBAL_0, value, status);
+        if (status != OK || value + 32'd1 < start + 32'(earlier) || value > start + 32'(toggles)) wrong++;
+      end
+      running = 1'b0;
+    end
+  join
+  #2us;
+  $display("visit run: %0d reads, %0d at the free slot before their word's visit, %0d toggles", reads, met, toggles);
+
+  check(met >= WANTED, "host access of a counter word waiting at the free slot before that word's visit");
+  check(wrong == 0, $sformatf("counts read during the visit run, %0d out of range", wrong));
+  host.read_word(LANE_CRC, value, status);
+  check(status == OK && value == lane_start + 32'(toggles),
+        $sformatf("lane %0d CRC errors after the visit run: %0d, expected %0d", LANE, value, lane_start + 32'(toggles)));
+  host.read_word(GLOBAL_0, value, status);
+  check(status == OK && value == global_start + 32'(toggles),
+        $sformatf("global event 0 after the visit run: %0d, expected %0d", value, global_start + 32'(toggles)));
+endtask
+
 // UPSETS IN THE RAM COPIES
 // One copy of a counter word and of a configuration word is flipped. Reads must vote it out,
 // and the counter visit and the configuration scan must write the voted word back.
@@ -590,6 +653,10 @@ task automatic run_tests();
     sweep_reset_edge(only);
     return;
   end
+  if ($test$plusargs("only_visit")) begin
+    test_visit_after_host();
+    return;
+  end
   if ($test$plusargs("no_interlock")) begin
     // The simulator evaluates a forced expression only once, so the comparison itself is forced
     force dut.copy.in_flight = 1'b0;
@@ -617,6 +684,7 @@ task automatic run_tests();
   test_resets();
   test_counter_rate();
   test_upsets();
+  test_visit_after_host();
   sweep_reset_edge(0);
   sweep_reset_edge(1);
   sweep_reset_edge(2);
