@@ -698,7 +698,8 @@ Lane receivers
 - The event toggles and the frame-start toggle are not reset by a lane reset, so a reset never shows as an event. The stored tap is read 4 clocks after the lane reset is released.
 - A lane counts in an event only if its frame start lands within 12 processing cycles of the reference lane's arrival phase, so a lane more than about 155 ns late is flagged bad rather than read stale. This check runs every event, so a lane that locks late joins by itself.
 - The first event read after alignment is the second frame after the measured one, and the expected tag is the measured frame counter plus one.
-- The status word of slot (expected − 1) is written invalid at phase 1, between the reads of cells 1 and 2. While not aligned, port B writes every status word invalid in turn.
+- The status word of slot (expected − 1) is written invalid at phase 1, between the reads of cells 1 and 2. While not aligned, port B writes every status word invalid in turn, in the blocks of the lanes that are not locked.
+- A locked lane writes its own status words, and a port B access of a status row in the clock of that write would be undefined. Until reading starts, port B of a locked lane therefore takes index 49 of the swept slot, which no lane writes. A locked lane rewrites each slot every 16 frames, so at the alignment its slots hold frames of its current lock rather than invalid status words. The select comes from the reader's locked synchronizers, which are not triplicated, and the triplicated aligned flag holds it off once reading starts.
 - st_valid comes at phase 2 of the next event period, in the cycle of that event's first cs_valid.
 
 Decode, grid and seeds

@@ -16,6 +16,7 @@ module deskew_reader
   // DESKEW EBR PORT B
   output logic                     ram_we,         // writes an invalid status word
   output logic [9:0]               ram_addr,
+  output logic [N_LANES-1:0]       ram_spare,      // that lane's port B takes the row after the status word
   input  logic [N_LANES-1:0][17:0] ram_rdata,
 
   // READ ISSUE, AND THE SAME ONE CYCLE AHEAD
@@ -257,8 +258,8 @@ module deskew_reader
       end
     endcase
 
-    // Until reading starts, port B keeps writing every status word invalid, so that no
-    // slot left over from before the alignment can pass the tag check.
+    // Until reading starts, port B keeps writing the status words of the lanes that are not
+    // locked invalid, so that no slot left over from before the alignment can pass the tag check.
     if (cur.align != ALIGNED) nxt.sweep = cur.sweep + 4'd1;
   end
 
@@ -308,6 +309,13 @@ module deskew_reader
 
   assign ram_we        = pipe.ram_we;
   assign ram_addr      = pipe.ram_addr;
+
+  // A locked lane writes its own status words, so until reading starts its port B is moved
+  // to the unused row after the status word. The sweep would otherwise read or write a status
+  // row in the clock in which the lane writes it, which is undefined on the device. The lane's
+  // last status write falls in the lane clock that drops its locked level, so it lies at
+  // least two clocks ahead of the synchronizer's fall and of the first sweep of its row.
+  assign ram_spare     = pipe.aligned ? '0 : locked_sync;
   assign rd_issue      = pipe.issue[2];
   assign rd_idx        = pipe.idx[2];
   assign rd_issue_next = pipe.issue[1];

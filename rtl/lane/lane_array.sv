@@ -85,6 +85,7 @@ module lane_array
   logic [N_LANES-1:0][17:0] rd_data;
   logic                     ram_we;
   logic [9:0]               ram_addr;
+  logic [N_LANES-1:0]       ram_spare;
   logic [1:0]               ref_valid;
   logic [1:0][3:0]          ref_lane;
   logic                     reader_mismatch;
@@ -150,8 +151,8 @@ module lane_array
 
     // Port A is the lane's, port B the reader's. Only the sync map reads port A, through
     // the block's output register, which stands in for the receiver's own map register.
-    // Open collision: before alignment the reader's sweep and the lane's status write can
-    // write one row at the same edge, which leaves that row undefined on the device.
+    // Open collision: a lane later than the skew limit can write a cell in the clock in which
+    // the reader reads it, so port B takes an undefined word of a lane that is flagged bad.
     tdp_ram #(.AW(10), .DW(18), .OUTREG_A(1'b1), .OUTREG_B(1'b1), .OPEN_COLLISION(1'b1)) deskew_ram (
       .clk_a   (side_clk[SIDE]),
       .we_a    (wr_en[l]),
@@ -160,7 +161,7 @@ module lane_array
       .rdata_a (map_rdata),
       .clk_b   (clk_proc),
       .we_b    (ram_we),
-      .addr_b  (ram_addr),
+      .addr_b  ({ram_addr[9:1], ram_addr[0] | ram_spare[l]}),
       .wdata_b (18'd0),
       .rdata_b (rd_data[l])
     );
@@ -178,6 +179,7 @@ module lane_array
     .lane_frame        (frame_counter),
     .ram_we,
     .ram_addr,
+    .ram_spare,
     .ram_rdata         (rd_data),
     .rd_issue,
     .rd_idx,

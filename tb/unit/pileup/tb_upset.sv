@@ -14,6 +14,7 @@ module upset_system
 );
   logic                          ram_we;
   logic [9:0]                    ram_addr;
+  logic [N_LANES-1:0]            ram_spare;
   logic [N_LANES-1:0][17:0]      ram_rdata, unused_rdata_a;
   logic                          rd_issue, cs_valid, cs_first, st_valid, st_ecc_err, st_aligned, q_st_valid;
   logic [5:0]                    rd_idx, cs_idx, ecc_corrected, ecc_uncorrectable;
@@ -34,14 +35,14 @@ module upset_system
     // word read is not used.
     tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1), .CHECK_READ_A(1'b0)) deskew_ram (
       .clk_a(clk), .we_a(write_enable), .addr_a(write_address), .wdata_a(write_code[l]), .rdata_a(unused_rdata_a[l]),
-      .clk_b(clk), .we_b(ram_we), .addr_b(ram_addr), .wdata_b(18'd0), .rdata_b(ram_rdata[l])
+      .clk_b(clk), .we_b(ram_we), .addr_b({ram_addr[9:1], ram_addr[0] | ram_spare[l]}), .wdata_b(18'd0), .rdata_b(ram_rdata[l])
     );
   end
 
   deskew_reader reader (
     .clk, .rst, .lane_enable(cfg.lane_enable), .ceiling_em(cfg.ceiling_em), .ceiling_had(cfg.ceiling_had),
     .lane_locked('1), .lane_start_toggle, .lane_frame,
-    .ram_we, .ram_addr, .ram_rdata, .rd_issue, .rd_idx,
+    .ram_we, .ram_addr, .ram_spare, .ram_rdata, .rd_issue, .rd_idx,
     .cs_valid, .cs_first, .cs_idx, .cs_cell, .cs_uncorr,
     .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
     .q_valid, .q_idx, .q_energy, .q_st_valid, .q_lane_bad,
