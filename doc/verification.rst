@@ -57,8 +57,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - table arbiters: host write, scrub write-back and datapath read on one word in every order, and maintenance held off by median reads on port B without a claim; ``make selftest`` plants 15 faults that it must catch
      - 1,663 passed, 0 failed (arbiter 33, tables 1,630); self-test 14 of 15 caught, row 13 names a line the counters no longer have, runs/26
    * - ``tb/unit/host``
-     - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor
-     - run on 53877e3 in ``make unit``, 145 passed, 0 failed; 154 passed, 0 failed with the RAM collision check, whose ``make collisions`` run fails on the open register-file collision (see Block RAM collisions)
+     - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor, counter visits after host accesses of their words
+     - 160 passed, 0 failed on e4c32a0 with the RAM collision check and the counter-visit case, and its ``make collisions`` run passes (see Block RAM collisions)
    * - ``tb/unit/config``
      - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change, an apply one and two clocks ahead of its boundary, upsets in the swap clocks and in one plan copy; ``make selfcheck`` plants six faults that it must catch
      - run on 53877e3 in ``make unit``, 46 passed, 0 failed
@@ -112,12 +112,15 @@ The deskew RAM that the pileup upset bench builds around the reader waives port 
 
 ``tb/unit/ram`` checks the check itself. Its clean run makes only legal accesses (a read a clock after the write, a read-before-write on one port, two reads of one row, accesses of one row by two clocks 3 ns apart, and a waived read). Each further run makes one collision and must stop with its message.
 
-The check finds two collisions in the design that are real on the device. Each RAM that has one sets ``OPEN_COLLISION``, with the reason at the instance, so that a run prints its first three collisions as ``open collision`` and goes on. The plusarg ``+collision_strict`` stops such a run like any other, and ``make collisions`` in ``tb/unit/host`` and ``tb/unit/lane`` runs the bench that way. Both targets fail until the collisions are fixed.
+The check has found three collisions in the design that are real on the device. Two are fixed. The RAM with the third sets ``OPEN_COLLISION``, with the reason at the instance, so that a run prints its first three collisions as ``open collision`` and goes on. The plusarg ``+collision_strict`` stops such a run like any other, and ``make collisions`` in ``tb/unit/host`` and ``tb/unit/lane`` runs the bench that way.
 
-- Register file (``ctrl_regs``). A host access of a lane counter word takes the free slot at the end of a frame and writes the word back in the next clock. The host, fetch and scan slots keep off the word that the slot before writes, but a counter visit does not, so when the next visit is of the same word it reads the row in the clock of that write-back. On the device the visit reads an undefined word and writes it back with its new counts. The model returns the old word, which a host read writes back unchanged, so no result differs in simulation. The strict host bench stops at 2,275 µs (word 17). In a run of the four top-level shards with every collision printed, the clock-loss shard showed it first in lane_counters at 993 µs (word 9), and every shard showed such visits (words 4 to 31).
-- Deskew RAMs (``lane_array``). Until the reader is aligned, port B writes an invalid status word into one slot per clock, and a lane's status write can fall on the same row at the same edge. The row is then undefined on the device until the sweep passes it again, or, after the last pass, until the lane writes that slot again. The strict lane bench stops at 118 µs (lane 26, row 240). In the top-level run the three main shards showed it at 173 µs (lanes 20 and 27, row 688), during the configuration load, and the third shard also showed lane 16 (row 48) at 1,187 µs, during the processing reset test.
+- Register file (``ctrl_regs``), fixed. A host access of a counter word takes the free slot at the end of a frame and writes the word back in the next clock, in which the first visit of the next frame reads its own word. When both were the same word, the visit read an undefined word on the device and wrote it back with its new counts. The free slot is now not given to a host access of the word that this visit reads, so that access waits one frame. Before the fix the strict host bench stopped at 2,275 µs (word 17).
+- Deskew RAMs (``lane_array``), fixed. Until the reader is aligned, port B writes an invalid status word into one slot per clock, and a locked lane's status write could fall on the same row at the same edge, which left the row undefined. Port B of a locked lane now takes the unused index 49 of the swept slot until reading starts, and only the blocks of lanes that are not locked are swept. Before the fix the strict lane bench stopped at 118 µs (lane 26, row 240).
+- Deskew RAMs, open. A lane later than the skew limit writes its cells while the reader reads them. The lane is flagged bad, but its cells are used as read, so on the device an undefined cell word of that lane can reach the grid. The lane bench's lane 30, 245 ns late, shows it, and the strict lane bench stops at 130 µs (lane 30, row 4). ``OPEN_COLLISION`` covers every collision of its RAM, so any other collision of the deskew RAMs also passes the normal runs.
 
-``OPEN_COLLISION`` covers every collision of its RAM, so on the deskew RAMs it also lets through port B reads of cell rows of lane 30, the lane bench's stale lane, within 1 ns of the lane writing them, around the first event read. Whether those reads are taken has not been established.
+The host bench has a directed case for the register file (``test_visit_after_host``, alone with ``+only_visit``). It reads the CRC count of lane 9 and global counter 0 while both toggles change every 1.1 µs, at the most that a source may send, until four reads have waited at a free slot whose next visit is of their own word. Every count read must lie within one toggle of the toggles sent, and the final counts must equal them. On the sources of 4a0bfb7, before the fix, its strict run stops at 148 µs (word 9). With a RAM model that returns all ones on such a read, as the device may, the same run on those sources fails its count checks (65,535 against 174 toggles). The deskew collision needs no case of its own, because the lane bench met it at 118 µs before the fix.
+
+We checked the deskew fix with a copy of the RAM model that prints every collision and never stops, run on the lane bench. On 4a0bfb7 the run showed five writes of one status row by both ports and 658 port B reads of lane 30's cell rows 4, 9, 14 and 19. On e4c32a0 it shows the same 658 reads and no other collision. The bench passed 35,377 checks in both runs.
 
 Top-level testbench
 -------------------
