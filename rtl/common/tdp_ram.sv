@@ -100,13 +100,14 @@ module tdp_ram #(
   logic last_write_a, last_write_b;
   bit seen_a, seen_b;
   int collisions;
-  bit strict;
+  bit strict, counted;
   string path;
 
   initial begin
     path   = $sformatf("%m");
     window = COLLISION_WINDOW_NS * 1ns;
     strict = $test$plusargs("collision_strict");
+    counted = $test$plusargs("collision_count");
     if (OPEN_COLLISION && !strict)
       $display("tdp_ram %s: collisions listed as open are printed without stopping the run", path);
     if (!CHECK_READ_A) $display("tdp_ram %s: port A reads waived from the collision check", path);
@@ -115,6 +116,13 @@ module tdp_ram #(
 
   function automatic void collision(string kind, logic [AW-1:0] row, realtime apart);
     collisions++;
+
+    // The datapath upset campaign flips indices on purpose, so it counts collisions
+    // rather than stopping on the first.
+    if (counted) begin
+      $display("tdp_ram %s: collision under upsets, %s, row %0d, at %0.3f ns", path, kind, row, $realtime / 1ns);
+      return;
+    end
     if (OPEN_COLLISION && !strict) begin
       if (collisions <= 3)
         $display("tdp_ram %s: open collision, %s, row %0d, edges %0.3f ns apart, at %0.3f ns", path, kind, row,

@@ -150,7 +150,10 @@ def datapath_score(args, tally, reference):
 
     flips = []
     counts = None
+    collisions = []
     for line in read_log(flipped_log):
+        if "collision under upsets" in line:
+            collisions.append(line.strip())
         match = FLIP.match(line)
         if match:
             flips.append((int(match.group(1)), int(match.group(2)), match.group(3)))
@@ -171,6 +174,12 @@ def datapath_score(args, tally, reference):
           f"{len(changed)} events changed, {len(owner)} flips with a changed event")
     for flip, events in sorted(owner.items(), key=lambda item: item[0][1])[:10]:
         print(f"  flip at {flip[1]} ps into {flip[2]} changed event frame {events}")
+
+    # A flipped index can make a block RAM port meet the other port's row. The model returns
+    # the old word there, where the device's is undefined, so these are listed, not judged.
+    print(f"  datapath block RAM collisions after flips: {len(collisions)}")
+    for line in collisions[:5]:
+        print(f"    {line}")
     tally.add("datapath only the event in flight", not problems and len(flips) > 0,
               "; ".join(problems[:5]) if problems else f"{len(flips)} flips")
     # A flipped word may be rewritten before it is read, so corrections are reported, and a
@@ -210,6 +219,8 @@ def main():
                         help="end each run after its campaign, so the case is not judged")
     parser.add_argument("--moves", type=int, default=12, help="index flips on valid quiet cells")
     parser.add_argument("--only-slices", default="", help="comma-separated slices to run, without the datapath run")
+    parser.add_argument("--only-datapath", action="store_true",
+                        help="the datapath run alone, against the reference stream of an earlier slice 0")
     parser.add_argument("--groups", default=ALL_PHASES,
                         help="protected phases of each run side by side, runs separated by semicolons")
     parser.add_argument("--tail", type=int, default=150, help="events after the last flip")
@@ -277,6 +288,8 @@ def main():
         # Slice 0 keeps its output stream, which matches the model when the slice passes and is
         # the reference for the datapath run.
         wanted = [int(s) for s in args.only_slices.split(",")] if args.only_slices else list(range(args.slices))
+        if args.only_datapath:
+            wanted = []
         runs = []
         for s in wanted:
             for k, group in enumerate(groups):
@@ -286,7 +299,7 @@ def main():
                              + (["+dump=reference.txt"] if s == 0 and k == 0 else [])))
         if not args.only_slices:
             runs.append(("datapath", common + ["+campaign=datapath", f"+draw={args.datapath_flips}",
-                                               "+dump=datapath.txt"]))
+                                               "+dump=datapath.txt", "+collision_count"]))
         with ThreadPoolExecutor(args.parallel or len(runs)) as pool:
             logs = [pool.submit(simulate, args.sim, args.out, name, arguments) for name, arguments in runs]
             logs = [future.result() for future in logs]
@@ -294,9 +307,10 @@ def main():
         for (name, _), log in zip(runs, logs):
             if name != "datapath":
                 score_run(log, tally, name, seen=seen)
-        missing = missing_checks(seen)
-        tally.add("every phase checked", not missing, "not printed by any run: " + ", ".join(missing) if missing
-                  else f"{len(REQUIRED)} checks printed")
+        if not args.only_datapath:
+            missing = missing_checks(seen)
+            tally.add("every phase checked", not missing, "not printed by any run: " + ", ".join(missing) if missing
+                      else f"{len(REQUIRED)} checks printed")
         if args.only_slices:
             tally.add("datapath run", False, "not run, only slices " + args.only_slices)
         else:
