@@ -75,7 +75,9 @@ task automatic config_change(input string name, input string change_dir, input b
   apply_event = apply_early ? change_event - 1 : change_event;
   start_frame = schedule(0, n_events, REWARM_FRAMES);
 `ifndef TB_STANDIN
+`ifndef TB_NETLIST
   if ($test$plusargs("tb_fault=engine_d2")) fork d2_in_adds(start_frame); join_none
+`endif
 `endif
   wait_frame(start_frame + apply_event - APPLY_AHEAD);
   host_write(REG_APPLY, 32'h10 | 32'(apply_event % 16), status);
@@ -108,6 +110,7 @@ task automatic config_change(input string name, input string change_dir, input b
 endtask
 
 `ifndef TB_STANDIN
+`ifndef TB_NETLIST
 // +tb_fault=engine_d2 changes core_d2 at engine 0 for two cycles inside the adds of a seed in
 // the second event of a play, which the engine's own check must stop
 task automatic d2_in_adds(input longint start_frame);
@@ -122,6 +125,7 @@ task automatic d2_in_adds(input longint start_frame);
   release dut.core.engines.engine[0].unit.core_d2;
   $display("[%0t ps] core_d2 of engine 0 forced to %0d for two cycles inside the adds", $time, core_d2 + 4'd1);
 endtask
+`endif
 `endif
 
 // Stages words under a hold and ends the hold with a write that names no tag, which applies

@@ -634,13 +634,18 @@ module tb_top;
                   addr, unavailable, no_reply);
   endtask
 
+// The netlist is flat, so the checks that reach into the design are left out of its build.
+`ifndef TB_NETLIST
 `include "reset_checks.svh"
+`endif
 `include "host_reads.svh"
 `include "host_traffic.svh"
 `include "lane_skew.svh"
 `include "protocol.svh"
+`ifndef TB_NETLIST
 `include "flash_mdio.svh"
 `include "tables.svh"
+`endif
 
   // TESTS
   string  case_dir;
@@ -663,6 +668,28 @@ module tb_top;
     return 1'b0;
   endfunction
 
+`ifdef TB_NETLIST
+  // TESTS LEFT OUT OF THE NETLIST BUILD
+  // Each one fails when selected, so a netlist run cannot pass without it.
+  task automatic not_built(input string name);
+    begin_test(name);
+    fail("not built for the netlist");
+  endtask
+
+  task automatic domain_reset(input string name, input int bit_index, input logic [31:0] probe,
+                              input bit disrupts, input int mode);
+    not_built({"reset_", name});
+  endtask
+
+  task automatic flash_mdio();
+    not_built("flash");
+    not_built("mdio");
+  endtask
+
+  task automatic table_checks();
+    not_built("tables");
+  endtask
+`else
   // The control reset is issued during zero frames, so the lane counters it clears are not
   // refilled by case events before they are read.
   task automatic domain_reset(input string name, input int bit_index, input logic [31:0] probe,
@@ -750,6 +777,7 @@ module tb_top;
       run_rules(n_events);
     end
   endtask
+`endif
 
   task automatic clock_loss();
     logic [31:0] addrs [$], old_value [$], new_value [$];
