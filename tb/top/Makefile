@@ -162,6 +162,8 @@ badinput: $(BUILD)/rtl/Vtb_top $(SMOKE)/expected.txt
 # group, and then it leaves that list instead, since the precompiled header is built at -Os. When the largest file of tb_top holds
 # anything but that block, the model is built as generated.
 MAIN_OPT   := -O0
+# With tb_top as the only top module, as in the netlist build, the block is in the root class.
+MAIN_CLASS ?= Vtb_top_tb_top
 USER_CLASS := $(basename $(notdir $(filter %.cpp,$(UPSET_FILES))))
 
 $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(PIN_MODELS) $(RTL_FILES) $(UPSET_FILES)
@@ -175,11 +177,11 @@ $(BUILD)/rtl/Vtb_top: $(TB_FILES) $(TB_INCLUDES) $(TRACE_FILES) $(PIN_MODELS) $(
 	  $(RTL_FILES) $(PIN_MODELS) $(TB_FILES) $(TRACE_FILES) $(UPSET_FILES) > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@cd $(BUILD)/rtl/obj || exit 1; \
-	 main=$$(ls -S Vtb_top_tb_top__[0-9]*.cpp | grep -v Slow | head -1); \
+	 main=$$(ls -S $(MAIN_CLASS)__[0-9]*.cpp | grep -v Slow | head -1); \
 	 group=$$(grep -l "^#include \"$$main\"" Vtb_top_vm_classes_[0-9]*.cpp 2>/dev/null); \
 	 bodies=$$(grep '^[A-Za-z].*) {$$' "$$main" 2>/dev/null); \
 	 block=$$(echo "$$bodies" | head -1 | \
-	   sed -n 's/^VlCoroutine \(Vtb_top_tb_top___eval_initial__TOP__tb_top__[A-Za-z0-9_]*\)(.*/\1/p'); \
+	   sed -n 's/^VlCoroutine \($(MAIN_CLASS)___eval_initial__TOP__[A-Za-z0-9_]*\)(.*/\1/p'); \
 	 alone=$$(grep -c "^  $${main%.cpp} " Vtb_top_classes.mk); \
 	 if [ -n "$$block" ] && [ $$(echo $$group | wc -w) = 1 ] && \
 	    ! echo "$$bodies" | grep -qv "^[A-Za-z]* $$block\(__[0-9]*\)*("; then \
