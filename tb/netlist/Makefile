@@ -18,7 +18,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_ROOT)/r
 VERILATOR := verilator --binary --timing -O1 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
              -Wno-MULTIDRIVEN --timescale 1ps/1ps --top-module tb_netlist
 
-.PHONY: all rtl selfcheck clean
+.PHONY: all rtl selfcheck smoke smoke-build smoke-selfcheck clean
 all: $(BUILD)/netlist/Vtb_netlist
 	@sh run.sh $(BUILD)/netlist
 
@@ -61,6 +61,58 @@ $(BUILD)/rtl/Vtb_netlist: $(RTL) $(MODELS) $(BENCH)
 	@mkdir -p $(BUILD)/rtl
 	$(VERILATOR) --Mdir $(BUILD)/rtl/obj -o ../Vtb_netlist $(RTL) $(MODELS) $(BENCH) \
 	  > $(BUILD)/rtl/build.log 2>&1 || { tail -30 $(BUILD)/rtl/build.log; echo "0 passed, 1 failed"; exit 1; }
+
+# TOP-LEVEL SMOKE CASE
+# The smoke case of tb/top with the netlist in place of the RTL, built and judged by the
+# rules of tb/top. TB_NETLIST leaves out the tests that reach into the design, which are
+# not selected here and fail if they are.
+TOP     := $(ROOT)/tb/top
+SMOKE   := $(ROOT)/tests/cases/smoke
+SMOKE_TESTS   := latency case_files config_load alignment case_outputs spy counters lane_counters
+SMOKE_TIMEOUT ?= 5400
+NETLIST_FILES := $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh $(SHARE)/simcells.v $(abspath $(MODELS)) \
+                 $(BUILD)/tau_top.v $(ROOT)/tb/common/rgmii_host.sv
+TOP_MAKE := $(MAKE) --no-print-directory -C $(TOP) BUILD=$(BUILD)/smoke JOBS=$(JOBS) \
+            RTL_FILES="$(NETLIST_FILES)" UPSET_FILES= TRACE_FILES= MAIN_CLASS=Vtb_top___024root \
+            VERILATOR="$(subst tb_netlist,tb_top,$(VERILATOR)) -I$(CELLS) -DTB_NETLIST"
+
+comma := ,
+
+# A run writes its exit code and wall time at the end of its log.
+smoke_run = cd $(BUILD)/smoke && start=$$(date +%s); \
+  timeout $(SMOKE_TIMEOUT) ./rtl/Vtb_top +case=$(1) +test=ci +only=$(2) +clkdivf_phase=0 +seed=1 \
+    +spy=$(BUILD)/smoke/spy/smoke.txt > $(3) 2>&1; \
+  echo "exit $$?" >> $(3); echo "wall $$(( $$(date +%s) - start )) s" >> $(3)
+
+smoke-build: $(BUILD)/tau_top.v
+	@start=$$(date +%s); \
+	$(TOP_MAKE) $(BUILD)/smoke/rtl/Vtb_top $(BUILD)/smoke/spy/smoke.txt || exit 1; \
+	echo "smoke build $$(( $$(date +%s) - start )) s"
+
+smoke: smoke-build
+	@rm -f $(BUILD)/smoke/smoke.log
+	@$(call smoke_run,$(SMOKE),spy$(comma)lane_counters,smoke.log)
+	@grep -E '^case ' $(BUILD)/smoke/smoke.log || true
+	@sh $(TOP)/summary.sh -r "$(SMOKE_TESTS)" $(BUILD)/smoke/smoke.log
+
+# PLANTED EXPECTED WORD
+# The smoke case with the first candidate word of expected.txt changed in a copy must fail
+# case_outputs on that event and output.
+BAD_CASE := $(BUILD)/smoke/bad_case
+
+smoke-selfcheck: smoke-build
+	@rm -rf $(BAD_CASE) $(BUILD)/smoke/bad.log && cp -r $(SMOKE) $(BAD_CASE)
+	@awk -v H=0123456789ABCDEF '!done && $$1 !~ /^#/ && substr($$4, 1, 3) != "05A" { \
+	   digit = substr($$4, 3, 1); \
+	   $$4 = substr($$4, 1, 2) substr(H, index(H, digit) % 16 + 1, 1) substr($$4, 4); \
+	   done = 1; print "event " $$1 " output " $$2 > "/dev/stderr" } { print }' \
+	  $(SMOKE)/expected.txt > $(BAD_CASE)/expected.txt 2> $(BAD_CASE)/planted.txt
+	@$(call smoke_run,$(BAD_CASE),lane_counters,bad.log)
+	@planted=$$(cat $(BAD_CASE)/planted.txt); log=$(BUILD)/smoke/bad.log; \
+	if [ -n "$$planted" ] && grep -q "ERROR case_outputs: $$planted:" $$log && \
+	   grep -q '^case_outputs *FAILED' $$log && ! grep -q '^exit 0$$' $$log; then \
+	  echo "caught: $$(grep -m1 "ERROR case_outputs: $$planted:" $$log | cut -c1-120)"; echo "1 passed, 0 failed"; \
+	else echo "FAIL planted word ($$planted) not caught, see $$log"; echo "0 passed, 1 failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
