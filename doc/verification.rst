@@ -515,12 +515,12 @@ Coverage, netlist and four-state runs
    * - line coverage (``make -C tb/top coverage``, Verilator ``--coverage-line`` on the four CI shards)
      - at least 90% of the lines under ``rtl/``
      - met on the RTL of d42aa5d: 93.1 %, 2,982 of 3,202 lines; 93.1 % on 1f49fd5 with the tests of d8d4bb0 (runs/34); 86.5 % on c883834 before those tests (runs/26)
-   * - netlist smoke test (the synthesized netlist in place of the RTL)
-     - the smoke case passes at the pins
-     - open, a shorter run at the pins is built (below)
+   * - netlist smoke test (``make -C tb/netlist smoke``, the synthesized netlist in place of the RTL)
+     - every candidate word of the smoke case matches the model at the pins
+     - failed on the netlist of the RTL of 4a0bfb7: 6 passed, 2 failed (case_outputs 16 frames without their candidates, spy 4 words), cause not traced (below)
    * - netlist smoke run (``make -C tb/netlist``)
      - PLL lock, reset release and four host requests answered at the pins
-     - passed, 5 passed, 0 failed on the netlist of the RTL of commit 6c5cbd7 (below)
+     - passed, 5 passed, 0 failed on the netlist of the RTL of 4a0bfb7 and of 6c5cbd7 (below)
    * - four-state run (``make -C tb/fourstate``, Icarus)
      - no unknown value on any control output after reset
      - passed with the Icarus rewrites of nine files applied in a copy, fails to compile on the committed files (below)
@@ -606,7 +606,7 @@ The smoke run simulates the whole-design netlist of ``make synth``, written out 
    * - gain_readback
      - gain word 77 written with 0x123 reads back 0x123
 
-The run covers the PLL and clock cell models, the clock monitor and reset sequence, the RGMII receive and transmit paths, the UDP protocol, the bus bridge, the register file and its block RAM copies, and the table path into clk_proc down to a gain table block RAM and its SECDED. It does not cover the lane receivers, deskew, processing, pileup, engines, output formatter or transmitters, which see no lane data, and the multipliers are evaluated but never checked. The netlist is simulated without delays. The plan's criterion, the smoke case of the top-level testbench on the netlist, is still open.
+The run covers the PLL and clock cell models, the clock monitor and reset sequence, the RGMII receive and transmit paths, the UDP protocol, the bus bridge, the register file and its block RAM copies, and the table path into clk_proc down to a gain table block RAM and its SECDED. It does not cover the lane receivers, deskew, processing, pileup, engines, output formatter or transmitters, which see no lane data, and the multipliers are evaluated but never checked. The netlist is simulated without delays.
 
 ``make -C tb/netlist rtl`` runs the same bench on the RTL, and ``make -C tb/netlist selfcheck`` runs it on a copy whose identity word is wrong, which must fail.
 
@@ -638,6 +638,55 @@ Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 6c5cbd7, on a
      - caught, the identity read returned 0x4C315442
 
 The Verilator build dominates, so the run is kept outside ``make ci``. The netlist uses DP16KD in three shapes: 131 in the 18-bit shape placed by ``tdp_ram``, 21 in the 36-bit shape and one in the 9-bit shape, the last two inferred by yosys. The MULT18X18D cells carry no register settings.
+
+Smoke case on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/netlist smoke`` runs the top-level testbench on the smoke case with the same netlist and cell models in place of the RTL of ``tau_top``. It is built by the ``tb_top`` rule of ``tb/top`` with the netlist files passed in, so the bench, the case files, the spy contents of the model and the verdict of ``summary.sh`` are those of the RTL runs. The netlist is flat, so ``TB_NETLIST`` leaves out the tests that reach into the design (the domain resets, flash and MDIO, tables and the engine force of config_change). Each of them fails when it is selected. The run selects the case play with the spy and counter reads during it, then lane_counters, and fails unless latency, case_files, config_load, alignment, case_outputs, spy, counters and lane_counters each have a result line and none failed. It is stopped after 5,400 s.
+
+``make -C tb/netlist smoke-selfcheck`` changes the first candidate word of ``expected.txt`` in a copy of the case (event 2, output 0) and must see case_outputs fail on that frame.
+
+Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 4a0bfb7, builds at 3 jobs beside other runs at a load average of about 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``make synth``
+     - 5 min 23 s
+     - 71,078 LUT, 66,197 FF, 150 DP16KD, 120 MULT18X18D
+   * - ``write_verilog``
+     - 6 s
+     - 70.0 MB of Verilog
+   * - ``tb_top`` build on the netlist (2 jobs)
+     - 1,790 s
+     - one binary, 2,418 s of CPU time, 5.6 GB peak in Verilator
+   * - ``make -C tb/netlist smoke``
+     - 727 s
+     - 6 passed, 2 failed, 1,739.7 µs simulated (2.4 µs per second)
+   * - ``make -C tb/netlist smoke-selfcheck``
+     - 442 s
+     - 1 passed, 0 failed, but the planted frame already fails on this netlist (below)
+   * - ``tb_netlist`` build (Verilator 7 min, C++ 1,804 s at 1 job)
+     - about 37 min
+     - one binary
+   * - ``make -C tb/netlist`` run, 71.069 µs simulated
+     - 13 s
+     - 5 passed, 0 failed, identity answered at 62.444 µs after 4 requests
+
+The configuration load, alignment, latency (1200.78 bit periods on both sides), counters and lane counters pass. In case_outputs, 16 of the 384 frames of the case come out with the expected tag and status word but no candidates, where the model has four, for example:
+
+.. code-block:: text
+
+   [920000883 ps] ERROR case_outputs: event 2 output 0: tag 2 words 05a 05a 05a 05a 05a 05a 05a 05a c00, expected tag 2 words 44a 87c 842 b44 05a 05a 05a 05a c00
+   [1575024000 ps] ERROR spy: event 29 spy word 610 reads 4149ff47, the model 42b345a4
+   [1578096000 ps] ERROR spy: 4 of 1602 spy words differ
+
+The missing frames are those of events 2, 8, 9, 13, 15, 18 to 22, 44 and 45 on outputs 0 to 3, and the four spy words read 0xFF47 or 0xFF00 in their low 16 bits. The cause was not traced. It can lie in the netlist or in the ``tb/netlist`` models of DP16KD and MULT18X18D, which this run is the first to drive with lane data. The RTL shards pass the same case (results below), so the criterion stays open.
+
+The selfcheck planted its word in event 2 output 0, a frame that already fails here, and its run shows the same 16 case_outputs errors as the clean run. It proves that the check reads the planted copy and fails, not that it would catch a single wrong word on a netlist that otherwise passes. It should plant in a frame that passes before it can stand as the bad-input check.
 
 Results so far
 --------------
