@@ -644,7 +644,7 @@ Smoke case on the netlist
 
 ``make -C tb/netlist smoke`` runs the top-level testbench on the smoke case with the same netlist and cell models in place of the RTL of ``tau_top``. It is built by the ``tb_top`` rule of ``tb/top`` with the netlist files passed in, so the bench, the case files, the spy contents of the model and the verdict of ``summary.sh`` are those of the RTL runs. The netlist is flat, so ``TB_NETLIST`` leaves out the tests that reach into the design (the domain resets, flash and MDIO, tables and the engine force of config_change). Each of them fails when it is selected. The run selects the case play with the spy and counter reads during it, then lane_counters, and fails unless latency, case_files, config_load, alignment, case_outputs, spy, counters and lane_counters each have a result line and none failed. It is stopped after 5,400 s.
 
-``make -C tb/netlist smoke-selfcheck`` changes the first candidate word of ``expected.txt`` in a copy of the case (event 2, output 0) and must see case_outputs fail on that frame.
+``make -C tb/netlist smoke-selfcheck`` changes the status word of the first frame without candidates in a copy of ``expected.txt`` (event 0, output 0, C00 to C01) and must see case_outputs fail on that frame. It refuses to run, and fails, unless the log of the last clean ``make -C tb/netlist smoke`` exists and that frame passed in it, so a catch comes from the planted word alone.
 
 Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 4a0bfb7, builds at 3 jobs beside other runs at a load average of about 12):
 
@@ -667,8 +667,8 @@ Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 4a0bfb7, buil
      - 727 s
      - 6 passed, 2 failed, 1,739.7 µs simulated (2.4 µs per second)
    * - ``make -C tb/netlist smoke-selfcheck``
-     - 442 s
-     - 1 passed, 0 failed, but the planted frame already fails on this netlist (below)
+     - 542 s
+     - 1 passed, 0 failed, the planted frame caught beside the 16 misses below
    * - ``tb_netlist`` build (Verilator 7 min, C++ 1,804 s at 1 job)
      - about 37 min
      - one binary
@@ -684,9 +684,58 @@ The configuration load, alignment, latency (1200.78 bit periods on both sides), 
    [1575024000 ps] ERROR spy: event 29 spy word 610 reads 4149ff47, the model 42b345a4
    [1578096000 ps] ERROR spy: 4 of 1602 spy words differ
 
-The missing frames are those of events 2, 8, 9, 13, 15, 18 to 22, 44 and 45 on outputs 0 to 3, and the four spy words read 0xFF47 or 0xFF00 in their low 16 bits. The cause was not traced. It can lie in the netlist or in the ``tb/netlist`` models of DP16KD and MULT18X18D, which this run is the first to drive with lane data. The RTL shards pass the same case (results below), so the criterion stays open.
+The missing frames are those of events 2, 8, 9, 13, 15, 18 to 22, 44 and 45 on outputs 0 to 3, which are all 16 frames of the case that carry candidates. The four spy words are the results of seeds 0 to 3 of event 29. Their et is lower than the model's or zero, iso reads 255 and emf is low or zero, so the engines saw too little core energy. The cells, seeds, densities, counters and status words all match.
 
-The selfcheck planted its word in event 2 output 0, a frame that already fails here, and its run shows the same 16 case_outputs errors as the clean run. It proves that the check reads the planted copy and fails, not that it would catch a single wrong word on a netlist that otherwise passes. It should plant in a frame that passes before it can stand as the bad-input check.
+The selfcheck planted C01 in the status word of event 0 output 0, a frame that passed in the clean run, and its run failed case_outputs on that frame with 17 errors, the 16 of the clean run and the planted one:
+
+.. code-block:: text
+
+   [902000883 ps] ERROR case_outputs: event 0 output 0: tag 0 words 05a 05a 05a 05a 05a 05a 05a 05a c00, expected tag 0 words 05a 05a 05a 05a 05a 05a 05a 05a c01
+
+Pointed at a log in which the planted frame fails, and at a missing log, the target failed before the run (0 passed, 1 failed each).
+
+Trace of the misses
+^^^^^^^^^^^^^^^^^^^
+
+The cause is in the netlist, not in the cell models. We first read both models against every parameter set that synthesis places in the netlist of 4a0bfb7:
+
+- DP16KD, 18-bit, 132 cells from ``tdp_ram`` (36 with both ports NOREG, 64 with port B OUTREG, 32 with both OUTREG), all READBEFOREWRITE, CSDECODE 0b000, GSR disabled, reset pins low, ADx3 and ADx2 low and both byte enables high
+- DP16KD, 36-bit, 17 inferred cells (NOREG, NORMAL, ASYNC reset mode with the pins low), ADA3 to ADA0 as byte enables, ADA4 and ADB4 to ADB0 low
+- DP16KD, 9-bit, the Ethernet receive ring (READBEFOREWRITE), ADx2 to ADx0 low
+- MULT18X18D, 120 cells, all with SIGNEDA, SIGNEDB, SOURCEA and SOURCEB low, no register settings and only P connected
+
+The models cover each of these, and no parameter in use is ignored. We then synthesized single units with ``flow/synth.tcl`` and ran each netlist beside its RTL under Verilator on random input, with the cell models of the smoke run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against RTL
+     - Cells modelled
+     - Result
+   * - one DP16KD (18-bit, port B OUTREG) against ``tdp_ram``, 20,000 cycles
+     - DP16KD
+     - every cycle matches
+   * - ``engine_array``, 200 events
+     - 48 MULT18X18D
+     - 3,200 results (303 passing) match in every cycle
+   * - ``grid_store``, 100 events
+     - 64 DP16KD
+     - 2,393 of 3,200 window cycles differ
+   * - ``grid_rotate`` in its three grid settings, 4,996 cycles
+     - LUT and FF only
+     - 4,823 cycles differ in each setting
+   * - ``grid_store`` with the rotation index cast through ``unsigned'``
+     - 64 DP16KD
+     - all 3,200 window cycles match
+
+``grid_rotate`` indexes each level with ``5'(i - STEP)`` or ``5'(i + STEP)``. The loop index and STEP are int, and a size cast keeps the sign, so the index is a signed 5-bit value. The slang frontend of yosys takes it as signed, so every index from 16 to 31 is negative, out of range and reads as x, and synthesis is then free to put anything on those bits. Verilator takes the five bits as unsigned and rotates as intended, which is why every RTL run passes. A two-line module shows it after ``read_slang``, ``proc`` and ``opt``:
+
+.. code-block:: text
+
+   in[5'(i - 1)]             gives  { 15'hxxxx, in[15:0], 1'hx }
+   in[5'(unsigned'(i - 1))]  gives  { in[30:0], in[31] }
+
+Every grid write and window read passes through these rotations (the write rotation, both read rotations and the sequencer's bank rotations), so the netlist's windows hold the wrong cells, and the engines sum the wrong energies. The index has read this way since 0156958, so every netlist since then has a partly pruned grid, including the ones routed in the run records. With the cast through ``unsigned'`` in a copy of the sources, ``make synth`` gives 75,020 LUT (89.7 %) and 66,574 FF, against 71,078 LUT and 66,197 FF on 4a0bfb7. The fix belongs to the RTL and is not made on this branch.
 
 Results so far
 --------------

@@ -96,22 +96,28 @@ smoke: smoke-build
 	@sh $(TOP)/summary.sh -r "$(SMOKE_TESTS)" $(BUILD)/smoke/smoke.log
 
 # PLANTED EXPECTED WORD
-# The smoke case with the first candidate word of expected.txt changed in a copy must fail
-# case_outputs on that event and output.
-BAD_CASE := $(BUILD)/smoke/bad_case
+# The status word of the first frame without candidates is changed in a copy of the case, and
+# case_outputs must fail on that frame. The frame must have passed in the log of the last clean
+# smoke run, so that the failure comes from the planted word alone, and a missing log fails.
+BAD_CASE  := $(BUILD)/smoke/bad_case
+CLEAN_LOG := $(BUILD)/smoke/smoke.log
 
 smoke-selfcheck: smoke-build
 	@rm -rf $(BAD_CASE) $(BUILD)/smoke/bad.log && cp -r $(SMOKE) $(BAD_CASE)
-	@awk -v H=0123456789ABCDEF '!done && $$1 !~ /^#/ && substr($$4, 1, 3) != "05A" { \
-	   digit = substr($$4, 3, 1); \
-	   $$4 = substr($$4, 1, 2) substr(H, index(H, digit) % 16 + 1, 1) substr($$4, 4); \
+	@awk -v H=0123456789ABCDEF '!done && $$1 !~ /^#/ && substr($$4, 1, 24) == "05A05A05A05A05A05A05A05A" { \
+	   digit = substr($$4, 27, 1); \
+	   $$4 = substr($$4, 1, 26) substr(H, index(H, digit) % 16 + 1, 1) substr($$4, 28); \
 	   done = 1; print "event " $$1 " output " $$2 > "/dev/stderr" } { print }' \
 	  $(SMOKE)/expected.txt > $(BAD_CASE)/expected.txt 2> $(BAD_CASE)/planted.txt
+	@planted=$$(cat $(BAD_CASE)/planted.txt); \
+	if [ -z "$$planted" ] || ! grep -q '^exit ' $(CLEAN_LOG) 2>/dev/null || grep -q "ERROR case_outputs: $$planted:" $(CLEAN_LOG); then \
+	  echo "FAIL no clean smoke log, or the planted frame ($$planted) already fails in $(CLEAN_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
 	@$(call smoke_run,$(BAD_CASE),lane_counters,bad.log)
 	@planted=$$(cat $(BAD_CASE)/planted.txt); log=$(BUILD)/smoke/bad.log; \
-	if [ -n "$$planted" ] && grep -q "ERROR case_outputs: $$planted:" $$log && \
+	if grep -q "ERROR case_outputs: $$planted:" $$log && \
 	   grep -q '^case_outputs *FAILED' $$log && ! grep -q '^exit 0$$' $$log; then \
-	  echo "caught: $$(grep -m1 "ERROR case_outputs: $$planted:" $$log | cut -c1-120)"; echo "1 passed, 0 failed"; \
+	  echo "caught: $$(grep -m1 "ERROR case_outputs: $$planted:" $$log | cut -c1-160)"; echo "1 passed, 0 failed"; \
 	else echo "FAIL planted word ($$planted) not caught, see $$log"; echo "0 passed, 1 failed"; exit 1; fi
 
 clean:
