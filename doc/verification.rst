@@ -735,7 +735,25 @@ The models cover each of these, and no parameter in use is ignored. We then synt
    in[5'(i - 1)]             gives  { 15'hxxxx, in[15:0], 1'hx }
    in[5'(unsigned'(i - 1))]  gives  { in[30:0], in[31] }
 
-Every grid write and window read passes through these rotations (the write rotation, both read rotations and the sequencer's bank rotations), so the netlist's windows hold the wrong cells, and the engines sum the wrong energies. The index has read this way since 0156958, so every netlist since then has a partly pruned grid, including the ones routed in the run records. With the cast through ``unsigned'`` in a copy of the sources, ``make synth`` gives 75,020 LUT (89.7 %) and 66,574 FF, against 71,078 LUT and 66,197 FF on 4a0bfb7. The fix belongs to the RTL and is not made on this branch.
+Every grid write and window read passes through these rotations (the write rotation, both read rotations and the sequencer's bank rotations), so the netlist's windows hold the wrong cells, and the engines sum the wrong energies. The index has read this way since 0156958, so every netlist since then has a partly pruned grid, including the ones routed in the run records. We confirmed the cause on the whole design with a copy of the 4a0bfb7 sources in which only that index is cast through ``unsigned'``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, copy with the cast
+     - Wall time
+     - Result
+   * - ``make synth``
+     - 357 s
+     - 75,020 LUT (89.7 %), 66,574 FF, 150 DP16KD, 120 MULT18X18D
+   * - ``tb_top`` build on the netlist (2 jobs)
+     - 1,799 s
+     - one binary
+   * - ``make -C tb/netlist smoke``
+     - 725 s
+     - 8 passed, 0 failed, 1,739.7 µs simulated, latency 1200.78 bit periods on both sides
+
+On 4a0bfb7 the same synthesis gives 71,078 LUT and 66,197 FF, so the correct rotations cost 3,942 LUT and 377 FF. The fix belongs to the RTL and is not made on this branch. Until it lands, the smoke test on the netlist stays failed.
 
 Results so far
 --------------
