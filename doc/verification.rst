@@ -518,12 +518,12 @@ Coverage, netlist and four-state runs
    * - line coverage (``make -C tb/top coverage``, Verilator ``--coverage-line`` on the four CI shards)
      - at least 90% of the lines under ``rtl/``
      - met on the RTL of d42aa5d: 93.1 %, 2,982 of 3,202 lines; 93.1 % on 1f49fd5 with the tests of d8d4bb0 (runs/34); 86.5 % on c883834 before those tests (runs/26)
-   * - netlist smoke test (the synthesized netlist in place of the RTL)
-     - the smoke case passes at the pins
-     - open, a shorter run at the pins is built (below)
+   * - netlist smoke test (``make -C tb/netlist smoke``, the synthesized netlist in place of the RTL)
+     - every candidate word of the smoke case matches the model at the pins
+     - failed on the netlist of the RTL of 4a0bfb7: 6 passed, 2 failed (case_outputs 16 frames without their candidates, spy 4 words), cause not traced (below)
    * - netlist smoke run (``make -C tb/netlist``)
      - PLL lock, reset release and four host requests answered at the pins
-     - passed, 5 passed, 0 failed on the netlist of the RTL of commit 6c5cbd7 (below)
+     - passed, 5 passed, 0 failed on the netlist of the RTL of 4a0bfb7 and of 6c5cbd7 (below)
    * - four-state run (``make -C tb/fourstate``, Icarus)
      - no unknown value on any control output after reset
      - passed with the Icarus rewrites of nine files applied in a copy, fails to compile on the committed files (below)
@@ -609,7 +609,7 @@ The smoke run simulates the whole-design netlist of ``make synth``, written out 
    * - gain_readback
      - gain word 77 written with 0x123 reads back 0x123
 
-The run covers the PLL and clock cell models, the clock monitor and reset sequence, the RGMII receive and transmit paths, the UDP protocol, the bus bridge, the register file and its block RAM copies, and the table path into clk_proc down to a gain table block RAM and its SECDED. It does not cover the lane receivers, deskew, processing, pileup, engines, output formatter or transmitters, which see no lane data, and the multipliers are evaluated but never checked. The netlist is simulated without delays. The plan's criterion, the smoke case of the top-level testbench on the netlist, is still open.
+The run covers the PLL and clock cell models, the clock monitor and reset sequence, the RGMII receive and transmit paths, the UDP protocol, the bus bridge, the register file and its block RAM copies, and the table path into clk_proc down to a gain table block RAM and its SECDED. It does not cover the lane receivers, deskew, processing, pileup, engines, output formatter or transmitters, which see no lane data, and the multipliers are evaluated but never checked. The netlist is simulated without delays.
 
 ``make -C tb/netlist rtl`` runs the same bench on the RTL, and ``make -C tb/netlist selfcheck`` runs it on a copy whose identity word is wrong, which must fail.
 
@@ -641,6 +641,122 @@ Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 6c5cbd7, on a
      - caught, the identity read returned 0x4C315442
 
 The Verilator build dominates, so the run is kept outside ``make ci``. The netlist uses DP16KD in three shapes: 131 in the 18-bit shape placed by ``tdp_ram``, 21 in the 36-bit shape and one in the 9-bit shape, the last two inferred by yosys. The MULT18X18D cells carry no register settings.
+
+Smoke case on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/netlist smoke`` runs the top-level testbench on the smoke case with the same netlist and cell models in place of the RTL of ``tau_top``. It is built by the ``tb_top`` rule of ``tb/top`` with the netlist files passed in, so the bench, the case files, the spy contents of the model and the verdict of ``summary.sh`` are those of the RTL runs. The netlist is flat, so ``TB_NETLIST`` leaves out the tests that reach into the design (the domain resets, flash and MDIO, tables and the engine force of config_change). Each of them fails when it is selected. The run selects the case play with the spy and counter reads during it, then lane_counters, and fails unless latency, case_files, config_load, alignment, case_outputs, spy, counters and lane_counters each have a result line and none failed. It is stopped after 5,400 s.
+
+``make -C tb/netlist smoke-selfcheck`` changes the status word of the first frame without candidates in a copy of ``expected.txt`` (event 0, output 0, C00 to C01) and must see case_outputs fail on that frame. It refuses to run, and fails, unless the log of the last clean ``make -C tb/netlist smoke`` exists and that frame passed in it, so a catch comes from the planted word alone.
+
+Results (yosys 0.69, Verilator 5.046, netlist of the RTL of commit 4a0bfb7, builds at 3 jobs beside other runs at a load average of about 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``make synth``
+     - 5 min 23 s
+     - 71,078 LUT, 66,197 FF, 150 DP16KD, 120 MULT18X18D
+   * - ``write_verilog``
+     - 6 s
+     - 70.0 MB of Verilog
+   * - ``tb_top`` build on the netlist (2 jobs)
+     - 1,790 s
+     - one binary, 2,418 s of CPU time, 5.6 GB peak in Verilator
+   * - ``make -C tb/netlist smoke``
+     - 727 s
+     - 6 passed, 2 failed, 1,739.7 µs simulated (2.4 µs per second)
+   * - ``make -C tb/netlist smoke-selfcheck``
+     - 542 s
+     - 1 passed, 0 failed, the planted frame caught beside the 16 misses below
+   * - ``tb_netlist`` build (Verilator 7 min, C++ 1,804 s at 1 job)
+     - about 37 min
+     - one binary
+   * - ``make -C tb/netlist`` run, 71.069 µs simulated
+     - 13 s
+     - 5 passed, 0 failed, identity answered at 62.444 µs after 4 requests
+
+The configuration load, alignment, latency (1200.78 bit periods on both sides), counters and lane counters pass. In case_outputs, 16 of the 384 frames of the case come out with the expected tag and status word but no candidates, where the model has four, for example:
+
+.. code-block:: text
+
+   [920000883 ps] ERROR case_outputs: event 2 output 0: tag 2 words 05a 05a 05a 05a 05a 05a 05a 05a c00, expected tag 2 words 44a 87c 842 b44 05a 05a 05a 05a c00
+   [1575024000 ps] ERROR spy: event 29 spy word 610 reads 4149ff47, the model 42b345a4
+   [1578096000 ps] ERROR spy: 4 of 1602 spy words differ
+
+The missing frames are those of events 2, 8, 9, 13, 15, 18 to 22, 44 and 45 on outputs 0 to 3, which are all 16 frames of the case that carry candidates. The four spy words are the results of seeds 0 to 3 of event 29. Their et is lower than the model's or zero, iso reads 255 and emf is low or zero, so the engines saw too little core energy. The cells, seeds, densities, counters and status words all match.
+
+The selfcheck planted C01 in the status word of event 0 output 0, a frame that passed in the clean run, and its run failed case_outputs on that frame with 17 errors, the 16 of the clean run and the planted one:
+
+.. code-block:: text
+
+   [902000883 ps] ERROR case_outputs: event 0 output 0: tag 0 words 05a 05a 05a 05a 05a 05a 05a 05a c00, expected tag 0 words 05a 05a 05a 05a 05a 05a 05a 05a c01
+
+Pointed at a log in which the planted frame fails, and at a missing log, the target failed before the run (0 passed, 1 failed each).
+
+Trace of the misses
+^^^^^^^^^^^^^^^^^^^
+
+The cause is in the netlist, not in the cell models. We first read both models against every parameter set that synthesis places in the netlist of 4a0bfb7:
+
+- DP16KD, 18-bit, 132 cells from ``tdp_ram`` (36 with both ports NOREG, 64 with port B OUTREG, 32 with both OUTREG), all READBEFOREWRITE, CSDECODE 0b000, GSR disabled, reset pins low, ADx3 and ADx2 low and both byte enables high
+- DP16KD, 36-bit, 17 inferred cells (NOREG, NORMAL, ASYNC reset mode with the pins low), ADA3 to ADA0 as byte enables, ADA4 and ADB4 to ADB0 low
+- DP16KD, 9-bit, the Ethernet receive ring (READBEFOREWRITE), ADx2 to ADx0 low
+- MULT18X18D, 120 cells, all with SIGNEDA, SIGNEDB, SOURCEA and SOURCEB low, no register settings and only P connected
+
+The models cover each of these, and no parameter in use is ignored. We then synthesized single units with ``flow/synth.tcl`` and ran each netlist beside its RTL under Verilator on random input, with the cell models of the smoke run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against RTL
+     - Cells modelled
+     - Result
+   * - one DP16KD (18-bit, port B OUTREG) against ``tdp_ram``, 20,000 cycles
+     - DP16KD
+     - every cycle matches
+   * - ``engine_array``, 200 events
+     - 48 MULT18X18D
+     - 3,200 results (303 passing) match in every cycle
+   * - ``grid_store``, 100 events
+     - 64 DP16KD
+     - 2,393 of 3,200 window cycles differ
+   * - ``grid_rotate`` in its three grid settings, 4,996 cycles
+     - LUT and FF only
+     - 4,823 cycles differ in each setting
+   * - ``grid_store`` with the rotation index cast through ``unsigned'``
+     - 64 DP16KD
+     - all 3,200 window cycles match
+
+``grid_rotate`` indexes each level with ``5'(i - STEP)`` or ``5'(i + STEP)``. The loop index and STEP are int, and a size cast keeps the sign, so the index is a signed 5-bit value. The slang frontend of yosys takes it as signed, so every index from 16 to 31 is negative, out of range and reads as x, and synthesis is then free to put anything on those bits. Verilator takes the five bits as unsigned and rotates as intended, which is why every RTL run passes. A two-line module shows it after ``read_slang``, ``proc`` and ``opt``:
+
+.. code-block:: text
+
+   in[5'(i - 1)]             gives  { 15'hxxxx, in[15:0], 1'hx }
+   in[5'(unsigned'(i - 1))]  gives  { in[30:0], in[31] }
+
+Every grid write and window read passes through these rotations (the write rotation, both read rotations and the sequencer's bank rotations), so the netlist's windows hold the wrong cells, and the engines sum the wrong energies. The index has read this way since 0156958, so every netlist since then has a partly pruned grid, including the ones routed in the run records. We confirmed the cause on the whole design with a copy of the 4a0bfb7 sources in which only that index is cast through ``unsigned'``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, copy with the cast
+     - Wall time
+     - Result
+   * - ``make synth``
+     - 357 s
+     - 75,020 LUT (89.7 %), 66,574 FF, 150 DP16KD, 120 MULT18X18D
+   * - ``tb_top`` build on the netlist (2 jobs)
+     - 1,799 s
+     - one binary
+   * - ``make -C tb/netlist smoke``
+     - 725 s
+     - 8 passed, 0 failed, 1,739.7 µs simulated, latency 1200.78 bit periods on both sides
+
+On 4a0bfb7 the same synthesis gives 71,078 LUT and 66,197 FF, so the correct rotations cost 3,942 LUT and 377 FF. The fix belongs to the RTL and is not made on this branch. Until it lands, the smoke test on the netlist stays failed.
 
 Results so far
 --------------
