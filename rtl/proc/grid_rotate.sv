@@ -24,9 +24,13 @@ module grid_rotate #(
 
     logic [31:0][W-1:0] moved;
 
+    // The source index wraps modulo 32. It is cast through unsigned first, because a
+    // sized cast of a signed int stays signed, and yosys then reads indices 16 to 31 as
+    // out of range (x) where simulators wrap them.
     always_comb
       for (int i = 0; i < 32; i++)
-        moved[i] = shift[k][BIT] ? level[k][LEFT ? 5'(i - STEP) : 5'(i + STEP)] : level[k][i];
+        moved[i] = shift[k][BIT] ? level[k][LEFT ? 5'(unsigned'(i - STEP)) : 5'(unsigned'(i + STEP))]
+                                 : level[k][i];
 
     if (REGISTER[k]) begin : g_register
       always_ff @(posedge clk) level[k+1] <= moved;
