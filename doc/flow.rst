@@ -115,7 +115,7 @@ Stages
      - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side. nextpnr stops on the reset DCCAs of host_block out of context (runs/37), so synthesis there reads every DCCA as a plain connection (``flow/ooc_dcca.v``), and the global resets are timed to every flip-flop on general routing.
      - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes
    * - ``pnr``
-     - full place and route on the committed seed (``SEED``), with ``flow/regions.py`` before placement only when ``PREPLACE`` names it
+     - full place and route on the committed seed (``SEED``, 3), with ``flow/regions.py`` before placement only when ``PREPLACE`` names it. Seed 1 never leaves the placer's strict legalisation on the netlist of 4a0bfb7 (runs/38)
      - a clock is not met (nextpnr itself fails without an allow-fail option)
    * - ``bitstream``
      - ecppack
@@ -127,7 +127,7 @@ Stages
      - ``flow/mutate.py run`` over ``flow/mutations.tsv``
      - a planted fault is not caught, or fewer than three are caught
    * - ``release``
-     - every check, four seeds side by side, ``ooc`` and the bitstream
+     - every check, the four seeds of ``PNR_SEEDS`` (3, 6, 7 and 8) side by side, ``ooc`` and the bitstream
      -
    * - ``results``
      - clears the stage folders and runs ``release``

@@ -40,7 +40,7 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - Status
    * - ``tb/unit/lane``
      - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead, relock after four bad frames at taps 36 to 127 and on drifting lanes
-     - 35,380 checks passed, 0 failed, runs/22; 35,379 passed, 0 failed with the RAM collision check, whose ``make collisions`` run fails on the open deskew collision (see Block RAM collisions)
+     - 35,380 passed, 0 failed on e4c32a0, with the receivers' four-deep reset stage of 4a0bfb7 and the DELAYF load 7 lane clocks after the side's release; its ``make collisions`` run fails on the reads of a lane beyond the skew limit (see Block RAM collisions)
    * - ``tb/unit/grid``
      - grid store bank mapping and SECDED, seed finder order and ties
      - run on 53877e3 in ``make unit``, 6 passed, 0 failed
@@ -473,7 +473,7 @@ A run takes the phases named by ``+phases`` (``registers``, ``quiet``, ``held``,
 Datapath campaign
 ~~~~~~~~~~~~~~~~~
 
-``tb_top`` cannot let one event differ, so the datapath campaign runs the same case and seeds with a flip every 8 µs into a datapath word or deskew reader register, and dumps every output frame. The reference is the output stream of the first protected run, which the model has matched frame by frame when that run passes. ``tb/upset/run.py`` ties each differing frame to its event by time. Every changed event must lie between the start of its input frame and the end of its output frame of one flip, a flip may change one event at most, and a flip into a SECDED word may change none. A single flip must never be counted as uncorrectable. The corrected counts are reported only, because a flipped word can be rewritten before it is read. The campaign keeps its own random generator, so ``tb_top`` draws the same lane offsets in every run. A flipped index can make one block RAM port meet the other port's row, which the collision check would stop on. The datapath run passes ``+collision_count``, so ``tdp_ram`` prints each such collision and the run goes on, and ``run.py`` lists their number and the first five. They are not judged, because the model returns the old word where the device's is undefined, so the stream comparison cannot see what the device would read there. ``--only-datapath`` runs the datapath run alone against the reference stream of an earlier slice 0.
+``tb_top`` cannot let one event differ, so the datapath campaign runs the same case and seeds with a flip every 8 µs into a datapath word or deskew reader register, and dumps every output frame. The reference is the output stream of the first protected run, which the model has matched frame by frame when that run passes. ``tb/upset/run.py`` ties each differing frame to its event by time. Every changed event must lie between the start of its input frame and the end of its output frame of one flip, a flip may change one event at most, and a flip into a SECDED word may change none. A single flip must never be counted as uncorrectable. The corrected counts are reported only, because a flipped word can be rewritten before it is read. The campaign keeps its own random generator, so ``tb_top`` draws the same lane offsets in every run. A flipped index can make one block RAM port meet the other port's row, which the collision check would stop on. The datapath run passes ``+collision_count``, so ``tdp_ram`` prints each such collision and the run goes on, and ``run.py`` lists their number and the first five. They are not judged, because the model returns the old word where the device's is undefined, so the stream comparison cannot see what the device would read there. ``--only-datapath`` runs the datapath run alone against the stream that ``--reference`` names, from an earlier slice 0.
 
 Targets
 ~~~~~~~

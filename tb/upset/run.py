@@ -220,7 +220,9 @@ def main():
     parser.add_argument("--moves", type=int, default=12, help="index flips on valid quiet cells")
     parser.add_argument("--only-slices", default="", help="comma-separated slices to run, without the datapath run")
     parser.add_argument("--only-datapath", action="store_true",
-                        help="the datapath run alone, against the reference stream of an earlier slice 0")
+                        help="the datapath run alone, against --reference from an earlier slice 0")
+    parser.add_argument("--reference", default="reference.txt",
+                        help="reference stream, relative to --out unless absolute")
     parser.add_argument("--groups", default=ALL_PHASES,
                         help="protected phases of each run side by side, runs separated by semicolons")
     parser.add_argument("--tail", type=int, default=150, help="events after the last flip")
@@ -314,7 +316,7 @@ def main():
         if args.only_slices:
             tally.add("datapath run", False, "not run, only slices " + args.only_slices)
         else:
-            datapath_score(args, tally, "reference.txt")
+            datapath_score(args, tally, args.reference)
 
     print(f"wall {time.time() - start:.0f} s")
     print(f"{tally.passed} passed, {tally.failed} failed")
