@@ -520,7 +520,7 @@ Coverage, netlist and four-state runs
      - met on the RTL of d42aa5d: 93.1 %, 2,982 of 3,202 lines; 93.1 % on 1f49fd5 with the tests of d8d4bb0 (runs/34); 86.5 % on c883834 before those tests (runs/26)
    * - netlist smoke test (``make -C tb/netlist smoke``, the synthesized netlist in place of the RTL)
      - every candidate word of the smoke case matches the model at the pins
-     - failed on the netlist of the RTL of 4a0bfb7: 6 passed, 2 failed (case_outputs 16 frames without their candidates, spy 4 words), cause not traced (below)
+     - passed on the netlist of 5211379: 8 passed, 0 failed (1,742.6 µs simulated, 713 s run after a 1,609 s build); failed on the netlist of 4a0bfb7: 6 passed, 2 failed (case_outputs 16 frames without their candidates, spy 4 words), because synthesis pruned the grid rotations (below)
    * - netlist smoke run (``make -C tb/netlist``)
      - PLL lock, reset release and four host requests answered at the pins
      - passed, 5 passed, 0 failed on the netlist of the RTL of 4a0bfb7 and of 6c5cbd7 (below)

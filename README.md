@@ -43,10 +43,10 @@ Whole-design synthesis, triplication and pack figures come from 5211379, the las
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
-| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passed on a copy with the grid_rotate cast of 5211379 (8 passed, 0 failed), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
+| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 (8 passed, 0 failed), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
-| CI time near 20 minutes | open | a clean clone of 07349ab passed 14 of 14 targets in 1,451 s beside two whole-design routing runs and the full upset campaign (`.ci/run` with an empty HOME); the landing CI of 81f9adc passed in 1,387 s; 1,277 s on a clean clone of 1f49fd5 beside four routing runs (runs/31) |
+| CI time near 20 minutes | open | a clean clone of 723047f passed 14 of 14 targets in 1,349 s (`.ci/run` with an empty HOME) beside three routing runs and the netlist smoke run; 1,451 s on 07349ab |
 
 The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on c883834 (runs/27). The changes after it (runs/22 to 25 and 29) moved the whole design by 137 LUT4-equivalent and were not measured per unit.
 
@@ -74,7 +74,7 @@ Each item is open, with its reason.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.
 9. **Configuration changes.** A staged lane_enable change already applies to the bad-lane flag and pileup push of the event before the named one. Two upsets in one staged word between the two swap steps, or in the two clocks before the first step, are flagged but not undone. Tags repeat every 16 events, so an apply must be written within 16 events of the named one. The engines' check that core_d2 and iso_d2 never change in the cycle before an add (runs/29) runs at the top level in config_distances, which changes both at an event boundary in mid-traffic. By the specification's timing a boundary swap falls about 40 cycles after the last add of the event before and 11 cycles before the first add of the next (doc/verification.rst), so no test can make a swap meet an add, and the check was seen to fire at the top level only under a forced input.
-10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` the smoke case passed on the netlist of a copy (8 passed, 0 failed, doc/verification.rst). Only this one cast was found by a search for sized casts used as an index; other signed index forms were not searched, and the reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
+10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` (5211379) the smoke case passes on the netlist (8 passed, 0 failed on the netlist of 5211379, doc/verification.rst). Only this one cast was found by a search for sized casts used as an index; other signed index forms were not searched, and the reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
 11. **SPI flash and multiboot.** The device's fallback to the golden image cannot be simulated here. The multiboot target was run on a small design only, the flash and MDIO pin timing is not constrained, and single errors corrected in the flash page buffer are not counted.
 12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D, runs/27).
 13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
@@ -88,5 +88,5 @@ Each item is open, with its reason.
 21. **Reset releases are timed across the die.** The level synchronizers of the deskew reader, the register file and the transmitter-count toggles take no reset, and the lane array and both transmitters release from stages of their own (runs/24). nextpnr times every release and its `set_false_path` does nothing. A stage has no connection that pulls it towards its loads, so the placer leaves every stage in the top rows beside the clk_mon source, and the longest releases still start with a long wire (clk_proc 16.8 ns, clk_lane_r 14.9 ns on the seed 1 placement of 3160255). A tree of triplicated reset nodes with leaves inside the units brought every tree release under 8.9 ns, but stalled legalisation on two of three seeds, lengthened the wire of the third by 22 % and could not be classed by the upset campaign, so it was taken out again (runs/28). Since 4a0bfb7 rst_proc, which also resets the deskew reader and the engine array, is the only reset on a global network, each receiver synchronizes its side's clk_mon level four flip-flops deep instead of taking the side stage, and rst_eth and rst_ctrl are on general routing again (runs/38). nextpnr and its timing database give a global network no delay, so the timed release of rst_proc ends at the DCCA input, and the spread of the network to about 10,000 flip-flops is not in any figure.
 22. **The spy buffer relies on its hold-off.** The cell buffer has no collision logic, so a read of a row in the clock of its capture write would return undefined data on the device. A simulation check stops such a read, and the tables bench reads every row at and around its write, but the behavioural RAM model returns the old word on a collision (runs/21).
 23. **One block RAM collision is open.** The RAM model stops a simulation when one port reads a row that the other port writes, or both ports write one row, at one edge or within 1 ns on two clocks (doc/verification.rst, Block RAM collisions). Six instances waive the reads of an idle port, each with its reason at the instance. A lane later than the skew limit writes its cells while the deskew reader reads them, so on the device an undefined cell word of that lane, which is flagged bad but whose cells are used as read, can reach the grid. The deskew RAMs are therefore still marked as an open collision, which is printed without stopping the normal runs, and `make -C tb/unit/lane collisions` runs with `+collision_strict` and fails on it (lane 30 of the lane bench, 245 ns late, at 130 µs, on e4c32a0). The mark covers every collision of those RAMs. The register-file visit after a host write-back (4337157, host reads of counter words can now wait one frame more) and the deskew status row written by a lane and the pre-alignment sweep (e4c32a0) are fixed, and `make -C tb/unit/host collisions` passes (1 passed, 0 failed). The lane-select of the sweep comes from plain synchronizers, so an upset there can skip or pass one sweep write before alignment. Cross-clock collisions are found only where the simulated clock phases bring two edges within the window, and the datapath upset campaign counts the collisions that its flipped indices cause instead of stopping on them, because the model returns the old word where the device's is undefined.
-24. **CI time.** A clean clone of 07349ab passed 14 of 14 targets in 1,451 s (24 minutes), above the 20 minutes aimed at. It ran beside two whole-design routing runs and the full upset campaign, and its longest path is the top-level build (649 s) followed by the four shards (778 to 802 s). The landing CI of 81f9adc passed in 1,387 s.
+24. **CI time.** A clean clone of 723047f passed 14 of 14 targets in 1,349 s (22.5 minutes), above the 20 minutes aimed at, beside three whole-design routing runs and the netlist smoke run. Its longest path is the top-level build (553 s) followed by the four shards (795 s).
 25. **Global network allocation depends on nextpnr's order.** nextpnr gives a DCCA net that reaches any pin other than a slice or I/O clock only networks 0 to 7, takes the nets in about the reverse order of their DCCA names, and leaves a net on general routing without a message when its networks are taken. That left four clocks on general routing in d42aa5d (runs/36). Since 4a0bfb7 the design has exactly eight such nets, and the two clock-only buffers are named so that they come last, which puts all ten DCCA nets on networks on every seed placed (runs/38). `make pack` replays the allocation (`flow/check_globals.py`) and fails when a net would miss its network, but one more such net, or a change of nextpnr's order, leaves no room. `--no-promote-globals` would stop the placer's own buffers, but router1 stops on an assertion with it.
