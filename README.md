@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication and pack figures come from 5211379, the last commit that changes the RTL for synthesis, and unit and top-level figures from the runs named in each row, in this session on 4a0bfb7 to db95510, whose RTL behaves as 5211379's in simulation (the grid_rotate cast changes only what synthesis reads). Until 5211379 synthesis pruned half of every grid rotation (known issue 10), so every routed figure below is of a smaller design. The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication and pack figures come from 5211379, the last commit that changes the RTL for synthesis, and unit and top-level figures from the runs named in each row, on 4a0bfb7 to db95510, whose RTL behaves as 5211379's in simulation (the grid_rotate cast changes only what synthesis reads). Until 5211379 synthesis pruned half of every grid rotation (known issue 10), so every routed figure below is of a smaller design. The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|

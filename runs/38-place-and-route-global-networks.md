@@ -35,7 +35,7 @@ The placement logs of every seed below show the same ten lines under "Routing gl
 
 ## Placement
 
-`make pnr SEED=N PNR=build/pnr-seedN`, router1, side by side on 15 cores beside the full upset campaign and two helpers' simulations (load 7 to 13).
+`make pnr SEED=N PNR=build/pnr-seedN`, router1, side by side on 15 cores beside the full upset campaign and other simulations (load 7 to 13).
 
 | Seed | Wire length after placement | clk_proc | clk_lane_l | clk_lane_r | clk_eth | clk_eth_rx | clk_ctrl | clk_mon |
 |---|---|---|---|---|---|---|---|---|
@@ -68,7 +68,7 @@ Seeds 7, 8 and 14 fell far behind and were stopped. d42aa5d's seed 3 had 58,984 
 
 ## The netlist prunes the grid rotations
 
-The netlist smoke case, run for the first time in this session (`make -C tb/netlist smoke`, doc/verification.rst), failed on the netlist of 4a0bfb7: every one of the 16 frames of the smoke case that carries candidates came out without them, and four spy result words differed. `grid_rotate` indexed each level with `5'(i - STEP)` and `5'(i + STEP)`. A sized cast of a signed int stays signed, and the slang frontend of yosys reads the indices 16 to 31 as out of range (x), where Verilator wraps them. `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'`, the smoke case passed on the netlist of a copy (8 passed, 0 failed), and 5211379 lands the cast.
+The netlist smoke case, run here for the first time (`make -C tb/netlist smoke`, doc/verification.rst), failed on the netlist of 4a0bfb7: every one of the 16 frames of the smoke case that carries candidates came out without them, and four spy result words differed. `grid_rotate` indexed each level with `5'(i - STEP)` and `5'(i + STEP)`. A sized cast of a signed int stays signed, and the slang frontend of yosys reads the indices 16 to 31 as out of range (x), where Verilator wraps them. `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'`, the smoke case passed on the netlist of a copy (8 passed, 0 failed), and 5211379 lands the cast.
 
 The index has read this way since 0156958, so every whole-design area and routing figure since then, those of runs/30, 36 and this record included, is of a grid with half of every rotation pruned. The correct rotations cost 3,994 LUT4-equivalent and 377 flip-flops (519abd4, which has the collision fixes of this session, against 5211379):
 
@@ -89,7 +89,7 @@ The same command on the netlist with whole rotations:
 | 3 | 916,699 | 68.4 | 63.7 | 76.8 | 83.9 | 114.5 | 45.8 | 135.8 |
 | 6 | 926,544 | | | | | | | |
 
-Seed 3 left the strict legalisation in minutes and started router1 on 341,216 arcs, 12,101 more than 4a0bfb7. Seed 6 was still in its last placement iterations when this was written. Neither can route within this session, so the next session starts from this netlist. No new placement picture was made, because no run of this record routed; runs/placement-36.png is of d42aa5d.
+Seed 3 left the strict legalisation in minutes and started router1 on 341,216 arcs, 12,101 more than 4a0bfb7. Seed 6 was still in its last placement iterations when this was written. Neither had routed when this record was written. No new placement picture was made, because no run of this record routed; runs/placement-36.png is of d42aa5d.
 
 ## Not run
 
