@@ -39,7 +39,7 @@ Whole-design synthesis, triplication and pack figures come from 5211379, the las
 | Whole-design synthesis | met | 74,928 LUT4-equivalent (89.6 %), 66,574 FF (79.6 %), 150 DP16KD, 120 MULT18X18D, 10 DCCA on 5211379, 78,313 TRELLIS_COMB (93.6 %) after packing; 4a0bfb7 with the pruned grid: 71,078, 66,197 and 74,459 (89.0 %) (runs/38) |
 | Three kept copies per protected bit | met | 391 protected registers, 6,236 bits, 18,708 flip-flops, 0 problems on 4a0bfb7 (the spy request copy holds the lane split since then) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with every engine's add check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
-| Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3 and 6 and was routing when this was written; 4a0bfb7 (pruned grid, every clock on a global network, 10 of 10 DCCA nets) did not route in this session, its best seed 13 at 45,433 arcs left after 13,002 s of router1 (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
+| Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3 and 6 and was routing when this was written; 4a0bfb7 (pruned grid, every clock on a global network, 10 of 10 DCCA nets) did not route, its best seed 13 at 45,433 arcs left after 13,002 s of router1 (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
