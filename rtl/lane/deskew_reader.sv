@@ -83,7 +83,6 @@ module deskew_reader
     logic [1:0][3:0]       side_lane;
     logic [3:0]            expected;        // tag of the event being read
     logic [3:0]            sweep;
-    logic [N_LANES-1:0]    toggle_last;
     logic [N_LANES-1:0]    arriving;        // frame starts inside the skew window
     logic [N_LANES-1:0]    arrived;         // the same, for the event being read
   } state_t;
@@ -115,6 +114,14 @@ module deskew_reader
     sync_bit locked_sync_bit (.clk, .rst(1'b0), .d(lane_locked[l]), .q(locked_sync[l]));
     sync_bit toggle_sync_bit (.clk, .rst(1'b0), .d(lane_start_toggle[l]), .q(toggle_sync[l]));
   end
+
+  // The edge register is not triplicated. An upset in it makes one false edge, and an
+  // upset in the synchronizer stage ahead of it, which is single as well, makes two.
+  logic [N_LANES-1:0] toggle_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) toggle_last <= '0;
+    else     toggle_last <= toggle_sync;
 
   // The reference frame counter changes once per frame and is sampled only several
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
@@ -172,7 +179,7 @@ module deskew_reader
   logic               status_read;
   logic               invalidate;
 
-  assign edges     = toggle_sync ^ cur.toggle_last;
+  assign edges     = toggle_sync ^ toggle_last;
   assign ready     = locked_sync & lane_enable;
   assign all_ready = &(locked_sync | ~lane_enable) && |ready;
 
@@ -194,7 +201,6 @@ module deskew_reader
 
   always_comb begin
     nxt = cur;
-    nxt.toggle_last = toggle_sync;
     nxt.phase = cur.phase == 7'(PHASE_LAST) ? 7'd0 : cur.phase + 7'd1;
 
     // ARRIVAL WINDOW
@@ -279,7 +285,6 @@ module deskew_reader
     logic [3:0]      issue;      // issue_1 to issue_4
     logic [5:0]      status;     // status_1 to status_6
     logic [3:0][5:0] idx;
-    logic [3:0][3:0] tag;
   } pipe_t;
 
   pipe_t pipe, pipe_next;
@@ -295,7 +300,6 @@ module deskew_reader
     pipe_next.issue  = {pipe.issue[2:0], issue};
     pipe_next.status = {pipe.status[4:0], status_read};
     pipe_next.idx    = {pipe.idx[2:0], cur.next_cell};
-    pipe_next.tag    = {pipe.tag[2:0], cur.expected};
   end
 
   tmr_reg #(.W($bits(pipe_t))) pipe_reg (
@@ -324,7 +328,10 @@ module deskew_reader
   assign status_4      = pipe.status[3];
   assign status_5      = pipe.status[4];
   assign idx_4         = pipe.idx[3];
-  assign tag_4         = pipe.tag[3];
+
+  // The status words of an event are checked four clocks after its last phase, when the
+  // tag has already moved on to the next event, so the check takes the one before it.
+  assign tag_4         = cur.expected - 4'd1;
 
   // The read data comes from each block's own output register, one clock after the
   // address, and passes one more register in the fabric before the check. The 32
