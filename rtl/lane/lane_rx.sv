@@ -47,14 +47,12 @@ module lane_rx
   localparam int ACTIVE_LIMIT = 8;
   localparam int INIT_CYCLES  = 4;
 
-  typedef enum logic [1:0] {INIT, SEARCH, LOCKING, LOCKED} mode_t;
-
+  // The mode is one-hot (INIT, SEARCH, LOCKING, LOCKED), so every decode reads one bit.
   typedef struct packed {
-    mode_t       mode;
-    logic        init;           // mode is INIT, each mode also kept as a bit for the decodes
-    logic        searching;      // mode is SEARCH
-    logic        locking;        // mode is LOCKING
-    logic        locked;         // mode is LOCKED
+    logic        init;
+    logic        searching;
+    logic        locking;
+    logic        locked;
     logic        loadn;          // DELAYF pins
     logic        move;
     logic [1:0]  phase;          // 3 at a pulse, then two idle cycles
@@ -76,7 +74,6 @@ module lane_rx
     logic        at_sync;        // wpos is 1, the last sync word
     logic        at_tag;         // wpos is 2
     logic        at_last;        // wpos is 149
-    logic        at_close;       // LOCKED word 1, where the previous frame closes
     logic [1:0]  map_age;        // frame wraps since the sync map was last idle
     logic        anchored;
     logic        hit;            // SEARCH: the anchored frame had a good CRC
@@ -108,7 +105,6 @@ module lane_rx
 
   function automatic state_t reset_state();
     state_t state = '0;
-    state.mode     = INIT;
     state.init     = 1'b1;
     state.loadn    = 1'b1;
     state.at_first = 1'b1;
@@ -191,7 +187,7 @@ module lane_rx
   // The EBRs lie in rows away from most of the receiver, so the long wire from the
   // block ends at that register. The check and the slip flags of that cycle are
   // combined a clock ahead.
-  assign hunting   = cur.eval || (cur.mode == LOCKING && cur.phase == 0);
+  assign hunting   = cur.eval || (cur.locking && cur.phase == 0);
   assign map_write = !cur.locked;
   assign map_check = hunting && cur.map_age == 2'd3;
 
@@ -401,12 +397,12 @@ module lane_rx
   assign lock_done    = cur.lock_armed && sync_pick;
   assign line_active  = cur.active || activity_3;
 
-  // Word 1 closes the previous frame (its CRC is now known) and opens this one. The
-  // close is flagged a clock ahead, at word 0. A LOCKED lane checks no map entry after
-  // its first three clocks, so no anchor can move the word position in between, and
-  // the loss rule, set only at that word 0, needs no position test either.
+  // Word 1 closes the previous frame (its CRC is now known) and opens this one. A LOCKED
+  // lane checks no map entry after its first three clocks, so no anchor can move the
+  // word position, and the loss rule, set a clock ahead at word 0, needs no position
+  // test. A lock completes at word 1 as well, but the lane is not yet LOCKED there.
   assign closing     = cur.at_first && is_locked && !cur.due;
-  assign frame_close = cur.at_close;
+  assign frame_close = cur.at_sync && is_locked;
   assign crc_fail    = cur.prev_write && !crc_ok;
   assign crc_pass    = cur.prev_write && crc_ok;
   assign tag_count   = cur.prev_write && tag_wrong;
@@ -499,7 +495,6 @@ module lane_rx
     end
 
     nxt.at_first = !anchor && cur.at_last;
-    nxt.at_close = closing;
 
     if (!map_write)                         nxt.map_age = '0;
     else if (cur.at_tag && cur.map_age != 2'd3) nxt.map_age = cur.map_age + 2'd1;
@@ -535,18 +530,13 @@ module lane_rx
       nxt.move      = 1'b0;
       nxt.phase     = 2'd3;
       nxt.position  = '0;
-      if (reload_search) nxt.mode = SEARCH;
-      else               nxt.mode = LOCKING;
       nxt.init      = 1'b0;
       nxt.searching = reload_search;
       nxt.locking   = !reload_search;
       events.search_start = reload_search;
       events.lock_loss    = is_locked;
     end
-    if (lock_done) begin
-      nxt.mode    = LOCKED;
-      nxt.locking = 1'b0;
-    end
+    if (lock_done) nxt.locking = 1'b0;
     nxt.locked = lock_done || (is_locked && !cur.due);
 
     // FRAME COUNT

@@ -5,7 +5,9 @@
 // A third top module of the tb_top build. It only prints.
 module lane_trace;
   localparam int N_LANES = 32;
+  localparam int INIT    = 0;
   localparam int SEARCH  = 1;
+  localparam int LOCKING = 2;
   localparam int LOCKED  = 3;
 
   bit [N_LANES-1:0] trace_mask = '0;
@@ -26,7 +28,9 @@ module lane_trace;
       automatic longint frame = tb_top.frame_now();
       automatic string  where = $sformatf("[%0t ps] lane %0d frame %0d event %0d wpos %0d", $time, l, frame,
                                           case_event(frame), tb_top.dut.core.lanes.g_lane[l].receiver.cur.wpos);
-      automatic int     mode  = int'(tb_top.dut.core.lanes.g_lane[l].receiver.cur.mode);
+      automatic int     mode  = tb_top.dut.core.lanes.g_lane[l].receiver.cur.locked    ? LOCKED :
+                                  tb_top.dut.core.lanes.g_lane[l].receiver.cur.locking   ? LOCKING :
+                                  tb_top.dut.core.lanes.g_lane[l].receiver.cur.searching ? SEARCH : INIT;
       automatic int     tap   = tb_top.dut.gen_rx[l].delay.tap;
       automatic string  note  = "";
 

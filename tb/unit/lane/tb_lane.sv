@@ -269,6 +269,11 @@ module tb_lane;
       if (trace_lane == l) trace_mask[l] = 1'b1;
     end
     logic was_due = 1'b0, was_busy = 1'b0;
+    logic [1:0] mode;               // 0 INIT, 1 SEARCH, 2 LOCKING, 3 LOCKED
+
+    assign mode = dut.g_lane[l].receiver.cur.locked    ? 2'd3 :
+                  dut.g_lane[l].receiver.cur.locking   ? 2'd2 :
+                  dut.g_lane[l].receiver.cur.searching ? 2'd1 : 2'd0;
     logic [1:0] last_age = '0;
     int reload_clocks = 0;
     string note;
@@ -281,19 +286,19 @@ module tb_lane;
       reload_clocks <= dut.g_lane[l].receiver.cur.due && !was_due ? 0 : reload_clocks + 1;
       if (dut.g_lane[l].receiver.cur.due && !was_due)
         $display("%0t ps: lane %0d reload from mode %0d at word %0d, voted tap %0d, DELAYF tap %0d", $time, l,
-                 dut.g_lane[l].receiver.cur.mode, dut.g_lane[l].receiver.cur.wpos, dut.g_lane[l].receiver.cur.tap, delay.tap);
-      if (was_busy && dut.g_lane[l].receiver.cur.phase == 0 && dut.g_lane[l].receiver.cur.mode != 2'd1)
+                 mode, dut.g_lane[l].receiver.cur.wpos, dut.g_lane[l].receiver.cur.tap, delay.tap);
+      if (was_busy && dut.g_lane[l].receiver.cur.phase == 0 && mode != 2'd1)
         $display("%0t ps: lane %0d DELAYF settled at tap %0d, %0d lane clocks after the reload, word %0d", $time, l,
                  delay.tap, reload_clocks, dut.g_lane[l].receiver.cur.wpos);
-      if (dut.g_lane[l].receiver.cur.mode == 2'd2 && dut.g_lane[l].receiver.cur.map_age != last_age)
+      if (mode == 2'd2 && dut.g_lane[l].receiver.cur.map_age != last_age)
         $display("%0t ps: lane %0d map age %0d", $time, l, dut.g_lane[l].receiver.cur.map_age);
-      if (dut.g_lane[l].receiver.anchor && dut.g_lane[l].receiver.cur.mode != 2'd1)
+      if (dut.g_lane[l].receiver.anchor && mode != 2'd1)
         $display("%0t ps: lane %0d anchor at slip %0d", $time, l, dut.g_lane[l].receiver.first_slip);
       note = dut.g_lane[l].receiver.lock_lost ? "lock lost" : dut.g_lane[l].receiver.lock_done ? "locked" : "-";
-      if (dut.g_lane[l].receiver.cur.at_sync && dut.g_lane[l].receiver.cur.mode != 2'd1 && (dut.g_lane[l].receiver.cur.mode != 2'd3 ||
+      if (dut.g_lane[l].receiver.cur.at_sync && mode != 2'd1 && (mode != 2'd3 ||
           dut.g_lane[l].receiver.cur.bad != 0 || !dut.g_lane[l].receiver.crc_ok || !dut.g_lane[l].receiver.sync_pick))
         $display("%0t ps: lane %0d word 1 mode %0d sync %0d previous CRC %0d bad %0d tag %0d %s", $time, l,
-                 dut.g_lane[l].receiver.cur.mode, dut.g_lane[l].receiver.sync_pick, dut.g_lane[l].receiver.crc_ok,
+                 mode, dut.g_lane[l].receiver.sync_pick, dut.g_lane[l].receiver.crc_ok,
                  dut.g_lane[l].receiver.cur.bad, dut.g_lane[l].receiver.tag, note);
 
       // EYE SEARCH
