@@ -213,7 +213,7 @@ Pileup estimate
 
 The pileup history outlives the event, so everything that feeds it is protected. The quiet sums are formed from the SECDED-corrected deskew words through a triplicated path, never from the decode outputs. The rule is that a single flip-flop upset anywhere between the deskew EBR and the history write is masked:
 
-- The deskew reader's port B address and strobe, its read pipeline (issue, index and status strobes and the aligned flag) and the lane-bad flags that decide a push are triplicated registers. The status check takes its tag from the reader's triplicated tag of the event being read, one behind it, because that tag has already advanced when the status words are checked.
+- The deskew reader's port B address and strobe, its read pipeline (issue, index and status strobes and the aligned flag) and the lane-bad flags that decide a push are triplicated registers. The status check takes its tag from a triplicated register of the reader's state that is loaded with the tag of the event being read at its last phase.
 - The corrected words go into three copies of a register, and the quiet widening works on the vote of the three. The widening output goes into three copies again, and each copy sums its own quiet cells.
 - Each copy keeps its band sums in a 16-word LUT RAM with one side for the event in flight and one for the last complete event. The three copies are voted at the push, so an upset in one copy spoils only that copy until its next event.
 - The reader's cell and status registers of the decode path are single and feed only the decode units and the formatter, because an upset there spoils only the event in flight.

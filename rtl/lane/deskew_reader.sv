@@ -82,6 +82,7 @@ module deskew_reader
     logic [1:0]            side_valid;
     logic [1:0][3:0]       side_lane;
     logic [3:0]            expected;        // tag of the event being read
+    logic [3:0]            checked;         // tag of the event whose status is checked
     logic [3:0]            sweep;
     logic [N_LANES-1:0]    arriving;        // frame starts inside the skew window
     logic [N_LANES-1:0]    arrived;         // the same, for the event being read
@@ -260,6 +261,7 @@ module deskew_reader
         if (cur.phase == 7'(PHASE_LAST)) begin
           nxt.next_cell     = '0;
           nxt.expected = cur.expected + 4'd1;
+          nxt.checked  = cur.expected;
         end
       end
     endcase
@@ -328,10 +330,7 @@ module deskew_reader
   assign status_4      = pipe.status[3];
   assign status_5      = pipe.status[4];
   assign idx_4         = pipe.idx[3];
-
-  // The status words of an event are checked four clocks after its last phase, when the
-  // tag has already moved on to the next event, so the check takes the one before it.
-  assign tag_4         = cur.expected - 4'd1;
+  assign tag_4         = cur.checked;
 
   // The read data comes from each block's own output register, one clock after the
   // address, and passes one more register in the fabric before the check. The 32

@@ -74,6 +74,7 @@ module lane_rx
     logic        at_sync;        // wpos is 1, the last sync word
     logic        at_tag;         // wpos is 2
     logic        at_last;        // wpos is 149
+    logic        at_close;       // LOCKED word 1, where the previous frame closes
     logic [1:0]  map_age;        // frame wraps since the sync map was last idle
     logic        anchored;
     logic        hit;            // SEARCH: the anchored frame had a good CRC
@@ -397,12 +398,12 @@ module lane_rx
   assign lock_done    = cur.lock_armed && sync_pick;
   assign line_active  = cur.active || activity_3;
 
-  // Word 1 closes the previous frame (its CRC is now known) and opens this one. A LOCKED
-  // lane checks no map entry after its first three clocks, so no anchor can move the
-  // word position, and the loss rule, set a clock ahead at word 0, needs no position
-  // test. A lock completes at word 1 as well, but the lane is not yet LOCKED there.
+  // Word 1 closes the previous frame (its CRC is now known) and opens this one. The
+  // close is flagged a clock ahead, at word 0. A LOCKED lane checks no map entry after
+  // its first three clocks, so no anchor can move the word position in between, and
+  // the loss rule, set only at that word 0, needs no position test either.
   assign closing     = cur.at_first && is_locked && !cur.due;
-  assign frame_close = cur.at_sync && is_locked;
+  assign frame_close = cur.at_close;
   assign crc_fail    = cur.prev_write && !crc_ok;
   assign crc_pass    = cur.prev_write && crc_ok;
   assign tag_count   = cur.prev_write && tag_wrong;
@@ -495,6 +496,7 @@ module lane_rx
     end
 
     nxt.at_first = !anchor && cur.at_last;
+    nxt.at_close = closing;
 
     if (!map_write)                         nxt.map_age = '0;
     else if (cur.at_tag && cur.map_age != 2'd3) nxt.map_age = cur.map_age + 2'd1;
