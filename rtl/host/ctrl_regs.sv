@@ -182,12 +182,12 @@ module ctrl_regs
 
   // LANE STATUS AND STORED TAPS
   // Stored taps have no reset, so a ctrl reset leaves the lanes their last good taps.
-  logic [N_LANES-1:0] locked, locked_before, tap_mismatch;
+  logic [N_LANES-1:0] locked, locked_before;
   logic [N_LANES-1:0][TAP_W-1:0] tap_seen;
+  logic [N_LANES-1:0][TAP_W:0] stored, stored_next;
+  logic tap_mismatch;
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_lane
-    logic [TAP_W:0] stored;
-
     // locked_before keeps its reset, so no tap is stored while clk_ctrl is in reset.
     sync_bit locked_sync (.clk, .rst(1'b0), .d(lane_locked[lane]), .q(locked[lane]));
     for (genvar b = 0; b < TAP_W; b++) begin : gen_tap_sync
@@ -198,14 +198,15 @@ module ctrl_regs
       if (rst) locked_before[lane] <= 1'b0;
       else     locked_before[lane] <= locked[lane];
 
-    tmr_reg_nr #(.W(TAP_W + 1)) stored_tap (
-      .clk, .en(locked[lane] && locked_before[lane]), .d({1'b1, tap_seen[lane]}),
-      .q(stored), .mismatch(tap_mismatch[lane])
-    );
-
-    assign tap_stored[lane]       = stored[TAP_W-1:0];
-    assign tap_stored_valid[lane] = stored[TAP_W];
+    assign stored_next[lane]      = locked[lane] && locked_before[lane] ? {1'b1, tap_seen[lane]} : stored[lane];
+    assign tap_stored[lane]       = stored[lane][TAP_W-1:0];
+    assign tap_stored_valid[lane] = stored[lane][TAP_W];
   end
+
+  // All lanes share one register, so one set of parity trees covers every stored tap
+  tmr_reg_nr #(.W(N_LANES * (TAP_W + 1))) stored_taps (
+    .clk, .en(1'b1), .d(stored_next), .q(stored), .mismatch(tap_mismatch)
+  );
 
   // LOCAL COUNTERS
   // Host table reads corrected, and masked upsets in clk_ctrl, both counted in clk_ctrl itself
@@ -326,34 +327,38 @@ module ctrl_regs
       default: global_now = {1'b0, global_seen[7:6]};
     endcase
 
-  function automatic logic [15:0] bump16(input logic [15:0] value, input logic step);
-    return step && !(&value) ? value + 16'd1 : value;
-  endfunction
-
-  function automatic logic [7:0] bump8(input logic [7:0] value, input logic step);
-    return step && !(&value) ? value + 8'd1 : value;
-  endfunction
-
   // Counter words: lane {toggles[52:48], search, tag reload, reload, lock loss, crc[15:0]},
   // global {toggles[50:48], count 3g+2, count 3g+1, count 3g}
+  // Both layouts share one set of byte incrementers. A global count spans two bytes, so its
+  // upper byte steps on the carry of the lower one and both stop at the 16-bit maximum.
   always_comb begin
-    logic [4:0] step;
-    counted = '0;
+    logic [4:0]      toggles, step;
+    logic [5:0][7:0] count_byte;
+    logic [5:0]      full, bump;
+
+    toggles    = read_is_lane ? lane_now : {2'b00, global_now};
+    step       = slot_read.clear ? 5'd0 : toggles ^ (read_is_lane ? voted[52:48] : {2'b00, voted[50:48]});
+    count_byte = voted[47:0];
+    for (int b = 0; b < 6; b++) full[b] = &count_byte[b];
+
+    bump[0] = step[0] && !(full[0] && full[1]);
+    bump[1] = step[0] && full[0] && !full[1];
     if (read_is_lane) begin
-      step = slot_read.clear ? 5'd0 : voted[52:48] ^ lane_now;
-      counted[15:0]  = slot_read.clear ? '0 : bump16(voted[15:0], step[0]);
-      counted[23:16] = slot_read.clear ? '0 : bump8(voted[23:16], step[1]);
-      counted[31:24] = slot_read.clear ? '0 : bump8(voted[31:24], step[2]);
-      counted[39:32] = slot_read.clear ? '0 : bump8(voted[39:32], step[3]);
-      counted[47:40] = slot_read.clear ? '0 : bump8(voted[47:40], step[4]);
-      counted[52:48] = lane_now;
+      bump[2] = step[1] && !full[2];
+      bump[3] = step[2] && !full[3];
+      bump[4] = step[3] && !full[4];
+      bump[5] = step[4] && !full[5];
     end else begin
-      step = slot_read.clear ? 5'd0 : {2'b00, voted[50:48] ^ global_now};
-      counted[15:0]  = slot_read.clear ? '0 : bump16(voted[15:0], step[0]);
-      counted[31:16] = slot_read.clear ? '0 : bump16(voted[31:16], step[1]);
-      counted[47:32] = slot_read.clear ? '0 : bump16(voted[47:32], step[2]);
-      counted[50:48] = global_now;
+      bump[2] = step[1] && !(full[2] && full[3]);
+      bump[3] = step[1] && full[2] && !full[3];
+      bump[4] = step[2] && !(full[4] && full[5]);
+      bump[5] = step[2] && full[4] && !full[5];
     end
+
+    counted = '0;
+    for (int b = 0; b < 6; b++)
+      counted[8*b +: 8] = slot_read.clear ? 8'd0 : count_byte[b] + 8'(bump[b]);
+    counted[52:48] = toggles;
   end
 
   logic host_write_slot;
@@ -645,7 +650,7 @@ module ctrl_regs
   assign reset_request = state.reset_request;
 
   // UPSETS
-  assign mismatch    = state_mismatch || slot_mismatch || copies_differ || |tap_mismatch
+  assign mismatch    = state_mismatch || slot_mismatch || copies_differ || tap_mismatch
                     || local_count_mismatch || upset_count_mismatch;
   assign count_upset = mismatch || upset_seen;
 endmodule
