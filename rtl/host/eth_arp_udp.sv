@@ -468,14 +468,27 @@ module eth_arp_udp
     .clk, .rst, .en(1'b1), .d(tx_next), .q(tx), .mismatch(tx_mismatch)
   );
 
-  // The header leaves from a shift register, loaded once the checksum is known
-  logic [41:0][7:0] header_shift;
+  // HEADER BYTE
+  // The header leaves from a byte register. A one-hot position picks the next byte out of the
+  // header fields, which hold from TX_LENGTH until the reply is sent, because the receive side
+  // takes no new header before the transmitter is idle again.
+  logic [41:0] header_next;                // one-hot, byte after the one being sent
+  logic [7:0]  header_byte, header_pick;
+
+  always_comb begin
+    header_pick = '0;
+    for (int i = 1; i < 42; i++)
+      if (header_next[i]) header_pick = header_pick | header[i];
+  end
 
   always_ff @(posedge clk) begin
-    if (tx.mode == TX_LOAD)
-      for (int i = 0; i < 42; i++) header_shift[41 - i] <= header[i];
-    else if (tx.mode == TX_SEND && tx_ready)
-      header_shift <= {header_shift[40:0], 8'h00};
+    if (tx.mode == TX_LOAD) begin
+      header_next <= 42'd2;
+      header_byte <= header[0];
+    end else if (tx.mode == TX_SEND && tx_ready) begin
+      header_next <= header_next << 1;
+      header_byte <= header_pick;
+    end
     if (word_load) word <= reply_data;
   end
 
@@ -483,7 +496,7 @@ module eth_arp_udp
   assign reply_address = tx.fetch;
   assign tx_valid      = tx.mode == TX_SEND;
   assign tx_last       = tx.last;
-  assign tx_data       = tx.in_header ? header_shift[41] : word[8*(3 - int'(tx.lane)) +: 8];
+  assign tx_data       = tx.in_header ? header_byte : word[8*(3 - int'(tx.lane)) +: 8];
 
   assign mismatch = rx_mismatch || tx_mismatch || start_mismatch || slice_mismatch;
 
