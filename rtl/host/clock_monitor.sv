@@ -15,13 +15,16 @@ module clock_monitor #(
   output logic [15:0] losses,
   output logic        mismatch
 );
+  localparam int SETTLE_W = $clog2(SETTLE + 1);
+  localparam int IDLE_W   = $clog2(ACTIVITY + 1);
+
   typedef struct packed {
-    logic        run;
-    logic [13:0] settle;
-    logic        eth_run;
-    logic [13:0] eth_settle;
-    logic [6:0]  idle;                     // clk_mon cycles since the last heartbeat edge
-    logic [15:0] losses;
+    logic                run;
+    logic [SETTLE_W-1:0] settle;
+    logic                eth_run;
+    logic [SETTLE_W-1:0] eth_settle;
+    logic [IDLE_W-1:0]   idle;             // clk_mon cycles since the last heartbeat edge
+    logic [15:0]         losses;
   } state_t;
 
   state_t state, next;
@@ -41,14 +44,14 @@ module clock_monitor #(
   // DECISION
   logic active, good;
 
-  assign active = state.idle < 7'(ACTIVITY);
+  assign active = state.idle < IDLE_W'(ACTIVITY);
   assign good   = synced[4] && synced[3] && synced[2] && active;
 
   always_comb begin
     next = state;
 
     if (synced[1] != beat_last) next.idle = '0;
-    else if (active)            next.idle = state.idle + 7'd1;
+    else if (active)            next.idle = state.idle + IDLE_W'(1);
 
     if (state.run) begin
       if (!good) begin
@@ -58,10 +61,10 @@ module clock_monitor #(
       end
     end else if (!good)
       next.settle = '0;
-    else if (state.settle == 14'(SETTLE))
+    else if (state.settle == SETTLE_W'(SETTLE))
       next.run = 1'b1;
     else
-      next.settle = state.settle + 14'd1;
+      next.settle = state.settle + SETTLE_W'(1);
 
     if (state.eth_run) begin
       if (!synced[0]) begin
@@ -70,10 +73,10 @@ module clock_monitor #(
       end
     end else if (!synced[0])
       next.eth_settle = '0;
-    else if (state.eth_settle == 14'(SETTLE))
+    else if (state.eth_settle == SETTLE_W'(SETTLE))
       next.eth_run = 1'b1;
     else
-      next.eth_settle = state.eth_settle + 14'd1;
+      next.eth_settle = state.eth_settle + SETTLE_W'(1);
   end
 
   // Power-up starts from the initial values, with every clock counted as not yet settled

@@ -18,13 +18,15 @@ module scrub_pacer
 );
   import tau_pkg::*;
 
+  localparam int TIMER_W = INTERVAL > 1 ? $clog2(INTERVAL) : 1;
+
   typedef struct packed {
-    logic        waiting;
-    logic [15:0] timer;
-    logic [10:0] index;
-    logic [15:0] corrected;
-    logic [15:0] uncorrectable;
-    logic [15:0] passes;
+    logic               waiting;
+    logic [TIMER_W-1:0] timer;
+    logic [10:0]        index;
+    logic [15:0]        corrected;
+    logic [15:0]        uncorrectable;
+    logic [15:0]        passes;
   } state_t;
 
   state_t state, next;
@@ -37,8 +39,8 @@ module scrub_pacer
     next = state;
 
     if (!state.waiting) begin
-      next.timer = state.timer + 16'd1;
-      if (state.timer >= 16'(INTERVAL - 1)) begin
+      next.timer = state.timer + TIMER_W'(1);
+      if (state.timer >= TIMER_W'(INTERVAL - 1)) begin
         next.timer = '0;
         next.waiting = enable;
       end
