@@ -36,8 +36,9 @@ module mdio_master #(
   localparam logic [1:0] REG_PHY     = 2'd3;
 
   // CONTROL STATE
-  // Bits 0 to 31 of a frame are the preamble. The other 32 leave from the top of frame, and
-  // sampled bits enter at its bottom, so frame[15:0] holds the read data after the last bit.
+  // Bits 0 to 31 of a frame are the preamble and bits 32 to 47 are formed from the command.
+  // The last 16 leave from the top of shift, and sampled bits enter at its bottom, so
+  // shift[15:0] holds the read data after the last bit.
   typedef struct packed {
     logic               busy;
     logic               flush;             // clocks only, with the line released
@@ -47,7 +48,7 @@ module mdio_master #(
     logic [4:0]         phy;
     logic [5:0]         bit_index;
     logic [COUNT_W-1:0] count;
-    logic [31:0]        frame;
+    logic [15:0]        shift;
     logic               sampled;
     logic [15:0]        read_data;
     logic               turnaround_error;
@@ -102,8 +103,7 @@ module mdio_master #(
             next.count = '0;
             next.oe = 1'b1;
             next.turnaround_error = 1'b0;
-            next.frame = {2'b01, wdata[24] ? 2'b01 : 2'b10, state.phy, wdata[20:16],
-                          wdata[24] ? 2'b10 : 2'b11, wdata[24] ? wdata[15:0] : 16'hFFFF};
+            next.shift = wdata[24] ? wdata[15:0] : 16'hFFFF;
           end
         REG_DATA:
           if (write) reply_status = BUS_BAD_ADDR;
@@ -133,7 +133,7 @@ module mdio_master #(
       // A read frame leaves the line to the PHY from the first turnaround bit on
       if (last_count) begin
         next.bit_index = state.bit_index + 6'd1;
-        if (state.bit_index >= 6'd32) next.frame = {state.frame[30:0], state.sampled};
+        if (state.bit_index >= 6'd48) next.shift = {state.shift[14:0], state.sampled};
         if (!state.write && state.bit_index == 6'd45) next.oe = 1'b0;
       end
 
@@ -141,7 +141,7 @@ module mdio_master #(
         next.busy = 1'b0;
         next.flush = 1'b0;
         next.oe = 1'b0;
-        if (!state.write && !state.flush) next.read_data = {state.frame[14:0], state.sampled};
+        if (!state.write && !state.flush) next.read_data = {state.shift[14:0], state.sampled};
       end
     end
   end
@@ -163,7 +163,13 @@ module mdio_master #(
     end
 
   // PINS
+  logic [15:0] command;                    // start, op, PHY, register and turnaround
+
+  assign command = {2'b01, state.write ? 2'b01 : 2'b10, state.phy, state.register_address,
+                    state.write ? 2'b10 : 2'b11};
+
   assign mdc     = state.mdc;
-  assign mdio_o  = state.bit_index < 6'd32 || state.frame[31];
+  assign mdio_o  = state.bit_index < 6'd32 || (state.bit_index < 6'd48 ? command[4'd15 - state.bit_index[3:0]]
+                                                                       : state.shift[15]);
   assign mdio_oe = state.oe;
 endmodule

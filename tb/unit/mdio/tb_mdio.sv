@@ -230,8 +230,8 @@ module tb_mdio;
       repeat (397) @(negedge clk);
       case (c)
         0: dut.state_reg.flop0.q[3] = ~dut.state_reg.flop0.q[3];
-        1: dut.state_reg.flop1.q[40] = ~dut.state_reg.flop1.q[40];
-        default: dut.state_reg.flop2.q[77] = ~dut.state_reg.flop2.q[77];
+        1: dut.state_reg.flop1.q[28] = ~dut.state_reg.flop1.q[28];
+        default: dut.state_reg.flop2.q[61] = ~dut.state_reg.flop2.q[61];
       endcase
     end
     wait (!dut.state.busy);
