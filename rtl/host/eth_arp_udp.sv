@@ -59,9 +59,8 @@ module eth_arp_udp
     tx_mode_t   mode;
     logic       arp;
     logic [8:0] index;
-    logic [8:0] last_index;
-    logic [8:0] before_last;               // last_index - 1, for the compare that sets last
-    logic       last;                      // index is last_index
+    logic [8:0] last_index;                // last byte, held less one from TX_SUM on for the compare that sets last
+    logic       last;                      // index is the last byte
     logic       in_header;
     logic [1:0] lane;                      // payload byte within its word
     logic       word_due;                  // this byte is header byte 41 or a word's last
@@ -424,7 +423,7 @@ module eth_arp_udp
 
       TX_LENGTH: begin
         tx_next.mode = TX_SUM;
-        tx_next.before_last = tx.last_index - 9'd1;
+        tx_next.last_index = tx.last_index - 9'd1;
       end
 
       TX_SUM:
@@ -446,7 +445,7 @@ module eth_arp_udp
       default:
         if (tx_ready) begin
           tx_next.index = tx.index + 9'd1;
-          tx_next.last = tx.index == tx.before_last;
+          tx_next.last = tx.index == tx.last_index;
           tx_next.word_due = tx.index == 9'd40 || (!tx.in_header && tx.lane == 2'd2);
           if (tx.word_due) begin
             word_load = 1'b1;
