@@ -340,7 +340,6 @@ module eth_arp_udp
   logic [17:0] peer_sum;
   logic [19:0] header_sum;
   logic [16:0] header_fold;
-  logic [7:0]  header [0:41];
 
   always_ff @(posedge clk) begin
     peer_sum <= {2'd0, peer_ip[31:16]} + {2'd0, peer_ip[15:0]};
@@ -354,43 +353,49 @@ module eth_arp_udp
     if (tx.mode == TX_FOLD) header_fold <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
   end
 
-  assign reply_checksum = ~(header_fold[15:0] + {15'd0, header_fold[16]});
+  // The checksum is held from TX_LOAD, so its adder stays off the header byte pick
+  always_ff @(posedge clk)
+    if (tx.mode == TX_LOAD) reply_checksum <= ~(header_fold[15:0] + {15'd0, header_fold[16]});
+
+  logic [7:0] header_arp [0:41];
+  logic [7:0] header_ip  [0:41];
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      header[i]     = peer_mac[8*(5-i) +: 8];
-      header[6 + i] = MAC[8*(5-i) +: 8];
+      header_arp[i]     = peer_mac[8*(5-i) +: 8];
+      header_arp[6 + i] = MAC[8*(5-i) +: 8];
     end
-    header[12] = 8'h08;
-    header[13] = tx.arp ? 8'h06 : 8'h00;
-    if (tx.arp) begin
-      header[14] = 8'h00; header[15] = 8'h01; header[16] = 8'h08; header[17] = 8'h00;
-      header[18] = 8'h06; header[19] = 8'h04; header[20] = 8'h00; header[21] = 8'h02;
-      for (int i = 0; i < 6; i++) begin
-        header[22 + i] = MAC[8*(5-i) +: 8];
-        header[32 + i] = peer_mac[8*(5-i) +: 8];
-      end
-      for (int i = 0; i < 4; i++) begin
-        header[28 + i] = IP[8*(3-i) +: 8];
-        header[38 + i] = peer_ip[8*(3-i) +: 8];
-      end
-    end else begin
-      header[14] = 8'h45; header[15] = 8'h00;
-      header[16] = ip_total[15:8]; header[17] = ip_total[7:0];
-      header[18] = 8'h00; header[19] = 8'h00;
-      header[20] = 8'h40; header[21] = 8'h00;   // DF, identification 0
-      header[22] = 8'h40; header[23] = 8'h11;
-      header[24] = reply_checksum[15:8]; header[25] = reply_checksum[7:0];
-      for (int i = 0; i < 4; i++) begin
-        header[26 + i] = IP[8*(3-i) +: 8];
-        header[30 + i] = peer_ip[8*(3-i) +: 8];
-      end
-      header[34] = PORT[15:8]; header[35] = PORT[7:0];
-      header[36] = peer_port[15:8]; header[37] = peer_port[7:0];
-      header[38] = udp_total[15:8];
-      header[39] = udp_total[7:0];
-      header[40] = 8'h00; header[41] = 8'h00;   // no UDP checksum
+    for (int i = 0; i < 12; i++) header_ip[i] = header_arp[i];
+    header_arp[12] = 8'h08;
+    header_arp[13] = 8'h06;
+    header_arp[14] = 8'h00; header_arp[15] = 8'h01; header_arp[16] = 8'h08; header_arp[17] = 8'h00;
+    header_arp[18] = 8'h06; header_arp[19] = 8'h04; header_arp[20] = 8'h00; header_arp[21] = 8'h02;
+    for (int i = 0; i < 6; i++) begin
+      header_arp[22 + i] = MAC[8*(5-i) +: 8];
+      header_arp[32 + i] = peer_mac[8*(5-i) +: 8];
     end
+    for (int i = 0; i < 4; i++) begin
+      header_arp[28 + i] = IP[8*(3-i) +: 8];
+      header_arp[38 + i] = peer_ip[8*(3-i) +: 8];
+    end
+
+    header_ip[12] = 8'h08;
+    header_ip[13] = 8'h00;
+    header_ip[14] = 8'h45; header_ip[15] = 8'h00;
+    header_ip[16] = ip_total[15:8]; header_ip[17] = ip_total[7:0];
+    header_ip[18] = 8'h00; header_ip[19] = 8'h00;
+    header_ip[20] = 8'h40; header_ip[21] = 8'h00;   // DF, identification 0
+    header_ip[22] = 8'h40; header_ip[23] = 8'h11;
+    header_ip[24] = reply_checksum[15:8]; header_ip[25] = reply_checksum[7:0];
+    for (int i = 0; i < 4; i++) begin
+      header_ip[26 + i] = IP[8*(3-i) +: 8];
+      header_ip[30 + i] = peer_ip[8*(3-i) +: 8];
+    end
+    header_ip[34] = PORT[15:8]; header_ip[35] = PORT[7:0];
+    header_ip[36] = peer_port[15:8]; header_ip[37] = peer_port[7:0];
+    header_ip[38] = udp_total[15:8];
+    header_ip[39] = udp_total[7:0];
+    header_ip[40] = 8'h00; header_ip[41] = 8'h00;   // no UDP checksum
   end
 
   // TRANSMIT CONTROL
@@ -468,24 +473,29 @@ module eth_arp_udp
   );
 
   // HEADER BYTE
-  // The header leaves from a byte register. A one-hot position picks the next byte out of the
-  // header fields, which hold from TX_LENGTH until the reply is sent, because the receive side
-  // takes no new header before the transmitter is idle again.
-  logic [41:0] header_next;                // one-hot, byte after the one being sent
+  // The header leaves from a byte register. A one-hot position, one chain for ARP and one for
+  // IPv4 frames, picks the next byte out of the header fields, which hold from TX_LENGTH until
+  // the reply is sent, because the receive side takes no new header before the transmitter is
+  // idle again.
+  logic [41:0] next_arp, next_ip;          // one-hot, byte after the one being sent
   logic [7:0]  header_byte, header_pick;
 
   always_comb begin
     header_pick = '0;
-    for (int i = 1; i < 42; i++)
-      if (header_next[i]) header_pick = header_pick | header[i];
+    for (int i = 1; i < 42; i++) begin
+      if (next_arp[i]) header_pick = header_pick | header_arp[i];
+      if (next_ip[i])  header_pick = header_pick | header_ip[i];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (tx.mode == TX_LOAD) begin
-      header_next <= 42'd2;
-      header_byte <= header[0];
+      next_arp    <= tx.arp ? 42'd2 : 42'd0;
+      next_ip     <= tx.arp ? 42'd0 : 42'd2;
+      header_byte <= header_arp[0];
     end else if (tx.mode == TX_SEND && tx_ready) begin
-      header_next <= header_next << 1;
+      next_arp    <= next_arp << 1;
+      next_ip     <= next_ip << 1;
       header_byte <= header_pick;
     end
     if (word_load) word <= reply_data;
