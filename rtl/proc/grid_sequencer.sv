@@ -159,25 +159,31 @@ module grid_sequencer
   // WINDOW POSITIONS
   // Position p = 5i + j holds window row i and column j, and EM3 sits 16 positions after PS.
   // A position outside the grid or the window points its bank at the filler word {1, 1111}.
+  // The row address goes through the rotation unmasked, so the five positions of a window
+  // row carry one value and the first steps fold. The outside bit then forces the filler at
+  // the bank register, where it maps to the synchronous set of the flip-flops.
   localparam logic [4:0] FILLER = 5'b11111;
 
-  logic [31:0][4:0] position_a, position_b;
+  logic [31:0][4:0] position_a, position_b, rotated_a, rotated_b;
 
   always_comb
     for (int p = 0; p < 32; p++) begin
-      position_a[p] = FILLER;
-      position_b[p] = FILLER;
-      if (p < 25) begin
-        if (row_ok_a[p/5] && column_ok[p%5]) position_a[p] = {1'b0, low_a[p/5]};
-        if ((!geo_part || p < 10) && row_ok_b[p/5] && column_ok[p%5]) position_b[p] = {1'b0, low_b[p/5]};
-      end
-      if (geo_part && p >= 16 && p < 26 && row_ok_b[(p-16)/5] && column_ok[(p-16)%5])
-        position_b[p] = {1'b0, low_em3[(p-16)/5]};
+      position_a[p] = {!(p < 25 && row_ok_a[p/5] && column_ok[p%5]), low_a[p < 25 ? p/5 : 4]};
+      position_b[p] = {!(p < 25 && (!geo_part || p < 10) && row_ok_b[p/5] && column_ok[p%5]),
+                       low_b[p < 25 ? p/5 : 4]};
+      if (geo_part && p >= 16 && p < 26)
+        position_b[p] = {!(row_ok_b[(p-16)/5] && column_ok[(p-16)%5]), low_em3[(p-16)/5]};
     end
 
   // BANK ORDER
-  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b10100)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(bank_a));
-  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b10100)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(bank_b));
+  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(rotated_a));
+  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(rotated_b));
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < N_BANKS; b++) begin
+      bank_a[b] <= rotated_a[b][4] ? FILLER : rotated_a[b];
+      bank_b[b] <= rotated_b[b][4] ? FILLER : rotated_b[b];
+    end
 
   logic [1:0] delay_valid;
   logic [1:0] delay_start, delay_part, delay_buffer;
