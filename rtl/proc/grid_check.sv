@@ -1,4 +1,4 @@
-// SECDED check of one grid word, read as zero when uncorrectable.
+// SECDED check and correction of one grid word.
 module grid_check
   import secded_pkg::*;
 (
@@ -40,16 +40,14 @@ module grid_check
   assign uncorrectable = odd ? !LEGAL[syndrome] : syndrome != 5'd0;
 
   // CORRECT
-  // The syndrome is decoded in two halves and the zeroing is applied to the
-  // raw bit only, because a flip is never decoded for an uncorrectable word.
-  // This form maps to about 47 LUT4 against 59 for secded_dec and a mask.
-  logic [3:0] high;
-  logic [7:0] low;
+  // Bit j flips on a shared decode of odd and syndrome bits 4 to 2 and on syndrome bits
+  // 1 and 0 in its own LUT. An uncorrectable word is not zeroed here. The register that
+  // takes the data zeroes it as a synchronous reset, which frees that LUT input.
+  logic [7:0] high;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) high[k] = odd && syndrome[4:3] == 2'(k);
-    for (int m = 0; m < 8; m++) low[m] = syndrome[2:0] == 3'(m);
+    for (int k = 0; k < 8; k++) high[k] = odd && syndrome[4:2] == 3'(k);
     for (int j = 0; j < 12; j++)
-      data[j] = (raw[j] && !uncorrectable) ^ (high[data_pos(j) >> 3] && low[data_pos(j) & 7]);
+      data[j] = raw[j] ^ (high[data_pos(j) >> 2] && syndrome[1:0] == 2'(data_pos(j) & 3));
   end
 endmodule

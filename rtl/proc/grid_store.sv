@@ -190,8 +190,9 @@ module grid_store
   assign raw = ram_out;
 
   // CHECK AND CORRECT
-  // An uncorrectable word reads as zero. Filler words are zero, so banks outside
-  // the window need no mask and count nothing unless their filler is upset.
+  // An uncorrectable word reads as zero, which clean takes as a synchronous reset.
+  // Filler words are zero, so banks outside the window need no mask and count
+  // nothing unless their filler is upset.
   logic [1:0][N_BANKS-1:0][11:0] fixed, clean;
   logic [1:0][N_BANKS-1:0]       corrected, bad, count_corrected, count_bad;
 
@@ -204,7 +205,9 @@ module grid_store
   end
 
   always_ff @(posedge clk) begin
-    clean           <= fixed;
+    for (int x = 0; x < 2; x++)
+      for (int b = 0; b < N_BANKS; b++)
+        clean[x][b] <= bad[x][b] ? 12'd0 : fixed[x][b];
     count_corrected <= corrected;
     count_bad       <= bad;
   end

@@ -26,8 +26,8 @@ plant rounding  decode.sv      "+ 17'd1) >> 1" "+ 17'd0) >> 1" decode
 plant weight    decode.sv      "LAYER_HAD: weight = cfg.weight[LAYER_HAD]" "LAYER_HAD: weight = cfg.weight[LAYER_EM2]" trace
 plant threshold seed_finder.sv "pair_x.energy > cfg.seed_threshold" "pair_x.energy >= cfg.seed_threshold" seed_finder
 plant tie       seed_finder.sv "pair_y.energy > pair_x.energy" "pair_y.energy >= pair_x.energy" seed_finder
-plant zeroing   grid_check.sv  "(raw[j] && !uncorrectable)" "raw[j]" grid_store
-plant syndrome  grid_check.sv  "low[data_pos(j) & 7]" "low[data_pos(j) & 3]" code
+plant zeroing   grid_store.sv  "bad[x][b] ? 12'd0 : fixed[x][b]" "fixed[x][b]" grid_store
+plant syndrome  grid_check.sv  "syndrome[1:0] == 2'(data_pos(j) & 3)" "syndrome[1:0] == 2'(data_pos(j) & 1)" code
 plant em3       grid_sequencer.sv "4'd12 + 4'(top_b)" "4'd8 + 4'(top_b)" grid_store
 plant filler    grid_store.sv  "dv_valid ? dv_energy : '0" "dv_energy" grid_store
 plant group     grid_sequencer.sv "{delay_part[1], ~delay_part[1]}" "{delay_part[1], 1'b0}" grid_store

@@ -25,7 +25,7 @@ module tb_code;
     for (int c = 0; c < (1 << 18); c++) begin
       code = 18'(c);
       #1;
-      if (data !== (reference_bad ? 12'd0 : reference_data) || corrected !== reference_corrected
+      if ((!reference_bad && data !== reference_data) || corrected !== reference_corrected
           || bad !== reference_bad)
         fail($sformatf("code %05h: got %03h %0d %0d, shared decoder %03h %0d %0d", code, data, corrected, bad,
                        reference_data, reference_corrected, reference_bad));
@@ -55,7 +55,7 @@ module tb_code;
           code = encoded ^ (18'd3 << k);
           #1;
           doubles++;
-          if (data !== 12'd0 || corrected || !bad) fail($sformatf("double flip %0d of %05h not zeroed", k, encoded));
+          if (corrected || !bad) fail($sformatf("double flip %0d of %05h not flagged", k, encoded));
         end
       end
     end
