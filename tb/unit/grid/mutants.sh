@@ -14,7 +14,7 @@ plant() {
   done
   grep -qF "$from" $name/$file || { echo "$name: line not found, counted as missed"; missed=$((missed+1)); return; }
   FROM="$from" TO="$to" perl -pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' $name/$file
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Mdir $name/obj --top-module tb_$test $common \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --timescale 1ns/1ps -Mdir $name/obj --top-module tb_$test $common \
     $name/decode.sv $name/decode_array.sv $name/seed_finder.sv $name/grid_check.sv $name/grid_rotate.sv $name/grid_sequencer.sv \
     $name/grid_store.sv $bench/tb_$test.sv -o tb > $name/build.log 2>&1
   timeout 600 $name/obj/tb +case=$case_dir > $name/run.log 2>&1
@@ -34,7 +34,7 @@ plant group     grid_sequencer.sv "{delay_part[1], ~delay_part[1]}" "{delay_part
 
 # a missing case directory must fail the trace bench
 mkdir -p missing
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Mdir missing/obj --top-module tb_trace $common \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --timescale 1ns/1ps -Mdir missing/obj --top-module tb_trace $common \
   $rtl/proc/decode.sv $rtl/proc/decode_array.sv $rtl/proc/seed_finder.sv $rtl/proc/grid_check.sv $rtl/proc/grid_rotate.sv \
   $rtl/proc/grid_sequencer.sv $rtl/proc/grid_store.sv $bench/tb_trace.sv -o tb > missing/build.log 2>&1
 timeout 600 missing/obj/tb +case=/nonexistent > missing/run.log 2>&1
