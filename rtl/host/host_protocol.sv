@@ -54,16 +54,17 @@ module host_protocol #(
     logic [3:0]  step;                     // header byte, data byte or reply word
     logic        step_end;                 // step is the last of HEADER (11), DATA (3) or REPLY_HEADER (2)
     logic        issued;
+    logic [15:0] sequence_number;
     logic [7:0]  op;
     logic        write;                    // op is OP_WRITE
     logic [6:0]  count;                    // words requested, less one
     logic [6:0]  done;
     logic        last_word;                // done equalled count a clock ago
-    logic [2:0]  status;                   // bus status or STATUS_MALFORMED
+    logic [7:0]  status;
     logic [31:0] address;                  // word of the next access, start address plus done
     logic        reply_valid;
-    logic [15:0] last_sequence;            // of the last request with a good magic word
-    logic [6:0]  last_length;              // reply length in words
+    logic [15:0] last_sequence;
+    logic [8:0]  last_length;
   } state_t;
 
   function automatic state_t state_reset();
@@ -204,7 +205,7 @@ module host_protocol #(
       if (bus_done) begin
         next.issued = 1'b0;
         if (bus_status != 2'd0)
-          next.status = {1'b0, bus_status};
+          next.status = {6'd0, bus_status};
         else begin
           store_write = !state.write;
           next.done = state.done + 7'd1;
@@ -217,31 +218,32 @@ module host_protocol #(
       store_write = 1'b1;
       store_address = {3'd0, state.step};
       case (state.step)
-        4'd0:    store_data = {MAGIC, state.last_sequence};
-        4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, 8'(state.status), 8'h00};
+        4'd0:    store_data = {MAGIC, state.sequence_number};
+        4'd1:    store_data = {state.op | 8'h80, {1'b0, state.done}, state.status, 8'h00};
         default: store_data = start_address;
       endcase
       if (state.step_end) begin
         next.reply_valid = 1'b1;
-        next.last_length = state.op == OP_READ ? 7'd3 + state.done : 7'd3;
+        next.last_sequence = state.sequence_number;
+        next.last_length = state.op == OP_READ ? 9'd12 + {state.done, 2'b00} : 9'd12;
       end
     end
 
     // DECISION
     if (state.decide) begin
+      next.sequence_number = header_sequence;
       next.op = header_op;
       next.write = write_held;
       next.count = header_count[6:0] - 7'd1;
       next.address = header[31:0];
       next.done = '0;
       next.issued = 1'b0;
-      next.status = 3'(STATUS_OK);
-      if (magic_held) next.last_sequence = header_sequence;
+      next.status = STATUS_OK;
       if (magic_held && repeated_held)
         next.after_resend = 1'b1;
       else if (magic_held) begin
         next.after_reply = 1'b1;
-        if (bad_held) next.status = 3'(STATUS_MALFORMED);
+        if (bad_held) next.status = STATUS_MALFORMED;
       end
     end
 
@@ -270,5 +272,5 @@ module host_protocol #(
   assign bus_address   = state.address;
   assign bus_wdata     = word;
   assign reply_request = state.send;
-  assign reply_length  = {state.last_length, 2'b00};
+  assign reply_length  = state.last_length;
 endmodule
