@@ -84,6 +84,7 @@ module deskew_reader
     logic [3:0]            expected;        // tag of the event being read
     logic [3:0]            checked;         // tag of the event whose status is checked
     logic [3:0]            sweep;
+    logic [N_LANES-1:0]    toggle_last;
     logic [N_LANES-1:0]    arriving;        // frame starts inside the skew window
     logic [N_LANES-1:0]    arrived;         // the same, for the event being read
   } state_t;
@@ -115,14 +116,6 @@ module deskew_reader
     sync_bit locked_sync_bit (.clk, .rst(1'b0), .d(lane_locked[l]), .q(locked_sync[l]));
     sync_bit toggle_sync_bit (.clk, .rst(1'b0), .d(lane_start_toggle[l]), .q(toggle_sync[l]));
   end
-
-  // The edge register is not triplicated. An upset in it makes one false edge, and an
-  // upset in the synchronizer stage ahead of it, which is single as well, makes two.
-  logic [N_LANES-1:0] toggle_last;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) toggle_last <= '0;
-    else     toggle_last <= toggle_sync;
 
   // The reference frame counter changes once per frame and is sampled only several
   // cycles after its frame start, so muxing it ahead of the synchronizer is safe.
@@ -180,7 +173,7 @@ module deskew_reader
   logic               status_read;
   logic               invalidate;
 
-  assign edges     = toggle_sync ^ toggle_last;
+  assign edges     = toggle_sync ^ cur.toggle_last;
   assign ready     = locked_sync & lane_enable;
   assign all_ready = &(locked_sync | ~lane_enable) && |ready;
 
@@ -202,6 +195,7 @@ module deskew_reader
 
   always_comb begin
     nxt = cur;
+    nxt.toggle_last = toggle_sync;
     nxt.phase = cur.phase == 7'(PHASE_LAST) ? 7'd0 : cur.phase + 7'd1;
 
     // ARRIVAL WINDOW
