@@ -179,11 +179,12 @@ module grid_sequencer
   grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(rotated_a));
   grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(rotated_b));
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < N_BANKS; b++) begin
+  for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
+    always_ff @(posedge clk) begin
       bank_a[b] <= rotated_a[b][4] ? FILLER : rotated_a[b];
       bank_b[b] <= rotated_b[b][4] ? FILLER : rotated_b[b];
     end
+  end
 
   logic [1:0] delay_valid;
   logic [1:0] delay_start, delay_part, delay_buffer;

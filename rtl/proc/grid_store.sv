@@ -204,10 +204,13 @@ module grid_store
     end
   end
 
+  for (genvar x = 0; x < 2; x++) begin : g_clean
+    for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
+      always_ff @(posedge clk) clean[x][b] <= bad[x][b] ? 12'd0 : fixed[x][b];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int x = 0; x < 2; x++)
-      for (int b = 0; b < N_BANKS; b++)
-        clean[x][b] <= bad[x][b] ? 12'd0 : fixed[x][b];
     count_corrected <= corrected;
     count_bad       <= bad;
   end
