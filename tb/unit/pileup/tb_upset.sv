@@ -64,13 +64,16 @@ module tb_upset;
   localparam int WRITE_PHASE = 10;        // first deskew write of a frame
   localparam int START_PHASE = 66;        // frame start toggle
 
-  // Bit positions in the reader's pipe_t, {aligned, ram_we, ram_addr, issue, status, idx, tag}.
+  // Bit positions in the reader's pipe_t, {aligned, ram_we, ram_addr, issue, status, idx}.
   // Stage 4 is the check of the read words, stage 6 the status valid into the pileup.
-  localparam int PIPE_ISSUE4  = 49;
-  localparam int PIPE_STATUS6 = 45;
-  localparam int PIPE_IDX4    = 34;
-  localparam int PIPE_TAG4    = 12;
-  localparam int PIPE_ADDR    = 50;
+  localparam int PIPE_ISSUE4  = 33;
+  localparam int PIPE_STATUS6 = 29;
+  localparam int PIPE_IDX4    = 18;
+  localparam int PIPE_ADDR    = 34;
+  localparam int PIPE_BITS    = 46;
+
+  // The checked tag in the reader's state_t, above arrived, arriving, toggle_last and sweep.
+  localparam int STATE_CHECKED = 100;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -358,6 +361,23 @@ module tb_upset;
     end
   endtask
 
+  // LAYOUT CHECK
+  // The flips name bit positions, so a changed register layout stops the run instead of
+  // flipping the wrong field.
+  initial
+    if ($bits(hit.reader.pipe) != PIPE_BITS)
+      $fatal(1, "tb_upset: pipe_t has %0d bits, the flip positions assume %0d", $bits(hit.reader.pipe), PIPE_BITS);
+
+  always @(negedge clk)
+    if (hit.reader.state_reg.flop0.q == hit.reader.state_reg.flop1.q
+        && hit.reader.pipe_reg.flop0.q == hit.reader.pipe_reg.flop1.q
+        && (hit.reader.state_reg.flop0.q[STATE_CHECKED +: 4] != hit.reader.cur.checked
+            || hit.reader.pipe_reg.flop0.q[PIPE_ISSUE4] != hit.reader.pipe.issue[3]
+            || hit.reader.pipe_reg.flop0.q[PIPE_STATUS6] != hit.reader.pipe.status[5]
+            || hit.reader.pipe_reg.flop0.q[PIPE_IDX4 +: 6] != hit.reader.pipe.idx[3]
+            || hit.reader.pipe_reg.flop0.q[PIPE_ADDR +: 10] != hit.reader.pipe.ram_addr))
+      $fatal(1, "tb_upset: a flip position no longer names its field");
+
   initial begin
     flip_all = $test$plusargs("flip_all");
     void'($value$plusargs("only=%d", only));
@@ -478,9 +498,9 @@ module tb_upset;
 
     next_flip("status tag");
     wait_status(3);
-    flip_pipe(PIPE_TAG4 + 1);
+    flip_arrived(STATE_CHECKED + 1);
     #1;
-    flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
+    flip_done(hit.reader.state_reg.flop0.q != clean.reader.state_reg.flop0.q);
 
     next_flip("status valid into the pileup");
     wait_cell(6);
