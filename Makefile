@@ -9,9 +9,10 @@ VERILATOR ?= verilator
 BUILD  ?= build
 TOP    := tau_top
 # Seed 1 never leaves the placer's strict legalisation on the netlist of 4a0bfb7
-# (runs/38), so the committed seed is 3. SEEDS are the out-of-context seeds.
+# (runs/38), nor seeds 7 and 8 on 5211379 (runs/39), so the committed seed is 3.
+# SEEDS are the out-of-context seeds.
 SEED      ?= 3
-PNR_SEEDS ?= 3 6 7 8
+PNR_SEEDS ?= 3 6 13 14
 SEEDS     ?= 1 2 3 4
 LPF    := flow/tau.lpf
 OPTS   := $(shell cat flow/nextpnr.opts)

@@ -127,7 +127,7 @@ Stages
      - ``flow/mutate.py run`` over ``flow/mutations.tsv``
      - a planted fault is not caught, or fewer than three are caught
    * - ``release``
-     - every check, the four seeds of ``PNR_SEEDS`` (3, 6, 7 and 8) side by side, ``ooc`` and the bitstream
+     - every check, the four seeds of ``PNR_SEEDS`` (3, 6, 13 and 14) side by side, ``ooc`` and the bitstream
      -
    * - ``results``
      - clears the stage folders and runs ``release``

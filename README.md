@@ -27,19 +27,19 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication and pack figures come from 5211379, the last commit that changes the RTL for synthesis, and unit and top-level figures from the runs named in each row, on 4a0bfb7 to db95510, whose RTL behaves as 5211379's in simulation (the grid_rotate cast changes only what synthesis reads). Until 5211379 synthesis pruned half of every grid rotation (known issue 10), so every routed figure below is of a smaller design. The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication and pack figures come from 16a2465, the last commit that changes the RTL, and unit and top-level figures from the runs named in each row. 16a2465 takes out about 1,300 LUT4-equivalent of cost that the function and the protection did not need (runs/40). Until 5211379 synthesis pruned half of every grid rotation (known issue 10), so every routed figure below is of a smaller design. The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
 | Bit-exact model, generator, vector cases | met | model tests 55 passed; a lane that reloads its DELAYF is out for a fixed number of frames at every tap, in the receiver, the model and the testbench alike (runs/22) |
-| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards on the RTL of db95510 (walls 834 to 840 s beside routing runs, latency 1,200.7800 to 1,200.7806 bit periods on both sides) and on 4a0bfb7 (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
+| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards of `make ci` on 093cf29 (latency 1,200.7800 to 1,200.7806 bit periods) and on the RTL of db95510 (walls 834 to 840 s beside routing runs, latency 1,200.7800 to 1,200.7806 bit periods on both sides) and on 4a0bfb7 (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
 | Latency identical for every event, under 3 µs | met in simulation | 1,200.7800 to 1,200.7806 bit periods (2.0013 µs) on both sides across resets and a clock loss |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
 | Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12); engine unit test 28 passed, 0 failed (runs/29); veto baseline one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D (runs/27) |
-| Whole-design synthesis | met | 74,928 LUT4-equivalent (89.6 %), 66,574 FF (79.6 %), 150 DP16KD, 120 MULT18X18D, 10 DCCA on 5211379, 78,313 TRELLIS_COMB (93.6 %) after packing; 4a0bfb7 with the pruned grid: 71,078, 66,197 and 74,459 (89.0 %) (runs/38) |
-| Three kept copies per protected bit | met | 391 protected registers, 6,236 bits, 18,708 flip-flops, 0 problems on 4a0bfb7 (the spy request copy holds the lane split since then) |
+| Whole-design synthesis | met | 73,628 LUT4-equivalent (88.0 %), 65,940 FF (78.8 %), 150 DP16KD, 120 MULT18X18D, 10 DCCA on 16a2465, 77,013 TRELLIS_COMB (92.1 %) after packing; 5211379: 74,928, 66,574 and 78,313 (93.6 %) (runs/40) |
+| Three kept copies per protected bit | met | 360 protected registers, 6,123 bits, 18,369 flip-flops, 0 problems on 16a2465 (`make tmr-check`) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with every engine's add check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
-| Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3 and 6 and was routing when this was written; 4a0bfb7 (pruned grid, every clock on a global network, 10 of 10 DCCA nets) did not route, its best seed 13 at 45,433 arcs left after 13,002 s of router1 (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
+| Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3, 6, 13 and 14 and had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours of router1, when it was stopped (runs/39), and seeds 7 and 8 stalled in strict legalisation; 4a0bfb7 (pruned grid) did not route, its best seed 13 at 42,288 arcs left after 14,428 s (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
 | Every unit a third faster than its clock out of context | open | met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
@@ -48,25 +48,25 @@ Whole-design synthesis, triplication and pack figures come from 5211379, the las
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
 | CI time near 20 minutes | open | a clean clone of 723047f passed 14 of 14 targets in 1,349 s (`.ci/run` with an empty HOME) beside three routing runs and the netlist smoke run; 1,451 s on 07349ab |
 
-The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on c883834 (runs/27). The changes after it (runs/22 to 25 and 29) moved the whole design by 137 LUT4-equivalent and were not measured per unit.
+The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on 6d6eaca, whose synthesized logic 16a2465 keeps, beside 5211379 (runs/40). The causes of every row above one and a half times its estimate are in runs/40.
 
-| Unit | Estimate | Synthesized alone |
-|---|---|---|
-| lane receivers, alignment, CRC, deskew (32) | 13,440 | 19,954 |
-| decode, gain and weight (32) | 9,600 | 4,434 (64 MULT18X18D) |
-| grid store | 5,000 | 6,689 |
-| seed finder | 3,500 | 4,715 |
-| candidate engines (8) with four front ends | 13,600 | 9,786 (48 MULT18X18D against 80) |
-| pileup | 2,500 | 5,556 |
-| output formatter and transmitters | 2,000 | 3,003 |
-| host, Ethernet, spy, scrub, voting | 5,000 | 15,600 (cfg_sync 4,484 of it) |
+| Unit | Estimate | 5211379 | 16a2465 |
+|---|---|---|---|
+| lane receivers, alignment, CRC, deskew (32) | 13,440 | 20,901 | 20,578 |
+| decode, gain and weight (32) | 9,600 | 4,436 | 4,436 (64 MULT18X18D) |
+| grid store | 5,000 | 10,668 | 10,030 |
+| seed finder | 3,500 | 4,715 | 4,715 |
+| candidate engines (8) with four front ends | 13,600 | 9,774 | 9,774 (48 MULT18X18D against 80) |
+| pileup | 2,500 | 5,556 | 5,556 |
+| output formatter and transmitters | 2,000 | 3,027 | 3,027 |
+| host, Ethernet, spy, scrub, voting | 5,000 | 15,603 | 15,271 (cfg_sync 4,484 of it) |
 
 ## Known issues
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** No netlist of the design as it now stands has been routed. Until 5211379 synthesis pruned half of every grid rotation (item 10), so every routed figure so far is of a smaller design: d42aa5d routed on seed 3 in 17,370 s of router1 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150 and clk_eth 99.2 / 125 MHz and no hold violation, with four clocks on general routing (runs/36). 4a0bfb7 put every clock on a global network, but routed no faster: its best seed (13) had 45,433 arcs left after 13,002 s, seeds 3 and 6 were stopped with 73,210 and 60,769 left after about 14,800 s, and seeds 7, 8 and 14 were stopped far behind (runs/38). With the rotations whole, 5211379 fills 93.6 % of the logic cells after packing (78,313 TRELLIS_COMB), against 89.0 % for 4a0bfb7. Seed 1, the committed seed until 4a0bfb7, never leaves the placer's strict legalisation on 4a0bfb7, as seeds 2, 4, 5, 9 and 11 did on d42aa5d, and the committed seed is now 3. The cause of the stalls was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36). The longest clk_proc paths of placements are long wires in every unit of the core (the gain tables' write enable across half the die, the pileup multiplier placed 45 rows from its inputs, an engine's synchronous clear placed 57 columns from the engine, runs/36). The design needs fewer logic cells before it can close; the per-unit areas and their causes are in item 2 and runs/27.
-2. **Area above the estimates.** On c883834 the host row is 15,600 LUT4-equivalent against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,952), the pileup 5,556 against 2,500 (triplicated quiet sums over 32 lanes and four protected history tables), the lane receivers 19,954 against 13,440, and the output row 3,003 against 2,000 (runs/27). Those unit figures come from a netlist with the grid rotations pruned (item 10), so the grid store row (6,689 against 5,000) is low by about 4,000. The whole design is 74,928 LUT4-equivalent (89.6 %) and 66,574 flip-flops (79.6 %) on 5211379, and 93.6 % of the logic cells after packing.
+1. **Place and route does not close.** No netlist of the design with whole grid rotations has been routed. 5211379 fills 93.6 % of the logic cells after packing, and its placements on seeds 3, 6, 13 and 14 still had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours of router1, clearing 2,700 to 4,500 arcs per 1,000 s, so none would route in a working day (runs/39). Seeds 7 and 8, two of the seeds of `make release`, never left the static placer's strict legalisation, as seed 1 did on 4a0bfb7 and seeds 2, 4, 5, 9 and 11 on d42aa5d, and the cause of the stalls was not traced, because the installed nextpnr has no symbols. Until 5211379 synthesis pruned half of every grid rotation (item 10), so every routed figure so far is of a smaller design: d42aa5d routed on seed 3 in 17,370 s of router1 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150 and clk_eth 99.2 / 125 MHz and no hold violation, with four clocks on general routing (runs/36), and 4a0bfb7, with every clock on a global network, did not route (best seed 42,288 arcs left after 14,428 s, runs/38). router2 diverges after five iterations (runs/36). Three place-and-route attempts with different fixes (global resets in d42aa5d, global networks in 4a0bfb7, whole rotations in 5211379) have not closed the image, and the limit is the fill of the logic cells. 16a2465 removes about 1,300 LUT4-equivalent (92.1 % of the logic cells after packing, runs/40) and was not placed. The design needs an architecture change that removes several thousand logic cells before it can close, such as the single grid read port of item 2.
+2. **Area above the estimates.** On 16a2465 the whole design is 73,628 LUT4-equivalent (88.0 %) and 65,940 flip-flops (78.8 %), against the requirements' 54,640. The host row is 15,271 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,753), the grid store 10,030 against 5,000 (three rotations across 32 banks and 64 checks per cycle), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,027 against 2,000 (runs/40). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,123 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and three changes that cost timing or protection were taken out again. A single grid read port over 64 of the 120 cycles of an event would remove about 3,900 LUT4-equivalent and 32 DP16KD, but it changes the window ports and the engine array and was not attempted.
 3. **Every unit is not yet a third faster than its clock out of context.** lane_array now meets its clocks on four seeds (runs/33), but its clk_proc paths are the reader's (a read word through the check into the lane-bad register, eight LUTs) and reached 117.2 and 117.8 MHz on seed 1 in two intermediate runs, so that clock passes by the seed. host_block clk_eth reaches 150.9 to 163.8 MHz against 167 on four seeds of 24ded9b, and clk_eth_rx meets on all four (170.4 to 183.5 MHz, runs/37). The worst clk_eth path of seeds 1, 3 and 4 is eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags, and on seed 2 the transmit MAC's voted state into the frame unit's transmit state. Two reworks of the Ethernet units were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but seeds move by up to 13 MHz between netlists with the same clk_eth logic and it added plain registers and a mutant the bench cannot catch (runs/37). Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
 5. **Upset campaigns.** The full campaign of 4a0bfb7 counted every protected flip once in all six slices and passed its top-level testbench check in each. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped. The full campaign was not run on the netlist of 5211379.
@@ -74,7 +74,7 @@ Each item is open, with its reason.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.
 9. **Configuration changes.** A staged lane_enable change already applies to the bad-lane flag and pileup push of the event before the named one. Two upsets in one staged word between the two swap steps, or in the two clocks before the first step, are flagged but not undone. Tags repeat every 16 events, so an apply must be written within 16 events of the named one. The engines' check that core_d2 and iso_d2 never change in the cycle before an add (runs/29) runs at the top level in config_distances, which changes both at an event boundary in mid-traffic. By the specification's timing a boundary swap falls about 40 cycles after the last add of the event before and 11 cycles before the first add of the next (doc/verification.rst), so no test can make a swap meet an add, and the check was seen to fire at the top level only under a forced input.
-10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` (5211379) the smoke case passes on the netlist (8 passed, 0 failed on the netlist of 5211379, doc/verification.rst). Only this one cast was found by a search for sized casts used as an index; other signed index forms were not searched, and the reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
+10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` (5211379) the smoke case passes on the netlist (8 passed, 0 failed on the netlist of 5211379, doc/verification.rst). A search of rtl/ for sized casts, `int'` casts and signed variables inside index expressions found no other signed narrow index: the remaining `int'` casts widen unsigned values, and the signed values of grid_sequencer are compared, not used as indices. The reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
 11. **SPI flash and multiboot.** The device's fallback to the golden image cannot be simulated here. The multiboot target was run on a small design only, the flash and MDIO pin timing is not constrained, and single errors corrected in the flash page buffer are not counted.
 12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D, runs/27).
 13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
