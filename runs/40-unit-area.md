@@ -79,6 +79,25 @@ Tried and not kept, because they gained nothing: three decoded-ahead receiver fl
 
 The "after" columns are of the branches before they were merged. The lane figures are with a plain `toggle_last` (triplicated again in 6d6eaca), the host figures include 5dbb0a1, and the grid figures precede 093cf29, which only moves two register loops into generate blocks. host_block clk_eth already missed before these changes. Its worst seed fell from 154.2 to 144.2 MHz, on paths through bus_bridge (unchanged) and host_protocol (5dbb0a1, now reverted), and seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), so the change cannot be told from placement noise on four seeds. grid_store's worst seed fell from 123.2 to 121.4 MHz, its path ending at the reset pin of the clean register, and only two seeds were run.
 
+On the merged tree (`make ooc UNITS="lane_array deskew_reader grid_store ctrl_regs eth_arp_udp host_block" SEEDS="1 2 3 4"` on 16a2465, beside the full upset campaign, load up to 20):
+
+```
+deskew_reader      clk          120.0    131.9    132.7    132.4    134.9  PASS
+lane_array         clk_lane_l   200.0    208.6    208.3    210.4    208.7  PASS
+lane_array         clk_lane_r   200.0    212.3    214.2    210.7    209.2  PASS
+lane_array         clk_proc     120.0    117.8    126.4    124.7    120.3  FAIL
+grid_store         clk          120.0    133.6    120.7    127.6    136.0  PASS
+eth_arp_udp        clk          167.0    186.6    198.5    183.9    185.6  PASS
+ctrl_regs          clk           53.3     79.1     76.8     75.8     75.9  PASS
+host_block         clk_eth_rx   167.0    171.4    180.3    177.7    172.3  PASS
+host_block         clk_eth      167.0    142.1    146.2    145.2    157.7  FAIL
+host_block         clk_ctrl      53.3     72.6     74.6     75.7     77.2  PASS
+host_block         clk_proc     120.0    132.4    122.6    139.1    133.4  PASS
+host_block         clk_mon       82.7    144.3    145.8    141.6    142.7  PASS
+```
+
+lane_array's clk_proc misses on seed 1 on the reader's path from a read word through the status check into the lane-bad register (1.65 ns of logic, 6.83 ns of routing), the path that reached 117.2 and 117.8 MHz on seed 1 in runs/33. Its status check now reads the tag from the state's `checked` field. host_block's worst clk_eth paths of seeds 1 to 3 lie in units these changes leave alone (eth_rx_buffer's commit synchronizer decode, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing. Both clocks stay open (README, known issue 3).
+
 ## Units above one and a half times their estimate
 
 - **Host (3.05).** The estimate has no processing-side copy of the configuration. cfg_sync holds the 752 bits that the datapath reads in parallel as a triplicated shadow and a staging set of two parity copies that makes a change atomic. The register file keeps counters and configuration in three voted RAM copies. The Ethernet path with its ARP, UDP and protocol engine is about 3,300, and the spy, SPI flash and MDIO masters 2,500 more.
