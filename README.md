@@ -42,7 +42,7 @@ Whole-design synthesis, triplication and pack figures come from 16a2465, the las
 | Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3, 6, 13 and 14 and had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours of router1, when it was stopped (runs/39), and seeds 7 and 8 stalled in strict legalisation; 4a0bfb7 (pruned grid) did not route, its best seed 13 at 42,288 arcs left after 14,428 s (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
 | Every unit a third faster than its clock out of context | open | on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
-| Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
+| Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 and 16a2465 (8 passed, 0 failed each), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
@@ -69,7 +69,7 @@ Each item is open, with its reason.
 2. **Area above the estimates.** On 16a2465 the whole design is 73,628 LUT4-equivalent (88.0 %) and 65,940 flip-flops (78.8 %), against the requirements' 54,640. The host row is 15,271 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,753), the grid store 10,030 against 5,000 (three rotations across 32 banks and 64 checks per cycle), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,027 against 2,000 (runs/40). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,123 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and three changes that cost timing or protection were taken out again. A single grid read port over 64 of the 120 cycles of an event would remove about 3,900 LUT4-equivalent and 32 DP16KD, but it changes the window ports and the engine array and was not attempted.
 3. **Every unit is not yet a third faster than its clock out of context.** On 16a2465 (runs/40) lane_array's clk_proc reaches 117.8, 126.4, 124.7 and 120.3 MHz on seeds 1 to 4 against 120, and misses on seed 1. Its worst path is the reader's, from a read word through the status check into the lane-bad register (1.65 ns of logic and 6.83 ns of routing), which reached 117.2 and 117.8 MHz on seed 1 in two runs before (runs/33), so that clock passes or fails by the seed. host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). clk_eth_rx meets on all four seeds. Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
-5. **Upset campaigns.** The full campaign of 4a0bfb7 counted every protected flip once in all six slices and passed its top-level testbench check in each. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped. The full campaign was not run on the netlist of 5211379.
+5. **Upset campaigns.** The full campaign of 16a2465, like that of 4a0bfb7, counted every protected flip once in all six slices and passed its top-level testbench check in each, but its datapath run had not ended when this was written, so the datapath figures below are of db95510. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.

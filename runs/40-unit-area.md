@@ -117,5 +117,5 @@ Together the changes remove about 1,300 LUT4-equivalent, 1.7 % of the design. Th
 ## Not run
 
 - The grid store's netlist was not simulated against its RTL alone. A bench for it stopped on a block RAM collision of its own stimulus and was not committed. The grid changes are covered by the grid bench and the top-level testbench on the RTL (47 passed, 0 failed in `make ci` of 093cf29), by the short upset draw on the whole netlist (48 passed, 0 failed), and by the smoke case of the top-level testbench on the netlist of 16a2465 (`make -C tb/netlist smoke`: 8 passed, 0 failed, build 1,821 s, run 941 s).
-- The full upset campaign was not run on 16a2465. The lane slice matters, because the protected state of the receiver and reader changed.
+- The full upset campaign ran on 16a2465 (`make -C tb/upset full PARALLEL=6`): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in each of the six protected slices, 4,572 to 4,708 s each. Its datapath run had not ended when this was written.
 - The planted-fault self-test of the grid bench (`mutants.sh`) was run only for the two changed rows. It now builds with the timescale of the other benches, because without it every grid_store mutant stopped at 15 ns on the collision check and was counted as caught.
