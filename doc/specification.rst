@@ -142,11 +142,11 @@ With g = 1024 and w = 128 the grid energy is (E15 + 4) >> 3. The grid energy is 
 Grid store
 ----------
 
-The grid has 32 banks. Each bank is two DP16KD blocks in 1K × 18 mode, and each block holds both buffers. A grid word is the 12-bit energy and 6 SECDED check bits.
+The grid has 32 banks. Each bank is one DP16KD block in 1K × 18 mode, which holds both buffers. A grid word is the 12-bit energy and 6 SECDED check bits.
 
 Cell (layer, ηl, φ) is in bank (5·ηl + φ + offset(layer)) mod 32 at address 128·buffer + c, with c = first(layer) + ηl. Each decode cycle delivers one index c from all 32 lanes, and the 32 columns of one row land in 32 different banks. Any 5 × 5 window of one layer covers 25 different banks, because 5i + j takes 25 distinct values for i, j in −2 to 2. PS and EM3 windows are 2 rows × 5 columns each and sit 16 banks apart, so both fit in one read.
 
-Both blocks of a bank receive every write on their port A. Block 0 serves window port A and block 1 window port B, each through its port B, so a block's port A only writes and its port B only reads. A bank that holds no cell of a window, or whose cell lies outside the grid, reads a filler word at 128·buffer + 64 + 16·g + 15, with the group g 0 for EM2, 1 for EM1 and 2 for HAD, PS and EM3. Fillers hold zero and are rewritten with zero in the first three cycles after an event's first decoded row in which no row arrives, so an upset in a filler lasts no longer than one in a cell.
+Every write goes to port A of the bank's block and every window read to its port B, so port A only writes and port B only reads. The grid has one window port, which reads one layer's window (or the PS and EM3 windows together) per cycle, so a seed takes four read cycles and an event 64 of its 90. A bank that holds no cell of a window, or whose cell lies outside the grid, reads a filler word at 128·buffer + 64 + 16·g + 15, with the group g 0 for EM2, 1 for EM1 and 2 for HAD, PS and EM3. Fillers hold zero and are rewritten with zero in the first three cycles after an event's first decoded row in which no row arrives, so an upset in a filler lasts no longer than one in a cell.
 
 Event N writes buffer N mod 2 while buffer (N − 1) mod 2 is read. Every read is checked and corrected. A corrected word and an uncorrectable word are each counted, and an uncorrectable word reads as zero and sets the event's ECC error flag.
 
@@ -155,7 +155,7 @@ Seeds
 
 An EM2 cell at (η, φ) is a local maximum when G > seed_threshold, G is greater than its four preceding neighbours and G is not less than its four following neighbours. The scan index is s = 32·η + φ. The preceding neighbours are (η−1, φ−1), (η−1, φ), (η−1, φ+1) and (η, φ−1). The following neighbours are (η, φ+1), (η+1, φ−1), (η+1, φ) and (η+1, φ+1). A neighbour outside the grid has G = 0.
 
-Two horizontally adjacent cells cannot both be maxima, so at most 16 maxima exist per row and at most 128 in the layer. The seeds are the 16 maxima with the highest G, ordered by G descending and, for equal G, by s ascending. Seed i goes to candidate engine i mod 8, so engine e owns seeds e and e + 8 and takes their window parts in cycles 2e, 2e + 1, 2e + 16 and 2e + 17 after win_start. The number of maxima past 16, n_lost = max(0, n_max − 16), is 7 bits wide and goes into the event's status word.
+Two horizontally adjacent cells cannot both be maxima, so at most 16 maxima exist per row and at most 128 in the layer. The seeds are the 16 maxima with the highest G, ordered by G descending and, for equal G, by s ascending. Seed i goes to candidate engine i mod 8, so engine e owns seeds e and e + 8 and takes their window parts in cycles 4e to 4e + 3 and 4e + 32 to 4e + 35 after win_start. The number of maxima past 16, n_lost = max(0, n_max − 16), is 7 bits wide and goes into the event's status word.
 
 Windows and sums
 ----------------
@@ -287,9 +287,9 @@ A candidate is sent only when it exists and passes. When any enabled lane is bad
 Latency
 -------
 
-The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,200 bit periods (2.000 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
+The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,320 bit periods (2.200 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
 
-The time is measured from the start of the last input bit to the start of the first output bit. The input data reach the sampling clock at a phase that the board and cable fix, so the measured time is 1,200 bit periods plus a fraction of one bit period that is the same for every event. A testbench therefore checks that floor(Δ / bit period) is exactly 1,200 on every frame and that Δ stays within a quarter of a bit period of its first value on each side.
+The time is measured from the start of the last input bit to the start of the first output bit. The input data reach the sampling clock at a phase that the board and cable fix, so the measured time is 1,320 bit periods plus a fraction of one bit period that is the same for every event. A testbench therefore checks that floor(Δ / bit period) is exactly 1,320 on every frame and that Δ stays within a quarter of a bit period of its first value on each side.
 
 The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
 
@@ -309,16 +309,18 @@ The budget below runs from the last bit of event N on the processing reference l
      - 0.27 µs
    * - last decode and grid write (cell 47 at p = 88, decode pipeline)
      - 0.34 µs
-   * - window reads of 16 seeds (32 cycles)
-     - 0.71 µs
-   * - engine pipeline (at most 40 cycles after the last window)
-     - 1.16 µs
-   * - formatter and output buffer write (at most 10 cycles)
-     - 1.27 µs
-   * - output frame start, L
+   * - window reads of 16 seeds (64 cycles, win_start at p = 97)
+     - 1.07 µs
+   * - result of seed 15 (33 cycles after its part-3 window)
+     - 1.43 µs
+   * - formatter and output buffer write (20 cycles after the 16th result)
+     - 1.66 µs
+   * - transmitter reads the slot (30 lane clocks before its frame)
      - 2.00 µs
+   * - output frame start, L
+     - 2.20 µs
 
-The other side's reference lane can lead the processing reference lane by the full skew of 0.1 µs, so the output buffer is written at least 0.6 µs before the transmitter reads it. L is 1 µs inside the 3 µs requirement.
+The other side's reference lane can lead the processing reference lane by the full skew of 0.1 µs, so the output buffer is written at least 0.24 µs (21 processing cycles) before the transmitter reads it. With L = 1,200 bit periods that margin would have been 0.04 µs, because the single window port moves the last result 32 cycles later, so L was raised by two lane words of 60 bits each. L is 0.8 µs inside the 3 µs requirement.
 
 Clocks
 ------
@@ -496,7 +498,7 @@ Crossings
    * - proc, lane
      - output EBR words
      - timing, tag check, invalidated header
-     - written at least 0.6 µs before they are read
+     - written at least 0.24 µs before they are read
    * - proc, lane
      - aligned level
      - sync_bit
@@ -666,8 +668,8 @@ The processing domain is scheduled from the event phase p (0 to 89) after the re
      - one pulse per event, before p = 89 of the same period
    * - windows
      - grid sequencer to engines
-     - ``win_start``, ``win_valid``, ``win_seed[3:0]``, ``win_part``, ``win_a[32][11:0]``, ``win_b[32][11:0]``, ``win_ecc_err``
-     - seed s in cycles 2s (part 0) and 2s + 1 (part 1) after win_start, in the period after the event's writes; rotated order p = (bank − base) mod 32, out-of-grid cells zero
+     - ``win_start``, ``win_valid``, ``win_seed[3:0]``, ``win_part[1:0]``, ``win_cells[32][11:0]``, ``win_ecc_err``
+     - seed s, part q in cycle 4s + q after win_start, in the period after the event's writes; rotated order p = (bank − base) mod 32, out-of-grid cells zero
    * - densities
      - pileup to engines
      - ``density[8][2][15:0]``
@@ -681,7 +683,7 @@ The processing domain is scheduled from the event phase p (0 to 89) after the re
      - slot {tag, word}, 10 words per lane: words 0 to 8 of the frame and a header {valid, tag}
      - the transmitter invalidates the header after reading it
 
-In part 0, port A carries the EM2 window and port B the EM1 window. In part 1, port A carries the HAD window (positions 0 to 14) and port B the PS window (positions 0 to 9) and the EM3 window (positions 16 to 25). The base bank of a layer's window is (5·floor((η0 − 2)/c) + φ0 − 2 + offset) mod 32, with PS's offset used for port B in part 1.
+Part 0 carries the EM2 window, part 1 the EM1 window, part 2 the HAD window (positions 0 to 14) and part 3 the PS window (positions 0 to 9) with the EM3 window (positions 16 to 25). The base bank of a layer's window is (5·floor((η0 − 2)/c) + φ0 − 2 + offset) mod 32, with PS's offset used in part 3.
 
 Unit details
 ------------
@@ -706,7 +708,7 @@ Decode, grid and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Decode has a latency of 5 cycles from the cell stream.
-- win_start is high with seed 0 part 0. Reads start once cell 47 of an event is written and its seeds have arrived, and all 32 read cycles always run. Invalid seeds read nothing, and unused window positions are zero.
+- win_start is high with seed 0 part 0. Reads start once cell 47 of an event is written and its seeds have arrived, and all 64 read cycles always run. Invalid seeds read nothing, and unused window positions are zero.
 - win_seeds takes the event's list in the cycle after its reads start, nine cycles before win_start, and holds it until the next reads start.
 - The grid's corrected and uncorrectable counts are per read, so a word read by several windows counts each time.
 - The write buffer toggles on dv_first. If a write and a read meet on port A of one block, the write wins.

@@ -37,7 +37,7 @@ module out_tx
   localparam int STAGES = 2;                       // pos register to tx_word
 
   // PHASE TABLE
-  // The word holding the first output bit must leave X = 1200 - RX_LAG - TX_LAG
+  // The word holding the first output bit must leave X = LATENCY_BITS - RX_LAG - TX_LAG
   // + slip bits after the ref_frame_end edge. X div 4 sets the frame counter,
   // X mod 4 the bit delay in front of the serializer.
   typedef struct packed {
