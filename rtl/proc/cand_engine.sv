@@ -12,7 +12,7 @@ module cand_engine
   // WINDOWS
   input  logic                     win_valid,
   input  logic [3:0]               win_seed,
-  input  logic                     win_part,
+  input  logic [1:0]               win_part,
 
   // STEP SUMS OF THE FRONT END
   input  logic [15:0]              step_em,
@@ -21,7 +21,7 @@ module cand_engine
   input  logic [1:0]               step_had_cells,
   input  logic                     step_full,
 
-  // SEED OF THE PREVIOUS WINDOW CYCLE
+  // SEED SETTINGS, VALID IN THE PART-3 CYCLE
   input  logic                     seed_valid,
   input  logic [3:0]               seed_eta,
   input  logic [4:0]               seed_phi,
@@ -45,41 +45,37 @@ module cand_engine
   output logic [1:0][6:0]          count_core,
   output logic [1:0][6:0]          count_ring
 );
-  localparam int LAST = 31;                      // cuts, in cycles after the part-1 window
+  localparam int LAST = 31;                      // cuts, in cycles after the part-3 window
 
   // STEP CLASSES
   // Step k of the front end's walk takes the cells whose d2 is STEP_D2[k].
   localparam logic [27:0] STEP_D2 = {4'd8, 4'd5, 4'd5, 4'd4, 4'd2, 4'd1, 4'd0};
 
   // SCHEDULE
-  // at[t] marks cycle t after the part-1 window. The engine's next seed comes
-  // 16 cycles later, so nothing written for one seed is read more than 16
-  // cycles after the write.
-  // The part-1 strobe is registered from the part-0 window, which the part-1
-  // window of the same seed always follows in the next cycle. The load enables
-  // of the seed state then start at a register of the engine, not at the grid.
-  logic       take0, take1;
+  // at[t] marks cycle t after the part-3 window. The engine's next seed comes
+  // 32 cycles later. The part-3 strobe is registered from the part-2 window, so
+  // the load enables of the seed state start at a register of the engine, not
+  // at the grid.
+  logic          take3;
   logic [LAST:1] at;
-
-  assign take0 = win_valid && !win_part && win_seed[2:0] == INDEX;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      take1 <= 1'b0;
+      take3 <= 1'b0;
       at    <= '0;
     end else begin
-      take1 <= take0;
-      at    <= {at[LAST-1:1], take1};
+      take3 <= win_valid && win_part == 2'd2 && win_seed[2:0] == INDEX;
+      at    <= {at[LAST-1:1], take3};
     end
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (take1 != (win_valid && win_part && win_seed[2:0] == INDEX))
-      $error("cand_engine %0d: part-1 window not in the cycle after its part-0 window", INDEX);
+    if (take3 != (win_valid && win_part == 2'd3 && win_seed[2:0] == INDEX))
+      $error("cand_engine %0d: part-3 window not in the cycle after its part-2 window", INDEX);
 `endif
 
   // SEED STATE
-  // Sampled by the array in the part-0 cycle and kept here from the part-1
+  // Sampled by the array in the part-2 cycle and kept here from the part-3
   // cycle, because the densities move to the next event at st_valid while
   // this seed is still in the engine.
   logic [3:0]      seed;
@@ -90,7 +86,7 @@ module cand_engine
   logic [7:0]      iso_max, emf_min, emf_max;
 
   always_ff @(posedge clk)
-    if (take1) begin
+    if (take3) begin
       seed    <= win_seed;
       valid   <= seed_valid;
       eta     <= seed_eta;
@@ -137,7 +133,7 @@ module cand_engine
 `endif
 
   // The front end's sums of step k arrive in cycle k + 3 of this engine's own
-  // schedule, and those of the other engine's seeds eight cycles apart.
+  // schedule, and those of the other engine's seeds 16 cycles apart.
   always_ff @(posedge clk) begin
     if (at[3]) begin
       core_sum   <= '0;
@@ -163,15 +159,15 @@ module cand_engine
 
   for (genvar g = 0; g < 2; g++) begin : group
     // Each multiplier gets its own copy of the density, which the placer can
-    // put beside its block. The density is held here from the part-1 cycle, and
-    // the copies reload from it every cycle, so the part-1 strobe need not reach
+    // put beside its block. The density is held here from the part-3 cycle, and
+    // the copies reload from it every cycle, so the part-3 strobe need not reach
     // them. The products read them from cycle 11 on. The keep sits on the
     // processes, because one on the nets alone still let synthesis merge the two
     // copies into one register for both blocks.
     logic [15:0] rho_held, rho_core, rho_ring;
 
     always_ff @(posedge clk)
-      if (take1) rho_held <= seed_rho[g];
+      if (take3) rho_held <= seed_rho[g];
 
     (* keep *)
     always_ff @(posedge clk) rho_core <= rho_held;
@@ -279,7 +275,8 @@ module cand_engine
   end
 
   // HANDOVER
-  // Copied halfway, before the engine's next seed replaces the seed state.
+  // Copied halfway. The seed state alone would also last to the cuts, because
+  // the engine's next seed comes 32 cycles after this one.
   logic [3:0]  late_seed;
   logic        late_valid, late_sat;
   logic [3:0]  late_eta;

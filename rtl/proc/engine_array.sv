@@ -16,9 +16,8 @@ module engine_array
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                            win_valid,
   input  logic [3:0]                      win_seed,
-  input  logic                            win_part,
-  input  logic [N_BANKS-1:0][11:0]        win_a,
-  input  logic [N_BANKS-1:0][11:0]        win_b,
+  input  logic [1:0]                      win_part,
+  input  logic [N_BANKS-1:0][11:0]        win_cells,
   input  logic [N_REGIONS-1:0][1:0][15:0] density,
 
   output logic                            res_valid,
@@ -41,47 +40,43 @@ module engine_array
       for (int s = 0; s < N_SEEDS; s++)
         seed_list[s] <= {win_seeds[s].valid, win_seeds[s].eta, win_seeds[s].phi};
 
-  // NEXT SEED
-  // The seed of each window is fetched two cycles ahead, so the grid's window
-  // strobes reach only the registers of the first stage, and the region selects
-  // below start from seed_now, the register of the second. Two cycles after a
-  // window comes the same part of the next seed, because seed s has its windows
-  // in cycles 2s and 2s + 1. Two cycles after seed 15 or an idle cycle the
-  // window is idle or seed 0 of a new list. That list may be loaded only at the
-  // win_start of its first window, so seed 0 comes from win_seeds, which the
-  // grid sequencer loads nine cycles ahead of win_start.
-  logic [3:0] ahead_index;
-  logic       ahead_first;
-  place_t     first_place;
+  // SEED OF THE WINDOW
+  // The index is taken from every window and the place fetched a cycle later,
+  // so the place of seed s is in seed_now in its part-2 cycle. Both registers
+  // run free, because win_seed holds s in all four cycles of seed s, and no
+  // window strobe of the grid then reaches an enable of the array. The list is
+  // loaded at win_start and first read in the part-1 cycle of seed 0.
+  logic [3:0] seed_index;
   place_t     seed_now;
   logic [2:0] region;
 
   always_ff @(posedge clk) begin
-    ahead_index <= win_valid ? win_seed + 4'd1 : 4'd0;
-    ahead_first <= !win_valid || win_seed == 4'd15;
-    first_place <= {win_seeds[0].valid, win_seeds[0].eta, win_seeds[0].phi};
+    seed_index <= win_seed;
+    seed_now   <= seed_list[seed_index];
   end
-
-  always_ff @(posedge clk)
-    seed_now <= ahead_first ? first_place : seed_list[ahead_index];
 
   assign region = {seed_now.eta[3:2], seed_now.phi[4]};
 
 `ifndef SYNTHESIS
-  // First window check
-  // Seed 0 of a new list is read from win_seeds two cycles before its part-0
-  // window and the rest of the list in that window's cycle, so the list must
-  // not change in between.
-  seed_t [N_SEEDS-1:0] list_last, list_before;
-  logic                first_last;
+  // Density check
+  // Seed 15 samples its densities in its part-2 cycle, 62 cycles after
+  // win_start. Every seed of the event must see the densities of win_start.
+  logic                            density_held;
+  logic [N_REGIONS-1:0][1:0][15:0] density_last;
 
   always @(posedge clk) begin
-    list_last   <= win_seeds;
-    list_before <= list_last;
-    first_last  <= ahead_first;
-    if (win_valid && !win_part && first_last && (win_seeds != list_last || list_last != list_before))
-      $error("engine_array: seed list changed in the two cycles before its first window");
+    density_last <= density;
+    if (density_held && density != density_last)
+      $error("engine_array: density changed between win_start and the settings of seed 15");
   end
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      density_held <= 1'b0;
+    else if (win_start)
+      density_held <= 1'b1;
+    else if (win_valid && win_seed == 4'd15 && win_part == 2'd2)
+      density_held <= 1'b0;
 `endif
 
   // REGION SETTINGS OF THE SEED
@@ -97,9 +92,8 @@ module engine_array
   assign emf_max_all = cfg.emf_max;
 
   // SEED SETTINGS
-  // Registered in the part-0 cycle and taken by the engine and its front end in the
-  // part-1 cycle. The densities are sampled here in the part-0 cycle, as before the
-  // place moved a cycle ahead, so the region select is registered but the density is not.
+  // Registered in the part-2 cycle and taken by the engine and its front end in
+  // the part-3 cycle.
   logic             info_valid;
   logic [3:0]       info_eta;
   logic [4:0]       info_phi;
@@ -121,7 +115,7 @@ module engine_array
 
   // FRONT ENDS
   // Front end f captures and walks the windows of seeds f, f + 4, f + 8 and
-  // f + 12, one every eight cycles, for engines f and f + 4.
+  // f + 12, one every 16 cycles, for engines f and f + 4.
   localparam int N_FRONTS = 4;
 
   logic [N_FRONTS-1:0][15:0] step_em;
@@ -137,7 +131,7 @@ module engine_array
 
     engine_front #(.INDEX(2'(f))) unit (
       .clk, .rst(front_reset),
-      .win_valid, .win_seed, .win_part, .win_a, .win_b,
+      .win_valid, .win_seed, .win_part, .win_cells,
       .seed_eta  (info_eta),
       .seed_phi  (info_phi),
       .em_part   (step_em[f]),

@@ -10,14 +10,13 @@ module engine_front
   // WINDOWS
   input  logic                     win_valid,
   input  logic [3:0]               win_seed,
-  input  logic                     win_part,
+  input  logic [1:0]               win_part,
   // Positions past the windows carry cells of other seeds.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [N_BANKS-1:0][11:0] win_a,
-  input  logic [N_BANKS-1:0][11:0] win_b,
+  input  logic [N_BANKS-1:0][11:0] win_cells,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // SEED OF THE PREVIOUS WINDOW CYCLE
+  // SEED SETTINGS, VALID IN THE PART-3 CYCLE
   input  logic [3:0]               seed_eta,
   input  logic [4:0]               seed_phi,
 
@@ -93,36 +92,48 @@ module engine_front
   localparam logic [9:0]   LANE_COARSE = {2'd1, 2'd1, 2'd2, 2'd0, 2'd0};
 
   // WALK
-  // walk[k] is high k cycles after the part-1 window, in the cycle of table step k - 1.
-  // The part-1 strobe is registered from the part-0 window, as in the engines,
-  // so the capture and flag enables of part 1 start at a register.
-  logic       take0, take1;
+  // walk[k] is high k cycles after the part-3 window, in the cycle of table step k - 1.
+  // The strobes of parts 1 to 3 are registered from the window before, so the
+  // capture and flag enables of those parts start at a register. Only the part-0
+  // capture is enabled from the grid.
+  logic       take0;
+  logic [3:1] take;
   logic [7:1] walk;
 
-  assign take0 = win_valid && !win_part && win_seed[1:0] == INDEX;
+  assign take0 = win_valid && win_part == 2'd0 && win_seed[1:0] == INDEX;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      take1 <= 1'b0;
-      walk  <= '0;
+      take <= '0;
+      walk <= '0;
     end else begin
-      take1 <= take0;
-      walk  <= {walk[6:1], take1};
+      for (int q = 1; q < 4; q++)
+        take[q] <= win_valid && win_part == 2'(q - 1) && win_seed[1:0] == INDEX;
+      walk <= {walk[6:1], take[3]};
     end
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
-    if (take1 != (win_valid && win_part && win_seed[1:0] == INDEX))
-      $error("engine_front %0d: part-1 window not in the cycle after its part-0 window", INDEX);
+  // Part order check
+  // Parts 0 to 3 of a seed must come in four consecutive cycles.
+  logic [3:0] seed_last;
+
+  always @(posedge clk) begin
+    seed_last <= win_seed;
+    for (int q = 1; q < 4; q++)
+      if (take[q] != (win_valid && win_part == 2'(q) && win_seed[1:0] == INDEX)
+          || (take[q] && win_seed != seed_last))
+        $error("engine_front %0d: part %0d of seed %0d not in the cycle after its part %0d",
+               INDEX, q, win_seed, q - 1);
+  end
 `endif
 
   // SPACING CHECK
   // The next seed of this front end overwrites the capture at the end of its
   // part-0 cycle, so that cycle may be the one of step 7 but none earlier.
-  // The window contract puts it exactly in step 7 of the seed four before.
+  // The window contract puts it six cycles after step 7 of the seed four before.
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if ((take0 || take1) && |walk[6:1])
+    if ((take0 || |take) && |walk[6:1])
       for (int k = 1; k < 7; k++)
         if (walk[k])
           $error("engine_front %0d: seed %0d part %0d arrives in step %0d of the previous walk",
@@ -135,14 +146,12 @@ module engine_front
   logic [9:0][11:0]  ps, em3;
 
   always_ff @(posedge clk) begin
-    if (take0) begin
-      em2 <= win_a[24:0];
-      em1 <= win_b[24:0];
-    end
-    if (take1) begin
-      had <= win_a[14:0];
-      ps  <= win_b[9:0];
-      em3 <= win_b[25:16];
+    if (take0)   em2 <= win_cells[24:0];
+    if (take[1]) em1 <= win_cells[24:0];
+    if (take[2]) had <= win_cells[14:0];
+    if (take[3]) begin
+      ps  <= win_cells[9:0];
+      em3 <= win_cells[25:16];
     end
   end
 
@@ -154,7 +163,7 @@ module engine_front
   logic [1:0] eta_low;
 
   always_ff @(posedge clk)
-    if (take1) begin
+    if (take[3]) begin
       col_ok   <= {seed_phi <= 5'd29, seed_phi <= 5'd30, 1'b1, seed_phi >= 5'd1, seed_phi >= 5'd2};
       row_fine <= {seed_eta <= 4'd13, seed_eta <= 4'd14, 1'b1, seed_eta >= 4'd1, seed_eta >= 4'd2};
       row_had  <= {seed_eta <= 4'd13, 1'b1, seed_eta >= 4'd2};
