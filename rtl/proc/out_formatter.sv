@@ -19,6 +19,8 @@ module out_formatter
   input  logic                      st_aligned,
   input  logic                      win_start,
   input  logic                      win_valid,
+  input  logic [3:0]                win_seed,
+  input  logic [1:0]                win_part,
   input  logic                      win_ecc_err,
 
   // RESULTS
@@ -46,10 +48,14 @@ module out_formatter
   } meta_t;
 
   // EVENT META
-  // Seeds come before the status of their event, and the windows start after
-  // it, so the meta moves one step at each of the three strobes.
+  // Seeds come before the status of their event and the windows after it. The
+  // results of an event leave after the next event's win_start, so the meta
+  // of the windows is copied at the last window into the meta of the results.
   logic [6:0] seed_lost;
-  meta_t      status_meta, event_meta, write_meta;
+  meta_t      status_meta, window_meta, result_meta;
+  logic       last_window;
+
+  assign last_window = win_valid && win_seed == 4'd15 && win_part == 2'd3;
 
   always_ff @(posedge clk) begin
     if (sd_valid) seed_lost <= sd_lost;
@@ -61,9 +67,13 @@ module out_formatter
       status_meta.lost     <= sd_valid ? sd_lost : seed_lost;
     end
     if (win_start)
-      event_meta <= status_meta;
+      window_meta <= status_meta;
     else if (win_valid && win_ecc_err)
-      event_meta.ecc_err <= 1'b1;
+      window_meta.ecc_err <= 1'b1;
+    if (last_window) begin
+      result_meta         <= window_meta;
+      result_meta.ecc_err <= window_meta.ecc_err || win_ecc_err;
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -77,8 +87,11 @@ module out_formatter
     if (res_valid) results[res_seed] <= res;
 
   // SEQUENCER
-  // Results are counted from win_start. The 16th starts 20 writes: words 0 to
-  // 8 of both lanes of every EBR, then the two headers.
+  // Results are counted from the result of seed 0, which restarts the count,
+  // and a count of 0 takes no other result. The 16th starts 20 writes: words 0
+  // to 8 of both lanes of every EBR, then the two headers. result_meta holds
+  // still during the writes, because the next event's last window comes about
+  // 35 cycles after them.
   typedef struct packed {
     logic [4:0] count;
     logic       busy;
@@ -86,18 +99,21 @@ module out_formatter
   } seq_t;
 
   seq_t seq, seq_next;
+  logic first_result;
+
+  assign first_result = res_valid && res_seed == 4'd0;
 
   always_comb begin
     seq_next = seq;
-    if (win_start)
-      seq_next.count = '0;
-    else if (res_valid && seq.count != 5'd16)
+    if (first_result)
+      seq_next.count = 5'd1;
+    else if (res_valid && seq.count != 5'd0 && seq.count != 5'd16)
       seq_next.count = seq.count + 5'd1;
 
     if (seq.busy) begin
       seq_next.step = seq.step + 5'd1;
       if (seq.step == 5'd19) seq_next.busy = 1'b0;
-    end else if (res_valid && seq.count == 5'd15 && !win_start) begin
+    end else if (res_valid && seq.count == 5'd15 && !first_result) begin
       seq_next.busy = 1'b1;
       seq_next.step = '0;
     end
@@ -107,8 +123,22 @@ module out_formatter
     .clk, .rst, .en(1'b1), .d(seq_next), .q(seq), .mismatch
   );
 
-  always_ff @(posedge clk)
-    if (!seq.busy) write_meta <= event_meta;
+`ifndef SYNTHESIS
+  // Result order check
+  // From the first result of seed 0 on, the results come in seed order 0 to 15.
+  logic [3:0] seed_next;
+  logic       seed_known;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      seed_known <= 1'b0;
+    else if (res_valid) begin
+      if (seed_known && res_seed != seed_next)
+        $error("out_formatter: result of seed %0d where seed %0d was due", res_seed, seed_next);
+      seed_known <= seed_known || first_result;
+      seed_next  <= res_seed + 4'd1;
+    end
+`endif
 
   // WORDS
   /* verilator lint_off UNUSEDSIGNAL */
@@ -146,9 +176,9 @@ module out_formatter
       int lane;
       lane = 2 * k + int'(half);
       if (word_index == 4'd9)
-        word_value[k] = {7'd0, 1'b1, write_meta.tag};
+        word_value[k] = {7'd0, 1'b1, result_meta.tag};
       else
-        word_value[k] = frame_word(results[lane], results[lane + 8], write_meta, int'(word_index));
+        word_value[k] = frame_word(results[lane], results[lane + 8], result_meta, int'(word_index));
     end
 
   for (genvar k = 0; k < 4; k++) begin : encode
@@ -163,7 +193,7 @@ module out_formatter
 
     always_ff @(posedge clk) begin
       word          <= word_value[k];
-      word_addr     <= {1'b0, half, write_meta.tag, word_index};
+      word_addr     <= {1'b0, half, result_meta.tag, word_index};
       write_addr[k] <= word_addr;
       write_data[k] <= code;
     end
