@@ -92,7 +92,7 @@ module spy
   assign cell_write  = cs_valid && ((ctrl.mode == ARMED && cs_first) || ctrl.mode == CELLS);
   assign seed_take   = sd_valid && !ctrl.seeds_taken && (ctrl.mode == CELLS || ctrl.mode == STATUS);
   assign status_take = st_valid && ctrl.mode == STATUS;
-  assign result_take = res_valid && ctrl.mode == RESULTS_WAIT;
+  assign result_take = res_valid && ctrl.mode == RESULTS_WAIT && (ctrl.results != '0 || res_seed == 4'd0);
 
   always_comb begin
     ctrl_next = ctrl;
@@ -112,6 +112,8 @@ module spy
           ctrl_next.mode    = RESULTS_WAIT;
           ctrl_next.results = '0;
         end
+      // Results of the event before can still arrive after the status, so the
+      // capture starts at the next result of seed 0.
       RESULTS_WAIT:
         if (result_take) begin
           ctrl_next.results = ctrl.results + 5'd1;
