@@ -66,9 +66,10 @@ module out_formatter
       status_meta.aligned  <= st_aligned;
       status_meta.lost     <= sd_valid ? sd_lost : seed_lost;
     end
-    if (win_start)
-      window_meta <= status_meta;
-    else if (win_valid && win_ecc_err)
+    if (win_start) begin
+      window_meta         <= status_meta;
+      window_meta.ecc_err <= status_meta.ecc_err || win_ecc_err;
+    end else if (win_valid && win_ecc_err)
       window_meta.ecc_err <= 1'b1;
     if (last_window) begin
       result_meta         <= window_meta;
