@@ -17,14 +17,11 @@ module grid_sequencer
   output logic                     read_valid,
   output logic                     read_start,
   output logic [3:0]               read_seed,
-  output logic                     read_part,
+  output logic [1:0]               read_part,
   output logic                     read_buffer,
-  output logic [4:0]               base_a,
-  output logic [4:0]               base_b,
-  output logic [1:0]               group_a,         // address bits 5:4 shared by every bank
-  output logic [1:0]               group_b,
-  output logic [N_BANKS-1:0][4:0]  bank_a,          // {outside, address bits 3:0} per bank
-  output logic [N_BANKS-1:0][4:0]  bank_b,
+  output logic [4:0]               base,
+  output logic [1:0]               group,           // address bits 5:4 shared by every bank
+  output logic [N_BANKS-1:0][4:0]  bank,            // {outside, address bits 3:0} per bank
   output logic                     tmr_mismatch
 );
   // CONTROL STATE
@@ -33,7 +30,7 @@ module grid_sequencer
     logic       writes_done;
     logic       done_buffer;
     logic       running;
-    logic [4:0] step;
+    logic [5:0] step;                               // {seed, part}
     logic       buffer;
   } state_t;
 
@@ -51,8 +48,8 @@ module grid_sequencer
       state_next.step        = '0;
       state_next.buffer      = state.done_buffer;
     end else if (state.running) begin
-      state_next.step = state.step + 5'd1;
-      if (state.step == 5'd31) state_next.running = 1'b0;
+      state_next.step = state.step + 6'd1;
+      if (state.step == 6'd63) state_next.running = 1'b0;
     end
     if (sd_valid) state_next.seeds_ready = 1'b1;
     if (write_done) begin
@@ -82,8 +79,9 @@ module grid_sequencer
   end
 
   // ISSUE
-  logic       issue_valid, issue_start, issue_part, issue_buffer;
+  logic       issue_valid, issue_start, issue_buffer;
   logic [3:0] issue_seed;
+  logic [1:0] issue_part;
   logic       issue_used;
   logic [3:0] issue_eta;
   logic [4:0] issue_phi;
@@ -93,23 +91,24 @@ module grid_sequencer
     else     issue_valid <= state.running;
 
   always_ff @(posedge clk) begin
-    issue_start  <= state.step == 5'd0;
-    issue_seed   <= state.step[4:1];
-    issue_part   <= state.step[0];
+    issue_start  <= state.step == 6'd0;
+    issue_seed   <= state.step[5:2];
+    issue_part   <= state.step[1:0];
     issue_buffer <= state.buffer;
-    issue_used   <= seeds[state.step[4:1]].valid;
-    issue_eta    <= seeds[state.step[4:1]].eta;
-    issue_phi    <= seeds[state.step[4:1]].phi;
+    issue_used   <= seeds[state.step[5:2]].valid;
+    issue_eta    <= seeds[state.step[5:2]].eta;
+    issue_phi    <= seeds[state.step[5:2]].phi;
   end
 
   // WINDOW GEOMETRY
-  // Part 0 reads EM2 on port A and EM1 on port B, part 1 reads HAD on A and PS with EM3 on B.
-  // A cell sits at address c = 16 * group + low, so one group serves a whole port and part.
-  logic                 geo_valid, geo_start, geo_part, geo_buffer;
+  // Parts 0 to 3 read EM2, EM1, HAD, and PS with EM3. A cell sits at address
+  // c = 16 * group + low, so one group serves a whole part.
+  logic                 geo_valid, geo_start, geo_coarse, geo_buffer;
   logic [3:0]           geo_seed;
-  logic [4:0]           geo_base_a, geo_base_b;
-  logic [4:0]           row_ok_a, row_ok_b, column_ok;
-  logic [4:0][3:0]      low_a, low_b;
+  logic [1:0]           geo_part, geo_group;
+  logic [4:0]           geo_base;
+  logic [4:0]           row_ok, column_ok;
+  logic [4:0][3:0]      low;
   logic [1:0][3:0]      low_em3;
 
   function automatic logic signed [5:0] top_row(input logic [3:0] eta, input int shift);
@@ -123,73 +122,65 @@ module grid_sequencer
     else     geo_valid <= issue_valid;
 
   always_ff @(posedge clk) begin
-    logic signed [5:0] top_a, top_b, row_a, row_b, column;
-    logic [5:0]        rows_a, rows_b;
-    logic [3:0]        first_b;
-    logic [2:0]        span_a, span_b;
+    logic signed [5:0] top, row, column;
+    logic [5:0]        rows;
+    logic [3:0]        first;
+    logic [2:0]        span;
 
-    top_a   = top_row(issue_eta, issue_part ? 1 : 0);
-    top_b   = top_row(issue_eta, issue_part ? 2 : 0);
-    first_b = issue_part ? 4'd8 : 4'd0;
-    rows_a  = issue_part ? 6'd8 : 6'd16;
-    rows_b  = issue_part ? 6'd4 : 6'd16;
-    span_a  = issue_part ? 3'd3 : 3'd5;
-    span_b  = issue_part ? 3'd2 : 3'd5;
+    case (issue_part)
+      2'd2:    begin top = top_row(issue_eta, 1); first = 4'd0; rows = 6'd8;  span = 3'd3; end
+      2'd3:    begin top = top_row(issue_eta, 2); first = 4'd8; rows = 6'd4;  span = 3'd2; end
+      default: begin top = top_row(issue_eta, 0); first = 4'd0; rows = 6'd16; span = 3'd5; end
+    endcase
 
     for (int i = 0; i < 5; i++) begin
-      row_a = top_a + 6'(i);
-      row_b = top_b + 6'(i);
-      row_ok_a[i]  <= issue_valid && issue_used && 3'(i) < span_a && row_a >= 0 && row_a < $signed(rows_a);
-      row_ok_b[i]  <= issue_valid && issue_used && 3'(i) < span_b && row_b >= 0 && row_b < $signed(rows_b);
-      low_a[i]     <= 4'(row_a);
-      low_b[i]     <= first_b + 4'(row_b);
+      row = top + 6'(i);
+      row_ok[i]    <= issue_valid && issue_used && 3'(i) < span && row >= 0 && row < $signed(rows);
+      low[i]       <= first + 4'(row);
       column = $signed({1'b0, issue_phi}) - 6'sd2 + 6'(i);
       column_ok[i] <= column >= 0 && column <= 6'sd31;
     end
-    for (int i = 0; i < 2; i++) low_em3[i] <= 4'd12 + 4'(top_b) + 4'(i);
+    for (int i = 0; i < 2; i++) low_em3[i] <= 4'd12 + 4'(top) + 4'(i);
 
-    geo_base_a <= (5'(top_a) << 2) + 5'(top_a) + issue_phi - 5'd2;    // shifts keep the times five out of a DSP
-    geo_base_b <= (5'(top_b) << 2) + 5'(top_b) + issue_phi - 5'd2;
+    geo_base   <= (5'(top) << 2) + 5'(top) + issue_phi - 5'd2;    // shifts keep the times five out of a DSP
     geo_start  <= issue_start;
     geo_seed   <= issue_seed;
     geo_part   <= issue_part;
+    geo_group  <= issue_part == 2'd3 ? 2'd2 : issue_part;
+    geo_coarse <= issue_part == 2'd3;
     geo_buffer <= issue_buffer;
   end
 
   // WINDOW POSITIONS
-  // Position p = 5i + j holds window row i and column j, and EM3 sits 16 positions after PS.
-  // A position outside the grid or the window points its bank at the filler word {1, 1111}.
-  // The row address goes through the rotation unmasked, so the five positions of a window
-  // row carry one value and the first steps fold. The outside bit then forces the filler at
-  // the bank register, where it maps to the synchronous set of the flip-flops.
+  // Position p = 5i + j holds window row i and column j, and in part 3 EM3 sits 16
+  // positions after PS. A position outside the grid or the window points its bank
+  // at the filler word {1, 1111}. The row address goes through the rotation unmasked,
+  // so the five positions of a window row carry one value and the first steps fold.
+  // The outside bit then forces the filler at the bank register, where it maps to
+  // the synchronous set of the flip-flops.
   localparam logic [4:0] FILLER = 5'b11111;
 
-  logic [31:0][4:0] position_a, position_b, rotated_a, rotated_b;
+  logic [31:0][4:0] position, rotated;
 
   always_comb
     for (int p = 0; p < 32; p++) begin
-      position_a[p] = {!(p < 25 && row_ok_a[p/5] && column_ok[p%5]), low_a[p < 25 ? p/5 : 4]};
-      position_b[p] = {!(p < 25 && (!geo_part || p < 10) && row_ok_b[p/5] && column_ok[p%5]),
-                       low_b[p < 25 ? p/5 : 4]};
-      if (geo_part && p >= 16 && p < 26)
-        position_b[p] = {!(row_ok_b[(p-16)/5] && column_ok[(p-16)%5]), low_em3[(p-16)/5]};
+      position[p] = {!(p < 25 && row_ok[p/5] && column_ok[p%5]), low[p < 25 ? p/5 : 4]};
+      if (geo_coarse && p >= 16 && p < 26)
+        position[p] = {!(row_ok[(p-16)/5] && column_ok[(p-16)%5]), low_em3[(p-16)/5]};
     end
 
   // BANK ORDER
-  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_a (.clk, .in(position_a), .amount(geo_base_a), .out(rotated_a));
-  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate_b (.clk, .in(position_b), .amount(geo_base_b), .out(rotated_b));
+  grid_rotate #(.W(5), .LEFT(1'b1), .REGISTER(5'b00100)) rotate (.clk, .in(position), .amount(geo_base), .out(rotated));
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
-    always_ff @(posedge clk) begin
-      bank_a[b] <= rotated_a[b][4] ? FILLER : rotated_a[b];
-      bank_b[b] <= rotated_b[b][4] ? FILLER : rotated_b[b];
-    end
+    always_ff @(posedge clk) bank[b] <= rotated[b][4] ? FILLER : rotated[b];
   end
 
-  logic [1:0] delay_valid;
-  logic [1:0] delay_start, delay_part, delay_buffer;
+  logic [1:0]      delay_valid;
+  logic [1:0]      delay_start, delay_buffer;
+  logic [1:0][1:0] delay_part, delay_group;
   logic [1:0][3:0] delay_seed;
-  logic [1:0][4:0] delay_base_a, delay_base_b;
+  logic [1:0][4:0] delay_base;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) delay_valid <= '0;
@@ -198,19 +189,17 @@ module grid_sequencer
   always_ff @(posedge clk) begin
     delay_start  <= {delay_start[0], geo_start};
     delay_part   <= {delay_part[0], geo_part};
+    delay_group  <= {delay_group[0], geo_group};
     delay_buffer <= {delay_buffer[0], geo_buffer};
     delay_seed   <= {delay_seed[0], geo_seed};
-    delay_base_a <= {delay_base_a[0], geo_base_a};
-    delay_base_b <= {delay_base_b[0], geo_base_b};
+    delay_base   <= {delay_base[0], geo_base};
   end
 
   assign read_valid  = delay_valid[1];
   assign read_start  = delay_start[1];
   assign read_part   = delay_part[1];
+  assign group       = delay_group[1];
   assign read_buffer = delay_buffer[1];
   assign read_seed   = delay_seed[1];
-  assign base_a      = delay_base_a[1];
-  assign base_b      = delay_base_b[1];
-  assign group_a     = {delay_part[1], 1'b0};
-  assign group_b     = {delay_part[1], ~delay_part[1]};
+  assign base        = delay_base[1];
 endmodule

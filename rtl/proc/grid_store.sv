@@ -17,9 +17,8 @@ module grid_store
   output logic                          win_start,
   output logic                          win_valid,
   output logic [3:0]                    win_seed,
-  output logic                          win_part,
-  output logic [N_BANKS-1:0][11:0]      win_a,
-  output logic [N_BANKS-1:0][11:0]      win_b,
+  output logic [1:0]                    win_part,
+  output logic [N_BANKS-1:0][11:0]      win_cells,
   output logic                          win_ecc_err,
   output seed_t [N_SEEDS-1:0]           win_seeds,
   output logic [6:0]                    win_lost,
@@ -112,11 +111,11 @@ module grid_store
   end
 
   // SEQUENCER
-  logic                     read_valid, read_start, read_part, read_buffer;
+  logic                     read_valid, read_start, read_buffer;
   logic [3:0]               read_seed;
-  logic [4:0]               base_a, base_b;
-  logic [1:0]               group_a, group_b;
-  logic [N_BANKS-1:0][4:0]  bank_a, bank_b;
+  logic [1:0]               read_part, group;
+  logic [4:0]               base;
+  logic [N_BANKS-1:0][4:0]  bank;
   logic                     sequencer_mismatch;
 
   grid_sequencer sequencer (
@@ -127,87 +126,65 @@ module grid_store
     .seeds        (win_seeds),
     .lost         (win_lost),
     .read_valid, .read_start, .read_seed, .read_part, .read_buffer,
-    .base_a, .base_b, .group_a, .group_b, .bank_a, .bank_b,
+    .base, .group, .bank,
     .tmr_mismatch (sequencer_mismatch)
   );
 
   // BANKS
-  // Each bank holds two copies of both buffers, copy 0 for port A windows and
-  // copy 1 for port B. Port A of a block only writes and port B only reads, so
-  // the buffer is an address bit and no read data or address is multiplexed.
+  // Port A of a block only writes and port B only reads, so the buffer is an
+  // address bit and no read data or address is multiplexed.
   // Address {buffer, filler, c}: cells at c, fillers at {1, group, 1111}.
-  logic [1:0][N_BANKS-1:0][17:0] ram_out;
+  logic [N_BANKS-1:0][17:0] raw;
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
-    for (genvar x = 0; x < 2; x++) begin : g_copy
-      logic [4:0]  bank;
-      logic [1:0]  group;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] write_old;            // port A only writes
-      /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] write_old;              // port A only writes
+    /* verilator lint_on UNUSEDSIGNAL */
 
-      assign bank  = x == 0 ? bank_a[b] : bank_b[b];
-      assign group = x == 0 ? group_a : group_b;
-
-      tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1)) ram (
-        .clk_a   (clk),
-        .we_a    (write_valid),
-        .addr_a  ({2'd0, write_target, write_address}),
-        .wdata_a (write_data[b]),
-        .rdata_a (write_old),
-        .clk_b   (clk),
-        .we_b    (1'b0),
-        .addr_b  ({2'd0, read_buffer, bank[4], group, bank[3:0]}),
-        .wdata_b (18'd0),
-        .rdata_b (ram_out[x][b])
-      );
-    end
+    // The block's own output register is read stage 2, which takes 576 flip-flops off the fabric.
+    tdp_ram #(.AW(10), .DW(18), .OUTREG_B(1'b1)) ram (
+      .clk_a   (clk),
+      .we_a    (write_valid),
+      .addr_a  ({2'd0, write_target, write_address}),
+      .wdata_a (write_data[b]),
+      .rdata_a (write_old),
+      .clk_b   (clk),
+      .we_b    (1'b0),
+      .addr_b  ({2'd0, read_buffer, bank[b][4], group, bank[b][3:0]}),
+      .wdata_b (18'd0),
+      .rdata_b (raw[b])
+    );
   end
 
   // READ PIPELINE CONTROL
   // Stages: 0 address, 1 RAM output, 2 register, 3 decode, 4 and 5 rotation.
-  logic [5:1]      stage_valid;
-  logic [5:1]      stage_start, stage_part;
+  logic [5:1]      stage_valid, stage_start;
+  logic [5:1][1:0] stage_part;
   logic [5:1][3:0] stage_seed;
-  logic [3:1][4:0] stage_base_a, stage_base_b;
+  logic [3:1][4:0] stage_base;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_valid <= '0;
     else     stage_valid <= {stage_valid[4:1], read_valid};
 
   always_ff @(posedge clk) begin
-    stage_start  <= {stage_start[4:1], read_start};
-    stage_part   <= {stage_part[4:1], read_part};
-    stage_seed   <= {stage_seed[4:1], read_seed};
-    stage_base_a <= {stage_base_a[2:1], base_a};
-    stage_base_b <= {stage_base_b[2:1], base_b};
+    stage_start <= {stage_start[4:1], read_start};
+    stage_part  <= {stage_part[4:1], read_part};
+    stage_seed  <= {stage_seed[4:1], read_seed};
+    stage_base  <= {stage_base[2:1], base};
   end
-
-  // RAM OUTPUT REGISTER
-  // Stage 2 is the block's own output register, which takes 1,152 flip-flops off the fabric.
-  logic [1:0][N_BANKS-1:0][17:0] raw;
-
-  assign raw = ram_out;
 
   // CHECK AND CORRECT
   // An uncorrectable word reads as zero, which clean takes as a synchronous reset.
   // Filler words are zero, so banks outside the window need no mask and count
   // nothing unless their filler is upset.
-  logic [1:0][N_BANKS-1:0][11:0] fixed, clean;
-  logic [1:0][N_BANKS-1:0]       corrected, bad, count_corrected, count_bad;
+  logic [N_BANKS-1:0][11:0] fixed, clean;
+  logic [N_BANKS-1:0]       corrected, bad, count_corrected, count_bad;
 
-  for (genvar x = 0; x < 2; x++) begin : g_check
-    for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
-      grid_check check (
-        .code(raw[x][b]), .data(fixed[x][b]), .corrected(corrected[x][b]), .uncorrectable(bad[x][b])
-      );
-    end
-  end
+  for (genvar b = 0; b < N_BANKS; b++) begin : g_check
+    grid_check check (.code(raw[b]), .data(fixed[b]), .corrected(corrected[b]), .uncorrectable(bad[b]));
 
-  for (genvar x = 0; x < 2; x++) begin : g_clean
-    for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
-      always_ff @(posedge clk) clean[x][b] <= bad[x][b] ? 12'd0 : fixed[x][b];
-    end
+    always_ff @(posedge clk) clean[b] <= bad[b] ? 12'd0 : fixed[b];
   end
 
   always_ff @(posedge clk) begin
@@ -216,11 +193,8 @@ module grid_store
   end
 
   // WINDOW ORDER
-  grid_rotate #(.W(12), .LEFT(1'b0), .USED(25), .REGISTER(5'b10010)) read_rotate_a (
-    .clk, .in(clean[0]), .amount(stage_base_a[3]), .out(win_a)
-  );
-  grid_rotate #(.W(12), .LEFT(1'b0), .USED(26), .REGISTER(5'b10010)) read_rotate_b (
-    .clk, .in(clean[1]), .amount(stage_base_b[3]), .out(win_b)
+  grid_rotate #(.W(12), .LEFT(1'b0), .USED(26), .REGISTER(5'b10010)) read_rotate (
+    .clk, .in(clean), .amount(stage_base[3]), .out(win_cells)
   );
 
   assign win_valid = stage_valid[5];
@@ -236,16 +210,14 @@ module grid_store
     return sum;
   endfunction
 
-  logic [5:0] corrected_a_sum, corrected_b_sum, bad_a_sum, bad_b_sum;
+  logic [5:0] corrected_sum, bad_sum;
 
   always_ff @(posedge clk) begin
-    corrected_a_sum   <= ones(count_corrected[0]);
-    corrected_b_sum   <= ones(count_corrected[1]);
-    bad_a_sum         <= ones(count_bad[0]);
-    bad_b_sum         <= ones(count_bad[1]);
-    ecc_corrected     <= 7'(corrected_a_sum) + 7'(corrected_b_sum);
-    ecc_uncorrectable <= 7'(bad_a_sum) + 7'(bad_b_sum);
-    win_ecc_err       <= |{bad_a_sum, bad_b_sum};
+    corrected_sum     <= ones(count_corrected);
+    bad_sum           <= ones(count_bad);
+    ecc_corrected     <= 7'(corrected_sum);
+    ecc_uncorrectable <= 7'(bad_sum);
+    win_ecc_err       <= |bad_sum;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -120,9 +120,10 @@ module tau_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]               win_lost;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                     win_start, win_valid, win_part, win_ecc_err;
+  logic                     win_start, win_valid, win_ecc_err;
   logic [3:0]               win_seed;
-  logic [N_BANKS-1:0][11:0] win_a, win_b;
+  logic [1:0]               win_part;
+  logic [N_BANKS-1:0][11:0] win_cells;
   logic [6:0]               grid_corrected, grid_uncorr;
   logic [N_REGIONS-1:0][1:0][15:0] density;
   logic                     res_valid;
@@ -306,7 +307,7 @@ module tau_core
     .clk(clk_proc), .rst(rst_proc),
     .dv_valid, .dv_first, .dv_idx, .dv_energy,
     .sd_valid, .sd_seed, .sd_lost,
-    .win_start, .win_valid, .win_seed, .win_part, .win_a, .win_b, .win_ecc_err,
+    .win_start, .win_valid, .win_seed, .win_part, .win_cells, .win_ecc_err,
     .win_seeds, .win_lost,
     .ecc_corrected(grid_corrected), .ecc_uncorrectable(grid_uncorr), .tmr_mismatch(mismatch_grid)
   );
@@ -323,7 +324,7 @@ module tau_core
   // ENGINES
   engine_array engines (
     .clk(clk_proc), .rst(rst_proc), .cfg(cfg_engine),
-    .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_a, .win_b,
+    .win_start, .win_seeds, .win_valid, .win_seed, .win_part, .win_cells,
     .density, .res_valid, .res_seed, .res
   );
 
@@ -331,7 +332,7 @@ module tau_core
   out_formatter formatter (
     .clk(clk_proc), .rst(rst_proc), .cfg(cfg_format),
     .sd_valid, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
-    .win_start, .win_valid, .win_ecc_err,
+    .win_start, .win_valid, .win_seed, .win_part, .win_ecc_err,
     .res_valid, .res_seed, .res,
     .out_aligned, .mismatch(mismatch_format),
     .clk_lane_l, .clk_lane_r, .buf_we, .buf_addr, .buf_wdata, .buf_rdata
