@@ -86,35 +86,31 @@ def window_base(layer, eta0, phi0):
     return (5 * window_first_row(layer, eta0) + phi0 - 2 + OFFSET[layer]) % N_BANKS
 
 
-def window_order(part, eta0, phi0):
-    """Cells carried by ports A and B in the rotated order.
+WINDOW_PARTS = ((EM2,), (EM1,), (HAD,), (PS, EM3))
 
-    Returns two lists of 32 entries, (layer, row, phi) or None for a zero word.
-    Port B of part 1 uses the PS base for both PS and EM3.
+
+def window_order(part, eta0, phi0):
+    """Cells carried by the window bus in one part, in the rotated order.
+
+    Returns 32 entries, (layer, row, phi) or None for a zero word.
+    Part 3 uses the PS base for both PS and EM3.
     """
-    if part == 0:
-        ports = ((EM2,), (EM1,))
-    else:
-        ports = ((HAD,), (PS, EM3))
-    result = []
-    for layers in ports:
-        base = window_base(layers[0], eta0, phi0)
-        slots = [None] * N_BANKS
-        for layer in layers:
-            for row, phi, _, in_grid in window_cells(layer, eta0, phi0):
-                position = (bank_of(layer, row, phi) - base) % N_BANKS
-                assert slots[position] is None
-                if in_grid:
-                    slots[position] = (layer, row, phi)
-        result.append(slots)
-    return result
+    layers = WINDOW_PARTS[part]
+    base = window_base(layers[0], eta0, phi0)
+    slots = [None] * N_BANKS
+    for layer in layers:
+        for row, phi, _, in_grid in window_cells(layer, eta0, phi0):
+            position = (bank_of(layer, row, phi) - base) % N_BANKS
+            assert slots[position] is None
+            if in_grid:
+                slots[position] = (layer, row, phi)
+    return slots
 
 
 def window_words(grid, part, eta0, phi0):
-    """Words win_a and win_b of one seed and part, grid indexed [lane][c]."""
-    ports = window_order(part, eta0, phi0)
-    return [[0 if cell is None else int(grid[cell[2]][cell_index(cell[0], cell[1])])
-             for cell in slots] for slots in ports]
+    """Words win_cells of one seed and part, grid indexed [lane][c]."""
+    return [0 if cell is None else int(grid[cell[2]][cell_index(cell[0], cell[1])])
+            for cell in window_order(part, eta0, phi0)]
 
 
 # WINDOW GATHER TABLES

@@ -18,19 +18,30 @@ def test_windows_are_conflict_free():
 def test_rotated_order():
     for eta0 in range(16):
         for phi0 in range(32):
-            em2, em1 = geo.window_order(0, eta0, phi0)
-            for i in range(5):
-                for j in range(5):
-                    row, phi = eta0 - 2 + i, phi0 - 2 + j
-                    inside = 0 <= row < 16 and 0 <= phi < 32
-                    assert em2[5 * i + j] == ((geo.EM2, row, phi) if inside else None)
-                    assert em1[5 * i + j] == ((geo.EM1, row, phi) if inside else None)
-            assert all(p is None for p in em2[25:])
-            had, coarse = geo.window_order(1, eta0, phi0)
+            for part, layer in ((0, geo.EM2), (1, geo.EM1)):
+                slots = geo.window_order(part, eta0, phi0)
+                for i in range(5):
+                    for j in range(5):
+                        row, phi = eta0 - 2 + i, phi0 - 2 + j
+                        inside = 0 <= row < 16 and 0 <= phi < 32
+                        assert slots[5 * i + j] == ((layer, row, phi) if inside else None)
+                assert all(p is None for p in slots[25:])
+            had = geo.window_order(2, eta0, phi0)
+            assert all(p is None or p[0] == geo.HAD for p in had[0:15])
             assert all(p is None for p in had[15:])
+            coarse = geo.window_order(3, eta0, phi0)
             assert all(p is None or p[0] == geo.PS for p in coarse[0:10])
             assert all(p is None for p in coarse[10:16] + coarse[26:])
             assert all(p is None or p[0] == geo.EM3 for p in coarse[16:26])
+
+
+def test_parts_carry_every_window_cell_once():
+    grid = np.arange(32 * 48).reshape(32, 48) + 1
+    for eta0 in range(16):
+        for phi0 in range(32):
+            words = [w for part in range(4) for w in geo.window_words(grid, part, eta0, phi0) if w]
+            index = geo.WIN_INDEX[eta0, phi0][geo.WIN_VALID[eta0, phi0]]
+            assert sorted(words) == sorted(int(grid.flat[k]) for k in index)
 
 
 def test_window_rows_and_distance():
