@@ -258,3 +258,43 @@ The window capture and lane walk of the eight engines moved into four front ends
      - low
      - No change. win_start follows the reader's event strobe, whose period is 90 cycles, so the spacing cannot fall below 90. The simulation check in every front end stops a run whose window for it arrives during steps 1 to 6 of its previous seed.
      - Engine array spacing test, which sees the check fire on a window moved into the walk.
+
+One window port
+---------------
+
+The grid read both ports of every bank, from two blocks per bank, and broadcast two window buses to the front ends. The image with whole grid rotations did not route at 93.6 % of the logic cells (runs/39), and this second port cost about 3,900 LUT4-equivalent and 32 DP16KD. The grid now has one block and one window port per bank, and a seed takes four window parts in four cycles, 64 of the event's 90 (specification, "Grid store" and "Engines and outputs"). The design text was reviewed twice from the requirements and that text alone, once for normal operation and budgets and once for limits, errors and mode changes. Both reviews found W1 and W2, and the budget review also found W4 and W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - W1
+     - The results of event N now leave after win_start of event N + 1, so the formatter counts from the result of seed 0. A flip of res_seed that turns seed 4 into seed 0 restarts the count at 1, the count never reaches 16, and event N's slot is never written. A stray result can also complete the count one result early.
+     - medium
+     - No change to the count. The slot address comes from the event's tag, and the transmitter writes every header back as invalid after reading it, so an unwritten slot goes out as a late frame (no-data candidates, status word 0xE00) and is counted. The next event's seed 0 restarts the count, so only the event in flight is spoiled, which the requirements allow for a datapath upset.
+     - Formatter unit test of overlapping events, output unit test of a late frame. The datapath upset campaign does not flip the engine and result registers (F1), so this stays open.
+   * - W2
+     - The result meta is copied at seed 15's part-3 window, in the same edge at which that window's ECC error is ORed into the window meta, so an uncorrectable EM3 word of seed 15 would leave the event flagged clean. The load at win_start had the same fault for seed 0's part-0 window, in the design before too.
+     - medium
+     - Both the copy at the last window and the load at win_start take that cycle's win_ecc_err.
+     - Formatter unit test with uncorrectable words in seed 0 part 0 and seed 15 part 3.
+   * - W3
+     - The window strobes (win_valid, win_seed, win_part) are single registers that reach every front end and engine. A flip of win_part at seed 6 part 2 makes front end 2 overwrite its EM2 capture and skip the walk, so engine 6 makes no result for seed 6.
+     - low
+     - No change. They are pipeline registers behind the triplicated sequencer state and are rewritten every cycle, so such an upset spoils only the event in flight, as in W1. The part checks of the front ends and engines stop a simulation on it.
+     - Open, as W1.
+   * - W4
+     - The budget gave 41 engine cycles and 10 formatter cycles where the schedule gives 33 and 20, and the margin of the output buffer left out that the transmitter reads a slot 30 lane clocks ahead of its frame. Worked through, seed 15's result leaves 96 cycles after win_start, the slot is written at 1.66 µs after the last input bit and read at 1.80 µs, 0.04 µs after the write when the other side's reference lane leads by 0.1 µs.
+     - medium
+     - The budget is restated from the result cycle 4s + 36 and the 20 writes, and L is raised from 1,200 to 1,320 bit periods (2.2 µs), which gives 0.24 µs.
+     - Top-level testbench latency check at 1,320 bit periods on every frame, with no late frame in the cases that expect none.
+   * - W5
+     - With the engines grown by the hadronic-leakage veto the image comes back towards the fill that did not route.
+     - low
+     - An engine's two seeds are now 32 cycles apart, one cycle more than its schedule, so the handover copies of the seed state are no longer needed and can give back about 45 flip-flops per engine. They are kept until the veto is built.
+     - Unit synthesis of engine_array (runs/41).

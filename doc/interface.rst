@@ -688,7 +688,7 @@ A host access and a proc reset: a request in flight at the reset's notice may or
 Spy buffers
 ~~~~~~~~~~~
 
-An arm write (0x3_0640, bit 0 set) takes effect in its own cycle. Capture begins at the first event start in a later cycle, so an arm in the cycle of an event start captures the next event. The captured event's seeds are the first seed list after its first cell, its status, tag and lane-bad mask the first status word after its cell 47, its densities those of the cycle after that status word, and its results the next 16 results after that status word. A new arm restarts the capture, and writing 0 stops it. A host read of a cell in the cycle the capture writes the same cell waits one cycle, so it returns one event's word, never a mix.
+An arm write (0x3_0640, bit 0 set) takes effect in its own cycle. Capture begins at the first event start in a later cycle, so an arm in the cycle of an event start captures the next event. The captured event's seeds are the first seed list after its first cell, its status, tag and lane-bad mask the first status word after its cell 47, its densities those of the cycle after that status word, and its results the 16 results from the first result of seed 0 after that status word, because the last results of the event before leave after it. A new arm restarts the capture, and writing 0 stops it. A host read of a cell in the cycle the capture writes the same cell waits one cycle, so it returns one event's word, never a mix.
 
 .. list-table::
    :header-rows: 1

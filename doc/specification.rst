@@ -716,16 +716,16 @@ Decode, grid and seeds
 Engines and outputs
 ~~~~~~~~~~~~~~~~~~~
 
-- Eight engines and four front ends share the window stream. Both window ports are broadcast to the four front ends only. Front end f captures the part-0 and part-1 words of every seed whose win_seed[1:0] is f: 25 EM2 words, 25 EM1 words, 15 HAD words, 10 PS words and 10 EM3 words (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array keeps the seed list from win_start. In the part-0 cycle of each seed it registers the seed's place and its region's densities, calib and cut values, and the owning engine keeps them from the part-1 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. The seed of each window is fetched two cycles ahead, because two cycles after a window comes the same part of the next seed. The index (win_seed + 1) is registered in the first of these cycles and the seed's place in the second, so the grid's window strobes reach only registers of the array, and the region selects of the densities, calib and cut values start from the place register. Two cycles after seed 15 or an idle cycle the window is idle or seed 0 of a new list. The array loads that list at win_start, which comes with the first window, so seed 0's place is taken from win_seeds two cycles before its part-0 window and one cycle before its part-1 window. The array therefore needs win_seeds to hold the new list from two cycles before the first window, and a simulation check stops a run in which it changes in those two cycles or in the cycle of that window. Only the place moves ahead, so the densities are still sampled in the part-0 cycle. Event N's windows start after st_valid of event N (phase 2 of the next period) and its last result leaves at about phase 70, well before st_valid of event N + 1, so the densities never change while a seed is in an engine. The settings register keeps the list and region multiplexers off the paths into the eight engines. Every engine and front end registers its part-1 strobe from the part-0 window of its seed, which the part-1 window always follows in the next cycle, so the load enables of the seed state and of the part-1 captures start at a register of the unit and not at the grid. A simulation check in each of them stops a run in which the part-1 window is not in the cycle after the part-0 window. An engine gets its next seed 16 cycles later, so every register that holds a seed's value for longer than 16 cycles is copied to a second register 15 cycles after the part-1 window (the handover).
+- Eight engines and four front ends share the window stream. The window bus is broadcast to the four front ends only. Front end f captures the four parts of every seed whose win_seed[1:0] is f: 25 EM2 words at part 0, 25 EM1 words at part 1, 15 HAD words at part 2, and 10 PS and 10 EM3 words at part 3 (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array loads the seed list at win_start, which comes with the part-0 window of seed 0. It registers the index of the window's seed in every cycle and the seed's place from the list in the next, so the place of seed s is ready in its part-2 cycle. In that cycle the array registers the place, the region's densities, calib and cut values, and the owning engine keeps them from the part-3 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. Both fetch registers run free, because win_seed holds s in all four cycles of seed s, so no window strobe of the grid reaches an enable of the array. The settings register keeps the list and region multiplexers off the paths into the eight engines. Event N's windows start after st_valid of event N (phase 2 of the next period), and seed 15 samples its densities 62 cycles after win_start, at about phase 69, before st_valid of event N + 1. A simulation check in the array stops a run in which the densities change between win_start and that sample. Every engine and front end registers its part-3 strobe from the part-2 window of its seed, and the front end's part-1 and part-2 capture strobes likewise from the part before, so the load enables of the seed state and of the captures after part 0 start at a register of the unit and not at the grid. A simulation check in each of them stops a run in which the four parts of a seed are not in four consecutive cycles. An engine gets its next seed 32 cycles later, one cycle after the cuts of the seed before, so the copy of the seed state made 15 cycles after the part-3 window (the handover) is no longer needed. It is kept, and costs about 45 flip-flops per engine.
 - The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The compare is made in the cycle before each add and registered into the engine's two add enables, so core_d2 and iso_d2 must not change in the cycle before an add. A simulation check in every engine stops the run when either field changes in cycles 4 to 10 of its schedule. The saturation flag is set by the 4095 flag of a core step.
-- A front end holds a seed's captured words only for its walk. Seed s has its part-0 window in cycle 2s and its part-1 window in cycle 2s + 1 after win_start, and its seven steps read the captured words in cycles 2s + 2 to 2s + 8. The front end's next seed, s + 4, has its part-0 window in cycle 2s + 8, and those words are written at the end of that cycle, after step 7 of seed s has read the old ones. Its part-1 words, flags and η0 follow at the end of cycle 2s + 9. Across events the same holds, because all 32 read cycles always run and the next win_start comes at least 32 cycles after the last one, so seed 0 of the next event arrives no earlier than step 7 of seed 12. The step sums of seeds s and s + 4 reach the engines eight cycles apart, in cycles 4 to 10 of each seed's own schedule, so the two engines of a front end never accumulate in the same cycle. A simulation check in every front end stops the run when a window for it arrives in a cycle of steps 1 to 6 of its previous seed. It is left out of synthesis.
-- The back end runs one step per cycle. The four pileup products ρ_g · n use one MULT18X18D each, followed by the clipped subtractions and the core and ring sums. The calibration uses one MULT18X18D for core[17:0] · calib and adds calib · 2^18 in fabric when core[18] is set (core is below 2^19). Both ratios use a single MULT18X18D in alternate cycles. For quotient bit k from 7 down to 0, the trial t = q | 2^k is kept when t · core ≤ 256 · num, with t · core[17:0] from the multiplier and the core[18] term subtracted from 256 · num in the same cycle. The difference is formed in the trial cycle and registered beside the product, so the compare in the next cycle never sees the operands of the engine's next seed. Each seed's first trial starts from q = 0. This search gives min(255, floor(256 · num / core)) without a separate saturation check, and it gives 255 for core = 0, which is the iso rule. For emf, core = 0 would keep every trial, so a registered core-is-zero flag makes every emf trial fail and emf is 0. The trials of the two ratios take 16 cycles, exactly the spacing of an engine's two seeds.
-- Every engine has the same fixed schedule, counted from its part-1 window cycle (cycle 0 below), and the array registers the OR of the eight result streams. The result of seed s is therefore on res_valid in cycle 2s + 34 after win_start, in seed order two cycles apart with no arbitration. Seed 15 comes out in cycle 64, inside the 72 cycles that the latency budget gives. The schedule is a shift register of the part-1 strobe, not a counter, and every engine register is rewritten for each seed, so a datapath upset in an engine spoils at most the seeds of the event in flight. The formatter counts results from win_start, so a stray result cannot shift later events. A proc reset clears the schedules of the engines and the walks of the front ends and drops the seeds in flight, and the outputs send no-data until the next alignment.
+- A front end holds a seed's captured words only for its walk. Seed s has its parts in cycles 4s to 4s + 3 after win_start, and its seven steps read the captured words in cycles 4s + 4 to 4s + 10. The front end's next seed, s + 4, has its part-0 window in cycle 4s + 16, five cycles after step 7 of seed s. Across events the same holds, because all 64 read cycles always run and the next win_start comes 90 cycles after the last one. The step sums of seeds s and s + 4 reach the engines 16 cycles apart, in cycles 4 to 10 of each seed's own schedule, so the two engines of a front end never accumulate in the same cycle. A simulation check in every front end stops the run when a window for it arrives in a cycle of steps 1 to 6 of its previous seed. It is left out of synthesis.
+- The back end runs one step per cycle. The four pileup products ρ_g · n use one MULT18X18D each, followed by the clipped subtractions and the core and ring sums. The calibration uses one MULT18X18D for core[17:0] · calib and adds calib · 2^18 in fabric when core[18] is set (core is below 2^19). Both ratios use a single MULT18X18D in alternate cycles. For quotient bit k from 7 down to 0, the trial t = q | 2^k is kept when t · core ≤ 256 · num, with t · core[17:0] from the multiplier and the core[18] term subtracted from 256 · num in the same cycle. The difference is formed in the trial cycle and registered beside the product, so the compare in the next cycle never sees the operands of the engine's next seed. Each seed's first trial starts from q = 0. This search gives min(255, floor(256 · num / core)) without a separate saturation check, and it gives 255 for core = 0, which is the iso rule. For emf, core = 0 would keep every trial, so a registered core-is-zero flag makes every emf trial fail and emf is 0. The trials of the two ratios take 16 cycles, half the spacing of an engine's two seeds.
+- Every engine has the same fixed schedule, counted from its part-3 window cycle (cycle 0 below), and the array registers the OR of the eight result streams. The result of seed s is therefore on res_valid in cycle 4s + 36 after win_start, in seed order four cycles apart with no arbitration. Seed 15 comes out in cycle 96, at about phase 13 of the period after the next one, which is after win_start and st_valid of event N + 1. The schedule is a shift register of the part-3 strobe, not a counter, and every engine register is rewritten for each seed, so a datapath upset in an engine spoils at most the seeds of the event in flight. A proc reset clears the schedules of the engines and the walks of the front ends and drops the seeds in flight, and the outputs send no-data until the next alignment.
 
   .. list-table::
      :header-rows: 1
 
-     * - Cycle after part 1
+     * - Cycle after part 3
        - Step
      * - 1 to 7
        - lane steps in the front end, one d² class each
@@ -749,10 +749,10 @@ Engines and outputs
        - result on res_valid
 
 - An output slot holds words 0 to 8 of the frame and a header {7'b0, valid, tag} at word 9, all SECDED-coded. Slot address is {0, lane mod 2, tag, word}, and output EBR k holds lanes 2k and 2k + 1.
-- The formatter writes after the 16th result of an event. bad_lane counts enabled lanes only, and ecc_err is st_ecc_err or any window ECC error of the event.
+- The results of event N leave after win_start of event N + 1, so the formatter keeps the event's meta in three steps: the status meta at st_valid, the window meta from win_start, into which every window ECC error of the event is ORed (that of the win_start cycle included), and the result meta, copied at the last window (seed 15, part 3) with that cycle's ECC error. It counts results from the result of seed 0, which restarts the count, and writes after the 16th. A stray result or a lost one spoils only the event in flight, because the next event's seed 0 restarts the count, and a slot that is not written goes out as a late frame. A simulation check stops a run whose results leave seed order. bad_lane counts enabled lanes only, and ecc_err is st_ecc_err or any window ECC error of the event.
 - A not-aligned frame carries sync, the transmitter's own tag, 48 no-data words and a valid CRC. The transmitter holds whole frames off the line from its frame counter's position 148, one cycle ahead of the slot that starts the next frame. After a reset release, and from the first position 148 at which the side is aligned but the transmitter is not, the line is held low. The phase is loaded at the next reference frame end while the line is low. The line is released at a position 148 once a whole frame has passed, counted from the last load if there was one. The first aligned frame leaves 1 to 4 frames after the side alignment, against 0 to 2 frames if the phase were set at once. A late frame has no-data candidates and the status word 0xE00, and it is counted once per lane frame.
 - An uncorrectable header gives no-data candidates and the status word 0xC80. An uncorrectable data word gives no-data candidates and the stored status word with ecc_err set.
-- The transmitter reads a slot 30 lane clocks before its frame. With the transmitter's lag of 4 bits from tx_word to the pad and the receiver's lag from the frame-end pulse back to the last input bit, the output counter is loaded at the reference frame end with position (−(X div 4 − 3)) mod 150 and bit delay X mod 4, where X = 1200 − rx_lag − tx_lag + slip.
+- The transmitter reads a slot 30 lane clocks before its frame. With the transmitter's lag of 4 bits from tx_word to the pad and the receiver's lag from the frame-end pulse back to the last input bit, the output counter is loaded at the reference frame end with position (−(X div 4 − 3)) mod 150 and bit delay X mod 4, where X = L − rx_lag − tx_lag + slip in bits.
 
 Pileup and tables
 ~~~~~~~~~~~~~~~~~
@@ -778,7 +778,7 @@ Staged change
 - The host writes the apply register with the apply bit and a tag t. The staged set takes effect at event T, the first event with tag t whose cell 0 the reader issues in or after the clk_proc cycle in which the apply word is taken. Event T and every later event use the new set in every unit, and event T − 1 and every earlier event use the old set.
 - The copy-busy status bit stays set from the apply until the swap is complete, so the host can see that the change was made.
 
-An event's configuration is read at two times, because its results are formed in the period after its cells. The shadow therefore swaps in two steps. The cell words (lane_enable, seed_threshold, the weights, the two ceilings and the pileup factors) take effect at the deskew read of cell 0 of event T. The result words (core_d2, iso_d2, calib and the four cuts) take effect at the read of cell 0 of event T + 1, when the engines have finished event T − 1 and have not started event T. The pileup factors belong to the cell words, because the density of event T is computed during the read period of event T.
+An event's configuration is read at two times, because its results are formed in the period after its cells. The shadow therefore swaps in two steps. The cell words (lane_enable, seed_threshold, the weights, the two ceilings and the pileup factors) take effect at the deskew read of cell 0 of event T. The result words (core_d2, iso_d2, calib and the four cuts) take effect at the read of cell 0 of event T + 1, when the engines have made the last add of event T − 1 and have not started event T. The pileup factors belong to the cell words, because the density of event T is computed during the read period of event T.
 
 The bad-lane mask of an event is taken at its status word, two cycles into the period of the next event. A staged change of lane_enable therefore already applies to the bad-lane flag, the pileup push and the ECC flag of event T − 1. This is the one exception to the rule above, and the model follows it. A separate late copy of lane_enable would remove it.
 
@@ -819,9 +819,9 @@ The table gives, for each reader of the cell words, the cycles in which it uses 
    * - engines
      - result words of event n − 1
      - after win_start of event n − 1
-     - about B + 70
+     - about B + 79, the last add
 
-The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1 and used by the engines in the period of event T + 1, so they have a whole period of margin.
+The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1. The engines sample calib and the cuts with each seed's settings and read core_d2 and iso_d2 at every add, so the swap falls about 10 cycles after the last add of event T − 1 (B + 79) and about 13 cycles before the first add of event T.
 
 The strobe comes ahead by exactly the two cycles that the register in cfg_sync and the copies add, so the event at which a change takes effect is the one named above. An apply word for event T must be taken at the latest in the cycle in which the reader issues cell 0 of event T internally, B − 2. While the reader is not aligned the strobe is the free-running 90-cycle tick. The tick can also fall in the cycle between the rise of the aligned flag and the first aligned boundary, which is harmless because no event is read before that boundary.
 

@@ -154,7 +154,7 @@ Latency
 
 The latency of an output frame is measured from the start of the last bit of its event's frame on the side's reference lane at the input pin to the start of its first bit at the output pin. The reference lane is the lowest-numbered enabled lane of the side (lanes 0 to 15 feed outputs 0 to 3, lanes 16 to 31 feed outputs 4 to 7), and its nominal frame timing is used even where the case holds that lane's frame missing.
 
-- The latency in whole bit periods, floor(Δ / 1666.667 ps), must be 1,200 for every frame with a status word.
+- The latency in whole bit periods, floor(Δ / 1666.667 ps), must be 1,320 for every frame with a status word.
 - Every measurement of a side must lie within a quarter bit of the side's first one, across resets and clock losses.
 
 The quarter-bit placement of the reference lanes keeps output edges on the bunch-clock grid clear of a rounding boundary.
@@ -223,7 +223,7 @@ A name of a pair selects both tests of the pair (spy and counters, lane_late_joi
      - run (stand-in), fails on the design
    * - latency
      - every aligned frame of the run
-     - 1,200 bit periods and within a quarter bit of the side's first measurement
+     - 1,320 bit periods and within a quarter bit of the side's first measurement
      - run (stand-in), fails on the design
    * - lane_counters
      - reads the 8 counter words of every lane after the case
@@ -280,7 +280,7 @@ The main run ends with two more tests on their own cases, ``tests/cases/config_c
      - every frame of every event equal to the model, which changes events 11 to 14, 16 to 20, 22 and 23, and no stop from the engines' check of core_d2 and iso_d2; after the release the copy-busy bit clears within four frames, the apply register reads 0 and both words read their old values
      - passed on the 1f49fd5 RTL
 
-The result words (core_d2, iso_d2, calib and the cuts) swap at the boundary of event T + 1, two cycles before the read of its cell 0, while the engines take event T − 1's seeds from win_start about six cycles into period T and make their last add in cycle 41 after win_start. A boundary swap therefore falls about 40 cycles after the last add of event T − 1 and about 11 cycles before the first add of event T, and it cannot fall inside a seed's adds. While the reader is not aligned no seed reaches an engine, so the free-running boundary and the swap made at once after a proc reset cannot meet an add either. config_distances runs this swap at the pins with the check of every engine compiled in.
+The result words (core_d2, iso_d2, calib and the cuts) swap at the boundary of event T + 1, two cycles before the read of its cell 0, while the engines take event T − 1's seeds from win_start about six cycles into period T and make their last add in cycle 73 after win_start. A boundary swap therefore falls about 10 cycles after the last add of event T − 1 and about 13 cycles before the first add of event T, and it cannot fall inside a seed's adds. While the reader is not aligned no seed reaches an engine, so the free-running boundary and the swap made at once after a proc reset cannot meet an add either. config_distances runs this swap at the pins with the check of every engine compiled in.
 
 Each new test was seen to fail on a bad input. The plusargs below are kept in the testbench for that purpose.
 
@@ -336,7 +336,7 @@ Host status codes are those of the package: 0 OK, 1 unavailable, 2 bad address, 
 Checking the testbench
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make -C tb/top selftest`` builds the testbench around a pin-compatible stand-in for ``tau_top`` (``tb/top/tb_standin.sv``). The stand-in deserializes the lanes, recognises each case frame by its content and sends the model's expected frame at exactly 1,200 bit periods on the bunch-clock grid, with lane counters from the frame-level lane rules, a register file, resets, a clock monitor and an 'unavailable' answer during a clock loss. The clean run must pass, and each planted fault below must make the run fail.
+``make -C tb/top selftest`` builds the testbench around a pin-compatible stand-in for ``tau_top`` (``tb/top/tb_standin.sv``). The stand-in deserializes the lanes, recognises each case frame by its content and sends the model's expected frame at exactly L bit periods on the bunch-clock grid, with lane counters from the frame-level lane rules, a register file, resets, a clock monitor and an 'unavailable' answer during a clock loss. The clean run must pass, and each planted fault below must make the run fail.
 
 .. list-table::
    :header-rows: 1
