@@ -298,3 +298,8 @@ The grid read both ports of every bank, from two blocks per bank, and broadcast 
      - low
      - An engine's two seeds are now 32 cycles apart, one cycle more than its schedule, so the handover copies of the seed state are no longer needed and can give back about 45 flip-flops per engine. They are kept until the veto is built.
      - Unit synthesis of engine_array (runs/41).
+   * - W6
+     - The spy takes the results of its event from the first result of seed 0 after the event's status. If that result is lost to an upset, it takes the 16 results of the next event and pairs them with the captured cells.
+     - low
+     - No change. A proc reset returns the spy to idle, so a reset cannot make such a pair, and a lost result is a datapath upset that also spoils the event's output (W1). The spy is a diagnostic read by the host.
+     - Spy unit test of the late results of the event before.
