@@ -262,7 +262,7 @@ The window capture and lane walk of the eight engines moved into four front ends
 One window port
 ---------------
 
-The grid read both ports of every bank, from two blocks per bank, and broadcast two window buses to the front ends. The image with whole grid rotations did not route at 93.6 % of the logic cells (runs/39), and this second port cost about 3,900 LUT4-equivalent and 32 DP16KD. The grid now has one block and one window port per bank, and a seed takes four window parts in four cycles, 64 of the event's 90 (specification, "Grid store" and "Engines and outputs"). The design text was reviewed twice from the requirements and that text alone, once for normal operation and budgets and once for limits, errors and mode changes. Both reviews found W1 and W2, and the budget review also found W4 and W5.
+The grid read both ports of every bank, from two blocks per bank, and broadcast two window buses to the front ends. The image with whole grid rotations did not route at 93.6 % of the logic cells (runs/39), and this second port cost about 3,900 LUT4-equivalent and 32 DP16KD. The grid now has one block and one window port per bank, and a seed takes four window parts in four cycles, 64 of the event's 90 (specification, "Grid store" and "Engines and outputs"). The design text was reviewed twice from the requirements and that text alone, once for normal operation and budgets and once for limits, errors and mode changes. Both reviews found W1, W2 and the inconsistent budget of W4, and the budget review also found W5. W4's late write and W7 were found afterwards, by working the pipeline through and by the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +289,10 @@ The grid read both ports of every bank, from two blocks per bank, and broadcast 
      - No change. They are pipeline registers behind the triplicated sequencer state and are rewritten every cycle, so such an upset spoils only the event in flight, as in W1. The part checks of the front ends and engines stop a simulation on it.
      - Open, as W1.
    * - W4
-     - The budget gave 41 engine cycles and 10 formatter cycles where the schedule gives 33 and 20, and the margin of the output buffer left out that the transmitter reads a slot 30 lane clocks ahead of its frame. Worked through, seed 15's result leaves 96 cycles after win_start, the slot is written at 1.66 µs after the last input bit and read at 1.80 µs, 0.04 µs after the write when the other side's reference lane leads by 0.1 µs.
-     - medium
-     - The budget is restated from the result cycle 4s + 36 and the 20 writes, and L is raised from 1,200 to 1,320 bit periods (2.2 µs), which gives 0.24 µs.
-     - Top-level testbench latency check at 1,320 bit periods on every frame, with no late frame in the cases that expect none.
+     - The budget gave 41 engine cycles and 10 formatter cycles where the schedule gives 33 and 20, it placed win_start at p = 97 where the pipeline gives p = 110, and the margin of the output buffer left out that the transmitter reads a slot 30 lane clocks ahead of its frame. Worked through, seed 15's result leaves at p = 206, the slot is written 1.80 µs after the last input bit and, with L at 1,200 bit periods, read at 1.80 µs, or 0.1 µs before the write when the other side's reference lane leads by 0.1 µs.
+     - high
+     - The budget is restated from the pipeline (win_start at p = 110, results at 4s + 36, 20 writes), and L is raised from 1,200 to 1,380 bit periods (2.3 µs), which gives 0.2 µs with the full skew.
+     - Top-level testbench latency check at 1,380 bit periods on every frame, with every candidate word matched in the cases that expect no late frame.
    * - W5
      - With the engines grown by the hadronic-leakage veto the image comes back towards the fill that did not route.
      - low
@@ -303,3 +303,8 @@ The grid read both ports of every bank, from two blocks per bank, and broadcast 
      - low
      - No change. A proc reset returns the spy to idle, so a reset cannot make such a pair, and a lost result is a datapath upset that also spoils the event's output (W1). The spy is a diagnostic read by the host.
      - Spy unit test of the late results of the event before.
+   * - W7
+     - The engines read core_d2 and iso_d2 at every add. With four window parts the last add of event T − 1 falls at about p = 183, two cycles after the result words of event T reach the engines (B + 1 of event T + 1), so seed 15 summed part of its steps with the new distances. The top-level config_distances test stopped on the engines' check of the cycle before an add.
+     - high
+     - Each seed takes core_d2 and iso_d2 with its other settings in its part-2 cycle, like calib and the cuts. Seed 15 of event T − 1 samples at p = 172 and seed 0 of event T at p = 202, so the swap at p = 181 falls between them. A simulation check in the engine array stops a run in which the densities or the result words change between win_start and the sample of seed 15.
+     - Top-level config_distances test, and its planted fault (``+tb_fault=engine_d2``) on the array's check.

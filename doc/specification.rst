@@ -287,9 +287,9 @@ A candidate is sent only when it exists and passes. When any enabled lane is bad
 Latency
 -------
 
-The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,320 bit periods (2.200 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
+The latency is the time from the last bit of event N's frame on a side's reference input lane, at the input pad, to the first bit of output frame N on that side, at the output pad. It is L = 1,380 bit periods (2.300 µs) for every event and every output lane. The side's reference lane is its lowest-numbered lane that was locked at alignment.
 
-The time is measured from the start of the last input bit to the start of the first output bit. The input data reach the sampling clock at a phase that the board and cable fix, so the measured time is 1,320 bit periods plus a fraction of one bit period that is the same for every event. A testbench therefore checks that floor(Δ / bit period) is exactly 1,320 on every frame and that Δ stays within a quarter of a bit period of its first value on each side.
+The time is measured from the start of the last input bit to the start of the first output bit. The input data reach the sampling clock at a phase that the board and cable fix, so the measured time is 1,380 bit periods plus a fraction of one bit period that is the same for every event. A testbench therefore checks that floor(Δ / bit period) is exactly 1,380 on every frame and that Δ stays within a quarter of a bit period of its first value on each side.
 
 The output frame counter of each side runs modulo 150 lane clocks and is phase-set at alignment from the reference lane's frame end. The word phase alone would let the latency move with the receiver's bit slip, because the slip decides where inside a lane clock the frame's last bit falls. The transmitter therefore delays its bit stream in fabric, ahead of the ODDRX2F, by a number of bits taken from the reference lane's bit slip, so that the sum is constant in bits. A later loss of the reference lane does not move the output phase.
 
@@ -307,20 +307,20 @@ The budget below runs from the last bit of event N on the processing reference l
      - Ends after the last input bit
    * - status words read at p = 89
      - 0.27 µs
-   * - last decode and grid write (cell 47 at p = 88, decode pipeline)
-     - 0.34 µs
-   * - window reads of 16 seeds (64 cycles, win_start at p = 97)
-     - 1.07 µs
-   * - result of seed 15 (33 cycles after its part-3 window)
-     - 1.43 µs
+   * - last grid write (cell 47 read at p = 88, decoded at p = 95, written at p = 99)
+     - 0.38 µs
+   * - window reads of 16 seeds (64 cycles from win_start at p = 110)
+     - 1.20 µs
+   * - result of seed 15 (33 cycles after its part-3 window, p = 206)
+     - 1.57 µs
    * - formatter and output buffer write (20 cycles after the 16th result)
-     - 1.66 µs
+     - 1.80 µs
    * - transmitter reads the slot (30 lane clocks before its frame)
-     - 2.00 µs
+     - 2.10 µs
    * - output frame start, L
-     - 2.20 µs
+     - 2.30 µs
 
-The other side's reference lane can lead the processing reference lane by the full skew of 0.1 µs, so the output buffer is written at least 0.24 µs (21 processing cycles) before the transmitter reads it. With L = 1,200 bit periods that margin would have been 0.04 µs, because the single window port moves the last result 32 cycles later, so L was raised by two lane words of 60 bits each. L is 0.8 µs inside the 3 µs requirement.
+The other side's reference lane can lead the processing reference lane by the full skew of 0.1 µs, so the output buffer is written at least 0.2 µs (18 processing cycles) before the transmitter reads it. The single window port moves the last result 32 cycles later than two ports did, and with the earlier L of 1,200 bit periods the last write would come 0.1 µs after that read. L is therefore 1,380 bit periods, 0.7 µs inside the 3 µs requirement.
 
 Clocks
 ------
@@ -498,7 +498,7 @@ Crossings
    * - proc, lane
      - output EBR words
      - timing, tag check, invalidated header
-     - written at least 0.24 µs before they are read
+     - written at least 0.2 µs before they are read
    * - proc, lane
      - aligned level
      - sync_bit
@@ -716,11 +716,11 @@ Decode, grid and seeds
 Engines and outputs
 ~~~~~~~~~~~~~~~~~~~
 
-- Eight engines and four front ends share the window stream. The window bus is broadcast to the four front ends only. Front end f captures the four parts of every seed whose win_seed[1:0] is f: 25 EM2 words at part 0, 25 EM1 words at part 1, 15 HAD words at part 2, and 10 PS and 10 EM3 words at part 3 (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array loads the seed list at win_start, which comes with the part-0 window of seed 0. It registers the index of the window's seed in every cycle and the seed's place from the list in the next, so the place of seed s is ready in its part-2 cycle. In that cycle the array registers the place, the region's densities, calib and cut values, and the owning engine keeps them from the part-3 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. Both fetch registers run free, because win_seed holds s in all four cycles of seed s, so no window strobe of the grid reaches an enable of the array. The settings register keeps the list and region multiplexers off the paths into the eight engines. Event N's windows start after st_valid of event N (phase 2 of the next period), and seed 15 samples its densities 62 cycles after win_start, at about phase 69, before st_valid of event N + 1. A simulation check in the array stops a run in which the densities change between win_start and that sample. Every engine and front end registers its part-3 strobe from the part-2 window of its seed, and the front end's part-1 and part-2 capture strobes likewise from the part before, so the load enables of the seed state and of the captures after part 0 start at a register of the unit and not at the grid. A simulation check in each of them stops a run in which the four parts of a seed are not in four consecutive cycles. An engine gets its next seed 32 cycles later, one cycle after the cuts of the seed before, so the copy of the seed state made 15 cycles after the part-3 window (the handover) is no longer needed. It is kept, and costs about 45 flip-flops per engine.
-- The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The compare is made in the cycle before each add and registered into the engine's two add enables, so core_d2 and iso_d2 must not change in the cycle before an add. A simulation check in every engine stops the run when either field changes in cycles 4 to 10 of its schedule. The saturation flag is set by the 4095 flag of a core step.
+- Eight engines and four front ends share the window stream. The window bus is broadcast to the four front ends only. Front end f captures the four parts of every seed whose win_seed[1:0] is f: 25 EM2 words at part 0, 25 EM1 words at part 1, 15 HAD words at part 2, and 10 PS and 10 EM3 words at part 3 (1,020 flip-flops). It therefore serves seeds f, f + 4, f + 8 and f + 12, which belong to engines f and f + 4, and it feeds its step sums to both. The array loads the seed list at win_start, which comes with the part-0 window of seed 0. It registers the index of the window's seed in every cycle and the seed's place from the list in the next, so the place of seed s is ready in its part-2 cycle. In that cycle the array registers the place, the region's densities, calib and cut values, and core_d2 and iso_d2, and the owning engine keeps them from the part-3 cycle, while the front end keeps only the in-grid row and column flags and η0 mod 4. Both fetch registers run free, because win_seed holds s in all four cycles of seed s, so no window strobe of the grid reaches an enable of the array. The settings register keeps the list and region multiplexers off the paths into the eight engines. Event N's windows start at phase 20 of the next period, after st_valid of event N at phase 2, and seed 15 samples its settings 62 cycles after win_start, at phase 82, before st_valid of event N + 1 and before the result words of event N + 1 reach the engines at phase 91 (B + 1 of the boundary after). A simulation check in the array stops a run in which the densities or the result words change between win_start and that sample. Every engine and front end registers its part-3 strobe from the part-2 window of its seed, and the front end's part-1 and part-2 capture strobes likewise from the part before, so the load enables of the seed state and of the captures after part 0 start at a register of the unit and not at the grid. A simulation check in each of them stops a run in which the four parts of a seed are not in four consecutive cycles. An engine gets its next seed 32 cycles later, one cycle after the cuts of the seed before, so the copy of the seed state made 15 cycles after the part-3 window (the handover) is no longer needed. It is kept, and costs about 45 flip-flops per engine.
+- The sums are formed in 7 steps, one d² class per step, in the order 0, 1, 2, 4, 5, 5 and 8. In each step the front end puts one captured word on each of 17 lanes (8 for EM2 and EM1, 6 for PS and EM3, 3 for HAD). Which word a lane carries in which step is fixed at elaboration, and for HAD, PS and EM3 it also depends on η0 mod 2 or η0 mod 4, because the Δη of a coarse row follows the seed's row. A word is put on its lane only when its cell is in the grid, so the same selects give the cell counts. The front end adds the lanes of each group in two register stages and delivers per step the EM and HAD sums, the EM and HAD cell counts and a flag for any lane word of 4095. All words of a step have the same d², so the engine that owns the seed compares the step's class with the seed's own core_d2 and iso_d2 once and, on its own schedule, accumulates the step into the group's core or ring sum and count. The compare is made in the cycle before each add and registered into the engine's two add enables. The saturation flag is set by the 4095 flag of a core step.
 - A front end holds a seed's captured words only for its walk. Seed s has its parts in cycles 4s to 4s + 3 after win_start, and its seven steps read the captured words in cycles 4s + 4 to 4s + 10. The front end's next seed, s + 4, has its part-0 window in cycle 4s + 16, five cycles after step 7 of seed s. Across events the same holds, because all 64 read cycles always run and the next win_start comes 90 cycles after the last one. The step sums of seeds s and s + 4 reach the engines 16 cycles apart, in cycles 4 to 10 of each seed's own schedule, so the two engines of a front end never accumulate in the same cycle. A simulation check in every front end stops the run when a window for it arrives in a cycle of steps 1 to 6 of its previous seed. It is left out of synthesis.
 - The back end runs one step per cycle. The four pileup products ρ_g · n use one MULT18X18D each, followed by the clipped subtractions and the core and ring sums. The calibration uses one MULT18X18D for core[17:0] · calib and adds calib · 2^18 in fabric when core[18] is set (core is below 2^19). Both ratios use a single MULT18X18D in alternate cycles. For quotient bit k from 7 down to 0, the trial t = q | 2^k is kept when t · core ≤ 256 · num, with t · core[17:0] from the multiplier and the core[18] term subtracted from 256 · num in the same cycle. The difference is formed in the trial cycle and registered beside the product, so the compare in the next cycle never sees the operands of the engine's next seed. Each seed's first trial starts from q = 0. This search gives min(255, floor(256 · num / core)) without a separate saturation check, and it gives 255 for core = 0, which is the iso rule. For emf, core = 0 would keep every trial, so a registered core-is-zero flag makes every emf trial fail and emf is 0. The trials of the two ratios take 16 cycles, half the spacing of an engine's two seeds.
-- Every engine has the same fixed schedule, counted from its part-3 window cycle (cycle 0 below), and the array registers the OR of the eight result streams. The result of seed s is therefore on res_valid in cycle 4s + 36 after win_start, in seed order four cycles apart with no arbitration. Seed 15 comes out in cycle 96, at about phase 13 of the period after the next one, which is after win_start and st_valid of event N + 1. The schedule is a shift register of the part-3 strobe, not a counter, and every engine register is rewritten for each seed, so a datapath upset in an engine spoils at most the seeds of the event in flight. A proc reset clears the schedules of the engines and the walks of the front ends and drops the seeds in flight, and the outputs send no-data until the next alignment.
+- Every engine has the same fixed schedule, counted from its part-3 window cycle (cycle 0 below), and the array registers the OR of the eight result streams. The result of seed s is therefore on res_valid in cycle 4s + 36 after win_start, in seed order four cycles apart with no arbitration. Seed 15 comes out in cycle 96, at phase 26 of the period after the next one, which is after win_start and st_valid of event N + 1. The schedule is a shift register of the part-3 strobe, not a counter, and every engine register is rewritten for each seed, so a datapath upset in an engine spoils at most the seeds of the event in flight. A proc reset clears the schedules of the engines and the walks of the front ends and drops the seeds in flight, and the outputs send no-data until the next alignment.
 
   .. list-table::
      :header-rows: 1
@@ -819,9 +819,9 @@ The table gives, for each reader of the cell words, the cycles in which it uses 
    * - engines
      - result words of event n − 1
      - after win_start of event n − 1
-     - about B + 79, the last add
+     - B + 82, the settings of seed 15
 
-The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1. The engines sample calib and the cuts with each seed's settings and read core_d2 and iso_d2 at every add, so the swap falls about 10 cycles after the last add of event T − 1 (B + 79) and about 13 cycles before the first add of event T.
+The reader's first use and the decoders' last use leave no slack, so the copies must change exactly between B and B + 1. A swap one cycle late gives cell 0 of event T the old ceilings and enables in the quiet sums, and a swap one cycle early gives cell 47 of event T − 1 the new weights and enables in the decoders. The lane_enable exception above comes from the status word of event T − 1, which is used at B + 1 and B + 2 of event T, after the copies have changed. The result words are swapped at the boundary of event T + 1. The engines take every result word with each seed's settings, so the copies change at B + 91, 9 cycles after the sample of seed 15 of event T − 1 (B + 82) and 21 cycles before that of seed 0 of event T.
 
 The strobe comes ahead by exactly the two cycles that the register in cfg_sync and the copies add, so the event at which a change takes effect is the one named above. An apply word for event T must be taken at the latest in the cycle in which the reader issues cell 0 of event T internally, B − 2. While the reader is not aligned the strobe is the free-running 90-cycle tick. The tick can also fall in the cycle between the rise of the aligned flag and the first aligned boundary, which is harmless because no event is read before that boundary.
 

@@ -154,7 +154,7 @@ Latency
 
 The latency of an output frame is measured from the start of the last bit of its event's frame on the side's reference lane at the input pin to the start of its first bit at the output pin. The reference lane is the lowest-numbered enabled lane of the side (lanes 0 to 15 feed outputs 0 to 3, lanes 16 to 31 feed outputs 4 to 7), and its nominal frame timing is used even where the case holds that lane's frame missing.
 
-- The latency in whole bit periods, floor(Δ / 1666.667 ps), must be 1,320 for every frame with a status word.
+- The latency in whole bit periods, floor(Δ / 1666.667 ps), must be 1,380 for every frame with a status word.
 - Every measurement of a side must lie within a quarter bit of the side's first one, across resets and clock losses.
 
 The quarter-bit placement of the reference lanes keeps output edges on the bunch-clock grid clear of a rounding boundary.
@@ -223,7 +223,7 @@ A name of a pair selects both tests of the pair (spy and counters, lane_late_joi
      - run (stand-in), fails on the design
    * - latency
      - every aligned frame of the run
-     - 1,320 bit periods and within a quarter bit of the side's first measurement
+     - 1,380 bit periods and within a quarter bit of the side's first measurement
      - run (stand-in), fails on the design
    * - lane_counters
      - reads the 8 counter words of every lane after the case
@@ -280,7 +280,7 @@ The main run ends with two more tests on their own cases, ``tests/cases/config_c
      - every frame of every event equal to the model, which changes events 11 to 14, 16 to 20, 22 and 23, and no stop from the engines' check of core_d2 and iso_d2; after the release the copy-busy bit clears within four frames, the apply register reads 0 and both words read their old values
      - passed on the 1f49fd5 RTL
 
-The result words (core_d2, iso_d2, calib and the cuts) swap at the boundary of event T + 1, two cycles before the read of its cell 0, while the engines take event T − 1's seeds from win_start about six cycles into period T and make their last add in cycle 73 after win_start. A boundary swap therefore falls about 10 cycles after the last add of event T − 1 and about 13 cycles before the first add of event T, and it cannot fall inside a seed's adds. While the reader is not aligned no seed reaches an engine, so the free-running boundary and the swap made at once after a proc reset cannot meet an add either. config_distances runs this swap at the pins with the check of every engine compiled in.
+The result words (core_d2, iso_d2, calib and the cuts) swap at the boundary of event T + 1, two cycles before the read of its cell 0, and reach the engine array at B + 1 of that boundary. The array takes them with each seed's settings, from win_start of event T − 1 at B + 20 of event T to the part-2 cycle of seed 15 at B + 82, so the copies change 9 cycles after the last sample of event T − 1 and 21 cycles before the first of event T. While the reader is not aligned no seed reaches an engine, so the free-running boundary and the swap made at once after a proc reset cannot meet a sample either. config_distances runs this swap at the pins with the array's settings check compiled in. With the distances read at every add, as before the window port was single, this test stopped on the engines' add check (W7 in doc/design_review.rst).
 
 Each new test was seen to fail on a bad input. The plusargs below are kept in the testbench for that purpose.
 
@@ -299,8 +299,8 @@ Each new test was seen to fail on a bad input. The plusargs below are kept in th
      - tables failed on the 'ECC' answers of the gain word and the history entry and on the scrub counts
    * - ``+tb_fault=config_distances``, the apply for event 10
      - config_distances failed on event 10 alone (outputs 0 to 5), which the model gives as the one event that an early swap changes
-   * - ``+tb_fault=engine_d2``, core_d2 of engine 0 forced one higher for two cycles from cycle 5 of a seed's schedule in the second event of the play
-     - the engine's check stopped the run (``cand_engine 0: core_d2 or iso_d2 changed in the cycle before an add``)
+   * - ``+tb_fault=engine_d2``, core_d2 at the engine array forced one higher for two cycles from cycle 5 of a schedule of engine 0 in the second event of the play
+     - must stop the run on the array's check (``engine_array: result words changed between win_start and the settings of seed 15``), not run yet on this check
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 

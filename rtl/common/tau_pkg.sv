@@ -23,7 +23,7 @@ package tau_pkg;
   localparam int          STATUS_IDX = 48;   // status word index in a deskew slot
 
   // LATENCY
-  localparam int LATENCY_BITS = 1320;        // last input bit to first output bit
+  localparam int LATENCY_BITS = 1380;        // last input bit to first output bit
   localparam int D_REL        = 25;          // release after reference frame start
 
   // PILEUP

@@ -6,8 +6,6 @@ module cand_engine
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic [3:0]               core_d2,
-  input  logic [3:0]               iso_d2,
 
   // WINDOWS
   input  logic                     win_valid,
@@ -26,6 +24,8 @@ module cand_engine
   input  logic [3:0]               seed_eta,
   input  logic [4:0]               seed_phi,
   input  logic [1:0][15:0]         seed_rho,        // region density, group 0 = EM
+  input  logic [3:0]               seed_core_d2,
+  input  logic [3:0]               seed_iso_d2,
   input  logic [11:0]              seed_calib,
   input  logic [11:0]              seed_et_min,
   input  logic [7:0]               seed_iso_max,
@@ -84,9 +84,12 @@ module cand_engine
   logic [4:0]      phi;
   logic [11:0]     calib, et_min;
   logic [7:0]      iso_max, emf_min, emf_max;
+  logic [3:0]      core_d2, iso_d2;
 
   always_ff @(posedge clk)
     if (take3) begin
+      core_d2 <= seed_core_d2;
+      iso_d2  <= seed_iso_d2;
       seed    <= win_seed;
       valid   <= seed_valid;
       eta     <= seed_eta;
@@ -113,24 +116,11 @@ module cand_engine
   logic [1:0][6:0]  core_cells, ring_cells;
   logic             sat;
 
-  // The enables are registered from the schedule a cycle ahead, so the compare with the
-  // configuration, which synthesis shares between the engines, ends at a register of each
-  // engine instead of at the load enables of its sums. The enables therefore take core_d2 and
-  // iso_d2 of the cycle before each add, which the check below holds to the cycle of the add.
+  // The distances are the seed's own, taken with its settings, because the last adds of an
+  // event now come after the boundary at which the result words of the next event swap.
   always_ff @(posedge clk or posedge rst)
     if (rst) {add_core, add_ring} <= '0;
     else     {add_core, add_ring} <= {|(at[9:3] & in_core), |(at[9:3] & in_ring)};
-
-`ifndef SYNTHESIS
-  logic [3:0] core_d2_seen, iso_d2_seen;
-
-  always @(posedge clk) begin
-    core_d2_seen <= core_d2;
-    iso_d2_seen  <= iso_d2;
-    if (|at[10:4] && (core_d2 != core_d2_seen || iso_d2 != iso_d2_seen))
-      $error("cand_engine %0d: core_d2 or iso_d2 changed in the cycle before an add", INDEX);
-  end
-`endif
 
   // The front end's sums of step k arrive in cycle k + 3 of this engine's own
   // schedule, and those of the other engine's seeds 16 cycles apart.

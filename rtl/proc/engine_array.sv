@@ -57,17 +57,38 @@ module engine_array
 
   assign region = {seed_now.eta[3:2], seed_now.phi[4]};
 
+  // REGION SETTINGS OF THE SEED
+  // The fields are copied out of the configuration first, because a variable
+  // index into a structure member is not taken by every simulator.
+  logic [N_REGIONS-1:0][11:0] calib_all, et_min_all;
+  logic [N_REGIONS-1:0][7:0]  iso_max_all, emf_min_all, emf_max_all;
+  logic [7:0]                 distance;           // {iso_d2, core_d2}
+
+  assign calib_all   = cfg.calib;
+  assign et_min_all  = cfg.et_min;
+  assign iso_max_all = cfg.iso_max;
+  assign emf_min_all = cfg.emf_min;
+  assign emf_max_all = cfg.emf_max;
+  assign distance    = {cfg.iso_d2, cfg.core_d2};
+
 `ifndef SYNTHESIS
-  // Density check
-  // Seed 15 samples its densities in its part-2 cycle, 62 cycles after
-  // win_start. Every seed of the event must see the densities of win_start.
+  // Settings check
+  // Seed 15 samples its settings in its part-2 cycle, 62 cycles after win_start.
+  // Every seed of the event must see the densities and result words of win_start.
   logic                            density_held;
   logic [N_REGIONS-1:0][1:0][15:0] density_last;
+  logic [N_REGIONS*48+7:0]         words_last;
+  logic [N_REGIONS*48+7:0]         words_now;
+
+  assign words_now = {calib_all, et_min_all, iso_max_all, emf_min_all, emf_max_all, distance};
 
   always @(posedge clk) begin
     density_last <= density;
+    words_last   <= words_now;
     if (density_held && density != density_last)
       $error("engine_array: density changed between win_start and the settings of seed 15");
+    if (density_held && words_now != words_last)
+      $error("engine_array: result words changed between win_start and the settings of seed 15");
   end
 
   always @(posedge clk or posedge rst)
@@ -79,18 +100,6 @@ module engine_array
       density_held <= 1'b0;
 `endif
 
-  // REGION SETTINGS OF THE SEED
-  // The fields are copied out of the configuration first, because a variable
-  // index into a structure member is not taken by every simulator.
-  logic [N_REGIONS-1:0][11:0] calib_all, et_min_all;
-  logic [N_REGIONS-1:0][7:0]  iso_max_all, emf_min_all, emf_max_all;
-
-  assign calib_all   = cfg.calib;
-  assign et_min_all  = cfg.et_min;
-  assign iso_max_all = cfg.iso_max;
-  assign emf_min_all = cfg.emf_min;
-  assign emf_max_all = cfg.emf_max;
-
   // SEED SETTINGS
   // Registered in the part-2 cycle and taken by the engine and its front end in
   // the part-3 cycle.
@@ -100,6 +109,7 @@ module engine_array
   logic [1:0][15:0] info_rho;
   logic [11:0]      info_calib, info_et_min;
   logic [7:0]       info_iso_max, info_emf_min, info_emf_max;
+  logic [3:0]       info_core_d2, info_iso_d2;
 
   always_ff @(posedge clk) begin
     info_valid   <= seed_now.valid;
@@ -111,6 +121,7 @@ module engine_array
     info_iso_max <= iso_max_all[region];
     info_emf_min <= emf_min_all[region];
     info_emf_max <= emf_max_all[region];
+    {info_iso_d2, info_core_d2} <= distance;
   end
 
   // FRONT ENDS
@@ -158,8 +169,6 @@ module engine_array
     /* verilator lint_off PINCONNECTEMPTY */
     cand_engine #(.INDEX(3'(e))) unit (
       .clk, .rst(engine_reset),
-      .core_d2        (cfg.core_d2),
-      .iso_d2         (cfg.iso_d2),
       .win_valid, .win_seed, .win_part,
       .step_em        (step_em[e % N_FRONTS]),
       .step_had       (step_had[e % N_FRONTS]),
@@ -170,6 +179,8 @@ module engine_array
       .seed_eta       (info_eta),
       .seed_phi       (info_phi),
       .seed_rho       (info_rho),
+      .seed_core_d2   (info_core_d2),
+      .seed_iso_d2    (info_iso_d2),
       .seed_calib     (info_calib),
       .seed_et_min    (info_et_min),
       .seed_iso_max   (info_iso_max),

@@ -111,19 +111,19 @@ endtask
 
 `ifndef TB_STANDIN
 `ifndef TB_NETLIST
-// +tb_fault=engine_d2 changes core_d2 at engine 0 for two cycles inside the adds of a seed in
-// the second event of a play, which the engine's own check must stop
+// +tb_fault=engine_d2 changes core_d2 at the engine array for two cycles inside the adds of a
+// seed of engine 0 in the second event of a play, which the array's settings check must stop
 task automatic d2_in_adds(input longint start_frame);
   logic [3:0] core_d2;
   wait_frame(start_frame + 2);
   do @(posedge dut.clk_proc); while (!dut.core.engines.engine[0].unit.at[5]);
   #1;
-  core_d2 = dut.core.engines.engine[0].unit.core_d2;
-  force dut.core.engines.engine[0].unit.core_d2 = core_d2 + 4'd1;
+  core_d2 = dut.core.engines.distance[3:0];
+  force dut.core.engines.distance = {dut.core.engines.distance[7:4], core_d2 + 4'd1};
   repeat (2) @(posedge dut.clk_proc);
   #1;
-  release dut.core.engines.engine[0].unit.core_d2;
-  $display("[%0t ps] core_d2 of engine 0 forced to %0d for two cycles inside the adds", $time, core_d2 + 4'd1);
+  release dut.core.engines.distance;
+  $display("[%0t ps] core_d2 of the engine array forced to %0d for two cycles inside the adds", $time, core_d2 + 4'd1);
 endtask
 `endif
 `endif

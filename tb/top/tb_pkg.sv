@@ -6,7 +6,7 @@ package tb_pkg;
   localparam int  N_OUT        = 8;
   localparam int  N_WORDS      = 48;
   localparam int  FRAME_BITS   = 600;
-  localparam int  LATENCY_BITS = 1320;
+  localparam int  LATENCY_BITS = 1380;
   localparam real UI           = 1.0e6 / 600.0;  // ps
 
   localparam logic [7:0]  SYNC     = 8'hB4;

@@ -7,12 +7,12 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 # OUTPUT TIMING
-# An output frame starts 1,320.78 bit periods after the last input bit of its event, and a
+# An output frame starts 1,380.78 bit periods after the last input bit of its event, and a
 # flip can touch an event from its first input bit to its last output bit.
-LATENCY_PS = 2_201_300
+LATENCY_PS = 2_301_300
 FRAME_PS = 1_000_000
 BEFORE_PS = 1_100_000
-AFTER_PS = 3_300_000
+AFTER_PS = 3_400_000
 
 # Checks that the protected runs must print between them, so a phase left out of every run
 # is a failure rather than a silent skip.
