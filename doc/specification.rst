@@ -835,7 +835,7 @@ A configuration word leaves the register file in its free slot, at most 19 clk_c
 Writes without a hold
 ~~~~~~~~~~~~~~~~~~~~~
 
-A configuration write without a hold is staged and swapped alone at the next event boundary, with the same two steps. Its acknowledge, and so the next configuration write, waits for the swap, at most two events. While the reader is not aligned the boundary is the free-running 90-cycle tick, and an apply takes effect at the next tick whatever its tag. Before the first whole copy after a proc reset a swap is made at once. The power-up load of a vector case is written this way.
+A configuration write without a hold is staged and swapped alone at the next event boundary, with the same two steps. Its acknowledge, and so the next configuration write, waits for the swap, at most two events. While the reader is not aligned the boundary is the free-running 90-cycle tick, and an apply takes effect at the next tick whatever its tag. Before the first whole copy after a proc reset a swap is made at once while the reader is not aligned, and at the next event boundary, with both steps together, once it is aligned, because a swap inside an event's window reads would give its seeds different result words. The power-up load of a vector case is written this way.
 
 A sweep copies every word from the RAM (after a proc reset, after a ctrl reset, and when a host word met a word in flight). Its words are staged and swapped together after the last one arrives, and a sweep ends a hold. A proc reset during a staged change therefore applies the RAM as the host wrote it, staged words included, once the domain is out of reset.
 

@@ -226,11 +226,13 @@ module cfg_sync
   assign arming = control ? transfer.data[4] || !transfer.data[8]
                           : (transfer.fetched && transfer.index == LAST_WORD) || !(transfer.fetched || proc.hold);
 
-  // Before the first whole copy there is no event to protect, so a swap is made at once.
+  // Before the first whole copy a swap is made at once while the reader is not aligned. Once it
+  // is aligned the swap waits for a boundary, because the engines take the result words with
+  // each seed and a swap inside an event's windows would split the event.
   // The plan is formed before the registered aligned flag of the boundary is known, and the
   // first boundary after alignment follows the rise of that flag by one clock. A swap that
   // only waits for a tag is therefore released by the flag of the boundary clock itself.
-  assign apply_now    = (plan.ready || (plan.armed && !reader.aligned)) && (plan.now || reader.boundary);
+  assign apply_now    = (plan.ready || (plan.armed && !reader.aligned)) && ((plan.now && !reader.aligned) || reader.boundary);
   assign abort        = apply_now && plan.dirty;
   assign swap_cells   = apply_now && !plan.dirty;
   assign swap_results = (swap_cells && plan.now) || (plan.late && reader.boundary);
@@ -361,7 +363,7 @@ module cfg_sync
       .q({plan_copy, boundary, aligned_copy}), .mismatch(group_mismatch[g])
     );
 
-    assign apply                 = (plan_copy.ready || (plan_copy.armed && !aligned_copy)) && (plan_copy.now || boundary);
+    assign apply                 = (plan_copy.ready || (plan_copy.armed && !aligned_copy)) && ((plan_copy.now && !aligned_copy) || boundary);
     assign group_swap_cells[g]   = apply && !plan_copy.dirty;
     assign group_swap_results[g] = (group_swap_cells[g] && plan_copy.now) || (plan_copy.late && boundary);
   end
