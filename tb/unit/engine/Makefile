@@ -11,13 +11,19 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/c
 TESTS  := lint lint_tb_engine engine spacing split d2_change trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
-ARRAY  := edges saturation ratios cuts pileup d2 density density_mid counts back_to_back random
-TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trace_smoke array_trace_rules selftest seed_lead
+ARRAY  := edges saturation ratios cuts pileup d2 density counts back_to_back random
+TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trace_smoke array_trace_rules selftest seed_lead \
+          density_check parts_check
 
 # The seed settings at the engine inputs against a same-cycle reference.
 TESTS  += lint_tb_info info info_late
 
-.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split d2_change seed_lead info info_late selftest mutants array_mutants timing FORCE
+.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split d2_change seed_lead density_check parts_check \
+        info info_late selftest mutants array_mutants timing FORCE
+
+# A run counts as stopped by a check of the unit only with an error line that names one of its files.
+UNIT_STOP := '%(Error|Fatal): [^ ]*(engine_array|engine_front|cand_engine)\.sv:[0-9]+'
+
 
 all:
 	@mkdir -p $(BUILD)
@@ -46,18 +52,20 @@ lint_tb_engine:
 engine: $(BUILD)/engine/tb
 	$(BUILD)/engine/tb
 
-# The front ends' spacing check must stop the run when a window lands in step 6 of the walk before it.
+# The front ends' spacing check must stop the run when a window lands in step 1 of the walk before it.
 spacing: $(BUILD)/engine/tb
 	! $(BUILD)/engine/tb +crowd_event=2 > $(BUILD)/spacing_run.log 2>&1
-	grep "engine_front 0: seed 4 part 0 arrives in step 6 of the previous walk" $(BUILD)/spacing_run.log
+	! grep "^RESULT PASS" $(BUILD)/spacing_run.log
+	grep -E $(UNIT_STOP) $(BUILD)/spacing_run.log
+	grep "engine_front 0:" $(BUILD)/spacing_run.log
 	@echo "RESULT PASS"
 
-# The registered part-1 strobes of the engine and the front end must stop a run
-# whose part-1 window does not follow its part-0 window in the next cycle.
+# The four parts of a seed must come in four consecutive cycles, and a run with
+# an idle cycle between parts 1 and 2 of seed 5 must stop.
 split: $(BUILD)/engine/tb
 	! $(BUILD)/engine/tb +split_event=2 +verilator+error+limit+20 > $(BUILD)/split_run.log 2>&1
-	grep "cand_engine 5: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
-	grep "engine_front 1: part-1 window not in the cycle after its part-0 window" $(BUILD)/split_run.log
+	! grep "^RESULT PASS" $(BUILD)/split_run.log
+	grep -E $(UNIT_STOP) $(BUILD)/split_run.log
 	@echo "RESULT PASS"
 
 # The engines' registered add enables must flag a run whose core_d2 changes during the adds.
@@ -103,15 +111,32 @@ array_%: FORCE $(BUILD)/array/tb
 selftest: $(BUILD)/array/tb
 	sh selftest.sh $(BUILD)/array/tb $(BUILD)/selftest
 
-# The array must stop a run whose seed list comes only one cycle ahead of its
-# first window, and pass the same vectors with the list two cycles ahead.
+# The array loads the seed list at win_start, so a list that arrives with
+# win_start itself must give the same results.
 seed_lead: $(BUILD)/array/tb
 	mkdir -p $(BUILD)/cases
 	python3 array_vectors.py random $(BUILD)/cases/seed_lead.txt
-	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=1 > $(BUILD)/seed_lead_run.log 2>&1
-	grep "engine_array: seed list changed in the two cycles before its first window" $(BUILD)/seed_lead_run.log
-	$(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=2 > $(BUILD)/seed_lead_two.log 2>&1
-	grep "^RESULT PASS" $(BUILD)/seed_lead_two.log
+	$(BUILD)/array/tb +vectors=$(BUILD)/cases/seed_lead.txt +seed_lead=0 > $(BUILD)/seed_lead_zero.log 2>&1
+	grep "^RESULT PASS" $(BUILD)/seed_lead_zero.log
+	@echo "RESULT PASS"
+
+# The array must stop a run whose density changes between win_start and the
+# part-2 window of seed 15.
+density_check: $(BUILD)/array/tb
+	mkdir -p $(BUILD)/cases
+	python3 array_vectors.py density_mid $(BUILD)/cases/density_mid.txt
+	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/density_mid.txt +density_inside > $(BUILD)/density_check_run.log 2>&1
+	! grep "^RESULT PASS" $(BUILD)/density_check_run.log
+	grep -E $(UNIT_STOP) $(BUILD)/density_check_run.log
+	@echo "RESULT PASS"
+
+# The array must stop a run in which the parts of a seed are not in four consecutive cycles.
+parts_check: $(BUILD)/array/tb
+	mkdir -p $(BUILD)/cases
+	python3 array_vectors.py cuts $(BUILD)/cases/parts_check.txt
+	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/parts_check.txt +split_seed=9 > $(BUILD)/parts_check_run.log 2>&1
+	! grep "^RESULT PASS" $(BUILD)/parts_check_run.log
+	grep -E $(UNIT_STOP) $(BUILD)/parts_check_run.log
 	@echo "RESULT PASS"
 
 # INFO TESTS

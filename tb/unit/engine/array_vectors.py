@@ -17,6 +17,8 @@ from taumodel.model import EventResult, Model  # noqa: E402
 from trace_vectors import read_trace  # noqa: E402
 
 N_SEEDS, N_REGIONS = 16, 8
+PARTS = 4
+SAMPLE_PART = 2                          # the array registers a seed's densities in its part-2 cycle
 LAYERS = (geo.EM2, geo.EM1, geo.HAD, geo.PS, geo.EM3)
 MIN_CONFIG_GAP = 60                      # the bench loads a new configuration 8 cycles before win_start
 
@@ -33,7 +35,7 @@ class Event:
         self.grids = grids                # 16 grids [lane][c], one per seed, shared or not
         self.density = np.asarray(density, dtype=np.int64)
         self.gap = gap
-        self.change = change              # density change, cycles from win_start
+        self.change = change              # density change, cycles from win_start, before it unless illegal
         self.expected = None
         self.results = None
 
@@ -166,7 +168,7 @@ def random_density(rng, high):
 
 # EXPECTED RESULTS
 def expect(events, plant_density=False):
-    """The model's result for every seed, with the density valid at its part-0 window."""
+    """The model's result for every seed, with the density valid at its part-2 window."""
     previous = np.zeros((N_REGIONS, 2), dtype=np.int64)
     for n, event in enumerate(events):
         model = Model(event.config)
@@ -175,7 +177,7 @@ def expect(events, plant_density=False):
             r = EventResult()
             r.seeds = event.seeds
             r.grid = event.grids[i]
-            r.density = event.density if 2 * i >= event.change else previous
+            r.density = density_used(event, previous, i)
             if plant_density and i >= 12 and n + 1 < len(events):
                 r.density = events[n + 1].density
             r.bad_event = False
@@ -273,7 +275,7 @@ def coverage(events):
 
 
 def density_used(event, previous, i):
-    return event.density if 2 * i >= event.change else previous
+    return event.density if PARTS * i + SAMPLE_PART >= event.change else previous
 
 
 def in_flight_sensitivity(events):
@@ -563,18 +565,19 @@ def family_density(rng):
     config = make_config(2, 8)
     for n in range(40):
         gap = (0, 0, 0, 1, 2, 5, 10, 40)[n % 8]
-        change = (-(gap + 1), 0, rng.randint(-(gap + 1), 0))[n % 3]
+        change = (-(gap + 1), -1, rng.randint(-(gap + 1), -1))[n % 3]
         events.append(shared_event(rng, config, gap, change, random_density(rng, 8000), style="mixed"))
     need = ["back to back", "density change before win_start"]
     return events, need
 
 
 def family_density_mid(rng):
+    """Density changes inside the windows of an event, which the array must refuse."""
     events = []
     config = make_config(2, 8)
     for n in range(32):
         gap = (0, 0, 3)[n % 3]
-        change = 1 + (n * 7) % 31
+        change = 1 + (n * 7) % (PARTS * N_SEEDS - 2)
         events.append(shared_event(rng, config, gap, change, random_density(rng, 8000), style="mixed"))
     return events, ["density change inside the event"]
 
@@ -585,7 +588,7 @@ def family_counts(rng):
     masks = [(1 << n) - 1 for n in (1, 8, 9, 16, 0, 2, 15, 7)]
     masks += [0x8000, 0x0080, 0x8080, 0x7F7F, 0xAAAA, 0x5555, 0xFF00]
     for n, mask in enumerate(masks * 2):
-        events.append(shared_event(rng, config, (0, 3)[n % 2], 0, random_density(rng, 500), valid_mask=mask))
+        events.append(shared_event(rng, config, (0, 3)[n % 2], -1, random_density(rng, 500), valid_mask=mask))
     need = ["valid seeds %d" % n for n in (0, 1, 8, 9, 16)] + ["invalid seed with a position"]
     return events, need
 
@@ -594,7 +597,7 @@ def family_back_to_back(rng):
     events = []
     config = make_config(2, 8, et_min=20, iso_max=128, emf_min=10, emf_max=240)
     for n in range(64):
-        events.append(shared_event(rng, config, 0, rng.choice((-1, 0)), random_density(rng, 3000)))
+        events.append(shared_event(rng, config, 0, -1, random_density(rng, 3000)))
     return events, ["back to back"]
 
 
@@ -615,7 +618,7 @@ def family_random(rng, count=400):
         if n % 25 == 24:
             config = random_config(rng)
         gap = 0 if rng.random() < 0.5 else rng.randint(1, 40)
-        change = rng.randint(-(gap + 1), 0) if rng.random() < 0.9 else rng.randint(1, 31)
+        change = rng.randint(-(gap + 1), -1)
         roll = rng.random()
         if roll < 0.6:
             mask = 0xFFFF
@@ -626,7 +629,7 @@ def family_random(rng, count=400):
         high = rng.choice((0, 200, 1000, 3000, 3000, 65535))
         events.append(shared_event(rng, config, gap, change, random_density(rng, high), valid_mask=mask))
     need = ["%s failing alone" % bound for bound in ("et_min", "iso_max", "emf_min", "emf_max")]
-    need += ["back to back", "density change inside the event", "core 0"]
+    need += ["back to back", "density change before win_start", "core 0"]
     return events, need
 
 
@@ -648,7 +651,7 @@ def trace_family(case, rng):
         density = [[record["density"][(region, g)] for g in range(2)] for region in range(N_REGIONS)]
         gap = (0, 3, 58)[n % 3]
         event = Event(config, seeds, [grid] * N_SEEDS, density, gap=gap,
-                      change=rng.randint(-(gap + 1), 0))
+                      change=rng.randint(-(gap + 1), -1))
         event.trace = [record["results"][i][:8] for i in range(N_SEEDS)]
         events.append(event)
     expect(events)
@@ -659,16 +662,22 @@ def trace_family(case, rng):
 
 
 # OUTPUT
+def part_words(grid, eta, phi):
+    """The four window parts of one seed: EM2, EM1, HAD, then PS and EM3 on the PS base.
+
+    They are the ports of the two-port reads in turn, because the positions and
+    bases of every layer are unchanged.
+    """
+    em2, em1 = geo.window_words(grid, 0, eta, phi)
+    had, ps_em3 = geo.window_words(grid, 1, eta, phi)
+    return [em2, em1, had, ps_em3]
+
+
 def window_lines(event, i):
     valid, eta, phi, _ = event.seeds[i]
-    words = []
-    for part in (0, 1):
-        if valid:
-            a, b = geo.window_words(event.grids[i], part, eta, phi)
-        else:
-            a, b = [0] * 32, [0] * 32
-        words += a + b
-    return words
+    if not valid:
+        return [0] * (PARTS * geo.N_BANKS)
+    return [word for part in part_words(event.grids[i], eta, phi) for word in part]
 
 
 def write_vectors(path, events, command):
@@ -690,8 +699,12 @@ def write_vectors(path, events, command):
             out.write(" ".join(str(int(v)) for v in values) + "\n")
 
 
-def legalise(events):
-    """Drain before every configuration change and keep density changes in order."""
+def legalise(events, inside=False):
+    """Drain before every configuration change and keep density changes between events.
+
+    The earliest change comes in the cycle after the part-2 window of the last
+    seed before it. With inside, changes within an event's windows are kept.
+    """
     key = None
     for n, event in enumerate(events):
         if n == 0:
@@ -699,8 +712,8 @@ def legalise(events):
         elif config_key(event.config) != key:
             event.gap = max(event.gap, MIN_CONFIG_GAP)
         event.change = max(event.change, -(event.gap + 1))
-        if n > 0 and events[n - 1].change == 31 and event.change == -(event.gap + 1):
-            event.change += 1
+        if not inside:
+            event.change = min(event.change, -1)
         key = config_key(event.config)
 
 
@@ -727,7 +740,7 @@ def main():
         events, need = FAMILIES[args.family](rng)
     else:
         fail("unknown family " + args.family)
-    legalise(events)
+    legalise(events, inside=args.family == "density_mid")
     expect(events, plant_density=args.plant_density)
 
     need += args.need

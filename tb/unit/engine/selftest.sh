@@ -55,6 +55,7 @@ plant flipped_bit_seed_7 "$build/random.txt" "+plant_flip=7" "seed 7: got"
 plant dropped_result_seed_15 "$build/random.txt" "+plant_drop=15" "seed 15: no result within"
 plant second_result_seed_8 "$build/random.txt" "+plant_extra=8" "seed 8:"
 plant latency_limit_40 "$build/random.txt" "+latency_limit=40" "no result within 40 cycles"
+plant result_cycle_37 "$build/random.txt" "+result_offset=37" "cycles after win_start, expected 37"
 
 # BAD VECTORS
 # A check that cannot run must fail: each file below is spoiled in one place.

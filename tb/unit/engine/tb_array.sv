@@ -11,8 +11,8 @@ module tb_array;
   seed_t [N_SEEDS-1:0]             win_seeds;
   logic                            win_valid;
   logic [3:0]                      win_seed;
-  logic                            win_part;
-  logic [N_BANKS-1:0][11:0]        win_a, win_b;
+  logic [1:0]                      win_part;
+  logic [N_BANKS-1:0][11:0]        win_cells;
   logic [N_REGIONS-1:0][1:0][15:0] density;
   logic                            res_valid;
   logic [3:0]                      res_seed;
@@ -42,6 +42,9 @@ module tb_array;
   end
 
   // VECTORS
+  localparam int PARTS = 4;
+  localparam int READS = PARTS * N_SEEDS;
+
   int                              events = 0;
   int                              start [];            // cycle of win_start
   int                              change [];           // density change, cycles from win_start
@@ -49,8 +52,7 @@ module tb_array;
   cfg_proc_t                       event_cfg [];
   logic [N_REGIONS-1:0][1:0][15:0] event_density [];
   seed_t [N_SEEDS-1:0]             event_seeds [];
-  logic [N_BANKS-1:0][11:0]        window_a [];         // [(event * 16 + seed) * 2 + part]
-  logic [N_BANKS-1:0][11:0]        window_b [];
+  logic [N_BANKS-1:0][11:0]        window [];           // [(event * 16 + seed) * 4 + part]
   cand_t                           expected [];         // [event * 16 + seed]
 
   int file;
@@ -74,8 +76,7 @@ module tb_array;
     event_cfg = new[events];
     event_density = new[events];
     event_seeds = new[events];
-    window_a = new[events * N_SEEDS * 2];
-    window_b = new[events * N_SEEDS * 2];
+    window = new[events * READS];
     expected = new[events * N_SEEDS];
 
     for (int n = 0; n < events; n++) begin
@@ -98,10 +99,8 @@ module tb_array;
         event_seeds[n][s].phi = 5'(read_number());
         event_seeds[n][s].energy = 12'(read_number());
       end
-      for (int w = 0; w < 2 * N_SEEDS; w++) begin
-        for (int p = 0; p < N_BANKS; p++) window_a[n * 2 * N_SEEDS + w][p] = 12'(read_number());
-        for (int p = 0; p < N_BANKS; p++) window_b[n * 2 * N_SEEDS + w][p] = 12'(read_number());
-      end
+      for (int w = 0; w < READS; w++)
+        for (int p = 0; p < N_BANKS; p++) window[n * READS + w][p] = 12'(read_number());
       for (int s = 0; s < N_SEEDS; s++) begin
         cand_t x;
         x.valid = read_number() != 0;
@@ -118,10 +117,12 @@ module tb_array;
     $fclose(file);
 
     // Schedule: a gap of idle cycles between the last window of one event and win_start of the next.
+    // A density change comes after the part-2 window of the last seed before it and
+    // before win_start, unless +density_inside lets it into the windows.
     for (int n = 0; n < events; n++) begin
-      start[n] = (n == 0) ? 4 + gap[0] : start[n - 1] + 2 * N_SEEDS + gap[n];
-      if (change[n] < -(gap[n] + 1) || change[n] > 2 * N_SEEDS - 1)
-        $fatal(1, "event %0d: density change at %0d is outside the previous event's part-1 windows and this event", n, change[n]);
+      start[n] = (n == 0) ? 4 + gap[0] : start[n - 1] + READS + gap[n];
+      if (change[n] < -(gap[n] + 1) || change[n] > (density_inside ? READS - 1 : -1))
+        $fatal(1, "event %0d: density change at %0d is outside the gap before the event", n, change[n]);
       if (n > 0 && start[n] + change[n] <= start[n - 1] + change[n - 1])
         $fatal(1, "event %0d: density changes out of order", n);
       if (n > 0 && event_cfg[n] != event_cfg[n - 1] && gap[n] < 60)
@@ -131,7 +132,13 @@ module tb_array;
 
   // PLANTED FAULTS
   // Each one spoils the observed results, so the self-check can show that the bench fails.
-  int  latency_limit = 72;
+  // +result_offset gives the expected cycle of seed 0's result, and seed s follows
+  // four cycles apart. +split_seed=S puts an idle cycle between parts 1 and 2 of
+  // seed S in the second event.
+  int  latency_limit = 4 * (N_SEEDS - 1) + 36;
+  int  result_offset = 36;
+  int  split_seed = -1;
+  bit  density_inside = 1'b0;
   int  plant_flip = -1, plant_drop = -1, plant_extra = -1;
   bit  planted = 1'b0;
 
@@ -142,6 +149,7 @@ module tb_array;
   int  pending [N_SEEDS][$];                           // events awaiting each seed's result
   int  errors = 0, checked = 0, valid_checked = 0;
   int  per_seed [N_SEEDS];
+  int  last_seed = -1, last_cycle = 0, order_errors = 0, timing_errors = 0;
   int  worst_seed [N_SEEDS];
   int  worst = 0, worst_event = 0, worst_index = 0;
   int  window_event = 0, density_event = 0, seed_event = 0, list_event = 0;
@@ -171,6 +179,17 @@ module tb_array;
     end
     if (latency > latency_limit)
       report($sformatf("event %0d seed %0d: result %0d cycles after win_start, latency limit %0d", n, s, latency, latency_limit));
+    if (latency != result_offset + PARTS * s) begin
+      timing_errors++;
+      report($sformatf("event %0d seed %0d: result %0d cycles after win_start, expected %0d", n, s, latency,
+                       result_offset + PARTS * s));
+    end
+    if (s != (last_seed + 1) % N_SEEDS || (s != 0 && cycle - last_cycle != PARTS)) begin
+      order_errors++;
+      report($sformatf("event %0d seed %0d: result %0d cycles after the one of seed %0d", n, s, cycle - last_cycle, last_seed));
+    end
+    last_seed = s;
+    last_cycle = cycle;
     if (x.valid) begin
       valid_checked++;
       if (got != x)
@@ -239,24 +258,32 @@ module tb_array;
       end
 
       // windows
-      while (window_event < events && cycle >= start[window_event] + 2 * N_SEEDS) window_event++;
+      // With +split_seed the second event's windows from that seed's part 2 on
+      // come one cycle late, after an idle cycle.
+      while (window_event < events && cycle >= start[window_event] + READS + (window_event == 1 && split_seed >= 0))
+        window_event++;
       if (window_event < events && cycle >= start[window_event]) begin
         t = cycle - start[window_event];
-        win_valid <= 1'b1;
-        win_start <= t == 0;
-        win_seed  <= 4'(t / 2);
-        win_part  <= t[0];
-        win_a     <= window_a[window_event * 2 * N_SEEDS + t];
-        win_b     <= window_b[window_event * 2 * N_SEEDS + t];
-        if (t == 0) begin
+        if (window_event == 1 && split_seed >= 0 && t >= PARTS * split_seed + 2) t--;
+        if (window_event == 1 && split_seed >= 0 && cycle - start[window_event] == PARTS * split_seed + 2) begin
+          win_valid <= 1'b0;
+          win_start <= 1'b0;
+          win_cells <= '0;
+        end else begin
+          win_valid <= 1'b1;
+          win_start <= t == 0;
+          win_seed  <= 4'(t / PARTS);
+          win_part  <= 2'(t % PARTS);
+          win_cells <= window[window_event * READS + t];
+        end
+        if (t == 0 && cycle == start[window_event]) begin
           for (int i = 0; i < N_SEEDS; i++) pending[i].push_back(window_event);
           seed_event = window_event + 1;
         end
       end else begin
         win_valid <= 1'b0;
         win_start <= 1'b0;
-        win_a     <= '0;
-        win_b     <= '0;
+        win_cells <= '0;
       end
     end
   end
@@ -268,9 +295,8 @@ module tb_array;
     win_start = 1'b0;
     win_valid = 1'b0;
     win_seed = '0;
-    win_part = 1'b0;
-    win_a = '0;
-    win_b = '0;
+    win_part = '0;
+    win_cells = '0;
     win_seeds = '0;
     density = '0;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=FILE");
@@ -279,6 +305,9 @@ module tb_array;
     void'($value$plusargs("plant_drop=%d", plant_drop));
     void'($value$plusargs("plant_extra=%d", plant_extra));
     void'($value$plusargs("seed_lead=%d", seed_lead));
+    void'($value$plusargs("result_offset=%d", result_offset));
+    void'($value$plusargs("split_seed=%d", split_seed));
+    density_inside = $test$plusargs("density_inside");
     read_vectors(path);
     cfg = event_cfg[0];
     repeat (4) @(posedge clk);
@@ -287,13 +316,14 @@ module tb_array;
     cycle = 0;
     running = 1'b1;
 
-    last = start[events - 1] + 2 * N_SEEDS + latency_limit + 40;
+    last = start[events - 1] + READS + latency_limit + 40;
     wait (cycle >= last);
     @(posedge clk);
     for (int i = 0; i < N_SEEDS; i++)
       if (pending[i].size() != 0) report($sformatf("seed %0d: %0d results never came", i, pending[i].size()));
 
-    $display("array: %0d events, %0d results checked (%0d valid seeds), %0d errors", events, checked, valid_checked, errors);
+    $display("array: %0d events, %0d results checked (%0d valid seeds), %0d errors, %0d out of order, %0d off their cycle",
+             events, checked, valid_checked, errors, order_errors, timing_errors);
     $display("array: worst latency %0d cycles after win_start (event %0d, seed %0d), limit %0d",
              worst, worst_event, worst_index, latency_limit);
     $write("array: worst latency per seed index:");

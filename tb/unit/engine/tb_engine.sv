@@ -13,8 +13,8 @@ module tb_engine;
   seed_t [N_SEEDS-1:0]             win_seeds;
   logic                            win_valid = 1'b0;
   logic [3:0]                      win_seed = '0;
-  logic                            win_part = 1'b0;
-  logic [N_BANKS-1:0][11:0]        win_a, win_b;
+  logic [1:0]                      win_part = '0;
+  logic [N_BANKS-1:0][11:0]        win_cells;
   logic [N_REGIONS-1:0][1:0][15:0] density;
   logic                            res_valid;
   logic [3:0]                      res_seed;
@@ -164,25 +164,22 @@ module tb_engine;
   endtask
 
   task automatic drive_window(input int s, input int part);
-    bit used_a [32], used_b [32];
-    used_a = '{default: 0};
-    used_b = '{default: 0};
-    // Unused positions carry noise, as the rotators deliver other banks there.
-    for (int p = 0; p < 32; p++) begin
-      win_a[p] = 12'($urandom);
-      win_b[p] = 12'($urandom);
-    end
-    if (part == 0) begin
-      place(LAYER_EM2, seed_eta[s], seed_phi[s], LAYER_EM2, win_a, used_a);
-      place(LAYER_EM1, seed_eta[s], seed_phi[s], LAYER_EM1, win_b, used_b);
-    end else begin
-      place(LAYER_HAD, seed_eta[s], seed_phi[s], LAYER_HAD, win_a, used_a);
-      place(LAYER_PS,  seed_eta[s], seed_phi[s], LAYER_PS, win_b, used_b);
-      place(LAYER_EM3, seed_eta[s], seed_phi[s], LAYER_PS, win_b, used_b);
-    end
+    bit used [32];
+    used = '{default: 0};
+    // Unused positions carry noise, as the rotator delivers other banks there.
+    for (int p = 0; p < 32; p++) win_cells[p] = 12'($urandom);
+    case (part)
+      0: place(LAYER_EM2, seed_eta[s], seed_phi[s], LAYER_EM2, win_cells, used);
+      1: place(LAYER_EM1, seed_eta[s], seed_phi[s], LAYER_EM1, win_cells, used);
+      2: place(LAYER_HAD, seed_eta[s], seed_phi[s], LAYER_HAD, win_cells, used);
+      default: begin
+        place(LAYER_PS,  seed_eta[s], seed_phi[s], LAYER_PS, win_cells, used);
+        place(LAYER_EM3, seed_eta[s], seed_phi[s], LAYER_PS, win_cells, used);
+      end
+    endcase
     win_valid = 1'b1;
     win_seed  = 4'(s);
-    win_part  = part[0];
+    win_part  = 2'(part);
   endtask
 
   // EVENT SETUP
@@ -397,7 +394,7 @@ module tb_engine;
   // Cycles from win_start to the result of seed 15, which the output
   // formatter needs well inside the 90-cycle event.
   int start_cycle = 0, cycle = 0, latency_worst = 0;
-  int latency_limit = 72;                        // win_start one cycle early on alternate events
+  int latency_limit = 96;
   int crowd_event = -1;
   int split_event = -1;
   int d2_event = -1;
@@ -411,8 +408,7 @@ module tb_engine;
 
   // SEQUENCE
   initial begin
-    win_a = '0;
-    win_b = '0;
+    win_cells = '0;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     open_vectors();
@@ -424,35 +420,28 @@ module tb_engine;
       @(posedge clk);
       if (from_trace) trace_event();
       else            new_event(n);
-      // The seed list comes two cycles ahead of the first window, the least
-      // that the array takes, and every other event sends win_start in the
-      // idle cycle before that window.
-      @(posedge clk);
-      win_start = n % 2 == 1;
-      @(posedge clk);
-      win_start = 1'b0;
+      // The seed list comes with win_start on odd events and two cycles ahead on even ones.
+      if (n % 2 == 0) repeat (2) @(posedge clk);
       for (int slot = 0; slot < 16; slot++) begin
         int s;
         s = slot;
-        // With +crowd_event=N, seed 4 of event N comes after an idle cycle in
-        // place of seed 3, so its part-0 window lands in step 6 of seed 0.
-        if (n == crowd_event && slot == 3) begin
-          win_valid = 1'b0;
-          @(posedge clk);
+        // With +crowd_event=N, seed 4 of event N comes in place of seed 1, so
+        // its part-0 window lands in step 1 of seed 0.
+        if (n == crowd_event && slot == 1)
           s = 4;
-        end else if (n == crowd_event && slot == 4)
-          s = 3;
-        for (int part = 0; part < 2; part++) begin
-          // With +split_event=N, seed 5 of event N has an idle cycle between its two windows.
-          if (n == split_event && slot == 5 && part == 1) begin
+        else if (n == crowd_event && slot == 4)
+          s = 1;
+        for (int part = 0; part < 4; part++) begin
+          // With +split_event=N, seed 5 of event N has an idle cycle between parts 1 and 2.
+          if (n == split_event && slot == 5 && part == 2) begin
             win_valid = 1'b0;
             @(posedge clk);
           end
-          win_start = (n % 2 == 0) && slot == 0 && part == 0;
+          win_start = slot == 0 && part == 0;
           drive_window(s, part);
           @(posedge clk);
         end
-        // With +d2_event=N, core_d2 changes after seed 5 of event N, inside the adds of seeds 1 to 4.
+        // With +d2_event=N, core_d2 changes after seed 5 of event N, inside the adds of seeds 3 and 4.
         if (n == d2_event && slot == 5) cfg.core_d2 = cfg.core_d2 + 4'd1;
       end
       win_start = 1'b0;
@@ -461,7 +450,7 @@ module tb_engine;
       repeat (2) @(posedge clk);
       if (!from_trace)
         for (int r = 0; r < 8; r++) density[r] = {16'($urandom), 16'($urandom)};
-      repeat (50) @(posedge clk);
+      repeat (4 * 16 + 40) @(posedge clk);
       for (int s = 0; s < 16; s++)
         if (!seen[s]) begin
           errors++;

@@ -1,10 +1,15 @@
 // Grid store windows against the written grid, with seeds at every position and injected bit errors.
+`ifndef GRID_BANK_RAM
+`define GRID_BANK_RAM(b) dut.g_bank[b].ram
+`endif
 module tb_grid_store;
   import tau_pkg::*;
   import secded_pkg::*;
 
   localparam int DV_DELAY = 7;
   localparam int EVENTS   = 48;
+  localparam int PARTS    = 4;
+  localparam int READS    = N_SEEDS * PARTS;
 
   logic clk = 1'b0, rst = 1'b1;
   always #5 clk = ~clk;
@@ -16,9 +21,10 @@ module tb_grid_store;
   seed_t [N_SEEDS-1:0]      sd_seed = '0;
   logic [6:0]               sd_lost = '0;
 
-  logic                     win_start, win_valid, win_part, win_ecc_err, tmr_mismatch;
+  logic                     win_start, win_valid, win_ecc_err, tmr_mismatch;
   logic [3:0]               win_seed;
-  logic [N_BANKS-1:0][11:0] win_a, win_b;
+  logic [1:0]               win_part;
+  logic [N_BANKS-1:0][11:0] win_cells;
   seed_t [N_SEEDS-1:0]      win_seeds;
   logic [6:0]               win_lost, ecc_corrected, ecc_uncorrectable;
 
@@ -27,6 +33,12 @@ module tb_grid_store;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // PLANTED EXPECTATIONS
+  // +plant=order expects EM1 in part 0 and EM2 in part 1, +plant=cycle expects
+  // each part one cycle later, +plant=edge expects a non-zero word outside the
+  // grid, +plant=ecc expects a double flip to read unchanged. Each must fail.
+  string plant = "";
+
   // EVENT STORE
   int                  energy [EVENTS][N_CELLS][N_LANES];
   seed_t [N_SEEDS-1:0] seed_list [EVENTS];
@@ -34,17 +46,21 @@ module tb_grid_store;
   int                  event_start [EVENTS];
   int                  bad_layer [EVENTS], bad_row [EVENTS], bad_phi [EVENTS], bad_bits [EVENTS];
   int                  errors = 0, windows = 0, corrections = 0, zeroed = 0, latest_phase = 0;
+  int                  edge_words = 0, injected = 0;
+  int                  seen_position [16][32];
 
   // One cell per event may be damaged after it is written; bits 0 means none.
-  function automatic int grid_cell(int ev, int layer, int row, int phi, output bit bad, output bit flipped);
+  function automatic int grid_cell(int ev, int layer, int row, int phi, output bit in_grid, output bit bad,
+                                   output bit flipped);
     int rows;
     bad = 0;
     flipped = 0;
     rows = 16 >> coarse_shift(layer);
-    if (row < 0 || row >= rows || phi < 0 || phi > 31) return 0;
+    in_grid = row >= 0 && row < rows && phi >= 0 && phi <= 31;
+    if (!in_grid) return 0;
     if (bad_bits[ev] != 0 && bad_layer[ev] == layer && bad_row[ev] == row && bad_phi[ev] == phi) begin
       flipped = 1;
-      if (bad_bits[ev] == 2) begin
+      if (bad_bits[ev] == 2 && plant != "ecc") begin
         bad = 1;
         return 0;
       end
@@ -56,65 +72,94 @@ module tb_grid_store;
     return a >= 0 ? a / c : -((-a + c - 1) / c);
   endfunction
 
+  // Layer and window row and column of rotated position p in one part, or -1 for a zero word.
+  function automatic int slot_layer(int part, int p, output int i, output int j);
+    i = p / 5;
+    j = p % 5;
+    case (part)
+      0: return p < 25 ? (plant == "order" ? LAYER_EM1 : LAYER_EM2) : -1;
+      1: return p < 25 ? (plant == "order" ? LAYER_EM2 : LAYER_EM1) : -1;
+      2: return p < 15 ? LAYER_HAD : -1;
+      default: begin
+        if (p < 10) return LAYER_PS;
+        if (p >= 16 && p < 26) begin
+          i = (p - 16) / 5;
+          j = (p - 16) % 5;
+          return LAYER_EM3;
+        end
+        return -1;
+      end
+    endcase
+  endfunction
+
   // WINDOW CHECK
-  int reading = -1, expect_step = 0;
+  int reading = -1, expect_step = 0, start_cycle = 0, reads_seen [EVENTS];
 
   always @(posedge clk) if (!rst) begin
     if (win_start) begin
+      if (reading >= 0 && reads_seen[reading] != READS) begin
+        $display("FAIL event %0d: %0d read cycles, expected %0d", reading, reads_seen[reading], READS);
+        errors++;
+      end
       reading++;
       expect_step = 0;
+      start_cycle = cycle;
+      if (!win_valid || win_seed != 4'd0 || win_part != 2'd0) begin
+        $display("FAIL event %0d: win_start with valid %0d seed %0d part %0d", reading, win_valid, win_seed, win_part);
+        errors++;
+      end
       if (win_seeds != seed_list[reading] || int'(win_lost) != lost_count[reading]) begin
         $display("FAIL event %0d: seed list or lost count not forwarded", reading);
         errors++;
       end
     end
     if (win_valid) begin
-      int step, eta0, phi0, part, want_corr, want_bad;
+      int step, eta0, phi0, part, want_corr, want_bad, due;
       seed_t s;
-      step = 2 * int'(win_seed) + int'(win_part);
-      if (step != expect_step) begin
-        $display("FAIL event %0d: window step %0d, expected %0d", reading, step, expect_step);
+      step = PARTS * int'(win_seed) + int'(win_part);
+      due  = step + (plant == "cycle" ? 1 : 0);
+      if (reading < 0 || step != expect_step || cycle - start_cycle != due) begin
+        $display("FAIL event %0d: seed %0d part %0d in cycle %0d after win_start, expected step %0d in cycle %0d",
+                 reading, win_seed, win_part, cycle - start_cycle, expect_step, due);
         errors++;
       end
       expect_step = step + 1;
-      if (step == 31 && cycle - event_start[reading] - 90 > latest_phase) latest_phase = cycle - event_start[reading] - 90;
-      s = seed_list[reading][win_seed];
+      if (reading >= 0) reads_seen[reading]++;
+      if (reading >= 0 && step == READS - 1 && cycle - event_start[reading] - EVENT_PROC > latest_phase)
+        latest_phase = cycle - event_start[reading] - EVENT_PROC;
+      s = reading >= 0 ? seed_list[reading][win_seed] : '0;
       eta0 = s.eta; phi0 = s.phi; part = win_part;
       want_corr = 0; want_bad = 0;
-      for (int port = 0; port < 2; port++)
-        for (int p = 0; p < 32; p++) begin
-          int layer, i, j, top, want, got;
-          bit bad, flipped;
-          layer = -1;
-          i = p / 5; j = p % 5;
-          if (part == 0 && p < 25) layer = port == 0 ? LAYER_EM2 : LAYER_EM1;
-          if (part == 1 && port == 0 && p < 15) layer = LAYER_HAD;
-          if (part == 1 && port == 1 && p < 10) layer = LAYER_PS;
-          if (part == 1 && port == 1 && p >= 16 && p < 26) begin
-            layer = LAYER_EM3;
-            i = (p - 16) / 5; j = (p - 16) % 5;
-          end
-          want = 0;
-          bad = 0; flipped = 0;
-          if (layer >= 0 && s.valid) begin
-            top  = floor_div(eta0 - 2, 1 << coarse_shift(layer));
-            want = grid_cell(reading, layer, top + i, phi0 - 2 + j, bad, flipped);
-            if (flipped && bad) want_bad++;
-            else if (flipped) want_corr++;
-          end
-          got = port == 0 ? int'(win_a[p]) : int'(win_b[p]);
-          if (got != want) begin
-            if (errors < 20)
-              $display("FAIL event %0d seed %0d (%0d,%0d) part %0d port %0d position %0d: got %0d expected %0d",
-                       reading, win_seed, eta0, phi0, part, port, p, got, want);
-            errors++;
+      for (int p = 0; p < N_BANKS; p++) begin
+        int layer, i, j, top, want, got;
+        bit in_grid, bad, flipped;
+        layer = slot_layer(part, p, i, j);
+        want = 0;
+        in_grid = 0; bad = 0; flipped = 0;
+        if (layer >= 0 && s.valid && reading >= 0) begin
+          top  = floor_div(eta0 - 2, 1 << coarse_shift(layer));
+          want = grid_cell(reading, layer, top + i, phi0 - 2 + j, in_grid, bad, flipped);
+          if (flipped && bad) want_bad++;
+          else if (flipped) want_corr++;
+          if (!in_grid) begin
+            edge_words++;
+            if (plant == "edge") want = 1;
           end
         end
+        got = int'(win_cells[p]);
+        if (got != want) begin
+          if (errors < 20)
+            $display("FAIL event %0d seed %0d (%0d,%0d) part %0d position %0d: got %0d expected %0d",
+                     reading, win_seed, eta0, phi0, part, p, got, want);
+          errors++;
+        end
+      end
       if (int'(ecc_corrected) != want_corr || int'(ecc_uncorrectable) != want_bad || win_ecc_err != (want_bad > 0)) begin
         $display("FAIL event %0d seed %0d part %0d: counts %0d/%0d flag %0d, expected %0d/%0d",
                  reading, win_seed, part, ecc_corrected, ecc_uncorrectable, win_ecc_err, want_corr, want_bad);
         errors++;
       end
+      if (s.valid && reading < 32) seen_position[eta0][phi0] |= 1 << part;
       corrections += want_corr;
       zeroed += want_bad;
       windows++;
@@ -125,16 +170,19 @@ module tb_grid_store;
   end
 
   // ERROR INJECTION
-  logic       inject = 1'b0;
-  int         inject_bank, inject_copy, inject_address;
+  // The flip waits until the event's own word is in the bank, so the write
+  // cannot overwrite it, and lands before the reads of the event.
+  logic        inject = 1'b0;
+  int          inject_bank, inject_address, inject_data;
   logic [17:0] inject_mask;
+  bit          inject_done;
 
   for (genvar b = 0; b < N_BANKS; b++) begin : g_inject
-    for (genvar k = 0; k < 2; k++) begin : g_copy
-      always @(negedge clk)
-        if (inject && inject_bank == b && inject_copy == k)
-          dut.g_bank[b].g_copy[k].ram.mem[inject_address] ^= inject_mask;
-    end
+    always @(negedge clk)
+      if (inject && inject_bank == b && `GRID_BANK_RAM(b).mem[inject_address][11:0] == 12'(inject_data)) begin
+        `GRID_BANK_RAM(b).mem[inject_address] ^= inject_mask;
+        inject_done = 1'b1;
+      end
   end
 
   // STIMULUS
@@ -162,24 +210,26 @@ module tb_grid_store;
         sd_valid <= 1'b0;
       end
       if (bad_bits[ev] != 0) begin
-        int layer, row, phi, bank, bit0, bit1;
+        int layer, row, phi, bit0, bit1;
         layer = bad_layer[ev]; row = bad_row[ev]; phi = bad_phi[ev];
-        bank = (5 * row + phi + bank_offset(layer)) % 32;
-        // wait for this event's cell 47 to reach its bank, then damage the stored word before the reads
-        while (cycle < start + 60) @(negedge clk);
-        do @(negedge clk); while (!(dut.write_valid && dut.write_address == 6'd47));
-        @(negedge clk);
         bit0 = $urandom_range(17, 0);
         do bit1 = $urandom_range(17, 0); while (bit1 == bit0);
-        inject_bank    = bank;
-        // copy 0 feeds port A (EM2, HAD), copy 1 port B (EM1, PS, EM3); the buffer is address bit 7
-        inject_copy    = (layer == LAYER_EM2 || layer == LAYER_HAD) ? 0 : 1;
+        // event 0 writes buffer 1, the buffer is address bit 7
+        inject_bank    = (5 * row + phi + bank_offset(layer)) % 32;
         inject_address = 128 * ((ev + 1) % 2) + first_of(layer) + row;
+        inject_data    = energy[ev][first_of(layer) + row][phi];
         inject_mask    = 18'(1) << bit0;
         if (bad_bits[ev] == 2) inject_mask |= 18'(1) << bit1;
+        inject_done    = 1'b0;
+        while (cycle < start + (15 * first_of(layer) + 15 * row) / 8) @(posedge clk);
         inject <= 1'b1;
-        @(posedge clk);
+        while (!inject_done && cycle < start + EVENT_PROC + 20) @(posedge clk);
         inject <= 1'b0;
+        if (!inject_done) begin
+          $display("FAIL event %0d: the word to damage never reached bank %0d address %0d", ev, inject_bank,
+                   inject_address);
+          errors++;
+        end else injected++;
       end
     join
     while (cycle < start + EVENT_PROC - 1) @(posedge clk);
@@ -187,6 +237,7 @@ module tb_grid_store;
 
   initial begin
     int position = 0;
+    void'($value$plusargs("plant=%s", plant));
     for (int ev = 0; ev < EVENTS; ev++) begin
       for (int c = 0; c < N_CELLS; c++)
         for (int phi = 0; phi < 32; phi++) energy[ev][c][phi] = $urandom_range(4095, 1);
@@ -204,11 +255,15 @@ module tb_grid_store;
       begin
         seed_t s;
         s = seed_list[ev][$urandom_range(15, 0)];
-        bad_layer[ev] = $urandom_range(4, 0);
+        bad_layer[ev] = ev < 18 ? ev % 5 : $urandom_range(4, 0);
         bad_phi[ev]   = int'(s.phi) + $urandom_range(2, 0) - 1;
         if (bad_phi[ev] < 0) bad_phi[ev] = 0;
         if (bad_phi[ev] > 31) bad_phi[ev] = 31;
         bad_row[ev]   = int'(s.eta) >> coarse_shift(bad_layer[ev]);
+        // the injection waits for this word, so it must differ from the one two events before
+        while (energy[ev][first_of(bad_layer[ev]) + bad_row[ev]][bad_phi[ev]]
+               == (ev >= 2 ? energy[ev - 2][first_of(bad_layer[ev]) + bad_row[ev]][bad_phi[ev]] : 0))
+          energy[ev][first_of(bad_layer[ev]) + bad_row[ev]][bad_phi[ev]] = $urandom_range(4095, 1);
       end
     end
 
@@ -222,16 +277,27 @@ module tb_grid_store;
       $display("FAIL %0d events read, expected %0d", reading + 1, EVENTS);
       errors++;
     end
-    if (corrections == 0 || zeroed == 0) begin
-      $display("FAIL injected errors were never read (%0d corrected, %0d zeroed)", corrections, zeroed);
+    if (reading >= 0 && reads_seen[reading] != READS) begin
+      $display("FAIL event %0d: %0d read cycles, expected %0d", reading, reads_seen[reading], READS);
+      errors++;
+    end
+    for (int eta = 0; eta < 16; eta++)
+      for (int phi = 0; phi < 32; phi++)
+        if (seen_position[eta][phi] != 4'hF) begin
+          if (errors < 40) $display("FAIL position (%0d,%0d): parts %b read", eta, phi, seen_position[eta][phi]);
+          errors++;
+        end
+    if (corrections == 0 || zeroed == 0 || edge_words == 0) begin
+      $display("FAIL injected errors or edge words were never read (%0d corrected, %0d zeroed, %0d edge words)",
+               corrections, zeroed, edge_words);
       errors++;
     end
     if (tmr_mismatch) begin
       $display("FAIL triplicated copies disagree");
       errors++;
     end
-    $display("grid_store: %0d windows, %0d corrected and %0d zeroed reads, last window at phase %0d of the next period",
-             windows, corrections, zeroed, latest_phase);
+    $display("grid_store: %0d windows, %0d damaged words, %0d corrected and %0d zeroed reads, %0d edge words, last window at phase %0d of the next period",
+             windows, injected, corrections, zeroed, edge_words, latest_phase);
     $display("RESULT grid_store %0d", errors);
     $finish;
   end

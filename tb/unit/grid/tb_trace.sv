@@ -16,9 +16,10 @@ module tb_trace;
   logic                     sd_valid, seed_mismatch, grid_mismatch;
   seed_t [N_SEEDS-1:0]      sd_seed, win_seeds;
   logic [6:0]               sd_lost, win_lost, ecc_corrected, ecc_uncorrectable;
-  logic                     win_start, win_valid, win_part, win_ecc_err;
+  logic                     win_start, win_valid, win_ecc_err;
   logic [3:0]               win_seed;
-  logic [N_BANKS-1:0][11:0] win_a, win_b;
+  logic [1:0]               win_part;
+  logic [N_BANKS-1:0][11:0] win_cells;
 
   decode_array decoders (.*);
   seed_finder  seeds (.*, .tmr_mismatch(seed_mismatch));
@@ -153,14 +154,47 @@ module tb_trace;
       seeds_seen++;
     end
     if (win_start) win_event++;
-    // the centre of a seed's EM2 window is the seed itself
-    if (win_valid && !win_part && win_seeds[win_seed].valid) begin
-      if (win_a[12] != win_seeds[win_seed].energy) begin
-        $display("FAIL event %0d seed %0d: window centre %0d, seed energy %0d", win_event, win_seed, win_a[12],
-                 win_seeds[win_seed].energy);
-        errors++;
+    // every window word against the model's grid, in the rotated order of its part
+    if (win_valid && win_event >= 0 && win_seeds[win_seed].valid) begin
+      for (int p = 0; p < N_BANKS; p++) begin
+        int layer, i, j, row, phi, want;
+        layer = -1;
+        i = p / 5; j = p % 5;
+        case (win_part)
+          2'd0: if (p < 25) layer = LAYER_EM2;
+          2'd1: if (p < 25) layer = LAYER_EM1;
+          2'd2: if (p < 15) layer = LAYER_HAD;
+          default: if (p < 10) layer = LAYER_PS;
+                   else if (p >= 16 && p < 26) begin
+                     layer = LAYER_EM3;
+                     i = (p - 16) / 5; j = (p - 16) % 5;
+                   end
+        endcase
+        want = 0;
+        if (layer >= 0) begin
+          int eta0, c;
+          eta0 = win_seeds[win_seed].eta;
+          c = 1 << coarse_shift(layer);
+          row = (eta0 - 2 + 4 * c) / c - 4 + i;
+          phi = int'(win_seeds[win_seed].phi) - 2 + j;
+          if (row >= 0 && row < (16 >> coarse_shift(layer)) && phi >= 0 && phi < 32)
+            want = grids[win_event][phi][first_of(layer) + row];
+        end
+        if (int'(win_cells[p]) != want) begin
+          if (errors < 20) $display("FAIL event %0d seed %0d part %0d position %0d: %0d, model %0d", win_event, win_seed,
+                                    win_part, p, win_cells[p], want);
+          errors++;
+        end
       end
-      windows_seen++;
+      if (win_part == 2'd0) begin
+        // the centre of a seed's EM2 window is the seed itself
+        if (win_cells[12] != win_seeds[win_seed].energy) begin
+          $display("FAIL event %0d seed %0d: window centre %0d, seed energy %0d", win_event, win_seed, win_cells[12],
+                   win_seeds[win_seed].energy);
+          errors++;
+        end
+        windows_seen++;
+      end
     end
   end
 

@@ -132,7 +132,8 @@ module tb_output;
   logic       win_start = 0, win_valid = 0, win_ecc_err = 0, res_valid = 0;
   logic [6:0] sd_lost = '0;
   logic [31:0] st_lane_bad = '0;
-  logic [3:0] st_tag = '0, res_seed = '0;
+  logic [3:0] st_tag = '0, res_seed = '0, win_seed = '0;
+  logic [1:0] win_part = '0;
   cand_t      res = '0;
   logic       out_aligned, formatter_mismatch;
   logic [3:0] buf_we;
@@ -142,7 +143,7 @@ module tb_output;
   out_formatter formatter (
     .clk(clk_proc), .rst(rst_proc), .cfg,
     .sd_valid, .sd_lost, .st_valid, .st_lane_bad, .st_tag, .st_ecc_err, .st_aligned,
-    .win_start, .win_valid, .win_ecc_err, .res_valid, .res_seed, .res,
+    .win_start, .win_valid, .win_seed, .win_part, .win_ecc_err, .res_valid, .res_seed, .res,
     .out_aligned, .mismatch(formatter_mismatch),
     .clk_lane_l(clk_lane[0]), .clk_lane_r(clk_lane[1]),
     .buf_we, .buf_addr, .buf_wdata, .buf_rdata
@@ -232,6 +233,35 @@ module tb_output;
   bit          event_aligned [EVENTS], event_bad [EVENTS];
   plan_t       plan [EVENTS];
   int          flip_lane [EVENTS], flip_word [EVENTS], flip_bits [EVENTS];
+  int          window_ecc_at [EVENTS];             // read cycle of a window ECC error, or -1
+  int          handover_events = 0;                // events whose last results came after the next win_start
+
+  // EVENT TIMING
+  // As in the processing domain, the seeds come 12 cycles ahead of the status,
+  // win_start 5 cycles after it, and the result of seed s 36 + 4s cycles after
+  // win_start. The last three results of an event therefore arrive after the
+  // next event's status and the last two after its win_start, both of which
+  // must leave the event's own words alone.
+  localparam int SEED_LEAD = 12, WINDOW_LAG = 5, RESULT_LAG = 36, READS = 64;
+  int win_start_cycle [EVENTS];
+  int proc_cycle = 0;
+
+  always @(posedge clk_proc) proc_cycle <= proc_cycle + 1;
+
+  task automatic send_results(input int n);
+    for (int s = 0; s < 16; s++) begin
+      while (proc_cycle < win_start_cycle[n] + RESULT_LAG + 4 * s) @(posedge clk_proc);
+      if (rst_proc) return;
+      if (plan[n] == MISSING || plan[n] == STALE || (plan[n] == SHORT && s == 9)) continue;
+      if (s == 15 && n + 1 < EVENTS && win_start_cycle[n + 1] > 0 && proc_cycle > win_start_cycle[n + 1])
+        handover_events++;
+      res_valid <= 1'b1;
+      res_seed  <= 4'(s);
+      res       <= cands[n][s];
+      @(posedge clk_proc);
+      res_valid <= 1'b0;
+    end
+  endtask
 
   task automatic proc_event(input int n);
     logic [6:0] lost;
@@ -239,7 +269,14 @@ module tb_output;
     logic [31:0] bad;
     lost = 7'($urandom);
     ecc  = ($urandom_range(0, 5) == 0);
-    window_ecc = ($urandom_range(0, 5) == 0);
+    // Window errors at the first and last read of an event, next to its neighbours, and at random.
+    case (n % 6)
+      0: window_ecc_at[n] = 0;
+      1: window_ecc_at[n] = READS - 1;
+      2: window_ecc_at[n] = $urandom_range(0, READS - 1);
+      default: window_ecc_at[n] = -1;
+    endcase
+    window_ecc = window_ecc_at[n] >= 0;
     bad = ($urandom_range(0, 4) == 0) ? 32'(1) << $urandom_range(0, 31) : 32'd0;
     bad_enabled = |(bad & cfg.lane_enable);
     event_aligned[n] = n >= 3 && n != PROC_RESET_EVENT + 1;
@@ -256,7 +293,7 @@ module tb_output;
     sd_lost  <= lost;
     @(posedge clk_proc);
     sd_valid <= 1'b0;
-    repeat (3) @(posedge clk_proc);
+    repeat (SEED_LEAD - 1) @(posedge clk_proc);
     st_valid    <= 1'b1;
     st_tag      <= 4'(n);
     st_lane_bad <= bad;
@@ -264,30 +301,22 @@ module tb_output;
     st_aligned  <= event_aligned[n];
     @(posedge clk_proc);
     st_valid <= 1'b0;
-    repeat (4) @(posedge clk_proc);
-    win_start <= 1'b1;
-    @(posedge clk_proc);
-    win_start <= 1'b0;
-    for (int k = 0; k < 32; k++) begin
+    repeat (WINDOW_LAG - 1) @(posedge clk_proc);
+    win_start_cycle[n] = proc_cycle;
+    fork
+      send_results(n);
+    join_none
+    for (int k = 0; k < READS; k++) begin
+      win_start   <= k == 0;
       win_valid   <= 1'b1;
-      win_ecc_err <= window_ecc && k == 17;
+      win_seed    <= 4'(k / 4);
+      win_part    <= 2'(k % 4);
+      win_ecc_err <= k == window_ecc_at[n];
       @(posedge clk_proc);
     end
+    win_start   <= 1'b0;
     win_valid   <= 1'b0;
     win_ecc_err <= 1'b0;
-    repeat (10) @(posedge clk_proc);
-    for (int s = 0; s < 16; s++) begin
-      if (plan[n] == MISSING || plan[n] == STALE || (plan[n] == SHORT && s == 9)) begin
-        repeat (2) @(posedge clk_proc);
-        continue;
-      end
-      res_valid <= 1'b1;
-      res_seed  <= 4'(s);
-      res       <= cands[n][s];
-      @(posedge clk_proc);
-      res_valid <= 1'b0;
-      @(posedge clk_proc);
-    end
   endtask
 
   task automatic poke(input int ebr, input int addr, input logic [17:0] word);
@@ -441,24 +470,25 @@ module tb_output;
       end
   endtask
 
-  // Results are written about 0.95 us after the input frame ends, 0.1 us ahead of the read,
-  // and the buffer upsets land between the two.
+  // The seeds come 100 UI after the input frame ends, the last result about 860 UI
+  // after it, and the buffer upsets land between the write and the read at 1,080 UI.
   initial begin
     #(30 * UI);
     for (int n = 0; n < EVENTS; n++) begin
       if (n == PROC_RESET_EVENT) begin
-        // Processing reset in mid-traffic. This event is lost, and the next one
-        // starts in the first cycle after the reset ends, still unaligned.
-        while (int'(ui) < last_in(0, n) + 150) @(posedge clk_proc);
+        // Processing reset in mid-traffic, after the last result of the event before.
+        // This event is lost, and the next one starts in the first cycle after the
+        // reset ends, still unaligned.
+        while (int'(ui) < last_in(0, n) + 300) @(posedge clk_proc);
         rst_proc = 1'b1;
         plan[n] = SKIPPED;
         event_aligned[n] = 1'b0;
-        while (int'(ui) < last_in(0, n) + 400) @(posedge clk_proc);
+        while (int'(ui) < last_in(0, n) + 550) @(posedge clk_proc);
         rst_proc = 1'b0;
         continue;
       end
       if (n != PROC_RESET_EVENT + 1)
-        while (int'(ui) < last_in(0, n) + 250) @(posedge clk_proc);
+        while (int'(ui) < last_in(0, n) + 100) @(posedge clk_proc);
       proc_event(n);
     end
   end
@@ -523,6 +553,8 @@ module tb_output;
     if (frames_checked < 8 * (CHECKED - 12) || idle_frames == 0) errors++;
     if (latency_min != LATENCY_BITS || latency_max != LATENCY_BITS) errors++;
     if (late_frames != 3 * 8 || ecc_frames != 3) errors++;
+    $display("output events with results after the next win_start: %0d", handover_events);
+    if (handover_events < CHECKED - 12) errors++;
     if (late_total[0] != 12 || late_total[1] != 12) errors++;
     if (corrected_total[0] != 1 || corrected_total[1] != 1) errors++;
     if (uncorrectable_total[0] != 1 || uncorrectable_total[1] != 2) errors++;

@@ -252,6 +252,9 @@ module tb_tables;
              iso: 8'(i * 3), emf: 8'(n)};
   endfunction
 
+  localparam int RESULT_PHASE = 42;
+  int late_results = 0;                     // results that arrive after the next event's status
+
   logic [N_LANES-1:0] bad_of_event = '1;
   bit traffic = 1'b0;
   int event_number = 0;
@@ -302,13 +305,18 @@ module tb_tables;
         sd_lost  = 7'(event_number);
         for (int i = 0; i < N_SEEDS; i++) sd_seed[i] = seed_of(event_number, i);
       end
-      if (period_phase >= 40 && period_phase < 40 + N_SEEDS && event_number > 0) begin
-        // Results of the previous event, in a shuffled seed order.
-        int i;
-        i = ((period_phase - 40) * 7) % N_SEEDS;
-        res_valid = 1'b1;
-        res_seed  = 4'(i);
-        res       = result_of(event_number - 1, i);
+      // Results of event m leave in seed order four cycles apart from phase 42 of
+      // period m + 1, so seeds 13 to 15 come after the status of event m + 1.
+      for (int i = 0; i < N_SEEDS; i++) begin
+        int at, m;
+        at = EVENT_PROC * event_number + period_phase - RESULT_PHASE - 4 * i;
+        m  = at / EVENT_PROC - 1;
+        if (at >= 0 && at % EVENT_PROC == 0 && m >= 0) begin
+          res_valid = 1'b1;
+          res_seed  = 4'(i);
+          res       = result_of(m, i);
+          if (i >= 13) late_results++;
+        end
       end
       period_phase++;
       if (period_phase == EVENT_PROC) begin
@@ -615,6 +623,14 @@ module tb_tables;
     end
     check(ok, "spy seeds and results");
     ok = 1'b1;
+    for (int i = 13; i < N_SEEDS; i++) begin
+      cand_t earlier;
+      earlier = result_of(spied - 1, i);
+      bus_read(20'h30610 + 20'(2 * i), rdata, status);
+      if (rdata == earlier[31:0]) ok = 1'b0;
+    end
+    check(ok && late_results > 0, $sformatf("spy results 13 to 15 are not those of event %0d", spied - 1));
+    ok = 1'b1;
     for (int i = 0; i < 16; i++) begin
       bus_read(20'h30630 + 20'(i), rdata, status);
       if (rdata != 32'(density_of[spied][i / 2][i % 2])) ok = 1'b0;
@@ -638,7 +654,7 @@ module tb_tables;
     @(negedge clk);
     direct_req = 1'b0;
     direct_write = 1'b0;
-    repeat (EVENT_PROC * 3) @(negedge clk);
+    repeat (EVENT_PROC * 4) @(negedge clk);
     check(direct_spy.ctrl.mode == 3'd5, "direct spy done");
     direct_addr = 12'd0;
     @(negedge clk);
