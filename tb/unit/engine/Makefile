@@ -54,19 +54,17 @@ engine: $(BUILD)/engine/tb
 
 # The front ends' spacing check must stop the run when a window lands in step 1 of the walk before it.
 spacing: $(BUILD)/engine/tb
-	! $(BUILD)/engine/tb +crowd_event=2 > $(BUILD)/spacing_run.log 2>&1
-	! grep "^RESULT PASS" $(BUILD)/spacing_run.log
-	grep -E $(UNIT_STOP) $(BUILD)/spacing_run.log
-	grep "engine_front 0:" $(BUILD)/spacing_run.log
-	@echo "RESULT PASS"
+	-$(BUILD)/engine/tb +crowd_event=2 > $(BUILD)/spacing_run.log 2>&1
+	@if ! grep -q "^RESULT PASS" $(BUILD)/spacing_run.log && grep -E $(UNIT_STOP) $(BUILD)/spacing_run.log \
+	    && grep -q "engine_front 0:" $(BUILD)/spacing_run.log; then echo "RESULT PASS"; \
+	else echo "RESULT FAIL: no stop by a check of the unit"; exit 1; fi
 
 # The four parts of a seed must come in four consecutive cycles, and a run with
 # an idle cycle between parts 1 and 2 of seed 5 must stop.
 split: $(BUILD)/engine/tb
-	! $(BUILD)/engine/tb +split_event=2 +verilator+error+limit+20 > $(BUILD)/split_run.log 2>&1
-	! grep "^RESULT PASS" $(BUILD)/split_run.log
-	grep -E $(UNIT_STOP) $(BUILD)/split_run.log
-	@echo "RESULT PASS"
+	-$(BUILD)/engine/tb +split_event=2 +verilator+error+limit+20 > $(BUILD)/split_run.log 2>&1
+	@if ! grep -q "^RESULT PASS" $(BUILD)/split_run.log && grep -E $(UNIT_STOP) $(BUILD)/split_run.log; then echo "RESULT PASS"; \
+	else echo "RESULT FAIL: no stop by a check of the unit"; exit 1; fi
 
 # The engines' registered add enables must flag a run whose core_d2 changes during the adds.
 # The bench's own reference takes the change as well, so the run's exit code is not the verdict.
@@ -125,19 +123,17 @@ seed_lead: $(BUILD)/array/tb
 density_check: $(BUILD)/array/tb
 	mkdir -p $(BUILD)/cases
 	python3 array_vectors.py density_mid $(BUILD)/cases/density_mid.txt
-	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/density_mid.txt +density_inside > $(BUILD)/density_check_run.log 2>&1
-	! grep "^RESULT PASS" $(BUILD)/density_check_run.log
-	grep -E $(UNIT_STOP) $(BUILD)/density_check_run.log
-	@echo "RESULT PASS"
+	-$(BUILD)/array/tb +vectors=$(BUILD)/cases/density_mid.txt +density_inside > $(BUILD)/density_check_run.log 2>&1
+	@if ! grep -q "^RESULT PASS" $(BUILD)/density_check_run.log && grep -E $(UNIT_STOP) $(BUILD)/density_check_run.log; then echo "RESULT PASS"; \
+	else echo "RESULT FAIL: no stop by a check of the unit"; exit 1; fi
 
 # The array must stop a run in which the parts of a seed are not in four consecutive cycles.
 parts_check: $(BUILD)/array/tb
 	mkdir -p $(BUILD)/cases
 	python3 array_vectors.py cuts $(BUILD)/cases/parts_check.txt
-	! $(BUILD)/array/tb +vectors=$(BUILD)/cases/parts_check.txt +split_seed=9 > $(BUILD)/parts_check_run.log 2>&1
-	! grep "^RESULT PASS" $(BUILD)/parts_check_run.log
-	grep -E $(UNIT_STOP) $(BUILD)/parts_check_run.log
-	@echo "RESULT PASS"
+	-$(BUILD)/array/tb +vectors=$(BUILD)/cases/parts_check.txt +split_seed=9 > $(BUILD)/parts_check_run.log 2>&1
+	@if ! grep -q "^RESULT PASS" $(BUILD)/parts_check_run.log && grep -E $(UNIT_STOP) $(BUILD)/parts_check_run.log; then echo "RESULT PASS"; \
+	else echo "RESULT FAIL: no stop by a check of the unit"; exit 1; fi
 
 # INFO TESTS
 $(BUILD)/info/tb: $(COMMON) $(UNIT) tb_info.sv

@@ -1,14 +1,21 @@
 #!/bin/sh
-[ $# -eq 2 ] || { echo "usage: mutants.sh LIST BUILD_DIR, with list lines FILE|TEST|SED_EXPRESSION (FILE under rtl/)" >&2; exit 2; }
+[ $# -eq 2 ] || { echo "usage: mutants.sh LIST BUILD_DIR, with list lines FILE|TEST|SED_EXPRESSION (FILE under rtl/) or gone|FILE|TEST|SED_EXPRESSION" >&2; exit 2; }
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 list=$1
 build=$2
 caught=0
 missed=0
 n=0
+gone=0
 while IFS='|' read -r file test edit; do
   [ -z "$file" ] && continue
   n=$((n + 1))
+  # A row marked gone names a line the RTL no longer has and is kept only as a record.
+  if [ "$file" = gone ]; then
+    echo "mutant $n gone: $test|$edit"
+    gone=$((gone + 1))
+    continue
+  fi
   dir=$build/mutant$n
   rm -rf "$dir"
   mkdir -p "$dir/proc" "$dir/lane" "$dir/build"
@@ -30,5 +37,5 @@ while IFS='|' read -r file test edit; do
     fi
   fi
 done < "$list"
-echo "$caught passed, $missed failed"
+echo "$caught passed, $missed failed, $gone gone"
 [ "$missed" -eq 0 ] && [ "$n" -gt 0 ]

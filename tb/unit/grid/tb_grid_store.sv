@@ -92,6 +92,56 @@ module tb_grid_store;
     endcase
   endfunction
 
+  // MODEL SLOTS
+  // The rule above against the model's window order, for every position and part,
+  // from the file that window_slots.py writes.
+  task automatic check_slots();
+    string path, header;
+    int    file, eta0, phi0, part, model [3], checked;
+    if (!$value$plusargs("slots=%s", path)) begin
+      $display("FAIL no +slots=FILE");
+      errors++;
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0 || $fgets(header, file) == 0 || header.substr(0, 0) != "#") begin
+      $display("FAIL cannot read %s", path);
+      errors++;
+      return;
+    end
+    checked = 0;
+    while ($fscanf(file, "%d %d %d", eta0, phi0, part) == 3) begin
+      for (int p = 0; p < N_BANKS; p++) begin
+        int layer, i, j, row, phi, want [3];
+        if ($fscanf(file, "%d %d %d", model[0], model[1], model[2]) != 3) begin
+          $display("FAIL %s ends inside a line", path);
+          errors++;
+          $fclose(file);
+          return;
+        end
+        layer = slot_layer(part, p, i, j);
+        want = '{-1, 0, 0};
+        if (layer >= 0) begin
+          row = floor_div(eta0 - 2, 1 << coarse_shift(layer)) + i;
+          phi = phi0 - 2 + j;
+          if (row >= 0 && row < (16 >> coarse_shift(layer)) && phi >= 0 && phi < 32) want = '{layer, row, phi};
+        end
+        if (want != model) begin
+          if (errors < 20)
+            $display("FAIL slot (%0d,%0d) part %0d position %0d: bench %0d/%0d/%0d, model %0d/%0d/%0d", eta0, phi0, part,
+                     p, want[0], want[1], want[2], model[0], model[1], model[2]);
+          errors++;
+        end
+      end
+      checked++;
+    end
+    $fclose(file);
+    if (checked != 16 * 32 * PARTS) begin
+      $display("FAIL %0d windows in %s, expected %0d", checked, path, 16 * 32 * PARTS);
+      errors++;
+    end
+  endtask
+
   // WINDOW CHECK
   int reading = -1, expect_step = 0, start_cycle = 0, reads_seen [EVENTS];
 
@@ -238,6 +288,7 @@ module tb_grid_store;
   initial begin
     int position = 0;
     void'($value$plusargs("plant=%s", plant));
+    check_slots();
     for (int ev = 0; ev < EVENTS; ev++) begin
       for (int c = 0; c < N_CELLS; c++)
         for (int phi = 0; phi < 32; phi++) energy[ev][c][phi] = $urandom_range(4095, 1);

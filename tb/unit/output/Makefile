@@ -58,8 +58,17 @@ $(BUILD)/sim/tb: $(COMMON) $(UNIT) $(ECP5) tb_output.sv
 
 build: $(BUILD)/sim/tb
 
+# Event 27 drops the result of seed 9, which the formatter's order check reports.
+# The run goes on past that one message, and any other error line fails it.
+ORDER_MESSAGE := out_formatter: result of seed 10 where seed 9 was due
+
 output_%: FORCE build
-	$(BUILD)/sim/tb +clkdivf_phase=$(word 2,$(subst _, ,$@)) +offset=$(word 3,$(subst _, ,$@))
+	-$(BUILD)/sim/tb +clkdivf_phase=$(word 2,$(subst _, ,$@)) +offset=$(word 3,$(subst _, ,$@)) \
+	  +verilator+error+limit+2 > $(BUILD)/$@_run.log 2>&1
+	grep -v '^tdp_ram' $(BUILD)/$@_run.log
+	grep -q "$(ORDER_MESSAGE)" $(BUILD)/$@_run.log
+	! grep -E '%(Error|Fatal)' $(BUILD)/$@_run.log | grep -v "$(ORDER_MESSAGE)"
+	grep -q '^RESULT PASS' $(BUILD)/$@_run.log
 
 # RELEASE SWEEP
 # The transmitter alone, released at each of the 150 lane clocks of the frame, once per bit slip.

@@ -269,11 +269,13 @@ module tb_output;
     logic [31:0] bad;
     lost = 7'($urandom);
     ecc  = ($urandom_range(0, 5) == 0);
-    // Window errors at the first and last read of an event, next to its neighbours, and at random.
+    // Window errors at the first and last read of an event, at read 4, between the
+    // last two results of the event before, and at random.
     case (n % 6)
       0: window_ecc_at[n] = 0;
       1: window_ecc_at[n] = READS - 1;
       2: window_ecc_at[n] = $urandom_range(0, READS - 1);
+      3: window_ecc_at[n] = 4;
       default: window_ecc_at[n] = -1;
     endcase
     window_ecc = window_ecc_at[n] >= 0;
