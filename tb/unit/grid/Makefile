@@ -58,9 +58,9 @@ timing:
 	cd $(BUILD)/timing && sh $(CURDIR)/timing.sh "$(ROOT)"
 
 # Each planted fault must make its bench fail.
-mutants:
+mutants: $(BUILD)/slots.txt
 	@mkdir -p $(BUILD)/mutants
-	cd $(BUILD)/mutants && sh $(CURDIR)/mutants.sh "$(COMMON)" "$(RTL)" "$(CURDIR)" "$(CASE)"
+	cd $(BUILD)/mutants && sh $(CURDIR)/mutants.sh "$(COMMON)" "$(RTL)" "$(CURDIR)" "$(CASE)" "$(BUILD)/slots.txt"
 
 clean:
 	rm -rf $(BUILD)
