@@ -662,22 +662,11 @@ def trace_family(case, rng):
 
 
 # OUTPUT
-def part_words(grid, eta, phi):
-    """The four window parts of one seed: EM2, EM1, HAD, then PS and EM3 on the PS base.
-
-    They are the ports of the two-port reads in turn, because the positions and
-    bases of every layer are unchanged.
-    """
-    em2, em1 = geo.window_words(grid, 0, eta, phi)
-    had, ps_em3 = geo.window_words(grid, 1, eta, phi)
-    return [em2, em1, had, ps_em3]
-
-
 def window_lines(event, i):
     valid, eta, phi, _ = event.seeds[i]
     if not valid:
         return [0] * (PARTS * geo.N_BANKS)
-    return [word for part in part_words(event.grids[i], eta, phi) for word in part]
+    return [word for part in range(PARTS) for word in geo.window_words(event.grids[i], part, eta, phi)]
 
 
 def write_vectors(path, events, command):

@@ -444,12 +444,12 @@ module tb_output;
           all_idle = 1'b1;
           for (int w = 0; w < 48; w++) if (words[w] != NO_DATA) all_idle = 1'b0;
           begin
-            // The event whose input frame ended 1200 UI before, if any.
+            // The event whose input frame ended LATENCY_BITS UI before, if any.
             int n;
-            n = (start - 1200 - first_bit[x] - 599) / 600;
+            n = (start - LATENCY_BITS - first_bit[x] - 599) / 600;
             if (all_idle && unaligned_near(x, start)) begin
               idle_frames++;
-            end else if (start - 1200 == last_in(x, n) && n < CHECKED && tag == 4'(n)) begin
+            end else if (start - LATENCY_BITS == last_in(x, n) && n < CHECKED && tag == 4'(n)) begin
               frames_checked++;
               if (n > last_event[x]) last_event[x] = n;
               latency_min = (start - last_in(x, n) < latency_min) ? start - last_in(x, n) : latency_min;
@@ -464,7 +464,7 @@ module tb_output;
                 end
             end else begin
               errors++;
-              $display("lane %0d: frame with tag %0d at UI %0d is not 1200 UI after its input frame", lane, tag, start);
+              $display("lane %0d: frame with tag %0d at UI %0d is not %0d UI after its input frame", lane, tag, start, LATENCY_BITS);
             end
           end
           start += 600;
@@ -473,7 +473,8 @@ module tb_output;
   endtask
 
   // The seeds come 100 UI after the input frame ends, the last result about 860 UI
-  // after it, and the buffer upsets land between the write and the read at 1,080 UI.
+  // after it, and the buffer upsets land between the write and the transmitter's
+  // read 120 UI before the output frame.
   initial begin
     #(30 * UI);
     for (int n = 0; n < EVENTS; n++) begin
