@@ -8,7 +8,7 @@ UNIT   = $(RTL)/proc/engine_front.sv $(RTL)/proc/cand_engine.sv $(RTL)/proc/engi
 # which cuts the build of tb_engine from about five minutes to one.
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
-TESTS  := lint lint_tb_engine engine spacing split d2_change trace_smoke trace_rules
+TESTS  := lint lint_tb_engine engine spacing split d2_change late_change trace_smoke trace_rules
 
 # Port-level tests of the array against the model, with vectors written at run time.
 ARRAY  := edges saturation ratios cuts pileup d2 density counts back_to_back random
@@ -18,7 +18,7 @@ TESTS  += lint_tb_array $(addprefix array_,$(ARRAY)) array_trace_unit array_trac
 # The seed settings at the engine inputs against a same-cycle reference.
 TESTS  += lint_tb_info info info_late
 
-.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split d2_change seed_lead density_check parts_check \
+.PHONY: all lint_tb_engine lint_tb_array lint_tb_info lint engine spacing split d2_change late_change seed_lead density_check parts_check \
         info info_late selftest mutants array_mutants timing FORCE
 
 # A run counts as stopped by a check of the unit only with an error line that names one of its files.
@@ -66,12 +66,27 @@ split: $(BUILD)/engine/tb
 	@if ! grep -q "^RESULT PASS" $(BUILD)/split_run.log && grep -E $(UNIT_STOP) $(BUILD)/split_run.log; then echo "RESULT PASS"; \
 	else echo "RESULT FAIL: no stop by a check of the unit"; exit 1; fi
 
-# The engines' registered add enables must flag a run whose core_d2 changes during the adds.
-# The bench's own reference takes the change as well, so the run's exit code is not the verdict.
+# A core_d2 change inside the windows of an event must stop the run on the array's check,
+# both at the part-0 window of seed 6 and at the part-2 window of seed 15, the last sample.
+D2_CYCLES ?= 24 62
+
 d2_change: $(BUILD)/engine/tb
-	$(BUILD)/engine/tb +d2_event=2 +verilator+error+limit+20 > $(BUILD)/d2_change_run.log 2>&1; true
-	grep "core_d2 or iso_d2 changed in the cycle before an add" $(BUILD)/d2_change_run.log
-	@echo "RESULT PASS"
+	@verdict=PASS; \
+	for c in $(D2_CYCLES); do \
+	  log=$(BUILD)/d2_change_$$c.log; \
+	  $(BUILD)/engine/tb +d2_event=2 +d2_cycle=$$c > $$log 2>&1; \
+	  if ! grep -q "^RESULT PASS" $$log && grep -E $(UNIT_STOP) $$log \
+	      && grep -q "engine_array: result words changed between win_start and the settings of seed 15" $$log; then \
+	    echo "cycle $$c: stopped by the array"; \
+	  else \
+	    echo "cycle $$c: not stopped by the array (see $$log)"; verdict=FAIL; \
+	  fi; \
+	done; \
+	if [ $$verdict = PASS ]; then echo "RESULT PASS"; else echo "RESULT FAIL: no stop by the array's check"; exit 1; fi
+
+# Result words written in the cycle after the settings of seed 15 must reach the next event only.
+late_change: $(BUILD)/engine/tb
+	$(BUILD)/engine/tb +late_event=3
 
 # The model's trace of a committed case, run on a copy outside the tree.
 trace_%: FORCE $(BUILD)/engine/tb

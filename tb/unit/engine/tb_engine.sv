@@ -87,7 +87,7 @@ module tb_engine;
   endfunction
 
   // REFERENCE
-  function automatic expect_t reference(input int eta0, input int phi0, input bit ok);
+  function automatic expect_t reference(input int eta0, input int phi0, input bit ok, input cfg_proc_t words);
     expect_t x;
     int region, rho, core, ring, net_core [2], net_ring [2];
     longint scaled;
@@ -109,11 +109,11 @@ module tb_engine;
           deta = (eta0 < low) ? low - eta0 : (eta0 > high) ? eta0 - high : 0;
           d2 = deta * deta + (j - 2) * (j - 2);
           value = grid[layer][row][col];
-          if (d2 <= int'(cfg.core_d2)) begin
+          if (d2 <= int'(words.core_d2)) begin
             x.core[g] += value;
             x.n_core[g]++;
             if (value == 4095) x.sat = 1'b1;
-          end else if (d2 <= int'(cfg.iso_d2)) begin
+          end else if (d2 <= int'(words.iso_d2)) begin
             x.ring[g] += value;
             x.n_ring[g]++;
           end
@@ -129,14 +129,14 @@ module tb_engine;
     end
     core = net_core[0] + net_core[1];
     ring = net_ring[0] + net_ring[1];
-    scaled = (longint'(core) * longint'(cfg.calib[region])) >>> 10;
+    scaled = (longint'(core) * longint'(words.calib[region])) >>> 10;
     x.et  = (scaled > 4095) ? 4095 : int'(scaled);
     x.iso = (core == 0) ? 255 : ((longint'(ring) * 256 / longint'(core) > 255) ? 255 : int'(longint'(ring) * 256 / longint'(core)));
     x.emf = (core == 0) ? 0 : ((longint'(net_core[0]) * 256 / longint'(core) > 255) ? 255 : int'(longint'(net_core[0]) * 256 / longint'(core)));
-    x.et_low   = x.et < int'(cfg.et_min[region]);
-    x.iso_high = x.iso > int'(cfg.iso_max[region]);
-    x.emf_low  = x.emf < int'(cfg.emf_min[region]);
-    x.emf_high = x.emf > int'(cfg.emf_max[region]);
+    x.et_low   = x.et < int'(words.et_min[region]);
+    x.iso_high = x.iso > int'(words.iso_max[region]);
+    x.emf_low  = x.emf < int'(words.emf_min[region]);
+    x.emf_high = x.emf > int'(words.emf_max[region]);
     x.pass = ok && !x.et_low && !x.iso_high && !x.emf_low && !x.emf_high;
     return x;
   endfunction
@@ -192,7 +192,9 @@ module tb_engine;
     endcase
   endfunction
 
-  task automatic new_event(input int n);
+  // With keep set, the result words stay as they are, so that the event takes a
+  // configuration written after the settings of seed 15 of the event before.
+  task automatic new_event(input int n, input bit keep);
     int style;
     style = (n % 7 == 3) ? 3 : $urandom_range(0, 2);
     for (int layer = 0; layer < 5; layer++)
@@ -213,11 +215,13 @@ module tb_engine;
                        energy: 12'($urandom)};
     end
 
-    cfg = '0;
-    cfg.core_d2 = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'd2;
-    cfg.iso_d2  = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'd8;
+    if (!keep) begin
+      cfg = '0;
+      cfg.core_d2 = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'd2;
+      cfg.iso_d2  = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'd8;
+    end
     for (int r = 0; r < 8; r++) begin
-      cfg.calib[r] = ($urandom_range(0, 1) == 0) ? 12'd1024 : 12'($urandom);
+      if (!keep) cfg.calib[r] = ($urandom_range(0, 1) == 0) ? 12'd1024 : 12'($urandom);
       for (int g = 0; g < 2; g++)
         case ($urandom_range(0, 3))
           0: density[r][g] = '0;
@@ -228,16 +232,16 @@ module tb_engine;
     end
 
     // Cuts are drawn around the reference values, so that each cut fails alone now and then.
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 8 && !keep; r++) begin
       cfg.et_min[r]  = '0;
       cfg.iso_max[r] = 8'hFF;
       cfg.emf_min[r] = '0;
       cfg.emf_max[r] = 8'hFF;
     end
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < 16 && !keep; s++) begin
       expect_t x;
       int r;
-      x = reference(seed_eta[s], seed_phi[s], seed_ok[s]);
+      x = reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg);
       r = 2 * (seed_eta[s] / 4) + seed_phi[s] / 16;
       case ($urandom_range(0, 5))
         0: cfg.et_min[r]  = 12'(x.et + $urandom_range(0, 2) - 1);
@@ -248,7 +252,7 @@ module tb_engine;
       endcase
     end
     for (int s = 0; s < 16; s++) begin
-      expect_q[s] = reference(seed_eta[s], seed_phi[s], seed_ok[s]);
+      expect_q[s] = reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg);
       seen[s] = 1'b0;
     end
   endtask
@@ -319,7 +323,7 @@ module tb_engine;
         errors++;
         $display("trace event %0d seed %0d: R and S lines disagree", event_number, s);
       end
-      direct = reference(seed_eta[s], seed_phi[s], seed_ok[s]);
+      direct = reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg);
       if (seed_ok[s] && (direct.core != x.core || direct.ring != x.ring || direct.n_core != x.n_core
           || direct.n_ring != x.n_ring || direct.sat != x.sat || direct.et != x.et
           || direct.iso != x.iso || direct.emf != x.emf || direct.pass != x.pass)) begin
@@ -397,7 +401,59 @@ module tb_engine;
   int latency_limit = 96;
   int crowd_event = -1;
   int split_event = -1;
-  int d2_event = -1;
+  int d2_event = -1, d2_cycle = 24;
+
+  // LATE CHANGE
+  // With +late_event=N the result words change in the part-3 cycle of seed 15
+  // of event N and of every fifth event after it, the first cycle after the
+  // last settings sample. That event must keep the old words and the next one
+  // take the new. Both sides count only if the two word sets give different
+  // results. +late_plant makes the reference take the change at once.
+  int        late_event = -1;
+  bit        late_plant = 1'b0;
+  int        late_changes = 0, late_old_differs = 0, late_new_differs = 0;
+  cfg_proc_t cfg_before;
+
+  function automatic bit is_late(input int n);
+    return late_event >= 0 && n >= late_event && (n - late_event) % 5 == 0;
+  endfunction
+
+  function automatic bit differs(input expect_t a, input expect_t b);
+    return a.core != b.core || a.ring != b.ring || a.n_core != b.n_core || a.n_ring != b.n_ring
+        || a.et != b.et || a.iso != b.iso || a.emf != b.emf || a.pass != b.pass;
+  endfunction
+
+  function automatic cfg_proc_t moved_words(input cfg_proc_t c);
+    cfg_proc_t m;
+    m = c;
+    m.core_d2 = (c.core_d2 == 4'd1) ? 4'd2 : 4'd1;
+    m.iso_d2  = (c.iso_d2 == 4'd8) ? 4'd5 : 4'd8;
+    for (int r = 0; r < 8; r++) begin
+      m.calib[r]   = 12'($urandom_range(512, 2047));
+      m.et_min[r]  = 12'($urandom_range(0, 200));
+      m.iso_max[r] = 8'($urandom_range(40, 255));
+      m.emf_min[r] = 8'($urandom_range(0, 60));
+      m.emf_max[r] = 8'($urandom_range(150, 255));
+    end
+    return m;
+  endfunction
+
+  task automatic change_late();
+    late_changes++;
+    cfg_before = cfg;
+    cfg = moved_words(cfg);
+    for (int s = 0; s < 16; s++)
+      if (seed_ok[s] && differs(expect_q[s], reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg)))
+        late_old_differs++;
+    if (late_plant)
+      for (int s = 0; s < 16; s++) expect_q[s] = reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg);
+  endtask
+
+  task automatic count_late_new();
+    for (int s = 0; s < 16; s++)
+      if (seed_ok[s] && differs(expect_q[s], reference(seed_eta[s], seed_phi[s], seed_ok[s], cfg_before)))
+        late_new_differs++;
+  endtask
 
   always @(posedge clk) begin
     cycle++;
@@ -416,10 +472,16 @@ module tb_engine;
     void'($value$plusargs("crowd_event=%d", crowd_event));
     void'($value$plusargs("split_event=%d", split_event));
     void'($value$plusargs("d2_event=%d", d2_event));
+    void'($value$plusargs("d2_cycle=%d", d2_cycle));
+    void'($value$plusargs("late_event=%d", late_event));
+    void'($value$plusargs("late_plant=%d", late_plant));
     for (int n = 0; n < (from_trace ? vector_events : EVENTS); n++) begin
       @(posedge clk);
       if (from_trace) trace_event();
-      else            new_event(n);
+      else begin
+        new_event(n, n > 0 && is_late(n - 1));
+        if (n > 0 && is_late(n - 1)) count_late_new();
+      end
       // The seed list comes with win_start on odd events and two cycles ahead on even ones.
       if (n % 2 == 0) repeat (2) @(posedge clk);
       for (int slot = 0; slot < 16; slot++) begin
@@ -437,12 +499,13 @@ module tb_engine;
             win_valid = 1'b0;
             @(posedge clk);
           end
+          // With +d2_event=N, core_d2 of event N changes in cycle d2_cycle after win_start.
+          if (n == d2_event && 4 * slot + part == d2_cycle) cfg.core_d2 = (cfg.core_d2 == 4'd1) ? 4'd2 : 4'd1;
+          if (!from_trace && is_late(n) && slot == 15 && part == 3) change_late();
           win_start = slot == 0 && part == 0;
           drive_window(s, part);
           @(posedge clk);
         end
-        // With +d2_event=N, core_d2 changes after seed 5 of event N, inside the adds of seeds 3 and 4.
-        if (n == d2_event && slot == 5) cfg.core_d2 = cfg.core_d2 + 4'd1;
       end
       win_start = 1'b0;
       win_valid = 1'b0;
@@ -469,6 +532,11 @@ module tb_engine;
       if (checked != 16 * EVENTS || sums_checked != 16 * EVENTS) errors++;
       if (n_sat == 0 || n_core_zero == 0 || n_pass == 0) errors++;
       for (int k = 0; k < 4; k++) if (fail_alone[k] == 0) errors++;
+    end
+    if (late_event >= 0) begin
+      $display("late: %0d changes after the settings of seed 15, old words differ on %0d seeds, new words on %0d seeds",
+               late_changes, late_old_differs, late_new_differs);
+      if (late_changes == 0 || late_old_differs == 0 || late_new_differs == 0) errors++;
     end
     if (errors != 0) $fatal(1, "RESULT FAIL");
     $display("RESULT PASS");
