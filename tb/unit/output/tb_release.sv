@@ -6,6 +6,8 @@ module tb_release;
   localparam int CLOCK = 4000;                     // ps per lane clock, four bits
   localparam int END_AT = 37;                      // reference frame end, lane clock of the frame
   localparam int HELD = 23;                        // lane clocks in reset
+  localparam int RX_LAG = 13;                      // bits, as the transmitter's defaults
+  localparam int TX_LAG = 4;
   localparam int RELOCK = 3;                       // frames from the release to the side alignment
   localparam int RUN = 13;                         // frames from one release to the next reset
   localparam int RELEASES = EVENT_LANE;
@@ -39,7 +41,7 @@ module tb_release;
   logic [2:0]       count_late;
   logic [5:0]       count_corrected, count_uncorrectable;
 
-  out_tx tx (
+  out_tx #(.RX_LAG_BITS(RX_LAG), .TX_LAG_BITS(TX_LAG)) tx (
     .clk, .rst,
     .aligned(side_valid), .proc_aligned(1'b1),
     .ref_frame_end(frame_end), .ref_slip(slip), .ref_frame_count(frame_tag), .ref_valid(side_valid),
@@ -125,10 +127,12 @@ module tb_release;
   // FRAME CHECK
   // A receiver model per lane, as downstream: it hunts bit by bit for a sync with
   // a good check word, then takes every 600 bits, and hunts again from the next
-  // bit after a bad window. Every frame it takes must be a no-data frame, or a
-  // frame of the aligned phase with its event's words or the late words.
+  // bit after a bad window. Every frame it takes must be a no-data frame, or the
+  // frame of the event written LATENCY_BITS less both lags and plus the slip
+  // before it. The lags lie outside this bench, which takes bit 4c + b as D_b of
+  // the word of lane clock c.
   int errors = 0, idle_frames = 0, event_frames = 0, late_frames = 0, cut_frames = 0;
-  int phase = -1;
+  int offset, phase;
   int idle_at [4][$];
 
   function automatic logic [11:0] crc_of(input logic [579:0] bits);
@@ -144,11 +148,9 @@ module tb_release;
   endfunction
 
   function automatic int event_of(input int start, input logic [3:0] tag);
-    int n;
-    n = -1;
     for (int k = 0; k < EVENTS; k++)
-      if (written[k] >= 0 && written[k] < start / 4 - 40 && 4'(k) == tag) n = k;
-    return n;
+      if (written[k] >= 0 && 4 * written[k] + offset == start && 4'(k) == tag) return k;
+    return -1;
   endfunction
 
   function automatic bit spans_reset(input int start);
@@ -178,32 +180,34 @@ module tb_release;
           if (words[w] != NO_DATA) idle = 1'b0;
         end
 
+        // Every event is written at its own frame end, long before its read, so a
+        // late frame is an error here.
         late = words[8] == 12'hE00;
-        match = 1'b1;
         n = event_of(start, frame[591:588]);
-        for (int w = 0; w < 48; w++) begin
-          logic [11:0] expected;
-          if (w > 8)       expected = NO_DATA;
-          else if (late)   expected = (w == 8) ? 12'hE00 : NO_DATA;
-          else if (n >= 0) expected = content[n][l][w];
-          else             expected = ~words[w];
-          if (words[w] != expected) match = 1'b0;
-        end
-        if (phase < 0 && match) phase = start % 600;
+        match = n >= 0;
+        for (int w = 0; w < 48; w++)
+          if (match && words[w] != ((w > 8) ? NO_DATA : content[n][l][w])) match = 1'b0;
 
         if (idle) begin
           idle_frames++;
           idle_at[l].push_back(start);
-        end else if (match && start % 600 == phase) begin
-          if (late) late_frames++;
-          else      event_frames++;
+        end else if (match) begin
+          event_frames++;
         end else begin
+          string note;
+          note = "";
           errors++;
-          if (spans_reset(start)) cut_frames++;
+          if (late) begin
+            late_frames++;
+            note = ", late";
+          end
+          if (spans_reset(start)) begin
+            cut_frames++;
+            note = ", holds a reset";
+          end
           if (errors <= 10)
             $display("lane %0d: frame at bit %0d (phase %0d, aligned phase %0d), tag %0d, words %h %h %h ... %h%s",
-                     l, start, start % 600, phase, frame[591:588], words[0], words[1], words[2], words[8],
-                     spans_reset(start) ? ", holds a reset" : "");
+                     l, start, start % 600, phase, frame[591:588], words[0], words[1], words[2], words[8], note);
         end
         start += 600;
       end
@@ -235,6 +239,8 @@ module tb_release;
     int s;
     if (!$value$plusargs("slip=%d", s)) $fatal(1, "+slip missing");
     slip = 2'(s);
+    offset = LATENCY_BITS - RX_LAG - TX_LAG + s;
+    phase = (4 * END_AT + offset) % EVENT_BITS;
     foreach (written[n]) written[n] = -1;
 
     repeat (EVENT_LANE) @(posedge clk);
@@ -255,8 +261,8 @@ module tb_release;
 
     check_lines();
     check_hunts();
-    $display("release slip=%0d: %0d releases, %0d event frames, %0d late, %0d idle, aligned phase %0d, %0d errors (%0d holding a reset)",
-             s, RELEASES, event_frames, late_frames, idle_frames, phase, errors, cut_frames);
+    $display("release slip=%0d: %0d releases, %0d event frames, %0d idle, aligned phase %0d, %0d errors (%0d late, %0d holding a reset)",
+             s, RELEASES, event_frames, idle_frames, phase, errors, late_frames, cut_frames);
     if (event_frames < 4 * RELEASES * (RUN - RELOCK - 5)) begin
       errors++;
       $display("too few event frames");
