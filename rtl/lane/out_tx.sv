@@ -220,9 +220,12 @@ module out_tx
 
   assign tag_next = state.tag + 4'd1;
 
+  // Headers are written back only once the phase is loaded. Before that the tag
+  // counts from the reset, and its write-back can empty the slot of the first
+  // frame sent after the load, which is written a frame ahead of the load.
   always_ff @(posedge clk or posedge rst)
     if (rst) buf_we <= '0;
-    else     buf_we <= {2{slot.issue && slot.item >= 5'd20}};
+    else     buf_we <= {2{state.aligned && slot.issue && slot.item >= 5'd20}};
 
   always_ff @(posedge clk)
     for (int j = 0; j < 2; j++) begin
