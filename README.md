@@ -81,7 +81,7 @@ Each item is open, with its reason.
 14. **Physics.** Seeding on EM2 alone loses 32 % of 1-prong and 57 % of 3-prong taus, all of them without an EM2 cell above the seed threshold, and the jet efficiency on the measuring sample sits at the tuning limit of 0.040 (doc/physics.rst).
 15. **Crossings.** Every timed clock pair is inside its bound on the routed seed 3 of d42aa5d (runs/36), a single seed of a netlist with the grid rotations pruned. The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
 16. **Planted faults.** Row 4 (a dropped keep on a gearbox) is equivalent and stays listed, since all 32 IDDRX2F remain in its netlist. The output bench misses one transmitter mutant (the whole-frame wait after a phase load dropped), because a receiver locked to the old phase hunts only from the end of the last old frame (runs/15). The tables bench self-test caught 14 of its 15 rows on c883834 (runs/26): row 0 is caught by test H7 and row 7 by the gain tables' own check. Row 13 now names the hit compare as it reads since the registered hit, and rows 6 (read_now) and 13 were caught on 1f49fd5 (`make selftest ROWS=6,13`, 2 passed, 0 failed). The other rows were not run again. The pileup upset self-check passes 18 of 18 on 1f49fd5 after its port B address flip was moved to an issued read. The pileup planted-fault self-test (`make -C tb/unit/pileup selftest`) caught all 8 of its rows on f580cd5 (8 passed, 0 failed). Rows 1 and 5 name the bad-lane mask and the band-start sum as they now read, and row 2 (the top exponent widened with 2'd1) is caught only by the bench's second model trace, whose ceilings of 1000 and 900 let quiet codes reach 768 and above. The reference and upset benches still run with ceilings of 100 and 700. Neither self-test is in CI, because each row is a full Verilator build.
-17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). No test covers it.
+17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). The release sweep of the output bench meets such windows by chance and fails on them, so its result depends on where the sweep's resets fall in the data. `release_3` takes a data frame of lane 2 that is cut at its bit 234 and whose CRC over the zeros that follow is 0x000. At 1,320 bit periods the sweep fails this way in 13 of 32 runs on Verilator seeds 1 to 8 (`+verilator+seed+N`, slips 0 to 3), and at 1,200 bit periods, where the default seed passes, in 5 of 32.
 18. **Line coverage.** The four top-level shards reach 93.1 % of the rtl/ lines on the RTL of d42aa5d (2,982 of 3,202, `make -C tb/top coverage`), above the 90 % target, but seven files stay under 90 %: engine_front (66.9 %), grid_check (64.7 %), cfg_sync (75.6 %), spi_flash (84.9 %), reset_ctrl (86.5 %), mdio_master and proc_counters (88.9 %). Unit benches are not merged into the figure, the collision check added after it is not in it, and the coverage run (about 3.1 hours on a loaded machine) is not in CI.
 19. **Plain registers reloaded from protected state.** Some registers added for timing are single flip-flops reloaded every cycle from voted state: the per-unit configuration copies of the decoders, seed finder, engines and formatter, the Ethernet ring write port, the reply start address and the frame-length copy, the spy's reply, lane-group and select registers and its per-kind reply words, the table port's scrub result and registered reply data, the gain tables' per-table read addresses, write code and step terms, the registered clock-loss count, the deskew EBR's port A output register, the engine array's seed-fetch registers, the engines' calibration sum and part-1 strobe registers (runs/23), the transmitters' `sending`, tag and position flags, the receive MAC's `used`, eth_arp_udp's miss flags, the protocol's `accept_held` (runs/25) the reader's frame-group select copies (runs/24), and the receiver's map word, retag slot, CRC match flags and cell write stage and the lane array's held slip and count (runs/33). An upset in one lasts a cycle. In a configuration copy it can spoil the event in flight. In the ring write port it can write one stray byte into the unprotected receive ring. These upsets were argued in the run records, not simulated.
 20. **Synchronizers were merged before 8d57235.** Synthesis merged identical `sync_bit` instances, so each triplicated `reset_sync` and the per-lane release stages of a side collapsed into one flip-flop pair in every netlist before the keep attribute, including the routed one of e4f946f. The triplication check did not report it.
