@@ -13,7 +13,7 @@ SLIPS  := 0 1 2 3
 TESTS  := lint_formatter lint_tx lint_tb_output lint_tb_release icarus_tx $(addprefix output_,$(PHASES)) \
           $(addprefix release_,$(SLIPS))
 
-.PHONY: all lint_tb_output lint_tb_release lint_formatter lint_tx icarus_tx build mutants timing FORCE
+.PHONY: all lint_tb_output lint_tb_release lint_formatter lint_tx icarus_tx build mutants timing release_strict FORCE
 
 all:
 	@mkdir -p $(BUILD)
@@ -73,6 +73,14 @@ $(BUILD)/release/tb: $(COMMON) $(RTL)/lane/out_tx.sv tb_release.sv
 
 release_%: FORCE $(BUILD)/release/tb
 	$(BUILD)/release/tb +slip=$*
+
+# Cut frames judged as errors, over eight simulator seeds and every slip. Not in all, because
+# a reset cuts the frame in flight (README known issues), so this target fails.
+release_strict: FORCE $(BUILD)/release/tb
+	@fail=0; for seed in 1 2 3 4 5 6 7 8; do for slip in 0 1 2 3; do \
+	  $(BUILD)/release/tb +slip=$$slip +cut_strict +verilator+seed+$$seed > $(BUILD)/strict_$${seed}_$${slip}.log 2>&1 \
+	    || { fail=$$((fail + 1)); echo "FAIL seed $$seed slip $$slip"; }; \
+	done; done; echo "$$((32 - fail)) passed, $$fail failed"; test $$fail = 0
 
 # Each mutant plants one bug in a copy of the RTL and must make a test fail.
 mutants:

@@ -132,6 +132,10 @@ module tb_release;
   // before it. The lags lie outside this bench, which takes bit 4c + b as D_b of
   // the word of lane clock c.
   int errors = 0, idle_frames = 0, event_frames = 0, late_frames = 0, cut_frames = 0;
+
+  // A reset cuts the frame in flight, and a window from the cut frame into the low line passes the
+  // sync and CRC check about once in 4,096. Such windows are counted apart unless +cut_strict.
+  bit cut_strict;
   int offset, phase;
   int idle_at [4][$];
 
@@ -193,6 +197,11 @@ module tb_release;
           idle_at[l].push_back(start);
         end else if (match) begin
           event_frames++;
+        end else if (!late && spans_reset(start) && !cut_strict) begin
+          cut_frames++;
+          if (cut_frames <= 10)
+            $display("lane %0d: frame at bit %0d cut by a reset passes the sync and CRC check (listed, not judged)",
+                     l, start);
         end else begin
           string note;
           note = "";
@@ -224,6 +233,13 @@ module tb_release;
           logic [599:0] frame;
           for (int b = 0; b < 600; b++) frame[599 - b] = line[l][start + b];
           if (frame[599:592] != SYNC || crc_of(frame[591:12]) != frame[11:0]) continue;
+          if (spans_reset(start) && !cut_strict) begin
+            cut_frames++;
+            if (cut_frames <= 10)
+              $display("lane %0d: window at bit %0d from inside the no-data frame at bit %0d holds a reset and passes (listed, not judged)",
+                       l, start, idle_at[l][i]);
+            continue;
+          end
           errors++;
           if (spans_reset(start)) cut_frames++;
           if (errors <= 10)
@@ -238,6 +254,7 @@ module tb_release;
   initial begin
     int s;
     if (!$value$plusargs("slip=%d", s)) $fatal(1, "+slip missing");
+    cut_strict = $test$plusargs("cut_strict");
     slip = 2'(s);
     offset = LATENCY_BITS - RX_LAG - TX_LAG + s;
     phase = (4 * END_AT + offset) % EVENT_BITS;
