@@ -20,11 +20,24 @@ lint:
 	for top in table_arbiter gain_tables table_port proc_counters spy; do \
 	  verilator --lint-only -Wall lint.vlt $(RTL) --top-module $$top || exit 1; done
 
+# The benches run on past the design's own $$error checks, so every run ends with its result
+# line, and summary.sh counts each error line as a failure.
+# The issue_in_reset run must give the read-ahead message once and no other error.
+ERRORS := +verilator+error+limit+100
+READ_AHEAD_MESSAGE := gain_tables: read decided a cycle ahead differs from the read issue
+
 test: $(BUILD)/arbiter/Vtb_arbiter $(BUILD)/tables/Vtb_tables
 	@set -o pipefail; \
-	 $(BUILD)/arbiter/Vtb_arbiter | tee $(BUILD)/arbiter.log; a=$$?; \
-	 $(BUILD)/tables/Vtb_tables | tee $(BUILD)/tables.log; b=$$?; \
-	 sh summary.sh $(BUILD)/arbiter.log $(BUILD)/tables.log && test $$a -eq 0 -a $$b -eq 0
+	 $(BUILD)/arbiter/Vtb_arbiter $(ERRORS) | tee $(BUILD)/arbiter.log; a=$$?; \
+	 $(BUILD)/tables/Vtb_tables $(ERRORS) | tee $(BUILD)/tables.log; b=$$?; \
+	 $(BUILD)/tables/Vtb_tables +issue_in_reset $(ERRORS) > $(BUILD)/issue_in_reset_run.log 2>&1; \
+	 grep -E '%Error|passed, ' $(BUILD)/issue_in_reset_run.log; \
+	 if [ "$$(grep -c '%Error' $(BUILD)/issue_in_reset_run.log)" -eq 1 ] \
+	    && grep -q '%Error.*$(READ_AHEAD_MESSAGE)' $(BUILD)/issue_in_reset_run.log \
+	    && grep -qE '^[0-9]+ passed, 0 failed$$' $(BUILD)/issue_in_reset_run.log; \
+	 then echo "1 passed, 0 failed"; else echo "FAIL read-ahead check on an issue through a reset"; \
+	   echo "0 passed, 1 failed"; fi > $(BUILD)/issue_in_reset.log; \
+	 sh summary.sh $(BUILD)/arbiter.log $(BUILD)/tables.log $(BUILD)/issue_in_reset.log && test $$a -eq 0 -a $$b -eq 0
 
 $(BUILD)/arbiter/Vtb_arbiter: $(RTL) tb_arbiter.sv
 	@mkdir -p $(BUILD)

@@ -8,6 +8,11 @@ for log in "$@"; do
     failed=$((failed + 1))
     continue
   fi
+  errors=$(grep -c '%Error' "$log")
+  if [ "$errors" -gt 0 ]; then
+    echo "$errors error lines in $log"
+    failed=$((failed + errors))
+  fi
   passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
 done

@@ -258,14 +258,34 @@ module tb_tables;
   logic [N_LANES-1:0] bad_of_event = '1;
   bit traffic = 1'b0;
   int event_number = 0;
+  int first_event = 0;              // first event read since the last alignment
   int cs_event = 0;                 // event of the cell on the stream
   int period_phase = 0;
   int last_status_event = -1;
   logic [N_REGIONS-1:0][1:0][15:0] density_of [int];
 
+  // PROC RESET
+  // A proc reset clears the reader's issue pipeline at once, and the reader is aligned again
+  // no earlier than an event after the release, so the schedule stops with the reset and
+  // starts again from phase 0 of a new event EVENT_PROC cycles after the release.
+  bit through_reset = 1'b0;         // schedule runs through the reset, as no reader does
+  int realign_wait = 0;
+
+  always @(posedge rst)
+    if (!through_reset) begin
+      issue_early = 1'b0;
+      cs_valid    = 1'b0;
+      cs_first    = 1'b0;
+      st_valid    = 1'b0;
+      sd_valid    = 1'b0;
+      res_valid   = 1'b0;
+    end
+
   // The schedule drives the issue a cycle ahead, as the reader's pipeline
   // announces it, and the issue itself follows from a register.
-  always @(posedge clk) {rd_issue, rd_idx} <= {issue_early, idx_early};
+  always @(posedge clk or posedge rst)
+    if (rst && !through_reset) {rd_issue, rd_idx} <= '0;
+    else                       {rd_issue, rd_idx} <= {issue_early, idx_early};
 
   always @(negedge clk) begin
     issue_early = 1'b0;
@@ -274,13 +294,25 @@ module tb_tables;
     st_valid  = 1'b0;
     sd_valid  = 1'b0;
     res_valid = 1'b0;
-    if (traffic) begin
+
+    if (rst && !through_reset) realign_wait = EVENT_PROC;
+    else if (realign_wait > 0) begin
+      realign_wait--;
+      if (realign_wait == 0) begin
+        period_phase = 0;
+        event_number++;
+        first_event = event_number;
+      end
+    end
+
+    if (traffic && realign_wait == 0) begin
       for (int k = 0; k < N_CELLS; k++) begin
         if (period_phase == (15 * k) / 8) begin
           issue_early = 1'b1;
           idx_early   = 6'(k);
         end
-        if (period_phase == ((15 * k) / 8 + 2) % EVENT_PROC) begin
+        if (period_phase == ((15 * k) / 8 + 2) % EVENT_PROC
+            && ((15 * k) / 8 + 2 < EVENT_PROC || event_number > first_event)) begin
           int n;
           n = (15 * k) / 8 + 2 >= EVENT_PROC ? event_number - 1 : event_number;
           cs_valid = 1'b1;
@@ -293,7 +325,7 @@ module tb_tables;
           end
         end
       end
-      if (period_phase == 1 && event_number > 0) begin
+      if (period_phase == 1 && event_number > first_event) begin
         st_valid    = 1'b1;
         st_lane_bad = bad_of_event;
         st_tag      = 4'(event_number - 1);
@@ -311,7 +343,7 @@ module tb_tables;
         int at, m;
         at = EVENT_PROC * event_number + period_phase - RESULT_PHASE - 4 * i;
         m  = at / EVENT_PROC - 1;
-        if (at >= 0 && at % EVENT_PROC == 0 && m >= 0) begin
+        if (at >= 0 && at % EVENT_PROC == 0 && m >= first_event) begin
           res_valid = 1'b1;
           res_seed  = 4'(i);
           res       = result_of(m, i);
@@ -844,6 +876,24 @@ module tb_tables;
     @(negedge clk);
     traffic = 1'b1;
 
+    // ISSUE THROUGH A RESET
+    // With +issue_in_reset the schedule runs through one more reset, released in the cycle
+    // of the step-one issue of cell 8, an input no reader gives. The read of cell 9 is then
+    // not made ahead, and the gain tables' read-ahead check must fire once.
+    if ($test$plusargs("issue_in_reset")) begin
+      // Asserted between edges, where the issue register already holds issue_early.
+      while (period_phase != 12) begin @(posedge clk); #2; end
+      through_reset = 1'b1;
+      rst = 1'b1;
+      do begin @(negedge clk); #1; end while (period_phase != 16);
+      @(negedge clk);
+      rst = 1'b0;
+      repeat (3) @(posedge clk);
+      #1;
+      check(&gain_uncorr_dp, "cell 9 not read ahead at the release is flagged");
+      through_reset = 1'b0;
+    end
+
     check(captures > 0 && short_holds == 0,
           $sformatf("request fields held two cycles before the capture, %0d captures, %0d short", captures, short_holds));
 
@@ -860,7 +910,7 @@ module tb_tables;
   end
 
   // TIME-OUT
-  // The sequence ends at about 0.86 us of simulated time, so a wait that never ends is
+  // The sequence ends at about 0.99 ms of simulated time, so a wait that never ends is
   // stopped at about ten times that. The self-test counts a stop here as undecided.
   initial begin
     #10ms;
