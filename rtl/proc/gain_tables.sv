@@ -94,8 +94,8 @@ module gain_tables
   assign early_now_next = step_one_next || step_two;
   assign read_idx_next  = step_one_next ? {rd_idx_next[5:3], 3'd1} : step_two ? after_two : 6'd0;
 
-  // No reset, because the reader's issue runs through a proc reset and these must equal it in
-  // the first cycle after the release.
+  // No reset, because the reader holds rd_issue_next low through a proc reset, so these are
+  // already zero when the domain is released.
   always_ff @(posedge clk) {step_two, after_two} <= {rd_issue_next && rd_idx_next[2:0] != 3'd0, after(rd_idx_next)};
 
   always_ff @(posedge clk or posedge rst)
