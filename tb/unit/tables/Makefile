@@ -20,10 +20,11 @@ lint:
 	for top in table_arbiter gain_tables table_port proc_counters spy; do \
 	  verilator --lint-only -Wall lint.vlt $(RTL) --top-module $$top || exit 1; done
 
-# The benches run on past the design's own $$error checks, so every run ends with its result
-# line, and summary.sh counts each error line as a failure.
+# The benches run on past the design's own error checks, so every run ends with its result
+# line, and summary.sh counts each error line as a failure. The limit is high because a
+# planted fault can fire a check twice in every event.
 # The issue_in_reset run must give the read-ahead message once and no other error.
-ERRORS := +verilator+error+limit+100
+ERRORS := +verilator+error+limit+1000000
 READ_AHEAD_MESSAGE := gain_tables: read decided a cycle ahead differs from the read issue
 
 test: $(BUILD)/arbiter/Vtb_arbiter $(BUILD)/tables/Vtb_tables
