@@ -42,20 +42,20 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - eye search, bit slip, frame lock, CRC, the frame-level lane rules, deskew slots and tag check, the read issue announced a cycle ahead, relock after four bad frames at taps 36 to 127 and on drifting lanes
      - 35,380 passed, 0 failed on e4c32a0, with the receivers' four-deep reset stage of 4a0bfb7 and the DELAYF load 7 lane clocks after the side's release; its ``make collisions`` run fails on the reads of a lane beyond the skew limit (see Block RAM collisions)
    * - ``tb/unit/grid``
-     - grid store bank mapping and SECDED, seed finder order and ties
-     - run on 53877e3 in ``make unit``, 6 passed, 0 failed
+     - grid store bank mapping and SECDED with four window parts per seed in cycles 4s + q, every EM2 position in every part and both buffers, single and double flips counted and flagged, four planted wrong expectations (order, cycle, edge, ECC); seed finder order and ties
+     - 10 passed, 0 failed on 7ad9fba in ``make unit``; ``make mutants`` 11 caught, 0 missed, 3 rows gone
    * - ``tb/unit/engine``
-     - window sums, pileup subtraction, dividers, calibration and cuts, the seed settings at the engine inputs against a same-cycle reference, the registered part-1 strobes, the check of core_d2 and iso_d2 during the adds
-     - 28 passed, 0 failed (self-check, spacing, split windows, a core_d2 change during the adds, list lead and late density included), runs/29
+     - window sums, pileup subtraction, dividers, calibration and cuts, results 4s + 36 cycles after win_start, the seed settings (densities and result words) at the engine inputs in the part-3 cycle against a same-cycle reference, the registered part-3 strobes and the four-part check, the array's settings check (a core_d2 change inside an event's windows must stop the run), and result words changed just after seed 15's sample taken by the next event only
+     - 30 passed, 0 failed on 7ad9fba (self-check, spacing, split windows, d2_change, late_change, density and part checks included)
    * - ``tb/unit/output``
-     - formatter slots, late results, transmitter bit delay
-     - run on 53877e3 in ``make unit``, 12 passed, 0 failed
+     - formatter slots with the results of one event leaving after the next win_start, window ECC errors at seed 0 part 0 and seed 15 part 3, late results, transmitter bit delay, the release sweep with every frame expected at the time LATENCY_BITS gives; windows cut by a reset that pass the sync and CRC check are counted apart, and ``make release_strict`` judges them over eight simulator seeds
+     - 17 passed, 0 failed on 7ad9fba; ``release_strict`` 27 passed, 5 failed (README known issues)
    * - ``tb/unit/pileup``
      - quiet sums, history pushes, medians and densities against a reference of its own and two model traces, the second with ceilings 1000 and 900 so that quiet codes reach the top exponent, single upsets on the path from the deskew reader (``make upset-selfcheck`` flips every copy); ``make selftest`` plants 8 faults that it must catch
      - 7,709 passed, 0 failed (reference 3,812, traces 1,921 each, upsets 55) on f580cd5; self-test 8 of 8 caught on f580cd5
    * - ``tb/unit/tables``
      - table arbiters: host write, scrub write-back and datapath read on one word in every order, and maintenance held off by median reads on port B without a claim; ``make selftest`` plants 15 faults that it must catch
-     - 1,663 passed, 0 failed (arbiter 33, tables 1,630); self-test 14 of 15 caught, row 13 names a line the counters no longer have, runs/26
+     - 1,665 passed, 0 failed on abc1d18 (arbiter 33, tables 1,631, and the ``+issue_in_reset`` run, which must give the read-ahead check once); the bench stops its read schedule at a proc reset and restarts it an event later, as the reader does; self-test 14 of 15 caught on c883834, row 13 names a line the counters no longer have, runs/26
    * - ``tb/unit/host``
      - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor, counter visits after host accesses of their words
      - 160 passed, 0 failed on e4c32a0 with the RAM collision check and the counter-visit case, and its ``make collisions`` run passes (see Block RAM collisions)

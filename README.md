@@ -1,6 +1,6 @@
 # Level-1 tau finder
 
-SystemVerilog image of a radiation-tolerant Level-1 tau finder for a calorimeter trigger board on an ECP5 LFE5U-85F, speed grade 8, CABGA381. It takes 1,536 supercells per event on 32 LVDS lanes at 600 Mb/s, one event per microsecond, finds up to 16 tau seeds, forms isolation, pileup-subtracted energy, ratios and cuts, and sends candidates on 8 LVDS lanes with a fixed latency of 1,200 bit periods (2.000 µs). A host reaches it over RGMII Ethernet.
+SystemVerilog image of a radiation-tolerant Level-1 tau finder for a calorimeter trigger board on an ECP5 LFE5U-85F, speed grade 8, CABGA381. It takes 1,536 supercells per event on 32 LVDS lanes at 600 Mb/s, one event per microsecond, finds up to 16 tau seeds, forms isolation, pileup-subtracted energy, ratios and cuts, and sends candidates on 8 LVDS lanes with a fixed latency of 1,380 bit periods (2.300 µs). A host reaches it over RGMII Ethernet.
 
 ## Layout
 
@@ -27,61 +27,61 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication and pack figures come from 16a2465, the last commit that changes the RTL, and unit and top-level figures from the runs named in each row. 16a2465 takes out about 1,300 LUT4-equivalent of cost that the function and the protection did not need (runs/40). Until 5211379 synthesis pruned half of every grid rotation (known issue 10), so every routed figure below is of a smaller design. The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication, pack and top-level figures come from 7ad9fba, whose RTL the landed commit keeps apart from one comment, and unit figures from the runs named in each row. 7ad9fba reads the grid through one window port, four window parts per seed, which takes out 3,674 LUT4-equivalent and 32 DP16KD from the grid store and 3,621 TRELLIS_COMB from the packed design (runs/41). The design before it (16a2465) did not route, and every earlier routed figure is of a design whose grid rotations synthesis pruned by half (known issue 10). The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
 | Bit-exact model, generator, vector cases | met | model tests 55 passed; a lane that reloads its DELAYF is out for a fixed number of frames at every tap, in the receiver, the model and the testbench alike (runs/22) |
-| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards of `make ci` on 093cf29 (latency 1,200.7800 to 1,200.7806 bit periods) and on the RTL of db95510 (walls 834 to 840 s beside routing runs, latency 1,200.7800 to 1,200.7806 bit periods on both sides) and on 4a0bfb7 (setup tests counted in every shard): every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passes on ab0c92f: 34 passed, 0 failed (25 in the main run and 9 in the clock-loss run), after the relock rule of runs/22 and the register file's first visit |
-| Latency identical for every event, under 3 µs | met in simulation | 1,200.7800 to 1,200.7806 bit periods (2.0013 µs) on both sides across resets and a clock loss |
+| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards of `make ci` on 7ad9fba (latency 1,380.7800 to 1,380.7806 bit periods on both sides, runs/41), as on 093cf29 before the window port changed: every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passed on ab0c92f (34 passed, 0 failed) and was not run on the one-port design |
+| Latency identical for every event, under 3 µs | met in simulation | 1,380.7800 to 1,380.7806 bit periods (2.3013 µs) on both sides across resets and a clock loss on 7ad9fba; L was raised from 1,200 bit periods because one window port writes the output buffer 32 cycles later (review row W4, runs/41) |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
-| Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12); engine unit test 28 passed, 0 failed (runs/29); veto baseline one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D (runs/27) |
-| Whole-design synthesis | met | 73,628 LUT4-equivalent (88.0 %), 65,940 FF (78.8 %), 150 DP16KD, 120 MULT18X18D, 10 DCCA on 16a2465, 77,013 TRELLIS_COMB (92.1 %) after packing; 5211379: 74,928, 66,574 and 78,313 (93.6 %) (runs/40) |
-| Three kept copies per protected bit | met | 360 protected registers, 6,123 bits, 18,369 flip-flops, 0 problems on 16a2465 (`make tmr-check`) |
-| Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with every engine's add check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
-| Place and route on the device | open | no routed run of the design with whole grid rotations: 5211379 (93.6 % of the logic cells) placed on seeds 3, 6, 13 and 14 and had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours of router1, when it was stopped (runs/39), and seeds 7 and 8 stalled in strict legalisation; 4a0bfb7 (pruned grid) did not route, its best seed 13 at 42,288 arcs left after 14,428 s (runs/38); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
+| Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12) on one window bus, four parts per seed (runs/41); engine unit test 30 passed, 0 failed on 7ad9fba; cand_engine alone 547 LUT4-equivalent, 764 flip-flops, 6 MULT18X18D on 7ad9fba, and with half a front end 1,138 LUT4-equivalent, 1,440 flip-flops, 6 MULT18X18D on fdc0b33, the veto baseline (runs/41) |
+| Whole-design synthesis | met | 70,047 LUT4-equivalent (83.7 %), 64,533 FF (77.2 %), 118 DP16KD, 120 MULT18X18D, 10 DCCA on 7ad9fba, 73,392 TRELLIS_COMB (87.7 %) after packing; 16a2465: 73,628, 65,940 and 77,013 (92.1 %) (runs/41) |
+| Three kept copies per protected bit | met | 360 protected registers, 6,124 bits, 18,372 flip-flops, 0 problems on 7ad9fba (`make tmr-check`) |
+| Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with the engine array's settings check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
+| Place and route on the device | open | e0f897d (one window port, 87.7 % of the logic cells) placed on seeds 3, 6, 13, 14, 1 and 2; after 4,000 s of router1 seeds 13 and 3 had 33,048 and 51,848 of 322,386 arcs left, the others 123,509 to 169,649, and routing was still running when this was written (runs/41); 5211379 (93.6 %) had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours and was stopped (runs/39); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
 | Every unit a third faster than its clock out of context | open | on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
-| Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; full campaign on the RTL and netlist of 4a0bfb7 (`make -C tb/upset full`, six protected slices, three side by side, 3,646 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed) in every slice, every protected flip-flop (18,708), table word, host word, counter word, quiet-sum and corrected-word copy flip-flop upset once and counted once; its datapath run stopped on a block RAM collision after a flipped reader index (185 passed, 2 failed), and run again on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); short draw 48 passed, 0 failed in CI; full campaign on 34685c6 183 passed, 0 failed (runs/09) |
-| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 and 16a2465 (8 passed, 0 failed each), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
+| Upset campaigns | partly met in simulation | short draw 48 passed, 0 failed in `make ci` on 7ad9fba; no full campaign was run on the one-port design; full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; datapath run on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
+| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 and 16a2465 (8 passed, 0 failed each) and was not run on the one-port design, item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
 | CI time near 20 minutes | open | a clean clone of 16a2465 passed 14 of 14 targets in 1,802 s (`.ci/run` with an empty HOME) beside the full upset campaign in six slices, the netlist smoke build and out-of-context runs (load 13 to 32); 723047f took 1,349 s beside three routing runs |
 
-The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on 6d6eaca, whose synthesized logic 16a2465 keeps, beside 5211379 (runs/40). The causes of every row above one and a half times its estimate are in runs/40.
+The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on 6d6eaca, whose synthesized logic 16a2465 keeps (runs/40), and on 7ad9fba with one window port (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 
-| Unit | Estimate | 5211379 | 16a2465 |
+| Unit | Estimate | 16a2465 | 7ad9fba |
 |---|---|---|---|
-| lane receivers, alignment, CRC, deskew (32) | 13,440 | 20,901 | 20,578 |
+| lane receivers, alignment, CRC, deskew (32) | 13,440 | 20,578 | 20,578 |
 | decode, gain and weight (32) | 9,600 | 4,436 | 4,436 (64 MULT18X18D) |
-| grid store | 5,000 | 10,668 | 10,030 |
+| grid store | 5,000 | 10,030 (64 DP16KD) | 6,356 (32 DP16KD) |
 | seed finder | 3,500 | 4,715 | 4,715 |
-| candidate engines (8) with four front ends | 13,600 | 9,774 | 9,774 (48 MULT18X18D against 80) |
+| candidate engines (8) with four front ends | 13,600 | 9,774 | 9,784 (48 MULT18X18D against 80) |
 | pileup | 2,500 | 5,556 | 5,556 |
-| output formatter and transmitters | 2,000 | 3,027 | 3,027 |
-| host, Ethernet, spy, scrub, voting | 5,000 | 15,603 | 15,271 (cfg_sync 4,484 of it) |
+| output formatter and transmitters | 2,000 | 3,027 | 3,041 |
+| host, Ethernet, spy, scrub, voting | 5,000 | 15,271 | 15,282 (cfg_sync 4,487 of it) |
 
 ## Known issues
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** No netlist of the design with whole grid rotations has been routed. 5211379 fills 93.6 % of the logic cells after packing, and its placements on seeds 3, 6, 13 and 14 still had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours of router1, clearing 2,700 to 4,500 arcs per 1,000 s, so none would route in a working day (runs/39). Seeds 7 and 8, two of the seeds of `make release`, never left the static placer's strict legalisation, as seed 1 did on 4a0bfb7 and seeds 2, 4, 5, 9 and 11 on d42aa5d, and the cause of the stalls was not traced, because the installed nextpnr has no symbols. Until 5211379 synthesis pruned half of every grid rotation (item 10), so every routed figure so far is of a smaller design: d42aa5d routed on seed 3 in 17,370 s of router1 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150 and clk_eth 99.2 / 125 MHz and no hold violation, with four clocks on general routing (runs/36), and 4a0bfb7, with every clock on a global network, did not route (best seed 42,288 arcs left after 14,428 s, runs/38). router2 diverges after five iterations (runs/36). Three place-and-route attempts with different fixes (global resets in d42aa5d, global networks in 4a0bfb7, whole rotations in 5211379) have not closed the image, and the limit is the fill of the logic cells. 16a2465 removes about 1,300 LUT4-equivalent (92.1 % of the logic cells after packing, runs/40) and was not placed. The design needs an architecture change that removes several thousand logic cells before it can close, such as the single grid read port of item 2.
-2. **Area above the estimates.** On 16a2465 the whole design is 73,628 LUT4-equivalent (88.0 %) and 65,940 flip-flops (78.8 %), against the requirements' 54,640. The host row is 15,271 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,484, and the register file, 2,753), the grid store 10,030 against 5,000 (three rotations across 32 banks and 64 checks per cycle), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,027 against 2,000 (runs/40). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,123 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and three changes that cost timing or protection were taken out again. A single grid read port over 64 of the 120 cycles of an event would remove about 3,900 LUT4-equivalent and 32 DP16KD, but it changes the window ports and the engine array and was not attempted.
+1. **Place and route does not close.** No netlist of the design with whole grid rotations has been routed yet. The netlist of e0f897d, with one window port, fills 87.7 % of the logic cells after packing, and its placements on seeds 3, 6, 13, 14, 1 and 2 were still routing when this was written: after 4,000 s of router1 seed 13 had 33,048 of 322,386 arcs left and seed 3 51,848, against 58,984 for seed 3 of d42aa5d, which routed in 17,370 s (runs/36, runs/41). 5211379, at 93.6 %, had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours and was stopped (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36). Until 5211379 synthesis pruned half of every grid rotation (item 10), so every routed figure so far is of a smaller design.
+2. **Area above the estimates.** On 7ad9fba the whole design is 70,047 LUT4-equivalent (83.7 %) and 64,533 flip-flops (77.2 %), against the requirements' 54,640. The host row is 15,282 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,487, and the register file, 2,753), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,041 against 2,000 (runs/40, runs/41). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,124 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and the single window port of 7ad9fba took the grid store from 10,030 to 6,356 and from 64 to 32 DP16KD (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 3. **Every unit is not yet a third faster than its clock out of context.** On 16a2465 (runs/40) lane_array's clk_proc reaches 117.8, 126.4, 124.7 and 120.3 MHz on seeds 1 to 4 against 120, and misses on seed 1. Its worst path is the reader's, from a read word through the status check into the lane-bad register (1.65 ns of logic and 6.83 ns of routing), which reached 117.2 and 117.8 MHz on seed 1 in two runs before (runs/33), so that clock passes or fails by the seed. host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). clk_eth_rx meets on all four seeds. Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
 5. **Upset campaigns.** The full campaign of 16a2465, like that of 4a0bfb7, counted every protected flip once in all six slices and passed its top-level testbench check in each, but its datapath run had not ended when this was written, so the datapath figures below are of db95510. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.
-9. **Configuration changes.** A staged lane_enable change already applies to the bad-lane flag and pileup push of the event before the named one. Two upsets in one staged word between the two swap steps, or in the two clocks before the first step, are flagged but not undone. Tags repeat every 16 events, so an apply must be written within 16 events of the named one. The engines' check that core_d2 and iso_d2 never change in the cycle before an add (runs/29) runs at the top level in config_distances, which changes both at an event boundary in mid-traffic. By the specification's timing a boundary swap falls about 40 cycles after the last add of the event before and 11 cycles before the first add of the next (doc/verification.rst), so no test can make a swap meet an add, and the check was seen to fire at the top level only under a forced input.
+9. **Configuration changes.** A staged lane_enable change already applies to the bad-lane flag and pileup push of the event before the named one. Two upsets in one staged word between the two swap steps, or in the two clocks before the first step, are flagged but not undone. Tags repeat every 16 events, so an apply must be written within 16 events of the named one. The engines take the result words with each seed's settings (review row W7), and the engine array's check that they and the densities do not change between win_start and the settings of seed 15 runs at the top level in config_distances, which changes core_d2 and iso_d2 at an event boundary in mid-traffic. The swap falls 9 cycles after the last sample of the event before and 21 cycles before the first sample of the next (doc/verification.rst). The check stopped the clock-loss test on a swap that the first whole copy after the proc reset made inside an event's window reads, so that swap now waits for a boundary once the reader is aligned. Events read between the alignment and that first whole copy still run on the default configuration (item 26).
 10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` (5211379) the smoke case passes on the netlist (8 passed, 0 failed on the netlists of 5211379 and 16a2465, doc/verification.rst). A search of rtl/ for sized casts, `int'` casts and signed variables inside index expressions found no other signed narrow index: the remaining `int'` casts widen unsigned values, and the signed values of grid_sequencer are compared, not used as indices. The reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
 11. **SPI flash and multiboot.** The device's fallback to the golden image cannot be simulated here. The multiboot target was run on a small design only, the flash and MDIO pin timing is not constrained, and single errors corrected in the flash page buffer are not counted.
-12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,134 LUT4-equivalent, 1,414 flip-flops, 6 MULT18X18D, runs/27).
-13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,200 bit periods in simulation only.
+12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,138 LUT4-equivalent, 1,440 flip-flops, 6 MULT18X18D on fdc0b33, runs/41; the seed's distances added since, 8 flip-flops per engine, are not in it).
+13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,380 bit periods in simulation only.
 14. **Physics.** Seeding on EM2 alone loses 32 % of 1-prong and 57 % of 3-prong taus, all of them without an EM2 cell above the seed threshold, and the jet efficiency on the measuring sample sits at the tuning limit of 0.040 (doc/physics.rst).
 15. **Crossings.** Every timed clock pair is inside its bound on the routed seed 3 of d42aa5d (runs/36), a single seed of a netlist with the grid rotations pruned. The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
 16. **Planted faults.** Row 4 (a dropped keep on a gearbox) is equivalent and stays listed, since all 32 IDDRX2F remain in its netlist. The output bench misses one transmitter mutant (the whole-frame wait after a phase load dropped), because a receiver locked to the old phase hunts only from the end of the last old frame (runs/15). The tables bench self-test caught 14 of its 15 rows on c883834 (runs/26): row 0 is caught by test H7 and row 7 by the gain tables' own check. Row 13 now names the hit compare as it reads since the registered hit, and rows 6 (read_now) and 13 were caught on 1f49fd5 (`make selftest ROWS=6,13`, 2 passed, 0 failed). The other rows were not run again. The pileup upset self-check passes 18 of 18 on 1f49fd5 after its port B address flip was moved to an issued read. The pileup planted-fault self-test (`make -C tb/unit/pileup selftest`) caught all 8 of its rows on f580cd5 (8 passed, 0 failed). Rows 1 and 5 name the bad-lane mask and the band-start sum as they now read, and row 2 (the top exponent widened with 2'd1) is caught only by the bench's second model trace, whose ceilings of 1000 and 900 let quiet codes reach 768 and above. The reference and upset benches still run with ceilings of 100 and 700. Neither self-test is in CI, because each row is a full Verilator build.
-17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). The release sweep of the output bench meets such windows by chance and fails on them, so its result depends on where the sweep's resets fall in the data. `release_3` takes a data frame of lane 2 that is cut at its bit 234 and whose CRC over the zeros that follow is 0x000. At 1,320 bit periods the sweep fails this way in 13 of 32 runs on Verilator seeds 1 to 8 (`+verilator+seed+N`, slips 0 to 3), and at 1,200 bit periods, where the default seed passes, in 5 of 32.
+17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). The release sweep of the output bench meets such windows by chance. With 1,320 bit periods its `release_3` took a data frame of lane 2 cut at its bit 234 whose CRC over the zeros that follow is 0x000, and the sweep failed this way in 13 of 32 runs on Verilator seeds 1 to 8 (`+verilator+seed+N`, slips 0 to 3), and in 5 of 32 at 1,200 bit periods, where the default seed passed. The sweep now counts such windows apart and lists them, and `make -C tb/unit/output release_strict` judges them: 27 passed, 5 failed at 1,380 bit periods on 7ad9fba. Every other error of the sweep still fails it (runs/41).
 18. **Line coverage.** The four top-level shards reach 93.1 % of the rtl/ lines on the RTL of d42aa5d (2,982 of 3,202, `make -C tb/top coverage`), above the 90 % target, but seven files stay under 90 %: engine_front (66.9 %), grid_check (64.7 %), cfg_sync (75.6 %), spi_flash (84.9 %), reset_ctrl (86.5 %), mdio_master and proc_counters (88.9 %). Unit benches are not merged into the figure, the collision check added after it is not in it, and the coverage run (about 3.1 hours on a loaded machine) is not in CI.
 19. **Plain registers reloaded from protected state.** Some registers added for timing are single flip-flops reloaded every cycle from voted state: the per-unit configuration copies of the decoders, seed finder, engines and formatter, the Ethernet ring write port, the reply start address and the frame-length copy, the spy's reply, lane-group and select registers and its per-kind reply words, the table port's scrub result and registered reply data, the gain tables' per-table read addresses, write code and step terms, the registered clock-loss count, the deskew EBR's port A output register, the engine array's seed-fetch registers, the engines' calibration sum and part-1 strobe registers (runs/23), the transmitters' `sending`, tag and position flags, the receive MAC's `used`, eth_arp_udp's miss flags, the protocol's `accept_held` (runs/25) the reader's frame-group select copies (runs/24), and the receiver's map word, retag slot, CRC match flags and cell write stage and the lane array's held slip and count (runs/33). An upset in one lasts a cycle. In a configuration copy it can spoil the event in flight. In the ring write port it can write one stray byte into the unprotected receive ring. These upsets were argued in the run records, not simulated.
 20. **Synchronizers were merged before 8d57235.** Synthesis merged identical `sync_bit` instances, so each triplicated `reset_sync` and the per-lane release stages of a side collapsed into one flip-flop pair in every netlist before the keep attribute, including the routed one of e4f946f. The triplication check did not report it.
@@ -90,3 +90,5 @@ Each item is open, with its reason.
 23. **One block RAM collision is open.** The RAM model stops a simulation when one port reads a row that the other port writes, or both ports write one row, at one edge or within 1 ns on two clocks (doc/verification.rst, Block RAM collisions). Six instances waive the reads of an idle port, each with its reason at the instance. A lane later than the skew limit writes its cells while the deskew reader reads them, so on the device an undefined cell word of that lane, which is flagged bad but whose cells are used as read, can reach the grid. The deskew RAMs are therefore still marked as an open collision, which is printed without stopping the normal runs, and `make -C tb/unit/lane collisions` runs with `+collision_strict` and fails on it (lane 30 of the lane bench, 245 ns late, at 130 µs, on e4c32a0). The mark covers every collision of those RAMs. The register-file visit after a host write-back (4337157, host reads of counter words can now wait one frame more) and the deskew status row written by a lane and the pre-alignment sweep (e4c32a0) are fixed, and `make -C tb/unit/host collisions` passes (1 passed, 0 failed). The lane-select of the sweep comes from plain synchronizers, so an upset there can skip or pass one sweep write before alignment. Cross-clock collisions are found only where the simulated clock phases bring two edges within the window, and the datapath upset campaign counts the collisions that its flipped indices cause instead of stopping on them, because the model returns the old word where the device's is undefined.
 24. **CI time.** A clean clone of 16a2465 passed 14 of 14 targets in 1,802 s (30 minutes), above the 20 minutes aimed at, on a machine loaded with the full upset campaign in six slices, the netlist smoke build and out-of-context runs. 723047f took 1,349 s beside three routing runs. The longest path is the top-level build (631 s here) followed by the four shards (1,168 s here, 795 s on 723047f). Verilator spends most of the build's conversion in its gate optimisation (236 of 370 s, `--stats` on adc07b3), and splitting the rotation arrays of `grid_rotate` to remove its UNOPTFLAT warnings did not shorten it in one trial (391 s of gate optimisation, on a more loaded machine), so it was not kept.
 25. **Global network allocation depends on nextpnr's order.** nextpnr gives a DCCA net that reaches any pin other than a slice or I/O clock only networks 0 to 7, takes the nets in about the reverse order of their DCCA names, and leaves a net on general routing without a message when its networks are taken. That left four clocks on general routing in d42aa5d (runs/36). Since 4a0bfb7 the design has exactly eight such nets, and the two clock-only buffers are named so that they come last, which puts all ten DCCA nets on networks on every seed placed (runs/38). `make pack` replays the allocation (`flow/check_globals.py`) and fails when a net would miss its network, but one more such net, or a change of nextpnr's order, leaves no room. `--no-promote-globals` would stop the placer's own buffers, but router1 stops on an assertion with it.
+26. **Events before the first whole configuration copy after a proc reset run on the default configuration.** The specification requires that the processing domain starts no event before cfg_valid, but nothing in the design holds the reader off. After a clock loss the reader aligns about 20 µs before the first whole copy arrives from clk_ctrl, so those events use the defaults. The gap was found by reasoning from the timing of the clock-loss test, which passes, and whether that test compares those events with the configured model was not checked (runs/41).
+27. **A result lost to a datapath upset leaves its event's slot unwritten.** The formatter counts the results of an event from the result of seed 0, because they leave after the next event's win_start (review rows W1 and W3). A lost or renumbered result leaves the slot unwritten, and the event goes out as a late frame, counted once per lane frame. The formatter's and the front ends' order checks stop a simulation at such an upset, and the datapath upset campaign does not flip the engine and result registers. The transmitters now write a header back only once their phase is loaded (runs/41), so a slot written before the first phase load after a lane reset stays valid until it is read, and a slot that the formatter then fails to rewrite would be read 16 events later as valid. That case was not analysed further.

@@ -1,0 +1,71 @@
+# One window port, and the image placed again
+
+The image with whole grid rotations did not route at 93.6 % of the logic cells (runs/39), and the search of runs/40 found no large cost that function and protection did not need. The largest lever left was the grid's second read port: a second DP16KD per bank, a second set of 32 SECDED checks, a second read rotation and bank-address rotation, and a second 384-bit window bus to the four front ends. The event period has 90 processing cycles and two ports used 32 of them, so one port fits in 64.
+
+## Design
+
+Each bank is now one DP16KD, port A writing and port B reading. Seed s has four window parts in cycles 4s + q after win_start: EM2, EM1, HAD, and PS with EM3. The front ends capture one part per cycle and walk after part 3, and the engines count their schedule from part 3, so seed s leaves its result in cycle 4s + 36 (specification, "Engines and outputs"). The design text was reviewed twice from the requirements alone, and the findings are rows W1 to W7 of doc/design_review.rst. Three of them changed more than the grid:
+
+- Event N's last results now leave after win_start and st_valid of event N + 1. The formatter counts the results from the result of seed 0 and copies the event's meta at its last window, and the spy takes its results from the first result of seed 0 after the captured status (W1, W2, W6).
+- With win_start at p = 110, seed 15's result leaves at p = 206 and the output buffer is written 1.80 µs after the last input bit. The transmitter reads a slot 30 lane clocks ahead of its frame, at L − 0.2 µs, so with L at 1,200 bit periods the write would come after the read. L is now 1,380 bit periods (2.3 µs), which leaves 0.2 µs with the full skew of the other side's reference lane (W4). The review had placed win_start at p = 97 from the old budget, and the worked pipeline gives p = 110.
+- The engines read core_d2 and iso_d2 at every add, and the last add of an event now falls two cycles after the result words of the next event reach them. The engines take every result word with each seed's settings instead (W7).
+
+## Area
+
+`flow/unit_area.py` on 7ad9fba, against 6d6eaca (runs/40):
+
+| Unit | Estimate | 16a2465 | 7ad9fba | EBR | MULT |
+|---|---|---|---|---|---|
+| Grid store with SECDED | 5,000 | 10,030 | 6,356 | 64 to 32 | 0 |
+| Candidate engine (8) | 13,600 | 9,774 | 9,784 | 0 | 48 |
+| Output formatter and transmitters | 2,000 | 3,027 | 3,041 | 4 | 0 |
+| Host bus, Ethernet, spy, scrub, voting | 5,000 | 15,271 | 15,282 | 30 | 0 |
+| Sum of the eight rows | 54,640 | 73,387 | 69,748 | | |
+
+The other four rows are unchanged. The grid store lost 3,674 LUT4-equivalent and 1,486 flip-flops, about 230 less than the estimate of runs/40. The engine array did not shrink, because the front ends still hold every window word for their walk.
+
+| Whole design | LUT4-equivalent | FF | DP16KD | TRELLIS_COMB after packing |
+|---|---|---|---|---|
+| 16a2465 | 73,628 | 65,940 | 150 | 77,013 (92.1 %) |
+| e0f897d, the netlist placed below | 69,979 | 64,461 | 118 | 73,328 (87.7 %) |
+| 7ad9fba | 70,047 | 64,533 | 118 | 73,392 (87.7 %) |
+
+7ad9fba adds the per-seed distances (8 flip-flops per engine), L of 1,380 bit periods, the cfg_sync and transmitter fixes below.
+
+## Out of context
+
+| Unit (target MHz) | Seeds | Figures |
+|---|---|---|
+| grid_store (120), db7f53a | 1 to 4 | 135.8, 136.5, 136.5, 139.1 (16a2465: 133.6, 120.7, 127.6, 136.0) |
+| engine_array (120), fdc0b33 | 1, 2 | 125.9, 139.0 |
+| out_formatter (120), dfc0ec4 | 1, 2 | 152.5, 156.2 |
+| spy (120), 32ac2b6 | 1, 2 | 153.1, 149.2 |
+
+engine_array seed 1 has 4.9 % of margin. Its worst path is engine 5's `den` through the calibration multiplier into `calib_low` (7.94 ns, 4.48 ns of it routing), the same path as on 890e917 (7.41 ns), so it moved with the placement.
+
+## Found on the way
+
+- The clock-loss test stopped on the engine array's settings check. After a clock loss the reader aligns before the first whole configuration copy reaches clk_proc, and that copy was swapped at once, inside an event's window reads. It now waits for an event boundary once the reader is aligned. Events read before the copy still run on the defaults (README known issue 26).
+- At 1,320 bit periods the transmitter's release sweep showed 40 late frames per slip. Before the phase load the transmitter's tag counts from the reset, and its header write-back emptied the slot of the first frame after the load. Headers are now written back only once the phase is loaded. The bench now expects each frame at the time LATENCY_BITS gives and counts a late frame as an error, where it had learned the phase from its first frame and passed late frames.
+- The same sweep failed on a frame cut by a reset whose CRC over the following zeros is 0x000 (known issue 17). Such windows are now counted apart, and `release_strict` judges them (27 passed, 5 failed on eight simulator seeds and four slips).
+- The tables bench kept its read schedule running through a proc reset, which the reader never does, and the new spy timing moved a reset onto a read-ahead cycle. The bench now stops the schedule at the reset and restarts it an event later, and an `+issue_in_reset` run must fire the gain tables' check once.
+- The formatter dropped an uncorrectable word of seed 0's part 0, because the load at win_start did not take that cycle's flag. This was already so with two ports.
+
+## Place and route
+
+The netlist of e0f897d was placed and routed with the committed options on seeds 3, 6, 13, 14, 1 and 2 side by side, sharing the machine with `make ci` runs and unit simulations. Every seed passed strict legalisation within about 15 minutes. Two seeds of 16a2465 (3 and 13), started first, stayed in strict legalisation for more than 35 minutes and were stopped.
+
+Arcs left in router1's queue (322,386 in all):
+
+| Router time (s) | Seed 3 | Seed 6 | Seed 13 | Seed 14 | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 1,000 | 163,090 | 234,348 | 132,655 | 233,121 | 197,810 | 200,753 |
+| 2,000 | 106,923 | 199,557 | 73,722 | 190,231 | 154,526 | 160,853 |
+| 4,000 | 51,848 | 169,649 | 33,048 | 160,140 | 124,284 | 123,509 |
+
+At 4,000 s seed 3 of 5211379 had 218,008 arcs left and seed 3 of d42aa5d, which routed, 58,984 (runs/36, runs/39).
+
+## Not run
+
+- The full upset campaigns, the netlist smoke case and the line coverage were not run on the one-port design. The short upset draw passed in `make ci` (48 passed, 0 failed).
+- The out-of-context runs of lane_array and host_block, whose logic changed only in out_tx and cfg_sync.
