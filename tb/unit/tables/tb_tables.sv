@@ -271,15 +271,17 @@ module tb_tables;
   bit through_reset = 1'b0;         // schedule runs through the reset, as no reader does
   int realign_wait = 0;
 
+  task automatic clear_strobes();
+    issue_early = 1'b0;
+    cs_valid    = 1'b0;
+    cs_first    = 1'b0;
+    st_valid    = 1'b0;
+    sd_valid    = 1'b0;
+    res_valid   = 1'b0;
+  endtask
+
   always @(posedge rst)
-    if (!through_reset) begin
-      issue_early = 1'b0;
-      cs_valid    = 1'b0;
-      cs_first    = 1'b0;
-      st_valid    = 1'b0;
-      sd_valid    = 1'b0;
-      res_valid   = 1'b0;
-    end
+    if (!through_reset) clear_strobes();
 
   // The schedule drives the issue a cycle ahead, as the reader's pipeline
   // announces it, and the issue itself follows from a register.
@@ -288,12 +290,7 @@ module tb_tables;
     else                       {rd_issue, rd_idx} <= {issue_early, idx_early};
 
   always @(negedge clk) begin
-    issue_early = 1'b0;
-    cs_valid  = 1'b0;
-    cs_first  = 1'b0;
-    st_valid  = 1'b0;
-    sd_valid  = 1'b0;
-    res_valid = 1'b0;
+    clear_strobes();
 
     if (rst && !through_reset) realign_wait = EVENT_PROC;
     else if (realign_wait > 0) begin
