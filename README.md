@@ -41,7 +41,7 @@ Whole-design synthesis, triplication, pack and top-level figures come from 7ad9f
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with the engine array's settings check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
 | Place and route on the device | open | e0f897d (one window port, 87.7 % of the logic cells) placed on seeds 3, 6, 13, 14, 1 and 2; after 4,000 s of router1 seeds 13 and 3 had 33,048 and 51,848 of 322,386 arcs left, the others 123,509 to 169,649, and routing was still running when this was written (runs/41); 5211379 (93.6 %) had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours and was stopped (runs/39); d42aa5d (pruned grid) routed on seed 3 with clk_proc 88.4 / 90, clk_lane_l 118.4 / 150, clk_lane_r 111.8 / 150, clk_eth 99.2 / 125 MHz and no hold violation, but with four clocks on general routing (runs/36) |
 | Every clock crossing bounded in the routed delays | open | met on the routed seed 3 of d42aa5d, whose grid was pruned: 22 clock pairs inside one destination period, clk_ctrl to clk_proc 9.72 ns and clk_proc to clk_ctrl 5.16 ns against 11.11 and 25.00 (runs/36) |
-| Every unit a third faster than its clock out of context | open | on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
+| Every unit a third faster than its clock out of context | open | on abc1d18, seeds 1 and 2 (runs/41): out_tx 206.5 and 200.7 / 200, grid_store 135.8 and 136.5 / 120, engine_array 124.4 and 133.8, out_formatter 156.9 and 149.5, spy 153.1 and 149.2, cfg_sync 174.4 and 221.8 / 53.3 (clk_ctrl) and 125.9 and 144.4 / 120 (clk_proc); on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | short draw 48 passed, 0 failed in `make ci` on 7ad9fba; no full campaign was run on the one-port design; full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; datapath run on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 and 16a2465 (8 passed, 0 failed each) and was not run on the one-port design, item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |

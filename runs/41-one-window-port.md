@@ -41,7 +41,20 @@ The other four rows are unchanged. The grid store lost 3,674 LUT4-equivalent and
 | out_formatter (120), dfc0ec4 | 1, 2 | 152.5, 156.2 |
 | spy (120), 32ac2b6 | 1, 2 | 153.1, 149.2 |
 
-engine_array seed 1 has 4.9 % of margin. Its worst path is engine 5's `den` through the calibration multiplier into `calib_low` (7.94 ns, 4.48 ns of it routing), the same path as on 890e917 (7.41 ns), so it moved with the placement.
+On abc1d18, whose RTL the landed commit keeps (`make ooc UNITS="engine_array out_formatter cfg_sync out_tx grid_store spy" SEEDS="1 2"`, beside six routing runs):
+
+```
+unit               clock       target   seed 1   seed 2  result
+out_tx             clk          200.0    206.5    200.7  PASS
+grid_store         clk          120.0    135.8    136.5  PASS
+engine_array       clk          120.0    124.4    133.8  PASS
+out_formatter      clk          120.0    156.9    149.5  PASS
+spy                clk          120.0    153.1    149.2  PASS
+cfg_sync           clk_ctrl      53.3    174.4    221.8  PASS
+cfg_sync           clk_proc     120.0    125.9    144.4  PASS
+```
+
+out_tx keeps 0.7 MHz on seed 2 (201.5 to 209.0 on four seeds in runs/25), and cfg_sync's clk_proc 125.9 MHz on seed 1 (142.0 and 143.0 in runs/19). The worst paths of these two seeds were not read. On fdc0b33 engine_array seed 1 had 4.9 % of margin. Its worst path is engine 5's `den` through the calibration multiplier into `calib_low` (7.94 ns, 4.48 ns of it routing), the same path as on 890e917 (7.41 ns), so it moved with the placement.
 
 ## Found on the way
 
