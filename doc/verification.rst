@@ -300,7 +300,7 @@ Each new test was seen to fail on a bad input. The plusargs below are kept in th
    * - ``+tb_fault=config_distances``, the apply for event 10
      - config_distances failed on event 10 alone (outputs 0 to 5), which the model gives as the one event that an early swap changes
    * - ``+tb_fault=engine_d2``, core_d2 at the engine array forced one higher for two cycles from cycle 5 of a schedule of engine 0 in the second event of the play
-     - must stop the run on the array's check (``engine_array: result words changed between win_start and the settings of seed 15``), not run yet on this check
+     - the array's check stopped the run at 980.7 µs (``engine_array: result words changed between win_start and the settings of seed 15``) on the testbench build of 7ad9fba
 
 A streamed read is sent back to back from the reset command until three good answers arrive, so a request is waiting at the bridge when the reset ends. That is the closest the pins can come to an access in the first cycle after the reset, and the unit test of the host block covers the exact cycle.
 
