@@ -75,8 +75,37 @@ Arcs left in router1's queue (322,386 in all):
 | 1,000 | 163,090 | 234,348 | 132,655 | 233,121 | 197,810 | 200,753 |
 | 2,000 | 106,923 | 199,557 | 73,722 | 190,231 | 154,526 | 160,853 |
 | 4,000 | 51,848 | 169,649 | 33,048 | 160,140 | 124,284 | 123,509 |
+| 6,000 (by the log's own clock) | 28,562 | 155,348 | 20,147 | 146,025 | 108,005 | 106,931 |
+| stopped or ended | | 153,302 (6,272 s) | 0 (8,492 s) | 143,785 (6,259 s) | 105,387 (6,305 s) | 103,477 (6,330 s) |
 
-At 4,000 s seed 3 of 5211379 had 218,008 arcs left and seed 3 of d42aa5d, which routed, 58,984 (runs/36, runs/39).
+At 4,000 s seed 3 of 5211379 had 218,008 arcs left and seed 3 of d42aa5d, which routed, 58,984 (runs/36, runs/39). Seeds 6, 14, 1 and 2 were stopped after about 6,300 s, because at their rate none could end within the working day, to free cores for the upset campaign and the netlist smoke case. Seed 3 was still routing when this was written.
+
+Seed 13 routed in 8,492 s of router1. It is the first routed netlist with whole grid rotations:
+
+```
+clock                               achieved    target  result
+clk_ctrl                                65.1      40.0  PASS
+clk_eth                                134.0     125.0  PASS
+clk_eth_rx                             173.9     125.0  PASS
+clk_lane_l                             145.2     150.0  FAIL
+clk_lane_r                             144.8     150.0  FAIL
+clk_mon                                146.1      62.0  PASS
+clk_proc                                88.2      90.0  FAIL
+global networks: 10 of 10 DCCA routed on one
+hold violations: 0
+```
+
+Utilization: 73,328 TRELLIS_COMB (87.7 %), 64,461 TRELLIS_FF, 118 of 208 DP16KD, 120 of 156 MULT18X18D, 60 I/O, 4 of 4 PLLs, 10 DCCA. clk_eth meets for the first time in a routed run (99.2 MHz on d42aa5d). The picture of the placement is runs/placement-41.png.
+
+The three failing clocks miss by 2 to 4 %, each on a long wire:
+
+- clk_proc, 11.34 ns against 11.11: from a locked-level synchronizer of the deskew reader at (9,5) through 5.03 ns of wire to the reader at (69,59), then eight LUTs of the reader's state logic. The synchronizers sit near their lanes and the reader in the centre, so the wire crosses the die. A register after the synchronizers beside the reader would take the wire out of the logic path.
+- clk_lane_l, 6.89 ns against 6.67: a receiver's protected state copy at (29,27) to its voter at (7,18) and back (1.93 and 2.13 ns of wire), with three LUTs between. The copies of one protected register are placed apart with no constraint that keeps them near their logic (README known issue 7).
+- clk_lane_r, 6.91 ns against 6.67: the voted local reset of receiver 31, from a copy at (119,21) through the voter at (119,87) to the reset pin of a tap synchronizer at (110,48), 6.05 ns of wire (known issue 21).
+
+Of the 22 timed clock pairs, one is over its bound: clk_mon to clk_lane_l, 10.31 ns against 6.67, from the reset controller's state to the first stage of receiver 2's local reset synchronizer. That stage is a synchronizer input, so a late release moves the receiver's release by one lane clock. The two pairs from one PLL are synchronized crossings inside their bounds: clk_ctrl to clk_proc 10.17 ns against 11.11 (the configuration copy's group registers) and clk_proc to clk_ctrl 6.40 ns against 25.00 (the scrub pacer's state).
+
+None of the three fixes above could be placed and routed again in this session, because a routing run takes more than two hours.
 
 ## Not run
 
