@@ -76,9 +76,9 @@ Arcs left in router1's queue (322,386 in all):
 | 2,000 | 106,923 | 199,557 | 73,722 | 190,231 | 154,526 | 160,853 |
 | 4,000 | 51,848 | 169,649 | 33,048 | 160,140 | 124,284 | 123,509 |
 | 6,000 (by the log's own clock) | 28,562 | 155,348 | 20,147 | 146,025 | 108,005 | 106,931 |
-| stopped or ended | | 153,302 (6,272 s) | 0 (8,492 s) | 143,785 (6,259 s) | 105,387 (6,305 s) | 103,477 (6,330 s) |
+| stopped or ended | 0 (9,257 s) | 153,302 (6,272 s) | 0 (8,492 s) | 143,785 (6,259 s) | 105,387 (6,305 s) | 103,477 (6,330 s) |
 
-At 4,000 s seed 3 of 5211379 had 218,008 arcs left and seed 3 of d42aa5d, which routed, 58,984 (runs/36, runs/39). Seeds 6, 14, 1 and 2 were stopped after about 6,300 s, because at their rate none could end within the working day, to free cores for the upset campaign and the netlist smoke case. Seed 3 was still routing when this was written.
+At 4,000 s seed 3 of 5211379 had 218,008 arcs left and seed 3 of d42aa5d, which routed, 58,984 (runs/36, runs/39). Seeds 6, 14, 1 and 2 were stopped after about 6,300 s, because at their rate none could end within the working day, to free cores for the upset campaign and the netlist smoke case.
 
 Seed 13 routed in 8,492 s of router1. It is the first routed netlist with whole grid rotations:
 
@@ -105,7 +105,22 @@ The three failing clocks miss by 2 to 4 %, each on a long wire:
 
 Of the 22 timed clock pairs, one is over its bound: clk_mon to clk_lane_l, 10.31 ns against 6.67, from the reset controller's state to the first stage of receiver 2's local reset synchronizer. That stage is a synchronizer input, so a late release moves the receiver's release by one lane clock. The two pairs from one PLL are synchronized crossings inside their bounds: clk_ctrl to clk_proc 10.17 ns against 11.11 (the configuration copy's group registers) and clk_proc to clk_ctrl 6.40 ns against 25.00 (the scrub pacer's state).
 
-None of the three fixes above could be placed and routed again in this session, because a routing run takes more than two hours.
+Seed 3, the committed seed, routed in 9,257 s, with no hold violation and all ten DCCA nets on global networks, but slower:
+
+```
+clock                               achieved    target  result
+clk_ctrl                                56.3      40.0  PASS
+clk_eth                                111.4     125.0  FAIL
+clk_eth_rx                             142.6     125.0  PASS
+clk_lane_l                             139.7     150.0  FAIL
+clk_lane_r                             128.6     150.0  FAIL
+clk_mon                                153.7      62.0  PASS
+clk_proc                                85.0      90.0  FAIL
+```
+
+Its clk_proc path runs through the seed finder's compare chains (2.30 ns of logic, 9.46 ns of routing), clk_eth from the receive ring's state (7.32 ns of routing), clk_lane_r again from a receiver's voted local reset (6.92 ns of routing) and clk_lane_l through a receiver's state copy and voter (5.64 ns of routing). Two of its 22 clock pairs are over their bound: clk_mon to clk_lane_l (10.17 ns against 6.67, the same reset synchronizer input as on seed 13) and clk_ctrl to clk_proc, 11.31 ns against 11.11, from the configuration copy's transfer register into the cell shadow's load logic. That transfer register is held from before its request toggles until the acknowledge, and the request reaches clk_proc through a two-stage synchronizer, so the data has two clk_proc cycles, but the bound that the check applies is one period and the path misses it by 0.2 ns.
+
+None of the fixes above could be placed and routed again in this session, because a routing run takes more than two hours.
 
 ## Not run
 
