@@ -79,7 +79,7 @@ Each item is open, with its reason.
 12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,138 LUT4-equivalent, 1,440 flip-flops, 6 MULT18X18D on fdc0b33, runs/41; the seed's distances added since, 8 flip-flops per engine, are not in it).
 13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets the latency to 1,380 bit periods in simulation only.
 14. **Physics.** Seeding on EM2 alone loses 32 % of 1-prong and 57 % of 3-prong taus, all of them without an EM2 cell above the seed threshold, and the jet efficiency on the measuring sample sits at the tuning limit of 0.040 (doc/physics.rst).
-15. **Crossings.** On the routed seed 13 of e0f897d 21 of 22 timed clock pairs are inside their bound. clk_mon to clk_lane_l is 10.31 ns against 6.67, from the reset controller into the first stage of receiver 2's reset synchronizer, so that receiver's release can come one lane clock later (runs/41). The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
+15. **Crossings.** On the routed seed 13 of e0f897d 21 of 22 timed clock pairs are inside their bound. clk_mon to clk_lane_l is 10.31 ns against 6.67, from the reset controller into the first stage of receiver 2's reset synchronizer, so that receiver's release can come one lane clock later. On seed 3 the same pair is 10.17 ns, and clk_ctrl to clk_proc is 11.31 ns against 11.11, from the configuration copy's transfer register, which the handshake holds for at least two clk_proc cycles, into the cell shadow (runs/41). The transmitter counts into the processing counters still pass a select and two adders in tau_core after the clk_lane to clk_proc crossing. A ctrl reset within two clk_proc cycles of a table request is not covered by the hold argument.
 16. **Planted faults.** Row 4 (a dropped keep on a gearbox) is equivalent and stays listed, since all 32 IDDRX2F remain in its netlist. The output bench misses one transmitter mutant (the whole-frame wait after a phase load dropped), because a receiver locked to the old phase hunts only from the end of the last old frame (runs/15). The tables bench self-test caught 14 of its 15 rows on c883834 (runs/26): row 0 is caught by test H7 and row 7 by the gain tables' own check. Row 13 now names the hit compare as it reads since the registered hit, and rows 6 (read_now) and 13 were caught on 1f49fd5 (`make selftest ROWS=6,13`, 2 passed, 0 failed). The other rows were not run again. The pileup upset self-check passes 18 of 18 on 1f49fd5 after its port B address flip was moved to an issued read. The pileup planted-fault self-test (`make -C tb/unit/pileup selftest`) caught all 8 of its rows on f580cd5 (8 passed, 0 failed). Rows 1 and 5 name the bad-lane mask and the band-start sum as they now read, and row 2 (the top exponent widened with 2'd1) is caught only by the bench's second model trace, whose ceilings of 1000 and 900 let quiet codes reach 768 and above. The reference and upset benches still run with ceilings of 100 and 700. Neither self-test is in CI, because each row is a full Verilator build.
 17. **A lane reset still cuts the frame in flight.** The asynchronous reset stops the transmitter mid-frame. A window from inside the cut frame into the low line that follows can still pass the receiver's checks: one case for no-data frames, about 1 in 4,096 per sync pattern for data frames (runs/15). The release sweep of the output bench meets such windows by chance. With 1,320 bit periods its `release_3` took a data frame of lane 2 cut at its bit 234 whose CRC over the zeros that follow is 0x000, and the sweep failed this way in 13 of 32 runs on Verilator seeds 1 to 8 (`+verilator+seed+N`, slips 0 to 3), and in 5 of 32 at 1,200 bit periods, where the default seed passed. The sweep now counts such windows apart and lists them, and `make -C tb/unit/output release_strict` judges them: 27 passed, 5 failed at 1,380 bit periods on 7ad9fba. Every other error of the sweep still fails it (runs/41).
 18. **Line coverage.** The four top-level shards reach 93.1 % of the rtl/ lines on the RTL of d42aa5d (2,982 of 3,202, `make -C tb/top coverage`), above the 90 % target, but seven files stay under 90 %: engine_front (66.9 %), grid_check (64.7 %), cfg_sync (75.6 %), spi_flash (84.9 %), reset_ctrl (86.5 %), mdio_master and proc_counters (88.9 %). Unit benches are not merged into the figure, the collision check added after it is not in it, and the coverage run (about 3.1 hours on a loaded machine) is not in CI.
