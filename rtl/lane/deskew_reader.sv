@@ -174,8 +174,15 @@ module deskew_reader
   logic               invalidate;
 
   assign edges     = toggle_sync ^ cur.toggle_last;
-  assign ready     = locked_sync & lane_enable;
-  assign all_ready = &(locked_sync | ~lane_enable) && |ready;
+  // The locked levels pass one more register beside the state logic, because the
+  // synchronizers sit by their lanes and the wire across the die and the lock
+  // decisions did not fit one clk_proc period together.
+  logic [N_LANES-1:0] locked_near;
+
+  always_ff @(posedge clk) locked_near <= locked_sync;
+
+  assign ready     = locked_near & lane_enable;
+  assign all_ready = &(locked_near | ~lane_enable) && |ready;
 
   always_comb begin
     lowest = '0;
