@@ -27,23 +27,23 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication, pack and top-level figures come from 7ad9fba, whose RTL the landed commit keeps apart from one comment, and unit figures from the runs named in each row. 7ad9fba reads the grid through one window port, four window parts per seed, which takes out 3,674 LUT4-equivalent and 32 DP16KD from the grid store and 3,621 TRELLIS_COMB from the packed design (runs/41). The design before it (16a2465) did not route, and every earlier routed figure is of a design whose grid rotations synthesis pruned by half (known issue 10). The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication, pack and top-level figures come from f017bd4, the last commit that changes the RTL, and 7ad9fba before it, and unit and routed figures from the runs named in each row. f017bd4 adds one register after the deskew reader's locked synchronizers to 7ad9fba, and the routed figures are of e0f897d, before it. 7ad9fba reads the grid through one window port, four window parts per seed, which takes out 3,674 LUT4-equivalent and 32 DP16KD from the grid store and 3,621 TRELLIS_COMB from the packed design (runs/41). The design before it (16a2465) did not route, and every earlier routed figure is of a design whose grid rotations synthesis pruned by half (known issue 10). The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
 | Bit-exact model, generator, vector cases | met | model tests 55 passed; a lane that reloads its DELAYF is out for a fixed number of frames at every tap, in the receiver, the model and the testbench alike (runs/22) |
-| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards of `make ci` on 7ad9fba (latency 1,380.7800 to 1,380.7806 bit periods on both sides, runs/41), as on 093cf29 before the window port changed: every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passed on ab0c92f (34 passed, 0 failed) and was not run on the one-port design |
+| Top-level testbench against the model | met | 47 passed, 0 failed in the four shards of `make ci` on 7ad9fba and on f017bd4 (latency 1,380.7800 to 1,380.7806 bit periods on both sides, runs/41), as on 093cf29 before the window port changed: every output word, resets of each domain with reads inside the reset and the first access after it, late lanes at 100 and 170 ns, spy and counters against the model, back-to-back host traffic, a clock loss in both CLKDIVF phases, a mid-run configuration change of the cuts and pileup factors and one of core_d2 and iso_d2, ARP and the request rules, the flash and MDIO masters at the pins, and planted SECDED errors in the gain and history tables with the scrubber (doc/verification.rst); the unsharded long run `make -C tb/top long` passed on ab0c92f (34 passed, 0 failed) and was not run on the one-port design |
 | Latency identical for every event, under 3 µs | met in simulation | 1,380.7800 to 1,380.7806 bit periods (2.3013 µs) on both sides across resets and a clock loss on 7ad9fba; L was raised from 1,200 bit periods because one window port writes the output buffer 32 cycles later (review row W4, runs/41) |
 | Recovery within 1 ms after a clock loss | open | logic part about 64 µs in simulation (runs/15), but the assumed PLL lock time of 15 ms alone exceeds 1 ms |
 | Eight candidate engines, seed i to engine i mod 8 | met | four front ends serve two engines each (runs/12) on one window bus, four parts per seed (runs/41); engine unit test 30 passed, 0 failed on 7ad9fba; cand_engine alone 547 LUT4-equivalent, 764 flip-flops, 6 MULT18X18D on 7ad9fba, and with half a front end 1,138 LUT4-equivalent, 1,440 flip-flops, 6 MULT18X18D on fdc0b33, the veto baseline (runs/41) |
-| Whole-design synthesis | met | 70,047 LUT4-equivalent (83.7 %), 64,533 FF (77.2 %), 118 DP16KD, 120 MULT18X18D, 10 DCCA on 7ad9fba, 73,392 TRELLIS_COMB (87.7 %) after packing; 16a2465: 73,628, 65,940 and 77,013 (92.1 %) (runs/41) |
-| Three kept copies per protected bit | met | 360 protected registers, 6,124 bits, 18,372 flip-flops, 0 problems on 7ad9fba (`make tmr-check`) |
+| Whole-design synthesis | met | 69,963 LUT4-equivalent (83.6 %), 64,565 FF (77.2 %), 118 DP16KD, 120 MULT18X18D, 10 DCCA on f017bd4, 73,308 TRELLIS_COMB (87.6 %) after packing; 7ad9fba: 70,047, 64,533 and 73,392; 16a2465: 73,628, 65,940 and 77,013 (92.1 %) (runs/41) |
+| Three kept copies per protected bit | met | 360 protected registers, 6,124 bits, 18,372 flip-flops, 0 problems on 7ad9fba and f017bd4 (`make tmr-check`) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with the engine array's settings check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst) |
 | Place and route on the device | open | e0f897d (one window port, 87.7 % of the logic cells) routed on seed 13 in 8,492 s of router1: clk_proc 88.2 / 90, clk_lane_l 145.2 / 150, clk_lane_r 144.8 / 150 MHz fail, clk_eth 134.0 / 125, clk_eth_rx 173.9 / 125, clk_ctrl 65.1 / 40, clk_mon 146.1 / 62 pass, no hold violation, all ten DCCA nets on global networks; the committed seed 3 routed in 9,257 s with clk_proc 85.0, clk_lane_l 139.7, clk_lane_r 128.6 and clk_eth 111.4 MHz failing and no hold violation; seeds 6, 14, 1 and 2 were stopped with 103,477 to 153,302 of 322,386 arcs left after about 6,300 s (runs/41); 5211379 (93.6 %) did not route (runs/39) |
 | Every clock crossing bounded in the routed delays | open | on the routed seed 13 of e0f897d 21 of 22 clock pairs are inside their bound, clk_ctrl to clk_proc 10.17 ns against 11.11 and clk_proc to clk_ctrl 6.40 ns against 25.00; clk_mon to clk_lane_l is 10.31 ns against 6.67, into the first stage of a receiver's reset synchronizer; on seed 3 that pair is 10.17 ns and clk_ctrl to clk_proc 11.31 ns against 11.11, into the configuration copy's cell shadow (runs/41) |
-| Every unit a third faster than its clock out of context | open | on abc1d18, seeds 1 and 2 (runs/41): out_tx 206.5 and 200.7 / 200, grid_store 135.8 and 136.5 / 120, engine_array 124.4 and 133.8, out_formatter 156.9 and 149.5, spy 153.1 and 149.2, cfg_sync 174.4 and 221.8 / 53.3 (clk_ctrl) and 125.9 and 144.4 / 120 (clk_proc); on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
-| Upset campaigns | partly met in simulation | short draw 48 passed, 0 failed in `make ci` on 7ad9fba; no full campaign was run on the one-port design; full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; datapath run on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
-| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379 and 16a2465 (8 passed, 0 failed each) and was not run on the one-port design, item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
+| Every unit a third faster than its clock out of context | open | on f017bd4, seeds 1 to 4 (runs/41): lane_array clk_proc 125.8, 127.5, 123.7 and 124.3 / 120 (met on every seed, where 16a2465 missed on seed 1), deskew_reader 139.0, 135.4, 134.4 and 136.4 / 120, lane_array clk_lane_l 204.5, 204.0, 207.3 and 203.5 / 200, and lane_array clk_lane_r 197.9, 209.9, 192.1 and 207.4 / 200, which misses on seeds 1 and 3 on receiver paths the change leaves alone; on abc1d18, seeds 1 and 2: out_tx 206.5 and 200.7 / 200, grid_store 135.8 and 136.5 / 120, engine_array 124.4 and 133.8, out_formatter 156.9 and 149.5, spy 153.1 and 149.2, cfg_sync 174.4 and 221.8 / 53.3 (clk_ctrl) and 125.9 and 144.4 / 120 (clk_proc); on 16a2465, seeds 1 to 4 (runs/40): deskew_reader 131.9 to 134.9 / 120, grid_store 120.7 to 136.0 / 120, ctrl_regs 75.8 to 79.1 / 53.3, eth_arp_udp 183.9 to 198.5 / 167, lane_array 208.3 to 210.4 (clk_lane_l) and 209.2 to 214.2 (clk_lane_r) / 200, host_block clk_eth_rx 171.4 to 180.3 / 167, clk_ctrl, clk_proc and clk_mon met; open on 16a2465: lane_array clk_proc 117.8 to 126.4 / 120 (seed 1 misses) and host_block clk_eth 142.1 to 157.7 / 167; earlier runs met: lane_rx (218.0 to 224.1 / 200, runs/20), out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), cfg_sync clk_proc (142.0 and 143.0), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120, lane_array 211.6 to 213.2 (clk_lane_l) and 202.6 to 212.9 (clk_lane_r) / 200 and 121.3 to 127.9 / 120 at clk_proc, deskew_reader 136.1 to 140.3 / 120, ctrl_regs 78.5 to 82.9 / 53.3 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37); host_block clk_eth_rx 170.4 to 183.5 / 167 on four seeds (24ded9b, runs/37); open: host_block clk_eth 150.9 to 163.8 / 167 on the same run. Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
+| Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of b0c3cc6 (`make -C tb/upset full PARALLEL=7`, 4,904 s): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in each of the six protected slices, every one of the 18,372 protected flip-flops and every table, host and counter word upset once; its datapath run failed (185 passed, 2 failed), stopped by the engine array's settings check after a flip of the reader's cs_first (item 5); short draw 48 passed, 0 failed in `make ci` on 7ad9fba and f017bd4; full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; datapath run on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
+| Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379, 16a2465 and b0c3cc6, the one-port design (8 passed, 0 failed each, 985 s on b0c3cc6), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
 | CI time near 20 minutes | open | a clean clone of 587bfeb passed 14 of 14 targets in 1,825 s (`.ci/run` with an empty HOME) beside six routing runs; 16a2465 took 1,802 s beside the full upset campaign, and 723047f 1,349 s beside three routing runs |
@@ -67,9 +67,9 @@ Each item is open, with its reason.
 
 1. **Place and route does not close.** The netlist of e0f897d, with one window port, fills 87.7 % of the logic cells after packing and routed on seed 13 in 8,492 s of router1, the first routed netlist with whole grid rotations. clk_proc reaches 88.2 / 90, clk_lane_l 145.2 / 150 and clk_lane_r 144.8 / 150 MHz, and every other clock and hold meet (runs/41). Each of the three misses ends a long wire: the deskew reader's locked synchronizers into its state logic across the die (clk_proc), a receiver's protected state copy to its distant voter (clk_lane_l), and a receiver's voted local reset into a tap synchronizer (clk_lane_r). A register after the reader's synchronizers is the fix for the first, and copies kept near their logic for the other two (items 7 and 21). None of these was routed again, because a routing run takes more than two hours. The committed seed 3 also routed (9,257 s) but slower, clk_proc 85.0 through the seed finder's compare chains, clk_eth 111.4, clk_lane_l 139.7 and clk_lane_r 128.6 MHz, and seeds 6, 14, 1 and 2 were stopped with 103,477 to 153,302 arcs left after about 6,300 s. 5211379, at 93.6 %, had 178,689 to 220,040 of 341,216 arcs left after 2.6 to 3.0 hours and was stopped (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36).
 2. **Area above the estimates.** On 7ad9fba the whole design is 70,047 LUT4-equivalent (83.7 %) and 64,533 flip-flops (77.2 %), against the requirements' 54,640. The host row is 15,282 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,487, and the register file, 2,753), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,041 against 2,000 (runs/40, runs/41). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,124 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and the single window port of 7ad9fba took the grid store from 10,030 to 6,356 and from 64 to 32 DP16KD (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
-3. **Every unit is not yet a third faster than its clock out of context.** On 16a2465 (runs/40) lane_array's clk_proc reaches 117.8, 126.4, 124.7 and 120.3 MHz on seeds 1 to 4 against 120, and misses on seed 1. Its worst path is the reader's, from a read word through the status check into the lane-bad register (1.65 ns of logic and 6.83 ns of routing), which reached 117.2 and 117.8 MHz on seed 1 in two runs before (runs/33), so that clock passes or fails by the seed. host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). clk_eth_rx meets on all four seeds. Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
+3. **Every unit is not yet a third faster than its clock out of context.** On f017bd4 (runs/41) lane_array's clk_lane_r reaches 197.9, 209.9, 192.1 and 207.4 MHz on seeds 1 to 4 against 200, and misses on seeds 1 and 3. Its worst paths there are receiver 28's state logic (seed 1) and receiver 29's voted local reset into its deskew RAM's write enable (seed 3, 4.32 ns of routing), which f017bd4 leaves alone, where 16a2465 reached 209.2 to 214.2 MHz. The register that f017bd4 adds after the reader's locked synchronizers, in clk_proc, brought lane_array's clk_proc from 117.8 MHz on seed 1 to 125.8, and to 123.7 or more on every seed. We read the clk_lane_r change as placement, but it was not shown. host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). clk_eth_rx meets on all four seeds. Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part is about 64 µs in simulation.
-5. **Upset campaigns.** The full campaign of 16a2465, like that of 4a0bfb7, counted every protected flip once in all six slices and passed its top-level testbench check in each, but its datapath run had not ended when this was written, so the datapath figures below are of db95510. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped.
+5. **Upset campaigns.** The full campaign of 16a2465, like that of 4a0bfb7, counted every protected flip once in all six slices and passed its top-level testbench check in each, but its datapath run had not ended when this was written, so the datapath figures below are of db95510. Its datapath run stopped on a block RAM collision that a flipped reader index caused, so datapath runs now count such collisions (`+collision_count`) and list them without judging them, and the datapath run of db95510 listed 128 after 800 flips. The model returns the old word there, where the device's is undefined, so what the device would read at those collisions is not compared. The receiver's six state registers per lane of runs/33 were flipped in the full campaign of 4a0bfb7. The flag that keeps a quiet difference to one count per push (`quiet_seen`) is a plain flip-flop and is not flipped. The copies of the `reset_sync` stages are not flipped either. The datapath draw changes 31 events in 800 flips, so its checks rest on little evidence, and it does not reach the engine schedules or the front-end captures (review rows F1 and F3). The side flags, class pipeline and band-sum LUT RAM of the quiet-sum copies are not public in the build and are never flipped. The full campaign of b0c3cc6, the one-port design, passed its six protected slices, but its datapath run stopped at 7,369 µs: a flip of the reader's cs_first at 7,367.7 µs started a second event inside one and toggled the grid's write buffer, the event's writes then met the reads of the event before in all 32 banks (128 collisions listed), and the engine array's check stopped the run on a density change inside an event's windows. The simulation checks that stop a run (the engine array's settings check, the front ends' and engines' part checks, the formatter's order check) are not counted apart in the datapath run as the collisions are, so the datapath figures are still those of db95510. The window reads of an event reach into the next event's cell period, with two ports as with one, so a stray cs_first can spoil the event whose windows are being read as well as the event in flight. This was found by the campaign and not analysed further.
 6. **One voter per protected register.** All three copies reload through one kept voter (review row A6). A single flip-flop upset is masked, but a transient in that voter or in the shared next-state logic at a clock edge reaches all three copies. The mismatch flag compares parities, so an even number of flips in one copy is masked but not counted.
 7. **The three copies of a protected register are not placed in separate regions.** Region constraints stalled nextpnr's refinement (runs/04) and were left out.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.

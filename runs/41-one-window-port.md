@@ -122,7 +122,23 @@ Its clk_proc path runs through the seed finder's compare chains (2.30 ns of logi
 
 None of the fixes above could be placed and routed again in this session, because a routing run takes more than two hours.
 
+## After the routing runs
+
+The deskew reader's locked levels now pass one plain register beside its state logic before WAIT reads them (f017bd4), for the clk_proc path of seed 13. It synthesizes to 69,963 LUT4-equivalent and 73,308 TRELLIS_COMB, and `make ci` passes 14 of 14 on it. It was not placed and routed. Out of context (`make ooc UNITS="lane_array deskew_reader" SEEDS="1 2 3 4"`):
+
+```
+unit               clock       target   seed 1   seed 2   seed 3   seed 4  result
+deskew_reader      clk          120.0    139.0    135.4    134.4    136.4  PASS
+lane_array         clk_lane_l   200.0    204.5    204.0    207.3    203.5  PASS
+lane_array         clk_lane_r   200.0    197.9    209.9    192.1    207.4  FAIL
+lane_array         clk_proc     120.0    125.8    127.5    123.7    124.3  PASS
+```
+
+lane_array's clk_proc, which missed on seed 1 of 16a2465 (117.8 MHz) on this path, now meets on every seed. Its clk_lane_r misses on seeds 1 and 3, on receiver 28's state logic and on receiver 29's voted local reset into its deskew RAM's write enable (4.32 ns of routing), which the change leaves alone. 16a2465 gave 209.2 to 214.2 MHz there.
+
+The netlist smoke case passes on b0c3cc6 (`make -C tb/netlist smoke`: 8 passed, 0 failed, latency 1,380.78 bit periods, 985 s of simulation). The full upset campaign of b0c3cc6 (`make -C tb/upset full PARALLEL=7`, 4,904 s) passed 28 of 28 checks and the top-level testbench check in each of the six protected slices. Its datapath run stopped at 7,369 µs on the engine array's settings check, 1.7 µs after a flip of the reader's cs_first started a second event inside one, which toggled the grid's write buffer and made the event's writes meet the reads of the event before in all 32 banks (185 passed, 2 failed). The run counts block RAM collisions apart but not the simulation checks that stop a run.
+
 ## Not run
 
-- The full upset campaigns, the netlist smoke case and the line coverage were not run on the one-port design. The short upset draw passed in `make ci` (48 passed, 0 failed).
-- The out-of-context runs of lane_array and host_block, whose logic changed only in out_tx and cfg_sync.
+- The line coverage was not run on the one-port design.
+- The out-of-context runs of host_block, whose logic changed only in cfg_sync.
