@@ -46,7 +46,7 @@ Whole-design synthesis, triplication, pack and top-level figures come from f017b
 | Four-state run, netlist smoke test, 90 % line coverage | partly met | every module compiles under Icarus and the four-state run passes; the smoke case of the top-level testbench on the synthesized netlist (`make -C tb/netlist smoke`) failed on 4a0bfb7 (6 passed, 2 failed) and passes on 5211379, 16a2465 and b0c3cc6, the one-port design (8 passed, 0 failed each, 985 s on b0c3cc6), item 10; line coverage of the four top-level shards 93.1 % (2,982 of 3,202 rtl/ lines) on the RTL of d42aa5d (`make -C tb/top coverage`); 86.5 % on c883834 (runs/26) |
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the multiboot target was run on a small design only, and the device's fallback cannot be simulated |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
-| CI time near 20 minutes | open | a clean clone of 587bfeb passed 14 of 14 targets in 1,825 s (`.ci/run` with an empty HOME) beside six routing runs; 16a2465 took 1,802 s beside the full upset campaign, and 723047f 1,349 s beside three routing runs |
+| CI time near 20 minutes | open | a clean clone of f017bd4 passed 14 of 14 targets in 1,327 s (`.ci/run` with an empty HOME) on a machine without other runs; 587bfeb took 1,825 s beside six routing runs |
 
 The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on 6d6eaca, whose synthesized logic 16a2465 keeps (runs/40), and on 7ad9fba with one window port (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 
@@ -88,7 +88,7 @@ Each item is open, with its reason.
 21. **Reset releases are timed across the die.** The level synchronizers of the deskew reader, the register file and the transmitter-count toggles take no reset, and the lane array and both transmitters release from stages of their own (runs/24). nextpnr times every release and its `set_false_path` does nothing. A stage has no connection that pulls it towards its loads, so the placer leaves every stage in the top rows beside the clk_mon source, and the longest releases still start with a long wire (clk_proc 16.8 ns, clk_lane_r 14.9 ns on the seed 1 placement of 3160255). A tree of triplicated reset nodes with leaves inside the units brought every tree release under 8.9 ns, but stalled legalisation on two of three seeds, lengthened the wire of the third by 22 % and could not be classed by the upset campaign, so it was taken out again (runs/28). Since 4a0bfb7 rst_proc, which also resets the deskew reader and the engine array, is the only reset on a global network, each receiver synchronizes its side's clk_mon level four flip-flops deep instead of taking the side stage, and rst_eth and rst_ctrl are on general routing again (runs/38). nextpnr and its timing database give a global network no delay, so the timed release of rst_proc ends at the DCCA input, and the spread of the network to about 10,000 flip-flops is not in any figure.
 22. **The spy buffer relies on its hold-off.** The cell buffer has no collision logic, so a read of a row in the clock of its capture write would return undefined data on the device. A simulation check stops such a read, and the tables bench reads every row at and around its write, but the behavioural RAM model returns the old word on a collision (runs/21).
 23. **One block RAM collision is open.** The RAM model stops a simulation when one port reads a row that the other port writes, or both ports write one row, at one edge or within 1 ns on two clocks (doc/verification.rst, Block RAM collisions). Six instances waive the reads of an idle port, each with its reason at the instance. A lane later than the skew limit writes its cells while the deskew reader reads them, so on the device an undefined cell word of that lane, which is flagged bad but whose cells are used as read, can reach the grid. The deskew RAMs are therefore still marked as an open collision, which is printed without stopping the normal runs, and `make -C tb/unit/lane collisions` runs with `+collision_strict` and fails on it (lane 30 of the lane bench, 245 ns late, at 130 µs, on e4c32a0). The mark covers every collision of those RAMs. The register-file visit after a host write-back (4337157, host reads of counter words can now wait one frame more) and the deskew status row written by a lane and the pre-alignment sweep (e4c32a0) are fixed, and `make -C tb/unit/host collisions` passes (1 passed, 0 failed). The lane-select of the sweep comes from plain synchronizers, so an upset there can skip or pass one sweep write before alignment. Cross-clock collisions are found only where the simulated clock phases bring two edges within the window, and the datapath upset campaign counts the collisions that its flipped indices cause instead of stopping on them, because the model returns the old word where the device's is undefined.
-24. **CI time.** A clean clone of 587bfeb passed 14 of 14 targets in 1,825 s (30 minutes), above the 20 minutes aimed at, beside six routing runs (16a2465: 1,802 s beside the full upset campaign, 723047f: 1,349 s beside three routing runs). The longest path is the top-level build (915 s) followed by the four shards (908 s). Verilator spends most of the build's conversion in its gate optimisation (236 of 370 s, `--stats` on adc07b3), and splitting the rotation arrays of `grid_rotate` to remove its UNOPTFLAT warnings did not shorten it in one trial (391 s of gate optimisation, on a more loaded machine), so it was not kept.
+24. **CI time.** A clean clone of f017bd4 passed 14 of 14 targets in 1,327 s (22 minutes), above the 20 minutes aimed at, on a machine without other runs, and 587bfeb took 1,825 s beside six routing runs. The longest path is the top-level build (504 s on f017bd4, 915 s on 587bfeb) followed by the four shards.
 25. **Global network allocation depends on nextpnr's order.** nextpnr gives a DCCA net that reaches any pin other than a slice or I/O clock only networks 0 to 7, takes the nets in about the reverse order of their DCCA names, and leaves a net on general routing without a message when its networks are taken. That left four clocks on general routing in d42aa5d (runs/36). Since 4a0bfb7 the design has exactly eight such nets, and the two clock-only buffers are named so that they come last, which puts all ten DCCA nets on networks on every seed placed (runs/38). `make pack` replays the allocation (`flow/check_globals.py`) and fails when a net would miss its network, but one more such net, or a change of nextpnr's order, leaves no room. `--no-promote-globals` would stop the placer's own buffers, but router1 stops on an assertion with it.
 26. **Events before the first whole configuration copy after a proc reset run on the default configuration.** The specification requires that the processing domain starts no event before cfg_valid, but nothing in the design holds the reader off. After a clock loss the reader aligns about 20 µs before the first whole copy arrives from clk_ctrl, so those events use the defaults. The gap was found by reasoning from the timing of the clock-loss test, which passes, and whether that test compares those events with the configured model was not checked (runs/41).
 27. **A result lost to a datapath upset leaves its event's slot unwritten.** The formatter counts the results of an event from the result of seed 0, because they leave after the next event's win_start (review rows W1 and W3). A lost or renumbered result leaves the slot unwritten, and the event goes out as a late frame, counted once per lane frame. The formatter's and the front ends' order checks stop a simulation at such an upset, and the datapath upset campaign does not flip the engine and result registers. The transmitters now write a header back only once their phase is loaded (runs/41), so a slot written before the first phase load after a lane reset stays valid until it is read, and a slot that the formatter then fails to rewrite would be read 16 events later as valid. That case was not analysed further.
