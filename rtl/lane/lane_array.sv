@@ -7,6 +7,7 @@ module lane_array
   input  logic                     rst_lane_l,
   input  logic                     clk_lane_r,         // lanes 16-31
   input  logic                     rst_lane_r,
+  input  logic                     clk_mon,
   input  logic [1:0]               lane_level,         // clk_mon reset levels {right, left}, for the receivers
   input  logic                     clk_proc,
   input  logic                     rst_proc,
@@ -104,6 +105,7 @@ module lane_array
 
     lane_rx receiver (
       .clk                 (side_clk[SIDE]),
+      .clk_mon,
       .rst                 (lane_level[SIDE]),
       .rx_word             (rx_word[l]),
       .dly_loadn           (dly_loadn[l]),

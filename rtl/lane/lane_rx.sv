@@ -3,7 +3,8 @@ module lane_rx
   import tau_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,                 // side's clk_mon level, asynchronous
+  input  logic        clk_mon,
+  input  logic        rst,                 // side's clk_mon level
 
   // IDDRX2F AND DELAYF
   input  logic [3:0]  rx_word,             // {Q0, Q1, Q2, Q3}
@@ -132,19 +133,38 @@ module lane_rx
   // Every lane synchronizes the side's clk_mon level on its own, four clocks deep, so
   // that it leaves reset two clocks after the side's stage, and no timed release
   // net reaches the flip-flops of all lanes of a side.
-  logic reset;
+  // The level first passes a clk_mon flip-flop per synchronizer copy, which the floorplan
+  // keeps beside the receiver. The long wire from the reset controller is then a clk_mon
+  // path, and the crossing into the lane clock starts inside the receiver. The flip-flops
+  // power up asserted, as the controller's level does.
+  logic [2:0] request;
+  logic       reset;
 
-  reset_sync #(.STAGES(4)) local_reset (.clk, .request(rst), .rst(reset));
+  for (genvar i = 0; i < 3; i++) begin : g_request
+    /* verilator lint_off PROCASSINIT */
+    logic level = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_mon) level <= rst;
+
+    assign request[i] = level;
+  end
+
+  reset_sync #(.STAGES(4), .REQUESTS(3)) local_reset (.clk, .request, .rst(reset));
 
   // STORED TAP
   // The stored tap is static while this domain is in reset, so a per-bit synchronizer is enough.
+  // The synchronizers take no reset, so the release net does not reach them. They are read
+  // only at the reload that ends INIT, after the release, and the local reset takes four
+  // clocks to release, which is time enough for two stages to settle.
   logic [6:0] stored_tap;
   logic       stored_valid;
 
   for (genvar i = 0; i < 7; i++) begin : g_tap_sync
-    sync_bit tap_sync (.clk, .rst(reset), .d(tap_stored[i]), .q(stored_tap[i]));
+    sync_bit tap_sync (.clk, .rst(1'b0), .d(tap_stored[i]), .q(stored_tap[i]));
   end
-  sync_bit valid_sync (.clk, .rst(reset), .d(tap_stored_valid), .q(stored_valid));
+  sync_bit valid_sync (.clk, .rst(1'b0), .d(tap_stored_valid), .q(stored_valid));
 
   // INPUT WORDS
   logic [11:0]     history;

@@ -271,7 +271,7 @@ module tau_core
 
   // LANE RECEIVERS AND DESKEW
   lane_array lanes (
-    .clk_lane_l, .rst_lane_l(rst_lanes[0]), .clk_lane_r, .rst_lane_r(rst_lanes[1]), .lane_level(reset_asserted[2:1]), .clk_proc, .rst_proc,
+    .clk_lane_l, .rst_lane_l(rst_lanes[0]), .clk_lane_r, .rst_lane_r(rst_lanes[1]), .clk_mon, .lane_level(reset_asserted[2:1]), .clk_proc, .rst_proc,
     .rx_word, .dly_loadn, .dly_move, .dly_direction,
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,

@@ -39,7 +39,7 @@ module tb_lane;
   localparam int EVENT_PROC_RESET = 250;         // processing reset, realignment
   localparam int REALIGN_BY  = EVENT_PROC_RESET + 6;
   localparam int EVENT_RESET = 270;              // right side lane reset, stored taps
-  localparam int RESET_TO_LOAD = 7;              // lane clocks from the reset release to LOADN
+  localparam int RESET_TO_LOAD = 8;              // lane clocks from the first after the clk_mon sample of the release to LOADN
   localparam int ALIGN_BY    = 160;
   localparam int SPOIL_LIMIT = 9;
 
@@ -214,8 +214,9 @@ module tb_lane;
   CLKDIVF #(.DIV("2.0")) div_r (.CLKI(eclk_r), .RST(div_rst), .ALIGNWD(1'b0), .CDIVX(clk_lane_r));
 
   // RESETS
-  // Each side's level reaches the receivers directly and the rest of the side through a
-  // stage of its own, as in tau_core.
+  // Each side's level reaches the receivers, which sample it with clk_mon, and the rest of
+  // the side through a stage of its own, as in tau_core.
+  logic       clk_mon = 1'b0;
   logic       level_l = 1'b1, level_r = 1'b1, rst_proc = 1'b1;
   logic       rst_lane_l, rst_lane_r;
   logic [1:0] lane_level;
@@ -223,6 +224,11 @@ module tb_lane;
   reset_sync side_l_reset (.clk(clk_lane_l), .request(level_l), .rst(rst_lane_l));
   reset_sync side_r_reset (.clk(clk_lane_r), .request(level_r), .rst(rst_lane_r));
   assign lane_level = {level_r, level_l};
+
+  initial begin
+    #1_111;
+    forever #8_064 clk_mon = ~clk_mon;
+  end
 
   initial begin
     #50_000 div_rst = 1'b0;
@@ -360,7 +366,7 @@ module tb_lane;
   logic [N_LANES-1:0]            q_lane_bad;
 
   lane_array dut (
-    .clk_lane_l, .rst_lane_l, .clk_lane_r, .rst_lane_r, .lane_level, .clk_proc, .rst_proc,
+    .clk_lane_l, .rst_lane_l, .clk_lane_r, .rst_lane_r, .clk_mon, .lane_level, .clk_proc, .rst_proc,
     .rx_word, .dly_loadn, .dly_move, .dly_direction,
     .tap_stored, .tap_stored_valid, .tap_voted, .lane_locked,
     .toggle_crc_error, .toggle_lock_loss, .toggle_reload, .toggle_tag_reload, .toggle_search_start,
@@ -419,10 +425,12 @@ module tb_lane;
     level_r = 1'b1;
     #500_000;
     @(posedge clk_lane_r) level_r <= 1'b0;
-    @(negedge rst_lane_r);
+    @(posedge clk_mon);
+    @(posedge clk_lane_r);
 
-    // First DELAYF load after the side's release: two more clocks to each lane's
-    // own release, then the INIT cycles, DUE and LOADN.
+    // First DELAYF load after the receivers' release: the first lane clock after the
+    // clk_mon sample and three more to each lane's own release, then the INIT cycles,
+    // DUE and LOADN.
     for (int cycles = 1; cycles <= RESET_TO_LOAD; cycles++) begin
       @(negedge clk_lane_r);
       check(dly_loadn[N_LANES-1:16] == (cycles < RESET_TO_LOAD ? 16'hFFFF : 16'h0000),
