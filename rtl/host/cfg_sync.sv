@@ -342,15 +342,27 @@ module cfg_sync
       group_single_seen <= group_single;
     end
 
-  // The armed state is written out here rather than taken from the priority chain above, which
-  // is deeper. The valid flag does not change while a swap is armed.
+  // Every plan term is written out from the registered state rather than taken from proc_next,
+  // whose priority chain is deeper. A held swap keeps its event tag, and an arming word brings
+  // its own, so both tags are compared side by side and the load only selects between them.
+  // The valid flag does not change while a swap is armed.
   always_comb begin
-    plan_next.armed = (proc.swap == ARMED && !apply_now && !cancel) || (load && arming);
-    plan_next.ready = plan_next.armed
-                   && (!proc.valid || !proc_next.named || (proc_next.tag_known && proc_next.next_tag == proc_next.tag));
+    logic       keep, known, named_load, match_held, match_word;
+    logic [3:0] next_tag;
+
+    keep       = proc.swap == ARMED && !apply_now && !cancel;
+    known      = reader.aligned && (reader.status_valid || proc.tag_known);
+    next_tag   = reader.status_valid ? reader.status_tag + 4'd2 : proc.next_tag;
+    match_held = known && next_tag == proc.tag;
+    match_word = known && next_tag == transfer.data[3:0];
+    named_load = control ? transfer.data[4] : transfer.fetched && transfer.index == LAST_WORD && proc.swap == RETRY && proc.named;
+
+    plan_next.armed = keep || (load && arming);
+    plan_next.ready = plan_next.armed && (keep ? !proc.valid || !proc.named || match_held
+                                               : !proc.valid || !named_load || (control ? match_word : match_held));
     plan_next.dirty = |group_bad;
-    plan_next.now   = !proc_next.valid;
-    plan_next.late  = proc_next.swap == LATE;
+    plan_next.now   = !proc.valid && !(swap_cells && proc.whole);
+    plan_next.late  = swap_cells ? proc.valid : !abort && proc.swap == LATE && !reader.boundary;
   end
 
   tmr_reg #(.W($bits(plan_t))) plan_reg (
