@@ -29,7 +29,7 @@ PNR   := $(BUILD)/pnr
 OOC   := $(BUILD)/ooc
 
 .PHONY: all ci lint model-test flow-test unit sim sim-build synth tmr-check lpf-check pins pins-check pack \
-        ooc pnr bitstream release release-pnr results planted upset four-state clean FORCE
+        ooc pnr bitstream release release-clear release-pnr results planted upset four-state clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -177,16 +177,23 @@ bitstream: $(PNR)/$(TOP).bit
 # Four seeds side by side, each in its own folder with its own run status. The
 # gate passes when the committed seed and one other meet every clock, hold and
 # crossing, and the bitstream is packed from the committed seed's routed result.
-RELEASE_PNR = $(BUILD)/pnr-seed$(SEED)
+RELEASE_PNR    = $(BUILD)/pnr-seed$(SEED)
+RELEASE_RECORD = $(BUILD)/release.txt
 
-release: lint model-test unit sim synth tmr-check lpf-check pack
+release: release-clear lint model-test unit sim synth tmr-check lpf-check pack
 	$(MAKE) --no-print-directory release-pnr
+
+# The gate's record of the committed seed's configuration and its hash is put in place only
+# when the whole release passes, and flow/multiboot.mk packs that configuration by default.
+# A new release withdraws the last record before its first check.
+release-clear:
+	@rm -f $(RELEASE_RECORD) $(RELEASE_RECORD).tmp
 
 # A seed that stalls in the placer's legalisation would hold the release for ever, so each
 # seed is stopped after PNR_TIMEOUT seconds and then counts as failed.
 PNR_TIMEOUT ?= 21600
 
-release-pnr:
+release-pnr: release-clear
 	@mkdir -p $(BUILD)
 	@for seed in $(PNR_SEEDS); do \
 	  rm -f $(BUILD)/pnr-seed$$seed.rc; \
@@ -195,9 +202,10 @@ release-pnr:
 	    echo $$? > $(BUILD)/pnr-seed$$seed.rc ) & \
 	done; \
 	wait
-	$(PYTHON) flow/release_gate.py --build $(BUILD) --committed $(SEED) --seeds "$(PNR_SEEDS)"
+	$(PYTHON) flow/release_gate.py --build $(BUILD) --committed $(SEED) --seeds "$(PNR_SEEDS)" --record $(RELEASE_RECORD).tmp
 	$(MAKE) --no-print-directory ooc
 	$(ECPPACK) --compress --input $(RELEASE_PNR)/$(TOP).config --bit $(RELEASE_PNR)/$(TOP).bit
+	mv $(RELEASE_RECORD).tmp $(RELEASE_RECORD)
 
 # Every result from committed files alone, in a fresh build folder.
 results:
@@ -213,6 +221,6 @@ ci:
 	$(PYTHON) flow/ci.py
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr* $(BUILD)/ooc $(BUILD)/planted
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr* $(BUILD)/ooc $(BUILD)/planted $(RELEASE_RECORD)*
 
 FORCE:

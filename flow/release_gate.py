@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import signoff
+
 FLOW = os.path.dirname(os.path.abspath(__file__))
 TOP = "tau_top"
 
@@ -49,7 +51,10 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--committed", required=True)
     parser.add_argument("--seeds", required=True, help="every seed of the run, the committed one included")
+    parser.add_argument("--record", help="written with the committed seed's routed configuration when the gate passes")
     args = parser.parse_args()
+    if args.record and os.path.exists(args.record):
+        os.remove(args.record)
 
     seeds = args.seeds.split()
     others = [seed for seed in seeds if seed != args.committed]
@@ -84,7 +89,15 @@ def main():
         print(f"release_gate: {problem}")
     print(f"release_gate: committed seed {args.committed} {'passes' if results.get(args.committed) else 'fails'}, "
           f"{len(passing)} of {len(others)} other seeds pass")
-    return 1 if problems else 0
+    if problems:
+        return 1
+
+    # SIGN-OFF
+    if args.record:
+        config = os.path.join(args.build, f"pnr-seed{args.committed}", f"{TOP}.config")
+        lines = signoff.write(args.record, args.build, args.committed, config)
+        print(f"release_gate: {args.record}: {', '.join(lines)}")
+    return 0
 
 
 if __name__ == "__main__":

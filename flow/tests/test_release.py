@@ -1,3 +1,4 @@
+import hashlib
 import json
 import os
 import stat
@@ -120,10 +121,16 @@ def release(tmp_path, seeds, options=()):
 
     skipped = [f"-o{target}" for target in EARLIER]
     started = time.time()
+    (build / "release.txt").write_text("left from an earlier release\n")
     result = subprocess.run(common + skipped + list(options) + ["release"], cwd=ROOT, env=env, capture_output=True, text=True,
                             timeout=300)
     entries = [json.loads(line) for line in calls.read_text().splitlines()] if calls.exists() else []
     return result, entries, time.time() - started
+
+
+def record(tmp_path):
+    path = tmp_path / "build" / "release.txt"
+    return path.read_text() if path.exists() else None
 
 
 def design_runs(entries, seed=None):
@@ -141,6 +148,7 @@ def test_release_fails_without_the_committed_seed_and_one_other(tmp_path, seeds)
     result, entries, _ = release(tmp_path, seeds)
     assert set(PNR_SEEDS) <= {e["seed"] for e in design_runs(entries)}, "not every seed was routed"
     assert result.returncode != 0, "release passed with seeds %s:\n%s" % (seeds, result.stdout[-3000:])
+    assert record(tmp_path) is None, "a failed release left a release record"
 
 
 def test_release_packs_the_committed_seed_of_the_side_by_side_run(tmp_path):
@@ -153,6 +161,8 @@ def test_release_packs_the_committed_seed_of_the_side_by_side_run(tmp_path):
     packed = [e for e in entries if e["tool"] == "ecppack"]
     assert len(packed) == 1, "ecppack ran %d times" % len(packed)
     assert packed[0]["content"] == committed["content"], "the bitstream is not packed from the committed seed's run"
+    digest = hashlib.sha256(committed["content"].encode()).hexdigest()
+    assert record(tmp_path) == f"seed {COMMITTED_SEED}\nconfig pnr-seed{COMMITTED_SEED}/tau_top.config\nsha256 {digest}\n"
 
 
 def test_release_stops_a_stalled_seed(tmp_path):
@@ -160,3 +170,4 @@ def test_release_stops_a_stalled_seed(tmp_path):
     assert result.returncode != 0, "release passed with the committed seed stopped:\n" + result.stdout[-3000:]
     assert seconds < 100, "the stalled seed was not stopped (%.0f s)" % seconds
     assert not design_runs(entries, COMMITTED_SEED), "the stalled seed ended on its own"
+    assert record(tmp_path) is None, "a release with a stopped seed left a release record"

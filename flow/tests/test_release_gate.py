@@ -1,3 +1,4 @@
+import hashlib
 import json
 import os
 import subprocess
@@ -33,9 +34,10 @@ def routed_seed(build, seed, clock=95.0, crossing=10.5, hold=0, nextpnr=0, run=0
         (build / f"pnr-seed{seed}.rc").write_text(f"{run}\n")
 
 
-def gate(build, committed="3", seeds=SEEDS):
-    return subprocess.run([sys.executable, GATE, "--build", str(build), "--committed", committed, "--seeds", seeds],
-                          capture_output=True, text=True)
+def gate(build, committed="3", seeds=SEEDS, record=None):
+    options = ["--record", str(record)] if record else []
+    return subprocess.run([sys.executable, GATE, "--build", str(build), "--committed", committed, "--seeds", seeds]
+                          + options, capture_output=True, text=True)
 
 
 def test_gate_passes_with_the_committed_seed_and_one_other(tmp_path):
@@ -84,3 +86,19 @@ def test_gate_fails_on_too_few_seeds_or_a_committed_seed_outside_them(tmp_path):
     assert result.returncode == 1 and "2 other seeds run, three needed" in result.stdout
     result = gate(tmp_path, committed="5")
     assert result.returncode == 1 and "not among the seeds" in result.stdout
+
+
+def test_gate_records_the_committed_configuration_only_when_it_passes(tmp_path):
+    for seed in (3, 6, 13, 14):
+        routed_seed(tmp_path, seed)
+    (tmp_path / "pnr-seed3" / "tau_top.config").write_text(".device LFE5U-85F\n.comment seed 3\n")
+    record = tmp_path / "release.txt"
+    result = gate(tmp_path, record=record)
+    assert result.returncode == 0, result.stdout
+    digest = hashlib.sha256((tmp_path / "pnr-seed3" / "tau_top.config").read_bytes()).hexdigest()
+    assert record.read_text() == f"seed 3\nconfig pnr-seed3/tau_top.config\nsha256 {digest}\n"
+
+    (tmp_path / "pnr-seed3.rc").write_text("2\n")
+    result = gate(tmp_path, record=record)
+    assert result.returncode == 1, result.stdout
+    assert not record.exists(), "a failing gate left the record of an earlier pass"
