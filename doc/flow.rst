@@ -121,19 +121,19 @@ Stages
      - ecppack
      - ecppack fails
    * - ``multiboot``
-     - ``make -f flow/multiboot.mk multiboot``: working and golden image packed and joined into one flash image, then ``flow/check_multiboot.py``
-     - the routed text configuration is missing, a tool fails, or the layout check finds a wrong image, next address or jump table
+     - ``make -f flow/multiboot.mk multiboot``: the release record checked by ``flow/signoff.py``, working and golden image packed and joined into one flash image, then ``flow/check_multiboot.py``
+     - there is no release record, the signed-off configuration is missing or has changed, a routed text configuration is missing, a tool fails, or the layout check finds a wrong image, next address or jump table
    * - ``planted``
      - ``flow/mutate.py run`` over ``flow/mutations.tsv``
      - a planted fault is not caught, or fewer than three are caught
    * - ``release``
-     - every check, then ``release-pnr``: the four seeds of ``PNR_SEEDS`` (3, 6, 13 and 14) side by side, each in ``build/pnr-seedN``, the verdict of ``flow/release_gate.py`` over all four, ``ooc``, and ecppack on the committed seed's own routed configuration (``build/pnr-seed3/tau_top.bit``)
+     - every check, then ``release-pnr``: the four seeds of ``PNR_SEEDS`` (3, 6, 13 and 14) side by side, each in ``build/pnr-seedN``, the verdict of ``flow/release_gate.py`` over all four, ``ooc``, ecppack on the committed seed's own routed configuration (``build/pnr-seed3/tau_top.bit``), and the release record ``build/release.txt``
      - a check fails, the committed seed or every other seed fails (a seed that runs longer than ``PNR_TIMEOUT``, 6 hours, fails), fewer than three other seeds are run, ``ooc`` fails, or ecppack fails. A seed passes when its run ends with status 0, nextpnr meets every clock, ``flow/pnr_report.py`` finds no hold violation and every DCCA net on a global network, ``flow/check_crossings.py`` finds every crossing within its bound, and the routed configuration is written
    * - ``results``
      - clears the stage folders and runs ``release``
      - as ``release``
 
-``flow/tests/test_release.py`` runs ``make release`` in a temporary build folder with stand-ins for nextpnr, yosys and ecppack, with the checks before place and route left out (``make -o``) and the out-of-context step narrowed to one unit. The stand-in nextpnr passes or fails each seed by timing, hold or the crossing check, as the test sets it. The release must fail when the committed seed fails, when every seed fails and when only the committed seed passes. When the committed seed and one other pass, it must succeed, route each of the four seeds exactly once and pack the bitstream from the committed seed's own result. A case takes about two seconds.
+``flow/tests/test_release.py`` runs ``make release`` in a temporary build folder with stand-ins for nextpnr, yosys and ecppack, with the checks before place and route left out (``make -o``) and the out-of-context step narrowed to one unit. The stand-in nextpnr passes or fails each seed by timing, hold or the crossing check, as the test sets it. The release must fail when the committed seed fails, when every seed fails and when only the committed seed passes. When the committed seed and one other pass, it must succeed, route each of the four seeds exactly once, pack the bitstream from the committed seed's own result and record that configuration's hash. A failed release must leave no record, even where one was left by an earlier run. A case takes about two seconds.
 
 Continuous integration
 ----------------------
@@ -236,7 +236,11 @@ The change case now shares the smoke case's tables (model notes), so config_chan
 Multiboot flash image
 ---------------------
 
-``flow/multiboot.mk`` turns routed text configurations into one image for the 128 Mbit configuration flash. It needs a routed design, so it runs only after ``make pnr`` and stops with a message naming the missing configuration otherwise. ``WORKING`` defaults to ``build/pnr/tau_top.config``. ``GOLDEN`` should name the configuration of a kept release and defaults to the working one. The layout and the fallback are described in the specification.
+``flow/multiboot.mk`` turns routed text configurations into one image for the 128 Mbit configuration flash. By default the working image is the routed result that the last passing release signed off. The layout and the fallback are described in the specification.
+
+When the release gate passes, it writes the committed seed, the path of that seed's routed configuration and the configuration's SHA-256 to a record. ``make release`` puts the record in place as ``build/release.txt`` only after ``ooc`` and the bitstream have passed as well, and a new release removes it before its first check. ``flow/signoff.py`` reads the record when the target starts and again just before ecppack runs. It stops the target with a message when the record is missing, holds a line it does not expect or names a folder other than its seed's, or when the configuration cannot be read or its hash differs. A result of ``make pnr`` in ``build/pnr``, a seed folder that the gate did not pass and a configuration routed again after the release are therefore never packed by default.
+
+``WORKING`` and ``GOLDEN`` name other configurations and bypass the record. ``GOLDEN`` should name the configuration of a kept release and defaults to the working one.
 
 - ecppack packs the working image with ``--bootaddr 0x400000``, which enables multiboot and sets its next address to the golden image, and the golden image without options.
 - ecpmulti joins them with the golden image at ``--address 0x400000``. It writes the jump table only when given ``--golden``, and with ``--golden`` it insists on a third image whose address becomes the golden image's next address. We therefore run it a second time with ``--golden`` and a spare copy of the working image at 0x800000, and take only the jump table (the last page) from that run.
