@@ -242,6 +242,8 @@ Multiboot flash image
 - ecpmulti joins them with the golden image at ``--address 0x400000``. It writes the jump table only when given ``--golden``, and with ``--golden`` it insists on a third image whose address becomes the golden image's next address. We therefore run it a second time with ``--golden`` and a spare copy of the working image at 0x800000, and take only the jump table (the last page) from that run.
 - ``flow/check_multiboot.py`` unpacks both images with ecpunpack and checks the 0xFF padding, the part name, each image's BOOTADDR (0x400000 for the working image, 0 for the golden one), the free sector below the golden image and the jump command in the last page. The pytest file ``flow/tests/test_multiboot.py`` routes a small counter for the device, builds its flash image, and shows the check failing on a spoiled jump table, a wrong golden address, a missing golden image and a working image without its next address.
 
+``flow/tests/test_multiboot_release.py`` runs the real ``release`` target on stand-in tools that leave a routed counter in each seed folder, with a stale ``build/pnr`` beside it. After a passing release the default target must pack the committed seed's configuration as the working image, and as the golden image when ``GOLDEN`` is not given. It must stop with a message and no ``flash.bin`` when there is no release result, when a later release or the gate failed the committed seed, and when no other seed passed. Each configuration carries a short comment that ecppack copies into the bitstream header, and the test finds it in the header of each slot. On ebce574 all 7 cases fail (runs/43).
+
 Nothing here simulates or exercises the fallback in the device.
 
 Placement of protected copies

@@ -76,7 +76,7 @@ Each item is open, with its reason.
 8. **An upset in the DELAYF tap** held in the I/O cell can spoil up to 9 events (8 seen in the lane unit test, runs/22). The tap cannot be triplicated or read back.
 9. **Configuration changes.** A staged lane_enable change already applies to the bad-lane flag and pileup push of the event before the named one. Two upsets in one staged word between the two swap steps, or in the two clocks before the first step, are flagged but not undone. Tags repeat every 16 events, so an apply must be written within 16 events of the named one. The engines take the result words with each seed's settings (review row W7), and the engine array's check that they and the densities do not change between win_start and the settings of seed 15 runs at the top level in config_distances, which changes core_d2 and iso_d2 at an event boundary in mid-traffic. The swap falls 9 cycles after the last sample of the event before and 21 cycles before the first sample of the next (doc/verification.rst). After a proc reset or a clock loss the reader sees no enabled lane until the first whole copy has been swapped, so that swap comes before the first event and no event runs on the defaults (outputs aligned again 63.4 µs after a proc reset command and 89.4 µs after a clock's return, b201121). A ctrl reset cancels a swap held for its event from the first clk_ctrl cycle after its release, so a swap whose event falls within about 0.6 µs of the ctrl reset command is still made, which was reasoned from the reset controller's timing and not simulated. config_proc_reset uses a case without pileup subtraction, and the clock-loss test only requires every candidate to pass the loaded cuts, so a wrong pileup factor, weight or seed threshold after a reset that still passes the cuts would not be caught there.
 10. **Netlist against RTL.** Until 5211379 `grid_rotate` indexed with `5'(i - STEP)` and `5'(i + STEP)`, signed 5-bit values that the slang frontend of yosys reads as out of range (x) from 16 to 31, while Verilator wraps them. On the netlist of 4a0bfb7 the smoke case of the top-level testbench (`make -C tb/netlist smoke`) lost the candidates of all 16 frames that carry any and four spy result words (6 passed, 2 failed), and `grid_store` synthesized alone differed from its RTL in 2,393 of 3,200 window cycles. With the index cast through `unsigned'` (5211379) the smoke case passes on the netlist (8 passed, 0 failed on the netlists of 5211379 and 16a2465, doc/verification.rst). A search of rtl/ for sized casts, `int'` casts and signed variables inside index expressions found no other signed narrow index: the remaining `int'` casts widen unsigned values, and the signed values of grid_sequencer are compared, not used as indices. The reading of such an index that the language standard requires was not settled. The smoke case on the netlist is not in CI (a 30-minute build). Release items not run: the routed bounds of the deskew and output-buffer crossings, and long Verilator runs at the stated rates. The four-state run sends no traffic, and under Icarus the front ends' spacing check only prints.
-11. **SPI flash and multiboot.** The device's fallback to the golden image cannot be simulated here. The multiboot target was run on a small design only, and its default working image is still `build/pnr/tau_top.config`, not the release's `build/pnr-seed3`. Single errors corrected in the flash page buffer are not counted.
+11. **SPI flash and multiboot.** The device's fallback to the golden image cannot be simulated here. The multiboot target was run on a small design only, and its default working image is still `build/pnr/tau_top.config`, not the release's `build/pnr-seed3`. The flow test `flow/tests/test_multiboot_release.py` expects the release's result of the committed seed, or a refusal where the release gate did not pass it, and fails all 7 of its cases on ebce574, which packed the stale `build/pnr` configuration in every case that had one (runs/43). Single errors corrected in the flash page buffer are not counted.
 12. **Not built:** the hadronic-leakage veto that follows the first release (baseline: one engine and half a front end, 1,138 LUT4-equivalent, 1,440 flip-flops, 6 MULT18X18D on fdc0b33, runs/41; the seed's distances added since, 8 flip-flops per engine, are not in it).
 13. **The receive lag of the transmitters** (34 bits) is the figure measured through the behavioural I/O cell models. It sets L to 1,380 bit periods in simulation only.
 14. **Physics.** Seeding on EM2 alone loses 32 % of 1-prong and 57 % of 3-prong taus, all of them without an EM2 cell above the seed threshold, and the jet efficiency on the measuring sample sits at the tuning limit of 0.040 (doc/physics.rst).
