@@ -144,12 +144,13 @@ ooc:
 	$(PYTHON) flow/ooc.py --units flow/ooc_units.txt --build $(OOC) --seeds "$(SEEDS)" --jobs $(JOBS) --only "$(UNITS)" $(RTL)
 
 # PLACE AND ROUTE
-# The region constraints of flow/regions.py stall the placer's refinement on
-# the whole design, so they are applied only when PREPLACE names the script.
-PREPLACE ?=
+# flow/floorplan.py keeps each lane's receiver and deskew RAM at the die edge
+# beside its pin. The copy regions of flow/regions.py stall the placer's
+# refinement on the whole design and are not used.
+PREPLACE ?= flow/floorplan.py
 
 $(PNR)/inputs.sha: $(SYNTH)/$(TOP).json FORCE
-	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts flow/regions.py flow/pnr_report.py flow/check_crossings.py -s "$(SEED)" -s "$(PREPLACE)" -s "$$($(NEXTPNR) --version 2>&1)"
+	@$(STAMP) $@ $(SYNTH)/$(TOP).json $(LPF) flow/nextpnr.opts $(PREPLACE) flow/pnr_report.py flow/check_crossings.py -s "$(SEED)" -s "$(PREPLACE)" -s "$$($(NEXTPNR) --version 2>&1)"
 
 $(PNR)/$(TOP).config: $(PNR)/inputs.sha
 	@mkdir -p $(PNR)

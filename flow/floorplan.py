@@ -1,0 +1,95 @@
+# Places each lane's deskew block RAM and reset request flip-flops beside the lane's input pin.
+import re
+
+RAM = re.compile(r"g_lane\[(\d+)\]\.deskew_ram\b")
+PIN = re.compile(r"^lane_rx\[(\d+)\]\$tr_io$")
+SITE = re.compile(r"^X(\d+)/Y(\d+)/")
+LANES = 32
+FIRST_FF = 1                     # SLICEA.FF0 of a logic tile
+
+# PINS
+# The packer has given every lane input its site from the constraint file.
+pins = {}
+for name, cell in ctx.cells:
+    match = PIN.search(name)
+    if match and cell.type == "TRELLIS_IO":
+        site = SITE.match(cell.attrs["BEL"]) if "BEL" in cell.attrs else None
+        if site is None:
+            raise RuntimeError(f"floorplan: lane input {name} has no site")
+        pins[int(match.group(1))] = (int(site.group(1)), int(site.group(2)))
+
+rams = {}
+for name, cell in ctx.cells:
+    match = RAM.search(name)
+    if match and cell.type == "DP16KD":
+        lane = int(match.group(1))
+        if lane in rams:
+            raise RuntimeError(f"floorplan: two block RAMs for lane {lane}")
+        rams[lane] = name
+
+if sorted(pins) != list(range(LANES)) or sorted(rams) != list(range(LANES)):
+    raise RuntimeError(f"floorplan: found {len(pins)} lane inputs and {len(rams)} deskew RAMs, expected {LANES} of each")
+
+# SITES
+# The lane, its block RAM and the receiver between them stay at the die edge, so the
+# receiver is not drawn towards the deskew reader. Pairs are taken shortest first.
+sites = []
+logic_x = set()
+first_ff = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind == "DP16KD" and ctx.checkBelAvail(bel):
+        loc = ctx.getBelLocation(bel)
+        sites.append((loc.x, loc.y, bel))
+    elif kind == "TRELLIS_FF":
+        loc = ctx.getBelLocation(bel)
+        logic_x.add(loc.x)
+        if loc.z == FIRST_FF:
+            first_ff[(loc.x, loc.y)] = bel
+
+pairs = sorted((abs(x - pins[lane][0]) + abs(y - pins[lane][1]), lane, x, y, bel)
+               for lane in range(LANES) for x, y, bel in sites)
+taken = set()
+placed = {}
+for distance, lane, x, y, bel in pairs:
+    if lane in placed or bel in taken:
+        continue
+    placed[lane] = (bel, distance)
+    taken.add(bel)
+
+for lane in range(LANES):
+    bel, distance = placed[lane]
+    ctx.bindBel(bel, ctx.cells[rams[lane]], STRENGTH_USER)
+    print(f"floorplan: lane {lane:2d} pin {pins[lane]} deskew RAM {bel} at {distance} tiles")
+
+# RESET REQUESTS
+# The three clk_mon flip-flops that take a receiver's reset request go into the logic
+# tiles next to its pin, one per row, in the free rows nearest to it. Left free, they and the reset stages behind them
+# followed the request net to the reset controller in the top rows, and the release
+# crossed the die in the lane clock. Region constraints on these cells left the
+# legaliser searching the full edge for slices with their rare control sets.
+REQUEST = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.receiver\.g_request\[(\d)\]\.level")
+
+requests = {}
+for name, cell in ctx.cells:
+    match = REQUEST.search(name)
+    if match and cell.type == "TRELLIS_FF":
+        key = (int(match.group(1)), int(match.group(2)))
+        if key in requests:
+            raise RuntimeError(f"floorplan: two request flip-flops for lane {key[0]} copy {key[1]}")
+        requests[key] = name
+
+if sorted(requests) != [(lane, copy) for lane in range(LANES) for copy in range(3)]:
+    raise RuntimeError(f"floorplan: found {len(requests)} reset request flip-flops, expected {3 * LANES}")
+
+first_x, last_x = min(logic_x), max(logic_x)
+for lane in range(LANES):
+    pin_x, pin_y = pins[lane]
+    x = first_x if pin_x < first_x else last_x
+    rows = sorted((abs(y - pin_y), y) for column, y in first_ff if column == x and ctx.checkBelAvail(first_ff[(x, y)]))
+    if len(rows) < 3:
+        raise RuntimeError(f"floorplan: no free flip-flops in column {x} for lane {lane}")
+    for copy in range(3):
+        ctx.bindBel(first_ff[(x, rows[copy][1])], ctx.cells[requests[(lane, copy)]], STRENGTH_USER)
+
+print(f"floorplan: {len(requests)} reset request flip-flops placed beside their pins")
