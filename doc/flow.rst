@@ -115,7 +115,7 @@ Stages
      - ``flow/ooc.py``: each unit of ``flow/ooc_units.txt`` alone with ``--out-of-context``, one core per seed, all seeds side by side. nextpnr stops on the reset DCCAs of host_block out of context (runs/37), so synthesis there reads every DCCA as a plain connection (``flow/ooc_dcca.v``), and the global resets are timed to every flip-flop on general routing.
      - any seed of a clock is below four thirds of its frequency, or a run does not finish in 20 minutes
    * - ``pnr``
-     - full place and route on the committed seed (``SEED``, 3), with ``flow/regions.py`` before placement only when ``PREPLACE`` names it. Seed 1 never leaves the placer's strict legalisation on the netlist of 4a0bfb7 (runs/38)
+     - full place and route on the committed seed (``SEED``, 3), with the floorplan script ``flow/floorplan.py`` before placement (``PREPLACE``). Seed 1 never leaves the placer's strict legalisation on the netlist of 4a0bfb7 (runs/38)
      - a clock is not met (nextpnr itself fails without an allow-fail option)
    * - ``bitstream``
      - ecppack
@@ -246,9 +246,19 @@ When the release gate passes, it writes the committed seed, the path of that see
 - ecpmulti joins them with the golden image at ``--address 0x400000``. It writes the jump table only when given ``--golden``, and with ``--golden`` it insists on a third image whose address becomes the golden image's next address. We therefore run it a second time with ``--golden`` and a spare copy of the working image at 0x800000, and take only the jump table (the last page) from that run.
 - ``flow/check_multiboot.py`` unpacks both images with ecpunpack and checks the 0xFF padding, the part name, each image's BOOTADDR (0x400000 for the working image, 0 for the golden one), the free sector below the golden image and the jump command in the last page. The pytest file ``flow/tests/test_multiboot.py`` routes a small counter for the device, builds its flash image, and shows the check failing on a spoiled jump table, a wrong golden address, a missing golden image and a working image without its next address.
 
-``flow/tests/test_multiboot_release.py`` runs the real ``release`` target on stand-in tools that leave a routed counter in each seed folder, with a stale ``build/pnr`` beside it. After a passing release the default target must pack the committed seed's configuration as the working image, and as the golden image when ``GOLDEN`` is not given. It must stop with a message and no ``flash.bin`` when there is no release result, when a later release or the gate failed the committed seed, and when no other seed passed. Each configuration carries a short comment that ecppack copies into the bitstream header, and the test finds it in the header of each slot. On ebce574 all 7 cases fail (runs/43).
+``flow/tests/test_multiboot_release.py`` runs the real ``release`` target on stand-in tools that leave a routed counter in each seed folder, with a stale ``build/pnr`` beside it. After a passing release the default target must pack the committed seed's configuration as the working image, and as the golden image when ``GOLDEN`` is not given. It must stop with a message and no ``flash.bin`` when there is no release result, when a later release or the gate failed the committed seed, and when no other seed passed. Each configuration carries a short comment that ecppack copies into the bitstream header, and the test finds it in the header of each slot. On ebce574 all 7 cases fail, and with the release record they pass (runs/43).
 
 Nothing here simulates or exercises the fallback in the device.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs before placement (``--pre-place``) and binds two kinds of cell of each of the 32 lanes:
+
+- The lane's deskew RAM goes to a free DP16KD site near its input pin. Pairs of lane and site are taken shortest Manhattan distance first. The receiver then lies between two fixed cells at the die edge, its pin and its RAM, and is not drawn towards the deskew reader.
+- The three clk_mon flip-flops that take the receiver's reset request go into the first logic column (the last on the right edge), one per tile, in the free rows nearest the pin. The reset stages behind them follow them to the receiver, so the long wire from the reset controller is a clk_mon path.
+
+The script stops nextpnr when a lane's pin, RAM or request flip-flops are missing. Region constraints were tried first, over every cell of a lane and over its reset stages alone. Either kept the static placer's strict legalisation running for over 13 minutes on seven of eight seeds, where it took under 7 minutes without them (runs/44). The legaliser tries random sites around a cell's solved position and accepts only a site inside the region whose slice takes the cell's clock, reset and enable, and the constrained cells have rare ones, which we take to be the cause, though it was not traced. Binding a few cells to free sites before placement leaves the legaliser nothing to search for them.
 
 Placement of protected copies
 -----------------------------
