@@ -1,0 +1,96 @@
+// Stand-in for the lane array with the instance names of the real core.
+
+// VARIANTS
+// Each names the one lane that is built wrong, -1 for none.
+`ifndef NO_RAM
+`define NO_RAM -1
+`endif
+`ifndef TWO_RAMS
+`define TWO_RAMS -1
+`endif
+`ifndef NO_LOGIC
+`define NO_LOGIC -1
+`endif
+
+module deskew #(parameter COUNT = 1) (input clk, input [1:0] d, output [1:0] q);
+  wire [35:0] out_a, out_b;
+
+  generate
+    if (COUNT > 0) begin : block
+      DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .OCEA(1'b1), .OCEB(1'b1), .WEA(1'b1),
+                  .DIA0(d[0]), .DIA1(d[1]), .DOB0(out_a[0]), .DOB1(out_a[1]));
+    end else begin : bypass
+      assign out_a = {34'd0, d};
+    end
+
+    if (COUNT > 1) begin : extra
+      DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .OCEA(1'b1), .OCEB(1'b1), .WEA(1'b1),
+                  .DIA0(d[1]), .DIA1(d[0]), .DOB0(out_b[0]), .DOB1(out_b[1]));
+    end else begin : single
+      assign out_b = 36'd0;
+    end
+  endgenerate
+
+  assign q = out_a[1:0] ^ out_b[1:0];
+endmodule
+
+// The fifo is small enough for distributed RAM, so the lane also has RAMW cells.
+module receiver #(parameter LOGIC = 1) (input clk, input rx, input [1:0] stored,
+                                        output [1:0] word, output [1:0] data);
+  reg [3:0] shift;
+  reg [1:0] held;
+  reg [1:0] fifo [0:15];
+
+  always @(posedge clk) begin
+    shift <= {shift[2:0], rx};
+    fifo[shift] <= shift[1:0];
+    held <= stored ^ fifo[~shift];
+  end
+
+  assign word = LOGIC ? shift[3:2] ^ shift[1:0] : {rx, rx};
+  assign data = LOGIC ? held : stored;
+endmodule
+
+module lanes (input clk, input [31:0] rx, output [63:0] data);
+  genvar n;
+  generate
+    for (n = 0; n < 32; n = n + 1) begin : g_lane
+      wire [1:0] word, stored;
+      receiver #(.LOGIC(n != `NO_LOGIC)) receiver (.clk(clk), .rx(rx[n]), .stored(stored), .word(word),
+                                                    .data(data[2*n+1:2*n]));
+      deskew #(.COUNT(n == `NO_RAM ? 0 : n == `TWO_RAMS ? 2 : 1)) deskew_ram (.clk(clk), .d(word), .q(stored));
+    end
+  endgenerate
+endmodule
+
+module decoders (input clk, input [63:0] data, output result);
+  wire [31:0] parity;
+  reg total;
+
+  genvar n;
+  generate
+    for (n = 0; n < 32; n = n + 1) begin : g_lane
+      reg [1:0] sample;
+      reg flag;
+      wire mixed = sample[0] ^ sample[1];
+      always @(posedge clk) begin
+        sample <= data[2*n+1:2*n];
+        flag <= mixed;
+      end
+      assign parity[n] = flag;
+    end
+  endgenerate
+
+  always @(posedge clk) total <= ^parity;
+  assign result = total;
+endmodule
+
+module core (input clk, input [31:0] rx, output result);
+  wire [63:0] data;
+  lanes lanes (.clk(clk), .rx(rx), .data(data));
+  decoders decoders (.clk(clk), .data(data), .result(result));
+endmodule
+
+module stand_in (input clk_bc, input [31:0] lane_rx, output phy_rst_n);
+  core core (.clk(clk_bc), .rx(lane_rx), .result(phy_rst_n));
+endmodule
