@@ -1,10 +1,11 @@
-# Places each lane's deskew block RAM beside the lane's input pin.
+# Places each lane's deskew block RAM and reset request flip-flops beside the lane's input pin.
 import re
 
 RAM = re.compile(r"g_lane\[(\d+)\]\.deskew_ram\b")
 PIN = re.compile(r"^lane_rx\[(\d+)\]\$tr_io$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/")
 LANES = 32
+FIRST_FF = 1                     # SLICEA.FF0 of a logic tile
 
 # PINS
 # The packer has given every lane input its site from the constraint file.
@@ -33,12 +34,18 @@ if sorted(pins) != list(range(LANES)) or sorted(rams) != list(range(LANES)):
 # The lane, its block RAM and the receiver between them stay at the die edge, so the
 # receiver is not drawn towards the deskew reader. Pairs are taken shortest first.
 sites = []
-last_x = last_y = 0
+logic_x = set()
+first_ff = {}
 for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    last_x, last_y = max(last_x, loc.x), max(last_y, loc.y)
-    if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
+    kind = ctx.getBelType(bel)
+    if kind == "DP16KD" and ctx.checkBelAvail(bel):
+        loc = ctx.getBelLocation(bel)
         sites.append((loc.x, loc.y, bel))
+    elif kind == "TRELLIS_FF":
+        loc = ctx.getBelLocation(bel)
+        logic_x.add(loc.x)
+        if loc.z == FIRST_FF:
+            first_ff[(loc.x, loc.y)] = bel
 
 pairs = sorted((abs(x - pins[lane][0]) + abs(y - pins[lane][1]), lane, x, y, bel)
                for lane in range(LANES) for x, y, bel in sites)
@@ -55,38 +62,34 @@ for lane in range(LANES):
     ctx.bindBel(bel, ctx.cells[rams[lane]], STRENGTH_USER)
     print(f"floorplan: lane {lane:2d} pin {pins[lane]} deskew RAM {bel} at {distance} tiles")
 
-# RECEIVER REGIONS
-# Every cell of a lane stays in a box at the die edge that spans its pin and its block
-# RAM. Unconstrained, the placer's legalisation left single state copies, reset stages
-# and data registers of a receiver up to a die's width from the rest of it.
-WIDTH = 28
-MARGIN = 10
-LANE_CELL = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.")
+# RESET REQUESTS
+# The three clk_mon flip-flops that take a receiver's reset request go into the logic
+# tiles next to its pin, one per row, in the free rows nearest to it. Left free, they and the reset stages behind them
+# followed the request net to the reset controller in the top rows, and the release
+# crossed the die in the lane clock. Region constraints on these cells left the
+# legaliser searching the full edge for slices with their rare control sets.
+REQUEST = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.receiver\.g_request\[(\d)\]\.level")
 
-boxes = {}
-for lane in range(LANES):
-    bel, _ = placed[lane]
-    ram = ctx.getBelLocation(bel)
-    pin_x, pin_y = pins[lane]
-    if pin_x < ram.x:
-        x0, x1 = 0, WIDTH
-    else:
-        x0, x1 = last_x - WIDTH, last_x
-    y0 = max(min(pin_y, ram.y) - MARGIN, 0)
-    y1 = min(max(pin_y, ram.y) + MARGIN, last_y)
-    region = f"lane{lane}"
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    boxes[lane] = (region, 0)
-
+requests = {}
 for name, cell in ctx.cells:
-    match = LANE_CELL.search(name)
-    if match and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        lane = int(match.group(1))
-        region, count = boxes[lane]
-        ctx.constrainCellToRegion(name, region)
-        boxes[lane] = (region, count + 1)
+    match = REQUEST.search(name)
+    if match and cell.type == "TRELLIS_FF":
+        key = (int(match.group(1)), int(match.group(2)))
+        if key in requests:
+            raise RuntimeError(f"floorplan: two request flip-flops for lane {key[0]} copy {key[1]}")
+        requests[key] = name
 
-counts = [boxes[lane][1] for lane in range(LANES)]
-if min(counts) == 0:
-    raise RuntimeError("floorplan: a lane has no cell to keep in its region")
-print(f"floorplan: {sum(counts)} lane cells kept in their regions, {min(counts)} to {max(counts)} per lane")
+if sorted(requests) != [(lane, copy) for lane in range(LANES) for copy in range(3)]:
+    raise RuntimeError(f"floorplan: found {len(requests)} reset request flip-flops, expected {3 * LANES}")
+
+first_x, last_x = min(logic_x), max(logic_x)
+for lane in range(LANES):
+    pin_x, pin_y = pins[lane]
+    x = first_x if pin_x < first_x else last_x
+    rows = sorted((abs(y - pin_y), y) for column, y in first_ff if column == x and ctx.checkBelAvail(first_ff[(x, y)]))
+    if len(rows) < 3:
+        raise RuntimeError(f"floorplan: no free flip-flops in column {x} for lane {lane}")
+    for copy in range(3):
+        ctx.bindBel(first_ff[(x, rows[copy][1])], ctx.cells[requests[(lane, copy)]], STRENGTH_USER)
+
+print(f"floorplan: {len(requests)} reset request flip-flops placed beside their pins")
