@@ -11,22 +11,31 @@ FLOW = os.path.join(ROOT, "flow")
 DESIGN = os.path.join(ROOT, "tests", "cases", "floorplan", "lane_array.v")
 
 LANES = 32
-WIDTH = 28
-MARGIN = 10
-LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-LANE_CELL = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.")
+COPIES = 3
+REQUEST_CELL = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.receiver\.g_request\[(\d+)\]\.level")
 LANE_LINE = re.compile(r"^floorplan: lane +(\d+) pin \((\d+), (\d+)\) deskew RAM (\S+) at (\d+) tiles$", re.M)
-TOTAL_LINE = re.compile(r"^floorplan: (\d+) lane cells kept in their regions, (\d+) to (\d+) per lane$", re.M)
+REQUEST_LINE = f"floorplan: {LANES * COPIES} reset request flip-flops placed beside their pins"
+PROBE_LINE = re.compile(r"^probe: (ram \S+ \d+ \d+|ff \S+ \d+ \d+ \d+|die \d+ \d+|logic columns \d+ \d+)$")
 SCRIPT_ERROR = "Error occurred while executing Python script"
 
-# Runs ahead of the packer and only reads, so the sites are those the script finds free.
+# Runs just ahead of the script and only reads, so the sites it lists are those the
+# script finds free. Every flip-flop bel counts for the logic columns, free or not.
 PROBE = """last_x = last_y = 0
+columns = set()
 for bel in ctx.getBels():
     loc = ctx.getBelLocation(bel)
+    kind = ctx.getBelType(bel)
     last_x, last_y = max(last_x, loc.x), max(last_y, loc.y)
-    if ctx.getBelType(bel) == "DP16KD":
+    if kind == "TRELLIS_FF":
+        columns.add(loc.x)
+    if not ctx.checkBelAvail(bel):
+        continue
+    if kind == "DP16KD":
         print(f"probe: ram {bel} {loc.x} {loc.y}")
+    elif kind == "TRELLIS_FF" and bel.endswith("/SLICEA.FF0"):
+        print(f"probe: ff {bel} {loc.x} {loc.y} {loc.z}")
 print(f"probe: die {last_x} {last_y}")
+print(f"probe: logic columns {min(columns)} {max(columns)}")
 """
 
 
@@ -42,8 +51,9 @@ def location(bel):
 
 
 def pin_lines(missing_pin=None):
-    # The real constraints of the lane inputs, the bunch clock and one output.
-    ports = [f"lane_rx[{n}]" for n in range(LANES) if n != missing_pin] + ["clk_bc", "phy_rst_n"]
+    # The real constraints of the lane inputs, the bunch clock and three PHY pins.
+    ports = [f"lane_rx[{n}]" for n in range(LANES) if n != missing_pin]
+    ports += ["clk_bc", "phy_clk125", "phy_mdio", "phy_rst_n"]
     lines = []
     for line in open(f"{FLOW}/tau.lpf"):
         match = re.match(r'^(LOCATE COMP|IOBUF PORT) "([^"]+)"', line)
@@ -58,8 +68,9 @@ def short_top(missing_pin):
     # same names. The lane without its pin takes the next lane's input.
     ports = "".join(f"input \\lane_rx[{n}] , " for n in range(LANES) if n != missing_pin)
     bits = ", ".join(f"\\lane_rx[{(n + 1) % LANES if n == missing_pin else n}] " for n in reversed(range(LANES)))
-    return (f"module short_top ({ports}input clk_bc, output phy_rst_n);\n"
-            f"  core core (.clk(clk_bc), .rx({{{bits}}}), .result(phy_rst_n));\nendmodule\n")
+    return (f"module short_top ({ports}input clk_bc, input phy_clk125, input phy_mdio, output phy_rst_n);\n"
+            f"  core core (.clk(clk_bc), .clk_mon(phy_clk125), .request(phy_mdio), .rx({{{bits}}}),\n"
+            f"             .result(phy_rst_n));\nendmodule\n")
 
 
 def place(folder, defines=(), missing_pin=None):
@@ -79,51 +90,79 @@ def place(folder, defines=(), missing_pin=None):
     options = [o for line in open(f"{FLOW}/nextpnr.opts") if not line.startswith("#") for o in line.split()]
     placed = os.path.join(folder, "placed.json")
     result = run("nextpnr-ecp5", *options, "--threads", "1", "--json", netlist, "--lpf", os.path.join(folder, "pins.lpf"),
-                 "--pre-pack", os.path.join(folder, "probe.py"), "--pre-place", f"{FLOW}/floorplan.py",
+                 "--pre-place", os.path.join(folder, "probe.py"), "--pre-place", f"{FLOW}/floorplan.py",
                  "--no-route", "--write", placed)
     cells = json.load(open(netlist))["modules"][top]["cells"]
     return result, placed, cells
 
 
 # PLACED STAND-IN
+Placement = collections.namedtuple("Placement", "stdout last sites flops columns lanes cells")
+
+
 @pytest.fixture(scope="module")
 def floorplan(tmp_path_factory):
     result, placed, _ = place(str(tmp_path_factory.mktemp("floorplan")))
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    stdout = result.stdout
 
-    die = re.findall(r"^probe: die (\d+) (\d+)$", result.stdout, re.M)
-    assert len(die) == 1, result.stdout[-3000:]
-    last = tuple(int(v) for v in die[0])
-    sites = {bel: (int(x), int(y)) for bel, x, y in re.findall(r"^probe: ram (\S+) (\d+) (\d+)$", result.stdout, re.M)}
-    assert len(sites) >= LANES
-
-    unparsed = [line for line in result.stdout.splitlines() if line.startswith(("floorplan:", "probe:"))
-                and not re.match(rf"{LANE_LINE.pattern}|{TOTAL_LINE.pattern}|^probe: (ram \S+|die) \d+ \d+$", line)]
+    unparsed = [line for line in stdout.splitlines() if line.startswith(("floorplan:", "probe:"))
+                and not (LANE_LINE.match(line) or PROBE_LINE.match(line) or line == REQUEST_LINE)]
     assert not unparsed, unparsed[:5]
 
+    die = re.findall(r"^probe: die (\d+) (\d+)$", stdout, re.M)
+    columns = re.findall(r"^probe: logic columns (\d+) (\d+)$", stdout, re.M)
+    assert len(die) == 1 and len(columns) == 1, stdout[-3000:]
+    sites = {bel: (int(x), int(y)) for bel, x, y in re.findall(r"^probe: ram (\S+) (\d+) (\d+)$", stdout, re.M)}
+    assert len(sites) >= LANES
+
+    flops = {}
+    for bel, x, y, z in re.findall(r"^probe: ff (\S+) (\d+) (\d+) (\d+)$", stdout, re.M):
+        assert z == "1", f"{bel} at z {z}"
+        assert (int(x), int(y)) not in flops, f"two first flip-flops in tile {bel}"
+        flops[int(x), int(y)] = bel
+    assert len(flops) > 1000, f"{len(flops)} free first flip-flops listed"
+
     lanes = {}
-    for lane, x, y, bel, distance in LANE_LINE.findall(result.stdout):
+    for lane, x, y, bel, distance in LANE_LINE.findall(stdout):
         assert int(lane) not in lanes, f"lane {lane} reported twice"
         lanes[int(lane)] = ((int(x), int(y)), bel, int(distance))
     modules = json.load(open(placed))["modules"]
     assert len(modules) == 1
     cells = next(iter(modules.values()))["cells"]
-    return result.stdout, last, sites, lanes, cells
+    return Placement(stdout, tuple(int(v) for v in die[0]), sites, flops, tuple(int(v) for v in columns[0]),
+                     lanes, cells)
+
+
+def expected_requests(placement):
+    # Each lane takes the free first flip-flops of its edge column nearest its pin row,
+    # lower row first on a tie. Neighbouring lanes want some of the same rows, so the
+    # lanes go in lane order, as the script takes them.
+    free = dict(placement.flops)
+    expected = {}
+    for lane in range(LANES):
+        pin_x, pin_y = location(placement.cells[f"lane_rx[{lane}]$tr_io"]["attributes"]["NEXTPNR_BEL"])
+        assert pin_x in (0, placement.last[0]), f"lane {lane} pin not at a side edge"
+        x = placement.columns[0] if pin_x == 0 else placement.columns[1]
+        rows = sorted((abs(y - pin_y), y) for column, y in free if column == x)
+        assert len(rows) >= COPIES, f"lane {lane} short of free rows"
+        for copy in range(COPIES):
+            expected[lane, copy] = free.pop((x, rows[copy][1]))
+    return expected
 
 
 def test_every_lane_is_reported(floorplan):
-    _, last, _, lanes, cells = floorplan
-    assert sorted(lanes) == list(range(LANES))
-    for lane, (pin, _, _) in lanes.items():
-        assert location(cells[f"lane_rx[{lane}]$tr_io"]["attributes"]["NEXTPNR_BEL"]) == pin
-        assert pin[0] == (0 if lane < 16 else last[0]), f"lane {lane} pin {pin} not at its die edge"
+    assert sorted(floorplan.lanes) == list(range(LANES))
+    for lane, (pin, _, _) in floorplan.lanes.items():
+        assert location(floorplan.cells[f"lane_rx[{lane}]$tr_io"]["attributes"]["NEXTPNR_BEL"]) == pin
+        assert pin[0] == (0 if lane < 16 else floorplan.last[0]), f"lane {lane} pin {pin} not at its die edge"
 
 
 def test_each_ram_sits_on_its_reported_site(floorplan):
-    _, _, sites, lanes, cells = floorplan
+    lanes, sites = floorplan.lanes, floorplan.sites
     assert len({bel for _, bel, _ in lanes.values()}) == LANES
     for lane, (pin, bel, distance) in lanes.items():
-        ram = cells[f"core.lanes.g_lane[{lane}].deskew_ram.block.ram"]
+        ram = floorplan.cells[f"core.lanes.g_lane[{lane}].deskew_ram.block.ram"]
         assert ram["type"] == "DP16KD"
         assert ram["attributes"]["NEXTPNR_BEL"] == bel
         x, y = sites[bel]
@@ -133,63 +172,57 @@ def test_each_ram_sits_on_its_reported_site(floorplan):
 def test_pairs_are_taken_shortest_first(floorplan):
     # Greedy choice with any order among equal distances: a site nearer to a lane than
     # its own RAM must have gone to a lane whose RAM is no farther than that.
-    _, _, sites, lanes, _ = floorplan
+    lanes = floorplan.lanes
     owner = {bel: lane for lane, (_, bel, _) in lanes.items()}
     for lane, (pin, _, distance) in lanes.items():
-        for bel, (x, y) in sites.items():
+        for bel, (x, y) in floorplan.sites.items():
             nearer = abs(x - pin[0]) + abs(y - pin[1])
             if nearer < distance:
                 assert bel in owner and lanes[owner[bel]][2] <= nearer, \
                     f"lane {lane} at {distance} tiles passed over free {bel} at {nearer}"
 
 
-def test_lane_cells_stay_in_their_boxes(floorplan):
-    stdout, last, sites, lanes, cells = floorplan
-    boxes = {}
-    for lane, (pin, bel, _) in lanes.items():
-        ram = sites[bel]
-        columns = (0, WIDTH) if lane < 16 else (last[0] - WIDTH, last[0])
-        rows = (max(min(pin[1], ram[1]) - MARGIN, 0), min(max(pin[1], ram[1]) + MARGIN, last[1]))
-        boxes[lane] = columns, rows
+def test_request_flip_flops_sit_beside_their_pins(floorplan):
+    placed = {}
+    for name, cell in floorplan.cells.items():
+        match = REQUEST_CELL.match(name)
+        if match and cell["type"] == "TRELLIS_FF":
+            key = int(match[1]), int(match[2])
+            assert key not in placed, f"lane {key[0]} copy {key[1]} twice"
+            placed[key] = cell["attributes"]["NEXTPNR_BEL"]
 
-    counts = collections.Counter()
-    kinds = collections.Counter()
-    outside = []
-    for name, cell in cells.items():
-        match = LANE_CELL.match(name)
-        if not match or cell["type"] not in LOGIC:
-            continue
-        lane = int(match[1])
-        counts[lane] += 1
-        kinds[cell["type"]] += 1
-        (x0, x1), (y0, y1) = boxes[lane]
-        x, y = location(cell["attributes"]["NEXTPNR_BEL"])
-        if not (x0 <= x <= x1 and y0 <= y <= y1):
-            outside.append(f"{name} at ({x}, {y}), box {boxes[lane]}")
-    assert not outside, "\n".join(outside[:20])
-    assert set(kinds) == set(LOGIC) and sorted(counts) == list(range(LANES))
+    expected = expected_requests(floorplan)
+    wrong = [f"lane {lane} copy {copy} on {placed.get((lane, copy))}, expected {bel}"
+             for (lane, copy), bel in sorted(expected.items()) if placed.get((lane, copy)) != bel]
+    assert not wrong, "\n".join(wrong[:20])
+    assert sorted(placed) == sorted(expected)
 
-    totals = TOTAL_LINE.findall(stdout)
-    assert totals == [(str(sum(counts.values())), str(min(counts.values())), str(max(counts.values())))]
-    assert any(name.startswith("core.decoders.g_lane[") and cell["type"] in LOGIC for name, cell in cells.items())
+
+def test_request_summary_line(floorplan):
+    lines = [line for line in floorplan.stdout.splitlines() if "reset request" in line]
+    assert lines == [REQUEST_LINE]
 
 
 # BAD DESIGNS
-@pytest.mark.parametrize("case, defines, missing_pin", [
-    ("no_ram", ["NO_RAM=7"], None),
-    ("two_rams", ["TWO_RAMS=7"], None),
-    ("no_pin", [], 7),
-    ("no_logic", ["NO_LOGIC=7"], None),
+# Each must stop nextpnr on its own check in the script, not on a later fault.
+@pytest.mark.parametrize("case, defines, missing_pin, message", [
+    ("no_ram", ["NO_RAM=7"], None, r"32 lane inputs and 31 deskew RAMs"),
+    ("two_rams", ["TWO_RAMS=7"], None, r"two block RAMs for lane 7\b"),
+    ("no_pin", [], 7, r"31 lane inputs and 32 deskew RAMs"),
+    ("no_request", ["NO_REQUEST=7"], None, r"95 reset request flip-flops, expected 96"),
+    ("wide_request", ["WIDE_REQUEST=7"], None, r"two request flip-flops for lane 7 copy [0-2]\b"),
 ])
-def test_bad_design_stops_nextpnr(tmp_path, case, defines, missing_pin):
+def test_bad_design_stops_nextpnr(tmp_path, case, defines, missing_pin, message):
     result, _, cells = place(str(tmp_path / case), defines, missing_pin)
 
     # The variant must be built as meant, or the error could have another cause.
     rams = [n for n, c in cells.items() if c["type"] == "DP16KD" and "g_lane[7]." in n]
-    lane_logic = [n for n, c in cells.items() if n.startswith("core.lanes.g_lane[7].")
-                  and c["type"] != "DP16KD" and not c["type"].startswith("$")]
+    requests = [n for n, c in cells.items() if c["type"] == "TRELLIS_FF" and REQUEST_CELL.match(n)]
     assert len(rams) == {"no_ram": 0, "two_rams": 2}.get(case, 1)
-    assert bool(lane_logic) == (case != "no_logic")
+    assert len([n for n in requests if n.startswith("core.lanes.g_lane[7].")]) == \
+        {"no_request": 2, "wide_request": 6}.get(case, COPIES)
+    assert len(requests) == LANES * COPIES + {"no_request": -1, "wide_request": COPIES}.get(case, 0)
 
     assert result.returncode != 0
     assert re.search(rf"^ERROR: {SCRIPT_ERROR} \S*floorplan\.py$", result.stderr, re.M), result.stderr[-3000:]
+    assert re.search(rf"^RuntimeError: floorplan: .*{message}", result.stderr, re.M), result.stderr[-3000:]
