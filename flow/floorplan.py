@@ -82,14 +82,23 @@ for name, cell in ctx.cells:
 if sorted(requests) != [(lane, copy) for lane in range(LANES) for copy in range(3)]:
     raise RuntimeError(f"floorplan: found {len(requests)} reset request flip-flops, expected {3 * LANES}")
 
+# The packer puts the first flip-flop on a LUT output into that LUT's slice and keeps
+# its DI pin, where every other flip-flop moves to M. Such a flip-flop moves with the
+# LUT, and binding it alone left the pair split and stopped the refinement on a bound
+# bel, so it is left where the LUT goes.
+paired = sorted(key for key, name in requests.items() if "DI" in ctx.cells[name].ports)
+for lane, copy in paired:
+    print(f"floorplan: lane {lane:2d} copy {copy} request flip-flop paired with its driving LUT, not bound")
+
 first_x, last_x = min(logic_x), max(logic_x)
 for lane in range(LANES):
     pin_x, pin_y = pins[lane]
     x = first_x if pin_x < first_x else last_x
     rows = sorted((abs(y - pin_y), y) for column, y in first_ff if column == x and ctx.checkBelAvail(first_ff[(x, y)]))
-    if len(rows) < 3:
+    copies = [copy for copy in range(3) if (lane, copy) not in paired]
+    if len(rows) < len(copies):
         raise RuntimeError(f"floorplan: no free flip-flops in column {x} for lane {lane}")
-    for copy in range(3):
-        ctx.bindBel(first_ff[(x, rows[copy][1])], ctx.cells[requests[(lane, copy)]], STRENGTH_USER)
+    for row, copy in zip(rows, copies):
+        ctx.bindBel(first_ff[(x, row[1])], ctx.cells[requests[(lane, copy)]], STRENGTH_USER)
 
-print(f"floorplan: {len(requests)} reset request flip-flops placed beside their pins")
+print(f"floorplan: {len(requests) - len(paired)} reset request flip-flops placed beside their pins")
