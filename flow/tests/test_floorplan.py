@@ -14,8 +14,12 @@ LANES = 32
 COPIES = 3
 REQUEST_CELL = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.receiver\.g_request\[(\d+)\]\.level")
 LANE_LINE = re.compile(r"^floorplan: lane +(\d+) pin \((\d+), (\d+)\) deskew RAM (\S+) at (\d+) tiles$", re.M)
-REQUEST_LINE = f"floorplan: {LANES * COPIES} reset request flip-flops placed beside their pins"
-PROBE_LINE = re.compile(r"^probe: (ram \S+ \d+ \d+|ff \S+ \d+ \d+ \d+|die \d+ \d+|logic columns \d+ \d+)$")
+PAIRED_LINE = re.compile(r"^floorplan: lane +(\d+) copy (\d+) request flip-flop paired with its driving LUT, not bound$", re.M)
+SUMMARY_LINE = re.compile(r"^floorplan: (\d+) reset request flip-flops placed beside their pins$", re.M)
+PROBE_LINE = re.compile(r"^probe: (ram \S+ \d+ \d+|ff \S+ \d+ \d+ \d+|die \d+ \d+|logic columns \d+ \d+|bound \S+ \S+ \w+)$")
+REPORT_LINES = (LANE_LINE, PAIRED_LINE, SUMMARY_LINE, PROBE_LINE)
+USER_STRENGTH = 6                # STRENGTH_USER, with which the script binds
+PAIRED_LANE, PAIRED_COPY = 7, 1
 SCRIPT_ERROR = "Error occurred while executing Python script"
 
 # Runs just ahead of the script and only reads, so the sites it lists are those the
@@ -36,6 +40,14 @@ for bel in ctx.getBels():
         print(f"probe: ff {bel} {loc.x} {loc.y} {loc.z}")
 print(f"probe: die {last_x} {last_y}")
 print(f"probe: logic columns {min(columns)} {max(columns)}")
+"""
+
+# Runs just after the script. The placer moves a bound flip-flop that the packer
+# paired with a LUT into the LUT's slice and drops its strength, so only this shows
+# what the script bound.
+BOUND = """for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and cell.bel is not None:
+        print(f"probe: bound {name} {cell.bel} {cell.belStrength.name}")
 """
 
 
@@ -87,27 +99,34 @@ def place(folder, defines=(), missing_pin=None):
 
     open(os.path.join(folder, "pins.lpf"), "w").write(pin_lines(missing_pin))
     open(os.path.join(folder, "probe.py"), "w").write(PROBE)
+    open(os.path.join(folder, "bound.py"), "w").write(BOUND)
     options = [o for line in open(f"{FLOW}/nextpnr.opts") if not line.startswith("#") for o in line.split()]
     placed = os.path.join(folder, "placed.json")
     result = run("nextpnr-ecp5", *options, "--threads", "1", "--json", netlist, "--lpf", os.path.join(folder, "pins.lpf"),
                  "--pre-place", os.path.join(folder, "probe.py"), "--pre-place", f"{FLOW}/floorplan.py",
+                 "--pre-place", os.path.join(folder, "bound.py"),
                  "--no-route", "--write", placed)
     cells = json.load(open(netlist))["modules"][top]["cells"]
     return result, placed, cells
 
 
+def unknown_lines(stdout):
+    return [line for line in stdout.splitlines() if line.startswith(("floorplan:", "probe:"))
+            and not any(pattern.match(line) for pattern in REPORT_LINES)]
+
+
 # PLACED STAND-IN
-Placement = collections.namedtuple("Placement", "stdout last sites flops columns lanes cells")
+# The paired variant gives copy 1 of one lane a LUT of its own in front of the
+# flip-flop, which the script must leave unbound.
+Placement = collections.namedtuple("Placement", "stdout last sites flops columns lanes cells built reported bound")
 
 
-@pytest.fixture(scope="module")
-def floorplan(tmp_path_factory):
-    result, placed, _ = place(str(tmp_path_factory.mktemp("floorplan")))
+def placement(folder, defines=(), built=()):
+    result, placed, _ = place(folder, defines)
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
     stdout = result.stdout
 
-    unparsed = [line for line in stdout.splitlines() if line.startswith(("floorplan:", "probe:"))
-                and not (LANE_LINE.match(line) or PROBE_LINE.match(line) or line == REQUEST_LINE)]
+    unparsed = unknown_lines(stdout)
     assert not unparsed, unparsed[:5]
 
     die = re.findall(r"^probe: die (\d+) (\d+)$", stdout, re.M)
@@ -130,14 +149,51 @@ def floorplan(tmp_path_factory):
     modules = json.load(open(placed))["modules"]
     assert len(modules) == 1
     cells = next(iter(modules.values()))["cells"]
+    reported = [(int(lane), int(copy)) for lane, copy in PAIRED_LINE.findall(stdout)]
+
+    bound = {}
+    for name, bel, strength in re.findall(r"^probe: bound (\S+) (\S+) (\w+)$", stdout, re.M):
+        match = REQUEST_CELL.match(name)
+        assert match, f"{name} bound before placement"
+        key = int(match[1]), int(match[2])
+        assert key not in bound, f"lane {key[0]} copy {key[1]} bound twice"
+        bound[key] = (bel, strength)
     return Placement(stdout, tuple(int(v) for v in die[0]), sites, flops, tuple(int(v) for v in columns[0]),
-                     lanes, cells)
+                     lanes, cells, sorted(built), reported, bound)
+
+
+@pytest.fixture(scope="module")
+def plain(tmp_path_factory):
+    return placement(str(tmp_path_factory.mktemp("plain")))
+
+
+@pytest.fixture(scope="module")
+def paired(tmp_path_factory):
+    return placement(str(tmp_path_factory.mktemp("paired")), [f"PAIRED_REQUEST={PAIRED_LANE}"],
+                     [(PAIRED_LANE, PAIRED_COPY)])
+
+
+@pytest.fixture(scope="module", params=["plain", "paired"])
+def floorplan(request):
+    return request.getfixturevalue(request.param)
+
+
+def request_flops(cells):
+    flops = {}
+    for name, cell in cells.items():
+        match = REQUEST_CELL.match(name)
+        if match and cell["type"] == "TRELLIS_FF":
+            key = int(match[1]), int(match[2])
+            assert key not in flops, f"lane {key[0]} copy {key[1]} twice"
+            flops[key] = cell
+    return flops
 
 
 def expected_requests(placement):
     # Each lane takes the free first flip-flops of its edge column nearest its pin row,
-    # lower row first on a tie. Neighbouring lanes want some of the same rows, so the
-    # lanes go in lane order, as the script takes them.
+    # lower row first on a tie, for its unpaired copies in copy order. Neighbouring
+    # lanes want some of the same rows, so the lanes go in lane order, as the script
+    # takes them.
     free = dict(placement.flops)
     expected = {}
     for lane in range(LANES):
@@ -145,9 +201,10 @@ def expected_requests(placement):
         assert pin_x in (0, placement.last[0]), f"lane {lane} pin not at a side edge"
         x = placement.columns[0] if pin_x == 0 else placement.columns[1]
         rows = sorted((abs(y - pin_y), y) for column, y in free if column == x)
-        assert len(rows) >= COPIES, f"lane {lane} short of free rows"
-        for copy in range(COPIES):
-            expected[lane, copy] = free.pop((x, rows[copy][1]))
+        copies = [copy for copy in range(COPIES) if (lane, copy) not in placement.built]
+        assert len(rows) >= len(copies), f"lane {lane} short of free rows"
+        for row, copy in zip(rows, copies):
+            expected[lane, copy] = free.pop((x, row[1]))
     return expected
 
 
@@ -182,25 +239,63 @@ def test_pairs_are_taken_shortest_first(floorplan):
                     f"lane {lane} at {distance} tiles passed over free {bel} at {nearer}"
 
 
+def test_script_binds_each_unpaired_request_flip_flop(floorplan):
+    expected = expected_requests(floorplan)
+    wrong = [f"lane {lane} copy {copy} bound to {floorplan.bound.get((lane, copy))}, expected {bel}"
+             for (lane, copy), bel in sorted(expected.items()) if floorplan.bound.get((lane, copy)) != (bel, "STRENGTH_USER")]
+    assert not wrong, "\n".join(wrong[:20])
+    assert sorted(floorplan.bound) == sorted(expected)
+
+
 def test_request_flip_flops_sit_beside_their_pins(floorplan):
-    placed = {}
-    for name, cell in floorplan.cells.items():
-        match = REQUEST_CELL.match(name)
-        if match and cell["type"] == "TRELLIS_FF":
-            key = int(match[1]), int(match[2])
-            assert key not in placed, f"lane {key[0]} copy {key[1]} twice"
-            placed[key] = cell["attributes"]["NEXTPNR_BEL"]
+    flops = request_flops(floorplan.cells)
+    placed = {key: cell["attributes"]["NEXTPNR_BEL"] for key, cell in flops.items()}
 
     expected = expected_requests(floorplan)
     wrong = [f"lane {lane} copy {copy} on {placed.get((lane, copy))}, expected {bel}"
              for (lane, copy), bel in sorted(expected.items()) if placed.get((lane, copy)) != bel]
     assert not wrong, "\n".join(wrong[:20])
-    assert sorted(placed) == sorted(expected)
+    assert sorted(placed) == sorted(list(expected) + floorplan.built)
+    for key in expected:
+        assert int(flops[key]["attributes"]["BEL_STRENGTH"], 2) == USER_STRENGTH, f"lane {key[0]} copy {key[1]}"
 
 
-def test_request_summary_line(floorplan):
+def test_request_report_lines(floorplan):
     lines = [line for line in floorplan.stdout.splitlines() if "reset request" in line]
-    assert lines == [REQUEST_LINE]
+    assert lines == [f"floorplan: {LANES * COPIES - len(floorplan.built)} reset request flip-flops placed beside their pins"]
+    assert floorplan.reported == floorplan.built
+
+
+# A paired flip-flop keeps the DI pin of the LUT output, every other one takes M.
+def test_reported_pairs_are_those_packed(floorplan):
+    flops = request_flops(floorplan.cells)
+    assert len(flops) == LANES * COPIES
+    on_lut = sorted(key for key, cell in flops.items() if "DI" in cell["connections"])
+    assert on_lut == floorplan.built
+    assert all("M" in cell["connections"] for key, cell in flops.items() if key not in on_lut)
+
+
+def test_paired_flip_flop_stays_with_its_lut(paired):
+    bound = paired.bound.get((PAIRED_LANE, PAIRED_COPY))
+    assert bound is None, f"paired flip-flop bound to {bound[0]} before placement"
+    flop = request_flops(paired.cells)[PAIRED_LANE, PAIRED_COPY]
+
+    net = flop["connections"]["DI"]
+    drivers = [cell for cell in paired.cells.values() if cell["type"] == "TRELLIS_COMB" and cell["connections"].get("F") == net]
+    assert len(drivers) == 1, f"{len(drivers)} LUTs drive the paired flip-flop"
+    flop_bel = flop["attributes"]["NEXTPNR_BEL"]
+    lut_bel = drivers[0]["attributes"]["NEXTPNR_BEL"]
+    flop_site = re.match(r"^(X\d+/Y\d+/SLICE[A-D])\.FF([01])$", flop_bel)
+    lut_site = re.match(r"^(X\d+/Y\d+/SLICE[A-D])\.K([01])$", lut_bel)
+    assert flop_site and lut_site and flop_site.groups() == lut_site.groups(), f"flip-flop on {flop_bel}, its LUT on {lut_bel}"
+
+
+def test_unknown_report_line_fails():
+    paired_line = f"floorplan: lane  {PAIRED_LANE} copy {PAIRED_COPY} request flip-flop paired with its driving LUT, not bound"
+    assert unknown_lines(paired_line) == []
+    for line in ["floorplan: lane  7 copy 1 request flip-flop bound twice", "floorplan: 95 reset request flip-flops",
+                 "probe: ram X6/Y46/EBR1"]:
+        assert unknown_lines(f"{paired_line}\n{line}") == [line]
 
 
 # BAD DESIGNS

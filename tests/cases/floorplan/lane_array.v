@@ -14,6 +14,9 @@
 `ifndef WIDE_REQUEST
 `define WIDE_REQUEST -1
 `endif
+`ifndef PAIRED_REQUEST
+`define PAIRED_REQUEST -1
+`endif
 
 module deskew #(parameter COUNT = 1) (input clk, input [1:0] d, output [1:0] q);
   wire [35:0] out_a, out_b;
@@ -39,8 +42,9 @@ endmodule
 
 // The fifo is small enough for distributed RAM, so the lane also has RAMW cells.
 // A lane built with two requests lacks g_request[2], and a wide request has two
-// flip-flops in a row in every copy.
-module receiver #(parameter REQUESTS = 3, parameter WIDTH = 1)
+// flip-flops in a row in every copy. Copy 1 of a paired lane takes request ^ rx
+// from a LUT of its own, which nextpnr's packer puts in one slice with the flip-flop.
+module receiver #(parameter REQUESTS = 3, parameter WIDTH = 1, parameter PAIRED = -1)
                  (input clk, input clk_mon, input request, input rx, input [1:0] stored,
                   output [1:0] word, output [1:0] data);
   reg [3:0] shift;
@@ -54,7 +58,8 @@ module receiver #(parameter REQUESTS = 3, parameter WIDTH = 1)
   generate
     for (copy = 0; copy < REQUESTS; copy = copy + 1) begin : g_request
       reg [WIDTH-1:0] level;
-      (* keep *) always @(posedge clk_mon) level <= {level, request};
+      wire source = copy == PAIRED ? request ^ rx : request;
+      (* keep *) always @(posedge clk_mon) level <= {level, source};
       assign levels[copy] = level[WIDTH-1];
     end
 
@@ -82,7 +87,8 @@ module lanes (input clk, input clk_mon, input request, input [31:0] rx, output [
   generate
     for (n = 0; n < 32; n = n + 1) begin : g_lane
       wire [1:0] word, stored;
-      receiver #(.REQUESTS(n == `NO_REQUEST ? 2 : 3), .WIDTH(n == `WIDE_REQUEST ? 2 : 1))
+      receiver #(.REQUESTS(n == `NO_REQUEST ? 2 : 3), .WIDTH(n == `WIDE_REQUEST ? 2 : 1),
+                 .PAIRED(n == `PAIRED_REQUEST ? 1 : -1))
         receiver (.clk(clk), .clk_mon(clk_mon), .request(request), .rx(rx[n]), .stored(stored), .word(word),
                   .data(data[2*n+1:2*n]));
       deskew #(.COUNT(n == `NO_RAM ? 0 : n == `TWO_RAMS ? 2 : 1)) deskew_ram (.clk(clk), .d(word), .q(stored));
