@@ -443,7 +443,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 
 No port accepts a transfer while the logic behind it is in reset. The host bridge answers 'unavailable' for every address behind a domain in reset.
 
-The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. ``rst_proc`` leaves its synchronizer through a DCCA onto a global network and reaches the whole processing domain, the deskew reader and the engine array included. nextpnr times a reset release like any other path, and a release net on general routing reaches the far side of the die only with delays above the clock period. The lane array and the transmitters therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). Each receiver samples its side's clk_mon level with one clk_mon flip-flop per copy of its synchronizer and then synchronizes it four flip-flops deep. The floorplan keeps these flip-flops inside the receiver's region, so the long wire from the reset controller is a clk_mon path and the crossing into the lane clock starts beside the receiver. A receiver enters reset up to one clk_mon period (16.1 ns) after its side's stage and leaves it 2 to 5 lane clocks after that stage, without a timed net from it. The engine front ends and the engines release once more through a stage of their own, fed by ``rst_proc``.
+The reset controller synchronizes each domain reset into its destination clock, and most units take that reset. ``rst_proc`` leaves its synchronizer through a DCCA onto a global network and reaches the whole processing domain, the deskew reader and the engine array included. nextpnr times a reset release like any other path, and a release net on general routing reaches the far side of the die only with delays above the clock period. The lane array and the transmitters therefore take the controller's clk_mon level (``reset_asserted``) into a synchronizer of their own (``reset_sync``, three copies of two flip-flops and a voter). The wire from clk_mon then carries only the asynchronous assertion, which nextpnr reports as a clock crossing and does not check against a period, and each unit's release is timed from its own stage. Note that the placer still puts these stages beside the clk_mon source, so the timed wire from a stage to its voter can remain long (runs/24). Each receiver samples its side's clk_mon level with one clk_mon flip-flop per copy of its synchronizer and then synchronizes it four flip-flops deep. The floorplan binds these flip-flops beside the lane's input pin, so the long wire from the reset controller is a clk_mon path and the crossing into the lane clock starts beside the receiver. The one flip-flop per side that nextpnr's packer pairs with the level's voter LUT stays with that LUT (doc/flow.rst, Floorplan). A receiver enters reset up to one clk_mon period (16.1 ns) after its side's stage and leaves it 2 to 5 lane clocks after that stage, without a timed net from it. The engine front ends and the engines release once more through a stage of their own, fed by ``rst_proc``.
 
 .. list-table::
    :header-rows: 1
