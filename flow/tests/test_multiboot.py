@@ -4,24 +4,9 @@ import subprocess
 
 import pytest
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from stand_ins import ROOT, route_counter
+
 GOLDEN = 0x400000
-
-# A small routed design to pack, written by this test.
-COUNTER = """module counter (input clk, output reg led);
-  reg [3:0] count;
-  always @(posedge clk) begin
-    count <= count + 4'd1;
-    led <= count[3];
-  end
-endmodule
-"""
-
-PINS = """LOCATE COMP "clk" SITE "A4";
-IOBUF PORT "clk" IO_TYPE=LVCMOS25;
-LOCATE COMP "led" SITE "A14";
-IOBUF PORT "led" IO_TYPE=LVCMOS25;
-"""
 
 
 def run(*command):
@@ -32,15 +17,9 @@ def run(*command):
 @pytest.fixture(scope="module")
 def image(tmp_path_factory):
     folder = tmp_path_factory.mktemp("multiboot")
-    (folder / "counter.v").write_text(COUNTER)
-    (folder / "counter.lpf").write_text(PINS)
-    result = run("yosys", "-q", "-p", f"synth_ecp5 -top counter -json {folder / 'counter.json'}", folder / "counter.v")
-    assert result.returncode == 0, result.stderr
-    result = run("nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", folder / "counter.json",
-                 "--lpf", folder / "counter.lpf", "--textcfg", folder / "counter.config", "--quiet")
-    assert result.returncode == 0, result.stderr
+    config = route_counter(folder, dict(os.environ, TMPDIR="/tmp"))
     result = run("make", "--no-print-directory", "-f", "flow/multiboot.mk", "multiboot",
-                 f"WORKING={folder / 'counter.config'}", f"MULTIBOOT={folder / 'out'}")
+                 f"WORKING={config}", f"MULTIBOOT={folder / 'out'}")
     assert result.returncode == 0, result.stdout + result.stderr
     return folder / "out" / "flash.bin"
 

@@ -1,14 +1,13 @@
 import json
 import os
 import re
-import stat
 import subprocess
-import time
 import uuid
 
 import pytest
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from stand_ins import ROOT, calls, design_runs, fresh_netlist, install, route_counter, run_release, seed_verdicts
+
 GOLDEN = 0x400000
 PAD = 256
 HEADER = 1024
@@ -19,155 +18,27 @@ SEED = int(re.search(r"^SEED\s*\?=\s*(\d+)", MAKEFILE, re.M).group(1))
 PNR_SEEDS = [int(s) for s in re.search(r"^PNR_SEEDS\s*\?=\s*([\d ]+)$", MAKEFILE, re.M).group(1).split()]
 OTHERS = [s for s in PNR_SEEDS if s != SEED]
 
-COUNTER = """module counter (input clk, output reg led);
-  reg [3:0] count;
-  always @(posedge clk) begin
-    count <= count + 4'd1;
-    led <= count[3];
-  end
-endmodule
-"""
-
-PINS = """LOCATE COMP "clk" SITE "A4";
-IOBUF PORT "clk" IO_TYPE=LVCMOS25;
-LOCATE COMP "led" SITE "A14";
-IOBUF PORT "led" IO_TYPE=LVCMOS25;
-"""
-
-# Stand-ins for nextpnr and yosys, so that the real release target runs in seconds. A design
-# run writes the counter's routed configuration with a comment line that names the seed and
-# the call, and ecppack carries that comment into the bitstream header, where the flash image
-# shows which configuration each slot was packed from. Reports and logs pass or fail by the
-# seed's entry in STUB_SEEDS (pass, timing, hold or crossing). Every call is appended to STUB_CALLS.
-# Marks stay under 30 characters, because flow/check_multiboot.py looks for the preamble in
-# the first 64 bytes of each image, behind the header's comments.
-STUB = r'''#!/usr/bin/env python3
-import json, os, re, sys, uuid
-
-tool = os.path.basename(sys.argv[0])
-args = sys.argv[1:]
-
-
-def value(name):
-    return args[args.index(name) + 1] if name in args else None
-
-
-def record(entry):
-    with open(os.environ["STUB_CALLS"], "a") as handle:
-        handle.write(json.dumps(entry) + "\n")
-
-
-if tool == "yosys":
-    if "-V" in args:
-        print("Yosys stand-in")
-        sys.exit(0)
-    with open(os.path.join(os.environ["OUT"], os.environ["TOP"] + ".json"), "w") as handle:
-        handle.write("{}\n")
-    record({"tool": "yosys"})
-    sys.exit(0)
-
-if "--version" in args:
-    print("nextpnr-ecp5 stand-in")
-    sys.exit(0)
-seed = int(value("--seed"))
-report = value("--report")
-if "--out-of-context" in args:
-    with open(value("--pre-pack")) as handle:
-        clocks = re.findall(r'addClock\("(\w+)", ([0-9.]+)\)', handle.read())
-    with open(report, "w") as handle:
-        json.dump({"fmax": {c: {"achieved": float(f) + 10, "constraint": float(f)} for c, f in clocks}}, handle)
-    record({"tool": "nextpnr", "ooc": True, "seed": seed})
-    sys.exit(0)
-
-verdict = json.loads(os.environ["STUB_SEEDS"]).get(str(seed), "pass")
-achieved = 80.0 if verdict == "timing" else 95.0
-delay = 15.0 if verdict == "crossing" else 5.0
-with open(report, "w") as handle:
-    json.dump({
-        "fmax": {"clk_proc": {"achieved": achieved, "constraint": 90.0},
-                 "clk_ctrl": {"achieved": 60.0, "constraint": 40.0}},
-        "utilization": {"TRELLIS_COMB": {"used": 1, "available": 83640}},
-        "critical_paths": [{"from": "posedge clk_ctrl", "to": "posedge clk_proc",
-                            "path": [{"delay": delay, "from": {"cell": "a"}, "to": {"cell": "b"}}]}],
-    }, handle)
-lines = ["Info: DCCA: 1/56", "Info: routing clock net clk_proc using global 0"]
-if verdict == "hold":
-    lines.append("Warning: Hold/min time violation for path a -> b")
-if verdict == "timing":
-    lines.append("ERROR: Max frequency for clock 'clk_proc': 80.00 MHz (FAIL at 90.00 MHz)")
-else:
-    lines.append("Info: Program finished normally.")
-with open(value("--log"), "w") as handle:
-    handle.write("\n".join(lines) + "\n")
-mark = "seed %d %s" % (seed, uuid.uuid4().hex[:12])
-with open(os.environ["STUB_CONFIG"]) as handle:
-    content = handle.read()
-with open(value("--textcfg"), "w") as handle:
-    handle.write(content + ".comment " + mark + "\n")
-record({"tool": "nextpnr", "ooc": False, "seed": seed, "mark": mark})
-sys.exit(1 if verdict == "timing" else 0)
-'''
-
-EARLIER = ("lint", "model-test", "unit", "sim", "synth", "tmr-check", "lpf-check", "pack")
-
 
 @pytest.fixture(scope="module")
 def routed(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("counter")
-    (folder / "counter.v").write_text(COUNTER)
-    (folder / "counter.lpf").write_text(PINS)
-    result = subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top counter -json {folder / 'counter.json'}",
-                             str(folder / "counter.v")], capture_output=True, text=True)
-    assert result.returncode == 0, result.stderr
-    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
-                             "--json", str(folder / "counter.json"), "--lpf", str(folder / "counter.lpf"),
-                             "--textcfg", str(folder / "counter.config"), "--quiet"], capture_output=True, text=True)
-    assert result.returncode == 0, result.stderr
-    return folder / "counter.config"
+    return route_counter(tmp_path_factory.mktemp("counter"))
 
 
 class Workspace:
     def __init__(self, folder, config):
+        self.folder = folder
         self.build = folder / "build"
         self.build.mkdir()
         self.config = config
-        self.calls = folder / "calls.jsonl"
-        tools = folder / "tools"
-        tools.mkdir()
-        for name in ("nextpnr-ecp5", "yosys"):
-            path = tools / name
-            path.write_text(STUB)
-            path.chmod(path.stat().st_mode | stat.S_IXUSR)
-        self.env = dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}", TMPDIR="/tmp",
-                        STUB_CALLS=str(self.calls), STUB_CONFIG=str(config))
-        self.env.pop("MAKEFLAGS", None)
-        self.env.pop("MAKELEVEL", None)
-
-    def entries(self):
-        if not self.calls.exists():
-            return []
-        return [json.loads(line) for line in self.calls.read_text().splitlines()]
+        self.env = install(folder, ("nextpnr-ecp5", "yosys"), TMPDIR="/tmp", STUB_CONFIG=str(config))
 
     def routes(self, seed=None):
-        return [e for e in self.entries() if e["tool"] == "nextpnr" and not e["ooc"]
-                and (seed is None or e["seed"] == seed)]
+        return design_runs(calls(self.folder), seed)
 
     def release(self, seeds):
-        # The checks ahead of place and route are left out with make -o, and a netlist newer
-        # than its stamp is taken as it is, so only the seed runs, one unit out of context and
-        # the bitstream run.
-        env = dict(self.env, STUB_SEEDS=json.dumps({str(s): v for s, v in seeds.items()}))
-        common = ["make", "--no-print-directory", f"BUILD={self.build}", "JOBS=2", "UNITS=cfg_sync"]
-        stamp = subprocess.run(common + [f"{self.build}/synth/inputs.sha"], cwd=ROOT, env=env,
-                               capture_output=True, text=True)
-        assert stamp.returncode == 0, stamp.stdout + stamp.stderr
-        netlist = self.build / "synth" / "tau_top.json"
-        netlist.write_text(json.dumps({"netlist": uuid.uuid4().hex}) + "\n")
-        later = time.time() + 60
-        os.utime(netlist, (later, later))
-        skipped = [f"-o{target}" for target in EARLIER]
-        return subprocess.run(common + skipped + ["release"], cwd=ROOT, env=env, capture_output=True, text=True,
-                              timeout=600)
+        env = dict(self.env, STUB_SEEDS=seed_verdicts(seeds))
+        fresh_netlist(self.build, env, json.dumps({"netlist": uuid.uuid4().hex}) + "\n")
+        return run_release(self.build, env, timeout=600)
 
     def stale(self):
         # What an older single-seed run (make pnr) leaves behind
