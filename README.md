@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication, pack and routed figures come from the RTL of 9a263ce, the last commit that changes the RTL's logic, placed with the floorplan of db5f5b1, and unit figures from the runs named in each row. Later commits change tests and documents, and the top-level and unit-bench figures come from the clean-clone CI of 3fe04b4. 9a263ce samples each receiver's lane reset in clk_mon flip-flops that the floorplan binds beside the lane's pin, takes the reset off the stored-tap synchronizers and forms cfg_sync's swap plan from its registered state. With each lane's deskew RAM bound beside its pin as well, the image was placed and routed again (runs/44). The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication and pack figures come from the RTL of 9a263ce, the last commit that changes the RTL's logic, whose layout with the floorplan of db5f5b1 has no routed figure yet, so the routed figures are still those of 73dd3e7. Unit figures come from the runs named in each row. Later commits change the floorplan script, tests and documents, and the top-level and unit-bench figures come from the clean-clone CI of 3fe04b4. 9a263ce samples each receiver's lane reset in clk_mon flip-flops that the floorplan binds beside the lane's pin, takes the reset off the stored-tap synchronizers and forms cfg_sync's swap plan from its registered state. With each lane's deskew RAM bound beside its pin as well, the image was placed again on the four release seeds, and router1 did not finish any of them in the time it ran (runs/44). The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
