@@ -27,7 +27,7 @@ The full-size flow runs outside CI: `make pnr` (committed seed), `make release` 
 
 ## Status
 
-Whole-design synthesis, triplication and pack figures come from the RTL of 9a263ce, the last commit that changes the RTL's logic, whose layout with the floorplan of db5f5b1 has no routed figure yet, so the routed figures are still those of 73dd3e7. Unit figures come from the runs named in each row. Later commits change the floorplan script, tests and documents, and the top-level and unit-bench figures come from the clean-clone CI of 3fe04b4. 9a263ce samples each receiver's lane reset in clk_mon flip-flops that the floorplan binds beside the lane's pin, takes the reset off the stored-tap synchronizers and forms cfg_sync's swap plan from its registered state. With each lane's deskew RAM bound beside its pin as well, the image was placed again on the four release seeds, and router1 did not finish any of them in the time it ran (runs/44). The rest comes from the runs recorded in `runs/`.
+Whole-design synthesis, triplication and pack figures come from the RTL of 9a263ce, the last commit that changes the RTL's logic, whose layout with the floorplan of db5f5b1 has no routed figure yet, so the routed figures are still those of 73dd3e7. Unit figures come from the runs named in each row. Later commits change the floorplan script, tests and documents, and the top-level and unit-bench figures come from the clean-clone CI of 3fe04b4, which the CI of e4f5f9b repeats (56 top-level tests passed, flow tests 94 passed). 9a263ce samples each receiver's lane reset in clk_mon flip-flops that the floorplan binds beside the lane's pin, takes the reset off the stored-tap synchronizers and forms cfg_sync's swap plan from its registered state. With each lane's deskew RAM bound beside its pin as well, the image was placed again on the four release seeds, and router1 did not finish any of them in the time it ran (runs/44). The rest comes from the runs recorded in `runs/`.
 
 | Item | State | Figure, run |
 |---|---|---|
@@ -47,7 +47,7 @@ Whole-design synthesis, triplication and pack figures come from the RTL of 9a263
 | SPI flash master, multiboot layout, MDIO master | built | unit tests pass; the MDIO master keeps the line released for one more MDC period after a read frame, and the MDIO bench's write right after a read with the PHY at its 300 ns limit fails on a43ad85 (two drivers for 25 ns) and passes on 663e16b; by default the multiboot target packs only the configuration that a passing release recorded, and its flow test (`flow/tests/test_multiboot_release.py`) fails 7 of 7 on ebce574 and passes on bc614f1 (runs/43); the target was run on a small design only, and the device's fallback cannot be simulated |
 | External interface timing budgets | open | doc/interface.rst, I/O timing: the MDIO and flash margins are shown less the pin delays, and the RGMII and LVDS margins cannot be shown, because the data sheet's switching tables were not available and nextpnr times no pin path (item 26) |
 | Physics figures | met | cuts chosen on seed 20261220, figures on seed 5 (doc/physics.rst) |
-| CI time near 20 minutes | open | a clean clone of 3fe04b4 passed 14 of 14 targets in 2,095 s (`.ci/run` with an empty HOME) beside four routing runs, and c6930b4 in 2,061 s beside four placements (runs/44); f017bd4 took 1,327 s on a machine without other runs |
+| CI time near 20 minutes | open | a clean clone of e4f5f9b passed 14 of 14 targets in 2,285 s (`.ci/run` with an empty HOME) beside six nextpnr runs, 3fe04b4 in 2,095 s beside four routing runs, and c6930b4 in 2,061 s beside four placements (runs/44); f017bd4 took 1,327 s on a machine without other runs |
 
 The requirements' LUT and EBR counts are estimates, and we report the synthesized figures beside them without padding or trimming the design. The rows are from `flow/unit_area.py` on 6d6eaca, whose synthesized logic 16a2465 keeps (runs/40), and on 7ad9fba with one window port (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 
@@ -66,7 +66,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The last routed result is that of 73dd3e7 (runs/42), whose netlist fills 87.9 % of the logic cells after packing. On the committed seed 3 it routed in 7,210 s of router1 with clk_proc (97.9 / 90 MHz) and clk_eth (135.3 / 125) met, but clk_lane_l at 109.7 and clk_lane_r at 95.4 / 150 MHz. Seed 14 gave clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3, and seeds 13 and 6 missed clk_proc (80.5 and 84.1 MHz) and both lane clocks (118.0 to 129.6 MHz), so no seed passed the release gate, and hold met on every seed. Every lane-clock miss there ended on one long wire inside a receiver spread across the die: a copy of its protected state far from its voter, or a local reset stage running across the die into a tap synchronizer or data register (4.2 to 6.2 ns on one wire). The RTL of 9a263ce gives each receiver's reset a root of clk_mon flip-flops that `flow/floorplan.py` binds beside the lane's pin, with the lane's deskew RAM bound to the nearest free block RAM site (runs/44). Its layout on seeds 3, 6, 13 and 14 routed far slower than that of 73dd3e7. None of the four had finished when this was written: after about 11,000 s of router1, 78,007, 210,006, 27,799 and 50,370 of about 322,600 arcs were left on seeds 3, 6, 13 and 14, where 73dd3e7 finished seed 3 in 7,210 s, and seed 13 routed only 640 arcs net in its last 1,300 s. So no routed figure, crossing check or release gate verdict exists for the new layout, and the mend is not shown. router2's heatmap of seed 3 shows a quarter more overused wires with the floorplan, about 10 % from the bound request flip-flops and the rest from the RAMs at the side edges, whose read buses cross to the deskew reader in the middle (runs/44). The placer estimates of the new layout are 79.5 to 109.7 MHz for clk_lane_l and 79.7 to 94.2 for clk_lane_r, against 74.7 and 65.0 on seed 3 of 73dd3e7, but on seed 3 of 73dd3e7 the estimates were 20 to 32 % below the routed figures, so they do not show the mend. The netlist of e0f897d routed on seeds 13 and 3 with clk_proc 88.2 and 85.0 MHz (runs/41), and 5211379, at 93.6 %, did not route (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36).
+1. **Place and route does not close.** The last routed result is that of 73dd3e7 (runs/42), whose netlist fills 87.9 % of the logic cells after packing. On the committed seed 3 it routed in 7,210 s of router1 with clk_proc (97.9 / 90 MHz) and clk_eth (135.3 / 125) met, but clk_lane_l at 109.7 and clk_lane_r at 95.4 / 150 MHz. Seed 14 gave clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3, and seeds 13 and 6 missed clk_proc (80.5 and 84.1 MHz) and both lane clocks (118.0 to 129.6 MHz), so no seed passed the release gate, and hold met on every seed. Every lane-clock miss there ended on one long wire inside a receiver spread across the die: a copy of its protected state far from its voter, or a local reset stage running across the die into a tap synchronizer or data register (4.2 to 6.2 ns on one wire). The RTL of 9a263ce gives each receiver's reset a root of clk_mon flip-flops that `flow/floorplan.py` binds beside the lane's pin, with the lane's deskew RAM bound to the nearest free block RAM site (runs/44). Its layout on seeds 3, 6, 13 and 14 routed far slower than that of 73dd3e7. None of the four had finished when this was written: after about 11,000 s of router1, 78,007, 210,006, 27,799 and 50,370 of about 322,600 arcs were left on seeds 3, 6, 13 and 14, where 73dd3e7 finished seed 3 in 7,210 s, and seed 13 routed only 640 arcs net in its last 1,300 s. So no routed figure, crossing check or release gate verdict exists for the new layout, and the mend is not shown. router2's heatmap of seed 3 shows a quarter more overused wires with the floorplan, about 10 % from the bound request flip-flops and the rest from the RAMs at the side edges, whose read buses cross to the deskew reader in the middle (runs/44). On seed 3 router1 left a fifth more arcs after 1,600 s with the floorplan than without it, and the request flip-flops alone about half of that, while 9a263ce without a floorplan was slower as well than 73dd3e7 on a less loaded machine. The placer estimates of the new layout are 79.5 to 109.7 MHz for clk_lane_l and 79.7 to 94.2 for clk_lane_r, against 74.7 and 65.0 on seed 3 of 73dd3e7, but on seed 3 of 73dd3e7 the estimates were 20 to 32 % below the routed figures, so they do not show the mend. The netlist of e0f897d routed on seeds 13 and 3 with clk_proc 88.2 and 85.0 MHz (runs/41), and 5211379, at 93.6 %, did not route (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36).
 2. **Area above the estimates.** On 7ad9fba the whole design is 70,047 LUT4-equivalent (83.7 %) and 64,533 flip-flops (77.2 %), against the requirements' 54,640. The host row is 15,282 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,487, and the register file, 2,753), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,041 against 2,000 (runs/40, runs/41). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,124 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and the single window port of 7ad9fba took the grid store from 10,030 to 6,356 and from 64 to 32 DP16KD (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 3. **Every unit is not yet a third faster than its clock out of context.** On db5f5b1 (runs/44) host_block meets clk_proc on every seed (132.5 to 146.5 MHz against 120), since cfg_sync's swap plan terms come from the registered state (2fdcccc), but three figures of units whose logic this work leaves alone are worse than on their last runs. host_block's clk_eth_rx misses on seeds 2 and 4 (153.8 and 165.4 MHz against 167, where 80f3a8d gave 167.3 to 187.4), through eth_mac_rx's state voter and six LUTs of next-state logic back into a copy, seven logic levels with 4.84 ns of routing inside three tiles, so the seed decides. lane_array's clk_lane_r misses on seed 1 (191.5 MHz against 200) in receiver state logic, and its clk_proc on seed 3 (116.2 MHz against 120) from the deskew reader's read word through a seven-LUT decode and a 2.08 ns wire into the lane-bad register, the path that set the full design's clk_proc on seeds 3 and 6 of runs/42. host_block clk_eth reaches 143.8 to 155.3 MHz. On 16a2465 host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part, from the three PLL locks to the first event on the restored configuration, is about 90 µs with every enabled lane back and about 258 µs with an enabled lane dead, because the reader then waits 200 events before it aligns (doc/specification.rst, Recovery). Both figures are derived. The top-level clock-loss test measured 89.4 µs from the clock's return to the first aligned output at b201121, and the dead-lane case is not simulated.
@@ -89,7 +89,7 @@ Each item is open, with its reason.
 21. **Reset releases are timed across the die.** The level synchronizers of the deskew reader, the register file and the transmitter-count toggles take no reset, and the lane array and both transmitters release from stages of their own (runs/24). nextpnr times every release and its `set_false_path` does nothing. A stage has no connection that pulls it towards its loads, so the placer leaves every stage in the top rows beside the clk_mon source, and the longest releases still start with a long wire (clk_proc 16.8 ns, clk_lane_r 14.9 ns on the seed 1 placement of 3160255). A tree of triplicated reset nodes with leaves inside the units brought every tree release under 8.9 ns, but stalled legalisation on two of three seeds, lengthened the wire of the third by 22 % and could not be classed by the upset campaign, so it was taken out again (runs/28). Since 4a0bfb7 rst_proc, which also resets the deskew reader and the engine array, is the only reset on a global network, each receiver synchronizes its side's clk_mon level four flip-flops deep instead of taking the side stage, and rst_eth and rst_ctrl are on general routing again (runs/38). Since 8479812 the level first passes one clk_mon flip-flop per copy of the receiver's synchronizer, and `flow/floorplan.py` binds these beside the lane's pin, so the long wire from the reset controller is a clk_mon path. nextpnr's packer pairs one of them per side with the level's voter LUT, and those two (lanes 9 and 31, copy 2, on 9a263ce) follow the LUT unbound (runs/44). The stored-tap synchronizers take no reset since 8479812, but they are still drawn towards the register file that drives them: 104 of them lay more than 30 tiles from their receiver in a seed 3 placement without the request flip-flops (runs/44). nextpnr and its timing database give a global network no delay, so the timed release of rst_proc ends at the DCCA input, and the spread of the network to about 10,000 flip-flops is not in any figure.
 22. **The spy buffer relies on its hold-off.** The cell buffer has no collision logic, so a read of a row in the clock of its capture write would return undefined data on the device. A simulation check stops such a read, and the tables bench reads every row at and around its write, but the behavioural RAM model returns the old word on a collision (runs/21).
 23. **One block RAM collision is open.** The RAM model stops a simulation when one port reads a row that the other port writes, or both ports write one row, at one edge or within 1 ns on two clocks (doc/verification.rst, Block RAM collisions). Six instances waive the reads of an idle port, each with its reason at the instance. A lane later than the skew limit writes its cells while the deskew reader reads them, so on the device an undefined cell word of that lane, which is flagged bad but whose cells are used as read, can reach the grid. The deskew RAMs are therefore still marked as an open collision, which is printed without stopping the normal runs, and `make -C tb/unit/lane collisions` runs with `+collision_strict` and fails on it (lane 30 of the lane bench, 245 ns late, at 130 µs, on e4c32a0). The mark covers every collision of those RAMs. The register-file visit after a host write-back (4337157, host reads of counter words can now wait one frame more) and the deskew status row written by a lane and the pre-alignment sweep (e4c32a0) are fixed, and `make -C tb/unit/host collisions` passes (1 passed, 0 failed). The lane-select of the sweep comes from plain synchronizers, so an upset there can skip or pass one sweep write before alignment. Cross-clock collisions are found only where the simulated clock phases bring two edges within the window, and the datapath upset campaign counts the collisions that its flipped indices cause instead of stopping on them, because the model returns the old word where the device's is undefined.
-24. **CI time.** A clean clone of 3fe04b4 passed 14 of 14 targets in 2,095 s (34.9 minutes) beside four routing runs, above the 20 minutes aimed at, c6930b4 took 2,061 s beside four placements, and f017bd4 1,327 s on a machine without other runs (runs/41). The longest path is the top-level build (901 s on 3fe04b4) followed by the five shards (1,192 s for the target), which hold counter_clear, config_proc_reset and config_ctrl_reset in a fifth shard and reset_counts in the clock-loss shard. The time beside other runs is not the time CI takes alone, which was not measured on this tree.
+24. **CI time.** A clean clone of e4f5f9b passed 14 of 14 targets in 2,285 s (38.1 minutes) beside six nextpnr runs and 3fe04b4 in 2,095 s (34.9 minutes) beside four routing runs, above the 20 minutes aimed at, c6930b4 took 2,061 s beside four placements, and f017bd4 1,327 s on a machine without other runs (runs/41). The longest path is the top-level build (901 s on 3fe04b4) followed by the five shards (1,192 s for the target), which hold counter_clear, config_proc_reset and config_ctrl_reset in a fifth shard and reset_counts in the clock-loss shard. The time beside other runs is not the time CI takes alone, which was not measured on this tree.
 25. **Global network allocation depends on nextpnr's order.** nextpnr gives a DCCA net that reaches any pin other than a slice or I/O clock only networks 0 to 7, takes the nets in about the reverse order of their DCCA names, and leaves a net on general routing without a message when its networks are taken. That left four clocks on general routing in d42aa5d (runs/36). Since 4a0bfb7 the design has exactly eight such nets, and the two clock-only buffers are named so that they come last, which puts all ten DCCA nets on networks on every seed placed (runs/38). `make pack` replays the allocation (`flow/check_globals.py`) and fails when a net would miss its network, but one more such net, or a change of nextpnr's order, leaves no room. `--no-promote-globals` would stop the placer's own buffers, but router1 stops on an assertion with it.
 26. **External interface timing is not shown.** The budgets of doc/interface.rst (I/O timing) carry no device figure, because the switching tables of the ECP5 and ECP5-5G Family Data Sheet were not available here, and the partner figures (RGMII version 2.0, IEEE 802.3 clause 22, a generic SPI NOR part) are assumed from those documents and not checked against the chosen parts. nextpnr times no pin path: it gives pads and global networks no delay and skips INPUT_SETUP and CLOCK_TO_OUT without a message. The RGMII receive inputs now pass a DELAYG in SCLK_CENTERED mode (39 taps in the routed configuration of seed 14, runs/42), the mode of the centred receive interface that the data sheet characterises, but its hold margin against the PHY's 1.0 ns cannot be shown, and no flow check would notice a DELAYG that packs with tap 0. The RGMII transmit margin is 1.0 ns early and 0.6 ns late before the device terms, and the PHY must run without its transmit delay. The LVDS inputs and outputs cannot be shown, because neither the partner's jitter nor the DELAYF step and IDDRX2F window are given, and a lane's eye width is not read back. MDIO reads keep 200 ns and flash reads 92 ns less the pin paths, and the MDIO master now leaves the line released for one MDC period after a read frame, so a PHY at its 300 ns output-delay limit never meets the master's drive.
 27. **A result lost to a datapath upset leaves its event's slot unwritten.** The formatter counts the results of an event from the result of seed 0, because they leave after the next event's win_start (review rows W1 and W3). A lost or renumbered result leaves the slot unwritten, and the event goes out as a late frame, counted once per lane frame. The formatter's and the front ends' order checks stop a simulation at such an upset, and the datapath upset campaign does not flip the engine and result registers. The transmitters now write a header back only once their phase is loaded (runs/41), so a slot written before the first phase load after a lane reset stays valid until it is read, and a slot that the formatter then fails to rewrite would be read 16 events later as valid. That case was not analysed further.

@@ -126,6 +126,16 @@ The floorplan leaves a quarter more overuse after the fifth iteration (heat 121,
 
 The receivers and the deskew reader gain the most, as the 32 RAMs now sit at the side edges and their read buses run to the reader in the middle, and the units around the reader follow. runs/congestion-44.png is the overuse per tile of the floorplan placement after iteration 5. runs/placement-44.png shows the used logic tiles of the same placement, drawn from `--placed-svg` of one more placement of seed 3 with `--threads 4`, whose estimates for the lane clocks match the run above.
 
+To see how much of the slowdown the floorplan causes, seed 3 of 9a263ce was also placed with the request flip-flops bound and the RAMs free, and with no floorplan, and routed with router1 beside the other runs for about half an hour. Arcs left:
+
+| Router time (s) | Floorplan of db5f5b1 | Request flip-flops bound, RAMs free | No floorplan | 73dd3e7, runs/42 |
+|---|---|---|---|---|
+| about 600 | 197,973 | 190,496 | 179,678 | 154,682 |
+| about 1,200 | 169,139 | 156,537 | 142,690 | |
+| about 1,600 | 155,838 | 145,616 | 128,118 | |
+
+The floorplan leaves a fifth more arcs at 1,600 s than no floorplan, and the request flip-flops alone about half of that. The netlist of 9a263ce without a floorplan is slower as well than 73dd3e7 was in runs/42, but the machine carried more runs this time (up to six nextpnr jobs and the clean-clone CI), so that comparison is weak. These runs were stopped with the session.
+
 ## Sign-off
 
 `flow/release_gate.py --build build --committed 3 --seeds "3 6 13 14"`, run while the four seeds were still routing:
