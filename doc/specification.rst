@@ -480,6 +480,7 @@ A synchronizer of a level or toggle whose source lies outside the domain being r
 - The deskew reader's locked levels, frame-start toggles and reference frame counter, and its group select copies. WAIT ignores them, and toggle_last follows the toggles from the first cycle, so no stale edge reaches MEASURE. The locked levels pass one more plain register beside the reader's state logic before WAIT reads them, so a lock reaches the alignment decision three cycles after the lane's level changes. The reader can leave WAIT two cycles earlier than with reset synchronizers, so an alignment whose reference frame start falls into those two cycles is made one event earlier.
 - The two transmitter-count toggles in clk_proc and their edge detector. The detector follows the toggles through the reset, so a toggle left at 1 does not count the held counts of a frame again after the release.
 - The control-side synchronizers of the configuration copy (acknowledge, retry level and the two proc notices). The first clk_ctrl cycle after a ctrl reset parks the request at the acknowledge and takes the retry level, so these must show the current levels in that cycle.
+- The receiver's seven stored-tap synchronizers and its stored-valid synchronizer. They are read only at the reload that ends INIT, after the release.
 - Every synchronizer of the control register file. A host word reaches the register file no earlier than the second clk_ctrl cycle after the release, when a reset synchronizer has settled as well, and a scrub request comes no earlier than the scrub interval. The initialization stores each counter's current toggle level. The register that delays the locked level for the tap store keeps its reset, so no tap is stored while clk_ctrl is in reset.
 
 The toggles that the control counters count (the five event toggles of every receiver and the seven toggles of global_event from the processing and lane domains) have no reset and keep their level through every domain reset, so a reset never shows as an event.
@@ -546,8 +547,8 @@ Crossings
      - loss seen within 2 µs
    * - mon, every domain
      - resets
-     - asynchronous assert, synchronous release in the destination
-     - 2 destination cycles, one more when the level falls close to an edge, 2 more in the receivers, front ends and engines
+     - asynchronous assert, synchronous release in the destination, in the receivers after one clk_mon flip-flop
+     - 2 destination cycles, one more when the level falls close to an edge, 2 more in the front ends and engines. A receiver enters reset up to one clk_mon period after the level and leaves it 2 to 5 lane clocks after its side's stage (Resets)
 
 A lane reset drops the locked level and the voted tap together, and each bit has its own synchronizer. The register file therefore stores the synchronized tap only in a cycle in which the synchronized locked level is high in that cycle and the one before and the synchronized notice of the side's lane reset is low, and because the notice comes 8 clk_mon cycles (130 ns) before the reset, a tap that changes with the reset is never stored.
 
