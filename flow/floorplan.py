@@ -1,7 +1,6 @@
-# Places each lane's deskew block RAM and reset request flip-flops beside the lane's input pin.
+# Places each lane's reset request flip-flops beside the lane's input pin.
 import re
 
-RAM = re.compile(r"g_lane\[(\d+)\]\.deskew_ram\b")
 PIN = re.compile(r"^lane_rx\[(\d+)\]\$tr_io$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/")
 LANES = 32
@@ -18,49 +17,19 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"floorplan: lane input {name} has no site")
         pins[int(match.group(1))] = (int(site.group(1)), int(site.group(2)))
 
-rams = {}
-for name, cell in ctx.cells:
-    match = RAM.search(name)
-    if match and cell.type == "DP16KD":
-        lane = int(match.group(1))
-        if lane in rams:
-            raise RuntimeError(f"floorplan: two block RAMs for lane {lane}")
-        rams[lane] = name
+# The deskew RAMs are left to the placer. Bound beside the pins, their read buses crossed
+# the die to the deskew reader, and routing took several times longer.
+if sorted(pins) != list(range(LANES)):
+    raise RuntimeError(f"floorplan: found {len(pins)} lane inputs, expected {LANES}")
 
-if sorted(pins) != list(range(LANES)) or sorted(rams) != list(range(LANES)):
-    raise RuntimeError(f"floorplan: found {len(pins)} lane inputs and {len(rams)} deskew RAMs, expected {LANES} of each")
-
-# SITES
-# The lane, its block RAM and the receiver between them stay at the die edge, so the
-# receiver is not drawn towards the deskew reader. Pairs are taken shortest first.
-sites = []
 logic_x = set()
 first_ff = {}
 for bel in ctx.getBels():
-    kind = ctx.getBelType(bel)
-    if kind == "DP16KD" and ctx.checkBelAvail(bel):
-        loc = ctx.getBelLocation(bel)
-        sites.append((loc.x, loc.y, bel))
-    elif kind == "TRELLIS_FF":
+    if ctx.getBelType(bel) == "TRELLIS_FF":
         loc = ctx.getBelLocation(bel)
         logic_x.add(loc.x)
         if loc.z == FIRST_FF:
             first_ff[(loc.x, loc.y)] = bel
-
-pairs = sorted((abs(x - pins[lane][0]) + abs(y - pins[lane][1]), lane, x, y, bel)
-               for lane in range(LANES) for x, y, bel in sites)
-taken = set()
-placed = {}
-for distance, lane, x, y, bel in pairs:
-    if lane in placed or bel in taken:
-        continue
-    placed[lane] = (bel, distance)
-    taken.add(bel)
-
-for lane in range(LANES):
-    bel, distance = placed[lane]
-    ctx.bindBel(bel, ctx.cells[rams[lane]], STRENGTH_USER)
-    print(f"floorplan: lane {lane:2d} pin {pins[lane]} deskew RAM {bel} at {distance} tiles")
 
 # RESET REQUESTS
 # The three clk_mon flip-flops that take a receiver's reset request go into the logic
