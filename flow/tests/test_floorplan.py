@@ -13,11 +13,10 @@ DESIGN = os.path.join(ROOT, "tests", "cases", "floorplan", "lane_array.v")
 LANES = 32
 COPIES = 3
 REQUEST_CELL = re.compile(r"^core\.lanes\.g_lane\[(\d+)\]\.receiver\.g_request\[(\d+)\]\.level")
-LANE_LINE = re.compile(r"^floorplan: lane +(\d+) pin \((\d+), (\d+)\) deskew RAM (\S+) at (\d+) tiles$", re.M)
 PAIRED_LINE = re.compile(r"^floorplan: lane +(\d+) copy (\d+) request flip-flop paired with its driving LUT, not bound$", re.M)
 SUMMARY_LINE = re.compile(r"^floorplan: (\d+) reset request flip-flops placed beside their pins$", re.M)
-PROBE_LINE = re.compile(r"^probe: (ram \S+ \d+ \d+|ff \S+ \d+ \d+ \d+|die \d+ \d+|logic columns \d+ \d+|bound \S+ \S+ \w+)$")
-REPORT_LINES = (LANE_LINE, PAIRED_LINE, SUMMARY_LINE, PROBE_LINE)
+PROBE_LINE = re.compile(r"^probe: (ff \S+ \d+ \d+ \d+|die \d+ \d+|logic columns \d+ \d+|held \S+|bound \S+ \S+ \w+|ram \S+ \S+)$")
+REPORT_LINES = (PAIRED_LINE, SUMMARY_LINE, PROBE_LINE)
 USER_STRENGTH = 6                # STRENGTH_USER, with which the script binds
 PAIRED_LANE, PAIRED_COPY = 7, 1
 SCRIPT_ERROR = "Error occurred while executing Python script"
@@ -32,22 +31,24 @@ for bel in ctx.getBels():
     last_x, last_y = max(last_x, loc.x), max(last_y, loc.y)
     if kind == "TRELLIS_FF":
         columns.add(loc.x)
-    if not ctx.checkBelAvail(bel):
-        continue
-    if kind == "DP16KD":
-        print(f"probe: ram {bel} {loc.x} {loc.y}")
-    elif kind == "TRELLIS_FF" and bel.endswith("/SLICEA.FF0"):
-        print(f"probe: ff {bel} {loc.x} {loc.y} {loc.z}")
+        if bel.endswith("/SLICEA.FF0") and ctx.checkBelAvail(bel):
+            print(f"probe: ff {bel} {loc.x} {loc.y} {loc.z}")
 print(f"probe: die {last_x} {last_y}")
 print(f"probe: logic columns {min(columns)} {max(columns)}")
+for name, cell in ctx.cells:
+    if cell.bel is not None:
+        print(f"probe: held {name}")
 """
 
 # Runs just after the script. The placer moves a bound flip-flop that the packer
 # paired with a LUT into the LUT's slice and drops its strength, so only this shows
-# what the script bound.
+# what the script bound. Every block RAM is listed, bound or not, so that a missing
+# list cannot pass for one without bindings.
 BOUND = """for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and cell.bel is not None:
+    if cell.bel is not None:
         print(f"probe: bound {name} {cell.bel} {cell.belStrength.name}")
+    if cell.type == "DP16KD":
+        print(f"probe: ram {name} {cell.bel or 'free'}")
 """
 
 
@@ -118,7 +119,7 @@ def unknown_lines(stdout):
 # PLACED STAND-IN
 # The paired variant gives copy 1 of one lane a LUT of its own in front of the
 # flip-flop, which the script must leave unbound.
-Placement = collections.namedtuple("Placement", "stdout last sites flops columns lanes cells built reported bound")
+Placement = collections.namedtuple("Placement", "stdout last flops columns cells built reported bound others rams")
 
 
 def placement(folder, defines=(), built=()):
@@ -126,14 +127,9 @@ def placement(folder, defines=(), built=()):
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
     stdout = result.stdout
 
-    unparsed = unknown_lines(stdout)
-    assert not unparsed, unparsed[:5]
-
     die = re.findall(r"^probe: die (\d+) (\d+)$", stdout, re.M)
     columns = re.findall(r"^probe: logic columns (\d+) (\d+)$", stdout, re.M)
     assert len(die) == 1 and len(columns) == 1, stdout[-3000:]
-    sites = {bel: (int(x), int(y)) for bel, x, y in re.findall(r"^probe: ram (\S+) (\d+) (\d+)$", stdout, re.M)}
-    assert len(sites) >= LANES
 
     flops = {}
     for bel, x, y, z in re.findall(r"^probe: ff (\S+) (\d+) (\d+) (\d+)$", stdout, re.M):
@@ -142,24 +138,32 @@ def placement(folder, defines=(), built=()):
         flops[int(x), int(y)] = bel
     assert len(flops) > 1000, f"{len(flops)} free first flip-flops listed"
 
-    lanes = {}
-    for lane, x, y, bel, distance in LANE_LINE.findall(stdout):
-        assert int(lane) not in lanes, f"lane {lane} reported twice"
-        lanes[int(lane)] = ((int(x), int(y)), bel, int(distance))
     modules = json.load(open(placed))["modules"]
     assert len(modules) == 1
     cells = next(iter(modules.values()))["cells"]
     reported = [(int(lane), int(copy)) for lane, copy in PAIRED_LINE.findall(stdout)]
 
-    bound = {}
+    # Bindings the script made, split into request flip-flops and any other cell
+    held = set(re.findall(r"^probe: held (\S+)$", stdout, re.M))
+    assert held, "no cell bound ahead of the script, the pins should be"
+    bound, others = {}, []
     for name, bel, strength in re.findall(r"^probe: bound (\S+) (\S+) (\w+)$", stdout, re.M):
+        if name in held:
+            continue
         match = REQUEST_CELL.match(name)
-        assert match, f"{name} bound before placement"
+        if not match:
+            others.append(f"{name} on {bel}")
+            continue
         key = int(match[1]), int(match[2])
         assert key not in bound, f"lane {key[0]} copy {key[1]} bound twice"
         bound[key] = (bel, strength)
-    return Placement(stdout, tuple(int(v) for v in die[0]), sites, flops, tuple(int(v) for v in columns[0]),
-                     lanes, cells, sorted(built), reported, bound)
+
+    rams = {}
+    for name, bel in re.findall(r"^probe: ram (\S+) (\S+)$", stdout, re.M):
+        assert name not in rams, f"{name} listed twice"
+        rams[name] = bel
+    return Placement(stdout, tuple(int(v) for v in die[0]), flops, tuple(int(v) for v in columns[0]),
+                     cells, sorted(built), reported, bound, others, rams)
 
 
 @pytest.fixture(scope="module")
@@ -208,35 +212,28 @@ def expected_requests(placement):
     return expected
 
 
-def test_every_lane_is_reported(floorplan):
-    assert sorted(floorplan.lanes) == list(range(LANES))
-    for lane, (pin, _, _) in floorplan.lanes.items():
-        assert location(floorplan.cells[f"lane_rx[{lane}]$tr_io"]["attributes"]["NEXTPNR_BEL"]) == pin
-        assert pin[0] == (0 if lane < 16 else floorplan.last[0]), f"lane {lane} pin {pin} not at its die edge"
+def test_every_report_line_is_known(floorplan):
+    unparsed = unknown_lines(floorplan.stdout)
+    assert not unparsed, "\n".join(unparsed[:5])
 
 
-def test_each_ram_sits_on_its_reported_site(floorplan):
-    lanes, sites = floorplan.lanes, floorplan.sites
-    assert len({bel for _, bel, _ in lanes.values()}) == LANES
-    for lane, (pin, bel, distance) in lanes.items():
-        ram = floorplan.cells[f"core.lanes.g_lane[{lane}].deskew_ram.block.ram"]
-        assert ram["type"] == "DP16KD"
-        assert ram["attributes"]["NEXTPNR_BEL"] == bel
-        x, y = sites[bel]
-        assert distance == abs(x - pin[0]) + abs(y - pin[1]), f"lane {lane}"
+# The deskew RAMs are left to the placer. Bound beside the pins they made routing
+# several times slower, so a binding of any of them is a fault of the script.
+def test_script_binds_no_block_ram(floorplan):
+    lanes = sorted(int(re.search(r"\bg_lane\[(\d+)\]\.deskew_ram\.", name)[1]) for name in floorplan.rams)
+    assert lanes == list(range(LANES)), f"{len(lanes)} deskew RAMs listed after the script"
+    bound = [f"{name} on {bel}" for name, bel in sorted(floorplan.rams.items()) if bel != "free"]
+    assert not bound, "\n".join(bound[:5])
+
+    rams = {name: cell for name, cell in floorplan.cells.items() if cell["type"] == "DP16KD"}
+    assert sorted(rams) == sorted(floorplan.rams)
+    for name, cell in rams.items():
+        assert "NEXTPNR_BEL" in cell["attributes"], f"{name} not placed"
+        assert int(cell["attributes"]["BEL_STRENGTH"], 2) < USER_STRENGTH, f"{name} held at user strength"
 
 
-def test_pairs_are_taken_shortest_first(floorplan):
-    # Greedy choice with any order among equal distances: a site nearer to a lane than
-    # its own RAM must have gone to a lane whose RAM is no farther than that.
-    lanes = floorplan.lanes
-    owner = {bel: lane for lane, (_, bel, _) in lanes.items()}
-    for lane, (pin, _, distance) in lanes.items():
-        for bel, (x, y) in floorplan.sites.items():
-            nearer = abs(x - pin[0]) + abs(y - pin[1])
-            if nearer < distance:
-                assert bel in owner and lanes[owner[bel]][2] <= nearer, \
-                    f"lane {lane} at {distance} tiles passed over free {bel} at {nearer}"
+def test_script_binds_nothing_else(floorplan):
+    assert not floorplan.others, "\n".join(floorplan.others[:5])
 
 
 def test_script_binds_each_unpaired_request_flip_flop(floorplan):
@@ -294,26 +291,22 @@ def test_unknown_report_line_fails():
     paired_line = f"floorplan: lane  {PAIRED_LANE} copy {PAIRED_COPY} request flip-flop paired with its driving LUT, not bound"
     assert unknown_lines(paired_line) == []
     for line in ["floorplan: lane  7 copy 1 request flip-flop bound twice", "floorplan: 95 reset request flip-flops",
-                 "probe: ram X6/Y46/EBR1"]:
+                 "floorplan: lane  7 pin (0, 47) deskew RAM X4/Y46/EBR1 at 5 tiles", "probe: ram X4/Y46/EBR1"]:
         assert unknown_lines(f"{paired_line}\n{line}") == [line]
 
 
 # BAD DESIGNS
 # Each must stop nextpnr on its own check in the script, not on a later fault.
 @pytest.mark.parametrize("case, defines, missing_pin, message", [
-    ("no_ram", ["NO_RAM=7"], None, r"32 lane inputs and 31 deskew RAMs"),
-    ("two_rams", ["TWO_RAMS=7"], None, r"two block RAMs for lane 7\b"),
-    ("no_pin", [], 7, r"31 lane inputs and 32 deskew RAMs"),
-    ("no_request", ["NO_REQUEST=7"], None, r"95 reset request flip-flops, expected 96"),
+    ("no_pin", [], 7, r"found 31 lane inputs, expected 32$"),
+    ("no_request", ["NO_REQUEST=7"], None, r"found 95 reset request flip-flops, expected 96$"),
     ("wide_request", ["WIDE_REQUEST=7"], None, r"two request flip-flops for lane 7 copy [0-2]\b"),
 ])
 def test_bad_design_stops_nextpnr(tmp_path, case, defines, missing_pin, message):
     result, _, cells = place(str(tmp_path / case), defines, missing_pin)
 
     # The variant must be built as meant, or the error could have another cause.
-    rams = [n for n, c in cells.items() if c["type"] == "DP16KD" and "g_lane[7]." in n]
     requests = [n for n, c in cells.items() if c["type"] == "TRELLIS_FF" and REQUEST_CELL.match(n)]
-    assert len(rams) == {"no_ram": 0, "two_rams": 2}.get(case, 1)
     assert len([n for n in requests if n.startswith("core.lanes.g_lane[7].")]) == \
         {"no_request": 2, "wide_request": 6}.get(case, COPIES)
     assert len(requests) == LANES * COPIES + {"no_request": -1, "wide_request": COPIES}.get(case, 0)
