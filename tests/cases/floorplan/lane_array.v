@@ -2,12 +2,6 @@
 
 // VARIANTS
 // Each names the one lane that is built wrong, -1 for none.
-`ifndef NO_RAM
-`define NO_RAM -1
-`endif
-`ifndef TWO_RAMS
-`define TWO_RAMS -1
-`endif
 `ifndef NO_REQUEST
 `define NO_REQUEST -1
 `endif
@@ -18,26 +12,13 @@
 `define PAIRED_REQUEST -1
 `endif
 
-module deskew #(parameter COUNT = 1) (input clk, input [1:0] d, output [1:0] q);
-  wire [35:0] out_a, out_b;
+module deskew (input clk, input [1:0] d, output [1:0] q);
+  wire [35:0] out;
 
-  generate
-    if (COUNT > 0) begin : block
-      DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .OCEA(1'b1), .OCEB(1'b1), .WEA(1'b1),
-                  .DIA0(d[0]), .DIA1(d[1]), .DOB0(out_a[0]), .DOB1(out_a[1]));
-    end else begin : bypass
-      assign out_a = {34'd0, d};
-    end
+  DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .OCEA(1'b1), .OCEB(1'b1), .WEA(1'b1),
+              .DIA0(d[0]), .DIA1(d[1]), .DOB0(out[0]), .DOB1(out[1]));
 
-    if (COUNT > 1) begin : extra
-      DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .OCEA(1'b1), .OCEB(1'b1), .WEA(1'b1),
-                  .DIA0(d[1]), .DIA1(d[0]), .DOB0(out_b[0]), .DOB1(out_b[1]));
-    end else begin : single
-      assign out_b = 36'd0;
-    end
-  endgenerate
-
-  assign q = out_a[1:0] ^ out_b[1:0];
+  assign q = out[1:0];
 endmodule
 
 // The fifo is small enough for distributed RAM, so the lane also has RAMW cells.
@@ -91,7 +72,7 @@ module lanes (input clk, input clk_mon, input request, input [31:0] rx, output [
                  .PAIRED(n == `PAIRED_REQUEST ? 1 : -1))
         receiver (.clk(clk), .clk_mon(clk_mon), .request(request), .rx(rx[n]), .stored(stored), .word(word),
                   .data(data[2*n+1:2*n]));
-      deskew #(.COUNT(n == `NO_RAM ? 0 : n == `TWO_RAMS ? 2 : 1)) deskew_ram (.clk(clk), .d(word), .q(stored));
+      deskew deskew_ram (.clk(clk), .d(word), .q(stored));
     end
   endgenerate
 endmodule
