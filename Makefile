@@ -144,8 +144,8 @@ ooc:
 	$(PYTHON) flow/ooc.py --units flow/ooc_units.txt --build $(OOC) --seeds "$(SEEDS)" --jobs $(JOBS) --only "$(UNITS)" $(RTL)
 
 # PLACE AND ROUTE
-# flow/floorplan.py keeps each lane's receiver and deskew RAM at the die edge
-# beside its pin. The copy regions of flow/regions.py stall the placer's
+# flow/floorplan.py binds each receiver's reset request flip-flops beside its
+# lane's pin. The copy regions of flow/regions.py stall the placer's
 # refinement on the whole design and are not used.
 PREPLACE ?= flow/floorplan.py
 

@@ -253,14 +253,13 @@ Nothing here simulates or exercises the fallback in the device.
 Floorplan
 ---------
 
-``flow/floorplan.py`` runs before placement (``--pre-place``) and binds two kinds of cell of each of the 32 lanes:
+``flow/floorplan.py`` runs before placement (``--pre-place``) and binds the three clk_mon flip-flops that take each receiver's reset request into the first logic column (the last on the right edge), one per tile, in the free rows nearest the lane's input pin. The reset stages behind them follow them to the receiver, so the long wire from the reset controller is a clk_mon path. The script stops nextpnr when a lane's pin or request flip-flops are missing.
 
-- The lane's deskew RAM goes to a free DP16KD site near its input pin. Pairs of lane and site are taken shortest Manhattan distance first. The receiver then lies between two fixed cells at the die edge, its pin and its RAM, and is not drawn towards the deskew reader.
-- The three clk_mon flip-flops that take the receiver's reset request go into the first logic column (the last on the right edge), one per tile, in the free rows nearest the pin. The reset stages behind them follow them to the receiver, so the long wire from the reset controller is a clk_mon path.
+Region constraints were tried first, over every cell of a lane and over its reset stages alone. Either kept the static placer's strict legalisation running for over 13 minutes on seven of eight seeds, where it took under 7 minutes without them (runs/44). The legaliser tries random sites around a cell's solved position and accepts only a site inside the region whose slice takes the cell's clock, reset and enable, and the constrained cells have rare ones, which we take to be the cause, though it was not traced. Binding a few cells to free sites before placement leaves the legaliser nothing to search for them.
 
-The script stops nextpnr when a lane's pin, RAM or request flip-flops are missing. Region constraints were tried first, over every cell of a lane and over its reset stages alone. Either kept the static placer's strict legalisation running for over 13 minutes on seven of eight seeds, where it took under 7 minutes without them (runs/44). The legaliser tries random sites around a cell's solved position and accepts only a site inside the region whose slice takes the cell's clock, reset and enable, and the constrained cells have rare ones, which we take to be the cause, though it was not traced. Binding a few cells to free sites before placement leaves the legaliser nothing to search for them. The bound RAMs cost routing, though. With them at the side edges their read buses cross to the deskew reader in the middle, and on seed 3 router2 found a quarter more overused wires after its fifth iteration than without the floorplan, about a tenth of it from the request flip-flops. router1 then took several times longer on every release seed and had not finished any of them after about 11,000 s (runs/44).
+The deskew RAMs are left to the placer. The script of db5f5b1 also bound each of them to the free DP16KD site nearest its lane's pin, so that the receiver lay between two fixed cells at the die edge. Their read buses then crossed to the deskew reader in the middle, and on seed 3 router2 found a quarter more overused wires after its fifth iteration than without a floorplan, about a tenth of it from the request flip-flops. router1 had not finished any release seed after about 11,000 s (runs/44).
 
-The packer puts the first flip-flop on a LUT output into that LUT's slice, and such a flip-flop keeps its DI pin where every other one takes M. A request flip-flop with DI is reported and left unbound, and the lane's other copies take the nearest rows in copy order. Binding it alone split the pair, and on the full design the placer's refinement then stopped on an assertion in bindBel. On the stand-in lane array the placer does not stop but moves the bound flip-flop into its LUT's slice and drops the binding, so ``flow/tests/test_floorplan.py`` reads the bindings with a third pre-place step just after the script. The test places the stand-in as built and with copy 1 of lane 7 fed from a LUT of its own (``PAIRED_REQUEST``), and checks every bound bel against the rule, the paired flip-flop in its LUT's slice and the summary count of 95.
+The packer puts the first flip-flop on a LUT output into that LUT's slice, and such a flip-flop keeps its DI pin where every other one takes M. A request flip-flop with DI is reported and left unbound, and the lane's other copies take the nearest rows in copy order. Binding it alone split the pair, and on the full design the placer's refinement then stopped on an assertion in bindBel. On the stand-in lane array the placer does not stop but moves the bound flip-flop into its LUT's slice and drops the binding, so ``flow/tests/test_floorplan.py`` reads the bindings with a third pre-place step just after the script. The test places the stand-in as built and with copy 1 of lane 7 fed from a LUT of its own (``PAIRED_REQUEST``), and checks every bound bel against the rule, the paired flip-flop in its LUT's slice and the summary count of 95. It also checks that the script binds no block RAM and no other cell, and that it stops nextpnr on a missing lane pin and on a missing or duplicated request flip-flop.
 
 Placement of protected copies
 -----------------------------
