@@ -213,10 +213,10 @@ Pileup estimate
 
 The pileup history outlives the event, so everything that feeds it is protected. The quiet sums are formed from the SECDED-corrected deskew words through a triplicated path, never from the decode outputs. The rule is that a single flip-flop upset anywhere between the deskew EBR and the history write is masked:
 
-- The deskew reader's port B address and strobe, its read pipeline (issue, index and status strobes and the aligned flag) and the lane-bad flags that decide a push are triplicated registers. The status check takes its tag from a triplicated register of the reader's state that is loaded with the tag of the event being read at its last phase.
+- The deskew reader's port B address and strobe, its read pipeline (issue, index and status strobes and the aligned flag) and the lane-bad flags that decide a push are triplicated registers. The lane-bad flags pass two of them, the first beside the status check, which also feeds the decode path's status word, and the second, loaded a cycle later, towards the pileup, so the check's logic and the long wire to the pileup fall in different cycles. The status check takes its tag from a triplicated register of the reader's state that is loaded with the tag of the event being read at its last phase.
 - The corrected words go into three copies of a register, and the quiet widening works on the vote of the three. The widening output goes into three copies again, and each copy sums its own quiet cells.
 - Each copy keeps its band sums in a 16-word LUT RAM with one side for the event in flight and one for the last complete event. The three copies are voted at the push, so an upset in one copy spoils only that copy until its next event.
-- The reader's cell and status registers of the decode path are single and feed only the decode units and the formatter, because an upset there spoils only the event in flight.
+- The reader's cell and status registers of the decode path are single and feed only the decode units and the formatter, because an upset there spoils only the event in flight. The decode path's lane-bad word is the exception and comes from the first triplicated lane-bad register.
 
 A cell is quiet when its lane is enabled, its flag is clear, its deskew word had no uncorrectable error and its code is below the ceiling of its group (ceiling_em and ceiling_had, 10 bits, so a quiet code is below 1024 and a quiet E15 is below 2048). In each deskew read cycle all 32 lanes deliver one index c of one layer and one row, so the quiet cells of that cycle belong to one band and two halves. For each half h:
 

@@ -359,6 +359,7 @@ module deskew_reader
   // the ECC flag of all 32 lanes is gathered from registered flags.
   logic [N_LANES-1:0] status_bad;
   logic [N_LANES-1:0] status_bad_5;
+  logic               status_bad_mismatch;
   logic [N_LANES-1:0] status_uncorr_5;
   logic [3:0]         tag_5;
   logic               event_uncorr;
@@ -398,7 +399,6 @@ module deskew_reader
       cs_uncorr <= uncorrectable;
     end
     if (status_4) begin
-      status_bad_5    <= status_bad;
       status_uncorr_5 <= uncorrectable;
       tag_5           <= tag_4;
     end
@@ -422,13 +422,23 @@ module deskew_reader
     .q_valid, .q_idx, .q_energy
   );
 
+  // The lane-bad flags are checked from the corrected status words in stage 4 and pass
+  // two triplicated registers on their way to the pileup. The first loads every clock,
+  // so no enable follows the seven levels of the check, and it holds stage 4's flags in
+  // stage 5, where the second and the decode path's status take them. The second takes
+  // the long wire to the pileup with only a voter in front of it and holds the flags
+  // from the cycle of q_st_valid on, as a load in stage 4 would.
+  tmr_reg #(.W(N_LANES)) status_bad_reg (
+    .clk, .rst, .en(1'b1), .d(status_bad), .q(status_bad_5), .mismatch(status_bad_mismatch)
+  );
+
   tmr_reg #(.W(N_LANES)) lane_bad_reg (
-    .clk, .rst, .en(status_4), .d(status_bad), .q(q_lane_bad), .mismatch(lane_bad_mismatch)
+    .clk, .rst, .en(status_5), .d(status_bad_5), .q(q_lane_bad), .mismatch(lane_bad_mismatch)
   );
 
   assign q_st_valid = pipe.status[5];
 
-  assign mismatch   = state_mismatch || pipe_mismatch || lane_bad_mismatch;
+  assign mismatch   = state_mismatch || pipe_mismatch || status_bad_mismatch || lane_bad_mismatch;
   assign st_aligned = pipe.aligned;
   assign ref_valid  = cur.align == ALIGNED ? cur.side_valid : 2'b00;
   assign ref_lane   = cur.side_lane;

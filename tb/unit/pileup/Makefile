@@ -41,7 +41,7 @@ test: $(BUILD)/obj/Vtb_pileup $(BUILD)/trace/Vtb_trace $(BUILD)/upset/Vtb_upset 
 # history alone. Every later one must then reach it, or the test could not
 # tell a masked upset from one that never mattered.
 DECODE_UPSETS := 7
-UPSETS        := 25
+UPSETS        := 26
 
 upset-selfcheck: $(BUILD)/upset/Vtb_upset
 	@seen=0; wrong=0; \

@@ -59,7 +59,7 @@ endmodule
 module tb_upset;
   import tau_pkg::*;
 
-  localparam int N_EVENTS    = 87;
+  localparam int N_EVENTS    = 90;
   localparam int FIRST_FLIP  = 8;         // events before it fill the history
   localparam int WRITE_PHASE = 10;        // first deskew write of a frame
   localparam int START_PHASE = 66;        // frame start toggle
@@ -322,6 +322,15 @@ module tb_upset;
     end
   endtask
 
+  task automatic flip_status_bad(input int b);
+    if (!active) return;
+    hit.reader.status_bad_reg.flop0.q[b] = ~hit.reader.status_bad_reg.flop0.q[b];
+    if (flip_all) begin
+      hit.reader.status_bad_reg.flop1.q[b] = ~hit.reader.status_bad_reg.flop1.q[b];
+      hit.reader.status_bad_reg.flop2.q[b] = ~hit.reader.status_bad_reg.flop2.q[b];
+    end
+  endtask
+
   task automatic flip_arrived(input int b);
     if (!active) return;
     hit.reader.state_reg.flop0.q[b] = ~hit.reader.state_reg.flop0.q[b];
@@ -509,7 +518,7 @@ module tb_upset;
     flip_done(hit.reader.pipe_reg.flop1.q != clean.reader.pipe_reg.flop1.q);
 
     next_flip("lane_bad into the pileup");
-    wait_status(4);
+    wait_status(5);
     flip_lane_bad(11);
     #1;
     flip_done(hit.reader.lane_bad_reg.flop2.q != clean.reader.lane_bad_reg.flop2.q);
@@ -545,6 +554,13 @@ module tb_upset;
     flip_side();
     #1;
     flip_done(hit.pileup_unit.quiet_path.g_copy[0].path.side != clean.pileup_unit.quiet_path.g_copy[0].path.side);
+
+    // The first lane-bad register holds the flags from stage 5 until the second loads them.
+    next_flip("lane_bad ahead of the pileup");
+    wait_status(4);
+    flip_status_bad(13);
+    #1;
+    flip_done(hit.reader.status_bad_reg.flop0.q != clean.reader.status_bad_reg.flop0.q);
   end
 
   // SEQUENCE
@@ -571,7 +587,7 @@ module tb_upset;
     check(stream_errors == 0, $sformatf("quiet stream equals the decode stream (%0d differences)", stream_errors));
     check(nonzero_pushes > 100, $sformatf("pushes reach the history (%0d pushes, %0d nonzero words)", pushes,
                                           nonzero_pushes));
-    check(flip_count == 25, $sformatf("%0d of 25 upsets made", flip_count));
+    check(flip_count == 26, $sformatf("%0d of 26 upsets made", flip_count));
     check(differences == 0, $sformatf("%0d cycles differ in all", differences));
     $display("%0d pushes, %0d nonzero words", pushes, nonzero_pushes);
     $display("%0d passed, %0d failed", passed, failed);
