@@ -32,7 +32,7 @@ module eth_mac_rx
     logic [11:0] commit_left;              // bytes of good frames not yet published
     logic        publish;                  // commit_left is not zero
     logic [10:0] count;                    // bytes after the SFD, FCS included
-    logic        storing;                  // count is 4 or more, past the FCS delay
+    logic        storing;                  // count is 4 or more, past the FCS delay, and not bad
     logic        bad;
     logic        overflow;
   } state_t;
@@ -122,15 +122,35 @@ module eth_mac_rx
       room <= used < 12'd2044;
     end
 
-  // The bytes to publish after a frame are formed both with and without the step that the
-  // commit pointer takes in the same clock, and the flag picks one after the subtraction,
-  // so it stays off the carry chains.
-  logic [11:0] backlog, backlog_less;
+  // POINTER ARITHMETIC
+  // Each pointer and count has one adder whose operands are picked ahead of it, so at most
+  // two levels of select logic lie in front of a carry chain and one mux behind it. The
+  // bytes to publish after a frame are the write pointer less the commit pointer and its
+  // step in the same clock, and otherwise the count steps down with the commit pointer.
+  // Both come from one subtraction, a + ~b + !publish, whose carry-in is an extra low bit.
+  logic        start, store, rewind;
+  logic [11:0] write_next, commit_ptr_next, commit_base, commit_less, commit_left_next;
+  logic [10:0] count_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] commit_sum;                 // bit 0 only carries !publish in
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign backlog      = state.write_ptr - state.commit_ptr;
-  assign backlog_less = state.write_ptr + ~state.commit_ptr;
+  assign start  = state.hunt && valid && sfd;
+  assign store  = state.data && valid && state.storing && room;
+  assign rewind = state.check && !frame_good;
+
+  assign write_next      = state.write_ptr + {10'd0, start, store};
+  assign count_next      = state.count + {10'd0, state.data && valid};
+  assign commit_ptr_next = state.commit_ptr + {11'd0, state.publish};
+
+  assign commit_base      = state.length_low ? state.write_ptr : state.commit_left;
+  assign commit_less      = state.length_low ? ~state.commit_ptr : '1;
+  assign commit_sum       = {commit_base, 1'b1} + {commit_less, !state.publish};
+  assign commit_left_next = commit_sum[12:1];
 
   assign frame_length = state.count - 11'd4;
+
+  localparam logic [10:0] LIMIT = 11'(MAX_FRAME + 4);
 
   logic                    write;
   logic [RX_BUFFER_AW-1:0] write_addr;
@@ -144,50 +164,44 @@ module eth_mac_rx
 
     // Publish the commit one step a clock so the Gray pointer never skips a code. The bytes left
     // are counted down, so the flag compares a register with a constant rather than two pointers.
-    if (state.publish) begin
-      next.commit_ptr = state.commit_ptr + 12'd1;
-      next.commit_left = state.commit_left - 12'd1;
-      next.publish = state.commit_left != 12'd1;
-    end
+    next.commit_ptr = commit_ptr_next;
+    next.commit_left = commit_left_next;
+    if (state.publish) next.publish = state.commit_left != 12'd1;
 
     // MODE
     next.hunt        = (state.hunt && (!valid || (!sfd && preamble))) || ((state.skip || state.length_low) && !valid)
-                    || (state.check && !frame_good);
-    next.data        = (state.hunt && valid && sfd) || (state.data && valid);
+                    || rewind;
+    next.data        = start || (state.data && valid);
     next.check       = state.data && !valid;
     next.length_high = state.check && frame_good;
     next.length_low  = state.length_high;
     next.skip        = (state.hunt && valid && !sfd && !preamble) || ((state.skip || state.length_low) && valid);
 
-    if (state.hunt && valid && sfd) begin
+    // The FCS compare is registered, so the frame is judged one clock after its end, and a bad
+    // frame takes the write pointer back to its start
+    next.write_ptr = rewind ? state.frame_start : write_next;
+    next.count = start ? '0 : count_next;
+
+    if (start) begin
       next.frame_start = state.write_ptr;
-      next.write_ptr = state.write_ptr + 12'd2;
-      next.count = '0;
       next.storing = 1'b0;
       next.bad = 1'b0;
       next.overflow = 1'b0;
     end
 
-    // Bad stays set from the byte that arrives at a count of MAX_FRAME + 4 to the next SFD, so an
-    // equality does for the length limit, and the count limits are bit tests to keep carry chains
-    // out of this logic. The count need not stop at its top: a frame that wraps it is bad, stores
-    // nothing more and is dropped at its check, and a stop would put an 11-bit test in front of
-    // every count bit.
+    // Bad stays set from the byte that arrives at a count of MAX_FRAME + 4 to the next SFD. The
+    // count rises by one from zero, so it first has every set bit of that limit at the limit itself,
+    // and a test of those three bits does for the length limit. The count need not stop at its
+    // top: a frame that wraps it is bad, stores nothing more and is dropped at its check.
     if (state.data && valid) begin
-      next.count = state.count + 11'd1;
-      if (state.count == 11'd3) next.storing = 1'b1;
-      if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
-      if (state.storing && !state.bad) begin
-        if (room) begin
-          write = 1'b1;
-          next.write_ptr = state.write_ptr + 12'd1;
-        end else
-          next.overflow = 1'b1;
+      if (state.count == 11'd3 && !state.bad) next.storing = 1'b1;
+      if (error || (state.count & LIMIT) == LIMIT) begin
+        next.bad = 1'b1;
+        next.storing = 1'b0;
       end
+      if (state.storing && !room) next.overflow = 1'b1;
     end
-
-    // The FCS compare is registered, so the frame is judged one clock after its end
-    if (state.check && !frame_good) next.write_ptr = state.frame_start;
+    if (store) write = 1'b1;
 
     if (state.length_high) begin
       write = 1'b1;
@@ -200,7 +214,6 @@ module eth_mac_rx
       write = 1'b1;
       write_addr = RX_BUFFER_AW'(state.frame_start + 12'd1);
       write_data = frame_length[7:0];
-      next.commit_left = state.publish ? backlog_less : backlog;
       next.publish = 1'b1;
     end
   end
