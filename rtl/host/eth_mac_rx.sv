@@ -168,10 +168,13 @@ module eth_mac_rx
       next.overflow = 1'b0;
     end
 
-    // Bad stays set once a byte arrives at a count of MAX_FRAME + 4, so an equality does for the
-    // length limit, and the count limits are bit tests to keep carry chains out of this logic.
+    // Bad stays set from the byte that arrives at a count of MAX_FRAME + 4 to the next SFD, so an
+    // equality does for the length limit, and the count limits are bit tests to keep carry chains
+    // out of this logic. The count need not stop at its top: a frame that wraps it is bad, stores
+    // nothing more and is dropped at its check, and a stop would put an 11-bit test in front of
+    // every count bit.
     if (state.data && valid) begin
-      if (state.count != 11'h7FF) next.count = state.count + 11'd1;
+      next.count = state.count + 11'd1;
       if (state.count == 11'd3) next.storing = 1'b1;
       if (error || state.count == 11'(MAX_FRAME + 4)) next.bad = 1'b1;
       if (state.storing && !state.bad) begin
