@@ -75,10 +75,11 @@ module rgmii_host #(
     end
   end
 
-  task automatic send_frame(bytes_t frame, bit bad_fcs = 0);
+  // A length past 60 pads the frame with zeros to that many bytes before the FCS.
+  task automatic send_frame(bytes_t frame, bit bad_fcs = 0, int length = 60);
     bytes_t wire_bytes;
     logic [31:0] fcs;
-    while (frame.size() < 60) frame.push_back(8'h00);
+    while (frame.size() < 60 || frame.size() < length) frame.push_back(8'h00);
     fcs = crc32(frame);
     if (bad_fcs) fcs ^= 32'h0000_0100;
     wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};

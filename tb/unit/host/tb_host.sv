@@ -6,7 +6,7 @@ module tb_host;
   import host_pkg::*;
 
   localparam logic [31:0] SCRATCH = 32'h006, COMMAND = 32'h003, MON_STATUS = 32'h400, MON_LOSSES = 32'h401;
-  localparam logic [31:0] RX_BAD = 32'h404;
+  localparam logic [31:0] RX_BAD = 32'h404, RX_FULL = 32'h405;
   localparam int OK = 0, UNAVAILABLE = 1, BAD_ADDRESS = 2, ECC = 3, MALFORMED = 4, NONE = -1;
 
   // CLOCKS
@@ -324,6 +324,24 @@ module tb_host;
       commit_ptr_last = dut.mac_rx.state.commit_ptr;
       commit_end_last = commit_end;
       commit_known = 1;
+    end
+
+  // FRAMES OUT OF THE RING
+  // Size of every frame that the ring hands to the frame unit, and the requests that reach the protocol
+  int ring_frame_sizes[$];
+  int ring_frame_bytes, protocol_starts;
+
+  always @(negedge clk_eth)
+    if (rst_eth) ring_frame_bytes = 0;
+    else begin
+      if (dut.frame_valid && dut.frame_ready) begin
+        ring_frame_bytes++;
+        if (dut.frame_last) begin
+          ring_frame_sizes.push_back(ring_frame_bytes);
+          ring_frame_bytes = 0;
+        end
+      end
+      if (dut.payload_start) protocol_starts++;
     end
 
   // TRANSMIT FRAME SIZE

@@ -206,6 +206,72 @@ task automatic test_long_then_short();
   check(read_status == OK && back == words, "long write arrived whole");
 endtask
 
+// FRAMES PAST THE LENGTH LIMIT
+// Each frame carries a scratch write padded with zeros after its datagram, and a scratch read leaves
+// straight behind it. A frame longer than 1,536 bytes without its FCS must be dropped and counted
+// once in 0x404, so the write never runs and the read is the only frame out of the ring.
+task automatic frame_limit_round(input int length);
+  localparam int LONGEST = 1536;
+  localparam int READ_FRAME = 60;          // 54 bytes padded to the minimum
+  bit          kept;
+  logic [31:0] scratch_before, bad_before, full_before, value, back[$];
+  logic [15:0] write_number, read_number;
+  int          status, read_status, write_status, sizes_before, starts_before, commits_before;
+  int          sizes[$], expected_sizes[$];
+
+  kept = length <= LONGEST;
+  host.read_word(SCRATCH, scratch_before, status);
+  check(status == OK, $sformatf("scratch read before the %0d-byte frame", length));
+  host.read_word(RX_BAD, bad_before, status);
+  check(status == OK, $sformatf("0x404 read before the %0d-byte frame", length));
+  host.read_word(RX_FULL, full_before, status);
+  check(status == OK, $sformatf("0x405 read before the %0d-byte frame", length));
+  sizes_before = ring_frame_sizes.size();
+  starts_before = protocol_starts;
+  commits_before = commits;
+
+  write_number = host.sequence_next;
+  host.sequence_next = write_number + 16'd1;
+  value = 32'h1E46_0000 + 32'(length);
+  host.send_frame(host.udp_frame(host.request_payload(write_number, 8'h02, 8'd1, SCRATCH, '{value})), 0, length);
+  host.send_request(8'h01, SCRATCH, 1, '{}, read_number);
+  host.wait_reply(read_number, read_status, back);
+  check(read_status == OK && back.size() == 1 && back[0] == (kept ? value : scratch_before),
+        $sformatf("read behind a %0d-byte frame: status %0d, %0d words, scratch 0x%0h", length, read_status,
+                  back.size(), back.size() != 0 ? back[0] : 32'hx));
+  host.wait_reply(write_number, write_status, back, kept ? 200us : 5us);
+  if (kept) check(write_status == OK, $sformatf("write in a %0d-byte frame answered, status %0d", length, write_status));
+  else      check(write_status == NONE, $sformatf("no reply to the write in a %0d-byte frame, status %0d", length,
+                                                   write_status));
+
+  sizes = ring_frame_sizes[sizes_before:$];
+  if (kept) expected_sizes.push_back(length);
+  expected_sizes.push_back(READ_FRAME);
+  check(sizes == expected_sizes, $sformatf("frames out of the ring for a %0d-byte frame and a read: %p", length, sizes));
+  check(protocol_starts - starts_before == expected_sizes.size(),
+        $sformatf("requests reaching the protocol for a %0d-byte frame and a read: %0d", length,
+                  protocol_starts - starts_before));
+  check(commits - commits_before == expected_sizes.size(),
+        $sformatf("frames committed to the ring for a %0d-byte frame and a read: %0d", length, commits - commits_before));
+
+  expect_word(RX_BAD, bad_before + (kept ? 32'd0 : 32'd1), $sformatf("0x404 after a %0d-byte frame", length));
+  expect_word(RX_FULL, full_before, $sformatf("0x405 after a %0d-byte frame", length));
+  if (kept) begin
+    host.write_word(SCRATCH, scratch_before, status);
+    check(status == OK, "scratch restored");
+  end
+endtask
+
+// The count after the SFD passes 2,048 once in the 2,200-byte frame and twice in the 4,200-byte
+// frame. Both end at least 64 bytes past the last wrap, so a count that had lost the bytes before
+// it would see a frame of legal length.
+task automatic test_frame_limit();
+  frame_limit_round(1536);
+  frame_limit_round(1537);
+  frame_limit_round(2200);
+  frame_limit_round(4200);
+endtask
+
 // LANES AND COUNTERS
 task automatic lane_toggle(input int lane, input int kind);
   lane_event[lane][kind] = !lane_event[lane][kind];
@@ -870,6 +936,10 @@ task automatic run_tests();
     sweep_reset_edge(only);
     return;
   end
+  if ($test$plusargs("only_frame_limit")) begin
+    test_frame_limit();
+    return;
+  end
   if ($test$plusargs("only_visit")) begin
     test_visit_after_host();
     return;
@@ -901,6 +971,7 @@ task automatic run_tests();
   test_protocol();
   test_back_to_back();
   test_long_then_short();
+  test_frame_limit();
   test_counters();
   test_scrub();
   test_clock_loss();
