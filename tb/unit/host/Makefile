@@ -45,7 +45,8 @@ collisions: $(BUILD)/obj/Vtb_host
 
 # PLANTED BUGS
 # Each mutant copies the RTL with one planted bug and passes only when the bench fails on it.
-MUTANTS := repeat fcs unavailable vote frame hold step gray double ready commit pad last drain gap
+MUTANTS := repeat fcs unavailable vote frame hold step gray double ready commit pad last drain gap \
+           late early nolimit wrap uncounted recount
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%/caught)
 	@echo "$(words $(MUTANTS)) planted bugs caught"
