@@ -63,8 +63,8 @@ Each unit testbench is owned with its unit and runs in its own directory under `
      - table arbiters: host write, scrub write-back and datapath read on one word in every order, and maintenance held off by median reads on port B without a claim; ``make selftest`` plants 15 faults that it must catch
      - 1,665 passed, 0 failed on abc1d18 (arbiter 33, tables 1,631, and the ``+issue_in_reset`` run, which must give the read-ahead check once); the bench stops its read schedule at a proc reset and restarts it an event later, as the reader does; self-test 14 of 15 caught on c883834, row 13 names a line the counters no longer have, runs/26
    * - ``tb/unit/host``
-     - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor, counter visits after host accesses of their words; ``test_clear_at_visit`` (a clear taken in the cycle that visits a word of its range), ``test_tap_at_lane_reset`` (tap bits and locked level 4 ns apart at a lane reset) and ``test_reset_counts`` (source toggles held through their resets); two runs (``+only_ring_phase``) read the identity and version words with the receive clock's rising edges 0.4 ns before and after those of clk_eth (``+rgmii_rx_delay_ps`` of 1,600 and 2,400), which must stay clear of the receive ring's collision check
-     - 160 passed, 0 failed on e4c32a0 with the RAM collision check and the counter-visit case, and its ``make collisions`` run passes (see Block RAM collisions); on a43ad85 the three register-file cases gave 182 passed, 9 failed, every failure in those cases (below), and both ring runs stopped at the receive ring's collision check (port B reads while port A writes, row 0, edges 0.400 ns apart), 160 passed, 2 failed; 195 passed, 0 failed in the clean-clone CI of 663e16b
+     - RGMII, UDP protocol, bus bridge, configuration copy, resets and clock monitor, counter visits after host accesses of their words; ``test_clear_at_visit`` (a clear taken in the cycle that visits a word of its range), ``test_tap_at_lane_reset`` (tap bits and locked level 4 ns apart at a lane reset) and ``test_reset_counts`` (source toggles held through their resets), ``test_frame_limit`` (frames at and past the length limit, below); two runs (``+only_ring_phase``) read the identity and version words with the receive clock's rising edges 0.4 ns before and after those of clk_eth (``+rgmii_rx_delay_ps`` of 1,600 and 2,400), which must stay clear of the receive ring's collision check
+     - 160 passed, 0 failed on e4c32a0 with the RAM collision check and the counter-visit case, and its ``make collisions`` run passes (see Block RAM collisions); on a43ad85 the three register-file cases gave 182 passed, 9 failed, every failure in those cases (below), and both ring runs stopped at the receive ring's collision check (port B reads while port A writes, row 0, edges 0.400 ns apart), 160 passed, 2 failed; 195 passed, 0 failed in the clean-clone CI of 663e16b; 236 passed, 0 failed on 28495d1 with the frame-limit case, whose six planted faults each fail the bench (below)
    * - ``tb/unit/config``
      - staged configuration swap: whole-set events around a named tag, staging and shadow upsets, an aborted swap and its retry, a change during a sweep, a proc reset during a staged change, an apply one and two clocks ahead of its boundary, upsets in the swap clocks and in one plan copy, a ctrl reset six events before the named event with the arming word at either request level, after which every event up to the defaults' swap must see the old set and none the staged one; ``make selfcheck`` plants six faults that it must catch
      - run on 53877e3 in ``make unit``, 46 passed, 0 failed; with the ctrl reset rounds checked event by event, 53 passed, 1 failed on a43ad85, where round 0 runs events 334 to 366 on the staged set; 54 passed, 0 failed in the clean-clone CI of 663e16b
@@ -87,6 +87,37 @@ The three register-file cases of the host bench run in its main sequence and alo
 - ``test_reset_counts`` holds global_event bits 4, 5 and 6 through rst_proc, rst_lane_l and rst_lane_r, as tau_core keeps its toggles through those resets. One change of bit 4, 5 or 6 must make its counter (0x30C, 0x30D, 0x30E) rise by one, and the matching reset with the toggle at 1 must leave it there. On a43ad85 the bench cleared the toggles at each reset, as tau_core then did, and each reset added a count. tau_core no longer clears them, so the case now shows only that the register file counts no reset, and the top-level reset_counts test is the one that fails on a43ad85.
 
 On the RTL of a43ad85 the lane clear left lane 8 at 1, the global clear left 0x308 to 0x30A at 2 and the combined clear left lane 20 at 2, each taken at the visit of its word on the first try. The stored tap of lane 0 read 0 with its valid bit for 92 clk_ctrl cycles and 0x200 read 0x0100_0000 after the release, and each of the three resets added one count (3 against 2).
+
+The frame-limit case of the host bench (``test_frame_limit``, alone with ``+only_frame_limit``) sends frames of 1,536, 1,537, 2,200 and 4,200 bytes without the FCS, each with a good FCS. Each frame carries a one-word write of the scratch word, padded with zeros after its datagram, and a read of the scratch word leaves straight behind it. The frame of 1,536 bytes is the longest kept (1,540 bytes with the FCS), so its write must be answered and the read must return the written word. Every longer frame must get no reply and leave the scratch word as it was. 0x404 must rise by exactly one, and 0x405 must not change. The bench also records the frames that the ring hands to the frame unit with their sizes, the requests that reach the protocol and the frames that the receive MAC commits, and in each round only the read and the kept frame may appear there. The byte count after the SFD passes 2,048 once in the 2,200-byte frame and twice in the 4,200-byte frame, and both frames end more than 64 bytes past the last wrap, so a count that lost the bytes before a wrap would see a frame of legal length.
+
+Six faults of the receive MAC in ``make mutants`` belong to this case. Each was planted in a copy of ``rtl/host`` in the build folder and run against the bench of 28495d1 (six targets side by side, 28 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Planted
+     - Result
+   * - ``late``
+     - length limit a byte late
+     - 224 passed, 7 failed: the 1,537-byte write done and answered, two frames committed, 0x404 unchanged
+   * - ``early``
+     - length limit a byte early
+     - 225 passed, 6 failed: the 1,536-byte frame dropped, counted in 0x404 and not answered
+   * - ``nolimit``
+     - no length limit
+     - 220 passed, 11 failed: the 1,537-byte write done, the 2,200 and 4,200-byte frames counted in 0x405 in place of 0x404
+   * - ``wrap``
+     - bad cleared when the byte count wraps
+     - 112 passed, 38 failed and the time-out: the 2,200-byte frame committed as a frame of 152 bytes, after which no request gets a reply
+   * - ``uncounted``
+     - a frame dropped for its length not counted
+     - 228 passed, 3 failed: 0x404 unchanged after each long frame
+   * - ``recount``
+     - a bad frame counted again at every wrap
+     - 229 passed, 2 failed: 0x404 up by 2 after the 2,200-byte frame and by 3 after the 4,200-byte frame
+
+The six faults change nothing in a frame of fewer than 1,540 bytes after the SFD without RX_ER, and the bench sent no other frame before this case, so we expect the earlier bench to pass them. This was not run. The case does not send frames shorter than 64 bytes or with RX_ER asserted, and it sends each long frame into an empty ring.
 
 Block RAM collisions
 ~~~~~~~~~~~~~~~~~~~~
