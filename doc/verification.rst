@@ -90,7 +90,7 @@ On the RTL of a43ad85 the lane clear left lane 8 at 1, the global clear left 0x3
 
 The frame-limit case of the host bench (``test_frame_limit``, alone with ``+only_frame_limit``) sends frames of 1,536, 1,537, 2,200 and 4,200 bytes without the FCS, each with a good FCS. Each frame carries a one-word write of the scratch word, padded with zeros after its datagram, and a read of the scratch word leaves straight behind it. The frame of 1,536 bytes is the longest kept (1,540 bytes with the FCS), so its write must be answered and the read must return the written word. Every longer frame must get no reply and leave the scratch word as it was. 0x404 must rise by exactly one, and 0x405 must not change. The bench also records the frames that the ring hands to the frame unit with their sizes, the requests that reach the protocol and the frames that the receive MAC commits, and in each round only the read and the kept frame may appear there. The byte count after the SFD passes 2,048 once in the 2,200-byte frame and twice in the 4,200-byte frame, and both frames end more than 64 bytes past the last wrap, so a count that lost the bytes before a wrap would see a frame of legal length.
 
-Six faults of the receive MAC in ``make mutants`` belong to this case. Each was planted in a copy of ``rtl/host`` in the build folder and run against the bench of 28495d1 (six targets side by side, 28 minutes):
+Six faults of the receive MAC in ``make mutants`` belong to this case, and a seventh (``commit``) is the older plant of the commit count, written again for the single subtraction that now forms it. Each is planted in a copy of ``rtl/host`` in the build folder. On b7d4437, whose MAC tests the limit's set bits and forms each pointer with one adder, each fails the bench, the six as they did against the MAC of 28495d1:
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,9 @@ Six faults of the receive MAC in ``make mutants`` belong to this case. Each was 
    * - ``recount``
      - a bad frame counted again at every wrap
      - 229 passed, 2 failed: 0x404 up by 2 after the 2,200-byte frame and by 3 after the 4,200-byte frame
+   * - ``commit``
+     - the bytes to publish after a frame formed without the commit pointer's step in the same clock
+     - 230 passed, 1 failed: the commit pointer does not step to the end of each frame (818 frames, 3,086 errors)
 
 The six faults change nothing in a frame of fewer than 1,540 bytes after the SFD without RX_ER, and the bench sent no other frame before this case, so we expect the earlier bench to pass them. This was not run. The case does not send frames shorter than 64 bytes or with RX_ER asserted, and it sends each long frame into an empty ring.
 
