@@ -89,12 +89,18 @@ router1 then ran slower still than on 9a263ce with the RAMs bound in runs/44 (13
 | about 1,600 | 181,948 | 276,856 | 244,846 | 161,290 | 172,632 | 247,529 | 264,925 | 160,268 |
 | about 2,700 | 166,581 | 273,811 | 232,676 | 137,072 | 150,549 |  |  | 140,310 |
 | about 4,500 | 152,846 |  |  | 116,701 | 130,343 |  |  | 115,050 |
-| about 7,000 | 141,545 |  |  | 94,813 |  |  |  |  |
-| last line | 141,526 at 7,064 s | 270,358 at 3,540 s (stopped) | 226,276 at 3,392 s (stopped) | 94,449 at 7,149 s | 125,328 at 5,378 s | 243,695 at 2,105 s (stopped) | 262,049 at 2,038 s (stopped) | 104,914 at 5,763 s |
+| about 7,000 | 141,545 |  |  | 94,813 | 113,758 |  |  | 97,508 |
+| about 9,000 | 132,936 |  |  | 85,732 | 106,881 |  |  | 87,260 |
+| about 11,000 | 128,955 |  |  | 75,699 |  |  |  |  |
+| last line | 128,843 at 11,107 s | 270,358 at 3,540 s (stopped) | 226,276 at 3,392 s (stopped) | 74,948 at 11,193 s | 106,541 at 9,387 s | 243,695 at 2,105 s (stopped) | 262,049 at 2,038 s (stopped) | 83,744 at 9,806 s |
 
 Seeds 6 and 13 of both sets routed fewer than 20,000 arcs net in their last 1,400 to 1,900 s, with most batches ripping up other nets, so they were stopped with 226,276 to 270,358 arcs left, to leave the machine to seeds 3 and 14. No seed finished before this record was written, and the runs end with the working session. B and C move at about the same rate on seed 14, and C is ahead on seed 3, so the bound request flip-flops are not what slows router1 on this netlist. Without the RAM binding the estimates put clk_lane_r at 92.1 to 118.4 MHz on B, against 79.7 to 94.2 with it on 9a263ce in runs/44, and clk_proc and clk_eth about where they were, but on seed 3 of 73dd3e7 the estimates were 20 to 32 % below the routed figures, so they do not show the mend.
 
-We have not found why the netlists since 9a263ce route two to three times slower than 73dd3e7. Between the two the RTL changed in the receivers' reset (96 clk_mon flip-flops and their request nets), the stored-tap synchronizers (no reset) and cfg_sync's plan terms, all small, and the utilization is the same (87.8 % against 87.9 %). The machine carried eight routing runs, the clean-clone CI and host-bench builds for much of the time, but every router kept a core of its own (load average 11 to 19 on 15 cores). runs/placement-45.png is the placement of B seed 3 (the same run repeated with `--no-route --placed-svg`, whose estimates match the table above), drawn by `flow/placement_picture.py`. The logic fills the die evenly.
+To tell the netlist from the machine, the netlist of 73dd3e7 was synthesized and placed again on seed 3 from its own commit, with its own Makefile (no floorplan), beside the four remaining runs. It placed with a wirelength of 760,179 after 20 refinement iterations, against 857,628 for C and 883,968 for B on seed 3, but router1 then left 197,519 arcs after 601 s and 190,177 after 687 s, where runs/42 had 154,682 after about 600 s. So on this machine, with five routing runs side by side, the netlist of 73dd3e7 routes about as slowly at first as that of 8e0d583, and most of the slowdown against runs/42 is not in the netlist. The machine's processor and its load in runs/42 were not recorded, so this cannot be split further.
+
+The placements still differ. nextpnr's static placer reports the wirelength after its strict legalisation, and the legaliser added 372,656 to 640,766 to the analytic solution's wirelength on the eight placements of 8e0d583, against 313,924 on seed 3 of 73dd3e7 and 335,276 on seed 3 of 9a263ce without a floorplan (runs/44). The seeds with the largest moves, 6 and 13 (507,677 to 640,766 on db83803 and 8e0d583), are the ones whose routing stalled in B and C. The strict legaliser accepts only a slice whose shared clock, reset and enable fit the cell, and 9a263ce gave each of the 32 receivers three clk_mon flip-flops, a reset net per synchronizer copy and unreset tap synchronizers, so we suspect its control sets, but this was read from the logs and not tested.
+
+runs/placement-45.png is the placement of B seed 3 (the same run repeated with `--no-route --placed-svg`, whose estimates match the table above), drawn by `flow/placement_picture.py`. The logic fills the die evenly.
 
 The floorplan's report lines go to nextpnr's standard output, which `make pnr` discards, so the number of request flip-flops bound on this netlist was not read back. The floorplan test covers the script on its stand-in, and runs/44 read 94 of 96 bound on 9a263ce.
 
@@ -126,13 +132,15 @@ Synthesis of 8e0d583 (`make synth`, 447 s beside four routing runs): 70,097 LUT4
 
 The clean-clone CI of b7d4437 (`.ci/run` with an empty HOME) passed 14 of 14 targets in 3,636 s, beside four to eight routing runs, the placement for the picture and seven host-bench builds of the planted MAC faults. The top-level testbench passed 56 tests in five shards, with the latency at 1,380.7800 to 1,380.7806 bit periods on both sides, the host bench 236 passed, the lane bench 35,381 passed, the pileup bench 7,711 passed, the config bench 54 passed, the flow tests 92 passed, the model tests 64 passed and the short upset draw 48 passed, each with 0 failed. Its planted-fault step took 1,764 s of the total.
 
+The netlist smoke case on the netlist of 8e0d583 (`make -C tb/netlist smoke JOBS=6`) passes: 8 passed, 0 failed, latency 1,380.7800 to 1,380.7806 bit periods on both sides, 1,746.7 µs simulated in 1,379 s after a build of 1,871 s, beside four routing runs.
+
 The specification's reset crossing row and its list of synchronizers without reset were brought in line with the receivers of 8479812 in 3e65885, a change of documents alone.
 
 ## Not run or open
 
 - No layout of 8e0d583 finished routing, so there is no routed figure, crossing check, hold check or release gate verdict for it, and whether the lane clocks are back at or above the figures of e0f897d is not shown.
-- Why router1 takes two to three times longer on every netlist since 9a263ce than on 73dd3e7 was not traced. The floorplan does not explain it on this netlist.
+- On this machine the netlist of 73dd3e7 routed about as slowly at first as 8e0d583, so most of the slowdown against runs/42 lies outside the netlist, and a full route needs more than the hours a working session leaves after the other runs. Why the strict legaliser moves the cells of the newer netlists further, and whether that stalls seeds 6 and 13, was not traced.
 - lane_array's clk_lane_l misses out of context on seed 2 (198.8 MHz against 200) in receiver logic this work does not change. It met on every seed of db5f5b1.
 - host_block's clk_eth still misses out of context on every seed (146.1 to 153.3 MHz against 167), as before.
-- The netlist smoke case, the full upset campaign and line coverage were not run on 8e0d583. The upset short draw ran in CI.
+- The full upset campaign and line coverage were not run on 8e0d583. The upset short draw ran in CI.
 - The host bench's frame-limit case sends each long frame into an empty ring and sends no frame shorter than 64 bytes or with RX_ER.
