@@ -39,7 +39,7 @@ Whole-design synthesis, triplication and pack figures come from the RTL of 8e0d5
 | Whole-design synthesis | met | 70,097 LUT4-equivalent (83.8 %), 64,762 FF (77.4 %), 118 DP16KD, 120 MULT18X18D, 10 DCCA on 8e0d583, 73,434 TRELLIS_COMB (87.8 %) after packing (runs/45); 9a263ce: 70,130, 64,697 and 73,475 (runs/44); 73dd3e7: 70,150, 64,601 and 73,495; 16a2465: 73,628, 65,940 and 77,013 (92.1 %) (runs/41, runs/42) |
 | Three kept copies per protected bit | met | 364 protected registers, 6,166 bits, 18,498 flip-flops, 0 problems on 8e0d583 (`make tmr-check`) |
 | Configuration changes at one event boundary | met in simulation | boundary two cycles ahead of the read of cell 0, one copy per unit (runs/10), each group of eight shadow words swapping from its own triplicated copy of the plan (runs/19); `tb/unit/config` 52 passed with 8 of 8 planted faults caught (runs/19); the top-level config_change test runs a case on the smoke case's tables that fails with the swap one clock early (events 10 and 12) or late (event 22) (runs/17); config_distances changes core_d2 and iso_d2 for event 11 in mid-traffic, matches the model event by event with the engine array's settings check compiled in, and fails on event 10 alone with the apply one event early (doc/verification.rst); after a proc reset or a clock loss the reader sees no enabled lane until cfg_valid, so config_proc_reset finds every event after the reset on the written configuration or without data, where a43ad85 ran 30 events on the power-up defaults; a ctrl reset parks the copy's request at the acknowledge level, and config_ctrl_reset and `tb/unit/config` (54 passed, 0 failed on 3fe04b4) find the staged set never applied after a ctrl reset at either request level of the arming word |
-| Place and route on the device | open | the RTL of 8e0d583 (87.8 % of the logic cells) placed with the committed options and the floorplan of d542abe on seeds 3, 6, 13 and 14 side by side, and once more without a floorplan, every seed through legalisation and refinement; router1 had finished no seed when this was written: 127,627 and 72,831 of about 322,900 arcs were left on seeds 3 and 14 after 12,200 and 12,300 s, and seeds 6 and 13 were stopped after 2,038 to 3,540 s with 226,276 to 270,358 left, so the new layout has no routed figure and the release gate fails with no result on any seed (runs/45); 9a263ce with the deskew RAMs bound did not finish routing either (runs/44); 73dd3e7 routed on the same seeds (runs/42): seed 3 in 7,210 s with clk_proc 97.9 / 90, clk_eth 135.3 / 125, clk_eth_rx 167.6, clk_ctrl 69.0 and clk_mon 127.4 passing and clk_lane_l 109.7 / 150 and clk_lane_r 95.4 / 150 failing, seed 14 in 5,879 s with clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3 failing, seeds 13 and 6 in 13,493 and 14,194 s with clk_proc 80.5 and 84.1 and both lane clocks (118.0 to 129.6) failing, no hold violation on any seed, all ten DCCA nets on global networks, and `flow/release_gate.py` failing all four; e0f897d routed on seeds 13 and 3 (runs/41) |
+| Place and route on the device | open | the RTL of 8e0d583 (87.8 % of the logic cells) placed with the committed options and the floorplan of d542abe on seeds 3, 6, 13 and 14 side by side, and once more without a floorplan, every seed through legalisation and refinement; router1 had finished no seed when this was written: 125,603 and 69,078 of about 322,900 arcs were left on seeds 3 and 14 after about 13,200 s, and seeds 6 and 13 were stopped after 2,038 to 3,540 s with 226,276 to 270,358 left, so the new layout has no routed figure and the release gate fails with no result on any seed (runs/45); 9a263ce with the deskew RAMs bound did not finish routing either (runs/44); 73dd3e7 routed on the same seeds (runs/42): seed 3 in 7,210 s with clk_proc 97.9 / 90, clk_eth 135.3 / 125, clk_eth_rx 167.6, clk_ctrl 69.0 and clk_mon 127.4 passing and clk_lane_l 109.7 / 150 and clk_lane_r 95.4 / 150 failing, seed 14 in 5,879 s with clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3 failing, seeds 13 and 6 in 13,493 and 14,194 s with clk_proc 80.5 and 84.1 and both lane clocks (118.0 to 129.6) failing, no hold violation on any seed, all ten DCCA nets on global networks, and `flow/release_gate.py` failing all four; e0f897d routed on seeds 13 and 3 (runs/41) |
 | Every clock crossing bounded in the routed delays | open | not measured on the layouts of 9a263ce and 8e0d583, which did not finish routing (runs/44, runs/45); on 73dd3e7 all 22 clock pairs are inside their one-period bound on seed 13 and 21 on seeds 3, 6 and 14 (runs/42); clk_ctrl to clk_proc, from the configuration copy's transfer register, is 8.95 to 9.88 ns against 11.11 on seeds 3, 13 and 14 and 11.52 ns on seed 6, where the handshake gives two clk_proc cycles; clk_mon to clk_lane_r is 7.54 ns against 6.67 on seed 3 and clk_mon to clk_lane_l 10.84 ns on seed 14, each into a later stage of a reset synchronizer whose input equals its reset value until the second lane clock after the release; clk_proc to clk_ctrl is 6.10 to 6.84 ns against 25.00 |
 | Every unit a third faster than its clock out of context | open | on 8e0d583, seeds 1 to 4 (runs/45): host_block clk_eth_rx 171.1, 183.6, 197.5 and 184.0 / 167 (met on every seed, where db5f5b1 missed seeds 2 and 4), lane_array clk_proc 129.4, 132.9, 124.3 and 128.2 / 120 (met on every seed, where db5f5b1 missed seed 3), clk_lane_r 201.1 to 216.6 / 200 and clk_lane_l 208.6, 198.8, 201.0 and 202.3 / 200 (seed 2 misses, where db5f5b1 met 203.7 to 215.0), deskew_reader 137.9 to 141.3 / 120, eth_mac_rx 173.4 to 190.4 / 167, lane_rx 216.1 to 229.4 / 200, cfg_sync 164.2 to 188.9 / 53.3 (clk_ctrl) and 142.1 to 145.9 / 120 (clk_proc), host_block clk_proc 128.4 to 139.5 / 120, clk_eth 146.1 to 153.3 / 167 (every seed misses, as before), clk_ctrl and clk_mon met; on 80f3a8d, seeds 1 to 4 (runs/42): out_formatter 152.1 to 156.8 / 120, eth_rx_buffer 191.2 to 199.2 / 167, ctrl_regs 72.8 to 77.6 / 53.3; on f017bd4, seeds 1 to 4 (runs/41): deskew_reader 139.0, 135.4, 134.4 and 136.4 / 120; on abc1d18, seeds 1 and 2: out_tx 206.5 and 200.7 / 200, grid_store 135.8 and 136.5 / 120, engine_array 124.4 and 133.8, spy 153.1 and 149.2; on 16a2465, seeds 1 to 4 (runs/40): grid_store 120.7 to 136.0 / 120, eth_arp_udp 183.9 to 198.5 / 167; earlier runs met: out_tx (201.5 to 209.0 / 200 on four seeds, runs/25), engine_array (138.6 and 143.5 / 120), gain_tables (142.7 and 142.6), table_port (135.0 and 135.9), proc_counters (139.5 and 140.8), pileup (133.8 and 133.9, runs/19), the other table units (runs/10); on the RTL of 519abd4, seeds 1 to 4: spy 145.6 to 147.8 / 120 (runs/38); reset_ctrl clk_mon 168.2 to 174.9 / 82.7 (runs/37). Out of context every DCCA is read as a plain connection, because nextpnr stops on the reset DCCAs there (runs/37) |
 | Upset campaigns | partly met in simulation | full campaign on the RTL and netlist of b0c3cc6 (`make -C tb/upset full PARALLEL=7`, 4,904 s): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in each of the six protected slices, every one of the 18,372 protected flip-flops and every table, host and counter word upset once; its datapath run failed (185 passed, 2 failed), stopped by the engine array's settings check after a flip of the reader's cs_first (item 5); short draw 48 passed, 0 failed in `make ci` on 7ad9fba, f017bd4, 663e16b, 3fe04b4 and b7d4437; full campaign on the RTL and netlist of 16a2465 (`make -C tb/upset full PARALLEL=6`, six protected slices side by side, 4,572 to 4,708 s each): 28 of 28 campaign checks and the top-level testbench check (5 passed, 0 failed) in every slice, every one of the 18,369 protected flip-flops and every table, host and counter word upset once, the quiet-sum copy flips that changed a pushed word counted once (503 of the 1,077 changed no pushed word, which the campaign allows, because a copy register holds a cell only in some cycles); its datapath run had not ended when this was written; datapath run on db95510 with collisions counted (`run.py --only-datapath`): 800 flips (402 SECDED words, 398 flip-flops), 31 events changed, each by one flip and only the event in flight, no uncorrectable word, 128 block RAM collisions after flips listed (7 passed, 0 failed); full campaign on 34685c6 183 passed, 0 failed (runs/09) |
@@ -66,7 +66,7 @@ The requirements' LUT and EBR counts are estimates, and we report the synthesize
 
 Each item is open, with its reason.
 
-1. **Place and route does not close.** The last routed result is that of 73dd3e7 (runs/42), whose netlist fills 87.9 % of the logic cells after packing. On the committed seed 3 it routed in 7,210 s of router1 with clk_proc (97.9 / 90 MHz) and clk_eth (135.3 / 125) met, but clk_lane_l at 109.7 and clk_lane_r at 95.4 / 150 MHz. Seed 14 gave clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3, and seeds 13 and 6 missed clk_proc (80.5 and 84.1 MHz) and both lane clocks (118.0 to 129.6 MHz), so no seed passed the release gate, and hold met on every seed. Every lane-clock miss there ended on one long wire inside a receiver spread across the die: a copy of its protected state far from its voter, or a local reset stage running across the die into a tap synchronizer or data register (4.2 to 6.2 ns on one wire). The RTL of 9a263ce gives each receiver's reset a root of clk_mon flip-flops that `flow/floorplan.py` binds beside the lane's pin (runs/44). With each lane's deskew RAM bound beside its pin as well, its layout had not finished any release seed after about 11,000 s of router1, and router2's heatmap put most of the added overuse on the RAMs' read buses, so the floorplan binds the request flip-flops alone since d542abe. The layout of 8e0d583 with that floorplan, and a second one without any floorplan, routed no faster (runs/45). When this was written, 127,627 and 72,831 of about 322,900 arcs were left on seeds 3 and 14 after 12,200 and 12,300 s of router1 (101,233 and 79,177 after 10,600 and 10,900 s without a floorplan), where 73dd3e7 had finished seed 3 in 7,210 s and seed 14 in 5,879 s, and seeds 6 and 13 of both layouts routed fewer than 20,000 arcs net in their last 1,400 to 1,900 s and were stopped. So no routed figure, crossing check or release gate verdict exists for the mend of the receivers. The netlist of 73dd3e7, placed again on seed 3 with its own Makefile beside these runs, left 197,519 arcs after about 600 s and 148,047 after about 1,600 s, against 154,682 after about 600 s in runs/42 and 203,771 and 172,632 for 8e0d583 without a floorplan, so on this machine most of the slowdown is not in the netlist, though 73dd3e7 draws ahead after the first 600 s. Its placement still ends with less wire (760,179 against 857,628 without a floorplan on 8e0d583), and the strict legaliser moved the cells of 8e0d583 further on every seed, most on seeds 6 and 13, whose routing stalled. We suspect the receivers' added control sets, but did not test it (runs/45). The netlist of e0f897d routed on seeds 13 and 3 with clk_proc 88.2 and 85.0 MHz (runs/41), and 5211379, at 93.6 %, did not route (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36).
+1. **Place and route does not close.** The last routed result is that of 73dd3e7 (runs/42), whose netlist fills 87.9 % of the logic cells after packing. On the committed seed 3 it routed in 7,210 s of router1 with clk_proc (97.9 / 90 MHz) and clk_eth (135.3 / 125) met, but clk_lane_l at 109.7 and clk_lane_r at 95.4 / 150 MHz. Seed 14 gave clk_proc 89.3, clk_eth 117.7, clk_lane_l 141.3 and clk_lane_r 129.3, and seeds 13 and 6 missed clk_proc (80.5 and 84.1 MHz) and both lane clocks (118.0 to 129.6 MHz), so no seed passed the release gate, and hold met on every seed. Every lane-clock miss there ended on one long wire inside a receiver spread across the die: a copy of its protected state far from its voter, or a local reset stage running across the die into a tap synchronizer or data register (4.2 to 6.2 ns on one wire). The RTL of 9a263ce gives each receiver's reset a root of clk_mon flip-flops that `flow/floorplan.py` binds beside the lane's pin (runs/44). With each lane's deskew RAM bound beside its pin as well, its layout had not finished any release seed after about 11,000 s of router1, and router2's heatmap put most of the added overuse on the RAMs' read buses, so the floorplan binds the request flip-flops alone since d542abe. The layout of 8e0d583 with that floorplan, and a second one without any floorplan, routed no faster (runs/45). When this was written, 125,603 and 69,078 of about 322,900 arcs were left on seeds 3 and 14 after about 13,200 s of router1 (98,020 and 75,773 after 11,500 and 11,900 s without a floorplan), where 73dd3e7 had finished seed 3 in 7,210 s and seed 14 in 5,879 s, and seeds 6 and 13 of both layouts routed fewer than 20,000 arcs net in their last 1,400 to 1,900 s and were stopped. So no routed figure, crossing check or release gate verdict exists for the mend of the receivers. The netlist of 73dd3e7, placed again on seed 3 with its own Makefile beside these runs, left 197,519 arcs after about 600 s and 116,858 after about 2,700 s, against 154,682 and 56,387 in runs/42 and 203,771 and 150,549 for 8e0d583 without a floorplan, so on this machine most of the slowdown is not in the netlist, and the rest follows the placement. Its placement still ends with less wire (760,179 against 857,628 without a floorplan on 8e0d583), and the strict legaliser moved the cells of 8e0d583 further on every seed, most on seeds 6 and 13, whose routing stalled. We suspect the receivers' added control sets, but did not test it (runs/45). The netlist of e0f897d routed on seeds 13 and 3 with clk_proc 88.2 and 85.0 MHz (runs/41), and 5211379, at 93.6 %, did not route (runs/39). The static placer's strict legalisation stalls on some seeds and netlists (seeds 7 and 8 of 5211379, seeds 3 and 13 of 16a2465, seed 1 of 4a0bfb7, seeds 2, 4, 5, 9 and 11 of d42aa5d), and its cause was not traced, because the installed nextpnr has no symbols. router2 diverges after five iterations (runs/36).
 2. **Area above the estimates.** On 7ad9fba the whole design is 70,047 LUT4-equivalent (83.7 %) and 64,533 flip-flops (77.2 %), against the requirements' 54,640. The host row is 15,282 against 5,000 (the processing configuration's triplicated shadow of 752 bits and its staging set of two parity copies, 4,487, and the register file, 2,753), the pileup 5,556 against 2,500 (triplicated quiet sums and four protected history tables), the lane receivers 20,578 against 13,440 and the output row 3,041 against 2,000 (runs/40, runs/41). Protection costs about two LUT4 per protected bit beyond its logic, about 12,000 for the 6,124 bits. A search of the lane receivers, deskew reader, host block, grid store, seed finder and pileup for cost that the function and protection do not need removed about 1,300 (runs/40), and the single window port of 7ad9fba took the grid store from 10,030 to 6,356 and from 64 to 32 DP16KD (runs/41). The causes of every row above one and a half times its estimate are in runs/40.
 3. **Every unit is not yet a third faster than its clock out of context.** On 8e0d583 (runs/45) host_block meets clk_eth_rx (171.1 to 197.5 MHz against 167) and lane_array meets clk_proc (124.3 to 132.9 MHz against 120) on every seed. The deskew reader's lane-bad flags pass a first triplicated register that loads every clock beside the status check, so the seven levels of the decode and check no longer end on the long wire to the pileup, and eth_mac_rx forms each pointer and count with one adder whose operands are picked ahead of it, which leaves five logic levels on its worst path (5.85 ns on seed 1). lane_array's clk_lane_l now misses on seed 2 by 0.6 % (198.8 MHz against 200, where db5f5b1 gave 210.7) in a receiver's state logic that this work leaves alone, a voter and three LUTs with 3.91 ns of routing, and lane_rx alone meets 216.1 to 229.4 MHz. host_block clk_eth reaches 146.1 to 153.3 MHz on 8e0d583 and 143.8 to 155.3 MHz on db5f5b1. On 16a2465 host_block clk_eth reaches 142.1, 146.2, 145.2 and 157.7 MHz against 167, against 150.9 to 163.8 on 24ded9b (runs/37). The worst paths of seeds 1 to 3 lie in units that 16a2465 does not change (eth_rx_buffer's decode of its commit synchronizers, the bus_bridge state, the host_protocol state), each with 4.7 to 5.4 ns of routing, so we read the drop as placement, as seeds move by up to 13 MHz between netlists with the same clk_eth logic (runs/37), but it was not shown. On 24ded9b the worst clk_eth path of seeds 1, 3 and 4 was eth_arp_udp's header compare, from the byte position register through six or seven LUTs into its ARP and IP decision flags. Three attempts on clk_eth have missed: the design of 24ded9b and two reworks of the Ethernet units that were timed and not landed. The first gave 151.5 to 173.2 MHz (runs/35). The second made the frame unit one-hot and gave 158.3 to 164.6 MHz, its worst path then in the protocol's state mismatch tree, but it added plain registers and a mutant the bench cannot catch (runs/37). Since the reset DCCAs of d42aa5d, nextpnr stops on host_block out of context (router1 on an assertion), so `make ooc` reads every DCCA as a plain connection and times the global resets to every flip-flop.
 4. **Recovery within 1 ms after a lost clock is not shown.** The device data sheet's PLL lock time is taken as an assumed 15 ms (not checked here), which alone exceeds 1 ms. The logic's own part, from the three PLL locks to the first event on the restored configuration, is about 90 µs with every enabled lane back and about 258 µs with an enabled lane dead, because the reader then waits 200 events before it aligns (doc/specification.rst, Recovery). Both figures are derived. The top-level clock-loss test measured 89.4 µs from the clock's return to the first aligned output at b201121, and the dead-lane case is not simulated.

@@ -91,12 +91,13 @@ router1 then ran slower still than on 9a263ce with the RAMs bound in runs/44 (13
 | about 4,500 | 152,846 |  |  | 116,701 | 130,343 |  |  | 115,050 |
 | about 7,000 | 141,545 |  |  | 94,813 | 113,758 |  |  | 97,508 |
 | about 9,000 | 132,936 |  |  | 85,732 | 106,881 |  |  | 87,260 |
-| about 11,000 | 128,955 |  |  | 75,699 |  |  |  | 79,177 |
-| last line | 127,627 at 12,229 s | 270,358 at 3,540 s (stopped) | 226,276 at 3,392 s (stopped) | 72,831 at 12,313 s | 101,233 at 10,551 s | 243,695 at 2,105 s (stopped) | 262,049 at 2,038 s (stopped) | 79,177 at 10,923 s |
+| about 11,000 | 128,955 |  |  | 75,699 | 99,028 |  |  | 79,088 |
+| about 13,000 | 126,248 |  |  | 69,489 |  |  |  |  |
+| last line | 125,603 at 13,169 s | 270,358 at 3,540 s (stopped) | 226,276 at 3,392 s (stopped) | 69,078 at 13,250 s | 98,020 at 11,484 s | 243,695 at 2,105 s (stopped) | 262,049 at 2,038 s (stopped) | 75,773 at 11,866 s |
 
 Seeds 6 and 13 of both sets routed fewer than 20,000 arcs net in their last 1,400 to 1,900 s, with most batches ripping up other nets, so they were stopped with 226,276 to 270,358 arcs left, to leave the machine to seeds 3 and 14. No seed finished before this record was written. B and C move at about the same rate on seed 14, and C is ahead on seed 3, so the bound request flip-flops are not what slows router1 on this netlist. Without the RAM binding the estimates put clk_lane_r at 92.1 to 118.4 MHz on B, against 79.7 to 94.2 with it on 9a263ce in runs/44, and clk_proc and clk_eth about where they were, but on seed 3 of 73dd3e7 the estimates were 20 to 32 % below the routed figures, so they do not show the mend.
 
-To tell the netlist from the machine, the netlist of 73dd3e7 was synthesized and placed again on seed 3 from its own commit, with its own Makefile (no floorplan), beside the four remaining runs. It placed with a wirelength of 760,179 after 20 refinement iterations, against 857,628 for C and 883,968 for B on seed 3, but router1 then left 197,519 arcs after 601 s and 148,047 after 1,604 s, where runs/42 had 154,682 after about 600 s. So on this machine, with five routing runs side by side, the netlist of 73dd3e7 starts about as slowly as that of 8e0d583 (C had 203,771 left after about 600 s and 172,632 after about 1,600 s), and most of the slowdown against runs/42 is not in the netlist, though 73dd3e7 draws ahead after the first 600 s. The machine's processor and its load in runs/42 were not recorded, so this cannot be split further.
+To tell the netlist from the machine, the netlist of 73dd3e7 was synthesized and placed again on seed 3 from its own commit, with its own Makefile (no floorplan), beside the four remaining runs. It placed with a wirelength of 760,179 after 20 refinement iterations, against 857,628 for C and 883,968 for B on seed 3, but router1 then left 197,519 arcs after 601 s, 148,047 after 1,604 s and 116,858 after 2,702 s, where runs/42 had 154,682 after about 600 s and 56,387 after about 2,700 s. So on this machine, with five routing runs side by side, the netlist of 73dd3e7 routes at about half the pace it had in runs/42, and that of 8e0d583 without a floorplan keeps about a third more arcs than 73dd3e7 after about 2,700 s (C seed 3: 203,771, 172,632 and 150,549 after about 600, 1,600 and 2,700 s). Most of the slowdown against runs/42 is therefore outside the netlist, and the rest follows the placements below. The machine's processor and its load in runs/42 were not recorded, so this cannot be split further.
 
 The placements still differ. nextpnr's static placer reports the wirelength after its strict legalisation, and the legaliser added 372,656 to 640,766 to the analytic solution's wirelength on the eight placements of 8e0d583, against 313,924 on seed 3 of 73dd3e7 and 335,276 on seed 3 of 9a263ce without a floorplan (runs/44). The seeds with the largest moves, 6 and 13 (507,677 to 640,766 on db83803 and 8e0d583), are the ones whose routing stalled in B and C. The strict legaliser accepts only a slice whose shared clock, reset and enable fit the cell, and 9a263ce gave each of the 32 receivers three clk_mon flip-flops, a reset net per synchronizer copy and unreset tap synchronizers, so we suspect its control sets, but this was read from the logs and not tested.
 
@@ -139,7 +140,7 @@ The specification's reset crossing row and its list of synchronizers without res
 ## Not run or open
 
 - No layout of 8e0d583 finished routing, so there is no routed figure, crossing check, hold check or release gate verdict for it, and whether the lane clocks are back at or above the figures of e0f897d is not shown.
-- On this machine the netlist of 73dd3e7 started routing about as slowly as 8e0d583 and drew ahead only after the first 600 s, so most of the slowdown against runs/42 lies outside the netlist, and on this machine a full route of the four seeds takes longer than the roughly three hours of routing these runs had. Why the strict legaliser moves the cells of the newer netlists further, and whether that stalls seeds 6 and 13, was not traced.
+- On this machine the netlist of 73dd3e7 routed at about half the pace it had in runs/42, and 8e0d583 kept about a third more arcs than it after about 2,700 s, so most of the slowdown against runs/42 lies outside the netlist, and on this machine a full route of the four seeds takes longer than the three to three and a half hours of routing these runs had. Why the strict legaliser moves the cells of the newer netlists further, and whether that stalls seeds 6 and 13, was not traced.
 - lane_array's clk_lane_l misses out of context on seed 2 (198.8 MHz against 200) in receiver logic this work does not change. It met on every seed of db5f5b1.
 - host_block's clk_eth still misses out of context on every seed (146.1 to 153.3 MHz against 167), as before.
 - The full upset campaign and line coverage were not run on 8e0d583. The upset short draw ran in CI.
